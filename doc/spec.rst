@@ -1,0 +1,593 @@
+hahndorf-tpi specification
+==========================
+
+hahndorf-tpi inserts logic-BIST control and observation points into a placed
+ASAP7 block and stitches every scan flop into a fixed number of balanced scan
+chains with lockup latches. It runs inside OpenROAD on the placed database,
+before the clock tree is built, and again after the clock tree and after
+routing to reorder the chains. Points are placed where slack allows, at both
+corners and in every timing mode, and the number of test flops (TP-FFs) is at
+most one for every 100 functional scan flops.
+
+The tool is judged by programs of the project that never read its estimates:
+a stuck-at fault simulator that models the block's logic BIST, a chain bench
+and a structural check on the final netlist, and signoff.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Command line
+------------
+
+.. code-block:: none
+
+   hahndorf-tpi STEP -settings FILE [-set KEY VALUE]...
+
+``bin/hahndorf-tpi`` starts ``openroad -exit -no_init`` on the package in
+``tpi/``. The same steps can be run from an open OpenROAD session with
+``source tpi/tpi.tcl`` followed by ``tpi::run STEP -settings FILE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - action
+   * - ``check``
+     - Reads and checks every input of ``insert`` and writes only the report.
+   * - ``insert``
+     - Selects, inserts and places test points, stitches the chains, and
+       writes the database, netlist, SCANDEF, change list and report.
+   * - ``reorder -stage cts``
+     - Reads the SCANDEF of ``insert`` and the database after the clock tree,
+       reorders within partitions and mends shift hold on scan paths.
+   * - ``reorder -stage route``
+     - The same on the routed database with extracted parasitics, followed by
+       an incremental route of the touched nets.
+   * - ``replay``
+     - Applies a change list to a new placed database where each change still
+       fits, then runs ``insert`` for the rest of the budget.
+
+``-set KEY VALUE`` overrides one setting after the settings file is read.
+
+Exit status is 0 on success, 2 on bad or unsupported input, and 1 on an
+internal error. On status 2 the tool prints exactly one line that starts with
+``hahndorf-tpi: error:`` and names the input and the object, and no output
+file is created or changed. Every output is written under a temporary name
+in the output folder and renamed only after all steps have passed.
+
+Settings
+--------
+
+The settings file is a Tcl script evaluated in a safe interpreter in which
+only ``set KEY VALUE`` is allowed. An unknown key or any other command is an
+input error. Paths are relative to the folder from which the tool is started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - key
+     - default
+     - meaning
+   * - ``design``
+     - required
+     - top module name
+   * - ``odb``
+     - required
+     - placed input database
+   * - ``verilog``
+     - required
+     - netlist that must match ``odb`` cell for cell
+   * - ``lef``
+     - required
+     - technology and cell LEF files, macros included
+   * - ``liberty_slow``, ``liberty_fast``
+     - required
+     - Liberty files of every flavour used, macros included, per corner
+   * - ``sdc_func``, ``sdc_shift``, ``sdc_capture``
+     - required
+     - the three timing modes of `Timing modes`_
+   * - ``scandef``
+     - none
+     - SCANDEF read by ``reorder`` and checked by ``insert`` when given
+   * - ``changes``
+     - none
+     - change list read by ``replay``
+   * - ``out_dir``
+     - required
+     - folder for every output
+   * - ``chains``
+     - required
+     - number of scan chains
+   * - ``scan_in``, ``scan_out``
+     - ``scan_in``, ``scan_out``
+     - bus names of the chain ports, bit ``i`` for chain ``i``
+   * - ``scan_enable``, ``test_mode``
+     - ``scan_en``, ``test_mode``
+     - port names
+   * - ``scan_clock``
+     - required
+     - clock whose rising edge drives ``scan_in`` and samples ``scan_out``
+   * - ``capture_order``
+     - required
+     - clocks in the order in which they pulse in a capture
+   * - ``held``
+     - ``{}``
+     - dict of input ports and their values during logic BIST; every other
+       input except clocks and ``scan_in`` is held at 0
+   * - ``tpff_ratio``
+     - 100
+     - functional scan flops per TP-FF
+   * - ``patterns``
+     - 32768
+     - pattern count of the cost function
+   * - ``setup_margin_ps``
+     - see `Margins`_
+     - placement-to-route setup margin of a control point
+   * - ``hold_margin_ps``
+     - see `Margins`_
+     - shift-hold margin on scan paths
+   * - ``max_displacement_um``
+     - 5.0
+     - largest move of a replaced cell in legalisation
+   * - ``exchange_rounds``
+     - 4
+     - cap on iterative-improvement rounds
+   * - ``rescore_count``
+     - 200
+     - candidates rescored exactly in each round
+   * - ``lockup_high``, ``lockup_low``
+     - ``DHLx1_ASAP7_75t_R``, ``DLLx1_ASAP7_75t_R``
+     - lockup latch masters
+   * - ``threads``
+     - 8
+     - threads for timing and routing
+
+Inputs and their checks
+-----------------------
+
+Every input is read and checked before the first edit. Each failure below
+stops the run with exit status 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - failure
+     - message names
+   * - a settings key unknown, missing or malformed
+     - the key
+   * - a file missing or unreadable
+     - the path
+   * - a flop master with no scan equivalent in the Liberty files
+     - the master and one instance
+   * - a cell function that cannot be parsed
+     - the master and pin
+   * - a clock pin reached by no clock of a mode's SDC, or a register
+       unclocked in any mode
+     - the mode and the register
+   * - a clock in ``capture_order`` or ``scan_clock`` missing from the SDC
+     - the clock
+   * - more chains than scan flops, or a missing ``scan_in``/``scan_out`` bit
+     - the counts or the port
+   * - a netlist that differs from the database (cell, master or connection)
+     - the first differing instance
+   * - a SCANDEF that names an instance or pin missing from the database, or
+       whose chains do not match the traced connections
+     - the chain and element
+
+Timing modes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - mode
+     - case values
+     - what is timed
+   * - functional
+     - ``scan_en`` 0, ``test_mode`` 0
+     - every functional path at its own clock period
+   * - shift
+     - ``scan_en`` 1, ``test_mode`` 1
+     - every clock at one shift period, timed together; scan paths (SI pins,
+       lockup latches, ``scan_in`` and ``scan_out``) only, since D pins of scan
+       flops are not captured in shift
+   * - capture
+     - ``scan_en`` 0, ``test_mode`` 1
+     - every clock at one capture period, timed together; hold on every path
+       that ends at a flop, TP-FF paths included
+
+The tool puts the shift case value on the SE pins of scan flops, not on the
+``scan_en`` port. An ICGx1 whose SE is held at 1 passes no edge in OpenSTA,
+and its registers would otherwise go untimed in the tool while signoff times
+them. The run stops if any register is unclocked in any mode.
+
+Slack of a site is the worst of functional setup at the slow corner,
+functional hold at both corners, capture hold at both corners and shift hold
+at both corners, each with placement parasitics and a 5% derate.
+
+Logic BIST
+----------
+
+The block's pattern generator and compactor sit outside the block. The same
+model is implemented in RTL (``tests/cases/lbist``) and in the fault simulator,
+and both must give the same signature.
+
+Pattern generator
+   A 32-bit Galois LFSR ``P`` with characteristic polynomial
+   x\ :sup:`32` + x\ :sup:`22` + x\ :sup:`2` + x + 1 and seed ``32'h0000_0001``.
+   One step is ``P = (P >> 1) ^ (P[0] ? 32'h8020_0003 : 0)``; the period is
+   2\ :sup:`32` - 1.
+
+Phase shifter
+   Chain ``i`` receives ``P[i % 32] ^ P[(i + 7) % 32] ^ P[(i + 19) % 32]``.
+
+Compactor
+   A 32-bit MISR ``M`` with the same polynomial and reset value 0. One step is
+   ``M = ((M >> 1) ^ (M[0] ? 32'h8020_0003 : 0)) ^ O``, where bit ``j`` of
+   ``O`` is the XOR of ``scan_out[i]`` over every chain ``i`` with
+   ``i % 32 == j``.
+
+Held inputs
+   ``test_mode`` is 1 throughout. Inputs in the ``held`` setting keep their
+   values, and every other non-clock input except ``scan_in`` is 0. Outputs
+   other than ``scan_out`` are not observed.
+
+SRAM macros
+   Read data of a macro is unknown. The block gates it to 0 while
+   ``test_mode`` is 1, so in the good machine no unknown reaches a flop. A
+   flop that can capture an unknown is an error of the fault simulator, and a
+   test point that would let one through is refused by the tool.
+
+Sequence
+   Let ``L`` be the length of the longest chain. Pattern ``p`` for ``p`` from
+   0 to 32,767 is ``L`` shift cycles followed by one capture.
+
+   In a shift cycle ``scan_en`` is 1 and every clock pulses once, all in
+   phase. The MISR absorbs the current ``scan_out`` values, every chain
+   shifts by one stage with its ``scan_in`` bit taken from the phase shifter,
+   and then ``P`` and ``M`` step. The MISR is held during the shift cycles of
+   pattern 0, since the chains then hold unknown values.
+
+   In a capture ``scan_en`` is 0 and the clocks pulse once each, in the order
+   of ``capture_order``. A pulse is a rising edge followed by a falling edge,
+   so the rising-edge flops of a clock capture before its falling-edge flops,
+   and a flop sees every value captured earlier in the sequence. A flop
+   behind an ICGx1 captures only if the gate's enable (ENA or SE) is 1 when
+   its clock's rising edge arrives.
+
+   After the last capture, ``L`` more shift cycles unload the chains with the
+   MISR running. The signature is ``M`` after them.
+
+A lockup latch is transparent for the shifted bit and adds no stage. A chain
+of length ``L - 1`` passes one bit from the phase shifter straight through to
+``scan_out`` in each unload.
+
+Chain ends
+   The ``scan_clock`` rising edge launches ``scan_in`` and samples
+   ``scan_out``. The first element of a chain is treated as a receiver from a
+   rising-edge flop of ``scan_clock``, and the last as a launcher into one,
+   so the lockup rules of `Stitching`_ apply at both ends. The shift SDC
+   constrains ``scan_in`` and ``scan_out`` against ``scan_clock`` with setup
+   and hold.
+
+Faults and fault classes
+------------------------
+
+Faults are stuck-at-0 and stuck-at-1 on every pin of every standard-cell
+instance and on every primary port, collapsed by equivalence. An input fault
+at the controlling value of an AND, NAND, OR or NOR and the corresponding
+output fault form one class, as do the input and output faults of an
+inverter or buffer, and the faults of a net with one load. Fill, tap and
+decap cells carry no faults.
+
+A fault is detected when any ``scan_out`` bit of any unload differs from the
+good machine and is known in both. Aliasing in the MISR is not modelled.
+
+Every fault that is not detected is given exactly one class, the first that
+applies in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - class
+     - fault
+   * - ``clock``
+     - on a clock pin or a net of the clock network (clock ports, clock
+       buffers and ICG outputs); not simulated
+   * - ``held``
+     - on a net held constant in logic BIST by the held inputs, at its
+       constant value
+   * - ``macro``
+     - on a net held constant by the test-mode gating of macro read data, at
+       its constant value
+   * - ``tied``
+     - on a net held constant by tie cells alone, at its constant value
+   * - ``unobserved``
+     - on a net with no structural path to a flop's D, SI or SE pin or an
+       ICG enable
+   * - ``macro_input``
+     - as ``unobserved``, where the net reaches at least one macro input
+   * - ``blocked``
+     - excitable, but every path to a flop is blocked by constant side inputs
+   * - ``resistant``
+     - none of the above: random-pattern resistant, the target of test points
+
+Faults on the scan path (SI and SE pins, lockup latches and the nets between
+chain elements) are simulated through shift, not assumed detected. Their
+class is ``scan`` in the per-fault table.
+
+Fault simulator
+---------------
+
+``fsim`` is a C++17 program built with CMake in ``fsim/``. It reads the final
+Verilog netlist and the Liberty files, traces the chains from ``scan_in``
+through SI pins itself, compares them with a SCANDEF where one is given, and
+simulates the logic BIST above.
+
+.. code-block:: none
+
+   fsim -netlist FILE.v -liberty FILE.lib[.gz]... -top NAME -settings FILE
+        [-scandef FILE] [-patterns N] [-faults all|N] [-fault_seed S]
+        [-threads N] [-unload_patterns K] -out DIR
+
+``-settings`` is the tool's settings file; the simulator reads only
+``chains``, ``scan_in``, ``scan_out``, ``scan_enable``, ``test_mode``,
+``scan_clock``, ``capture_order`` and ``held`` from it. ``-faults N`` simulates
+a sample of N collapsed faults drawn with seed S (default 1); CI uses at least
+20,000. Exit status follows the tool's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file in ``DIR``
+     - content
+   * - ``summary.txt``
+     - ``key value`` lines: ``faults_total``, ``faults_simulated``,
+       ``detected``, ``undetected``, ``undetected_<class>`` for each class,
+       ``coverage``, ``signature`` (8 hex digits), ``patterns``, ``chains``,
+       ``longest_chain``, ``seconds``
+   * - ``faults.tsv``
+     - one row a simulated fault: ``id``, ``instance``, ``pin``, ``stuck``
+       (0 or 1), ``class``, ``status`` (``DT`` or ``UD``), ``pattern`` (the
+       first detecting pattern, or -1)
+   * - ``chains.tsv``
+     - one row an element: ``chain``, ``position`` (0 next to ``scan_in``),
+       ``instance``, ``kind`` (``flop`` or ``latch``), ``clock``, ``edge``,
+       ``inverting`` (1 where the stage inverts)
+   * - ``unload.txt``
+     - for patterns 0 to K-1 and each chain, the ``scan_out`` bits of that
+       pattern's unload in shift order, as ``p chain bits``
+   * - ``signature.txt``
+     - the good-machine signature, 8 hex digits
+
+Selection rules
+---------------
+
+Testability is computed by COP in the logic-BIST view of `Logic BIST`_. The
+cost is the expected number of faults left undetected after ``patterns``
+patterns, and candidates are scored, rescored and exchanged as in "Low
+Overhead Test Point Insertion for Scan-Based BIST" (Nakao et al.), sections 3
+and 4. The budget is ``floor(F / tpff_ratio)`` TP-FFs, where ``F`` is the
+number of functional scan flops of the input database.
+
+Control points share a TP-FF only where their fan-out cones do not meet. Two
+1-control points on the inputs of one AND gate, driven by one TP-FF, could
+never set one input to 0 and the other to 1, which is exactly what detects
+the gate's input faults. Observation points share a TP-FF through an XOR,
+NAND or NOR compactor.
+
+A controlling TP-FF takes the clock and edge that capture last among the
+flops of its cone, and an observing TP-FF the clock and edge of the flops that
+the observed logic feeds. Points that share a TP-FF are in one clock domain.
+
+Every control input is at the gate's non-controlling value while
+``test_mode`` is 0. OR-type and NOR-type points take
+AND2(``test_mode``, TP-FF), and AND-type and NAND-type points take
+NAND2(``test_mode``, TP-FF), so the functional logic is unchanged.
+
+Stitching
+---------
+
+Every functional scan flop and every TP-FF goes into exactly ``chains``
+chains whose lengths differ by at most one. Flops are grouped by clock and
+edge into segments. Falling-edge segments come first and rising-edge
+segments last, and the segments are cut into chains as contiguous slices.
+Inside a segment the order follows placement.
+
+A lockup latch goes at every change of clock between two chain elements,
+clocked by the launching element's clock. It is ``lockup_high`` (DHLx1) where
+both elements capture on the falling edge, and ``lockup_low`` (DLLx1)
+otherwise. At the chain ends `Chain ends`_ applies. A rising-edge head of
+another clock than ``scan_clock`` gets a DLLx1 clocked by ``scan_clock``, and
+a rising-edge tail of another clock gets a DLLx1 clocked by the tail's clock.
+A falling-edge head or tail needs no latch, since half a period separates it
+from the ``scan_clock`` rising edge in both directions.
+
+ASAP7 scan flops have only QN, so every stage inverts. The SI of each
+element is driven by the previous element's QN (or Q of a latch).
+
+SCANDEF
+-------
+
+The tool writes and reads this subset of the DEF SCANCHAINS section.
+
+.. code-block:: none
+
+   VERSION 5.8 ;
+   DIVIDERCHAR "/" ;
+   BUSBITCHARS "[]" ;
+   DESIGN vu ;
+   SCANCHAINS 3 ;
+   - chain0_seg0
+     + PARTITION mem_clk_fall MAXBITS 41
+     + START PIN scan_in[0]
+     + FLOATING r_a ( IN SI ) ( OUT QN ) r_b ( IN SI ) ( OUT QN )
+     + ORDERED r_c ( IN SI ) ( OUT QN ) tpi_lockup_0 ( IN D ) ( OUT Q )
+     + STOP r_d SI ;
+   - chain0_seg1
+     + PARTITION core_clk_rise MAXBITS 41
+     + START tpi_lockup_0 Q
+     + FLOATING r_d ( IN SI ) ( OUT QN ) r_e ( IN SI ) ( OUT QN )
+     + STOP PIN scan_out[0] ;
+   ...
+   END SCANCHAINS
+   END DESIGN
+
+Each physical chain ``i`` is split at its clock and edge changes into DEF
+chains named ``chain<i>_seg<j>``. A PARTITION is named ``<clock>_<edge>``.
+MAXBITS is the length of the longest chain. FLOATING elements may be
+reordered within their DEF chain, or exchanged with elements of another DEF
+chain of the same partition as long as the chain lengths stay within one.
+The last flop of a segment and its lockup latch form an ORDERED pair that
+stays at the segment's end. A segment with no lockup latch at its end lists
+every element as FLOATING.
+
+Change list
+-----------
+
+The change list is a text file with one change a line, each line a Tcl dict.
+Lines starting with ``#`` are comments. The first line is
+``# hahndorf-tpi changes 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - key
+     - value
+   * - ``op``
+     - ``control0``, ``control1``, ``observe``, ``tpff``, ``lockup``
+   * - ``site``
+     - the anchor of the net (below); absent for ``tpff`` and ``lockup``
+   * - ``tpff``
+     - the TP-FF instance name
+   * - ``cells``
+     - list of ``{name master}`` pairs created or replaced by the change
+   * - ``clock``, ``edge``
+     - for ``tpff`` and ``lockup``
+
+An anchor uses only names that survive synthesis: register instances, ports
+and nets marked keep in the RTL. It is a dict:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - key
+     - value
+   * - ``support``
+     - sorted registers and ports of the net's combinational fan-in support
+   * - ``fanout``
+     - sorted registers and ports in the net's combinational fan-out
+   * - ``states``
+     - list of support assignments, each a hex string over ``support`` in
+       order: 64 from a fixed seed, then states that set the net to 0 and
+       to 1 as found by the tool
+   * - ``values``
+     - the net's value under each state, as a string of 0 and 1
+
+Buffers and inverters are looked through, so a net and its buffered copies
+have one anchor; an inverted copy is the same anchor with ``values``
+complemented and is not a separate match. ``replay`` applies a change only
+where exactly one net of the new netlist has the same ``support`` and
+``fanout`` and reproduces ``values`` under every state, and the site is
+still eligible. A state that sets the site to 0 and one that sets it to 1
+make a net that is constant under random states distinguishable.
+
+Report
+------
+
+The report is a text file of sections, each opening with a line
+``== NAME ==`` and holding tab-separated rows under a header row. Every
+section is present in every report, with no rows where there is nothing to
+list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - section
+     - rows
+   * - ``settings``
+     - every setting and its value
+   * - ``inputs``
+     - each input file with its size and MD5
+   * - ``budget``
+     - functional scan flops, TP-FF budget, TP-FFs used, points by kind
+   * - ``points``
+     - ``site``, ``kind``, ``tpff``, ``cell``, ``gain`` (estimated)
+   * - ``refused``
+     - ``site``, ``kind``, ``reason`` (code below), ``detail``
+   * - ``untestable``
+     - ``class``, ``faults`` (the tool's estimate, by fault class)
+   * - ``chains``
+     - ``chain``, ``length``, ``partitions``, ``latches``
+   * - ``slack``
+     - ``mode``, ``corner``, ``check``, ``before``, ``after`` (ps)
+   * - ``estimate``
+     - the tool's estimated undetected faults before and after, labelled as
+       its estimate
+   * - ``runtime``
+     - ``step``, ``seconds``
+
+.. list-table:: Reason codes
+   :header-rows: 1
+   :widths: 16 84
+
+   * - code
+     - candidate refused because its net
+   * - ``CLOCK``
+     - is a clock or lies on the clock network
+   * - ``SCAN``
+     - is a scan path
+   * - ``SYNC``
+     - is a synchroniser stage or a clock-domain crossing
+   * - ``DONTTOUCH``
+     - is dont_touch or driven by a dont_touch cell
+   * - ``MACRO``
+     - lies inside a macro's own pins
+   * - ``TESTCTL``
+     - is on the ``test_mode`` or ``scan_enable`` distribution or on a gate
+       that blocks macro read data in test mode
+   * - ``UNKNOWN``
+     - could carry an unknown from a macro to a TP-FF
+   * - ``NOGAIN``
+     - gains nothing under the cost function
+   * - ``SLACK``
+     - has too little slack in some mode or corner
+   * - ``BUDGET``
+     - falls outside the TP-FF budget
+   * - ``LEGAL``
+     - could not be placed within ``max_displacement_um``, or missed its
+       margin after legalisation
+
+Margins
+-------
+
+The margins are derived from the frozen baseline of the vector unit and
+recorded with its run.
+
+Placement-to-route setup margin
+   For every functional endpoint of the baseline, the slow-corner setup
+   slack at placement is compared with the routed slack. The margin is the
+   95th percentile of the slack lost between them, over endpoints within
+   100 ps of the worst, rounded up to 5 ps.
+
+Shift-hold margin
+   The same comparison of fast-corner shift hold between the placed and the
+   routed baseline, at the 99th percentile.
+
+Noise allowance
+   Five or more stock runs perturbed at placement give a standard deviation
+   ``s`` of each compared figure. A figure is worse than the baseline only
+   where it is worse by more than ``2.33 s``, a one-sided false-fail rate of
+   1% for each figure and about 4% over the four figures compared.
+
+.. include:: spec/blocks.rst
