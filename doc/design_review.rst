@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had only the requirements and the
+plan, each working concrete cases through it. Every case that held is listed
+below with its fix and the test or run that covers it. A row whose covering
+test or run does not exist yet, or fails, says so in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A BUFx2 replaced by AND2(a, c) with c = AND2(test_mode, TP-FF) is
+       stuck at 0 in functional mode, and an INVx1 made NAND2 is stuck at 1.
+     - high
+     - AND-type and NAND-type points take NAND2(test_mode, TP-FF), which is 1
+       while test_mode is 0. A TP-FF has one gate for each polarity.
+     - STATUS-R1
+   * - R2
+     - scan_en held at 1 reaches the SE pin of every ICGx1, OpenSTA passes no
+       edge through the gate, and the gated registers go untimed in the
+       tool's shift mode while signoff times them.
+     - high
+     - The tool's shift session holds SE of the scan flops, not the port, and
+       stops on any unclocked register.
+     - STATUS-R2
+   * - R3
+     - A falling-edge flop fed by a rising-edge flop of the same clock
+       captures that flop's new value, not a shifted-in random bit, so COP's
+       pseudo-input probability of 0.5 is wrong.
+     - high
+     - Later-capturing flops take the controllability of the earlier flops'
+       D nets. A controlling TP-FF takes the clock and edge that capture last
+       in its cone.
+     - STATUS-R3
+   * - R4
+     - With SE held at 1, the D-pin hold checks of scan flops stay enabled,
+       and timing every clock together exposes the cfg_clk to core_clk
+       synchroniser inputs that were never repaired for hold.
+     - high
+     - The shift SDC removes the D-pin checks of scan flops with a commented
+       exception, and every scan path stays timed across clocks.
+     - STATUS-R4
+   * - R5
+     - A register behind a clock gate whose enable is 1 one capture in 32 is
+       observed one time in 32, while COP counts it as always observed.
+     - high
+     - Observability at a gated flop is scaled by the enable's
+       1-probability. An enable may take a test-mode 1-control point. The
+       fault simulator models ICGx1 as a cell.
+     - STATUS-R5
+   * - R6
+     - A core_clk rising flop followed by a cfg_clk falling flop with a
+       DHLx1 between them: the latch is open when the launcher changes, so
+       the receiver takes the new bit and one bit is lost.
+     - high
+     - Falling-edge segments precede rising ones, placement order applies
+       inside a segment only, and the latch is DHLx1 only between two
+       falling-edge flops.
+     - STATUS-R6
+   * - R7
+     - After a netlist drop Yosys renumbers gates and nets, so anchors built
+       on generated names almost never resolve.
+     - high
+     - Anchors use register, port and kept-wire names of the support and
+       fan-out and a functional signature, and a change applies only where
+       exactly one net matches.
+     - STATUS-R7
+   * - R8
+     - An INVx1 (0.162 um) replaced by a NAND2 (0.216 um or wider) overlaps
+       its neighbour at 65% utilisation, and after routing the fillers leave
+       no free site for an edit.
+     - high
+     - Replaced cells are legalised with bounded displacement and moved
+       neighbours are timed again. The route-stage reorder removes and
+       restores the fillers around its edits.
+     - STATUS-R8
+   * - R9
+     - Twelve banks gated to zero leave about 3,900 faults on read-data and
+       macro-input nets that the refusal rules would put beyond any point.
+     - high
+     - Nets that feed only macro inputs are eligible for observation and nets
+       constant in test mode for control. The baseline's undetected faults
+       are split by class before selection.
+     - STATUS-R9
+   * - R10
+     - Three OR_SEED runs only perturb detailed routing, and comparing a
+       harmless change against their range fails one of four figures in
+       about 38% of trials.
+     - medium
+     - Five or more runs perturbed at placement, and an allowance of 2.33
+       standard deviations for each figure, fixed before the first tool run.
+     - STATUS-R10
+   * - R11
+     - With a baseline undetected rate of 5 to 8% and a true ratio of 0.48,
+       two samples of 20,000 faults pass a 95% bound in about a quarter of
+       draws.
+     - medium
+     - Every collapsed fault of both full-size netlists is simulated.
+       Sampling is kept for CI.
+     - STATUS-R11
+   * - R12
+     - Three stock runs and the tool's path on the full vector unit take
+       about 4.8 hours, more than fits with the rest of the work.
+     - medium
+     - At most two full-size flows at once, noise runs from the saved
+       floorplan, and release runs started early.
+     - STATUS-R12
+   * - R13
+     - An ECO detailed route at 45,000 cells and rescoring rounds in Tcl can
+       take the tool over its 30 minutes.
+     - medium
+     - Shares of 15, 5 and 10 minutes for the three steps, capped exchange
+       rounds and rescoring, and the ECO route reported apart.
+     - STATUS-R13
+   * - R14
+     - In BIST capture (scan_en 0, test_mode 1) a TP-FF that controls a
+       gate in front of a flop of the same clock can race it, when the
+       flop's clock arrives after the new TP-FF value. Functional mode
+       blocks the path at the control gate and shift mode removes the D
+       checks, so no mode times it.
+     - high
+     - A capture mode (scan_en 0, test_mode 1, all clocks together) is timed
+       in the tool's slack, in the flow and in signoff, at both corners.
+     - STATUS-R14
+   * - R15
+     - Two 1-control points on the inputs of one AND gate driven by one
+       TP-FF can never set one input to 0 and the other to 1, so the gate's
+       input faults stay undetected while COP reports them easy.
+     - high
+     - Control points share a TP-FF only where their fan-out cones do not
+       meet.
+     - STATUS-R15
+   * - R16
+     - Shift hold checked at the fast corner alone misses a scan path whose
+       clock buffers slow down more than its data path at the slow corner.
+     - high
+     - Shift hold is checked at both corners with the 5% derate in
+       selection, in both reorder steps and in the sign-off bar.
+     - STATUS-R16
+   * - R17
+     - Anchors whose signature is taken over random states alone are all
+       zero for a net behind a wide comparator, so two different nets match
+       and a changed net looks unchanged. A net and its buffered copy also
+       match each other.
+     - high
+     - Each anchor carries states found to set the site to 0 and to 1,
+       buffers are looked through, and the fan-out registers are part of
+       the anchor.
+     - STATUS-R17
+   * - R18
+     - An observation point on SRAM read data, or a control point that opens
+       the read-data gating, lets unknown memory contents reach the
+       signature, while two-state simulation with stubbed SRAMs passes.
+     - high
+     - Macro outputs are unknown in the tool and in the fault simulator.
+       Points that could pass an unknown are refused, as are control points
+       on the test_mode and scan_en distribution and on the gating nets.
+     - STATUS-R18
+   * - R19
+     - The plan leaves the clock and edge at scan_in and scan_out open, so a
+       chain that starts with a rising flop of a later clock captures the
+       next generator bit.
+     - high
+     - The scan_clock rising edge launches scan_in and samples scan_out, the
+       chain ends follow the lockup rules, and the shift SDC times both
+       ports with hold.
+     - STATUS-R19
+   * - R20
+     - Chains hold unknown values before the first load, and a compactor
+       that runs during that load takes them into the signature.
+     - medium
+     - The compactor is held during the first pattern's load.
+     - STATUS-R20
