@@ -1,0 +1,13 @@
+module bad_cell (clk, scan_en, test_mode, scan_in, scan_out);
+  input clk;
+  input scan_en;
+  input test_mode;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  wire q0;
+  wire q0_n;
+
+  SDFHx1_ASAP7_75t_R r0 (.CLK(clk), .D(scan_out[0]), .SE(scan_en), .SI(scan_in[0]), .QN(q0));
+  NOTACELLx1_ASAP7_75t_R u_bad (.A(q0), .Y(q0_n));
+  SDFHx1_ASAP7_75t_R r1 (.CLK(clk), .D(q0_n), .SE(scan_en), .SI(q0), .QN(scan_out[0]));
+endmodule

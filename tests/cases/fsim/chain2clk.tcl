@@ -1,0 +1,4 @@
+set design chain2clk
+set chains 2
+set scan_clock clkA
+set capture_order {clkA clkB}

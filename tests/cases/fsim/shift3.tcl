@@ -1,0 +1,9 @@
+set design shift3
+set chains 2
+set scan_in scan_in
+set scan_out scan_out
+set scan_enable scan_en
+set test_mode test_mode
+set scan_clock clk
+set capture_order {clk}
+set held {}
