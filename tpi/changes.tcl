@@ -1,0 +1,304 @@
+namespace eval tpi::changes {
+  variable anchors {}
+  variable compiled
+  array set compiled {}
+  variable state_count 64
+  variable mask [expr {(1 << 64) - 1}]
+}
+
+# Liberty functions become Tcl bit-wise expressions over 64 states at once.
+proc tpi::changes::compile {master pin} {
+  variable compiled
+  set key $master/$pin
+  if {[info exists compiled($key)]} { return $compiled($key) }
+  set port [get_lib_pins -quiet */$master/$pin]
+  if {$port eq ""} { error "no Liberty pin $master/$pin" }
+  set function [[lindex $port 0] function]
+  if {$function eq ""} { error "no Liberty function on $master/$pin" }
+  set tokens [regexp -all -inline {[A-Za-z_][A-Za-z0-9_\[\]]*|[!*+^()&|']|[01]} $function]
+  set out {}
+  set inputs {}
+  set previous ""
+  foreach token $tokens {
+    set operand [regexp {^[A-Za-z_(01]} $token]
+    # juxtaposition of operands is an AND in Liberty
+    if {$operand && ($previous eq ")" || [regexp {^[A-Za-z_01]} $previous] || $previous eq "'")} {
+      append out " & "
+    }
+    switch -- $token {
+      ! { append out "~" }
+      * - & { append out " & " }
+      + - | { append out " | " }
+      ^ { append out " ^ " }
+      ( - ) { append out $token }
+      ' { error "postfix complement in $master/$pin is not supported" }
+      0 { append out 0 }
+      1 { append out "\$mask" }
+      default {
+        append out "%$token%"
+        if {$token ni $inputs} { lappend inputs $token }
+      }
+    }
+    set previous $token
+  }
+  set compiled($key) [list "(($out) & \$mask)" $inputs]
+  return $compiled($key)
+}
+
+proc tpi::changes::evaluate {template values mask} {
+  set text [string map $values $template]
+  return [expr $text]
+}
+
+proc tpi::changes::is_through {inst} {
+  return [regexp {^(BUF|HB|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc tpi::changes::register_kind {inst} {
+  return [expr {[tpi::stitch::kind_of $inst] in {flop latch icg macro}}]
+}
+
+# Walks back through buffers and inverters to the net that all copies share.
+proc tpi::changes::root {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [tpi::edit::driver $net]
+    if {$driver eq "NULL"} { break }
+    set inst [$driver getInst]
+    if {![is_through $inst]} { break }
+    set input [tpi::stitch::input_net $inst]
+    if {$input eq "NULL"} { break }
+    if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} { set inverted [expr {!$inverted}] }
+    set net $input
+  }
+  return [list $net $inverted]
+}
+
+# Combinational cone of a net: gates in evaluation order and the support
+# variables, each {name net polarity} where polarity 1 means the net carries
+# the complement of the register state (a QN pin).
+proc tpi::changes::cone {net} {
+  set gates {}
+  set support {}
+  set seen [dict create]
+  set stack [list [list $net 0]]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] current expanded
+    set stack [lrange $stack 0 end-1]
+    set id [$current getId]
+    if {$expanded} {
+      lappend gates $current
+      continue
+    }
+    if {[dict exists $seen $id]} { continue }
+    dict set seen $id 1
+    set driver [tpi::edit::driver $current]
+    if {$driver eq "NULL"} {
+      set port [tpi::edit::driver_port $current]
+      if {$port ne "NULL"} {
+        lappend support [list [$port getName] $current 0]
+      } else {
+        lappend support [list "net:[$current getName]" $current 0]
+      }
+      continue
+    }
+    set inst [$driver getInst]
+    set pin [[$driver getMTerm] getName]
+    if {[register_kind $inst]} {
+      set name [$inst getName]
+      set polarity [expr {[string match QN* $pin] ? 1 : 0}]
+      if {[tpi::stitch::kind_of $inst] eq "macro"} {
+        set name $name/$pin
+        set polarity 0
+      }
+      lappend support [list $name $current $polarity]
+      continue
+    }
+    lappend stack [list $current 1]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend stack [list [$iterm getNet] 0]
+      }
+    }
+  }
+  return [list gates $gates support [lsort -unique -index 0 $support]]
+}
+
+proc tpi::changes::fanout {net} {
+  set result {}
+  set seen [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set current [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$current getId]]} { continue }
+    dict set seen [$current getId] 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} { lappend result [$bterm getName] }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[register_kind $inst]} {
+        lappend result [$inst getName]
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  return [lsort -unique $result]
+}
+
+# fixed-seed generator (xorshift64*)
+proc tpi::changes::random_words {count seed} {
+  set mask [expr {(1 << 64) - 1}]
+  set state $seed
+  set words {}
+  for {set index 0} {$index < $count} {incr index} {
+    set state [expr {$state ^ ($state >> 12)}]
+    set state [expr {($state ^ ($state << 25)) & $mask}]
+    set state [expr {$state ^ ($state >> 27)}]
+    lappend words [expr {($state * 2685821657736338717) & $mask}]
+  }
+  return $words
+}
+
+# Values of the root net for 64 states given one 64-bit word per support variable.
+proc tpi::changes::simulate {cone words} {
+  variable mask
+  set value [dict create]
+  foreach variable [dict get $cone support] word $words {
+    lassign $variable name net polarity
+    if {$polarity} { set word [expr {~$word & $mask}] }
+    dict set value [$net getId] $word
+  }
+  foreach net [dict get $cone gates] {
+    set driver [tpi::edit::driver $net]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lassign [compile $master [[$driver getMTerm] getName]] template inputs
+    set map [list]
+    foreach pin $inputs {
+      set input [tpi::edit::pin_net $inst $pin]
+      set word 0
+      if {$input ne "NULL" && [dict exists $value [$input getId]]} { set word [dict get $value [$input getId]] }
+      lappend map "%$pin%" $word
+    }
+    dict set value [$net getId] [evaluate $template $map $mask]
+  }
+  return $value
+}
+
+proc tpi::changes::state_hex {words bit} {
+  set number 0
+  set position 0
+  foreach word $words {
+    if {($word >> $bit) & 1} { set number [expr {$number | (1 << $position)}] }
+    incr position
+  }
+  set digits [expr {max(1, ([llength $words] + 3) / 4)}]
+  return [format %0${digits}llx $number]
+}
+
+# Biased words for the search of a state that sets the net to a value: all
+# zeros and all ones first (they satisfy equality comparators), then sparse
+# and dense random words.
+proc tpi::changes::biased_words {count round} {
+  variable mask
+  switch -- $round {
+    0 { return [lrepeat $count 0] }
+    1 { return [lrepeat $count $mask] }
+  }
+  set words [random_words [expr {$count * 3}] [expr {0x9E3779B97F4A7C15 + $round}]]
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lrange $words [expr {3 * $index}] [expr {3 * $index + 2}]] a b c
+    switch -- [expr {$round % 4}] {
+      0 { lappend result [expr {$a & $b & $c}] }
+      1 { lappend result [expr {$a | $b | $c}] }
+      2 { lappend result [expr {$a & $b}] }
+      3 { lappend result [expr {$a | $b}] }
+    }
+  }
+  return $result
+}
+
+proc tpi::changes::anchor {net_name} {
+  variable mask
+  set net [tpi::edit::find_net $net_name]
+  lassign [root $net] root inverted
+  set cone [cone $root]
+  set support [dict get $cone support]
+  set count [llength $support]
+  set words [random_words $count 0x2545F4914F6CDD1D]
+  set values [dict get [simulate $cone $words] [$root getId]]
+  if {$inverted} { set values [expr {~$values & $mask}] }
+
+  set states {}
+  set bits ""
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend states [state_hex $words $bit]
+    append bits [expr {($values >> $bit) & 1}]
+  }
+  foreach target {0 1} {
+    set found ""
+    for {set round 0} {$round < 24 && $found eq ""} {incr round} {
+      set trial [expr {$round == 0 ? $words : [biased_words $count [expr {$round - 1}]]}]
+      set result [dict get [simulate $cone $trial] [$root getId]]
+      if {$inverted} { set result [expr {~$result & $mask}] }
+      if {$target == 0} { set result [expr {~$result & $mask}] }
+      if {$result != 0} {
+        for {set bit 0} {!(($result >> $bit) & 1)} {incr bit} {}
+        set found [state_hex $trial $bit]
+      }
+    }
+    if {$found ne ""} {
+      lappend states $found
+      append bits $target
+    }
+  }
+  return [dict create support [lmap variable $support { lindex $variable 0 }] \
+    fanout [fanout $root] states $states values $bits]
+}
+
+proc tpi::changes::capture {selection} {
+  variable anchors
+  set anchors {}
+  foreach point [dict get $selection points] {
+    set net [dict get $point net]
+    if {![dict exists $anchors $net]} {
+      dict set anchors $net [anchor $net]
+    }
+  }
+}
+
+proc tpi::changes::write {path inserted chains} {
+  variable anchors
+  set handle [open $path w]
+  puts $handle "# hahndorf-tpi changes 1"
+  set ops {c0 control0 c1 control1 obs observe}
+  set tpffs [expr {[info exists ::tpi::insert::tpff_cells] ? $::tpi::insert::tpff_cells : {}}]
+  foreach name [dict keys $tpffs] {
+    set record [dict get $tpffs $name]
+    puts $handle [list op tpff tpff $name cells [dict get $record cells] \
+      clock [dict get $record clock] edge [dict get $record edge]]
+  }
+  foreach point $inserted {
+    set net [dict get $point net]
+    set site [expr {[dict exists $anchors $net] ? [dict get $anchors $net] : {}}]
+    puts $handle [list op [dict get $ops [dict get $point kind]] site $site \
+      tpff [dict get $point tpff] cells [dict get $point cells]]
+  }
+  set masters {}
+  foreach chain $chains {
+    foreach element [dict get $chain elements] {
+      lassign $element inst kind clock edge
+      if {$kind ne "latch"} { continue }
+      set master [[[tpi::edit::block] findInst $inst] getMaster]
+      puts $handle [list op lockup cells [list [list $inst [$master getName]]] clock $clock edge $edge]
+    }
+  }
+  close $handle
+}

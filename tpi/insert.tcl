@@ -1,0 +1,916 @@
+namespace eval tpi::edit {
+  variable counters
+  array set counters {}
+  variable rows {}
+  variable occupied
+  array set occupied {}
+}
+
+namespace eval tpi::insert {
+  variable refused {}
+  variable groups {}
+  variable undo
+  array set undo {}
+  variable site_gate
+  array set site_gate {}
+}
+
+# object names
+
+proc tpi::edit::block {} {
+  return [ord::get_db_block]
+}
+
+proc tpi::edit::next_name {prefix} {
+  variable counters
+  if {![info exists counters($prefix)]} {
+    set highest -1
+    foreach inst [[block] getInsts] {
+      if {[regexp "^${prefix}_(\[0-9\]+)\$" [$inst getName] -> number] && $number > $highest} {
+        set highest $number
+      }
+    }
+    foreach net [[block] getNets] {
+      if {[regexp "^${prefix}_(\[0-9\]+)\$" [$net getName] -> number] && $number > $highest} {
+        set highest $number
+      }
+    }
+    set counters($prefix) [expr {$highest + 1}]
+  }
+  set name ${prefix}_$counters($prefix)
+  incr counters($prefix)
+  return $name
+}
+
+proc tpi::edit::master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    tpi::input_error "lef: master $name needed for an inserted cell is not in the LEF files"
+  }
+  return $master
+}
+
+proc tpi::edit::have_master {name} {
+  if {[[ord::get_db] findMaster $name] eq "NULL"} { return 0 }
+  return [expr {[get_lib_cells -quiet */$name] ne ""}]
+}
+
+proc tpi::edit::make_inst {name master_name} {
+  set inst [odb::dbInst_create [block] [master $master_name] $name]
+  if {$inst eq "NULL"} { error "cannot create instance $name" }
+  return $inst
+}
+
+proc tpi::edit::make_net {} {
+  return [odb::dbNet_create [block] [next_name tpi_net]]
+}
+
+proc tpi::edit::connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+}
+
+proc tpi::edit::pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { return NULL }
+  return [$iterm getNet]
+}
+
+# flavour and drive
+
+proc tpi::edit::flavour_of {master_name} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> flavour]} { return $flavour }
+  return R
+}
+
+# Faster flavours are used only where their Liberty is loaded, so a run with RVT
+# libraries alone never picks an untimed master.
+proc tpi::edit::pick_master {base flavour} {
+  foreach candidate [dict get {SL {SL L R} L {L R} R {R}} $flavour] {
+    set name ${base}_ASAP7_75t_$candidate
+    if {[have_master $name]} { return $name }
+  }
+  foreach candidate {R L SL} {
+    set name ${base}_ASAP7_75t_$candidate
+    if {[have_master $name]} { return $name }
+  }
+  tpi::input_error "liberty: no master for $base in the Liberty files"
+}
+
+proc tpi::edit::flavour_for_slack {slack margin} {
+  if {$slack < $margin} { return SL }
+  if {$slack < 2 * $margin} { return L }
+  return R
+}
+
+proc tpi::edit::drive_for_fanout {kind fanout} {
+  set table {
+    AND2 {AND2x2 AND2x4 AND2x6}
+    OR2 {OR2x2 OR2x4 OR2x6}
+    NAND2 {NAND2xp5 NAND2x1 NAND2x2}
+    NOR2 {NOR2xp33 NOR2x1 NOR2x2}
+    BUF {BUFx2 BUFx4 BUFx6f}
+  }
+  set sizes [dict get $table $kind]
+  if {$fanout <= 4} { return [lindex $sizes 0] }
+  if {$fanout <= 12} { return [lindex $sizes 1] }
+  return [lindex $sizes 2]
+}
+
+proc tpi::edit::fanout {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+proc tpi::edit::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc tpi::edit::driver_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+  }
+  return NULL
+}
+
+proc tpi::edit::find_net {name} {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} { error "net $name not found in the database" }
+  return $net
+}
+
+# geometry
+
+proc tpi::edit::iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc tpi::edit::bterm_xy {bterm} {
+  lassign [$bterm getFirstPinLocation] ok x y
+  if {!$ok} { return {} }
+  return [list $x $y]
+}
+
+proc tpi::edit::net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { continue }
+    lappend points [iterm_xy $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    set xy [bterm_xy $bterm]
+    if {$xy ne ""} { lappend points $xy }
+  }
+  return $points
+}
+
+proc tpi::edit::centroid {points} {
+  set count [llength $points]
+  if {$count == 0} {
+    set box [[block] getCoreArea]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set sx 0
+  set sy 0
+  foreach xy $points {
+    lassign $xy x y
+    incr sx $x
+    incr sy $y
+  }
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# row occupancy for legalisation
+
+proc tpi::edit::row_index {y} {
+  variable rows
+  set index [lsearch -sorted -integer -index 0 $rows $y]
+  return $index
+}
+
+proc tpi::edit::add_interval {row x1 x2} {
+  variable occupied
+  set list $occupied($row)
+  set position [lsearch -bisect -integer -index 0 $list $x1]
+  set occupied($row) [linsert $list [expr {$position + 1}] [list $x1 $x2]]
+}
+
+proc tpi::edit::remove_interval {row x1 x2} {
+  variable occupied
+  set position [lsearch -exact $occupied($row) [list $x1 $x2]]
+  if {$position >= 0} {
+    set occupied($row) [lreplace $occupied($row) $position $position]
+  }
+}
+
+proc tpi::edit::rows_of_box {y1 y2} {
+  variable rows
+  set result {}
+  set index 0
+  foreach row $rows {
+    lassign $row y x0 site count orient height
+    if {$y < $y2 && $y + $height > $y1} { lappend result $index }
+    incr index
+  }
+  return $result
+}
+
+proc tpi::edit::box_rows {y1 y2} {
+  variable rows
+  variable row_height
+  variable row_base
+  set first [expr {max(0, ($y1 - $row_base) / $row_height)}]
+  set last [expr {min([llength $rows] - 1, ($y2 - 1 - $row_base) / $row_height)}]
+  set result {}
+  for {set index $first} {$index <= $last} {incr index} {
+    lassign [lindex $rows $index] y x0 site count orient height
+    if {$y < $y2 && $y + $height > $y1} { lappend result $index }
+  }
+  if {$result eq "" && $first <= $last} { return [rows_of_box $y1 $y2] }
+  return $result
+}
+
+proc tpi::edit::occupy_box {x1 y1 x2 y2} {
+  foreach row [box_rows $y1 $y2] { add_interval $row $x1 $x2 }
+}
+
+proc tpi::edit::occupy {inst} {
+  set box [$inst getBBox]
+  occupy_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc tpi::edit::release {inst} {
+  set box [$inst getBBox]
+  foreach row [box_rows [$box yMin] [$box yMax]] {
+    remove_interval $row [$box xMin] [$box xMax]
+  }
+}
+
+proc tpi::edit::build_rows {} {
+  variable rows
+  variable occupied
+  variable row_height
+  variable row_base
+  set rows {}
+  array unset occupied
+  foreach row [[block] getRows] {
+    lassign [$row getOrigin] x y
+    set site [$row getSite]
+    lappend rows [list $y $x [$row getSpacing] [$row getSiteCount] [$row getOrient] [$site getHeight]]
+  }
+  # split rows (around macros) keep one entry per origin y with their own spans
+  set rows [lsort -integer -index 0 [lsort -integer -index 1 $rows]]
+  set merged {}
+  foreach row $rows {
+    lassign $row y x0 site count orient height
+    set last [lindex $merged end]
+    if {$last ne "" && [lindex $last 0] == $y} {
+      # a second span on one y: the gap between spans is marked occupied below
+      lappend merged [list $y $x0 $site $count $orient $height]
+    } else {
+      lappend merged $row
+    }
+  }
+  set rows $merged
+  set row_base [lindex $rows 0 0]
+  set row_height [lindex $rows 0 5]
+  for {set index 0} {$index < [llength $rows]} {incr index} {
+    set occupied($index) {}
+  }
+  array set instances {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { continue }
+    set box [$inst getBBox]
+    foreach row [box_rows [$box yMin] [$box yMax]] {
+      lappend instances($row) [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach blockage [[block] getBlockages] {
+    if {[$blockage isSoft]} { continue }
+    set box [$blockage getBBox]
+    foreach row [box_rows [$box yMin] [$box yMax]] {
+      lappend instances($row) [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach row [array names instances] {
+    set occupied($row) [lsort -integer -index 0 $instances($row)]
+  }
+}
+
+# Finds the free span nearest to (x, y) for a cell of the given width, within
+# max_distance (Manhattan, DB units); returns {row x displacement} or {}.
+proc tpi::edit::find_spot {width x y max_distance} {
+  variable rows
+  variable occupied
+  set best {}
+  set best_cost [expr {$max_distance + 1}]
+  set index 0
+  foreach row $rows {
+    lassign $row row_y x0 site count orient height
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy >= $best_cost} { incr index; continue }
+    set row_end [expr {$x0 + $site * $count}]
+    set start $x0
+    foreach interval [concat $occupied($index) [list [list $row_end $row_end]]] {
+      lassign $interval x1 x2
+      set gap_end [expr {min($x1, $row_end)}]
+      if {$gap_end - $start >= $width} {
+        set want [expr {min(max($x, $start), $gap_end - $width)}]
+        set snapped [expr {$x0 + (($want - $x0 + $site / 2) / $site) * $site}]
+        if {$snapped < $start} { incr snapped $site }
+        if {$snapped + $width > $gap_end} { incr snapped -$site }
+        if {$snapped >= $start && $snapped + $width <= $gap_end} {
+          set cost [expr {abs($snapped - $x) + $dy}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $index $snapped $cost]
+          }
+        }
+      }
+      if {$x2 > $start} { set start $x2 }
+      if {$start - $x > $best_cost} { break }
+    }
+    incr index
+  }
+  return $best
+}
+
+proc tpi::edit::place_near {inst x y max_distance} {
+  variable rows
+  set width [[$inst getMaster] getWidth]
+  set spot [find_spot $width $x $y $max_distance]
+  if {$spot eq ""} { return 0 }
+  lassign $spot index left cost
+  lassign [lindex $rows $index] row_y x0 site count orient
+  $inst setOrient $orient
+  $inst setLocation $left $row_y
+  $inst setPlacementStatus PLACED
+  occupy $inst
+  return 1
+}
+
+proc tpi::edit::um {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+# distribution nets of a port: the port net and every net reached through buffers
+
+proc tpi::edit::distribution {port} {
+  set bterm [[block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    tpi::input_error "ports: $port is missing from the database"
+  }
+  set nets [list [$bterm getNet]]
+  set result {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend result $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} { continue }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  return $result
+}
+
+proc tpi::edit::nearest_net {nets x y} {
+  set best [lindex $nets 0]
+  set best_distance -1
+  foreach net $nets {
+    set driver [driver $net]
+    if {$driver ne "NULL"} {
+      set xy [iterm_xy $driver]
+    } else {
+      set xy [bterm_xy [lindex [$net getBTerms] 0]]
+      if {$xy eq ""} { continue }
+    }
+    lassign $xy nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The TP-FF clock is the net of the clock's source, ahead of any gate.
+proc tpi::edit::clock_net {clock} {
+  set object [get_clocks -quiet $clock]
+  if {$object eq ""} { tpi::input_error "sdc_func: clock $clock is not defined" }
+  foreach source [get_property $object sources] {
+    set name [get_full_name $source]
+    set bterm [[block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { return [$bterm getNet] }
+    if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin]} {
+      set inst [[block] findInst $inst_name]
+      if {$inst ne "NULL" && [pin_net $inst $pin] ne "NULL"} { return [pin_net $inst $pin] }
+    }
+  }
+  tpi::input_error "sdc_func: clock $clock has no source net in the database"
+}
+
+# undo records
+
+proc tpi::insert::record {group action} {
+  variable undo
+  lappend undo($group) $action
+}
+
+proc tpi::insert::undo_group {group} {
+  variable undo
+  if {![info exists undo($group)]} { return }
+  foreach action [lreverse $undo($group)] {
+    set block [tpi::edit::block]
+    switch -- [lindex $action 0] {
+      delete_inst {
+        set inst [$block findInst [lindex $action 1]]
+        if {$inst ne "NULL"} {
+          if {[$inst getPlacementStatus] ni {NONE UNPLACED}} { tpi::edit::release $inst }
+          odb::dbInst_destroy $inst
+        }
+      }
+      delete_net {
+        set net [$block findNet [lindex $action 1]]
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      }
+      reconnect {
+        lassign $action - inst_name pin net_name
+        tpi::edit::connect [$block findInst $inst_name] $pin [$block findNet $net_name]
+      }
+      reconnect_port {
+        lassign $action - port net_name
+        set bterm [$block findBTerm $port]
+        $bterm disconnect
+        $bterm connect [$block findNet $net_name]
+      }
+      restore {
+        lassign $action - name master_name x y orient connections
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+          tpi::edit::release $inst
+          odb::dbInst_destroy $inst
+        }
+        set inst [tpi::edit::make_inst $name $master_name]
+        foreach {pin net_name} $connections {
+          tpi::edit::connect $inst $pin [$block findNet $net_name]
+        }
+        if {![tpi::edit::place_near $inst $x $y [expr {10 * [tpi::edit::um 1]}]]} {
+          error "cannot restore $name near its original place"
+        }
+      }
+    }
+  }
+  unset undo($group)
+}
+
+# site edits
+
+proc tpi::insert::replaceable {inst} {
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} { return "" }
+  if {[regexp {^INV(xp33|xp67|x1|x2)_} $master]} { return INV }
+  if {[regexp {^BUF(x2|x3)_} $master]} { return BUF }
+  return ""
+}
+
+# Returns the polarity that the site gate needs on its control input: "or"
+# takes AND2(test_mode, QN), "and" takes NAND2(test_mode, QN).
+proc tpi::insert::site_polarity {net_name kind} {
+  set net [tpi::edit::find_net $net_name]
+  set driver [tpi::edit::driver $net]
+  set type ""
+  if {$driver ne "NULL"} { set type [replaceable [$driver getInst]] }
+  if {$type eq "INV"} {
+    return [expr {$kind eq "c0" ? "or" : "and"}]
+  }
+  return [expr {$kind eq "c0" ? "and" : "or"}]
+}
+
+proc tpi::insert::control_site {group net_name kind control settings} {
+  variable site_gate
+  set block [tpi::edit::block]
+  set net [tpi::edit::find_net $net_name]
+  set slack [dict get [tpi::timing::site_slack $net_name] setup_slow]
+  set flavour [tpi::edit::flavour_for_slack $slack [dict get $settings setup_margin_ps]]
+  set fanout [tpi::edit::fanout $net]
+  set driver [tpi::edit::driver $net]
+  set type ""
+  if {$driver ne "NULL"} { set type [replaceable [$driver getInst]] }
+  set max_distance [tpi::edit::um [dict get $settings max_displacement_um]]
+
+  if {$type ne ""} {
+    set old [$driver getInst]
+    set name [$old getName]
+    set old_master [[$old getMaster] getName]
+    lassign [$old getLocation] x y
+    set orient [$old getOrient]
+    set connections {}
+    foreach iterm [$old getITerms] {
+      if {[$iterm getNet] ne "NULL" && ([$iterm getSigType] ni {POWER GROUND})} {
+        lappend connections [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+      }
+    }
+    set input [tpi::edit::pin_net $old A]
+    set base [expr {$type eq "INV" ? ($kind eq "c0" ? "NOR2" : "NAND2") : ($kind eq "c0" ? "AND2" : "OR2")}]
+    if {[tpi::edit::flavour_of $old_master] eq "L" && $flavour eq "R"} { set flavour L }
+    if {[tpi::edit::flavour_of $old_master] eq "SL"} { set flavour SL }
+    set master [tpi::edit::pick_master [tpi::edit::drive_for_fanout $base $fanout] $flavour]
+    tpi::edit::release $old
+    odb::dbInst_destroy $old
+    record $group [list restore $name $old_master $x $y $orient $connections]
+    set inst [tpi::edit::make_inst $name $master]
+    tpi::edit::connect $inst A $input
+    tpi::edit::connect $inst B $control
+    tpi::edit::connect $inst Y $net
+    if {![tpi::edit::place_near $inst $x $y $max_distance]} {
+      return [list error "no legal site within max_displacement_um of $name"]
+    }
+    set site_gate($net_name) [list $name $master]
+    return [list cells [list [list $name $master]] replaced $name]
+  }
+
+  # inserted gate: the driver moves to a new net so that every load, port
+  # and the net name stay on the controlled side
+  set base [expr {$kind eq "c0" ? "AND2" : "OR2"}]
+  set master [tpi::edit::pick_master [tpi::edit::drive_for_fanout $base $fanout] $flavour]
+  set name [tpi::edit::next_name tpi_ctl]
+  set inst [tpi::edit::make_inst $name $master]
+  record $group [list delete_inst $name]
+  set source [tpi::edit::make_net]
+  record $group [list delete_net [$source getName]]
+  if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} {
+    set driver_inst [$driver getInst]
+    set driver_pin [[$driver getMTerm] getName]
+    record $group [list reconnect [$driver_inst getName] $driver_pin $net_name]
+    tpi::edit::connect $driver_inst $driver_pin $source
+    tpi::edit::connect $inst A $source
+    tpi::edit::connect $inst B $control
+    tpi::edit::connect $inst Y $net
+  } else {
+    # driven by an input port or a dont_touch cell: the loads move instead
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      record $group [list reconnect [$load getName] $pin $net_name]
+      $iterm disconnect
+      $iterm connect $source
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { continue }
+      record $group [list reconnect_port [$bterm getName] $net_name]
+      $bterm disconnect
+      $bterm connect $source
+    }
+    tpi::edit::connect $inst A $net
+    tpi::edit::connect $inst B $control
+    tpi::edit::connect $inst Y $source
+  }
+  lassign [tpi::edit::centroid [concat [tpi::edit::net_points $net] [tpi::edit::net_points $source]]] x y
+  if {![tpi::edit::place_near $inst $x $y [expr {4 * $max_distance}]]} {
+    return [list error "no legal site near the pins of $net_name"]
+  }
+  set site_gate($net_name) [list $name $master]
+  return [list cells [list [list $name $master]]]
+}
+
+proc tpi::insert::observe_tap {group net_name settings} {
+  set net [tpi::edit::find_net $net_name]
+  set slack [dict get [tpi::timing::site_slack $net_name] setup_slow]
+  set margin [dict get $settings setup_margin_ps]
+  if {$slack >= 2 * $margin && [tpi::edit::fanout $net] < 8} {
+    return [list net $net cells {}]
+  }
+  set name [tpi::edit::next_name tpi_buf]
+  set master [tpi::edit::pick_master BUFx2 [tpi::edit::flavour_for_slack $slack $margin]]
+  set inst [tpi::edit::make_inst $name $master]
+  record $group [list delete_inst $name]
+  set tap [tpi::edit::make_net]
+  record $group [list delete_net [$tap getName]]
+  tpi::edit::connect $inst A $net
+  tpi::edit::connect $inst Y $tap
+  lassign [tpi::edit::centroid [tpi::edit::net_points $net]] x y
+  if {![tpi::edit::place_near $inst $x $y [expr {4 * [tpi::edit::um [dict get $settings max_displacement_um]]}]]} {
+    return [list error "no legal site for the tap buffer of $net_name"]
+  }
+  return [list net $tap cells [list [list $name $master]]]
+}
+
+# XOR compactors take a balanced XOR2 tree; NAND and NOR compactors take one
+# gate of up to four inputs, with AND4 or OR4 ahead of it for wider groups.
+proc tpi::insert::compactor {group nets type settings} {
+  set cells {}
+  set max_distance [expr {4 * [tpi::edit::um [dict get $settings max_displacement_um]]}]
+  if {$type ni {xor nand nor}} { set type xor }
+  while {[llength $nets] > 1} {
+    set next {}
+    if {$type eq "xor"} {
+      set width 2
+    } else {
+      set width 4
+    }
+    if {$type ne "xor" && [llength $nets] <= 4} {
+      set base [dict get {nand {2 NAND2xp5 3 NAND3xp33 4 NAND4xp25} nor {2 NOR2xp33 3 NOR3xp33 4 NOR4xp25}} $type]
+      set master_base [dict get $base [llength $nets]]
+      set groups [list $nets]
+      set final 1
+    } else {
+      set groups {}
+      for {set index 0} {$index < [llength $nets]} {incr index $width} {
+        lappend groups [lrange $nets $index [expr {$index + $width - 1}]]
+      }
+      set final 0
+    }
+    foreach inputs $groups {
+      if {[llength $inputs] == 1} {
+        lappend next [lindex $inputs 0]
+        continue
+      }
+      if {$final} {
+        set base $master_base
+      } elseif {$type eq "xor"} {
+        set base XOR2xp5
+      } else {
+        set base [dict get {nand {2 AND2x2 3 AND3x1 4 AND4x1} nor {2 OR2x2 3 OR3x1 4 OR4x1}} $type]
+        set base [dict get $base [llength $inputs]]
+      }
+      set master [tpi::edit::pick_master $base R]
+      set name [tpi::edit::next_name tpi_cmp]
+      set inst [tpi::edit::make_inst $name $master]
+      record $group [list delete_inst $name]
+      set out [tpi::edit::make_net]
+      record $group [list delete_net [$out getName]]
+      set points {}
+      foreach pin {A B C D} net $inputs {
+        if {$net eq ""} { break }
+        tpi::edit::connect $inst $pin $net
+        lappend points {*}[tpi::edit::net_points $net]
+      }
+      tpi::edit::connect $inst Y $out
+      lassign [tpi::edit::centroid $points] x y
+      if {![tpi::edit::place_near $inst $x $y $max_distance]} {
+        return [list error "no legal site for compactor $name"]
+      }
+      lappend cells [list $name $master]
+      lappend next $out
+    }
+    set nets $next
+  }
+  return [list net [lindex $nets 0] cells $cells]
+}
+
+# One TP-FF with its control gates, site gates and compactor.  Returns the
+# inserted points or an error for the whole group.
+proc tpi::insert::build_group {name settings} {
+  variable groups
+  set group [dict get $groups $name]
+  set tpff [dict get $group tpff]
+  set points [dict get $group points]
+  set block [tpi::edit::block]
+  set max_distance [expr {4 * [tpi::edit::um [dict get $settings max_displacement_um]]}]
+
+  set edge [dict get $tpff edge]
+  set master [tpi::edit::pick_master [expr {$edge eq "fall" ? "SDFLx1" : "SDFHx1"}] R]
+  set flop [tpi::edit::make_inst $name $master]
+  record $name [list delete_inst $name]
+  set qn [tpi::edit::make_net]
+  record $name [list delete_net [$qn getName]]
+  tpi::edit::connect $flop QN $qn
+  tpi::edit::connect $flop CLK [tpi::edit::clock_net [dict get $tpff clock]]
+
+  set site_points {}
+  foreach point $points {
+    set net [tpi::edit::find_net [dict get $point net]]
+    lappend site_points {*}[tpi::edit::net_points $net]
+  }
+  lassign [tpi::edit::centroid $site_points] x y
+  if {![tpi::edit::place_near $flop $x $y $max_distance]} {
+    return [list error "no legal site for $name"]
+  }
+  set scan_enable [tpi::edit::nearest_net [tpi::edit::distribution [dict get $settings scan_enable]] $x $y]
+  tpi::edit::connect $flop SE $scan_enable
+  set test_mode [tpi::edit::nearest_net [tpi::edit::distribution [dict get $settings test_mode]] $x $y]
+
+  # one control gate per polarity served
+  set polarities {}
+  foreach point $points {
+    if {[dict get $point kind] ne "obs"} {
+      dict set polarities [dict get $point net] [site_polarity [dict get $point net] [dict get $point kind]]
+    }
+  }
+  set controls {}
+  set tpff_cells [list [list $name $master]]
+  foreach point $points {
+    if {[dict get $point kind] eq "obs"} { continue }
+    set polarity [dict get $polarities [dict get $point net]]
+    if {[dict exists $controls $polarity]} { continue }
+    set gate_master [tpi::edit::pick_master [expr {$polarity eq "or" ? "AND2x2" : "NAND2xp5"}] R]
+    set gate_name [tpi::edit::next_name tpi_ctl]
+    set gate [tpi::edit::make_inst $gate_name $gate_master]
+    record $name [list delete_inst $gate_name]
+    set out [tpi::edit::make_net]
+    record $name [list delete_net [$out getName]]
+    tpi::edit::connect $gate A $test_mode
+    tpi::edit::connect $gate B $qn
+    tpi::edit::connect $gate Y $out
+    set gate_points {}
+    foreach other $points {
+      if {[dict get $other kind] ne "obs" && [dict get $polarities [dict get $other net]] eq $polarity} {
+        lappend gate_points {*}[tpi::edit::net_points [tpi::edit::find_net [dict get $other net]]]
+      }
+    }
+    lassign [tpi::edit::centroid [concat $gate_points [tpi::edit::net_points $qn]]] gx gy
+    if {![tpi::edit::place_near $gate $gx $gy $max_distance]} {
+      return [list error "no legal site for control gate $gate_name"]
+    }
+    dict set controls $polarity $out
+    lappend tpff_cells [list $gate_name $gate_master]
+  }
+
+  set inserted {}
+  set taps {}
+  foreach point $points {
+    set net_name [dict get $point net]
+    set kind [dict get $point kind]
+    if {$kind eq "obs"} {
+      set tap [observe_tap $name $net_name $settings]
+      if {[dict exists $tap error]} { return $tap }
+      lappend taps [dict get $tap net]
+      lappend inserted [list net $net_name kind $kind tpff $name cells [dict get $tap cells]]
+      continue
+    }
+    set control [dict get $controls [dict get $polarities $net_name]]
+    set result [control_site $name $net_name $kind $control $settings]
+    if {[dict exists $result error]} { return $result }
+    lappend inserted [list net $net_name kind $kind tpff $name cells [dict get $result cells]]
+  }
+
+  if {[llength $taps]} {
+    set result [compactor $name $taps [dict get $tpff compactor] $settings]
+    if {[dict exists $result error]} { return $result }
+    lappend tpff_cells {*}[dict get $result cells]
+    tpi::edit::connect $flop D [dict get $result net]
+  } else {
+    # a controlling TP-FF with nothing to observe toggles on its own QN
+    tpi::edit::connect $flop D $qn
+  }
+  return [list inserted $inserted tpff_cells $tpff_cells]
+}
+
+proc tpi::insert::untouchable {net_name kind} {
+  set net [tpi::edit::find_net $net_name]
+  if {[$net isDoNotTouch]} { return "net is dont_touch" }
+  if {$kind eq "obs"} { return "" }
+  set driver [tpi::edit::driver $net]
+  if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      return "driver and load [[$iterm getInst] getName] are dont_touch"
+    }
+  }
+  return ""
+}
+
+proc tpi::insert::point_fails {before after settings} {
+  set margin [dict get $settings setup_margin_ps]
+  set reasons {}
+  if {[dict get $after setup_slow] < $margin} {
+    lappend reasons [format "setup_slow %.1f ps below the %s ps margin" [dict get $after setup_slow] $margin]
+  }
+  foreach check {hold_fast hold_slow capture_hold_fast capture_hold_slow shift_hold_fast shift_hold_slow} {
+    if {![dict exists $after $check]} { continue }
+    set value [dict get $after $check]
+    set old [expr {[dict exists $before $check] ? [dict get $before $check] : 0}]
+    if {$value < 0 && $value < $old} {
+      lappend reasons [format "%s %.1f ps" $check $value]
+    }
+  }
+  return [join $reasons ", "]
+}
+
+proc tpi::insert::run {settings selection} {
+  variable refused
+  variable groups
+  variable undo
+  set refused {}
+  set groups {}
+  array unset undo
+  tpi::edit::build_rows
+
+  set before {}
+  foreach point [dict get $selection points] {
+    set net [dict get $point net]
+    if {![dict exists $before $net]} {
+      dict set before $net [tpi::timing::site_slack $net]
+    }
+  }
+  foreach tpff [dict get $selection tpffs] {
+    set name [dict get $tpff name]
+    set members {}
+    foreach point [dict get $selection points] {
+      if {[dict get $point tpff] ne $name} { continue }
+      set blocked [untouchable [dict get $point net] [dict get $point kind]]
+      if {$blocked ne ""} {
+        lappend refused [list net [dict get $point net] kind [dict get $point kind] \
+          reason DONTTOUCH detail $blocked]
+        continue
+      }
+      lappend members $point
+    }
+    if {[llength $members]} {
+      dict set groups $name [dict create tpff $tpff points $members]
+    }
+  }
+
+  # build every group, then time the sites and rebuild groups that lost a point
+  set results {}
+  set pending [dict keys $groups]
+  for {set round 0} {$round < 3 && [llength $pending]} {incr round} {
+    foreach name $pending {
+      set result [build_group $name $settings]
+      if {[dict exists $result error]} {
+        undo_group $name
+        foreach point [dict get $groups $name points] {
+          lappend refused [list net [dict get $point net] kind [dict get $point kind] \
+            reason LEGAL detail [dict get $result error]]
+        }
+        dict unset groups $name
+        continue
+      }
+      dict set results $name $result
+    }
+    estimate_parasitics -placement
+    set pending {}
+    foreach name [dict keys $results] {
+      set keep {}
+      set dropped 0
+      foreach point [dict get $groups $name points] {
+        set net [dict get $point net]
+        set failure [point_fails [dict get $before $net] [tpi::timing::site_slack $net] $settings]
+        if {$failure eq ""} {
+          lappend keep $point
+        } else {
+          lappend refused [list net $net kind [dict get $point kind] reason SLACK \
+            detail "after insertion: $failure"]
+          set dropped 1
+        }
+      }
+      if {!$dropped} { continue }
+      undo_group $name
+      dict unset results $name
+      if {[llength $keep]} {
+        dict set groups $name points $keep
+        lappend pending $name
+      } else {
+        dict unset groups $name
+      }
+    }
+  }
+  foreach name $pending {
+    foreach point [dict get $groups $name points] {
+      lappend refused [list net [dict get $point net] kind [dict get $point kind] reason SLACK \
+        detail "still failing after three rebuilds of $name"]
+    }
+    dict unset groups $name
+  }
+  if {[llength $pending]} { estimate_parasitics -placement }
+
+  set inserted {}
+  variable tpff_cells
+  set tpff_cells {}
+  foreach name [dict keys $results] {
+    lappend inserted {*}[dict get $results $name inserted]
+    dict set tpff_cells $name [list clock [dict get $groups $name tpff clock] \
+      edge [dict get $groups $name tpff edge] cells [dict get $results $name tpff_cells]]
+  }
+  tpi::insert::check_legal
+  return $inserted
+}
+
+proc tpi::insert::check_legal {} {
+  if {[catch {check_placement} message]} {
+    error "placement after insertion is not legal: $message"
+  }
+}
