@@ -46,6 +46,8 @@ def testbench(net, settings, patterns, longest):
               '  task capture;',
               '    begin',
               f'      {scan_enable} = 0;',
+              f'      for (i = 0; i < {chains}; i = i + 1)',
+              f'        {scan_in}[i] = prpg[i % 32] ^ prpg[(i + 7) % 32] ^ prpg[(i + 19) % 32];',
               '      #5;']
     for clock in settings['capture_order']:
         lines += [f'      {clock} = 1;', '      #5;', f'      {clock} = 0;', '      #5;']

@@ -25,7 +25,6 @@ def misr_step(misr, outputs):
 
 
 def shift_in_bits(chains, cycles):
-    """Phase-shifter bits for every shift cycle from the start, bits[t][chain]."""
     prpg = 1
     bits = []
     for _ in range(cycles):
@@ -35,11 +34,7 @@ def shift_in_bits(chains, cycles):
 
 
 def loaded_value(bits, pattern, chain, position, longest):
-    """QN of the flop at a chain position after the load of a pattern.
-
-    Every stage inverts, so the bit shifted in at cycle t of the load reaches
-    position k after k + 1 inversions.
-    """
+    # the bit shifted in at cycle t reaches position k after k + 1 inversions
     cycle = pattern * longest + longest - 1 - position
     return bits[cycle][chain] ^ ((position + 1) & 1)
 
@@ -317,7 +312,6 @@ class Design:
             self.loads.setdefault(self.port_net[port], []).append(('port', port))
 
     def trace_clock(self, net):
-        """Clock port, number of inversions and the ICG on the path of a clock pin."""
         inversions = 0
         gate = None
         while True:
@@ -377,7 +371,6 @@ def read_settings(path):
 
 
 class Simulator:
-    """Event model of one BIST run: shift cycles and captures on clock edges."""
 
     def __init__(self, design, settings, fault=None, capture_order=None, ungated=False):
         self.design = design
@@ -540,12 +533,10 @@ class Simulator:
         values = {settings['test_mode']: 1, settings['scan_enable']: scan_enable}
         values.update(settings['held'])
         for index in range(len(self.chains)):
-            bit = phase_bit(prpg, index) if prpg is not None else 0
-            values[f"{settings['scan_in']}[{index}]"] = bit
+            values[f"{settings['scan_in']}[{index}]"] = phase_bit(prpg, index)
         return values
 
     def run(self, patterns, good=None):
-        """Unload bits per pattern, signature, and the first detecting pattern against good."""
         prpg = 1
         misr = 0
         unloads = []
@@ -584,7 +575,9 @@ class Simulator:
                 shift_cycle(current, pattern > 0)
             if pattern > 0 and finish_unload(pattern - 1):
                 return {'detected': pattern - 1}
-            inputs = self.inputs(0, None)
+            # the generator drives scan_in through the capture too, from its state
+            # after the last shift, which matters only where SE is stuck at 1
+            inputs = self.inputs(0, prpg)
             for port in self.capture_order:
                 self.edge(inputs, {port}, True)
                 self.edge(inputs, {port}, False)
@@ -605,7 +598,6 @@ def first_detection(design, settings, patterns, fault, good_unloads):
 
 
 def collapse(design):
-    """Equivalence classes of the stuck-at faults by the rules of the specification."""
     parent = {}
 
     def find(x):

@@ -21,7 +21,6 @@ OUTPUT_FILES = ['summary.txt', 'faults.tsv', 'chains.tsv', 'unload.txt', 'signat
 
 
 class Output:
-    """Parsed result of one fsim run; problems found while parsing are kept."""
 
     def __init__(self):
         self.rc = None
@@ -149,7 +148,6 @@ def fault_site(row, net):
 
 
 def rows_for(output, net, member, fault):
-    """Rows of faults.tsv that belong to the collapsed class of a fault."""
     root = member[fault]
     found = []
     for row in output.faults:
@@ -169,8 +167,8 @@ def injection(fault):
     return ('pin',) + fault[1:] if fault[0] == 'pin' else fault
 
 
-# checks: each takes an Output and an expectation and returns problems;
-# synth builds an Output that a correct simulator would give, corrupt spoils one field
+# for the self-test, synth builds the output of a correct simulator and corrupt
+# spoils one field of it
 
 class SignatureCheck:
     def __init__(self, design, patterns, options=(), settings=None):
@@ -204,7 +202,6 @@ class SignatureCheck:
 
 
 class UnloadCheck:
-    """Unload bits against the reference model and, where given, a hand derivation."""
 
     def __init__(self, design, patterns, hand=None, settings=None, capture_order=None, alternative=None):
         self.design, self.patterns, self.hand = design, patterns, hand
@@ -251,10 +248,7 @@ class UnloadCheck:
 
 
 class FaultCheck:
-    """Status, class and first pattern of chosen faults, looked up through collapsing.
-
-    Each target is (fault, status, class or None, pattern or 'model' or None).
-    """
+    # a target is (fault, status, class or None, first pattern or 'model' or None)
 
     def __init__(self, design, patterns, targets, settings=None):
         self.design, self.patterns, self.targets, self.settings = design, patterns, targets, settings
@@ -318,7 +312,6 @@ class FaultCheck:
 
 
 class AllFaultsCheck:
-    """Every collapsed fault of a small design is listed and agrees with the model."""
 
     def __init__(self, design, patterns):
         self.design, self.patterns = design, patterns
@@ -379,7 +372,6 @@ class AllFaultsCheck:
 
 
 class ChainCheck:
-    """chains.tsv against a hand-written chain description and summary chain figures."""
 
     def __init__(self, chains, longest):
         self.chains, self.longest = chains, longest
@@ -422,7 +414,6 @@ class ChainCheck:
 
 
 class ErrorCheck:
-    """Bad input: exit 2, exactly one error line naming the object, and no outputs."""
 
     def __init__(self, *names):
         self.names = names
@@ -456,7 +447,6 @@ class ErrorCheck:
 
 
 class SummaryCheck:
-    """Every summary key, and the counts consistent with faults.tsv and signature.txt."""
 
     def __init__(self, patterns, chains, longest):
         self.patterns, self.chains, self.longest = patterns, chains, longest
@@ -528,7 +518,6 @@ class SummaryCheck:
 
 
 class FaultTableCheck:
-    """faults.tsv columns and values."""
 
     def __init__(self, patterns):
         self.patterns = patterns
@@ -601,7 +590,6 @@ class CountCheck:
 
 
 class SampleCheck:
-    """Two runs with one seed: the same rows, exactly N of them; a second seed draws another sample."""
 
     def __init__(self, count):
         self.count = count
@@ -642,7 +630,6 @@ class SampleCheck:
 
 
 class BenchCheck:
-    """Signature of an event-driven gate-level bench against the model and fsim."""
 
     def __init__(self, design, patterns, scratch):
         self.design, self.patterns, self.scratch = design, patterns, scratch
