@@ -5,7 +5,7 @@ import subprocess
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
-def testbench(net, settings, patterns, longest):
+def testbench(net, settings, patterns, longest, force=None):
     chains = settings['chains']
     clocks = list(dict.fromkeys(settings['capture_order'] + [settings['scan_clock']]))
     scan_in, scan_out = settings['scan_in'], settings['scan_out']
@@ -19,6 +19,7 @@ def testbench(net, settings, patterns, longest):
     connections = ', '.join(f'.{n}({n})' for n in scalar_inputs + outputs + [scan_in, scan_out])
     lines += [f'  {net.name} dut ({connections});',
               '  reg [31:0] prpg, misr, word;',
+              f'  reg [{chains - 1}:0] sampled;',
               '  integer p, t, i;',
               '',
               '  function [31:0] step(input [31:0] value);',
@@ -32,13 +33,17 @@ def testbench(net, settings, patterns, longest):
               f'        {scan_in}[i] = prpg[i % 32] ^ prpg[(i + 7) % 32] ^ prpg[(i + 19) % 32];',
               '      #5;',
               '      word = 0;',
+              f'      sampled = {scan_out};',
               f'      for (i = 0; i < {chains}; i = i + 1)',
               f'        word[i % 32] = word[i % 32] ^ {scan_out}[i];',
               '      ' + ' '.join(f'{c} = 1;' for c in clocks),
               '      #5;',
               '      ' + ' '.join(f'{c} = 0;' for c in clocks),
               '      #5;',
-              '      if (absorb) misr = step(misr) ^ word;',
+              '      if (absorb) begin',
+              '        misr = step(misr) ^ word;',
+              '        $display("out %b", sampled);',
+              '      end',
               '      prpg = step(prpg);',
               '    end',
               '  endtask',
@@ -55,6 +60,8 @@ def testbench(net, settings, patterns, longest):
               '  endtask',
               '',
               '  initial begin']
+    for target, value in (force or {}).items():
+        lines.append(f"    force {target} = 1'b{value};")
     for name in scalar_inputs:
         value = 1 if name == test_mode else settings['held'].get(name, 0)
         lines.append(f'    {name} = {value};')
@@ -74,18 +81,38 @@ def testbench(net, settings, patterns, longest):
     return '\n'.join(lines) + '\n'
 
 
-def signature(net, settings, patterns, scratch, netlist):
+def simulate(net, settings, patterns, scratch, netlist, force=None):
     from lbist_model import Simulator
     longest = Simulator(net, settings).longest
     os.makedirs(scratch, exist_ok=True)
-    bench = os.path.join(scratch, f'tb_{net.name}.v')
-    binary = os.path.join(scratch, f'tb_{net.name}.vvp')
+    tag = net.name + ''.join(f'_{re.sub(r"[^A-Za-z0-9]", "", k)}{v}' for k, v in (force or {}).items())
+    bench = os.path.join(scratch, f'tb_{tag}.v')
+    binary = os.path.join(scratch, f'tb_{tag}.vvp')
     with open(bench, 'w') as out:
-        out.write(testbench(net, settings, patterns, longest))
+        out.write(testbench(net, settings, patterns, longest, force))
     subprocess.run(['iverilog', '-g2005', '-o', binary, bench, os.path.join(HERE, 'bench_cells.v'), netlist],
                    check=True, capture_output=True, text=True)
     done = subprocess.run(['vvp', '-n', binary], check=True, capture_output=True, text=True)
     match = re.search(r'signature ([0-9a-fxz]{8})', done.stdout)
     if not match:
         raise RuntimeError('bench printed no signature')
-    return match.group(1)
+    outs = [line.split()[1][::-1] for line in done.stdout.splitlines() if line.startswith('out ')]
+    unloads = []
+    for pattern in range(patterns):
+        cycles = outs[pattern * longest:(pattern + 1) * longest]
+        unloads.append([''.join(cycle[chain] for cycle in cycles) for chain in range(settings['chains'])])
+    return match.group(1), unloads
+
+
+def signature(net, settings, patterns, scratch, netlist):
+    return simulate(net, settings, patterns, scratch, netlist)[0]
+
+
+def first_detection(net, settings, patterns, scratch, netlist, force):
+    _, good = simulate(net, settings, patterns, scratch, netlist)
+    _, bad = simulate(net, settings, patterns, scratch, netlist, force)
+    for pattern, (expected, got) in enumerate(zip(good, bad)):
+        for a, b in zip(''.join(expected), ''.join(got)):
+            if a in '01' and b in '01' and a != b:
+                return pattern
+    return None

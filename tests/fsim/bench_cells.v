@@ -1,55 +1,68 @@
 module SDFHx1_ASAP7_75t_R (input CLK, input D, input SE, input SI, output reg QN);
-  always @(posedge CLK) QN <= SE ? ~SI : ~D;
+  wire clk = CLK, d = D, se = SE, si = SI;
+  always @(posedge clk) QN <= se ? ~si : ~d;
 endmodule
 
 module SDFLx1_ASAP7_75t_R (input CLK, input D, input SE, input SI, output reg QN);
-  always @(negedge CLK) QN <= SE ? ~SI : ~D;
+  wire clk = CLK, d = D, se = SE, si = SI;
+  always @(negedge clk) QN <= se ? ~si : ~d;
 endmodule
 
 module DHLx1_ASAP7_75t_R (input CLK, input D, output reg Q);
-  always @* if (CLK) Q = D;
+  wire clk = CLK, d = D;
+  always @* if (clk) Q = d;
 endmodule
 
 module DLLx1_ASAP7_75t_R (input CLK, input D, output reg Q);
-  always @* if (!CLK) Q = D;
+  wire clk = CLK, d = D;
+  always @* if (!clk) Q = d;
 endmodule
 
 module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  wire clk = CLK, ena = ENA, se = SE;
   reg enable;
-  always @* if (!CLK) enable = ENA | SE;
-  assign GCLK = CLK & enable;
+  always @* if (!clk) enable = ena | se;
+  assign GCLK = clk & enable;
 endmodule
 
 module INVx1_ASAP7_75t_R (input A, output Y);
-  assign Y = ~A;
+  wire a = A;
+  assign Y = ~a;
 endmodule
 
 module BUFx2_ASAP7_75t_R (input A, output Y);
-  assign Y = A;
+  wire a = A;
+  assign Y = a;
 endmodule
 
 module AND2x2_ASAP7_75t_R (input A, input B, output Y);
-  assign Y = A & B;
+  wire a = A, b = B;
+  assign Y = a & b;
 endmodule
 
 module AND4x1_ASAP7_75t_R (input A, input B, input C, input D, output Y);
-  assign Y = A & B & C & D;
+  wire a = A, b = B, c = C, d = D;
+  assign Y = a & b & c & d;
 endmodule
 
 module NAND2xp33_ASAP7_75t_R (input A, input B, output Y);
-  assign Y = ~(A & B);
+  wire a = A, b = B;
+  assign Y = ~(a & b);
 endmodule
 
 module NOR2xp33_ASAP7_75t_R (input A, input B, output Y);
-  assign Y = ~(A | B);
+  wire a = A, b = B;
+  assign Y = ~(a | b);
 endmodule
 
 module OR2x2_ASAP7_75t_R (input A, input B, output Y);
-  assign Y = A | B;
+  wire a = A, b = B;
+  assign Y = a | b;
 endmodule
 
 module XOR2xp5_ASAP7_75t_R (input A, input B, output Y);
-  assign Y = A ^ B;
+  wire a = A, b = B;
+  assign Y = a ^ b;
 endmodule
 
 module TIEHIx1_ASAP7_75t_R (output H);

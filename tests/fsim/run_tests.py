@@ -203,17 +203,23 @@ class SignatureCheck:
 
 class UnloadCheck:
 
-    def __init__(self, design, patterns, hand=None, settings=None, capture_order=None, alternative=None):
-        self.design, self.patterns, self.hand = design, patterns, hand
-        self.settings, self.capture_order, self.alternative = settings, capture_order, alternative
+    def __init__(self, design, patterns, scratch, hand=None, settings=None, alternative=None):
+        self.design, self.patterns, self.scratch, self.hand = design, patterns, scratch, hand
+        self.settings, self.alternative = settings, alternative
 
     def expect(self):
         net, settings = load(self.design, self.settings)
-        run = model.good_run(net, settings, self.patterns, capture_order=self.capture_order)
+        run = model.good_run(net, settings, self.patterns)
         expected = {}
         for pattern, chains in enumerate(run['unloads']):
             for chain, bits in enumerate(chains):
                 expected[(pattern, chain)] = ''.join(str(b) for b in bits)
+        _, simulated = bench.simulate(net, settings, self.patterns, os.path.join(self.scratch, 'bench'),
+                                      os.path.join(CASES, self.design + '.v'))
+        for pattern, chains in enumerate(simulated):
+            for chain, bits in enumerate(chains):
+                if expected[(pattern, chain)] != bits:
+                    raise RuntimeError(f'model and bench disagree at pattern {pattern} chain {chain}')
         if self.hand:
             for key, bits in self.hand(self.patterns).items():
                 if any(h not in ('.', m) for h, m in zip(bits, expected[key])):
@@ -250,8 +256,9 @@ class UnloadCheck:
 class FaultCheck:
     # a target is (fault, status, class or None, first pattern or 'model' or None)
 
-    def __init__(self, design, patterns, targets, settings=None):
+    def __init__(self, design, patterns, targets, settings=None, scratch=None):
         self.design, self.patterns, self.targets, self.settings = design, patterns, targets, settings
+        self.scratch = scratch
 
     def expect(self):
         net, settings = load(self.design, self.settings)
@@ -269,6 +276,16 @@ class FaultCheck:
                     pattern = found
                 if (found is None) != (status == 'UD') or (found is not None and found != pattern):
                     raise RuntimeError(f'model gives pattern {found} for {describe(fault)}')
+                if self.scratch and fault[0] == 'pin':
+                    # input pins are forced on the cell model's internal copy, since
+                    # forcing the port itself would force the whole net
+                    cell_pin = fault[2] if fault[2] in net.cells[fault[1]].outputs() else fault[2].lower()
+                    force = {f'dut.{fault[1]}.{cell_pin}': fault[3]}
+                    simulated = bench.first_detection(net, settings, self.patterns,
+                                                      os.path.join(self.scratch, 'bench'),
+                                                      os.path.join(CASES, self.design + '.v'), force)
+                    if simulated != found:
+                        raise RuntimeError(f'bench gives pattern {simulated} for {describe(fault)}, model {found}')
             expected.append((fault, status, klass, pattern))
         return {'targets': expected, 'net': net, 'member': member}
 
@@ -750,13 +767,13 @@ def tests(scratch):
         ('signature_shift2_20_patterns', ('shift2_p20', 'shift2', None, ['-patterns', '20', '-unload_patterns', '20']),
          SignatureCheck('shift2', 20)),
         ('unload_shift2_20_patterns', ('shift2_p20', 'shift2', None, ['-patterns', '20', '-unload_patterns', '20']),
-         UnloadCheck('shift2', 20)),
+         UnloadCheck('shift2', 20, scratch)),
         ('signature_shift2_default_patterns', ('shift2_default', 'shift2', None, []),
          SignatureCheck('shift2', 32768)),
         ('signature_two_chains_unequal', ('shift3_p16', 'shift3', None, ['-patterns', '16', '-unload_patterns', '16']),
          SignatureCheck('shift3', 16)),
         ('unload_two_chains_unequal', ('shift3_p16', 'shift3', None, ['-patterns', '16', '-unload_patterns', '16']),
-         UnloadCheck('shift3', 16)),
+         UnloadCheck('shift3', 16, scratch)),
         ('bench_signature_shift2', ('shift2_p20', 'shift2', None, ['-patterns', '20', '-unload_patterns', '20']),
          BenchCheck('shift2', 20, scratch)),
         ('bench_signature_two_clocks', ('chain2clk_p16', 'chain2clk', None, ['-patterns', '16', '-unload_patterns', '16']),
@@ -780,16 +797,16 @@ def tests(scratch):
 
         # capture sequence
         ('capture_order_two_clocks', ('chain2clk_p16', 'chain2clk', None, ['-patterns', '16', '-unload_patterns', '16']),
-         UnloadCheck('chain2clk', 16, hand=two_clock_unloads, alternative={'capture_order': ['clkB', 'clkA']})),
+         UnloadCheck('chain2clk', 16, scratch, hand=two_clock_unloads, alternative={'capture_order': ['clkB', 'clkA']})),
         ('capture_order_reversed', ('chain2clk_rev_p16', 'chain2clk', 'chain2clk_reversed',
                                     ['-patterns', '16', '-unload_patterns', '16']),
-         UnloadCheck('chain2clk', 16, settings='chain2clk_reversed')),
+         UnloadCheck('chain2clk', 16, scratch, settings='chain2clk_reversed')),
         ('half_cycle_path', ('halfcycle_p16', 'halfcycle', None, ['-patterns', '16', '-unload_patterns', '16']),
-         UnloadCheck('halfcycle', 16, hand=half_cycle_unloads)),
+         UnloadCheck('halfcycle', 16, scratch, hand=half_cycle_unloads)),
         ('gated_flop_holds', ('gated_p64', 'gated', None, ['-patterns', '64', '-unload_patterns', '64']),
-         UnloadCheck('gated', 64, hand=gated_unloads, alternative={'ungated': True})),
+         UnloadCheck('gated', 64, scratch, hand=gated_unloads, alternative={'ungated': True})),
         ('gated_flop_detection', ('gated_p64', 'gated', None, ['-patterns', '64', '-unload_patterns', '64']),
-         FaultCheck('gated', 64, [(pin('u_nd', 'A', 1), 'DT', None, gated_a),
+         FaultCheck('gated', 64, scratch=scratch, targets=[(pin('u_nd', 'A', 1), 'DT', None, gated_a),
                                   (pin('u_nd', 'B', 1), 'DT', None, gated_b),
                                   (pin('icg', 'ENA', 1), 'DT', None, 'model'),
                                   (pin('icg', 'ENA', 0), 'DT', None, 'model'),
@@ -799,51 +816,51 @@ def tests(scratch):
 
         # fault classes
         ('class_held', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
-         FaultCheck('classes', 64, [(port('mode', 1), 'UD', 'held', None),
+         FaultCheck('classes', 64, scratch=scratch, targets=[(port('mode', 1), 'UD', 'held', None),
                                     (pin('u_held', 'Y', 0), 'UD', 'held', None),
                                     (port('mode', 0), 'DT', None, classes_first(lambda v: v('c0') == 1))])),
         ('class_held_default_zero', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
-         FaultCheck('classes', 64, [(port('cfg', 0), 'UD', 'held', None),
+         FaultCheck('classes', 64, scratch=scratch, targets=[(port('cfg', 0), 'UD', 'held', None),
                                     (port('cfg', 1), 'DT', None, classes_first(lambda v: v('c1') == 1))])),
         ('class_macro', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
-         FaultCheck('classes', 64, [(pin('u_gate0', 'Y', 0), 'UD', 'macro', None),
+         FaultCheck('classes', 64, scratch=scratch, targets=[(pin('u_gate0', 'Y', 0), 'UD', 'macro', None),
                                     (pin('u_gate1', 'Y', 0), 'UD', 'macro', None),
                                     (pin('u_gate0', 'Y', 1), 'DT', None, 0)])),
         ('class_tied', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
-         FaultCheck('classes', 64, [(pin('u_hi', 'H', 1), 'UD', 'tied', None),
+         FaultCheck('classes', 64, scratch=scratch, targets=[(pin('u_hi', 'H', 1), 'UD', 'tied', None),
                                     (pin('u_lo', 'L', 0), 'UD', 'tied', None),
                                     (pin('u_hi', 'H', 0), 'DT', None, classes_first(lambda v: v('c1') == 1))])),
         ('class_unobserved', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
-         FaultCheck('classes', 64, [(pin('u_obs', 'Y', 0), 'UD', 'unobserved', None),
+         FaultCheck('classes', 64, scratch=scratch, targets=[(pin('u_obs', 'Y', 0), 'UD', 'unobserved', None),
                                     (pin('u_obs', 'Y', 1), 'UD', 'unobserved', None),
                                     (pin('u_obs', 'A', 1), 'UD', 'unobserved', None)])),
         ('class_macro_input', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
-         FaultCheck('classes', 64, [(pin('u_addr', 'Y', 0), 'UD', 'macro_input', None),
+         FaultCheck('classes', 64, scratch=scratch, targets=[(pin('u_addr', 'Y', 0), 'UD', 'macro_input', None),
                                     (pin('u_addr', 'Y', 1), 'UD', 'macro_input', None),
                                     (pin('u_addr', 'A', 0), 'UD', 'macro_input', None),
                                     (pin('u_lo', 'L', 1), 'UD', 'macro_input', None)])),
         ('class_blocked', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
-         FaultCheck('classes', 64, [(pin('u_held', 'B', 1), 'UD', 'blocked', None)])),
+         FaultCheck('classes', 64, scratch=scratch, targets=[(pin('u_held', 'B', 1), 'UD', 'blocked', None)])),
         ('class_clock', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
-         FaultCheck('classes', 64, [(pin('c0', 'CLK', 0), 'UD', 'clock', None),
+         FaultCheck('classes', 64, scratch=scratch, targets=[(pin('c0', 'CLK', 0), 'UD', 'clock', None),
                                     (pin('c0', 'CLK', 1), 'UD', 'clock', None),
                                     (port('clk', 0), 'UD', 'clock', None)])),
         ('two_input_combination', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
-         FaultCheck('classes', 64, [
+         FaultCheck('classes', 64, scratch=scratch, targets=[
              (pin('u_cmb', 'A', 1), 'DT', None, classes_first(lambda v: (v('c0'), v('c1')) == (0, 1))),
              (pin('u_cmb', 'B', 1), 'DT', None, classes_first(lambda v: (v('c0'), v('c1')) == (1, 0)))])),
         ('class_resistant_and16', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
-         FaultCheck('classes', 64, [(pin('u_top', 'Y', 0), 'UD', 'resistant', None),
+         FaultCheck('classes', 64, scratch=scratch, targets=[(pin('u_top', 'Y', 0), 'UD', 'resistant', None),
                                     (pin('u_top', 'Y', 1), 'DT', None, not_all_ones)])
          if all_ones is None else None),
         ('scan_path_faults', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
-         FaultCheck('classes', 64, [(pin('c1', 'SI', 0), 'DT', 'scan', 'model'),
+         FaultCheck('classes', 64, scratch=scratch, targets=[(pin('c1', 'SI', 0), 'DT', 'scan', 'model'),
                                     (pin('c1', 'SI', 1), 'DT', 'scan', 'model'),
                                     (pin('h0', 'SE', 0), 'DT', 'scan', 'model'),
                                     (pin('h0', 'SE', 1), 'DT', 'scan', classes_first(lambda v: v('cx') == 1)),
                                     (port('scan_in[1]', 1), 'DT', 'scan', 'model')])),
         ('scan_path_lockup_latch', ('chain2clk_p16', 'chain2clk', None, ['-patterns', '16', '-unload_patterns', '16']),
-         FaultCheck('chain2clk', 16, [(pin('lk0', 'D', 0), 'DT', 'scan', 'model'),
+         FaultCheck('chain2clk', 16, scratch=scratch, targets=[(pin('lk0', 'D', 0), 'DT', 'scan', 'model'),
                                       (pin('lk2', 'Q', 1), 'DT', 'scan', 'model'),
                                       (pin('lk1', 'CLK', 0), 'UD', 'clock', None)])),
 
