@@ -216,5 +216,6 @@ proc tpi::settings::load {path overrides} {
     tpi::input_error "settings: scan_clock '[dict get $settings scan_clock]' is not in capture_order"
   }
   check_files $settings
+  variable current $settings
   return $settings
 }

@@ -22,7 +22,6 @@ hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 opt_clean -purge
 autoname
 setundef -zero
-splitnets -ports
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
 YS
 yosys -q -s "$out/synth.ys" > "$out/synth.log"

@@ -38,6 +38,7 @@ foreach line [split $body \n] {
     dict set qn $current $net
   }
   if {[regexp {^\s*\);} $line]} { set current "" }
+  if {[regexp {^\s*assign scan_out = } $line]} { continue }
   append result $line \n
 }
 

@@ -1,0 +1,323 @@
+namespace eval tpi::timing {
+  variable modes {func shift capture}
+  variable corners {slow fast}
+  variable sdc_groups
+  variable slack_cache
+  variable baseline {}
+  variable ready 0
+  # estimated delay added at a site, ps: an inserted AND2 or OR2 at the
+  # slow corner, a replaced inverter or buffer, and an observation tap
+  variable control_delay_ps 25.0
+  variable replace_delay_ps 10.0
+  variable tap_delay_ps 5.0
+}
+
+# set_mode no longer switches once scenes exist; the command scene does
+proc tpi::timing::use_mode {mode} {
+  set scene [sta::find_scene ${mode}_slow]
+  if {$scene eq "NULL" || $scene eq ""} {
+    set_mode $mode
+  } else {
+    sta::set_cmd_scene $scene
+  }
+}
+
+proc tpi::timing::sdc_key {mode} {
+  dict get {func sdc_func shift sdc_shift capture sdc_capture} $mode
+}
+
+# Clocks and clock groups of one SDC file, read in a scratch interpreter in
+# which every other command is ignored
+proc tpi::timing::scan_sdc {mode path} {
+  variable sdc_groups
+  set scratch [interp create]
+  interp eval $scratch {
+    set ::clocks {}
+    set ::groups {}
+    set ::false {}
+    proc unknown {args} { return "" }
+    proc get_clocks {args} { return [lsearch -all -inline -not -glob $args -*] }
+    proc get_ports {args} { return [lsearch -all -inline -not -glob $args -*] }
+    proc create_clock {args} {
+      set name ""
+      set index [lsearch -exact $args -name]
+      if {$index >= 0} { set name [lindex $args [expr {$index + 1}]] }
+      set sources {}
+      set skip 0
+      foreach arg $args {
+        if {$skip} { set skip 0; continue }
+        if {$arg in {-name -period -waveform}} { set skip 1; continue }
+        if {[string match -* $arg]} { continue }
+        lappend sources {*}$arg
+      }
+      if {$name eq ""} { set name [lindex $sources 0] }
+      dict set ::clocks $name $sources
+    }
+    proc set_clock_groups {args} {
+      set kind ""
+      set groups {}
+      set take 0
+      foreach arg $args {
+        if {$take} { lappend groups [join $arg " "]; set take 0; continue }
+        switch -- $arg {
+          -group { set take 1 }
+          -asynchronous - -logically_exclusive - -physically_exclusive { set kind $arg }
+        }
+      }
+      lappend ::groups $groups
+    }
+    proc set_false_path {args} {
+      set from [lsearch -exact $args -from]
+      set to [lsearch -exact $args -to]
+      if {$from >= 0 && $to >= 0 && [lsearch -exact $args -through] < 0} {
+        lappend ::false [list [lindex $args [expr {$from + 1}]] [lindex $args [expr {$to + 1}]]]
+      }
+    }
+  }
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  catch {interp eval $scratch $text}
+  set result [dict create clocks [interp eval $scratch {set ::clocks}] \
+                groups [interp eval $scratch {set ::groups}] \
+                false [interp eval $scratch {set ::false}]]
+  interp delete $scratch
+  dict set sdc_groups $mode $result
+  return $result
+}
+
+# clock -> source ports of one mode, from STA
+proc tpi::timing::clock_sources {mode} {
+  use_mode $mode
+  set result {}
+  foreach clock [get_clocks -quiet *] {
+    set ports {}
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+    dict set result [get_name $clock] $ports
+  }
+  return $result
+}
+
+# ordered pairs of clocks that the mode's SDC treats as asynchronous
+proc tpi::timing::asynchronous_pairs {mode} {
+  variable sdc_groups
+  set pairs {}
+  if {![info exists sdc_groups] || ![dict exists $sdc_groups $mode]} { return {} }
+  set facts [dict get $sdc_groups $mode]
+  foreach statement [dict get $facts groups] {
+    for {set i 0} {$i < [llength $statement]} {incr i} {
+      for {set j 0} {$j < [llength $statement]} {incr j} {
+        if {$i == $j} { continue }
+        foreach a [lindex $statement $i] {
+          foreach b [lindex $statement $j] { lappend pairs [list $a $b] }
+        }
+      }
+    }
+  }
+  foreach pair [dict get $facts false] {
+    lassign $pair from to
+    foreach a $from { foreach b $to { lappend pairs [list $a $b] } }
+  }
+  return [lsort -unique $pairs]
+}
+
+# Three modes at two corners. Called once the design is linked.
+proc tpi::timing::load_modes {settings} {
+  variable modes
+  set slow [dict get $settings liberty_slow]
+  set fast [dict get $settings liberty_fast]
+  foreach mode $modes {
+    set path [dict get $settings [sdc_key $mode]]
+    scan_sdc $mode $path
+    set_mode $mode
+    if {[catch {read_sdc -mode $mode $path} message]} {
+      tpi::input_error "sdc: $mode mode file '$path' cannot be read: [lindex [split $message \n] 0]"
+    }
+  }
+  foreach mode $modes {
+    define_scene ${mode}_slow -mode $mode -liberty $slow
+    define_scene ${mode}_fast -mode $mode -liberty $fast
+  }
+  foreach mode $modes {
+    use_mode $mode
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+  }
+
+}
+
+# The shift case value goes on the SE pins of scan flops, not on the port:
+# a clock gate with SE at 1 passes no edge in STA and its flops would go
+# untimed here while signoff times them.
+proc tpi::timing::shift_case {settings} {
+  use_mode shift
+  set port [get_ports -quiet [dict get $settings scan_enable]]
+  if {[llength $port] == 0} {
+    tpi::input_error "odb: port '[dict get $settings scan_enable]' named by setting 'scan_enable' is missing"
+  }
+  catch {unset_case_analysis $port}
+  set pins {}
+  foreach cell $tpi::netlist::flops {
+    set info [tpi::liberty::cell_info [lindex $tpi::netlist::cell_master $cell]]
+    if {[dict exists $info scan_enable]} {
+      lappend pins "[lindex $tpi::netlist::cell_name $cell]/[dict get $info scan_enable]"
+    }
+  }
+  if {[llength $pins]} {
+    set_case_analysis 1 [get_pins $pins]
+  }
+}
+
+# every register clocked in every mode, and the named clocks defined
+proc tpi::timing::check_clocks {settings} {
+  variable modes
+  set wanted [concat [dict get $settings capture_order] [list [dict get $settings scan_clock]]]
+  foreach mode $modes {
+    use_mode $mode
+    set defined {}
+    foreach clock [get_clocks -quiet *] { lappend defined [get_name $clock] }
+    if {$mode ne "func"} {
+      foreach clock [lsort -unique $wanted] {
+        if {$clock ni $defined} {
+          tpi::input_error "sdc: clock '$clock' named in the settings is missing from the $mode mode file '[dict get $settings [sdc_key $mode]]'"
+        }
+      }
+    }
+    foreach cell [concat $tpi::netlist::flops $tpi::netlist::latches $tpi::netlist::gates] {
+      set name [lindex $tpi::netlist::cell_name $cell]
+      set info [tpi::liberty::cell_info [lindex $tpi::netlist::cell_master $cell]]
+      set pin [get_pins -quiet $name/[dict get $info clock]]
+      if {[llength $pin] == 0 || [llength [get_property $pin clocks]] == 0} {
+        tpi::input_error "sdc: register '$name' is unclocked in the $mode mode"
+      }
+    }
+  }
+}
+
+proc tpi::timing::setup {settings} {
+  variable slack_cache
+  variable baseline
+  variable ready
+  array unset slack_cache
+  set rc [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7 setRC.tcl]
+  if {![file readable $rc]} {
+    error "timing: wire RC file '$rc' is missing"
+  }
+  source $rc
+  catch {sta::set_thread_count [dict get $settings threads]}
+  estimate_parasitics -placement
+  set ready 1
+  set baseline [summary]
+}
+
+proc tpi::timing::scene {mode corner} {
+  sta::find_scene ${mode}_$corner
+}
+
+proc tpi::timing::path_slack {object mode corner delay} {
+  set ends [find_timing_paths -through $object -scenes [get_scenes ${mode}_$corner] -path_delay $delay]
+  if {[llength $ends] == 0} { return "" }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# worst slack through a net in every mode and corner that decides a site, ps;
+# a check with no path through the net is reported as ""
+proc tpi::timing::site_slack {net} {
+  set object [get_nets -quiet $net]
+  if {[llength $object] == 0} {
+    error "timing: net '$net' is not in the timing graph"
+  }
+  set result [dict create \
+    setup_slow [path_slack $object func slow max] \
+    hold_fast [path_slack $object func fast min] \
+    hold_slow [path_slack $object func slow min] \
+    shift_hold_fast [path_slack $object shift fast min] \
+    shift_hold_slow [path_slack $object shift slow min] \
+    capture_hold_fast [path_slack $object capture fast min] \
+    capture_hold_slow [path_slack $object capture slow min]]
+  return $result
+}
+
+# the same, remembered for the unedited design during selection
+proc tpi::timing::cached_site_slack {net} {
+  variable slack_cache
+  if {![info exists slack_cache($net)]} { set slack_cache($net) [site_slack $net] }
+  return $slack_cache($net)
+}
+
+proc tpi::timing::forget {} {
+  variable slack_cache
+  array unset slack_cache
+}
+
+# Refusal test for one site: setup at the slow corner must cover the added
+# delay and the placement-to-route margin, and no hold check may be negative
+proc tpi::timing::site_refusal {settings net kind replaced} {
+  variable control_delay_ps
+  variable replace_delay_ps
+  variable tap_delay_ps
+  set slack [cached_site_slack $net]
+  if {$kind eq "obs"} {
+    set added $tap_delay_ps
+  } elseif {$replaced} {
+    set added $replace_delay_ps
+  } else {
+    set added $control_delay_ps
+  }
+  set margin [dict get $settings setup_margin_ps]
+  set setup [dict get $slack setup_slow]
+  if {$setup ne "" && $setup < $added + $margin} {
+    return [format "setup %.1f ps at the slow corner, needs %.1f ps" $setup [expr {$added + $margin}]]
+  }
+  foreach check {hold_fast hold_slow capture_hold_fast capture_hold_slow shift_hold_fast shift_hold_slow} {
+    set value [dict get $slack $check]
+    if {$value ne "" && $value < 0} {
+      return [format "%s %.1f ps" [string map {_ " "} $check] $value]
+    }
+  }
+  return ""
+}
+
+proc tpi::timing::summary {} {
+  variable modes
+  variable corners
+  set rows {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set scene [scene $mode $corner]
+      foreach {check delay} {setup max hold min} {
+        if {$mode eq "shift" && $check eq "setup"} { continue }
+        if {$mode eq "capture" && $check eq "setup"} { continue }
+        set wns [expr {[sta::worst_slack_scene $scene $delay] * 1e12}]
+        set tns [expr {[sta::total_negative_slack_scene_cmd $scene $delay] * 1e12}]
+        if {$wns > 1e20} { set wns "" }
+        lappend rows [list $mode $corner $check $wns $tns]
+      }
+    }
+  }
+  return $rows
+}
+
+proc tpi::timing::shift_hold_endpoints {} {
+  set margin 0.0
+  if {[info exists ::tpi::settings::current]} {
+    set margin [dict get $::tpi::settings::current hold_margin_ps]
+  }
+  set result {}
+  set worst {}
+  foreach corner {fast slow} {
+    set ends [find_timing_paths -scenes [get_scenes shift_$corner] -path_delay min \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+    foreach end $ends {
+      set pin [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+        dict set worst $pin $slack
+      }
+    }
+  }
+  dict for {pin slack} $worst { lappend result [list $pin $slack] }
+  return [lsort -real -index 1 $result]
+}
