@@ -1,0 +1,191 @@
+# writes the larger fixture netlists: tclsh fixtures.tcl NAME OUT.v
+set name [lindex $argv 0]
+set out [open [lindex $argv 1] w]
+
+proc flop {kind inst clock d si qn} {
+  set master [expr {$kind eq "fall" ? "SDFLx1_ASAP7_75t_R" : "SDFHx1_ASAP7_75t_R"}]
+  emit "  $master $inst (.CLK($clock), .D($d), .SE(scan_en), .SI($si), .QN($qn));"
+}
+
+proc gate {master inst pins} {
+  set connections {}
+  foreach {pin net} $pins { lappend connections ".$pin\($net\)" }
+  emit "  $master $inst ([join $connections {, }]);"
+}
+
+proc emit {line} { lappend ::body $line }
+
+# stitches flops in list order into one stock chain
+proc chain {index flops} {
+  set previous "scan_in\[$index\]"
+  set last [lindex $flops end]
+  foreach f $flops {
+    dict set ::si $f $previous
+    set previous [qn $f]
+  }
+  dict set ::qn $last "scan_out\[$index\]"
+}
+
+proc qn {f} {
+  if {[dict exists $::qn $f]} { return [dict get $::qn $f] }
+  return ${f}_qn
+}
+
+# 16-input AND or OR tree, root net returned
+proc tree {prefix op sources} {
+  set master [expr {$op eq "and" ? "AND4x1_ASAP7_75t_R" : "OR4x1_ASAP7_75t_R"}]
+  set leaves {}
+  for {set j 0} {$j < 4} {incr j} {
+    set pins {}
+    foreach pin {A B C D} source [lrange $sources [expr {4 * $j}] [expr {4 * $j + 3}]] {
+      lappend pins $pin [qn $source]
+    }
+    gate $master ${prefix}_${op}$j [concat $pins [list Y ${prefix}_leaf$j]]
+    lappend leaves ${prefix}_leaf$j
+  }
+  gate $master ${prefix}_root [list A [lindex $leaves 0] B [lindex $leaves 1] C [lindex $leaves 2] D [lindex $leaves 3] Y ${prefix}_n]
+  return ${prefix}_n
+}
+
+proc range {prefix count} {
+  set names {}
+  for {set i 0} {$i < $count} {incr i} { lappend names $prefix$i }
+  return $names
+}
+
+set body {}
+set si {}
+set qn {}
+set flops {}
+
+switch $name {
+  kinds {
+    # one site for each control-point kind, every site gating 16 captures
+    set clocks {clk}
+    set chains 2
+    set x [range x 16]
+    set order(0) $x
+    set order(1) {}
+    foreach f $x { lappend flops [list $f rise clk] }
+    foreach k {1 2 3 4 5 6} {
+      set t [range t${k}_ 16]
+      set c [range c${k}_ 16]
+      lappend order(0) {*}$t
+      lappend order(1) {*}$c
+      foreach f [concat $t $c] { lappend flops [list $f rise clk] }
+    }
+    chain 0 $order(0)
+    chain 1 $order(1)
+    for {set i 0} {$i < 16} {incr i} {
+      gate BUFx2_ASAP7_75t_R x${i}_ring [list A [qn x[expr {($i + 1) % 16}]] Y x${i}_d]
+    }
+    foreach {k op site gating} {
+      1 or  INVx1_ASAP7_75t_R AND2x2_ASAP7_75t_R
+      2 and INVx1_ASAP7_75t_R OR2x2_ASAP7_75t_R
+      3 or  BUFx2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+      4 and BUFx2_ASAP7_75t_R AND2x2_ASAP7_75t_R
+      5 and {} AND2x2_ASAP7_75t_R
+      6 or  {} OR2x2_ASAP7_75t_R
+    } {
+      set root [tree k$k $op [range t${k}_ 16]]
+      if {$site ne ""} {
+        gate $site k${k}_site [list A $root Y k${k}_s]
+        set root k${k}_s
+      }
+      for {set i 0} {$i < 16} {incr i} {
+        gate $gating k${k}_gate$i [list A $root B [qn x$i] Y c${k}_${i}_d]
+      }
+    }
+    foreach f $flops {
+      lassign $f inst edge clock
+      set d ${inst}_d
+      if {[string match t* $inst]} { set d [qn c[string range $inst 1 end]] }
+      flop $edge $inst $clock $d [dict get $si $inst] [qn $inst]
+    }
+  }
+
+  twoclk {
+    # rising and falling registers on two clocks, ten of each
+    set clocks {clk_a clk_b}
+    set chains 3
+    set groups {ar {rise clk_a} af {fall clk_a} br {rise clk_b} bf {fall clk_b}}
+    foreach {g spec} $groups {
+      foreach f [range $g 10] { lappend flops [concat $f $spec] }
+    }
+    chain 0 [concat [range af 10] [lrange [range bf 10] 0 3]]
+    chain 1 [concat [lrange [range bf 10] 4 end] [lrange [range ar 10] 0 7]]
+    chain 2 [concat [lrange [range ar 10] 8 9] [range br 10]]
+    foreach {g spec} $groups {
+      for {set i 0} {$i < 10} {incr i} {
+        gate XOR2x1_ASAP7_75t_R $g${i}_mix [list A [qn $g[expr {($i + 1) % 10}]] B [qn $g[expr {($i + 3) % 10}]] Y $g${i}_d]
+      }
+    }
+    foreach f $flops {
+      lassign $f inst edge clock
+      flop $edge $inst $clock ${inst}_d [dict get $si $inst] [qn $inst]
+    }
+  }
+
+  syncdt {
+    # a dont_touch net and a two-stage synchroniser beside an ordinary wide AND
+    set clocks {clk_a clk_b}
+    set chains 2
+    set a_flops [concat src [range x 16] [range d 16] [range cd 16] [range f 16] [range cf 16]]
+    set b_flops [concat sync1 sync2 [range b 4]]
+    foreach f $a_flops { lappend flops [list $f rise clk_a] }
+    foreach f $b_flops { lappend flops [list $f rise clk_b] }
+    dict set qn src sync_cross
+    dict set qn sync1 sync_mid
+    chain 0 $a_flops
+    chain 1 $b_flops
+    for {set i 0} {$i < 16} {incr i} {
+      gate BUFx2_ASAP7_75t_R x${i}_ring [list A [qn x[expr {($i + 1) % 16}]] Y x${i}_d]
+      gate BUFx2_ASAP7_75t_R d${i}_ring [list A [qn cd$i] Y d${i}_d]
+      gate BUFx2_ASAP7_75t_R f${i}_ring [list A [qn cf$i] Y f${i}_d]
+    }
+    set dt [tree dt and [range d 16]]
+    set free [tree free and [range f 16]]
+    for {set i 0} {$i < 16} {incr i} {
+      gate AND2x2_ASAP7_75t_R cd${i}_gate [list A $dt B [qn x$i] Y cd${i}_d]
+      gate AND2x2_ASAP7_75t_R cf${i}_gate [list A $free B [qn x$i] Y cf${i}_d]
+    }
+    gate XOR2x1_ASAP7_75t_R src_mix [list A [qn x0] B [qn x1] Y src_d]
+    for {set i 0} {$i < 4} {incr i} {
+      gate XOR2x1_ASAP7_75t_R b${i}_mix [list A [qn sync2] B [qn b[expr {($i + 1) % 4}]] Y b${i}_d]
+    }
+    foreach f $flops {
+      lassign $f inst edge clock
+      switch $inst {
+        sync1 { set d sync_cross }
+        sync2 { set d sync_mid }
+        default { set d ${inst}_d }
+      }
+      flop $edge $inst $clock $d [dict get $si $inst] [qn $inst]
+    }
+  }
+
+  default {
+    puts stderr "unknown fixture $name"
+    exit 1
+  }
+}
+
+# header and declarations
+set nets {}
+foreach line $body {
+  foreach {match net} [regexp -all -inline {\.\w+\(([^()]+)\)} $line] {
+    if {![string match scan_* $net] && $net ni $clocks} { dict set nets $net 1 }
+  }
+}
+puts $out "module $name ([join $clocks {, }], scan_en, test_mode, scan_in, scan_out);"
+foreach clock $clocks { puts $out "  input $clock;" }
+puts $out "  input scan_en;"
+puts $out "  input test_mode;"
+puts $out "  input \[[expr {$chains - 1}]:0\] scan_in;"
+puts $out "  output \[[expr {$chains - 1}]:0\] scan_out;"
+puts $out ""
+foreach net [lsort -dictionary [dict keys $nets]] { puts $out "  wire $net;" }
+puts $out ""
+foreach line $body { puts $out $line }
+puts $out "endmodule"
+close $out

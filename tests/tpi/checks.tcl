@@ -1,0 +1,375 @@
+# tclsh checks.tcl CHECK -option value ...; prints PASS/FAIL lines, exits 1 on any FAIL
+source [file join [file dirname [info script]] lib.tcl]
+
+set failures 0
+
+proc result {name problems} {
+  if {[llength $problems]} {
+    set shown [lrange $problems 0 5]
+    if {[llength $problems] > 6} { lappend shown "[expr {[llength $problems] - 6}] more" }
+    puts "FAIL $name: [join $shown {; }]"
+    incr ::failures
+  } else {
+    puts "PASS $name"
+  }
+}
+
+proc settings {path overrides} {
+  set interp [interp create -safe]
+  set before [$interp eval {info vars}]
+  $interp eval [tpitest::slurp $path]
+  set values {}
+  foreach name [$interp eval {info vars}] {
+    if {$name ni $before} { dict set values $name [$interp eval [list set $name]] }
+  }
+  interp delete $interp
+  return [dict merge $values $overrides]
+}
+
+proc option {name args} {
+  if {[dict exists $::options -$name]} { return [dict get $::options -$name] }
+  if {[llength $args]} { return [lindex $args 0] }
+  return -code error "option -$name missing"
+}
+
+set check [lindex $argv 0]
+set options [lrange $argv 1 end]
+set name [option name]
+set work [option work [pwd]]
+file mkdir $work
+
+# every check that reads a file fails its test when the file cannot be read
+proc guarded {test body} {
+  if {[catch {uplevel 1 $body} message]} {
+    puts "FAIL $test: $message"
+    incr ::failures
+  }
+}
+
+switch $check {
+  chains {
+    set s [settings [option settings] [option overrides {}]]
+    set count [dict get $s chains]
+    set scan_in [expr {[dict exists $s scan_in] ? [dict get $s scan_in] : "scan_in"}]
+    set scan_out [expr {[dict exists $s scan_out] ? [dict get $s scan_out] : "scan_out"}]
+    guarded chain_rules_$name {
+      set netlist [tpitest::read_netlist [option netlist] [dict get $s design] $work gate]
+      lassign [tpitest::trace_all $netlist $count $scan_in $scan_out] chains errors
+      set violations [concat $errors [tpitest::chain_violations $netlist $chains $count [dict get $s scan_clock]]]
+      result chain_rules_$name $violations
+      set summary {}
+      foreach elements $chains {
+        set line {}
+        foreach e $elements { lappend line "[dict get $e inst]:[dict get $e clock]_[dict get $e edge]" }
+        lappend summary $line
+      }
+      tpitest::spit $work/chains.txt [join $summary \n]\n
+    }
+    if {[dict exists $options -scandef]} {
+      guarded scandef_match_$name {
+        result scandef_match_$name [tpitest::scandef_mismatches [tpitest::read_scandef [option scandef]] $chains $scan_in $scan_out]
+      }
+    }
+    if {[dict exists $options -report]} {
+      guarded report_chains_$name {
+        set rows [tpitest::section_rows [tpitest::read_report [option report]] chains]
+        set problems {}
+        if {[llength $rows] != [llength $chains]} { lappend problems "[llength $rows] rows for [llength $chains] chains" }
+        foreach row $rows elements $chains {
+          if {$row eq "" || $elements eq ""} continue
+          set length [llength [tpitest::flops_of $elements]]
+          set latches [expr {[llength $elements] - $length}]
+          if {[dict get $row length] != $length} { lappend problems "chain [dict get $row chain] length [dict get $row length], traced $length" }
+          if {[dict get $row latches] != $latches} { lappend problems "chain [dict get $row chain] latches [dict get $row latches], traced $latches" }
+        }
+        result report_chains_$name $problems
+      }
+    }
+  }
+
+  report {
+    guarded report_sections_$name {
+      set sections [tpitest::read_report [option report]]
+      set problems {}
+      set expected {
+        settings {} inputs {} budget {}
+        points {site kind tpff cell gain}
+        refused {site kind reason detail}
+        untestable {class faults}
+        chains {chain length partitions latches}
+        slack {mode corner check before after}
+        estimate {}
+        runtime {step seconds}
+      }
+      foreach {section columns} $expected {
+        if {![dict exists $sections $section]} {
+          lappend problems "section $section missing"
+          continue
+        }
+        lassign [dict get $sections $section] header rows
+        if {![llength $header]} { lappend problems "section $section has no header row" }
+        if {[llength $columns] && $header ne $columns} { lappend problems "section $section header {$header}, {$columns} expected" }
+      }
+      set codes {CLOCK SCAN SYNC DONTTOUCH MACRO TESTCTL UNKNOWN NOGAIN SLACK BUDGET LEGAL}
+      if {[dict exists $sections refused]} {
+        foreach row [tpitest::section_rows $sections refused] {
+          if {[dict get $row reason] ni $codes} { lappend problems "refused reason '[dict get $row reason]'" }
+        }
+      }
+      if {[dict exists $sections slack]} {
+        set seen {}
+        foreach row [tpitest::section_rows $sections slack] {
+          dict set seen [string tolower "[dict get $row mode] [dict get $row check]"] 1
+          foreach key {before after} {
+            if {![string is double -strict [dict get $row $key]]} { lappend problems "slack $key '[dict get $row $key]' is not a number" }
+          }
+        }
+        foreach want {{functional setup} {functional hold} {shift hold} {capture hold}} {
+          if {![dict exists $seen $want]} { lappend problems "slack has no $want row" }
+        }
+      }
+      if {[dict exists $sections estimate] && ![regexp -nocase {estimate} [tpitest::slurp [option report]]]} {
+        lappend problems "estimate is not labelled as the tool's estimate"
+      }
+      result report_sections_$name $problems
+    }
+  }
+
+  changes {
+    guarded changes_format_$name {
+      lassign [tpitest::read_changes [option changes]] records problems
+      if {[dict exists $options -netlist]} {
+        set s [settings [option settings] {}]
+        set netlist [tpitest::read_netlist [option netlist] [dict get $s design] $work gate]
+        set tpffs 0
+        set latches 0
+        dict for {inst cell} [dict get $netlist cells] {
+          if {[string match tpi_ff_* $inst]} { incr tpffs }
+          if {[string match tpi_lockup_* $inst]} { incr latches }
+        }
+        set counted {}
+        foreach record $records { dict incr counted [dict get $record op] }
+        foreach {op have} [list tpff $tpffs lockup $latches] {
+          set listed [expr {[dict exists $counted $op] ? [dict get $counted $op] : 0}]
+          if {$listed != $have} { lappend problems "$listed $op lines for $have in the netlist" }
+        }
+        foreach record $records {
+          foreach cell [dict get $record cells] {
+            lassign $cell inst master
+            if {![dict exists $netlist cells $inst]} {
+              lappend problems "cell $inst of a [dict get $record op] change is not in the netlist"
+            } elseif {[dict get $netlist cells $inst type] ne $master} {
+              lappend problems "cell $inst is [dict get $netlist cells $inst type], the change list says $master"
+            }
+          }
+        }
+      }
+      result changes_format_$name $problems
+    }
+  }
+
+  budget {
+    guarded budget_$name {
+      set s [settings [option settings] {}]
+      set ratio [expr {[dict exists $s tpff_ratio] ? [dict get $s tpff_ratio] : 100}]
+      set gold [tpitest::read_netlist [option gold] [dict get $s design] $work gold]
+      set gate [tpitest::read_netlist [option gate] [dict get $s design] $work gate]
+      set functional [llength [tpitest::scan_flops $gold]]
+      set budget [expr {$functional / $ratio}]
+      set used 0
+      set problems {}
+      foreach flop [tpitest::scan_flops $gate] {
+        if {[string match tpi_ff_* $flop]} {
+          incr used
+        } elseif {![dict exists $gold cells $flop]} {
+          lappend problems "new scan flop $flop is not named tpi_ff_<n>"
+        }
+      }
+      if {$used > $budget} { lappend problems "$used TP-FFs for a budget of $budget ($functional flops, ratio $ratio)" }
+      set text [tpitest::slurp [option report]]
+      set sections [tpitest::read_report [option report]]
+      set budget_text [join [concat {*}[dict get $sections budget]] " "]
+      foreach number [list $functional $budget $used] what {{functional scan flops} budget {TP-FFs used}} {
+        if {![regexp "(^|\\s)${number}(\\s|$)" $budget_text]} { lappend problems "report budget section lacks $what ($number)" }
+      }
+      result budget_$name $problems
+      puts "# $name: $functional functional scan flops, ratio $ratio, budget $budget, $used TP-FFs"
+    }
+  }
+
+  untouched {
+    guarded untouched_$name {
+      set s [settings [option settings] {}]
+      set gold [tpitest::read_netlist [option gold] [dict get $s design] $work gold]
+      set gate [tpitest::read_netlist [option gate] [dict get $s design] $work gate]
+      set problems {}
+      set sections [tpitest::read_report [option report]]
+      set sites {}
+      foreach row [tpitest::section_rows $sections points] { lappend sites [dict get $row site] }
+      if {![llength $sites]} { lappend problems "no point inserted anywhere, so the case shows nothing" }
+
+      # protected nets keep their driver, loads and masters
+      foreach net [option nets {}] {
+        if {$net in $sites} { lappend problems "point on dont_touch net $net" }
+        set bit [dict get $gold bits $net]
+        set pins [concat [list [dict get $gold driver $bit]] [tpitest::loads $gold $bit]]
+        if {![dict exists $gate bits $net]} {
+          lappend problems "net $net is gone"
+          continue
+        }
+        set gate_bit [dict get $gate bits $net]
+        set gate_pins [concat [list [dict get $gate driver $gate_bit]] [tpitest::loads $gate $gate_bit]]
+        if {[lsort $pins] ne [lsort $gate_pins]} {
+          lappend problems "net $net pins changed from {[lsort $pins]} to {[lsort $gate_pins]}"
+        }
+        foreach pin $pins {
+          set inst [lindex $pin 0]
+          if {$inst eq "port"} continue
+          if {[dict get $gold cells $inst type] ne [dict get $gate cells $inst type]} {
+            lappend problems "cell $inst on $net replaced"
+          }
+        }
+      }
+
+      # synchroniser stages: same masters, same D nets, no tap, chain not ending on the first stage
+      set stages [option sync {}]
+      foreach inst $stages {
+        if {[dict get $gold cells $inst type] ne [dict get $gate cells $inst type]} { lappend problems "synchroniser stage $inst replaced" }
+        set d_net [tpitest::net_name $gold [tpitest::pin_bit $gold $inst D]]
+        set gate_d_net [tpitest::net_name $gate [tpitest::pin_bit $gate $inst D]]
+        if {$d_net ne $gate_d_net} { lappend problems "synchroniser stage $inst D moved from $d_net to $gate_d_net" }
+        if {$d_net in $sites} { lappend problems "point on synchroniser input $d_net" }
+        set out [tpitest::pin_bit $gate $inst QN]
+        foreach load [tpitest::loads $gate $out] {
+          lassign $load li lp
+          if {$li eq "port"} {
+            if {$inst eq [lindex $stages 0]} { lappend problems "chain ends on first synchroniser stage $inst" }
+            continue
+          }
+          if {$lp ne "SI" && ![dict exists $gold cells $li]} { lappend problems "new cell $li loads synchroniser stage $inst" }
+        }
+      }
+      foreach record [lindex [tpitest::read_changes [option changes]] 0] {
+        foreach cell [dict get $record cells] {
+          lassign $cell inst master
+          if {$inst in $stages} { lappend problems "change list touches $inst" }
+        }
+      }
+      result untouched_$name $problems
+    }
+  }
+
+  cop {
+    # -session FILE -fsim DIR -sites {net flop expected_or_- ...} -tolerance T
+    guarded cop_$name {
+      set tool {}
+      set problems {}
+      foreach line [split [tpitest::slurp [option session]] \n] {
+        if {[regexp {^error (.*)$} $line -> message]} { lappend problems "tool session: $message" }
+        if {[regexp {^cop (\S+) (\S+)$} $line -> net value]} { dict set tool $net $value }
+      }
+
+      # captured values from the unloads, QN inversions undone
+      set positions {}
+      foreach line [lrange [split [string trim [tpitest::slurp [option fsim]/chains.tsv]] \n] 1 end] {
+        lassign [split $line \t] chain position inst kind clock edge inverting
+        dict lappend positions $chain [list $position $inst $kind $inverting]
+      }
+      set where {}
+      dict for {chain entries} $positions {
+        set entries [lsort -integer -index 0 $entries]
+        set after_flops 0
+        set after_inverting 0
+        for {set k [expr {[llength $entries] - 1}]} {$k >= 0} {incr k -1} {
+          lassign [lindex $entries $k] position inst kind inverting
+          if {$kind eq "flop"} { dict set where $inst [list $chain $after_flops $after_inverting] }
+          if {$kind eq "flop"} { incr after_flops }
+          if {$inverting} { incr after_inverting }
+        }
+      }
+      set unload {}
+      foreach line [split [string trim [tpitest::slurp [option fsim]/unload.txt]] \n] {
+        lassign $line pattern chain bits
+        dict set unload $pattern $chain $bits
+      }
+      set patterns [dict size $unload]
+      if {$patterns < 500} { lappend problems "only $patterns unloads from the fault simulator" }
+      set tolerance [option tolerance 0.05]
+      foreach {net flop expected} [option sites] {
+        if {![dict exists $where $flop]} {
+          lappend problems "$flop is in no chain of chains.tsv"
+          continue
+        }
+        lassign [dict get $where $flop] chain index inverted
+        set count 0
+        dict for {pattern chains} $unload {
+          set bit [string index [dict get $chains $chain] $index]
+          set qn [expr {$bit ^ ($inverted % 2)}]
+          incr count [expr {!$qn}]
+        }
+        set measured [expr {double($count) / $patterns}]
+        if {$expected ne "-" && abs($measured - $expected) > $tolerance} {
+          lappend problems "fault simulator measures [format %.3f $measured] on $net, the fixture gives $expected, so the unloads are misread"
+        }
+        if {![dict exists $tool $net]} {
+          lappend problems "tool gave no probability for $net"
+        } elseif {![string is double -strict [dict get $tool $net]]} {
+          lappend problems "tool probability '[dict get $tool $net]' for $net"
+        } elseif {abs([dict get $tool $net] - $measured) > $tolerance} {
+          lappend problems "$net: tool [format %.3f [dict get $tool $net]], measured [format %.3f $measured] over $patterns patterns"
+        }
+        puts "# $name: $net measured [format %.4f $measured] over $patterns patterns, tool [expr {[dict exists $tool $net] ? [dict get $tool $net] : "none"}]"
+      }
+      result cop_$name $problems
+    }
+  }
+
+  badrun {
+    # -log FILE -status FILE -before FILE -after FILE -patterns {REGEX ...}
+    guarded bad_input_$name {
+      set problems {}
+      set status [string trim [tpitest::slurp [option status]]]
+      if {$status ne "2"} { lappend problems "exit status $status, 2 expected" }
+      set lines [split [string trim [tpitest::slurp [option log]]] \n]
+      set errors [lsearch -all -inline -regexp $lines {^hahndorf-tpi: error:}]
+      if {[llength $errors] != 1} {
+        lappend problems "[llength $errors] lines start with 'hahndorf-tpi: error:' ([lindex [lsearch -all -inline -regexp $lines {\S}] end])"
+      } else {
+        foreach pattern [option patterns] {
+          if {![regexp -nocase -- $pattern [lindex $errors 0]]} { lappend problems "message does not name /$pattern/: [lindex $errors 0]" }
+        }
+      }
+      foreach line [lsearch -all -inline -regexp $lines {\[ERROR|^Error:}] { lappend problems "tool error leaked: $line" }
+      if {[tpitest::slurp [option before]] ne [tpitest::slurp [option after]]} { lappend problems "output folder changed" }
+      result bad_input_$name $problems
+    }
+  }
+
+  endpoints {
+    # -session FILE -expect {PIN ...} -also {PIN ...}
+    guarded shift_endpoints_$name {
+      set problems {}
+      set listed {}
+      foreach line [split [tpitest::slurp [option session]] \n] {
+        if {[regexp {^error (.*)$} $line -> message]} { lappend problems "tool session: $message" }
+        if {[regexp {^endpoint (\S+) (\S+)} $line -> pin slack]} { dict set listed $pin $slack }
+      }
+      foreach pin [concat [option expect] [option also {}]] {
+        if {![dict exists $listed $pin]} { lappend problems "$pin missing from the shift-hold endpoints ([dict size $listed] listed)" }
+      }
+      result shift_endpoints_$name $problems
+    }
+  }
+
+  sums {
+    puts [tpitest::folder_sums [option folder]]
+    exit 0
+  }
+
+  default {
+    puts "FAIL $name: unknown check $check"
+    exit 1
+  }
+}
+
+exit [expr {$failures > 0}]
