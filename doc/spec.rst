@@ -591,3 +591,5 @@ Noise allowance
    1% for each figure and about 4% over the four figures compared.
 
 .. include:: spec/blocks.rst
+
+.. include:: spec/bench.rst

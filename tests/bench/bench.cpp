@@ -312,7 +312,11 @@ class Bench {
     tick();
     top_->bist_start = 0;
     uint64_t limit = (3ull * bist_length_ + 2ull * clocks_.size() + 8) * (bist_patterns_ + 2) + 100;
-    for (uint64_t cycle = 0; cycle < limit && !top_->bist_done; ++cycle) tick();
+    bist_cycles_ = 0;
+    while (bist_cycles_ < limit && !top_->bist_done) {
+      tick();
+      ++bist_cycles_;
+    }
     bist_finished_ = top_->bist_done;
     return top_->bist_signature;
   }
@@ -350,7 +354,8 @@ class Bench {
         result("signature_rtl", false, "the RTL was built for chain length " + std::to_string(bist_length_) +
                                            ", the longest chain is " + std::to_string(longest_));
       uint32_t rtl = run_bist();
-      std::printf("RTL logic BIST: %d patterns, signature %s\n", bist_patterns_, hex(rtl).c_str());
+      std::printf("RTL logic BIST: %d patterns, %llu controller cycles after start, signature %s\n", bist_patterns_,
+                  static_cast<unsigned long long>(bist_cycles_), hex(rtl).c_str());
       if (!bist_finished_) result("signature_rtl", false, "the RTL controller did not finish");
       else if (have_signature)
         result("signature_rtl", rtl == expected, "RTL gives " + hex(rtl) + ", expected " + hex(expected));
@@ -368,6 +373,7 @@ class Bench {
   std::vector<int> capture_order_, late_;
   std::vector<Chain> chains_;
   bool failed_ = false, bist_finished_ = false;
+  uint64_t bist_cycles_ = 0;
 };
 
 }  // namespace
