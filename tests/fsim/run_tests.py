@@ -795,6 +795,10 @@ def tests(scratch):
                               ['-patterns', '4', '-scandef', os.path.join(CASES, 'chain2clk_swapped.scandef')]),
          ErrorCheck('a1', 'a2')),
 
+        ('scandef_unknown_instance', ('chain2clk_unknown', 'chain2clk', None,
+                                      ['-patterns', '4', '-scandef', os.path.join(CASES, 'chain2clk_unknown.scandef')]),
+         ErrorCheck('a9')),
+
         # capture sequence
         ('capture_order_two_clocks', ('chain2clk_p16', 'chain2clk', None, ['-patterns', '16', '-unload_patterns', '16']),
          UnloadCheck('chain2clk', 16, scratch, hand=two_clock_unloads, alternative={'capture_order': ['clkB', 'clkA']})),
@@ -875,6 +879,12 @@ def tests(scratch):
          AllFaultsCheck('gated', 64)),
         ('fault_count_classes', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
          CountCheck('classes')),
+        ('fault_count_two_clocks', ('chain2clk_p16', 'chain2clk', None, ['-patterns', '16', '-unload_patterns', '16']),
+         CountCheck('chain2clk')),
+        ('fault_count_gated', ('gated_p64', 'gated', None, ['-patterns', '64', '-unload_patterns', '64']),
+         CountCheck('gated')),
+        ('fault_count_physical_cells', ('physical_p20', 'physical', None, ['-patterns', '20']),
+         CountCheck('physical')),
 
         # outputs and modes
         ('summary_keys', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
