@@ -361,6 +361,39 @@ switch $check {
     }
   }
 
+  same_netlist {
+    # -settings S -a WRITTEN.v -b FROM_DATABASE.v
+    guarded netlist_matches_odb_$name {
+      set s [settings [option settings] {}]
+      set a [tpitest::read_netlist [option a] [dict get $s design] $work written]
+      set b [tpitest::read_netlist [option b] [dict get $s design] $work database]
+      set problems {}
+      dict for {inst cell} [dict get $b cells] {
+        if {![dict exists $a cells $inst]} {
+          lappend problems "$inst of the database is not in the netlist"
+          continue
+        }
+        if {[dict get $a cells $inst type] ne [dict get $cell type]} {
+          lappend problems "$inst is [dict get $a cells $inst type] in the netlist, [dict get $cell type] in the database"
+          continue
+        }
+        dict for {pin info} [dict get $cell pins] {
+          set net_b [tpitest::net_name $b [lindex $info 1]]
+          if {![dict exists $a cells $inst pins $pin]} {
+            lappend problems "$inst/$pin unconnected in the netlist"
+            continue
+          }
+          set net_a [tpitest::net_name $a [tpitest::pin_bit $a $inst $pin]]
+          if {$net_a ne $net_b} { lappend problems "$inst/$pin on $net_a in the netlist, $net_b in the database" }
+        }
+      }
+      dict for {inst cell} [dict get $a cells] {
+        if {![dict exists $b cells $inst]} { lappend problems "$inst of the netlist is not in the database" }
+      }
+      result netlist_matches_odb_$name $problems
+    }
+  }
+
   sums {
     puts [tpitest::folder_sums [option folder]]
     exit 0

@@ -1,0 +1,367 @@
+#!/usr/bin/env bash
+# unit tests of hahndorf-tpi on small placed fixtures, one PASS or FAIL line per test
+set -u
+cd "$(dirname "$0")/../.."
+export PLATFORM=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+work=build/tpitests
+cases=tests/cases/tpi
+here=tests/tpi
+jobs=${TPI_TEST_JOBS:-3}
+mkdir -p $work/runs $work/checks
+results=$work/results.txt
+: > $results
+
+say() { echo "$1" | tee -a $results; }
+pass() { say "PASS $1"; }
+fail() { say "FAIL $1: $2"; }
+show() { [ -f "$1" ] && grep -E '^(PASS|FAIL|#) ' "$1" | tee -a $results; }
+
+pids=()
+spawn() {
+  "$@" &
+  pids+=($!)
+  while true; do
+    local alive=()
+    for pid in "${pids[@]}"; do
+      kill -0 $pid 2>/dev/null && alive+=($pid)
+    done
+    pids=("${alive[@]}")
+    [ ${#pids[@]} -lt $jobs ] && break
+    wait -n "${pids[@]}"
+  done
+}
+drain() {
+  for pid in "${pids[@]}"; do
+    wait $pid
+  done
+  pids=()
+}
+
+# tools
+for tool in openroad yosys iverilog vvp tclsh cmake; do
+  command -v $tool >/dev/null || fail tools "$tool is not on PATH"
+done
+
+# self-test of every check on known good and bad inputs, in the background
+( tclsh $here/selftest.tcl $work/selftest > $work/selftest.out 2>&1 ) &
+selftest_pid=$!
+
+# fixtures
+tclsh $cases/fixtures.tcl kinds $work/kinds.v.new && mv $work/kinds.v.new $work/kinds.v
+tclsh $cases/fixtures.tcl twoclk $work/twoclk.v.new && mv $work/twoclk.v.new $work/twoclk.v
+tclsh $cases/fixtures.tcl syncdt $work/syncdt.v.new && mv $work/syncdt.v.new $work/syncdt.v
+mkdir -p $work/gen
+cp $work/kinds.v $work/twoclk.v $work/syncdt.v $work/gen/
+
+place() {
+  local name=$1 top=$2 verilog=$3 nets=$4 cells=$5
+  local dir=$work/$name
+  mkdir -p $dir
+  sed "s#@PLATFORM@#$PLATFORM#g" $cases/$name.settings > $dir/settings.tcl
+  local stamp
+  stamp="$(cat $verilog $here/place.tcl | md5sum | cut -c1-32) $nets $cells"
+  if [ -f $dir/input.odb ] && [ "$(cat $dir/place.stamp 2>/dev/null)" = "$stamp" ]; then
+    echo 0 > $dir/place.status
+    return
+  fi
+  rm -f $dir/input.odb $dir/place.stamp
+  VERILOG=$verilog TOP=$top ODB=$dir/input.odb DONT_TOUCH_NETS="$nets" DONT_TOUCH_CELLS="$cells" \
+    timeout 300 openroad -exit -no_init -no_splash $here/place.tcl > $dir/place.log 2>&1
+  local status=$?
+  echo $status > $dir/place.status
+  [ $status -eq 0 ] && [ -f $dir/input.odb ] && echo "$stamp" > $dir/place.stamp
+}
+
+# the roots of the first four trees are dont_touch, so only the inverter or buffer after them can take a point
+spawn place kinds kinds $work/gen/kinds.v "" "k1_root k2_root k3_root k4_root"
+spawn place twoclk twoclk $work/gen/twoclk.v "" ""
+spawn place syncdt syncdt $work/gen/syncdt.v "dt_n" ""
+spawn place gated gated $cases/gated.v "" ""
+spawn place halfcycle halfcycle $cases/halfcycle.v "" ""
+spawn place noscan noscan $cases/noscan.v "" ""
+drain
+for name in kinds twoclk syncdt gated halfcycle noscan; do
+  if [ "$(cat $work/$name/place.status 2>/dev/null)" = 0 ] && [ -f $work/$name/input.odb ]; then
+    pass place_$name
+  else
+    fail place_$name "placement failed, see $work/$name/place.log"
+  fi
+done
+
+# tool runs
+tool() {
+  local name=$1 settings=$2 step=$3 out=$4
+  shift 4
+  local dir=$work/runs/$name
+  rm -rf $dir
+  mkdir -p $dir
+  local args=()
+  while [ $# -gt 1 ]; do
+    args+=(-set "$1" "$2")
+    shift 2
+  done
+  timeout 600 bin/hahndorf-tpi $step -settings $settings -set out_dir $out "${args[@]}" > $dir/log 2>&1
+  echo $? > $dir/status
+}
+
+# bad input: the output folder holds an earlier run's files, which must stay as they were
+bad() {
+  local name=$1 settings=$2
+  shift 2
+  local dir=$work/runs/bad_$name
+  local out=$work/bad/$name
+  rm -rf $out
+  mkdir -p $out $dir
+  echo "earlier database" > $out/$(basename $settings .tcl).odb
+  echo "== settings ==" > $out/earlier.report
+  tclsh $here/checks.tcl sums -name sums -folder $out > $work/bad/$name.before
+  tool bad_$name $settings insert $out "$@"
+  tclsh $here/checks.tcl sums -name sums -folder $out > $work/bad/$name.after
+}
+
+session() {
+  local name=$1 query=$2 settings=$3 overrides=$4 nets=$5
+  TPI_QUERY=$query TPI_SETTINGS=$settings TPI_OVERRIDES="$overrides" TPI_NETS="$nets" TPI_OUT=$work/runs/$name.session \
+    timeout 300 openroad -exit -no_init -no_splash $here/session.tcl > $work/runs/$name.log 2>&1
+}
+
+fsim_halfcycle() {
+  local dir=$work/fsim_halfcycle
+  rm -rf $dir
+  if [ ! -f fsim/CMakeLists.txt ]; then
+    echo "fsim/CMakeLists.txt is missing" > $work/fsim.error
+    return
+  fi
+  if ! { cmake -S fsim -B $work/fsim -DCMAKE_BUILD_TYPE=Release > $work/fsim_build.log 2>&1 &&
+         cmake --build $work/fsim -j $jobs >> $work/fsim_build.log 2>&1; }; then
+    echo "fault simulator does not build, see $work/fsim_build.log" > $work/fsim.error
+    return
+  fi
+  local libs
+  libs=$(ls $PLATFORM/lib/NLDM/asap7sc7p5t_{SIMPLE,INVBUF,AO,OA}_RVT_SS_nldm_2*.lib.gz $PLATFORM/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib)
+  if ! timeout 300 $work/fsim/fsim -netlist $cases/halfcycle.v -liberty $libs -top halfcycle \
+       -settings $work/halfcycle/settings.tcl -patterns 2000 -faults 1 -unload_patterns 2000 -threads 1 \
+       -out $dir > $work/fsim_run.log 2>&1; then
+    echo "fault simulator run failed: $(tail -1 $work/fsim_run.log)" > $work/fsim.error
+    return
+  fi
+  rm -f $work/fsim.error
+}
+
+rm -f $work/fsim.error
+spawn fsim_halfcycle
+for name in kinds twoclk syncdt gated; do
+  spawn tool insert_$name $work/$name/settings.tcl insert $work/$name/out
+done
+spawn session shift_gated shift_endpoints $work/gated/settings.tcl "hold_margin_ps 1000000" ""
+spawn session cop_halfcycle cop $work/halfcycle/settings.tcl "" "half_d r1_d f2_d"
+
+# bad-input cases of the specification's input checks
+g=$work/gated/settings.tcl
+mkdir -p $work/bad
+sed '/^set design /d' $g > $work/bad/missing_key.tcl
+{ cat $g; echo "set chainz 2"; } > $work/bad/unknown_key.tcl
+{ cat $g; echo "exec touch $work/bad/exec_ran"; } > $work/bad/command.tcl
+rm -f $work/bad/exec_ran
+sed -e 's/^  XOR2x1_ASAP7_75t_R u2_mix /  XNOR2x1_ASAP7_75t_R u2_mix /' $cases/gated.v > $work/bad/master.v
+sed -e 's/u2_mix (.A(u3_qn)/u2_mix (.A(u4_qn)/' $cases/gated.v > $work/bad/connection.v
+sed -e '/ g3_mix /d' $cases/gated.v > $work/bad/missing_cell.v
+simple=$PLATFORM/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
+zcat $simple | awk '/cell \(XOR2x1_ASAP7_75t_R\)/ { inside = 1 } inside && /function : "\(A \* !B\) \+ \(!A \* B\)"/ { sub(/\(!A \* B\)"/, "(!A * B\""); inside = 0 } { print }' \
+  | gzip > $work/bad/simple_bad_function.lib.gz
+slow_bad=$(sed -n 's/^set liberty_slow {\(.*\)}$/\1/p' $g | sed "s#$simple#$work/bad/simple_bad_function.lib.gz#")
+t=$work/twoclk/settings.tcl
+
+spawn bad unknown_key $work/bad/unknown_key.tcl
+spawn bad missing_key $work/bad/missing_key.tcl
+spawn bad malformed_key $g chains two
+spawn bad settings_command $work/bad/command.tcl
+spawn bad missing_file $g verilog $cases/missing.v
+spawn bad no_scan_equivalent $work/noscan/settings.tcl
+spawn bad unparsable_function $g liberty_slow "$slow_bad"
+spawn bad unclocked_in_shift $t sdc_shift $cases/two_clocks_no_clk_b.shift.sdc
+spawn bad capture_order_clock $t capture_order "clk_a clk_c"
+spawn bad scan_clock_missing $t scan_clock clk_c
+spawn bad too_many_chains $g chains 1000
+spawn bad missing_scan_port $g chains 3
+spawn bad netlist_master $g verilog $work/bad/master.v
+spawn bad netlist_connection $g verilog $work/bad/connection.v
+spawn bad netlist_missing_cell $g verilog $work/bad/missing_cell.v
+spawn bad scandef_unknown_instance $g scandef $cases/gated_unknown.scandef
+spawn bad scandef_wrong_chain $g scandef $cases/gated_moved.scandef
+spawn tool scandef_given_gated $g insert $work/scandef_given scandef $cases/gated.scandef
+drain
+
+# inserts
+declare -A ok
+for name in kinds twoclk syncdt gated; do
+  status=$(cat $work/runs/insert_$name/status 2>/dev/null || echo none)
+  if [ "$status" = 0 ]; then
+    pass insert_$name
+    ok[$name]=1
+  else
+    fail insert_$name "exit status $status: $(grep -v '^\s*$' $work/runs/insert_$name/log 2>/dev/null | tail -1)"
+    ok[$name]=0
+  fi
+done
+status=$(cat $work/runs/scandef_given_gated/status 2>/dev/null || echo none)
+if [ "$status" = 0 ]; then
+  pass scandef_given_gated
+else
+  fail scandef_given_gated "insert with the stock chains' own SCANDEF exits $status: $(grep -v '^\s*$' $work/runs/scandef_given_gated/log | tail -1)"
+fi
+
+output() {
+  local dir=$1 kind=$2 found
+  case $kind in
+    odb) found=$(ls -1 $dir/*.odb 2>/dev/null) ;;
+    verilog) found=$(ls -1 $dir/*.v 2>/dev/null) ;;
+    scandef) found=$(ls -1 $dir/*.scandef $dir/*.def 2>/dev/null) ;;
+    changes) found=$(ls -1 $dir/*changes* 2>/dev/null) ;;
+    report) found=$(ls -1 $dir/*report* 2>/dev/null) ;;
+  esac
+  [ "$(echo "$found" | grep -c .)" = 1 ] && echo "$found"
+}
+
+for name in kinds twoclk syncdt gated; do
+  out=$work/$name/out
+  missing=""
+  for kind in odb verilog scandef changes report; do
+    [ -n "$(output $out $kind)" ] || missing="$missing $kind"
+  done
+  if [ -z "$missing" ]; then
+    pass outputs_$name
+  else
+    fail outputs_$name "no single output for:$missing in $out"
+  fi
+done
+
+# second wave: read-back of the tool's own outputs, database dumps
+dump() {
+  local name=$1 odb=$2
+  cat > $work/runs/dump_$name.tcl <<EOF
+read_db $odb
+write_verilog $work/runs/dump_$name.v
+EOF
+  timeout 300 openroad -exit -no_init -no_splash $work/runs/dump_$name.tcl > $work/runs/dump_$name.log 2>&1
+}
+for name in kinds twoclk syncdt gated; do
+  odb=$(output $work/$name/out odb)
+  [ -n "$odb" ] && spawn dump $name $odb
+done
+odb=$(output $work/twoclk/out odb)
+v=$(output $work/twoclk/out verilog)
+def=$(output $work/twoclk/out scandef)
+if [ -n "$odb" ] && [ -n "$v" ] && [ -n "$def" ]; then
+  spawn tool readback_twoclk $t check $work/readback_twoclk odb $odb verilog $v scandef $def
+fi
+drain
+
+if [ -n "$odb" ] && [ -n "$v" ] && [ -n "$def" ]; then
+  status=$(cat $work/runs/readback_twoclk/status 2>/dev/null || echo none)
+  if [ "$status" = 0 ]; then
+    pass scandef_readback_twoclk
+  else
+    fail scandef_readback_twoclk "check on the tool's own outputs and SCANDEF exits $status: $(grep -v '^\s*$' $work/runs/readback_twoclk/log | tail -1)"
+  fi
+else
+  fail scandef_readback_twoclk "insert left no database, netlist and SCANDEF to read back"
+fi
+
+# checks on each insert
+check_case() {
+  local name=$1 out=$work/$1/out dir=$work/checks/$1
+  local s=$work/$1/settings.tcl
+  local gold
+  gold=$(sed -n 's/^set verilog //p' $s)
+  local v def changes report
+  v=$(output $out verilog); def=$(output $out scandef); changes=$(output $out changes); report=$(output $out report)
+  mkdir -p $dir
+  {
+    tclsh $here/checks.tcl chains -name $name -settings $s -netlist "${v:-$out/NO_NETLIST_WRITTEN.v}" -work $dir/chains \
+      -scandef "${def:-$out/NO_SCANDEF_WRITTEN.scandef}" -report "${report:-$out/NO_REPORT_WRITTEN.report}"
+    tclsh $here/checks.tcl report -name $name -report "${report:-$out/NO_REPORT_WRITTEN.report}"
+    tclsh $here/checks.tcl changes -name $name -changes "${changes:-$out/NO_CHANGE_LIST_WRITTEN.changes}" -settings $s -netlist "${v:-$out/NO_NETLIST_WRITTEN.v}" -work $dir/changes
+    tclsh $here/checks.tcl budget -name $name -settings $s -gold $gold -gate "${v:-$out/NO_NETLIST_WRITTEN.v}" -report "${report:-$out/NO_REPORT_WRITTEN.report}" -work $dir/budget
+    tclsh $here/checks.tcl same_netlist -name $name -settings $s -a "${v:-$out/NO_NETLIST_WRITTEN.v}" -b $work/runs/dump_$name.v -work $dir/same
+    tclsh $here/flush.tcl -name $name -settings $s -netlist "${v:-$out/NO_NETLIST_WRITTEN.v}" -work $dir/flush
+  } > $dir/structure.out 2>&1
+  if [ "$name" = kinds ] || [ "$name" = syncdt ]; then
+    tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate "${v:-$out/NO_NETLIST_WRITTEN.v}" -work $dir/equiv -report "${report:-$out/NO_REPORT_WRITTEN.report}" > $dir/equiv.out 2>&1
+  else
+    tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate "${v:-$out/NO_NETLIST_WRITTEN.v}" -work $dir/equiv > $dir/equiv.out 2>&1
+  fi
+  if [ "$name" = syncdt ]; then
+    tclsh $here/checks.tcl untouched -name $name -settings $s -gold $gold -gate "${v:-$out/NO_NETLIST_WRITTEN.v}" -report "${report:-$out/NO_REPORT_WRITTEN.report}" \
+      -changes "${changes:-$out/NO_CHANGE_LIST_WRITTEN.changes}" -nets dt_n -sync "sync1 sync2" -work $dir/untouched > $dir/untouched.out 2>&1
+  fi
+}
+for name in kinds twoclk syncdt gated; do
+  spawn check_case $name
+done
+drain
+
+for name in kinds twoclk syncdt gated; do
+  show $work/checks/$name/structure.out
+  show $work/checks/$name/equiv.out
+done
+show $work/checks/syncdt/untouched.out
+
+# one proved point of each control-point kind
+for kind in inv_nand2_c1 inv_nor2_c0 buf_and2_c0 buf_or2_c1 inserted_and2_c0 inserted_or2_c1; do
+  table=$work/checks/kinds/equiv/kinds.tsv
+  if [ -f $table ] && grep -q "^$kind	" $table; then
+    pass cp_kind_$kind
+  else
+    found=$( [ -f $table ] && cut -f1 $table | sort | uniq -c | tr -s ' ' | tr '\n' ',' )
+    fail cp_kind_$kind "no point of this kind proved in the kinds fixture (proved: ${found:-none})"
+  fi
+done
+
+# shift-mode timing behind a clock gate, and capture-aware probabilities
+tclsh $here/checks.tcl endpoints -name gated -session $work/runs/shift_gated.session \
+  -expect "g0/SI g1/SI g2/SI g3/SI" -also "u1/SI" | tee -a $results
+if [ -f $work/fsim.error ]; then
+  fail cop_halfcycle "$(cat $work/fsim.error)"
+else
+  tclsh $here/checks.tcl cop -name halfcycle -session $work/runs/cop_halfcycle.session -fsim $work/fsim_halfcycle \
+    -sites "half_d f1 0.8789 r1_d r1 0.0625 f2_d f2 0.5" | tee -a $results
+fi
+
+# bad inputs
+while read -r name patterns; do
+  tclsh $here/checks.tcl badrun -name $name -log $work/runs/bad_$name/log -status $work/runs/bad_$name/status \
+    -before $work/bad/$name.before -after $work/bad/$name.after -patterns "$patterns" | tee -a $results
+done <<'EOF'
+unknown_key chainz
+missing_key design
+malformed_key chains
+settings_command exec|command|set
+missing_file tests/cases/tpi/missing\.v
+no_scan_equivalent DFFASRHQNx1_ASAP7_75t_R \mu3\M
+unparsable_function XOR2x1_ASAP7_75t_R \mY\M
+unclocked_in_shift shift \mb[rf]\d\M
+capture_order_clock clk_c
+scan_clock_missing clk_c
+too_many_chains 1000 \m10\M
+missing_scan_port scan_(in|out)\[2\]
+netlist_master \mu2_mix\M
+netlist_connection \mu2_mix\M
+netlist_missing_cell \mg3_mix\M
+scandef_unknown_instance chain1_seg0|chain 1|chain1 \mg9\M
+scandef_wrong_chain chain \mg0\M
+EOF
+if [ -e $work/bad/exec_ran ]; then
+  fail settings_sandbox "a settings file ran exec"
+else
+  pass settings_sandbox
+fi
+
+wait $selftest_pid
+show $work/selftest.out
+grep -q '^PASS selftest' $work/selftest.out || fail selftest "self-test printed no result, see $work/selftest.out"
+
+passed=$(grep -c '^PASS ' $results)
+failed=$(grep -c '^FAIL ' $results)
+echo "# tests/tpi: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
