@@ -1,5 +1,6 @@
 import argparse
 import copy
+import multiprocessing
 import os
 import re
 import shutil
@@ -238,6 +239,9 @@ class UnloadCheck:
             if got != bits:
                 problems.append(f'unload pattern {key[0]} chain {key[1]} is {got}, expected {bits}')
                 break
+        extra = sorted(set(output.unload) - set(expected))
+        if extra:
+            problems.append(f'unload.txt has {len(extra)} lines beyond the requested patterns, e.g. {extra[0]}')
         return problems
 
     def synth(self, expected):
@@ -330,8 +334,8 @@ class FaultCheck:
 
 class AllFaultsCheck:
 
-    def __init__(self, design, patterns):
-        self.design, self.patterns = design, patterns
+    def __init__(self, design, patterns, workers):
+        self.design, self.patterns, self.workers = design, patterns, workers
 
     def expect(self):
         net, settings = load(self.design)
@@ -342,15 +346,23 @@ class AllFaultsCheck:
             for pin in ('CLK', 'GCLK'):
                 if pin in cell.fault_pins():
                     clock_sites.add(('pin', cell.name, pin))
+        scan_sites = set()
+        for chain in net.trace_chains(settings):
+            for name in chain:
+                pins = ('SI', 'SE', 'QN') if net.cells[name].kind == 'flop' else ('D', 'Q')
+                scan_sites.update(('pin', name, pin) for pin in pins)
         good = model.good_run(net, settings, self.patterns)['unloads']
+        simulated = [root for root, faults in classes.items() if not any(f[:-1] in clock_sites for f in faults)]
+        jobs = [(net, settings, self.patterns, injection(classes[root][0]), good) for root in simulated]
+        with multiprocessing.Pool(self.workers) as pool:
+            found = dict(zip(simulated, pool.starmap(model.first_detection, jobs)))
         result = {}
         for root, faults in classes.items():
-            if any(f[:-1] in clock_sites for f in faults):
+            if root not in found:
                 result[root] = ('UD', 'clock', -1)
-                continue
-            found = model.first_detection(net, settings, self.patterns, injection(faults[0]), good)
-            result[root] = ('UD', None, -1) if found is None else ('DT', None, found)
-        return {'result': result, 'net': net, 'member': member}
+            else:
+                result[root] = ('UD', None, -1) if found[root] is None else ('DT', None, found[root])
+        return {'result': result, 'net': net, 'member': member, 'scan': scan_sites}
 
     def check(self, output, expected):
         problems = ran_clean(output)
@@ -363,6 +375,8 @@ class AllFaultsCheck:
             root = expected['member'][site + (int(row['stuck']),)]
             seen.add(root)
             status, klass, pattern = expected['result'][root]
+            if site in expected['scan']:
+                klass = 'scan'
             name = f"{row['instance']}/{row['pin']} sa{row['stuck']}"
             if row['status'] != status or (klass and row['class'] != klass) or row['pattern'] != str(pattern):
                 problems.append(f"{name} is {row['status']} {row['class']} {row['pattern']}, "
@@ -378,8 +392,9 @@ class AllFaultsCheck:
         for number, (root, (status, klass, pattern)) in enumerate(sorted(expected['result'].items(), key=str)):
             site = root[:-1]
             instance, pin = (site[1], site[2]) if site[0] == 'pin' else (site[1], '-')
+            klass = 'scan' if site in expected['scan'] else klass or 'resistant'
             output.faults.append({'id': str(number), 'instance': instance, 'pin': pin, 'stuck': str(root[-1]),
-                                  'class': klass or 'resistant', 'status': status, 'pattern': str(pattern)})
+                                  'class': klass, 'status': status, 'pattern': str(pattern)})
         return output
 
     def corrupt(self, output):
@@ -747,7 +762,7 @@ def port(name, stuck):
     return ('port', name, stuck)
 
 
-def tests(scratch):
+def tests(scratch, workers):
     # u_nd/A sa1 needs n3 n4 = 0 1 and u_nd/B sa1 needs 1 0, each seen only when n1 n2 = 1 1
     gated_a = first_pattern(64, 1, 5, lambda q: (q(0, 0), q(0, 1), q(0, 2), q(0, 3)) == (1, 1, 0, 1))
     gated_b = first_pattern(64, 1, 5, lambda q: (q(0, 0), q(0, 1), q(0, 2), q(0, 3)) == (1, 1, 1, 0))
@@ -863,6 +878,8 @@ def tests(scratch):
                                     (pin('h0', 'SE', 0), 'DT', 'scan', 'model'),
                                     (pin('h0', 'SE', 1), 'DT', 'scan', classes_first(lambda v: v('cx') == 1)),
                                     (port('scan_in[1]', 1), 'DT', 'scan', 'model')])),
+        ('scan_path_falling_flop_se', ('chain2clk_p16', 'chain2clk', None, ['-patterns', '16', '-unload_patterns', '16']),
+         FaultCheck('chain2clk', 16, scratch=scratch, targets=[(pin('b2', 'SE', 0), 'DT', 'scan', 'model')])),
         ('scan_path_lockup_latch', ('chain2clk_p16', 'chain2clk', None, ['-patterns', '16', '-unload_patterns', '16']),
          FaultCheck('chain2clk', 16, scratch=scratch, targets=[(pin('lk0', 'D', 0), 'DT', 'scan', 'model'),
                                       (pin('lk2', 'Q', 1), 'DT', 'scan', 'model'),
@@ -870,13 +887,15 @@ def tests(scratch):
 
         # every fault of the small designs
         ('all_faults_shift2', ('shift2_p20', 'shift2', None, ['-patterns', '20', '-unload_patterns', '20']),
-         AllFaultsCheck('shift2', 20)),
+         AllFaultsCheck('shift2', 20, workers)),
         ('all_faults_half_cycle', ('halfcycle_p16', 'halfcycle', None, ['-patterns', '16', '-unload_patterns', '16']),
-         AllFaultsCheck('halfcycle', 16)),
+         AllFaultsCheck('halfcycle', 16, workers)),
         ('all_faults_two_clocks', ('chain2clk_p16', 'chain2clk', None, ['-patterns', '16', '-unload_patterns', '16']),
-         AllFaultsCheck('chain2clk', 16)),
+         AllFaultsCheck('chain2clk', 16, workers)),
         ('all_faults_gated', ('gated_p64', 'gated', None, ['-patterns', '64', '-unload_patterns', '64']),
-         AllFaultsCheck('gated', 64)),
+         AllFaultsCheck('gated', 64, workers)),
+        ('all_faults_classes', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
+         AllFaultsCheck('classes', 64, workers)),
         ('fault_count_classes', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
          CountCheck('classes')),
         ('fault_count_two_clocks', ('chain2clk_p16', 'chain2clk', None, ['-patterns', '16', '-unload_patterns', '16']),
@@ -924,7 +943,7 @@ def main():
         else:
             print(f'PASS {name}', flush=True)
 
-    for name, runs, check in tests(args.scratch):
+    for name, runs, check in tests(args.scratch, args.threads):
         if args.only and name not in args.only:
             continue
         if check is None:
