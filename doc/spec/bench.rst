@@ -156,11 +156,13 @@ Chain bench
 The script runs the structural check, which also provides the traced
 chains, writes a Verilator model of every cell used from its Liberty
 function, and wraps the netlist in a bench top level with the logic-BIST
-RTL. Held inputs take their values from ``held``, ``test_mode`` is 1 and
-every other input except clocks and ``scan_in`` is 0. A macro is modelled by
-the file given with ``--macro-model``, by default
-``tests/cases/vu/sim/fakeram7_256x32.sv``, and otherwise by a stub whose
-outputs are 0, which is enough because read data is gated off in test mode.
+RTL. The kit's own Verilog models are not used because they cover the RVT
+flavour only and are written with user-defined primitives. Held inputs take
+their values from ``held``, ``test_mode`` is 1 and every other input except
+clocks and ``scan_in`` is 0. A macro is modelled by the file given with
+``--macro-model``, by default ``tests/cases/vu/sim/fakeram7_256x32.sv``, and
+otherwise by a stub whose outputs are 0, which is enough because read data
+is gated off in test mode.
 The work folder defaults to ``build/bench/NAME`` and a model is rebuilt only
 when its sources change. ``FSIM_OUT_DIR`` is the output folder of a fault
 simulator run with ``-unload_patterns K``, and the RTL is built for the

@@ -16,6 +16,9 @@ fail() {
   status=1
 }
 
+# readers
+python3 "$here/test_scanlib.py" || status=1
+
 # structural check: clean, error, or the rules that must be reported
 structure() {
   local case=$1 expect=$2 log=$scratch/structure_$1.log

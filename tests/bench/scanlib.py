@@ -603,15 +603,14 @@ class Netlist:
         self.expect("(")
         pins = {}
         while self.peek() != ")":
-            if self.peek() == ",":
-                self.take()
-                continue
             self.expect(".")
             pin = self.identifier()
             self.expect("(")
             bits = [] if self.peek() == ")" else self.parse_expression()
             self.expect(")")
             pins[pin] = bits
+            if self.peek() != ")":
+                self.expect(",")
         self.take()
         self.expect(";")
         self.module["instances"].append({"name": name, "master": master, "pins": pins})
