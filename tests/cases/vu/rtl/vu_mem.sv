@@ -90,8 +90,8 @@ module vu_mem
     always_ff @(negedge mem_clk) begin
       ce <= m0_valid && (!m0_write || m0_wmask[l]);
       we <= m0_valid && m0_write && m0_wmask[l];
-      row <= bank_row(m0_reg, scramble_key, l);
-      wd <= m0_wdata[l] ^ keystream(bank_row(m0_reg, scramble_key, l), scramble_key, l);
+      row <= bank_row(m0_reg, scramble_key[7:0], l);
+      wd <= m0_wdata[l] ^ keystream(bank_row(m0_reg, scramble_key[7:0], l), scramble_key, l);
     end
 
     fakeram7_256x32 u_ram (
@@ -126,7 +126,7 @@ module vu_mem
 
   always_ff @(posedge response_clock)
     for (int l = 0; l < LANES; l++)
-      bank_rdata[l] <= read_data[l] ^ keystream(bank_row(m1_reg, scramble_key, l), scramble_key, l);
+      bank_rdata[l] <= read_data[l] ^ keystream(bank_row(m1_reg, scramble_key[7:0], l), scramble_key, l);
 
   assign mp_rvalid = port_response && !rst_mem;
   assign mp_rdata = bank_rdata;

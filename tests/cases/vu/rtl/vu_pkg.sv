@@ -81,11 +81,11 @@ package vu_pkg;
   endfunction
 
   // bank row of a register in one lane
-  function automatic logic [RIDX-1:0] bank_row(input logic [RIDX-1:0] register, input logic [31:0] key,
+  function automatic logic [RIDX-1:0] bank_row(input logic [RIDX-1:0] register, input logic [7:0] key,
                                                input int lane);
     logic [7:0] salt;
     salt = 8'(lane * 37 + 11);
-    return register ^ key[7:0] ^ salt;
+    return register ^ key ^ salt;
   endfunction
 
   // scrambling word of a bank row in one lane
