@@ -1,0 +1,661 @@
+namespace eval tpi::select {
+  # points chosen for every TP-FF of the budget before sharing cuts them down
+  variable points_per_tpff 3
+  # compactor threshold x of the NAND and NOR rules
+  variable threshold 0.1
+  variable observe_width 4
+  variable control_width 8
+  variable crf_levels {0.0 0.25 0.5 0.75 1.0}
+  variable refused {}
+  variable banned {}
+  variable gain_floor 1e-6
+  variable settings {}
+}
+
+# Structural refusal of one candidate, as {CODE detail} or {}
+proc tpi::select::structural_refusal {net kind} {
+  upvar 0 tpi::netlist::net_driver driver
+  upvar 0 tpi::netlist::net_loads loads
+  upvar 0 tpi::netlist::cell_kind cell_kind
+  upvar 0 tpi::netlist::cell_name cell_name
+  if {[tpi::netlist::has clock $net]} { return {CLOCK "net is on the clock network"} }
+  if {[tpi::netlist::has scan $net]} { return {SCAN "net is a scan path"} }
+  if {[tpi::netlist::has test_control $net] || [tpi::netlist::has scan_enable_pin $net]} {
+    return {TESTCTL "net carries test_mode or scan_enable"}
+  }
+  if {$kind ne "obs" && [tpi::netlist::has read_gate $net]} {
+    return {TESTCTL "net is on a gate that blocks macro read data in test mode"}
+  }
+  if {[tpi::netlist::has sync $net]} { return {SYNC "net is a synchroniser stage"} }
+  if {[tpi::netlist::has crossing $net]} { return {SYNC "net crosses between asynchronous clocks"} }
+  if {[tpi::netlist::has dont_touch $net]} { return {DONTTOUCH "net is dont_touch"} }
+  set source [lindex $driver $net 0]
+  if {$source ne "" && $source >= 0 && [tpi::netlist::cell_has dont_touch_cell $source]} {
+    return [list DONTTOUCH "driven by dont_touch cell [lindex $cell_name $source]"]
+  }
+  set macro_only [expr {$source ne "" && $source >= 0 && [lindex $cell_kind $source] eq "macro"}]
+  foreach load [lindex $loads $net] {
+    set cell [lindex $load 0]
+    if {$cell < 0 || [lindex $cell_kind $cell] ne "macro"} { set macro_only 0 }
+  }
+  if {$macro_only} { return {MACRO "net joins macro pins only"} }
+  if {$kind eq "obs" && [tpi::netlist::has unknown $net]} {
+    return {UNKNOWN "an unknown from macro read data can reach the net"}
+  }
+  return {}
+}
+
+proc tpi::select::refuse {net kind reason detail} {
+  variable refused
+  variable banned
+  set key [list $net $kind]
+  if {$reason ne "BUDGET"} { dict set banned $key 1 }
+  if {[dict exists $refused $key]} { return }
+  dict set refused $key [list net [tpi::netlist::name $net] kind $kind reason $reason detail $detail]
+}
+
+# small inverters and buffers become NAND2 or NOR2 in place
+proc tpi::select::replaceable {net} {
+  set cell [tpi::netlist::comb_driver $net]
+  if {$cell < 0 || [tpi::netlist::polarity $cell] == 0} { return 0 }
+  expr {[tpi::liberty::drive [lindex $tpi::netlist::cell_master $cell]] <= 2}
+}
+
+proc tpi::select::slack_refusal {net kind} {
+  variable settings
+  if {[catch {tpi::timing::site_refusal $settings [tpi::netlist::name $net] $kind [replaceable $net]} detail]} {
+    return "no timing for the site: $detail"
+  }
+  return $detail
+}
+
+# Enhanced CRF of every candidate for every level k; returns, per level, a
+# list of {crf net kind} sorted best first
+proc tpi::select::rank {taken} {
+  variable crf_levels
+  variable banned
+  upvar 0 tpi::cop::C C
+  upvar 0 tpi::cop::O O
+  upvar 0 tpi::cop::Cbar Cbar
+  upvar 0 tpi::cop::Obar Obar
+  set count [llength $C]
+  set lists {}
+  foreach k $crf_levels { dict set lists $k {} }
+  for {set net 0} {$net < $count} {incr net} {
+    if {[dict exists $taken $net]} { continue }
+    set c [lindex $C $net]
+    set o [lindex $O $net]
+    set gc [lindex $Cbar $net]
+    set go [lindex $Obar $net]
+    set one [expr {($c - 1.0) / 2.0 * $gc}]
+    set zero [expr {$c / 2.0 * $gc}]
+    set obs [expr {($o - 1.0) * $go}]
+    if {$one <= 0 && $zero <= 0 && $obs <= 0} { continue }
+    set r1 [expr {2.0 * $c / ($c + 1.0)}]
+    set r0 [expr {(2.0 - 2.0 * $c) / (2.0 - $c)}]
+    if {[dict exists $banned [list $net c1]]} { set one 0 }
+    if {[dict exists $banned [list $net c0]]} { set zero 0 }
+    if {[dict exists $banned [list $net obs]]} { set obs 0 }
+    foreach k $crf_levels {
+      if {$one > 0} { dict lappend lists $k [list [expr {pow($r1, $k) * $one}] $net c1] }
+      if {$zero > 0} { dict lappend lists $k [list [expr {pow($r0, $k) * $zero}] $net c0] }
+      if {$obs > 0} { dict lappend lists $k [list [expr {pow($o, $k) * $obs}] $net obs] }
+    }
+  }
+  dict for {k list} $lists {
+    dict set lists $k [lsort -real -decreasing -index 0 $list]
+  }
+  return $lists
+}
+
+# Insert_Test_Points: CRF ranking, exact rescoring of the best, and the
+# independent ones with the largest actual gain
+proc tpi::select::insert_points {room taken_var} {
+  variable settings
+  variable crf_levels
+  variable gain_floor
+  upvar 1 $taken_var taken
+  set rescore [dict get $settings rescore_count]
+  set share [expr {max(1, $rescore / [llength $crf_levels])}]
+
+  tpi::cop::gradients
+  set lists [rank $taken]
+  set pool [dict create]
+  foreach k $crf_levels {
+    set found 0
+    set seen 0
+    foreach entry [dict get $lists $k] {
+      lassign $entry crf net kind
+      if {[dict exists $pool [list $net $kind]]} { continue }
+      if {[incr seen] > 5 * $share} { break }
+      set refusal [structural_refusal $net $kind]
+      if {[llength $refusal]} {
+        refuse $net $kind {*}$refusal
+        continue
+      }
+      dict set pool [list $net $kind] $crf
+      if {[incr found] >= $share} { break }
+    }
+  }
+
+  # exact gain of each, cone by cone
+  set scored {}
+  dict for {key crf} $pool {
+    lassign $key net kind
+    if {$kind eq "obs"} {
+      lassign [tpi::cop::trial $net obs 1.0] delta touched
+    } else {
+      lassign [tpi::cop::trial $net control $kind] delta touched
+    }
+    lappend scored [list [expr {-$delta}] $net $kind $touched]
+  }
+  set scored [lsort -real -decreasing -index 0 $scored]
+
+  set cap [expr {max(1, ($room + 2) / 3)}]
+  set region [dict create]
+  set chosen {}
+  foreach entry $scored {
+    lassign $entry gain net kind touched
+    if {[llength $chosen] >= $cap} { break }
+    if {$gain <= $gain_floor} {
+      refuse $net $kind NOGAIN [format "exact gain %.3g faults" $gain]
+      continue
+    }
+    set overlap 0
+    foreach other $touched {
+      if {[dict exists $region $other]} { set overlap 1; break }
+    }
+    if {$overlap} { continue }
+    set detail [slack_refusal $net $kind]
+    if {$detail ne ""} {
+      refuse $net $kind SLACK $detail
+      continue
+    }
+    foreach other $touched { dict set region $other 1 }
+    if {$kind eq "obs"} {
+      tpi::cop::change $net obs 1.0
+    } else {
+      tpi::cop::change $net control $kind
+    }
+    set tpi::cop::undo {}
+    dict set taken $net 1
+    lappend chosen [list $net $kind $gain]
+  }
+  if {[llength $chosen]} { tpi::cop::sweep }
+  return $chosen
+}
+
+# actual cost addition of removing each point on its own
+proc tpi::select::additions {points} {
+  set result {}
+  foreach point $points {
+    lassign $point net kind
+    if {$kind eq "obs"} {
+      lassign [tpi::cop::trial $net obs ""] delta touched
+    } else {
+      lassign [tpi::cop::trial $net control ""] delta touched
+    }
+    lappend result [list $delta $net $kind $touched]
+  }
+  return $result
+}
+
+proc tpi::select::remove_point {net kind} {
+  if {$kind eq "obs"} {
+    tpi::cop::change $net obs ""
+  } else {
+    tpi::cop::change $net control ""
+  }
+  set tpi::cop::undo {}
+}
+
+proc tpi::select::apply_point {net kind {value 1.0}} {
+  if {$kind eq "obs"} {
+    set result [tpi::cop::change $net obs $value]
+  } else {
+    set result [tpi::cop::change $net control $kind]
+  }
+  set tpi::cop::undo {}
+  return [lindex $result 0]
+}
+
+# Remove_Test_Points: up to n independent points of smallest addition
+proc tpi::select::remove_points {limit points_var taken_var} {
+  upvar 1 $points_var points $taken_var taken
+  set ranked [lsort -real -increasing -index 0 [additions $points]]
+  set region [dict create]
+  set removed {}
+  foreach entry $ranked {
+    if {[llength $removed] >= $limit} { break }
+    lassign $entry delta net kind touched
+    set overlap 0
+    foreach other $touched {
+      if {[dict exists $region $other]} { set overlap 1; break }
+    }
+    if {$overlap} { continue }
+    foreach other $touched { dict set region $other 1 }
+    remove_point $net $kind
+    dict unset taken $net
+    lappend removed [list $net $kind]
+  }
+  set kept {}
+  foreach point $points {
+    if {[lsearch -exact $removed [lrange $point 0 1]] < 0} { lappend kept $point }
+  }
+  set points $kept
+  if {[llength $removed]} { tpi::cop::sweep }
+  return $removed
+}
+
+# Cones through combinational cells: nets and the capture slots of flops
+proc tpi::select::fanout_cone {net} {
+  upvar 0 tpi::netlist::net_loads loads
+  upvar 0 tpi::netlist::cell_kind kind
+  upvar 0 tpi::netlist::cell_outputs outputs
+  upvar 0 tpi::netlist::cell_master master
+  set nets [dict create $net 1]
+  set slots {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set next {}
+    foreach current $queue {
+      foreach load [lindex $loads $current] {
+        lassign $load cell pin
+        if {$cell < 0} { continue }
+        switch -- [lindex $kind $cell] {
+          comb {
+            foreach out [lindex $outputs $cell] {
+              if {$out >= 0 && ![dict exists $nets $out]} {
+                dict set nets $out 1
+                lappend next $out
+              }
+            }
+          }
+          flop {
+            set info [tpi::liberty::cell_info [lindex $master $cell]]
+            if {$pin eq [dict get $info data]} { lappend slots $tpi::netlist::slot_of($cell) }
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  return [list $nets [lsort -unique -integer $slots]]
+}
+
+proc tpi::select::fanin_cone {net} {
+  upvar 0 tpi::netlist::net_driver driver
+  upvar 0 tpi::netlist::cell_kind kind
+  upvar 0 tpi::netlist::cell_inputs inputs
+  set nets [dict create $net 1]
+  set slots {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set next {}
+    foreach current $queue {
+      set source [lindex $driver $current 0]
+      if {$source eq "" || $source < 0} { continue }
+      switch -- [lindex $kind $source] {
+        comb {
+          foreach input [lindex $inputs $source] {
+            if {![dict exists $nets $input]} {
+              dict set nets $input 1
+              lappend next $input
+            }
+          }
+        }
+        flop { lappend slots $tpi::netlist::slot_of($source) }
+      }
+    }
+    set queue $next
+  }
+  return [list $nets [lsort -unique -integer $slots]]
+}
+
+proc tpi::select::disjoint {a b} {
+  if {[dict size $a] > [dict size $b]} { lassign [list $b $a] a b }
+  foreach key [dict keys $a] {
+    if {[dict exists $b $key]} { return 0 }
+  }
+  return 1
+}
+
+# TP-FF clock and edge of a point
+proc tpi::select::point_slot {kind out in} {
+  variable settings
+  set order [dict get $settings capture_order]
+  set fallback [expr {2 * [lsearch -exact $order [dict get $settings scan_clock]]}]
+  set outs [lindex $out 1]
+  set ins [lindex $in 1]
+  if {[llength $outs]} { return [lindex $outs end] }
+  if {$kind eq "obs" && [llength $ins]} { return [lindex $ins end] }
+  return $fallback
+}
+
+# Sharing under the budget, in priority order
+proc tpi::select::share {ordered budget} {
+  variable settings
+  variable threshold
+  variable observe_width
+  variable control_width
+  upvar 0 tpi::cop::C C
+  set groups {}
+  set assigned {}
+  foreach point $ordered {
+    lassign $point net kind gain
+    set out [fanout_cone $net]
+    set in [expr {$kind eq "obs" ? [fanin_cone $net] : [list {} {}]}]
+    set slot [point_slot $kind $out $in]
+    set placed -1
+    set index 0
+    foreach group $groups {
+      if {[dict get $group slot] != $slot} { incr index; continue }
+      set fits 1
+      if {$kind eq "obs"} {
+        if {[llength [dict get $group observe]] >= $observe_width} { set fits 0 }
+        foreach cone [dict get $group observe_cones] {
+          if {$fits && ![disjoint [lindex $in 0] $cone]} { set fits 0 }
+        }
+        foreach cone [dict get $group control_cones] {
+          if {$fits && ![disjoint [lindex $in 0] $cone]} { set fits 0 }
+        }
+      } else {
+        if {[llength [dict get $group control]] >= $control_width} { set fits 0 }
+        foreach cone [dict get $group control_cones] {
+          if {$fits && ![disjoint [lindex $out 0] $cone]} { set fits 0 }
+        }
+        foreach cone [dict get $group observe_cones] {
+          if {$fits && ![disjoint [lindex $out 0] $cone]} { set fits 0 }
+        }
+      }
+      if {$fits} { set placed $index; break }
+      incr index
+    }
+    if {$placed < 0} {
+      if {[llength $groups] >= $budget} {
+        refuse $net $kind BUDGET [format "no TP-FF left for a gain of %.3g faults" $gain]
+        continue
+      }
+      lappend groups [dict create slot $slot control {} observe {} control_cones {} observe_cones {}]
+      set placed [expr {[llength $groups] - 1}]
+    }
+    set group [lindex $groups $placed]
+    if {$kind eq "obs"} {
+      dict lappend group observe [list $net $gain]
+      dict lappend group observe_cones [lindex $in 0]
+    } else {
+      dict lappend group control [list $net $kind $gain]
+      dict lappend group control_cones [lindex $out 0]
+    }
+    lset groups $placed $group
+  }
+  return $groups
+}
+
+# compactor of an observing group and the observability each tap keeps
+proc tpi::select::compactor {nets} {
+  variable threshold
+  upvar 0 tpi::cop::C C
+  if {[llength $nets] == 0} { return [list none {}] }
+  if {[llength $nets] == 1} { return [list none [list [lindex $nets 0] 1.0]] }
+  if {[llength $nets] == 2} {
+    lassign $nets a b
+    set ca [lindex $C $a]
+    set cb [lindex $C $b]
+    if {$ca > 1.0 - $threshold && $cb > 1.0 - $threshold} {
+      return [list nand [list $a $cb $b $ca]]
+    }
+    if {$ca < $threshold && $cb < $threshold} {
+      return [list nor [list $a [expr {1.0 - $cb}] $b [expr {1.0 - $ca}]]]
+    }
+  }
+  set taps {}
+  foreach net $nets { lappend taps $net 1.0 }
+  return [list xor $taps]
+}
+
+proc tpi::select::next_tpff_index {} {
+  set highest -1
+  foreach name $tpi::netlist::cell_name {
+    if {[regexp {^tpi_ff_(\d+)$} $name -> number] && $number > $highest} { set highest $number }
+  }
+  return [expr {$highest + 1}]
+}
+
+# Expected untestable faults by class, from the final model
+proc tpi::select::untestable {} {
+  upvar 0 tpi::cop::C C
+  upvar 0 tpi::cop::Cpre Cpre
+  upvar 0 tpi::cop::Opre Opre
+  upvar 0 tpi::cop::O O
+  upvar 0 tpi::cop::pinO pinO
+  upvar 0 tpi::cop::comb_loads comb_loads
+  upvar 0 tpi::cop::endpoint_loads endpoint_loads
+  upvar 0 tpi::cop::patterns patterns
+  upvar 0 tpi::netlist::value value
+  upvar 0 tpi::netlist::net_loads loads
+  upvar 0 tpi::netlist::net_driver driver
+  upvar 0 tpi::netlist::cell_kind kind
+  upvar 0 tpi::netlist::cell_inputs inputs
+  upvar 0 tpi::netlist::cell_master master
+  set count [llength $C]
+
+  # structural reach of capture pins and of macro inputs, backwards
+  set reach [dict create]
+  set feeds [dict create]
+  for {set net 0} {$net < $count} {incr net} {
+    foreach load [lindex $loads $net] {
+      lassign $load cell pin
+      if {$cell < 0} { continue }
+      switch -- [lindex $kind $cell] {
+        flop - icg { dict set reach $net 1 }
+        latch { dict set reach $net 1 }
+        macro { dict set feeds $net 1 }
+      }
+    }
+  }
+  foreach name {reach feeds} {
+    set queue [dict keys [set $name]]
+    while {[llength $queue]} {
+      set next {}
+      foreach net $queue {
+        set source [lindex $driver $net 0]
+        if {$source eq "" || $source < 0 || [lindex $kind $source] ne "comb"} { continue }
+        foreach input [lindex $inputs $source] {
+          if {![dict exists [set $name] $input]} {
+            dict set $name $input 1
+            lappend next $input
+          }
+        }
+      }
+      set queue $next
+    }
+  }
+
+  # constants by cause: tie cells, macro gating, or held inputs
+  set gated [dict create]
+  foreach key [array names tpi::netlist::flag read_gate,*] {
+    set net [lindex [split $key ,] 1]
+    if {![tpi::netlist::has unknown $net]} { dict set gated $net 1 }
+  }
+  set queue [dict keys $gated]
+  while {[llength $queue]} {
+    set next {}
+    foreach net $queue {
+      foreach load [lindex $comb_loads $net] {
+        foreach out [lindex $tpi::netlist::cell_outputs [lindex $load 0]] {
+          if {$out >= 0 && ![dict exists $gated $out] && [info exists value($out)] && $value($out) in {0 1}} {
+            dict set gated $out 1
+            lappend next $out
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  set tied [dict create]
+  for {set net 0} {$net < $count} {incr net} {
+    set cell [tpi::netlist::comb_driver $net]
+    if {$cell >= 0 && [lindex $kind $cell] eq "tie"} { dict set tied $net 1 }
+  }
+  set queue [dict keys $tied]
+  while {[llength $queue]} {
+    set next {}
+    foreach net $queue {
+      foreach load [lindex $comb_loads $net] {
+        foreach out [lindex $tpi::netlist::cell_outputs [lindex $load 0]] {
+          if {$out >= 0 && ![dict exists $tied $out] && [info exists value($out)] && $value($out) in {0 1}} {
+            set only 1
+            foreach input [lindex $inputs [lindex $load 0]] {
+              if {[info exists value($input)] && $value($input) in {0 1} && ![dict exists $tied $input]} { set only 0 }
+            }
+            if {$only} { dict set tied $out 1; lappend next $out }
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+
+  set classes [dict create clock 0 held 0 macro 0 tied 0 unobserved 0 macro_input 0 blocked 0 resistant 0.0]
+  for {set net 0} {$net < $count} {incr net} {
+    set sites [expr {1 + ([llength [lindex $comb_loads $net]] + [llength [lindex $endpoint_loads $net]] > 1 ?
+                          [llength [lindex $comb_loads $net]] + [llength [lindex $endpoint_loads $net]] : 0)}]
+    if {[tpi::netlist::has clock $net]} { dict incr classes clock [expr {2 * $sites}]; continue }
+    if {![lindex $tpi::cop::counted $net]} { continue }
+    set left [expr {2 * $sites}]
+    if {[info exists value($net)] && $value($net) in {0 1}} {
+      if {[dict exists $tied $net]} {
+        dict incr classes tied $sites
+      } elseif {[dict exists $gated $net]} {
+        dict incr classes macro $sites
+      } else {
+        dict incr classes held $sites
+      }
+      set left $sites
+    }
+    if {![dict exists $reach $net]} {
+      dict incr classes [expr {[dict exists $feeds $net] ? "macro_input" : "unobserved"}] $left
+      continue
+    }
+    if {[lindex $Opre $net] <= 0.0 && [lindex $O $net] <= 0.0} {
+      dict incr classes blocked $left
+      continue
+    }
+    if {$left < 2 * $sites} {
+      # the testable polarity of a constant net
+      dict set classes resistant [expr {[dict get $classes resistant] + pow(1.0 - [lindex $Opre $net], $patterns) * $sites}]
+    } else {
+      dict set classes resistant [expr {[dict get $classes resistant] + [lindex $tpi::cop::term $net]}]
+    }
+  }
+  set result {}
+  dict for {name faults} $classes {
+    lappend result [list class $name faults [expr {round($faults)}]]
+  }
+  return $result
+}
+
+proc tpi::select::run {settings_dict} {
+  variable settings $settings_dict
+  variable refused {}
+  variable banned {}
+  variable points_per_tpff
+  variable observe_width
+  upvar 0 settings config
+
+  tpi::cop::init $config
+  set functional [tpi::netlist::functional_flops]
+  set budget [expr {$functional / [dict get $config tpff_ratio]}]
+  set before [tpi::cop::total]
+  set result [dict create points {} tpffs {} refused {} untestable {} \
+                estimate [dict create before [expr {round($before)}] after [expr {round($before)}]] \
+                functional_flops $functional budget $budget]
+  if {$budget == 0} {
+    dict set result untestable [untestable]
+    return $result
+  }
+
+  # initial solution
+  set target [expr {$budget * $points_per_tpff}]
+  set points {}
+  set taken [dict create]
+  while {[llength $points] < $target} {
+    set added [insert_points [expr {$target - [llength $points]}] taken]
+    if {[llength $added] == 0} { break }
+    lappend points {*}$added
+  }
+
+  # accelerated iterative improvement
+  set exchange [expr {max(1, [llength $points] / 4)}]
+  for {set round 0} {$round < [dict get $config exchange_rounds] && $exchange > 0 && [llength $points]} {incr round} {
+    set cost [tpi::cop::total]
+    set removed [remove_points $exchange points taken]
+    if {[llength $removed] == 0} { break }
+    set inserted {}
+    while {[llength $inserted] < [llength $removed]} {
+      set added [insert_points [expr {[llength $removed] - [llength $inserted]}] taken]
+      if {[llength $added] == 0} { break }
+      lappend inserted {*}$added
+    }
+    lappend points {*}$inserted
+    set same 0
+    foreach point $inserted {
+      if {[lsearch -exact $removed [lrange $point 0 1]] >= 0} { incr same }
+    }
+    set exchange [expr {$exchange - max(1, $same)}]
+    if {[tpi::cop::total] >= $cost - 1e-9} { set exchange 0 }
+  }
+
+  # priority: order by addition, then by the gain of each in that order
+  set ranked [lsort -real -decreasing -index 0 [additions $points]]
+  foreach point $points { remove_point {*}[lrange $point 0 1] }
+  tpi::cop::sweep
+  set ordered {}
+  foreach entry $ranked {
+    lassign $entry - net kind
+    set delta [apply_point $net $kind]
+    lappend ordered [list $net $kind [expr {-$delta}]]
+  }
+  set ordered [lsort -real -decreasing -index 2 $ordered]
+
+  # sharing and the budget, then the final model with compactor effects
+  foreach point $ordered { remove_point {*}[lrange $point 0 1] }
+  tpi::cop::sweep
+  set groups [share $ordered $budget]
+  set index [next_tpff_index]
+  set points {}
+  set tpffs {}
+  set order [dict get $config capture_order]
+  foreach group $groups {
+    set name tpi_ff_$index
+    incr index
+    set slot [dict get $group slot]
+    set tpff [dict create name $name clock [lindex $order [expr {$slot / 2}]] \
+                edge [expr {$slot % 2 ? "fall" : "rise"}] control0 {} control1 {} observe {} compactor none]
+    foreach entry [dict get $group control] {
+      lassign $entry net kind gain
+      dict lappend tpff [expr {$kind eq "c0" ? "control0" : "control1"}] [tpi::netlist::name $net]
+      lappend points [dict create net [tpi::netlist::name $net] kind $kind gain $gain tpff $name]
+      apply_point $net $kind
+    }
+    set taps [lmap entry [dict get $group observe] { lindex $entry 0 }]
+    lassign [compactor $taps] type observability
+    dict set tpff compactor $type
+    foreach entry [dict get $group observe] {
+      lassign $entry net gain
+      dict lappend tpff observe [tpi::netlist::name $net]
+      lappend points [dict create net [tpi::netlist::name $net] kind obs gain $gain tpff $name]
+    }
+    foreach {net value} $observability { apply_point $net obs $value }
+    lappend tpffs $tpff
+  }
+  tpi::cop::sweep
+
+  dict set result points $points
+  dict set result tpffs $tpffs
+  dict set result refused [dict values $refused]
+  dict set result estimate [dict create before [expr {round($before)}] after [expr {round([tpi::cop::total])}]]
+  dict set result untestable [untestable]
+  return $result
+}
