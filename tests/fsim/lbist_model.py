@@ -372,11 +372,14 @@ def read_settings(path):
 
 class Simulator:
 
-    def __init__(self, design, settings, fault=None, capture_order=None, ungated=False):
+    # ungated and late_enable model two wrong readings of the clock gate, so that a
+    # test can show it tells them from the right one
+    def __init__(self, design, settings, fault=None, capture_order=None, ungated=False, late_enable=False):
         self.design = design
         self.settings = settings
         self.capture_order = capture_order or settings['capture_order']
         self.ungated = ungated
+        self.late_enable = late_enable
         self.clocks = list(dict.fromkeys(self.capture_order + [settings['scan_clock']]))
         self.chains = design.trace_chains(settings)
         self.longest = max(sum(design.cells[e].kind == 'flop' for e in chain) for chain in self.chains)
@@ -527,6 +530,11 @@ class Simulator:
             self.level[port] = 1 if rising else 0
         self.state.update(updates)
         self.evaluate(inputs)
+        if rising and self.late_enable:
+            for name, port in self.icgs.items():
+                if port in clocks:
+                    cell = design.cells[name]
+                    self.enable[name] = v_or([self.pin(cell, 'ENA'), self.pin(cell, 'SE')])
 
     def inputs(self, scan_enable, prpg):
         settings = self.settings

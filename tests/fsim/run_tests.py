@@ -737,6 +737,17 @@ def gated_unloads(patterns):
     return result
 
 
+def gated_fall_unloads(patterns):
+    # the enable n1 & n2 is latched before q1 and q2 capture, and whenever it is 1
+    # g1 captures q3 & q1 = n1 & !n2 = 0, so the last bit out is 1, else g1's loaded value inverted
+    loaded = loads(1, 4, patterns)
+    result = {}
+    for p in range(patterns):
+        g1, n1, n2 = (loaded(p, 0, k) for k in range(3))
+        result[(p, 0)] = '...' + str(1 if n1 & n2 else 1 - g1)
+    return result
+
+
 def first_pattern(patterns, chains, longest, condition):
     loaded = loads(chains, longest, patterns)
     for p in range(patterns):
@@ -824,6 +835,8 @@ def tests(scratch, workers):
          UnloadCheck('halfcycle', 16, scratch, hand=half_cycle_unloads)),
         ('gated_flop_holds', ('gated_p64', 'gated', None, ['-patterns', '64', '-unload_patterns', '64']),
          UnloadCheck('gated', 64, scratch, hand=gated_unloads, alternative={'ungated': True})),
+        ('gated_falling_flop', ('gatedfall_p32', 'gatedfall', None, ['-patterns', '32', '-unload_patterns', '32']),
+         UnloadCheck('gatedfall', 32, scratch, hand=gated_fall_unloads, alternative={'late_enable': True})),
         ('gated_flop_detection', ('gated_p64', 'gated', None, ['-patterns', '64', '-unload_patterns', '64']),
          FaultCheck('gated', 64, scratch=scratch, targets=[(pin('u_nd', 'A', 1), 'DT', None, gated_a),
                                   (pin('u_nd', 'B', 1), 'DT', None, gated_b),
@@ -894,6 +907,8 @@ def tests(scratch, workers):
          AllFaultsCheck('chain2clk', 16, workers)),
         ('all_faults_gated', ('gated_p64', 'gated', None, ['-patterns', '64', '-unload_patterns', '64']),
          AllFaultsCheck('gated', 64, workers)),
+        ('all_faults_gated_falling', ('gatedfall_p32', 'gatedfall', None, ['-patterns', '32', '-unload_patterns', '32']),
+         AllFaultsCheck('gatedfall', 32, workers)),
         ('all_faults_classes', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
          AllFaultsCheck('classes', 64, workers)),
         ('fault_count_classes', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
