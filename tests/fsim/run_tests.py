@@ -737,6 +737,16 @@ def gated_unloads(patterns):
     return result
 
 
+def falling_unloads(patterns):
+    # clkB first: fb takes fa's loaded value, then fa takes fb's new value through the inverter
+    loaded = loads(1, 2, patterns)
+    result = {}
+    for p in range(patterns):
+        fa = loaded(p, 0, 0)
+        result[(p, 0)] = f'{1 - fa}{fa}'
+    return result
+
+
 def gated_fall_unloads(patterns):
     # the enable n1 & n2 is latched before q1 and q2 capture, and whenever it is 1
     # g1 captures q3 & q1 = n1 & !n2 = 0, so the last bit out is 1, else g1's loaded value inverted
@@ -814,6 +824,13 @@ def tests(scratch, workers):
          ChainCheck(chain2clk, 2)),
         ('chains_gated_clock', ('gated_p64', 'gated', None, ['-patterns', '64', '-unload_patterns', '64']),
          ChainCheck(gated_chain, 5)),
+        ('chains_falling_lockup', ('fallchain_p16', 'fallchain', None, ['-patterns', '16', '-unload_patterns', '16']),
+         ChainCheck([[('fa', 'flop', 'clkA', 'fall', '1'), ('lk0', 'latch', 'clkA', '-', '0'),
+                      ('fb', 'flop', 'clkB', 'fall', '1')]], 2)),
+        ('unload_falling_lockup', ('fallchain_p16', 'fallchain', None, ['-patterns', '16', '-unload_patterns', '16']),
+         UnloadCheck('fallchain', 16, scratch, hand=falling_unloads, alternative={'capture_order': ['clkA', 'clkB']})),
+        ('all_faults_falling_lockup', ('fallchain_p16', 'fallchain', None, ['-patterns', '16', '-unload_patterns', '16']),
+         AllFaultsCheck('fallchain', 16, workers)),
         ('scandef_matching', ('chain2clk_scandef', 'chain2clk', None,
                               ['-patterns', '4', '-scandef', os.path.join(CASES, 'chain2clk.scandef')]),
          SignatureCheck('chain2clk', 4)),
@@ -893,6 +910,9 @@ def tests(scratch, workers):
                                     (port('scan_in[1]', 1), 'DT', 'scan', 'model')])),
         ('scan_path_falling_flop_se', ('chain2clk_p16', 'chain2clk', None, ['-patterns', '16', '-unload_patterns', '16']),
          FaultCheck('chain2clk', 16, scratch=scratch, targets=[(pin('b2', 'SE', 0), 'DT', 'scan', 'model')])),
+        ('scan_path_lockup_in_capture', ('fallchain_p16', 'fallchain', None, ['-patterns', '16', '-unload_patterns', '16']),
+         FaultCheck('fallchain', 16, scratch=scratch, targets=[(pin('fb', 'SE', 1), 'DT', 'scan', 'model'),
+                                                              (pin('lk0', 'D', 1), 'DT', 'scan', 'model')])),
         ('scan_path_lockup_latch', ('chain2clk_p16', 'chain2clk', None, ['-patterns', '16', '-unload_patterns', '16']),
          FaultCheck('chain2clk', 16, scratch=scratch, targets=[(pin('lk0', 'D', 0), 'DT', 'scan', 'model'),
                                       (pin('lk2', 'Q', 1), 'DT', 'scan', 'model'),

@@ -1,0 +1,4 @@
+set design fallchain
+set chains 1
+set scan_clock clkA
+set capture_order {clkB clkA}
