@@ -234,7 +234,8 @@ Compactor
 
 Held inputs
    ``test_mode`` is 1 throughout. Inputs in the ``held`` setting keep their
-   values, and every other non-clock input except ``scan_in`` is 0. Outputs
+   values, and every other non-clock input except ``scan_in`` is 0. Both
+   kinds count as held inputs for the fault classes. Outputs
    other than ``scan_out`` are not observed.
 
 SRAM macros
@@ -251,7 +252,12 @@ Sequence
    phase. The MISR absorbs the current ``scan_out`` values, every chain
    shifts by one stage with its ``scan_in`` bit taken from the phase shifter,
    and then ``P`` and ``M`` step. The MISR is held during the shift cycles of
-   pattern 0, since the chains then hold unknown values.
+   pattern 0, since the chains then hold unknown values. A shift pulse is a
+   rising edge followed by a falling edge, as in a capture, so a
+   falling-edge flop that takes its D input in shift (through a fault on its
+   SE pin) sees the values that the rising-edge flops have just taken.
+   During a capture ``scan_in`` carries the phase-shifter value of the
+   current generator state.
 
    In a capture ``scan_en`` is 0 and the clocks pulse once each, in the order
    of ``capture_order``. A pulse is a rising edge followed by a falling edge,
@@ -263,7 +269,10 @@ Sequence
    After the last capture, ``L`` more shift cycles unload the chains with the
    MISR running. The signature is ``M`` after them.
 
-A lockup latch is transparent for the shifted bit and adds no stage. A chain
+A lockup latch is transparent for the shifted bit and adds no stage. In a
+capture it is simulated as the latch it is: a DHLx1 is closed while its
+clock is low and a DLLx1 while its clock is high, so a latch of another
+clock holds the bit of the last shift. A chain
 of length ``L - 1`` passes one bit from the phase shifter straight through to
 ``scan_out`` in each unload.
 
@@ -305,7 +314,8 @@ applies in this order.
        constant value
    * - ``macro``
      - on a net held constant by the test-mode gating of macro read data, at
-       its constant value
+       its constant value, or a fault whose only effect is to let unknown
+       macro data through that gating
    * - ``tied``
      - on a net held constant by tie cells alone, at its constant value
    * - ``unobserved``
@@ -336,7 +346,8 @@ simulates the logic BIST above.
         [-scandef FILE] [-patterns N] [-faults all|N] [-fault_seed S]
         [-threads N] [-unload_patterns K] -out DIR
 
-``-settings`` is the tool's settings file; the simulator reads only
+``-liberty`` takes several files after one flag. ``-settings`` is the tool's
+settings file; the simulator reads only
 ``chains``, ``scan_in``, ``scan_out``, ``scan_enable``, ``test_mode``,
 ``scan_clock``, ``capture_order`` and ``held`` from it. ``-faults N`` simulates
 a sample of N collapsed faults drawn with seed S (default 1); CI uses at least
@@ -354,7 +365,8 @@ a sample of N collapsed faults drawn with seed S (default 1); CI uses at least
        ``coverage``, ``signature`` (8 hex digits), ``patterns``, ``chains``,
        ``longest_chain``, ``seconds``
    * - ``faults.tsv``
-     - one row a simulated fault: ``id``, ``instance``, ``pin``, ``stuck``
+     - a header row, then one row a fault, clock faults included (class
+       ``clock``, status ``UD``): ``id``, ``instance``, ``pin``, ``stuck``
        (0 or 1), ``class``, ``status`` (``DT`` or ``UD``), ``pattern`` (the
        first detecting pattern, or -1)
    * - ``chains.tsv``
