@@ -184,6 +184,9 @@ pattern count in its ``summary.txt``, or 8 without one.
      - every chain, with ``scan_en`` at 1, returns a stream of pseudo-random
        bits and ``0011`` runs at ``scan_out`` after exactly its flop count of
        shift cycles, inverted where the parity is odd
+   * - ``flush_CLOCK_late``
+     - the same flush with the shift edges of ``CLOCK`` late, once for each
+       clock, run when no ``--shift-order`` is given
    * - ``unload``
      - the scan-out bits of every unload in ``unload.txt`` match the bench's
        own load, capture and unload sequence
@@ -209,8 +212,10 @@ Clock skew
    picks. ``--shift-order`` applies the shift edges of the named clocks
    after those of the others, one clock at a time, each after the logic has
    settled. This models a named clock that arrives later than every
-   clock-to-output delay and earlier than half a period. Capture pulses are
-   applied one clock at a time in any case.
+   clock-to-output delay and earlier than half a period. A missing or wrong
+   lockup latch between two clocks then loses a bit in the flush with the
+   receiving clock late. Capture pulses are applied one clock at a time in
+   any case.
 
 Initial state
    Every register and latch starts at a random value (Verilator seed 7), so

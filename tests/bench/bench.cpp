@@ -31,7 +31,7 @@ struct Chain {
 struct Options {
   std::string config, summary, chains, unload, signature, prefix;
   std::vector<std::string> shift_order;
-  bool flush = false, bist = false;
+  bool flush = false, flush_each_late = false, bist = false;
   int patterns = -1;
   int flush_cycles = 0;
 };
@@ -155,10 +155,10 @@ class Bench {
 
   int out(int chain) const { return static_cast<int>((top_->scan_out >> chain) & 1u); }
 
-  void flush() {
+  void flush(const std::string& name) {
     for (int chain = 0; chain < chain_count_; ++chain)
       if (!chains_[chain].complete) {
-        result("flush", false, "chain " + std::to_string(chain) + " has no complete trace");
+        result(name, false, "chain " + std::to_string(chain) + " has no complete trace");
         return;
       }
     int cycles = options_.flush_cycles > 0 ? options_.flush_cycles : 2 * longest_ + 40;
@@ -201,7 +201,7 @@ class Bench {
                      (expected.length - delay > 1 ? "s" : "") + " lost)";
       }
     }
-    result("flush", reasons.empty(), reasons);
+    result(name, reasons.empty(), reasons);
   }
 
   // logic-BIST sequence driven from the bench; returns the signature and records every unload
@@ -329,7 +329,15 @@ class Bench {
   }
 
   void run() {
-    if (options_.flush) flush();
+    if (options_.flush) flush("flush");
+    if (options_.flush_each_late) {
+      std::vector<int> given = late_;
+      for (size_t clock = 0; clock < clocks_.size() && clocks_.size() > 1; ++clock) {
+        late_.assign(1, static_cast<int>(clock));
+        flush("flush_" + clocks_[clock] + "_late");
+      }
+      late_ = given;
+    }
     bool have_signature = false;
     uint32_t expected = 0;
     if (!options_.signature.empty()) {
@@ -398,6 +406,7 @@ int main(int argc, char** argv) {
     else if (flag == "--patterns") options.patterns = std::stoi(value());
     else if (flag == "--flush-cycles") options.flush_cycles = std::stoi(value());
     else if (flag == "--flush") options.flush = true;
+    else if (flag == "--flush-each-late") options.flush_each_late = true;
     else if (flag == "--bist") options.bist = true;
     else if (flag == "--shift-order") {
       std::istringstream list(value());

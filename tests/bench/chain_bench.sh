@@ -4,7 +4,8 @@
 #   --name NAME          prefix of the test names
 #   --liberty FILE       Liberty file, repeatable (default: the ASAP7 TT set)
 #   --macro-model FILE   Verilog model that replaces a macro stub, repeatable
-#   --shift-order LIST   clocks whose shift edges come late, in order (clk_b or clk_a,clk_b)
+#   --shift-order LIST   clocks whose shift edges come late, in order (clk_b or clk_a,clk_b);
+#                        without it the flush is also run with each clock late in turn
 #   --chains FILE        expected chains in chains.tsv form instead of the traced ones
 #   --patterns N         RTL logic BIST patterns when no FSIM_OUT_DIR is given (default 8)
 #   --no-flush, --no-rtl, --no-structure
@@ -13,7 +14,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 
 if [ $# -lt 2 ]; then
-  sed -n '2,11p' "$0" | sed 's/^# \{0,1\}//'
+  sed -n '2,12p' "$0" | sed 's/^# \{0,1\}//'
   exit 2
 fi
 netlist=$1
@@ -157,6 +158,7 @@ run_arguments=(--config "$out/gen/bench.cfg" --summary "$summary" --chains "$cha
   +verilator+seed+7 +verilator+rand+reset+2)
 [ -n "$shift_order" ] && run_arguments+=(--shift-order "$shift_order")
 [ $flush = 1 ] && run_arguments+=(--flush)
+[ $flush = 1 ] && [ -z "$shift_order" ] && run_arguments+=(--flush-each-late)
 [ $rtl = 1 ] && run_arguments+=(--bist)
 if [ $flush = 1 ] || [ $rtl = 1 ] || [ ${#bench_arguments[@]} -gt 0 ]; then
   "$out/obj/bench" "${run_arguments[@]}" "${bench_arguments[@]}" | tee "$out/bench.log"
