@@ -2,9 +2,9 @@ module vu_cfg
   import vu_pkg::*;
 #(
   parameter int LANES = 12,
-  parameter int KEYS = 8,
-  parameter int BOUNDS = 8,
-  parameter int WBD = 8,
+  parameter int KEYS = 6,
+  parameter int BOUNDS = 6,
+  parameter int WBD = 4,
   parameter logic [7:0] REVISION = 8'h01
 ) (
   input  logic                      cfg_clk,

@@ -2,9 +2,9 @@ module vu_core
   import vu_pkg::*;
 #(
   parameter int LANES = 12,
-  parameter int KEYS = 8,
-  parameter int BOUNDS = 8,
-  parameter int WBD = 8
+  parameter int KEYS = 6,
+  parameter int BOUNDS = 6,
+  parameter int WBD = 4
 ) (
   input  logic                      core_clk,
   input  logic                      rst_core,

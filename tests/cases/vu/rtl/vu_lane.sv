@@ -1,8 +1,8 @@
 module vu_lane
   import vu_pkg::*;
 #(
-  parameter int KEYS = 8,
-  parameter int BOUNDS = 8
+  parameter int KEYS = 6,
+  parameter int BOUNDS = 6
 ) (
   input  logic [4:0]             op,
   input  logic [EW-1:0]          a,

@@ -9,9 +9,9 @@ module vu_tb;
   localparam int NCHAINS = 4;
 `else
   localparam int LANES = 12;
-  localparam int KEYS = 8;
-  localparam int BOUNDS = 8;
-  localparam int WBD = 8;
+  localparam int KEYS = 6;
+  localparam int BOUNDS = 6;
+  localparam int WBD = 4;
   localparam int NCHAINS = 32;
 `endif
   localparam int LIDX = $clog2(LANES);
