@@ -200,8 +200,9 @@ pattern count in its ``summary.txt``, or 8 without one.
 
 The bench's sequence is an implementation of `Logic BIST`_ separate from the
 RTL. In a shift cycle it samples ``scan_out``, applies ``scan_in``, raises
-every clock and then lowers every clock. In a capture it lowers
-``scan_en`` and pulses each clock of ``capture_order`` in turn. A failed
+every clock and then lowers every clock. In a capture it drives
+``scan_in`` from the current generator state, lowers ``scan_en`` and pulses
+each clock of ``capture_order`` in turn. A failed
 flush names the delay and polarity at which the chain's output does match,
 so a lost bit shows as a delay one short of the flop count. A failed unload
 names the pattern, chain, bit and flop of the first eight differing bits.

@@ -204,6 +204,13 @@ class Bench {
     result(name, reasons.empty(), reasons);
   }
 
+  uint64_t phase_word(uint32_t prpg) const {
+    uint64_t word = 0;
+    for (int chain = 0; chain < chain_count_; ++chain)
+      word |= static_cast<uint64_t>(phase_bit(prpg, chain)) << chain;
+    return word;
+  }
+
   // logic-BIST sequence driven from the bench; returns the signature and records every unload
   uint32_t sequence(int patterns, std::vector<std::vector<std::string>>& unloads) {
     uint32_t prpg = 1, misr = 0;
@@ -221,13 +228,13 @@ class Bench {
           }
           misr = step(misr) ^ compacted;
         }
-        uint64_t word = 0;
-        for (int chain = 0; chain < chain_count_; ++chain)
-          word |= static_cast<uint64_t>(phase_bit(prpg, chain)) << chain;
-        shift_cycle(word);
+        shift_cycle(phase_word(prpg));
         prpg = step(prpg);
       }
-      if (pattern < patterns) capture();
+      if (pattern < patterns) {
+        top_->scan_in_in = phase_word(prpg);
+        capture();
+      }
     }
     return misr;
   }
