@@ -8,15 +8,6 @@ proc tpi::checks::load_design {settings} {
     }
   }
 
-  # timing views, both corners
-  foreach key {liberty_slow liberty_fast} {
-    foreach path [dict get $settings $key] {
-      if {[catch {read_liberty $path} message]} {
-        tpi::input_error "liberty: file '$path' ($key) cannot be read: [lindex [split $message \n] 0]"
-      }
-    }
-  }
-
   set odb [dict get $settings odb]
   if {[catch {read_db $odb} message]} {
     tpi::input_error "odb: file '$odb' cannot be read: [lindex [split $message \n] 0]"
@@ -57,6 +48,15 @@ proc tpi::checks::load_design {settings} {
       tpi::input_error "liberty: flop master '$master' (instance '$example') has no scan equivalent"
     }
   }
+  # timing views, both corners, once their functions are known to parse
+  foreach key {liberty_slow liberty_fast} {
+    foreach path [dict get $settings $key] {
+      if {[catch {read_liberty $path} message]} {
+        tpi::input_error "liberty: file '$path' ($key) cannot be read: [lindex [split $message \n] 0]"
+      }
+    }
+  }
+
   foreach key {lockup_high lockup_low} {
     set master [dict get $settings $key]
     if {![tpi::liberty::has_cell $master] || [dict get [tpi::liberty::cell_info $master] kind] ne "latch"} {
@@ -65,6 +65,14 @@ proc tpi::checks::load_design {settings} {
   }
 
   compare_verilog $settings $block
+  set flops 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[tpi::liberty::has_cell $master] && [dict get [tpi::liberty::cell_info $master] kind] eq "flop"} { incr flops }
+  }
+  if {[dict get $settings chains] > $flops} {
+    tpi::input_error "settings: $flops scan flops cannot fill [dict get $settings chains] chains"
+  }
   check_ports $settings $block
 
   # modes, model and clocks
@@ -73,10 +81,6 @@ proc tpi::checks::load_design {settings} {
   tpi::timing::shift_case $settings
   tpi::timing::check_clocks $settings
 
-  set flops [llength $tpi::netlist::flops]
-  if {[dict get $settings chains] > $flops} {
-    tpi::input_error "settings: $flops scan flops cannot fill [dict get $settings chains] chains"
-  }
   if {[dict get $settings scandef] ne ""} {
     check_scandef $settings $block
   }

@@ -362,8 +362,7 @@ proc tpi::netlist::trace_clocks {settings} {
       set net [lindex [tpi::netlist::cell_inputs_of $source] 0]
     }
     if {$root eq ""} {
-      set kind [lindex $cell_kind $cell]
-      tpi::input_error "sdc: functional mode reaches the clock pin of $kind '[lindex $cell_name $cell]' with no clock"
+      tpi::input_error "sdc: register '[lindex $cell_name $cell]' is unclocked in the functional mode (no clock of the SDC reaches its clock pin)"
     }
     set clock_of($cell) $root
     set edge [dict get $info edge]

@@ -42,7 +42,88 @@ proc tpi::select::structural_refusal {net kind} {
   if {$kind eq "obs" && [tpi::netlist::has unknown $net]} {
     return {UNKNOWN "an unknown from macro read data can reach the net"}
   }
+  if {$kind ne "obs"} {
+    set sink [opens_unknown $net]
+    if {$sink ne ""} {
+      return [list UNKNOWN "a control point here lets macro read data reach $sink"]
+    }
+  }
   return {}
+}
+
+# A control point makes a constant net random. Where that constant blocked
+# macro read data, the unknown would reach a register, so the point is
+# refused. Returns the first register pin reached, else "".
+proc tpi::select::opens_unknown {net} {
+  upvar 0 tpi::netlist::value value
+  upvar 0 tpi::netlist::cell_inputs inputs
+  upvar 0 tpi::netlist::cell_outputs outputs
+  upvar 0 tpi::netlist::cell_master master
+  upvar 0 tpi::netlist::cell_kind kind
+  upvar 0 tpi::netlist::cell_name names
+  upvar 0 tpi::netlist::net_loads loads
+  if {![info exists value($net)] || $value($net) ni {0 1}} { return "" }
+  set current [dict create $net R]
+  set queue [dict create]
+  foreach load [lindex $tpi::cop::comb_loads $net] {
+    set cell [lindex $load 0]
+    dict set queue [lindex $tpi::cop::level_of $cell] $cell 1
+  }
+  while {[dict size $queue]} {
+    set level [tcl::mathfunc::min {*}[dict keys $queue]]
+    set cells [dict keys [dict get $queue $level]]
+    dict unset queue $level
+    foreach cell $cells {
+      set count [llength [lindex $inputs $cell]]
+      set known {}
+      set unknown {}
+      set index 0
+      foreach input [lindex $inputs $cell] {
+        if {[dict exists $current $input]} {
+          set v [dict get $current $input]
+        } elseif {[info exists value($input)]} {
+          set v $value($input)
+        } else {
+          set v R
+        }
+        if {$v in {0 1}} { lappend known $index $v } elseif {$v eq "X"} { lappend unknown $index }
+        incr index
+      }
+      set info [tpi::liberty::cell_info [lindex $master $cell]]
+      foreach output [dict get $info outputs] out [lindex $outputs $cell] {
+        if {$out < 0} { continue }
+        set table [tpi::netlist::truth_table $cell $output]
+        foreach {index level_value} $known {
+          set table [tpi::liberty::cofactor $table $index $level_value $count]
+        }
+        set mask [expr {(1 << (1 << $count)) - 1}]
+        if {$table == 0} {
+          set v 0
+        } elseif {$table == $mask} {
+          set v 1
+        } else {
+          set v R
+          foreach index $unknown {
+            if {[tpi::liberty::depends $table $index $count]} { set v X; break }
+          }
+        }
+        set old [expr {[info exists value($out)] ? $value($out) : "R"}]
+        if {$v eq $old} { continue }
+        dict set current $out $v
+        if {$v eq "X"} {
+          foreach load [lindex $loads $out] {
+            lassign $load other pin
+            if {$other >= 0 && [lindex $kind $other] in {flop latch icg}} { return "[lindex $names $other]/$pin" }
+          }
+        }
+        foreach load [lindex $tpi::cop::comb_loads $out] {
+          set next [lindex $load 0]
+          dict set queue [lindex $tpi::cop::level_of $next] $next 1
+        }
+      }
+    }
+  }
+  return ""
 }
 
 proc tpi::select::refuse {net kind reason detail} {

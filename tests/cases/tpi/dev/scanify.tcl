@@ -1,65 +1,62 @@
 lassign $argv in out chains
-set text [read [open $in]]
+set channel [open $in]
+set lines [split [read $channel] \n]
+close $channel
+
+# flops in netlist order and the net on each QN
 set flops {}
-set body ""
-set index 0
-foreach line [split $text \n] {
-  if {[regexp {^\s*(DFF([HL])QNx(\d)_ASAP7_75t_R)\s+(\S+)\s+\($} $line -> master edge drive name]} {
-    lappend flops $name
-    set line "  SDF${edge}x${drive}_ASAP7_75t_R $name ("
+set current ""
+foreach line $lines {
+  if {[regexp {^\s*DFF[HL]QNx\d_ASAP7_75t_R\s+(\S+)\s+\($} $line -> current]} {
+    lappend flops $current
+    continue
   }
-  append body $line \n
+  if {$current ne "" && [regexp {^\s*\.QN\((.*)\),?$} $line -> net]} {
+    dict set qn $current [expr {$net eq "" ? "${current}_qn_scan" : $net}]
+  }
+  if {[regexp {^\s*\);} $line]} { set current "" }
 }
 
-# one chain after another through QN
+# chains one after another through QN
 set count [llength $flops]
 set per [expr {($count + $chains - 1) / $chains}]
 set si {}
+set tails {}
+set extra {}
 for {set c 0} {$c < $chains} {incr c} {
   set previous "scan_in\[$c\]"
   for {set i [expr {$c * $per}]} {$i < min($count, ($c + 1) * $per)} {incr i} {
     set flop [lindex $flops $i]
     dict set si $flop $previous
-    set previous "${flop}_qn_scan"
+    set previous [dict get $qn $flop]
+    if {[string match *_qn_scan $previous]} { lappend extra $previous }
   }
   lappend tails $previous
 }
-set result ""
+
+set result {}
 set current ""
-foreach line [split $body \n] {
-  if {[regexp {^\s*SDF[HL]x\d_ASAP7_75t_R\s+(\S+)\s+\($} $line -> current]} {
-    append result $line \n
-    append result "    .SE(scan_en),\n    .SI([dict get $si $current]),\n"
+foreach line $lines {
+  if {[regexp {^\s*assign scan_out = } $line]} { continue }
+  if {[regexp {^(\s*)DFF([HL])QNx(\d)_ASAP7_75t_R\s+(\S+)\s+\($} $line -> space edge drive current]} {
+    lappend result "${space}SDF${edge}x${drive}_ASAP7_75t_R $current (" "    .SE(scan_en)," "    .SI([dict get $si $current]),"
     continue
   }
-  if {$current ne "" && [regexp {^\s*\.QN\((.*)\)(,?)$} $line -> net comma]} {
-    set line "    .QN($net)$comma"
-    if {$net eq ""} { set line "    .QN(${current}_qn_scan)$comma" }
-    dict set qn $current $net
+  if {$current ne "" && [regexp {^(\s*)\.QN\(\)(,?)$} $line -> space comma]} {
+    set line "$space.QN([dict get $qn $current])$comma"
   }
   if {[regexp {^\s*\);} $line]} { set current "" }
-  if {[regexp {^\s*assign scan_out = } $line]} { continue }
-  append result $line \n
-}
-
-# scan nets are the QN nets themselves where connected
-foreach flop $flops {
-  if {[dict exists $qn $flop] && [dict get $qn $flop] ne ""} {
-    set result [string map [list "${flop}_qn_scan" [dict get $qn $flop]] $result]
-  } else {
-    set result [string map [list "module tpidev(" "module tpidev(" ] $result]
-    regsub {(\n\s*wire )} $result "\n  wire ${flop}_qn_scan;\\1" result
+  if {[regexp {^endmodule} $line]} {
+    for {set c 0} {$c < $chains} {incr c} {
+      lappend result "  BUFx2_ASAP7_75t_R scan_out_buf_$c (.A([lindex $tails $c]), .Y(scan_out\[$c\]));"
+    }
+  }
+  lappend result $line
+  if {[regexp {^\s*wire } $line] && [llength $extra]} {
+    foreach net $extra { lappend result "  wire $net;" }
+    set extra {}
   }
 }
-set assigns ""
-for {set c 0} {$c < $chains} {incr c} {
-  set tail [lindex $tails $c]
-  foreach flop $flops {
-    if {$tail eq "${flop}_qn_scan" && [dict exists $qn $flop] && [dict get $qn $flop] ne ""} { set tail [dict get $qn $flop] }
-  }
-  append assigns "  BUFx2_ASAP7_75t_R scan_out_buf_$c (.A($tail), .Y(scan_out\[$c\]));\n"
-}
-regsub {\nendmodule} $result "\n$assigns\nendmodule" result
-set f [open $out w]
-puts -nonewline $f $result
-close $f
+set channel [open $out w]
+puts -nonewline $channel [join $result \n]
+close $channel

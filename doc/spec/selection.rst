@@ -1,0 +1,254 @@
+Test-point selection
+--------------------
+
+Selection works on a flat model of the placed block and scores candidates
+with COP in the logic-BIST view. It follows "Low Overhead Test Point
+Insertion for Scan-Based BIST" (Nakao et al.), sections 3 and 4, with the
+additions below for clocks, capture order, macros and timing.
+
+Cell models
+~~~~~~~~~~~
+
+Every output function of a combinational master is parsed from its Liberty
+``function`` into a truth table. The 1-probability of the output and, for
+every input, the probability that the output is sensitised to that input are
+compiled into Tcl procedures. Parts of a function that decompose into AND, OR
+or XOR of disjoint inputs use the product rules, so read-once functions are
+exact under independent inputs. Other functions (majority, full-adder carry)
+are expanded on their truth tables. The same tables give the partial
+derivatives used by the gradient sweep.
+
+Flops are recognised from the ``ff`` group: the clock pin and edge from
+``clocked_on``, the scan pins from ``next_state`` (the input that selects a
+second input when 1), and the output polarity against D. A flop with an
+asynchronous ``clear`` or ``preset`` is not supported. Latches come from the
+``latch`` group and clock gates from ``clock_gating_integrated_cell``.
+
+Logic-BIST view
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - source or sink
+     - value in the model
+   * - ``test_mode``
+     - 1
+   * - ``scan_enable``
+     - 0 (capture)
+   * - inputs in ``held``
+     - their value
+   * - other non-clock inputs except ``scan_in``
+     - 0
+   * - tie cells
+     - their value
+   * - flop outputs
+     - 1-probability 0.5, or from the capture sequence below
+   * - macro read data
+     - unknown; 0.5 in COP, blocked by the test-mode gating
+   * - flop D pin
+     - observability 1, times the probability that its clock gate opens
+   * - clock-gate enable pin
+     - observability 0.5
+   * - SI, SE and clock pins, macro inputs, outputs
+     - observability 0
+
+A flop that captures later than a flop of its fan-in sees that flop's
+captured value. Capture slots are ordered by ``capture_order``, rising edge
+before falling edge within a clock. The forward pass is run twice. The first
+gives every flop a random value. In the second, a gate whose fan-out reaches
+a flop of a later slot than an input flop reads that flop through the
+controllability of its D net from the first pass, complemented for an
+inverting output. Each capture therefore sees exactly one earlier capture.
+A net feeding flops of several slots takes the latest slot.
+
+The observability of the D net of a flop behind a clock gate is scaled by
+the probability that the gate opens, ``1 - (1 - C(ENA)) (1 - C(SE))`` with
+``scan_enable`` at 0.
+
+Cost and gradients
+~~~~~~~~~~~~~~~~~~
+
+Faults are stuck-at-0 and stuck-at-1 on every net (stem) and, where a net has
+more than one load, on every load pin (branch). Clock nets and supply nets
+carry none. With detection probability ``P`` of each fault the cost is
+
+.. math::
+
+   U(t) = \sum_f (1 - P_f)^t, \qquad t = \texttt{patterns},
+
+the expected number of faults left undetected. A stem fault uses the net's
+controllability and observability, a branch fault the controllability of the
+net and the observability of its pin.
+
+The gradients of ``U`` against every net's controllability and observability
+come from one reverse sweep of the model: an adjoint pass in topological order
+over the observability computation, then an adjoint pass in reverse order over
+the controllability computation. Both include the clock-gate scaling, so a
+1-control point on an enable is seen to raise the observability of its flops.
+The capture-sequence reads are held fixed in the gradients.
+
+Candidates and scoring
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every net gives three candidates: a 1-control point (an OR with a TP-FF at
+probability 0.5, ``C' = (1 + C) / 2``), a 0-control point (``C' = C / 2``) and
+an observation point (``O' = 1``). Their enhanced CRF for ``k`` in 0, 1/4,
+1/2, 3/4 and 1 is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - candidate
+     - enhanced CRF
+   * - 1-control
+     - ``(2C / (C + 1))^k (C - 1) / 2 dU/dC``
+   * - 0-control
+     - ``((2 - 2C) / (2 - C))^k C / 2 dU/dC``
+   * - observation
+     - ``O^k (O - 1) dU/dO``
+
+For each ``k`` the best eligible candidates are taken until
+``rescore_count / 5`` are pooled. Each pooled candidate is rescored exactly:
+the point is applied to the model, controllability is propagated through its
+fan-out cone and observability back through every gate whose inputs moved,
+level by level, and the change of ``U`` is summed over the nets that moved.
+Propagation stops where a value moves by less than ``1e-9`` plus ``1e-6`` of
+its size. The change is then undone.
+
+Candidates are taken in order of exact gain while their regions (the nets
+that moved) are disjoint from those already taken in the round, up to a third
+of the points still missing. A candidate whose gain is below ``1e-6`` faults
+is refused as ``NOGAIN``. The model is swept in full after each round.
+
+Iterative improvement follows Algorithm 1 of the paper. The actual cost
+addition of every point is its exact change of ``U`` when removed alone. Up
+to ``n`` independent points with the smallest addition are removed and new
+points are inserted as above. ``n`` starts at a quarter of the points and
+drops by the number of removed points that come back (at least one), and the
+rounds stop when ``n`` reaches 0, when a round does not lower ``U``, or after
+``exchange_rounds`` rounds.
+
+The points are then ordered as in Algorithm 2: by actual cost addition, then
+by the gain of each when inserted one after another in that order.
+
+Sharing and the budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budget is ``B = floor(F / tpff_ratio)`` TP-FFs. Selection aims at
+``3 B`` points and shares TP-FFs in priority order. A point joins the first
+TP-FF that meets every rule below, opens a new one while fewer than ``B``
+exist, and is otherwise refused as ``BUDGET``.
+
+* Every point of a TP-FF has the same capture slot. A control point takes
+  the latest slot among the flops of its fan-out cone. An observation point
+  takes the latest slot among the flops its net feeds, else among the flops
+  of its fan-in cone. A point that reaches no flop takes the rising edge of
+  ``scan_clock``.
+* The fan-out cones of two control points of one TP-FF do not meet. Where
+  they meet, a common sink would correlate the two points and make some
+  input combinations of that sink unreachable.
+* The fan-in cones of two observation points of one TP-FF do not meet, so a
+  fault never reaches two inputs of the compactor. The fan-in cone of an
+  observation point does not meet the fan-out cone of a control point of the
+  same TP-FF.
+* A TP-FF serves at most 8 control points (one gate per polarity drives
+  them) and at most 4 observation points.
+
+Two observation points whose 1-probabilities both exceed ``1 - x`` share a
+NAND compactor, and two whose 1-probabilities are both below ``x`` share a
+NOR compactor, with ``x = 0.1``. Any other group of two to four uses XOR.
+The estimate after selection applies the compactor's observability to each
+tap (``O_a = C_b`` for NAND, ``O_a = 1 - C_b`` for NOR, 1 for XOR).
+
+Refusals
+~~~~~~~~
+
+Every pooled candidate and every candidate ranked ahead of it that breaks a
+rule is listed once with the first reason that applies, in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - code
+     - rule as built
+   * - ``CLOCK``
+     - the net is traced from a register or clock-gate clock pin back to a
+       clock port through buffers, inverters and clock gates, or is a clock
+       gate output or a clock port
+   * - ``SCAN``
+     - the net feeds an SI pin, a chain port or a lockup latch, directly or
+       through buffers and inverters
+   * - ``TESTCTL``
+     - the net is ``test_mode`` or ``scan_enable`` or a buffer or inverter
+       behind them, or feeds an SE pin; for a control point, also an input
+       or output net of a gate that blocks macro read data in test mode
+   * - ``SYNC``
+     - the net is the D or Q net of a flop that captures from an
+       asynchronous clock, or lies between flops of two asynchronous clocks
+       (clock groups and clock-to-clock false paths of the functional SDC)
+   * - ``DONTTOUCH``
+     - the net or its driving cell is marked dont_touch
+   * - ``MACRO``
+     - every pin of the net is a macro pin
+   * - ``UNKNOWN``
+     - for an observation point, an unknown from macro read data reaches the
+       net when only ``test_mode`` and ``scan_enable`` keep their values; for
+       a control point on a constant net, making the net random lets an
+       unknown reach a register pin
+   * - ``NOGAIN``
+     - exact gain below ``1e-6`` faults
+   * - ``SLACK``
+     - see below
+   * - ``BUDGET``
+     - no TP-FF left under the sharing rules
+
+A gate blocks macro read data where one of its inputs is unknown with only
+``test_mode`` and ``scan_enable`` fixed and its output is not. Nets that
+feed only macro inputs stay eligible for observation, and nets held constant
+in test mode stay eligible for control.
+
+Timing eligibility
+~~~~~~~~~~~~~~~~~~
+
+Slack comes from six scenes, the three timing modes at the slow and fast
+corners, with placement parasitics (``estimate_parasitics -placement``) and a
+derate of 0.95 early and 1.05 late. In shift mode the case value 1 is set on
+the SE pin of every scan flop and removed from the ``scan_enable`` port. The
+slack of a site is the worst slack of the paths through its net in each
+check.
+
+A candidate is refused as ``SLACK`` when its slow-corner functional setup
+slack is below the added delay plus ``setup_margin_ps``, or when any hold
+check through the net (functional, capture or shift, at either corner) is
+negative. The added delay is 10 ps for a small inverter or buffer (drive 2 or
+less) that is replaced by a NAND2 or NOR2, 25 ps for an inserted AND2 or OR2,
+and 5 ps for an observation tap. ``setup_margin_ps`` defaults to 20 ps until
+the placement-to-route margin is measured on the frozen baseline, and
+``hold_margin_ps`` to 10 ps likewise.
+
+Estimate and untestable classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate is ``U`` before and after, rounded, and is the tool's estimate
+only. The untestable classes are counted on the final model in the order of
+the fault classes table. A constant net gives half of its faults to
+``tied`` when tie cells alone make it constant, to ``macro`` when it lies
+behind a gate that blocks read data, and to ``held`` otherwise. Nets with no
+structural path to a flop, latch or clock gate count as ``unobserved`` or,
+where they reach a macro input, ``macro_input``. Nets with such a path but
+zero observability count as ``blocked``. The rest is ``resistant``, counted
+as its expected number of undetected faults.
+
+Known limits
+~~~~~~~~~~~~
+
+* Exact rescoring keeps the capture-sequence reads at their values from the
+  last full sweep, so a point whose cone reaches a later capture slot is
+  rescored approximately until the next sweep.
+* COP assumes independent inputs, so reconvergent fan-out is not modelled.
+* The ``usual CRF`` of the paper for the cost ``V`` is not used as a second
+  guide.
