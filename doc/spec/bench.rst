@@ -2,8 +2,8 @@ Chain bench and structural check
 --------------------------------
 
 The final netlist of a block is checked by two programs in ``tests/bench``
-that share one netlist and Liberty reader and never read the tool's own
-files. The structural check traces every chain and applies the stitching
+that share one netlist and Liberty reader and read nothing that the tool
+writes except the netlist. The structural check traces every chain and applies the stitching
 rules of `Stitching`_, with the chain ends of `Logic BIST`_. The chain bench
 simulates the netlist in Verilator, shifts and captures through every chain,
 and compares the results with the fault simulator and with the logic-BIST
@@ -14,8 +14,9 @@ tool's settings file (``chains``, ``scan_in``, ``scan_out``,
 ``scan_enable``, ``test_mode``, ``scan_clock``, ``capture_order``,
 ``held``, ``lockup_high`` and ``lockup_low``) and Liberty files. By default
 the Liberty files are the ASAP7 TT files of the RVT, LVT and SLVT flavours
-and the fakeram7 macros. Cells are classified from their Liberty groups
-alone.
+and the fakeram7 macros. Parsed cells can be kept in a cache folder
+(``--cache``, ``build/bench/libcache`` in the scripts). Cells are classified
+from their Liberty groups alone.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +49,8 @@ Structural check
 .. code-block:: none
 
    tests/bench/structural_check.py --netlist FILE.v --settings FILE
-        [--top NAME] [--liberty FILE]... [--chains-out FILE] [--summary-out FILE]
+        [--top NAME] [--liberty FILE]... [--cache DIR] [--chains-out FILE]
+        [--summary-out FILE]
 
 Chain ``i`` is traced from ``scan_in[i]`` through buffers and inverters to
 the SI pin of a scan flop or the D pin of a latch, and on from that
@@ -112,7 +114,7 @@ required one and when it is clocked by the required clock port.
    * - ``unique``
      - an element reached twice, or a scan flop in no chain
    * - ``nonscan``
-     - a flop without a scan equivalent left in the netlist
+     - a flop that is not a scan flop
    * - ``order``
      - a rising-edge flop followed by a falling-edge flop in one chain,
        whatever lies between them
