@@ -319,7 +319,7 @@ on a controller clock edge.
    * - ``start``
      - in
      - 1
-     - starts a run from seed and a cleared compactor
+     - starts a run from seed and a cleared compactor, when idle or done
    * - ``block_clk``
      - out
      - ``CLOCKS``

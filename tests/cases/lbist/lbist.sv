@@ -83,7 +83,7 @@ module lbist #(
       pulse <= '0;
     end else begin
       case (state)
-        IDLE:
+        IDLE, FINISH:
           if (start) begin
             state <= SHIFT_SETUP;
             scan_en <= 1'b1;
