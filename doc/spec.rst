@@ -277,12 +277,14 @@ of length ``L - 1`` passes one bit from the phase shifter straight through to
 ``scan_out`` in each unload.
 
 Chain ends
-   The ``scan_clock`` rising edge launches ``scan_in`` and samples
-   ``scan_out``. The first element of a chain is treated as a receiver from a
-   rising-edge flop of ``scan_clock``, and the last as a launcher into one,
-   so the lockup rules of `Stitching`_ apply at both ends. The shift SDC
-   constrains ``scan_in`` and ``scan_out`` against ``scan_clock`` with setup
-   and hold.
+   The generator steps after the falling edge of each shift cycle, so
+   ``scan_in`` is launched by the ``scan_clock`` falling edge, and the
+   compactor samples ``scan_out`` at the ``scan_clock`` rising edge. For the
+   lockup rules of `Stitching`_ the generator counts as a falling-edge
+   launcher of ``scan_clock`` and the compactor as a rising-edge receiver of
+   ``scan_clock``. The shift SDC constrains ``scan_in`` against the falling
+   edge and ``scan_out`` against the rising edge of ``scan_clock``, with
+   setup and hold.
 
 Faults and fault classes
 ------------------------
@@ -416,11 +418,18 @@ Inside a segment the order follows placement.
 A lockup latch goes at every change of clock between two chain elements,
 clocked by the launching element's clock. It is ``lockup_high`` (DHLx1) where
 both elements capture on the falling edge, and ``lockup_low`` (DLLx1)
-otherwise. At the chain ends `Chain ends`_ applies. A rising-edge head of
-another clock than ``scan_clock`` gets a DLLx1 clocked by ``scan_clock``, and
-a rising-edge tail of another clock gets a DLLx1 clocked by the tail's clock.
-A falling-edge head or tail needs no latch, since half a period separates it
-from the ``scan_clock`` rising edge in both directions.
+otherwise. A chain never goes from a rising-edge element to a falling-edge
+element, since the pair would then act as one stage whatever latch stands
+between them.
+
+The chain ends follow the same rules, with the generator and compactor
+counted as described under Chain ends in `Logic BIST`_. A falling-edge head
+of another clock than ``scan_clock`` gets a DHLx1 clocked by ``scan_clock``,
+and a rising-edge tail of another clock gets a DLLx1 clocked by the tail's
+clock. A rising-edge head and a falling-edge tail need no latch, since half a
+period separates them from the generator's or compactor's edge, and neither
+does a head or tail on ``scan_clock`` itself, whose path is timed as any
+other same-clock path.
 
 ASAP7 scan flops have only QN, so every stage inverts. The SI of each
 element is driven by the previous element's QN (or Q of a latch).
