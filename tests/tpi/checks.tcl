@@ -55,7 +55,7 @@ switch $check {
     guarded chain_rules_$name {
       set netlist [tpitest::read_netlist [option netlist] [dict get $s design] $work gate]
       lassign [tpitest::trace_all $netlist $count $scan_in $scan_out] chains errors
-      set violations [concat $errors [tpitest::chain_violations $netlist $chains $count [dict get $s scan_clock]]]
+      set violations [concat [tpitest::driver_conflicts $netlist] $errors [tpitest::chain_violations $netlist $chains $count [dict get $s scan_clock]]]
       result chain_rules_$name $violations
       set summary {}
       foreach elements $chains {
@@ -89,7 +89,7 @@ switch $check {
 
   report {
     guarded report_sections_$name {
-      set sections [tpitest::read_report [option report]]
+      set sections [tpitest::read_report [option report] 1]
       set problems {}
       set expected {
         settings {} inputs {} budget {}
@@ -362,35 +362,43 @@ switch $check {
   }
 
   same_netlist {
-    # -settings S -a WRITTEN.v -b FROM_DATABASE.v
+    # -settings S -a WRITTEN.v -b DATABASE.v: the same cells, masters and nets, whatever the net names
     guarded netlist_matches_odb_$name {
       set s [settings [option settings] {}]
       set a [tpitest::read_netlist [option a] [dict get $s design] $work written]
       set b [tpitest::read_netlist [option b] [dict get $s design] $work database]
-      set problems {}
+      set problems [lmap conflict [tpitest::driver_conflicts $a] {string cat "netlist: " $conflict}]
       dict for {inst cell} [dict get $b cells] {
         if {![dict exists $a cells $inst]} {
           lappend problems "$inst of the database is not in the netlist"
-          continue
-        }
-        if {[dict get $a cells $inst type] ne [dict get $cell type]} {
+        } elseif {[dict get $a cells $inst type] ne [dict get $cell type]} {
           lappend problems "$inst is [dict get $a cells $inst type] in the netlist, [dict get $cell type] in the database"
-          continue
-        }
-        dict for {pin info} [dict get $cell pins] {
-          set net_b [tpitest::net_name $b [lindex $info 1]]
-          if {![dict exists $a cells $inst pins $pin]} {
-            lappend problems "$inst/$pin unconnected in the netlist"
-            continue
-          }
-          set net_a [tpitest::net_name $a [tpitest::pin_bit $a $inst $pin]]
-          if {$net_a ne $net_b} { lappend problems "$inst/$pin on $net_a in the netlist, $net_b in the database" }
         }
       }
       dict for {inst cell} [dict get $a cells] {
         if {![dict exists $b cells $inst]} { lappend problems "$inst of the netlist is not in the database" }
       }
-      result netlist_matches_odb_$name $problems
+      foreach side {a b} {
+        set groups($side) {}
+        set netlist [set $side]
+        set members {}
+        dict for {bit pins} [dict get $netlist loads] { dict set members $bit $pins }
+        dict for {bit pin} [dict get $netlist driver] { dict lappend members $bit $pin }
+        dict for {bit pins} $members {
+          set key [lsort [lmap pin $pins {join $pin /}]]
+          foreach pin $key { dict set groups($side) $pin $key }
+        }
+      }
+      dict for {pin key} $groups(b) {
+        if {![dict exists $groups(a) $pin]} {
+          lappend problems "$pin is unconnected in the netlist"
+        } elseif {[dict get $groups(a) $pin] ne $key} {
+          lappend problems "$pin shares a net with {[dict get $groups(a) $pin]} in the netlist, {$key} in the database"
+        }
+      }
+      set unique {}
+      foreach problem $problems { if {$problem ni $unique} { lappend unique $problem } }
+      result netlist_matches_odb_$name $unique
     }
   }
 

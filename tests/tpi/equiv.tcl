@@ -44,7 +44,7 @@ proc cut_model {verilog top module exposed} {
   set script ""
   foreach lib $comb { append script "read_liberty -ignore_miss_func $lib\n" }
   append script "read_liberty -lib $seq\n"
-  append script "read_verilog $verilog\nhierarchy -check -top $top\n"
+  append script "read_verilog $verilog\nhierarchy -check -top $top\ncheck -assert\n"
   foreach net $exposed { append script "expose w:[yosys_name $net]\n" }
   append script "flatten\nexpose -evert t:*_ASAP7_75t_*\nopt_clean -purge\nrename $top $module\n"
   append script "write_verilog -noattr $::work/$module.v\nwrite_json $::work/$module.json\n"

@@ -43,6 +43,7 @@ if {[catch {
   set netlist [tpitest::read_netlist [option netlist] $top $work flush]
   lassign [tpitest::trace_all $netlist $count $scan_in $scan_out] chains errors
 } message]} { fail $message }
+set errors [concat [tpitest::driver_conflicts $netlist] $errors]
 if {[llength $errors]} { fail [join $errors {; }] }
 
 # each flop is one stage; a rising head waits for the next scan clock edge

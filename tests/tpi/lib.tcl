@@ -69,8 +69,9 @@ proc tpitest::read_netlist {verilog top work tag} {
   set doc [json::json2dict [slurp $work/$tag.json]]
   set module [dict get $doc modules $top]
 
-  set netlist [dict create cells {} names {} ports {} loads {} driver {} bits {}]
+  set netlist [dict create cells {} names {} ports {} loads {} driver {} bits {} conflicts {}]
   set loads {}
+  set conflicts {}
   dict for {name port} [dict get $module ports] {
     set bits [dict get $port bits]
     dict set netlist ports $name [list [dict get $port direction] $bits]
@@ -104,6 +105,9 @@ proc tpitest::read_netlist {verilog top work tag} {
       set bit [lindex $bits 0]
       dict set pins $pin [list $dir $bit]
       if {$dir eq "output"} {
+        if {[dict exists $netlist driver $bit]} {
+          dict lappend conflicts $bit [dict get $netlist driver $bit] [list $inst $pin]
+        }
         dict set netlist driver $bit [list $inst $pin]
       } else {
         dict lappend loads $bit [list $inst $pin]
@@ -112,6 +116,7 @@ proc tpitest::read_netlist {verilog top work tag} {
     dict set netlist cells $inst [dict create type $type pins $pins]
   }
   dict set netlist loads $loads
+  dict set netlist conflicts $conflicts
   dict for {bit name} [dict get $netlist names] { dict set netlist bits $name $bit }
   return $netlist
 }
@@ -332,6 +337,14 @@ proc tpitest::chain_violations {netlist chains count scan_clock} {
   return $violations
 }
 
+proc tpitest::driver_conflicts {netlist} {
+  set found {}
+  dict for {bit drivers} [dict get $netlist conflicts] {
+    lappend found "net [net_name $netlist $bit] has several drivers ([lsort -unique $drivers])"
+  }
+  return $found
+}
+
 # traces every chain; returns {chains errors}
 proc tpitest::trace_all {netlist count scan_in scan_out} {
   set chains {}
@@ -345,12 +358,14 @@ proc tpitest::trace_all {netlist count scan_in scan_out} {
 }
 
 # report: dict of section -> {header rows}
-proc tpitest::read_report {path} {
+# strict: every line belongs to a section, as the specification's format has it
+proc tpitest::read_report {path {strict 0}} {
   set sections [dict create]
   set current ""
   set number 0
   foreach line [split [slurp $path] \n] {
     incr number
+    if {!$strict && $current eq "" && ![string match "== *" $line]} continue
     if {[regexp {^== (\S+) ==\s*$} $line -> name]} {
       if {[dict exists $sections $name]} { return -code error "report line $number: section $name repeated" }
       set current $name
@@ -431,7 +446,11 @@ proc tpitest::read_scandef {path} {
               lappend elements [string map {\\ {}} $value]
             }
           }
-          dict lappend chain [string tolower $keyword] {*}$elements
+          if {$keyword eq "ORDERED"} {
+            dict lappend chain ordered $elements
+          } else {
+            dict lappend chain floating {*}$elements
+          }
         }
         default { return -code error "unknown keyword $keyword in [dict get $chain name]" }
       }
@@ -506,20 +525,25 @@ proc tpitest::scandef_mismatches {defchains chains scan_in scan_out} {
       set name [dict get $d name]
       set insts {}
       foreach e $segment { lappend insts [dict get $e inst] }
-      set listed [concat [dict get $d floating] [dict get $d ordered]]
+      set groups [dict get $d ordered]
+      set listed [concat [dict get $d floating] {*}$groups]
+
+      # a head latch may also be listed in seg0, ORDERED with the head flop
+      if {$j == 0 && $head_latch ne "" && $head_latch in $listed} { set insts [linsert $insts 0 $head_latch] }
       if {[lsort $listed] ne [lsort $insts]} {
         lappend problems "$name lists {$listed}, traced {$insts}"
         continue
       }
-      set ordered [dict get $d ordered]
-      set has_latch [expr {[dict get [lindex $segment end] kind] eq "latch"}]
-      if {[llength $ordered] && [string first " $ordered " " $insts "] < 0} {
-        lappend problems "$name ORDERED {$ordered} is not a traced run of the segment"
+      foreach group $groups {
+        if {[string first " $group " " $insts "] < 0} {
+          lappend problems "$name ORDERED {$group} is not a traced run of the segment"
+        }
       }
-      if {$has_latch && [lrange $ordered end-1 end] ne [lrange $insts end-1 end]} {
+      set has_latch [expr {[dict get [lindex $segment end] kind] eq "latch"}]
+      if {$has_latch && [lsearch -exact $groups [lrange $insts end-1 end]] < 0} {
         lappend problems "$name ends in lockup latch [lindex $insts end] without the ORDERED pair {[lrange $insts end-1 end]}"
       }
-      if {!$has_latch && [llength [flops_of $segment]] == [llength $segment] && [llength $ordered]} {
+      if {!$has_latch && [llength [flops_of $segment]] == [llength $segment] && [llength $groups] && !($j == 0 && $head_latch ne "")} {
         lappend problems "$name has ORDERED elements but no lockup latch"
       }
       set flops [flops_of $segment]
@@ -532,7 +556,7 @@ proc tpitest::scandef_mismatches {defchains chains scan_in scan_out} {
       set start [dict get $d start]
       if {$j == 0} {
         set allowed [list [list PIN "$scan_in\[$index\]"]]
-        if {$head_latch ne ""} { set allowed [list [list $head_latch Q]] }
+        if {$head_latch ne "" && $head_latch ni $listed} { set allowed [list [list $head_latch Q]] }
         if {[string map {\\ {}} $start] ni $allowed} { lappend problems "$name starts at {$start}, {[lindex $allowed 0]} expected" }
       } elseif {[string map {\\ {}} [lindex $start 0]] ne [dict get [lindex $physical [expr {$j - 1}] end] inst]} {
         lappend problems "$name starts at {$start}, not at the previous segment's end"

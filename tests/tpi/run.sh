@@ -72,15 +72,21 @@ place() {
   [ $status -eq 0 ] && [ -f $dir/input.odb ] && echo "$stamp" > $dir/place.stamp
 }
 
-# the roots of the first four trees are dont_touch, so only the inverter or buffer after them can take a point
-spawn place kinds kinds $work/gen/kinds.v "" "k1_root k2_root k3_root k4_root"
+# the first four trees are dont_touch, so only the inverter or buffer after them can take a point
+trees=""
+for k in 1 2 3 4; do
+  op=$([ $((k % 2)) = 1 ] && echo or || echo and)
+  trees="$trees k${k}_root k${k}_${op}0 k${k}_${op}1 k${k}_${op}2 k${k}_${op}3"
+done
+spawn place kinds kinds $work/gen/kinds.v "" "$trees"
 spawn place twoclk twoclk $work/gen/twoclk.v "" ""
 spawn place syncdt syncdt $work/gen/syncdt.v "dt_n" ""
 spawn place gated gated $cases/gated.v "" ""
 spawn place halfcycle halfcycle $cases/halfcycle.v "" ""
 spawn place noscan noscan $cases/noscan.v "" ""
+spawn place tiny tiny $cases/tiny.v "" ""
 drain
-for name in kinds twoclk syncdt gated halfcycle noscan; do
+for name in kinds twoclk syncdt gated halfcycle noscan tiny; do
   if [ "$(cat $work/$name/place.status 2>/dev/null)" = 0 ] && [ -f $work/$name/input.odb ]; then
     pass place_$name
   else
@@ -179,10 +185,10 @@ spawn bad settings_command $work/bad/command.tcl
 spawn bad missing_file $g verilog $cases/missing.v
 spawn bad no_scan_equivalent $work/noscan/settings.tcl
 spawn bad unparsable_function $g liberty_slow "$slow_bad"
-spawn bad unclocked_in_shift $t sdc_shift $cases/two_clocks_no_clk_b.shift.sdc
-spawn bad capture_order_clock $t capture_order "clk_a clk_c"
+spawn bad unclocked_in_shift $t sdc_shift $cases/two_clocks_virtual_clk_b.shift.sdc
+spawn bad capture_order_clock $t capture_order "clk_a clk_b clk_c"
 spawn bad scan_clock_missing $t scan_clock clk_c
-spawn bad too_many_chains $g chains 1000
+spawn bad too_many_chains $work/tiny/settings.tcl
 spawn bad missing_scan_port $g chains 3
 spawn bad netlist_master $g verilog $work/bad/master.v
 spawn bad netlist_connection $g verilog $work/bad/connection.v
@@ -236,16 +242,15 @@ for name in kinds twoclk syncdt gated; do
   fi
 done
 
-# second wave: read-back of the tool's own outputs, database dumps
+# second wave: read-back of the tool's own outputs, database contents as Verilog
 dump() {
   local name=$1 odb=$2
-  cat > $work/runs/dump_$name.tcl <<EOF
-read_db $odb
-write_verilog $work/runs/dump_$name.v
-EOF
-  timeout 300 openroad -exit -no_init -no_splash $work/runs/dump_$name.tcl > $work/runs/dump_$name.log 2>&1
+  mkdir -p $work/checks/$name
+  DUMP_ODB=$odb DUMP_VERILOG=$work/checks/$name/database.v \
+    timeout 300 openroad -exit -no_init -no_splash $here/dump.tcl > $work/runs/dump_$name.log 2>&1
 }
 for name in kinds twoclk syncdt gated; do
+  rm -f $work/checks/$name/database.v
   odb=$(output $work/$name/out odb)
   [ -n "$odb" ] && spawn dump $name $odb
 done
@@ -268,31 +273,33 @@ else
   fail scandef_readback_twoclk "insert left no database, netlist and SCANDEF to read back"
 fi
 
-# checks on each insert
+# checks on each insert; the database, which the flow carries on, is judged through its own
+# dump, and the written netlist is compared with it
 check_case() {
   local name=$1 out=$work/$1/out dir=$work/checks/$1
   local s=$work/$1/settings.tcl
   local gold
   gold=$(sed -n 's/^set verilog //p' $s)
-  local v def changes report
+  local v def changes report db=$dir/database.v
   v=$(output $out verilog); def=$(output $out scandef); changes=$(output $out changes); report=$(output $out report)
+  [ -f $db ] || db=$out/NO_DATABASE_READ.v
   mkdir -p $dir
   {
-    tclsh $here/checks.tcl chains -name $name -settings $s -netlist "${v:-$out/NO_NETLIST_WRITTEN.v}" -work $dir/chains \
+    tclsh $here/checks.tcl chains -name $name -settings $s -netlist $db -work $dir/chains \
       -scandef "${def:-$out/NO_SCANDEF_WRITTEN.scandef}" -report "${report:-$out/NO_REPORT_WRITTEN.report}"
     tclsh $here/checks.tcl report -name $name -report "${report:-$out/NO_REPORT_WRITTEN.report}"
-    tclsh $here/checks.tcl changes -name $name -changes "${changes:-$out/NO_CHANGE_LIST_WRITTEN.changes}" -settings $s -netlist "${v:-$out/NO_NETLIST_WRITTEN.v}" -work $dir/changes
-    tclsh $here/checks.tcl budget -name $name -settings $s -gold $gold -gate "${v:-$out/NO_NETLIST_WRITTEN.v}" -report "${report:-$out/NO_REPORT_WRITTEN.report}" -work $dir/budget
-    tclsh $here/checks.tcl same_netlist -name $name -settings $s -a "${v:-$out/NO_NETLIST_WRITTEN.v}" -b $work/runs/dump_$name.v -work $dir/same
-    tclsh $here/flush.tcl -name $name -settings $s -netlist "${v:-$out/NO_NETLIST_WRITTEN.v}" -work $dir/flush
+    tclsh $here/checks.tcl changes -name $name -changes "${changes:-$out/NO_CHANGE_LIST_WRITTEN.changes}" -settings $s -netlist $db -work $dir/changes
+    tclsh $here/checks.tcl budget -name $name -settings $s -gold $gold -gate $db -report "${report:-$out/NO_REPORT_WRITTEN.report}" -work $dir/budget
+    tclsh $here/checks.tcl same_netlist -name $name -settings $s -a "${v:-$out/NO_NETLIST_WRITTEN.v}" -b $db -work $dir/same
+    tclsh $here/flush.tcl -name $name -settings $s -netlist $db -work $dir/flush
   } > $dir/structure.out 2>&1
   if [ "$name" = kinds ] || [ "$name" = syncdt ]; then
-    tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate "${v:-$out/NO_NETLIST_WRITTEN.v}" -work $dir/equiv -report "${report:-$out/NO_REPORT_WRITTEN.report}" > $dir/equiv.out 2>&1
+    tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv -report "${report:-$out/NO_REPORT_WRITTEN.report}" > $dir/equiv.out 2>&1
   else
-    tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate "${v:-$out/NO_NETLIST_WRITTEN.v}" -work $dir/equiv > $dir/equiv.out 2>&1
+    tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv > $dir/equiv.out 2>&1
   fi
   if [ "$name" = syncdt ]; then
-    tclsh $here/checks.tcl untouched -name $name -settings $s -gold $gold -gate "${v:-$out/NO_NETLIST_WRITTEN.v}" -report "${report:-$out/NO_REPORT_WRITTEN.report}" \
+    tclsh $here/checks.tcl untouched -name $name -settings $s -gold $gold -gate $db -report "${report:-$out/NO_REPORT_WRITTEN.report}" \
       -changes "${changes:-$out/NO_CHANGE_LIST_WRITTEN.changes}" -nets dt_n -sync "sync1 sync2" -work $dir/untouched > $dir/untouched.out 2>&1
   fi
 }
@@ -333,23 +340,23 @@ while read -r name patterns; do
   tclsh $here/checks.tcl badrun -name $name -log $work/runs/bad_$name/log -status $work/runs/bad_$name/status \
     -before $work/bad/$name.before -after $work/bad/$name.after -patterns "$patterns" | tee -a $results
 done <<'EOF'
-unknown_key chainz
-missing_key design
-malformed_key chains
-settings_command exec|command|set
-missing_file tests/cases/tpi/missing\.v
-no_scan_equivalent DFFASRHQNx1_ASAP7_75t_R \mu3\M
-unparsable_function XOR2x1_ASAP7_75t_R \mY\M
-unclocked_in_shift shift \mb[rf]\d\M
-capture_order_clock clk_c
-scan_clock_missing clk_c
-too_many_chains 1000 \m10\M
-missing_scan_port scan_(in|out)\[2\]
-netlist_master \mu2_mix\M
-netlist_connection \mu2_mix\M
-netlist_missing_cell \mg3_mix\M
-scandef_unknown_instance chain1_seg0|chain 1|chain1 \mg9\M
-scandef_wrong_chain chain \mg0\M
+unknown_key {chainz}
+missing_key {\mdesign\M}
+malformed_key {\mchains\M}
+settings_command {exec|command}
+missing_file {tests/cases/tpi/missing\.v}
+no_scan_equivalent {DFFASRHQNx1_ASAP7_75t_R} {\mu3\M}
+unparsable_function {XOR2x1_ASAP7_75t_R} {\mY\M}
+unclocked_in_shift {shift} {\mb[rf]\d\M}
+capture_order_clock {clk_c}
+scan_clock_missing {clk_c}
+too_many_chains {\m3\M} {\m2\M}
+missing_scan_port {scan_(in|out)\[2\]}
+netlist_master {\mu2_mix\M}
+netlist_connection {\mu2_mix\M}
+netlist_missing_cell {\mg3_mix\M}
+scandef_unknown_instance {chain1_seg0|chain 1\M|chain1\M} {\mg9\M}
+scandef_wrong_chain {chain} {\mg0\M}
 EOF
 if [ -e $work/bad/exec_ran ]; then
   fail settings_sandbox "a settings file ran exec"

@@ -60,7 +60,7 @@ set moved [string map {"FLOATING br2 ( IN SI ) ( OUT QN ) br3 ( IN SI ) ( OUT QN
 tpitest::spit $work/moved.scandef $moved
 tpitest::spit $work/partition.scandef [string map {"PARTITION clk_a_rise MAXBITS 4\n  + START lockup_1" "PARTITION clk_b_rise MAXBITS 4\n  + START lockup_1"} $text]
 set group {}
-foreach {variant verdict} {chains PASS chains_nolatch FAIL chains_wronglatch FAIL chains_risefall FAIL} {
+foreach {variant verdict} {chains PASS chains_nolatch FAIL chains_wronglatch FAIL chains_risefall FAIL chains_multidriver FAIL} {
   lappend group [list checks.tcl [list chains -name $variant -settings $chains_settings -netlist $cases/$variant.v -work $work/chains_$variant] chain_rules_$variant $verdict]
 }
 group chain_rules $group
@@ -81,10 +81,12 @@ set report [tpitest::slurp $cases/points.report]
 regsub {== slack ==.*?(== estimate ==)} $report {\1} no_slack
 tpitest::spit $work/no_slack.report $no_slack
 tpitest::spit $work/bad_reason.report [string map {"\tSCAN\t" "\tSCANPATH\t"} $report]
+tpitest::spit $work/title.report "points report\n\n$report"
 group report [list \
   [list checks.tcl [list report -name good -report $cases/points.report] report_sections_good PASS] \
   [list checks.tcl [list report -name no_slack -report $work/no_slack.report] report_sections_no_slack FAIL] \
-  [list checks.tcl [list report -name bad_reason -report $work/bad_reason.report] report_sections_bad_reason FAIL]]
+  [list checks.tcl [list report -name bad_reason -report $work/bad_reason.report] report_sections_bad_reason FAIL] \
+  [list checks.tcl [list report -name title -report $work/title.report] report_sections_title FAIL]]
 
 # change list, written here from the edited points netlist
 set states {}
@@ -162,3 +164,11 @@ tpitest::spit $work/naive.session "cop h_d 0.25\ncop r_d 0.0625\ndone\n"
 group cop [list \
   [list checks.tcl [list cop -name good -session $work/good.session -fsim $work -sites {h_d h 0.875 r_d r 0.0625}] cop_good PASS] \
   [list checks.tcl [list cop -name naive -session $work/naive.session -fsim $work -sites {h_d h 0.875 r_d r 0.0625}] cop_naive FAIL]]
+
+# netlist against database connectivity, whatever the net names
+set renamed [string map {tpi_net_3 tpi_net_9} [tpitest::slurp $cases/points_edited.v]]
+tpitest::spit $work/renamed.v $renamed
+group same_netlist [list \
+  [list checks.tcl [list same_netlist -name same -settings $points_settings -a $work/renamed.v -b $cases/points_edited.v -work $work/same] netlist_matches_odb_same PASS] \
+  [list checks.tcl [list same_netlist -name differs -settings $points_settings -a $cases/points_stuck.v -b $cases/points_edited.v -work $work/same] netlist_matches_odb_differs FAIL] \
+  [list checks.tcl [list same_netlist -name rewired -settings $points_settings -a $cases/points_inert.v -b $cases/points_edited.v -work $work/same] netlist_matches_odb_rewired FAIL]]

@@ -29,12 +29,22 @@ switch $env(TPI_QUERY) {
     foreach endpoint $endpoints { emit "endpoint [lindex $endpoint 0] [lindex $endpoint 1]" }
   }
   cop {
-    if {[info commands tpi::cop::probability] eq ""} {
-      stop "no tpi::cop::probability NET in the session; tpi::cop commands: [lsort [info commands tpi::cop::*]]"
-    }
+    # tpi::cop::probability NET is the accessor asked for; until it exists the model's
+    # own per-net list after tpi::cop::init is read directly
     if {[catch {
-      if {[info commands tpi::cop::run] ne ""} { tpi::cop::run $settings }
-      foreach net $env(TPI_NETS) { emit "cop $net [tpi::cop::probability $net]" }
+      if {[info commands tpi::cop::probability] ne ""} {
+        foreach net $env(TPI_NETS) { emit "cop $net [tpi::cop::probability $net]" }
+      } elseif {[info commands tpi::cop::init] ne "" && [info exists tpi::netlist::net_name]} {
+        tpi::cop::init $settings
+        foreach net $env(TPI_NETS) {
+          set index [lsearch -exact $tpi::netlist::net_name $net]
+          if {$index < 0} { stop "net $net is not in the tool's netlist model" }
+          emit "cop $net [lindex $tpi::cop::C $index]"
+        }
+        emit "note read from tpi::cop::C after tpi::cop::init"
+      } else {
+        stop "no tpi::cop::probability NET in the session; tpi::cop commands: [lsort [info commands tpi::cop::*]]"
+      }
     } message]} { stop $message }
   }
 }

@@ -1,5 +1,6 @@
 create_clock -name clk_a -period 2000 [get_ports clk_a]
-set_clock_uncertainty 20 [get_clocks clk_a]
+create_clock -name clk_b -period 2000
+set_clock_uncertainty 20 [get_clocks {clk_a clk_b}]
 
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
