@@ -344,7 +344,9 @@ writes.
        result stage valid (6 to 8), bank request (9)
 
 Reads of 0x20 to 0x23 and the commit cross into the core and back, and
-``cfg_ready`` stays low until they have finished. The revision bits come from
+``cfg_ready`` stays low until they have finished. The committed copy in the
+core has no reset, so the table is committed once after power-on before
+``vkey``, ``vbkt``, ``mkey`` or any bank access. The revision bits come from
 tie cells so that a metal change can alter them.
 
 Clocks
