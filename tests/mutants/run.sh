@@ -9,12 +9,12 @@ mkdir -p $work
 failures=0
 say() { echo "$1"; case $1 in FAIL*) failures=$((failures + 1)) ;; esac; }
 
-# a copy of the committed tree, with placed test fixtures reused by content stamp
+# a copy of the working tree, with placed test fixtures reused by content stamp
 copy() {
   local dir=$1
   rm -rf $dir
   mkdir -p $dir/build
-  git archive HEAD | tar -x -C $dir
+  tar -c --exclude=./build --exclude=./.git . | tar -x -C $dir
   if [ -d build/tpitests ]; then
     for stamp in build/tpitests/*/place.stamp; do
       [ -f "$stamp" ] || continue

@@ -292,6 +292,11 @@ check_case() {
     tclsh $here/checks.tcl budget -name $name -settings $s -gold $gold -gate $db -report "${report:-$out/NO_REPORT_WRITTEN.report}" -work $dir/budget
     tclsh $here/checks.tcl same_netlist -name $name -settings $s -a "${v:-$out/NO_NETLIST_WRITTEN.v}" -b $db -work $dir/same
     tclsh $here/flush.tcl -name $name -settings $s -netlist $db -work $dir/flush
+    if [ -x tests/bench/chain_bench.sh ]; then
+      tests/bench/chain_bench.sh $db $s --out $dir/bench --name bench_$name --no-rtl
+    else
+      echo "FAIL bench_$name: tests/bench/chain_bench.sh is missing"
+    fi
   } > $dir/structure.out 2>&1
   if [ "$name" = kinds ] || [ "$name" = syncdt ]; then
     tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv -report "${report:-$out/NO_REPORT_WRITTEN.report}" > $dir/equiv.out 2>&1
