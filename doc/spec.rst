@@ -422,14 +422,13 @@ otherwise. A chain never goes from a rising-edge element to a falling-edge
 element, since the pair would then act as one stage whatever latch stands
 between them.
 
-The chain ends follow the same rules, with the generator and compactor
-counted as described under Chain ends in `Logic BIST`_. A falling-edge head
-of another clock than ``scan_clock`` gets a DHLx1 clocked by ``scan_clock``,
-and a rising-edge tail of another clock gets a DLLx1 clocked by the tail's
-clock. A rising-edge head and a falling-edge tail need no latch, since half a
-period separates them from the generator's or compactor's edge, and neither
-does a head or tail on ``scan_clock`` itself, whose path is timed as any
-other same-clock path.
+The chain ends follow the same rules, with the generator counted as a
+falling-edge launcher of ``scan_clock`` and the compactor as a rising-edge
+receiver of ``scan_clock`` (see Chain ends in `Logic BIST`_). A head of
+another clock gets a latch clocked by ``scan_clock``, a DHLx1 where the head
+captures on the falling edge and a DLLx1 otherwise. A tail of another clock
+gets a DLLx1 clocked by the tail's clock. A head or tail on ``scan_clock``
+itself needs none, since its path is timed as any other same-clock path.
 
 ASAP7 scan flops have only QN, so every stage inverts. The SI of each
 element is driven by the previous element's QN (or Q of a latch).

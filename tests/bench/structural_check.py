@@ -112,15 +112,10 @@ class Check:
         self.violation("enable", f"chain {index}: SE of {display(element['instance'])} is not driven by {port}")
 
     def expected_latch(self, launch, receive):
+        # the generator launches on the falling edge and the compactor samples on the rising edge
         scan_clock = self.settings["scan_clock"]
-        if launch is None:
-            if receive["edge"] == "fall" or receive["clock"] == scan_clock:
-                return None
-            return ("low", scan_clock)
-        if receive is None:
-            if launch["edge"] == "fall" or launch["clock"] == scan_clock:
-                return None
-            return ("low", launch["clock"])
+        launch = launch or {"clock": scan_clock, "edge": "fall"}
+        receive = receive or {"clock": scan_clock, "edge": "rise"}
         if launch["clock"] == receive["clock"]:
             return None
         if launch["edge"] == "fall" and receive["edge"] == "fall":

@@ -29,5 +29,5 @@ module edge_rise_fall (clk_a, clk_b, scan_en, test_mode, d, scan_in, scan_out);
   DLLx1_ASAP7_75t_R lockup20 (.CLK(clk_a), .D(a21), .Q(l20));
   SDFLx1_ASAP7_75t_R fb20 (.CLK(clk_b), .D(d), .SE(scan_en), .SI(l20), .QN(b20));
   SDFLx1_ASAP7_75t_R fb21 (.CLK(clk_b), .D(d), .SE(scan_en), .SI(b20), .QN(b21));
-  assign scan_out[2] = b21;
+  DLLx1_ASAP7_75t_R lockup21 (.CLK(clk_b), .D(b21), .Q(scan_out[2]));
 endmodule

@@ -9,6 +9,7 @@ module chain_rise_fall (core_clk, mem_clk, scan_en, test_mode, rst, din, scan_in
   output [2:0] scan_out;
   output dout;
   wire q00, q01, q02, q03, q10, q11, q12, q13, q20, q21, q22, q23;
+  wire h1;
   wire d00, d01, d02, d03, d10, d11, d12, d13, d20, d21, d22, d23;
   wire l0, l2, l3, l4, s13, gclk, enable;
 
@@ -21,7 +22,8 @@ module chain_rise_fall (core_clk, mem_clk, scan_en, test_mode, rst, din, scan_in
   DLLx1_ASAP7_75t_R lockup1 (.CLK(mem_clk), .D(q03), .Q(scan_out[0]));
 
   // chain 1: mem_clk falling, core_clk rising, core_clk falling
-  SDFLx1_ASAP7_75t_R f10 (.CLK(mem_clk), .D(d10), .SE(scan_en), .SI(scan_in[1]), .QN(q10));
+  DHLx1_ASAP7_75t_R lockup_head1 (.CLK(core_clk), .D(scan_in[1]), .Q(h1));
+  SDFLx1_ASAP7_75t_R f10 (.CLK(mem_clk), .D(d10), .SE(scan_en), .SI(h1), .QN(q10));
   SDFLx1_ASAP7_75t_R f11 (.CLK(mem_clk), .D(d11), .SE(scan_en), .SI(q10), .QN(q11));
   DLLx1_ASAP7_75t_R lockup2 (.CLK(mem_clk), .D(q11), .Q(l2));
   SDFHx1_ASAP7_75t_R f12 (.CLK(core_clk), .D(d12), .SE(scan_en), .SI(l2), .QN(q12));
