@@ -9,12 +9,16 @@ mkdir -p $work
 failures=0
 say() { echo "$1"; case $1 in FAIL*) failures=$((failures + 1)) ;; esac; }
 
-# a copy of the working tree, with placed test fixtures reused by content stamp
+# one snapshot of the working tree, so that the clean and the faulty copies differ by the fault alone
+rm -rf $work/snapshot.tar
+tar -c --exclude=./build --exclude=./.git -f $work/snapshot.tar .
+
+# a copy of the snapshot, with placed test fixtures reused by content stamp
 copy() {
   local dir=$1
   rm -rf $dir
   mkdir -p $dir/build
-  tar -c --exclude=./build --exclude=./.git . | tar -x -C $dir
+  tar -x -C $dir -f $work/snapshot.tar
   if [ -d build/tpitests ]; then
     for stamp in build/tpitests/*/place.stamp; do
       [ -f "$stamp" ] || continue
@@ -26,13 +30,21 @@ copy() {
   fi
 }
 
+# faults outside the unit tests and the fault simulator leave both alone, so the copy skips the
+# checkers' self-test and uses the fault simulator already built from the working tree
 run_script() {
-  local dir=$1 script=$2 log=$3
+  local dir=$1 script=$2 log=$3 file=${4:-}
   if [ ! -x $dir/$script ]; then
     echo "FAIL script: $script is missing" > $log
     return
   fi
-  ( cd $dir && timeout 1800 $script ) > $log 2>&1
+  local speed=()
+  case $file in
+    tests/tpi/*|tests/cases/tpi/selftest/*|fsim/*) ;;
+    *) speed=(TPI_SKIP_SELFTEST=1)
+       [ -x build/tpitests/fsim/fsim ] && speed+=(TPI_FSIM=$(pwd)/build/tpitests/fsim/fsim) ;;
+  esac
+  ( cd $dir && env "${speed[@]}" timeout 1800 $script ) > $log 2>&1
 }
 
 rows=$(tail -n +2 $table | awk -F'\t' -v only="${*:-}" 'only == "" || index(" " only " ", " " $1 " ")')
@@ -49,7 +61,7 @@ while IFS=$'\t' read -r id file anchor operator expected note; do
   [ -n "${baseline[$script]:-}" ] && continue
   tag=$(echo $script | tr '/.' '__')
   copy $work/clean_$tag
-  run_script $work/clean_$tag $script $work/clean_$tag.log
+  run_script $work/clean_$tag $script $work/clean_$tag.log tests/mutants/clean
   baseline[$script]=$work/clean_$tag.log
 done <<< "$rows"
 
@@ -70,7 +82,7 @@ while IFS=$'\t' read -r id file anchor operator expected note; do
     say "FAIL mutant_$id: cannot plant $operator in $file: $planted"
     continue
   fi
-  run_script $dir $script $dir.log
+  run_script $dir $script $dir.log "$file"
   clean_pass=$(grep -E '^PASS ' ${baseline[$script]} | sed 's/^PASS //' | sort -u)
   now_fail=$(grep -E '^FAIL ' $dir.log | sed 's/^FAIL \([^:]*\):.*/\1/' | sort -u)
   caught=$(comm -12 <(echo "$clean_pass") <(echo "$now_fail") | grep -v '^$')

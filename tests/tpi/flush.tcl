@@ -46,13 +46,14 @@ if {[catch {
 set errors [concat [tpitest::driver_conflicts $netlist] $errors]
 if {[llength $errors]} { fail [join $errors {; }] }
 
-# each flop is one stage; a rising head waits for the next scan clock edge
+# scan_in is launched at a falling edge of the scan clock and scan_out sampled at a rising
+# one, so a chain of n flops delivers each bit n + 1 rising edges after its launch
 set latency {}
 set structural {}
 set parity {}
 set pairs {}
 foreach elements $chains {
-  set time 0
+  set time 1
   set previous ""
   set flops 0
   foreach e $elements {
@@ -68,9 +69,8 @@ foreach elements $chains {
   }
   incr time
   if {$time % 2} { incr time }
-  set head [lindex [tpitest::flops_of $elements] 0]
-  set stages [expr {$flops + ([dict get $head edge] eq "rise")}]
-  if {$time / 2 != $stages} { lappend structural "chain [llength $latency] shifts $flops flops in [expr {$time / 2}] cycles, $stages expected" }
+  set stages [expr {$flops + 1}]
+  if {$time / 2 != $stages} { lappend structural "chain [llength $latency] shifts $flops flops in [expr {$time / 2 - 1}] cycles" }
   lappend latency $stages
   lappend parity [expr {$flops % 2}]
 }
@@ -149,8 +149,10 @@ append tb "      if (cycle >= latency\[chain\] && so\[chain\] !== (stream\[chain
 append tb "    if (cycle == $length - 1) begin\n"
 append tb "      for (chain = 0; chain < $count; chain = chain + 1) \$display(\"FLUSH chain %0d errors %0d\", chain, errors\[chain\]);\n"
 append tb "      \$finish;\n    end\n"
-append tb "    for (chain = 0; chain < $count; chain = chain + 1) si\[chain\] <= #20 stream\[chain\]\[cycle\];\n"
-append tb "    cycle = cycle + 1;\n  end\nendmodule\n"
+append tb "    cycle = cycle + 1;\n  end\n"
+append tb "  always @(negedge $scan_clock)\n"
+append tb "    for (chain = 0; chain < $count; chain = chain + 1) si\[chain\] <= #20 stream\[chain\]\[cycle - 1\];\n"
+append tb "endmodule\n"
 tpitest::spit $work/flush_tb.v $tb
 
 if {[catch {exec iverilog -g2005 -o $work/flush.vvp $work/flush_tb.v $work/design.v $work/sequential.v 2>@1} message]} {
@@ -173,5 +175,6 @@ if {[llength $problems]} {
   puts "FAIL flush_$name: [join $problems {; }]"
   exit 1
 }
+tpitest::spit $work/pairs [join [lsort [dict keys $pairs]] \n]\n
 puts "PASS flush_$name"
 puts "# $name: clock crossings launch/receive [lsort [dict keys $pairs]], latencies $latency"

@@ -286,7 +286,7 @@ proc tpitest::chain_violations {netlist chains count scan_clock} {
   # lockup latches between elements and at both ends
   set index 0
   foreach elements $chains {
-    set launch [dict create kind flop clock $scan_clock edge rise inst "scan_in\[$index\]"]
+    set launch [dict create kind flop clock $scan_clock edge fall inst "scan_in\[$index\]"]
     set latches {}
     foreach e [concat $elements [list [dict create kind flop clock $scan_clock edge rise inst "scan_out\[$index\]"]]] {
       if {[dict get $e kind] eq "latch"} {
@@ -297,8 +297,8 @@ proc tpitest::chain_violations {netlist chains count scan_clock} {
       set head [string match scan_in* [dict get $launch inst]]
       set tail [string match scan_out* [dict get $e inst]]
       if {$head} {
-        set need [expr {[dict get $e edge] eq "rise" && [dict get $e clock] ne $scan_clock}]
-        set want_master DLL
+        set need [expr {[dict get $e edge] eq "fall" && [dict get $e clock] ne $scan_clock}]
+        set want_master DHL
         set want_clock $scan_clock
       } elseif {$tail} {
         set need [expr {[dict get $launch edge] eq "rise" && [dict get $launch clock] ne $scan_clock}]

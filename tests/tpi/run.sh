@@ -42,16 +42,21 @@ for tool in openroad yosys iverilog vvp tclsh cmake; do
   command -v $tool >/dev/null || fail tools "$tool is not on PATH"
 done
 
-# self-test of every check on known good and bad inputs, in the background
-( tclsh $here/selftest.tcl $work/selftest > $work/selftest.out 2>&1 ) &
-selftest_pid=$!
+# self-test of every check on known good and bad inputs, in the background; the mutation
+# check skips it when the fault lies outside these tests
+rm -f $work/selftest.out
+if [ -z "${TPI_SKIP_SELFTEST:-}" ]; then
+  ( tclsh $here/selftest.tcl $work/selftest > $work/selftest.out 2>&1 ) &
+  selftest_pid=$!
+fi
 
 # fixtures
 tclsh $cases/fixtures.tcl kinds $work/kinds.v.new && mv $work/kinds.v.new $work/kinds.v
 tclsh $cases/fixtures.tcl twoclk $work/twoclk.v.new && mv $work/twoclk.v.new $work/twoclk.v
 tclsh $cases/fixtures.tcl syncdt $work/syncdt.v.new && mv $work/syncdt.v.new $work/syncdt.v
+tclsh $cases/fixtures.tcl edges $work/edges.v.new && mv $work/edges.v.new $work/edges.v
 mkdir -p $work/gen
-cp $work/kinds.v $work/twoclk.v $work/syncdt.v $work/gen/
+cp $work/kinds.v $work/twoclk.v $work/syncdt.v $work/edges.v $work/gen/
 
 place() {
   local name=$1 top=$2 verilog=$3 nets=$4 cells=$5
@@ -80,13 +85,14 @@ for k in 1 2 3 4; do
 done
 spawn place kinds kinds $work/gen/kinds.v "" "$trees"
 spawn place twoclk twoclk $work/gen/twoclk.v "" ""
+spawn place edges edges $work/gen/edges.v "" ""
 spawn place syncdt syncdt $work/gen/syncdt.v "dt_n" ""
 spawn place gated gated $cases/gated.v "" ""
 spawn place halfcycle halfcycle $cases/halfcycle.v "" ""
 spawn place noscan noscan $cases/noscan.v "" ""
 spawn place tiny tiny $cases/tiny.v "" ""
 drain
-for name in kinds twoclk syncdt gated halfcycle noscan tiny; do
+for name in kinds twoclk edges syncdt gated halfcycle noscan tiny; do
   if [ "$(cat $work/$name/place.status 2>/dev/null)" = 0 ] && [ -f $work/$name/input.odb ]; then
     pass place_$name
   else
@@ -95,6 +101,7 @@ for name in kinds twoclk syncdt gated halfcycle noscan tiny; do
 done
 
 # tool runs
+inserts="kinds twoclk edges syncdt gated"
 tool() {
   local name=$1 settings=$2 step=$3 out=$4
   shift 4
@@ -134,18 +141,21 @@ session() {
 fsim_halfcycle() {
   local dir=$work/fsim_halfcycle
   rm -rf $dir
-  if [ ! -f fsim/CMakeLists.txt ]; then
-    echo "fsim/CMakeLists.txt is missing" > $work/fsim.error
-    return
-  fi
-  if ! { cmake -S fsim -B $work/fsim -DCMAKE_BUILD_TYPE=Release > $work/fsim_build.log 2>&1 &&
-         cmake --build $work/fsim -j $jobs >> $work/fsim_build.log 2>&1; }; then
-    echo "fault simulator does not build, see $work/fsim_build.log" > $work/fsim.error
-    return
+  local fsim=${TPI_FSIM:-$work/fsim/fsim}
+  if [ -z "${TPI_FSIM:-}" ]; then
+    if [ ! -f fsim/CMakeLists.txt ]; then
+      echo "fsim/CMakeLists.txt is missing" > $work/fsim.error
+      return
+    fi
+    if ! { cmake -S fsim -B $work/fsim -DCMAKE_BUILD_TYPE=Release > $work/fsim_build.log 2>&1 &&
+           cmake --build $work/fsim -j $jobs >> $work/fsim_build.log 2>&1; }; then
+      echo "fault simulator does not build, see $work/fsim_build.log" > $work/fsim.error
+      return
+    fi
   fi
   local libs
   libs=$(ls $PLATFORM/lib/NLDM/asap7sc7p5t_{SIMPLE,INVBUF,AO,OA}_RVT_SS_nldm_2*.lib.gz $PLATFORM/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib)
-  if ! timeout 300 $work/fsim/fsim -netlist $cases/halfcycle.v -liberty $libs -top halfcycle \
+  if ! timeout 300 $fsim -netlist $cases/halfcycle.v -liberty $libs -top halfcycle \
        -settings $work/halfcycle/settings.tcl -patterns 2000 -faults 1 -unload_patterns 2000 -threads 1 \
        -out $dir > $work/fsim_run.log 2>&1; then
     echo "fault simulator run failed: $(tail -1 $work/fsim_run.log)" > $work/fsim.error
@@ -156,7 +166,7 @@ fsim_halfcycle() {
 
 rm -f $work/fsim.error
 spawn fsim_halfcycle
-for name in kinds twoclk syncdt gated; do
+for name in $inserts; do
   spawn tool insert_$name $work/$name/settings.tcl insert $work/$name/out
 done
 spawn session shift_gated shift_endpoints $work/gated/settings.tcl "hold_margin_ps 1000000" ""
@@ -200,7 +210,7 @@ drain
 
 # inserts
 declare -A ok
-for name in kinds twoclk syncdt gated; do
+for name in $inserts; do
   status=$(cat $work/runs/insert_$name/status 2>/dev/null || echo none)
   if [ "$status" = 0 ]; then
     pass insert_$name
@@ -229,7 +239,7 @@ output() {
   [ "$(echo "$found" | grep -c .)" = 1 ] && echo "$found"
 }
 
-for name in kinds twoclk syncdt gated; do
+for name in $inserts; do
   out=$work/$name/out
   missing=""
   for kind in odb verilog scandef changes report; do
@@ -249,7 +259,7 @@ dump() {
   DUMP_ODB=$odb DUMP_VERILOG=$work/checks/$name/database.v \
     timeout 300 openroad -exit -no_init -no_splash $here/dump.tcl > $work/runs/dump_$name.log 2>&1
 }
-for name in kinds twoclk syncdt gated; do
+for name in $inserts; do
   rm -f $work/checks/$name/database.v
   odb=$(output $work/$name/out odb)
   [ -n "$odb" ] && spawn dump $name $odb
@@ -308,16 +318,30 @@ check_case() {
       -changes "${changes:-$out/NO_CHANGE_LIST_WRITTEN.changes}" -nets dt_n -sync "sync1 sync2" -work $dir/untouched > $dir/untouched.out 2>&1
   fi
 }
-for name in kinds twoclk syncdt gated; do
+for name in $inserts; do
   spawn check_case $name
 done
 drain
 
-for name in kinds twoclk syncdt gated; do
+for name in $inserts; do
   show $work/checks/$name/structure.out
   show $work/checks/$name/equiv.out
 done
 show $work/checks/syncdt/untouched.out
+
+# every launch and receive edge pair across two clocks that the stitching rules allow
+pairs=$(cat $work/checks/twoclk/flush/pairs $work/checks/edges/flush/pairs 2>/dev/null | sort -u | tr '\n' ' ')
+missing=""
+for pair in fall/fall fall/rise rise/rise; do
+  case " $pairs " in *" $pair "*) ;; *) missing="$missing $pair" ;; esac
+done
+if [ -n "$missing" ]; then
+  fail flush_edge_pairs "no passing flush crosses clocks with launch/receive edges$missing (flushed: ${pairs:-none})"
+elif [ -n "$(grep -h '^FAIL flush_\(twoclk\|edges\)' $work/checks/twoclk/structure.out $work/checks/edges/structure.out)" ]; then
+  fail flush_edge_pairs "a flush of the two-clock cases failed"
+else
+  pass flush_edge_pairs
+fi
 
 # one proved point of each control-point kind
 for kind in inv_nand2_c1 inv_nor2_c0 buf_and2_c0 buf_or2_c1 inserted_and2_c0 inserted_or2_c1; do
@@ -369,9 +393,11 @@ else
   pass settings_sandbox
 fi
 
-wait $selftest_pid
-show $work/selftest.out
-grep -q '^PASS selftest' $work/selftest.out || fail selftest "self-test printed no result, see $work/selftest.out"
+if [ -z "${TPI_SKIP_SELFTEST:-}" ]; then
+  wait $selftest_pid
+  show $work/selftest.out
+  grep -q '^PASS selftest' $work/selftest.out || fail selftest "self-test printed no result, see $work/selftest.out"
+fi
 
 passed=$(grep -c '^PASS ' $results)
 failed=$(grep -c '^FAIL ' $results)

@@ -43,7 +43,7 @@ proc settings_copy {template path args} {
 }
 
 set points_settings [settings_copy tests/cases/tpi/gated.settings $work/points.settings design points chains 1 tpff_ratio 7]
-set chains_settings [settings_copy tests/cases/tpi/twoclk.settings $work/chains.settings design chains]
+set chains_settings [settings_copy tests/cases/tpi/twoclk.settings $work/chains.settings design chains chains 4]
 
 # functional equivalence and test-mode control
 set common [list -settings $points_settings -gold $cases/points.v -report $cases/points.report]
@@ -60,7 +60,7 @@ set moved [string map {"FLOATING br2 ( IN SI ) ( OUT QN ) br3 ( IN SI ) ( OUT QN
 tpitest::spit $work/moved.scandef $moved
 tpitest::spit $work/partition.scandef [string map {"PARTITION clk_a_rise MAXBITS 4\n  + START lockup_1" "PARTITION clk_b_rise MAXBITS 4\n  + START lockup_1"} $text]
 set group {}
-foreach {variant verdict} {chains PASS chains_nolatch FAIL chains_wronglatch FAIL chains_risefall FAIL chains_multidriver FAIL} {
+foreach {variant verdict} {chains PASS chains_nolatch FAIL chains_wronglatch FAIL chains_risefall FAIL chains_multidriver FAIL chains_nohead FAIL} {
   lappend group [list checks.tcl [list chains -name $variant -settings $chains_settings -netlist $cases/$variant.v -work $work/chains_$variant] chain_rules_$variant $verdict]
 }
 group chain_rules $group
@@ -71,7 +71,7 @@ group scandef [list \
 
 # gate-level flush
 set group {}
-foreach {variant verdict} {chains PASS chains_nolatch FAIL chains_wronglatch FAIL chains_risefall FAIL} {
+foreach {variant verdict} {chains PASS chains_nolatch FAIL chains_wronglatch FAIL chains_risefall FAIL chains_nohead FAIL} {
   lappend group [list flush.tcl [list -name $variant -settings $chains_settings -netlist $cases/$variant.v -work $work/flush_$variant] flush_$variant $verdict]
 }
 group flush $group

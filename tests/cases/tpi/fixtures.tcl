@@ -126,6 +126,30 @@ switch $name {
     }
   }
 
+  edges {
+    # falling clk_a registers ahead of rising clk_b ones, so one chain crosses from a falling
+    # edge to a rising edge of the other clock and the other starts on a rising clk_b head
+    set clocks {clk_a clk_b}
+    set chains 2
+    set groups {af {fall clk_a 3} br {rise clk_b 6}}
+    foreach {g spec} $groups {
+      lassign $spec edge clock count
+      foreach f [range $g $count] { lappend flops [list $f $edge $clock] }
+    }
+    chain 0 [range af 3]
+    chain 1 [range br 6]
+    foreach {g spec} $groups {
+      set count [lindex $spec 2]
+      for {set i 0} {$i < $count} {incr i} {
+        gate XOR2x1_ASAP7_75t_R $g${i}_mix [list A [qn $g[expr {($i + 1) % $count}]] B [qn $g[expr {($i + 2) % $count}]] Y $g${i}_d]
+      }
+    }
+    foreach f $flops {
+      lassign $f inst edge clock
+      flop $edge $inst $clock ${inst}_d [dict get $si $inst] [qn $inst]
+    }
+  }
+
   syncdt {
     # a dont_touch net and a two-stage synchroniser beside an ordinary wide AND
     set clocks {clk_a clk_b}

@@ -5,8 +5,8 @@ set_clock_uncertainty 20 [get_clocks {clk_a clk_b}]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# chain ends against the rising edge of the scan clock
-set_input_delay 200 -clock clk_a [get_ports scan_in*]
+# the pattern generator launches on the falling edge of the scan clock, the compactor samples on the rising one
+set_input_delay 200 -clock clk_a -clock_fall [get_ports scan_in*]
 set_output_delay 200 -clock clk_a [get_ports scan_out*]
 
 # D pins of scan flops are not captured while scan_en is 1

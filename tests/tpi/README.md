@@ -1,0 +1,66 @@
+# Unit tests of hahndorf-tpi
+
+The tests run the tool on small placed fixtures and judge its outputs with programs of their
+own. `tests/tpi/run.sh` prints one `PASS name` or `FAIL name: reason` line per test and exits
+non-zero when any test fails. It uses three cores (`TPI_TEST_JOBS`) and takes about two and a
+half minutes. Scratch output goes to `build/tpitests/`.
+
+## Fixtures
+
+The netlists are gate-level ASAP7 (RVT) with stock chains, SE on `scan_en`, and SDCs for the
+functional, shift and capture modes. `tests/tpi/place.tcl` places each one into
+`build/tpitests/<name>/input.odb`; a placement is reused while its netlist and script are
+unchanged. `tests/cases/tpi/fixtures.tcl` writes the three larger netlists at run time.
+
+| fixture | registers | purpose |
+|---|---|---|
+| `kinds` | 208, one clock | one site for each control-point kind, each gating 16 captures |
+| `twoclk` | 40, both edges of `clk_a` and `clk_b`, 3 chains | lockup latches, SCANDEF, flush |
+| `edges` | falling `clk_a`, rising `clk_b`, 2 chains | falling-to-rising crossing, latch at a rising head of another clock |
+| `syncdt` | 87, two clocks | a dont_touch net and a two-stage synchroniser |
+| `gated` | 10, one ICGx1 with SE on `scan_en` | shift timing of gated registers |
+| `halfcycle` | 13, rising into falling | capture-order COP against the fault simulator |
+| `noscan`, `tiny` | | bad inputs |
+
+In `kinds` the trees in front of the inverter and buffer sites are dont_touch, so the only
+useful point for them is the replaced inverter or buffer. The specification gives no way to
+force a point kind, so this construction is the steering.
+
+## Tests
+
+The database written by `insert` is judged through `tests/tpi/dump.tcl`, which renders its
+connectivity as Verilog, and the written netlist is compared with that dump net by net.
+
+| test | what is run | passes when |
+|---|---|---|
+| `insert_*`, `outputs_*` | `insert` on each fixture | exit 0 and one database, netlist, SCANDEF, change list and report |
+| `chain_rules_*` | chain trace from `scan_in[i]` | every scan flop in one chain, lengths within one, falling segments first, segments as contiguous slices, latch kind and clock at every clock change and at both ends, no net with two drivers |
+| `scandef_match_*` | SCANDEF against the trace | DEF chains, segments, partitions, MAXBITS, START and STOP, ORDERED pairs |
+| `scandef_readback_twoclk`, `scandef_given_gated` | `check` on the tool's own outputs, `insert` with the stock chains' SCANDEF | exit 0 |
+| `report_sections_*`, `report_chains_*` | report parser | every section with its header row, reason codes, slack rows, chain rows as traced |
+| `changes_format_*` | change-list parser | first line, Tcl dicts, keys and anchors, one line per TP-FF and latch, cells as in the netlist |
+| `budget_*` | TP-FF count | at most floor(flops / ratio), and the report states the figures |
+| `netlist_matches_odb_*` | written netlist against the dump | same cells, masters and connectivity |
+| `equiv_functional_*` | SAT proof in Yosys | every register, latch and clock-gate input equal to the original with `test_mode` and `scan_en` at 0, for every register state |
+| `control_testmode_*`, `cp_kind_*` | SAT proofs per control point | with `test_mode` 1 one TP-FF value forces every original load of the site to the point's constant and the other value passes the original function, and each of the six kinds is proved once |
+| `flush_*`, `flush_edge_pairs`, `bench_*` | Icarus flush, other clocks and then the scan clock a quarter period late, and the chain bench | every bit arrives after one stage per flop, inverted per stage, and the crossings fall/fall, fall/rise and rise/rise are all flushed |
+| `untouched_syncdt` | original against edited | no point, replaced cell or tap on the dont_touch net or the synchroniser, no chain ending on its first stage |
+| `shift_endpoints_gated` | `tpi::timing::shift_hold_endpoints` with a 1 us margin | the SI pins of the gated registers are listed |
+| `cop_halfcycle` | tool COP against 2,000 unloads of `fsim` | within 0.05 on the falling register's D net |
+| `bad_input_*`, `settings_sandbox` | `insert` on each bad input of the specification | exit 2, one `hahndorf-tpi: error:` line naming the object, output folder unchanged, no command run from the settings |
+| `selftest_*` | each check on known good and bad inputs in `tests/cases/tpi/selftest` | every good input passes and every bad one fails |
+
+## Decisions where the specification is silent
+
+- Output files are found by extension in `out_dir` (`.odb`, `.v`, `.scandef` or `.def`, a name
+  containing `changes`, a name containing `report`).
+- Other output lines may accompany the error line of a bad input, but exactly one line starts
+  with `hahndorf-tpi: error:` and no OpenSTA or OpenROAD error line is printed.
+- The report has no text before its first section.
+- MAXBITS counts flops, since a lockup latch adds no stage. FLOATING elements are compared as a
+  set and ORDERED groups as runs of the traced order.
+- A lockup latch before a chain's head may be listed in the first segment, ORDERED with the
+  head flop and with `START PIN scan_in[i]`, or left out with `START latch Q`.
+- A lockup latch where the clock does not change is a violation.
+- The COP query uses `tpi::cop::probability NET`; while the tool has none, the test reads the
+  model's per-net list after `tpi::cop::init`.
