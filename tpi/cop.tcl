@@ -17,7 +17,9 @@ namespace eval tpi::cop {
   variable derivative {}
   variable pinO {}
   variable late {}
+  variable late_readers {}
   variable early {}
+  variable early_pre {}
   # points in the model: net -> c0|c1, net -> observability of the tap
   variable control
   variable observe
@@ -28,8 +30,11 @@ namespace eval tpi::cop {
   variable level_of {}
   variable undo {}
   variable logging 0
-  variable tolerance 1e-9
+  # propagation stops where a probability moves by less than this share of
+  # its distance from 0 or 1
+  variable tolerance 1e-4
   variable enable_of {}
+  variable net_level {}
   variable models
 }
 
@@ -207,6 +212,11 @@ proc tpi::cop::init {settings} {
     if {[tpi::netlist::has clock $net]} { lset counted $net 0 }
   }
   foreach {net level} $tpi::netlist::supply_values { lset counted $net 0 }
+  variable net_level [lrepeat $nets -1]
+  for {set net 0} {$net < $nets} {incr net} {
+    set cell [tpi::netlist::comb_driver $net]
+    if {$cell >= 0 && [lindex $backward $cell] ne ""} { lset net_level $net [lindex $level_of $cell] }
+  }
   refresh_endpoints
   enable_map
   capture_sequence $settings
@@ -290,6 +300,7 @@ proc tpi::cop::refresh_endpoints {} {
 # earlier flop's output as the controllability of its D net.
 proc tpi::cop::capture_sequence {settings} {
   variable late
+  variable late_readers {}
   upvar 0 tpi::netlist::order order
   upvar 0 tpi::netlist::cell_outputs outputs
   upvar 0 tpi::netlist::cell_inputs inputs
@@ -323,7 +334,10 @@ proc tpi::cop::capture_sequence {settings} {
         set data [tpi::netlist::pin_net $source [dict get $info data]]
         set pin [lindex $driver $net 1]
         set invert [expr {[dict exists $info inverting $pin] ? [dict get $info inverting $pin] : 0}]
-        if {$data >= 0} { dict lappend late $cell $index $data $invert }
+        if {$data >= 0} {
+          dict lappend late $cell $index $data $invert
+          dict lappend late_readers $data $cell
+        }
       }
       incr index
     }
@@ -390,7 +404,11 @@ proc tpi::cop::forward_pass {sequence} {
       lset C $net $value
     }
   }
-  if {!$sequence} { set early $C }
+  if {!$sequence} {
+    variable early_pre
+    set early $C
+    set early_pre $Cpre
+  }
 }
 
 # Full forward and backward sweep and the cost
@@ -668,12 +686,6 @@ proc tpi::cop::others {net cell index} {
 
 # Exact incremental update of one change to the points, with an undo log.
 # Returns the change of U and the nets whose values moved.
-proc tpi::cop::record {name index} {
-  variable undo
-  variable $name
-  lappend undo [list $name $index [lindex [set $name] $index]]
-}
-
 proc tpi::cop::change {net kind value} {
   variable C
   variable O
@@ -688,15 +700,16 @@ proc tpi::cop::change {net kind value} {
   variable comb_loads
   variable base
   variable level_of
+  variable net_level
   variable late
+  variable early
   variable undo
   variable tolerance
-  variable gated_by
+  variable enable_of
   upvar 0 tpi::netlist::cell_inputs inputs
   upvar 0 tpi::netlist::cell_outputs outputs
 
   set undo {}
-  # the point itself
   if {$kind eq "obs"} {
     set old [expr {[info exists observe($net)] ? $observe($net) : ""}]
     lappend undo [list observe $net $old]
@@ -709,14 +722,27 @@ proc tpi::cop::change {net kind value} {
 
   set touched [dict create $net 1]
   set forward_queue [dict create]
-  set backward_queue [dict create]
-  set driver [tpi::netlist::comb_driver $net]
+  set cell_queue [dict create]
+  set net_queue [dict create]
+  dict set net_queue [lindex $net_level $net] $net 1
+
+  # first-pass values, then every reader of a moved D net in a later slot
+  if {$kind ne "obs"} {
+    variable late_readers
+    set moved [early_change $net]
+    foreach data $moved {
+      if {![dict exists $late_readers $data]} { continue }
+      foreach cell [dict get $late_readers $data] {
+        dict set forward_queue [lindex $level_of $cell] $cell 1
+      }
+    }
+  }
 
   # controllability of the site, then its fan-out
   if {$kind ne "obs"} {
     set new [apply_control $net [lindex $Cpre $net]]
-    if {abs($new - [lindex $C $net]) > $tolerance} {
-      record C $net
+    if {abs($new - [lindex $C $net]) > 1e-15} {
+      lappend undo [list C $net [lindex $C $net]]
       lset C $net $new
       foreach load [lindex $comb_loads $net] {
         set cell [lindex $load 0]
@@ -724,76 +750,103 @@ proc tpi::cop::change {net kind value} {
       }
     }
   } else {
-    record base $net
+    lappend undo [list base $net [lindex $base $net]]
     set keep 1.0
     foreach o [lindex $tpi::cop::endpoint_loads $net] { set keep [expr {$keep * (1.0 - $o)}] }
     if {$value ne ""} { set keep [expr {$keep * (1.0 - $value)}] }
     lset base $net [expr {1.0 - $keep}]
   }
-  if {$driver >= 0 && [lindex $backward $driver] ne ""} {
-    dict set backward_queue [lindex $level_of $driver] $driver 1
-  }
-  refresh_net $net touched backward_queue
 
   while {[dict size $forward_queue]} {
     set level [tcl::mathfunc::min {*}[dict keys $forward_queue]]
     set cells [dict keys [dict get $forward_queue $level]]
     dict unset forward_queue $level
     foreach cell $cells {
-      dict set backward_queue [lindex $level_of $cell] $cell 1
+      dict set cell_queue $level $cell 1
       set values {}
       foreach input [lindex $inputs $cell] { lappend values [lindex $C $input] }
       if {[dict exists $late $cell]} {
         foreach {index data invert} [dict get $late $cell] {
-          set v [lindex $tpi::cop::early $data]
+          set v [lindex $early $data]
           lset values $index [expr {$invert ? 1.0 - $v : $v}]
         }
       }
-      foreach out [lindex $outputs $cell] value [[lindex $forward $cell] {*}$values] {
+      foreach out [lindex $outputs $cell] raw [[lindex $forward $cell] {*}$values] {
         if {$out < 0} { continue }
-        set post [apply_control $out $value]
-        if {abs($post - [lindex $C $out]) <= $tolerance * (1.0 + 1e3 * abs($post))} { continue }
-        record Cpre $out
-        record C $out
-        lset Cpre $out $value
+        set post $raw
+        if {[info exists control($out)]} {
+          set post [expr {$control($out) eq "c1" ? 0.5 + 0.5 * $raw : 0.5 * $raw}]
+        }
+        set old [lindex $C $out]
+        if {abs($post - $old) <= $tolerance * min($old, 1.0 - $old) + 1e-15} { continue }
+        lappend undo [list Cpre $out [lindex $Cpre $out]] [list C $out $old]
+        lset Cpre $out $raw
         lset C $out $post
         dict set touched $out 1
         foreach load [lindex $comb_loads $out] {
           set next [lindex $load 0]
           dict set forward_queue [lindex $level_of $next] $next 1
         }
-        if {[dict exists $tpi::cop::enable_of $out]} {
-          foreach data [dict get $tpi::cop::enable_of $out] {
-            record base $data
+        if {[dict exists $enable_of $out]} {
+          foreach data [dict get $enable_of $out] {
+            lappend undo [list base $data [lindex $base $data]] \
+              [list endpoint_loads $data [lindex $tpi::cop::endpoint_loads $data]]
             lset base $data [recompute_base $data]
-            refresh_net $data touched backward_queue
+            dict set net_queue [lindex $net_level $data] $data 1
           }
         }
       }
     }
   }
 
-  # observability, outputs first
-  while {[dict size $backward_queue]} {
-    set level [tcl::mathfunc::max {*}[dict keys $backward_queue]]
-    set cells [dict keys [dict get $backward_queue $level]]
-    dict unset backward_queue $level
-    foreach cell $cells {
-      set values {}
-      foreach input [lindex $inputs $cell] { lappend values [lindex $C $input] }
-      set queue {}
-      foreach out [lindex $outputs $cell] { lappend queue [expr {$out < 0 ? 0.0 : [lindex $Opre $out]}] }
-      set result [[lindex $backward $cell] {*}$values {*}$queue]
-      set before [lindex $pinO $cell]
-      set moved 0
-      foreach a $before b $result {
-        if {abs($a - $b) > $tolerance * (1.0 + 1e3 * abs($b))} { set moved 1; break }
+  # observability, outputs first: at each level the nets driven from it are
+  # settled once from all their loads, then the cells of that level
+  while {[dict size $net_queue] || [dict size $cell_queue]} {
+    set level [tcl::mathfunc::max {*}[dict keys $net_queue] {*}[dict keys $cell_queue]]
+    if {[dict exists $net_queue $level]} {
+      set nets [dict keys [dict get $net_queue $level]]
+      dict unset net_queue $level
+      foreach current $nets {
+        dict set touched $current 1
+        set keep [expr {1.0 - [lindex $base $current]}]
+        foreach load [lindex $comb_loads $current] {
+          set keep [expr {$keep * (1.0 - [lindex $pinO [lindex $load 0] [lindex $load 1]])}]
+        }
+        set o [expr {1.0 - $keep}]
+        set pre [expr {[info exists control($current)] ? $o * 0.5 : $o}]
+        set old [lindex $O $current]
+        set oldpre [lindex $Opre $current]
+        if {abs($o - $old) <= $tolerance * $old + 1e-15 && abs($pre - $oldpre) <= $tolerance * $oldpre + 1e-15} {
+          continue
+        }
+        lappend undo [list O $current $old] [list Opre $current $oldpre]
+        lset O $current $o
+        lset Opre $current $pre
+        if {$level >= 0} {
+          dict set cell_queue $level [tpi::netlist::comb_driver $current] 1
+        }
       }
-      if {!$moved} { continue }
-      record pinO $cell
-      lset pinO $cell $result
-      foreach input [lindex $inputs $cell] {
-        refresh_net $input touched backward_queue
+    }
+    if {[dict exists $cell_queue $level]} {
+      set cells [dict keys [dict get $cell_queue $level]]
+      dict unset cell_queue $level
+      foreach cell $cells {
+        set values {}
+        foreach input [lindex $inputs $cell] { lappend values [lindex $C $input] }
+        set queue {}
+        foreach out [lindex $outputs $cell] { lappend queue [expr {$out < 0 ? 0.0 : [lindex $Opre $out]}] }
+        set result [[lindex $backward $cell] {*}$values {*}$queue]
+        set before [lindex $pinO $cell]
+        set moved 0
+        foreach input [lindex $inputs $cell] a $before b $result {
+          if {abs($a - $b) > $tolerance * $a + 1e-15} {
+            set moved 1
+            dict set net_queue [lindex $net_level $input] $input 1
+          }
+        }
+        if {!$moved} { continue }
+        lappend undo [list pinO $cell $before]
+        lset pinO $cell $result
       }
     }
   }
@@ -804,7 +857,7 @@ proc tpi::cop::change {net kind value} {
     set new [net_cost $moved]
     set old [lindex $term $moved]
     if {$new != $old} {
-      record term $moved
+      lappend undo [list term $moved $old]
       lset term $moved $new
       set delta [expr {$delta + $new - $old}]
     }
@@ -812,34 +865,55 @@ proc tpi::cop::change {net kind value} {
   return [list $delta [dict keys $touched]]
 }
 
-# observability of a net from its loads; schedules the driver if it moved
-proc tpi::cop::refresh_net {net touched_var queue_var} {
-  upvar 1 $touched_var touched $queue_var queue
-  variable O
-  variable Opre
-  variable base
-  variable pinO
+# the same change on the first-pass values, where flops read fresh bits;
+# returns the nets that moved
+proc tpi::cop::early_change {net} {
+  variable early
+  variable forward
   variable comb_loads
-  variable control
   variable level_of
+  variable control
   variable tolerance
-  set keep [expr {1.0 - [lindex $base $net]}]
+  variable undo
+  variable early_pre
+  upvar 0 tpi::netlist::cell_inputs inputs
+  upvar 0 tpi::netlist::cell_outputs outputs
+  set moved {}
+  set new [apply_control $net [lindex $early_pre $net]]
+  if {abs($new - [lindex $early $net]) <= 1e-15} { return {} }
+  lappend undo [list early $net [lindex $early $net]]
+  lset early $net $new
+  lappend moved $net
+  set queue [dict create]
   foreach load [lindex $comb_loads $net] {
-    set keep [expr {$keep * (1.0 - [lindex $pinO [lindex $load 0] [lindex $load 1]])}]
+    dict set queue [lindex $level_of [lindex $load 0]] [lindex $load 0] 1
   }
-  set o [expr {1.0 - $keep}]
-  set pre [expr {[info exists control($net)] ? $o * 0.5 : $o}]
-  dict set touched $net 1
-  if {abs($o - [lindex $O $net]) <= $tolerance * (1.0 + 1e3 * $o) &&
-      abs($pre - [lindex $Opre $net]) <= $tolerance * (1.0 + 1e3 * $pre)} { return }
-  record O $net
-  record Opre $net
-  lset O $net $o
-  lset Opre $net $pre
-  set driver [tpi::netlist::comb_driver $net]
-  if {$driver >= 0 && [lindex $tpi::cop::backward $driver] ne ""} {
-    dict set queue [lindex $level_of $driver] $driver 1
+  while {[dict size $queue]} {
+    set level [tcl::mathfunc::min {*}[dict keys $queue]]
+    set cells [dict keys [dict get $queue $level]]
+    dict unset queue $level
+    foreach cell $cells {
+      set values {}
+      foreach input [lindex $inputs $cell] { lappend values [lindex $early $input] }
+      foreach out [lindex $outputs $cell] raw [[lindex $forward $cell] {*}$values] {
+        if {$out < 0} { continue }
+        set post $raw
+        if {[info exists control($out)]} {
+          set post [expr {$control($out) eq "c1" ? 0.5 + 0.5 * $raw : 0.5 * $raw}]
+        }
+        set old [lindex $early $out]
+        if {abs($post - $old) <= $tolerance * min($old, 1.0 - $old) + 1e-15} { continue }
+        lappend undo [list early_pre $out [lindex $early_pre $out]] [list early $out $old]
+        lset early_pre $out $raw
+        lset early $out $post
+        lappend moved $out
+        foreach load [lindex $comb_loads $out] {
+          dict set queue [lindex $level_of [lindex $load 0]] [lindex $load 0] 1
+        }
+      }
+    }
   }
+  return $moved
 }
 
 proc tpi::cop::recompute_base {net} {

@@ -10,10 +10,68 @@ namespace eval tpi::select {
   variable banned {}
   variable gain_floor 1e-6
   variable settings {}
+  # rescoring results stay valid until a committed point moves a net of
+  # their region
+  variable cache {}
+  variable epoch 0
+  variable changed_at
+  variable verbose 0
+  variable counters {}
+  variable structural {}
+}
+
+proc tpi::select::note {text} {
+  variable verbose
+  variable started
+  if {$verbose} {
+    puts [format "tpi: select: %6.1f s %s" [expr {([clock milliseconds] - $started) / 1000.0}] $text]
+  }
+}
+
+proc tpi::select::scored_trial {net kind value} {
+  variable cache
+  variable epoch
+  variable changed_at
+  variable counters
+  set key [list $net $kind $value]
+  if {[dict exists $cache $key]} {
+    lassign [dict get $cache $key] when result
+    set valid 1
+    foreach other [lindex $result 1] {
+      if {[info exists changed_at($other)] && $changed_at($other) >= $when} { set valid 0; break }
+    }
+    if {$valid} {
+      dict incr counters reused
+      return $result
+    }
+  }
+  set start [clock microseconds]
+  set result [tpi::cop::trial $net $kind $value]
+  dict incr counters rescored
+  dict incr counters microseconds [expr {[clock microseconds] - $start}]
+  dict set cache $key [list $epoch $result]
+  return $result
+}
+
+proc tpi::select::committed {touched} {
+  variable epoch
+  variable changed_at
+  incr epoch
+  foreach net $touched { set changed_at($net) $epoch }
+  incr epoch
 }
 
 # Structural refusal of one candidate, as {CODE detail} or {}
 proc tpi::select::structural_refusal {net kind} {
+  variable structural
+  set key [list $net $kind]
+  if {![dict exists $structural $key]} {
+    dict set structural $key [structural_rules $net $kind]
+  }
+  return [dict get $structural $key]
+}
+
+proc tpi::select::structural_rules {net kind} {
   upvar 0 tpi::netlist::net_driver driver
   upvar 0 tpi::netlist::net_loads loads
   upvar 0 tpi::netlist::cell_kind cell_kind
@@ -224,15 +282,15 @@ proc tpi::select::insert_points {room taken_var} {
   dict for {key crf} $pool {
     lassign $key net kind
     if {$kind eq "obs"} {
-      lassign [tpi::cop::trial $net obs 1.0] delta touched
+      lassign [scored_trial $net obs 1.0] delta touched
     } else {
-      lassign [tpi::cop::trial $net control $kind] delta touched
+      lassign [scored_trial $net control $kind] delta touched
     }
     lappend scored [list [expr {-$delta}] $net $kind $touched]
   }
   set scored [lsort -real -decreasing -index 0 $scored]
 
-  set cap [expr {max(1, ($room + 2) / 3)}]
+  set cap $room
   set region [dict create]
   set chosen {}
   foreach entry $scored {
@@ -253,12 +311,7 @@ proc tpi::select::insert_points {room taken_var} {
       continue
     }
     foreach other $touched { dict set region $other 1 }
-    if {$kind eq "obs"} {
-      tpi::cop::change $net obs 1.0
-    } else {
-      tpi::cop::change $net control $kind
-    }
-    set tpi::cop::undo {}
+    apply_point $net $kind
     dict set taken $net 1
     lappend chosen [list $net $kind $gain]
   }
@@ -272,9 +325,9 @@ proc tpi::select::additions {points} {
   foreach point $points {
     lassign $point net kind
     if {$kind eq "obs"} {
-      lassign [tpi::cop::trial $net obs ""] delta touched
+      lassign [scored_trial $net obs ""] delta touched
     } else {
-      lassign [tpi::cop::trial $net control ""] delta touched
+      lassign [scored_trial $net control ""] delta touched
     }
     lappend result [list $delta $net $kind $touched]
   }
@@ -283,11 +336,12 @@ proc tpi::select::additions {points} {
 
 proc tpi::select::remove_point {net kind} {
   if {$kind eq "obs"} {
-    tpi::cop::change $net obs ""
+    set result [tpi::cop::change $net obs ""]
   } else {
-    tpi::cop::change $net control ""
+    set result [tpi::cop::change $net control ""]
   }
   set tpi::cop::undo {}
+  committed [lindex $result 1]
 }
 
 proc tpi::select::apply_point {net kind {value 1.0}} {
@@ -297,6 +351,7 @@ proc tpi::select::apply_point {net kind {value 1.0}} {
     set result [tpi::cop::change $net control $kind]
   }
   set tpi::cop::undo {}
+  committed [lindex $result 1]
   return [lindex $result 0]
 }
 
@@ -641,9 +696,15 @@ proc tpi::select::run {settings_dict} {
   variable settings $settings_dict
   variable refused {}
   variable banned {}
+  variable cache {}
+  variable structural {}
+  variable counters {}
+  variable changed_at
+  array unset changed_at
   variable points_per_tpff
   variable observe_width
   upvar 0 settings config
+  variable started [clock milliseconds]
 
   tpi::cop::init $config
   set functional [tpi::netlist::functional_flops]
@@ -661,10 +722,12 @@ proc tpi::select::run {settings_dict} {
   set target [expr {$budget * $points_per_tpff}]
   set points {}
   set taken [dict create]
+  note [format "budget %d TP-FFs, target %d points, U %.1f" $budget $target $before]
   while {[llength $points] < $target} {
     set added [insert_points [expr {$target - [llength $points]}] taken]
     if {[llength $added] == 0} { break }
     lappend points {*}$added
+    note [format "inserted %d, %d points, U %.1f" [llength $added] [llength $points] [tpi::cop::total]]
   }
 
   # accelerated iterative improvement
@@ -685,10 +748,12 @@ proc tpi::select::run {settings_dict} {
       if {[lsearch -exact $removed [lrange $point 0 1]] >= 0} { incr same }
     }
     set exchange [expr {$exchange - max(1, $same)}]
+    note [format "exchange round %d: removed %d, inserted %d, U %.1f" $round [llength $removed] [llength $inserted] [tpi::cop::total]]
     if {[tpi::cop::total] >= $cost - 1e-9} { set exchange 0 }
   }
 
   # priority: order by addition, then by the gain of each in that order
+  note "ordering"
   set ranked [lsort -real -decreasing -index 0 [additions $points]]
   foreach point $points { remove_point {*}[lrange $point 0 1] }
   tpi::cop::sweep
@@ -703,7 +768,9 @@ proc tpi::select::run {settings_dict} {
   # sharing and the budget, then the final model with compactor effects
   foreach point $ordered { remove_point {*}[lrange $point 0 1] }
   tpi::cop::sweep
+  note "sharing"
   set groups [share $ordered $budget]
+  note "final model"
   set index [next_tpff_index]
   set points {}
   set tpffs {}
@@ -737,6 +804,13 @@ proc tpi::select::run {settings_dict} {
   dict set result tpffs $tpffs
   dict set result refused [dict values $refused]
   dict set result estimate [dict create before [expr {round($before)}] after [expr {round([tpi::cop::total])}]]
+  note "untestable classes"
   dict set result untestable [untestable]
+  note [format "rescored %d, reused %d, %.1f s in rescoring" [dict_get $counters rescored] \
+          [dict_get $counters reused] [expr {[dict_get $counters microseconds] / 1e6}]]
   return $result
+}
+
+proc tpi::select::dict_get {dictionary key} {
+  expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : 0}
 }

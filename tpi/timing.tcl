@@ -312,6 +312,7 @@ proc tpi::timing::shift_hold_endpoints {} {
                 -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
     foreach end $ends {
       set pin [get_full_name [get_property $end endpoint]]
+      if {![scan_endpoint $pin]} { continue }
       set slack [get_property $end slack]
       if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
         dict set worst $pin $slack
@@ -320,4 +321,26 @@ proc tpi::timing::shift_hold_endpoints {} {
   }
   dict for {pin slack} $worst { lappend result [list $pin $slack] }
   return [lsort -real -index 1 $result]
+}
+
+# SI pins, lockup latch D pins and chain output ports
+proc tpi::timing::scan_endpoint {pin} {
+  set parts [split $pin /]
+  if {[llength $parts] == 1} {
+    set net [expr {[info exists tpi::netlist::port_net($pin)] ? $tpi::netlist::port_net($pin) : -1}]
+    return [expr {$net >= 0 && [tpi::netlist::has scan $net]}]
+  }
+  set name [join [lrange $parts 0 end-1] /]
+  if {![info exists tpi::netlist::cell_id($name)]} { return 0 }
+  set cell $tpi::netlist::cell_id($name)
+  set info [tpi::liberty::cell_info [lindex $tpi::netlist::cell_master $cell]]
+  set last [lindex $parts end]
+  switch -- [dict get $info kind] {
+    flop { return [expr {[dict exists $info scan_in] && $last eq [dict get $info scan_in]}] }
+    latch {
+      set net [tpi::netlist::pin_net $cell [dict get $info data]]
+      return [expr {$last eq [dict get $info data] && $net >= 0 && [tpi::netlist::has scan $net]}]
+    }
+  }
+  return 0
 }

@@ -113,15 +113,19 @@ an observation point (``O' = 1``). Their enhanced CRF for ``k`` in 0, 1/4,
 For each ``k`` the best eligible candidates are taken until
 ``rescore_count / 5`` are pooled. Each pooled candidate is rescored exactly:
 the point is applied to the model, controllability is propagated through its
-fan-out cone and observability back through every gate whose inputs moved,
-level by level, and the change of ``U`` is summed over the nets that moved.
-Propagation stops where a value moves by less than ``1e-9`` plus ``1e-6`` of
-its size. The change is then undone.
+fan-out cone (in both forward passes, so the capture-sequence reads follow)
+and observability back through every gate whose inputs moved, level by
+level, and the change of ``U`` is summed over the nets that moved. A
+controllability stops propagating where it moves by less than ``1e-4`` of its
+distance from 0 or 1, and an observability where it moves by less than
+``1e-4`` of its value. The change is then undone. A rescored result is kept
+and used again in later rounds until a committed point moves one of the nets
+of its region.
 
 Candidates are taken in order of exact gain while their regions (the nets
-that moved) are disjoint from those already taken in the round, up to a third
-of the points still missing. A candidate whose gain is below ``1e-6`` faults
-is refused as ``NOGAIN``. The model is swept in full after each round.
+that moved) are disjoint from those already taken in the round, up to the
+number of points still missing. A candidate whose gain is below ``1e-6``
+faults is refused as ``NOGAIN``. The model is swept in full after each round.
 
 Iterative improvement follows Algorithm 1 of the paper. The actual cost
 addition of every point is its exact change of ``U`` when removed alone. Up
@@ -246,9 +250,9 @@ as its expected number of undetected faults.
 Known limits
 ~~~~~~~~~~~~
 
-* Exact rescoring keeps the capture-sequence reads at their values from the
-  last full sweep, so a point whose cone reaches a later capture slot is
-  rescored approximately until the next sweep.
+* Two points are taken as independent when the nets moved by each are
+  disjoint. A point that moves only a side input of another's region is not
+  caught, so a reused rescoring result can be slightly stale.
 * COP assumes independent inputs, so reconvergent fan-out is not modelled.
 * The ``usual CRF`` of the paper for the cost ``V`` is not used as a second
   guide.
