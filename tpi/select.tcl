@@ -1,6 +1,6 @@
 namespace eval tpi::select {
   # points chosen for every TP-FF of the budget before sharing cuts them down
-  variable points_per_tpff 3
+  variable points_per_tpff 4
   # compactor threshold x of the NAND and NOR rules
   variable threshold 0.1
   variable observe_width 4
@@ -258,7 +258,9 @@ proc tpi::select::insert_points {room taken_var} {
   set share [expr {max(1, $rescore / [llength $crf_levels])}]
 
   tpi::cop::gradients
+  note "gradients"
   set lists [rank $taken]
+  note "ranked"
   set pool [dict create]
   foreach k $crf_levels {
     set found 0
@@ -277,6 +279,7 @@ proc tpi::select::insert_points {room taken_var} {
     }
   }
 
+  note "pooled [dict size $pool]"
   # exact gain of each, cone by cone
   set scored {}
   dict for {key crf} $pool {
@@ -289,6 +292,7 @@ proc tpi::select::insert_points {room taken_var} {
     lappend scored [list [expr {-$delta}] $net $kind $touched]
   }
   set scored [lsort -real -decreasing -index 0 $scored]
+  note "rescored"
 
   set cap $room
   set region [dict create]
@@ -315,7 +319,9 @@ proc tpi::select::insert_points {room taken_var} {
     dict set taken $net 1
     lappend chosen [list $net $kind $gain]
   }
+  note "committed [llength $chosen]"
   if {[llength $chosen]} { tpi::cop::sweep }
+  note "swept"
   return $chosen
 }
 

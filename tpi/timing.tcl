@@ -258,7 +258,6 @@ proc tpi::timing::site_refusal {settings net kind replaced} {
   variable control_delay_ps
   variable replace_delay_ps
   variable tap_delay_ps
-  set slack [cached_site_slack $net]
   if {$kind eq "obs"} {
     set added $tap_delay_ps
   } elseif {$replaced} {
@@ -267,6 +266,15 @@ proc tpi::timing::site_refusal {settings net kind replaced} {
     set added $control_delay_ps
   }
   set margin [dict get $settings setup_margin_ps]
+
+  # The driver pin's slack is the worst over every scene, so a site that
+  # passes on it passes in each mode and corner without a path search.
+  set quick [driver_slack $net]
+  if {[llength $quick] == 2} {
+    lassign $quick worst_setup worst_hold
+    if {$worst_setup >= $added + $margin && $worst_hold >= 0} { return "" }
+  }
+  set slack [cached_site_slack $net]
   set setup [dict get $slack setup_slow]
   if {$setup ne "" && $setup < $added + $margin} {
     return [format "setup %.1f ps at the slow corner, needs %.1f ps" $setup [expr {$added + $margin}]]
@@ -343,4 +351,24 @@ proc tpi::timing::scan_endpoint {pin} {
     }
   }
   return 0
+}
+
+# worst setup and hold slack at the driver of a net over all scenes, ps, or
+# {} where the driver is not in the timing graph
+proc tpi::timing::driver_slack {net} {
+  set id [tpi::netlist::net_of $net]
+  if {$id < 0} { return {} }
+  set driver [lindex $tpi::netlist::net_driver $id]
+  if {$driver eq ""} { return {} }
+  lassign $driver cell pin
+  if {$cell < 0} {
+    set object [get_ports -quiet $pin]
+  } else {
+    set object [get_pins -quiet "[lindex $tpi::netlist::cell_name $cell]/$pin"]
+  }
+  if {[llength $object] != 1} { return {} }
+  set setup [get_property $object slack_max]
+  set hold [get_property $object slack_min]
+  if {![string is double -strict $setup] || ![string is double -strict $hold]} { return {} }
+  return [list $setup $hold]
 }

@@ -142,7 +142,8 @@ Sharing and the budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The budget is ``B = floor(F / tpff_ratio)`` TP-FFs. Selection aims at
-``3 B`` points and shares TP-FFs in priority order. A point joins the first
+``4 B`` points (the ratio ``R`` of the paper's Algorithm 2) and shares TP-FFs
+in priority order. A point joins the first
 TP-FF that meets every rule below, opens a new one while fewer than ``B``
 exist, and is otherwise refused as ``BUDGET``.
 
