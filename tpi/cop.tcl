@@ -35,6 +35,8 @@ namespace eval tpi::cop {
   variable tolerance 1e-4
   variable enable_of {}
   variable net_level {}
+  # source 1-probabilities set from outside the model, by net, for probing
+  variable source
   variable models
 }
 
@@ -285,7 +287,8 @@ proc tpi::cop::refresh_endpoints {} {
       set value [endpoint_observability $cell $pin]
       lappend list $value
       set keep [expr {$keep * (1.0 - $value)}]
-      if {$cell >= 0 && [lindex $kind $cell] eq "flop" && $tpi::netlist::gate_of($cell) ne ""} {
+      if {$cell >= 0 && [lindex $kind $cell] eq "flop" && $tpi::netlist::gate_of($cell) ne "" &&
+          $pin eq [dict get [tpi::liberty::cell_info [lindex $tpi::netlist::cell_master $cell]] data]} {
         dict set gated_by $net $tpi::netlist::gate_of($cell)
       }
     }
@@ -347,18 +350,46 @@ proc tpi::cop::capture_sequence {settings} {
 # Source values: held and constant inputs, 0.5 at flops and unknown macro data
 proc tpi::cop::seed {} {
   variable C
+  variable source
   upvar 0 tpi::netlist::net_driver driver
   upvar 0 tpi::netlist::value value
   set nets [llength $driver]
   for {set net 0} {$net < $nets} {incr net} {
     set cell [tpi::netlist::comb_driver $net]
     if {$cell >= 0 && [lindex $tpi::netlist::cell_kind $cell] ne "tie"} { continue }
-    if {[info exists value($net)] && $value($net) in {0 1}} {
+    if {[info exists source($net)]} {
+      lset C $net $source($net)
+    } elseif {[info exists value($net)] && $value($net) in {0 1}} {
       lset C $net [expr {double($value($net))}]
     } else {
       lset C $net 0.5
     }
   }
+}
+
+# input 1-probabilities of a cell as its outputs see them in capture, and
+# the positions read through an earlier flop's D net
+proc tpi::cop::cell_values {cell} {
+  variable C
+  variable early
+  variable late
+  set values {}
+  foreach net [lindex $tpi::netlist::cell_inputs $cell] { lappend values [lindex $C $net] }
+  if {[dict exists $late $cell]} {
+    foreach {index data invert} [dict get $late $cell] {
+      set v [lindex $early $data]
+      lset values $index [expr {$invert ? 1.0 - $v : $v}]
+    }
+  }
+  return $values
+}
+
+proc tpi::cop::late_positions {cell} {
+  variable late
+  if {![dict exists $late $cell]} { return {} }
+  set result {}
+  foreach {index data invert} [dict get $late $cell] { lappend result $index }
+  return $result
 }
 
 proc tpi::cop::apply_control {net raw} {
@@ -448,9 +479,7 @@ proc tpi::cop::sweep {} {
       lset Opre $net $o
       lappend queue $o
     }
-    set values {}
-    foreach net [lindex $inputs $cell] { lappend values [lindex $C $net] }
-    set result [$command {*}$values {*}$queue]
+    set result [$command {*}[cell_values $cell] {*}$queue]
     lset pinO $cell $result
     foreach net [lindex $inputs $cell] o $result {
       lset keep $net [expr {[lindex $keep $net] * (1.0 - $o)}]
@@ -603,16 +632,18 @@ proc tpi::cop::gradients {} {
       set w [expr {[lindex $barOpost $net] * $share}]
       if {[dict exists $barPin $cell,$index]} { set w [expr {$w + [dict get $barPin $cell,$index]}] }
       lappend weights $w
-      lappend values [lindex $C $net]
       incr index
     }
     set queue {}
     foreach net [lindex $outputs $cell] {
       lappend queue [expr {$net < 0 ? 0.0 : [lindex $Opre $net]}]
     }
-    lassign [$command {*}$values {*}$queue {*}$weights] sides outs
+    lassign [$command {*}[cell_values $cell] {*}$queue {*}$weights] sides outs
+    set fixed [late_positions $cell]
+    set position 0
     foreach net [lindex $inputs $cell] value $sides {
-      if {$value != 0.0} { lset barCpost $net [expr {[lindex $barCpost $net] + $value}] }
+      if {$value != 0.0 && $position ni $fixed} { lset barCpost $net [expr {[lindex $barCpost $net] + $value}] }
+      incr position
     }
     foreach net [lindex $outputs $cell] value $outs {
       if {$net >= 0} { lset barOpre $net [expr {[lindex $barOpre $net] + $value}] }
@@ -641,8 +672,8 @@ proc tpi::cop::gradients {} {
   foreach cell [lreverse $order] {
     set command [lindex $derivative $cell]
     if {$command eq ""} { continue }
-    set values {}
-    foreach net [lindex $inputs $cell] { lappend values [lindex $C $net] }
+    set values [cell_values $cell]
+    set fixed [late_positions $cell]
     set slopes [$command {*}$values]
     set width [llength $values]
     set m 0
@@ -654,7 +685,7 @@ proc tpi::cop::gradients {} {
         set l 0
         foreach net [lindex $inputs $cell] {
           set d [lindex $slopes [expr {$m * $width + $l}]]
-          if {$d != 0.0} { lset barC $net [expr {[lindex $barC $net] + $bar * $d}] }
+          if {$d != 0.0 && $l ni $fixed} { lset barC $net [expr {[lindex $barC $net] + $bar * $d}] }
           incr l
         }
       }
@@ -831,11 +862,9 @@ proc tpi::cop::change {net kind value} {
       set cells [dict keys [dict get $cell_queue $level]]
       dict unset cell_queue $level
       foreach cell $cells {
-        set values {}
-        foreach input [lindex $inputs $cell] { lappend values [lindex $C $input] }
         set queue {}
         foreach out [lindex $outputs $cell] { lappend queue [expr {$out < 0 ? 0.0 : [lindex $Opre $out]}] }
-        set result [[lindex $backward $cell] {*}$values {*}$queue]
+        set result [[lindex $backward $cell] {*}[cell_values $cell] {*}$queue]
         set before [lindex $pinO $cell]
         set moved 0
         foreach input [lindex $inputs $cell] a $before b $result {
