@@ -1,0 +1,45 @@
+# full-size and reduced runs of the stock flow; results under build/flow
+ROOT := $(abspath ..)
+BUILD := $(ROOT)/build/flow
+NUM_CORES ?= 8
+export NUM_CORES
+
+# shortest core_clk period closed after routing, see runs/vu-period
+VU_PERIOD := 600
+PERIODS ?= 500 550 600 700
+DENSITIES ?= 0.66 0.67 0.69 0.70 0.71
+
+.PHONY: vu-baseline vu-reduced vu-period vu-noise signoff-vu-baseline signoff-vu-reduced signoff-vu-noise check-frozen freeze
+
+vu-baseline:
+	./orfs.sh vu.mk vu-baseline VU_CORE_PERIOD_PS=$(VU_PERIOD)
+
+vu-reduced:
+	./orfs.sh vu_reduced.mk vu-reduced VU_CORE_PERIOD_PS=$(VU_PERIOD)
+
+vu-period: $(addprefix vu-period-,$(PERIODS))
+vu-period-%:
+	./orfs.sh vu.mk $@ VU_CORE_PERIOD_PS=$*
+
+# placement noise: the baseline rerun from its own floorplan at nearby densities
+vu-noise: $(addprefix vu-noise-,$(DENSITIES))
+vu-noise-%: vu-baseline
+	./orfs.sh vu.mk $@ --from $(BUILD)/vu-baseline VU_CORE_PERIOD_PS=$(VU_PERIOD) PLACE_DENSITY=$*
+
+signoff-%:
+	cd $(ROOT) && signoff run -j 4 signoff/vu.toml --out build/signoff/$* -D run=build/flow/$*/results/asap7/vu/base
+
+signoff-vu-noise: $(addprefix signoff-vu-noise-,$(DENSITIES))
+
+signoff-vu-reduced:
+	cd $(ROOT) && signoff run -j 4 signoff/vu_reduced.toml --out build/signoff/vu-reduced
+
+check-frozen:
+	./check_frozen.sh
+
+# rewrites the checksum list of the frozen block; only for a deliberate change
+FROZEN := $(addprefix tests/cases/vu/rtl/,vu_pkg.sv vu_lane.sv vu_reduce.sv vu_core.sv vu_mem.sv vu_cfg.sv vu.sv) \
+  $(addprefix flow/,Makefile orfs.sh common.mk vu.mk vu_func.sdc vu_shift.sdc vu_capture.sdc \
+  scan_replace.tcl scan_stitch.tcl macro_place.tcl cts_pre.tcl cts_post.tcl)
+freeze:
+	cd $(ROOT) && sha256sum $(FROZEN) > flow/vu.frozen.sha256

@@ -1,0 +1,72 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+set core_period 600
+if {[info exists ::env(VU_CORE_PERIOD_PS)]} {
+  set core_period $::env(VU_CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+# mem_clk is core_clk divided by two outside the block and rises with it
+create_clock -name mem_clk -period [expr {2 * $core_period}] [get_ports mem_clk]
+create_clock -name cfg_clk -period [expr {4 * $core_period}] [get_ports cfg_clk]
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the banks have a typical view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
+
+# test controls
+# Held low in functional operation. The flow leaves them free so that the
+# shift paths through SI and SE get hold repair.
+if {![info exists ::env(VU_FLOW)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# cfg_clk crossings
+# cfg_clk is asynchronous to the core and the banks. The handshake passes
+# two-flop synchronisers and the staged data is held stable while it crosses,
+# so crossing paths get a bound of one core period in place of a setup check.
+set core_domain [get_clocks {core_clk mem_clk}]
+set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to $core_domain $core_period
+set_max_delay -ignore_clock_latency -from $core_domain -to [get_clocks cfg_clk] $core_period
+set_false_path -hold -from [get_clocks cfg_clk] -to $core_domain
+set_false_path -hold -from $core_domain -to [get_clocks cfg_clk]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# core_clk interface
+set inputs [get_ports {rst_core scan_en test_mode scan_in[*] in_valid in_op[*] in_vd[*] in_vs1[*] in_vs2[*]
+  in_vm[*] in_masked in_scalar_en in_scalar[*] in_tag[*] out_ready}]
+set outputs [get_ports {scan_out[*] in_ready out_valid out_tag[*] out_data[*] out_index[*] core_idle}]
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.35 * $core_period}] $inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {0.05 * $core_period}] $inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max [expr {0.35 * $core_period}] $outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $outputs
+
+# mem_clk interface
+set mem_period [expr {2 * $core_period}]
+set inputs [get_ports {rst_mem mp_valid mp_write mp_reg[*] mp_wmask[*] mp_wdata[*]}]
+set outputs [get_ports {mp_ready mp_rvalid mp_rdata[*]}]
+set_input_delay {*}[at_mean_arrival mem_clk] -max [expr {0.35 * $mem_period}] $inputs
+set_input_delay {*}[at_mean_arrival mem_clk] -min [expr {0.05 * $mem_period}] $inputs
+set_output_delay {*}[at_mean_arrival mem_clk] -max [expr {0.35 * $mem_period}] $outputs
+set_output_delay {*}[at_mean_arrival mem_clk] -min 0 $outputs
+
+# cfg_clk interface
+set cfg_period [expr {4 * $core_period}]
+set inputs [get_ports {rst_cfg cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set outputs [get_ports {cfg_ready cfg_rvalid cfg_rdata[*]}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -max [expr {0.35 * $cfg_period}] $inputs
+set_input_delay {*}[at_mean_arrival cfg_clk] -min [expr {0.05 * $cfg_period}] $inputs
+set_output_delay {*}[at_mean_arrival cfg_clk] -max [expr {0.35 * $cfg_period}] $outputs
+set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 $outputs

@@ -1,0 +1,65 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+# Every clock pulses once in phase in each shift cycle, so all three are
+# timed together at one period.
+set core_period 600
+if {[info exists ::env(VU_CORE_PERIOD_PS)]} {
+  set core_period $::env(VU_CORE_PERIOD_PS)
+}
+set shift_period [expr {4 * $core_period}]
+foreach clock {core_clk mem_clk cfg_clk} {
+  create_clock -name $clock -period $shift_period [get_ports $clock]
+}
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the banks have a typical view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
+
+# test controls
+# Shift holds scan_en and test_mode high.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# scan flops take SI while scan_en is high and never capture D, so the D-pin
+# checks are removed. Without this, cfg_clk paths into the core, which are
+# asynchronous in functional mode and never hold-repaired, would fail here.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == D"]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# core_clk interface
+# scan_in and scan_out face a rising-edge register of core_clk outside
+set inputs [get_ports {rst_core scan_en test_mode scan_in[*] in_valid in_op[*] in_vd[*] in_vs1[*] in_vs2[*]
+  in_vm[*] in_masked in_scalar_en in_scalar[*] in_tag[*] out_ready}]
+set outputs [get_ports {scan_out[*] in_ready out_valid out_tag[*] out_data[*] out_index[*] core_idle}]
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.35 * $shift_period}] $inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {0.05 * $shift_period}] $inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max [expr {0.35 * $shift_period}] $outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $outputs
+
+# mem_clk interface
+set inputs [get_ports {rst_mem mp_valid mp_write mp_reg[*] mp_wmask[*] mp_wdata[*]}]
+set outputs [get_ports {mp_ready mp_rvalid mp_rdata[*]}]
+set_input_delay {*}[at_mean_arrival mem_clk] -max [expr {0.35 * $shift_period}] $inputs
+set_input_delay {*}[at_mean_arrival mem_clk] -min [expr {0.05 * $shift_period}] $inputs
+set_output_delay {*}[at_mean_arrival mem_clk] -max [expr {0.35 * $shift_period}] $outputs
+set_output_delay {*}[at_mean_arrival mem_clk] -min 0 $outputs
+
+# cfg_clk interface
+set inputs [get_ports {rst_cfg cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set outputs [get_ports {cfg_ready cfg_rvalid cfg_rdata[*]}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -max [expr {0.35 * $shift_period}] $inputs
+set_input_delay {*}[at_mean_arrival cfg_clk] -min [expr {0.05 * $shift_period}] $inputs
+set_output_delay {*}[at_mean_arrival cfg_clk] -max [expr {0.35 * $shift_period}] $outputs
+set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 $outputs
