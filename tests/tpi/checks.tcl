@@ -67,6 +67,7 @@ switch $check {
     }
     if {[dict exists $options -scandef]} {
       guarded scandef_match_$name {
+        if {![info exists chains]} { error "no chain traced" }
         result scandef_match_$name [tpitest::scandef_mismatches [tpitest::read_scandef [option scandef]] $chains $scan_in $scan_out]
       }
     }
@@ -399,6 +400,40 @@ switch $check {
       set unique {}
       foreach problem $problems { if {$problem ni $unique} { lappend unique $problem } }
       result netlist_matches_odb_$name $unique
+    }
+  }
+
+  macro_inputs {
+    # -settings S -gold ORIGINAL.v -report R -observed {NET ...}
+    guarded macro_inputs_$name {
+      set s [settings [option settings] {}]
+      set gold [tpitest::read_netlist [option gold] [dict get $s design] $work gold]
+      set sections [tpitest::read_report [option report]]
+      set problems {}
+      set only_macro {}
+      dict for {bit loads} [dict get $gold loads] {
+        set macro_loads 0
+        foreach load $loads {
+          lassign $load inst pin
+          if {$inst ne "port" && [lindex [tpitest::master_class [dict get $gold cells $inst type]] 0] eq "comb"
+              && [string match fakeram* [dict get $gold cells $inst type]]} { incr macro_loads }
+        }
+        if {$macro_loads && $macro_loads == [llength $loads]} { dict set only_macro [tpitest::net_name $gold $bit] 1 }
+      }
+      if {![dict size $only_macro]} { lappend problems "the original netlist has no net that feeds only SRAM inputs" }
+      set observed {}
+      foreach row [tpitest::section_rows $sections points] {
+        if {[string match -nocase obs* [dict get $row kind]]} { dict set observed [dict get $row site] 1 }
+      }
+      foreach net [option observed] {
+        if {![dict exists $observed $net]} { lappend problems "$net feeds only the SRAM and has no observation point" }
+      }
+      foreach row [tpitest::section_rows $sections refused] {
+        if {[dict exists $only_macro [dict get $row site]] && [dict get $row reason] in {CLOCK SCAN SYNC MACRO}} {
+          lappend problems "[dict get $row site] feeds only SRAM inputs but is refused as [dict get $row reason]"
+        }
+      }
+      result macro_inputs_$name $problems
     }
   }
 

@@ -68,12 +68,31 @@ foreach pair $assigns {
   puts $out "  assign [reference $to] = [reference $from];"
 }
 
+# bus pins of a macro are connected as one concatenation, open bits on wires of their own
+set open 0
 foreach inst [$block getInsts] {
   set connections {}
+  set bus_bits {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    lappend connections ".[[$iterm getMTerm] getName]([reference [dict get $net_name [$net getName]]])"
+    set pin [[$iterm getMTerm] getName]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+    set signal ""
+    if {$net ne "NULL"} { set signal [reference [dict get $net_name [$net getName]]] }
+    if {[regexp {^(.*)\[(\d+)\]$} $pin -> base index]} {
+      if {$signal eq ""} {
+        set signal "\\open_[incr open] "
+        puts $out "  wire $signal;"
+      }
+      dict set bus_bits $base $index $signal
+    } elseif {$signal ne ""} {
+      lappend connections ".$pin\($signal\)"
+    }
+  }
+  dict for {base bits} $bus_bits {
+    set ordered {}
+    foreach index [lsort -integer -decreasing [dict keys $bits]] { lappend ordered [dict get $bits $index] }
+    lappend connections ".$base\(\{[join $ordered {, }]\}\)"
   }
   if {![llength $connections]} continue
   puts $out "  [[$inst getMaster] getName] [escaped [$inst getName]] ([join $connections {, }]);"

@@ -1,4 +1,4 @@
-# tclsh equiv.tcl -settings S -gold ORIGINAL.v -gate EDITED.v -name NAME -work DIR [-report REPORT]
+# tclsh equiv.tcl -settings S -gold ORIGINAL.v -gate EDITED.v -name NAME -work DIR [-report REPORT] [-unknown MASTER_GLOB]
 # Registers, latches and clock gates are cut into free inputs (their outputs) and compared
 # outputs (their inputs), so the proofs hold for every register state.
 source [file join [file dirname [info script]] lib.tcl]
@@ -43,10 +43,10 @@ proc cut_model {verilog top module exposed} {
   lassign [tpitest::liberty_files] comb seq
   set script ""
   foreach lib $comb { append script "read_liberty -ignore_miss_func $lib\n" }
-  append script "read_liberty -lib $seq\n"
+  foreach lib $seq { append script "read_liberty -lib $lib\n" }
   append script "read_verilog $verilog\nhierarchy -check -top $top\ncheck -assert\n"
   foreach net $exposed { append script "expose w:[yosys_name $net]\n" }
-  append script "flatten\nexpose -evert t:*_ASAP7_75t_*\nopt_clean -purge\nrename $top $module\n"
+  append script "flatten\nexpose -evert t:*_ASAP7_75t_* t:fakeram*\nopt_clean -purge\nrename $top $module\n"
   append script "write_verilog -noattr $::work/$module.v\nwrite_json $::work/$module.json\n"
   tpitest::yosys $script $::work/$module.log
   set doc [json::json2dict [tpitest::slurp $::work/$module.json]]
@@ -168,7 +168,7 @@ dict for {port info} $gold_ports {
   lappend compared $port
 }
 
-proc instance {module ports mode suffix} {
+proc instance {module ports mode suffix {override {}}} {
   global test_mode scan_enable alias
   set connections {}
   dict for {port info} $ports {
@@ -177,6 +177,8 @@ proc instance {module ports mode suffix} {
       lappend connections ".[verilog_name $port]([lindex $mode 0])"
     } elseif {$port eq $scan_enable} {
       lappend connections ".[verilog_name $port]([lindex $mode 1])"
+    } elseif {$direction eq "input" && [dict exists $override $port]} {
+      lappend connections ".[verilog_name $port]([dict get $override $port])"
     } elseif {$direction eq "input"} {
       lappend connections ".[verilog_name $port]([dict get $alias $port])"
     } else {
@@ -235,6 +237,41 @@ foreach point $points {
   incr k
 }
 
+# unknown macro outputs: a second test-mode copy of each netlist sees other values on them,
+# and every register, latch and clock-gate input must not notice
+set unknown_checks {}
+if {[dict exists $options -unknown]} {
+  foreach {module ports} [list gold_cut $gold_ports gate_cut $gate_ports] {
+    set netlist [tpitest::read_netlist [option [expr {$module eq "gold_cut" ? "gold" : "gate"}]] $top $work ${module}_x]
+    set override {}
+    set compared_x {}
+    set count 0
+    dict for {port info} $ports {
+      lassign $info direction width
+      if {![regexp {^(.*)\.([^.]+)$} $port -> inst pin] || ![dict exists $netlist cells $inst]} continue
+      set master_matches [string match [option unknown] [dict get $netlist cells $inst type]]
+      if {$direction eq "input" && $master_matches} {
+        dict set override $port ${module}_unknown$count
+        lappend declarations "  input \[[expr {$width - 1}]:0\] ${module}_unknown$count;"
+        incr count
+      } elseif {$direction eq "output" && !$master_matches && [cut_output $port] && ![string match *.SI $port]} {
+        lappend compared_x $port
+      }
+    }
+    lappend lines [instance $module $ports {1'b1 1'b0} x $override]
+    dict for {port info} $ports {
+      lassign $info direction width
+      if {$direction eq "output"} { lappend declarations "  wire \[[expr {$width - 1}]:0\] ${module}_x_[port_id $port];" }
+    }
+    set terms {}
+    foreach port $compared_x { lappend terms "(${module}_t_[port_id $port] == ${module}_x_[port_id $port])" }
+    if {!$count} { lappend unknown_checks [list $module "no output of a [option unknown] macro found"] ; continue }
+    lappend declarations "  output ${module}_blocked;"
+    lappend lines "  assign ${module}_blocked = [join $terms { && }];"
+    lappend unknown_checks [list $module ""]
+  }
+}
+
 set ports {}
 foreach d $declarations { if {[regexp {^\s+(input|output)\s+(?:\[[^]]*\]\s*)?(.*);$} $d -> dir names]} { lappend ports {*}[split [string map {" " ""} $names] ,] } }
 tpitest::spit $work/miter.v "module miter ([join $ports {, }]);\n[join $declarations \n]\n[join $lines \n]\nendmodule\n"
@@ -242,6 +279,10 @@ tpitest::spit $work/miter.v "module miter ([join $ports {, }]);\n[join $declarat
 # proofs
 set script "read_verilog $work/gold_cut.v\nread_verilog $work/gate_cut.v\nread_verilog $work/miter.v\nhierarchy -top miter\nflatten\nopt -fast\n"
 append script "log MARK functional\nsat -prove functional_ok 1 -timeout 120 -show-inputs\n"
+foreach check $unknown_checks {
+  lassign $check module problem
+  if {$problem eq ""} { append script "log MARK ${module}_blocked\nsat -prove ${module}_blocked 1 -timeout 120\n" }
+}
 set k 0
 foreach point $points {
   if {[dict get $point problem] eq ""} {
@@ -312,6 +353,20 @@ if {[dict exists $options -report]} {
   if {![llength $points]} { lappend problems "report lists no control point" }
   tpitest::spit $work/kinds.tsv [join $kinds \n]\n
   result control_testmode_$name $problems
+}
+
+if {[dict exists $options -unknown]} {
+  set problems {}
+  foreach check $unknown_checks {
+    lassign $check module problem
+    set which [expr {$module eq "gold_cut" ? "original" : "edited"}]
+    if {$problem ne ""} {
+      lappend problems "$which netlist: $problem"
+    } elseif {[dict get $outcome ${module}_blocked] ne "proved"} {
+      lappend problems "$which netlist lets an unknown macro output reach a register in test mode ([dict get $outcome ${module}_blocked], see $work/proof.log)"
+    }
+  }
+  result unknown_blocked_$name $problems
 }
 
 exit [expr {$failures > 0}]

@@ -79,7 +79,8 @@ foreach elements $chains {
 lassign [tpitest::liberty_files] comb seq
 set script ""
 foreach lib $comb { append script "read_liberty -ignore_miss_func $lib\n" }
-append script "read_liberty -lib $seq\nread_verilog [option netlist]\nhierarchy -check -top $top\nwrite_verilog -noattr $work/design.v\n"
+foreach lib $seq { append script "read_liberty -lib $lib\n" }
+append script "read_verilog [option netlist]\nhierarchy -check -top $top\nwrite_verilog -noattr $work/design.v\n"
 if {[catch {tpitest::yosys $script $work/models.log} message]} { fail $message }
 
 set models {}
@@ -93,6 +94,7 @@ foreach master [dict keys $masters] {
     DFFL* { lappend models "module $master (input CLK, D, output reg QN);\n  always @(negedge CLK) QN <= #10 ~D;\nendmodule" }
     DHL* { lappend models "module $master (input CLK, D, output reg Q);\n  always @(CLK or D) if (CLK) Q <= #10 D;\nendmodule" }
     DLL* { lappend models "module $master (input CLK, D, output reg Q);\n  always @(CLK or D) if (!CLK) Q <= #10 D;\nendmodule" }
+    fakeram7_256x32 { lappend models "module $master (input clk, we_in, ce_in, input \[7:0\] addr_in, input \[31:0\] wd_in, output \[31:0\] rd_out);\n  assign rd_out = 32'bx;\nendmodule" }
     ICG* { lappend models "module $master (input CLK, ENA, SE, output GCLK);\n  reg open;\n  always @(CLK or ENA or SE) if (!CLK) open <= ENA | SE;\n  assign GCLK = CLK & open;\nendmodule" }
   }
 }

@@ -15,7 +15,9 @@ proc tpitest::liberty_files {} {
   foreach group $comb_groups {
     lappend files {*}[glob [platform]/lib/NLDM/asap7sc7p5t_${group}_RVT_SS_nldm_2*.lib.gz]
   }
-  return [list $files [glob [platform]/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib]]
+  set blackboxes [glob [platform]/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib]
+  lappend blackboxes [platform]/lib/NLDM/fakeram7_256x32.lib
+  return [list $files $blackboxes]
 }
 
 proc tpitest::slurp {path} {
@@ -100,17 +102,22 @@ proc tpitest::read_netlist {verilog top work tag} {
   dict for {inst cell} [dict get $module cells] {
     set type [dict get $cell type]
     set pins {}
-    dict for {pin bits} [dict get $cell connections] {
-      set dir [dict get $cell port_directions $pin]
-      set bit [lindex $bits 0]
-      dict set pins $pin [list $dir $bit]
-      if {$dir eq "output"} {
-        if {[dict exists $netlist driver $bit]} {
-          dict lappend conflicts $bit [dict get $netlist driver $bit] [list $inst $pin]
+    dict for {port bits} [dict get $cell connections] {
+      set dir [dict get $cell port_directions $port]
+      set index 0
+      foreach bit $bits {
+        set pin [expr {[llength $bits] > 1 ? "$port\[$index\]" : $port}]
+        incr index
+        if {![string is integer -strict $bit]} continue
+        dict set pins $pin [list $dir $bit]
+        if {$dir eq "output"} {
+          if {[dict exists $netlist driver $bit]} {
+            dict lappend conflicts $bit [dict get $netlist driver $bit] [list $inst $pin]
+          }
+          dict set netlist driver $bit [list $inst $pin]
+        } else {
+          dict lappend loads $bit [list $inst $pin]
         }
-        dict set netlist driver $bit [list $inst $pin]
-      } else {
-        dict lappend loads $bit [list $inst $pin]
       }
     }
     dict set netlist cells $inst [dict create type $type pins $pins]

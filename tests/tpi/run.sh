@@ -55,22 +55,23 @@ tclsh $cases/fixtures.tcl kinds $work/kinds.v.new && mv $work/kinds.v.new $work/
 tclsh $cases/fixtures.tcl twoclk $work/twoclk.v.new && mv $work/twoclk.v.new $work/twoclk.v
 tclsh $cases/fixtures.tcl syncdt $work/syncdt.v.new && mv $work/syncdt.v.new $work/syncdt.v
 tclsh $cases/fixtures.tcl edges $work/edges.v.new && mv $work/edges.v.new $work/edges.v
+tclsh $cases/fixtures.tcl macro $work/macro.v.new && mv $work/macro.v.new $work/macro.v
 mkdir -p $work/gen
-cp $work/kinds.v $work/twoclk.v $work/syncdt.v $work/edges.v $work/gen/
+cp $work/kinds.v $work/twoclk.v $work/syncdt.v $work/edges.v $work/macro.v $work/gen/
 
 place() {
-  local name=$1 top=$2 verilog=$3 nets=$4 cells=$5
+  local name=$1 top=$2 verilog=$3 nets=$4 cells=$5 macro=${6:-}
   local dir=$work/$name
   mkdir -p $dir
   sed "s#@PLATFORM@#$PLATFORM#g" $cases/$name.settings > $dir/settings.tcl
   local stamp
-  stamp="$(cat $verilog $here/place.tcl | md5sum | cut -c1-32) $nets $cells"
+  stamp="$(cat $verilog $here/place.tcl | md5sum | cut -c1-32) $nets $cells $macro"
   if [ -f $dir/input.odb ] && [ "$(cat $dir/place.stamp 2>/dev/null)" = "$stamp" ]; then
     echo 0 > $dir/place.status
     return
   fi
   rm -f $dir/input.odb $dir/place.stamp
-  VERILOG=$verilog TOP=$top ODB=$dir/input.odb DONT_TOUCH_NETS="$nets" DONT_TOUCH_CELLS="$cells" \
+  VERILOG=$verilog TOP=$top ODB=$dir/input.odb DONT_TOUCH_NETS="$nets" DONT_TOUCH_CELLS="$cells" MACRO="$macro" \
     timeout 300 openroad -exit -no_init -no_splash $here/place.tcl > $dir/place.log 2>&1
   local status=$?
   echo $status > $dir/place.status
@@ -86,13 +87,14 @@ done
 spawn place kinds kinds $work/gen/kinds.v "" "$trees"
 spawn place twoclk twoclk $work/gen/twoclk.v "" ""
 spawn place edges edges $work/gen/edges.v "" ""
+spawn place macro macro $work/gen/macro.v "" "" "ram 4 8"
 spawn place syncdt syncdt $work/gen/syncdt.v "dt_n" ""
 spawn place gated gated $cases/gated.v "" ""
 spawn place halfcycle halfcycle $cases/halfcycle.v "" ""
 spawn place noscan noscan $cases/noscan.v "" ""
 spawn place tiny tiny $cases/tiny.v "" ""
 drain
-for name in kinds twoclk edges syncdt gated halfcycle noscan tiny; do
+for name in kinds twoclk edges macro syncdt gated halfcycle noscan tiny; do
   if [ "$(cat $work/$name/place.status 2>/dev/null)" = 0 ] && [ -f $work/$name/input.odb ]; then
     pass place_$name
   else
@@ -101,7 +103,7 @@ for name in kinds twoclk edges syncdt gated halfcycle noscan tiny; do
 done
 
 # tool runs
-inserts="kinds twoclk edges syncdt gated"
+inserts="kinds twoclk edges macro syncdt gated"
 tool() {
   local name=$1 settings=$2 step=$3 out=$4
   shift 4
@@ -206,6 +208,8 @@ spawn bad netlist_missing_cell $g verilog $work/bad/missing_cell.v
 spawn bad scandef_unknown_instance $g scandef $cases/gated_unknown.scandef
 spawn bad scandef_wrong_chain $g scandef $cases/gated_moved.scandef
 spawn tool scandef_given_gated $g insert $work/scandef_given scandef $cases/gated.scandef
+rm -rf $work/check_step
+spawn tool check_step_gated $g check $work/check_step
 drain
 
 # inserts
@@ -225,6 +229,17 @@ if [ "$status" = 0 ]; then
   pass scandef_given_gated
 else
   fail scandef_given_gated "insert with the stock chains' own SCANDEF exits $status: $(grep -v '^\s*$' $work/runs/scandef_given_gated/log | tail -1)"
+fi
+
+# check writes the report alone
+status=$(cat $work/runs/check_step_gated/status 2>/dev/null || echo none)
+written=$(ls -1 $work/check_step 2>/dev/null | tr '\n' ' ')
+if [ "$status" != 0 ]; then
+  fail check_step_gated "check exits $status: $(grep -v '^\s*$' $work/runs/check_step_gated/log | tail -1)"
+elif [ "$(ls -1 $work/check_step | wc -l)" != 1 ] || ! ls $work/check_step | grep -q report; then
+  fail check_step_gated "check wrote '$written', only a report expected"
+else
+  pass check_step_gated
 fi
 
 output() {
@@ -310,6 +325,12 @@ check_case() {
   } > $dir/structure.out 2>&1
   if [ "$name" = kinds ] || [ "$name" = syncdt ]; then
     tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv -report "${report:-$out/NO_REPORT_WRITTEN.report}" > $dir/equiv.out 2>&1
+  elif [ "$name" = macro ]; then
+    {
+      tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv -unknown 'fakeram*'
+      tclsh $here/checks.tcl macro_inputs -name $name -settings $s -gold $gold -report "${report:-$out/NO_REPORT_WRITTEN.report}" \
+        -observed chip_enable -work $dir/macro_inputs
+    } > $dir/equiv.out 2>&1
   else
     tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv > $dir/equiv.out 2>&1
   fi

@@ -172,3 +172,24 @@ group same_netlist [list \
   [list checks.tcl [list same_netlist -name same -settings $points_settings -a $work/renamed.v -b $cases/points_edited.v -work $work/same] netlist_matches_odb_same PASS] \
   [list checks.tcl [list same_netlist -name differs -settings $points_settings -a $cases/points_stuck.v -b $cases/points_edited.v -work $work/same] netlist_matches_odb_differs FAIL] \
   [list checks.tcl [list same_netlist -name rewired -settings $points_settings -a $cases/points_inert.v -b $cases/points_edited.v -work $work/same] netlist_matches_odb_rewired FAIL]]
+
+# unknown SRAM read data in test mode
+exec tclsh tests/cases/tpi/fixtures.tcl macro $work/macro.v
+set macro_settings [settings_copy tests/cases/tpi/macro.settings $work/macro.settings]
+tpitest::spit $work/macro_open.v [string map {".B(test_mode_n), .Y(q3_d)" ".B(test_mode), .Y(q3_d)"} [tpitest::slurp $work/macro.v]]
+set common [list -settings $macro_settings -gold $work/macro.v -unknown fakeram*]
+group unknown_blocked [list \
+  [list equiv.tcl [list {*}$common -gate $work/macro.v -name blocked -work $work/unknown_blocked] unknown_blocked_blocked PASS] \
+  [list equiv.tcl [list {*}$common -gate $work/macro_open.v -name open -work $work/unknown_open] unknown_blocked_open FAIL]]
+
+# nets that only SRAM inputs observe
+set head "== points ==\nsite\tkind\ttpff\tcell\tgain\n"
+set refused "== refused ==\nsite\tkind\treason\tdetail\n"
+tpitest::spit $work/macro_good.report "${head}chip_enable\tobs\ttpi_ff_0\t-\t22\n$refused"
+tpitest::spit $work/macro_none.report "${head}addr\[1\]\tobs\ttpi_ff_0\t-\t4\n$refused"
+tpitest::spit $work/macro_clock.report "${head}chip_enable\tobs\ttpi_ff_0\t-\t22\n${refused}addr\[0\]\tobs\tCLOCK\tclock network\n"
+set common [list -settings $macro_settings -gold $work/macro.v -observed chip_enable -work $work/macro_inputs]
+group macro_inputs [list \
+  [list checks.tcl [list macro_inputs -name good {*}$common -report $work/macro_good.report] macro_inputs_good PASS] \
+  [list checks.tcl [list macro_inputs -name none {*}$common -report $work/macro_none.report] macro_inputs_none FAIL] \
+  [list checks.tcl [list macro_inputs -name clock {*}$common -report $work/macro_clock.report] macro_inputs_clock FAIL]]

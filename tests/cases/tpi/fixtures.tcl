@@ -150,6 +150,40 @@ switch $name {
     }
   }
 
+  macro {
+    # an SRAM whose read data is gated to zero in test mode, and a wide AND that only the
+    # SRAM's chip enable observes
+    set clocks {clk}
+    set chains 2
+    set a_flops [concat [range a 8] [range w 4] we]
+    set q_flops [range q 8]
+    foreach f [concat $a_flops $q_flops] { lappend flops [list $f rise clk] }
+    chain 0 $a_flops
+    chain 1 $q_flops
+    for {set i 0} {$i < 8} {incr i} {
+      gate XOR2x1_ASAP7_75t_R a${i}_mix [list A [qn a[expr {($i + 1) % 8}]] B [qn q$i] Y a${i}_d]
+      gate BUFx2_ASAP7_75t_R addr_buf$i [list A [qn a$i] Y addr\[$i\]]
+      gate AND2x2_ASAP7_75t_R read_gate$i [list A rd\[$i\] B test_mode_n Y q${i}_d]
+    }
+    for {set i 0} {$i < 4} {incr i} {
+      gate XOR2x1_ASAP7_75t_R w${i}_mix [list A [qn w[expr {($i + 1) % 4}]] B [qn q[expr {$i + 4}]] Y w${i}_d]
+    }
+    for {set j 0} {$j < 32} {incr j} {
+      gate BUFx2_ASAP7_75t_R wd_buf$j [list A [qn w[expr {$j % 4}]] Y wd\[$j\]]
+    }
+    gate XNOR2x1_ASAP7_75t_R we_mix [list A [qn a0] B [qn w0] Y we_d]
+    gate INVx1_ASAP7_75t_R test_mode_inv [list A test_mode Y test_mode_n]
+    gate AND4x1_ASAP7_75t_R enable_and0 [list A [qn a0] B [qn a1] C [qn a2] D [qn a3] Y enable0]
+    gate AND4x1_ASAP7_75t_R enable_and1 [list A [qn a4] B [qn a5] C [qn a6] D [qn a7] Y enable1]
+    gate AND2x2_ASAP7_75t_R enable_and [list A enable0 B enable1 Y chip_enable]
+    gate fakeram7_256x32 ram [list clk clk rd_out rd we_in [qn we] ce_in chip_enable addr_in addr wd_in wd]
+    foreach f $flops {
+      lassign $f inst edge clock
+      flop $edge $inst $clock ${inst}_d [dict get $si $inst] [qn $inst]
+    }
+    set buses {rd 32 addr 8 wd 32}
+  }
+
   syncdt {
     # a dont_touch net and a two-stage synchroniser beside an ordinary wide AND
     set clocks {clk_a clk_b}
@@ -195,10 +229,13 @@ switch $name {
 }
 
 # header and declarations
+if {![info exists buses]} { set buses {} }
 set nets {}
 foreach line $body {
   foreach {match net} [regexp -all -inline {\.\w+\(([^()]+)\)} $line] {
-    if {![string match scan_* $net] && $net ni $clocks} { dict set nets $net 1 }
+    if {[regexp {^(\w+)\[\d+\]$} $net -> base] && [dict exists $buses $base]} continue
+    if {[dict exists $buses $net] || [string match scan_* $net] || $net in [concat $clocks test_mode]} continue
+    dict set nets $net 1
   }
 }
 puts $out "module $name ([join $clocks {, }], scan_en, test_mode, scan_in, scan_out);"
@@ -209,6 +246,7 @@ puts $out "  input \[[expr {$chains - 1}]:0\] scan_in;"
 puts $out "  output \[[expr {$chains - 1}]:0\] scan_out;"
 puts $out ""
 foreach net [lsort -dictionary [dict keys $nets]] { puts $out "  wire $net;" }
+dict for {bus width} $buses { puts $out "  wire \[[expr {$width - 1}]:0\] $bus;" }
 puts $out ""
 foreach line $body { puts $out $line }
 puts $out "endmodule"
