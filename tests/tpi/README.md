@@ -2,8 +2,8 @@
 
 The tests run the tool on small placed fixtures and judge its outputs with programs of their
 own. `tests/tpi/run.sh` prints one `PASS name` or `FAIL name: reason` line per test and exits
-non-zero when any test fails. It uses three cores (`TPI_TEST_JOBS`) and takes about two and a
-half minutes. Scratch output goes to `build/tpitests/`.
+non-zero when any test fails. It uses three cores (`TPI_TEST_JOBS`) and takes about three
+minutes. Scratch output goes to `build/tpitests/`.
 
 ## Fixtures
 
@@ -17,6 +17,7 @@ unchanged. `tests/cases/tpi/fixtures.tcl` writes the three larger netlists at ru
 | `kinds` | 208, one clock | one site for each control-point kind, each gating 16 captures |
 | `twoclk` | 40, both edges of `clk_a` and `clk_b`, 3 chains | lockup latches, SCANDEF, flush |
 | `edges` | falling `clk_a`, rising `clk_b`, 2 chains | falling-to-rising crossing, latch at a rising head of another clock |
+| `macro` | 21 and a fakeram7_256x32 | read data gated to zero in test mode, a wide AND seen only by the SRAM's chip enable |
 | `syncdt` | 87, two clocks | a dont_touch net and a two-stage synchroniser |
 | `gated` | 10, one ICGx1 with SE on `scan_en` | shift timing of gated registers |
 | `halfcycle` | 13, rising into falling | capture-order COP against the fault simulator |
@@ -37,6 +38,7 @@ connectivity as Verilog, and the written netlist is compared with that dump net 
 | `chain_rules_*` | chain trace from `scan_in[i]` | every scan flop in one chain, lengths within one, falling segments first, segments as contiguous slices, latch kind and clock at every clock change and at both ends, no net with two drivers |
 | `scandef_match_*` | SCANDEF against the trace | DEF chains, segments, partitions, MAXBITS, START and STOP, ORDERED pairs |
 | `scandef_readback_twoclk`, `scandef_given_gated` | `check` on the tool's own outputs, `insert` with the stock chains' SCANDEF | exit 0 |
+| `check_step_gated` | `check` on a good input | exit 0 and the report is the only file written |
 | `report_sections_*`, `report_chains_*` | report parser | every section with its header row, reason codes, slack rows, chain rows as traced |
 | `changes_format_*` | change-list parser | first line, Tcl dicts, keys and anchors, one line per TP-FF and latch, cells as in the netlist |
 | `budget_*` | TP-FF count | at most floor(flops / ratio), and the report states the figures |
@@ -44,6 +46,8 @@ connectivity as Verilog, and the written netlist is compared with that dump net 
 | `equiv_functional_*` | SAT proof in Yosys | every register, latch and clock-gate input equal to the original with `test_mode` and `scan_en` at 0, for every register state |
 | `control_testmode_*`, `cp_kind_*` | SAT proofs per control point | with `test_mode` 1 one TP-FF value forces every original load of the site to the point's constant and the other value passes the original function, and each of the six kinds is proved once |
 | `flush_*`, `flush_edge_pairs`, `bench_*` | Icarus flush, other clocks and then the scan clock a quarter period late, and the chain bench | every bit arrives after one stage per flop, inverted per stage, and the crossings fall/fall, fall/rise and rise/rise are all flushed |
+| `unknown_blocked_macro` | SAT proof with a second test-mode copy that sees other SRAM outputs | no register, latch or clock-gate input of the original or the edited netlist depends on SRAM read data in test mode |
+| `macro_inputs_macro` | report against the original netlist | the chip-enable AND is observed and no net that feeds only SRAM inputs is refused as CLOCK, SCAN, SYNC or MACRO |
 | `untouched_syncdt` | original against edited | no point, replaced cell or tap on the dont_touch net or the synchroniser, no chain ending on its first stage |
 | `shift_endpoints_gated` | `tpi::timing::shift_hold_endpoints` with a 1 us margin | the SI pins of the gated registers are listed |
 | `cop_halfcycle` | tool COP against 2,000 unloads of `fsim` | within 0.05 on the falling register's D net |
