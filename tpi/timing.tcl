@@ -36,8 +36,9 @@ proc tpi::timing::scan_sdc {mode path} {
     set ::groups {}
     set ::false {}
     proc unknown {args} { return "" }
-    proc get_clocks {args} { return [lsearch -all -inline -not -glob $args -*] }
-    proc get_ports {args} { return [lsearch -all -inline -not -glob $args -*] }
+    proc get_clocks {args} { return [lsearch -all -inline -not -glob [concat {*}$args] -*] }
+    proc get_ports {args} { return [lsearch -all -inline -not -glob [concat {*}$args] -*] }
+    proc all_clocks {} { return [dict keys $::clocks] }
     proc create_clock {args} {
       set name ""
       set index [lsearch -exact $args -name]
