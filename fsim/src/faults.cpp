@@ -8,6 +8,7 @@ namespace {
 enum Lane { TIE = 0, HELD = 1, SHIFT = 2 };
 
 Word lane_bit(int lane) { return Word(1) << lane; }
+Word all_lanes(Word bit) { return bit ? ~Word(0) : 0; }
 
 }  // namespace
 
@@ -65,6 +66,20 @@ void FaultList::analyse() {
     for (int in : node.in_nets)
       if (macro_cone_[in])
         macro_cone_[node.out_net] = 1;
+
+  // nets unknown for every value of the flops: macro read data and logic it alone decides
+  always_unknown_.assign(n, 0);
+  for (int net = 0; net < n; ++net)
+    if (d.driver[net] == Design::MACRO || d.driver[net] == Design::UNDRIVEN)
+      always_unknown_[net] = 1;
+  for (const Design::Node &node : d.nodes) {
+    bool any = false;
+    for (int in : node.in_nets)
+      any |= always_unknown_[in] != 0;
+    int constant_output;
+    if (any && !known_difference(node, -1, 0, constant_output) && constant_output == -2)
+      always_unknown_[node.out_net] = 1;
+  }
 
   // observation, structural and with the held constants
   structural_.assign(n, 0);
@@ -286,6 +301,113 @@ bool FaultList::changes_shift(const Fault &fault) const {
   return changed;
 }
 
+// Enumerates the free inputs of a node, with held constants fixed and always-unknown inputs unknown.
+// With slot >= 0 the input at slot is stuck at forced; the result tells whether the faulty output can
+// ever differ from the good one with both known. constant_output returns 0 or 1 when the faulty output
+// is that constant for every assignment, -2 when it is always unknown, else -1.
+bool FaultList::known_difference(const Design::Node &node, int slot, int forced, int &constant_output) const {
+  const Func &f = *node.func;
+  int count = (int)node.in_nets.size();
+  std::vector<int> free_slots;
+  Word v[Func::kMaxInputs], x[Func::kMaxInputs];
+  for (int i = 0; i < count; ++i) {
+    int net = node.in_nets[i];
+    if (always_unknown_[net]) {
+      v[i] = 0;
+      x[i] = ~Word(0);
+    } else if (!(unknown_[net] & lane_bit(HELD))) {
+      v[i] = all_lanes((value_[net] >> HELD) & 1);
+      x[i] = 0;
+    } else {
+      v[i] = 0;
+      x[i] = 0;
+      if (i != slot)
+        free_slots.push_back(i);
+    }
+  }
+  if (free_slots.size() > 12) {
+    constant_output = -1;
+    return true;
+  }
+  bool known_diff = false;
+  int seen = -3;
+  for (uint32_t m = 0; m < (1u << free_slots.size()); ++m) {
+    for (size_t j = 0; j < free_slots.size(); ++j)
+      v[free_slots[j]] = all_lanes((m >> j) & 1);
+    Word good_v = 0, good_x = 0, bad_v = 0, bad_x = 0;
+    if (slot >= 0) {
+      f.eval3(v, x, good_v, good_x);
+      Word saved_v = v[slot], saved_x = x[slot];
+      v[slot] = all_lanes(forced);
+      x[slot] = 0;
+      f.eval3(v, x, bad_v, bad_x);
+      v[slot] = saved_v;
+      x[slot] = saved_x;
+      if (!(good_x & 1) && !(bad_x & 1) && ((good_v ^ bad_v) & 1))
+        known_diff = true;
+      if (!(good_x & 1) && (unknown_[node.in_nets[slot]] & lane_bit(HELD)) && !always_unknown_[node.in_nets[slot]]) {
+        // the stuck input itself varies, so try its good value both ways
+        v[slot] = all_lanes(!forced);
+        Word other_v, other_x;
+        f.eval3(v, x, other_v, other_x);
+        v[slot] = saved_v;
+        if (!(other_x & 1) && !(bad_x & 1) && ((other_v ^ bad_v) & 1))
+          known_diff = true;
+      }
+    } else {
+      f.eval3(v, x, bad_v, bad_x);
+    }
+    int out = (bad_x & 1) ? -2 : (int)(bad_v & 1);
+    seen = seen == -3 ? out : (seen == out ? seen : -1);
+  }
+  constant_output = seen == -3 ? -1 : seen;
+  return known_diff;
+}
+
+// a fault whose every effect is an unknown value can never be detected
+bool FaultList::unknown_only(const Fault &fault) const {
+  const Design &d = *design_;
+  const Site &site = sites[fault.site];
+  if (!site.output) {
+    if (site.instance < 0)
+      return false;
+    const Design::Instance &in = d.instances[site.instance];
+    if (in.flop >= 0 || in.gate >= 0 || in.nodes.empty())
+      return false;
+    int slot = in.model->input_slot[site.pin];
+    for (int k : in.nodes) {
+      int constant_output;
+      if (known_difference(d.nodes[k], slot, fault.stuck, constant_output))
+        return false;
+    }
+    return true;
+  }
+  // a forced net: follow single-valued consequences a few levels
+  std::vector<std::pair<int, int>> frontier{{site.net, fault.stuck}};
+  for (int depth = 0; depth < 6 && !frontier.empty(); ++depth) {
+    std::vector<std::pair<int, int>> next;
+    for (auto [net, forced] : frontier) {
+      for (const Design::Load &load : d.loads[net]) {
+        if (load.kind == Design::Load::FLOP || load.kind == Design::Load::GATE || load.kind == Design::Load::PORT)
+          return false;
+        if (load.kind != Design::Load::NODE)
+          continue;
+        const Design::Node &node = d.nodes[load.index];
+        int constant_output;
+        if (!known_difference(node, load.slot, forced, constant_output))
+          continue;
+        if (constant_output < 0)
+          return false;
+        next.push_back({node.out_net, constant_output});
+      }
+    }
+    frontier.swap(next);
+    if (next.size() > 64)
+      return false;
+  }
+  return frontier.empty();
+}
+
 void FaultList::build(const Design &design) {
   design_ = &design;
   const Design &d = design;
@@ -489,6 +611,11 @@ void FaultList::prepare(Fault &fault) const {
   site_observation(site, structural, observable, macro_reach);
   if (!structural) {
     fault.known_class = macro_reach ? CLASS_MACRO_INPUT : CLASS_UNOBSERVED;
+    fault.mode = Fault::SKIP;
+    return;
+  }
+  if (unknown_only(fault)) {
+    fault.known_class = CLASS_BLOCKED;
     fault.mode = Fault::SKIP;
     return;
   }

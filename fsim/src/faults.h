@@ -66,7 +66,7 @@ public:
 private:
   const Design *design_ = nullptr;
   std::vector<Word> value_, unknown_;
-  std::vector<char> macro_cone_, structural_, observable_, macro_reach_, se_cone_;
+  std::vector<char> macro_cone_, structural_, observable_, macro_reach_, se_cone_, always_unknown_;
   std::vector<int> se_nodes_;
 
   void analyse();
@@ -74,4 +74,6 @@ private:
   bool flop_captures(int flop) const;
   void site_observation(const Site &site, bool &structural, bool &observable, bool &macro_reach) const;
   bool changes_shift(const Fault &fault) const;
+  bool unknown_only(const Fault &fault) const;
+  bool known_difference(const Design::Node &node, int slot, int forced, int &constant_output) const;
 };

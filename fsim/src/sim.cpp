@@ -429,6 +429,14 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
   Word stuck = all(fault.stuck);
   Word in_v[Func::kMaxInputs], in_x[Func::kMaxInputs];
 
+  // only lanes below the first detecting one can still change the result
+  Word detect = 0;
+  Word live = good.valid;
+  auto narrow = [&]() {
+    detect &= good.valid;
+    live = detect ? good.valid & ((detect & (~detect + 1)) - 1) : good.valid;
+  };
+
   auto record_state = [&](int f, Word v, Word x) {
     if (s.flop_stamp[f] != s.fault_stamp) {
       s.flop_stamp[f] = s.fault_stamp;
@@ -438,29 +446,38 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
     s.sx[f] = x;
   };
 
-  // a stuck scan path loads constants beyond the fault
+  // a stuck scan path loads constants beyond the fault and unloads a constant for everything before it
   const Design::Chain *chain = fault.chain >= 0 ? &d.chains[fault.chain] : nullptr;
-  if (chain && fault.link < (int)chain->flops.size()) {
+  int blocked_below = -1;
+  if (chain) {
+    int n = (int)chain->flops.size();
+    blocked_below = fault.link;
+    int at_out = fault.link < n ? fault.link_end ^ chain->suffix[fault.link] : fault.link_end;
+    Word constant = all(at_out);
+    for (int j = 0; j < std::min(fault.link, n); ++j)
+      detect |= good.unload[chain->flops[j]] ^ constant;
+    detect |= at_out ? good.pass0[fault.chain] : good.pass1[fault.chain];
+    narrow();
     int value = fault.link_end;
-    for (size_t k = fault.link; k < chain->flops.size(); ++k) {
-      if ((int)k > fault.link)
+    for (int k = fault.link; k < n; ++k) {
+      if (k > fault.link)
         value ^= chain->links[k].parity;
       int f = chain->flops[k];
       Word v = all(value ^ out_parity_[f]);
-      if ((v ^ good.load[f]) & good.valid)
+      if ((v ^ good.load[f]) & live)
         record_state(f, v, 0);
     }
   }
 
-  for (size_t e = 0; e < d.events.size(); ++e) {
+  for (size_t e = 0; e < d.events.size() && live; ++e) {
     const Word *GV = &good.net_v[e * nets];
     const Word *GX = &good.net_x[e * nets];
     uint32_t ev = ++s.event_stamp;
     s.candidates.clear();
     s.touched_gates.clear();
     int low = d.max_level + 1, high = -1;
-
     uint64_t event_bit = uint64_t(1) << e;
+
     auto schedule = [&](int k) {
       if (s.node_stamp[k] == ev || !(node_events_[k] & event_bit))
         return;
@@ -507,7 +524,7 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
           continue;
         Word v, x;
         flop.model->state_funcs[o].eval3(&s.sv[f], &s.sx[f], v, x);
-        if ((v ^ GV[net]) | (x ^ GX[net]))
+        if (((v ^ GV[net]) | (x ^ GX[net])) & live)
           set_net(net, v, x);
       }
     }
@@ -528,6 +545,7 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
         const Design::Node &node = d.nodes[k];
         if (node.out_net == fault.forced_net)
           continue;
+        Word unknown = 0;
         for (size_t slot = 0; slot < node.in_nets.size(); ++slot) {
           int net = node.in_nets[slot];
           if (s.net_stamp[net] == ev) {
@@ -537,16 +555,20 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
             in_v[slot] = GV[net];
             in_x[slot] = GX[net];
           }
+          unknown |= in_x[slot];
         }
         for (auto &pin : fault.node_pins)
           if (pin.first == k) {
             in_v[pin.second] = stuck;
             in_x[pin.second] = 0;
           }
-        Word v, x;
-        eval_func(*node.func, in_v, in_x, v, x);
+        Word v, x = 0;
+        if (unknown)
+          node.func->eval3(in_v, in_x, v, x);
+        else
+          v = node.func->eval(in_v);
         int out = node.out_net;
-        if ((v ^ GV[out]) | (x ^ GX[out]))
+        if (((v ^ GV[out]) | (x ^ GX[out])) & live)
           set_net(out, v, x);
       }
       list.clear();
@@ -578,7 +600,7 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
         zero &= ~v & ~x;
       }
       Word x = ~(one | zero);
-      if ((one ^ good.gate_v[g]) | (x ^ good.gate_x[g])) {
+      if (((one ^ good.gate_v[g]) | (x ^ good.gate_x[g])) & live) {
         if (s.gate_stamp[g] != s.fault_stamp) {
           s.gate_stamp[g] = s.fault_stamp;
           s.gate_list.push_back(g);
@@ -595,7 +617,7 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
         if (d.flops[f].event == (int)e)
           candidate(f);
 
-    // flops of this edge
+    // flops of this edge; each captures once, so a known difference here is final
     for (int f : s.candidates) {
       const Design::Flop &flop = d.flops[f];
       for (size_t slot = 0; slot < flop.in_nets.size(); ++slot)
@@ -620,27 +642,13 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
       Word old_x = has ? s.sx[f] : 0;
       Word new_v, new_x;
       mux3(en_v, en_x, next_v, next_x, old_v, old_x, new_v, new_x);
-      if (((new_v ^ good.cap_v[f]) | (new_x ^ good.cap_x[f])) || has)
+      Word differ = ((new_v ^ good.cap_v[f]) | new_x) & live;
+      if (differ || has)
         record_state(f, new_v, new_x);
+      if (!(flop.chain == fault.chain && flop.position < blocked_below))
+        detect |= (new_v ^ good.cap_v[f]) & ~new_x & live;
     }
-  }
-
-  // compare the unload
-  Word detect = 0;
-  int blocked_below = chain ? fault.link : -1;
-  for (int f : s.flop_list) {
-    const Design::Flop &flop = d.flops[f];
-    if (flop.chain == fault.chain && flop.position < blocked_below)
-      continue;
-    detect |= (s.sv[f] ^ good.cap_v[f]) & ~s.sx[f];
-  }
-  if (chain) {
-    int n = (int)chain->flops.size();
-    int at_out = fault.link < n ? fault.link_end ^ chain->suffix[fault.link] : fault.link_end;
-    Word constant = all(at_out);
-    for (int j = 0; j < std::min(fault.link, n); ++j)
-      detect |= good.unload[chain->flops[j]] ^ constant;
-    detect |= at_out ? good.pass0[fault.chain] : good.pass1[fault.chain];
+    narrow();
   }
   return detect & good.valid;
 }
@@ -942,7 +950,7 @@ void Simulator::simulate(const std::vector<Fault *> &parallel, const std::vector
 
   // faults that change the shift itself, 64 to a group; survivors of a short first round are regrouped
   std::vector<Fault *> pending = sequential;
-  int limits[2] = {std::min(options_.patterns, 64), std::min(options_.patterns, kExplicitShiftPatterns)};
+  int limits[2] = {std::min(options_.patterns, 8), std::min(options_.patterns, kExplicitShiftPatterns)};
   for (int round = 0; round < 2 && !pending.empty(); ++round) {
     if (round == 1 && limits[1] == limits[0])
       break;

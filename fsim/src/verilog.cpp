@@ -365,15 +365,14 @@ private:
             declaration(t.text, true);
           } else {
             m.port_order.push_back(ident());
-            if (!accept(","))
-              break;
-            continue;
+            if (accept(","))
+              continue;
+            expect(")");
+            break;
           }
           if (accept(")"))
             break;
         }
-        if (peek().type == Token::PUNCT && peek().text == ")")
-          next();
       }
     }
     expect(";");
