@@ -1,0 +1,166 @@
+Fault simulator internals
+-------------------------
+
+``fsim`` builds one combinational network from the netlist, in which every
+standard-cell output is a node with its Liberty function, flops and clock
+gates are state elements, and macro outputs and undriven nets are unknown.
+Lockup latches on a chain are evaluated as buffers, since a latch is
+transparent for the shifted bit. The chains are traced from ``scan_in[i]``
+through buffers, inverters and lockup latches to SI pins, and from the flop
+output that continues the chain, until ``scan_out[i]`` is reached.
+
+Good machine
+~~~~~~~~~~~~
+
+Because every flop is on a chain and the shift is fault free for most faults,
+the state loaded for pattern ``p`` depends only on the PRPG. The good machine
+is therefore simulated 64 patterns to a word, each lane one pattern. A word
+starts from the loaded state, evaluates the network before every capture
+edge, samples clock-gate enables at the rising edge of their clock and
+updates the flops of that edge. The unload of each pattern is the captured
+state in chain order, followed by the phase-shifter bits that pass through a
+chain shorter than ``L``. The MISR is then stepped over all unloads in
+sequence. An unknown value in a captured state of the good machine stops the
+run with the name of the flop and the pattern.
+
+During capture the logic sees ``scan_en`` at 0, ``test_mode`` at 1, the
+``held`` values, clocks and clock-gate outputs at 0, and on each ``scan_in``
+bit the phase-shifter output of the PRPG state after the last shift.
+
+Fault simulation
+~~~~~~~~~~~~~~~~
+
+Faults that leave the shift intact are simulated pattern-parallel with fault
+dropping. For each word and fault, differences from the good machine are
+propagated event by event in level order, only through the fan-in of the
+flops and clock gates of the current capture edge. A flop whose inputs,
+gate enable or own state differ is evaluated at its edge, and a known
+difference in its captured state is final, because each flop captures once.
+Once a lane detects the fault, only lower lanes are propagated further, since
+only the first detecting pattern is reported. Words are handed to the threads
+in batches and faults are shared among them dynamically.
+
+A fault on the chain data path (a flop output that feeds the next SI, a
+buffer or lockup latch between elements, an SI pin, a chain port) sticks one
+link of the chain. It is simulated in the same way with a modified load, in
+which every flop beyond the fault holds the constant that the link passes,
+and a modified unload, in which every bit from the flops before the fault and
+every pass-through bit arrives as that constant.
+
+Faults in the fan-in of SE pins of flops and clock gates are checked by
+constant propagation with ``scan_en`` at 1. A fault that leaves every SE pin
+and every gate enable at 1 only changes the capture and is simulated
+pattern-parallel. Any other fault disturbs the shift and is simulated by a
+second engine that runs the whole sequence explicitly, shift cycle by shift
+cycle, from an unknown initial state, with 64 faults to a word. In each shift
+cycle every flop takes its next state from D, SI and SE at the same time,
+and the ``scan_out`` values are compared with the good unload. This engine
+runs the first 8 patterns for every such fault and the first 256 for those
+still undetected.
+
+The same explicit engine serves as a check of the pattern-parallel one.
+``-cross_check N`` runs N simulated faults and one fault-free machine through
+it over every pattern and exits with status 1 if any first detecting pattern
+differs.
+
+Three-valued evaluation is exact. Functions in which an input appears once
+are evaluated in Kleene logic, which is exact for them, and other functions
+of up to eight inputs by their truth table.
+
+Decisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - subject
+     - rule
+   * - clock names
+     - ``capture_order`` and ``scan_clock`` name input ports of the block. A
+       flop clock is traced through buffers, inverters and ICGs to one of
+       those ports, and an inverter on the way flips the edge.
+   * - unsupported cells
+     - Asynchronous clear or preset, multi-bit and state-table cells other
+       than clock gates, clock gates on an inverted clock, latches that are
+       not lockup latches on a chain, inout ports and hierarchical netlists
+       are input errors.
+   * - flops on no chain
+     - A flop that no chain reaches is an input error, because its state
+       would carry from one pattern to the next.
+   * - shift check
+     - Every SE pin and every clock-gate enable must be 1 with ``scan_en``
+       at 1. A rising-edge flop that feeds a falling-edge flop with no lockup
+       latch between them is an input error, because the chain would lose a
+       bit in each shift.
+   * - physical cells
+     - Instances of masters missing from the Liberty files whose names start
+       with TAPCELL, FILLER, FILL or DECAP are ignored.
+   * - fault sites
+     - Connected pins of standard cells and every port. Macro pins carry no
+       faults. Constants written in the netlist count as tie cells.
+   * - representative
+     - Of an equivalence class, the cell output latest in level order, else
+       a port, else an input pin. Fault ids number the collapsed faults with
+       ports first, then instances in netlist order and pins in Liberty
+       order.
+   * - constant classes
+     - ``tied`` is constant with tie cells alone. ``held`` and ``macro`` are
+       constant only with the held inputs (``scan_en`` at 0), and ``macro``
+       applies where the net is in the fan-out of a macro output.
+   * - blocked
+     - Includes faults whose every effect is an unknown value from macro
+       read data, such as the ``test_mode`` input of a gate that blocks read
+       data. These are not simulated.
+   * - scan class
+     - Applies to faults on the chain data path and in the fan-in of SE pins,
+       detected or not. ``clock`` takes precedence.
+   * - sampling
+     - ``-faults N`` draws N of all collapsed faults, clock and constant ones
+       included, by a partial Fisher-Yates shuffle driven by SplitMix64
+       seeded with ``-fault_seed``, and lists them in id order.
+   * - held values
+     - A value is 0, 1 or an integer (decimal, ``0x`` or a Verilog literal)
+       applied to a bus with bit 0 as the least significant bit. Clocks,
+       ``scan_enable`` and ``scan_in`` cannot be held, and ``test_mode`` only
+       at 1.
+   * - SCANDEF
+     - Chain ``i`` is the concatenation of the elements of ``chain<i>_seg<j>``
+       in order of ``j``, lockup latches included, and must equal the traced
+       chain element for element. ``DESIGN`` must match ``-top``.
+
+Output details
+~~~~~~~~~~~~~~
+
+``faults.tsv`` and ``chains.tsv`` start with a header row. A port fault has
+the port name as ``instance`` and ``-`` as ``pin``. The ``class`` of a
+detected fault is ``-``, except ``scan`` for scan-path faults. ``coverage``
+in ``summary.txt`` is 100 times ``detected`` over ``faults_simulated`` with
+four decimals, and ``undetected_scan`` counts the undetected scan-path
+faults. ``signature`` is written in lower-case hex.
+
+.. list-table:: chains.tsv columns beyond the specification
+   :header-rows: 1
+   :widths: 20 80
+
+   * - column
+     - content
+   * - ``position``
+     - counts flops and lockup latches from 0 next to ``scan_in``
+   * - ``edge``
+     - ``rise`` or ``fall`` for a flop, ``high`` or ``low`` for the
+       transparent phase of a latch
+   * - ``inverting``
+     - parity from the previous element's output to this element's output,
+       for the last element up to ``scan_out``
+
+``-unload_patterns`` defaults to 1.
+
+Limits
+~~~~~~
+
+Faults that disturb the shift start from an unknown state. A flop whose SE is
+stuck at 0 and whose D logic depends on the part of its own chain behind it
+stays unknown, so such faults can remain undetected although the chain is
+visibly broken in silicon. Their simulation also ends after 256 patterns.
+Aliasing in the MISR is not modelled.

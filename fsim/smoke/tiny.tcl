@@ -1,0 +1,3 @@
+set chains 1
+set scan_clock clk
+set capture_order {clk}
