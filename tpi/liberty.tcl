@@ -238,6 +238,19 @@ proc tpi::liberty::cell_info {master} {
   variable info_cache
   if {[dict exists $info_cache $master]} { return [dict get $info_cache $master] }
   if {![dict exists $cells $master]} {
+    # tap, fill and decap cells have no Liberty view and no signal pins
+    set physical [expr {[catch {[ord::get_db] findMaster $master} object] ? "NULL" : $object}]
+    if {$physical ne "NULL" && $physical ne ""} {
+      set signals 0
+      foreach mterm [$physical getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+      }
+      if {$signals == 0} {
+        set info [dict create kind filler inputs {} outputs {} functions {} pins {}]
+        dict set info_cache $master $info
+        return $info
+      }
+    }
     tpi::input_error "liberty: master '$master' is in no Liberty file"
   }
   set facts [dict get $cells $master]

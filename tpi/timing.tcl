@@ -159,15 +159,29 @@ proc tpi::timing::shift_case {settings} {
     tpi::input_error "odb: port '[dict get $settings scan_enable]' named by setting 'scan_enable' is missing"
   }
   catch {unset_case_analysis $port}
-  set pins {}
+
+  # by master, so that escaped instance names never pass through a list
+  set masters {}
   foreach cell $tpi::netlist::flops {
-    set info [tpi::liberty::cell_info [lindex $tpi::netlist::cell_master $cell]]
-    if {[dict exists $info scan_enable]} {
-      lappend pins "[lindex $tpi::netlist::cell_name $cell]/[dict get $info scan_enable]"
+    dict set masters [lindex $tpi::netlist::cell_master $cell] 1
+  }
+  set count 0
+  foreach master [dict keys $masters] {
+    set info [tpi::liberty::cell_info $master]
+    if {![dict exists $info scan_enable]} { continue }
+    set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master"] \
+                -filter "name == [dict get $info scan_enable]"]
+    if {[llength $pins]} {
+      set_case_analysis 1 $pins
+      incr count [llength $pins]
     }
   }
-  if {[llength $pins]} {
-    set_case_analysis 1 [get_pins $pins]
+  set expected 0
+  foreach cell $tpi::netlist::flops {
+    if {[dict exists [tpi::liberty::cell_info [lindex $tpi::netlist::cell_master $cell]] scan_enable]} { incr expected }
+  }
+  if {$count != $expected} {
+    error "timing: shift case set on $count of $expected scan enable pins"
   }
 }
 
