@@ -91,8 +91,8 @@ Decisions
    * - shift check
      - Every SE pin and every clock-gate enable must be 1 with ``scan_en``
        at 1. A rising-edge flop that feeds a falling-edge flop with no lockup
-       latch between them is an input error, because the chain would lose a
-       bit in each shift.
+       latch between them gives a warning, because silicon would lose a bit
+       in each shift, and is simulated as one stage like every other link.
    * - physical cells
      - Instances of masters missing from the Liberty files whose names start
        with TAPCELL, FILLER, FILL or DECAP are ignored.

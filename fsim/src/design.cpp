@@ -578,8 +578,8 @@ void Design::trace_chains() {
         }
       }
       if (last_rising == 1 && flop.falling && !latch_between)
-        fail(chain_name + ": rising-edge " + last_name + " feeds falling-edge flop " + flop_name(f) +
-             " without a lockup latch, so a shift bit is lost");
+        warnings.push_back(chain_name + ": rising-edge " + last_name + " feeds falling-edge flop " + flop_name(f) +
+                           " without a lockup latch, so silicon loses a bit in each shift; simulated as one stage");
 
       // the output that carries the chain on
       int chosen = -1;

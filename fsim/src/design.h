@@ -119,6 +119,7 @@ struct Design {
 
   // logic BIST values of input ports in capture; -1 for a scan_in bit
   std::map<int, std::pair<int, int>> latch_clock;
+  std::vector<std::string> warnings;
 
   std::vector<int> capture_value;
   std::vector<int> scan_in_chain;

@@ -160,6 +160,8 @@ int run(int argc, char **argv) {
   Netlist netlist = read_verilog(options.netlist, options.top);
   Design design;
   design.build(netlist, library, settings);
+  for (const std::string &warning : design.warnings)
+    std::cerr << "fsim: warning: " << warning << "\n";
   if (!options.scandef.empty())
     compare_scandef(design, read_scandef(options.scandef), options.scandef, options.top);
 

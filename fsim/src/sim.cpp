@@ -211,6 +211,11 @@ Simulator::Simulator(const Design &design, const SimOptions &options) : design_(
         push(in);
     }
   }
+  event_nodes_.assign(design.events.size(), {});
+  for (size_t k = 0; k < design.nodes.size(); ++k)
+    for (size_t e = 0; e < design.events.size(); ++e)
+      if (node_events_[k] & (uint64_t(1) << e))
+        event_nodes_[e].push_back((int)k);
   for (int net = 0; net < design.num_nets; ++net) {
     switch (design.driver[net]) {
     case Design::PORT: port_nets_.push_back(net); break;
@@ -750,9 +755,6 @@ void Simulator::run_sequential(const std::vector<Fault *> &group, int pattern_li
   for (size_t k = 0; k < d.nodes.size(); ++k)
     if (s.mark[k])
       shift_nodes.push_back((int)k);
-  std::vector<int> all_nodes(d.nodes.size());
-  for (size_t k = 0; k < d.nodes.size(); ++k)
-    all_nodes[k] = (int)k;
 
   std::fill(s.v.begin(), s.v.end(), 0);
   std::fill(s.x.begin(), s.x.end(), ~Word(0));
@@ -894,9 +896,10 @@ void Simulator::run_sequential(const std::vector<Fault *> &group, int pattern_li
     }
     if (pattern == pattern_limit)
       break;
-    for (const Design::Event &event : d.events) {
+    for (size_t e = 0; e < d.events.size(); ++e) {
+      const Design::Event &event = d.events[e];
       sources(false, pattern, 0);
-      evaluate(all_nodes);
+      evaluate(event_nodes_[e]);
       for (int g : event.gates)
         sample_gate(g);
       for (int f : event.flops)

@@ -46,6 +46,7 @@ private:
   std::vector<int> total_parity_;
   std::vector<int> shift_base_;
   std::vector<uint64_t> node_events_;
+  std::vector<std::vector<int>> event_nodes_;
   std::vector<int> port_nets_, flop_nets_, unknown_nets_, gate_nets_;
 
   int phase(int chain, uint32_t p) const {
