@@ -119,8 +119,8 @@ proc tpi::checks::check_ports {settings block} {
   }
 }
 
-# Structural Verilog, as written by Yosys and OpenROAD: one module, wire
-# and port declarations, assigns of whole nets, and named pin connections.
+# structural Verilog as Yosys and OpenROAD write it: one module, whole-net
+# assigns and named pin connections
 proc tpi::checks::verilog_name {text} {
   set text [string trim $text]
   if {[string index $text 0] eq "\\"} {
@@ -275,7 +275,7 @@ proc tpi::checks::compare_verilog {settings block} {
   }
 }
 
-# SCANDEF against the traced scan connections of the database
+# SCANDEF against the traced scan connections
 proc tpi::checks::read_scandef {path} {
   set channel [open $path r]
   set text [read $channel]

@@ -40,7 +40,7 @@ namespace eval tpi::cop {
   variable models
 }
 
-# Compiled procedures of one combinational master
+# compiled procedures of one master
 proc tpi::cop::compile {master} {
   variable models
   if {[info exists models($master)]} { return $models($master) }
@@ -144,7 +144,7 @@ proc tpi::cop::compile {master} {
   return $key
 }
 
-# Model of the logic-BIST view, built once after tpi::netlist::build
+# logic-BIST view, built after tpi::netlist::build
 proc tpi::cop::init {settings} {
   variable patterns
   variable forward
@@ -300,7 +300,7 @@ proc tpi::cop::refresh_endpoints {} {
 
 # A flop that captures later than a flop of its fan-in sees that flop's
 # captured value, so a gate whose fan-out reaches a later slot reads the
-# earlier flop's output as the controllability of its D net.
+# earlier flop through the controllability of its D net.
 proc tpi::cop::capture_sequence {settings} {
   variable late
   variable late_readers {}
@@ -347,7 +347,7 @@ proc tpi::cop::capture_sequence {settings} {
   }
 }
 
-# Source values: held and constant inputs, 0.5 at flops and unknown macro data
+# source values
 proc tpi::cop::seed {} {
   variable C
   variable source
@@ -399,9 +399,9 @@ proc tpi::cop::apply_control {net raw} {
   return [expr {$raw * 0.5}]
 }
 
-# Forward pass. The first pass gives every flop a fresh random value; the
-# second reads earlier-capturing flops through their D nets from the first,
-# so each capture sees exactly one earlier capture.
+# The first pass gives every flop a fresh random value and the second reads
+# earlier-capturing flops through their D nets from the first, so each
+# capture sees exactly one earlier capture.
 proc tpi::cop::forward_pass {sequence} {
   variable C
   variable Cpre
@@ -442,7 +442,7 @@ proc tpi::cop::forward_pass {sequence} {
   }
 }
 
-# Full forward and backward sweep and the cost
+# full sweep
 proc tpi::cop::sweep {} {
   variable C
   variable O
@@ -497,7 +497,7 @@ proc tpi::cop::sweep {} {
   costs
 }
 
-# Cost of the faults of one net: stem, and every branch where it fans out
+# stem and branch faults of one net
 proc tpi::cop::net_cost {net} {
   variable C
   variable Cpre
@@ -549,8 +549,7 @@ proc tpi::cop::slope {p} {
   expr {-$patterns * pow(1.0 - $p, $patterns - 1)}
 }
 
-# Gradients of U against every net's controllability and observability by
-# one reverse sweep over the forward and backward passes
+# gradients of U by one reverse sweep
 proc tpi::cop::gradients {} {
   variable C
   variable O
@@ -715,8 +714,8 @@ proc tpi::cop::others {net cell index} {
   return $keep
 }
 
-# Exact incremental update of one change to the points, with an undo log.
-# Returns the change of U and the nets whose values moved.
+# incremental update of one point, logged for undo; returns the change of U
+# and the nets that moved
 proc tpi::cop::change {net kind value} {
   variable C
   variable O
@@ -981,8 +980,7 @@ proc tpi::cop::rollback {} {
   set undo {}
 }
 
-# exact change of U for trying one point (kind obs or control), undone
-# afterwards
+# change of U for one point, undone afterwards
 proc tpi::cop::trial {net kind value} {
   set result [change $net $kind $value]
   rollback

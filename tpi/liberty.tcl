@@ -20,9 +20,9 @@ proc tpi::liberty::file_text {path pattern} {
   return $text
 }
 
-# Keep only the lines that matter and walk them in order. Attribute lines of
-# timing and power groups never use these keywords, except clocked_on inside
-# a memory_write group, which is dropped because no ff group is open there.
+# Only the lines that matter are kept and walked in order. Timing and power
+# groups never use these keywords, except clocked_on in a memory_write group,
+# which is dropped because no ff group is open there.
 proc tpi::liberty::load_files {paths} {
   variable cells
   set keywords {cell|pin|bus|direction|function|ff|latch|statetable|clocked_on|next_state|enable|data_in|clear|preset|clock_gating_integrated_cell|clock_gate_enable_pin|clock_gate_test_pin|clock_gate_clock_pin|clock_gate_out_pin|clock|state_function|area|memory|test_cell|pg_pin|memory_write|memory_read}
@@ -89,8 +89,7 @@ proc tpi::liberty::has_cell {master} {
   dict exists $cells $master
 }
 
-# Boolean expressions of Liberty functions, evaluated into truth tables
-# over an ordered input list (bit r of a table is the value in row r).
+# function parser; bit r of a truth table is the value in row r
 proc tpi::liberty::variable_table {index count} {
   set rows [expr {1 << $count}]
   set table 0
@@ -221,7 +220,7 @@ proc tpi::liberty::parse_unary {} {
   return $table
 }
 
-# Cell classification
+# cell classification
 proc tpi::liberty::signal_pins {master direction} {
   variable cells
   set result {}
@@ -436,7 +435,7 @@ proc tpi::liberty::depends {table index count} {
   expr {[cofactor $table $index 0 $count] != [cofactor $table $index 1 $count]}
 }
 
-# Scan equivalents: same edge, flavour and output polarity, nearest drive
+# scan equivalent: same edge, flavour and polarity, nearest drive
 proc tpi::liberty::drive {master} {
   if {[regexp {x(\d+)(p(\d+))?} $master -> whole - fraction]} {
     return [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
@@ -472,9 +471,7 @@ proc tpi::liberty::scan_equivalent {master} {
   return $best
 }
 
-# COP model of a combinational master: for each output an expression of its
-# 1-probability, and for each input the probability that the output is
-# sensitised to it, both over the input probabilities $p0, $p1, ...
+# 1-probability and sensitisation expressions over $p0, $p1, ...
 proc tpi::liberty::cell_model {master} {
   variable model_cache
   if {[dict exists $model_cache $master]} { return [dict get $model_cache $master] }
@@ -531,8 +528,8 @@ proc tpi::liberty::constant_over {table indices count} {
   return $table
 }
 
-# Read-once parts use the product rules (AND, OR and XOR of disjoint
-# supports); whatever does not decompose is expanded on its truth table.
+# Read-once parts use the product rules for AND, OR and XOR of disjoint
+# supports, and whatever does not decompose is expanded on its truth table.
 proc tpi::liberty::expression {table support count} {
   set mask [expr {(1 << (1 << $count)) - 1}]
   if {$table == 0} { return 0.0 }

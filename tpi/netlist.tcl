@@ -191,7 +191,7 @@ proc tpi::netlist::net_of {name} {
   return -1
 }
 
-# Topological order of the combinational and tie cells
+# topological order of combinational and tie cells
 proc tpi::netlist::levelize {} {
   variable cell_kind
   variable cell_master
@@ -302,8 +302,7 @@ proc tpi::netlist::truth_table {cell output} {
   return $truth($master,$output)
 }
 
-# Clock network: trace every clock pin back to its port through buffers,
-# inverters and clock gates
+# clock network, traced back from every clock pin
 proc tpi::netlist::trace_clocks {settings} {
   variable flops
   variable latches
@@ -403,8 +402,7 @@ proc tpi::netlist::cell_inputs_of {cell} {
   lindex $cell_inputs $cell
 }
 
-# Scan paths: SI pins, the chain ports, lockup latches and the buffers
-# between a chain element and the next SI
+# scan paths
 proc tpi::netlist::trace_scan {settings} {
   variable flops
   variable latches
@@ -454,8 +452,7 @@ proc tpi::netlist::trace_scan {settings} {
   }
 }
 
-# test_mode and scan_enable distribution: the ports and every buffer and
-# inverter behind them
+# test_mode and scan_enable distribution
 proc tpi::netlist::trace_test_control {settings} {
   variable port_net
   variable net_loads
@@ -482,9 +479,9 @@ proc tpi::netlist::trace_test_control {settings} {
   }
 }
 
-# Logic-BIST values in capture. The real pass holds every input as in the
-# sequence and gates macro read data; the open pass keeps only test_mode and
-# scan_enable fixed, so it shows what a control point elsewhere could open.
+# Logic-BIST values in capture. The real pass holds every input as the
+# sequence does. The open pass keeps only test_mode and scan_enable fixed,
+# so it shows where macro read data could go if a control point opened a path.
 proc tpi::netlist::propagate_values {settings} {
   variable value
   variable open_value
@@ -589,7 +586,7 @@ proc tpi::netlist::evaluate {array_name real} {
   }
 }
 
-# Macro pins, the unknown region and the gates that block read data
+# macro pins, unknown region and read-data gates
 proc tpi::netlist::flag_macros {} {
   variable macros
   variable cell_pins
@@ -631,7 +628,7 @@ proc tpi::netlist::flag_macros {} {
   }
 }
 
-# Crossings between asynchronous clocks and synchroniser stages
+# crossings and synchroniser stages
 proc tpi::netlist::flag_crossings {settings} {
   variable flops
   variable clock_of
@@ -711,7 +708,7 @@ proc tpi::netlist::flag_crossings {settings} {
   }
 }
 
-# Flag lookups
+# lookups
 proc tpi::netlist::has {name net} {
   variable flag
   info exists flag($name,$net)

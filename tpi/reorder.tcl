@@ -1,1 +1,387 @@
-namespace eval tpi::reorder {}
+namespace eval tpi::reorder {
+  variable stage cts
+  variable fillers {}
+  variable chains {}
+  variable edits {}
+  variable touched {}
+  variable delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+}
+
+proc tpi::reorder::propagate_clocks {} {
+  set current [sta::cmd_mode_name]
+  foreach mode [sta::find_modes *] {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode $current
+}
+
+# Route-stage timing uses global-routing parasitics, refreshed through the
+# incremental global router after every round of edits.  Extraction is not
+# run in this session because it rewrites the wires that detailed routing
+# checks afterwards.
+proc tpi::reorder::parasitics {settings stage} {
+  if {$stage eq "route"} {
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# chain model
+
+proc tpi::reorder::locate {inst_name} {
+  variable chains
+  set chain_index 0
+  foreach chain $chains {
+    set position [lsearch -exact -index 0 [dict get $chain elements] $inst_name]
+    if {$position >= 0} { return [list $chain_index $position] }
+    incr chain_index
+  }
+  return {}
+}
+
+proc tpi::reorder::element {chain_index position} {
+  variable chains
+  return [lindex [dict get [lindex $chains $chain_index] elements] $position]
+}
+
+# At the route stage the old wires of a touched net go at once, so that
+# extraction between rounds never sees a wire that no longer fits the netlist.
+proc tpi::reorder::touch {net} {
+  variable touched
+  variable stage
+  if {$net eq "NULL"} { return }
+  dict set touched [$net getName] 1
+  if {$stage eq "route"} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+
+# Net that feeds an element's scan input: the previous element's output, or
+# the scan_in port for the head.
+proc tpi::reorder::feed {settings chain_index position} {
+  if {$position == 0} {
+    return [[tpi::stitch::port [dict get $settings scan_in] [dict get [lindex $tpi::reorder::chains $chain_index] index]] getNet]
+  }
+  lassign [element $chain_index [expr {$position - 1}]] inst kind clock edge floating in out
+  return [tpi::edit::pin_net [[tpi::edit::block] findInst $inst] $out]
+}
+
+proc tpi::reorder::set_input {inst_name pin net} {
+  set inst [[tpi::edit::block] findInst $inst_name]
+  touch [tpi::edit::pin_net $inst $pin]
+  tpi::edit::connect $inst $pin $net
+  touch $net
+}
+
+# Swaps two neighbouring FLOATING elements of one partition and rewires the
+# three scan inputs around them.
+proc tpi::reorder::swap {settings chain_index position} {
+  variable chains
+  set elements [dict get [lindex $chains $chain_index] elements]
+  set first [lindex $elements $position]
+  set second [lindex $elements [expr {$position + 1}]]
+  set feed [feed $settings $chain_index $position]
+  set block [tpi::edit::block]
+  set first_out [tpi::edit::pin_net [$block findInst [lindex $first 0]] [lindex $first 6]]
+  set second_out [tpi::edit::pin_net [$block findInst [lindex $second 0]] [lindex $second 6]]
+  set_input [lindex $second 0] [lindex $second 5] $feed
+  set_input [lindex $first 0] [lindex $first 5] $second_out
+  if {$position + 2 < [llength $elements]} {
+    set next [lindex $elements [expr {$position + 2}]]
+    set_input [lindex $next 0] [lindex $next 5] $first_out
+  } else {
+    set port [tpi::stitch::port [dict get $settings scan_out] [dict get [lindex $chains $chain_index] index]]
+    touch [$port getNet]
+    $port disconnect
+    $port connect $first_out
+  }
+  set elements [lreplace $elements $position [expr {$position + 1}] $second $first]
+  lset chains $chain_index [dict replace [lindex $chains $chain_index] elements $elements]
+}
+
+proc tpi::reorder::swappable {chain_index position} {
+  variable chains
+  set elements [dict get [lindex $chains $chain_index] elements]
+  if {$position + 1 >= [llength $elements]} { return 0 }
+  set first [lindex $elements $position]
+  set second [lindex $elements [expr {$position + 1}]]
+  return [expr {[lindex $first 4] && [lindex $second 4] && [lindex $first 1] eq "flop" \
+    && [lindex $second 1] eq "flop" && [lrange $first 2 3] eq [lrange $second 2 3]}]
+}
+
+# A delay cell on the scan input branch alone, placed beside the receiver,
+# so the functional loads of the launching net see no change.
+proc tpi::reorder::add_delay {settings inst_name pin size} {
+  variable delay_cells
+  variable edits
+  set block [tpi::edit::block]
+  set inst [$block findInst $inst_name]
+  set net [tpi::edit::pin_net $inst $pin]
+  set name [tpi::edit::next_name tpi_buf]
+  set master [tpi::edit::pick_master [lindex $delay_cells $size] R]
+  set cell [tpi::edit::make_inst $name $master]
+  set out [tpi::edit::make_net]
+  tpi::edit::connect $cell A $net
+  tpi::edit::connect $inst $pin $out
+  tpi::edit::connect $cell Y $out
+  touch $net
+  touch $out
+  lassign [tpi::edit::iterm_xy [$inst findITerm $pin]] x y
+  if {![tpi::edit::place_near $cell $x $y [expr {4 * [tpi::edit::um [dict get $settings max_displacement_um]]}]]} {
+    error "no legal site for delay cell $name near $inst_name"
+  }
+  lappend edits [list delay $inst_name/$pin $name $master]
+  return $cell
+}
+
+# Existing delay cell in front of a pin that this step added, if any.
+proc tpi::reorder::own_delay {inst_name pin} {
+  set net [tpi::edit::pin_net [[tpi::edit::block] findInst $inst_name] $pin]
+  set driver [tpi::edit::driver $net]
+  if {$driver eq "NULL"} { return "" }
+  set cell [$driver getInst]
+  if {[string match tpi_buf_* [$cell getName]] && [string match HB* [[$cell getMaster] getName]]} {
+    return $cell
+  }
+  return ""
+}
+
+proc tpi::reorder::upsize {settings cell} {
+  variable delay_cells
+  variable edits
+  set master [[$cell getMaster] getName]
+  set base [lindex [split $master _] 0]
+  set size [lsearch -exact $delay_cells $base]
+  if {$size < 0 || $size + 1 >= [llength $delay_cells]} { return 0 }
+  set new [tpi::edit::pick_master [lindex $delay_cells [expr {$size + 1}]] [tpi::edit::flavour_of $master]]
+  lassign [$cell getLocation] x y
+  set connections {}
+  foreach iterm [$cell getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set name [$cell getName]
+  tpi::edit::release $cell
+  odb::dbInst_destroy $cell
+  set cell [tpi::edit::make_inst $name $new]
+  foreach {pin net} $connections {
+    tpi::edit::connect $cell $pin $net
+    touch $net
+  }
+  if {![tpi::edit::place_near $cell $x $y [expr {4 * [tpi::edit::um [dict get $settings max_displacement_um]]}]]} {
+    error "no legal site for delay cell $name"
+  }
+  lappend edits [list upsize $name $new]
+  return 1
+}
+
+proc tpi::reorder::short_pins {} {
+  set result {}
+  foreach item [tpi::timing::shift_hold_endpoints] {
+    lassign $item pin slack
+    if {[regexp {^(.*)/([^/]+)$} $pin -> inst name]} {
+      dict set result $inst/$name [list $inst $name $slack]
+    }
+  }
+  return $result
+}
+
+proc tpi::reorder::mend {settings stage} {
+  variable edits
+  set margin [dict get $settings hold_margin_ps]
+
+  # first try neighbour swaps, kept only where every touched input improves
+  set short [short_pins]
+  set trials {}
+  set busy {}
+  dict for {key item} $short {
+    lassign $item inst pin slack
+    set place [locate $inst]
+    if {$place eq ""} { continue }
+    lassign $place chain_index position
+    if {![swappable $chain_index $position]} { continue }
+    if {[dict exists $busy $chain_index,$position] || [dict exists $busy $chain_index,[expr {$position + 1}]]} { continue }
+    dict set busy $chain_index,$position 1
+    dict set busy $chain_index,[expr {$position + 1}] 1
+    lappend trials [list $chain_index $position $inst $slack]
+  }
+  foreach trial $trials {
+    lassign $trial chain_index position
+    swap $settings $chain_index $position
+  }
+  if {[llength $trials]} {
+    parasitics $settings $stage
+    set after [short_pins]
+    foreach trial $trials {
+      lassign $trial chain_index position inst slack
+      set elements [dict get [lindex $tpi::reorder::chains $chain_index] elements]
+      set worst 1e9
+      foreach offset {0 1 2} {
+        set item [lindex $elements [expr {$position + $offset}]]
+        if {$item eq ""} { continue }
+        set key [lindex $item 0]/[lindex $item 5]
+        if {[dict exists $after $key]} { set worst [expr {min($worst, [lindex [dict get $after $key] 2])}] }
+      }
+      if {$worst > $slack} {
+        lappend edits [list swap $inst [lindex $elements $position 0]]
+      } else {
+        swap $settings $chain_index $position
+      }
+    }
+    parasitics $settings $stage
+  }
+
+  # then delay cells, growing each one until the margin is met
+  for {set round 0} {$round < 6} {incr round} {
+    set short [short_pins]
+    if {[dict size $short] == 0} { break }
+    dict for {key item} $short {
+      lassign $item inst pin slack
+      if {[locate $inst] eq ""} { continue }
+      set cell [own_delay $inst $pin]
+      if {$cell ne "" && [upsize $settings $cell]} { continue }
+      set deficit [expr {$margin - $slack}]
+      set size [expr {$deficit > 30 ? 3 : ($deficit > 20 ? 2 : ($deficit > 10 ? 1 : 0))}]
+      add_delay $settings $inst $pin $size
+    }
+    parasitics $settings $stage
+  }
+  return [short_pins]
+}
+
+# route stage: fillers out, edits, wires of touched nets removed, incremental
+# global and detailed route, fillers back
+proc tpi::reorder::take_fillers {} {
+  set masters {}
+  foreach inst [[tpi::edit::block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} { dict set masters [$master getName] 1 }
+  }
+  ::remove_fillers
+  return [dict keys $masters]
+}
+
+# The incremental route keeps to the layer range of the existing guides.
+proc tpi::reorder::routing_layers {} {
+  set lowest ""
+  set highest ""
+  set sampled 0
+  foreach net [[tpi::edit::block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} { continue }
+    foreach guide $guides {
+      set layer [$guide getLayer]
+      set level [$layer getRoutingLevel]
+      if {$level == 0} { continue }
+      if {$lowest eq "" || $level < [lindex $lowest 0]} { set lowest [list $level [$layer getName]] }
+      if {$highest eq "" || $level > [lindex $highest 0]} { set highest [list $level [$layer getName]] }
+    }
+    if {[incr sampled] >= 2000} { break }
+  }
+  if {$lowest eq ""} {
+    tpi::input_error "odb: the routed database holds no route guides, so the route stage cannot tell its layers"
+  }
+  set_routing_layers -signal [lindex $lowest 1]-[lindex $highest 1]
+}
+
+# Guides of untouched nets are cleared so that detailed routing leaves their
+# wires alone and routes only the touched nets.
+proc tpi::reorder::eco_route {settings fillers} {
+  variable touched
+  variable edits
+  set block [tpi::edit::block]
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    if {![dict exists $touched [$net getName]]} { $net clearGuides }
+  }
+  set report [file join [dict get $settings out_dir] ".eco_drc.tmp[pid].rpt"]
+  detailed_route -droute_end_iter 16 -output_drc $report
+  set violations 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    set violations [regexp -all {violation type} [::read $handle]]
+    close $handle
+    file delete $report
+  }
+  lappend edits [list eco_route "[dict size $touched] nets" "$violations routing violations"]
+  if {[llength $fillers]} { filler_placement $fillers }
+}
+
+proc tpi::reorder::run {settings stage context_var} {
+  upvar 1 $context_var context
+  variable chains
+  variable edits
+  variable touched
+  variable fillers
+  set edits {}
+  set touched {}
+  set fillers {}
+  set tpi::reorder::stage $stage
+  if {[dict get $settings scandef] eq ""} {
+    tpi::input_error "settings: reorder needs the scandef key"
+  }
+  tpi::load settings context [list tpi::reorder::prepare $settings $stage]
+  set chains [tpi::timed scandef { tpi::scandef::read [dict get $settings scandef] }]
+
+  tpi::edit::build_rows
+  set remaining [tpi::timed reorder { mend $settings $stage }]
+  tpi::insert::check_legal
+  if {$stage eq "route"} {
+    tpi::timed eco_route { eco_route $settings $fillers }
+    tpi::timed timing_after { estimate_parasitics -global_routing }
+  }
+  tpi::timed timing_after { dict set context slack_after [tpi::timing::summary] }
+
+  set report_chains {}
+  foreach chain $chains {
+    set latches 0
+    set partitions {}
+    foreach element [dict get $chain elements] {
+      if {[lindex $element 1] eq "latch"} { incr latches }
+      if {"[lindex $element 2]_[lindex $element 3]" ni $partitions} {
+        lappend partitions [lindex $element 2]_[lindex $element 3]
+      }
+    }
+    lappend report_chains [dict create index [dict get $chain index] \
+      elements [lmap element [dict get $chain elements] { lrange $element 0 3 }] \
+      latches $latches partitions $partitions]
+  }
+  dict set context chains $report_chains
+  dict set context edits $edits
+  foreach item [dict values $remaining] {
+    lassign $item inst pin slack
+    dict lappend context refused [list net $inst/$pin kind shift_hold reason SLACK \
+      detail [format "shift hold %.1f ps below the %s ps margin after reorder" $slack [dict get $settings hold_margin_ps]]]
+  }
+
+  tpi::timed write {
+    set design [dict get $settings design]
+    write_db [tpi::output $settings $design.$stage.odb]
+    write_verilog [tpi::output $settings $design.$stage.v]
+    set scandef [tpi::output $settings $design.$stage.scandef]
+    tpi::scandef::write $scandef $report_chains
+    tpi::scandef::compare $report_chains [tpi::scandef::read $scandef]
+  }
+  tpi::report::write [tpi::output $settings $design.$stage.report] $context
+}
+
+proc tpi::reorder::prepare {settings stage} {
+  variable fillers
+  propagate_clocks
+  if {$stage eq "route"} {
+    set fillers [take_fillers]
+    routing_layers
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}

@@ -126,6 +126,12 @@ proc tpi::report::write {path context} {
     [list "tool estimate of undetected faults before" [value $estimate before -]] \
     [list "tool estimate of undetected faults after" [value $estimate after -]]]
 
+  set rows {}
+  foreach edit [value $context edits {}] {
+    lappend rows [list [lindex $edit 0] [lindex $edit 1] [join [lrange $edit 2 end] " "]]
+  }
+  section $handle edits {edit object detail} $rows
+
   set rows $tpi::runtime
   set total 0.0
   foreach row $rows {

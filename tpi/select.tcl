@@ -61,7 +61,7 @@ proc tpi::select::committed {touched} {
   incr epoch
 }
 
-# Structural refusal of one candidate, as {CODE detail} or {}
+# structural refusal as {CODE detail}, or {}
 proc tpi::select::structural_refusal {net kind} {
   variable structural
   set key [list $net $kind]
@@ -208,8 +208,7 @@ proc tpi::select::slack_refusal {net kind} {
   return $detail
 }
 
-# Enhanced CRF of every candidate for every level k; returns, per level, a
-# list of {crf net kind} sorted best first
+# enhanced CRF lists by level k, best first
 proc tpi::select::rank {taken} {
   variable crf_levels
   variable banned
@@ -247,8 +246,7 @@ proc tpi::select::rank {taken} {
   return $lists
 }
 
-# Insert_Test_Points: CRF ranking, exact rescoring of the best, and the
-# independent ones with the largest actual gain
+# Insert_Test_Points
 proc tpi::select::insert_points {room taken_var} {
   variable settings
   variable crf_levels
@@ -361,7 +359,7 @@ proc tpi::select::apply_point {net kind {value 1.0}} {
   return [lindex $result 0]
 }
 
-# Remove_Test_Points: up to n independent points of smallest addition
+# Remove_Test_Points
 proc tpi::select::remove_points {limit points_var taken_var} {
   upvar 1 $points_var points $taken_var taken
   set ranked [lsort -real -increasing -index 0 [additions $points]]
@@ -389,7 +387,7 @@ proc tpi::select::remove_points {limit points_var taken_var} {
   return $removed
 }
 
-# Cones through combinational cells: nets and the capture slots of flops
+# cones: nets and capture slots of the flops reached
 proc tpi::select::fanout_cone {net} {
   upvar 0 tpi::netlist::net_loads loads
   upvar 0 tpi::netlist::cell_kind kind
@@ -474,7 +472,7 @@ proc tpi::select::point_slot {kind out in} {
   return $fallback
 }
 
-# Sharing under the budget, in priority order
+# sharing under the budget
 proc tpi::select::share {ordered budget} {
   variable settings
   variable threshold
@@ -564,7 +562,7 @@ proc tpi::select::next_tpff_index {} {
   return [expr {$highest + 1}]
 }
 
-# Expected untestable faults by class, from the final model
+# untestable faults by class
 proc tpi::select::untestable {} {
   upvar 0 tpi::cop::C C
   upvar 0 tpi::cop::Cpre Cpre

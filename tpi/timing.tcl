@@ -26,8 +26,8 @@ proc tpi::timing::sdc_key {mode} {
   dict get {func sdc_func shift sdc_shift capture sdc_capture} $mode
 }
 
-# Clocks and clock groups of one SDC file, read in a scratch interpreter in
-# which every other command is ignored
+# Clocks and clock groups of one SDC file come from a scratch interpreter
+# that ignores every other command, because STA keeps no clock groups to query.
 proc tpi::timing::scan_sdc {mode path} {
   variable sdc_groups
   set scratch [interp create]
@@ -124,7 +124,7 @@ proc tpi::timing::asynchronous_pairs {mode} {
   return [lsort -unique $pairs]
 }
 
-# Three modes at two corners. Called once the design is linked.
+# three modes at two corners
 proc tpi::timing::load_modes {settings} {
   variable modes
   set slow [dict get $settings liberty_slow]
@@ -185,7 +185,7 @@ proc tpi::timing::shift_case {settings} {
   }
 }
 
-# every register clocked in every mode, and the named clocks defined
+# clocks of every register in every mode
 proc tpi::timing::check_clocks {settings} {
   variable modes
   set wanted [concat [dict get $settings capture_order] [list [dict get $settings scan_clock]]]
@@ -262,13 +262,7 @@ proc tpi::timing::cached_site_slack {net} {
   return $slack_cache($net)
 }
 
-proc tpi::timing::forget {} {
-  variable slack_cache
-  array unset slack_cache
-}
-
-# Refusal test for one site: setup at the slow corner must cover the added
-# delay and the placement-to-route margin, and no hold check may be negative
+# slack refusal of one site, or ""
 proc tpi::timing::site_refusal {settings net kind replaced} {
   variable control_delay_ps
   variable replace_delay_ps

@@ -106,7 +106,7 @@ proc tpi::run {step args} {
   return
 }
 
-proc tpi::load {settings_var context_var} {
+proc tpi::load {settings_var context_var {prepare ""}} {
   upvar 1 $settings_var settings $context_var context
   tpi::timed load {
     tpi::checks::load_design $settings
@@ -115,6 +115,7 @@ proc tpi::load {settings_var context_var} {
   }
   tpi::timed timing {
     tpi::timing::setup $settings
+    if {$prepare ne ""} { uplevel #0 $prepare }
     dict set context slack_before [tpi::timing::summary]
   }
 }
@@ -126,7 +127,7 @@ proc tpi::run_check {settings_var context_var} {
   dict set context budget [list functional_flops $flops \
     budget [expr {$flops / [dict get $settings tpff_ratio]}] used 0]
   dict set context slack_after [dict get $context slack_before]
-  tpi::report::write [tpi::output $settings check.report] $context
+  tpi::report::write [tpi::output $settings [dict get $settings design].check.report] $context
 }
 
 proc tpi::run_insert {settings_var context_var} {
