@@ -13,6 +13,7 @@ cp $lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib "$out/SEQ_ss.lib"
 cat > "$out/synth.ys" <<YS
 read_liberty -lib $out/SEQ_ss.lib
 read_verilog $here/scale.v
+chparam -set LANES ${LANES:-40} tpiscale
 synth -flatten -top tpiscale
 dfflibmap -liberty $out/SEQ_ss.lib -dont_use *x4* -dont_use *ASRH*
 abc -liberty $out/SIMPLE_ss.lib -liberty $out/AO_ss.lib -liberty $out/OA_ss.lib -liberty $out/INVBUF_ss.lib -dont_use *x1p* -dont_use *xp33*
@@ -26,4 +27,4 @@ yosys -q -s "$out/synth.ys" > "$out/synth.log"
 sed -i 's/^module tpiscale(/module tpidev(/' "$out/synth.v"
 tclsh "$here/scanify.tcl" "$out/synth.v" "$out/tpidev.v" 4
 sed -i 's/^module tpidev(/module tpiscale(/' "$out/tpidev.v"
-TPIDEV_OUT="$out" TPIDEV_TOP=tpiscale TPIDEV_SIZE=200 openroad -exit -no_init -threads 4 "$here/place.tcl" > "$out/place.log" 2>&1 || { tail -20 "$out/place.log"; exit 1; }
+TPIDEV_OUT="$out" TPIDEV_TOP=tpiscale TPIDEV_SIZE=${SIZE:-200} openroad -exit -no_init -threads 4 "$here/place.tcl" > "$out/place.log" 2>&1 || { tail -20 "$out/place.log"; exit 1; }
