@@ -26,7 +26,7 @@ set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 # one row where two would leave no band for the logic between them
 set top_count [expr {($count + 1) / 2}]
-if {$core_y1 - $core_y0 < 2 * $height + 40} {
+if {$core_y1 - $core_y0 < 2 * $height + 20} {
   set top_count $count
 }
 set site_width 0.054

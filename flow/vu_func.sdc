@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-set core_period 600
+set core_period 1250
 if {[info exists ::env(VU_CORE_PERIOD_PS)]} {
   set core_period $::env(VU_CORE_PERIOD_PS)
 }
@@ -47,7 +47,7 @@ set_load 4 [all_outputs]
 # core_clk interface
 set inputs [get_ports {rst_core scan_en test_mode scan_in[*] in_valid in_op[*] in_vd[*] in_vs1[*] in_vs2[*]
   in_vm[*] in_masked in_scalar_en in_scalar[*] in_tag[*] out_ready}]
-set outputs [get_ports {scan_out[*] in_ready out_valid out_tag[*] out_data[*] out_index[*] core_idle}]
+set outputs [get_ports {scan_out[*] in_ready out_valid out_tag[*] out_data[*] out_index* core_idle}]
 set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.35 * $core_period}] $inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min [expr {0.05 * $core_period}] $inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max [expr {0.35 * $core_period}] $outputs

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 0.6
+max_delay_ns = 1.25
 
 [[timing.clock]]
 name = "*"

@@ -1,0 +1,32 @@
+# endpoint_slack.tcl: one corner's setup and hold slack at every endpoint
+# env: SLACK_ODB, SLACK_SDC, SLACK_CORNER (slow or fast), SLACK_OUT, and
+# SLACK_SPEF for a routed database; without it placement parasitics are used
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(SLACK_CORNER)
+set tag [dict get {slow SS fast FF} $corner]
+
+read_db $::env(SLACK_ODB)
+foreach file [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{R,L,SL}VT_${tag}_nldm_{211120,220122,220123}.lib*] {
+  read_liberty $file
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+
+if {[info exists ::env(SLACK_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SLACK_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SLACK_SPEF)
+} else {
+  read_sdc $::env(SLACK_SDC)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+
+set out [open $::env(SLACK_OUT) w]
+puts $out "endpoint\tsetup_ps\thold_ps"
+foreach pin [sta::endpoints] {
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  puts $out "[get_full_name $pin]\t$setup\t$hold"
+}
+close $out
