@@ -282,6 +282,7 @@ done
 odb=$(output $work/twoclk/out odb)
 v=$(output $work/twoclk/out verilog)
 def=$(output $work/twoclk/out scandef)
+rm -rf $work/readback_twoclk
 if [ -n "$odb" ] && [ -n "$v" ] && [ -n "$def" ]; then
   spawn tool readback_twoclk $t check $work/readback_twoclk odb $odb verilog $v scandef $def
 fi
@@ -289,7 +290,9 @@ drain
 
 if [ -n "$odb" ] && [ -n "$v" ] && [ -n "$def" ]; then
   status=$(cat $work/runs/readback_twoclk/status 2>/dev/null || echo none)
-  if [ "$status" = 0 ]; then
+  if [ "$status" = 0 ] && ! ls $work/readback_twoclk 2>/dev/null | grep -q report; then
+    fail scandef_readback_twoclk "check on the tool's own outputs exits 0 but writes no report"
+  elif [ "$status" = 0 ]; then
     pass scandef_readback_twoclk
   else
     fail scandef_readback_twoclk "check on the tool's own outputs and SCANDEF exits $status: $(grep -v '^\s*$' $work/runs/readback_twoclk/log | tail -1)"
