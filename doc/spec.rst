@@ -20,7 +20,7 @@ and a structural check on the final netlist, and signoff.
 Command line
 ------------
 
-.. code-block:: none
+.. code-block:: text
 
    hahndorf-tpi STEP -settings FILE [-set KEY VALUE]...
 
@@ -280,7 +280,7 @@ Chain ends
    The generator steps after the falling edge of each shift cycle, so
    ``scan_in`` is launched by the ``scan_clock`` falling edge, and the
    compactor samples ``scan_out`` at the ``scan_clock`` rising edge. For the
-   lockup rules of `Stitching`_ the generator counts as a falling-edge
+   lockup rules of `Scan chains`_ the generator counts as a falling-edge
    launcher of ``scan_clock`` and the compactor as a rising-edge receiver of
    ``scan_clock``. The shift SDC constrains ``scan_in`` against the falling
    edge and ``scan_out`` against the rising edge of ``scan_clock``, with
@@ -342,7 +342,7 @@ Verilog netlist and the Liberty files, traces the chains from ``scan_in``
 through SI pins itself, compares them with a SCANDEF where one is given, and
 simulates the logic BIST above.
 
-.. code-block:: none
+.. code-block:: text
 
    fsim -netlist FILE.v -liberty FILE.lib[.gz]... -top NAME -settings FILE
         [-scandef FILE] [-patterns N] [-faults all|N] [-fault_seed S]
@@ -406,8 +406,8 @@ Every control input is at the gate's non-controlling value while
 AND2(``test_mode``, TP-FF), and AND-type and NAND-type points take
 NAND2(``test_mode``, TP-FF), so the functional logic is unchanged.
 
-Stitching
----------
+Scan chains
+-----------
 
 Every functional scan flop and every TP-FF goes into exactly ``chains``
 chains whose lengths differ by at most one. Flops are grouped by clock and
@@ -438,7 +438,7 @@ SCANDEF
 
 The tool writes and reads this subset of the DEF SCANCHAINS section.
 
-.. code-block:: none
+.. code-block:: text
 
    VERSION 5.8 ;
    DIVIDERCHAR "/" ;
@@ -610,6 +610,12 @@ Noise allowance
    where it is worse by more than ``2.33 s``, a one-sided false-fail rate of
    1% for each figure and about 4% over the four figures compared.
 
-.. include:: spec/blocks.rst
+.. include:: spec/selection.rst
+
+.. include:: spec/insertion.rst
+
+.. include:: spec/fsim.rst
 
 .. include:: spec/bench.rst
+
+.. include:: spec/blocks.rst

@@ -4,7 +4,7 @@ Chain bench and structural check
 The final netlist of a block is checked by two programs in ``tests/bench``
 that share one netlist and Liberty reader and read nothing that the tool
 writes except the netlist. The structural check traces every chain and applies the stitching
-rules of `Stitching`_, with the chain ends of `Logic BIST`_. The chain bench
+rules of `Scan chains`_, with the chain ends of `Logic BIST`_. The chain bench
 simulates the netlist in Verilator, shifts and captures through every chain,
 and compares the results with the fault simulator and with the logic-BIST
 RTL of ``tests/cases/lbist``.
@@ -46,7 +46,7 @@ elsewhere, or a connected cell without a Liberty cell is an input error.
 Structural check
 ~~~~~~~~~~~~~~~~
 
-.. code-block:: none
+.. code-block:: text
 
    tests/bench/structural_check.py --netlist FILE.v --settings FILE
         [--top NAME] [--liberty FILE]... [--cache DIR] [--chains-out FILE]
@@ -149,7 +149,7 @@ skew. Ordering the falling-edge segments first is the only remedy.
 Chain bench
 ~~~~~~~~~~~
 
-.. code-block:: none
+.. code-block:: text
 
    tests/bench/chain_bench.sh NETLIST SETTINGS [FSIM_OUT_DIR] [--out DIR] [--name NAME]
         [--liberty FILE]... [--macro-model FILE]... [--shift-order CLOCKS]
