@@ -35,6 +35,9 @@ namespace eval tpi::cop {
   variable tolerance 1e-4
   variable enable_of {}
   variable net_level {}
+  variable stem_keep {}
+  variable pin_keep {}
+  variable controlling
   # source 1-probabilities set from outside the model, by net, for probing
   variable source
   variable models
@@ -222,6 +225,7 @@ proc tpi::cop::init {settings} {
   refresh_endpoints
   enable_map
   capture_sequence $settings
+  collapse
   set C [lrepeat $nets 0.5]
   set O [lrepeat $nets 0.0]
   sweep
@@ -501,30 +505,92 @@ proc tpi::cop::sweep {} {
 proc tpi::cop::net_cost {net} {
   variable C
   variable Cpre
-  variable O
   variable Opre
   variable pinO
   variable patterns
   variable endpoint_loads
   variable comb_loads
   variable counted
+  variable stem_keep
+  variable pin_keep
   if {![lindex $counted $net]} { return 0.0 }
   set c [lindex $Cpre $net]
   set o [lindex $Opre $net]
-  set cost [expr {pow(1.0 - $c * $o, $patterns) + pow(1.0 - (1.0 - $c) * $o, $patterns)}]
+  lassign [lindex $stem_keep $net] w0 w1
+  set cost [expr {$w0 * pow(1.0 - $c * $o, $patterns) + $w1 * pow(1.0 - (1.0 - $c) * $o, $patterns)}]
   set branches [lindex $comb_loads $net]
   set ends [lindex $endpoint_loads $net]
   if {[llength $branches] + [llength $ends] > 1} {
     set c [lindex $C $net]
     foreach load $branches {
-      set o [lindex $pinO [lindex $load 0] [lindex $load 1]]
-      set cost [expr {$cost + pow(1.0 - $c * $o, $patterns) + pow(1.0 - (1.0 - $c) * $o, $patterns)}]
+      lassign $load cell index
+      set o [lindex $pinO $cell $index]
+      lassign [lindex $pin_keep $cell $index] w0 w1
+      set cost [expr {$cost + $w0 * pow(1.0 - $c * $o, $patterns) + $w1 * pow(1.0 - (1.0 - $c) * $o, $patterns)}]
     }
     foreach o $ends {
       set cost [expr {$cost + pow(1.0 - $c * $o, $patterns) + pow(1.0 - (1.0 - $c) * $o, $patterns)}]
     }
   }
   return $cost
+}
+
+# Faults collapse as in the fault simulator: a fault at an input's
+# controlling value is the output's fault, so it is not counted again. On a
+# net with one load that is the net's own stem fault.
+proc tpi::cop::collapse {} {
+  variable comb_loads
+  variable endpoint_loads
+  variable stem_keep
+  variable pin_keep
+  variable controlling
+  upvar 0 tpi::netlist::cell_kind kind
+  upvar 0 tpi::netlist::cell_master master
+  upvar 0 tpi::netlist::cell_inputs inputs
+  set nets [llength $comb_loads]
+  set stem_keep [lrepeat $nets {1.0 1.0}]
+  set pin_keep {}
+  set cells [llength $kind]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set row {}
+    foreach net [lindex $inputs $cell] { lappend row {1.0 1.0} }
+    lappend pin_keep $row
+  }
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    if {[lindex $kind $cell] ne "comb"} { continue }
+    set name [lindex $master $cell]
+    if {![info exists controlling($name)]} {
+      set info [tpi::liberty::cell_info $name]
+      set count [llength [dict get $info inputs]]
+      set rules {}
+      if {[llength [dict get $info outputs]] == 1} {
+        set table [tpi::liberty::parse_function [lindex [dict values [dict get $info functions]] 0] [dict get $info inputs]]
+        set mask [expr {(1 << (1 << $count)) - 1}]
+        for {set i 0} {$i < $count} {incr i} {
+          set pair {}
+          foreach v {0 1} {
+            set part [tpi::liberty::cofactor $table $i $v $count]
+            lappend pair [expr {$part == 0 || $part == $mask}]
+          }
+          lappend rules $pair
+        }
+      }
+      set controlling($name) $rules
+    }
+    set index 0
+    foreach net [lindex $inputs $cell] rule $controlling($name) {
+      if {$rule eq ""} { incr index; continue }
+      lassign $rule at0 at1
+      set single [expr {[llength [lindex $comb_loads $net]] + [llength [lindex $endpoint_loads $net]] == 1}]
+      if {$single} {
+        lassign [lindex $stem_keep $net] w0 w1
+        lset stem_keep $net [list [expr {$at0 ? 0.0 : $w0}] [expr {$at1 ? 0.0 : $w1}]]
+      } else {
+        lset pin_keep $cell $index [list [expr {$at0 ? 0.0 : 1.0}] [expr {$at1 ? 0.0 : 1.0}]]
+      }
+      incr index
+    }
+  }
 }
 
 proc tpi::cop::costs {} {
@@ -565,6 +631,8 @@ proc tpi::cop::gradients {} {
   variable Cbar
   variable Obar
   variable gated_by
+  variable stem_keep
+  variable pin_keep
   upvar 0 tpi::netlist::order order
   upvar 0 tpi::netlist::cell_inputs inputs
   upvar 0 tpi::netlist::cell_outputs outputs
@@ -580,8 +648,9 @@ proc tpi::cop::gradients {} {
     if {![lindex $counted $net]} { continue }
     set c [lindex $Cpre $net]
     set o [lindex $Opre $net]
-    set g0 [slope [expr {$c * $o}]]
-    set g1 [slope [expr {(1.0 - $c) * $o}]]
+    lassign [lindex $stem_keep $net] w0 w1
+    set g0 [expr {$w0 * [slope [expr {$c * $o}]]}]
+    set g1 [expr {$w1 * [slope [expr {(1.0 - $c) * $o}]]}]
     lset barCpre $net [expr {($g0 - $g1) * $o}]
     lset barOpre $net [expr {$g0 * $c + $g1 * (1.0 - $c)}]
     set branches [lindex $comb_loads $net]
@@ -592,8 +661,9 @@ proc tpi::cop::gradients {} {
       foreach load $branches {
         lassign $load cell index
         set o [lindex $pinO $cell $index]
-        set g0 [slope [expr {$c * $o}]]
-        set g1 [slope [expr {(1.0 - $c) * $o}]]
+        lassign [lindex $pin_keep $cell $index] w0 w1
+        set g0 [expr {$w0 * [slope [expr {$c * $o}]]}]
+        set g1 [expr {$w1 * [slope [expr {(1.0 - $c) * $o}]]}]
         set sum [expr {$sum + ($g0 - $g1) * $o}]
         dict set barPin $cell,$index [expr {$g0 * $c + $g1 * (1.0 - $c)}]
       }

@@ -10,6 +10,8 @@ namespace eval tpi::timing {
   variable control_delay_ps 25.0
   variable replace_delay_ps 10.0
   variable tap_delay_ps 5.0
+  # slack of a check with no path through the net, ps
+  variable unconstrained 1e9
 }
 
 # set_mode no longer switches once scenes exist; the command scene does
@@ -232,13 +234,16 @@ proc tpi::timing::scene {mode corner} {
 }
 
 proc tpi::timing::path_slack {object mode corner delay} {
+  variable unconstrained
   set ends [find_timing_paths -through $object -scenes [get_scenes ${mode}_$corner] -path_delay $delay]
-  if {[llength $ends] == 0} { return "" }
-  return [get_property [lindex $ends 0] slack]
+  if {[llength $ends] == 0} { return $unconstrained }
+  set slack [get_property [lindex $ends 0] slack]
+  if {![string is double -strict $slack]} { return $unconstrained }
+  return $slack
 }
 
 # worst slack through a net in every mode and corner that decides a site, ps;
-# a check with no path through the net is reported as ""
+# a check with no path through the net reports 1e9 ps
 proc tpi::timing::site_slack {net} {
   set object [get_nets -quiet $net]
   if {[llength $object] == 0} {
@@ -285,12 +290,12 @@ proc tpi::timing::site_refusal {settings net kind replaced} {
   }
   set slack [cached_site_slack $net]
   set setup [dict get $slack setup_slow]
-  if {$setup ne "" && $setup < $added + $margin} {
+  if {$setup < $added + $margin} {
     return [format "setup %.1f ps at the slow corner, needs %.1f ps" $setup [expr {$added + $margin}]]
   }
   foreach check {hold_fast hold_slow capture_hold_fast capture_hold_slow shift_hold_fast shift_hold_slow} {
     set value [dict get $slack $check]
-    if {$value ne "" && $value < 0} {
+    if {$value < 0} {
       return [format "%s %.1f ps" [string map {_ " "} $check] $value]
     }
   }

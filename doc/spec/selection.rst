@@ -72,7 +72,11 @@ Cost and gradients
 
 Faults are stuck-at-0 and stuck-at-1 on every net (stem) and, where a net has
 more than one load, on every load pin (branch). Clock nets and supply nets
-carry none. With detection probability ``P`` of each fault the cost is
+carry none. Faults collapse as in the fault simulator: a fault at an input's
+controlling value is the output's fault and is not counted again, which on a
+net with one load removes the net's own stem fault, so a chain of buffers and
+inverters is counted once. With detection probability ``P`` of each fault the
+cost is
 
 .. math::
 
@@ -229,7 +233,9 @@ check.
 A candidate is refused as ``SLACK`` when its slow-corner functional setup
 slack is below the added delay plus ``setup_margin_ps``, or when any hold
 check through the net (functional, capture or shift, at either corner) is
-negative. The added delay is 10 ps for a small inverter or buffer (drive 2 or
+negative. A check with no path through the net reports 1e9 ps. The worst
+slack of the driving pin over all scenes is tried first, and only a site
+that fails on it is timed scene by scene. The added delay is 10 ps for a small inverter or buffer (drive 2 or
 less) that is replaced by a NAND2 or NOR2, 25 ps for an inserted AND2 or OR2,
 and 5 ps for an observation tap. ``setup_margin_ps`` defaults to 20 ps until
 the placement-to-route margin is measured on the frozen baseline, and
