@@ -8,6 +8,7 @@ namespace eval tpi::edit {
 
 namespace eval tpi::insert {
   variable refused {}
+  variable before {}
   variable groups {}
   variable undo
   array set undo {}
@@ -512,7 +513,7 @@ proc tpi::insert::control_site {group net_name kind control settings} {
   variable site_gate
   set block [tpi::edit::block]
   set net [tpi::edit::find_net $net_name]
-  set slack [dict get [tpi::timing::site_slack $net_name] setup_slow]
+  set slack [site_setup $net_name]
   set flavour [tpi::edit::flavour_for_slack $slack [dict get $settings setup_margin_ps]]
   set fanout [tpi::edit::fanout $net]
   set driver [tpi::edit::driver $net]
@@ -598,7 +599,7 @@ proc tpi::insert::control_site {group net_name kind control settings} {
 
 proc tpi::insert::observe_tap {group net_name settings} {
   set net [tpi::edit::find_net $net_name]
-  set slack [dict get [tpi::timing::site_slack $net_name] setup_slow]
+  set slack [site_setup $net_name]
   set margin [dict get $settings setup_margin_ps]
   if {$slack >= 2 * $margin && [tpi::edit::fanout $net] < 8} {
     return [list net $net cells {}]
@@ -779,6 +780,13 @@ proc tpi::insert::build_group {name settings} {
   return [list inserted $inserted tpff_cells $tpff_cells]
 }
 
+# Slack before any edit, so that building a group never waits on the timer.
+proc tpi::insert::site_setup {net_name} {
+  variable before
+  if {[dict exists $before $net_name setup_slow]} { return [dict get $before $net_name setup_slow] }
+  return [dict get [tpi::timing::site_slack $net_name] setup_slow]
+}
+
 proc tpi::insert::untouchable {net_name kind} {
   set net [tpi::edit::find_net $net_name]
   if {[$net isDoNotTouch]} { return "net is dont_touch" }
@@ -819,6 +827,7 @@ proc tpi::insert::run {settings selection} {
   array unset undo
   tpi::edit::build_rows
 
+  variable before
   set before {}
   foreach point [dict get $selection points] {
     set net [dict get $point net]

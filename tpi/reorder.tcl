@@ -303,7 +303,7 @@ proc tpi::reorder::eco_route {settings fillers} {
     if {![dict exists $touched [$net getName]]} { $net clearGuides }
   }
   set report [file join [dict get $settings out_dir] ".eco_drc.tmp[pid].rpt"]
-  detailed_route -droute_end_iter 16 -output_drc $report
+  detailed_route -droute_end_iter 8 -output_drc $report
   set violations 0
   if {[file exists $report]} {
     set handle [open $report]

@@ -1,0 +1,274 @@
+Insertion and stitching
+-----------------------
+
+This chapter describes how ``insert`` and ``reorder`` edit the database once
+the points are chosen. Every edit is made on the OpenROAD database, so the
+timer sees it at once, and the edited netlist is written from the same
+database.
+
+Output files
+~~~~~~~~~~~~
+
+Each step writes its files in ``out_dir`` under the names below, where
+``D`` is the ``design`` setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - step
+     - files
+   * - ``check``
+     - ``D.check.report``
+   * - ``insert``
+     - ``D.odb``, ``D.v``, ``D.scandef``, ``D.changes``, ``D.report``
+   * - ``reorder -stage S``
+     - ``D.S.odb``, ``D.S.v``, ``D.S.scandef``, ``D.S.report``
+
+Control points
+~~~~~~~~~~~~~~
+
+A control point either replaces the cell that drives its site or inserts a
+gate behind the driver. Replacement is used where the driver is a small
+inverter or buffer (``INVxp33``, ``INVxp67``, ``INVx1``, ``INVx2``, ``BUFx2``,
+``BUFx3``) that is not dont_touch. The new cell keeps the instance name and
+every connection of the old one, and its second input takes the control net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - site driver
+     - kind
+     - site gate
+     - control net
+   * - inverter
+     - ``c0``
+     - NOR2
+     - AND2(``test_mode``, TP-FF QN)
+   * - inverter
+     - ``c1``
+     - NAND2
+     - NAND2(``test_mode``, TP-FF QN)
+   * - buffer
+     - ``c0``
+     - AND2
+     - NAND2(``test_mode``, TP-FF QN)
+   * - buffer
+     - ``c1``
+     - OR2
+     - AND2(``test_mode``, TP-FF QN)
+   * - any other cell or a port
+     - ``c0``
+     - inserted AND2 (``tpi_ctl_<n>``)
+     - NAND2(``test_mode``, TP-FF QN)
+   * - any other cell or a port
+     - ``c1``
+     - inserted OR2 (``tpi_ctl_<n>``)
+     - AND2(``test_mode``, TP-FF QN)
+
+With ``test_mode`` at 0 every control net sits at the non-controlling value
+of its site gate, so the function is unchanged. In test mode the point forces
+its site whenever the TP-FF's QN is 1. The inversion of QN only decides in
+which half of the random states the point is active, so QN is used directly.
+
+An inserted gate takes over the driver's output and a new net
+(``tpi_net_<n>``) joins the driver to the gate, so the site net keeps its
+name, its loads and any output port. Where the site is driven by an input
+port or by a dont_touch cell the loads move to the new net instead. A point
+whose net is dont_touch, or whose driver and one of whose loads are both
+dont_touch, is refused with ``DONTTOUCH``.
+
+A TP-FF has one control gate for each polarity that it serves, placed at the
+centroid of its sites. The ``test_mode`` input of a control gate is taken
+from the ``test_mode`` port net or from the nearest buffer of its
+distribution.
+
+Observation points and TP-FFs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An observed net is tapped straight into the compactor. It is tapped through
+a ``BUFx2`` (``tpi_buf_<n>``) where its setup slack at the slow corner is
+below twice ``setup_margin_ps`` or where it already has eight or more loads.
+The compactor of a TP-FF follows the selection. An XOR compactor is a
+balanced tree of XOR2 gates. A NAND or NOR compactor is one NAND2 to NAND4
+(NOR2 to NOR4) gate, with AND4 (OR4) gates ahead of it for wider groups. The
+compactor output drives the TP-FF's D pin. A TP-FF that observes nothing has
+its D pin on its own QN, so it toggles at each capture and needs no tie cell.
+
+A TP-FF is ``SDFHx1`` for a rising edge and ``SDFLx1`` for a falling edge.
+Its clock pin is connected to the source net of its clock in the functional
+SDC (the clock port net), which is never gated. SE is connected to the
+nearest net of the ``scan_enable`` distribution, and SI is left to the
+stitcher.
+
+Cell choice
+~~~~~~~~~~~
+
+Site gates take their flavour from the slow-corner setup slack of the site
+and their drive from its fan-out. A faster flavour is used only where its
+Liberty is loaded. A replaced cell keeps at least the flavour of the cell it
+replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - site setup slack
+     - flavour
+   * - below ``setup_margin_ps``
+     - SLVT, else LVT, else RVT
+   * - below 2 x ``setup_margin_ps``
+     - LVT, else RVT
+   * - otherwise
+     - RVT
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - gate
+     - fan-out up to 4
+     - up to 12
+     - above 12
+   * - AND2
+     - AND2x2
+     - AND2x4
+     - AND2x6
+   * - OR2
+     - OR2x2
+     - OR2x4
+     - OR2x6
+   * - NAND2
+     - NAND2xp5
+     - NAND2x1
+     - NAND2x2
+   * - NOR2
+     - NOR2xp33
+     - NOR2x1
+     - NOR2x2
+
+Placement
+~~~~~~~~~
+
+Every new cell is placed at the centroid of the pins that it connects and
+then legalised into the nearest free span of a row. Existing cells never
+move, so no neighbour needs timing again. A replaced cell is removed from
+the row map and placed again within ``max_displacement_um`` of its old
+origin, measured as Manhattan distance. New cells may move four times that
+distance, and lockup latches eight times. A cell that finds no span within
+its bound fails its TP-FF group, whose points are refused with ``LEGAL``.
+Placement blockages and macros are treated as occupied. ``check_placement``
+runs after insertion and after stitching, and a failure stops the run.
+
+Slack after insertion
+~~~~~~~~~~~~~~~~~~~~~
+
+After all groups are built the parasitics are estimated again and every site
+is timed with ``site_slack``. A point fails where its slow-corner setup slack
+is below ``setup_margin_ps``, or where a hold check (functional, capture or
+shift, at either corner) is negative and worse than before the insertion.
+The group of a failed point is removed, restoring every replaced cell and
+connection, and rebuilt without it. After three rounds, groups that still
+fail are removed whole. Each removed point is refused with ``SLACK`` and the
+figures that failed.
+
+Stitching
+~~~~~~~~~
+
+The existing chains are removed first. Every SI pin of a scan flop is
+disconnected, old lockup latches (``tpi_lockup_<n>``) are deleted, and every
+``scan_out`` port is disconnected. Buffers, inverters and tie cells that are
+left without loads by this are deleted, with their nets. SE pins already on
+the ``scan_enable`` distribution stay where they are, and every other SE pin
+is connected to the nearest net of the distribution.
+
+Each scan flop's clock is traced from its clock pin through buffers,
+inverters and clock gates to a clock source of the SDC, and an odd number of
+inverters flips its edge. The flops are grouped by clock and edge. Falling
+segments come first in ``capture_order`` order, then rising segments in the
+same order with the ``scan_clock`` rising segment last, so that the last
+chain ends without a latch. Each segment is ordered along a Hilbert curve
+over the core and improved by 2-opt moves on Manhattan wire length within a
+window of 40 positions, for at most eight passes. The concatenated order is
+cut into ``chains`` slices, the first ``total mod chains`` of them one
+longer. A chain that would end on the first stage of a synchroniser (a flop
+whose D is fed, through buffers, by a flop of another clock) swaps that flop
+with the nearest flop of the same segment that is not such a stage.
+
+Lockup latches follow the rules of `Scan chains`_ and the chain ends of `Logic BIST`_. A latch
+between two flops takes the clock net of the launching flop's own clock pin
+and is placed next to the launching flop. A head latch takes the
+``scan_clock`` source net and is placed next to the head flop. A tail latch
+takes the tail flop's clock net.
+
+A scan flop whose SI or QN is on a dont_touch net, or a chain port on a
+dont_touch net, stops the run with exit status 2 before any edit, because
+its chain cannot be rebuilt without touching that net.
+
+SCANDEF conventions
+~~~~~~~~~~~~~~~~~~~
+
+A head latch is written as an ORDERED pair with the head flop at the start of
+the first DEF chain, and a tail latch as an ORDERED pair with the tail flop.
+A single flop between a head and a tail latch forms one ORDERED group of
+three. Statements appear in chain order. On reading, every instance and pin
+must exist, and the connection from ``scan_in[i]`` through each element's
+input and output pins to ``scan_out[i]`` is traced in the database, looking
+through buffers and delay cells. ``insert`` and ``reorder`` read their own
+SCANDEF back and compare it with the chains they built.
+
+Change list anchors
+~~~~~~~~~~~~~~~~~~~
+
+Anchors are computed on the input database before any edit. The site net is
+followed back through buffers and inverters to its root, and the support is
+the set of registers, macro output pins (``inst/pin``) and input ports of the
+root's combinational fan-in. A register stands for its stored state, so a QN
+pin contributes the complement. The fan-out is taken forward from the root
+through all combinational cells to registers, clock gates, macros and output
+ports.
+
+The 64 states draw one 64-bit word per support element from an xorshift64*
+generator seeded with ``0x2545F4914F6CDD1D``, and bit ``k`` of word ``i`` is
+the value of element ``i`` in state ``k``. A state is written as a hex
+number whose bit ``i`` is the value of support element ``i``. Values come
+from a bit-parallel evaluation of the Liberty functions of the cone. The
+states that set the site to 0 and to 1 are searched among the random states,
+then among all-zero and all-one states, then among sparse and dense random
+states (22 rounds of 64). A value that no searched state gives is left out,
+so its state and value are missing from the line. Lines for ``tpff``
+changes list the TP-FF with its control and compactor gates, lines for
+points list the site gate or tap buffer, and lines for ``lockup`` give the
+latch with its clock and edge.
+
+Reorder
+~~~~~~~
+
+``reorder`` reads the SCANDEF of the previous step and propagates every
+clock in every mode. At the ``cts`` stage parasitics come from placement.
+At the ``route`` stage the filler cells are removed and parasitics are
+extracted with the platform's extraction rules (the ``rcx_patterns.rules``
+file beside the LEF folder).
+
+Scan inputs whose shift hold is below ``hold_margin_ps`` are mended in two
+ways. First, a short element that is FLOATING is swapped with its FLOATING
+neighbour of the same clock and edge, and the swap is kept only where the
+worst of the three rewired scan inputs is better than the short slack.
+Then a delay cell (HB1xp67 to HB4xp67, chosen by the deficit) is inserted on
+the SI branch alone, next to the receiver, and grown one size at a time over
+up to six rounds. Functional D inputs are never touched. Scan inputs still
+short after the last round are listed in the report as refused with
+``SLACK``.
+
+At the ``route`` stage the wires of every touched net are removed, the nets
+are routed again by incremental global routing and detailed routing, and
+the removed filler masters are placed again. The ECO route time is reported
+as its own step.
+
+Report additions
+~~~~~~~~~~~~~~~~
+
+Every report also carries an ``edits`` section with one row for each swap,
+delay cell and resized delay cell of ``reorder``. It is empty for ``check``
+and ``insert``.
