@@ -19,4 +19,9 @@ load_ff = 4
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg.request", "u_core.ack_q"]
-reason = "four-phase handshake between cfg_clk and core_clk"
+reason = "request and acknowledge of the four-phase handshake between cfg_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.keys*", "u_cfg.bounds*", "u_cfg.scramble*", "u_cfg.cfg_status*", "u_core.snapshot*"]
+reason = "staged table, status request and snapshot, held stable while the handshake crosses"

@@ -1,0 +1,131 @@
+# Stock flow
+
+The stock flow takes the vector unit from RTL to GDS with OpenROAD-flow-scripts
+on the asap7 platform. It is the reference that hahndorf-tpi is judged against:
+its placed database (`3_place.odb`) is the start for the tool, and its routed
+result is the baseline. Two configurations share every script: the full block
+`vu` (`vu.mk`) and the reduced block `vu_reduced` (`vu_reduced.mk`) that CI
+runs.
+
+## Targets
+
+Each target runs the flow in `build/flow/runs/KEY` and links
+`build/flow/NAME` to that folder. KEY is a hash of the content of the
+configuration, `common.mk`, every Tcl script and SDC in this folder, the RTL
+files and the make variables given on the command line. A changed input gives
+a new folder and a full run, and a stage that has finished in its folder is
+never run again, whatever the file dates say.
+
+| target | result |
+|---|---|
+| `make vu-baseline` | full block at the core period of the SDCs; the start and the baseline |
+| `make vu-reduced` | reduced block at the same period, for CI |
+| `make vu-period PERIODS="..."` | full block at each period (`vu-period-P`) |
+| `make vu-noise DENSITIES="..."` | the baseline rerun from its own floorplan at each placement density (`vu-noise-D`) |
+| `make signoff-NAME` | signoff of `build/flow/NAME` into `build/signoff/NAME` |
+| `make signoff-vu-reduced` | signoff of the reduced block |
+| `make check-frozen` | compares the frozen block with `vu.frozen.sha256` |
+
+`NUM_CORES` (default 8) sets the threads of each run. A full-size run needs
+about 15 GB, so at most two run at once.
+
+## Settings by stage
+
+| stage | settings |
+|---|---|
+| libraries | `ASAP7_USE_VT` RVT LVT SLVT (RVT gives the flops and clock buffers), `CORNERS` slow and fast with the platform's WC and BC lists, the fakeram7_256x32 view in both |
+| synthesis | slang front end, `CORNER` WC, empty `ADDER_MAP_FILE`, the default ABC script; `DONT_USE_CELLS` adds DFFHQx4 and DFFLQx4 of every flavour, which have no scan twin |
+| floorplan | `CORE_UTILIZATION` 65 (50 for the reduced block), banks placed by `macro_place.tcl`, scan replacement in `POST_FLOORPLAN_TCL` |
+| placement | `PLACE_DENSITY` 0.68 (0.60 reduced), stitching in `POST_GLOBAL_PLACE_SKIP_IO_TCL` |
+| clock tree | banks taken off the tree (`cts_pre.tcl`) and hung on a register leaf after it (`cts_post.tcl`); `SKIP_CTS_REPAIR_TIMING` 1, and the repair runs in `cts_post.tcl` after the SDC is read again against the built tree |
+| repair | `HOLD_SLACK_MARGIN` 20 ps, `SETUP_SLACK_MARGIN` 0, at both corners after the tree and after global routing |
+
+`DONT_USE_CELLS` is given on make's command line by `orfs.sh`, because the
+platform sets it after the design configuration is read.
+
+## Register-file banks
+
+The twelve fakeram7_256x32 banks are placed in two rows along the top and bottom
+core edges, six to a row, each at the right end of an equal slot. Every pin of
+the bank is on its left edge (M4), so the open part of each slot is the pin
+channel, where the router escapes the pins and the hold repair places its
+buffers. Where two rows would leave less than 20 um of core between them, all
+banks go into the top row.
+
+The banks are clocked by `mem_clk`. The tree builder would put them on a macro
+tree of their own, clocked well ahead of the flops, so their clock pins are
+disconnected before the tree is built. After it, each bank is connected to the
+leaf net of the nearest rising-edge flop of its clock.
+
+## Scan
+
+Yosys maps every flop to DFFHQNx1 or DFFLQNx1. `scan_replace.tcl` rebuilds each
+as SDFHx* or SDFLx* of the same drive and flavour, with the same instance name
+and nets, and connects every SE pin to `scan_en`. OpenROAD's `scan_replace`
+crashes on asap7, and `dbInst swapMaster` refuses a master with other pins. A
+flop without a scan twin stops the run.
+
+`scan_stitch.tcl` is the stock stitcher. It stands in for `execute_dft_plan`,
+which was tried on a small three-clock block with a run-time Liberty copy that
+added `test_cell` groups to SDFH and SDFL. Asked for four chains without clock
+mixing, it made three, one for each clock, put the rising and falling flops of
+a clock in one chain that it reported as falling, and added no lockup latch.
+
+The stand-in groups the scan flops by clock and edge, traced from the clock pin
+through buffers, inverters and clock gates to a port. Each group is put in
+snake order over 10 um strips of the core and cut into contiguous chains. Chains
+are shared out among the groups so that the longest chain is as short as it can
+be, which leaves the chains of small groups short. Where there are fewer chains
+than groups (the reduced block has four chains for six clocks and edges), a
+clock's falling flops are put ahead of its rising ones in one group, an order
+that loses no shift bit. Chain `i` runs from `scan_in[i]` to `scan_out[i]`, and
+the RTL's tie cell on `scan_out[i]` is removed. A chain never ends on the first
+stage of a synchroniser. Like the stock tool, the stand-in adds no lockup latch
+and does not look at shift hold. The chains are written to
+`reports/.../scan_chains.tsv`.
+
+The stitching runs after the first global placement, so the final global
+placement, and `3_place.odb`, already have the chains.
+
+## Timing modes
+
+All SDCs are in ps and fF, name only ports and leaf pins, and take the core
+period from `VU_CORE_PERIOD_PS` where it is set (the period runs) and from their
+own default otherwise.
+
+| mode | file | case values | clocks |
+|---|---|---|---|
+| functional | `vu_func.sdc` | `scan_en` 0, `test_mode` 0 | `core_clk` P, `mem_clk` 2P rising with it, `cfg_clk` 4P |
+| shift | `vu_shift.sdc` | `scan_en` 1, `test_mode` 1 | all three at 4P, in phase |
+| capture | `vu_capture.sdc` | `scan_en` 0, `test_mode` 1 | all three at 4P, in phase |
+
+The flow reads `vu_func.sdc` with `VU_FLOW` set, which leaves `scan_en` and
+`test_mode` free, so the SI and SE paths get hold repair. `cfg_clk` is
+asynchronous to the other two clocks in functional mode. Its crossings carry a
+maximum delay of one core period, with the clock latencies ignored, and no hold
+check. The shift SDC removes the D-pin checks of the scan flops, which capture
+SI while `scan_en` is high. The capture SDC has no exception, so every path
+that ends at a flop is timed for hold, cfg_clk paths included.
+
+Every mode has a 5% derate on cells and nets, 10% on the banks, which have
+only a typical view, and a clock uncertainty of 20 ps for setup and 10 ps for
+hold. Every port is driven by a BUFx4 and loaded with 4 fF, and is timed
+against the mean clock arrival at the registers of its own domain
+(`at_mean_arrival`), with 35% of that clock's period outside the block and a
+minimum input delay of 5%.
+
+## Margins
+
+`endpoint_slack.tcl` writes the setup and hold slack of every endpoint at one
+corner, from placement parasitics or from a SPEF. `margins.tcl` compares two
+such files and gives the percentile of the slack lost from placement to
+routing, rounded up to 5 ps, as the specification's Margins section asks. The
+setup margin counts the endpoints within 100 ps of the worst placed slack.
+
+## Frozen block
+
+`vu.frozen.sha256` lists the RTL of the full block, its configuration, the
+SDCs and the scan, bank and clock-tree scripts. `check_frozen.sh` fails if any
+of them differs, and `test_frozen.sh` shows that it fails on a copy with one
+file changed. `make freeze` rewrites the list and is only for a deliberate
+change of the block.
