@@ -34,6 +34,8 @@ set expectations {
   tpi/*            {tests/tpi/run.sh .}
   tests/bench/*    {tests/bench/run.sh .}
   tests/cases/tpi/* {tests/tpi/run.sh .}
+  flow/*.sdc       {flow/test_frozen.sh ^frozen}
+  flow/*.mk        {flow/test_frozen.sh ^frozen}
   flow/*           {tests/e2e/run.sh .}
   *                {{} .}
 }

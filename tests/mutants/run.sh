@@ -60,43 +60,66 @@ while IFS=$'\t' read -r id file anchor operator expected note; do
   [ -n "$script" ] || continue
   [ -n "${baseline[$script]:-}" ] && continue
   tag=$(echo $script | tr '/.' '__')
-  copy $work/clean_$tag
-  run_script $work/clean_$tag $script $work/clean_$tag.log tests/mutants/clean
   baseline[$script]=$work/clean_$tag.log
+  ( copy $work/clean_$tag && run_script $work/clean_$tag $script $work/clean_$tag.log tests/mutants/clean ) &
+  while [ "$(jobs -rp | wc -l)" -ge ${MUTANT_JOBS:-1} ]; do wait -n; done
 done <<< "$rows"
+wait
 
+# one fault per copy, MUTANT_JOBS copies at a time; each writes its own result lines
+judge() {
+  local id=$1 file=$2 anchor=$3 operator=$4 expected=$5
+  local script=${expected%%:*} pattern=${expected#*:} result=$work/$id.result
+  if [ -z "$script" ]; then
+    echo "FAIL mutant_$id: no test script expected to catch a fault in $file" > $result
+    return
+  fi
+  local dir=$work/$id planted
+  copy $dir
+  if ! planted=$(tclsh tests/mutants/apply.tcl $dir "$file" "$anchor" $operator); then
+    echo "FAIL mutant_$id: cannot plant $operator in $file: $planted" > $result
+    return
+  fi
+  run_script $dir $script $dir.log "$file"
+  local clean_pass now_fail caught expected_hit
+  clean_pass=$(grep -E '^PASS ' ${baseline[$script]} | sed 's/^PASS \([^:]*\).*/\1/' | sort -u)
+  now_fail=$(grep -E '^FAIL ' $dir.log | sed 's/^FAIL \([^:]*\):.*/\1/' | sort -u)
+  caught=$(comm -12 <(echo "$clean_pass") <(echo "$now_fail") | grep -v '^$')
+  if [ -z "$caught" ]; then
+    if [ -z "$clean_pass" ]; then
+      echo "FAIL mutant_$id: undecided, $script passes no test on the clean copy" > $result
+    else
+      echo "FAIL mutant_$id: survived ($operator in $file: $planted)" > $result
+    fi
+    return
+  fi
+  expected_hit=$(echo "$caught" | grep -E -- "$pattern" | head -3 | tr '\n' ' ')
+  {
+    echo "PASS mutant_$id"
+    echo "# $id: $operator in $file ($planted) caught by $(echo "$caught" | head -5 | tr '\n' ' ')${expected_hit:+, expected ones: $expected_hit}"
+  } > $result
+}
+
+jobs=${MUTANT_JOBS:-1}
+ids=()
 while IFS=$'\t' read -r id file anchor operator expected note; do
   case $note in equivalent*)
     echo "# $id: listed as equivalent ($note), not run"
     continue ;;
   esac
-  script=${expected%%:*}
-  pattern=${expected#*:}
-  if [ -z "$script" ]; then
-    say "FAIL mutant_$id: no test script expected to catch a fault in $file"
-    continue
-  fi
-  dir=$work/$id
-  copy $dir
-  if ! planted=$(tclsh tests/mutants/apply.tcl $dir "$file" "$anchor" $operator); then
-    say "FAIL mutant_$id: cannot plant $operator in $file: $planted"
-    continue
-  fi
-  run_script $dir $script $dir.log "$file"
-  clean_pass=$(grep -E '^PASS ' ${baseline[$script]} | sed 's/^PASS //' | sort -u)
-  now_fail=$(grep -E '^FAIL ' $dir.log | sed 's/^FAIL \([^:]*\):.*/\1/' | sort -u)
-  caught=$(comm -12 <(echo "$clean_pass") <(echo "$now_fail") | grep -v '^$')
-  if [ -z "$caught" ]; then
-    if [ -z "$clean_pass" ]; then
-      say "FAIL mutant_$id: undecided, $script passes no test on the clean copy"
-    else
-      say "FAIL mutant_$id: survived ($operator in $file: $planted)"
-    fi
-    continue
-  fi
-  expected_hit=$(echo "$caught" | grep -E -- "$pattern" | head -3 | tr '\n' ' ')
-  say "PASS mutant_$id"
-  echo "# $id: $operator in $file ($planted) caught by $(echo "$caught" | head -5 | tr '\n' ' ')${expected_hit:+, expected ones: $expected_hit}"
+  ids+=($id)
+  rm -f $work/$id.result
+  judge "$id" "$file" "$anchor" "$operator" "$expected" &
+  while [ "$(jobs -rp | wc -l)" -ge $jobs ]; do wait -n; done
 done <<< "$rows"
+wait
+
+for id in "${ids[@]}"; do
+  if [ -f $work/$id.result ]; then
+    while read -r line; do say "$line"; done < $work/$id.result
+  else
+    say "FAIL mutant_$id: no result"
+  fi
+done
 
 [ $failures -eq 0 ]
