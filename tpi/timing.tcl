@@ -312,14 +312,53 @@ proc tpi::timing::summary {} {
       foreach {check delay} {setup max hold min} {
         if {$mode eq "shift" && $check eq "setup"} { continue }
         if {$mode eq "capture" && $check eq "setup"} { continue }
-        set wns [expr {[sta::worst_slack_scene $scene $delay] * 1e12}]
-        set tns [expr {[sta::total_negative_slack_scene_cmd $scene $delay] * 1e12}]
-        if {$wns > 1e20} { set wns "" }
+        if {$check eq "setup"} {
+          lassign [setup_summary $mode $corner] wns tns
+        } else {
+          set wns [expr {[sta::worst_slack_scene $scene $delay] * 1e12}]
+          set tns [expr {[sta::total_negative_slack_scene_cmd $scene $delay] * 1e12}]
+          if {$wns > 1e20} { set wns "" }
+        }
         lappend rows [list $mode $corner $check $wns $tns]
       }
     }
   }
   return $rows
+}
+
+# Setup WNS and TNS without latch D pins. A lockup latch borrows time in
+# functional mode and reports exactly zero slack, which would hide the real
+# worst path.
+proc tpi::timing::setup_summary {mode corner} {
+  variable unconstrained
+  set ends [find_timing_paths -scenes [get_scenes ${mode}_$corner] -path_delay max \
+              -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max 0.0]
+  set tns 0.0
+  set wns ""
+  foreach end $ends {
+    if {[latch_pin [get_full_name [get_property $end endpoint]]]} { continue }
+    set slack [get_property $end slack]
+    if {$wns eq "" || $slack < $wns} { set wns $slack }
+    set tns [expr {$tns + $slack}]
+  }
+  if {$wns ne ""} { return [list $wns $tns] }
+  foreach end [find_timing_paths -scenes [get_scenes ${mode}_$corner] -path_delay max \
+                 -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    if {[latch_pin [get_full_name [get_property $end endpoint]]]} { continue }
+    set slack [get_property $end slack]
+    if {$wns eq "" || $slack < $wns} { set wns $slack }
+  }
+  return [list $wns 0.0]
+}
+
+proc tpi::timing::latch_pin {pin} {
+  set parts [split $pin /]
+  if {[llength $parts] < 2} { return 0 }
+  set cell [get_cells -quiet [join [lrange $parts 0 end-1] /]]
+  if {[llength $cell] != 1} { return 0 }
+  set master [get_property $cell ref_name]
+  if {![tpi::liberty::has_cell $master]} { return 0 }
+  expr {[dict get [tpi::liberty::cell_info $master] kind] eq "latch"}
 }
 
 proc tpi::timing::shift_hold_endpoints {} {
