@@ -40,7 +40,7 @@ proc settings {path} {
 
 # cut model of one netlist as module MODULE, with the given nets exposed as outputs
 proc cut_model {verilog top module exposed} {
-  lassign [tpitest::liberty_files] comb seq
+  lassign [tpitest::liberty_files [option gold] [option gate]] comb seq
   set script ""
   foreach lib $comb { append script "read_liberty -ignore_miss_func $lib\n" }
   foreach lib $seq { append script "read_liberty -lib $lib\n" }

@@ -76,7 +76,7 @@ foreach elements $chains {
 }
 
 # cell models: combinational ones from the Liberty functions, sequential ones here
-lassign [tpitest::liberty_files] comb seq
+lassign [tpitest::liberty_files [option netlist]] comb seq
 set script ""
 foreach lib $comb { append script "read_liberty -ignore_miss_func $lib\n" }
 foreach lib $seq { append script "read_liberty -lib $lib\n" }

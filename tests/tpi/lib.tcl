@@ -9,13 +9,24 @@ proc tpitest::platform {} {
   return $::env(FLOW_HOME)/platforms/asap7
 }
 
-proc tpitest::liberty_files {} {
+# Liberty of the flavours that the netlists use, RVT when they name none
+proc tpitest::liberty_files {args} {
   variable comb_groups
-  set files {}
-  foreach group $comb_groups {
-    lappend files {*}[glob [platform]/lib/NLDM/asap7sc7p5t_${group}_RVT_SS_nldm_2*.lib.gz]
+  set flavours {}
+  foreach path $args {
+    foreach {match suffix} [regexp -all -inline {_ASAP7_75t_(R|L|SL)\M} [slurp $path]] {
+      dict set flavours [dict get {R RVT L LVT SL SLVT} $suffix] 1
+    }
   }
-  set blackboxes [glob [platform]/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib]
+  if {![dict size $flavours]} { dict set flavours RVT 1 }
+  set files {}
+  set blackboxes {}
+  foreach flavour [dict keys $flavours] {
+    foreach group $comb_groups {
+      lappend files [lindex [lsort [glob [platform]/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib.gz]] 0]
+    }
+    lappend blackboxes [lindex [glob [platform]/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_2*.lib] 0]
+  }
   lappend blackboxes [platform]/lib/NLDM/fakeram7_256x32.lib
   return [list $files $blackboxes]
 }
@@ -63,7 +74,7 @@ proc tpitest::master_class {master} {
 
 # netlist through yosys: cells, port and net names, loads and drivers by bit
 proc tpitest::read_netlist {verilog top work tag} {
-  lassign [liberty_files] comb seq
+  lassign [liberty_files $verilog] comb seq
   set script ""
   foreach lib [concat $comb $seq] { append script "read_liberty -lib $lib\n" }
   append script "read_verilog $verilog\nhierarchy -check -top $top\nwrite_json $work/$tag.json\n"
