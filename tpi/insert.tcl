@@ -128,6 +128,17 @@ proc tpi::edit::fanout {net} {
   return $count
 }
 
+# A net named after a port would clash with the port in the written netlist
+# once the port leaves it, so it takes a new name.
+proc tpi::edit::detach_port {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return }
+  $bterm disconnect
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename [next_name tpi_net]
+  }
+}
+
 proc tpi::edit::driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -463,7 +474,7 @@ proc tpi::insert::undo_group {group} {
       reconnect_port {
         lassign $action - port net_name
         set bterm [$block findBTerm $port]
-        $bterm disconnect
+        tpi::edit::detach_port $bterm
         $bterm connect [$block findNet $net_name]
       }
       restore {
@@ -582,7 +593,7 @@ proc tpi::insert::control_site {group net_name kind control settings} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { continue }
       record $group [list reconnect_port [$bterm getName] $net_name]
-      $bterm disconnect
+      tpi::edit::detach_port $bterm
       $bterm connect $source
     }
     tpi::edit::connect $inst A $net

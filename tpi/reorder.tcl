@@ -97,7 +97,7 @@ proc tpi::reorder::swap {settings chain_index position} {
   } else {
     set port [tpi::stitch::port [dict get $settings scan_out] [dict get [lindex $chains $chain_index] index]]
     touch [$port getNet]
-    $port disconnect
+    tpi::edit::detach_port $port
     $port connect $first_out
   }
   set elements [lreplace $elements $position [expr {$position + 1}] $second $first]

@@ -44,8 +44,6 @@ proc tpi::report::input_files {context} {
 proc tpi::report::write {path context} {
   set settings [dict get $context settings]
   set handle [open $path w]
-  puts $handle "hahndorf-tpi [dict get $context step] report for [value $settings design]"
-  puts $handle ""
 
   set rows {}
   foreach key [lsort [dict keys $settings]] {
@@ -109,17 +107,17 @@ proc tpi::report::write {path context} {
 
   set after [dict create]
   foreach row [value $context slack_after {}] {
-    lassign $row mode corner check wns tns
-    dict set after $mode,$corner,$check [list $wns $tns]
+    lassign $row mode corner check wns
+    dict set after $mode,$corner,$check $wns
   }
   set rows {}
   foreach row [value $context slack_before {}] {
-    lassign $row mode corner check wns tns
-    set later [value $after $mode,$corner,$check {- -}]
-    lappend rows [list $mode $corner $check [format_ps $wns] [format_ps [lindex $later 0]] \
-      [format_ps $tns] [format_ps [lindex $later 1]]]
+    lassign $row mode corner check wns
+    set later [value $after $mode,$corner,$check -]
+    set name [expr {$mode eq "func" ? "functional" : $mode}]
+    lappend rows [list $name $corner $check [format_ps $wns] [format_ps $later]]
   }
-  section $handle slack {mode corner check before after tns_before tns_after} $rows
+  section $handle slack {mode corner check before after} $rows
 
   set estimate [value [value $context selection {}] estimate {}]
   section $handle estimate {item faults} [list \

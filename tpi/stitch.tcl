@@ -183,8 +183,9 @@ proc tpi::stitch::remove_chains {settings elements} {
   for {set index 0} {$index < [dict get $settings chains]} {incr index} {
     set bterm [port [dict get $settings scan_out] $index]
     if {[$bterm getNet] ne "NULL"} {
-      lappend touched [[$bterm getNet] getName]
-      $bterm disconnect
+      set net [$bterm getNet]
+      tpi::edit::detach_port $bterm
+      lappend touched [$net getName]
     }
   }
   prune $touched
