@@ -1,5 +1,5 @@
 # tclsh tests/mutants/draw.tcl -seed S -count N -files GLOB...
-# Draws N lines at random from the tracked files that match, picks a fault for each from the
+# draws N lines at random from the tracked files that match, picks a fault for each from the
 # operator list and appends the rows to table.tsv. Existing rows are never changed.
 source [file join [file dirname [info script]] operators.tcl]
 cd [file join [file dirname [info script]] .. ..]

@@ -1,5 +1,5 @@
 # openroad -exit -no_init -no_splash dump.tcl, env DUMP_ODB and DUMP_VERILOG
-# Writes the database connectivity as Verilog of its own. An internal net that carries a
+# writes the database connectivity as Verilog of its own. An internal net that carries a
 # port's name but not the port is renamed, since write_verilog would merge it with the port.
 read_db $env(DUMP_ODB)
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 # tclsh equiv.tcl -settings S -gold ORIGINAL.v -gate EDITED.v -name NAME -work DIR [-report REPORT] [-unknown MASTER_GLOB]
-# Registers, latches and clock gates are cut into free inputs (their outputs) and compared
+# registers, latches and clock gates are cut into free inputs (their outputs) and compared
 # outputs (their inputs), so the proofs hold for every register state.
 source [file join [file dirname [info script]] lib.tcl]
 

@@ -1,5 +1,5 @@
 # tclsh flush.tcl -settings S -netlist V -name NAME -work DIR
-# Gate-level flush of every chain in Icarus with the other clocks skewed a quarter period
+# gate-level flush of every chain in Icarus with the other clocks skewed a quarter period
 # late, then the scan clock skewed late, so a missing or wrong lockup latch shows as a race.
 source [file join [file dirname [info script]] lib.tcl]
 
