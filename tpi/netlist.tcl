@@ -691,15 +691,15 @@ proc tpi::netlist::flag_crossings {settings} {
     }
   }
 
-  # first stages capture from an asynchronous clock; the next flop on the
-  # same clock is the second stage
+  # a first stage captures only from asynchronous clocks, and its output
+  # is the second stage's input
   foreach cell $flops {
     set info [tpi::liberty::cell_info [lindex $cell_master $cell]]
     set data [pin_net $cell [dict get $info data]]
     if {$data < 0 || ![dict exists $launch $data]} { continue }
-    set first 0
+    set first 1
     foreach a [dict get $launch $data] {
-      if {[list $a $clock_of($cell)] in $asynchronous} { set first 1 }
+      if {[list $a $clock_of($cell)] ni $asynchronous} { set first 0 }
     }
     if {!$first} { continue }
     set flag(sync,$data) 1

@@ -80,7 +80,14 @@ proc tpi::timing::scan_sdc {mode path} {
   set channel [open $path r]
   set text [read $channel]
   close $channel
-  catch {interp eval $scratch $text}
+  # command by command, so that one failing helper call skips only itself
+  set command ""
+  foreach line [split $text \n] {
+    append command $line \n
+    if {![info complete $command]} { continue }
+    catch {interp eval $scratch $command}
+    set command ""
+  }
   set result [dict create clocks [interp eval $scratch {set ::clocks}] \
                 groups [interp eval $scratch {set ::groups}] \
                 false [interp eval $scratch {set ::false}]]
