@@ -1,4 +1,5 @@
-# tclsh equiv.tcl -settings S -gold ORIGINAL.v -gate EDITED.v -name NAME -work DIR [-report REPORT] [-unknown MASTER_GLOB]
+# tclsh equiv.tcl -settings S -gold ORIGINAL.v -gate EDITED.v -name NAME -work DIR
+#   [-report REPORT [-checks {control observe}]] [-unknown MASTER_GLOB]
 # registers, latches and clock gates are cut into free inputs (their outputs) and compared
 # outputs (their inputs), so the proofs hold for every register state.
 source [file join [file dirname [info script]] lib.tcl]
@@ -352,7 +353,113 @@ if {[dict exists $options -report]} {
   }
   if {![llength $points]} { lappend problems "report lists no control point" }
   tpitest::spit $work/kinds.tsv [join $kinds \n]\n
-  result control_testmode_$name $problems
+  if {"control" in [option checks {control observe}]} { result control_testmode_$name $problems }
+}
+
+# observation points: with the site cut, the TP-FF's D must follow the site for some register
+# state in test mode; at most twelve points are taken, in report order, to bound the run time
+if {[dict exists $options -report]} {
+  set observed {}
+  foreach row $rows {
+    if {[string match -nocase obs* [dict get $row kind]] && [llength $observed] < 12} {
+      lappend observed [list [dict get $row site] [dict get $row tpff]]
+    }
+  }
+  set problems {}
+  if {![llength $observed] && "observe" in [option checks {control observe}] && [option checks {}] ne ""} {
+    lappend problems "report lists no observation point"
+  }
+  if {[llength $observed]} {
+    lassign [tpitest::liberty_files [option gate]] comb seq
+    set script ""
+    foreach lib $comb { append script "read_liberty -ignore_miss_func $lib\n" }
+    foreach lib $seq { append script "read_liberty -lib $lib\n" }
+    append script "read_verilog [option gate]\nhierarchy -check -top $top\ndesign -save base\n"
+    set k 0
+    foreach point $observed {
+      lassign $point site tpff
+      append script "design -load base\nexpose -cut w:[yosys_name $site]\nflatten\nexpose -evert t:*_ASAP7_75t_* t:fakeram*\n"
+      append script "opt_clean -purge\nrename $top observe_$k\nwrite_verilog -noattr $work/observe_$k.v\nwrite_json $work/observe_$k.json\n"
+      incr k
+    }
+    if {[catch {tpitest::yosys $script $work/observe_cut.log} message]} {
+      lappend problems $message
+    } else {
+      set lines {}
+      set declarations {}
+      set inputs {}
+      set outputs {}
+      set k 0
+      foreach point $observed {
+        lassign $point site tpff
+        set doc [json::json2dict [tpitest::slurp $work/observe_$k.json]]
+        set ports [dict get $doc modules observe_$k ports]
+        if {![dict exists $ports $site.i] || ![dict exists $ports $tpff.D]} {
+          lappend problems "$site or $tpff.D not found in the edited netlist"
+          incr k
+          continue
+        }
+        foreach copy {0 1} {
+          set connections {}
+          dict for {port info} $ports {
+            set width [llength [dict get $info bits]]
+            set signal o${k}_${copy}_[regsub -all {[^A-Za-z0-9_]} $port _]
+            if {[dict get $info direction] eq "output"} {
+              lappend declarations "  wire \[[expr {$width - 1}]:0\] $signal;"
+            } elseif {$port eq $test_mode} {
+              set signal 1'b1
+            } elseif {$port eq $scan_enable} {
+              set signal 1'b0
+            } elseif {$port eq "$site.i"} {
+              set signal 1'b$copy
+            } else {
+              set signal shared_[regsub -all {[^A-Za-z0-9_]} $port _]
+              dict set inputs $signal $width
+            }
+            if {$port eq "$tpff.D"} { set tap_d($copy) $signal }
+            lappend connections ".[verilog_name $port]($signal)"
+          }
+          lappend lines "  observe_$k copy_${k}_$copy ([join $connections {, }]);"
+        }
+        lappend declarations "  output seen_$k;"
+        lappend outputs seen_$k
+        lappend lines "  assign seen_$k = $tap_d(0) != $tap_d(1);"
+        incr k
+      }
+      dict for {signal width} $inputs { lappend declarations "  input \[[expr {$width - 1}]:0\] $signal;" }
+      set names [concat [dict keys $inputs] $outputs]
+      tpitest::spit $work/observe_miter.v "module observe_miter ([join $names {, }]);\n[join [lsort -unique $declarations] \n]\n[join $lines \n]\nendmodule\n"
+      set script ""
+      for {set k 0} {$k < [llength $observed]} {incr k} { append script "read_verilog $work/observe_$k.v\n" }
+      append script "read_verilog $work/observe_miter.v\nhierarchy -top observe_miter\nflatten\nopt -fast\n"
+      foreach output $outputs { append script "log MARK $output\nsat -prove $output 0 -timeout 60\n" }
+      if {[catch {tpitest::yosys $script $work/observe_proof.log} message]} {
+        lappend problems $message
+      } else {
+        set seen {}
+        set current ""
+        foreach line [split [tpitest::slurp $work/observe_proof.log] \n] {
+          if {[regexp {^MARK (\S+)} $line -> current]} { dict set seen $current undecided; continue }
+          if {$current eq ""} continue
+          if {[string match "*SAT proof finished - model found: FAIL!*" $line]} { dict set seen $current observed }
+          if {[string match "*SAT proof finished - no model found: SUCCESS!*" $line]} { dict set seen $current blind }
+        }
+        foreach output $outputs {
+          set k [string range $output 5 end]
+          lassign [lindex $observed $k] site tpff
+          switch [dict get $seen $output] {
+            observed {}
+            blind { lappend problems "$tpff never sees $site in test mode" }
+            default { lappend problems "observation of $site by $tpff [dict get $seen $output]" }
+          }
+        }
+      }
+    }
+  }
+  if {[llength $observed] || [llength $problems]} {
+    result observe_testmode_$name $problems
+    puts "# $name: [llength $observed] observation points taken"
+  }
 }
 
 if {[dict exists $options -unknown]} {

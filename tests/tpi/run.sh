@@ -330,7 +330,8 @@ check_case() {
     tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv -report "${report:-$out/NO_REPORT_WRITTEN.report}" > $dir/equiv.out 2>&1
   elif [ "$name" = macro ]; then
     {
-      tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv -unknown 'fakeram*'
+      tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv -unknown 'fakeram*' \
+        -report "${report:-$out/NO_REPORT_WRITTEN.report}" -checks observe
       tclsh $here/checks.tcl macro_inputs -name $name -settings $s -gold $gold -report "${report:-$out/NO_REPORT_WRITTEN.report}" \
         -observed chip_enable -work $dir/macro_inputs
     } > $dir/equiv.out 2>&1

@@ -193,3 +193,11 @@ group macro_inputs [list \
   [list checks.tcl [list macro_inputs -name good {*}$common -report $work/macro_good.report] macro_inputs_good PASS] \
   [list checks.tcl [list macro_inputs -name none {*}$common -report $work/macro_none.report] macro_inputs_none FAIL] \
   [list checks.tcl [list macro_inputs -name clock {*}$common -report $work/macro_clock.report] macro_inputs_clock FAIL]]
+
+# observation points seen by their TP-FF in test mode
+tpitest::spit $work/observe.report "== points ==\nsite\tkind\ttpff\tcell\tgain\nn_or\tobs\ttpi_ff_0\t-\t1\n"
+tpitest::spit $work/blind.v [string map {"tpi_ff_0 (.CLK(clk), .D(n_or)" "tpi_ff_0 (.CLK(clk), .D(a2_qn)"} [tpitest::slurp $cases/points_edited.v]]
+set common [list -settings $points_settings -gold $cases/points.v -report $work/observe.report]
+group observe [list \
+  [list equiv.tcl [list {*}$common -gate $cases/points_edited.v -name seen -work $work/observe_seen] observe_testmode_seen PASS] \
+  [list equiv.tcl [list {*}$common -gate $work/blind.v -name blind -work $work/observe_blind] observe_testmode_blind FAIL]]

@@ -46,6 +46,7 @@ connectivity as Verilog, and the written netlist is compared with that dump net 
 | `equiv_functional_*` | SAT proof in Yosys | every register, latch and clock-gate input equal to the original with `test_mode` and `scan_en` at 0, for every register state |
 | `control_testmode_*`, `cp_kind_*` | SAT proofs per control point | with `test_mode` 1 one TP-FF value forces every original load of the site to the point's constant and the other value passes the original function, and each of the six kinds is proved once |
 | `flush_*`, `flush_edge_pairs`, `bench_*` | Icarus flush, other clocks and then the scan clock a quarter period late, and the chain bench | every bit arrives after one stage per flop, inverted per stage, and the crossings fall/fall, fall/rise and rise/rise are all flushed |
+| `observe_testmode_*` | SAT with the site cut, up to twelve observation points per fixture | for some register state in test mode the TP-FF's D follows the site |
 | `unknown_blocked_macro` | SAT proof with a second test-mode copy that sees other SRAM outputs | no register, latch or clock-gate input of the original or the edited netlist depends on SRAM read data in test mode |
 | `macro_inputs_macro` | report against the original netlist | the chip-enable AND is observed and no net that feeds only SRAM inputs is refused as CLOCK, SCAN, SYNC or MACRO |
 | `untouched_syncdt` | original against edited | no point, replaced cell or tap on the dont_touch net or the synchroniser, no chain ending on its first stage |
