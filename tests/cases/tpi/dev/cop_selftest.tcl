@@ -1,6 +1,6 @@
 # COP model checks on the development block: compiled cell models against
-# their truth tables, the gradient sweep against finite differences, and
-# exact rescoring against a full sweep
+# their truth tables, the gradient sweep against finite differences, exact
+# rescoring against a full sweep, and the refusal rules
 foreach part {settings liberty netlist timing cop checks select} {
   source [file join $::env(TPI_HOME) $part.tcl]
 }
@@ -147,4 +147,36 @@ for {set net 0} {$net < [tpi::netlist::net_count] && $checked < 20} {incr net 3}
 }
 result rescoring_matches_sweep [expr {$bad eq ""}] [join [lrange $bad 0 3] {; }]
 result sweep_restores_cost [expr {abs([tpi::cop::total] - $base) < 1e-6}] "[tpi::cop::total] against $base"
+
+# refusal rules on nets of known roles
+proc refusal {net kind} { lindex [tpi::select::structural_refusal $net $kind] 0 }
+proc expect_refusal {name net kind code} {
+  set got [refusal $net $kind]
+  result $name [expr {$got eq $code}] "[tpi::netlist::name $net] $kind refused '$got', expected '$code'"
+}
+set port_net $tpi::netlist::port_net(core_clk)
+expect_refusal refuse_clock $port_net c1 CLOCK
+expect_refusal refuse_test_mode $tpi::netlist::port_net(test_mode) c0 TESTCTL
+set flop [lindex $tpi::netlist::flops 0]
+expect_refusal refuse_scan_in [tpi::netlist::pin_net $flop SI] obs SCAN
+expect_refusal refuse_scan_enable [tpi::netlist::pin_net $flop SE] c1 TESTCTL
+expect_refusal refuse_synchroniser [tpi::netlist::net_of cfg_q] c1 SYNC
+set ram [lindex $tpi::netlist::macros 0]
+set read [tpi::netlist::pin_net $ram {rd_out[0]}]
+expect_refusal refuse_unknown_read_data $read obs UNKNOWN
+set gate_output -1
+foreach load [lindex $tpi::netlist::net_loads $read] {
+  set cell [lindex $load 0]
+  if {$cell >= 0 && [lindex $tpi::netlist::cell_kind $cell] eq "comb"} {
+    set gate_output [lindex $tpi::netlist::cell_outputs $cell 0]
+  }
+}
+expect_refusal refuse_read_gate $gate_output c1 TESTCTL
+set address [tpi::netlist::pin_net $ram {addr_in[0]}]
+expect_refusal macro_input_observable $address obs ""
+set dont_touch 0
+foreach cell $tpi::netlist::flops {
+  if {[tpi::netlist::cell_has dont_touch_cell $cell]} { incr dont_touch }
+}
+result dont_touch_flagged [expr {$dont_touch == 1}] "$dont_touch dont_touch flops flagged, the block has 1"
 exit $failed

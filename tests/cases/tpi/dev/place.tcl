@@ -21,6 +21,11 @@ cut_rows
 global_placement -density 0.5
 detailed_placement
 set block [ord::get_db_block]
-foreach inst [$block getInsts] { if {[string match "*sync1*" [$inst getName]] && [string match "SDF*" [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 } }
+# the second synchroniser stage is kept as it is
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+  set data [[$inst findITerm D] getNet]
+  if {$data ne "NULL" && [$data getName] eq "sync1"} { $inst setDoNotTouch 1 }
+}
 write_db $out/tpidev.odb
 write_verilog $out/tpidev_placed.v
