@@ -594,6 +594,7 @@ proc tpi::select::untestable {} {
       }
     }
   }
+  foreach net [array names tpi::cop::observe] { dict set reach $net 1 }
   foreach name {reach feeds} {
     set queue [dict keys [set $name]]
     while {[llength $queue]} {
@@ -659,34 +660,48 @@ proc tpi::select::untestable {} {
 
   set classes [dict create clock 0 held 0 macro 0 tied 0 unobserved 0 macro_input 0 blocked 0 resistant 0.0]
   for {set net 0} {$net < $count} {incr net} {
-    set sites [expr {1 + ([llength [lindex $comb_loads $net]] + [llength [lindex $endpoint_loads $net]] > 1 ?
-                          [llength [lindex $comb_loads $net]] + [llength [lindex $endpoint_loads $net]] : 0)}]
-    if {[tpi::netlist::has clock $net]} { dict incr classes clock [expr {2 * $sites}]; continue }
-    if {![lindex $tpi::cop::counted $net]} { continue }
-    set left [expr {2 * $sites}]
-    if {[info exists value($net)] && $value($net) in {0 1}} {
-      if {[dict exists $tied $net]} {
-        dict incr classes tied $sites
-      } elseif {[dict exists $gated $net]} {
-        dict incr classes macro $sites
-      } else {
-        dict incr classes held $sites
+    # collapsed faults of the net as {stuck weight observability controllability}
+    set faults {}
+    lassign [lindex $tpi::cop::stem_keep $net] w0 w1
+    set c [lindex $Cpre $net]
+    set o [lindex $Opre $net]
+    lappend faults [list 0 $w0 $o $c] [list 1 $w1 $o $c]
+    set branches [lindex $comb_loads $net]
+    set ends [lindex $endpoint_loads $net]
+    if {[llength $branches] + [llength $ends] > 1} {
+      set c [lindex $C $net]
+      foreach load $branches {
+        lassign $load cell index
+        lassign [lindex $tpi::cop::pin_keep $cell $index] w0 w1
+        set o [lindex $pinO $cell $index]
+        lappend faults [list 0 $w0 $o $c] [list 1 $w1 $o $c]
       }
-      set left $sites
+      foreach o $ends { lappend faults [list 0 1.0 $o $c] [list 1 1.0 $o $c] }
     }
-    if {![dict exists $reach $net]} {
-      dict incr classes [expr {[dict exists $feeds $net] ? "macro_input" : "unobserved"}] $left
+    if {[tpi::netlist::has clock $net]} {
+      foreach fault $faults { dict set classes clock [expr {[dict get $classes clock] + [lindex $fault 1]}] }
       continue
     }
-    if {[lindex $Opre $net] <= 0.0 && [lindex $O $net] <= 0.0} {
-      dict incr classes blocked $left
-      continue
-    }
-    if {$left < 2 * $sites} {
-      # the testable polarity of a constant net
-      dict set classes resistant [expr {[dict get $classes resistant] + pow(1.0 - [lindex $Opre $net], $patterns) * $sites}]
-    } else {
-      dict set classes resistant [expr {[dict get $classes resistant] + [lindex $tpi::cop::term $net]}]
+    if {![lindex $tpi::cop::counted $net]} { continue }
+    # a control point in the fan-in makes a held net random again
+    set constant [expr {[info exists value($net)] && $value($net) in {0 1} &&
+                        [lindex $Cpre $net] == $value($net) ? $value($net) : ""}]
+    if {[dict exists $tied $net]} { set cause tied } elseif {[dict exists $gated $net]} { set cause macro } else { set cause held }
+    foreach fault $faults {
+      lassign $fault stuck weight o c
+      if {$weight == 0.0} { continue }
+      if {$constant ne "" && $stuck == $constant} {
+        set class $cause
+      } elseif {![dict exists $reach $net]} {
+        set class [expr {[dict exists $feeds $net] ? "macro_input" : "unobserved"}]
+      } elseif {$o <= 0.0} {
+        set class blocked
+      } else {
+        set p [expr {$stuck == 0 ? $c * $o : (1.0 - $c) * $o}]
+        dict set classes resistant [expr {[dict get $classes resistant] + $weight * pow(1.0 - $p, $patterns)}]
+        continue
+      }
+      dict set classes $class [expr {[dict get $classes $class] + $weight}]
     }
   }
   set result {}

@@ -245,14 +245,15 @@ Estimate and untestable classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The estimate is ``U`` before and after, rounded, and is the tool's estimate
-only. The untestable classes are counted on the final model in the order of
-the fault classes table. A constant net gives half of its faults to
-``tied`` when tie cells alone make it constant, to ``macro`` when it lies
-behind a gate that blocks read data, and to ``held`` otherwise. Nets with no
-structural path to a flop, latch or clock gate count as ``unobserved`` or,
-where they reach a macro input, ``macro_input``. Nets with such a path but
-zero observability count as ``blocked``. The rest is ``resistant``, counted
-as its expected number of undetected faults.
+only. The untestable classes split the collapsed faults of the final model in
+the order of the fault classes table. On a net that stays constant with the
+points in place, the fault at the constant value goes to ``tied`` when tie
+cells alone make the net constant, to ``macro`` when it lies behind a gate
+that blocks read data, and to ``held`` otherwise. Faults on nets with no
+structural path to a flop, latch, clock gate or observation point count as
+``unobserved`` or, where the net reaches a macro input, ``macro_input``.
+Faults with such a path but zero observability count as ``blocked``. The rest
+is ``resistant``, counted as its expected number of undetected faults.
 
 Known limits
 ~~~~~~~~~~~~
