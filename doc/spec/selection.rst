@@ -147,9 +147,9 @@ Sharing and the budget
 
 The budget is ``B = floor(F / tpff_ratio)`` TP-FFs. Selection aims at
 ``4 B`` points (the ratio ``R`` of the paper's Algorithm 2) and shares TP-FFs
-in priority order. A point joins the first
-TP-FF that meets every rule below, opens a new one while fewer than ``B``
-exist, and is otherwise refused as ``BUDGET``.
+in priority order. A point joins the first TP-FF that meets every rule
+below, opens a new one while fewer than ``B`` exist, and is otherwise refused
+as ``BUDGET``.
 
 * Every point of a TP-FF has the same capture slot. A control point takes
   the latest slot among the flops of its fan-out cone. An observation point
@@ -196,9 +196,10 @@ rule is listed once with the first reason that applies, in this order.
        behind them, or feeds an SE pin; for a control point, also an input
        or output net of a gate that blocks macro read data in test mode
    * - ``SYNC``
-     - the net is the D or Q net of a flop that captures from an
-       asynchronous clock, or lies between flops of two asynchronous clocks
-       (clock groups and clock-to-clock false paths of the functional SDC)
+     - the net is the D or Q net of a flop that captures only from clocks
+       asynchronous to its own, or lies between flops of two asynchronous
+       clocks (clock groups and clock-to-clock false paths of the functional
+       SDC)
    * - ``DONTTOUCH``
      - the net or its driving cell is marked dont_touch
    * - ``MACRO``
@@ -233,13 +234,17 @@ check.
 A candidate is refused as ``SLACK`` when its slow-corner functional setup
 slack is below the added delay plus ``setup_margin_ps``, or when any hold
 check through the net (functional, capture or shift, at either corner) is
-negative. A check with no path through the net reports 1e9 ps. The worst
-slack of the driving pin over all scenes is tried first, and only a site
-that fails on it is timed scene by scene. The added delay is 10 ps for a small inverter or buffer (drive 2 or
+negative. The added delay is 10 ps for a small inverter or buffer (drive 2 or
 less) that is replaced by a NAND2 or NOR2, 25 ps for an inserted AND2 or OR2,
 and 5 ps for an observation tap. ``setup_margin_ps`` defaults to 20 ps until
 the placement-to-route margin is measured on the frozen baseline, and
 ``hold_margin_ps`` to 10 ps likewise.
+
+A check with no path through the net reports 1e9 ps. The worst slack of the
+driving pin over all scenes is tried first, and only a site that fails on it
+is timed scene by scene. The setup rows of the slack summary leave out latch
+D pins, where a lockup latch borrows time in functional mode and reports
+zero slack.
 
 Estimate and untestable classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,5 +267,13 @@ Known limits
   disjoint. A point that moves only a side input of another's region is not
   caught, so a reused rescoring result can be slightly stale.
 * COP assumes independent inputs, so reconvergent fan-out is not modelled.
-* The ``usual CRF`` of the paper for the cost ``V`` is not used as a second
-  guide.
+* The usual CRF of the paper for the cost ``V`` is not used as a second
+  guide, and the NAND-INV compactor is not built.
+* The gradients hold the capture-sequence reads fixed, so a candidate whose
+  effect reaches a later capture slot through them is ranked on its direct
+  effect alone until it is rescored.
+* A clock path through a gate other than a buffer, an inverter or a clock
+  gate (a clock multiplexer, for example) is not traced, and its registers
+  are reported unclocked.
+* A site with negative hold slack before the clock tree is refused, although
+  a point only adds delay to the paths through it.
