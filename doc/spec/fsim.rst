@@ -4,10 +4,13 @@ Fault simulator internals
 ``fsim`` builds one combinational network from the netlist, in which every
 standard-cell output is a node with its Liberty function, flops and clock
 gates are state elements, and macro outputs and undriven nets are unknown.
-Lockup latches on a chain are evaluated as buffers, since a latch is
-transparent for the shifted bit. The chains are traced from ``scan_in[i]``
-through buffers, inverters and lockup latches to SI pins, and from the flop
-output that continues the chain, until ``scan_out[i]`` is reached.
+A lockup latch is a node that passes its D input while it is transparent and
+otherwise gives the value it had when its clock left the transparent level.
+The chains are traced from ``scan_in[i]`` through buffers, inverters and
+lockup latches to SI pins, and from the flop output that continues the chain,
+until ``scan_out[i]`` is reached. On a chain built by the rules of the
+specification a latch adds no stage, so the load and unload of the good
+machine are written in closed form with the latches left out.
 
 Good machine
 ~~~~~~~~~~~~
@@ -26,6 +29,15 @@ run with the name of the flop and the pattern.
 During capture the logic sees ``scan_en`` at 0, ``test_mode`` at 1, the
 ``held`` values, clocks and clock-gate outputs at 0, and on each ``scan_in``
 bit the phase-shifter output of the PRPG state after the last shift.
+
+Each capture edge is evaluated with the clock levels just before it. A DLLx1
+is open except between the rising and falling edges of its clock, and a
+DHLx1 only between them. A latch takes its held value from the evaluation
+before the edge at which it closes, and an edge at which only latches close
+is evaluated like any other capture edge. A DHLx1 enters the capture holding the bit that it passed
+at the last falling shift edge, which is known in closed form from the load.
+A flop whose SE is 1 in capture (through a fault) therefore takes the bit of
+the last shift from a DHLx1 of a clock that has not yet pulsed.
 
 Fault simulation
 ~~~~~~~~~~~~~~~~
@@ -52,9 +64,14 @@ constant propagation with ``scan_en`` at 1. A fault that leaves every SE pin
 and every gate enable at 1 only changes the capture and is simulated
 pattern-parallel. Any other fault disturbs the shift and is simulated by a
 second engine that runs the whole sequence explicitly, shift cycle by shift
-cycle, from an unknown initial state, with 64 faults to a word. In each shift
-cycle every flop takes its next state from D, SI and SE at the same time,
-and the ``scan_out`` values are compared with the good unload. This engine
+cycle, from an unknown initial state, with 64 faults to a word. The
+``scan_out`` values are compared with the good unload before the rising
+edge. Then clock gates sample their enables, the rising-edge flops take
+their next state and the DLLx1 latches close. The inputs of the falling-edge
+flops and of the DHLx1 latches are evaluated again with the new state, and
+the falling-edge flops and DHLx1 latches follow. A falling-edge flop whose
+SE is stuck at 0 thus sees the values that the rising-edge flops have just
+taken. Captures are run edge by edge with the latch rules above. This engine
 runs the first 8 patterns for every such fault and the first 256 for those
 still undetected.
 
@@ -90,9 +107,13 @@ Decisions
        would carry from one pattern to the next.
    * - shift check
      - Every SE pin and every clock-gate enable must be 1 with ``scan_en``
-       at 1. A rising-edge flop that feeds a falling-edge flop with no lockup
-       latch between them gives a warning, because silicon would lose a bit
-       in each shift, and is simulated as one stage like every other link.
+       at 1. A rising-edge flop that feeds a falling-edge flop in the same
+       shift pulse (no latch between them, or only a DHLx1) gives a warning,
+       because silicon would lose a bit in each shift. It is simulated as one
+       stage like every other link, and the explicit engine samples the SI of
+       that falling-edge flop before the rising edge to match. A DHLx1 that
+       holds the bit over a rising edge, so that it reaches a rising-edge flop
+       or ``scan_out`` one shift cycle late, is an input error.
    * - physical cells
      - Instances of masters missing from the Liberty files whose names start
        with TAPCELL, FILLER, FILL or DECAP are ignored.

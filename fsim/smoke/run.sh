@@ -68,6 +68,17 @@ else
   failure cross_check "$(tail -5 "$work/stderr")"
 fi
 
+# mixed edges and lockup latches, every fault against the explicit shift
+if run -netlist "$here/edges.v" -top edges -settings "$here/edges.tcl" -patterns 64 -cross_check 1000 -out edges; then
+  if grep -q 'r2 feeds falling-edge flop f2 without a lockup latch' "$work/stderr"; then
+    pass edges
+  else
+    failure edges "no warning for the lost-bit link r2 to f2"
+  fi
+else
+  failure edges "$(tail -5 "$work/stderr")"
+fi
+
 # sampling repeats exactly
 run -netlist gen.v -top top -settings gen.tcl -patterns 256 -faults 500 -fault_seed 3 -out sample1
 run -netlist gen.v -top top -settings gen.tcl -patterns 256 -faults 500 -fault_seed 3 -threads 2 -out sample2
@@ -86,6 +97,8 @@ sed 's/\.SI(q0n)/.SI()/' "$here/tiny.v" >broken.v
 expect_error broken_chain -netlist broken.v -top tiny -settings "$here/tiny.tcl"
 sed 's/module tiny (/module tiny /' "$here/tiny.v" >syntax.v
 expect_error syntax -netlist syntax.v -top tiny -settings "$here/tiny.tcl"
+sed 's/SDFLx1_ASAP7_75t_R f1 /SDFHx1_ASAP7_75t_R f1 /' "$here/edges.v" >late.v
+expect_error late_latch -netlist late.v -top edges -settings "$here/edges.tcl"
 sed 's/r0 ( IN SI ) ( OUT QN ) r1/r1 ( IN SI ) ( OUT QN ) r0/' "$here/tiny.def" >swapped.def
 expect_error scandef -netlist "$here/tiny.v" -top tiny -settings "$here/tiny.tcl" -scandef swapped.def
 

@@ -387,13 +387,21 @@ void Design::trace_clocks() {
     Trace t = trace(net, in.name, 0);
     if (!t.gates.empty())
       fail("latch " + in.name + " is behind a clock gate, which is not supported");
-    latch_clock[(int)(&node - nodes.data())] = {t.port, t.inverted};
+    int n = (int)(&node - nodes.data());
+    latch_clock[n] = {t.port, t.inverted};
+    std::vector<Word> zero(node.in_nets.size(), 0);
+    Latch latch{n, t.port, in.model->transparent_low != (t.inverted != 0)};
+    latch.q_parity = (int)(node.func->eval(zero.data()) & 1);
+    latches.push_back(latch);
   }
+  latch_of_node.assign(nodes.size(), -1);
+  for (size_t l = 0; l < latches.size(); ++l)
+    latch_of_node[latches[l].node] = (int)l;
 
   for (int port : clock_ports) {
     clock_net[ports[port].net] = 1;
     for (int falling = 0; falling <= 1; ++falling) {
-      Event event{port, falling != 0, {}, {}};
+      Event event{port, falling != 0, {}, {}, {}};
       for (size_t f = 0; f < flops.size(); ++f)
         if (flops[f].clock == port && flops[f].falling == (falling != 0))
           event.flops.push_back((int)f);
@@ -401,7 +409,12 @@ void Design::trace_clocks() {
         for (size_t g = 0; g < gates.size(); ++g)
           if (gates[g].clock == port)
             event.gates.push_back((int)g);
-      if (event.flops.empty() && event.gates.empty())
+
+      // a latch closes as its clock leaves the transparent level
+      for (size_t l = 0; l < latches.size(); ++l)
+        if (latches[l].clock == port && latches[l].transparent_low == !falling)
+          event.latches.push_back((int)l);
+      if (event.flops.empty() && event.gates.empty() && event.latches.empty())
         continue;
       int index = (int)events.size();
       for (int f : event.flops)
@@ -417,6 +430,7 @@ void Design::trace_chains() {
   path_chain.assign(num_nets, -1);
   path_link.assign(num_nets, -1);
   path_parity.assign(num_nets, 0);
+  path_index.assign(num_nets, -1);
 
   auto port_bit = [&](const std::string &bus, int i) {
     std::string name = bus + "[" + std::to_string(i) + "]";
@@ -495,8 +509,15 @@ void Design::trace_chains() {
     Link link;
     int since_element = 0;
     std::string last_name = "port " + ports[chain.in_port].name;
-    int last_rising = -1;
-    bool latch_between = false;
+
+    // shift timing of the bit on the path: the source's value at A_t (before the rising edge of shift
+    // cycle t) is its value after cycle t + early, and at B_t (between the edges) after cycle t + late
+    int source = -1, early = 0, late = 0, wanted = 0;
+    std::string source_name = last_name, through;
+    auto late_error = [&](const std::string &receiver) {
+      fail(chain_name + ": the bit of " + source_name + " reaches " + receiver + " one shift cycle late" +
+           through + ", since a latch transparent while its clock is high holds it over the rising edge");
+    };
     for (;;) {
       search(net, found, previous);
       if (found.empty())
@@ -527,6 +548,8 @@ void Design::trace_chains() {
       if (end.load.kind == Load::PORT) {
         if (end.load.index != chain.out_port)
           fail(chain_name + " reaches " + ports[end.load.index].name + " instead of " + ports[chain.out_port].name);
+        if (early != wanted)
+          late_error("port " + ports[chain.out_port].name);
         if (!chain.elements.empty())
           chain.elements.back().inverting ^= since_element;
         chain.links.push_back(link);
@@ -543,11 +566,24 @@ void Design::trace_chains() {
         int latch_parity = (int)(nodes[n].func->eval(v.data()) & 1);
         int port = latch_clock[n].first;
         int inverted = latch_clock[n].second;
+        Latch &latch = latches[latch_of_node[n]];
+        latch.chain = c;
+        latch.link = (int)chain.links.size();
+        latch.index = (int)link.nets.size() - 1;
+        latch.d_net = end.net;
+        latch.source = source;
+        latch.parity = link.parity ^ latch_parity;
+        if (latch.transparent_low) {
+          late = early;
+        } else {
+          early = late - 1;
+        }
+        latch.offset = late;
+        through += (through.empty() ? " through " : ", ") + in.name;
         link.parity ^= latch_parity;
         since_element ^= latch_parity;
         chain.elements.push_back({true, n, port, (bool)(in.model->transparent_low ^ (inverted != 0)), since_element});
         since_element = 0;
-        latch_between = true;
         last_name = "latch " + in.name;
         net = nodes[n].out_net;
         continue;
@@ -577,9 +613,16 @@ void Design::trace_chains() {
           stage = p;
         }
       }
-      if (last_rising == 1 && flop.falling && !latch_between)
-        warnings.push_back(chain_name + ": rising-edge " + last_name + " feeds falling-edge flop " + flop_name(f) +
-                           " without a lockup latch, so silicon loses a bit in each shift; simulated as one stage");
+      if (!flop.falling && early != wanted) {
+        late_error("flop " + flop_name(f));
+      } else if (flop.falling && late != wanted) {
+        if (late != wanted + 1 || early != wanted)
+          late_error("flop " + flop_name(f));
+        flop.si_before_rise = true;
+        warnings.push_back(chain_name + ": rising-edge " + source_name + " feeds falling-edge flop " + flop_name(f) +
+                           (through.empty() ? " without a lockup latch" : through) +
+                           ", so silicon loses a bit in each shift; simulated as one stage");
+      }
 
       // the output that carries the chain on
       int chosen = -1;
@@ -614,8 +657,12 @@ void Design::trace_chains() {
       chain.links.push_back(link);
       link = Link();
       last_name = "flop " + flop_name(f);
-      last_rising = flop.falling ? 0 : 1;
-      latch_between = false;
+      source = flop.position;
+      source_name = last_name;
+      through.clear();
+      early = -1;
+      late = flop.falling ? -1 : 0;
+      wanted = -1;
       net = flop.out_nets[chosen];
     }
 
@@ -633,12 +680,15 @@ void Design::trace_chains() {
       acc ^= chain.links[k].parity;
     }
     for (size_t k = 0; k < chain.links.size(); ++k) {
-      for (auto [pnet, parity] : chain.links[k].nets) {
+      const std::vector<std::pair<int, int>> &link_nets = chain.links[k].nets;
+      for (size_t i = 0; i < link_nets.size(); ++i) {
+        int pnet = link_nets[i].first;
         if (path_chain[pnet] >= 0)
           fail("net " + net_names[pnet] + " is on two scan chains");
         path_chain[pnet] = c;
         path_link[pnet] = (int)k;
-        path_parity[pnet] = chain.links[k].parity ^ parity;
+        path_parity[pnet] = chain.links[k].parity ^ link_nets[i].second;
+        path_index[pnet] = (int)i;
       }
     }
     longest = std::max(longest, (int)n);

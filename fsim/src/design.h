@@ -43,6 +43,21 @@ struct Design {
     int position = -1;
     int si_slot = -1, se_slot = -1, d_slot = -1;
     int scan_output = -1;
+    // SI is sampled before the rising edge of the shift pulse, to keep a lost-bit link one stage
+    bool si_before_rise = false;
+  };
+  struct Latch {
+    int node;
+    int clock;
+    bool transparent_low;
+    int q_parity = 0;
+    int chain = -1, link = -1, index = -1;
+    int d_net = -1;
+    // the bit held at the end of a load: scan output of chain flop `source` (-1 for scan_in)
+    // at load cycle L - 1 + offset, with parity to Q
+    int source = -1;
+    int offset = 0;
+    int parity = 0;
   };
   struct Gate {
     int instance;
@@ -63,6 +78,7 @@ struct Design {
     bool falling;
     std::vector<int> flops;
     std::vector<int> gates;
+    std::vector<int> latches;
   };
   struct Element {
     bool latch;
@@ -95,6 +111,8 @@ struct Design {
   std::vector<Instance> instances;
   std::vector<Node> nodes;
   std::vector<Flop> flops;
+  std::vector<Latch> latches;
+  std::vector<int> latch_of_node;
   std::vector<Gate> gates;
   std::vector<Port> ports;
   std::map<std::string, int> port_index;
@@ -113,7 +131,7 @@ struct Design {
   int scan_enable_port = -1, test_mode_port = -1;
 
   // per net: chain and link that carries it in shift, and parity to the link end
-  std::vector<int> path_chain, path_link, path_parity;
+  std::vector<int> path_chain, path_link, path_parity, path_index;
   std::set<std::pair<int, int>> chain_load_pins;
   std::set<int> chain_ports;
 
@@ -125,6 +143,14 @@ struct Design {
   std::vector<int> scan_in_chain;
 
   void build(const Netlist &netlist, const Library &library, const Settings &settings);
+
+  // a latch is transparent at capture event `event`, or in shift before the rising edge (-1) or
+  // between the rising and the falling edge (-2)
+  bool latch_open(int latch, int event) const {
+    const Latch &l = latches[latch];
+    bool high = event == -2 || (event >= 0 && events[event].clock == l.clock && events[event].falling);
+    return l.transparent_low != high;
+  }
 
   int net_of_port(const std::string &name) const;
   std::string instance_name(int index) const { return instances[index].name; }

@@ -587,6 +587,10 @@ void FaultList::prepare(Fault &fault) const {
       fault.chain = d.path_chain[net];
       fault.link = d.path_link[net];
       fault.link_end = fault.stuck ^ d.path_parity[net];
+      fault.link_index = d.path_index[net];
+      for (auto &pin : fault.node_pins)
+        if (d.latch_of_node[pin.first] >= 0)
+          fault.link_latch = d.latch_of_node[pin.first];
     }
     fault.mode = control && changes_shift(fault) ? Fault::SEQUENTIAL : Fault::PARALLEL;
     return;

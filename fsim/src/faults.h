@@ -46,6 +46,8 @@ struct Fault {
   int chain = -1;
   int link = -1;
   int link_end = 0;
+  int link_index = -1;
+  int link_latch = -1;
 
   bool detected = false;
   int pattern = -1;

@@ -9,6 +9,7 @@
 #include <exception>
 #include <memory>
 #include <mutex>
+#include <stdexcept>
 #include <thread>
 #include <unordered_map>
 
@@ -77,6 +78,7 @@ struct Simulator::GoodWord {
   std::vector<Word> net_v, net_x;
   std::vector<Word> gate_v, gate_x;
   std::vector<Word> pass1, pass0, scan_in;
+  std::vector<Word> latch_v, latch_x;
 };
 
 struct Simulator::Scratch {
@@ -89,6 +91,9 @@ struct Simulator::Scratch {
   std::vector<Word> gv, gx;
   std::vector<uint32_t> gate_stamp, gate_touch;
   std::vector<int> gate_list, touched_gates;
+  std::vector<Word> lv, lx;
+  std::vector<uint32_t> latch_stamp;
+  std::vector<int> latch_list;
   uint32_t event_stamp = 0, fault_stamp = 0;
 
   explicit Scratch(const Design &d) {
@@ -105,6 +110,9 @@ struct Simulator::Scratch {
     gx.assign(d.gates.size(), 0);
     gate_stamp.assign(d.gates.size(), 0);
     gate_touch.assign(d.gates.size(), 0);
+    lv.assign(d.latches.size(), 0);
+    lx.assign(d.latches.size(), 0);
+    latch_stamp.assign(d.latches.size(), 0);
   }
   void next_fault() {
     if (event_stamp > 0xF0000000u || fault_stamp > 0xF0000000u) {
@@ -114,11 +122,13 @@ struct Simulator::Scratch {
       std::fill(candidate_stamp.begin(), candidate_stamp.end(), 0);
       std::fill(gate_stamp.begin(), gate_stamp.end(), 0);
       std::fill(gate_touch.begin(), gate_touch.end(), 0);
+      std::fill(latch_stamp.begin(), latch_stamp.end(), 0);
       event_stamp = fault_stamp = 0;
     }
     ++fault_stamp;
     flop_list.clear();
     gate_list.clear();
+    latch_list.clear();
   }
 };
 
@@ -132,6 +142,8 @@ struct Simulator::SeqScratch {
   std::vector<Word> v, x;
   std::vector<Word> sv, sx, nv, nx;
   std::vector<Word> gv, gx;
+  std::vector<Word> lv, lx;
+  std::vector<Word> si_v, si_x;
   std::vector<Word> force_mask, force_one;
   std::vector<int> forced;
   std::unordered_map<int, std::vector<PinForce>> node_force, flop_force, gate_force;
@@ -146,6 +158,10 @@ struct Simulator::SeqScratch {
     nx = sx;
     gv.assign(d.gates.size(), 0);
     gx.assign(d.gates.size(), 0);
+    lv.assign(d.latches.size(), 0);
+    lx.assign(d.latches.size(), ~Word(0));
+    si_v.assign(d.flops.size(), 0);
+    si_x.assign(d.flops.size(), 0);
     force_mask.assign(d.num_nets, 0);
     force_one.assign(d.num_nets, 0);
   }
@@ -167,6 +183,10 @@ Simulator::Simulator(const Design &design, const SimOptions &options) : design_(
       total ^= link.parity;
     total_parity_.push_back(total);
   }
+  for (const Design::Latch &latch : design.latches)
+    if (!latch.transparent_low && latch.source >= 0 && length_ - 1 + latch.offset < latch.source)
+      throw std::runtime_error("latch " + design.instance_name(design.nodes[latch.node].instance) +
+                               " would hold a bit from before the load");
 
   // nets that decide the abstract shift
   std::vector<int> roots;
@@ -200,6 +220,8 @@ Simulator::Simulator(const Design &design, const SimOptions &options) : design_(
     for (int g : design.events[e].gates)
       for (int net : design.gates[g].enable_nets)
         push(net);
+    for (int l : design.events[e].latches)
+      push(design.nodes[design.latches[l].node].out_net);
     while (!stack.empty()) {
       int net = stack.back();
       stack.pop_back();
@@ -245,6 +267,8 @@ void Simulator::compute_good(int word, GoodWord &good, std::string *error) const
   good.net_x.resize((size_t)events * nets);
   good.gate_v.assign(d.gates.size(), 0);
   good.gate_x.assign(d.gates.size(), 0);
+  good.latch_v.assign(d.latches.size(), 0);
+  good.latch_x.assign(d.latches.size(), 0);
 
   // loaded state, scan_in during capture, and pass-through bits of each unload
   for (int b = 0; b < lanes; ++b) {
@@ -260,6 +284,17 @@ void Simulator::compute_good(int word, GoodWord &good, std::string *error) const
       }
       if (phase((int)c, prpg_[(p + 1) * L]))
         good.scan_in[c] |= bit;
+
+      // a latch open while its clock is high closed on the last falling shift edge
+      for (size_t l = 0; l < d.latches.size(); ++l) {
+        const Design::Latch &latch = d.latches[l];
+        if (latch.chain != (int)c || latch.transparent_low)
+          continue;
+        size_t cycle = (size_t)((long long)(p * L) + L - 1 + latch.offset - (latch.source >= 0 ? latch.source : 0));
+        int value = phase((int)c, prpg_[cycle]) ^ (latch.source >= 0 ? chain.prefix[latch.source] : 0) ^ latch.parity;
+        if (value)
+          good.latch_v[l] |= bit;
+      }
       for (int t = n; t < L; ++t) {
         if (phase((int)c, prpg_[(p + 1) * L + t - n]) ^ total_parity_[c])
           good.pass1[c] |= bit;
@@ -270,6 +305,10 @@ void Simulator::compute_good(int word, GoodWord &good, std::string *error) const
   }
 
   std::vector<Word> state_v = good.load, state_x(flops, 0);
+  std::vector<Word> held_v = good.latch_v, held_x(d.latches.size(), 0);
+  for (size_t l = 0; l < d.latches.size(); ++l)
+    if (d.latches[l].transparent_low)
+      held_x[l] = ~Word(0);
   Word in_v[Func::kMaxInputs], in_x[Func::kMaxInputs];
   for (int e = 0; e < events; ++e) {
     Word *V = &good.net_v[(size_t)e * nets];
@@ -303,12 +342,26 @@ void Simulator::compute_good(int word, GoodWord &good, std::string *error) const
         if (flop.out_nets[o] >= 0)
           flop.model->state_funcs[o].eval3(&state_v[f], &state_x[f], V[flop.out_nets[o]], X[flop.out_nets[o]]);
     }
-    for (const Design::Node &node : d.nodes) {
+    for (size_t k = 0; k < d.nodes.size(); ++k) {
+      const Design::Node &node = d.nodes[k];
+      if (node.latch) {
+        int l = d.latch_of_node[k];
+        if (!d.latch_open(l, e)) {
+          V[node.out_net] = held_v[l];
+          X[node.out_net] = held_x[l];
+          continue;
+        }
+      }
       for (size_t s = 0; s < node.in_nets.size(); ++s) {
         in_v[s] = V[node.in_nets[s]];
         in_x[s] = X[node.in_nets[s]];
       }
       eval_func(*node.func, in_v, in_x, V[node.out_net], X[node.out_net]);
+    }
+    for (int l : d.events[e].latches) {
+      int net = d.nodes[d.latches[l].node].out_net;
+      held_v[l] = V[net];
+      held_x[l] = X[net];
     }
     for (int g : d.events[e].gates) {
       Word one = 0, zero = ~Word(0);
@@ -451,6 +504,15 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
     s.sx[f] = x;
   };
 
+  auto record_latch = [&](int l, Word v, Word x) {
+    if (s.latch_stamp[l] != s.fault_stamp) {
+      s.latch_stamp[l] = s.fault_stamp;
+      s.latch_list.push_back(l);
+    }
+    s.lv[l] = v;
+    s.lx[l] = x;
+  };
+
   // a stuck scan path loads constants beyond the fault and unloads a constant for everything before it
   const Design::Chain *chain = fault.chain >= 0 ? &d.chains[fault.chain] : nullptr;
   int blocked_below = -1;
@@ -471,6 +533,23 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
       Word v = all(value ^ out_parity_[f]);
       if ((v ^ good.load[f]) & live)
         record_state(f, v, 0);
+    }
+
+    // latches that hold a bit over the capture hold the constant too where the fault is ahead of them
+    for (size_t l = 0; l < d.latches.size(); ++l) {
+      const Design::Latch &latch = d.latches[l];
+      if (latch.chain != fault.chain || latch.transparent_low || latch.link < fault.link)
+        continue;
+      if (latch.link == fault.link && latch.index < fault.link_index)
+        continue;
+      if (latch.link == fault.link && latch.index == fault.link_index && fault.forced_net < 0 && fault.link_latch != (int)l)
+        continue;
+      int at_end = fault.link_end;
+      for (int k = fault.link + 1; k <= latch.link; ++k)
+        at_end ^= chain->links[k].parity;
+      Word v = all(at_end ^ d.path_parity[latch.d_net] ^ latch.q_parity);
+      if (((v ^ good.latch_v[l]) | good.latch_x[l]) & live)
+        record_latch((int)l, v, 0);
     }
   }
 
@@ -533,6 +612,11 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
           set_net(net, v, x);
       }
     }
+    for (int l : s.latch_list) {
+      int net = d.nodes[d.latches[l].node].out_net;
+      if (net != fault.forced_net && !d.latch_open(l, (int)e) && (((s.lv[l] ^ GV[net]) | (s.lx[l] ^ GX[net])) & live))
+        set_net(net, s.lv[l], s.lx[l]);
+    }
     for (auto &pin : fault.flop_pins)
       if (d.flops[pin.first].event == (int)e)
         candidate(pin.first);
@@ -548,7 +632,7 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
       for (size_t i = 0; i < list.size(); ++i) {
         int k = list[i];
         const Design::Node &node = d.nodes[k];
-        if (node.out_net == fault.forced_net)
+        if (node.out_net == fault.forced_net || (node.latch && !d.latch_open(d.latch_of_node[k], (int)e)))
           continue;
         Word unknown = 0;
         for (size_t slot = 0; slot < node.in_nets.size(); ++slot) {
@@ -588,6 +672,15 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
         x = GX[net];
       }
     };
+
+    // latches closing at this edge keep the value they pass
+    for (int l : d.events[e].latches) {
+      int net = d.nodes[d.latches[l].node].out_net;
+      Word v, x;
+      value(net, v, x);
+      if (s.latch_stamp[l] == s.fault_stamp || (((v ^ GV[net]) | (x ^ GX[net])) & live))
+        record_latch(l, v, x);
+    }
 
     // clock gates sampled at this edge
     for (int g : s.touched_gates) {
@@ -713,7 +806,11 @@ void Simulator::run_sequential(const std::vector<Fault *> &group, int pattern_li
   }
 
   // flops whose SE may drop in shift need their D logic evaluated every shift cycle
-  std::vector<char> reach(d.num_nets, 0);
+  std::vector<char> reach(d.num_nets, 0), whole(d.flops.size(), 0);
+  for (const Fault *fault : group)
+    for (auto &pin : fault->flop_pins)
+      if (pin.second == d.flops[pin.first].se_slot)
+        whole[pin.first] = 1;
   std::vector<int> stack = sites;
   for (int net : sites)
     reach[net] = 1;
@@ -728,44 +825,87 @@ void Simulator::run_sequential(const std::vector<Fault *> &group, int pattern_li
           stack.push_back(out);
         }
       } else if (load.kind == Design::Load::FLOP && load.slot == d.flops[load.index].se_slot) {
-        for (int in : d.flops[load.index].in_nets)
-          roots.push_back(in);
+        whole[load.index] = 1;
       }
     }
   }
-  s.mark.assign(d.nodes.size(), 0);
-  std::vector<char> seen(d.num_nets, 0);
-  stack = roots;
-  for (int net : roots)
-    seen[net] = 1;
-  while (!stack.empty()) {
-    int net = stack.back();
-    stack.pop_back();
-    if (d.driver[net] != Design::NODE)
+  for (size_t f = 0; f < d.flops.size(); ++f)
+    if (whole[f])
+      for (int in : d.flops[f].in_nets)
+        roots.push_back(in);
+
+  // the falling edge of a shift pulse sees the rising-edge flops' new state, so the inputs of the
+  // falling-edge flops and of the latches closing then are evaluated again
+  std::vector<int> fall_roots;
+  bool any_fall = false;
+  for (size_t f = 0; f < d.flops.size(); ++f) {
+    const Design::Flop &flop = d.flops[f];
+    if (!flop.falling)
       continue;
-    int k = d.driver_index[net];
-    s.mark[k] = 1;
-    for (int in : d.nodes[k].in_nets)
-      if (!seen[in]) {
-        seen[in] = 1;
-        stack.push_back(in);
-      }
+    any_fall = true;
+    if (whole[f]) {
+      fall_roots.insert(fall_roots.end(), flop.in_nets.begin(), flop.in_nets.end());
+    } else {
+      fall_roots.push_back(flop.in_nets[flop.si_slot]);
+      fall_roots.push_back(flop.in_nets[flop.se_slot]);
+    }
   }
-  std::vector<int> shift_nodes;
-  for (size_t k = 0; k < d.nodes.size(); ++k)
-    if (s.mark[k])
-      shift_nodes.push_back((int)k);
+  for (const Design::Latch &latch : d.latches)
+    if (!latch.transparent_low) {
+      any_fall = true;
+      fall_roots.push_back(d.nodes[latch.node].out_net);
+    }
+  auto cone = [&](const std::vector<int> &from) {
+    std::fill(s.mark.begin(), s.mark.end(), 0);
+    std::vector<char> seen(d.num_nets, 0);
+    std::vector<int> pending = from;
+    for (int net : from)
+      seen[net] = 1;
+    while (!pending.empty()) {
+      int net = pending.back();
+      pending.pop_back();
+      if (d.driver[net] != Design::NODE)
+        continue;
+      int k = d.driver_index[net];
+      s.mark[k] = 1;
+      for (int in : d.nodes[k].in_nets)
+        if (!seen[in]) {
+          seen[in] = 1;
+          pending.push_back(in);
+        }
+    }
+    std::vector<int> list;
+    for (size_t k = 0; k < d.nodes.size(); ++k)
+      if (s.mark[k])
+        list.push_back((int)k);
+    return list;
+  };
+  s.mark.assign(d.nodes.size(), 0);
+  std::vector<int> shift_nodes = cone(roots);
+  std::vector<int> fall_nodes = cone(fall_roots);
 
   std::fill(s.v.begin(), s.v.end(), 0);
   std::fill(s.x.begin(), s.x.end(), ~Word(0));
   std::fill(s.sv.begin(), s.sv.end(), 0);
   std::fill(s.sx.begin(), s.sx.end(), ~Word(0));
+  std::fill(s.lv.begin(), s.lv.end(), 0);
+  std::fill(s.lx.begin(), s.lx.end(), ~Word(0));
 
   auto force = [&](int net) {
     Word m = s.force_mask[net];
     if (m) {
       s.v[net] = (s.v[net] & ~m) | s.force_one[net];
       s.x[net] &= ~m;
+    }
+  };
+  auto flop_outputs = [&](int f) {
+    const Design::Flop &flop = d.flops[f];
+    for (size_t o = 0; o < flop.out_nets.size(); ++o) {
+      int net = flop.out_nets[o];
+      if (net < 0)
+        continue;
+      flop.model->state_funcs[o].eval3(&s.sv[f], &s.sx[f], s.v[net], s.x[net]);
+      force(net);
     }
   };
   auto sources = [&](bool shift, size_t pattern, int t) {
@@ -792,21 +932,22 @@ void Simulator::run_sequential(const std::vector<Fault *> &group, int pattern_li
       s.x[net] = ~Word(0);
       force(net);
     }
-    for (size_t f = 0; f < d.flops.size(); ++f) {
-      const Design::Flop &flop = d.flops[f];
-      for (size_t o = 0; o < flop.out_nets.size(); ++o) {
-        int net = flop.out_nets[o];
-        if (net < 0)
-          continue;
-        flop.model->state_funcs[o].eval3(&s.sv[f], &s.sx[f], s.v[net], s.x[net]);
-        force(net);
-      }
-    }
+    for (size_t f = 0; f < d.flops.size(); ++f)
+      flop_outputs((int)f);
   };
   Word in_v[Func::kMaxInputs], in_x[Func::kMaxInputs];
-  auto evaluate = [&](const std::vector<int> &list) {
+  auto evaluate = [&](const std::vector<int> &list, int when) {
     for (int k : list) {
       const Design::Node &node = d.nodes[k];
+      if (node.latch) {
+        int l = d.latch_of_node[k];
+        if (!d.latch_open(l, when)) {
+          s.v[node.out_net] = s.lv[l];
+          s.x[node.out_net] = s.lx[l];
+          force(node.out_net);
+          continue;
+        }
+      }
       for (size_t slot = 0; slot < node.in_nets.size(); ++slot) {
         in_v[slot] = s.v[node.in_nets[slot]];
         in_x[slot] = s.x[node.in_nets[slot]];
@@ -822,6 +963,11 @@ void Simulator::run_sequential(const std::vector<Fault *> &group, int pattern_li
       eval_func(*node.func, in_v, in_x, s.v[node.out_net], s.x[node.out_net]);
       force(node.out_net);
     }
+  };
+  auto close_latch = [&](int l) {
+    int net = d.nodes[d.latches[l].node].out_net;
+    s.lv[l] = s.v[net];
+    s.lx[l] = s.x[net];
   };
   auto sample_gate = [&](int g) {
     const Design::Gate &gate = d.gates[g];
@@ -841,11 +987,15 @@ void Simulator::run_sequential(const std::vector<Fault *> &group, int pattern_li
     s.gv[g] = one;
     s.gx[g] = ~(one | zero);
   };
-  auto next_state = [&](int f, Word &out_v, Word &out_x) {
+  auto next_state = [&](int f, bool early_si, Word &out_v, Word &out_x) {
     const Design::Flop &flop = d.flops[f];
     for (size_t slot = 0; slot < flop.in_nets.size(); ++slot) {
       in_v[slot] = s.v[flop.in_nets[slot]];
       in_x[slot] = s.x[flop.in_nets[slot]];
+    }
+    if (early_si) {
+      in_v[flop.si_slot] = s.si_v[f];
+      in_x[flop.si_slot] = s.si_x[f];
     }
     auto it = s.flop_force.find(f);
     if (it != s.flop_force.end())
@@ -864,10 +1014,16 @@ void Simulator::run_sequential(const std::vector<Fault *> &group, int pattern_li
     mux3(en_v, en_x, next_v, next_x, s.sv[f], s.sx[f], out_v, out_x);
   };
 
+  std::vector<int> rising, falling, early_si;
+  for (size_t f = 0; f < d.flops.size(); ++f) {
+    (d.flops[f].falling ? falling : rising).push_back((int)f);
+    if (d.flops[f].si_before_rise)
+      early_si.push_back((int)f);
+  }
   for (int pattern = 0; pattern <= pattern_limit; ++pattern) {
     for (int t = 0; t < L; ++t) {
       sources(true, pattern, t);
-      evaluate(shift_nodes);
+      evaluate(shift_nodes, -1);
       if (pattern >= 1) {
         for (size_t c = 0; c < d.chains.size(); ++c) {
           int net = d.ports[d.chains[c].out_port].net;
@@ -887,23 +1043,52 @@ void Simulator::run_sequential(const std::vector<Fault *> &group, int pattern_li
       }
       if (pattern == pattern_limit && t == L - 1)
         break;
+
+      // rising edge of every clock
       for (size_t g = 0; g < d.gates.size(); ++g)
         sample_gate((int)g);
-      for (size_t f = 0; f < d.flops.size(); ++f)
-        next_state((int)f, s.nv[f], s.nx[f]);
-      s.sv.swap(s.nv);
-      s.sx.swap(s.nx);
+      for (int f : early_si) {
+        s.si_v[f] = s.v[d.flops[f].in_nets[d.flops[f].si_slot]];
+        s.si_x[f] = s.x[d.flops[f].in_nets[d.flops[f].si_slot]];
+      }
+      for (int f : rising)
+        next_state(f, false, s.nv[f], s.nx[f]);
+      for (size_t l = 0; l < d.latches.size(); ++l)
+        if (d.latches[l].transparent_low)
+          close_latch((int)l);
+      for (int f : rising) {
+        s.sv[f] = s.nv[f];
+        s.sx[f] = s.nx[f];
+      }
+
+      // falling edge
+      if (!any_fall)
+        continue;
+      for (int f : rising)
+        flop_outputs(f);
+      evaluate(fall_nodes, -2);
+      for (int f : falling)
+        next_state(f, d.flops[f].si_before_rise, s.nv[f], s.nx[f]);
+      for (size_t l = 0; l < d.latches.size(); ++l)
+        if (!d.latches[l].transparent_low)
+          close_latch((int)l);
+      for (int f : falling) {
+        s.sv[f] = s.nv[f];
+        s.sx[f] = s.nx[f];
+      }
     }
     if (pattern == pattern_limit)
       break;
     for (size_t e = 0; e < d.events.size(); ++e) {
       const Design::Event &event = d.events[e];
       sources(false, pattern, 0);
-      evaluate(event_nodes_[e]);
+      evaluate(event_nodes_[e], (int)e);
       for (int g : event.gates)
         sample_gate(g);
       for (int f : event.flops)
-        next_state(f, s.nv[f], s.nx[f]);
+        next_state(f, false, s.nv[f], s.nx[f]);
+      for (int l : event.latches)
+        close_latch(l);
       for (int f : event.flops) {
         s.sv[f] = s.nv[f];
         s.sx[f] = s.nx[f];

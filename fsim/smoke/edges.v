@@ -1,0 +1,25 @@
+module edges (clkA, clkB, scan_en, test_mode, scan_in, scan_out);
+  input clkA, clkB, scan_en, test_mode;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  wire f0n, l0, f1n, l1, r0n, r2n, f2n, l2, r3n;
+  wire d_f0, d_f1, d_r0, d_r1, d_f2, d_r2, d_r3;
+  SDFLx1_ASAP7_75t_R f0 (.CLK(clkA), .D(d_f0), .SE(scan_en), .SI(scan_in[0]), .QN(f0n));
+  DHLx1_ASAP7_75t_R lk0 (.CLK(clkA), .D(f0n), .Q(l0));
+  SDFLx1_ASAP7_75t_R f1 (.CLK(clkB), .D(d_f1), .SE(scan_en), .SI(l0), .QN(f1n));
+  DLLx1_ASAP7_75t_R lk1 (.CLK(clkB), .D(f1n), .Q(l1));
+  SDFHx1_ASAP7_75t_R r0 (.CLK(clkA), .D(d_r0), .SE(scan_en), .SI(l1), .QN(r0n));
+  SDFHx1_ASAP7_75t_R r1 (.CLK(clkA), .D(d_r1), .SE(scan_en), .SI(r0n), .QN(scan_out[0]));
+  SDFHx1_ASAP7_75t_R r2 (.CLK(clkA), .D(d_r2), .SE(scan_en), .SI(scan_in[1]), .QN(r2n));
+  SDFLx1_ASAP7_75t_R f2 (.CLK(clkA), .D(d_f2), .SE(scan_en), .SI(r2n), .QN(f2n));
+  DLLx1_ASAP7_75t_R lk2 (.CLK(clkA), .D(f2n), .Q(l2));
+  SDFHx1_ASAP7_75t_R r3 (.CLK(clkB), .D(d_r3), .SE(scan_en), .SI(l2), .QN(r3n));
+  DLLx1_ASAP7_75t_R lk3 (.CLK(clkB), .D(r3n), .Q(scan_out[1]));
+  XOR2xp5_ASAP7_75t_R g0 (.A(scan_out[0]), .B(f2n), .Y(d_f0));
+  NAND2xp33_ASAP7_75t_R g1 (.A(r0n), .B(r2n), .Y(d_f1));
+  NOR2xp33_ASAP7_75t_R g2 (.A(f0n), .B(f1n), .Y(d_r0));
+  AND2x2_ASAP7_75t_R g3 (.A(r3n), .B(f1n), .Y(d_r1));
+  INVx1_ASAP7_75t_R g4 (.A(scan_out[0]), .Y(d_f2));
+  OR2x2_ASAP7_75t_R g5 (.A(f0n), .B(r3n), .Y(d_r2));
+  XNOR2xp5_ASAP7_75t_R g6 (.A(f2n), .B(r0n), .Y(d_r3));
+endmodule
