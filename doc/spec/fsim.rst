@@ -129,10 +129,22 @@ Decisions
      - ``tied`` is constant with tie cells alone. ``held`` and ``macro`` are
        constant only with the held inputs (``scan_en`` at 0), and ``macro``
        applies where the net is in the fan-out of a macro output.
+   * - unknown-only faults
+     - A fault whose only effect is to let unknown read data through the
+       test-mode gating (the ``test_mode`` input of a blocking gate stuck at
+       its passing value, for example) is ``macro`` and is not simulated. The
+       fault's constant is followed through every gate whose faulty output
+       is constant for all values of its free inputs, up to 16 levels and
+       512 nets at a level. Where that limit or a gate of more than 12 free
+       inputs ends the analysis, the fault is simulated, and it is ``macro``
+       if it stays undetected and some flop captured an unknown because of
+       it.
    * - blocked
-     - Includes faults whose every effect is an unknown value from macro
-       read data, such as the ``test_mode`` input of a gate that blocks read
-       data. These are not simulated.
+     - A fault that can change no known value and lets no unknown through,
+       such as a read-data input of a blocking gate, is ``blocked`` and is
+       not simulated. A simulated fault that stays undetected is
+       ``resistant`` where the held inputs leave a sensitised path from its
+       site to a flop, else ``blocked``.
    * - scan class
      - Applies to faults on the chain data path and in the fan-in of SE pins,
        detected or not. ``clock`` takes precedence.

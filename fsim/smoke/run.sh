@@ -79,6 +79,16 @@ else
   failure edges "$(tail -5 "$work/stderr")"
 fi
 
+# classes of faults around the test-mode gating of macro read data
+"$fsim" -liberty $libs "$lib/fakeram7_64x21.lib" -netlist "$root/tests/cases/fsim/classes.v" -top classes \
+  -settings "$root/tests/cases/fsim/classes.tcl" -patterns 64 -out classes >"$work/stdout" 2>"$work/stderr"
+classes=$(awk -F'\t' '$2 ~ /^u_(tm|gate0|held)$/ && $6 == "UD" {printf "%s/%s/%s=%s ", $2, $3, $4, $5}' classes/faults.tsv)
+if [ "$classes" = "u_held/Y/0=held u_held/B/1=blocked u_tm/Y/0=held u_tm/Y/1=macro u_gate0/Y/0=macro u_gate0/A/1=blocked u_gate0/B/1=macro " ]; then
+  pass macro_classes
+else
+  failure macro_classes "got $classes"
+fi
+
 # sampling repeats exactly
 run -netlist gen.v -top top -settings gen.tcl -patterns 256 -faults 500 -fault_seed 3 -out sample1
 run -netlist gen.v -top top -settings gen.tcl -patterns 256 -faults 500 -fault_seed 3 -threads 2 -out sample2

@@ -303,9 +303,11 @@ bool FaultList::changes_shift(const Fault &fault) const {
 
 // Enumerates the free inputs of a node, with held constants fixed and always-unknown inputs unknown.
 // With slot >= 0 the input at slot is stuck at forced; the result tells whether the faulty output can
-// ever differ from the good one with both known. constant_output returns 0 or 1 when the faulty output
-// is that constant for every assignment, -2 when it is always unknown, else -1.
-bool FaultList::known_difference(const Design::Node &node, int slot, int forced, int &constant_output) const {
+// ever differ from the good one with both known, and leak whether the faulty output can be unknown
+// where the good one is known. constant_output returns 0 or 1 when the faulty output is that constant
+// for every assignment, -2 when it is always unknown, else -1.
+bool FaultList::known_difference(const Design::Node &node, int slot, int forced, int &constant_output, bool *leak,
+                                 bool *undecided) const {
   const Func &f = *node.func;
   int count = (int)node.in_nets.size();
   std::vector<int> free_slots;
@@ -327,6 +329,8 @@ bool FaultList::known_difference(const Design::Node &node, int slot, int forced,
   }
   if (free_slots.size() > 12) {
     constant_output = -1;
+    if (undecided)
+      *undecided = true;
     return true;
   }
   bool known_diff = false;
@@ -345,6 +349,8 @@ bool FaultList::known_difference(const Design::Node &node, int slot, int forced,
       x[slot] = saved_x;
       if (!(good_x & 1) && !(bad_x & 1) && ((good_v ^ bad_v) & 1))
         known_diff = true;
+      if (leak && !(good_x & 1) && (bad_x & 1))
+        *leak = true;
       if (!(good_x & 1) && (unknown_[node.in_nets[slot]] & lane_bit(HELD)) && !always_unknown_[node.in_nets[slot]]) {
         // the stuck input itself varies, so try its good value both ways
         v[slot] = all_lanes(!forced);
@@ -353,6 +359,8 @@ bool FaultList::known_difference(const Design::Node &node, int slot, int forced,
         v[slot] = saved_v;
         if (!(other_x & 1) && !(bad_x & 1) && ((other_v ^ bad_v) & 1))
           known_diff = true;
+        if (leak && !(other_x & 1) && (bad_x & 1))
+          *leak = true;
       }
     } else {
       f.eval3(v, x, bad_v, bad_x);
@@ -364,48 +372,57 @@ bool FaultList::known_difference(const Design::Node &node, int slot, int forced,
   return known_diff;
 }
 
-// a fault whose every effect is an unknown value can never be detected
-bool FaultList::unknown_only(const Fault &fault) const {
+// whether a fault can only ever turn known values unknown (the macro data it lets through), has no
+// effect at all, or may change a known value
+FaultList::Effect FaultList::effect_of(const Fault &fault) const {
   const Design &d = *design_;
   const Site &site = sites[fault.site];
+  bool leak = false, undecided = false;
   if (!site.output) {
     if (site.instance < 0)
-      return false;
+      return EFFECT_KNOWN;
     const Design::Instance &in = d.instances[site.instance];
     if (in.flop >= 0 || in.gate >= 0 || in.nodes.empty())
-      return false;
+      return EFFECT_KNOWN;
     int slot = in.model->input_slot[site.pin];
     for (int k : in.nodes) {
       int constant_output;
-      if (known_difference(d.nodes[k], slot, fault.stuck, constant_output))
-        return false;
+      if (known_difference(d.nodes[k], slot, fault.stuck, constant_output, &leak, &undecided))
+        return undecided ? EFFECT_UNDECIDED : EFFECT_KNOWN;
     }
-    return true;
+    return leak ? EFFECT_UNKNOWN : EFFECT_NONE;
   }
-  // a forced net: follow single-valued consequences a few levels
+
+  // a forced net: follow single-valued consequences through the fan-out
   std::vector<std::pair<int, int>> frontier{{site.net, fault.stuck}};
-  for (int depth = 0; depth < 6 && !frontier.empty(); ++depth) {
+  for (int depth = 0; depth < 16 && !frontier.empty(); ++depth) {
     std::vector<std::pair<int, int>> next;
     for (auto [net, forced] : frontier) {
       for (const Design::Load &load : d.loads[net]) {
         if (load.kind == Design::Load::FLOP || load.kind == Design::Load::GATE || load.kind == Design::Load::PORT)
-          return false;
+          return EFFECT_KNOWN;
         if (load.kind != Design::Load::NODE)
           continue;
         const Design::Node &node = d.nodes[load.index];
         int constant_output;
-        if (!known_difference(node, load.slot, forced, constant_output))
+        if (!known_difference(node, load.slot, forced, constant_output, &leak, &undecided))
           continue;
+        if (undecided)
+          return EFFECT_UNDECIDED;
         if (constant_output < 0)
-          return false;
+          return EFFECT_KNOWN;
         next.push_back({node.out_net, constant_output});
       }
     }
+    std::sort(next.begin(), next.end());
+    next.erase(std::unique(next.begin(), next.end()), next.end());
     frontier.swap(next);
-    if (next.size() > 64)
-      return false;
+    if (frontier.size() > 512)
+      return EFFECT_UNDECIDED;
   }
-  return frontier.empty();
+  if (!frontier.empty())
+    return EFFECT_UNDECIDED;
+  return leak ? EFFECT_UNKNOWN : EFFECT_NONE;
 }
 
 void FaultList::build(const Design &design) {
@@ -611,6 +628,12 @@ void FaultList::prepare(Fault &fault) const {
     fault.mode = Fault::SKIP;
     return;
   }
+  Effect effect = effect_of(fault);
+  if (effect == EFFECT_UNKNOWN) {
+    fault.known_class = CLASS_MACRO;
+    fault.mode = Fault::SKIP;
+    return;
+  }
   bool structural, observable, macro_reach;
   site_observation(site, structural, observable, macro_reach);
   if (!structural) {
@@ -618,11 +641,12 @@ void FaultList::prepare(Fault &fault) const {
     fault.mode = Fault::SKIP;
     return;
   }
-  if (unknown_only(fault)) {
+  if (effect == EFFECT_NONE) {
     fault.known_class = CLASS_BLOCKED;
     fault.mode = Fault::SKIP;
     return;
   }
+  fault.undecided = effect == EFFECT_UNDECIDED;
   fault.mode = Fault::PARALLEL;
 }
 
@@ -640,6 +664,9 @@ void FaultList::finish(Fault &fault) const {
   } else {
     bool structural, observable, macro_reach;
     site_observation(sites[fault.site], structural, observable, macro_reach);
-    fault.final_class = observable ? CLASS_RESISTANT : CLASS_BLOCKED;
+    if (fault.undecided && fault.unknown_effect)
+      fault.final_class = CLASS_MACRO;
+    else
+      fault.final_class = observable ? CLASS_RESISTANT : CLASS_BLOCKED;
   }
 }

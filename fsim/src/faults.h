@@ -51,6 +51,9 @@ struct Fault {
 
   bool detected = false;
   int pattern = -1;
+  // set where the static effect analysis gave up, and where simulation captured an unknown
+  bool undecided = false;
+  bool unknown_effect = false;
   int final_class = CLASS_NONE;
 };
 
@@ -76,6 +79,8 @@ private:
   bool flop_captures(int flop) const;
   void site_observation(const Site &site, bool &structural, bool &observable, bool &macro_reach) const;
   bool changes_shift(const Fault &fault) const;
-  bool unknown_only(const Fault &fault) const;
-  bool known_difference(const Design::Node &node, int slot, int forced, int &constant_output) const;
+  enum Effect { EFFECT_KNOWN, EFFECT_NONE, EFFECT_UNKNOWN, EFFECT_UNDECIDED };
+  Effect effect_of(const Fault &fault) const;
+  bool known_difference(const Design::Node &node, int slot, int forced, int &constant_output,
+                        bool *leak = nullptr, bool *undecided = nullptr) const;
 };

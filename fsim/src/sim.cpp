@@ -94,6 +94,7 @@ struct Simulator::Scratch {
   std::vector<Word> lv, lx;
   std::vector<uint32_t> latch_stamp;
   std::vector<int> latch_list;
+  Word unknown_seen = 0;
   uint32_t event_stamp = 0, fault_stamp = 0;
 
   explicit Scratch(const Design &d) {
@@ -129,6 +130,7 @@ struct Simulator::Scratch {
     flop_list.clear();
     gate_list.clear();
     latch_list.clear();
+    unknown_seen = 0;
   }
 };
 
@@ -741,6 +743,7 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
       Word new_v, new_x;
       mux3(en_v, en_x, next_v, next_x, old_v, old_x, new_v, new_x);
       Word differ = ((new_v ^ good.cap_v[f]) | new_x) & live;
+      s.unknown_seen |= new_x & live;
       if (differ || has)
         record_state(f, new_v, new_x);
       if (!(flop.chain == fault.chain && flop.position < blocked_below))
@@ -1121,6 +1124,8 @@ void Simulator::simulate(const std::vector<Fault *> &parallel, const std::vector
       parallel_for(threads, (int)active.size(), chunk, [&](int index, int thread) {
         Fault *fault = active[index];
         Word detect = simulate_fault(*fault, good, scratch[thread]);
+        if (scratch[thread].unknown_seen)
+          fault->unknown_effect = true;
         if (detect) {
           fault->detected = true;
           fault->pattern = good.word * 64 + ctz64(detect);
