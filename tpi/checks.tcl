@@ -329,6 +329,8 @@ proc tpi::checks::read_scandef {path} {
 proc tpi::checks::check_scandef {settings block} {
   set path [dict get $settings scandef]
   set chains [read_scandef $path]
+
+  # every element and pin exists before any chain is traced
   foreach {name chain} $chains {
     foreach element [dict get $chain elements] {
       set inst [$block findInst [dict get $element inst]]
@@ -342,19 +344,21 @@ proc tpi::checks::check_scandef {settings block} {
         }
       }
     }
+  }
 
-    # walk back from each element's scan input to the previous element
+  # each element's scan input comes from the chain's start or another element
+  foreach {name chain} $chains {
     set members {}
     foreach element [dict get $chain elements] { dict set members [dict get $element inst] 1 }
     set start [dict get $chain start]
-    if {[lindex $start 0] ne "PIN" && $start ne ""} { dict set members [lindex $start 0] 1 }
+    if {[llength $start]} { dict set members [lindex $start 1 end] 1 }
+    if {[llength $start] && [lindex $start 0] ne "PIN"} { dict set members [lindex $start 0] 1 }
     foreach element [dict get $chain elements] {
       set inst [dict get $element inst]
       if {![dict exists $element in]} { continue }
-      set source [scan_source $block $inst [dict get $element in]]
-      set source_name [lindex $source 0]
-      if {$source_name eq "" || (![dict exists $members $source_name] && "PIN $source_name" ne $start && [lindex $start 0] ne $source_name)} {
-        tpi::input_error "scandef: chain '$name' element '$inst' is driven from '[join $source /]', which is not in the chain"
+      set source [lindex [scan_source $block $inst [dict get $element in]] 0]
+      if {$source eq "" || ![dict exists $members $source]} {
+        tpi::input_error "scandef: chain '$name' element '$inst' is driven from '$source', which is not in the chain"
       }
     }
   }

@@ -320,10 +320,9 @@ proc tpi::liberty::flop_info {master info sequential} {
       tpi::input_error "liberty: master '$master' ff group has no $key"
     }
   }
+  # a flop with an asynchronous clear or preset has no scan equivalent here
   foreach key {clear preset} {
-    if {[dict exists $sequential $key]} {
-      tpi::input_error "liberty: flop master '$master' has an asynchronous $key, which is not supported"
-    }
+    if {[dict exists $sequential $key]} { dict set info asynchronous $key }
   }
   set clocked [string map {" " ""} [dict get $sequential clocked_on]]
   set inputs [dict get $info inputs]
@@ -335,6 +334,16 @@ proc tpi::liberty::flop_info {master info sequential} {
   }
   dict set info kind flop
   set data_inputs [lsearch -all -inline -exact -not $inputs $clock]
+  if {[dict exists $info asynchronous]} {
+    foreach key {clear preset} {
+      if {![dict exists $sequential $key]} { continue }
+      regexp {[A-Za-z_]\w*} [dict get $sequential $key] pin
+      set data_inputs [lsearch -all -inline -exact -not $data_inputs $pin]
+    }
+    dict set info data [lindex $data_inputs 0]
+    dict set info q [lindex [dict get $info outputs] 0]
+    return $info
+  }
   if {[catch {parse_function [dict get $sequential next_state] $data_inputs} next]} {
     tpi::input_error "liberty: cannot parse next_state of master '$master': $next"
   }
@@ -446,7 +455,7 @@ proc tpi::liberty::drive {master} {
 proc tpi::liberty::scan_equivalent {master} {
   variable cells
   set info [cell_info $master]
-  if {[dict get $info kind] ne "flop"} { return "" }
+  if {[dict get $info kind] ne "flop" || [dict exists $info asynchronous]} { return "" }
   if {[dict exists $info scan_in]} { return $master }
   regexp {(_[^_]*_[^_]*_[^_]*)$} $master -> suffix
   if {![info exists suffix]} { set suffix "" }
