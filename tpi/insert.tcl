@@ -209,12 +209,6 @@ proc tpi::edit::centroid {points} {
 
 # row occupancy for legalisation
 
-proc tpi::edit::row_index {y} {
-  variable rows
-  set index [lsearch -sorted -integer -index 0 $rows $y]
-  return $index
-}
-
 proc tpi::edit::add_interval {row x1 x2} {
   variable occupied
   set list $occupied($row)
@@ -230,30 +224,18 @@ proc tpi::edit::remove_interval {row x1 x2} {
   }
 }
 
-proc tpi::edit::rows_of_box {y1 y2} {
-  variable rows
-  set result {}
-  set index 0
-  foreach row $rows {
-    lassign $row y x0 site count orient height
-    if {$y < $y2 && $y + $height > $y1} { lappend result $index }
-    incr index
-  }
-  return $result
-}
-
 proc tpi::edit::box_rows {y1 y2} {
   variable rows
+  variable row_ys
   variable row_height
-  variable row_base
-  set first [expr {max(0, ($y1 - $row_base) / $row_height)}]
-  set last [expr {min([llength $rows] - 1, ($y2 - 1 - $row_base) / $row_height)}]
+  set index [lsearch -bisect -integer $row_ys [expr {$y1 - $row_height + 1}]]
+  if {$index < 0} { set index 0 }
   set result {}
-  for {set index $first} {$index <= $last} {incr index} {
-    lassign [lindex $rows $index] y x0 site count orient height
-    if {$y < $y2 && $y + $height > $y1} { lappend result $index }
+  for {set count [llength $rows]} {$index < $count} {incr index} {
+    lassign [lindex $rows $index] y x0 site sites orient height
+    if {$y >= $y2} { break }
+    if {$y + $height > $y1} { lappend result $index }
   }
-  if {$result eq "" && $first <= $last} { return [rows_of_box $y1 $y2] }
   return $result
 }
 
@@ -273,33 +255,38 @@ proc tpi::edit::release {inst} {
   }
 }
 
+# Rows split around macros become one row per y, with the gaps between their
+# spans marked occupied.
 proc tpi::edit::build_rows {} {
   variable rows
+  variable row_ys
   variable occupied
   variable row_height
-  variable row_base
-  set rows {}
   array unset occupied
+  set spans {}
   foreach row [[block] getRows] {
     lassign [$row getOrigin] x y
     set site [$row getSite]
-    lappend rows [list $y $x [$row getSpacing] [$row getSiteCount] [$row getOrient] [$site getHeight]]
+    set width [$row getSpacing]
+    dict lappend spans $y [list $x [expr {$x + $width * [$row getSiteCount]}] $width \
+      [$row getOrient] [$site getHeight]]
   }
-  # split rows (around macros) keep one entry per origin y with their own spans
-  set rows [lsort -integer -index 0 [lsort -integer -index 1 $rows]]
-  set merged {}
-  foreach row $rows {
-    lassign $row y x0 site count orient height
-    set last [lindex $merged end]
-    if {$last ne "" && [lindex $last 0] == $y} {
-      # a second span on one y: the gap between spans is marked occupied below
-      lappend merged [list $y $x0 $site $count $orient $height]
-    } else {
-      lappend merged $row
+  set rows {}
+  set gaps {}
+  foreach y [lsort -integer [dict keys $spans]] {
+    set list [lsort -integer -index 0 [dict get $spans $y]]
+    lassign [lindex $list 0] x0 end site orient height
+    set last_end $end
+    set row_gaps {}
+    foreach span [lrange $list 1 end] {
+      lassign $span start stop
+      if {$start > $last_end} { lappend row_gaps [list $last_end $start] }
+      set last_end [expr {max($last_end, $stop)}]
     }
+    lappend rows [list $y $x0 $site [expr {($last_end - $x0) / $site}] $orient $height]
+    lappend gaps $row_gaps
   }
-  set rows $merged
-  set row_base [lindex $rows 0 0]
+  set row_ys [lmap row $rows { lindex $row 0 }]
   set row_height [lindex $rows 0 5]
   for {set index 0} {$index < [llength $rows]} {incr index} {
     set occupied($index) {}
@@ -318,6 +305,11 @@ proc tpi::edit::build_rows {} {
     foreach row [box_rows [$box yMin] [$box yMax]] {
       lappend instances($row) [list [$box xMin] [$box xMax]]
     }
+  }
+  set index 0
+  foreach row_gaps $gaps {
+    foreach gap $row_gaps { lappend instances($index) $gap }
+    incr index
   }
   foreach row [array names instances] {
     set occupied($row) [lsort -integer -index 0 $instances($row)]

@@ -7,13 +7,20 @@ namespace eval tpi::reorder {
   variable delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 }
 
+# SDC commands follow the command scene once scenes exist, so each scene is
+# made current in turn.
 proc tpi::reorder::propagate_clocks {} {
-  set current [sta::cmd_mode_name]
-  foreach mode [sta::find_modes *] {
-    set_mode $mode
+  set scenes [get_scenes *]
+  if {[llength $scenes] == 0} {
+    set_propagated_clock [all_clocks]
+    return
+  }
+  set current [sta::cmd_scene]
+  foreach scene $scenes {
+    sta::set_cmd_scene $scene
     set_propagated_clock [all_clocks]
   }
-  set_mode $current
+  sta::set_cmd_scene $current
 }
 
 # Route-stage timing uses global-routing parasitics, refreshed through the
@@ -181,11 +188,21 @@ proc tpi::reorder::upsize {settings cell} {
   return 1
 }
 
+# The timer names instances without the database's escapes, so names are
+# matched with the escapes removed.
+proc tpi::reorder::odb_name {name} {
+  variable names
+  set plain [string map {\\ {}} $name]
+  if {[dict exists $names $plain]} { return [dict get $names $plain] }
+  return $name
+}
+
 proc tpi::reorder::short_pins {} {
   set result {}
   foreach item [tpi::timing::shift_hold_endpoints] {
     lassign $item pin slack
     if {[regexp {^(.*)/([^/]+)$} $pin -> inst name]} {
+      set inst [odb_name $inst]
       dict set result $inst/$name [list $inst $name $slack]
     }
   }
@@ -330,6 +347,12 @@ proc tpi::reorder::run {settings stage context_var} {
   }
   tpi::load settings context [list tpi::reorder::prepare $settings $stage]
   set chains [tpi::timed scandef { tpi::scandef::read [dict get $settings scandef] }]
+  variable names {}
+  foreach chain $chains {
+    foreach element [dict get $chain elements] {
+      dict set names [string map {\\ {}} [lindex $element 0]] [lindex $element 0]
+    }
+  }
 
   tpi::edit::build_rows
   set remaining [tpi::timed reorder { mend $settings $stage }]
