@@ -320,7 +320,7 @@ proc tpi::reorder::eco_route {settings fillers} {
     if {![dict exists $touched [$net getName]]} { $net clearGuides }
   }
   set report [file join [dict get $settings out_dir] ".eco_drc.tmp[pid].rpt"]
-  detailed_route -droute_end_iter 8 -output_drc $report
+  detailed_route -droute_end_iter 5 -output_drc $report
   set violations 0
   if {[file exists $report]} {
     set handle [open $report]
@@ -359,7 +359,7 @@ proc tpi::reorder::run {settings stage context_var} {
   tpi::insert::check_legal
   if {$stage eq "route"} {
     tpi::timed eco_route { eco_route $settings $fillers }
-    tpi::timed timing_after { estimate_parasitics -global_routing }
+    tpi::timed parasitics_after { estimate_parasitics -global_routing }
   }
   tpi::timed timing_after { dict set context slack_after [tpi::timing::summary] }
 

@@ -246,10 +246,13 @@ Reorder
 ~~~~~~~
 
 ``reorder`` reads the SCANDEF of the previous step and propagates every
-clock in every mode. At the ``cts`` stage parasitics come from placement.
-At the ``route`` stage the filler cells are removed and parasitics are
-extracted with the platform's extraction rules (the ``rcx_patterns.rules``
-file beside the LEF folder).
+clock in every timing scene. At the ``cts`` stage parasitics come from
+placement. At the ``route`` stage the filler cells are removed, the layer
+range of the existing route guides is taken as the routing layer range, and
+parasitics come from the global routes, which the incremental global router
+refreshes after every round of edits. Extraction is not run in the same
+session, because it rewrites the stored wires in a form that the detailed
+router then reports as open nets.
 
 Scan inputs whose shift hold is below ``hold_margin_ps`` are mended in two
 ways. First, a short element that is FLOATING is swapped with its FLOATING
@@ -261,14 +264,19 @@ up to six rounds. Functional D inputs are never touched. Scan inputs still
 short after the last round are listed in the report as refused with
 ``SLACK``.
 
-At the ``route`` stage the wires of every touched net are removed, the nets
-are routed again by incremental global routing and detailed routing, and
-the removed filler masters are placed again. The ECO route time is reported
-as its own step.
+At the ``route`` stage the wires of every touched net are removed as soon
+as the net is edited. After the last round the incremental global route is
+closed, the route guides of every untouched net are cleared so that the
+detailed router keeps their wires as they are, and the touched nets are
+routed with at most five detailed-routing iterations. The removed filler
+masters are placed again. The ECO route time is reported as its own step,
+and the routing violations left by the detailed router are given in the
+``edits`` section. Violations that were already in the input database are
+counted too, because the router reports them alongside its own.
 
 Report additions
 ~~~~~~~~~~~~~~~~
 
 Every report also carries an ``edits`` section with one row for each swap,
-delay cell and resized delay cell of ``reorder``. It is empty for ``check``
-and ``insert``.
+delay cell and resized delay cell of ``reorder``, and one for the ECO route
+of the ``route`` stage. It is empty for ``check`` and ``insert``.
