@@ -1071,3 +1071,14 @@ proc tpi::cop::enable_map {} {
   }
   variable enable_of $map
 }
+
+# 1-probability of a net in the logic-BIST view, by name
+proc tpi::cop::probability {name} {
+  variable C
+  if {[llength $C] != [tpi::netlist::net_count]} {
+    init $tpi::settings::current
+  }
+  set net [tpi::netlist::net_of $name]
+  if {$net < 0} { error "cop: net '$name' is not in the netlist model" }
+  return [lindex $C $net]
+}
