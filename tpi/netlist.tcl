@@ -68,12 +68,19 @@ proc tpi::netlist::build {settings} {
   variable gates
   variable macros
   variable flag
-  reset
+  variable built
 
   set block [ord::get_db_block]
   if {$block eq "NULL" || $block eq ""} {
     tpi::input_error "odb: no block in '[dict get $settings odb]'"
   }
+
+  # A second call on the same unedited block keeps the model. Every edit of
+  # the tool adds or removes cells, so the counts show it.
+  set stamp [list $block [llength [$block getInsts]] [llength [$block getNets]] [llength [$block getBTerms]] $settings]
+  if {[info exists built] && $built eq $stamp} { return }
+  reset
+  set built $stamp
 
   # nets and ports
   set supplies {}
