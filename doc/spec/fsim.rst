@@ -72,8 +72,10 @@ flops and of the DHLx1 latches are evaluated again with the new state, and
 the falling-edge flops and DHLx1 latches follow. A falling-edge flop whose
 SE is stuck at 0 thus sees the values that the rising-edge flops have just
 taken. Captures are run edge by edge with the latch rules above. This engine
-runs the first 8 patterns for every such fault and the first 256 for those
-still undetected.
+runs the first 8 patterns for every such fault and the first 256 (set by
+``-shift_patterns``) for those still undetected. A fault still undetected
+after them counts as undetected, and the number of those whose unload held
+unknown bits is printed as a note.
 
 The same explicit engine serves as a check of the pattern-parallel one.
 ``-cross_check N`` runs N simulated faults and one fault-free machine through
@@ -192,8 +194,22 @@ faults. ``signature`` is written in lower-case hex.
 Limits
 ~~~~~~
 
-Faults that disturb the shift start from an unknown state. A flop whose SE is
-stuck at 0 and whose D logic depends on the part of its own chain behind it
-stays unknown, so such faults can remain undetected although the chain is
-visibly broken in silicon. Their simulation also ends after 256 patterns.
+Faults that disturb the shift start from an unknown state, because a fault
+counts as detected only where the faulty unload is known. A flop whose SE is
+stuck at 0 and whose D logic depends on the flops behind it on its own chain
+feeds unknown values back into the chain, so its unload stays unknown and the
+fault is reported undetected although silicon would show a broken chain. The
+independent model of the tests gives the same result. These faults keep the
+class ``scan``.
+
+The explicit engine stops after 256 patterns, since each pattern costs ``L``
+shift cycles over the SE, SI and affected D cones and this engine takes most
+of a run's time. On the reduced vector unit (netlist after the clock tree,
+4 chains of up to 553 flops, 20,000 sampled faults) 713 faults disturb the
+shift. The last first detection among them was at pattern 105, and 305 stayed
+undetected, every one with unknown unload bits. The round to pattern 256 took
+220 s of the 236 s run. A 4,000-fault subset run to 1,024 patterns detected
+none of its 57 such faults and took 1,026 s, so a higher bound gained no
+coverage there.
+
 Aliasing in the MISR is not modelled.

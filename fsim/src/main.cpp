@@ -29,6 +29,7 @@ struct Options {
   int threads = 0;
   int unload_patterns = 1;
   int cross_check = 0;
+  int shift_patterns = 256;
 };
 
 long long number_argument(const std::string &option, const std::string &text, long long low, long long high) {
@@ -65,6 +66,7 @@ Options parse_options(int argc, char **argv) {
     else if (option == "-threads") o.threads = (int)number_argument(option, value(), 1, 1024);
     else if (option == "-unload_patterns") o.unload_patterns = (int)number_argument(option, value(), 0, 1 << 24);
     else if (option == "-cross_check") o.cross_check = (int)number_argument(option, value(), 0, 1 << 24);
+    else if (option == "-shift_patterns") o.shift_patterns = (int)number_argument(option, value(), 1, 1 << 24);
     else fail("unknown option " + option);
   }
   if (o.netlist.empty()) fail("-netlist is required");
@@ -193,6 +195,7 @@ int run(int argc, char **argv) {
   sim_options.patterns = options.patterns;
   sim_options.threads = options.threads;
   sim_options.unload_patterns = options.unload_patterns;
+  sim_options.shift_patterns = options.shift_patterns;
   Simulator simulator(design, sim_options);
   simulator.good_machine();
   simulator.simulate(parallel, sequential);
@@ -212,6 +215,13 @@ int run(int argc, char **argv) {
     if (!mismatches.empty())
       return 1;
   }
+
+  int unknown_unloads = 0;
+  for (const Fault *fault : sequential)
+    unknown_unloads += !fault->detected && fault->unknown_effect;
+  if (unknown_unloads)
+    std::cerr << "fsim: note: " << unknown_unloads << " undetected faults that disturb the shift unload unknown bits after "
+              << std::min(options.patterns, options.shift_patterns) << " patterns\n";
 
   // results
   int counts[CLASS_COUNT] = {};

@@ -755,12 +755,14 @@ Word Simulator::simulate_fault(const Fault &fault, const GoodWord &good, Scratch
 }
 
 void Simulator::run_sequential(const std::vector<Fault *> &group, int pattern_limit, SeqScratch &s,
-                               std::vector<int> *first_pattern) const {
+                               std::vector<int> *first_pattern, Word *unknown) const {
   const Design &d = design_;
   int L = length_;
   int lanes = (int)group.size();
   Word alive = lanes == 64 ? ~Word(0) : ((Word(1) << lanes) - 1);
   first_pattern->assign(lanes, -1);
+  if (unknown)
+    *unknown = 0;
 
   // per-lane fault injection
   for (int net : s.forced) {
@@ -1040,6 +1042,8 @@ void Simulator::run_sequential(const std::vector<Fault *> &group, int pattern_li
             differ &= differ - 1;
           }
           alive &= ~((out_v ^ good) & ~out_x);
+          if (unknown)
+            *unknown |= out_x;
         }
         if (!alive)
           return;
@@ -1143,7 +1147,7 @@ void Simulator::simulate(const std::vector<Fault *> &parallel, const std::vector
 
   // faults that change the shift itself, 64 to a group; survivors of a short first round are regrouped
   std::vector<Fault *> pending = sequential;
-  int limits[2] = {std::min(options_.patterns, 8), std::min(options_.patterns, kExplicitShiftPatterns)};
+  int limits[2] = {std::min(options_.patterns, 8), std::min(options_.patterns, options_.shift_patterns)};
   for (int round = 0; round < 2 && !pending.empty(); ++round) {
     if (round == 1 && limits[1] == limits[0])
       break;
@@ -1155,12 +1159,15 @@ void Simulator::simulate(const std::vector<Fault *> &parallel, const std::vector
         seq[thread] = std::make_unique<SeqScratch>(d);
       std::vector<Fault *> group(pending.begin() + g * size, pending.begin() + std::min((int)pending.size(), g * size + size));
       std::vector<int> first;
-      run_sequential(group, limits[round], *seq[thread], &first);
-      for (size_t lane = 0; lane < group.size(); ++lane)
+      Word unknown = 0;
+      run_sequential(group, limits[round], *seq[thread], &first, &unknown);
+      for (size_t lane = 0; lane < group.size(); ++lane) {
+        group[lane]->unknown_effect = (unknown >> lane) & 1;
         if (first[lane] >= 0) {
           group[lane]->detected = true;
           group[lane]->pattern = first[lane];
         }
+      }
     });
     pending.erase(std::remove_if(pending.begin(), pending.end(), [](Fault *f) { return f->detected; }), pending.end());
     if (verbose)

@@ -11,6 +11,8 @@ struct SimOptions {
   int patterns = 32768;
   int threads = 1;
   int unload_patterns = 1;
+  // explicit shift simulation of faults that disturb the shift stops after this many patterns
+  int shift_patterns = 256;
 };
 
 class Simulator {
@@ -24,9 +26,6 @@ public:
   void simulate(const std::vector<Fault *> &parallel, const std::vector<Fault *> &sequential);
   // runs faults through the explicit shift engine and returns those whose result differs
   std::vector<std::string> cross_check(const std::vector<Fault *> &faults, const FaultList &list);
-
-  // explicit shift simulation of faults that disturb the shift stops after this many patterns
-  static constexpr int kExplicitShiftPatterns = 256;
 
   struct GoodWord;
   struct Scratch;
@@ -59,5 +58,5 @@ private:
   void compute_good(int word, GoodWord &good, std::string *error) const;
   Word simulate_fault(const Fault &fault, const GoodWord &good, Scratch &scratch) const;
   void run_sequential(const std::vector<Fault *> &group, int pattern_limit, SeqScratch &scratch,
-                      std::vector<int> *first_pattern) const;
+                      std::vector<int> *first_pattern, Word *unknown = nullptr) const;
 };
