@@ -437,6 +437,25 @@ switch $check {
     }
   }
 
+  untimed {
+    # -session FILE: functional setup through every test_mode control gate has no path
+    guarded functional_test_paths_$name {
+      set problems {}
+      set gates 0
+      foreach line [split [tpitest::slurp [option session]] \n] {
+        if {[regexp {^error (.*)$} $line -> message]} { lappend problems "tool session: $message" }
+        if {[regexp {^slack (\S+) (\S+)$} $line -> net slack]} {
+          incr gates
+          if {![string is double -strict $slack] || $slack < 1e8} {
+            lappend problems "$net is timed in functional mode (setup slack $slack ps)"
+          }
+        }
+      }
+      if {!$gates && ![llength $problems]} { lappend problems "no control gate driven by test_mode found" }
+      result functional_test_paths_$name $problems
+    }
+  }
+
   sums {
     puts [tpitest::folder_sums [option folder]]
     exit 0

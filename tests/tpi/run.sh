@@ -282,6 +282,15 @@ done
 odb=$(output $work/twoclk/out odb)
 v=$(output $work/twoclk/out verilog)
 def=$(output $work/twoclk/out scandef)
+# the tool's functional timing of its own result, through the control gates
+kinds_odb=$(output $work/kinds/out odb)
+kinds_v=$(output $work/kinds/out verilog)
+rm -f $work/runs/functional_kinds.session
+if [ -n "$kinds_odb" ] && [ -n "$kinds_v" ]; then
+  spawn session functional_kinds functional_test_paths $work/kinds/settings.tcl \
+    "odb $kinds_odb verilog $kinds_v out_dir $work/session_scratch" ""
+fi
+
 rm -rf $work/readback_twoclk
 if [ -n "$odb" ] && [ -n "$v" ] && [ -n "$def" ]; then
   spawn tool readback_twoclk $t check $work/readback_twoclk odb $odb verilog $v scandef $def
@@ -378,6 +387,13 @@ for kind in inv_nand2_c1 inv_nor2_c0 buf_and2_c0 buf_or2_c1 inserted_and2_c0 ins
     fail cp_kind_$kind "no point of this kind proved in the kinds fixture (proved: ${found:-none})"
   fi
 done
+
+# functional mode holds test_mode at 0, so no path runs through a control gate
+if [ -f $work/runs/functional_kinds.session ]; then
+  tclsh $here/checks.tcl untimed -name kinds -session $work/runs/functional_kinds.session | tee -a $results
+else
+  fail functional_test_paths_kinds "no session on the inserted kinds database"
+fi
 
 # shift-mode timing behind a clock gate, and capture-aware probabilities
 tclsh $here/checks.tcl endpoints -name gated -session $work/runs/shift_gated.session \

@@ -201,3 +201,12 @@ set common [list -settings $points_settings -gold $cases/points.v -report $work/
 group observe [list \
   [list equiv.tcl [list {*}$common -gate $cases/points_edited.v -name seen -work $work/observe_seen] observe_testmode_seen PASS] \
   [list equiv.tcl [list {*}$common -gate $work/blind.v -name blind -work $work/observe_blind] observe_testmode_blind FAIL]]
+
+# functional timing through control gates
+tpitest::spit $work/untimed.session "slack tpi_net_1 1e9\ndone\n"
+tpitest::spit $work/timed.session "slack tpi_net_1 1e9\nslack tpi_net_2 80.5\ndone\n"
+tpitest::spit $work/none.session "done\n"
+group functional_test_paths [list \
+  [list checks.tcl [list untimed -name untimed -session $work/untimed.session] functional_test_paths_untimed PASS] \
+  [list checks.tcl [list untimed -name timed -session $work/timed.session] functional_test_paths_timed FAIL] \
+  [list checks.tcl [list untimed -name none -session $work/none.session] functional_test_paths_none FAIL]]

@@ -1,5 +1,5 @@
 # openroad -exit -no_init -no_splash tests/tpi/session.tcl
-# env: TPI_QUERY (shift_endpoints or cop), TPI_SETTINGS, TPI_OVERRIDES, TPI_NETS, TPI_OUT
+# env: TPI_QUERY (shift_endpoints, cop or functional_test_paths), TPI_SETTINGS, TPI_OVERRIDES, TPI_NETS, TPI_OUT
 set out [open $env(TPI_OUT) w]
 proc emit {line} {
   puts $::out $line
@@ -21,6 +21,27 @@ if {[catch {
 } message]} { stop $message }
 
 switch $env(TPI_QUERY) {
+  functional_test_paths {
+    # outputs of the control gates that test_mode drives, as the tool's own timing sees them
+    if {[catch {
+      tpi::timing::setup $settings
+      set block [ord::get_db_block]
+      set test_mode [$block findNet [dict get $settings test_mode]]
+      foreach inst [$block getInsts] {
+        if {![string match tpi_ctl_* [$inst getName]]} continue
+        set driven_by_test_mode 0
+        set output ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] eq "NULL"} continue
+          if {[$iterm isOutputSignal]} { set output [[$iterm getNet] getName] }
+          if {[$iterm isInputSignal] && [$iterm getNet] eq $test_mode} { set driven_by_test_mode 1 }
+        }
+        if {$driven_by_test_mode && $output ne ""} {
+          emit "slack $output [dict get [tpi::timing::site_slack $output] setup_slow]"
+        }
+      }
+    } message]} { stop $message }
+  }
   shift_endpoints {
     if {[catch {
       tpi::timing::setup $settings

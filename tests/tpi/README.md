@@ -50,6 +50,7 @@ connectivity as Verilog, and the written netlist is compared with that dump net 
 | `unknown_blocked_macro` | SAT proof with a second test-mode copy that sees other SRAM outputs | no register, latch or clock-gate input of the original or the edited netlist depends on SRAM read data in test mode |
 | `macro_inputs_macro` | report against the original netlist | the chip-enable AND is observed and no net that feeds only SRAM inputs is refused as CLOCK, SCAN, SYNC or MACRO |
 | `untouched_syncdt` | original against edited | no point, replaced cell or tap on the dont_touch net or the synchroniser, no chain ending on its first stage |
+| `functional_test_paths_kinds` | `tpi::timing::site_slack` on the inserted database | functional setup through every control gate that `test_mode` drives has no path |
 | `shift_endpoints_gated` | `tpi::timing::shift_hold_endpoints` with a 1 us margin | the SI pins of the gated registers are listed |
 | `cop_halfcycle` | tool COP against 2,000 unloads of `fsim` | within 0.05 on the falling register's D net |
 | `bad_input_*`, `settings_sandbox` | `insert` on each bad input of the specification | exit 2, one `hahndorf-tpi: error:` line naming the object, output folder unchanged, no command run from the settings |
