@@ -225,6 +225,145 @@ proc tpi::changes::biased_words {count round} {
   return $result
 }
 
+# Three-valued implication: each net is 0, 1 or x under a partial assignment
+# of the support.  A gate with x inputs is evaluated over every completion of
+# them at once, one completion per bit.
+proc tpi::changes::imply {cone assignment} {
+  set value [dict create]
+  foreach variable [dict get $cone support] {
+    lassign $variable name net polarity
+    if {[dict exists $assignment $name]} {
+      dict set value [$net getId] [expr {[dict get $assignment $name] ^ $polarity}]
+    } else {
+      dict set value [$net getId] x
+    }
+  }
+  foreach net [dict get $cone gates] {
+    dict set value [$net getId] [gate_value $net $value]
+  }
+  return $value
+}
+
+proc tpi::changes::gate_inputs {net value} {
+  set driver [tpi::edit::driver $net]
+  set inst [$driver getInst]
+  lassign [compile [[$inst getMaster] getName] [[$driver getMTerm] getName]] template inputs
+  set known {}
+  set unknown {}
+  foreach pin $inputs {
+    set input [tpi::edit::pin_net $inst $pin]
+    set bit 0
+    if {$input ne "NULL" && [dict exists $value [$input getId]]} { set bit [dict get $value [$input getId]] }
+    if {$bit eq "x"} {
+      lappend unknown [list $pin $input]
+    } else {
+      lappend known $pin $bit
+    }
+  }
+  return [list $template $known $unknown]
+}
+
+# Output word of a gate over every completion of its x inputs (at most six).
+proc tpi::changes::completions {template known unknown} {
+  set count [llength $unknown]
+  set width [expr {1 << $count}]
+  set mask [expr {(1 << $width) - 1}]
+  set map {}
+  foreach {pin bit} $known {
+    lappend map "%$pin%" [expr {$bit ? $mask : 0}]
+  }
+  set position 0
+  foreach item $unknown {
+    set word 0
+    for {set index 0} {$index < $width} {incr index} {
+      if {($index >> $position) & 1} { set word [expr {$word | (1 << $index)}] }
+    }
+    lappend map "%[lindex $item 0]%" $word
+    incr position
+  }
+  return [list [evaluate $template $map $mask] $mask]
+}
+
+proc tpi::changes::gate_value {net value} {
+  lassign [gate_inputs $net $value] template known unknown
+  if {[llength $unknown] > 6} { return x }
+  lassign [completions $template $known $unknown] word mask
+  if {$word == $mask} { return 1 }
+  if {$word == 0} { return 0 }
+  return x
+}
+
+# Follows an objective back through x-valued gates to a free support
+# variable, at each gate taking the x input and value under which most
+# completions give the wanted output.
+proc tpi::changes::backtrace {cone value net want} {
+  set variables [dict create]
+  foreach variable [dict get $cone support] {
+    lassign $variable name support_net polarity
+    dict set variables [$support_net getId] [list $name $polarity]
+  }
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    if {[dict exists $variables [$net getId]]} {
+      lassign [dict get $variables [$net getId]] name polarity
+      return [list $name [expr {$want ^ $polarity}]]
+    }
+    lassign [gate_inputs $net $value] template known unknown
+    if {[llength $unknown] == 0 || [llength $unknown] > 6} { return {} }
+    set best ""
+    set best_count -1
+    foreach item $unknown {
+      foreach bit {0 1} {
+        set others [lsearch -all -inline -not -exact $unknown $item]
+        lassign [completions $template [concat $known [list [lindex $item 0] $bit]] $others] word mask
+        if {!$want} { set word [expr {~$word & $mask}] }
+        set count 0
+        for {set rest $word} {$rest} {set rest [expr {$rest & ($rest - 1)}]} { incr count }
+        if {$count > $best_count} {
+          set best_count $count
+          set best [list [lindex $item 1] $bit]
+        }
+      }
+    }
+    lassign $best net want
+  }
+  return {}
+}
+
+# Decision search with backtracking for a support assignment that sets the
+# root net to the target value; unassigned variables are taken as 0.
+proc tpi::changes::justify {cone root target limit} {
+  set assignment [dict create]
+  set stack {}
+  for {set step 0} {$step < $limit} {incr step} {
+    set value [imply $cone $assignment]
+    set result [dict get $value [$root getId]]
+    if {$result eq $target} {
+      set words {}
+      foreach variable [dict get $cone support] {
+        set name [lindex $variable 0]
+        lappend words [expr {[dict exists $assignment $name] ? [dict get $assignment $name] : 0}]
+      }
+      return $words
+    }
+    set decision {}
+    if {$result eq "x"} { set decision [backtrace $cone $value $root $target] }
+    if {$decision ne ""} {
+      lappend stack [list {*}$decision 0]
+      dict set assignment [lindex $decision 0] [lindex $decision 1]
+      continue
+    }
+    while {[llength $stack] && [lindex $stack end 2]} {
+      dict unset assignment [lindex $stack end 0]
+      set stack [lrange $stack 0 end-1]
+    }
+    if {[llength $stack] == 0} { return {} }
+    lassign [lindex $stack end] name bit
+    lset stack end [list $name [expr {!$bit}] 1]
+    dict set assignment $name [expr {!$bit}]
+  }
+  return {}
+}
+
 proc tpi::changes::anchor {net_name} {
   variable mask
   set net [tpi::edit::find_net $net_name]
@@ -244,7 +383,7 @@ proc tpi::changes::anchor {net_name} {
   }
   foreach target {0 1} {
     set found ""
-    for {set round 0} {$round < 24 && $found eq ""} {incr round} {
+    for {set round 0} {$round < 8 && $found eq ""} {incr round} {
       set trial [expr {$round == 0 ? $words : [biased_words $count [expr {$round - 1}]]}]
       set result [dict get [simulate $cone $trial] [$root getId]]
       if {$inverted} { set result [expr {~$result & $mask}] }
@@ -252,6 +391,15 @@ proc tpi::changes::anchor {net_name} {
       if {$result != 0} {
         for {set bit 0} {!(($result >> $bit) & 1)} {incr bit} {}
         set found [state_hex $trial $bit]
+      }
+    }
+    if {$found eq ""} {
+      set root_target [expr {$inverted ? !$target : $target}]
+      set words [justify $cone $root [expr {$root_target ? 1 : 0}] 2000]
+      if {$words ne ""} {
+        # the justified state is simulated once more before it is kept
+        set check [dict get [simulate $cone $words] [$root getId]]
+        if {($check & 1) == $root_target} { set found [state_hex $words 0] }
       }
     }
     if {$found ne ""} {

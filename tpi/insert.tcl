@@ -12,8 +12,6 @@ namespace eval tpi::insert {
   variable groups {}
   variable undo
   array set undo {}
-  variable site_gate
-  array set site_gate {}
 }
 
 # object names
@@ -513,7 +511,6 @@ proc tpi::insert::site_polarity {net_name kind} {
 }
 
 proc tpi::insert::control_site {group net_name kind control settings} {
-  variable site_gate
   set block [tpi::edit::block]
   set net [tpi::edit::find_net $net_name]
   set slack [site_setup $net_name]
@@ -551,7 +548,6 @@ proc tpi::insert::control_site {group net_name kind control settings} {
     if {![tpi::edit::place_near $inst $x $y $max_distance]} {
       return [list error "no legal site within max_displacement_um of $name"]
     }
-    set site_gate($net_name) [list $name $master]
     return [list cells [list [list $name $master]] replaced $name]
   }
 
@@ -596,7 +592,6 @@ proc tpi::insert::control_site {group net_name kind control settings} {
   if {![tpi::edit::place_near $inst $x $y [expr {4 * $max_distance}]]} {
     return [list error "no legal site near the pins of $net_name"]
   }
-  set site_gate($net_name) [list $name $master]
   return [list cells [list [list $name $master]]]
 }
 
