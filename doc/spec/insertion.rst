@@ -232,16 +232,19 @@ ports.
 The 64 states draw one 64-bit word per support element from an xorshift64*
 generator seeded with ``0x2545F4914F6CDD1D``, and bit ``k`` of word ``i`` is
 the value of element ``i`` in state ``k``. A state is written as a hex
-number whose bit ``i`` is the value of support element ``i``. Values come from a bit-parallel
-evaluation of the Liberty functions of the cone. The states that set the site
-to 0 and to 1 are looked for among the random states, then among all-zero,
-all-one, sparse and dense random states, and last by a decision search with
-three-valued implication and backtracking (at most 2,000 steps), whose state
-is simulated again before it is kept. A value that no search reaches is left
-out, so its state and value are missing from the line. Lines for ``tpff``
-changes list the TP-FF with its control and compactor gates, lines for
-points list the site gate or tap buffer, and lines for ``lockup`` give the
-latch with its clock and edge.
+number whose bit ``i`` is the value of support element ``i``. Values come
+from a bit-parallel evaluation of the Liberty functions of the cone.
+
+The states that set the site to 0 and to 1 are looked for among the random
+states, then among all-zero, all-one, sparse and dense random states, and
+last by a decision search with three-valued implication and backtracking (at
+most 2,000 steps), whose state is simulated again before it is kept. A value
+that no search reaches is left out, so its state and value are missing from
+the line.
+
+Lines for ``tpff`` changes list the TP-FF with its control and compactor
+gates, lines for points list the site gate or tap buffer, and lines for
+``lockup`` give the latch with its clock and edge.
 
 Reorder
 ~~~~~~~
