@@ -56,6 +56,11 @@ connectivity as Verilog, and the written netlist is compared with that dump net 
 | `bad_input_*`, `settings_sandbox` | `insert` on each bad input of the specification | exit 2, one `hahndorf-tpi: error:` line naming the object, output folder unchanged, no command run from the settings |
 | `selftest_*` | each check on known good and bad inputs in `tests/cases/tpi/selftest` | every good input passes and every bad one fails |
 
+## Reduced vector unit
+
+`tests/tpi/scale.sh` runs `insert` on the newest placed reduced vector unit under `build/flow/`
+and applies the same checks to its result. It takes several minutes and is not part of CI.
+
 ## Decisions where the specification is silent
 
 - Output files are found by extension in `out_dir` (`.odb`, `.v`, `.scandef` or `.def`, a name
