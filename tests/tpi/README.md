@@ -75,3 +75,7 @@ and applies the same checks to its result. It takes several minutes and is not p
 - A lockup latch where the clock does not change is a violation.
 - The COP query uses `tpi::cop::probability NET`; while the tool has none, the test reads the
   model's per-net list after `tpi::cop::init`.
+- A control point may be active on either value of its TP-FF's QN. The other value must pass
+  the original function in test mode.
+- A synchroniser's first stage keeps its master, its D net and its loads apart from one SI pin,
+  and no chain ends on it, so `scan_out` never loads the stage that can go metastable.
