@@ -8,7 +8,7 @@ export NUM_CORES
 # SDCs hold it as their default
 VU_PERIOD := $(shell sed -n 's/^set core_period //p' vu_func.sdc)
 PERIODS ?= 1000 1250 1400
-DENSITIES ?= 0.66 0.67 0.69 0.70 0.71
+DENSITIES ?= 0.79 0.80 0.81 0.82 0.83
 
 .PHONY: vu-baseline vu-reduced vu-period vu-noise signoff-vu-baseline signoff-vu-reduced signoff-vu-noise check-frozen freeze
 

@@ -27,12 +27,14 @@ dont_use='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_7
 orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config"
       FLOW_VARIANT=base "DONT_USE_CELLS=$dont_use" "${overrides[@]}")
 
-# content key
+# content key over what the flow reads
+hooks="scan_replace.tcl scan_stitch.tcl macro_place.tcl cts_pre.tcl cts_post.tcl"
+sdc=$("${orfs[@]}" WORK_HOME=/nonexistent print-SDC_FILE | sed -n "s/^SDC_FILE: //p")
 rtl=$("${orfs[@]}" WORK_HOME=/nonexistent print-VERILOG_FILES | sed -n "s/^VERILOG_FILES: //p")
 [ -n "$rtl" ] || { echo "orfs.sh: no VERILOG_FILES in $config" >&2; exit 2; }
 key=$( {
   printf '%s\n' "${overrides[@]}" "$dont_use" "$from"
-  sha256sum "$config" common.mk ./*.tcl ./*.sdc $rtl | sed 's|  .*/|  |'
+  sha256sum "$config" common.mk $hooks "$sdc" $rtl | sed 's|  .*/|  |'
   [ -z "$from" ] || cat "$from/key"
 } | sha256sum | cut -c1-16)
 

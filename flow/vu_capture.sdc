@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 # clocks
 # Every clock pulses once in phase in each capture cycle, so all three are
 # timed together at one period.
-set core_period 1250
+set core_period 1400
 if {[info exists ::env(VU_CORE_PERIOD_PS)]} {
   set core_period $::env(VU_CORE_PERIOD_PS)
 }

@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-set core_period 1250
+set core_period 1400
 if {[info exists ::env(VU_CORE_PERIOD_PS)]} {
   set core_period $::env(VU_CORE_PERIOD_PS)
 }

@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 # clocks
 # Every clock pulses once in phase in each shift cycle, so all three are
 # timed together at one period.
-set core_period 1250
+set core_period 1400
 if {[info exists ::env(VU_CORE_PERIOD_PS)]} {
   set core_period $::env(VU_CORE_PERIOD_PS)
 }
@@ -30,9 +30,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # scan flops take SI while scan_en is high and never capture D, so the D-pin
-# checks are removed. Without this, cfg_clk paths into the core, which are
-# asynchronous in functional mode and never hold-repaired, would fail here.
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == D"]
+# hold checks are removed and their setup is only bounded by the shift period.
+# Without this, cfg_clk paths into the core, which are asynchronous in
+# functional mode and never hold-repaired, would fail here.
+set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == D"]
+set_max_delay -ignore_clock_latency $shift_period -to $scan_data
+set_false_path -hold -to $scan_data
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
