@@ -12,7 +12,9 @@ proc tpi::timed {name script} {
   variable runtime
   set start [clock milliseconds]
   set result [uplevel 1 $script]
-  lappend runtime [list $name [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]]
+  set seconds [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
+  lappend runtime [list $name $seconds]
+  puts "tpi step $name: $seconds s"
   return $result
 }
 
