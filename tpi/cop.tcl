@@ -503,6 +503,7 @@ proc tpi::cop::sweep {} {
 
 # stem and branch faults of one net
 proc tpi::cop::net_cost {net} {
+  variable observe
   variable C
   variable Cpre
   variable Opre
@@ -520,7 +521,9 @@ proc tpi::cop::net_cost {net} {
   set cost [expr {$w0 * pow(1.0 - $c * $o, $patterns) + $w1 * pow(1.0 - (1.0 - $c) * $o, $patterns)}]
   set branches [lindex $comb_loads $net]
   set ends [lindex $endpoint_loads $net]
-  if {[llength $branches] + [llength $ends] > 1} {
+  # an observation tap is a load of its own, so the other loads' pin faults
+  # stand apart from the stem once it is there
+  if {[llength $branches] + [llength $ends] + [info exists observe($net)] > 1} {
     set c [lindex $C $net]
     foreach load $branches {
       lassign $load cell index
@@ -633,6 +636,7 @@ proc tpi::cop::gradients {} {
   variable gated_by
   variable stem_keep
   variable pin_keep
+  variable observe
   upvar 0 tpi::netlist::order order
   upvar 0 tpi::netlist::cell_inputs inputs
   upvar 0 tpi::netlist::cell_outputs outputs
@@ -655,7 +659,7 @@ proc tpi::cop::gradients {} {
     lset barOpre $net [expr {$g0 * $c + $g1 * (1.0 - $c)}]
     set branches [lindex $comb_loads $net]
     set ends [lindex $endpoint_loads $net]
-    if {[llength $branches] + [llength $ends] > 1} {
+    if {[llength $branches] + [llength $ends] + [info exists observe($net)] > 1} {
       set c [lindex $C $net]
       set sum 0.0
       foreach load $branches {

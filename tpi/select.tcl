@@ -668,7 +668,7 @@ proc tpi::select::untestable {} {
     lappend faults [list 0 $w0 $o $c] [list 1 $w1 $o $c]
     set branches [lindex $comb_loads $net]
     set ends [lindex $endpoint_loads $net]
-    if {[llength $branches] + [llength $ends] > 1} {
+    if {[llength $branches] + [llength $ends] + [info exists tpi::cop::observe($net)] > 1} {
       set c [lindex $C $net]
       foreach load $branches {
         lassign $load cell index

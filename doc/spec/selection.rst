@@ -75,8 +75,11 @@ more than one load, on every load pin (branch). Clock nets and supply nets
 carry none. Faults collapse as in the fault simulator: a fault at an input's
 controlling value is the output's fault and is not counted again, which on a
 net with one load removes the net's own stem fault, so a chain of buffers and
-inverters is counted once. With detection probability ``P`` of each fault the
-cost is
+inverters is counted once. An observation tap counts as a load, so on a net
+that had one load the pin fault of that load stands apart from the stem once
+the tap is there (a tap in front of an output port leaves the port's own
+fault undetected). With detection probability ``P`` of each fault the cost
+is
 
 .. math::
 

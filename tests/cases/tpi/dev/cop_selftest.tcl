@@ -101,10 +101,14 @@ result controllability_gradient [expr {$checked > 0 && $bad eq ""}] "checked $ch
 
 set checked 0
 set bad ""
-for {set net 0} {$net < [tpi::netlist::net_count] && $checked < 12} {incr net 5} {
+for {set net 0} {$net < [tpi::netlist::net_count] && $checked < 12} {incr net} {
   set o [lindex $tpi::cop::O $net]
   set grad [lindex $tpi::cop::Obar $net]
   if {![lindex $tpi::cop::counted $net] || $o >= 0.99 || abs($grad) < 1e-3} { continue }
+  # the probe is a tap, which splits the pin faults of a net with one load
+  # from its stem, so only nets that already fan out are probed
+  set loads [expr {[llength [lindex $tpi::cop::comb_loads $net]] + [llength [lindex $tpi::cop::endpoint_loads $net]]}]
+  if {$loads < 2} { continue }
   set step 1e-6
   tpi::cop::change $net obs $step
   set tpi::cop::undo {}
