@@ -259,16 +259,17 @@ proc tpi::cop::endpoint_observability {cell pin} {
 }
 
 # probability that a clock gate passes the capture edge
-proc tpi::cop::gate_open {gate} {
+proc tpi::cop::gate_open {gate {values ""}} {
   variable C
   upvar 0 tpi::netlist::cell_master master
+  if {$values eq ""} { set values $C }
   set info [tpi::liberty::cell_info [lindex $master $gate]]
   set enable [tpi::netlist::pin_net $gate [dict get $info enable]]
-  set open [expr {$enable >= 0 && [llength $C] ? [lindex $C $enable] : 1.0}]
+  set open [expr {$enable >= 0 && [llength $values] ? [lindex $values $enable] : 1.0}]
   if {[dict exists $info test]} {
     set test [tpi::netlist::pin_net $gate [dict get $info test]]
-    if {$test >= 0 && [llength $C]} {
-      set open [expr {1.0 - (1.0 - $open) * (1.0 - [lindex $C $test])}]
+    if {$test >= 0 && [llength $values]} {
+      set open [expr {1.0 - (1.0 - $open) * (1.0 - [lindex $values $test])}]
     }
   }
   return $open
@@ -342,8 +343,18 @@ proc tpi::cop::capture_sequence {settings} {
         set pin [lindex $driver $net 1]
         set invert [expr {[dict exists $info inverting $pin] ? [dict get $info inverting $pin] : 0}]
         if {$data >= 0} {
-          dict lappend late $cell $index $data $invert
+          set gate $tpi::netlist::gate_of($source)
+          if {$gate eq ""} { set gate -1 }
+          dict lappend late $cell $index $data $invert $gate
           dict lappend late_readers $data $cell
+          if {$gate >= 0} {
+            set ginfo [tpi::liberty::cell_info [lindex $master $gate]]
+            foreach key {enable test} {
+              if {![dict exists $ginfo $key]} { continue }
+              set pin [tpi::netlist::pin_net $gate [dict get $ginfo $key]]
+              if {$pin >= 0} { dict lappend late_readers $pin $cell }
+            }
+          }
         }
       }
       incr index
@@ -380,8 +391,13 @@ proc tpi::cop::cell_values {cell} {
   set values {}
   foreach net [lindex $tpi::netlist::cell_inputs $cell] { lappend values [lindex $C $net] }
   if {[dict exists $late $cell]} {
-    foreach {index data invert} [dict get $late $cell] {
+    foreach {index data invert gate} [dict get $late $cell] {
       set v [lindex $early $data]
+      if {$gate >= 0} {
+        # a gated flop keeps its shifted-in bit when its gate stays shut
+        set open [gate_open $gate $early]
+        set v [expr {$open * $v + (1.0 - $open) * 0.5}]
+      }
       lset values $index [expr {$invert ? 1.0 - $v : $v}]
     }
   }
@@ -392,7 +408,7 @@ proc tpi::cop::late_positions {cell} {
   variable late
   if {![dict exists $late $cell]} { return {} }
   set result {}
-  foreach {index data invert} [dict get $late $cell] { lappend result $index }
+  foreach {index data invert gate} [dict get $late $cell] { lappend result $index }
   return $result
 }
 
@@ -424,13 +440,11 @@ proc tpi::cop::forward_pass {sequence} {
   foreach cell $order {
     set command [lindex $forward $cell]
     if {$command eq ""} { continue }
-    set values {}
-    foreach net [lindex $inputs $cell] { lappend values [lindex $C $net] }
-    if {$sequence && [dict exists $late $cell]} {
-      foreach {index data invert} [dict get $late $cell] {
-        set v [lindex $early $data]
-        lset values $index [expr {$invert ? 1.0 - $v : $v}]
-      }
+    if {$sequence} {
+      set values [cell_values $cell]
+    } else {
+      set values {}
+      foreach net [lindex $inputs $cell] { lappend values [lindex $C $net] }
     }
     foreach net [lindex $outputs $cell] value [$command {*}$values] {
       if {$net < 0} { continue }
@@ -867,14 +881,7 @@ proc tpi::cop::change {net kind value} {
     dict unset forward_queue $level
     foreach cell $cells {
       dict set cell_queue $level $cell 1
-      set values {}
-      foreach input [lindex $inputs $cell] { lappend values [lindex $C $input] }
-      if {[dict exists $late $cell]} {
-        foreach {index data invert} [dict get $late $cell] {
-          set v [lindex $early $data]
-          lset values $index [expr {$invert ? 1.0 - $v : $v}]
-        }
-      }
+      set values [cell_values $cell]
       foreach out [lindex $outputs $cell] raw [[lindex $forward $cell] {*}$values] {
         if {$out < 0} { continue }
         set post $raw

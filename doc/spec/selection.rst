@@ -60,8 +60,10 @@ before falling edge within a clock. The forward pass is run twice. The first
 gives every flop a random value. In the second, a gate whose fan-out reaches
 a flop of a later slot than an input flop reads that flop through the
 controllability of its D net from the first pass, complemented for an
-inverting output. Each capture therefore sees exactly one earlier capture.
-A net feeding flops of several slots takes the latest slot.
+inverting output. A flop behind a clock gate keeps its shifted-in bit when
+the gate stays shut, so it is read as ``e C(D) + (1 - e) / 2`` with ``e`` the
+probability that the gate opens. Each capture therefore sees exactly one
+earlier capture. A net feeding flops of several slots takes the latest slot.
 
 The observability of the D net of a flop behind a clock gate is scaled by
 the probability that the gate opens, ``1 - (1 - C(ENA)) (1 - C(SE))`` with
