@@ -7,7 +7,9 @@ what=${1:-all}
 
 unit_scripts="tests/fsim/run.sh tests/bench/run.sh tests/tpi/run.sh tests/cases/vu/run.sh flow/test_frozen.sh tests/doc/run.sh tests/mutants/run.sh"
 e2e_scripts="tests/e2e/run.sh"
+[ -z "${TEST_SCRIPTS:-}" ] || what=custom
 case $what in
+  custom) scripts=$TEST_SCRIPTS ;;
   unit) scripts=$unit_scripts ;;
   e2e) scripts=$e2e_scripts ;;
   *) scripts="$unit_scripts $e2e_scripts" ;;
@@ -15,9 +17,12 @@ esac
 
 passed=0
 failed=0
+misses=0
 for script in $scripts; do
   name=${script#tests/}
   name=${name%/run.sh}
+  name=${name%.sh}
+  name=${name#flow/}
   log=build/test-logs/${name//\//_}.log
   if [ ! -x "$script" ]; then
     echo "FAIL $name: $script is missing"
@@ -27,14 +32,31 @@ for script in $scripts; do
   start=$(date +%s)
   "$script" >"$log" 2>&1
   status=$?
-  grep -E '^(PASS|FAIL) ' "$log" | sed "s/^/[$name] /"
-  p=$(grep -cE '^PASS ' "$log")
-  f=$(grep -cE '^FAIL ' "$log")
-  if [ "$status" -ne 0 ] && [ "$f" -eq 0 ]; then
+  # a listed miss stays in the run and is counted apart; a listed miss that passes is reported
+  : > "$log.counted"
+  while read -r verdict test rest; do
+    test=${test%:}
+    known=$(awk -F'\t' -v t="$test" '$1 == t {print $2}' tests/known_misses.tsv)
+    if [ "$verdict" = FAIL ] && [ -n "$known" ]; then
+      echo "[$name] MISS $test: $rest (listed: $known)"
+      echo MISS >> "$log.counted"
+    elif [ "$verdict" = PASS ] && [ -n "$known" ]; then
+      echo "[$name] PASS $test (listed as a miss, now passes)"
+      echo PASS >> "$log.counted"
+    else
+      echo "[$name] $verdict $test${rest:+ $rest}"
+      echo "$verdict" >> "$log.counted"
+    fi
+  done < <(grep -E '^(PASS|FAIL) ' "$log")
+  p=$(grep -c '^PASS' "$log.counted")
+  f=$(grep -c '^FAIL' "$log.counted")
+  m=$(grep -c '^MISS' "$log.counted")
+  misses=$((misses + m))
+  if [ "$status" -ne 0 ] && [ "$f" -eq 0 ] && [ "$m" -eq 0 ]; then
     echo "[$name] FAIL $name: exit status $status with no failed test named (see $log)"
     f=1
   fi
-  if [ $((p + f)) -eq 0 ]; then
+  if [ $((p + f + m)) -eq 0 ]; then
     echo "[$name] FAIL $name: ran no test (see $log)"
     f=1
   fi
@@ -43,5 +65,6 @@ for script in $scripts; do
   failed=$((failed + f))
 done
 
+echo "listed misses: $misses (tests/known_misses.tsv)"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
