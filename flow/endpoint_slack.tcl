@@ -12,10 +12,9 @@ foreach file [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{R,L
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 
 if {[info exists ::env(SLACK_SPEF)]} {
+  read_spef $::env(SLACK_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(SLACK_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(SLACK_SPEF)
 } else {
   read_sdc $::env(SLACK_SDC)
   source $platform/setRC.tcl

@@ -59,4 +59,18 @@ summary() {
   summary "$scratch/place_vu_shift_fast.tsv" 3 place_shift_hold_fast
   summary "$scratch/place_vu_capture_fast.tsv" 3 place_capture_hold_fast
 } > "$out/place.tsv"
+
+# placement-to-route margins of the specification, on the flow's own extraction
+if [ -f "$base/6_final.spef" ]; then
+  routed() {
+    SLACK_ODB=$base/6_final.odb SLACK_SPEF=$base/6_final.spef SLACK_SDC=$here/$1.sdc SLACK_CORNER=$2 \
+      SLACK_OUT=$scratch/route_$1_$2.tsv openroad -exit -no_init "$here/endpoint_slack.tcl" > "$scratch/route_$1_$2.log" 2>&1
+  }
+  routed vu_func slow
+  routed vu_shift fast
+  {
+    "$here/margins.tcl" setup "$scratch/place_vu_func_slow.tsv" "$scratch/route_vu_func_slow.tsv" 95 100
+    "$here/margins.tcl" hold "$scratch/place_vu_shift_fast.tsv" "$scratch/route_vu_shift_fast.tsv" 99
+  } > "$out/margins.txt"
+fi
 echo "record.sh: $out"

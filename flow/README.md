@@ -22,6 +22,8 @@ never run again, whatever the file dates say.
 | `make vu-reduced` | reduced block at the same period, for CI |
 | `make vu-period PERIODS="..."` | full block at each period (`vu-period-P`) |
 | `make vu-noise DENSITIES="..."` | the baseline rerun from its own floorplan at each placement density (`vu-noise-D`) |
+| `./resume.sh CONFIG NAME VAR=VALUE...` | the missing stages of `build/flow/NAME` in its own folder, after its driver stopped |
+| `./test.sh` | the CI checks: the freeze, the reduced block, and the proof of the shift exception with planted faults |
 | `make signoff-NAME` | signoff of `build/flow/NAME` into `build/signoff/NAME` |
 | `make signoff-vu-reduced` | signoff of the reduced block |
 | `make check-frozen` | compares the frozen block with `vu.frozen.sha256` |
@@ -42,6 +44,15 @@ about 15 GB, so at most two run at once.
 
 `DONT_USE_CELLS` is given on make's command line by `orfs.sh`, because the
 platform sets it after the design configuration is read.
+
+The global placer raises a density below the uniform density of the cells over
+the free core area to that value. On the full block the requested 0.68 became
+0.78 in the first global placement and 0.75 in the second, so the noise runs
+step the density from 0.79 upwards, where it takes effect.
+
+The core period is 1400 ps (runs/vu-period). `mem_clk` then runs at 2800 ps,
+and `cfg_clk` is constrained at 5600 ps, the fastest that the block's
+handshake allows.
 
 ## Register-file banks
 
@@ -103,8 +114,9 @@ The flow reads `vu_func.sdc` with `VU_FLOW` set, which leaves `scan_en` and
 `test_mode` free, so the SI and SE paths get hold repair. `cfg_clk` is
 asynchronous to the other two clocks in functional mode. Its crossings carry a
 maximum delay of one core period, with the clock latencies ignored, and no hold
-check. The shift SDC removes the D-pin checks of the scan flops, which capture
-SI while `scan_en` is high. The capture SDC has no exception, so every path
+check. The shift SDC removes the D-pin hold checks of the scan flops, which capture
+SI while `scan_en` is high, and keeps their setup at the shift period so that
+every path between clocks stays bounded. The capture SDC has no exception, so every path
 that ends at a flop is timed for hold, cfg_clk paths included.
 
 Every mode has a 5% derate on cells and nets, 10% on the banks, which have
@@ -113,6 +125,13 @@ hold. Every port is driven by a BUFx4 and loaded with 4 fF, and is timed
 against the mean clock arrival at the registers of its own domain
 (`at_mean_arrival`), with 35% of that clock's period outside the block and a
 minimum input delay of 5%.
+
+A false path or bound inside one clock needs a proof. The shift SDC's removal
+of the D-pin hold checks rests on `prove_shift_exception.tcl`: the Liberty next
+state of every SDFH and SDFL master ignores D when SE is 1, and every SE pin of
+the placed block is driven by `scan_en` through buffers. `test.sh` shows it
+failing on a database with one SE pin moved to `test_mode` and on a Liberty
+copy whose next state takes D in shift.
 
 ## Margins
 
