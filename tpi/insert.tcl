@@ -851,10 +851,13 @@ proc tpi::insert::run {settings selection} {
     }
   }
 
-  # build every group, then time the sites and rebuild groups that lost a point
+  # Every group is built, its sites timed, and a group that lost a point is
+  # rebuilt without it. Only the groups built in a round are timed, which keeps
+  # the timer calls near one per point.
   set results {}
   set pending [dict keys $groups]
   for {set round 0} {$round < 3 && [llength $pending]} {incr round} {
+    set built {}
     foreach name $pending {
       set result [build_group $name $settings]
       if {[dict exists $result error]} {
@@ -867,10 +870,11 @@ proc tpi::insert::run {settings selection} {
         continue
       }
       dict set results $name $result
+      lappend built $name
     }
     estimate_parasitics -placement
     set pending {}
-    foreach name [dict keys $results] {
+    foreach name $built {
       set keep {}
       set dropped 0
       foreach point [dict get $groups $name points] {

@@ -169,7 +169,8 @@ is timed with ``site_slack``. A point fails where its slow-corner setup slack
 is below ``setup_margin_ps``, or where a hold check (functional, capture or
 shift, at either corner) is negative and worse than before the insertion.
 The group of a failed point is removed, restoring every replaced cell and
-connection, and rebuilt without it. After three rounds, groups that still
+connection, and rebuilt without it, and only the rebuilt groups are timed in
+the next round. After three rounds, groups that still
 fail are removed whole. Each removed point is refused with ``SLACK`` and the
 figures that failed.
 
