@@ -6,7 +6,7 @@ namespace eval tpi::changes {
   variable mask [expr {(1 << 64) - 1}]
 }
 
-# Liberty functions become Tcl bit-wise expressions over 64 states at once.
+# Liberty functions as bit-wise expressions, one state per bit
 proc tpi::changes::compile {master pin} {
   variable compiled
   set key $master/$pin
@@ -58,7 +58,6 @@ proc tpi::changes::register_kind {inst} {
   return [expr {[tpi::stitch::kind_of $inst] in {flop latch icg macro}}]
 }
 
-# Walks back through buffers and inverters to the net that all copies share.
 proc tpi::changes::root {net} {
   set inverted 0
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -74,9 +73,8 @@ proc tpi::changes::root {net} {
   return [list $net $inverted]
 }
 
-# Combinational cone of a net: gates in evaluation order and the support
-# variables, each {name net polarity} where polarity 1 means the net carries
-# the complement of the register state (a QN pin).
+# support entries are {name net polarity}; polarity 1 marks a QN pin, which
+# carries the complement of the register state
 proc tpi::changes::cone {net} {
   set gates {}
   set support {}
@@ -165,7 +163,6 @@ proc tpi::changes::random_words {count seed} {
   return $words
 }
 
-# Values of the root net for 64 states given one 64-bit word per support variable.
 proc tpi::changes::simulate {cone words} {
   variable mask
   set value [dict create]
@@ -202,9 +199,7 @@ proc tpi::changes::state_hex {words bit} {
   return [format %0${digits}llx $number]
 }
 
-# Biased words for the search of a state that sets the net to a value: all
-# zeros and all ones first (they satisfy equality comparators), then sparse
-# and dense random words.
+# all zeros and all ones come first because they satisfy equality comparators
 proc tpi::changes::biased_words {count round} {
   variable mask
   switch -- $round {
@@ -225,9 +220,8 @@ proc tpi::changes::biased_words {count round} {
   return $result
 }
 
-# Three-valued implication: each net is 0, 1 or x under a partial assignment
-# of the support.  A gate with x inputs is evaluated over every completion of
-# them at once, one completion per bit.
+# three-valued implication: a gate with x inputs is evaluated over every
+# completion of them at once, one completion per bit
 proc tpi::changes::imply {cone assignment} {
   set value [dict create]
   foreach variable [dict get $cone support] {
@@ -263,7 +257,6 @@ proc tpi::changes::gate_inputs {net value} {
   return [list $template $known $unknown]
 }
 
-# Output word of a gate over every completion of its x inputs (at most six).
 proc tpi::changes::completions {template known unknown} {
   set count [llength $unknown]
   set width [expr {1 << $count}]
@@ -293,9 +286,8 @@ proc tpi::changes::gate_value {net value} {
   return x
 }
 
-# Follows an objective back through x-valued gates to a free support
-# variable, at each gate taking the x input and value under which most
-# completions give the wanted output.
+# backtrace takes at each gate the x input and value under which most
+# completions give the wanted output
 proc tpi::changes::backtrace {cone value net want} {
   set variables [dict create]
   foreach variable [dict get $cone support] {
@@ -329,8 +321,7 @@ proc tpi::changes::backtrace {cone value net want} {
   return {}
 }
 
-# Decision search with backtracking for a support assignment that sets the
-# root net to the target value; unassigned variables are taken as 0.
+# unassigned support variables are taken as 0
 proc tpi::changes::justify {cone root target limit} {
   set assignment [dict create]
   set stack {}

@@ -84,8 +84,8 @@ proc tpi::edit::flavour_of {master_name} {
   return R
 }
 
-# Faster flavours are used only where their Liberty is loaded, so a run with RVT
-# libraries alone never picks an untimed master.
+# faster flavours only where their Liberty is loaded, so that an RVT-only run
+# never picks an untimed master
 proc tpi::edit::pick_master {base flavour} {
   foreach candidate [dict get {SL {SL L R} L {L R} R {R}} $flavour] {
     set name ${base}_ASAP7_75t_$candidate
@@ -126,8 +126,8 @@ proc tpi::edit::fanout {net} {
   return $count
 }
 
-# A net named after a port would clash with the port in the written netlist
-# once the port leaves it, so it takes a new name.
+# a net named after a port would clash with it in the written netlist once
+# the port leaves, so it is renamed
 proc tpi::edit::detach_port {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} { return }
@@ -253,8 +253,7 @@ proc tpi::edit::release {inst} {
   }
 }
 
-# Rows split around macros become one row per y, with the gaps between their
-# spans marked occupied.
+# rows split around macros become one row per y, the gaps marked occupied
 proc tpi::edit::build_rows {} {
   variable rows
   variable row_ys
@@ -314,8 +313,7 @@ proc tpi::edit::build_rows {} {
   }
 }
 
-# Finds the free span nearest to (x, y) for a cell of the given width, within
-# max_distance (Manhattan, DB units); returns {row x displacement} or {}.
+# nearest free span within max_distance (Manhattan, DB units): {row x cost} or {}
 proc tpi::edit::find_spot {width x y max_distance} {
   variable rows
   variable occupied
@@ -417,7 +415,7 @@ proc tpi::edit::nearest_net {nets x y} {
   return $best
 }
 
-# The TP-FF clock is the net of the clock's source, ahead of any gate.
+# source net of a clock, ahead of any gate
 proc tpi::edit::clock_net {clock} {
   set object [get_clocks -quiet $clock]
   if {$object eq ""} { tpi::input_error "sdc_func: clock $clock is not defined" }
@@ -497,8 +495,7 @@ proc tpi::insert::replaceable {inst} {
   return ""
 }
 
-# Returns the polarity that the site gate needs on its control input: "or"
-# takes AND2(test_mode, QN), "and" takes NAND2(test_mode, QN).
+# "or" sites take AND2(test_mode, QN), "and" sites NAND2(test_mode, QN)
 proc tpi::insert::site_polarity {net_name kind} {
   set net [tpi::edit::find_net $net_name]
   set driver [tpi::edit::driver $net]
@@ -617,8 +614,7 @@ proc tpi::insert::observe_tap {group net_name settings} {
   return [list net $tap cells [list [list $name $master]]]
 }
 
-# XOR compactors take a balanced XOR2 tree; NAND and NOR compactors take one
-# gate of up to four inputs, with AND4 or OR4 ahead of it for wider groups.
+# compactor trees
 proc tpi::insert::compactor {group nets type settings} {
   set cells {}
   set max_distance [expr {4 * [tpi::edit::um [dict get $settings max_displacement_um]]}]
@@ -680,8 +676,7 @@ proc tpi::insert::compactor {group nets type settings} {
   return [list net [lindex $nets 0] cells $cells]
 }
 
-# One TP-FF with its control gates, site gates and compactor.  Returns the
-# inserted points or an error for the whole group.
+# one TP-FF group
 proc tpi::insert::build_group {name settings} {
   variable groups
   set group [dict get $groups $name]
@@ -778,7 +773,7 @@ proc tpi::insert::build_group {name settings} {
   return [list inserted $inserted tpff_cells $tpff_cells]
 }
 
-# Slack before any edit, so that building a group never waits on the timer.
+# slack from before the edits, so that building a group never waits on the timer
 proc tpi::insert::site_setup {net_name} {
   variable before
   if {[dict exists $before $net_name setup_slow]} { return [dict get $before $net_name setup_slow] }
@@ -851,9 +846,8 @@ proc tpi::insert::run {settings selection} {
     }
   }
 
-  # Every group is built, its sites timed, and a group that lost a point is
-  # rebuilt without it. Only the groups built in a round are timed, which keeps
-  # the timer calls near one per point.
+  # a group that lost a point is rebuilt without it; only the groups built in
+  # a round are timed, which keeps the timer calls near one per point
   set results {}
   set pending [dict keys $groups]
   for {set round 0} {$round < 3 && [llength $pending]} {incr round} {

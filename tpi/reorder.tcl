@@ -8,7 +8,7 @@ namespace eval tpi::reorder {
 }
 
 # SDC commands follow the command scene once scenes exist, so each scene is
-# made current in turn.
+# made current in turn
 proc tpi::reorder::propagate_clocks {} {
   set scenes [get_scenes *]
   if {[llength $scenes] == 0} {
@@ -23,10 +23,9 @@ proc tpi::reorder::propagate_clocks {} {
   sta::set_cmd_scene $current
 }
 
-# Route-stage timing uses global-routing parasitics, refreshed through the
-# incremental global router after every round of edits.  Extraction is not
-# run in this session because it rewrites the wires that detailed routing
-# checks afterwards.
+# Extraction is not run here: it rewrites the stored wires, and the detailed
+# router then reports nets it never touched as open. The route stage times
+# on global-routing parasitics instead.
 proc tpi::reorder::parasitics {settings stage} {
   if {$stage eq "route"} {
     global_route -end_incremental
@@ -55,8 +54,8 @@ proc tpi::reorder::element {chain_index position} {
   return [lindex [dict get [lindex $chains $chain_index] elements] $position]
 }
 
-# At the route stage the old wires of a touched net go at once, so that
-# extraction between rounds never sees a wire that no longer fits the netlist.
+# at the route stage the old wires of a touched net go at once, so that no
+# router sees a wire that no longer fits the netlist
 proc tpi::reorder::touch {net} {
   variable touched
   variable stage
@@ -68,8 +67,6 @@ proc tpi::reorder::touch {net} {
   }
 }
 
-# Net that feeds an element's scan input: the previous element's output, or
-# the scan_in port for the head.
 proc tpi::reorder::feed {settings chain_index position} {
   if {$position == 0} {
     return [[tpi::stitch::port [dict get $settings scan_in] [dict get [lindex $tpi::reorder::chains $chain_index] index]] getNet]
@@ -85,8 +82,6 @@ proc tpi::reorder::set_input {inst_name pin net} {
   touch $net
 }
 
-# Swaps two neighbouring FLOATING elements of one partition and rewires the
-# three scan inputs around them.
 proc tpi::reorder::swap {settings chain_index position} {
   variable chains
   set elements [dict get [lindex $chains $chain_index] elements]
@@ -121,8 +116,8 @@ proc tpi::reorder::swappable {chain_index position} {
     && [lindex $second 1] eq "flop" && [lrange $first 2 3] eq [lrange $second 2 3]}]
 }
 
-# A delay cell on the scan input branch alone, placed beside the receiver,
-# so the functional loads of the launching net see no change.
+# the delay cell drives the scan input alone, so the functional loads of the
+# launching net see no change
 proc tpi::reorder::add_delay {settings inst_name pin size} {
   variable delay_cells
   variable edits
@@ -146,7 +141,6 @@ proc tpi::reorder::add_delay {settings inst_name pin size} {
   return $cell
 }
 
-# Existing delay cell in front of a pin that this step added, if any.
 proc tpi::reorder::own_delay {inst_name pin} {
   set net [tpi::edit::pin_net [[tpi::edit::block] findInst $inst_name] $pin]
   set driver [tpi::edit::driver $net]
@@ -188,8 +182,7 @@ proc tpi::reorder::upsize {settings cell} {
   return 1
 }
 
-# The timer names instances without the database's escapes, so names are
-# matched with the escapes removed.
+# the timer names instances without the database's escapes
 proc tpi::reorder::odb_name {name} {
   variable names
   set plain [string map {\\ {}} $name]
@@ -284,7 +277,7 @@ proc tpi::reorder::take_fillers {} {
   return [dict keys $masters]
 }
 
-# The incremental route keeps to the layer range of the existing guides.
+# layer range of the existing guides
 proc tpi::reorder::routing_layers {} {
   set lowest ""
   set highest ""
@@ -308,8 +301,8 @@ proc tpi::reorder::routing_layers {} {
   set_routing_layers -signal [lindex $lowest 1]-[lindex $highest 1]
 }
 
-# Guides of untouched nets are cleared so that detailed routing leaves their
-# wires alone and routes only the touched nets.
+# guides of untouched nets are cleared so that detailed routing leaves their
+# wires alone
 proc tpi::reorder::eco_route {settings fillers} {
   variable touched
   variable edits

@@ -11,8 +11,8 @@ proc tpi::scandef::element_text {element} {
   return "$inst ( IN $in ) ( OUT $out )"
 }
 
-# Splits one chain at each change of clock or edge.  A lockup latch stays with
-# the flop that launches into it, and a head latch with the first flop.
+# a lockup latch stays with the flop that launches into it, a head latch
+# with the first flop
 proc tpi::scandef::segments {chain} {
   set segments {}
   set current {}
@@ -129,8 +129,7 @@ proc tpi::scandef::fail {path message} {
   tpi::input_error "scandef $path: $message"
 }
 
-# Returns the chains in the form of tpi::stitch::run: each element as
-# {inst kind clock edge floating} in chain order.
+# elements come back as {inst kind clock edge floating in out}
 proc tpi::scandef::parse {path} {
   if {![file readable $path]} { tpi::input_error "scandef: cannot read $path" }
   set handle [open $path]
@@ -240,7 +239,6 @@ proc tpi::scandef::finish {index items partitions} {
   return [dict create index $index elements $items latches $latches partitions [lsort -unique $partitions]]
 }
 
-# Follows a scan connection backwards through buffers and delay cells.
 proc tpi::scandef::reaches {net target} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     if {$net eq $target} { return 1 }
@@ -290,7 +288,6 @@ proc tpi::scandef::read {path} {
   return [dict get $parsed chains]
 }
 
-# The written SCANDEF must give back exactly the chains that were built.
 proc tpi::scandef::compare {built read} {
   if {[llength $built] != [llength $read]} {
     error "SCANDEF read back [llength $read] chains, [llength $built] were built"

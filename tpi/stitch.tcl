@@ -59,8 +59,7 @@ proc tpi::stitch::port_clocks {} {
   }
 }
 
-# Traces a clock pin back through buffers, inverters and clock gates to a
-# clock source.  Returns {clock inverted} or {} when no source is reached.
+# clock pin traced back through buffers, inverters and clock gates: {clock inverted}
 proc tpi::stitch::trace_clock {net} {
   variable clock_of_port
   set inverted 0
@@ -111,7 +110,7 @@ proc tpi::stitch::element_clock {inst} {
   return [list $clock $edge]
 }
 
-# A first synchroniser stage captures straight from a flop of another clock.
+# a first synchroniser stage captures straight from a flop of another clock
 proc tpi::stitch::is_sync_first {inst clocks} {
   set net [tpi::edit::pin_net $inst D]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -222,8 +221,8 @@ proc tpi::stitch::distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Space-filling-curve start improved by 2-opt moves within a window of the
-# path, which keeps the cost near linear on segments of a few thousand flops.
+# 2-opt moves stay within a window of the path, which keeps the cost near
+# linear on segments of a few thousand flops
 proc tpi::stitch::order {insts} {
   set count [llength $insts]
   if {$count < 3} { return $insts }
@@ -312,8 +311,8 @@ proc tpi::stitch::segment_rank {segment settings} {
   return [list 1 $last $position $clock]
 }
 
-# A dont_touch net on a scan connection cannot be rebuilt, so it stops the run
-# before any edit.
+# a dont_touch net on a scan connection cannot be rebuilt, so it stops the run
+# before any edit
 proc tpi::stitch::check {settings} {
   for {set index 0} {$index < [dict get $settings chains]} {incr index} {
     foreach bus [list [dict get $settings scan_in] [dict get $settings scan_out]] {

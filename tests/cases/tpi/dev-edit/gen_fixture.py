@@ -109,7 +109,7 @@ def main():
     for index in range(width):
         outputs.append(nl.gate("NAND2xp5", [rng.choice(core), rng.choice(core)]))
 
-    # stock chains keep clock domains apart, placement ignored
+    # stock chains in netlist order, placement ignored
     scan_flops = flops + sync
     chains = [[] for _ in range(args.chains)]
     for index, flop in enumerate(scan_flops):
