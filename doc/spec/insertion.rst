@@ -1,10 +1,9 @@
 Insertion and stitching
 -----------------------
 
-This chapter describes how ``insert`` and ``reorder`` edit the database once
-the points are chosen. Every edit is made on the OpenROAD database, so the
+``insert`` and ``reorder`` make every edit on the OpenROAD database, so the
 timer sees it at once, and the edited netlist is written from the same
-database.
+database. The points themselves come from the selection.
 
 Output files
 ~~~~~~~~~~~~
