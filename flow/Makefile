@@ -4,19 +4,16 @@ BUILD := $(ROOT)/build/flow
 NUM_CORES ?= 8
 export NUM_CORES
 
-# shortest core_clk period closed after routing, see runs/vu-period; the
-# SDCs hold it as their default
-VU_PERIOD := $(shell sed -n 's/^set core_period //p' vu_func.sdc)
 PERIODS ?= 1000 1250 1400
 DENSITIES ?= 0.79 0.80 0.81 0.82 0.83
 
 .PHONY: vu-baseline vu-reduced vu-period vu-noise signoff-vu-baseline signoff-vu-reduced signoff-vu-noise check-frozen freeze
 
 vu-baseline:
-	./orfs.sh vu.mk vu-baseline VU_CORE_PERIOD_PS=$(VU_PERIOD)
+	./orfs.sh vu.mk vu-baseline
 
 vu-reduced:
-	./orfs.sh vu_reduced.mk vu-reduced VU_CORE_PERIOD_PS=$(VU_PERIOD)
+	./orfs.sh vu_reduced.mk vu-reduced
 
 vu-period: $(addprefix vu-period-,$(PERIODS))
 vu-period-%:
@@ -25,7 +22,7 @@ vu-period-%:
 # placement noise: the baseline rerun from its own floorplan at nearby densities
 vu-noise: $(addprefix vu-noise-,$(DENSITIES))
 vu-noise-%: vu-baseline
-	./orfs.sh vu.mk $@ --from $(BUILD)/vu-baseline VU_CORE_PERIOD_PS=$(VU_PERIOD) PLACE_DENSITY=$*
+	./orfs.sh vu.mk $@ --from $(BUILD)/vu-baseline PLACE_DENSITY=$*
 
 signoff-%:
 	cd $(ROOT) && signoff run -j 4 signoff/vu.toml --out build/signoff/$* -D run=build/flow/$*/results/asap7/vu/base

@@ -27,10 +27,15 @@ mkdir -p "$out" "$scratch"
 } > "$out/stages.tsv"
 
 # chain lengths of the stock stitching
-awk -F'\t' 'NR > 1 {length_of[$1]++; domain[$1] = $4} END {
-  print "chain\tlength\tfirst_domain"
-  for (chain in length_of) print chain "\t" length_of[chain] "\t" domain[chain]
-}' "$reports/scan_chains.tsv" | sort -n > "$out/chains.tsv"
+{
+  printf 'chain\tlength\tdomains\n'
+  awk -F'\t' 'NR > 1 {
+    length_of[$1]++
+    if (index(" " domains[$1] " ", " " $4 " ") == 0) domains[$1] = domains[$1] (domains[$1] == "" ? "" : " ") $4
+  } END {
+    for (chain in length_of) print chain "\t" length_of[chain] "\t" domains[chain]
+  }' "$reports/scan_chains.tsv" | sort -n
+} > "$out/chains.tsv"
 
 # placement-stage slack of the start, one corner a session
 slack() {

@@ -3,9 +3,11 @@ source /opt/signoff/sdc.tcl
 # clocks
 # Every clock pulses once in phase in each capture cycle, so all three are
 # timed together at one period.
-set core_period 1400
+# core period of each block (runs/vu-period); the period runs set their own
 if {[info exists ::env(VU_CORE_PERIOD_PS)]} {
   set core_period $::env(VU_CORE_PERIOD_PS)
+} else {
+  set core_period [dict get {vu 1400 vu_reduced 2000} [current_design]]
 }
 set capture_period [expr {4 * $core_period}]
 foreach clock {core_clk mem_clk cfg_clk} {

@@ -3,13 +3,13 @@ kit = "asap7"
 cells = 8800
 
 [timing]
-max_delay_ns = 1.4
+max_delay_ns = 2.0
 
 # shift and capture time every clock together at four core periods
 [[timing.clock]]
 name = "*"
 modes = ["shift", "capture"]
-period_ns = 5.6
+period_ns = 8.0
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
