@@ -63,6 +63,7 @@ summary() {
   summary "$scratch/place_vu_func_fast.tsv" 3 place_func_hold_fast
   summary "$scratch/place_vu_shift_fast.tsv" 3 place_shift_hold_fast
   summary "$scratch/place_vu_capture_fast.tsv" 3 place_capture_hold_fast
+  AREA_ODB=$base/3_place.odb openroad -exit -no_init "$here/cell_area.tcl" 2>/dev/null | grep -P '^\w+\t' | sed 's/^/place_/'
 } > "$out/place.tsv"
 
 # placement-to-route margins of the specification, on the flow's own extraction

@@ -27,8 +27,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
 
 # test controls
-# Capture holds scan_en low and test_mode high.
+# capture holds scan_en low
 set_case_analysis 0 [get_ports scan_en]
+# test_mode is high throughout logic BIST
 set_case_analysis 1 [get_ports test_mode]
 
 # port drivers and loads

@@ -28,7 +28,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
 # Held low in functional operation. The flow leaves them free so that the
 # shift paths through SI and SE get hold repair.
 if {![info exists ::env(VU_FLOW)]} {
+  # no shift in functional operation
   set_case_analysis 0 [get_ports scan_en]
+  # bank read data passes only with test_mode low
   set_case_analysis 0 [get_ports test_mode]
 }
 

@@ -27,17 +27,19 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
 
 # test controls
-# Shift holds scan_en and test_mode high.
+# shift holds scan_en high
 set_case_analysis 1 [get_ports scan_en]
+# test_mode is high throughout logic BIST
 set_case_analysis 1 [get_ports test_mode]
 
-# scan flops take SI while scan_en is high and never capture D, so the D-pin
-# hold checks are removed; their setup stays timed at the shift period, which
-# keeps every path between clocks bounded. Without this, cfg_clk paths into
-# the core, which are asynchronous in functional mode and never hold-repaired,
-# would fail here. prove_shift_exception.tcl shows that D is ignored.
+# scan flops take SI while scan_en is high and never capture D, so hold from
+# registers to D pins is not checked; setup stays timed at the shift period,
+# which keeps every path between clocks bounded, and ports keep their hold.
+# Without this, cfg_clk paths into the core, which are asynchronous in
+# functional mode and never hold-repaired, would fail here.
+# prove_shift_exception.tcl shows that D is ignored.
 set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == D"]
-set_false_path -hold -to $scan_data
+set_false_path -hold -from [all_registers] -to $scan_data
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
