@@ -20,7 +20,11 @@ fi
 placed=$root/build/flow/vu-reduced/results/asap7/vu_reduced/base/3_place.odb
 liberty=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{R,L,SL}VT_SS_nldm_220123.lib)
 prove() {
-  PROVE_ODB=$1 PROVE_LIBERTY=$2 PROVE_NAME=$3 openroad -exit -no_init "$here/prove_shift_exception.tcl" 2>&1 | grep -E '^(PASS|FAIL) '
+  local result
+  result=$(PROVE_ODB=$1 PROVE_LIBERTY=$2 PROVE_NAME=$3 openroad -exit -no_init "$here/prove_shift_exception.tcl" 2>&1 |
+    grep -E '^(PASS|FAIL) ')
+  echo "${result:-FAIL $3: the proof printed no result}"
+  [[ $result == PASS* ]]
 }
 if [ ! -f "$placed" ]; then
   fail shift_exception.vu_reduced "no placed database"
