@@ -4,7 +4,9 @@
 read_db $env(DUMP_ODB)
 set block [ord::get_db_block]
 
+# the database keeps the escapes of hierarchical names (a\[0\]), the netlist does not
 proc escaped {name} {
+  set name [string map {\\ {}} $name]
   if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $name]} { return $name }
   return "\\$name "
 }

@@ -45,7 +45,7 @@ proc cut_model {verilog top module exposed} {
   set script ""
   foreach lib $comb { append script "read_liberty -ignore_miss_func $lib\n" }
   foreach lib $seq { append script "read_liberty -lib $lib\n" }
-  append script "read_verilog $verilog\nhierarchy -check -top $top\ncheck -assert\n"
+  append script "read_verilog [tpitest::logical_netlist $verilog $::work $module]\nhierarchy -check -top $top\ncheck -assert\n"
   foreach net $exposed { append script "expose w:[yosys_name $net]\n" }
   append script "flatten\nexpose -evert t:*_ASAP7_75t_* t:fakeram*\nopt_clean -purge\nrename $top $module\n"
   append script "write_verilog -noattr $::work/$module.v\nwrite_json $::work/$module.json\n"
@@ -374,7 +374,7 @@ if {[dict exists $options -report]} {
     set script ""
     foreach lib $comb { append script "read_liberty -ignore_miss_func $lib\n" }
     foreach lib $seq { append script "read_liberty -lib $lib\n" }
-    append script "read_verilog [option gate]\nhierarchy -check -top $top\ndesign -save base\n"
+    append script "read_verilog [tpitest::logical_netlist [option gate] $work observe]\nhierarchy -check -top $top\ndesign -save base\n"
     set k 0
     foreach point $observed {
       lassign $point site tpff

@@ -80,7 +80,7 @@ lassign [tpitest::liberty_files [option netlist]] comb seq
 set script ""
 foreach lib $comb { append script "read_liberty -ignore_miss_func $lib\n" }
 foreach lib $seq { append script "read_liberty -lib $lib\n" }
-append script "read_verilog [option netlist]\nhierarchy -check -top $top\nwrite_verilog -noattr $work/design.v\n"
+append script "read_verilog [tpitest::logical_netlist [option netlist] $work flush]\nhierarchy -check -top $top\nwrite_verilog -noattr $work/design.v\n"
 if {[catch {tpitest::yosys $script $work/models.log} message]} { fail $message }
 
 set models {}

@@ -72,9 +72,19 @@ proc tpitest::master_class {master} {
   }
 }
 
+# copy of a netlist without physical-only instances (taps, fillers), which have no Liberty view
+proc tpitest::logical_netlist {verilog work tag} {
+  set text [slurp $verilog]
+  set count [regsub -all -line {^\s*\S+\s+\S+\s*\(\s*\)\s*;\s*$} $text {} text]
+  if {!$count} { return $verilog }
+  spit $work/$tag.logical.v $text
+  return $work/$tag.logical.v
+}
+
 # netlist through yosys: cells, port and net names, loads and drivers by bit
 proc tpitest::read_netlist {verilog top work tag} {
   lassign [liberty_files $verilog] comb seq
+  set verilog [logical_netlist $verilog $work $tag]
   set script ""
   foreach lib [concat $comb $seq] { append script "read_liberty -lib $lib\n" }
   append script "read_verilog $verilog\nhierarchy -check -top $top\nwrite_json $work/$tag.json\n"
@@ -542,12 +552,13 @@ proc tpitest::scandef_mismatches {defchains chains scan_in scan_out} {
       set d [dict get $segments $j]
       set name [dict get $d name]
       set insts {}
-      foreach e $segment { lappend insts [dict get $e inst] }
+      foreach e $segment { lappend insts [string map {\\ {}} [dict get $e inst]] }
       set groups [dict get $d ordered]
       set listed [concat [dict get $d floating] {*}$groups]
 
       # a head latch may also be listed in seg0, ORDERED with the head flop
-      if {$j == 0 && $head_latch ne "" && $head_latch in $listed} { set insts [linsert $insts 0 $head_latch] }
+      set head_name [string map {\\ {}} $head_latch]
+      if {$j == 0 && $head_latch ne "" && $head_name in $listed} { set insts [linsert $insts 0 $head_name] }
       if {[lsort $listed] ne [lsort $insts]} {
         lappend problems "$name lists {$listed}, traced {$insts}"
         continue
@@ -574,15 +585,15 @@ proc tpitest::scandef_mismatches {defchains chains scan_in scan_out} {
       set start [dict get $d start]
       if {$j == 0} {
         set allowed [list [list PIN "$scan_in\[$index\]"]]
-        if {$head_latch ne "" && $head_latch ni $listed} { set allowed [list [list $head_latch Q]] }
+        if {$head_latch ne "" && $head_name ni $listed} { set allowed [list [list $head_name Q]] }
         if {[string map {\\ {}} $start] ni $allowed} { lappend problems "$name starts at {$start}, {[lindex $allowed 0]} expected" }
-      } elseif {[string map {\\ {}} [lindex $start 0]] ne [dict get [lindex $physical [expr {$j - 1}] end] inst]} {
+      } elseif {[string map {\\ {}} [lindex $start 0]] ne [string map {\\ {}} [dict get [lindex $physical [expr {$j - 1}] end] inst]]} {
         lappend problems "$name starts at {$start}, not at the previous segment's end"
       }
       set stop [dict get $d stop]
       if {$j == [llength $physical] - 1} {
         if {$stop ne [list PIN "$scan_out\[$index\]"]} { lappend problems "$name stops at {$stop}" }
-      } elseif {[string map {\\ {}} [lindex $stop 0]] ne [dict get [lindex [lindex $physical [expr {$j + 1}]] 0] inst]} {
+      } elseif {[string map {\\ {}} [lindex $stop 0]] ne [string map {\\ {}} [dict get [lindex [lindex $physical [expr {$j + 1}]] 0] inst]]} {
         lappend problems "$name stops at {$stop}, not at the next segment's head"
       }
     }

@@ -20,10 +20,14 @@ write_verilog $work/input.v
 TCL
 openroad -exit -no_init -no_splash $work/write.tcl > $work/write.log 2>&1
 
+# SCALE_REUSE=1 judges the outputs of the last run again
 start=$(date +%s)
-rm -rf $work/out
-timeout 1800 bin/hahndorf-tpi insert -settings $work/settings.tcl > $work/insert.log 2>&1
-status=$?
+status=0
+if [ -z "${SCALE_REUSE:-}" ]; then
+  rm -rf $work/out
+  timeout 1800 bin/hahndorf-tpi insert -settings $work/settings.tcl > $work/insert.log 2>&1
+  status=$?
+fi
 seconds=$(( $(date +%s) - start ))
 if [ $status -ne 0 ]; then
   echo "FAIL insert_vu_reduced: exit status $status after $seconds s: $(grep -v '^\s*$' $work/insert.log | tail -1)"
