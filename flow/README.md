@@ -18,8 +18,8 @@ never run again, whatever the file dates say.
 
 | target | result |
 |---|---|
-| `make vu-baseline` | full block at the core period of the SDCs; the start and the baseline |
-| `make vu-reduced` | reduced block at the same period, for CI |
+| `make vu-baseline` | full block at its core period; the start and the baseline |
+| `make vu-reduced` | reduced block at its own period, for CI |
 | `make vu-period PERIODS="..."` | full block at each period (`vu-period-P`) |
 | `make vu-noise DENSITIES="..."` | the baseline rerun from its own floorplan at each placement density (`vu-noise-D`) |
 | `./resume.sh CONFIG NAME VAR=VALUE...` | the missing stages of `build/flow/NAME` in its own folder, after its driver stopped |
@@ -50,9 +50,11 @@ the free core area to that value. On the full block the requested 0.68 became
 0.78 in the first global placement and 0.75 in the second, so the noise runs
 step the density from 0.79 upwards, where it takes effect.
 
-The core period is 1400 ps (runs/vu-period). `mem_clk` then runs at 2800 ps,
-and `cfg_clk` is constrained at 5600 ps, the fastest that the block's
-handshake allows.
+The core period is 1400 ps on the full block (runs/vu-period) and 2000 ps on
+the reduced block, whose datapath is as deep but whose run must stay short, so
+its repair is kept light. `mem_clk` runs at twice the core period, and
+`cfg_clk` is constrained at four times, the fastest that the block's handshake
+allows.
 
 ## Register-file banks
 
@@ -101,8 +103,8 @@ placement, and `3_place.odb`, already have the chains.
 ## Timing modes
 
 All SDCs are in ps and fF, name only ports and leaf pins, and take the core
-period from `VU_CORE_PERIOD_PS` where it is set (the period runs) and from their
-own default otherwise.
+period from `VU_CORE_PERIOD_PS` where it is set (the period runs) and from the
+design name otherwise.
 
 | mode | file | case values | clocks |
 |---|---|---|---|

@@ -35,6 +35,13 @@ The runs at 500, 700 and 1000 ps used an earlier bank placement with all banks
 in one row; the floorplan repair runs before the banks are placed, so their
 figures are unaffected.
 
-Not run: any period between 1250 and 1400 ps, and any other synthesis setting
-(`SYNTH_ARGS=-noabc`, `ABC_AREA=1`, an adder map), which could shorten the
-period and would change the frozen netlist.
+ABC mapped the netlist with no delay target in every run. ORFS reads the
+period for ABC from the SDC text (`-period` followed by a number), and the SDCs
+compute it, so `clock_period.txt` was empty and `abc` got no `-D`. The netlist
+was therefore the same at every period, which the floorplan figures confirm
+(start WNS = 1282 ps less the period, within 7 ps). Setting
+`ABC_CLOCK_PERIOD_IN_PS` would give ABC its target and may shorten the
+period; it would also change the frozen netlist.
+
+Not run: any period between 1250 and 1400 ps, `ABC_CLOCK_PERIOD_IN_PS`, and any
+other synthesis setting (`SYNTH_ARGS=-noabc`, `ABC_AREA=1`, an adder map).
