@@ -38,10 +38,10 @@ figures are unaffected.
 ABC mapped the netlist with no delay target in every run. ORFS reads the
 period for ABC from the SDC text (`-period` followed by a number), and the SDCs
 compute it, so `clock_period.txt` was empty and `abc` got no `-D`. The netlist
-was therefore the same at every period, which the floorplan figures confirm
-(start WNS = 1282 ps less the period, within 7 ps). Setting
-`ABC_CLOCK_PERIOD_IN_PS` would give ABC its target and may shorten the
-period; it would also change the frozen netlist.
+was therefore the same at every period; the worst register path at the start of
+the floorplan repair was 1282 to 1288 ps long at 500, 700 and 1000 ps. Setting
+`ABC_CLOCK_PERIOD_IN_PS` would give ABC its target and may shorten the period;
+it would also change the frozen netlist.
 
 Not run: any period between 1250 and 1400 ps, `ABC_CLOCK_PERIOD_IN_PS`, and any
 other synthesis setting (`SYNTH_ARGS=-noabc`, `ABC_AREA=1`, an adder map).
