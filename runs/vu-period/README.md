@@ -37,9 +37,9 @@ figures are unaffected.
 
 ABC mapped the netlist with no delay target in every run. ORFS reads the
 period for ABC from the SDC text (`-period` followed by a number), and the SDCs
-compute it, so `clock_period.txt` was empty and `abc` got no `-D`. The netlist
-was therefore the same at every period; the worst register path at the start of
-the floorplan repair was 1282 to 1288 ps long at 500, 700 and 1000 ps. Setting
+compute it, so `clock_period.txt` was empty and `abc` got no `-D`. The synthesised
+netlist (`1_2_yosys.v`) of every run has the same checksum, whatever the
+period. Setting
 `ABC_CLOCK_PERIOD_IN_PS` would give ABC its target and may shorten the period;
 it would also change the frozen netlist.
 
