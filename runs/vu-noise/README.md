@@ -11,15 +11,16 @@ and on this block that is 0.78 in the first global placement and 0.75 in the
 second, so the baseline itself ran at those values although it asked for 0.68.
 The steps were moved above 0.78.
 
-Only the run at 0.80 was started. After the clock tree its repair table stood at
--80 ps and -11.1 ns (flow timing, scan_en free), against -35 ps and -3.0 ns for
-the baseline at the same stage, so the density alone moves setup by tens of
-picoseconds. That run had not been routed when this record was written.
+Only the run at 0.80 was started, and it was stopped during the repair after
+the clock tree to leave the machine to the baseline. After about 1,010 repair
+moves it stood at -80 ps and -7.2 ns (flow timing, `scan_en` free), against -35
+ps and -3.6 ns for the baseline after the same number of moves, so the density
+alone moves setup by tens of picoseconds at this stage.
 
-| figure | baseline | 0.80 | standard deviation |
+| figure, after the tree and 1,010 moves | baseline | 0.80 | standard deviation |
 |---|---|---|---|
-| setup WNS after the tree, flow (ps) | -35 | -80 | not computed |
-| setup TNS after the tree, flow (ns) | -3.0 | -11.1 | not computed |
+| setup WNS, flow (ps) | -35 | -80 | not computed |
+| setup TNS, flow (ns) | -3.6 | -7.2 | not computed |
 
 Not done: the other four runs, the routing and signoff of the run at 0.80, and
 therefore the standard deviations of setup WNS, TNS, hold WNS and area and the
