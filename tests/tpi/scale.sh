@@ -7,20 +7,23 @@ work=build/tpitests/vu_reduced
 here=tests/tpi
 mkdir -p $work
 
-odb=$(ls -t build/flow/*/*/results/asap7/vu_reduced/base/3_place.odb 2>/dev/null | head -1)
-if [ -z "$odb" ]; then
-  echo "FAIL scale_vu_reduced: no placed reduced vector unit under build/flow"
-  exit 1
-fi
-cp $odb $work/input.odb
-sed "s#@PLATFORM@#$PLATFORM#g" tests/cases/tpi/vu_reduced.settings > $work/settings.tcl
-cat > $work/write.tcl <<TCL
+# SCALE_REUSE=1 judges the inputs and outputs of the last run again
+odb=$work/input.odb
+if [ -z "${SCALE_REUSE:-}" ]; then
+  odb=$(ls -t build/flow/*/*/results/asap7/vu_reduced/base/3_place.odb 2>/dev/null | head -1)
+  if [ -z "$odb" ]; then
+    echo "FAIL scale_vu_reduced: no placed reduced vector unit under build/flow"
+    exit 1
+  fi
+  cp $odb $work/input.odb
+  sed "s#@PLATFORM@#$PLATFORM#g" tests/cases/tpi/vu_reduced.settings > $work/settings.tcl
+  cat > $work/write.tcl <<TCL
 read_db $work/input.odb
 write_verilog $work/input.v
 TCL
-openroad -exit -no_init -no_splash $work/write.tcl > $work/write.log 2>&1
+  openroad -exit -no_init -no_splash $work/write.tcl > $work/write.log 2>&1
+fi
 
-# SCALE_REUSE=1 judges the outputs of the last run again
 start=$(date +%s)
 status=0
 if [ -z "${SCALE_REUSE:-}" ]; then
