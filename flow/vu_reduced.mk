@@ -12,3 +12,6 @@ export SCAN_CHAINS = 4
 # two banks stacked on a 65% core leave no band for the logic
 export CORE_UTILIZATION = 50
 export PLACE_DENSITY ?= 0.60
+
+# CI: the stage reports cost about half a minute each
+export SKIP_REPORT_METRICS = 1
