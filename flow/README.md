@@ -150,3 +150,18 @@ SDCs and the scan, bank and clock-tree scripts. `check_frozen.sh` fails if any
 of them differs, and `test_frozen.sh` shows that it fails on a copy with one
 file changed. `make freeze` rewrites the list and is only for a deliberate
 change of the block.
+
+## Known limits
+
+- ABC maps without a delay target, because ORFS reads the ABC period from the
+  SDC text and these SDCs compute it; `ABC_CLOCK_PERIOD_IN_PS` is not set.
+- The repair after the clock tree repairs every failing endpoint
+  (`TNS_END_PERCENT` 100) and ran for over 90 minutes on the full block on a
+  loaded machine.
+- On two threads of a loaded machine the reduced block took about 17 minutes to
+  global routing, pin access alone 5.5 minutes, and detailed routing at least
+  as long again, far above the eight minutes that CI allows it.
+- The flow's own slack includes `scan_en` paths to SE pins and clock-gate
+  enables, which signoff does not time because every mode holds `scan_en`.
+- The first bank clock connection is made to the nearest rising-edge flop leaf
+  of the bank's clock; the bank-to-flop skew that results was not measured.
