@@ -10,9 +10,10 @@ runs.
 ## Targets
 
 Each target runs the flow in `build/flow/runs/KEY` and links
-`build/flow/NAME` to that folder. KEY is a hash of the content of the
-configuration, `common.mk`, every Tcl script and SDC in this folder, the RTL
-files and the make variables given on the command line. A changed input gives
+`build/flow/NAME` to that folder. KEY is a hash of the content of what the flow
+reads: the configuration, `common.mk`, the hook scripts, the flow SDC, the RTL
+files, the make variables given on the command line and, for a run started
+from another run's floorplan, that run's key. A changed input gives
 a new folder and a full run, and a stage that has finished in its folder is
 never run again, whatever the file dates say.
 
@@ -58,8 +59,8 @@ allows.
 
 ## Register-file banks
 
-The twelve fakeram7_256x32 banks are placed in two rows along the top and bottom
-core edges, six to a row, each at the right end of an equal slot. Every pin of
+The twelve fakeram7_256x32 banks are placed in two rows along the top and
+bottom core edges, six to a row, each at the right end of an equal slot. Every pin of
 the bank is on its left edge (M4), so the open part of each slot is the pin
 channel, where the router escapes the pins and the hold repair places its
 buffers. Where two rows would leave less than 20 um of core between them, all
@@ -116,10 +117,11 @@ The flow reads `vu_func.sdc` with `VU_FLOW` set, which leaves `scan_en` and
 `test_mode` free, so the SI and SE paths get hold repair. `cfg_clk` is
 asynchronous to the other two clocks in functional mode. Its crossings carry a
 maximum delay of one core period, with the clock latencies ignored, and no hold
-check. The shift SDC removes the D-pin hold checks of the scan flops, which capture
-SI while `scan_en` is high, and keeps their setup at the shift period so that
-every path between clocks stays bounded. The capture SDC has no exception, so every path
-that ends at a flop is timed for hold, cfg_clk paths included.
+check. The shift SDC removes hold from registers to the D pins of the scan flops,
+which capture SI while `scan_en` is high. Their setup stays timed at the shift
+period, so every path between clocks stays bounded, and ports keep their hold.
+The capture SDC has no exception, so every path that ends at a flop is timed
+for hold, cfg_clk paths included.
 
 Every mode has a 5% derate on cells and nets, 10% on the banks, which have
 only a typical view, and a clock uncertainty of 20 ps for setup and 10 ps for
@@ -163,5 +165,5 @@ change of the block.
   as long again, far above the eight minutes that CI allows it.
 - The flow's own slack includes `scan_en` paths to SE pins and clock-gate
   enables, which signoff does not time because every mode holds `scan_en`.
-- The first bank clock connection is made to the nearest rising-edge flop leaf
-  of the bank's clock; the bank-to-flop skew that results was not measured.
+- Each bank is clocked from the leaf net of the nearest rising-edge flop of its
+  clock; the skew between the banks and their flops was not measured.
