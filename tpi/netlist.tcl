@@ -674,11 +674,13 @@ proc tpi::netlist::flag_crossings {settings} {
   }
 
   # clocks that capture from each net, backward
+  # Every list is kept free of repeats. Appending without them made the
+  # lists grow with the number of paths, which explodes on reconvergent logic.
   set capture [dict create]
   foreach cell $flops {
     set info [tpi::liberty::cell_info [lindex $cell_master $cell]]
     set net [pin_net $cell [dict get $info data]]
-    if {$net >= 0} { dict lappend capture $net $clock_of($cell) }
+    if {$net >= 0} { add_clocks capture $net [list $clock_of($cell)] }
   }
   foreach cell [lreverse $order] {
     set to {}
@@ -686,13 +688,14 @@ proc tpi::netlist::flag_crossings {settings} {
       if {$net >= 0 && [dict exists $capture $net]} { lappend to {*}[dict get $capture $net] }
     }
     if {[llength $to] == 0} { continue }
-    foreach net [lindex $cell_inputs $cell] { dict lappend capture $net {*}$to }
+    set to [lsort -unique $to]
+    foreach net [lindex $cell_inputs $cell] { add_clocks capture $net $to }
   }
 
   dict for {net from} $launch {
     if {![dict exists $capture $net]} { continue }
     foreach a $from {
-      foreach b [lsort -unique [dict get $capture $net]] {
+      foreach b [dict get $capture $net] {
         if {[list $a $b] in $asynchronous} { set flag(crossing,$net) 1 }
       }
     }
@@ -713,6 +716,14 @@ proc tpi::netlist::flag_crossings {settings} {
     set output [pin_net $cell [dict get $info q]]
     if {$output >= 0} { set flag(sync,$output) 1 }
   }
+}
+
+proc tpi::netlist::add_clocks {dict_name net clocks} {
+  upvar 1 $dict_name table
+  if {[dict exists $table $net]} {
+    set clocks [concat [dict get $table $net] $clocks]
+  }
+  dict set table $net [lsort -unique $clocks]
 }
 
 # lookups
