@@ -17,8 +17,10 @@ At 1000 ps the floorplan repair ended at -195 ps with 463 failing endpoints.
 At 1250 ps it reached +0.8 ps, but placement wires cost 170 ps (-173 ps after
 detailed placement) and the repair after the clock tree stood at -220 ps with
 1,690 failing endpoints when the run was stopped. At 1400 ps placement ended at
--54 ps and the repair after the tree at -35 ps; this run was taken to the end
-and is the baseline (runs/vu-baseline).
+-54 ps, and the repair after the tree stood at -35 ps and -3.0 ns after 1,260
+moves and was still running when this record was written. This run is the
+baseline (runs/vu-baseline). Whether it closes after routing is not yet known,
+so 1400 ps is the shortest period tried that may close, not one shown to close.
 
 | period (ps) | floorplan WNS (ps) | placement WNS (ps) | after the tree (ps) | outcome |
 |---|---|---|---|---|
@@ -26,7 +28,7 @@ and is the baseline (runs/vu-baseline).
 | 700 | -496 | | | stopped |
 | 1000 | -195 | | | stopped |
 | 1250 | +0.8 | -173 | -220 | stopped |
-| 1400 | +1.4 | -54 | -35 | baseline |
+| 1400 | +1.4 | -54 | -35 | baseline, not yet routed |
 
 The flow's own WNS includes paths from `scan_en` to the SE pins and clock-gate
 enables, because the flow leaves `scan_en` free. Signoff holds it by case
