@@ -30,6 +30,9 @@ namespace eval tpi::netlist {
   variable gate_of
   variable clocks {}
   variable asynchronous {}
+  # net id -> clocks launching into it and clocks capturing from it
+  variable launch {}
+  variable capture {}
   # flags keyed by net id
   variable flag
   # logic-BIST values: 0, 1, R (random) or X (unknown)
@@ -40,7 +43,7 @@ namespace eval tpi::netlist {
 
 proc tpi::netlist::reset {} {
   foreach name {net_name net_driver net_loads cell_name cell_master cell_kind cell_pins order
-                cell_inputs cell_outputs level flops latches gates macros clocks asynchronous} {
+                cell_inputs cell_outputs level flops latches gates macros clocks asynchronous launch capture} {
     variable $name
     set $name {}
   }
@@ -650,12 +653,15 @@ proc tpi::netlist::flag_crossings {settings} {
   variable flag
   variable clocks
   variable asynchronous
+  variable launch
+  variable capture
+  set launch [dict create]
+  set capture [dict create]
   set asynchronous [tpi::timing::asynchronous_pairs func]
   if {[llength $asynchronous] == 0} { return }
   set names [dict keys $clocks]
 
   # clocks that launch into each net, forward
-  set launch [dict create]
   foreach cell $flops {
     set info [tpi::liberty::cell_info [lindex $cell_master $cell]]
     set net [pin_net $cell [dict get $info q]]
@@ -676,7 +682,6 @@ proc tpi::netlist::flag_crossings {settings} {
   # clocks that capture from each net, backward
   # Every list is kept free of repeats. Appending without them made the
   # lists grow with the number of paths, which explodes on reconvergent logic.
-  set capture [dict create]
   foreach cell $flops {
     set info [tpi::liberty::cell_info [lindex $cell_master $cell]]
     set net [pin_net $cell [dict get $info data]]
