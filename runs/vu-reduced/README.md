@@ -26,6 +26,14 @@ An earlier run of this block at 1000 ps, before the reduced block got a
 period of its own, also needed 7 minutes for global routing and found 154
 endpoints failing setup there, which led to the relaxed 2000 ps period.
 
-Not run: signoff of the reduced block, and `flow/test.sh` as a whole (its
+The early signoff of its placed database passed the sdc, constrained,
+exceptions and tap checks in all three modes:
+
+    PASS  exceptions   3 of 3 items passed, 146 s
+    PASS  constrained  26 of 26 items passed, 147 s
+    PASS  sdc          34 of 34 items passed, 147 s
+    SIGNOFF PARTIAL vu_reduced (not signed off): 4 passed; not applicable: lock
+
+Not run: the full signoff of the routed reduced block, and `flow/test.sh` as a whole (its
 freeze and proof tests were run on their own and passed, the planted faults
 failed as intended).
