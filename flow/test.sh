@@ -11,6 +11,22 @@ fail() { echo "FAIL $1: $2"; status=1; }
 
 "$here/test_frozen.sh" || status=1
 
+# margins: losses of 2, 4, 6 and 8 ps give a 95th percentile of 8, so 10 ps
+printf 'endpoint\tsetup_ps\thold_ps\na\t10\t5\nb\t20\t5\nc\t30\t5\nd\t40\t5\ne\t500\t5\n' > "$scratch/placed.tsv"
+printf 'endpoint\tsetup_ps\thold_ps\na\t8\t5\nb\t16\t5\nc\t24\t5\nd\t32\t5\ne\t400\t5\n' > "$scratch/routed.tsv"
+result=$("$here/margins.tcl" setup "$scratch/placed.tsv" "$scratch/routed.tsv" 95 100 2>&1)
+if [[ $result == *"endpoints 4 "*"margin_ps 10" ]]; then
+  echo "PASS margins.setup"
+else
+  fail margins.setup "got: $result"
+fi
+cut -f1,3 "$scratch/routed.tsv" > "$scratch/no_setup.tsv"
+if "$here/margins.tcl" setup "$scratch/placed.tsv" "$scratch/no_setup.tsv" 95 > /dev/null 2>&1; then
+  fail margins.missing_column "a file without setup_ps gave a margin"
+else
+  echo "PASS margins.missing_column"
+fi
+
 if make -s -C "$here" vu-reduced NUM_CORES="${NUM_CORES:-8}" > "$scratch/vu-reduced.log" 2>&1; then
   echo "PASS flow.vu_reduced"
 else
