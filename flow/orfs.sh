@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# orfs.sh CONFIG NAME [--from DIR] [VAR=VALUE]...
+# orfs.sh CONFIG NAME [--from DIR] [--place ODB] [--until STAGE] [VAR=VALUE]...
 # Runs the stock flow in build/flow/runs/KEY, where KEY hashes the content of
 # every input, and links build/flow/NAME to it. A stage whose stamp is present
-# in that folder is not run again.
+# in that folder is not run again. --from starts from another run's floorplan;
+# with --place as well, from its placement with ODB in place of 3_place.odb.
 set -euo pipefail
 cd "$(dirname "$0")"
 flow_dir=$(pwd)
@@ -12,11 +13,21 @@ case $1 in /*) config=$1 ;; *) config=$flow_dir/$1 ;; esac
 name=$2
 shift 2
 from=""
-if [ "${1:-}" = "--from" ]; then
-  from=$2
-  shift 2
-fi
+place=""
+until=finish
+while [ $# -gt 0 ]; do
+  case $1 in
+    --from) from=$2; shift 2 ;;
+    --place) place=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
+    --until) until=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
 overrides=("$@")
+if [ -n "$place" ] && { [ -z "$from" ] || [ ! -s "$place" ]; }; then
+  echo "orfs.sh: --place needs --from and a database, got '$place'" >&2
+  exit 2
+fi
 
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 : "${NUM_CORES:=8}"
@@ -36,6 +47,7 @@ key=$( {
   printf '%s\n' "${overrides[@]}" "$dont_use" "$from"
   sha256sum "$config" common.mk $hooks "$sdc" $rtl | sed 's|  .*/|  |'
   [ -z "$from" ] || cat "$from/key"
+  [ -z "$place" ] || sha256sum < "$place"
 } | sha256sum | cut -c1-16)
 
 work=$root/build/flow/runs/$key
@@ -58,6 +70,16 @@ if [ -n "$from" ] && [ ! -e "$work/stamps/floorplan" ]; then
   touch "$work/stamps/synth" "$work/stamps/floorplan"
 fi
 
+# and from its placement, with another database in its place
+if [ -n "$place" ] && [ ! -e "$work/stamps/place" ]; then
+  for part in results logs reports; do
+    src=$(find "$from/$part" -mindepth 3 -maxdepth 3 -type d -name base)
+    find "$src" -maxdepth 1 -name '3_*' -exec cp -a -t "$work/${src#"$from"/}" {} +
+  done
+  cp "$place" "$results/3_place.odb"
+  touch "$work/stamps/place"
+fi
+
 stage() {
   local stamp=$work/stamps/$1
   shift
@@ -67,10 +89,15 @@ stage() {
   touch "$stamp"
 }
 
-stage synth do-yosys-canonicalize do-yosys do-1_synth
-stage floorplan do-floorplan
-stage place do-place
-stage cts do-cts
-stage route do-route
-stage finish do-finish do-gds
-echo "orfs.sh: $name done: $results"
+for step in synth floorplan place cts route finish; do
+  case $step in
+    synth) stage synth do-yosys-canonicalize do-yosys do-1_synth ;;
+    floorplan) stage floorplan do-floorplan ;;
+    place) stage place do-place ;;
+    cts) stage cts do-cts ;;
+    route) stage route do-route ;;
+    finish) stage finish do-finish do-gds ;;
+  esac
+  [ "$step" != "$until" ] || break
+done
+echo "orfs.sh: $name done to $step: $results"

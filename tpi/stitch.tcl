@@ -305,10 +305,11 @@ proc tpi::stitch::segment_rank {segment settings} {
   set order [dict get $settings capture_order]
   set position [lsearch -exact $order $clock]
   if {$position < 0} { set position [llength $order] }
-  if {$edge eq "fall"} { return [list 0 $position $clock] }
-  # the scan clock's rising segment goes last so that chain tails need no latch
-  set last [expr {$clock eq [dict get $settings scan_clock]}]
-  return [list 1 $last $position $clock]
+  # the scan clock's falling segment goes first and its rising segment last,
+  # so that as few chain ends as possible need a latch
+  set scan [expr {$clock eq [dict get $settings scan_clock]}]
+  if {$edge eq "fall"} { return [list 0 [expr {!$scan}] $position $clock] }
+  return [list 1 $scan $position $clock]
 }
 
 # a dont_touch net on a scan connection cannot be rebuilt, so it stops the run
@@ -432,9 +433,12 @@ proc tpi::stitch::run {settings} {
     foreach inst $slice {
       lassign [dict get $clocks [$inst getName]] clock edge
       if {$launcher eq ""} {
-        if {$edge eq "rise" && $clock ne [dict get $settings scan_clock]} {
-          lassign [lockup [dict get $settings lockup_low] $scan_clock_net $inst $previous $settings] latch previous
-          lappend items [list [$latch getName] latch [dict get $settings scan_clock] rise]
+        # the generator launches on the falling scan-clock edge
+        if {$clock ne [dict get $settings scan_clock]} {
+          set master [dict get $settings lockup_low]
+          if {$edge eq "fall"} { set master [dict get $settings lockup_high] }
+          lassign [lockup $master $scan_clock_net $inst $previous $settings] latch previous
+          lappend items [list [$latch getName] latch [dict get $settings scan_clock] fall]
           incr latches
         }
       } else {
@@ -455,8 +459,9 @@ proc tpi::stitch::run {settings} {
       set launcher $inst
     }
     if {$launcher ne ""} {
+      # the compactor samples on the rising scan-clock edge
       lassign [dict get $clocks [$launcher getName]] clock edge
-      if {$edge eq "rise" && $clock ne [dict get $settings scan_clock]} {
+      if {$clock ne [dict get $settings scan_clock]} {
         set clock_net [tpi::edit::pin_net $launcher CLK]
         lassign [lockup [dict get $settings lockup_low] $clock_net $launcher $previous $settings] latch previous
         lappend items [list [$latch getName] latch $clock $edge]

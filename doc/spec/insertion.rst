@@ -186,9 +186,10 @@ is connected to the nearest net of the distribution.
 Each scan flop's clock is traced from its clock pin through buffers,
 inverters and clock gates to a clock source of the SDC, and an odd number of
 inverters flips its edge. The flops are grouped by clock and edge. Falling
-segments come first in ``capture_order`` order, then rising segments in the
-same order with the ``scan_clock`` rising segment last, so that the last
-chain ends without a latch. Each segment is ordered along a Hilbert curve
+segments come first, the ``scan_clock`` falling segment ahead of the others
+in ``capture_order`` order, then rising segments in the same order with the
+``scan_clock`` rising segment last, so that the first chain starts and the
+last chain ends without a latch. Each segment is ordered along a Hilbert curve
 over the core and improved by 2-opt moves on Manhattan wire length within a
 window of 40 positions, for at most eight passes. The concatenated order is
 cut into ``chains`` slices, the first ``total mod chains`` of them one

@@ -322,22 +322,12 @@ proc tpitest::chain_violations {netlist chains count scan_clock} {
         continue
       }
       set where "[dict get $launch inst] -> [dict get $e inst]"
-      set head [string match scan_in* [dict get $launch inst]]
-      set tail [string match scan_out* [dict get $e inst]]
-      if {$head} {
-        set need [expr {[dict get $e edge] eq "fall" && [dict get $e clock] ne $scan_clock}]
-        set want_master DHL
-        set want_clock $scan_clock
-      } elseif {$tail} {
-        set need [expr {[dict get $launch edge] eq "rise" && [dict get $launch clock] ne $scan_clock}]
-        set want_master DLL
-        set want_clock [dict get $launch clock]
-      } else {
-        set need [expr {[dict get $launch clock] ne [dict get $e clock]}]
-        set both_fall [expr {[dict get $launch edge] eq "fall" && [dict get $e edge] eq "fall"}]
-        set want_master [expr {$both_fall ? "DHL" : "DLL"}]
-        set want_clock [dict get $launch clock]
-      }
+      # the generator is a falling-edge launcher and the compactor a rising-edge
+      # receiver of the scan clock, so both chain ends follow the general rule
+      set need [expr {[dict get $launch clock] ne [dict get $e clock]}]
+      set both_fall [expr {[dict get $launch edge] eq "fall" && [dict get $e edge] eq "fall"}]
+      set want_master [expr {$both_fall ? "DHL" : "DLL"}]
+      set want_clock [dict get $launch clock]
       if {[llength $latches] > 1} {
         lappend violations "chain $index: [llength $latches] latches at $where"
       } elseif {$need && ![llength $latches]} {

@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+# reduced vector unit end to end: stock start, insert, the stock clock tree on
+# the result, fault simulation of both netlists, chain bench and structural check
+set -u
+cd "$(dirname "$0")/../.."
+root=$(pwd)
+export NUM_CORES=${NUM_CORES:-$(nproc)}
+export TMPDIR=${TMPDIR:-/tmp}
+platform=$FLOW_HOME/platforms/asap7
+work=$root/build/e2e
+mkdir -p "$work"
+status=0
+fail() { echo "FAIL $1: $2"; status=1; }
+faults=${E2E_FAULTS:-20000}
+
+# stock start
+if flow/orfs.sh vu_reduced.mk e2e-stock --until place > "$work/stock.log" 2>&1; then
+  echo "PASS e2e.stock_place"
+else
+  fail e2e.stock_place "stock flow to placement stopped, see $work/stock.log"
+  exit 1
+fi
+stock_run=$root/build/flow/e2e-stock
+start=$stock_run/results/asap7/vu_reduced/base/3_place.odb
+
+write_netlist() {
+  printf 'read_db %s\nwrite_verilog %s\n' "$1" "$2" > "$work/write.tcl"
+  openroad -exit -no_init -no_splash "$work/write.tcl" > "$work/write.log" 2>&1 && [ -s "$2" ]
+}
+write_netlist "$start" "$work/stock.v" || { fail e2e.stock_netlist "no netlist from $start"; exit 1; }
+
+# insert
+settings=$work/settings.tcl
+sed -e "s#@PLATFORM@#$platform#g" \
+    -e "s#^set odb .*#set odb $start#" \
+    -e "s#^set verilog .*#set verilog $work/stock.v#" \
+    -e "s#^set out_dir .*#set out_dir $work/out#" \
+    -e "s#^set threads .*#set threads $NUM_CORES#" \
+    tests/cases/tpi/vu_reduced.settings > "$settings"
+rm -rf "$work/out"
+begin=$(date +%s)
+if bin/hahndorf-tpi insert -settings "$settings" > "$work/insert.log" 2>&1; then
+  echo "PASS e2e.insert"
+  echo "# e2e: insert took $(( $(date +%s) - begin )) s"
+else
+  fail e2e.insert "exit $?: $(grep -E 'error' "$work/insert.log" | head -1)"
+  exit 1
+fi
+inserted=$work/out/vu_reduced.odb
+grep -A 6 '^== budget ==' "$work/out/vu_reduced.report" | sed 's/^/# /'
+
+# the stock clock tree on the result
+if flow/orfs.sh vu_reduced.mk e2e-tpi --from "$stock_run" --place "$inserted" --until cts > "$work/cts.log" 2>&1; then
+  echo "PASS e2e.cts"
+else
+  fail e2e.cts "stock clock tree stopped on the inserted database, see $work/cts.log"
+  exit 1
+fi
+write_netlist "$root/build/flow/e2e-tpi/results/asap7/vu_reduced/base/4_cts.odb" "$work/tpi.v" \
+  || { fail e2e.tpi_netlist "no netlist after the clock tree"; exit 1; }
+
+# fault simulation of both netlists
+liberty=$(tclsh <<EOF
+set settings {}
+set f [open $settings]
+foreach line [split [read \$f] \n] {
+  if {[regexp {^set liberty_slow (.*)$} \$line -> value]} { puts [join [lindex \$value 0] " "] }
+}
+EOF
+)
+fsim_run() {
+  local name=$1 netlist=$2
+  shift 2
+  rm -rf "$work/fsim_$name"
+  build/fsim/fsim -netlist "$netlist" -liberty $liberty -top vu_reduced -settings "$settings" \
+    -fault_seed 1 -unload_patterns 4 -threads "$NUM_CORES" -out "$work/fsim_$name" "$@" \
+    > "$work/fsim_$name.log" 2>&1
+}
+[ -x build/fsim/fsim ] || { cmake -S fsim -B build/fsim -DCMAKE_BUILD_TYPE=Release > "$work/cmake.log" 2>&1 \
+  && cmake --build build/fsim -j "$NUM_CORES" >> "$work/cmake.log" 2>&1; }
+for name in stock tpi; do
+  if fsim_run $name "$work/$name.v" -faults "$faults"; then
+    echo "PASS e2e.fsim_$name"
+  else
+    fail e2e.fsim_$name "$(grep 'fsim: error' "$work/fsim_$name.log" | head -1)"
+  fi
+done
+if [ -s "$work/fsim_stock/summary.txt" ] && [ -s "$work/fsim_tpi/summary.txt" ]; then
+  awk '
+    FNR == 1 { run++ }
+    $1 == "faults_total" { total[run] = $2 }
+    $1 == "faults_simulated" { simulated[run] = $2 }
+    $1 == "undetected" { undetected[run] = $2 }
+    END {
+      for (r = 1; r <= 2; r++) estimate[r] = undetected[r] / simulated[r] * total[r]
+      printf "# e2e: undetected faults, stock %.0f, inserted %.0f (sampled, %d and %d simulated), ratio %.3f\n",
+        estimate[1], estimate[2], simulated[1], simulated[2], estimate[2] / estimate[1]
+    }' "$work/fsim_stock/summary.txt" "$work/fsim_tpi/summary.txt"
+fi
+
+# chains of the result
+if tests/bench/structural_check.py --netlist "$work/tpi.v" --settings "$settings" > "$work/structure.log" 2>&1; then
+  echo "PASS e2e.structure"
+else
+  fail e2e.structure "$(grep -m1 VIOLATION "$work/structure.log")"
+fi
+# a short run whose signature the RTL logic BIST must reproduce
+fsim_run bench "$work/tpi.v" -faults 1 -patterns 8 || fail e2e.fsim_bench "$(grep 'fsim: error' "$work/fsim_bench.log" | head -1)"
+tests/bench/chain_bench.sh "$work/tpi.v" "$settings" "$work/fsim_bench" --out "$work/bench" --name e2e.bench \
+  --macro-model tests/cases/vu/sim/fakeram7_256x32.sv 2>&1 | grep -E '^(PASS|FAIL) ' || fail e2e.bench "chain bench printed no result"
+[ "${PIPESTATUS[0]}" -eq 0 ] || status=1
+
+exit $status
