@@ -46,8 +46,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # core_clk interface
-# scan_in and scan_out face a rising-edge register of core_clk outside
-set inputs [get_ports {rst_core scan_en test_mode scan_in[*] in_valid in_op[*] in_vd[*] in_vs1[*] in_vs2[*]
+# the generator launches scan_in on the falling core_clk edge, and the
+# compactor samples scan_out on the rising edge
+set scan_inputs [get_ports scan_in[*]]
+set_input_delay {*}[at_mean_arrival core_clk] -clock_fall -max [expr {0.35 * $shift_period}] $scan_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -clock_fall -min [expr {0.05 * $shift_period}] $scan_inputs
+set inputs [get_ports {rst_core scan_en test_mode in_valid in_op[*] in_vd[*] in_vs1[*] in_vs2[*]
   in_vm[*] in_masked in_scalar_en in_scalar[*] in_tag[*] out_ready}]
 set outputs [get_ports {scan_out[*] in_ready out_valid out_tag[*] out_data[*] out_index* core_idle}]
 set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.35 * $shift_period}] $inputs
