@@ -15,6 +15,7 @@ proc escaped {name} {
 set width {}
 set direction {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
   if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
     set known [expr {[dict exists $width $base] ? [dict get $width $base] : 0}]

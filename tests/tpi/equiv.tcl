@@ -222,9 +222,18 @@ foreach point $points {
   if {[dict get $point problem] ne ""} continue
   set forced {}
   set transparent {}
+
+  # a site on an input port has no gold output; the port's own input is its value
+  set site [dict get $point site]
+  set original gold_cut_t_[port_id $site]
+  if {[dict exists $gold_ports $site] && [lindex [dict get $gold_ports $site] 0] eq "input"} {
+    set original [dict get $alias $site]
+  }
   foreach net [dict get $point seen] {
-    lappend forced "(gate_cut_t_[port_id $net] == 1'b[dict get $point value])"
-    lappend transparent "(gate_cut_t_[port_id $net] == gold_cut_t_[port_id [dict get $point site]])"
+    set edited gate_cut_t_[port_id $net]
+    if {[dict exists $gate_ports $net] && [lindex [dict get $gate_ports $net] 0] eq "input"} { set edited [dict get $alias $net] }
+    lappend forced "($edited == 1'b[dict get $point value])"
+    lappend transparent "($edited == $original)"
   }
   if {![llength $forced]} {
     dict set point problem "no original load of [dict get $point site] found in the edited netlist"
