@@ -300,6 +300,20 @@ proc tpi::stitch::lockup {master clock_net near_inst input settings} {
   return [list $latch $out]
 }
 
+# A lockup latch takes the clock ahead of any clock gate. In shift the gate
+# is open (SE on scan_en), so the latch still closes before the gated
+# launcher's edge, and in capture it never holds a value behind a shut gate.
+proc tpi::stitch::ungated_clock {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set master [[$driver getInst] getMaster]
+    if {![string match ICG* [$master getName]]} { break }
+    set net [tpi::edit::pin_net [$driver getInst] CLK]
+  }
+  return $net
+}
+
 proc tpi::stitch::segment_rank {segment settings} {
   lassign $segment clock edge
   set order [dict get $settings capture_order]
@@ -446,7 +460,7 @@ proc tpi::stitch::run {settings} {
         if {$launch_clock ne $clock} {
           set master [dict get $settings lockup_low]
           if {$launch_edge eq "fall" && $edge eq "fall"} { set master [dict get $settings lockup_high] }
-          set clock_net [tpi::edit::pin_net $launcher CLK]
+          set clock_net [ungated_clock [tpi::edit::pin_net $launcher CLK]]
           lassign [lockup $master $clock_net $launcher $previous $settings] latch previous
           lappend items [list [$latch getName] latch $launch_clock $launch_edge]
           incr latches
@@ -462,7 +476,7 @@ proc tpi::stitch::run {settings} {
       # the compactor samples on the rising scan-clock edge
       lassign [dict get $clocks [$launcher getName]] clock edge
       if {$clock ne [dict get $settings scan_clock]} {
-        set clock_net [tpi::edit::pin_net $launcher CLK]
+        set clock_net [ungated_clock [tpi::edit::pin_net $launcher CLK]]
         lassign [lockup [dict get $settings lockup_low] $clock_net $launcher $previous $settings] latch previous
         lappend items [list [$latch getName] latch $clock $edge]
         incr latches
