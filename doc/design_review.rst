@@ -21,7 +21,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - high
      - AND-type and NAND-type points take NAND2(test_mode, TP-FF), which is 1
        while test_mode is 0. A TP-FF has one gate for each polarity.
-     - STATUS-R1
+     - Tool unit tests equiv_functional, control_testmode and cp_kind (SAT proofs on every point kind), passing. Signoff equiv on a full-size result has not run (open).
    * - R2
      - scan_en held at 1 reaches the SE pin of every ICGx1, OpenSTA passes no
        edge through the gate, and the gated registers go untimed in the
@@ -29,7 +29,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - high
      - The tool's shift session holds SE of the scan flops, not the port, and
        stops on any unclocked register.
-     - STATUS-R2
+     - Tool unit test shift_endpoints_gated, passing. The comparison with signoff's shift-mode report on the reduced block has not run (open).
    * - R3
      - A falling-edge flop fed by a rising-edge flop of the same clock
        captures that flop's new value, not a shifted-in random bit, so COP's
@@ -38,7 +38,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - Later-capturing flops take the controllability of the earlier flops'
        D nets. A controlling TP-FF takes the clock and edge that capture last
        in its cone.
-     - STATUS-R3
+     - Tool unit test cop_halfcycle (0.879 against 0.892 measured by the fault simulator), passing; fault simulator half-cycle cases. The capture comparison on a placed reduced result is the chain bench of the end-to-end run.
    * - R4
      - With SE held at 1, the D-pin hold checks of scan flops stay enabled,
        and timing every clock together exposes the cfg_clk to core_clk
@@ -46,7 +46,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - high
      - The shift SDC removes the D-pin checks of scan flops with a commented
        exception, and every scan path stays timed across clocks.
-     - STATUS-R4
+     - The shift SDC's exception and flow/prove_shift_exception.tcl with planted faults. Early signoff of the start passed the constraint checks in all three modes. Signoff shift timing of a routed result has not run (open).
    * - R5
      - A register behind a clock gate whose enable is 1 one capture in 32 is
        observed one time in 32, while COP counts it as always observed.
@@ -54,7 +54,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - Observability at a gated flop is scaled by the enable's
        1-probability. An enable may take a test-mode 1-control point. The
        fault simulator models ICGx1 as a cell.
-     - STATUS-R5
+     - Fault simulator cases with rising and falling flops behind ICGx1, and the COP self-test of the enable scaling, passing. The chain bench of the end-to-end run covers the reduced block's eleven clock gates.
    * - R6
      - A core_clk rising flop followed by a cfg_clk falling flop with a
        DHLx1 between them: the latch is open when the launcher changes, so
@@ -63,7 +63,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - Falling-edge segments precede rising ones, placement order applies
        inside a segment only, and the latch is DHLx1 only between two
        falling-edge flops.
-     - STATUS-R6
+     - Chain bench edge-pair flush with skewed clocks and the structural check cases, tool unit tests flush_edge_pairs and chain_rules, passing. The structural check of a full-size result has not run (open).
    * - R7
      - After a netlist drop Yosys renumbers gates and nets, so anchors built
        on generated names almost never resolve.
@@ -71,7 +71,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - Anchors use register, port and kept-wire names of the support and
        fan-out and a functional signature, and a change applies only where
        exactly one net matches.
-     - STATUS-R7
+     - Tool unit test changes_format. Replay is not built, so no drop has been replayed (open).
    * - R8
      - An INVx1 (0.162 um) replaced by a NAND2 (0.216 um or wider) overlaps
        its neighbour at 65% utilisation, and after routing the fillers leave
@@ -80,7 +80,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - Replaced cells are legalised with bounded displacement and moved
        neighbours are timed again. The route-stage reorder removes and
        restores the fillers around its edits.
-     - STATUS-R8
+     - Insertion legalises replaced cells with bounded displacement, and the reduced block's inserted database passes the stock clock tree in the end-to-end run. Signoff placement and routing checks after insert and after the route-stage reorder have not run (open).
    * - R9
      - Twelve banks gated to zero leave about 3,900 faults on read-data and
        macro-input nets that the refusal rules would put beyond any point.
@@ -88,7 +88,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - Nets that feed only macro inputs are eligible for observation and nets
        constant in test mode for control. The baseline's undetected faults
        are split by class before selection.
-     - STATUS-R9
+     - Tool unit test macro_inputs_macro, passing; the coverage profile of the stock start by class is recorded with the frozen block.
    * - R10
      - Three OR_SEED runs only perturb detailed routing, and comparing a
        harmless change against their range fails one of four figures in
@@ -96,7 +96,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Five or more runs perturbed at placement, and an allowance of 2.33
        standard deviations for each figure, fixed before the first tool run.
-     - STATUS-R10
+     - Open: no noise run has finished, and the allowance is not measured.
    * - R11
      - With a baseline undetected rate of 5 to 8% and a true ratio of 0.48,
        two samples of 20,000 faults pass a 95% bound in about a quarter of
@@ -104,21 +104,21 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Every collapsed fault of both full-size netlists is simulated.
        Sampling is kept for CI.
-     - STATUS-R11
+     - The fault simulator ran every collapsed fault (232,092) of the stock start. The full-size result of the tool has not been simulated (open).
    * - R12
      - Three stock runs and the tool's path on the full vector unit take
        about 4.8 hours, more than fits with the rest of the work.
      - medium
      - At most two full-size flows at once, noise runs from the saved
        floorplan, and release runs started early.
-     - STATUS-R12
+     - Stage times and peak memory of the start are recorded. The tool's full-size path has not run (open).
    * - R13
      - An ECO detailed route at 45,000 cells and rescoring rounds in Tcl can
        take the tool over its 30 minutes.
      - medium
      - Shares of 15, 5 and 10 minutes for the three steps, capped exchange
        rounds and rescoring, and the ECO route reported apart.
-     - STATUS-R13
+     - The report gives each step's time; the reduced block's insert took 200 s. Full-size times are open.
    * - R14
      - In BIST capture (scan_en 0, test_mode 1) a TP-FF that controls a
        gate in front of a flop of the same clock can race it, when the
@@ -128,7 +128,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - high
      - A capture mode (scan_en 0, test_mode 1, all clocks together) is timed
        in the tool's slack, in the flow and in signoff, at both corners.
-     - STATUS-R14
+     - Capture mode in the tool's slack, the flow's SDCs and the signoff configuration; review case capture_tpff_path in tests/review. Signoff capture timing of a routed result has not run (open).
    * - R15
      - Two 1-control points on the inputs of one AND gate driven by one
        TP-FF can never set one input to 0 and the other to 1, so the gate's
@@ -136,14 +136,14 @@ test or run does not exist yet, or fails, says so in the last column.
      - high
      - Control points share a TP-FF only where their fan-out cones do not
        meet.
-     - STATUS-R15
+     - Selection shares a TP-FF only between points with disjoint cones; review case shared_cones in tests/review.
    * - R16
      - Shift hold checked at the fast corner alone misses a scan path whose
        clock buffers slow down more than its data path at the slow corner.
      - high
      - Shift hold is checked at both corners with the 5% derate in
        selection, in both reorder steps and in the sign-off bar.
-     - STATUS-R16
+     - The tool's site slack includes shift hold at both corners. Signoff shift hold of a routed result at both corners has not run (open).
    * - R17
      - Anchors whose signature is taken over random states alone are all
        zero for a net behind a wide comparator, so two different nets match
@@ -153,7 +153,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - Each anchor carries states found to set the site to 0 and to 1,
        buffers are looked through, and the fan-out registers are part of
        the anchor.
-     - STATUS-R17
+     - The change list carries states that set each site to 0 and to 1; review case anchor_states in tests/review. Replay, which uses them, is not built (open).
    * - R18
      - An observation point on SRAM read data, or a control point that opens
        the read-data gating, lets unknown memory contents reach the
@@ -162,7 +162,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - Macro outputs are unknown in the tool and in the fault simulator.
        Points that could pass an unknown are refused, as are control points
        on the test_mode and scan_en distribution and on the gating nets.
-     - STATUS-R18
+     - Tool unit test unknown_blocked_macro (SAT proof that no read value reaches a register in test mode) and the fault simulator's error on an unknown at a flop, both passing.
    * - R19
      - The plan leaves the clock and edge at scan_in and scan_out open, so a
        chain that starts with a rising flop of a later clock captures the
@@ -171,10 +171,10 @@ test or run does not exist yet, or fails, says so in the last column.
      - The scan_clock rising edge launches scan_in and samples scan_out, the
        chain ends follow the lockup rules, and the shift SDC times both
        ports with hold.
-     - STATUS-R19
+     - Structural check and tool chain rules at both chain ends, the chain bench cases with head and tail latches, and the shift SDC's port constraints, passing.
    * - R20
      - Chains hold unknown values before the first load, and a compactor
        that runs during that load takes them into the signature.
      - medium
      - The compactor is held during the first pattern's load.
-     - STATUS-R20
+     - Fault simulator signature cases against an independent model, and the RTL logic BIST signature against the fault simulator in the chain bench, passing.
