@@ -71,6 +71,30 @@ proc fanin_cone {netlist bit} {
   list [dict keys $nets] [dict keys $sources]
 }
 
+# registers and ports reached through D, clock-gate enable or port loads, leaving out SI and SE
+proc functional_fanout {netlist bit} {
+  set seen [dict create $bit 1]
+  set sinks {}
+  set queue [list $bit]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach load [tpitest::loads $netlist $current] {
+      lassign $load inst pin
+      if {$inst eq "port"} { dict set sinks $pin 1; continue }
+      if {[sequential $netlist $inst]} {
+        if {$pin ni {SI SE}} { dict set sinks $inst 1 }
+        continue
+      }
+      foreach out [output_bits $netlist $inst] {
+        if {[dict exists $seen $out]} continue
+        dict set seen $out 1
+        lappend queue $out
+      }
+    }
+  }
+  lsort [dict keys $sinks]
+}
+
 proc meets {a b} {
   foreach item $a {
     if {$item in $b} { return $item }
@@ -265,7 +289,7 @@ proc anchored_points {report changes} {
 
 # problems of anchors against the input netlist, by check: values, states, distinct, support
 proc anchor_problems {netlist anchored} {
-  set problems [dict create values {} states {} distinct {} support {}]
+  set problems [dict create values {} states {} distinct {} unique {} support {} scanfree {}]
   set resolved {}
   foreach item $anchored {
     lassign $item matches site
@@ -291,6 +315,15 @@ proc anchor_problems {netlist anchored} {
       lassign [expected_anchor $netlist $bit] want_support want_fanout
       dict lappend problems support "$name: support {$support} fanout {$fanout}, the input netlist gives {$want_support} and {$want_fanout}"
     }
+    # the stock chains are rebuilt by every insert, so a register seen only through SI or SE
+    # makes the anchor depend on the chain order of the netlist it was taken from
+    set functional [functional_fanout $netlist [root_bit $netlist $bit]]
+    set scan {}
+    foreach register $fanout {
+      if {$register ni $functional} { lappend scan $register }
+    }
+    if {[llength $scan]} { dict lappend problems scanfree "$name: fanout lists [join $scan {, }], reached only through SI or SE pins" }
+
     if {[catch {site_values $netlist $bit $support [dict get $site states]} values]} {
       dict lappend problems values "$name: $values"
       continue
@@ -307,18 +340,35 @@ proc anchor_problems {netlist anchored} {
     }
   }
 
-  # an anchor must not be reproduced by another site, with its own states
+  # anchors of two sites differ
   set count [llength $resolved]
   for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $resolved $i] name_a bit_a site_a
-    for {set j 0} {$j < $count} {incr j} {
-      if {$i == $j} continue
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
       lassign [lindex $resolved $j] name_b bit_b site_b
-      if {[root_bit $netlist $bit_a] eq [root_bit $netlist $bit_b]} continue
-      if {$j > $i && $site_a eq $site_b} { dict lappend problems distinct "$name_a and $name_b have the same anchor" }
-      if {[dict get $site_a support] ne [dict get $site_b support] || [dict get $site_a fanout] ne [dict get $site_b fanout]} continue
-      if {[catch {site_values $netlist $bit_b [dict get $site_a support] [dict get $site_a states]} values]} continue
-      if {$values eq [dict get $site_a values]} { dict lappend problems distinct "$name_b reproduces the anchor of $name_a under its states" }
+      if {[root_bit $netlist $bit_a] ne [root_bit $netlist $bit_b] && $site_a eq $site_b} { dict lappend problems distinct "$name_a and $name_b have the same anchor" }
+    }
+  }
+
+  # the matching rule of replay on the unchanged netlist: no net of another root has the same
+  # support and fan-out and reproduces the values, or their complement, under every state
+  set roots {}
+  dict for {name bit} [dict get $netlist bits] {
+    if {![dict exists $netlist driver $bit]} continue
+    set root [root_bit $netlist $bit]
+    if {![dict exists $roots $root]} { dict set roots $root [list $name [expected_anchor $netlist $root]] }
+  }
+  foreach item $resolved {
+    lassign $item name bit site
+    set own [root_bit $netlist $bit]
+    set key [list [dict get $site support] [dict get $site fanout]]
+    set values [dict get $site values]
+    set inverse [string map {0 1 1 0} $values]
+    dict for {root info} $roots {
+      lassign $info other anchor
+      if {$root eq $own || $anchor ne $key} continue
+      if {[catch {site_values $netlist $root [dict get $site support] [dict get $site states]} theirs]} continue
+      if {$theirs eq $values || $theirs eq $inverse} { dict lappend problems unique "$other reproduces the anchor of $name under its [llength [dict get $site states]] states" }
     }
   }
   return $problems
@@ -388,11 +438,11 @@ proc run_anchors {name report changes verilog top work args} {
     if {[llength $hit]} { pass ${name}_sites } else { fail ${name}_sites "no point on [join $args { or }], the change list has points on [join $sites {, }]" }
   }
   if {![llength $anchored]} {
-    foreach check {values states distinct support} { fail ${name}_$check "the change list has no point" }
+    foreach check {values states distinct unique support scanfree} { fail ${name}_$check "the change list has no point" }
     return
   }
   set problems [anchor_problems $netlist $anchored]
-  foreach check {values states distinct support} {
+  foreach check {values states distinct unique support scanfree} {
     set list [dict get $problems $check]
     if {[llength $list]} { fail ${name}_$check [join $list {; }] } else { pass ${name}_$check }
   }
@@ -457,7 +507,17 @@ proc run_selftest {verilog_meet verilog_cmp work} {
   dict set copy fanout {h1 r10 r11 r12 r13 r14 r15 r16 r17}
   set twin [dict get [anchor_problems $cmp [list [list hit0 $good_site] [list hit1 $good_site]]] distinct]
   set support_bad [dict get [anchor_problems $cmp [list [list hit0 $copy]]] support]
-  foreach {check result} [list values $values_bad states $states_bad distinct $twin support $support_bad] {
+  set scan $good_site
+  dict set scan fanout [lsort [concat $fanout e0]]
+  set scan_bad [dict get [anchor_problems $cmp [list [list hit0 $scan]]] scanfree]
+  set hit1_support $support
+  set hit1_states [lrange $states 0 end-2]
+  set hit1_site [dict create support $support fanout {h1 r10 r11 r12 r13 r14 r15 r16 r17} states $hit1_states \
+    values [site_values $cmp [bit_of $cmp hit1] $support $hit1_states]]
+  set unique_bad [dict get [anchor_problems $cmp [list [list hit1 $hit1_site]]] unique]
+  set unique_good [dict get [anchor_problems $cmp [list [list hit0 $good_site]]] unique]
+  if {[llength $unique_bad] && ![llength $unique_good]} { pass selftest_anchor_unique } else { fail selftest_anchor_unique "random states on hit1 gave {$unique_bad}, hit0 with both values {$unique_good}" }
+  foreach {check result} [list values $values_bad states $states_bad distinct $twin support $support_bad scanfree $scan_bad] {
     if {$clean && [llength $result]} { pass selftest_anchor_$check } else { fail selftest_anchor_$check "good anchor clean $clean, bad anchor gave {$result}: [dict get $problems $check]" }
   }
 }

@@ -87,15 +87,18 @@ switch $name {
     gate INVx1_ASAP7_75t_R way_inv [list A way_qn Y way_n]
     gate AND3x1_ASAP7_75t_R hit0_and [list A eq B valid_qn C way_qn Y hit0]
     gate AND3x1_ASAP7_75t_R hit1_and [list A eq B valid_qn C way_n Y hit1]
+    # hit1 feeds only hit1b, which adds a word bit already in its support, so the two nets have one
+    # support and one fan-out and differ only where eq is 1
+    gate AND2x2_ASAP7_75t_R hit1b_and [list A hit1 B wa0_qn Y hit1b]
     set r0 {}
     set r1 {}
     for {set k 0} {$k < 8} {incr k} {
       gate AND2x2_ASAP7_75t_R r0${k}_and [list A hit0 B e${k}_qn Y r0${k}_d]
-      gate AND2x2_ASAP7_75t_R r1${k}_and [list A hit1 B e${k}_qn Y r1${k}_d]
+      gate AND2x2_ASAP7_75t_R r1${k}_and [list A hit1b B e${k}_qn Y r1${k}_d]
       lappend r0 [list r0$k r0${k}_d]
       lappend r1 [list r1$k r1${k}_d]
     }
-    chains [list [concat [ring wa 16] {{valid way_qn} {way valid_qn}} [ring e 8] $r0 {{h0 hit0}}] [concat [ring wb 16] $r1 {{h1 hit1}}]]
+    chains [list [concat [ring wa 16] {{valid way_qn} {way valid_qn}} [ring e 8] $r0 {{h0 hit0}}] [concat [ring wb 16] $r1 {{h1 hit1b}}]]
   }
   default { error "unknown fixture $name" }
 }
