@@ -1,9 +1,4 @@
-# review checks on a tool result: tclsh checks.tcl COMMAND ARGS...
-#   points NAME REPORT SITE KIND ...        every listed site has a point of that kind
-#   share NAME REPORT VERILOG TOP WORK      sharing rules of each TP-FF against the input netlist
-#   anchors NAME REPORT CHANGES VERILOG TOP WORK [SITE...]
-#   targets REPORT VERILOG TOP WORK         TP-FF and flop pairs for the capture timing
-#   selftest VERILOG_MEET VERILOG_CMP WORK  each check on doctored inputs
+# review checks on a tool result: tclsh checks.tcl points|share|anchors|targets|selftest ARGS...
 source [file join [file dirname [info script]] .. tpi lib.tcl]
 
 proc say {line} { puts $line; flush stdout }
