@@ -505,7 +505,9 @@ and nets marked keep in the RTL. It is a dict:
    * - ``support``
      - sorted registers and ports of the net's combinational fan-in support
    * - ``fanout``
-     - sorted registers and ports in the net's combinational fan-out
+     - sorted registers and ports in the net's combinational fan-out, scan
+       pins (SI, SE) and lockup latches left out, since every ``insert``
+       rebuilds the chains
    * - ``states``
      - list of support assignments, each a hex string over ``support`` in
        order: 64 from a fixed seed, then states that set the net to 0 and

@@ -137,6 +137,10 @@ proc tpi::changes::fanout {net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
+      # every insert rebuilds the chains, so scan pins and lockup latches are
+      # no part of an anchor
+      if {[[$iterm getMTerm] getName] in {SI SE}} { continue }
+      if {[string match tpi_lockup_* [$inst getName]]} { continue }
       if {[register_kind $inst]} {
         lappend result [$inst getName]
         continue

@@ -253,10 +253,8 @@ proc root_bit {netlist bit} {
 proc expected_anchor {netlist bit} {
   set root [root_bit $netlist $bit]
   lassign [fanin_cone $netlist $root] nets sources
-  lassign [fanout_cone $netlist $root] nets sinks
-  set fanout {}
-  foreach sink $sinks { lappend fanout [regsub {^port:} $sink {}] }
-  list [lsort $sources] [lsort $fanout]
+  # the specification leaves scan pins out of an anchor's fan-out
+  list [lsort $sources] [functional_fanout $netlist $root]
 }
 
 # change lines of points, each with the report row of its site
