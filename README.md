@@ -61,7 +61,7 @@ baseline.
 
 ## Status
 
-Figures below come from commit b427bca and the runs named with them.
+Figures below come from commits b427bca (stock vector unit) and 886a758 (reduced end-to-end run) and the runs named with them.
 
 | item | state |
 |---|---|
@@ -74,6 +74,7 @@ Figures below come from commit b427bca and the runs named with them.
 | baseline coverage profile | 72,715 of 232,092 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
 | chain bench, structural check | built; pass on hand-stitched reduced and full netlists |
 | tool on small cases and the reduced block | insert, stitch, SCANDEF, change list and report run; `reorder -stage cts` ran on the reduced block |
+| reduced block end to end | insert in 198 s, 15 TP-FFs, four chains of 398 to 399; undetected faults 13,359 to 9,583 (ratio 0.717, sampled); structural check and chain bench pass (`runs/vu-reduced-e2e`) |
 | tool on the full vector unit | open: see the known issues |
 
 | bar | state |
