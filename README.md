@@ -100,9 +100,13 @@ Figures below come from commits b427bca (stock vector unit) and 886a758 (reduced
 3. The baseline was made from the flow files of commit 8da717f. Later edits
    changed only what the flow does not read, but they change the run key, so
    `make vu-baseline` builds an equivalent run in a new folder.
-4. The tool has not been taken through the flow at full size. `insert` on the
-   full vector unit stopped with a segmentation fault inside the netlist model
-   at a peak of 18 GB; the bars of the requirements are not measured.
+4. The tool has not been taken through the flow at full size, so no bar of
+   the requirements is measured on the vector unit. `check` runs on the full
+   block in 2 minutes 19 seconds at a peak of 1.84 GB, after a crossing pass
+   whose per-net lists grew with the path count (18 GB and a crash) was fixed.
+   `insert` was still in selection after about 50 minutes on 4 threads, far
+   over the 15 minutes that the step has; selection at full size is the next
+   thing to speed up.
 5. `replay` is not built; it stops with a 'not built' error.
 6. `reorder -stage route` ran only on a small development block, where the
    router left 22 violations that were present before the edit. It has not
