@@ -399,6 +399,10 @@ proc tpi::timing::scan_endpoint {pin} {
     return [expr {$net >= 0 && [tpi::netlist::has scan $net]}]
   }
   set name [join [lrange $parts 0 end-1] /]
+  # the timer drops the escapes that database names keep on brackets
+  if {![info exists tpi::netlist::cell_id($name)]} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
   if {![info exists tpi::netlist::cell_id($name)]} { return 0 }
   set cell $tpi::netlist::cell_id($name)
   set info [tpi::liberty::cell_info [lindex $tpi::netlist::cell_master $cell]]
