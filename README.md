@@ -49,11 +49,16 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | chain bench | `tests/bench/run.sh` | structural check and flush on good and faulty chains, edge pairs across two clocks |
 | tool | `tests/tpi/run.sh` | insert on placed fixtures: equivalence, control, chains, SCANDEF, report, change list, bad inputs |
 | review cases | `tests/review/run.sh` | directed cases of the design review |
+| tool self-tests | `tests/cases/tpi/dev/run.sh` | input checks on good and bad inputs, COP against truth tables and finite differences, the crossing pass |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
 | documents | `tests/doc/run.sh` | the specification and review table build without warnings |
 | mutants | `tests/mutants/run.sh` | every planted fault of `tests/mutants/table.tsv` is caught |
 | end to end | `tests/e2e/run.sh` | reduced vector unit: stock start, insert, stock clock tree, fault simulation of both netlists, structural check and chain bench |
+
+On this machine a clean run of `.ci/run` at commit 09f4f07 took 43 minutes
+and ended `375 passed, 0 failed`, of which the mutation check took 11 minutes
+and the end-to-end run 20.
 
 Full-size runs are make targets in `flow/` (`make -C flow vu-baseline`,
 `vu-noise`, `signoff-vu-baseline`), run outside CI; `make full` runs the
