@@ -24,6 +24,10 @@ while [ $# -gt 0 ]; do
   esac
 done
 overrides=("$@")
+case $until in
+  synth|floorplan|place|cts|route|finish) ;;
+  *) echo "orfs.sh: --until takes synth, floorplan, place, cts, route or finish, got '$until'" >&2; exit 2 ;;
+esac
 if [ -n "$place" ] && { [ -z "$from" ] || [ ! -s "$place" ]; }; then
   echo "orfs.sh: --place needs --from and a database, got '$place'" >&2
   exit 2

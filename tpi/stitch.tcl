@@ -314,6 +314,15 @@ proc tpi::stitch::ungated_clock {net} {
   return $net
 }
 
+# latch master between a launcher {clock edge} and a receiver, or none
+# where the clock does not change
+proc tpi::stitch::lockup_master {settings launch clock edge} {
+  lassign $launch launch_clock launch_edge
+  if {$launch_clock eq $clock} { return "" }
+  if {$launch_edge eq "fall" && $edge eq "fall"} { return [dict get $settings lockup_high] }
+  return [dict get $settings lockup_low]
+}
+
 proc tpi::stitch::segment_rank {segment settings} {
   lassign $segment clock edge
   set order [dict get $settings capture_order]
@@ -443,42 +452,36 @@ proc tpi::stitch::run {settings} {
       set previous [tpi::edit::make_net]
       [port [dict get $settings scan_in] $index] connect $previous
     }
+    # the generator launches on the falling scan-clock edge
+    set launch [list [dict get $settings scan_clock] fall]
     set launcher ""
     foreach inst $slice {
       lassign [dict get $clocks [$inst getName]] clock edge
-      if {$launcher eq ""} {
-        # the generator launches on the falling scan-clock edge
-        if {$clock ne [dict get $settings scan_clock]} {
-          set master [dict get $settings lockup_low]
-          if {$edge eq "fall"} { set master [dict get $settings lockup_high] }
+      set master [lockup_master $settings $launch $clock $edge]
+      if {$master ne ""} {
+        if {$launcher eq ""} {
           lassign [lockup $master $scan_clock_net $inst $previous $settings] latch previous
-          lappend items [list [$latch getName] latch [dict get $settings scan_clock] fall]
-          incr latches
-        }
-      } else {
-        lassign [dict get $clocks [$launcher getName]] launch_clock launch_edge
-        if {$launch_clock ne $clock} {
-          set master [dict get $settings lockup_low]
-          if {$launch_edge eq "fall" && $edge eq "fall"} { set master [dict get $settings lockup_high] }
+        } else {
           set clock_net [ungated_clock [tpi::edit::pin_net $launcher CLK]]
           lassign [lockup $master $clock_net $launcher $previous $settings] latch previous
-          lappend items [list [$latch getName] latch $launch_clock $launch_edge]
-          incr latches
         }
+        lappend items [list [$latch getName] latch {*}$launch]
+        incr latches
       }
       tpi::edit::connect $inst SI $previous
       set previous [output_net $inst QN]
       lappend items [list [$inst getName] flop $clock $edge]
       if {"${clock}_$edge" ni $partitions} { lappend partitions ${clock}_$edge }
       set launcher $inst
+      set launch [list $clock $edge]
     }
+    # the compactor samples on the rising scan-clock edge
     if {$launcher ne ""} {
-      # the compactor samples on the rising scan-clock edge
-      lassign [dict get $clocks [$launcher getName]] clock edge
-      if {$clock ne [dict get $settings scan_clock]} {
+      set master [lockup_master $settings $launch [dict get $settings scan_clock] rise]
+      if {$master ne ""} {
         set clock_net [ungated_clock [tpi::edit::pin_net $launcher CLK]]
-        lassign [lockup [dict get $settings lockup_low] $clock_net $launcher $previous $settings] latch previous
-        lappend items [list [$latch getName] latch $clock $edge]
+        lassign [lockup $master $clock_net $launcher $previous $settings] latch previous
+        lappend items [list [$latch getName] latch {*}$launch]
         incr latches
       }
     }
