@@ -12,4 +12,4 @@ e2e:
 
 # full-size runs, outside CI
 full:
-	$(MAKE) -C flow vu-baseline
+	$(MAKE) -C flow vu-baseline vu-noise vu-tpi signoff-vu-baseline signoff-vu-tpi

@@ -143,7 +143,8 @@ input error. Paths are relative to the folder from which the tool is started.
      - lockup latch masters
    * - ``threads``
      - 8
-     - threads for timing and routing
+     - threads for timing and routing, and the number of rescoring
+       processes in selection (none below 2)
 
 Inputs and their checks
 -----------------------

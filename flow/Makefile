@@ -7,7 +7,7 @@ export NUM_CORES
 PERIODS ?= 1000 1250 1400
 DENSITIES ?= 0.79 0.80 0.81 0.82 0.83
 
-.PHONY: vu-baseline vu-reduced vu-period vu-noise signoff-vu-baseline signoff-vu-reduced signoff-vu-noise check-frozen freeze
+.PHONY: vu-tpi vu-baseline vu-reduced vu-period vu-noise signoff-vu-baseline signoff-vu-reduced signoff-vu-noise check-frozen freeze
 
 vu-baseline:
 	./orfs.sh vu.mk vu-baseline
@@ -15,9 +15,13 @@ vu-baseline:
 vu-reduced:
 	./orfs.sh vu_reduced.mk vu-reduced
 
+# the tool on the start, then the stock flow and reorder on its result
+vu-tpi: vu-baseline
+	./vu_tpi.sh vu-tpi
+
 vu-period: $(addprefix vu-period-,$(PERIODS))
 vu-period-%:
-	./orfs.sh vu.mk $@ VU_CORE_PERIOD_PS=$*
+	./orfs.sh vu.mk $@ VU_CORE_PERIOD_PS=$* ABC_CLOCK_PERIOD_IN_PS=$*
 
 # placement noise: the baseline rerun from its own floorplan at nearby densities
 vu-noise: $(addprefix vu-noise-,$(DENSITIES))

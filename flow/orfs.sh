@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# orfs.sh CONFIG NAME [--from DIR] [--place ODB] [--until STAGE] [VAR=VALUE]...
+# orfs.sh CONFIG NAME [--from DIR] [--place|--cts|--route ODB] [--until STAGE] [VAR=VALUE]...
 # Runs the stock flow in build/flow/runs/KEY, where KEY hashes the content of
 # every input, and links build/flow/NAME to it. A stage whose stamp is present
 # in that folder is not run again. --from starts from another run's floorplan;
-# with --place as well, from its placement with ODB in place of 3_place.odb.
+# with --place, --cts or --route as well, from the end of that stage of the
+# other run, with ODB in place of its database (3_place, 4_cts, 5_route).
 set -euo pipefail
 cd "$(dirname "$0")"
 flow_dir=$(pwd)
@@ -14,11 +15,12 @@ name=$2
 shift 2
 from=""
 place=""
+resume=""
 until=finish
 while [ $# -gt 0 ]; do
   case $1 in
     --from) from=$2; shift 2 ;;
-    --place) place=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
+    --place|--cts|--route) resume=${1#--}; place=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
     --until) until=$2; shift 2 ;;
     *) break ;;
   esac
@@ -29,7 +31,7 @@ case $until in
   *) echo "orfs.sh: --until takes synth, floorplan, place, cts, route or finish, got '$until'" >&2; exit 2 ;;
 esac
 if [ -n "$place" ] && { [ -z "$from" ] || [ ! -s "$place" ]; }; then
-  echo "orfs.sh: --place needs --from and a database, got '$place'" >&2
+  echo "orfs.sh: --$resume needs --from and a database, got '$place'" >&2
   exit 2
 fi
 
@@ -51,7 +53,7 @@ key=$( {
   printf '%s\n' "${overrides[@]}" "$dont_use" "$from"
   sha256sum "$config" common.mk $hooks "$sdc" $rtl | sed 's|  .*/|  |'
   [ -z "$from" ] || cat "$from/key"
-  [ -z "$place" ] || sha256sum < "$place"
+  [ -z "$place" ] || { echo "$resume"; sha256sum < "$place"; }
 } | sha256sum | cut -c1-16)
 
 work=$root/build/flow/runs/$key
@@ -74,14 +76,25 @@ if [ -n "$from" ] && [ ! -e "$work/stamps/floorplan" ]; then
   touch "$work/stamps/synth" "$work/stamps/floorplan"
 fi
 
-# and from its placement, with another database in its place
-if [ -n "$place" ] && [ ! -e "$work/stamps/place" ]; then
+# and from the end of a later stage, with another database in its place
+if [ -n "$place" ] && [ ! -e "$work/stamps/$resume" ]; then
+  case $resume in
+    place) prefixes="3"; database=3_place.odb ;;
+    cts) prefixes="3 4"; database=4_cts.odb ;;
+    route) prefixes="3 4 5"; database=5_route.odb ;;
+  esac
   for part in results logs reports; do
     src=$(find "$from/$part" -mindepth 3 -maxdepth 3 -type d -name base)
-    find "$src" -maxdepth 1 -name '3_*' -exec cp -a -t "$work/${src#"$from"/}" {} +
+    for prefix in $prefixes; do
+      find "$src" -maxdepth 1 -name "${prefix}_*" -exec cp -a -t "$work/${src#"$from"/}" {} +
+    done
   done
-  cp "$place" "$results/3_place.odb"
-  touch "$work/stamps/place"
+  [ -s "$results/$database" ] || { echo "orfs.sh: $from has no $database" >&2; exit 2; }
+  cp "$place" "$results/$database"
+  for step in place cts route; do
+    touch "$work/stamps/$step"
+    [ "$step" != "$resume" ] || break
+  done
 fi
 
 stage() {

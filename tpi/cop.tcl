@@ -1061,6 +1061,24 @@ proc tpi::cop::rollback {} {
   set undo {}
 }
 
+# the model with exactly these points {net kind value}, from one full sweep
+proc tpi::cop::reset {points} {
+  variable control
+  variable observe
+  variable undo {}
+  array unset control
+  array unset observe
+  foreach point $points {
+    lassign $point net kind value
+    if {$kind eq "obs"} {
+      set observe($net) [expr {$value eq "" ? 1.0 : $value}]
+    } else {
+      set control($net) $kind
+    }
+  }
+  sweep
+}
+
 # change of U for one point, undone afterwards
 proc tpi::cop::trial {net kind value} {
   set result [change $net $kind $value]

@@ -15,7 +15,7 @@ namespace eval tpi::select {
   variable cache {}
   variable epoch 0
   variable changed_at
-  variable verbose 0
+  variable verbose 1
   variable counters {}
   variable structural {}
 }
@@ -28,22 +28,25 @@ proc tpi::select::note {text} {
   }
 }
 
+proc tpi::select::current {key} {
+  variable cache
+  variable changed_at
+  if {![dict exists $cache $key]} { return 0 }
+  lassign [dict get $cache $key] when result
+  foreach other [lindex $result 1] {
+    if {[info exists changed_at($other)] && $changed_at($other) >= $when} { return 0 }
+  }
+  return 1
+}
+
 proc tpi::select::scored_trial {net kind value} {
   variable cache
   variable epoch
-  variable changed_at
   variable counters
   set key [list $net $kind $value]
-  if {[dict exists $cache $key]} {
-    lassign [dict get $cache $key] when result
-    set valid 1
-    foreach other [lindex $result 1] {
-      if {[info exists changed_at($other)] && $changed_at($other) >= $when} { set valid 0; break }
-    }
-    if {$valid} {
-      dict incr counters reused
-      return $result
-    }
+  if {[current $key]} {
+    dict incr counters reused
+    return [lindex [dict get $cache $key] 1]
   }
   set start [clock microseconds]
   set result [tpi::cop::trial $net $kind $value]
@@ -51,6 +54,35 @@ proc tpi::select::scored_trial {net kind value} {
   dict incr counters microseconds [expr {[clock microseconds] - $start}]
   dict set cache $key [list $epoch $result]
   return $result
+}
+
+# exact gain of adding a point, and of removing it
+proc tpi::select::gain {net kind} {
+  if {$kind eq "obs"} {
+    return [expr {-[lindex [scored_trial $net obs 1.0] 0]}]
+  }
+  expr {-[lindex [scored_trial $net control $kind] 0]}
+}
+
+proc tpi::select::gain_current {net kind} {
+  if {$kind eq "obs"} {
+    return [current [list $net obs 1.0]]
+  }
+  current [list $net control $kind]
+}
+
+proc tpi::select::addition {net kind} {
+  if {$kind eq "obs"} {
+    return [lindex [scored_trial $net obs ""] 0]
+  }
+  lindex [scored_trial $net control ""] 0
+}
+
+proc tpi::select::addition_current {net kind} {
+  if {$kind eq "obs"} {
+    return [current [list $net obs ""]]
+  }
+  current [list $net control ""]
 }
 
 proc tpi::select::committed {touched} {
@@ -278,102 +310,146 @@ proc tpi::select::insert_points {room taken_var} {
   }
 
   note "pooled [dict size $pool]"
-  # exact gain of each, cone by cone
+  prefetch [lmap key [dict keys $pool] { gain_key {*}$key }]
   set scored {}
   dict for {key crf} $pool {
     lassign $key net kind
-    if {$kind eq "obs"} {
-      lassign [scored_trial $net obs 1.0] delta touched
-    } else {
-      lassign [scored_trial $net control $kind] delta touched
-    }
-    lappend scored [list [expr {-$delta}] $net $kind $touched]
+    lappend scored [list [gain $net $kind] $net $kind]
   }
-  set scored [lsort -real -decreasing -index 0 $scored]
   note "rescored"
 
-  set cap $room
-  set region [dict create]
+  # A gain scored before a later commit moved its region is scored again and
+  # goes back into the order, so every point is taken at its exact gain. A
+  # round takes at most a quarter of its pool, after which the gradients are
+  # stale enough to warrant a new ranking.
+  set cap [expr {min($room, max(1, [dict size $pool] / 4))}]
   set chosen {}
-  foreach entry $scored {
-    lassign $entry gain net kind touched
-    if {[llength $chosen] >= $cap} { break }
+  while {[llength $chosen] < $cap && [llength $scored]} {
+    set scored [lsort -real -decreasing -index 0 [lsort -integer -index 1 $scored]]
+    lassign [lindex $scored 0] gain net kind
+    if {![gain_current $net $kind]} {
+      set scored [refresh $scored gain_current gain gain_key]
+      continue
+    }
+    set scored [lrange $scored 1 end]
     if {$gain <= $gain_floor} {
       refuse $net $kind NOGAIN [format "exact gain %.3g faults" $gain]
       continue
     }
-    set overlap 0
-    foreach other $touched {
-      if {[dict exists $region $other]} { set overlap 1; break }
-    }
-    if {$overlap} { continue }
     set detail [slack_refusal $net $kind]
     if {$detail ne ""} {
       refuse $net $kind SLACK $detail
       continue
     }
-    foreach other $touched { dict set region $other 1 }
     apply_point $net $kind
     dict set taken $net 1
     lappend chosen [list $net $kind $gain]
   }
   note "committed [llength $chosen]"
-  if {[llength $chosen]} { tpi::cop::sweep }
+  if {[llength $chosen]} { sweep }
   note "swept"
   return $chosen
 }
 
+# Scores again the first stale entries {score net kind} of an ordered list,
+# one for each rescoring process, or the first alone.
+proc tpi::select::refresh {entries is_current score key} {
+  set width [expr {max(1, [tpi::workers::count])}]
+  set stale {}
+  foreach entry $entries {
+    lassign $entry - net kind
+    if {![$is_current $net $kind]} { lappend stale [list $net $kind] }
+    if {[llength $stale] >= $width} { break }
+  }
+  prefetch [lmap item $stale { $key {*}$item }]
+  lmap entry $entries {
+    lassign $entry value net kind
+    if {[list $net $kind] in $stale} { set value [$score $net $kind] }
+    list $value $net $kind
+  }
+}
+
 # actual cost addition of removing each point on its own
 proc tpi::select::additions {points} {
+  prefetch [lmap point $points { addition_key {*}[lrange $point 0 1] }]
   set result {}
   foreach point $points {
     lassign $point net kind
-    if {$kind eq "obs"} {
-      lassign [scored_trial $net obs ""] delta touched
-    } else {
-      lassign [scored_trial $net control ""] delta touched
-    }
-    lappend result [list $delta $net $kind $touched]
+    lappend result [list [addition $net $kind] $net $kind]
   }
   return $result
 }
 
 proc tpi::select::remove_point {net kind} {
-  if {$kind eq "obs"} {
-    set result [tpi::cop::change $net obs ""]
-  } else {
-    set result [tpi::cop::change $net control ""]
-  }
+  set operation [addition_key $net $kind]
+  tpi::workers::record [list change {*}$operation]
+  set result [tpi::cop::change {*}$operation]
   set tpi::cop::undo {}
   committed [lindex $result 1]
 }
 
 proc tpi::select::apply_point {net kind {value 1.0}} {
-  if {$kind eq "obs"} {
-    set result [tpi::cop::change $net obs $value]
-  } else {
-    set result [tpi::cop::change $net control $kind]
-  }
+  set operation [expr {$kind eq "obs" ? [list $net obs $value] : [list $net control $kind]}]
+  tpi::workers::record [list change {*}$operation]
+  set result [tpi::cop::change {*}$operation]
   set tpi::cop::undo {}
   committed [lindex $result 1]
   return [lindex $result 0]
 }
 
-# Remove_Test_Points
+# the model with exactly these points, from one full sweep
+proc tpi::select::reset_points {points} {
+  variable cache {}
+  tpi::workers::record [list reset $points]
+  tpi::cop::reset $points
+}
+
+proc tpi::select::sweep {} {
+  tpi::workers::record sweep
+  tpi::cop::sweep
+}
+
+# trials of keys {net kind value} whose results are not current, in parallel
+# where rescoring processes run
+proc tpi::select::prefetch {keys} {
+  variable cache
+  variable epoch
+  variable counters
+  set missing {}
+  foreach key $keys {
+    if {![current $key] && $key ni $missing} { lappend missing $key }
+  }
+  if {[llength $missing] < 2 || [tpi::workers::count] == 0} { return }
+  set start [clock microseconds]
+  foreach entry [tpi::workers::trials $missing] {
+    lassign $entry key result
+    dict set cache $key [list $epoch $result]
+  }
+  dict incr counters rescored [llength $missing]
+  dict incr counters microseconds [expr {[clock microseconds] - $start}]
+}
+
+proc tpi::select::gain_key {net kind} {
+  expr {$kind eq "obs" ? [list $net obs 1.0] : [list $net control $kind]}
+}
+
+proc tpi::select::addition_key {net kind} {
+  expr {$kind eq "obs" ? [list $net obs ""] : [list $net control ""]}
+}
+
+# Remove_Test_Points, cheapest first, each at its exact addition
 proc tpi::select::remove_points {limit points_var taken_var} {
   upvar 1 $points_var points $taken_var taken
-  set ranked [lsort -real -increasing -index 0 [additions $points]]
-  set region [dict create]
+  set ranked [additions $points]
   set removed {}
-  foreach entry $ranked {
-    if {[llength $removed] >= $limit} { break }
-    lassign $entry delta net kind touched
-    set overlap 0
-    foreach other $touched {
-      if {[dict exists $region $other]} { set overlap 1; break }
+  while {[llength $removed] < $limit && [llength $ranked]} {
+    set ranked [lsort -real -increasing -index 0 [lsort -integer -index 1 $ranked]]
+    lassign [lindex $ranked 0] delta net kind
+    if {![addition_current $net $kind]} {
+      set ranked [refresh $ranked addition_current addition addition_key]
+      continue
     }
-    if {$overlap} { continue }
-    foreach other $touched { dict set region $other 1 }
+    set ranked [lrange $ranked 1 end]
     remove_point $net $kind
     dict unset taken $net
     lappend removed [list $net $kind]
@@ -383,7 +459,7 @@ proc tpi::select::remove_points {limit points_var taken_var} {
     if {[lsearch -exact $removed [lrange $point 0 1]] < 0} { lappend kept $point }
   }
   set points $kept
-  if {[llength $removed]} { tpi::cop::sweep }
+  if {[llength $removed]} { sweep }
   return $removed
 }
 
@@ -712,6 +788,14 @@ proc tpi::select::untestable {} {
 }
 
 proc tpi::select::run {settings_dict} {
+  try {
+    return [choose $settings_dict]
+  } finally {
+    tpi::workers::stop
+  }
+}
+
+proc tpi::select::choose {settings_dict} {
   variable settings $settings_dict
   variable refused {}
   variable banned {}
@@ -736,6 +820,9 @@ proc tpi::select::run {settings_dict} {
     dict set result untestable [untestable]
     return $result
   }
+
+  set scratch [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] hahndorf-tpi]
+  note "[tpi::workers::start [dict get $config threads] $scratch] rescoring processes"
 
   # initial solution
   set target [expr {$budget * $points_per_tpff}]
@@ -774,8 +861,7 @@ proc tpi::select::run {settings_dict} {
   # priority: order by addition, then by the gain of each in that order
   note "ordering"
   set ranked [lsort -real -decreasing -index 0 [additions $points]]
-  foreach point $points { remove_point {*}[lrange $point 0 1] }
-  tpi::cop::sweep
+  reset_points {}
   set ordered {}
   foreach entry $ranked {
     lassign $entry - net kind
@@ -785,14 +871,14 @@ proc tpi::select::run {settings_dict} {
   set ordered [lsort -real -decreasing -index 2 $ordered]
 
   # sharing and the budget, then the final model with compactor effects
-  foreach point $ordered { remove_point {*}[lrange $point 0 1] }
-  tpi::cop::sweep
+  reset_points {}
   note "sharing"
   set groups [share $ordered $budget]
   note "final model"
   set index [next_tpff_index]
   set points {}
   set tpffs {}
+  set model {}
   set order [dict get $config capture_order]
   foreach group $groups {
     set name tpi_ff_$index
@@ -804,7 +890,7 @@ proc tpi::select::run {settings_dict} {
       lassign $entry net kind gain
       dict lappend tpff [expr {$kind eq "c0" ? "control0" : "control1"}] [tpi::netlist::name $net]
       lappend points [dict create net [tpi::netlist::name $net] kind $kind gain $gain tpff $name]
-      apply_point $net $kind
+      lappend model [list $net $kind]
     }
     set taps [lmap entry [dict get $group observe] { lindex $entry 0 }]
     lassign [compactor $taps] type observability
@@ -814,10 +900,10 @@ proc tpi::select::run {settings_dict} {
       dict lappend tpff observe [tpi::netlist::name $net]
       lappend points [dict create net [tpi::netlist::name $net] kind obs gain $gain tpff $name]
     }
-    foreach {net value} $observability { apply_point $net obs $value }
+    foreach {net value} $observability { lappend model [list $net obs $value] }
     lappend tpffs $tpff
   }
-  tpi::cop::sweep
+  reset_points $model
 
   dict set result points $points
   dict set result tpffs $tpffs

@@ -4,7 +4,7 @@ namespace eval tpi {
   variable outputs {}
 }
 
-foreach part {settings liberty netlist timing cop checks select insert stitch scandef changes report reorder} {
+foreach part {settings liberty netlist timing cop workers checks select insert stitch scandef changes report reorder} {
   source [file join $tpi::home $part.tcl]
 }
 

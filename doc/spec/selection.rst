@@ -131,15 +131,28 @@ distance from 0 or 1, and an observability where it moves by less than
 and used again in later rounds until a committed point moves one of the nets
 of its region.
 
-Candidates are taken in order of exact gain while their regions (the nets
-that moved) are disjoint from those already taken in the round, up to the
-number of points still missing. A candidate whose gain is below ``1e-6``
-faults is refused as ``NOGAIN``. The model is swept in full after each round.
+Candidates are taken in order of exact gain. The best one is taken only if
+its result is still current, that is, no point committed since its rescoring
+has moved a net of its region (the nets that moved). Otherwise it is rescored
+against the model with the committed points and goes back into the order. A
+round takes at most the number of points still missing and at most a quarter
+of its pool, since the ranking of the rest is then stale. A candidate whose
+gain is below ``1e-6`` faults is refused as ``NOGAIN``. The model is swept in
+full after each round.
+
+Rescoring runs in ``threads`` separate tclsh processes, each with a copy of
+the model taken after the first sweep. Every later change of the model is
+replayed in each copy, in the same order, before the next batch of trials,
+so the results equal those of the tool's own model. A stale candidate at the
+head of the order is rescored together with the next stale ones, one for each
+process. Candidates of equal gain are taken in net order, so the choice does
+not depend on the number of processes.
 
 Iterative improvement follows Algorithm 1 of the paper. The actual cost
 addition of every point is its exact change of ``U`` when removed alone. Up
-to ``n`` independent points with the smallest addition are removed and new
-points are inserted as above. ``n`` starts at a quarter of the points and
+to ``n`` points are removed, each with the smallest addition at the time it
+is removed, by the same rule of current results, and new points are inserted
+as above. ``n`` starts at a quarter of the points and
 drops by the number of removed points that come back (at least one), and the
 rounds stop when ``n`` reaches 0, when a round does not lower ``U``, or after
 ``exchange_rounds`` rounds.
@@ -268,8 +281,8 @@ is ``resistant``, counted as its expected number of undetected faults.
 Known limits
 ~~~~~~~~~~~~
 
-* Two points are taken as independent when the nets moved by each are
-  disjoint. A point that moves only a side input of another's region is not
+* A result is current while no committed point has moved a net of its
+  region. A point that moves only a side input of another's region is not
   caught, so a reused rescoring result can be slightly stale.
 * COP assumes independent inputs, so reconvergent fan-out is not modelled.
 * The usual CRF of the paper for the cost ``V`` is not used as a second

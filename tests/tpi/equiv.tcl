@@ -468,6 +468,8 @@ if {[dict exists $options -report]} {
   if {[llength $observed] || [llength $problems]} {
     result observe_testmode_$name $problems
     puts "# $name: [llength $observed] observation points taken"
+  } else {
+    puts "# $name: no observation point taken, so observation in test mode is not checked on this case"
   }
 }
 

@@ -1,0 +1,111 @@
+namespace eval tpi::workers {
+  variable channels {}
+  variable pending {}
+  variable namespaces {::tpi::cop ::tpi::netlist ::tpi::liberty}
+  variable snapshot ""
+  variable here [file dirname [file normalize [info script]]]
+}
+
+# Rescoring runs in tclsh processes, each with a copy of the COP model taken
+# after the first sweep. Every later change of the model is replayed in each
+# copy in the same order before a batch of trials, so their results are those
+# that the tool's own model would give.
+
+proc tpi::workers::dump_namespace {out ns} {
+  puts $out [list namespace eval $ns {}]
+  foreach var [info vars ${ns}::*] {
+    if {[array exists $var]} {
+      puts $out [list array set $var [array get $var]]
+    } elseif {[info exists $var]} {
+      puts $out [list set $var [set $var]]
+    } else {
+      puts $out [list namespace eval $ns [list variable [namespace tail $var]]]
+    }
+  }
+  foreach name [info procs ${ns}::*] {
+    set arguments {}
+    foreach argument [info args $name] {
+      if {[info default $name $argument value]} {
+        lappend arguments [list $argument $value]
+      } else {
+        lappend arguments $argument
+      }
+    }
+    puts $out [list proc $name $arguments [info body $name]]
+  }
+  foreach child [namespace children $ns] { dump_namespace $out $child }
+}
+
+proc tpi::workers::start {count directory} {
+  variable channels
+  variable pending {}
+  variable namespaces
+  variable snapshot
+  stop
+  set tclsh [auto_execok tclsh]
+  if {$count < 2 || $tclsh eq ""} { return 0 }
+  file mkdir $directory
+  set snapshot [file join $directory cop_model.[pid].tcl]
+  set out [open $snapshot w]
+  fconfigure $out -translation lf
+  foreach ns $namespaces { dump_namespace $out $ns }
+  close $out
+  variable here
+  set main [file join $here worker.tcl]
+  for {set index 0} {$index < $count} {incr index} {
+    set channel [open |[list {*}$tclsh $main $snapshot 2>@stderr] r+]
+    fconfigure $channel -translation lf -buffering line
+    lappend channels $channel
+  }
+  return [llength $channels]
+}
+
+proc tpi::workers::count {} {
+  variable channels
+  llength $channels
+}
+
+# a change of the model, to be replayed in every copy
+proc tpi::workers::record {operation} {
+  variable channels
+  variable pending
+  if {[llength $channels]} { lappend pending $operation }
+}
+
+# results of trials {net kind value} as {key {delta touched}}, in any order
+proc tpi::workers::trials {keys} {
+  variable channels
+  variable pending
+  set count [llength $channels]
+  set shares [lrepeat $count {}]
+  set index 0
+  foreach key $keys {
+    lset shares [expr {$index % $count}] [concat [lindex $shares [expr {$index % $count}]] [list $key]]
+    incr index
+  }
+  foreach channel $channels share $shares {
+    puts $channel [list $pending $share]
+  }
+  set pending {}
+  set results {}
+  foreach channel $channels {
+    if {[gets $channel line] < 0} {
+      error "cop worker stopped"
+    }
+    lassign $line status payload
+    if {$status ne "ok"} { error "cop worker: $payload" }
+    lappend results {*}$payload
+  }
+  return $results
+}
+
+proc tpi::workers::stop {} {
+  variable channels
+  variable snapshot
+  foreach channel $channels {
+    catch { close $channel }
+  }
+  set channels {}
+  if {$snapshot ne ""} { file delete -force $snapshot }
+  set snapshot ""
+}

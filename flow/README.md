@@ -15,13 +15,18 @@ reads: the configuration, `common.mk`, the hook scripts, the flow SDC, the RTL
 files, the make variables given on the command line and, for a run started
 from another run's floorplan, that run's key. A changed input gives
 a new folder and a full run, and a stage that has finished in its folder is
-never run again, whatever the file dates say.
+never run again, whatever the file dates say. `orfs.sh --place`, `--cts` and
+`--route` start a run from the end of that stage of another run, with a
+database of the tool in place of its own, and the database's checksum joins
+the key. `vu_tpi.sh` keys the tool's steps the same way, by the tool's
+files, the settings template and the start, in `build/flow/tpi/KEY`.
 
 | target | result |
 |---|---|
 | `make vu-baseline` | full block at its core period; the start and the baseline |
 | `make vu-reduced` | reduced block at its own period, for CI |
 | `make vu-period PERIODS="..."` | full block at each period (`vu-period-P`) |
+| `make vu-tpi` | the tool on the start, then the stock flow with `reorder` after the tree and after routing (`vu_tpi.sh`) |
 | `make vu-noise DENSITIES="..."` | the baseline rerun from its own floorplan at each placement density (`vu-noise-D`) |
 | `./resume.sh CONFIG NAME VAR=VALUE...` | the missing stages of `build/flow/NAME` in its own folder, after its driver stopped |
 | `./test.sh` | the CI checks: the freeze, the reduced block, and the proof of the shift exception with planted faults |
@@ -37,7 +42,7 @@ about 15 GB, so at most two run at once.
 | stage | settings |
 |---|---|
 | libraries | `ASAP7_USE_VT` RVT LVT SLVT (RVT gives the flops and clock buffers), `CORNERS` slow and fast with the platform's WC and BC lists, the fakeram7_256x32 view in both |
-| synthesis | slang front end, `CORNER` WC, empty `ADDER_MAP_FILE`, the default ABC script; `DONT_USE_CELLS` adds DFFHQx4 and DFFLQx4 of every flavour, which have no scan twin |
+| synthesis | slang front end, `CORNER` WC, empty `ADDER_MAP_FILE`, the default ABC script with `ABC_CLOCK_PERIOD_IN_PS` at the core period; `DONT_USE_CELLS` adds DFFHQx4 and DFFLQx4 of every flavour, which have no scan twin |
 | floorplan | `CORE_UTILIZATION` 65 (50 for the reduced block), banks placed by `macro_place.tcl`, scan replacement in `POST_FLOORPLAN_TCL` |
 | placement | `PLACE_DENSITY` 0.68 (0.60 reduced), stitching in `POST_GLOBAL_PLACE_SKIP_IO_TCL` |
 | clock tree | banks taken off the tree (`cts_pre.tcl`) and hung on a register leaf after it (`cts_post.tcl`); `SKIP_CTS_REPAIR_TIMING` 1, and the repair runs in `cts_post.tcl` after the SDC is read again against the built tree |
@@ -113,8 +118,12 @@ design name otherwise.
 | shift | `vu_shift.sdc` | `scan_en` 1, `test_mode` 1 | all three at 4P, in phase |
 | capture | `vu_capture.sdc` | `scan_en` 0, `test_mode` 1 | all three at 4P, in phase |
 
-The flow reads `vu_func.sdc` with `VU_FLOW` set, which leaves `scan_en` and
-`test_mode` free, so the SI and SE paths get hold repair. `cfg_clk` is
+The flow reads `vu_func.sdc` as it is, so its repair works on functional
+mode alone. With `scan_en` and `test_mode` free, an earlier baseline run had
+its setup repair after the tree led by `scan_en` paths to SE pins (-403 ps),
+and its hold repair met 5,581 failing SI endpoints, inserted 10,195 buffers
+and stopped at the buffer limit (RSZ-0060) after 2 h 43 min. The stock chains'
+shift hold is left to signoff's shift mode, where it is recorded. `cfg_clk` is
 asynchronous to the other two clocks in functional mode. Its crossings carry a
 maximum delay of one core period, with the clock latencies ignored, and no hold
 check. The shift SDC removes hold from registers to the D pins of the scan flops,
@@ -155,15 +164,14 @@ change of the block.
 
 ## Known limits
 
-- ABC maps without a delay target, because ORFS reads the ABC period from the
-  SDC text and these SDCs compute it; `ABC_CLOCK_PERIOD_IN_PS` is not set.
+- ABC reads its delay target from `ABC_CLOCK_PERIOD_IN_PS`, set to the core
+  period in each configuration, because ORFS takes it from the SDC text and
+  these SDCs compute the period.
 - The repair after the clock tree repairs every failing endpoint
   (`TNS_END_PERCENT` 100) and ran for over 90 minutes on the full block on a
   loaded machine.
 - On two threads of a loaded machine the reduced block took about 17 minutes to
   global routing, pin access alone 5.5 minutes, and detailed routing at least
   as long again, far above the eight minutes that CI allows it.
-- The flow's own slack includes `scan_en` paths to SE pins and clock-gate
-  enables, which signoff does not time because every mode holds `scan_en`.
 - Each bank is clocked from the leaf net of the nearest rising-edge flop of its
   clock; the skew between the banks and their flops was not measured.
