@@ -28,6 +28,14 @@ proc tpi::select::note {text} {
   }
 }
 
+proc tpi::select::measured {name script} {
+  variable counters
+  set start [clock microseconds]
+  set result [uplevel 1 $script]
+  dict incr counters $name [expr {[clock microseconds] - $start}]
+  return $result
+}
+
 proc tpi::select::current {key} {
   variable cache
   variable changed_at
@@ -281,6 +289,7 @@ proc tpi::select::rank {taken} {
 # Insert_Test_Points
 proc tpi::select::insert_points {room taken_var} {
   variable settings
+  variable counters
   variable crf_levels
   variable gain_floor
   upvar 1 $taken_var taken
@@ -328,7 +337,7 @@ proc tpi::select::insert_points {room taken_var} {
     set scored [lsort -real -decreasing -index 0 [lsort -integer -index 1 $scored]]
     lassign [lindex $scored 0] gain net kind
     if {![gain_current $net $kind]} {
-      set scored [refresh $scored gain_current gain gain_key]
+      set scored [measured refresh {refresh $scored gain_current gain gain_key}]
       continue
     }
     set scored [lrange $scored 1 end]
@@ -336,16 +345,17 @@ proc tpi::select::insert_points {room taken_var} {
       refuse $net $kind NOGAIN [format "exact gain %.3g faults" $gain]
       continue
     }
-    set detail [slack_refusal $net $kind]
+    set detail [measured slack {slack_refusal $net $kind}]
     if {$detail ne ""} {
       refuse $net $kind SLACK $detail
       continue
     }
-    apply_point $net $kind
+    measured apply {apply_point $net $kind}
     dict set taken $net 1
     lappend chosen [list $net $kind $gain]
   }
-  note "committed [llength $chosen]"
+  note [format "committed %d (%.1f s refresh, %.1f s slack, %.1f s apply)" [llength $chosen] \
+          [expr {[dict_get $counters refresh] / 1e6}] [expr {[dict_get $counters slack] / 1e6}] [expr {[dict_get $counters apply] / 1e6}]]
   if {[llength $chosen]} { sweep }
   note "swept"
   return $chosen
