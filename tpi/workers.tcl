@@ -1,6 +1,6 @@
 namespace eval tpi::workers {
   variable channels {}
-  variable pending {}
+  variable pending 0
   variable namespaces {::tpi::cop ::tpi::netlist ::tpi::liberty}
   variable snapshot ""
   variable here [file dirname [file normalize [info script]]]
@@ -38,7 +38,7 @@ proc tpi::workers::dump_namespace {out ns} {
 
 proc tpi::workers::start {count directory} {
   variable channels
-  variable pending {}
+  variable pending 0
   variable namespaces
   variable snapshot
   stop
@@ -65,11 +65,26 @@ proc tpi::workers::count {} {
   llength $channels
 }
 
-# a change of the model, to be replayed in every copy
+# A change of the model goes to every copy at once, so that the copies
+# replay it while the tool applies it to its own model. Each line gets one
+# answer, read before the next batch.
 proc tpi::workers::record {operation} {
   variable channels
   variable pending
-  if {[llength $channels]} { lappend pending $operation }
+  if {![llength $channels]} { return }
+  foreach channel $channels {
+    puts $channel [list [list $operation] {}]
+  }
+  incr pending
+}
+
+proc tpi::workers::answer {channel} {
+  if {[gets $channel line] < 0} {
+    error "cop worker stopped"
+  }
+  lassign $line status payload
+  if {$status ne "ok"} { error "cop worker: $payload" }
+  return $payload
 }
 
 # results of trials {net kind value} as {key {delta touched}}, in any order
@@ -84,18 +99,14 @@ proc tpi::workers::trials {keys} {
     incr index
   }
   foreach channel $channels share $shares {
-    puts $channel [list $pending $share]
+    puts $channel [list {} $share]
   }
-  set pending {}
   set results {}
   foreach channel $channels {
-    if {[gets $channel line] < 0} {
-      error "cop worker stopped"
-    }
-    lassign $line status payload
-    if {$status ne "ok"} { error "cop worker: $payload" }
-    lappend results {*}$payload
+    for {set line 0} {$line < $pending} {incr line} { answer $channel }
+    lappend results {*}[answer $channel]
   }
+  set pending 0
   return $results
 }
 
