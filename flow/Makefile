@@ -17,7 +17,7 @@ vu-reduced:
 
 # the tool on the start, then the stock flow and reorder on its result
 vu-tpi: vu-baseline
-	./vu_tpi.sh vu-tpi
+	./tpi_flow.sh vu.mk vu-baseline vu-tpi
 
 vu-period: $(addprefix vu-period-,$(PERIODS))
 vu-period-%:

@@ -267,11 +267,26 @@ proc tpi::timing::site_slack {net} {
   return $result
 }
 
-# the same, remembered for the unedited design during selection
-proc tpi::timing::cached_site_slack {net} {
+# one check of site_slack, remembered for the unedited design during selection
+proc tpi::timing::cached_check {net check} {
   variable slack_cache
-  if {![info exists slack_cache($net)]} { set slack_cache($net) [site_slack $net] }
-  return $slack_cache($net)
+  if {![info exists slack_cache($net,$check)]} {
+    set object [get_nets -quiet $net]
+    if {[llength $object] == 0} {
+      error "timing: net '$net' is not in the timing graph"
+    }
+    lassign [split $check _] first second third
+    if {$third eq ""} {
+      set mode func
+      set corner $second
+    } else {
+      set mode $first
+      set corner $third
+    }
+    set delay [expr {$first eq "setup" ? "max" : "min"}]
+    set slack_cache($net,$check) [path_slack $object $mode $corner $delay]
+  }
+  return $slack_cache($net,$check)
 }
 
 # slack refusal of one site, or ""
@@ -295,13 +310,13 @@ proc tpi::timing::site_refusal {settings net kind replaced} {
     lassign $quick worst_setup worst_hold
     if {$worst_setup >= $added + $margin && $worst_hold >= 0} { return "" }
   }
-  set slack [cached_site_slack $net]
-  set setup [dict get $slack setup_slow]
+  # each check only once the ones before it have passed
+  set setup [cached_check $net setup_slow]
   if {$setup < $added + $margin} {
     return [format "setup %.1f ps at the slow corner, needs %.1f ps" $setup [expr {$added + $margin}]]
   }
   foreach check {hold_fast hold_slow capture_hold_fast capture_hold_slow shift_hold_fast shift_hold_slow} {
-    set value [dict get $slack $check]
+    set value [cached_check $net $check]
     if {$value < 0} {
       return [format "%s %.1f ps" [string map {_ " "} $check] $value]
     }

@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# reduced vector unit end to end: stock start, insert, the stock clock tree on
-# the result, fault simulation of both netlists, chain bench and structural check
+# reduced vector unit end to end: stock start, insert, the stock clock tree and
+# routing on the result with reorder after each, fault simulation of both
+# netlists, chain bench and structural check on the routed netlist
 set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
 export NUM_CORES=${NUM_CORES:-$(nproc)}
 export TMPDIR=${TMPDIR:-/tmp}
-platform=$FLOW_HOME/platforms/asap7
 work=$root/build/e2e
 mkdir -p "$work"
 status=0
@@ -29,35 +29,20 @@ write_netlist() {
 }
 write_netlist "$start" "$work/stock.v" || { fail e2e.stock_netlist "no netlist from $start"; exit 1; }
 
-# insert
-settings=$work/settings.tcl
-sed -e "s#@PLATFORM@#$platform#g" \
-    -e "s#^set odb .*#set odb $start#" \
-    -e "s#^set verilog .*#set verilog $work/stock.v#" \
-    -e "s#^set out_dir .*#set out_dir $work/out#" \
-    -e "s#^set threads .*#set threads $NUM_CORES#" \
-    tests/cases/tpi/vu_reduced.settings > "$settings"
-rm -rf "$work/out"
-begin=$(date +%s)
-if bin/hahndorf-tpi insert -settings "$settings" > "$work/insert.log" 2>&1; then
-  echo "PASS e2e.insert"
-  echo "# e2e: insert took $(( $(date +%s) - begin )) s"
-else
-  fail e2e.insert "exit $?: $(grep -E 'error' "$work/insert.log" | head -1)"
-  exit 1
-fi
-inserted=$work/out/vu_reduced.odb
-grep -A 6 '^== budget ==' "$work/out/vu_reduced.report" | sed 's/^/# /'
-
-# the stock clock tree on the result
-if flow/orfs.sh vu_reduced.mk e2e-tpi --from "$stock_run" --place "$inserted" --until cts > "$work/cts.log" 2>&1; then
-  echo "PASS e2e.cts"
-else
-  fail e2e.cts "stock clock tree stopped on the inserted database, see $work/cts.log"
-  exit 1
-fi
-write_netlist "$root/build/flow/e2e-tpi/results/asap7/vu_reduced/base/4_cts.odb" "$work/tpi.v" \
-  || { fail e2e.tpi_netlist "no netlist after the clock tree"; exit 1; }
+# insert, stock clock tree, reorder, stock routing, reorder
+for stage in insert cts route; do
+  if flow/tpi_flow.sh vu_reduced.mk e2e-stock e2e-tpi --until $stage > "$work/tpi_$stage.log" 2>&1; then
+    echo "PASS e2e.$stage"
+  else
+    fail e2e.$stage "stopped, see $work/tpi_$stage.log"
+    exit 1
+  fi
+done
+tool=$root/build/flow/tpi/e2e-tpi
+echo "# e2e: insert took $(cat "$tool/insert.seconds") s, reorder $(cat "$tool/reorder_cts.seconds") s after the tree and $(cat "$tool/reorder_route.seconds") s after routing"
+grep -A 6 '^== budget ==' "$tool/insert/vu_reduced.report" | sed 's/^/# /'
+settings=$tool/insert.settings
+cp "$tool/reorder_route/vu_reduced.route.v" "$work/tpi.v"
 
 # fault simulation of both netlists
 liberty=$(tclsh <<EOF

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# vu_tpi.sh NAME [--until insert|cts|route|finish]
-# The tool on the start of build/flow/vu-baseline, then the stock flow on its
-# result: insert, stock clock tree, reorder -stage cts, stock routing,
+# tpi_flow.sh CONFIG BASELINE NAME [--until insert|cts|route|finish]
+# The tool on the start of build/flow/BASELINE, then the stock flow of CONFIG
+# on its result: insert, stock clock tree, reorder -stage cts, stock routing,
 # reorder -stage route, stock finish. Tool steps run in build/flow/tpi/KEY,
 # where KEY hashes the tool, the settings template and the start, and a step
 # whose stamp is there is not run again. Flow runs are NAME-cts, NAME-route
@@ -10,21 +10,25 @@ set -euo pipefail
 cd "$(dirname "$0")"
 flow_dir=$(pwd)
 root=$(cd .. && pwd)
-name=$1
-until=${3:-finish}
-[ "${2:-}" != --until ] || until=$3
+config=$1
+baseline=$root/build/flow/$2
+name=$3
+until=finish
+[ "${4:-}" != --until ] || until=${5:-}
 case $until in
   insert|cts|route|finish) ;;
-  *) echo "vu_tpi.sh: --until takes insert, cts, route or finish, got '$until'" >&2; exit 2 ;;
+  *) echo "tpi_flow.sh: --until takes insert, cts, route or finish, got '$until'" >&2; exit 2 ;;
 esac
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 : "${NUM_CORES:=8}"
 export NUM_CORES
 
-baseline=$root/build/flow/vu-baseline
-start=$baseline/results/asap7/vu/base/3_place.odb
-[ -s "$start" ] || { echo "vu_tpi.sh: no start at $start; run make vu-baseline first" >&2; exit 2; }
-template=$root/tests/cases/tpi/vu.settings
+design=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$flow_dir/$config" WORK_HOME=/nonexistent \
+  print-DESIGN_NICKNAME | sed -n "s/^DESIGN_NICKNAME: //p")
+start=$baseline/results/asap7/$design/base/3_place.odb
+[ -s "$start" ] || { echo "tpi_flow.sh: no start at $start" >&2; exit 2; }
+template=$root/tests/cases/tpi/$design.settings
+[ -s "$template" ] || { echo "tpi_flow.sh: no settings template $template" >&2; exit 2; }
 
 key=$( {
   sha256sum "$root"/bin/hahndorf-tpi "$root"/tpi/*.tcl "$template" | sed 's|  .*/|  |'
@@ -33,12 +37,12 @@ key=$( {
 work=$root/build/flow/tpi/$key
 mkdir -p "$work"
 ln -sfn "$key" "$root/build/flow/tpi/$name"
-echo "vu_tpi.sh: $name in $work"
+echo "tpi_flow.sh: $name in $work"
 
 write_netlist() {
   printf 'read_db %s\nwrite_verilog %s\n' "$1" "$2" > "$work/write.tcl"
   openroad -exit -no_init -no_splash "$work/write.tcl" > "$work/write.log" 2>&1
-  [ -s "$2" ] || { echo "vu_tpi.sh: no netlist from $1" >&2; exit 1; }
+  [ -s "$2" ] || { echo "tpi_flow.sh: no netlist from $1" >&2; exit 1; }
 }
 
 # settings for one step, from the template
@@ -58,10 +62,10 @@ run_tool() {
   local step=$1
   shift
   [ -e "$work/$step.stamp" ] && return 0
-  echo "vu_tpi.sh: $name: $step"
+  echo "tpi_flow.sh: $name: $step"
   local begin=$(date +%s)
   if ! (cd "$root" && bin/hahndorf-tpi "$@") > "$work/$step.log" 2>&1; then
-    echo "vu_tpi.sh: $step stopped, see $work/$step.log" >&2
+    echo "tpi_flow.sh: $step stopped, see $work/$step.log" >&2
     exit 1
   fi
   echo "$(( $(date +%s) - begin ))" > "$work/$step.seconds"
@@ -74,20 +78,20 @@ run_tool insert insert -settings "$(settings insert "$start" "$work/start.v" "$w
 [ "$until" != insert ] || exit 0
 
 # stock clock tree, then reorder
-./orfs.sh vu.mk "$name-cts" --from "$baseline" --place "$work/insert/vu.odb" --until cts
-cts_odb=$root/build/flow/$name-cts/results/asap7/vu/base/4_cts.odb
+./orfs.sh "$config" "$name-cts" --from "$baseline" --place "$work/insert/$design.odb" --until cts
+cts_odb=$root/build/flow/$name-cts/results/asap7/$design/base/4_cts.odb
 [ -s "$work/cts.v" ] && [ -e "$work/reorder_cts.stamp" ] || write_netlist "$cts_odb" "$work/cts.v"
 run_tool reorder_cts reorder -stage cts \
-  -settings "$(settings reorder_cts "$cts_odb" "$work/cts.v" "$work/reorder_cts" "$work/insert/vu.scandef")"
+  -settings "$(settings reorder_cts "$cts_odb" "$work/cts.v" "$work/reorder_cts" "$work/insert/$design.scandef")"
 [ "$until" != cts ] || exit 0
 
 # stock routing, then reorder
-./orfs.sh vu.mk "$name-route" --from "$root/build/flow/$name-cts" --cts "$work/reorder_cts/vu.cts.odb" --until route
-route_odb=$root/build/flow/$name-route/results/asap7/vu/base/5_route.odb
+./orfs.sh "$config" "$name-route" --from "$root/build/flow/$name-cts" --cts "$work/reorder_cts/$design.cts.odb" --until route
+route_odb=$root/build/flow/$name-route/results/asap7/$design/base/5_route.odb
 [ -s "$work/route.v" ] && [ -e "$work/reorder_route.stamp" ] || write_netlist "$route_odb" "$work/route.v"
 run_tool reorder_route reorder -stage route \
-  -settings "$(settings reorder_route "$route_odb" "$work/route.v" "$work/reorder_route" "$work/reorder_cts/vu.cts.scandef")"
+  -settings "$(settings reorder_route "$route_odb" "$work/route.v" "$work/reorder_route" "$work/reorder_cts/$design.cts.scandef")"
 [ "$until" != route ] || exit 0
 
 # stock finish
-./orfs.sh vu.mk "$name" --from "$root/build/flow/$name-route" --route "$work/reorder_route/vu.route.odb"
+./orfs.sh "$config" "$name" --from "$root/build/flow/$name-route" --route "$work/reorder_route/$design.route.odb"

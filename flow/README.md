@@ -18,7 +18,7 @@ a new folder and a full run, and a stage that has finished in its folder is
 never run again, whatever the file dates say. `orfs.sh --place`, `--cts` and
 `--route` start a run from the end of that stage of another run, with a
 database of the tool in place of its own, and the database's checksum joins
-the key. `vu_tpi.sh` keys the tool's steps the same way, by the tool's
+the key. `tpi_flow.sh` keys the tool's steps the same way, by the tool's
 files, the settings template and the start, in `build/flow/tpi/KEY`.
 
 | target | result |
@@ -26,7 +26,7 @@ files, the settings template and the start, in `build/flow/tpi/KEY`.
 | `make vu-baseline` | full block at its core period; the start and the baseline |
 | `make vu-reduced` | reduced block at its own period, for CI |
 | `make vu-period PERIODS="..."` | full block at each period (`vu-period-P`) |
-| `make vu-tpi` | the tool on the start, then the stock flow with `reorder` after the tree and after routing (`vu_tpi.sh`) |
+| `make vu-tpi` | the tool on the start, then the stock flow with `reorder` after the tree and after routing (`tpi_flow.sh`) |
 | `make vu-noise DENSITIES="..."` | the baseline rerun from its own floorplan at each placement density (`vu-noise-D`) |
 | `./resume.sh CONFIG NAME VAR=VALUE...` | the missing stages of `build/flow/NAME` in its own folder, after its driver stopped |
 | `./test.sh` | the CI checks: the freeze, the reduced block, and the proof of the shift exception with planted faults |
