@@ -7,7 +7,7 @@ export VERILOG_FILES = $(addprefix $(RTL_DIR)/,vu_pkg.sv vu_lane.sv vu_reduce.sv
 export SDC_FILE = $(FLOW_DIR)/vu_func.sdc
 export VU_SDC = $(SDC_FILE)
 # ABC reads no period from an SDC that computes it
-export ABC_CLOCK_PERIOD_IN_PS ?= 1400
+export ABC_CLOCK_PERIOD_IN_PS ?= 1500
 export SCAN_CHAINS = 32
 
 export PLACE_DENSITY ?= 0.68

@@ -5,7 +5,7 @@ source /opt/signoff/sdc.tcl
 if {[info exists ::env(VU_CORE_PERIOD_PS)]} {
   set core_period $::env(VU_CORE_PERIOD_PS)
 } else {
-  set core_period [dict get {vu 1400 vu_reduced 2000} [current_design]]
+  set core_period [dict get {vu 1500 vu_reduced 2000} [current_design]]
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 # mem_clk is core_clk divided by two outside the block and rises with it

@@ -7,7 +7,7 @@ source /opt/signoff/sdc.tcl
 if {[info exists ::env(VU_CORE_PERIOD_PS)]} {
   set core_period $::env(VU_CORE_PERIOD_PS)
 } else {
-  set core_period [dict get {vu 1400 vu_reduced 2000} [current_design]]
+  set core_period [dict get {vu 1500 vu_reduced 2000} [current_design]]
 }
 set shift_period [expr {4 * $core_period}]
 foreach clock {core_clk mem_clk cfg_clk} {

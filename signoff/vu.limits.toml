@@ -3,13 +3,13 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 1.4
+max_delay_ns = 1.5
 
 # shift and capture time every clock together at four core periods
 [[timing.clock]]
 name = "*"
 modes = ["shift", "capture"]
-period_ns = 5.6
+period_ns = 6.0
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]

@@ -794,21 +794,43 @@ proc tpi::insert::untouchable {net_name kind} {
   return ""
 }
 
-proc tpi::insert::point_fails {before after settings} {
+# The driver pin's worst slack over every scene bounds each check through
+# the net, so a path search runs only where that bound does not pass. A hold
+# check fails where it is negative and worse than before the edit.
+proc tpi::insert::point_fails {net before settings} {
   set margin [dict get $settings setup_margin_ps]
+  set quick [tpi::timing::net_driver_slack $net]
+  set quick_setup [expr {[llength $quick] == 2 ? [lindex $quick 0] : -1e9}]
+  set quick_hold [expr {[llength $quick] == 2 ? [lindex $quick 1] : -1e9}]
   set reasons {}
-  if {[dict get $after setup_slow] < $margin} {
-    lappend reasons [format "setup_slow %.1f ps below the %s ps margin" [dict get $after setup_slow] $margin]
+  if {$quick_setup < $margin} {
+    set setup [tpi::timing::check_slack $net setup_slow]
+    if {$setup < $margin} {
+      lappend reasons [format "setup_slow %.1f ps below the %s ps margin" $setup $margin]
+    }
   }
-  foreach check {hold_fast hold_slow capture_hold_fast capture_hold_slow shift_hold_fast shift_hold_slow} {
-    if {![dict exists $after $check]} { continue }
-    set value [dict get $after $check]
-    set old [expr {[dict exists $before $check] ? [dict get $before $check] : 0}]
-    if {$value < 0 && $value < $old} {
-      lappend reasons [format "%s %.1f ps" $check $value]
+  if {$quick_hold < 0} {
+    foreach check {hold_fast hold_slow capture_hold_fast capture_hold_slow shift_hold_fast shift_hold_slow} {
+      set value [tpi::timing::check_slack $net $check]
+      set old [expr {[dict exists $before $check] ? [dict get $before $check] : 0}]
+      if {$value < 0 && $value < $old} {
+        lappend reasons [format "%s %.1f ps" $check $value]
+      }
     }
   }
   return [join $reasons ", "]
+}
+
+# slack of a site before the edits: setup at the slow corner, and each hold
+# check only where the driver pin's worst hold slack is negative
+proc tpi::insert::before_edit {net} {
+  set result [dict create setup_slow [tpi::timing::check_slack $net setup_slow]]
+  set quick [tpi::timing::net_driver_slack $net]
+  if {[llength $quick] == 2 && [lindex $quick 1] >= 0} { return $result }
+  foreach check {hold_fast hold_slow capture_hold_fast capture_hold_slow shift_hold_fast shift_hold_slow} {
+    dict set result $check [tpi::timing::check_slack $net $check]
+  }
+  return $result
 }
 
 proc tpi::insert::run {settings selection} {
@@ -825,7 +847,7 @@ proc tpi::insert::run {settings selection} {
   foreach point [dict get $selection points] {
     set net [dict get $point net]
     if {![dict exists $before $net]} {
-      dict set before $net [tpi::timing::site_slack $net]
+      dict set before $net [before_edit $net]
     }
   }
   foreach tpff [dict get $selection tpffs] {
@@ -873,7 +895,7 @@ proc tpi::insert::run {settings selection} {
       set dropped 0
       foreach point [dict get $groups $name points] {
         set net [dict get $point net]
-        set failure [point_fails [dict get $before $net] [tpi::timing::site_slack $net] $settings]
+        set failure [point_fails $net [dict get $before $net] $settings]
         if {$failure eq ""} {
           lappend keep $point
         } else {

@@ -267,24 +267,42 @@ proc tpi::timing::site_slack {net} {
   return $result
 }
 
-# one check of site_slack, remembered for the unedited design during selection
+# worst setup and hold slack over every scene at the pin that drives a net
+# now, from the timer alone, so that it holds on an edited design; {} where
+# a port or nothing drives it
+proc tpi::timing::net_driver_slack {net} {
+  set object [get_nets -quiet $net]
+  if {[llength $object] != 1} { return {} }
+  set drivers [get_pins -quiet -of_objects $object -filter "direction == output"]
+  if {[llength $drivers] != 1} { return {} }
+  set setup [get_property $drivers slack_max]
+  set hold [get_property $drivers slack_min]
+  if {![string is double -strict $setup] || ![string is double -strict $hold]} { return {} }
+  return [list $setup $hold]
+}
+
+# one check of site_slack by its name (setup_slow, capture_hold_fast, ...)
+proc tpi::timing::check_slack {net check} {
+  set object [get_nets -quiet $net]
+  if {[llength $object] == 0} {
+    error "timing: net '$net' is not in the timing graph"
+  }
+  lassign [split $check _] first second third
+  if {$third eq ""} {
+    set mode func
+    set corner $second
+  } else {
+    set mode $first
+    set corner $third
+  }
+  path_slack $object $mode $corner [expr {$first eq "setup" ? "max" : "min"}]
+}
+
+# the same, remembered for the unedited design during selection
 proc tpi::timing::cached_check {net check} {
   variable slack_cache
   if {![info exists slack_cache($net,$check)]} {
-    set object [get_nets -quiet $net]
-    if {[llength $object] == 0} {
-      error "timing: net '$net' is not in the timing graph"
-    }
-    lassign [split $check _] first second third
-    if {$third eq ""} {
-      set mode func
-      set corner $second
-    } else {
-      set mode $first
-      set corner $third
-    }
-    set delay [expr {$first eq "setup" ? "max" : "min"}]
-    set slack_cache($net,$check) [path_slack $object $mode $corner $delay]
+    set slack_cache($net,$check) [check_slack $net $check]
   }
   return $slack_cache($net,$check)
 }
