@@ -11,6 +11,8 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[string match tpi_* [$inst getName]]} {
+    set kind inserted
   } elseif {[string match SDF* $name]} {
     set kind flop
   } elseif {[string match {TAPCELL*} $name] || [string match {FILLER*} $name] || [string match {DECAP*} $name]} {

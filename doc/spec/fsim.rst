@@ -59,6 +59,17 @@ which every flop beyond the fault holds the constant that the link passes,
 and a modified unload, in which every bit from the flops before the fault and
 every pass-through bit arrives as that constant.
 
+A fault on the clock path of a chain flop (a clock port, the output of a
+buffer, inverter or ICG on that path, or an input pin on it of an instance
+that is itself on the path, the flop's own clock pin included) holds that
+flop's clock constant. Every shift pulses every clock with the clock gates
+enabled, so the flop stops shifting in the first load, and the elements
+after it unload a constant where the pattern generator's bits are expected. Such a fault is counted as
+detected at pattern 0 without simulation, and ``detected_shift_clock`` in
+``summary.txt`` counts them. Other faults on the clock network are ``clock``
+and are not simulated, such as the clock pin of a lockup latch, which
+stuck at its transparent level would still pass the chain.
+
 Faults in the fan-in of SE pins of flops and clock gates are checked by
 constant propagation with ``scan_en`` at 1. A fault that leaves every SE pin
 and every gate enable at 1 only changes the capture and is simulated

@@ -66,7 +66,37 @@ void Design::build(const Netlist &netlist, const Library &library, const Setting
   levelize();
   trace_clocks();
   trace_chains();
+  mark_shift_clocks();
   bist_values();
+}
+
+void Design::mark_shift_clocks() {
+  shift_clock_net.assign(num_nets, 0);
+  shift_clock_instance.assign(instances.size(), 0);
+  auto walk = [&](int instance, int net) {
+    shift_clock_instance[instance] = 1;
+    for (int depth = 0; net >= 0 && depth < 10000; ++depth) {
+      if (shift_clock_net[net])
+        return;
+      shift_clock_net[net] = 1;
+      if (driver[net] == NODE) {
+        const Node &node = nodes[driver_index[net]];
+        shift_clock_instance[node.instance] = 1;
+        net = node.in_nets[0];
+      } else if (driver[net] == GATE) {
+        const Instance &in = instances[gates[driver_index[net]].instance];
+        shift_clock_instance[gates[driver_index[net]].instance] = 1;
+        net = in.pin_net[in.model->clock_pin];
+      } else {
+        return;
+      }
+    }
+  };
+  for (const Flop &flop : flops)
+    if (flop.chain >= 0) {
+      const Instance &in = instances[flop.instance];
+      walk(flop.instance, in.pin_net[flop.model->clock_pin]);
+    }
 }
 
 void Design::elaborate(const Netlist &netlist, const Library &library) {

@@ -126,6 +126,10 @@ struct Design {
   std::vector<std::vector<Load>> loads;
   std::vector<int> node_of_net;
   std::vector<char> clock_net;
+  // nets and instances on the clock path of a chain flop, where a stuck
+  // value stops the shift; a latch stuck transparent would still shift
+  std::vector<char> shift_clock_net;
+  std::vector<char> shift_clock_instance;
   std::vector<int> clock_ports;
   int scan_clock = -1;
   int scan_enable_port = -1, test_mode_port = -1;
@@ -161,5 +165,6 @@ private:
   void levelize();
   void trace_clocks();
   void trace_chains();
+  void mark_shift_clocks();
   void bist_values();
 };

@@ -571,6 +571,14 @@ void FaultList::prepare(Fault &fault) const {
     fault.clock = true;
     fault.known_class = CLASS_CLOCK;
     fault.mode = Fault::SKIP;
+    // A stuck clock of a chain flop stops the first shift: the elements
+    // after it unload a constant where the PRPG's bits are expected.
+    bool on_path = d.shift_clock_net[net] && (site.instance < 0 || site.output || d.shift_clock_instance[site.instance]);
+    if (on_path) {
+      fault.shift_clock = true;
+      fault.detected = true;
+      fault.pattern = 0;
+    }
     return;
   }
 

@@ -34,6 +34,7 @@ struct Fault {
   int site = 0;
   int stuck = 0;
   bool clock = false;
+  bool shift_clock = false;
   bool scan = false;
   int known_class = CLASS_NONE;
   Mode mode = SKIP;

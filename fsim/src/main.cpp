@@ -226,6 +226,7 @@ int run(int argc, char **argv) {
   // results
   int counts[CLASS_COUNT] = {};
   int detected = 0;
+  int shift_clock = 0;
   std::ostringstream faults_text;
   faults_text << "id\tinstance\tpin\tstuck\tclass\tstatus\tpattern\n";
   for (int id : chosen) {
@@ -234,7 +235,9 @@ int run(int argc, char **argv) {
     const Site &site = list.sites[fault.site];
     if (fault.detected)
       ++detected;
-    else
+    if (fault.shift_clock)
+      ++shift_clock;
+    if (!fault.detected)
       ++counts[fault.final_class];
     faults_text << fault.id << '\t' << list.site_instance(site) << '\t' << list.site_pin(site) << '\t' << fault.stuck << '\t'
                 << class_name(fault.final_class) << '\t' << (fault.detected ? "DT" : "UD") << '\t' << fault.pattern << '\n';
@@ -261,6 +264,7 @@ int run(int argc, char **argv) {
   summary << "faults_total " << list.faults.size() << "\n";
   summary << "faults_simulated " << simulated << "\n";
   summary << "detected " << detected << "\n";
+  summary << "detected_shift_clock " << shift_clock << "\n";
   summary << "undetected " << simulated - detected << "\n";
   for (int c : {CLASS_CLOCK, CLASS_HELD, CLASS_MACRO, CLASS_TIED, CLASS_UNOBSERVED, CLASS_MACRO_INPUT, CLASS_BLOCKED,
                 CLASS_RESISTANT, CLASS_SCAN})
