@@ -665,3 +665,38 @@ def collapse(design):
         for fault in faults:
             member[fault] = root
     return classes, member
+
+
+def clock_sites(design, settings):
+    # every site on the clock path of a chain flop, and every other site on the clock network
+    def trace(cell, sites):
+        sites.add(('pin', cell.name, 'CLK'))
+        net = cell.pins['CLK']
+        while True:
+            source = design.driver.get(net)
+            if source is None:
+                raise NetlistError(f'undriven clock net {net}')
+            if source[0] == 'port':
+                sites.add(source)
+                return
+            driver = design.cells[source[1]]
+            sites.add(('pin', driver.name, source[2]))
+            if driver.kind == 'icg':
+                pin = 'CLK'
+            elif driver.stem in ('INVx1', 'BUFx2'):
+                pin = 'A'
+            else:
+                raise NetlistError(f'clock net {net} driven by {driver.name}')
+            sites.add(('pin', driver.name, pin))
+            net = driver.pins[pin]
+
+    shift = set()
+    for chain in design.trace_chains(settings):
+        for name in chain:
+            if design.cells[name].kind == 'flop':
+                trace(design.cells[name], shift)
+    network = {('port', c) for c in settings['capture_order'] + [settings['scan_clock']]}
+    for cell in design.cells.values():
+        if cell.kind in ('flop', 'latch', 'icg'):
+            trace(cell, network)
+    return shift, network - shift

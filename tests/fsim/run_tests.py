@@ -13,7 +13,7 @@ import bench
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.normpath(os.path.join(HERE, '..', 'cases', 'fsim'))
 CLASSES = ['clock', 'held', 'macro', 'tied', 'unobserved', 'macro_input', 'blocked', 'resistant']
-SUMMARY_KEYS = (['faults_total', 'faults_simulated', 'detected', 'undetected']
+SUMMARY_KEYS = (['faults_total', 'faults_simulated', 'detected', 'detected_shift_clock', 'undetected']
                 + [f'undetected_{c}' for c in CLASSES]
                 + ['coverage', 'signature', 'patterns', 'chains', 'longest_chain', 'seconds'])
 FAULT_COLUMNS = ['id', 'instance', 'pin', 'stuck', 'class', 'status', 'pattern']
@@ -266,13 +266,23 @@ class FaultCheck:
 
     def expect(self):
         net, settings = load(self.design, self.settings)
-        _, member = model.collapse(net)
+        classes, member = model.collapse(net)
+        shift_clock, clock_only = model.clock_sites(net, settings)
         good = None
         expected = []
         for fault, status, klass, pattern in self.targets:
             if fault not in member:
                 raise RuntimeError(f'{describe(fault)} is not a fault site of {self.design}')
-            if klass != 'clock':
+            sites = {f[:-1] for f in classes[member[fault]]}
+            if sites & shift_clock:
+                if (status, klass, pattern) != ('DT', '-', 0):
+                    raise RuntimeError(f'model puts {describe(fault)} on the clock path of a chain flop')
+            elif sites & clock_only:
+                if (status, klass) != ('UD', 'clock'):
+                    raise RuntimeError(f'model puts {describe(fault)} on the clock network off every flop clock path')
+            elif klass == 'clock':
+                raise RuntimeError(f'model puts {describe(fault)} off the clock network')
+            else:
                 if good is None:
                     good = model.good_run(net, settings, self.patterns)['unloads']
                 found = model.first_detection(net, settings, self.patterns, injection(fault), good)
@@ -340,28 +350,27 @@ class AllFaultsCheck:
     def expect(self):
         net, settings = load(self.design)
         classes, member = model.collapse(net)
-        clocks = set(settings['capture_order'] + [settings['scan_clock']])
-        clock_sites = {('port', c) for c in clocks}
-        for cell in net.cells.values():
-            for pin in ('CLK', 'GCLK'):
-                if pin in cell.fault_pins():
-                    clock_sites.add(('pin', cell.name, pin))
+        shift_clock, clock_only = model.clock_sites(net, settings)
         scan_sites = set()
         for chain in net.trace_chains(settings):
             for name in chain:
                 pins = ('SI', 'SE', 'QN') if net.cells[name].kind == 'flop' else ('D', 'Q')
                 scan_sites.update(('pin', name, pin) for pin in pins)
         good = model.good_run(net, settings, self.patterns)['unloads']
-        simulated = [root for root, faults in classes.items() if not any(f[:-1] in clock_sites for f in faults)]
+        result = {}
+        simulated = []
+        for root, faults in classes.items():
+            if any(f[:-1] in shift_clock for f in faults):
+                result[root] = ('DT', '-', 0)
+            elif any(f[:-1] in clock_only for f in faults):
+                result[root] = ('UD', 'clock', -1)
+            else:
+                simulated.append(root)
         jobs = [(net, settings, self.patterns, injection(classes[root][0]), good) for root in simulated]
         with multiprocessing.Pool(self.workers) as pool:
             found = dict(zip(simulated, pool.starmap(model.first_detection, jobs)))
-        result = {}
-        for root, faults in classes.items():
-            if root not in found:
-                result[root] = ('UD', 'clock', -1)
-            else:
-                result[root] = ('UD', None, -1) if found[root] is None else ('DT', None, found[root])
+        for root in simulated:
+            result[root] = ('UD', None, -1) if found[root] is None else ('DT', None, found[root])
         return {'result': result, 'net': net, 'member': member, 'scan': scan_sites}
 
     def check(self, output, expected):
@@ -375,7 +384,7 @@ class AllFaultsCheck:
             root = expected['member'][site + (int(row['stuck']),)]
             seen.add(root)
             status, klass, pattern = expected['result'][root]
-            if site in expected['scan']:
+            if site in expected['scan'] and klass is None:
                 klass = 'scan'
             name = f"{row['instance']}/{row['pin']} sa{row['stuck']}"
             if row['status'] != status or (klass and row['class'] != klass) or row['pattern'] != str(pattern):
@@ -392,7 +401,8 @@ class AllFaultsCheck:
         for number, (root, (status, klass, pattern)) in enumerate(sorted(expected['result'].items(), key=str)):
             site = root[:-1]
             instance, pin = (site[1], site[2]) if site[0] == 'pin' else (site[1], '-')
-            klass = 'scan' if site in expected['scan'] else klass or 'resistant'
+            if klass is None:
+                klass = 'scan' if site in expected['scan'] else '-' if status == 'DT' else 'resistant'
             output.faults.append({'id': str(number), 'instance': instance, 'pin': pin, 'stuck': str(root[-1]),
                                   'class': klass, 'status': status, 'pattern': str(pattern)})
         return output
@@ -522,6 +532,8 @@ class SummaryCheck:
                 problems.append(f'{key} is {counts[key]}, expected {value}')
         if counts['detected'] + counts['undetected'] != counts['faults_simulated']:
             problems.append('detected + undetected differs from faults_simulated')
+        if counts['detected_shift_clock'] > counts['detected']:
+            problems.append('detected_shift_clock exceeds detected')
         if counts['faults_total'] < counts['faults_simulated']:
             problems.append('faults_total is below faults_simulated')
         extra = sum(int(v) for k, v in summary.items() if k.startswith('undetected_') and v.isdigit())
@@ -618,6 +630,37 @@ class CountCheck:
 
     def corrupt(self, output):
         output.summary['faults_total'] = str(int(output.summary['faults_total']) - 1)
+        return output
+
+
+class ShiftClockCountCheck:
+    def __init__(self, design):
+        self.design = design
+
+    def expect(self):
+        net, settings = load(self.design)
+        classes, _ = model.collapse(net)
+        shift_clock, _ = model.clock_sites(net, settings)
+        count = sum(any(f[:-1] in shift_clock for f in faults) for faults in classes.values())
+        if not count:
+            raise RuntimeError(f'{self.design} has no fault on a flop clock path')
+        return {'count': str(count)}
+
+    def check(self, output, expected):
+        problems = ran_clean(output)
+        got = output.summary.get('detected_shift_clock')
+        if got != expected['count']:
+            problems.append(f"detected_shift_clock {got} expected {expected['count']}")
+        return problems
+
+    def synth(self, expected):
+        output = Output()
+        output.rc = 0
+        output.summary = {'detected_shift_clock': expected['count']}
+        return output
+
+    def corrupt(self, output):
+        output.summary['detected_shift_clock'] = str(int(output.summary['detected_shift_clock']) + 1)
         return output
 
 
@@ -831,6 +874,11 @@ def tests(scratch, workers):
          UnloadCheck('fallchain', 16, scratch, hand=falling_unloads, alternative={'capture_order': ['clkA', 'clkB']})),
         ('all_faults_falling_lockup', ('fallchain_p16', 'fallchain', None, ['-patterns', '16', '-unload_patterns', '16']),
          AllFaultsCheck('fallchain', 16, workers)),
+        ('chains_clock_tree', ('clocktree_p16', 'clocktree', None, ['-patterns', '16', '-unload_patterns', '16']),
+         ChainCheck([[('f1', 'flop', 'clk', 'fall', '1'), ('lk', 'latch', 'clk', '-', '0'),
+                      ('f2', 'flop', 'clk', 'rise', '1')]], 2)),
+        ('unload_clock_tree', ('clocktree_p16', 'clocktree', None, ['-patterns', '16', '-unload_patterns', '16']),
+         UnloadCheck('clocktree', 16, scratch)),
         ('scandef_matching', ('chain2clk_scandef', 'chain2clk', None,
                               ['-patterns', '4', '-scandef', os.path.join(CASES, 'chain2clk.scandef')]),
          SignatureCheck('chain2clk', 4)),
@@ -859,8 +907,9 @@ def tests(scratch, workers):
                                   (pin('u_nd', 'B', 1), 'DT', None, gated_b),
                                   (pin('icg', 'ENA', 1), 'DT', None, 'model'),
                                   (pin('icg', 'ENA', 0), 'DT', None, 'model'),
-                                  (pin('icg', 'GCLK', 0), 'UD', 'clock', None),
-                                  (pin('icg', 'CLK', 1), 'UD', 'clock', None)])
+                                  (pin('icg', 'GCLK', 0), 'DT', '-', 0),
+                                  (pin('icg', 'CLK', 1), 'DT', '-', 0),
+                                  (pin('g1', 'CLK', 0), 'DT', '-', 0)])
          if gated_b != ungated_b else None),
 
         # fault classes
@@ -891,9 +940,21 @@ def tests(scratch, workers):
         ('class_blocked', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
          FaultCheck('classes', 64, scratch=scratch, targets=[(pin('u_held', 'B', 1), 'UD', 'blocked', None)])),
         ('class_clock', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
-         FaultCheck('classes', 64, scratch=scratch, targets=[(pin('c0', 'CLK', 0), 'UD', 'clock', None),
-                                    (pin('c0', 'CLK', 1), 'UD', 'clock', None),
-                                    (port('clk', 0), 'UD', 'clock', None)])),
+         FaultCheck('classes', 64, scratch=scratch, targets=[(pin('c0', 'CLK', 0), 'DT', '-', 0),
+                                    (pin('c0', 'CLK', 1), 'DT', '-', 0),
+                                    (port('clk', 0), 'DT', '-', 0)])),
+        ('class_clock_lockup_latch', ('fallchain_p16', 'fallchain', None, ['-patterns', '16', '-unload_patterns', '16']),
+         FaultCheck('fallchain', 16, scratch=scratch, targets=[(pin('lk0', 'CLK', 0), 'UD', 'clock', None),
+                                                              (pin('lk0', 'CLK', 1), 'UD', 'clock', None),
+                                                              (pin('fa', 'CLK', 1), 'DT', '-', 0)])),
+        ('class_clock_tree', ('clocktree_p16', 'clocktree', None, ['-patterns', '16', '-unload_patterns', '16']),
+         FaultCheck('clocktree', 16, scratch=scratch, targets=[(pin('lk', 'CLK', 0), 'UD', 'clock', None),
+                                                              (pin('lk', 'CLK', 1), 'UD', 'clock', None),
+                                                              (pin('u_lb', 'A', 1), 'UD', 'clock', None),
+                                                              (pin('u_cb', 'Y', 0), 'DT', '-', 0),
+                                                              (pin('u_ci', 'A', 0), 'DT', '-', 0),
+                                                              (pin('f1', 'CLK', 1), 'DT', '-', 0),
+                                                              (port('clk', 1), 'DT', '-', 0)])),
         ('two_input_combination', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
          FaultCheck('classes', 64, scratch=scratch, targets=[
              (pin('u_cmb', 'A', 1), 'DT', None, classes_first(lambda v: (v('c0'), v('c1')) == (0, 1))),
@@ -931,6 +992,8 @@ def tests(scratch, workers):
          AllFaultsCheck('gatedfall', 32, workers)),
         ('all_faults_classes', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
          AllFaultsCheck('classes', 64, workers)),
+        ('all_faults_clock_tree', ('clocktree_p16', 'clocktree', None, ['-patterns', '16', '-unload_patterns', '16']),
+         AllFaultsCheck('clocktree', 16, workers)),
         ('fault_count_classes', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
          CountCheck('classes')),
         ('fault_count_two_clocks', ('chain2clk_p16', 'chain2clk', None, ['-patterns', '16', '-unload_patterns', '16']),
@@ -939,6 +1002,13 @@ def tests(scratch, workers):
          CountCheck('gated')),
         ('fault_count_physical_cells', ('physical_p20', 'physical', None, ['-patterns', '20']),
          CountCheck('physical')),
+
+        ('shift_clock_count_classes', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
+         ShiftClockCountCheck('classes')),
+        ('shift_clock_count_gated', ('gated_p64', 'gated', None, ['-patterns', '64', '-unload_patterns', '64']),
+         ShiftClockCountCheck('gated')),
+        ('shift_clock_count_clock_tree', ('clocktree_p16', 'clocktree', None, ['-patterns', '16', '-unload_patterns', '16']),
+         ShiftClockCountCheck('clocktree')),
 
         # outputs and modes
         ('summary_keys', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
