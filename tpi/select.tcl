@@ -1,9 +1,9 @@
 namespace eval tpi::select {
   # points chosen for every TP-FF of the budget before sharing cuts them down
-  variable points_per_tpff 4
+  variable points_per_tpff 6
   # compactor threshold x of the NAND and NOR rules
   variable threshold 0.1
-  variable observe_width 4
+  variable observe_width 8
   variable control_width 8
   variable crf_levels {0.0 0.25 0.5 0.75 1.0}
   variable refused {}

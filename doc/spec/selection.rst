@@ -148,6 +148,10 @@ head of the order is rescored together with the next stale ones, one for each
 process. Candidates of equal gain are taken in net order, so the choice does
 not depend on the number of processes.
 
+Rounds are repeated until the initial solution holds six points for each
+TP-FF of the budget, or a round takes none. Sharing then packs them into the
+budget, so more points than TP-FFs are chosen.
+
 Iterative improvement follows Algorithm 1 of the paper. The actual cost
 addition of every point is its exact change of ``U`` when removed alone. Up
 to ``n`` points are removed, each with the smallest addition at the time it
@@ -182,11 +186,13 @@ as ``BUDGET``.
   observation point does not meet the fan-out cone of a control point of the
   same TP-FF.
 * A TP-FF serves at most 8 control points (one gate per polarity drives
-  them) and at most 4 observation points.
+  them) and at most 8 observation points. An XOR tree of eight taps is three
+  gates deep, and a fault reaches only one of its inputs, so it passes every
+  tap's error.
 
 Two observation points whose 1-probabilities both exceed ``1 - x`` share a
 NAND compactor, and two whose 1-probabilities are both below ``x`` share a
-NOR compactor, with ``x = 0.1``. Any other group of two to four uses XOR.
+NOR compactor, with ``x = 0.1``. Any other group of two to eight uses XOR.
 The estimate after selection applies the compactor's observability to each
 tap (``O_a = C_b`` for NAND, ``O_a = 1 - C_b`` for NOR, 1 for XOR).
 
