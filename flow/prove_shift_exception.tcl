@@ -1,7 +1,9 @@
 # prove_shift_exception.tcl: the shift SDC may drop the D-pin hold checks only
-# if no scan flop can capture D while scan_en is 1. Two things prove it: the
-# Liberty next state of every scan master ignores D when SE is 1, and every SE
-# pin is driven from the scan_en port through buffers and an even number of
+# if no scan flop can capture D while scan_en is 1, and the functional and
+# capture SDCs may drop the SI-pin checks only if none can capture SI while
+# scan_en is 0. Two things prove it: the Liberty next state of every scan
+# master ignores D when SE is 1 and SI when SE is 0, and every SE pin is
+# driven from the scan_en port through buffers and an even number of
 # inverters.
 # env: PROVE_ODB, PROVE_LIBERTY (the sequential Liberty files, space separated),
 # PROVE_NAME (the test name printed)
@@ -36,7 +38,7 @@ if {![dict size $next_states]} {
   lappend failures "no scan master found in $::env(PROVE_LIBERTY)"
 }
 
-# with SE at 1 the next state must not depend on D
+# with SE at 1 the next state must not depend on D, with SE at 0 not on SI
 dict for {cell expression} $next_states {
   set SE 1
   foreach SI {0 1} {
@@ -46,6 +48,16 @@ dict for {cell expression} $next_states {
     set high [expr $expression]
     if {$low != $high} {
       lappend failures "$cell captures D with SE at 1"
+    }
+  }
+  set SE 0
+  foreach D {0 1} {
+    set SI 0
+    set low [expr $expression]
+    set SI 1
+    set high [expr $expression]
+    if {$low != $high} {
+      lappend failures "$cell captures SI with SE at 0"
     }
   }
 }
@@ -95,4 +107,4 @@ if {[llength $failures]} {
   puts "FAIL $name: [llength $failures] problems, first: [lindex $failures 0]"
   exit 1
 }
-puts "PASS $name: [dict size $next_states] scan masters ignore D with SE at 1, $traced SE pins driven by scan_en"
+puts "PASS $name: [dict size $next_states] scan masters ignore D with SE at 1 and SI with SE at 0, $traced SE pins driven by scan_en"

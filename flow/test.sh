@@ -74,5 +74,16 @@ PLANT
   else
     echo "PASS shift_exception.planted_liberty"
   fi
+
+  # and one that captures SI with SE at 0
+  sed 's/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/next_state : "(!SI * !SE) + (!D * !SI) + (SE * !SI)"/' \
+    "$(echo "$liberty" | head -n 1)" > "$scratch/planted_si.lib"
+  if cmp -s "$scratch/planted_si.lib" "$(echo "$liberty" | head -n 1)"; then
+    fail shift_exception.planted_si "the planted Liberty copy is unchanged"
+  elif prove "$placed" "$scratch/planted_si.lib $(echo "$liberty" | tail -n +2 | tr '\n' ' ')" planted > "$scratch/planted_si.out"; then
+    fail shift_exception.planted_si "a master that takes SI with SE at 0 passed"
+  else
+    echo "PASS shift_exception.planted_si"
+  fi
 fi
 exit $status

@@ -32,6 +32,17 @@ set_case_analysis 0 [get_ports scan_en]
 # test_mode is high throughout logic BIST
 set_case_analysis 1 [get_ports test_mode]
 
+# scan data
+# scan_en is 0 at every SE pin, so no scan flop captures SI, and the SI
+# checks against the previous element of the chain are removed. Shift hold
+# is judged in the shift mode. prove_shift_exception.tcl shows that SI is
+# ignored with SE at 0. The flow reads this file before scan replacement too,
+# when there is no scan flop yet.
+set scan_cells [get_cells -quiet -filter "ref_name =~ SDF*"]
+if {[llength $scan_cells]} {
+  set_false_path -to [get_pins -of_objects $scan_cells -filter "direction == input && name == SI"]
+}
+
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

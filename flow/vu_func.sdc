@@ -43,6 +43,17 @@ set_max_delay -ignore_clock_latency -from $core_domain -to [get_clocks cfg_clk] 
 set_false_path -hold -from [get_clocks cfg_clk] -to $core_domain
 set_false_path -hold -from $core_domain -to [get_clocks cfg_clk]
 
+# scan data
+# scan_en is 0 at every SE pin, so no scan flop captures SI, and the SI
+# checks against the previous element of the chain are removed. Shift hold
+# is judged in the shift mode. prove_shift_exception.tcl shows that SI is
+# ignored with SE at 0. The flow reads this file before scan replacement too,
+# when there is no scan flop yet.
+set scan_cells [get_cells -quiet -filter "ref_name =~ SDF*"]
+if {[llength $scan_cells]} {
+  set_false_path -to [get_pins -of_objects $scan_cells -filter "direction == input && name == SI"]
+}
+
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
