@@ -307,6 +307,14 @@ proc tpi::reorder::eco_route {settings fillers} {
   variable touched
   variable edits
   set block [tpi::edit::block]
+
+  # nothing moved: the routing stands, and a detailed route without guides
+  # would stop (DRT-0626)
+  if {[dict size $touched] == 0} {
+    lappend edits [list eco_route "0 nets" "no net touched, routing kept"]
+    if {[llength $fillers]} { filler_placement $fillers }
+    return
+  }
   global_route -end_incremental
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
