@@ -18,20 +18,18 @@ esac
 passed=0
 failed=0
 misses=0
-for script in $scripts; do
-  name=${script#tests/}
+
+log_of() {
+  local name=${1#tests/}
   name=${name%/run.sh}
   name=${name%.sh}
   name=${name#flow/}
-  log=build/test-logs/${name//\//_}.log
-  if [ ! -x "$script" ]; then
-    echo "FAIL $name: $script is missing"
-    failed=$((failed + 1))
-    continue
-  fi
-  start=$(date +%s)
-  "$script" >"$log" 2>&1
-  status=$?
+  echo "build/test-logs/${name//\//_}.log"
+}
+
+# counts one finished script's lines: name, log, exit status, seconds
+count() {
+  local name=$1 log=$2 status=$3 seconds=$4
   # a listed miss stays in the run and is counted apart; a listed miss that passes is reported
   : > "$log.counted"
   while read -r verdict test rest; do
@@ -48,6 +46,7 @@ for script in $scripts; do
       echo "$verdict" >> "$log.counted"
     fi
   done < <(grep -E '^(PASS|FAIL) ' "$log")
+  local p f m
   p=$(grep -c '^PASS' "$log.counted")
   f=$(grep -c '^FAIL' "$log.counted")
   m=$(grep -c '^MISS' "$log.counted")
@@ -60,9 +59,57 @@ for script in $scripts; do
     echo "[$name] FAIL $name: ran no test (see $log)"
     f=1
   fi
-  echo "[$name] $p pass, $f fail, $(( $(date +%s) - start )) s"
+  echo "[$name] $p pass, $f fail, $seconds s"
   passed=$((passed + p))
   failed=$((failed + f))
+}
+
+# The end-to-end run is mostly the flow's own threads, so it runs beside
+# the unit scripts, and is counted after them.
+background=""
+if [ "$what" = all ]; then
+  background=$e2e_scripts
+  scripts=$unit_scripts
+  for script in $background; do
+    [ -x "$script" ] || continue
+    rm -f "$(log_of "$script").status"
+    (
+      start=$(date +%s)
+      "$script" > "$(log_of "$script")" 2>&1
+      echo "$? $(( $(date +%s) - start ))" > "$(log_of "$script").status"
+    ) &
+  done
+fi
+
+for script in $scripts $background; do
+  name=${script#tests/}
+  name=${name%/run.sh}
+  name=${name%.sh}
+  name=${name#flow/}
+  log=$(log_of "$script")
+  if [ ! -x "$script" ]; then
+    echo "FAIL $name: $script is missing"
+    failed=$((failed + 1))
+    continue
+  fi
+  case " $background " in
+    *" $script "*)
+      wait
+      if [ -s "$log.status" ]; then
+        read -r status seconds < "$log.status"
+      else
+        status=1
+        seconds=0
+      fi
+      ;;
+    *)
+      start=$(date +%s)
+      "$script" >"$log" 2>&1
+      status=$?
+      seconds=$(( $(date +%s) - start ))
+      ;;
+  esac
+  count "$name" "$log" "$status" "$seconds"
 done
 
 echo "listed misses: $misses (tests/known_misses.tsv)"
