@@ -104,7 +104,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Every collapsed fault of both full-size netlists is simulated.
        Sampling is kept for CI.
-     - The fault simulator ran every collapsed fault (232,092) of the stock start. The full-size result of the tool has not been simulated (open).
+     - The fault simulator ran every collapsed fault of the stock start and of the tool's first full-size insert at 1400 ps (runs/vu-tpi-1400), 231,634 and 233,854 faults. A routed full-size result has not been simulated (open).
    * - R12
      - Three stock runs and the tool's path on the full vector unit take
        about 4.8 hours, more than fits with the rest of the work.
@@ -118,7 +118,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Shares of 15, 5 and 10 minutes for the three steps, capped exchange
        rounds and rescoring, and the ECO route reported apart.
-     - The report gives each step's time; the reduced block's insert took 200 s. Full-size times are open.
+     - The report gives each step's time. The first full-size insert took 3,720 s, 2,898 s of it in selection (runs/vu-tpi-1400), over the 15 minutes; selection now rescores in parallel and searches paths only where a bound fails. reorder at full size has not been timed (open).
    * - R14
      - In BIST capture (scan_en 0, test_mode 1) a TP-FF that controls a
        gate in front of a flop of the same clock can race it, when the
