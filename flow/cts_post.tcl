@@ -59,5 +59,8 @@ set ::clock_tree_built 1
 source $::env(VU_SDC)
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement
+# Hold repair adds thousands of buffers, and legalising them within the
+# default 500 sites and 100 rows failed beside the bank pins and input ports
+# (DPL-0036).
+detailed_placement -max_displacement {1500 300}
 check_placement -verbose
