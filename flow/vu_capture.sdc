@@ -33,14 +33,15 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # scan data
-# scan_en is 0 at every SE pin, so no scan flop captures SI, and the SI
-# checks against the previous element of the chain are removed. Shift hold
-# is judged in the shift mode. prove_shift_exception.tcl shows that SI is
-# ignored with SE at 0. The flow reads this file before scan replacement too,
-# when there is no scan flop yet.
+# scan_en is 0 at every SE pin, so no scan flop captures SI, and the hold
+# check of SI against the previous element of the chain is removed; shift
+# hold is judged in the shift mode. Setup stays, which bounds the chain links
+# between clocks. prove_shift_exception.tcl shows that SI is ignored with SE
+# at 0. The flow reads this file before scan replacement too, when there is
+# no scan flop yet.
 set scan_cells [get_cells -quiet -filter "ref_name =~ SDF*"]
 if {[llength $scan_cells]} {
-  set_false_path -to [get_pins -of_objects $scan_cells -filter "direction == input && name == SI"]
+  set_false_path -hold -to [get_pins -of_objects $scan_cells -filter "direction == input && name == SI"]
 }
 
 # port drivers and loads
