@@ -3,7 +3,7 @@
 # The tool on the start of build/flow/BASELINE, then the stock flow of CONFIG
 # on its result: insert, stock clock tree, reorder -stage cts, stock routing,
 # reorder -stage route, stock finish. Tool steps run in build/flow/tpi/KEY,
-# where KEY hashes the tool, the settings template and the start, and a step
+# where KEY hashes the tool, the settings template, its SDCs and the start, and a step
 # whose stamp is there is not run again. Flow runs are NAME-cts, NAME-route
 # and NAME.
 set -euo pipefail
@@ -30,8 +30,9 @@ start=$baseline/results/asap7/$design/base/3_place.odb
 template=$root/tests/cases/tpi/$design.settings
 [ -s "$template" ] || { echo "tpi_flow.sh: no settings template $template" >&2; exit 2; }
 
+sdcs=$(sed -n 's/^set sdc_[a-z]* //p' "$template")
 key=$( {
-  sha256sum "$root"/bin/hahndorf-tpi "$root"/tpi/*.tcl "$template" | sed 's|  .*/|  |'
+  sha256sum "$root"/bin/hahndorf-tpi "$root"/tpi/*.tcl "$template" $(cd "$root" && realpath $sdcs) | sed 's|  .*/|  |'
   sha256sum < "$start"
 } | sha256sum | cut -c1-16)
 work=$root/build/flow/tpi/$key

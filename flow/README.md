@@ -19,7 +19,8 @@ never run again, whatever the file dates say. `orfs.sh --place`, `--cts` and
 `--route` start a run from the end of that stage of another run, with a
 database of the tool in place of its own, and the database's checksum joins
 the key. `tpi_flow.sh` keys the tool's steps the same way, by the tool's
-files, the settings template and the start, in `build/flow/tpi/KEY`.
+files, the settings template, the SDCs it names and the start, in
+`build/flow/tpi/KEY`.
 
 | target | result |
 |---|---|
