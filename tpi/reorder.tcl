@@ -134,11 +134,25 @@ proc tpi::reorder::add_delay {settings inst_name pin size} {
   touch $net
   touch $out
   lassign [tpi::edit::iterm_xy [$inst findITerm $pin]] x y
-  if {![tpi::edit::place_near $cell $x $y [expr {4 * [tpi::edit::um [dict get $settings max_displacement_um]]}]]} {
-    error "no legal site for delay cell $name near $inst_name"
+  if {![place_delay $settings $cell $x $y]} {
+    tpi::edit::connect $inst $pin $net
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out
+    lappend edits [list unmended $inst_name/$pin "no legal site for a delay cell"]
+    return ""
   }
   lappend edits [list delay $inst_name/$pin $name $master]
   return $cell
+}
+
+# A delay cell may stand further off than an inserted point, since its wire
+# only adds to the delay it is there for.
+proc tpi::reorder::place_delay {settings cell x y} {
+  set step [tpi::edit::um [dict get $settings max_displacement_um]]
+  foreach factor {4 16 64} {
+    if {[tpi::edit::place_near $cell $x $y [expr {$factor * $step}]]} { return 1 }
+  }
+  return 0
 }
 
 proc tpi::reorder::own_delay {inst_name pin} {
@@ -175,11 +189,20 @@ proc tpi::reorder::upsize {settings cell} {
     tpi::edit::connect $cell $pin $net
     touch $net
   }
-  if {![tpi::edit::place_near $cell $x $y [expr {4 * [tpi::edit::um [dict get $settings max_displacement_um]]}]]} {
-    error "no legal site for delay cell $name"
+  if {[place_delay $settings $cell $x $y]} {
+    lappend edits [list upsize $name $new]
+    return 1
   }
-  lappend edits [list upsize $name $new]
-  return 1
+
+  # the larger cell fits nowhere near: the old one goes back to its own site
+  odb::dbInst_destroy $cell
+  set cell [tpi::edit::make_inst $name $master]
+  foreach {pin net} $connections { tpi::edit::connect $cell $pin $net }
+  if {![place_delay $settings $cell $x $y]} {
+    error "delay cell $name does not fit back at its own site"
+  }
+  lappend edits [list unmended $name "no legal site for a larger delay cell"]
+  return 0
 }
 
 # the timer names instances without the database's escapes
