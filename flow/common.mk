@@ -32,6 +32,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN ?= 20
+
+# global routing and the repair after it
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export SETUP_SLACK_MARGIN ?= 0
 
 export SKIP_REPORT_METRICS ?= 0
