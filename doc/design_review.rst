@@ -96,7 +96,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Five or more runs perturbed at placement, and an allowance of 2.33
        standard deviations for each figure, fixed before the first tool run.
-     - Open: no noise run has finished, and the allowance is not measured.
+     - Open: five runs at placement densities 0.79 to 0.83 were started from the baseline's floorplan and had not finished; flow/noise.py computes the allowance from their final metrics.
    * - R11
      - With a baseline undetected rate of 5 to 8% and a true ratio of 0.48,
        two samples of 20,000 faults pass a 95% bound in about a quarter of
@@ -111,14 +111,14 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - At most two full-size flows at once, noise runs from the saved
        floorplan, and release runs started early.
-     - Stage times and peak memory of the start are recorded. The tool's full-size path has not run (open).
+     - Stage times and peak memory of the start are recorded (runs/vu-baseline). The tool's full-size path ran through insert, the stock clock tree and reorder -stage cts (runs/vu-tpi); routing and signoff of its result are open.
    * - R13
      - An ECO detailed route at 45,000 cells and rescoring rounds in Tcl can
        take the tool over its 30 minutes.
      - medium
      - Shares of 15, 5 and 10 minutes for the three steps, capped exchange
        rounds and rescoring, and the ECO route reported apart.
-     - The report gives each step's time. The first full-size insert took 3,720 s, 2,898 s of it in selection (runs/vu-tpi-1400), over the 15 minutes; selection now rescores in parallel and searches paths only where a bound fails. reorder at full size has not been timed (open).
+     - The report gives each step's time. The first full-size insert took 3,720 s, 2,898 s of it in selection (runs/vu-tpi-1400); with rescoring in parallel and path searches only where a bound fails, the insert at 1500 ps took 1,210 s with 760 s of selection, and reorder -stage cts 717 s (runs/vu-tpi). The route-stage reorder at full size is open.
    * - R14
      - In BIST capture (scan_en 0, test_mode 1) a TP-FF that controls a
        gate in front of a flop of the same clock can race it, when the

@@ -1,66 +1,60 @@
 # Start and baseline of the vector unit
 
-The start is `3_place.odb` of the stock flow at the 1400 ps core period, in
-`build/flow/vu-baseline`. It was made by
-`./orfs.sh vu.mk vu-period-1400 VU_CORE_PERIOD_PS=1400` from the flow files of
-commit 8da717f. Later edits changed only the SDCs' default period, their
-comments and the shift and capture modes, which the flow does not read, but
-they change the run key, so `make vu-baseline` now builds an equivalent run in
-a new folder. The RTL, configuration, SDCs and scan, bank and clock-tree
-scripts are frozen in `flow/vu.frozen.sha256`.
+The start is `3_place.odb` of the stock flow at the 1500 ps core period, made
+by `make -C flow vu-baseline`. Its synthesis, floorplan and placement ran
+with the flow files of commit d1f1bd3 and gave the same database, byte for
+byte, as a run with those of commit 64e210a. The later changes of the SDCs
+and hooks act only from the clock tree on (the SI exception needs scan flops,
+which appear after the SDC is first read), and the placement was not rerun
+at a later commit. The clock
+tree and the repair after it come from the flow files of commit 785c9d4, and
+the routing stage from those of commit 02c8868, each run from the previous
+stage's database with `orfs.sh --from ... --cts`. The RTL, configuration,
+SDCs and the scan, bank, clock-tree and routing hooks are frozen in
+`flow/vu.frozen.sha256`.
 
 ## Start
 
-The block has 45,345 standard cells (6,336 um2) beside 4,452 tap cells and the
-twelve banks (4,213 um2) in a core of 15,312 um2, 70% used. Scan replacement
-turned all 6,295 flops into SDFH and SDFL, and the stock stitching cut them
-into 32 chains of 12 to 218 flops (`chains.tsv`). The chains keep clocks and
-edges apart, so the small domains give short chains: 32 flops for the falling
-edge of `cfg_clk` and 12 for the falling edge of `core_clk`, against 217 and
-218 for the rising edge of `core_clk`. No chain has a lockup latch.
-
-Slack at placement (`place.tsv`) comes from the committed SDCs with placement
-parasitics, one corner a session and ideal clocks.
+The block has 44,144 standard cells (6,232 um2) beside 4,452 tap cells and the
+twelve banks (4,213 um2) in a core of 15,312 um2. Scan replacement turned all
+6,295 flops into SDFH and SDFL, and the stock stitching cut them into 32
+chains of 12 to 218 flops (`chains.tsv`). The chains keep clocks and edges
+apart, so the small domains give short chains, and no chain has a lockup
+latch. Slack at placement (`place.tsv`) comes from the committed SDCs with
+placement parasitics, one corner a session and ideal clocks.
 
 | figure | value |
 |---|---|
-| functional setup, slow corner | WNS -53.7 ps, TNS -1,286 ps, 35 endpoints |
+| functional setup, slow corner | WNS -15.7 ps, TNS -149 ps, 23 endpoints |
 | functional hold, fast corner | +17.2 ps |
 | shift hold, fast corner | +17.2 ps |
 | capture hold, fast corner | +17.2 ps |
 
-The clocks are ideal before the tree, so the hold figures show no shift-hold
-violation yet; those of the stock chains appear once the tree skews the
-clocks. The early signoff of the start (`signoff run signoff/vu.toml --early`)
-passed its sdc, constrained, exceptions and tap checks in all three modes at
-both corners:
+Early signoff of the start (`signoff run signoff/vu.toml --early`) passed its
+placement, exceptions and sdc checks. Its constrained check failed in
+functional and capture modes while those SDCs removed setup as well as hold at
+the SI pins, since the chain links from core_clk to mem_clk flops then had no
+bound; the SDCs now remove only the hold check, and the early run was not
+repeated. `place.png` shows the placement (flops red, other cells blue, banks
+grey), `stages.tsv` the wall time and peak memory of each step.
 
-    PASS  exceptions   3 of 3 items passed, 355 s
-    PASS  constrained  26 of 26 items passed, 355 s
-    PASS  sdc          34 of 34 items passed, 357 s
-    SIGNOFF PARTIAL vu (not signed off): 4 passed; not applicable: lock
+## Clock tree
 
-`stages.tsv` has the wall time and peak memory of each step, `place.png` the
-placement (flops red, other cells blue, banks grey).
+The repair after the tree started with 37 failing setup endpoints and ended
+at +0.26 ps. Its hold part then met 2,631 failing endpoints and inserted
+7,402 buffers, 5.0% of the cell area, and legalisation had to be allowed
+unbounded moves (`flow/cts_post.tcl`). In the first attempts at 1500 ps the
+flow still timed SI against the previous chain element in functional mode,
+since the SI hold arcs carry no condition, and hold repair met 5,315 SI
+endpoints (-109 ps, -94 ns), which had stopped the 1400 ps run at the buffer
+limit (`runs/vu-period`).
 
-## Baseline
+An OpenSTA session with the shift SDC and placement parasitics on the
+database after the tree found 135 SI pins within 10 ps of hold and a worst
+of -74 ps, TNS -1.18 ns. That session holds `scan_en` at the port, so the
+flops behind clock gates go untimed in it; the tool's own shift timing, which
+holds the SE pins, is the one to compare with (`runs/vu-tpi`).
 
-After the clock tree the flow's repair stood at WNS -35 ps and TNS -3.0 ns
-(flow timing, with `scan_en` free) after 1,260 moves, and was still running
-when this record was written. Routing, the final report and signoff of the
-baseline had not run, so these figures are open: functional setup WNS and TNS
-at the slow corner and hold at the fast corner after routing, shift setup and
-hold with the count of shift-hold violations of the stock chains, capture
-hold, DRC and router violations, the routed standard-cell area, and the
-placement-to-route margins of the specification's Margins section
-(`flow/record.sh` computes them from the routed run).
+## Routing
 
-| figure | start (placement) | baseline (routed) |
-|---|---|---|
-| functional setup WNS, slow (ps) | -53.7 | open |
-| functional setup TNS, slow (ps) | -1,286 | open |
-| functional hold, fast (ps) | +17.2 | open |
-| shift hold, fast (ps) | +17.2 | open |
-| capture hold, fast (ps) | +17.2 | open |
-| standard-cell area (um2) | 6,336 | open |
-| longest and shortest chain | 218, 12 | the same |
+ROUTING_STATE

@@ -1,0 +1,96 @@
+# The tool on the full vector unit, 1500 ps start
+
+`flow/tpi_flow.sh vu.mk vu-baseline vu-tpi` ran the tool on the frozen start
+at 1500 ps and the stock flow on its result, with 8 threads beside the
+baseline and noise runs. The insert step ran with the tool files of commit
+3582a13 and the SDCs of that commit, on a start byte-identical to the frozen
+one; its output was carried into the later key folders, since `tpi/select.tcl`,
+`tpi/insert.tcl` and the other files that insert reads did not change after
+it (the record of the flow files and their changes is in `runs/vu-baseline`).
+`reorder -stage cts` ran with the tool files of commit 8e5a54e. This record
+stops after the clock tree; routing, `reorder -stage route`, the routed fault simulation,
+chain bench and signoff had not finished.
+
+## Insert
+
+| step | seconds |
+|---|---|
+| load | 73 |
+| timing | 40 |
+| select | 760 |
+| anchors | 27 |
+| insert | 271 |
+| stitch | 17 |
+| timing after | 22 |
+| write | 1 |
+| total | 1,210 |
+
+    functional_flops  6295    tpff_budget  62    tpff_used  62
+    control0_points   20      control1_points  34    observe_points  253
+
+Selection took six points for each TP-FF of the budget (372) and sharing
+packed 307 of them into the 62 TP-FFs; 11 were refused for the budget, 376
+candidates for slack, 37 as scan paths and 2 as test controls. The 32 chains
+hold 198 or 199 elements, with 21 lockup latches. Slack from the tool's own
+timing, placement parasitics, ideal clocks (ps):
+
+| mode | corner | check | before | after |
+|---|---|---|---|---|
+| functional | slow | setup | -15.7 | -2.3 |
+| functional | fast | hold | 17.2 | 5.3 |
+| shift | fast | hold | 17.2 | 14.4 |
+| capture | fast | hold | 17.2 | 14.4 |
+
+`place.png` shows the placement after insert, the tool's cells in green and
+drawn larger.
+
+## Coverage of the inserted netlist
+
+`flow/measure.sh` ran every collapsed fault of the tool's netlist after
+insert (`vu.v`, with its SCANDEF) and of the stock start, 32,768 patterns.
+
+| class | stock start | inserted |
+|---|---|---|
+| resistant | 45,916 | 27,510 |
+| blocked | 6,142 | 1,537 |
+| held | 3,907 | 1,180 |
+| scan | 1,140 | 68 |
+| unobserved | 979 | 982 |
+| macro_input | 922 | 906 |
+| macro | 769 | 769 |
+| clock | 0 | 42 |
+| tied | 40 | 40 |
+| all undetected | 59,815 of 230,472 | 33,034 of 233,148 |
+
+The ratio is 0.552, against the bar of 0.5 (`coverage_insert_summary.txt`).
+The structural check passed, and the chain bench passed its trace, flush
+(with each clock late in turn), unload and signature tests on this netlist,
+the RTL logic BIST included.
+
+## Clock tree and reorder
+
+The stock clock tree and its repair ran on the inserted database. Setup
+repair started with 57 failing endpoints and ended at 0.0 ps; hold repair met
+2,605 failing endpoints and inserted 7,358 buffers (+4.9% of the cell area),
+against 37, +0.26 ps, 2,631 and 7,402 on the baseline.
+
+`reorder -stage cts` took 717 s (load 92, timing 114, reorder 501). It made
+837 neighbour swaps and added 2,616 delay cells on SI pins and lockup-latch D
+pins (542 HB1xp67, 671 HB2xp67, 524 HB3xp67, 879 HB4xp67, about 216 um2,
+3.5% of the start's cell area). Its shift-hold figures, from its own timing
+with propagated clocks and placement parasitics (ps):
+
+| corner | before | after |
+|---|---|---|
+| fast | -105.1 | -58.5 |
+| slow | -201.7 | -201.7 |
+
+The tool times the flops behind clock gates in shift mode by holding the SE
+pins rather than the port. An OpenSTA session with the shift SDC as it is,
+which holds the port, found only 99 SI pins within 10 ps on the same database
+and 135 on the baseline's, because a clock gate with SE held at 1 passes no
+edge there and its flops go untimed. The skew between the gated branches of
+the stock tree and the rest is what most of these delay cells pay for.
+
+Not run yet: routing, `reorder -stage route`, the finish stage, signoff, the
+routed fault simulation, structural check and chain bench.
