@@ -133,7 +133,15 @@ proc tpi::reorder::add_delay {settings inst_name pin size} {
   tpi::edit::connect $cell Y $out
   touch $net
   touch $out
-  lassign [tpi::edit::iterm_xy [$inst findITerm $pin]] x y
+
+  # beside the driver, so that the net it shares with functional loads stays
+  # short and the added wire runs on the scan side
+  set driver [tpi::edit::driver $net]
+  if {$driver ne "NULL"} {
+    lassign [tpi::edit::iterm_xy $driver] x y
+  } else {
+    lassign [tpi::edit::iterm_xy [$inst findITerm $pin]] x y
+  }
   if {![place_delay $settings $cell $x $y]} {
     tpi::edit::connect $inst $pin $net
     odb::dbInst_destroy $cell
@@ -145,11 +153,13 @@ proc tpi::reorder::add_delay {settings inst_name pin size} {
   return $cell
 }
 
-# A delay cell may stand further off than an inserted point, since its wire
-# only adds to the delay it is there for.
+# A delay cell may stand twice as far off as an inserted point, since the
+# functional net that feeds it grows with the distance. On the full block,
+# where 450 of them stood 20 to 62 um from their drivers, functional setup
+# went from -9 to -262 ps across the reorder.
 proc tpi::reorder::place_delay {settings cell x y} {
   set step [tpi::edit::um [dict get $settings max_displacement_um]]
-  foreach factor {4 16 64} {
+  foreach factor {4 8} {
     if {[tpi::edit::place_near $cell $x $y [expr {$factor * $step}]]} { return 1 }
   }
   return 0
