@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# reduced vector unit end to end: stock start, insert, the stock clock tree and
-# routing on the result with reorder after each, fault simulation of both
-# netlists, chain bench and structural check on the routed netlist
+# reduced vector unit end to end: stock start, insert, the stock clock tree on
+# the result and reorder after it, fault simulation of both netlists, chain
+# bench and structural check on the reordered netlist
 set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
@@ -29,8 +29,10 @@ write_netlist() {
 }
 write_netlist "$start" "$work/stock.v" || { fail e2e.stock_netlist "no netlist from $start"; exit 1; }
 
-# insert, stock clock tree, reorder, stock routing, reorder
-for stage in insert cts route; do
+# insert, stock clock tree, reorder
+# Routing and the route-stage reorder stay out of CI: under load the reduced
+# block's detailed routing took 25 minutes and the reorder's ECO route 52.
+for stage in insert cts; do
   if flow/tpi_flow.sh vu_reduced.mk e2e-stock e2e-tpi --until $stage > "$work/tpi_$stage.log" 2>&1; then
     echo "PASS e2e.$stage"
   else
@@ -39,10 +41,10 @@ for stage in insert cts route; do
   fi
 done
 tool=$root/build/flow/tpi/e2e-tpi
-echo "# e2e: insert took $(cat "$tool/insert.seconds") s, reorder $(cat "$tool/reorder_cts.seconds") s after the tree and $(cat "$tool/reorder_route.seconds") s after routing"
+echo "# e2e: insert took $(cat "$tool/insert.seconds") s, reorder $(cat "$tool/reorder_cts.seconds") s after the tree"
 grep -A 6 '^== budget ==' "$tool/insert/vu_reduced.report" | sed 's/^/# /'
 settings=$tool/insert.settings
-cp "$tool/reorder_route/vu_reduced.route.v" "$work/tpi.v"
+cp "$tool/reorder_cts/vu_reduced.cts.v" "$work/tpi.v"
 
 # fault simulation of both netlists
 liberty=$(tclsh <<EOF

@@ -45,7 +45,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 
 | area | script | what runs |
 |---|---|---|
-| fault simulator | `tests/fsim/run.sh` | 55 hand-made cases against an independent model and an Icarus bench |
+| fault simulator | `tests/fsim/run.sh` | hand-made cases against an independent model and an Icarus bench |
 | chain bench | `tests/bench/run.sh` | structural check and flush on good and faulty chains, edge pairs across two clocks |
 | tool | `tests/tpi/run.sh` | insert on placed fixtures: equivalence, control, chains, SCANDEF, report, change list, bad inputs |
 | review cases | `tests/review/run.sh` | directed cases of the design review |
@@ -54,97 +54,124 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
 | documents | `tests/doc/run.sh` | the specification and review table build without warnings |
 | mutants | `tests/mutants/run.sh` | every planted fault of `tests/mutants/table.tsv` is caught |
-| end to end | `tests/e2e/run.sh` | reduced vector unit: stock start, insert, stock clock tree, fault simulation of both netlists, structural check and chain bench |
+| end to end | `tests/e2e/run.sh` | reduced vector unit: stock start, insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, structural check and chain bench of the reordered netlist |
 
-On this machine a clean run of `.ci/run` at commit 09f4f07 took 43 minutes
-and ended `375 passed, 0 failed`, of which the mutation check took 11 minutes
-and the end-to-end run 20.
+`make test` runs the end-to-end run beside the unit scripts. On this machine
+a clean run of `.ci/run` at commit 09f4f07, with the scripts in sequence,
+took 43 minutes and ended `375 passed, 0 failed`. CI_TRIAL
 
-Full-size runs are make targets in `flow/` (`make -C flow vu-baseline`,
-`vu-noise`, `signoff-vu-baseline`), run outside CI; `make full` runs the
-baseline.
+Full-size runs are make targets in `flow/`, run outside CI: `vu-baseline`
+(the start and the stock baseline), `vu-noise` (five placement-perturbed
+reruns), `vu-tpi` (the tool on the start and the stock flow on its result,
+with `reorder` after the tree and after routing) and `signoff-NAME`.
+`flow/measure.sh` runs the fault simulator on every collapsed fault, the
+structural check and the chain bench of a full-size netlist. `make full` runs
+them all.
 
 ## Status
 
-Figures below come from commits b427bca (stock vector unit) and 886a758 (reduced end-to-end run) and the runs named with them.
+The full-size figures come from the flow files of commit 02c8868 and the tool
+files of commit 3582a13 (insert) and later commits for `reorder`, in the runs
+`runs/vu-baseline`, `runs/vu-period`, `runs/vu-tpi` and `runs/vu-tpi-1400`;
+the reduced end-to-end figures from `runs/vu-reduced-e2e`.
 
 | item | state |
 |---|---|
 | specification, review table | written; review rows say which are covered |
-| vector unit RTL and smoke bench | 44,525 cells after synthesis, 45,345 standard cells placed; the bench passes on the reduced block |
-| stock flow, start | the start (3_place.odb at 1400 ps) is recorded in `runs/vu-baseline` and frozen in `flow/vu.frozen.sha256` |
-| baseline after routing | open: the routed stock run had not finished |
-| noise allowance | open: no noise run finished |
-| fault simulator | every collapsed fault of the full block's start in 12.5 minutes on 6 threads |
-| baseline coverage profile | 72,715 of 232,092 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
-| chain bench, structural check | built; pass on hand-stitched reduced and full netlists |
-| tool on small cases and the reduced block | insert, stitch, SCANDEF, change list and report run; `reorder -stage cts` ran on the reduced block |
-| reduced block end to end | insert in 198 s, 15 TP-FFs, four chains of 398 to 399; undetected faults 13,359 to 9,583 (ratio 0.717, sampled); structural check and chain bench pass (`runs/vu-reduced-e2e`) |
-| tool on the full vector unit | open: see the known issues |
+| vector unit RTL and smoke bench | 44,525 cells after synthesis, 44,144 standard cells placed; the bench passes on the reduced block |
+| stock flow, start | the start (`3_place.odb` at 1500 ps) is recorded in `runs/vu-baseline` and frozen in `flow/vu.frozen.sha256` |
+| core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
+| baseline after routing | open: the clock tree and its repair are done (hold repair added 7,402 buffers), routing was running |
+| noise allowance | open: the five placement-perturbed runs had not finished |
+| fault simulator | every collapsed fault of the full block in about 14 minutes on 4 threads |
+| baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
+| chain bench, structural check | pass on the tool's full-size netlist after insert; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
+| tool on the reduced block | REDUCED_E2E |
+| tool on the full vector unit | insert in 1,210 s (selection 760 s), all 62 TP-FFs, 54 control and 253 observation points, 32 chains of 198 to 199 with 21 lockup latches; the stock clock tree and `reorder -stage cts` ran on its result (`runs/vu-tpi`); routing is open |
 
 | bar | state |
 |---|---|
-| undetected faults at most half of the stock block's | not measured at full size |
-| zero shift-hold violations after routing | not measured |
-| lockup latch at every clock change and losing edge change, lengths within one | checked on the reduced block in CI; not measured at full size |
-| every chain shifts and captures in simulation of the routed netlist | not measured on a routed netlist |
-| setup, hold and DRC within noise of the baseline, area at most +3% | not measured |
-| tool run time under 30 minutes | not measured at full size |
+| undetected faults at most half of the stock block's | not met: 33,034 against 59,815, ratio 0.552, on the placed netlists (all faults) |
+| zero shift-hold violations after routing | not measured after routing; after the tree, `reorder -stage cts` added 2,616 delay cells and 837 swaps, and its own timing still showed -58.5 ps at the fast corner |
+| lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert (structural check); not yet on a routed one |
+| every chain shifts and captures in simulation of the routed netlist | met on the placed full-size netlist and on the routed reduced block; the routed full-size netlist is open |
+| setup, hold and DRC within noise of the baseline, area at most +3% | open: no routed tool result and no noise allowance yet |
+| tool run time under 30 minutes | insert 20 minutes and `reorder -stage cts` 12 minutes on the full block; the route-stage reorder is not timed at full size |
 
 ## Known issues
 
-1. The routed stock baseline of the vector unit was not finished, so its
-   functional, shift and capture figures, DRC, routed area, the shift-hold
-   violations of the stock chains and signoff are not recorded. Nor is it
-   shown that 1400 ps closes after routing; the repair after the clock tree
-   stood at -35 ps.
-2. No noise run finished, so the standard deviations and the 2.33-sigma
-   allowance are not measured. The placement-to-route setup margin and the
-   shift-hold margin are not measured either, and the tool runs with defaults
-   of 20 ps and 10 ps.
-3. The baseline was made from the flow files of commit 8da717f. Later edits
-   changed only what the flow does not read, but they change the run key, so
-   `make vu-baseline` builds an equivalent run in a new folder.
-4. The tool has not been taken through the flow at full size, so no bar of
-   the requirements is measured on the vector unit. `check` runs on the full
-   block in 2 minutes 19 seconds at a peak of 1.84 GB, after a crossing pass
-   whose per-net lists grew with the path count (18 GB and a crash) was fixed.
-   `insert` was still in selection after about 50 minutes on 4 threads, far
-   over the 15 minutes that the step has; selection at full size is the next
-   thing to speed up.
-5. `replay` is not built; it stops with a 'not built' error.
-6. `reorder -stage route` ran only on a small development block, where the
-   router left 22 violations that were present before the edit. It has not
-   run on a vector-unit database.
+1. The undetected-fault bar is not met. On the placed full-size netlists the
+   tool leaves 33,034 faults undetected against 59,815 for the stock block
+   (0.552, bar 0.5). Most of what is left is random-pattern resistant
+   (27,510). The selection's budget is all used, and the points chosen in the
+   last rounds still gained about 40 faults each, so more points for each
+   TP-FF and wider compaction are the next things to try.
+2. No noise run has finished its routing, so the standard deviations and the
+   2.33-sigma allowance are not measured, and no tool result can yet be
+   judged against the baseline's setup, hold and DRC (`runs/vu-noise`).
+3. The tool's full-size result has not been routed. `reorder -stage cts`
+   mended shift hold with 2,616 delay cells (about 216 um2, 3.5% of the
+   start's cell area), which alone would use most of the 3% area allowance,
+   and its delay cells placed up to 62 um from their drivers took functional
+   setup from -8.8 to -262 ps in an OpenSTA check with placement parasitics;
+   they are now placed beside the driver and at most 40 um away, which has
+   not yet been run at full size. The tool's own functional and capture
+   figures after the tree (-346 ps setup before the reorder) disagree with
+   that OpenSTA session (-8.8 ps), and the cause is not found. Ordering the
+   chains by clock-tree latency before adding delay cells is the next thing
+   to try against the area.
+4. The block's flow files changed after the tool first ran on the block, at
+   1400 ps: the core period moved to 1500 ps, the functional and capture SDCs
+   remove the SI hold checks, and legalisation after the repairs gets wider
+   bounds. Each change followed a failure of the stock flow itself, recorded
+   in `runs/vu-period` and `runs/vu-baseline`. The tool's full-size insert
+   ran with the SDCs of commit 3582a13, which still timed SI hold in
+   functional mode; its sites' slack does not depend on that check, since
+   scan paths are refused and the clocks are ideal at placement.
+5. The legalisation bounds after the clock tree and after global routing are
+   1,500 by 300 um, which leaves the legaliser unbounded on this core, so a
+   cell may move far. Hold repair after the tree added about 7,400 buffers
+   (5% of the cell area), and legalising them within the default bounds
+   failed beside the bank pins and input ports. A floorplan that leaves room
+   for hold buffers there would be the proper fix.
+6. `replay` is not built; it stops with a 'not built' error.
 7. The reduced vector unit has 8,817 cells, not about 5,000, because about
    6,000 cells (the 32-bit element width set by the macro, the configuration
    crossing, the queue and counters) do not scale with its parameters.
-8. CI's end-to-end run stops after the stock clock tree of the inserted
-   reduced block: detailed routing of the reduced block took over 20 minutes
-   on two threads, so routing, the routed chain bench and signoff's placement
-   and equivalence checks are not in CI. CI takes longer than the twenty
-   minutes aimed at.
+8. CI takes longer than the twenty minutes aimed at, mostly the mutation
+   check and the end-to-end run. The end-to-end run stops after the stock
+   clock tree and `reorder -stage cts`: the reduced block's detailed routing
+   took 25 minutes under load, and the route-stage reorder's ECO route 52
+   minutes before it stopped on a report path under an output folder that
+   did not exist yet (since fixed, not yet rerun). So routing, the
+   route-stage reorder, the routed chain bench and signoff's placement and
+   equivalence checks are not in CI, and `reorder -stage route` has not
+   completed on a vector-unit database.
 9. The fault simulator runs faults that disturb the shift (SE pins and clock
    gate enables) through an explicit shift engine for at most 256 patterns,
    starting from an unknown state. On the reduced block 305 of 20,000 sampled
-   faults stay undetected only because their unload stays unknown.
-10. The tool's coverage estimate is about 1.7 times the undetected count that
-    the fault simulator measures, since it ignores the faults of inserted logic
-    and COP ignores reconvergent fan-out.
+   faults stay undetected only because their unload stays unknown. A lockup
+   latch whose clock pin is stuck at its opaque level breaks the chain, but
+   is counted undetected (class `clock`).
+10. The tool's class counts differ from the fault simulator's: it reports
+    21,316 blocked and 7,429 held faults on the full block where the
+    simulator finds 1,537 and 1,180 undetected. Its total estimate after
+    insertion (46,539) is near the measured count when the faults on chain
+    clocks, which the simulator now counts detected, are added back.
 11. The stock stitching is a placement-ordered stand-in (`flow/scan_stitch.tcl`),
     because `execute_dft_plan` mixed rising and falling flops of one clock in a
     chain reported as falling and made one chain per clock.
 12. The smoke bench does not compile under signoff's Verilator options, so
     signoff's bench, gatesim, coverage and mutants checks of both blocks are
     pending (`signoff/pending`).
-13. ABC ran with no clock period in every synthesis, since the flow reads the
-    period from the SDC text and the SDCs compute it.
-14. The mutants planted in the flow's SDCs are caught only by the freeze
+13. The mutants planted in the flow's SDCs are caught only by the freeze
     check, which catches any change of a frozen file; a constraint mutant in
     a tool fixture is caught by the tool's tests.
-15. The tool's TP-FFs are always RVT, its control and compactor gates have
+14. The tool's TP-FFs are always RVT, its control and compactor gates have
     fixed sizes, and its legaliser ignores cell padding.
-16. The change list has no anchors for TP-FF and lockup-latch lines.
+15. The change list has no anchors for TP-FF and lockup-latch lines.
+16. The placement-to-route setup margin and the shift-hold margin are not
+    measured, so the tool runs with its defaults of 20 ps and 10 ps.
 
 ## Packages
 

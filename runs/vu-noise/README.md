@@ -3,26 +3,26 @@
 The noise runs repeat the baseline from its own floorplan (synthesis, bank
 placement, taps and grid copied) with only the placement density changed.
 `make vu-noise` runs the five densities 0.79, 0.80, 0.81, 0.82 and 0.83, and
-`make signoff-vu-noise` judges each one.
+`flow/noise.py` takes their final metrics and the baseline's into a table of
+each compared figure with its standard deviation and 2.33-sigma allowance.
 
-The first attempt at 0.66 had no effect. The global placer raises a density
-below the uniform density of the cells over the free core area to that value,
-and on this block that is 0.78 in the first global placement and 0.75 in the
-second, so the baseline itself ran at those values although it asked for 0.68.
-The steps were moved above 0.78.
+The global placer raises a density below the uniform density of the cells over
+the free core area to that value, and on this block that is 0.78 in the first
+global placement and 0.75 in the second, so the baseline itself runs at those
+values although it asks for 0.68. The steps start above 0.78.
 
-Only the run at 0.80 was started, and it was stopped during the repair after
-the clock tree to leave the machine to the baseline. After about 1,010 repair
-moves it stood at -80 ps and -7.2 ns (flow timing, `scan_en` free), against -35
-ps and -3.6 ns for the baseline after the same number of moves, so the density
-alone moves setup by tens of picoseconds at this stage.
+The runs were started three times at 1500 ps, each time from the baseline's
+floorplan as it then stood, and stopped when the flow files changed under
+them (the SI exception, then the legalisation bounds). The last set started
+from the floorplan of the 1500 ps baseline with the flow files of commit
+acbd421, so their clock-tree stage removes both checks at SI in functional
+mode, where the baseline's removes hold alone; no SI setup path is near
+critical, so the figures compared are not expected to differ by it. Each is
+restarted from its own clock tree with the routing bounds of commit 02c8868.
+None had finished its routing when this record was written, so the standard
+deviations and the allowance are not measured, and the first tool result has
+no allowance to be judged against yet.
 
-| figure, after the tree and 1,010 moves | baseline | 0.80 | standard deviation |
-|---|---|---|---|
-| setup WNS, flow (ps) | -35 | -80 | not computed |
-| setup TNS, flow (ns) | -3.6 | -7.2 | not computed |
-
-Not done: the other four runs, the routing and signoff of the run at 0.80, and
-therefore the standard deviations of setup WNS, TNS, hold WNS and area and the
-2.33-sigma allowance of the specification's Margins section. The allowance is
-still open and must be measured before the first tool run is judged.
+An earlier run at 0.80 and 1400 ps, stopped during the repair after the
+tree, stood at -80 ps against -35 ps for the baseline after the same number
+of moves, so the density alone moves setup by tens of picoseconds there.
