@@ -58,7 +58,10 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 
 `make test` runs the end-to-end run beside the unit scripts. On this machine
 a clean run of `.ci/run` at commit 09f4f07, with the scripts in sequence,
-took 43 minutes and ended `375 passed, 0 failed`. CI_TRIAL
+took 43 minutes and ended `375 passed, 0 failed`. A clean run at commit
+18734ce, with the end-to-end run beside the unit scripts and the full-size
+baseline routing on the same machine, took 18 minutes 27 seconds and ended
+`414 passed, 0 failed`.
 
 Full-size runs are make targets in `flow/`, run outside CI: `vu-baseline`
 (the start and the stock baseline), `vu-noise` (five placement-perturbed
@@ -70,8 +73,9 @@ them all.
 
 ## Status
 
-The full-size figures come from the flow files of commit 02c8868 and the tool
-files of commit 3582a13 (insert) and later commits for `reorder`, in the runs
+The full-size figures come from the flow files of commits d1f1bd3 (to
+placement) and 785c9d4 (the clock tree), the tool files of commit 3582a13
+(insert) and 8e5a54e (`reorder -stage cts`), in the runs
 `runs/vu-baseline`, `runs/vu-period`, `runs/vu-tpi` and `runs/vu-tpi-1400`;
 the reduced end-to-end figures from `runs/vu-reduced-e2e`.
 
@@ -86,7 +90,7 @@ the reduced end-to-end figures from `runs/vu-reduced-e2e`.
 | fault simulator | every collapsed fault of the full block in about 14 minutes on 4 threads |
 | baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
 | chain bench, structural check | pass on the tool's full-size netlist after insert; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
-| tool on the reduced block | REDUCED_E2E |
+| tool on the reduced block | in CI: insert in 136 s, all 15 TP-FFs, four chains of 398 to 399 with seven lockup latches, `reorder -stage cts` in 70 s; undetected faults 10,001 to 3,847 (ratio 0.385, sampled); structural check and chain bench pass (`runs/vu-reduced-e2e`) |
 | tool on the full vector unit | insert in 1,210 s (selection 760 s), all 62 TP-FFs, 54 control and 253 observation points, 32 chains of 198 to 199 with 21 lockup latches; the stock clock tree and `reorder -stage cts` ran on its result (`runs/vu-tpi`); routing is open |
 
 | bar | state |
@@ -94,7 +98,7 @@ the reduced end-to-end figures from `runs/vu-reduced-e2e`.
 | undetected faults at most half of the stock block's | not met: 33,034 against 59,815, ratio 0.552, on the placed netlists (all faults) |
 | zero shift-hold violations after routing | not measured after routing; after the tree, `reorder -stage cts` added 2,616 delay cells and 837 swaps, and its own timing still showed -58.5 ps at the fast corner |
 | lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert (structural check); not yet on a routed one |
-| every chain shifts and captures in simulation of the routed netlist | met on the placed full-size netlist and on the routed reduced block; the routed full-size netlist is open |
+| every chain shifts and captures in simulation of the routed netlist | met on the placed full-size netlist and, in CI, on the reduced block after the clock tree and reorder; no routed netlist has been simulated |
 | setup, hold and DRC within noise of the baseline, area at most +3% | open: no routed tool result and no noise allowance yet |
 | tool run time under 30 minutes | insert 20 minutes and `reorder -stage cts` 12 minutes on the full block; the route-stage reorder is not timed at full size |
 
@@ -138,12 +142,12 @@ the reduced end-to-end figures from `runs/vu-reduced-e2e`.
 7. The reduced vector unit has 8,817 cells, not about 5,000, because about
    6,000 cells (the 32-bit element width set by the macro, the configuration
    crossing, the queue and counters) do not scale with its parameters.
-8. CI takes longer than the twenty minutes aimed at, mostly the mutation
-   check and the end-to-end run. The end-to-end run stops after the stock
-   clock tree and `reorder -stage cts`: the reduced block's detailed routing
-   took 25 minutes under load, and the route-stage reorder's ECO route 52
-   minutes before it stopped on a report path under an output folder that
-   did not exist yet (since fixed, not yet rerun). So routing, the
+8. The end-to-end run in CI stops after the stock clock tree and
+   `reorder -stage cts`, which keeps CI near twenty minutes. The reduced
+   block's detailed routing took 25 minutes under load, and the route-stage
+   reorder's ECO route ran 52 minutes before it stopped on a report path
+   under an output folder that did not exist yet (since fixed, not yet
+   rerun). So routing, the
    route-stage reorder, the routed chain bench and signoff's placement and
    equivalence checks are not in CI, and `reorder -stage route` has not
    completed on a vector-unit database.

@@ -1,17 +1,20 @@
 # Reduced vector unit end to end
 
-`tests/e2e/run.sh` at commit 886a758, on 6 threads beside other jobs. The
-stock flow took the reduced block (`vu_reduced`, 2,000 ps core period) to
-placement with its stock chains. `hahndorf-tpi insert` ran on that start, the
-stock flow built the clock tree of the result, and the fault simulator,
-structural check and chain bench judged both netlists. Routing was not run.
+`tests/e2e/run.sh` in a clean clone of commit 18734ce, run by `.ci/run` with an
+empty HOME beside the full-size baseline's routing. The stock flow took the
+reduced block (`vu_reduced`, 2,000 ps core period) to placement with its
+stock chains. `flow/tpi_flow.sh` ran `insert` on that start, the stock clock
+tree on the result and `reorder -stage cts` after it. The fault simulator,
+structural check and chain bench then judged the stock start and the
+reordered netlist. Routing is not in this run (see the README's known
+issues).
 
-## Insert
+## Insert and reorder
 
 The block has 1,578 functional scan flops, so the budget is 15 TP-FFs, and all
-15 were used: 15 0-control, 11 1-control and 34 observation points. The step
-took 198 s (load 46 s, timing 11 s, selection 89 s, anchors 6 s, insertion
-39 s, stitching 4 s). The four chains came out 399, 398, 398 and 398 long with
+15 were used: 21 0-control, 22 1-control and 39 observation points. The step
+took 136 s (load 36 s, timing 7 s, selection 60 s, anchors 5 s, insertion
+21 s, stitching 3 s). The four chains came out 399, 398, 398 and 398 long with
 seven lockup latches, against 553 flops in the longest stock chain.
 
     chain  length  partitions                                                          latches
@@ -20,52 +23,40 @@ seven lockup latches, against 553 flops in the longest stock chain.
     2      398     core_clk_rise                                                       0
     3      398     core_clk_rise                                                       0
 
-Slack from the tool's own timing with placement parasitics and ideal clocks
-(ps):
+`reorder -stage cts` took 70 s, made 82 neighbour swaps and added 160 delay
+cells. Shift hold from the tool's own timing with propagated clocks and
+placement parasitics (ps):
 
-| mode | corner | check | before | after |
-|---|---|---|---|---|
-| functional | slow | setup | 219.6 | 243.2 |
-| functional | slow | hold | 46.6 | 22.4 |
-| functional | fast | setup | 250.4 | 262.3 |
-| functional | fast | hold | 17.5 | 6.4 |
-| shift | fast | hold | 17.5 | 16.5 |
-| capture | fast | hold | 17.5 | 16.5 |
+| corner | before reorder | after |
+|---|---|---|
+| fast | -33.2 | +10.1 |
+| slow | -3.3 | +38.7 |
 
-Functional hold fell from 17.5 to 6.4 ps at the fast corner before any hold
-repair; the flow's repair after the clock tree is what the bar is judged on,
-and it was not measured here.
+The same report gives functional hold of -168 ps at the slow corner before
+and after the reorder, which an OpenSTA session with the functional SDC does
+not show on the full block; the tool's functional and capture figures after
+the tree are listed as unexplained in the README.
 
 ## Coverage
 
 Both netlists were simulated with 20,000 sampled faults (seed 1) over 32,768
-patterns. The stock one is the start; the other is the tool's result after the
-stock clock tree.
+patterns.
 
 | figure | stock | inserted |
 |---|---|---|
-| collapsed faults | 45,875 | 47,055 |
-| undetected in the sample | 5,824 | 4,073 |
-| undetected, scaled to all faults | 13,359 | 9,583 |
-| resistant | 1,812 | 1,570 |
-| held | 857 | 256 |
-| blocked | 1,108 | 249 |
-| clock | 1,419 | 1,592 |
-| scan | 369 | 160 |
+| collapsed faults | 45,803 | 46,995 |
+| undetected in the sample | 4,367 | 1,637 |
+| undetected, scaled to all faults | 10,001 | 3,847 |
+| resistant | 1,758 | 697 |
+| blocked | 1,124 | 221 |
+| held | 891 | 228 |
+| scan | 337 | 143 |
+| clock | 0 | 105 |
 
-The ratio is 0.717, short of the bar's 0.5 on this block. Most of the gain is
-in the held and blocked classes, where control points on held inputs and on
-constant nets open logic that the stock block never excites. The resistant
-class, the comparators that the points are meant for, fell by 13% only. The
-clock class grew with the clock-tree buffers, which hold faults of their own
-that no pattern reaches.
-
-## Chains
-
-The structural check passed, and the chain bench flushed every chain with each
-clock late in turn, matched four unloads of the fault simulator and the RTL
-logic BIST's signature over 8 patterns.
-
-![placement](place.png)
-
-Flops are red, other cells blue and the banks grey.
+The ratio is 0.385, sampled, under the bar of 0.5 on this block. The 105
+sampled clock faults of the inserted netlist are clock-network faults that the
+simulator does not credit to the shift, lockup-latch clock pins among them;
+they were not examined further. The structural check
+and all chain-bench tests (trace, flush with each clock late, unload, the
+simulator's signature and the RTL logic BIST's) passed on the reordered
+netlist.
