@@ -57,4 +57,12 @@ holds the SE pins, is the one to compare with (`runs/vu-tpi`).
 
 ## Routing
 
-ROUTING_STATE
+Global routing found no overflow (552 mm of wire on 53,042 nets, M3 the
+fullest at 60%). The repair after it fixed 16 slew violations, brought 46
+failing setup endpoints to +0.25 ps, and inserted 209 more hold buffers for
+290 endpoints. In an earlier attempt the legalisation after this repair had
+failed (DPL-0036); with the wider bounds it passed, moving the half-perimeter
+wire length by 5%. The incremental re-route that follows it was still running
+after more than half an hour when this record was written, so detailed
+routing, the final stage, the routed area, the shift-hold count of the stock
+chains after routing and signoff of the baseline are not recorded.
