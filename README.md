@@ -116,10 +116,18 @@ the reduced end-to-end figures from `runs/vu-reduced-e2e`.
 3. The tool's full-size result has not been routed. `reorder -stage cts`
    mended shift hold with 2,616 delay cells (about 216 um2, 3.5% of the
    start's cell area), which alone would use most of the 3% area allowance,
-   and its delay cells placed up to 62 um from their drivers took functional
-   setup from -8.8 to -262 ps in an OpenSTA check with placement parasitics;
-   they are now placed beside the driver and at most 40 um away, which has
-   not yet been run at full size. The tool's own functional and capture
+   and after it functional setup at the slow corner read -262 ps in an
+   OpenSTA check with placement parasitics, against -8.8 ps before. Placing
+   the delay cells beside their drivers (rerun at full size: 2,531 cells, 486
+   pins left unmended for want of a site) still read -242 ps, and the worst
+   path runs from `scan_in[0]` through three delay cells to the SI pin of a
+   falling-edge flop, since the functional SDC still times SI setup, which
+   signoff's constrained check needs as a bound on chain links between
+   clocks. Replacing that setup check by a bound of one core period still
+   read -221 ps, and the capture SDC with the same bound read -1,472 ps
+   because its port budgets follow the four-period capture clock; neither
+   was kept, and the worst functional path under the bound was not
+   examined. The tool's own functional and capture
    figures after the tree (-346 ps setup before the reorder) disagree with
    that OpenSTA session (-8.8 ps), and the cause is not found. Ordering the
    chains by clock-tree latency before adding delay cells is the next thing

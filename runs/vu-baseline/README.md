@@ -34,7 +34,7 @@ Early signoff of the start (`signoff run signoff/vu.toml --early`) passed its
 placement, exceptions and sdc checks. Its constrained check failed in
 functional and capture modes while those SDCs removed setup as well as hold at
 the SI pins, since the chain links from core_clk to mem_clk flops then had no
-bound; the SDCs now remove only the hold check, and the early run was not
+bound. The SDCs now remove only the hold check, and the early run was not
 repeated. `place.png` shows the placement (flops red, other cells blue, banks
 grey), `stages.tsv` the wall time and peak memory of each step.
 

@@ -92,5 +92,23 @@ and 135 on the baseline's, because a clock gate with SE held at 1 passes no
 edge there and its flops go untimed. The skew between the gated branches of
 the stock tree and the rest is what most of these delay cells pay for.
 
+After the reorder, the same kind of OpenSTA session found every SI pin at
+10 ps or more of shift hold (worst +10.0 ps), but functional setup at the
+slow corner at -262 ps and -1.09 ns TNS, against -8.8 ps and -17 ps before
+the reorder; 450 of the delay cells stood 20 to 62 um from their drivers.
+With the delay cells placed beside their drivers and at most 40 um away
+(commit ac728eb), a second `reorder -stage cts` on the same database took
+740 s, made the same 837 swaps, added 2,531 delay cells and left 486 pins
+unmended for want of a site; functional setup then read -242 ps. Its worst
+path runs from `scan_in[0]` through three HB4xp67 delay cells to the SI pin
+of a falling-edge flop, a half-cycle path that the functional SDC times
+because it keeps SI setup as the bound on chain links between clocks.
+
+| check, OpenSTA, placement parasitics | before reorder | reorder, first | reorder, second |
+|---|---|---|---|
+| functional setup WNS, slow (ps) | -8.8 | -261.5 | -242.2 |
+| functional setup TNS, slow (ps) | -17 | -1,094 | -1,229 |
+| SI pins under 10 ps of shift hold, port held | 99 | 0 | 0 |
+
 Not run yet: routing, `reorder -stage route`, the finish stage, signoff, the
 routed fault simulation, structural check and chain bench.
