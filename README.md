@@ -106,10 +106,10 @@ the reduced end-to-end figures from `runs/vu-reduced-e2e`.
 
 1. The undetected-fault bar is not met. On the placed full-size netlists the
    tool leaves 33,034 faults undetected against 59,815 for the stock block
-   (0.552, bar 0.5). Most of what is left is random-pattern resistant
-   (27,510). The selection's budget is all used, and the points chosen in the
-   last rounds still gained about 40 faults each, so more points for each
-   TP-FF and wider compaction are the next things to try.
+   (0.552, bar 0.5). The first insert, at 1400 ps with four points and four
+   observation taps a TP-FF, gave 0.602 by the same count; six points and
+   eight taps gave 0.552. Most of what is left is random-pattern resistant
+   (27,510), and the whole budget of 62 TP-FFs is used.
 2. No noise run has finished its routing, so the standard deviations and the
    2.33-sigma allowance are not measured, and no tool result can yet be
    judged against the baseline's setup, hold and DRC (`runs/vu-noise`).
