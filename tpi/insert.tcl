@@ -777,7 +777,7 @@ proc tpi::insert::build_group {name settings} {
 proc tpi::insert::site_setup {net_name} {
   variable before
   if {[dict exists $before $net_name setup_slow]} { return [dict get $before $net_name setup_slow] }
-  return [dict get [tpi::timing::site_slack $net_name] setup_slow]
+  return [tpi::timing::check_slack $net_name setup_slow]
 }
 
 proc tpi::insert::untouchable {net_name kind} {
@@ -810,7 +810,7 @@ proc tpi::insert::point_fails {net before settings} {
     }
   }
   if {$quick_hold < 0} {
-    foreach check {hold_fast hold_slow capture_hold_fast capture_hold_slow shift_hold_fast shift_hold_slow} {
+    foreach check $tpi::timing::hold_checks {
       set value [tpi::timing::check_slack $net $check]
       set old [expr {[dict exists $before $check] ? [dict get $before $check] : 0}]
       if {$value < 0 && $value < $old} {
@@ -827,7 +827,7 @@ proc tpi::insert::before_edit {net} {
   set result [dict create setup_slow [tpi::timing::check_slack $net setup_slow]]
   set quick [tpi::timing::net_driver_slack $net]
   if {[llength $quick] == 2 && [lindex $quick 1] >= 0} { return $result }
-  foreach check {hold_fast hold_slow capture_hold_fast capture_hold_slow shift_hold_fast shift_hold_slow} {
+  foreach check $tpi::timing::hold_checks {
     dict set result $check [tpi::timing::check_slack $net $check]
   }
   return $result

@@ -353,9 +353,7 @@ proc tpi::reorder::eco_route {settings fillers} {
     if {[$net getSigType] in {POWER GROUND}} { continue }
     if {![dict exists $touched [$net getName]]} { $net clearGuides }
   }
-  set scratch [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] hahndorf-tpi]
-  file mkdir $scratch
-  set report [file join $scratch eco_drc.[pid].rpt]
+  set report [file join [tpi::scratch] eco_drc.[pid].rpt]
   detailed_route -droute_end_iter 5 -output_drc $report
   set violations 0
   if {[file exists $report]} {

@@ -831,8 +831,7 @@ proc tpi::select::choose {settings_dict} {
     return $result
   }
 
-  set scratch [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] hahndorf-tpi]
-  note "[tpi::workers::start [dict get $config threads] $scratch] rescoring processes"
+  note "[tpi::workers::start [dict get $config threads] [tpi::scratch]] rescoring processes"
 
   # initial solution
   set target [expr {$budget * $points_per_tpff}]

@@ -12,6 +12,8 @@ namespace eval tpi::timing {
   variable tap_delay_ps 5.0
   # slack of a check with no path through the net, ps
   variable unconstrained 1e9
+  # the hold checks that decide a site, by the names of check_slack
+  variable hold_checks {hold_fast hold_slow capture_hold_fast capture_hold_slow shift_hold_fast shift_hold_slow}
 }
 
 # set_mode no longer switches once scenes exist; the command scene does
@@ -252,18 +254,11 @@ proc tpi::timing::path_slack {object mode corner delay} {
 # worst slack through a net in every mode and corner that decides a site, ps;
 # a check with no path through the net reports 1e9 ps
 proc tpi::timing::site_slack {net} {
-  set object [get_nets -quiet $net]
-  if {[llength $object] == 0} {
-    error "timing: net '$net' is not in the timing graph"
+  variable hold_checks
+  set result [dict create]
+  foreach check [list setup_slow {*}$hold_checks] {
+    dict set result $check [check_slack $net $check]
   }
-  set result [dict create \
-    setup_slow [path_slack $object func slow max] \
-    hold_fast [path_slack $object func fast min] \
-    hold_slow [path_slack $object func slow min] \
-    shift_hold_fast [path_slack $object shift fast min] \
-    shift_hold_slow [path_slack $object shift slow min] \
-    capture_hold_fast [path_slack $object capture fast min] \
-    capture_hold_slow [path_slack $object capture slow min]]
   return $result
 }
 
@@ -309,6 +304,7 @@ proc tpi::timing::cached_check {net check} {
 
 # slack refusal of one site, or ""
 proc tpi::timing::site_refusal {settings net kind replaced} {
+  variable hold_checks
   variable control_delay_ps
   variable replace_delay_ps
   variable tap_delay_ps
@@ -333,7 +329,7 @@ proc tpi::timing::site_refusal {settings net kind replaced} {
   if {$setup < $added + $margin} {
     return [format "setup %.1f ps at the slow corner, needs %.1f ps" $setup [expr {$added + $margin}]]
   }
-  foreach check {hold_fast hold_slow capture_hold_fast capture_hold_slow shift_hold_fast shift_hold_slow} {
+  foreach check $hold_checks {
     set value [cached_check $net $check]
     if {$value < 0} {
       return [format "%s %.1f ps" [string map {_ " "} $check] $value]

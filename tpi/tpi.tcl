@@ -28,6 +28,13 @@ proc tpi::output {settings name} {
   return $temporary
 }
 
+# a folder for the tool's own scratch files, outside the outputs
+proc tpi::scratch {} {
+  set folder [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] hahndorf-tpi]
+  file mkdir $folder
+  return $folder
+}
+
 proc tpi::commit_outputs {} {
   variable outputs
   foreach pair $outputs {
