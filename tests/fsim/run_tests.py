@@ -607,35 +607,45 @@ class FaultTableCheck:
         return output
 
 
-class CountCheck:
+class SummaryCountCheck:
+    """One summary.txt key against a count from the model; a subclass gives
+    the key, the count and the step of the planted error."""
+    key = ''
+    step = 1
+
     def __init__(self, design):
         self.design = design
 
-    def expect(self):
-        net, _ = load(self.design)
-        classes, _ = model.collapse(net)
-        return {'total': str(len(classes))}
-
     def check(self, output, expected):
         problems = ran_clean(output)
-        if output.summary.get('faults_total') != expected['total']:
-            problems.append(f"faults_total {output.summary.get('faults_total')} expected {expected['total']}")
+        got = output.summary.get(self.key)
+        if got != expected['count']:
+            problems.append(f"{self.key} {got} expected {expected['count']}")
         return problems
 
     def synth(self, expected):
         output = Output()
         output.rc = 0
-        output.summary = {'faults_total': expected['total']}
+        output.summary = {self.key: expected['count']}
         return output
 
     def corrupt(self, output):
-        output.summary['faults_total'] = str(int(output.summary['faults_total']) - 1)
+        output.summary[self.key] = str(int(output.summary[self.key]) + self.step)
         return output
 
 
-class ShiftClockCountCheck:
-    def __init__(self, design):
-        self.design = design
+class CountCheck(SummaryCountCheck):
+    key = 'faults_total'
+    step = -1
+
+    def expect(self):
+        net, _ = load(self.design)
+        classes, _ = model.collapse(net)
+        return {'count': str(len(classes))}
+
+
+class ShiftClockCountCheck(SummaryCountCheck):
+    key = 'detected_shift_clock'
 
     def expect(self):
         net, settings = load(self.design)
@@ -645,23 +655,6 @@ class ShiftClockCountCheck:
         if not count:
             raise RuntimeError(f'{self.design} has no fault on a flop clock path')
         return {'count': str(count)}
-
-    def check(self, output, expected):
-        problems = ran_clean(output)
-        got = output.summary.get('detected_shift_clock')
-        if got != expected['count']:
-            problems.append(f"detected_shift_clock {got} expected {expected['count']}")
-        return problems
-
-    def synth(self, expected):
-        output = Output()
-        output.rc = 0
-        output.summary = {'detected_shift_clock': expected['count']}
-        return output
-
-    def corrupt(self, output):
-        output.summary['detected_shift_clock'] = str(int(output.summary['detected_shift_clock']) + 1)
-        return output
 
 
 class SampleCheck:
