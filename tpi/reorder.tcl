@@ -5,6 +5,8 @@ namespace eval tpi::reorder {
   variable edits {}
   variable touched {}
   variable delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+  # delay of the smallest delay cell at the slow corner, ps, rounded down
+  variable smallest_delay_ps 20.0
 }
 
 # SDC commands follow the command scene once scenes exist, so each scene is
@@ -280,22 +282,110 @@ proc tpi::reorder::mend {settings stage} {
     parasitics $settings $stage
   }
 
-  # then delay cells, growing each one until the margin is met
+  # then delay cells, growing each one until the margin is met. A delay
+  # cell lengthens a path that the functional and capture SDCs still time
+  # for setup at the SI pin, so a pin whose setup slack is short of the
+  # setup margin plus the smallest delay cell is left as it is, and a change
+  # that leaves the pin below the setup margin is taken back.
+  set setup_margin [dict get $settings setup_margin_ps]
+  variable smallest_delay_ps
+  set held {}
   for {set round 0} {$round < 6} {incr round} {
     set short [short_pins]
     if {[dict size $short] == 0} { break }
+    set changed {}
     dict for {key item} $short {
+      if {[dict exists $held $key]} { continue }
       lassign $item inst pin slack
       if {[locate $inst] eq ""} { continue }
+      set room [setup_slack $inst $pin]
+      if {$room < $setup_margin + $smallest_delay_ps} {
+        dict set held $key 1
+        lappend edits [list unmended $inst/$pin [format "setup slack %.1f ps leaves no room for a delay cell" $room]]
+        continue
+      }
       set cell [own_delay $inst $pin]
-      if {$cell ne "" && [upsize $settings $cell]} { continue }
+      if {$cell ne ""} {
+        set name [$cell getName]
+        set master [[$cell getMaster] getName]
+        if {[upsize $settings $cell]} {
+          lappend changed [list $key $inst $pin $name $master]
+          continue
+        }
+      }
       set deficit [expr {$margin - $slack}]
       set size [expr {$deficit > 30 ? 3 : ($deficit > 20 ? 2 : ($deficit > 10 ? 1 : 0))}]
-      add_delay $settings $inst $pin $size
+      set cell [add_delay $settings $inst $pin $size]
+      if {$cell ne ""} { lappend changed [list $key $inst $pin [$cell getName] ""] }
     }
+    if {[llength $changed] == 0} { break }
     parasitics $settings $stage
+    set undone 0
+    foreach change $changed {
+      lassign $change key inst pin name master
+      set room [setup_slack $inst $pin]
+      if {$room >= $setup_margin} { continue }
+      take_back $settings $name $master
+      dict set held $key 1
+      lappend edits [list taken_back $inst/$pin $name [format "setup slack %.1f ps below the %s ps margin" $room $setup_margin]]
+      incr undone
+    }
+    if {$undone} { parasitics $settings $stage }
   }
   return [short_pins]
+}
+
+# worst setup slack at a scan input pin over the modes at the slow corner, ps
+proc tpi::reorder::setup_slack {inst_name pin} {
+  set object [get_pins -quiet $inst_name/$pin]
+  if {[llength $object] != 1} {
+    error "reorder: pin '$inst_name/$pin' is not in the timing graph"
+  }
+  set worst $tpi::timing::unconstrained
+  foreach mode {func shift capture} {
+    foreach end [find_timing_paths -to $object -scenes [get_scenes ${mode}_slow] -path_delay max] {
+      set slack [get_property $end slack]
+      if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+  }
+  return $worst
+}
+
+# A new delay cell goes, and its pin is fed as before; a grown one returns to
+# its former size at its own site, which the larger cell covered.
+proc tpi::reorder::take_back {settings name master} {
+  set block [tpi::edit::block]
+  set cell [$block findInst $name]
+  if {$cell eq "NULL"} { error "reorder: delay cell $name is missing" }
+  set in [tpi::edit::pin_net $cell A]
+  set out [tpi::edit::pin_net $cell Y]
+  if {$master eq ""} {
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] ne $cell} { lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]] }
+    }
+    touch $in
+    touch $out
+    tpi::edit::release $cell
+    odb::dbInst_destroy $cell
+    foreach load $loads {
+      lassign $load inst pin
+      tpi::edit::connect $inst $pin $in
+    }
+    odb::dbNet_destroy $out
+    return
+  }
+  lassign [$cell getLocation] x y
+  tpi::edit::release $cell
+  odb::dbInst_destroy $cell
+  set cell [tpi::edit::make_inst $name [tpi::edit::pick_master [lindex [split $master _] 0] [tpi::edit::flavour_of $master]]]
+  tpi::edit::connect $cell A $in
+  tpi::edit::connect $cell Y $out
+  touch $in
+  touch $out
+  if {![place_delay $settings $cell $x $y]} {
+    error "reorder: delay cell $name does not fit back at its own site"
+  }
 }
 
 # route stage: fillers out, edits, wires of touched nets removed, incremental
@@ -379,6 +469,7 @@ proc tpi::reorder::run {settings stage context_var} {
   if {[dict get $settings scandef] eq ""} {
     tpi::input_error "settings: reorder needs the scandef key"
   }
+  set tpi::timing::clock_tree_built 1
   tpi::load settings context [list tpi::reorder::prepare $settings $stage]
   set chains [tpi::timed scandef { tpi::scandef::read [dict get $settings scandef] }]
   variable names {}

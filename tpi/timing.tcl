@@ -5,6 +5,10 @@ namespace eval tpi::timing {
   variable slack_cache
   variable baseline {}
   variable ready 0
+  # set by a step whose database has a clock tree: the SDCs then propagate
+  # clocks and count port budgets from the mean clock arrival, as signoff
+  # and the flow after the tree do
+  variable clock_tree_built 0
   # estimated delay added at a site, ps: an inserted AND2 or OR2 at the
   # slow corner, a replaced inverter or buffer, and an observation tap
   variable control_delay_ps 25.0
@@ -138,26 +142,34 @@ proc tpi::timing::asynchronous_pairs {mode} {
 # three modes at two corners
 proc tpi::timing::load_modes {settings} {
   variable modes
+  variable clock_tree_built
+  set ::clock_tree_built $clock_tree_built
   set slow [dict get $settings liberty_slow]
   set fast [dict get $settings liberty_fast]
+  # scenes first, so that an SDC that counts port budgets from the clock
+  # arrival at the registers finds the libraries it times with
+  foreach mode $modes {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $slow
+    define_scene ${mode}_fast -mode $mode -liberty $fast
+  }
   foreach mode $modes {
     set path [dict get $settings [sdc_key $mode]]
     scan_sdc $mode $path
-    set_mode $mode
+    use_mode $mode
+    # signoff's port-budget helper refuses a second input delay with a
+    # reference pin on one port; each mode's SDC is a constraint set of its
+    # own, so its record starts empty for each mode
+    if {[info exists ::clock_arrival::referenced]} { set ::clock_arrival::referenced {} }
     if {[catch {read_sdc -mode $mode $path} message]} {
       tpi::input_error "sdc: $mode mode file '$path' cannot be read: [lindex [split $message \n] 0]"
     }
-  }
-  foreach mode $modes {
-    define_scene ${mode}_slow -mode $mode -liberty $slow
-    define_scene ${mode}_fast -mode $mode -liberty $fast
   }
   foreach mode $modes {
     use_mode $mode
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
   }
-
 }
 
 # The shift case value goes on the SE pins of scan flops, not on the port:

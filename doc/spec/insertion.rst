@@ -251,7 +251,10 @@ Reorder
 ~~~~~~~
 
 ``reorder`` reads the SCANDEF of the previous step and propagates every
-clock in every timing scene. At the ``cts`` stage parasitics come from
+clock in every timing scene. Its database has a clock tree, so it reads the
+SDCs with ``::clock_tree_built`` set to 1: port budgets then count from the
+mean clock arrival at the registers, as in the flow after the tree and in
+signoff. ``check`` and ``insert`` read them with the variable at 0. At the ``cts`` stage parasitics come from
 placement. At the ``route`` stage the filler cells are removed, the layer
 range of the existing route guides is taken as the routing layer range, and
 parasitics come from the global routes, which the incremental global router
@@ -264,10 +267,19 @@ ways. First, a short element that is FLOATING is swapped with its FLOATING
 neighbour of the same clock and edge, and the swap is kept only where the
 worst of the three rewired scan inputs is better than the short slack.
 Then a delay cell (HB1xp67 to HB4xp67, chosen by the deficit) is inserted on
-the SI branch alone, next to the receiver, and grown one size at a time over
-up to six rounds. Functional D inputs are never touched. Scan inputs still
-short after the last round are listed in the report as refused with
-``SLACK``.
+the SI branch alone, placed beside the driver of the net it taps (within
+four, then eight times ``max_displacement_um``) so that the net shared with
+functional loads stays short, and grown one size at a time over up to six
+rounds. Functional D inputs are never touched. The functional and capture
+SDCs still time setup at SI pins, so before a change the pin's worst setup
+slack over the three modes at the slow corner must exceed
+``setup_margin_ps`` plus 20 ps (the smallest delay cell), and after each
+round a change that left the pin below ``setup_margin_ps`` is taken back: a
+new delay cell is removed, a grown one returns to its former size. Such a
+pin is not tried again and gets an ``unmended`` or ``taken_back`` row in the
+``edits`` section; a pin with no legal site for its delay cell gets an
+``unmended`` row too. Scan inputs still short after the last round are
+listed in the report as refused with ``SLACK``.
 
 At the ``route`` stage the wires of every touched net are removed as soon
 as the net is edited. After the last round the incremental global route is
@@ -283,5 +295,5 @@ Report additions
 ~~~~~~~~~~~~~~~~
 
 Every report also carries an ``edits`` section with one row for each swap,
-delay cell and resized delay cell of ``reorder``, and one for the ECO route
-of the ``route`` stage. It is empty for ``check`` and ``insert``.
+delay cell, resized delay cell, pin left unmended and change taken back by
+``reorder``, and one for the ECO route of the ``route`` stage. It is empty for ``check`` and ``insert``.
