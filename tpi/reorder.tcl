@@ -335,15 +335,23 @@ proc tpi::reorder::mend {settings stage} {
   return [short_pins]
 }
 
-# worst setup slack at a scan input pin over the modes at the slow corner, ps
+# worst setup slack at a scan input pin over the modes at the slow corner,
+# ps. A lockup latch borrows time and reports exactly zero at its D pin, so
+# at a latch the paths through its output are read, which carry the borrow.
 proc tpi::reorder::setup_slack {inst_name pin} {
   set object [get_pins -quiet $inst_name/$pin]
   if {[llength $object] != 1} {
     error "reorder: pin '$inst_name/$pin' is not in the timing graph"
   }
+  set how [list -to $object]
+  if {[tpi::timing::latch_pin [get_full_name $object]]} {
+    set outputs [get_pins -quiet -of_objects [get_cells -of_objects $object] -filter "direction == output"]
+    if {[llength $outputs] == 0} { error "reorder: latch of '$inst_name/$pin' has no output in the timing graph" }
+    set how [list -through $outputs]
+  }
   set worst $tpi::timing::unconstrained
   foreach mode {func shift capture} {
-    foreach end [find_timing_paths -to $object -scenes [get_scenes ${mode}_slow] -path_delay max] {
+    foreach end [find_timing_paths {*}$how -scenes [get_scenes ${mode}_slow] -path_delay max] {
       set slack [get_property $end slack]
       if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
     }

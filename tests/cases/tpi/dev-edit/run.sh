@@ -67,4 +67,43 @@ else
   fail edit_reorder_cts "$(grep hahndorf-tpi: "$work/reorder.log" | head -1)"
 fi
 
+# The setup guard of reorder's delay cells. A hold margin of 2 ns makes every
+# SI pin short. With a setup margin above every pin's setup slack no delay
+# cell may be added and every pin is listed as unmended for setup; with a
+# margin 30 ps under the smallest slack so listed at an SI pin (no lockup
+# latch lies between that pin and its launching flop), the first delay cell on
+# that pin (an HB4, chosen by the deficit) leaves it below the margin and
+# must be taken back, and the written netlist must not keep it.
+edits() { awk -F'\t' '/^== edits ==/ {on = 1; next} /^==/ {on = 0} on && NF > 1' "$work/out/edt.cts.report"; }
+if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" \
+     -set hold_margin_ps 2000 -set setup_margin_ps 100000 > "$work/reorder_guard1.log" 2>&1; then
+  refused=$(edits | grep -c 'setup slack .* leaves no room')
+  added=$(edits | grep -c '^delay')
+  if [ "$refused" -gt 0 ] && [ "$added" -eq 0 ]; then
+    pass reorder_setup_guard_refuses
+  else
+    fail reorder_setup_guard_refuses "$refused pins refused, $added delay cells added"
+  fi
+  room=$(edits | grep '/SI' | sed -n 's/.*setup slack \(-\{0,1\}[0-9.]*\) ps leaves no room.*/\1/p' | sort -g | head -1)
+else
+  fail reorder_setup_guard_refuses "$(grep hahndorf-tpi: "$work/reorder_guard1.log" | head -1)"
+  room=""
+fi
+if [ -n "$room" ] && margin=$(awk -v r="$room" 'BEGIN {printf "%.1f", r - 30}') &&
+   "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" \
+     -set hold_margin_ps 2000 -set setup_margin_ps "$margin" > "$work/reorder_guard2.log" 2>&1; then
+  taken=$(edits | awk -F'\t' '$1 == "taken_back" {print $3}' | cut -d' ' -f1)
+  kept=0
+  for cell in $taken; do
+    grep -q "[^A-Za-z0-9_]$cell[^A-Za-z0-9_]" "$work/out/edt.cts.v" && kept=$((kept + 1))
+  done
+  if [ -n "$taken" ] && [ $kept -eq 0 ]; then
+    pass reorder_setup_guard_takes_back
+  else
+    fail reorder_setup_guard_takes_back "$(echo $taken | wc -w) delay cells taken back, $kept of them still in the netlist (margin $margin ps)"
+  fi
+else
+  fail reorder_setup_guard_takes_back "no setup slack listed or reorder stopped: $(grep hahndorf-tpi: "$work/reorder_guard2.log" 2>/dev/null | head -1)"
+fi
+
 exit $failed
