@@ -118,6 +118,101 @@ proc tpi::reorder::swappable {chain_index position} {
     && [lindex $second 1] eq "flop" && [lrange $first 2 3] eq [lrange $second 2 3]}]
 }
 
+# clock-tree leaf net and earliest clock arrival at a register, ps
+proc tpi::reorder::clock_leaf {inst_name} {
+  set inst [[tpi::edit::block] findInst $inst_name]
+  set info [tpi::liberty::cell_info [[$inst getMaster] getName]]
+  set clock_pin [dict get $info clock]
+  set net [tpi::edit::pin_net $inst $clock_pin]
+  set pin [get_pins -quiet $inst_name/$clock_pin]
+  if {[llength $pin] != 1 || $net eq "NULL"} {
+    error "reorder: clock pin of '$inst_name' is not in the timing graph"
+  }
+  set arrival ""
+  foreach property {arrival_min_rise arrival_min_fall} {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && abs($value) < 1e20} {
+      set arrival [expr {$arrival eq "" ? $value : min($arrival, $value)}]
+    }
+  }
+  if {$arrival eq ""} { error "reorder: no clock arrival at '$inst_name/$clock_pin'" }
+  return [list [$net getName] $arrival]
+}
+
+# Each run of FLOATING flops of one partition is put in order of falling
+# clock arrival, the flops of one clock-tree leaf kept together in their
+# former order. A link from a later to an earlier clocked flop has hold to
+# spare in shift, while the stitch's placement order, made before the tree,
+# crosses leaves in either direction.
+proc tpi::reorder::order_by_arrival {settings} {
+  variable chains
+  set moved 0
+  for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
+    set position 0
+    while {$position < [llength [dict get [lindex $chains $chain_index] elements]]} {
+      set last $position
+      while {[swappable $chain_index $last]} { incr last }
+      if {$last > $position} {
+        incr moved [order_run $settings $chain_index $position $last]
+      }
+      set position [expr {$last + 1}]
+    }
+  }
+  return $moved
+}
+
+proc tpi::reorder::order_run {settings chain_index first last} {
+  variable chains
+  variable edits
+  set elements [dict get [lindex $chains $chain_index] elements]
+  set run [lrange $elements $first $last]
+
+  # leaves by mean arrival, latest first
+  set members {}
+  set arrivals {}
+  set leaf_order {}
+  foreach element $run {
+    lassign [clock_leaf [lindex $element 0]] leaf arrival
+    if {![dict exists $members $leaf]} { lappend leaf_order $leaf }
+    dict lappend members $leaf $element
+    dict lappend arrivals $leaf $arrival
+  }
+  set ranked {}
+  set rank 0
+  foreach leaf $leaf_order {
+    set values [dict get $arrivals $leaf]
+    lappend ranked [list $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $rank]
+    incr rank
+  }
+  set ordered {}
+  foreach item [lsort -real -decreasing -index 1 [lsort -integer -index 2 $ranked]] {
+    lappend ordered {*}[dict get $members [lindex $item 0]]
+  }
+  if {$ordered eq $run} { return 0 }
+
+  # rewire the run's scan inputs, and the element or port after it
+  set block [tpi::edit::block]
+  set previous [feed $settings $chain_index $first]
+  foreach element $ordered {
+    set_input [lindex $element 0] [lindex $element 5] $previous
+    set previous [tpi::edit::pin_net [$block findInst [lindex $element 0]] [lindex $element 6]]
+  }
+  if {$last + 1 < [llength $elements]} {
+    set next [lindex $elements [expr {$last + 1}]]
+    set_input [lindex $next 0] [lindex $next 5] $previous
+  } else {
+    set port [tpi::stitch::port [dict get $settings scan_out] [dict get [lindex $chains $chain_index] index]]
+    touch [$port getNet]
+    tpi::edit::detach_port $port
+    $port connect $previous
+  }
+  set elements [lreplace $elements $first $last {*}$ordered]
+  lset chains $chain_index [dict replace [lindex $chains $chain_index] elements $elements]
+  lappend edits [list order "chain [dict get [lindex $chains $chain_index] index]" \
+    "[llength $ordered] flops from position $first on [llength $leaf_order] leaves"]
+  return [llength $ordered]
+}
+
 # the delay cell drives the scan input alone, so the functional loads of the
 # launching net see no change
 proc tpi::reorder::add_delay {settings inst_name pin size} {
@@ -241,7 +336,12 @@ proc tpi::reorder::mend {settings stage} {
   variable edits
   set margin [dict get $settings hold_margin_ps]
 
-  # first try neighbour swaps, kept only where every touched input improves
+  # at the cts stage, runs follow the clock arrival first
+  if {$stage eq "cts"} {
+    if {[order_by_arrival $settings]} { parasitics $settings $stage }
+  }
+
+  # then neighbour swaps, kept only where every touched input improves
   set short [short_pins]
   set trials {}
   set busy {}

@@ -262,9 +262,19 @@ refreshes after every round of edits. Extraction is not run in the same
 session, because it rewrites the stored wires in a form that the detailed
 router then reports as open nets.
 
-Scan inputs whose shift hold is below ``hold_margin_ps`` are mended in two
-ways. First, a short element that is FLOATING is swapped with its FLOATING
-neighbour of the same clock and edge, and the swap is kept only where the
+At the ``cts`` stage every run of FLOATING flops of one clock and edge is
+first put in order of falling clock arrival. The flops of one clock-tree
+leaf (the net at their clock pins) stay together in their former order, and
+the leaves follow each other from the latest mean arrival to the earliest,
+taken as the earliest arrival at the clock pin over all scenes. A shift
+link from a later to an earlier clocked flop then has hold to spare, where
+the placement order of ``insert``, chosen before the tree existed, crosses
+leaves in either direction. Each reordered run gets an ``order`` row in the
+``edits`` section.
+
+Scan inputs whose shift hold is still below ``hold_margin_ps`` are mended in
+two ways. First, a short element that is FLOATING is swapped with its
+FLOATING neighbour of the same clock and edge, and the swap is kept only where the
 worst of the three rewired scan inputs is better than the short slack.
 Then a delay cell (HB1xp67 to HB4xp67, chosen by the deficit) is inserted on
 the SI branch alone, placed beside the driver of the net it taps (within
@@ -294,6 +304,6 @@ counted too, because the router reports them alongside its own.
 Report additions
 ~~~~~~~~~~~~~~~~
 
-Every report also carries an ``edits`` section with one row for each swap,
-delay cell, resized delay cell, pin left unmended and change taken back by
+Every report also carries an ``edits`` section with one row for each
+reordered run, swap, delay cell, resized delay cell, pin left unmended and change taken back by
 ``reorder``, and one for the ECO route of the ``route`` stage. It is empty for ``check`` and ``insert``.
