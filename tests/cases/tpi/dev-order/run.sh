@@ -1,0 +1,167 @@
+#!/bin/sh
+# Builds a clock tree on the inserted development block, runs reorder -stage cts
+# and checks the clock-arrival order of its FLOATING runs from a timer session
+# of its own.
+root=$(cd "$(dirname "$0")/../../../.." && pwd)
+here=$root/tests/cases/tpi/dev-order
+fixture=$root/tests/cases/tpi/dev-edit
+work=$root/build/dev-order
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+mkdir -p "$work"
+failed=0
+
+pass() { echo "PASS $1"; }
+fail() { echo "FAIL $1: $2"; failed=1; }
+
+# Leaf means of one clock differ by tenths of a picosecond on this tree. The
+# check session reads the shift SDC alone with one scene per corner, while the
+# tool takes the earliest arrival over every mode and corner. Case analysis
+# reaches the clock network only at the clock gate's SE pin, which leaves its
+# clock arc alone, so the modes differ by a constant half period on a
+# falling-edge run. The 0.2 ps tolerance covers rounding and a 5% derate on
+# leaf wire delays of a few picoseconds.
+tolerance=0.2
+
+check() {
+  TOLERANCE_PS=$tolerance openroad -exit -no_init -no_splash -threads 3 "$here/check_order.tcl"
+}
+
+# fixture: 5 domains of 20 flops plus the synchroniser, 102 scan flops
+rm -rf "$work/out" "$work/reorder" "$work/reorder_mend"
+if python3 "$fixture/gen_fixture.py" --flops 20 --chains 4 --top edt "$work/edt.v" &&
+   NETLIST=$work/edt.v TOP=edt ODB=$work/edt.odb NETLIST_OUT=$work/edt_placed.v UTIL=65 \
+   openroad -exit -no_init -no_splash -threads 3 "$fixture/place.tcl" > "$work/place.log" 2>&1; then
+  pass order_place
+else
+  fail order_place "placement failed, see $work/place.log"
+  exit 1
+fi
+
+slow=$(ls "$platform"/lib/NLDM/*RVT_SS*.lib* | grep -v -e SRAM -e FAKE | tr '\n' ' ')
+fast=$(ls "$platform"/lib/NLDM/*RVT_FF*.lib* | grep -v -e SRAM -e FAKE -e 250407 | tr '\n' ' ')
+cat > "$work/edt.settings" <<SETTINGS
+set design edt
+set odb $work/edt.odb
+set verilog $work/edt_placed.v
+set lef {$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef}
+set liberty_slow {$slow}
+set liberty_fast {$fast}
+set sdc_func $fixture/func.sdc
+set sdc_shift $fixture/shift.sdc
+set sdc_capture $fixture/capture.sdc
+set out_dir $work/out
+set chains 4
+set scan_clock core_clk
+set capture_order {core_clk mem_clk cfg_clk}
+set tpff_ratio 10
+set threads 2
+SETTINGS
+
+if "$root/bin/hahndorf-tpi" insert -settings "$work/edt.settings" > "$work/insert.log" 2>&1 &&
+   [ -f "$work/out/edt.odb" ] && [ -f "$work/out/edt.scandef" ]; then
+  pass order_insert
+else
+  fail order_insert "$(grep hahndorf-tpi: "$work/insert.log" | head -1)"
+  exit 1
+fi
+
+# clock tree
+if ODB=$work/out/edt.odb SDC=$fixture/func.sdc ODB_OUT=$work/edt_cts.odb NETLIST_OUT=$work/edt_cts.v \
+   openroad -exit -no_init -no_splash -threads 3 "$here/cts.tcl" > "$work/cts.log" 2>&1; then
+  pass order_cts
+else
+  fail order_cts "clock tree synthesis failed, see $work/cts.log"
+  exit 1
+fi
+
+sed -e "s|^set odb .*|set odb $work/edt_cts.odb|" -e "s|^set verilog .*|set verilog $work/edt_cts.v|" \
+  -e "s|^set out_dir .*|set out_dir $work/reorder|" "$work/edt.settings" > "$work/edt_cts.settings"
+echo "set scandef $work/out/edt.scandef" >> "$work/edt_cts.settings"
+result=$work/reorder/edt.cts
+
+# reorder with the default margins
+if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" > "$work/reorder.log" 2>&1 &&
+   [ -f "$result.scandef" ] && [ -f "$result.odb" ] && [ -f "$result.report" ]; then
+  pass order_reorder_cts
+  ODB=$result.odb SDC=$fixture/shift.sdc SCANDEF=$result.scandef BEFORE=$work/out/edt.scandef \
+    REPORT=$result.report PREFIX=order check > "$work/check.log" 2>&1
+  status=$?
+  grep -E '^(PASS|FAIL) ' "$work/check.log"
+  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$work/check.log"; then
+    fail order_check "exit status $status, see $work/check.log"
+  fi
+  [ $status -ne 0 ] && failed=1
+else
+  fail order_reorder_cts "$(grep hahndorf-tpi: "$work/reorder.log" | head -1)"
+fi
+
+# A 60 ps hold margin makes reorder swap neighbours after the ordering. The
+# check undoes the swaps listed in the report, latest first, before it looks
+# at the order.
+mended=$work/reorder_mend/edt.cts
+if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" \
+     -set out_dir "$work/reorder_mend" -set hold_margin_ps 60 > "$work/reorder_mend.log" 2>&1 &&
+   [ -f "$mended.scandef" ] && [ -f "$mended.report" ]; then
+  swaps=$(grep -c '^swap' "$mended.report")
+  if [ "$swaps" -gt 0 ]; then
+    pass mended_reorder_swaps
+  else
+    fail mended_reorder_swaps "no swap rows, so the undo path is not exercised"
+  fi
+  ODB=$mended.odb SDC=$fixture/shift.sdc SCANDEF=$mended.scandef BEFORE=$work/out/edt.scandef \
+    REPORT=$mended.report PREFIX=mended check > "$work/check_mend.log" 2>&1
+  status=$?
+  grep -E '^(PASS|FAIL) ' "$work/check_mend.log"
+  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$work/check_mend.log"; then
+    fail mended_check "exit status $status, see $work/check_mend.log"
+  fi
+  [ $status -ne 0 ] && failed=1
+else
+  fail mended_reorder "$(grep hahndorf-tpi: "$work/reorder_mend.log" | head -1)"
+fi
+
+# bad inputs: the check must report each one
+expect_flagged() {
+  name=$1
+  log=$2
+  pattern=$3
+  if grep -q '^PASS bad_arrivals_found' "$log" && grep -Eq "$pattern" "$log"; then
+    pass "$name"
+  else
+    fail "$name" "the check did not report it, see $log"
+  fi
+}
+
+ODB=$work/edt_cts.odb SDC=$fixture/shift.sdc SCANDEF=$work/out/edt.scandef PREFIX=bad \
+  check > "$work/bad_insert.log" 2>&1
+expect_flagged order_check_flags_insert_order "$work/bad_insert.log" \
+  '^FAIL bad_leaves_(contiguous|by_arrival)'
+
+if [ -f "$result.scandef" ]; then
+  awk '/^ *\+ FLOATING / {
+         count = (split($0, word, " ") - 2) / 9
+         line = "  + FLOATING"
+         for (group = count - 1; group >= 0; group--)
+           for (k = 3; k < 12; k++) line = line " " word[group * 9 + k]
+         print line; next }
+       { print }' "$result.scandef" > "$work/bad_reversed.scandef"
+  ODB=$result.odb SDC=$fixture/shift.sdc SCANDEF=$work/bad_reversed.scandef PREFIX=bad \
+    check > "$work/bad_reversed.log" 2>&1
+  expect_flagged order_check_flags_reversed_runs "$work/bad_reversed.log" '^FAIL bad_leaves_by_arrival'
+
+  awk '/^ *\+ FLOATING / {
+         count = (split($0, word, " ") - 2) / 9
+         line = "  + FLOATING"
+         for (group = 1; group <= count; group++)
+           for (k = 3; k < 12; k++) line = line " " word[(group % count) * 9 + k]
+         print line; next }
+       { print }' "$result.scandef" > "$work/bad_rotated.scandef"
+  ODB=$result.odb SDC=$fixture/shift.sdc SCANDEF=$work/bad_rotated.scandef PREFIX=bad \
+    check > "$work/bad_rotated.log" 2>&1
+  expect_flagged order_check_flags_split_leaf "$work/bad_rotated.log" '^FAIL bad_leaves_contiguous'
+else
+  fail order_check_flags_reversed_runs "no reordered SCANDEF to alter"
+  fail order_check_flags_split_leaf "no reordered SCANDEF to alter"
+fi
+
+exit $failed
