@@ -265,12 +265,16 @@ router then reports as open nets.
 At the ``cts`` stage every run of FLOATING flops of one clock and edge is
 first put in order of falling clock arrival. The flops of one clock-tree
 leaf (the net at their clock pins) stay together in their former order, and
-the leaves follow each other from the latest mean arrival to the earliest,
-taken as the earliest arrival at the clock pin over all scenes. A shift
+the leaves follow each other from the latest mean arrival to the earliest.
+A flop's arrival is the earliest of either transition at its clock pin over
+all scenes, derates included, and a leaf's mean is over its flops in the run.
+A run is a stretch of consecutive FLOATING flops of one partition in one
+chain. A shift
 link from a later to an earlier clocked flop then has hold to spare, where
 the placement order of ``insert``, chosen before the tree existed, crosses
 leaves in either direction. Each reordered run gets an ``order`` row in the
-``edits`` section.
+``edits`` section, which names the chain and gives the run's length, its
+first position (counted from 0, latches included) and its number of leaves.
 
 Scan inputs whose shift hold is still below ``hold_margin_ps`` are mended in
 two ways. First, a short element that is FLOATING is swapped with its
