@@ -193,12 +193,15 @@ proc tpi::reorder::order_run {settings chain_index first last} {
   # rewire the run's scan inputs, and the element or port after it
   set block [tpi::edit::block]
   set previous [feed $settings $chain_index $first]
+  set rewired {}
   foreach element $ordered {
+    lappend rewired [list [lindex $element 0] [lindex $element 5] $previous]
     set_input [lindex $element 0] [lindex $element 5] $previous
     set previous [tpi::edit::pin_net [$block findInst [lindex $element 0]] [lindex $element 6]]
   }
   if {$last + 1 < [llength $elements]} {
     set next [lindex $elements [expr {$last + 1}]]
+    lappend rewired [list [lindex $next 0] [lindex $next 5] $previous]
     set_input [lindex $next 0] [lindex $next 5] $previous
   } else {
     set port [tpi::stitch::port [dict get $settings scan_out] [dict get [lindex $chains $chain_index] index]]
@@ -208,14 +211,35 @@ proc tpi::reorder::order_run {settings chain_index first last} {
   }
   set elements [lreplace $elements $first $last {*}$ordered]
   lset chains $chain_index [dict replace [lindex $chains $chain_index] elements $elements]
+  isolate $settings $rewired
   lappend edits [list order "chain [dict get [lindex $chains $chain_index] index]" \
     "[llength $ordered] flops from position $first on [llength $leaf_order] leaves"]
   return [llength $ordered]
 }
 
+# A scan input now fed from a flop farther off than twice the displacement
+# bound gets the smallest delay cell beside that flop, since the long scan
+# wire would otherwise load the flop's functional output. On the full block
+# the ordering without it left functional setup at -234 ps, through a flop
+# output that drove 27 fF.
+proc tpi::reorder::isolate {settings rewired} {
+  set limit [expr {2 * [tpi::edit::um [dict get $settings max_displacement_um]]}]
+  set block [tpi::edit::block]
+  foreach item $rewired {
+    lassign $item inst_name pin net
+    set driver [tpi::edit::driver $net]
+    if {$driver eq "NULL"} { continue }
+    lassign [tpi::edit::iterm_xy $driver] x0 y0
+    lassign [tpi::edit::iterm_xy [[$block findInst $inst_name] findITerm $pin]] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $limit} {
+      add_delay $settings $inst_name $pin 0 isolate
+    }
+  }
+}
+
 # the delay cell drives the scan input alone, so the functional loads of the
 # launching net see no change
-proc tpi::reorder::add_delay {settings inst_name pin size} {
+proc tpi::reorder::add_delay {settings inst_name pin size {kind delay}} {
   variable delay_cells
   variable edits
   set block [tpi::edit::block]
@@ -246,7 +270,7 @@ proc tpi::reorder::add_delay {settings inst_name pin size} {
     lappend edits [list unmended $inst_name/$pin "no legal site for a delay cell"]
     return ""
   }
-  lappend edits [list delay $inst_name/$pin $name $master]
+  lappend edits [list $kind $inst_name/$pin $name $master]
   return $cell
 }
 

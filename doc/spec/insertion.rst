@@ -272,7 +272,11 @@ A run is a stretch of consecutive FLOATING flops of one partition in one
 chain. A shift
 link from a later to an earlier clocked flop then has hold to spare, where
 the placement order of ``insert``, chosen before the tree existed, crosses
-leaves in either direction. Each reordered run gets an ``order`` row in the
+leaves in either direction. A scan input that the new order feeds from a
+flop more than twice ``max_displacement_um`` away gets an HB1xp67 beside
+that flop, so that the long scan wire does not load the flop's functional
+output, and an ``isolate`` row in the ``edits`` section. Each reordered run
+gets an ``order`` row in the
 ``edits`` section, which names the chain and gives the run's length, its
 first position (counted from 0, latches included) and its number of leaves.
 
@@ -309,5 +313,5 @@ Report additions
 ~~~~~~~~~~~~~~~~
 
 Every report also carries an ``edits`` section with one row for each
-reordered run, swap, delay cell, resized delay cell, pin left unmended and change taken back by
+reordered run, isolating cell, swap, delay cell, resized delay cell, pin left unmended and change taken back by
 ``reorder``, and one for the ECO route of the ``route`` stage. It is empty for ``check`` and ``insert``.
