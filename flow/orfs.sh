@@ -2,7 +2,8 @@
 # orfs.sh CONFIG NAME [--from DIR] [--place|--cts|--route ODB] [--until STAGE] [VAR=VALUE]...
 # Runs the stock flow in build/flow/runs/KEY, where KEY hashes the content of
 # every input, and links build/flow/NAME to it. A stage whose stamp is present
-# in that folder is not run again. --from starts from another run's floorplan;
+# in that folder is not run again; global routing has a stamp of its own, so
+# a detailed route that stops starts again from its input. --from starts from another run's floorplan;
 # with --place, --cts or --route as well, from the end of that stage of the
 # other run, with ODB in place of its database (3_place, 4_cts, 5_route).
 set -euo pipefail
@@ -91,7 +92,7 @@ if [ -n "$place" ] && [ ! -e "$work/stamps/$resume" ]; then
   done
   [ -s "$results/$database" ] || { echo "orfs.sh: $from has no $database" >&2; exit 2; }
   cp "$place" "$results/$database"
-  for step in place cts route; do
+  for step in place cts grt route; do
     touch "$work/stamps/$step"
     [ "$step" != "$resume" ] || break
   done
@@ -112,7 +113,7 @@ for step in synth floorplan place cts route finish; do
     floorplan) stage floorplan do-floorplan ;;
     place) stage place do-place ;;
     cts) stage cts do-cts ;;
-    route) stage route do-route ;;
+    route) stage grt do-5_1_grt; stage route do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc ;;
     finish) stage finish do-finish do-gds ;;
   esac
   [ "$step" != "$until" ] || break
