@@ -269,7 +269,8 @@ the leaves follow each other from the latest mean arrival to the earliest.
 A flop's arrival is the earliest of either transition at its clock pin over
 all scenes, derates included, and a leaf's mean is over its flops in the run.
 A run is a stretch of consecutive FLOATING flops of one partition in one
-chain. A shift
+chain, less the chain's last flop, which stays where it is because it drives
+the scan_out port. A shift
 link from a later to an earlier clocked flop then has hold to spare, where
 the placement order of ``insert``, chosen before the tree existed, crosses
 leaves in either direction. A scan input that the new order feeds from a
