@@ -152,12 +152,13 @@ proc tpi::reorder::order_by_arrival {settings} {
     while {$position < [llength [dict get [lindex $chains $chain_index] elements]]} {
       set last $position
       while {[swappable $chain_index $last]} { incr last }
+      set next [expr {$last + 1}]
       # the chain's tail stays, since it drives the scan_out port's long wire
       if {$last == [llength [dict get [lindex $chains $chain_index] elements]] - 1} { incr last -1 }
       if {$last > $position} {
         incr moved [order_run $settings $chain_index $position $last]
       }
-      set position [expr {$last + 1}]
+      set position $next
     }
   }
   return $moved
