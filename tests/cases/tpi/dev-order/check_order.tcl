@@ -49,7 +49,8 @@ proc read_chains {path} {
   return $chains
 }
 
-# runs of consecutive FLOATING elements of one partition, as {chain position names}
+# runs of consecutive FLOATING elements of one partition, as {chain position
+# names}; the chain's last element drives scan_out and belongs to no run
 proc find_runs {chains} {
   set runs {}
   dict for {chain elements} $chains {
@@ -57,7 +58,8 @@ proc find_runs {chains} {
     set previous ""
     set start 0
     set position 0
-    foreach element [concat $elements {{{} END {}}}] {
+    set tail [list [lindex $elements end 0] TAIL {}]
+    foreach element [concat [lrange $elements 0 end-1] [list $tail] {{{} END {}}}] {
       lassign $element name kind partition
       set key [expr {$kind eq "FLOATING" ? $partition : ""}]
       if {$key ne $previous || $key eq ""} {
