@@ -96,7 +96,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Five or more runs perturbed at placement, and an allowance of 2.33
        standard deviations for each figure, fixed before the first tool run.
-     - Open: five runs at placement densities 0.79 to 0.83 were started from the baseline's floorplan and had not finished; flow/noise.py computes the allowance from their final metrics.
+     - Open: six runs at placement densities 0.785 to 0.83 ran from the baseline's floorplan through the clock tree (runs/vu-noise). The one at 0.83 failed global routing with congestion, and the others were stopped before or during detailed routing for memory and time, so no routed spread is measured; flow/noise.py computes the allowance from their final metrics.
    * - R11
      - With a baseline undetected rate of 5 to 8% and a true ratio of 0.48,
        two samples of 20,000 faults pass a 95% bound in about a quarter of
@@ -111,14 +111,14 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - At most two full-size flows at once, noise runs from the saved
        floorplan, and release runs started early.
-     - Stage times and peak memory of the start are recorded (runs/vu-baseline). The tool's full-size path ran through insert, the stock clock tree and reorder -stage cts (runs/vu-tpi); routing and signoff of its result are open.
+     - Stage times and peak memory of the start are recorded (runs/vu-baseline). Detailed routing takes 11 to 15 GB and about two hours on six threads beside other runs, so on this machine at most three routings run at once. The tool's full-size path ran through insert, the stock clock tree and reorder -stage cts (runs/vu-tpi); routing and signoff of its result are open.
    * - R13
      - An ECO detailed route at 45,000 cells and rescoring rounds in Tcl can
        take the tool over its 30 minutes.
      - medium
      - Shares of 15, 5 and 10 minutes for the three steps, capped exchange
        rounds and rescoring, and the ECO route reported apart.
-     - The report gives each step's time. The first full-size insert took 3,720 s, 2,898 s of it in selection (runs/vu-tpi-1400); with rescoring in parallel and path searches only where a bound fails, the insert at 1500 ps took 1,210 s with 760 s of selection, and reorder -stage cts 717 s (runs/vu-tpi). The route-stage reorder at full size is open.
+     - The report gives each step's time. The first full-size insert took 3,720 s, 2,898 s of it in selection (runs/vu-tpi-1400); with rescoring in parallel and path searches only where a bound fails, the insert at 1500 ps took 1,210 s with 760 s of selection, and reorder -stage cts 717 s, later 1,106 s once it read the SDCs with the tree's port budgets (runs/vu-tpi). The route-stage reorder at full size is open.
    * - R14
      - In BIST capture (scan_en 0, test_mode 1) a TP-FF that controls a
        gate in front of a flop of the same clock can race it, when the
@@ -178,3 +178,28 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - The compactor is held during the first pattern's load.
      - Fault simulator signature cases against an independent model, and the RTL logic BIST signature against the fault simulator in the chain bench, passing.
+   * - R21
+     - A step that reads the SDCs before it knows of the clock tree counts
+       port budgets from the ideal clock edge, while the registers see the
+       tree's insertion delay, so its slack differs from the flow's and
+       signoff's by that delay (-346 against -8.8 ps of functional setup on
+       the full block).
+     - high
+     - reorder reads the SDCs with the tree built, so the budgets count from
+       the mean clock arrival at the registers, and it defines its timing
+       scenes before it reads them.
+     - On the reduced block the tool's functional hold after the tree went from -165 to +53 ps and its setup matched an OpenSTA session; the full-size figures are in runs/vu-tpi.
+   * - R22
+     - Chains ordered by placement before the tree cross clock-tree leaves
+       in either direction, and shift hold at every link where the capture
+       leaf is later than the launch leaf then costs a delay cell (2,616 on
+       the full block, 3.5% of the cell area). A new order that joins far
+       flops loads their functional outputs with the scan wire.
+     - high
+     - reorder -stage cts first puts each run of FLOATING flops in order of
+       falling clock arrival with leaves kept together, keeps each chain's
+       last flop in place, and puts a small delay cell beside the driver of
+       every new link longer than twice the displacement bound. A delay
+       cell that would leave its SI pin short of the setup margin is not
+       added or is taken back.
+     - Tests dev-order (22 checks, three on altered inputs) and dev-edit's two setup-guard cases, passing. On the full block 861 delay and isolating cells and 80 swaps, functional setup -14.4 against -8.8 ps before the reorder, three SI pins still short of shift hold (runs/vu-tpi).

@@ -50,6 +50,8 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | tool | `tests/tpi/run.sh` | insert on placed fixtures: equivalence, control, chains, SCANDEF, report, change list, bad inputs |
 | review cases | `tests/review/run.sh` | directed cases of the design review |
 | tool self-tests | `tests/cases/tpi/dev/run.sh` | input checks on good and bad inputs, COP against truth tables and finite differences, the crossing pass |
+| tool editing | `tests/cases/tpi/dev-edit/run.sh` | insert and `reorder -stage cts` on a generated block, SCANDEF reader on bad files, dont_touch check, the setup guard of reorder's delay cells |
+| chain order | `tests/cases/tpi/dev-order/run.sh` | `reorder -stage cts` after a clock tree on a generated block: runs in falling clock arrival with leaves kept together, checked from a separate timer session and on three altered inputs |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
 | documents | `tests/doc/run.sh` | the specification and review table build without warnings |
@@ -110,36 +112,38 @@ the reduced end-to-end figures from `runs/vu-reduced-e2e`.
    observation taps a TP-FF, gave 0.602 by the same count; six points and
    eight taps gave 0.552. Most of what is left is random-pattern resistant
    (27,510), and the whole budget of 62 TP-FFs is used.
-2. No noise run has finished its routing, so the standard deviations and the
-   2.33-sigma allowance are not measured, and no tool result can yet be
-   judged against the baseline's setup, hold and DRC (`runs/vu-noise`).
-3. The tool's full-size result has not been routed. `reorder -stage cts`
-   mended shift hold with 2,616 delay cells (about 216 um2, 3.5% of the
-   start's cell area), which alone would use most of the 3% area allowance,
-   and after it functional setup at the slow corner read -262 ps in an
-   OpenSTA check with placement parasitics, against -8.8 ps before. Placing
-   the delay cells beside their drivers (rerun at full size: 2,531 cells, 486
-   pins left unmended for want of a site) still read -242 ps, and the worst
-   path runs from `scan_in[0]` through three delay cells to the SI pin of a
-   falling-edge flop, since the functional SDC still times SI setup, which
-   signoff's constrained check needs as a bound on chain links between
-   clocks. Replacing that setup check by a bound of one core period still
-   read -221 ps, and the capture SDC with the same bound read -1,472 ps
-   because its port budgets follow the four-period capture clock; neither
-   was kept, and the worst functional path under the bound was not
-   examined. The tool's own functional and capture
-   figures after the tree (-346 ps setup before the reorder) disagree with
-   that OpenSTA session (-8.8 ps), and the cause is not found. Ordering the
-   chains by clock-tree latency before adding delay cells is the next thing
-   to try against the area.
+2. The noise allowance is not measured. Six placement-perturbed runs
+   (densities 0.785 to 0.83) went through the clock tree, where their hold
+   repair spread by 892 buffers (0.6 points of area, one standard
+   deviation). At 0.83 global routing failed with congestion, and the other
+   runs were stopped before or during detailed routing, which needs 11 to
+   15 GB a run, for memory and time (`runs/vu-noise`). No tool result can
+   yet be judged against the baseline's setup, hold and DRC.
+3. The tool's full-size result has not been through detailed routing.
+   `reorder -stage cts` now orders each run of FLOATING flops by clock
+   arrival first and adds an isolating cell on every new link over 10 um,
+   which brought the delay cells from 2,616 to 861 (666 of them isolating)
+   and functional setup after the reorder to -14.4 ps against -8.8 ps
+   before it (OpenSTA, placement parasitics), with three SI pins still
+   short of shift hold at the fast corner for want of a site. Functional
+   setup still loses 5.6 ps across the reorder, and the flops that lost a
+   long scan wire are not checked one by one for functional hold
+   (`runs/vu-tpi`). The reordered database was in global routing when the
+   session's runs stopped, and `reorder -stage route` has not run at full
+   size.
 4. The block's flow files changed after the tool first ran on the block, at
    1400 ps: the core period moved to 1500 ps, the functional and capture SDCs
-   remove the SI hold checks, and legalisation after the repairs gets wider
-   bounds. Each change followed a failure of the stock flow itself, recorded
-   in `runs/vu-period` and `runs/vu-baseline`. The tool's full-size insert
+   remove the SI hold checks, legalisation after the repairs gets wider
+   bounds, and the repair after global routing is left out
+   (`SKIP_INCREMENTAL_REPAIR`), because the incremental global route that
+   follows it ran over an hour without ending on the full block. Each change
+   followed a failure of the stock flow itself, recorded in `runs/vu-period`
+   and `runs/vu-baseline`. The tool's full-size insert
    ran with the SDCs of commit 3582a13, which still timed SI hold in
    functional mode; its sites' slack does not depend on that check, since
-   scan paths are refused and the clocks are ideal at placement.
+   scan paths are refused and the clocks are ideal at placement. With no
+   repair after global routing, whatever the router's parasitics add to
+   the slack after the tree stays in the routed result of both flows.
 5. The legalisation bounds after the clock tree and after global routing are
    1,500 by 300 um, which leaves the legaliser unbounded on this core, so a
    cell may move far. Hold repair after the tree added about 7,400 buffers

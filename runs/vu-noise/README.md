@@ -13,15 +13,40 @@ values although it asks for 0.68. The steps start above 0.78.
 
 The runs were started three times at 1500 ps, each time from the baseline's
 floorplan as it then stood, and stopped when the flow files changed under
-them (the SI exception, then the legalisation bounds). The last set started
-from the floorplan of the 1500 ps baseline with the flow files of commit
-acbd421, so their clock-tree stage removes both checks at SI in functional
-mode, where the baseline's removes hold alone; no SI setup path is near
-critical, so the figures compared are not expected to differ by it. Each is
-restarted from its own clock tree with the routing bounds of commit 02c8868.
-None had finished its routing when this record was written, so the standard
-deviations and the allowance are not measured, and the first tool result has
-no allowance to be judged against yet.
+them. The last set ran from the floorplan of the 1500 ps baseline, and each
+was carried on from its own clock tree into routing with the flow files of
+commit ab05f53, which leave out the repair after global routing as the
+baseline does. A sixth density, 0.785, was added beside the five.
+
+The repair after the clock tree ended every run with setup met; the spread
+of its hold repair is what the area bar will be judged against.
+
+| run | setup endpoints failing before repair | setup WNS after (ps) | hold buffers | cell area added by hold repair |
+|---|---|---|---|---|
+| baseline (0.68) | 37 | +0.26 | 7,402 | +5.0% |
+| 0.785 | 44 | +0.20 | 8,903 | +6.0% |
+| 0.79 | 50 | +0.81 | 7,764 | +5.2% |
+| 0.80 | 40 | +0.11 | 7,334 | +4.9% |
+| 0.81 | 48 | +1.64 | 7,511 | +5.0% |
+| 0.82 | 38 | +0.10 | 8,084 | +5.4% |
+| 0.83 | 50 | +0.44 | 9,712 | +6.5% |
+
+Over the seven runs the hold buffers have a standard deviation of 892, and
+the area they add one of 0.6 points of the start's cell area.
+
+At 0.83 global routing stopped with congestion (GRT-0116, 244 overflows, the
+worst on M6; 717,105 um of wire against 552,225 um for the baseline), so
+that density is past what the floorplan routes. Detailed routing takes 11
+to 15 GB a run on this block, and with five of them beside the baseline the
+machine ran out of memory: the kernel stopped the baseline's detailed route
+first, which was restarted from its global routes, and the noise runs were
+then stopped to leave room and time for the baseline and the tool's result:
+0.79 and 0.80 during their first detailed-routing iteration, 0.81 and 0.82
+after global routing, 0.785 during it. The runs at 0.79 to 0.82 keep their
+global routes and start again from them (`orfs.sh` stamps global routing
+apart from detailed routing). So no noise run has a routed result yet, and
+the standard deviations of routed setup, hold, DRC and area and their
+2.33-sigma allowance remain unmeasured.
 
 An earlier run at 0.80 and 1400 ps, stopped during the repair after the
 tree, stood at -80 ps against -35 ps for the baseline after the same number

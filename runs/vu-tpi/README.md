@@ -2,14 +2,15 @@
 
 `flow/tpi_flow.sh vu.mk vu-baseline vu-tpi` ran the tool on the frozen start
 at 1500 ps and the stock flow on its result, with 8 threads beside the
-baseline and noise runs. The insert step ran with the tool files of commit
-3582a13 and the SDCs of that commit, on a start byte-identical to the frozen
-one; its output was carried into the later key folders, since `tpi/select.tcl`,
-`tpi/insert.tcl` and the other files that insert reads did not change after
-it (the record of the flow files and their changes is in `runs/vu-baseline`).
-`reorder -stage cts` ran with the tool files of commit 8e5a54e. This record
-stops after the clock tree; routing, `reorder -stage route`, the routed fault simulation,
-chain bench and signoff had not finished.
+baseline and noise runs. The insert step first ran with the tool files of
+commit 3582a13 (the figures below) and again with those of commit 8d788a2 in
+1,558 s on a busier machine (select 950 s); the two outputs are
+byte-identical (`vu.v` and `vu.scandef` compared with `cmp`). The stock clock
+tree then ran on that output with the flow files of commit ab05f53.
+`reorder -stage cts` ran first with the tool files of commit 8e5a54e and
+last with those of commit 428b0b9 (next sections). Routing of the last
+result, `reorder -stage route`, signoff and the routed fault simulation are
+the open parts of this record.
 
 ## Insert
 
@@ -110,5 +111,57 @@ because it keeps SI setup as the bound on chain links between clocks.
 | functional setup TNS, slow (ps) | -17 | -1,094 | -1,229 |
 | SI pins under 10 ps of shift hold, port held | 99 | 0 | 0 |
 
-Not run yet: routing, `reorder -stage route`, the finish stage, signoff, the
-routed fault simulation, structural check and chain bench.
+## Reorder after the tree, clock-arrival order
+
+The tool's timing read -346 ps of functional setup after the tree where
+OpenSTA read -8.8 ps. The tool read the SDCs before the tree was known to it,
+so the port budgets counted from the ideal clock edge while the registers
+saw 300 ps of insertion delay; on the reduced block this also showed as
+-165 ps of functional hold at input ports. `reorder` now reads the SDCs with
+the clock tree built (commit 8d788a2), so the budgets count from the mean
+arrival at the registers as in the flow and in signoff.
+
+An OpenSTA session on the tool's CTS database found 1,951 SI and lockup-latch
+D pins under 10 ps of shift hold at the fast corner, and not one of them
+shared a clock-tree leaf with the flop that fed it. The insert step orders
+chains by placement before the tree exists, so a chain link crosses leaves
+in either direction. `reorder -stage cts` now puts each run of FLOATING
+flops of one partition in order of falling clock arrival, with the flops of
+one leaf kept together, before any swap or delay cell (commit 65025ef).
+
+Three faults of that pass were found on the full block and mended, each
+from an OpenSTA path report on the reordered database:
+
+| reorder run, tool commit | functional setup WNS, slow (ps) | cause |
+|---|---|---|
+| 65025ef, order only | -234.2 | a mid-chain flop took over the chain tail's 109 um wire to `scan_out[24]` (26.7 fF on its output) |
+| a3f8d42, isolating cells on long new links | -234.2 | the same; the port link was not among those checked |
+| 2333741, chain tail kept | not finished | the pass looped on a chain whose tail stood alone after a latch (fixed in 428b0b9) |
+| 428b0b9 | -14.3 | |
+
+The same run without the tail fix also moved a chain tail into mid-chain,
+which took 22 fF off that flop's output and left functional hold at the fast
+corner at -26.5 ps through it. The run of commit 428b0b9, on the same CTS
+database (`build/flow/tpi/manual`, run by hand with the tool's settings of
+`tpi_flow.sh`), took 1,106 s (load 374, timing 143, reorder 576).
+
+| edit | count |
+|---|---|
+| runs reordered | 37 |
+| isolating HB1xp67 beside the new driver of a link over 10 um | 666 |
+| delay cells for shift hold (HB1 55, HB2 82, HB3 43, HB4 15) | 195 |
+| delay cells grown | 23 |
+| swaps | 80 |
+| pins left unmended for want of a site | 15 rows, 4 pins |
+
+| check, ps | before reorder | old reorder (8e5a54e) | reorder (428b0b9) |
+|---|---|---|---|
+| delay and isolating cells | 0 | 2,616 | 861 |
+| functional setup WNS / TNS, slow, OpenSTA | -8.8 / -17 | -261.5 / -1,094 | -14.4 / -165 (31 endpoints) |
+| functional hold, fast, OpenSTA | not read | not read | +7.4 |
+| shift hold, fast, OpenSTA with SE pins held | -105.1 (tool) | -58.5 (tool) | -24.2, 3 endpoints |
+
+Functional setup still lost 5.6 ps across the reorder, and three SI pins
+stay short of shift hold at the fast corner because no site was free for a
+delay cell near them. The flop outputs that lost a long scan wire were not
+checked for functional hold one by one; the session above found none short.
