@@ -5,7 +5,7 @@ NUM_CORES ?= 8
 export NUM_CORES
 
 PERIODS ?= 1000 1250 1400
-DENSITIES ?= 0.79 0.80 0.81 0.82 0.83
+DENSITIES ?= 0.785 0.79 0.80 0.81 0.82 0.83
 
 .PHONY: vu-tpi vu-baseline vu-reduced vu-period vu-noise signoff-vu-baseline signoff-vu-reduced signoff-vu-noise check-frozen freeze
 
@@ -42,6 +42,6 @@ check-frozen:
 # rewrites the checksum list of the frozen block; only for a deliberate change
 FROZEN := $(addprefix tests/cases/vu/rtl/,vu_pkg.sv vu_lane.sv vu_reduce.sv vu_core.sv vu_mem.sv vu_cfg.sv vu.sv) \
   $(addprefix flow/,common.mk vu.mk vu_func.sdc vu_shift.sdc vu_capture.sdc \
-  scan_replace.tcl scan_stitch.tcl macro_place.tcl cts_pre.tcl cts_post.tcl grt_pre.tcl)
+  scan_replace.tcl scan_stitch.tcl macro_place.tcl cts_pre.tcl cts_post.tcl grt_pre.tcl grt_post.tcl)
 freeze:
 	cd $(ROOT) && sha256sum $(FROZEN) > flow/vu.frozen.sha256

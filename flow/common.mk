@@ -36,10 +36,10 @@ export HOLD_SLACK_MARGIN ?= 20
 # global routing and the repair after it
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export SETUP_SLACK_MARGIN ?= 0
-# no repair after global routing: the incremental global route that follows
-# the repair ran for over an hour without ending on the full block (OpenROAD's
-# "Speed up global route" names this cost); the repair after the clock tree
-# (cts_post.tcl) is the last repair, for the stock flow and the tool alike
+# the repair after global routing runs in grt_post.tcl, followed by a fresh
+# global route, because the incremental one that follows the flow's own
+# repair ran for over an hour without ending on the full block
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 export SKIP_REPORT_METRICS ?= 0
