@@ -165,3 +165,15 @@ Functional setup still lost 5.6 ps across the reorder, and three SI pins
 stay short of shift hold at the fast corner because no site was free for a
 delay cell near them. The flop outputs that lost a long scan wire were not
 checked for functional hold one by one; the session above found none short.
+
+`flow/measure.sh` ran every collapsed fault of the reordered netlist (with
+its SCANDEF), the structural check and the chain bench. The structural check
+passed, and the chain bench passed its trace, flush (each clock late in
+turn), unload and signature tests, the RTL logic BIST included. The
+simulator left 34,227 of 236,262 faults undetected
+(`coverage_reorder_cts_summary.txt`); against the 33,034 of the netlist
+after insert, the clock tree's buffers added 864 undetected clock faults and
+the hold buffers and delay cells about 3,100 faults in all. The bar compares
+with the stock block's netlist at the same stage, whose simulation waits on
+its routed netlist.
+
