@@ -76,10 +76,13 @@ them all.
 ## Status
 
 The full-size figures come from the flow files of commits d1f1bd3 (to
-placement) and 785c9d4 (the clock tree), the tool files of commit 3582a13
-(insert) and 8e5a54e (`reorder -stage cts`), in the runs
-`runs/vu-baseline`, `runs/vu-period`, `runs/vu-tpi` and `runs/vu-tpi-1400`;
-the reduced end-to-end figures from `runs/vu-reduced-e2e`.
+placement), 785c9d4 (the clock tree) and ab05f53 (routing without the repair
+after it), the tool files of commit 3582a13 (insert, byte-identical output
+at 8d788a2) and 428b0b9 (`reorder -stage cts`), in the runs
+`runs/vu-baseline`, `runs/vu-noise`, `runs/vu-period`, `runs/vu-tpi` and
+`runs/vu-tpi-1400`; the reduced end-to-end figures from
+`runs/vu-reduced-e2e`. The flow files of commit 3bc9774 put the repair after
+global routing back, in a hook, and neither block has been routed with them.
 
 | item | state |
 |---|---|
@@ -87,22 +90,22 @@ the reduced end-to-end figures from `runs/vu-reduced-e2e`.
 | vector unit RTL and smoke bench | 44,525 cells after synthesis, 44,144 standard cells placed; the bench passes on the reduced block |
 | stock flow, start | the start (`3_place.odb` at 1500 ps) is recorded in `runs/vu-baseline` and frozen in `flow/vu.frozen.sha256` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
-| baseline after routing | open: the clock tree and its repair are done (hold repair added 7,402 buffers), routing was running |
-| noise allowance | open: the five placement-perturbed runs had not finished |
-| fault simulator | every collapsed fault of the full block in about 14 minutes on 4 threads |
+| baseline after routing | open: global routing without the repair after it read -104 ps of setup (44 endpoints) and -13 ps of hold; detailed routing was running; the run with the repair hook has not been made |
+| noise allowance | open: six perturbed runs went through the clock tree (hold buffers 7,334 to 9,712); none has been routed (`runs/vu-noise`) |
+| fault simulator | every collapsed fault of the full block in 10 to 15 minutes on 3 to 4 threads |
 | baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
-| chain bench, structural check | pass on the tool's full-size netlist after insert; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
-| tool on the reduced block | in CI: insert in 136 s, all 15 TP-FFs, four chains of 398 to 399 with seven lockup latches, `reorder -stage cts` in 70 s; undetected faults 10,001 to 3,847 (ratio 0.385, sampled); structural check and chain bench pass (`runs/vu-reduced-e2e`) |
-| tool on the full vector unit | insert in 1,210 s (selection 760 s), all 62 TP-FFs, 54 control and 253 observation points, 32 chains of 198 to 199 with 21 lockup latches; the stock clock tree and `reorder -stage cts` ran on its result (`runs/vu-tpi`); routing is open |
+| chain bench, structural check | pass on the tool's full-size netlist after insert and after `reorder -stage cts`; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
+| tool on the reduced block | in CI: insert, four chains of 398 to 399 with seven lockup latches, `reorder -stage cts`; structural check and chain bench pass (`runs/vu-reduced-e2e`) |
+| tool on the full vector unit | insert in 1,210 s (selection 760 s), all 62 TP-FFs, 54 control and 253 observation points, 32 chains of 198 to 199 with 21 lockup latches; the stock clock tree and `reorder -stage cts` (1,106 s, 861 delay and isolating cells) ran on its result; global routing of it found no overflow (`runs/vu-tpi`); detailed routing is open |
 
 | bar | state |
 |---|---|
-| undetected faults at most half of the stock block's | not met: 33,034 against 59,815, ratio 0.552, on the placed netlists (all faults) |
-| zero shift-hold violations after routing | not measured after routing; after the tree, `reorder -stage cts` added 2,616 delay cells and 837 swaps, and its own timing still showed -58.5 ps at the fast corner |
-| lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert (structural check); not yet on a routed one |
-| every chain shifts and captures in simulation of the routed netlist | met on the placed full-size netlist and, in CI, on the reduced block after the clock tree and reorder; no routed netlist has been simulated |
+| undetected faults at most half of the stock block's | not met: 33,034 against 59,815, ratio 0.552, on the placed netlists (all faults); 34,227 after the reorder |
+| zero shift-hold violations after routing | not measured after routing; after the tree and `reorder -stage cts`, three SI pins stay short at the fast corner (-24.2 ps, OpenSTA, placement parasitics) |
+| lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert and after the reorder (structural check); not yet on a routed one |
+| every chain shifts and captures in simulation of the routed netlist | met on the full-size netlist after the reorder and, in CI, on the reduced block; no routed netlist has been simulated |
 | setup, hold and DRC within noise of the baseline, area at most +3% | open: no routed tool result and no noise allowance yet |
-| tool run time under 30 minutes | insert 20 minutes and `reorder -stage cts` 12 minutes on the full block; the route-stage reorder is not timed at full size |
+| tool run time under 30 minutes | insert 20 to 26 minutes and `reorder -stage cts` 18 minutes on the full block; the route-stage reorder is not timed at full size |
 
 ## Known issues
 
@@ -134,16 +137,19 @@ the reduced end-to-end figures from `runs/vu-reduced-e2e`.
 4. The block's flow files changed after the tool first ran on the block, at
    1400 ps: the core period moved to 1500 ps, the functional and capture SDCs
    remove the SI hold checks, legalisation after the repairs gets wider
-   bounds, and the repair after global routing is left out
-   (`SKIP_INCREMENTAL_REPAIR`), because the incremental global route that
-   follows it ran over an hour without ending on the full block. Each change
+   bounds, and the repair after global routing runs in a hook
+   (`flow/grt_post.tcl`) that routes the whole block afresh after it,
+   because the incremental global route that follows the flow's own repair
+   ran over an hour without ending on the full block. Each change
    followed a failure of the stock flow itself, recorded in `runs/vu-period`
    and `runs/vu-baseline`. The tool's full-size insert
    ran with the SDCs of commit 3582a13, which still timed SI hold in
    functional mode; its sites' slack does not depend on that check, since
-   scan paths are refused and the clocks are ideal at placement. With no
-   repair after global routing, whatever the router's parasitics add to
-   the slack after the tree stays in the routed result of both flows.
+   scan paths are refused and the clocks are ideal at placement. The
+   routings of this record ran before the hook existed, with no repair after
+   global routing (commit ab05f53), which weakens the baseline: its global
+   routes read -104 ps of setup. The hook was tried on the reduced block
+   only, and the full-size runs with it have only started.
 5. The legalisation bounds after the clock tree and after global routing are
    1,500 by 300 um, which leaves the legaliser unbounded on this core, so a
    cell may move far. Hold repair after the tree added about 7,400 buffers
@@ -188,6 +194,19 @@ the reduced end-to-end figures from `runs/vu-reduced-e2e`.
 15. The change list has no anchors for TP-FF and lockup-latch lines.
 16. The placement-to-route setup margin and the shift-hold margin are not
     measured, so the tool runs with its defaults of 20 ps and 10 ps.
+17. `scan_en` drives all 6,306 SE pins of the full block as one unbuffered
+    net, in the baseline and in the tool's result, because every SDC holds
+    it constant and the flow's repair passes over a net under case
+    analysis. Timed as a signal it takes about 14 ns to settle, so the
+    switch between shift and capture is not timed and signoff's electrical
+    check is expected to fail on it. The flow needs a buffer tree on it
+    after scan replacement.
+18. Capture mode (`scan_en` 0, `test_mode` 1, all clocks together) has hold
+    violations after the tree that neither flow repairs: the tool's timing
+    reads -148 ps at the fast corner on its database and the stock flow's
+    repair uses the functional SDC alone. Whether the capture protocol's
+    ordered clock pulses make those paths false between clocks is not
+    worked out.
 
 ## Packages
 
