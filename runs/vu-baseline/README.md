@@ -8,7 +8,7 @@ and hooks act only from the clock tree on (the SI exception needs scan flops,
 which appear after the SDC is first read), and the placement was not rerun
 at a later commit. The clock
 tree and the repair after it come from the flow files of commit 785c9d4, and
-the routing stage from those of commit 02c8868, each run from the previous
+the routing stage from those of commit ab05f53, each run from the previous
 stage's database with `orfs.sh --from ... --cts`. The RTL, configuration,
 SDCs and the scan, bank, clock-tree and routing hooks are frozen in
 `flow/vu.frozen.sha256`.
@@ -55,14 +55,28 @@ of -74 ps, TNS -1.18 ns. That session holds `scan_en` at the port, so the
 flops behind clock gates go untimed in it; the tool's own shift timing, which
 holds the SE pins, is the one to compare with (`runs/vu-tpi`).
 
+An OpenSTA session like the tool's, with the SE pins held rather than the
+port so that the flops behind clock gates are timed, found 1,493 SI pins of
+the stock chains failing shift hold at the fast corner after the tree, the
+worst at -101.2 ps (placement parasitics). In the same kind of session
+functional setup read -2.0 ps (3 endpoints) and functional hold -5.5 ps (35
+endpoints); the cell area was 7,085.9 um2 (`runs/vu-tpi`).
+
 ## Routing
 
 Global routing found no overflow (552 mm of wire on 53,042 nets, M3 the
-fullest at 60%). The repair after it fixed 16 slew violations, brought 46
-failing setup endpoints to +0.25 ps, and inserted 209 more hold buffers for
-290 endpoints. In an earlier attempt the legalisation after this repair had
-failed (DPL-0036); with the wider bounds it passed, moving the half-perimeter
-wire length by 5%. The incremental re-route that follows it was still running
-after more than half an hour when this record was written, so detailed
-routing, the final stage, the routed area, the shift-hold count of the stock
-chains after routing and signoff of the baseline are not recorded.
+fullest at 60%). In the first attempt the stock repair after it fixed 16
+slew violations, brought 46 failing setup endpoints to +0.25 ps, and
+inserted 209 more hold buffers for 290 endpoints; the incremental global
+route that follows that repair then ran for over an hour without ending.
+OpenROAD's own tracker names the incremental route's run time as a known
+cost at this size, so the flow now leaves that repair out
+(`SKIP_INCREMENTAL_REPAIR = 1`, commit ab05f53), for the stock flow and the
+tool alike, and the repair after the tree is the last one.
+
+The routing stage was then run again from the same database after the tree
+(run `eb8e24241bdf946e`). Global routing took 48 minutes beside the noise
+runs. Detailed routing took 11 GB; with four noise runs routing beside it
+the machine ran out of memory and the kernel stopped it after 52 minutes,
+and it was started again from the global routes. Its first iteration ended
+with 21,389 violations after about an hour on six threads.

@@ -177,3 +177,21 @@ the hold buffers and delay cells about 3,100 faults in all. The bar compares
 with the stock block's netlist at the same stage, whose simulation waits on
 its routed netlist.
 
+## Against the baseline after the tree
+
+The same OpenSTA sessions (one corner each, placement parasitics, clocks
+propagated, SE pins held in shift mode) on the baseline's database after
+the tree and on the tool's after the reorder, with cell areas from
+`flow/cell_area.tcl`. Both come from the same flow files; neither is routed,
+so this is no judgement of the routed bars.
+
+| figure | baseline after the tree | tool after the reorder |
+|---|---|---|
+| functional setup WNS / TNS, slow (ps) | -2.0 / -2.6 (3 endpoints) | -14.4 / -164.8 (31 endpoints) |
+| functional hold, fast (ps) | -5.5 (35 endpoints) | +7.4 |
+| shift hold, fast (ps) | -101.2 (1,493 endpoints) | -24.2 (3 endpoints) |
+| standard-cell area (um2) | 7,085.9 | 7,205.6 (+1.7%) |
+
+Insertion added 59.3 um2 (+0.95% of the start's cell area), the clock tree
+and its repair then about the same on both, and the reorder 53.7 um2.
+
