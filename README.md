@@ -90,7 +90,7 @@ global routing back, in a hook, and neither block has been routed with them.
 | vector unit RTL and smoke bench | 44,525 cells after synthesis, 44,144 standard cells placed; the bench passes on the reduced block |
 | stock flow, start | the start (`3_place.odb` at 1500 ps) is recorded in `runs/vu-baseline` and frozen in `flow/vu.frozen.sha256` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
-| baseline after routing | open: global routing without the repair after it read -104 ps of setup (44 endpoints) and -13 ps of hold; detailed routing was running; the run with the repair hook has not been made |
+| baseline after routing | open: global routing without the repair after it read -104 ps of setup (44 endpoints) and -13 ps of hold, and its detailed routing was stopped for the run with the repair hook, which was in global routing; after the tree, 1,493 SI pins of the stock chains fail shift hold (worst -101 ps, `runs/vu-baseline`) |
 | noise allowance | open: six perturbed runs went through the clock tree (hold buffers 7,334 to 9,712); none has been routed (`runs/vu-noise`) |
 | fault simulator | every collapsed fault of the full block in 10 to 15 minutes on 3 to 4 threads |
 | baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
@@ -104,7 +104,7 @@ global routing back, in a hook, and neither block has been routed with them.
 | zero shift-hold violations after routing | not measured after routing; after the tree and `reorder -stage cts`, three SI pins stay short at the fast corner (-24.2 ps, OpenSTA, placement parasitics) |
 | lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert and after the reorder (structural check); not yet on a routed one |
 | every chain shifts and captures in simulation of the routed netlist | met on the full-size netlist after the reorder and, in CI, on the reduced block; no routed netlist has been simulated |
-| setup, hold and DRC within noise of the baseline, area at most +3% | open: no routed tool result and no noise allowance yet |
+| setup, hold and DRC within noise of the baseline, area at most +3% | open: no routed tool result and no noise allowance yet; after the tree the tool's result reads -14.4 ps of functional setup against -2.0 ps for the baseline, +7.4 against -5.5 ps of hold, and +1.7% of cell area (`runs/vu-tpi`) |
 | tool run time under 30 minutes | insert 20 to 26 minutes and `reorder -stage cts` 18 minutes on the full block; the route-stage reorder is not timed at full size |
 
 ## Known issues

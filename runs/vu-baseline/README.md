@@ -79,4 +79,15 @@ The routing stage was then run again from the same database after the tree
 runs. Detailed routing took 11 GB; with four noise runs routing beside it
 the machine ran out of memory and the kernel stopped it after 52 minutes,
 and it was started again from the global routes. Its first iteration ended
-with 21,389 violations after about an hour on six threads.
+with 21,389 violations after about an hour on six threads, and it was
+stopped in its second iteration once the repair hook below existed, since a
+baseline without the repair after global routing is weaker than the stock
+flow gives. Global routing without that repair read -104 ps of setup (TNS
+-3.26 ns, 44 endpoints) and -13.4 ps of hold (9 endpoints).
+
+The hook `flow/grt_post.tcl` (commit 3bc9774) runs the flow's repair steps
+after global routing and then routes the whole block again instead of
+incrementally. On the reduced block it added 2 repair and 98 hold buffers and
+routed again within the 30 s of the hook. The full-size baseline and noise
+runs with it were started from their databases after the tree and had not
+finished global routing when this record was written.
