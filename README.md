@@ -100,7 +100,7 @@ global routing back, in a hook, and neither block has been routed with them.
 
 | bar | state |
 |---|---|
-| undetected faults at most half of the stock block's | not met: 33,034 against 59,815, ratio 0.552, on the placed netlists (all faults); 34,227 after the reorder |
+| undetected faults at most half of the stock block's | not met: 33,034 against 59,815, ratio 0.552, on the placed netlists; 34,227 against 60,674, ratio 0.564, after the tree (all faults) |
 | zero shift-hold violations after routing | not measured after routing; after the tree and `reorder -stage cts`, three SI pins stay short at the fast corner (-24.2 ps, OpenSTA, placement parasitics) |
 | lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert and after the reorder (structural check); not yet on a routed one |
 | every chain shifts and captures in simulation of the routed netlist | met on the full-size netlist after the reorder and, in CI, on the reduced block; no routed netlist has been simulated |

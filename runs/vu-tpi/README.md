@@ -195,3 +195,8 @@ so this is no judgement of the routed bars.
 Insertion added 59.3 um2 (+0.95% of the start's cell area), the clock tree
 and its repair then about the same on both, and the reorder 53.7 um2.
 
+The fault simulator on the baseline's netlist after the tree (stock chains,
+every collapsed fault) left 60,674 of 233,318 undetected
+(`runs/vu-baseline/coverage_cts_summary.txt`), so after the tree the ratio
+is 34,227 / 60,674 = 0.564, against the bar of 0.5.
+
