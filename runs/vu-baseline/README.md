@@ -62,6 +62,12 @@ worst at -101.2 ps (placement parasitics). In the same kind of session
 functional setup read -2.0 ps (3 endpoints) and functional hold -5.5 ps (35
 endpoints); the cell area was 7,085.9 um2 (`runs/vu-tpi`).
 
+`flow/measure.sh` on the netlist after the tree left 60,674 of 233,318
+collapsed faults undetected (`coverage_cts_summary.txt`). The chain bench
+passed on it, with ideal-clock simulation as always, and the structural
+check failed as on the start, at the first chain's missing lockup latch
+between `scan_in[0]` (core_clk) and a falling-edge cfg_clk flop.
+
 ## Routing
 
 Global routing found no overflow (552 mm of wire on 53,042 nets, M3 the
