@@ -64,7 +64,7 @@ endpoints); the cell area was 7,085.9 um2 (`runs/vu-tpi`).
 
 `flow/measure.sh` on the netlist after the tree left 60,674 of 233,318
 collapsed faults undetected (`coverage_cts_summary.txt`). The chain bench
-passed on it, with ideal-clock simulation as always, and the structural
+passed on it (a zero-delay simulation), and the structural
 check failed as on the start, at the first chain's missing lockup latch
 between `scan_in[0]` (core_clk) and a falling-edge cfg_clk flop.
 
