@@ -44,9 +44,13 @@ then stopped to leave room and time for the baseline and the tool's result:
 0.79 and 0.80 during their first detailed-routing iteration, 0.81 and 0.82
 after global routing, 0.785 during it. The runs at 0.79 to 0.82 keep their
 global routes and start again from them (`orfs.sh` stamps global routing
-apart from detailed routing). So no noise run has a routed result yet, and
-the standard deviations of routed setup, hold, DRC and area and their
-2.33-sigma allowance remain unmeasured.
+apart from detailed routing). Those global routes lack the repair after
+global routing, as the baseline's did, so the five runs from 0.785 to 0.82
+were started once more from their databases after the tree with the repair
+hook of commit 3bc9774, and were in global routing when this record was
+written. So no noise run has a routed result yet, and the standard
+deviations of routed setup, hold, DRC and area and their 2.33-sigma
+allowance remain unmeasured.
 
 An earlier run at 0.80 and 1400 ps, stopped during the repair after the
 tree, stood at -80 ps against -35 ps for the baseline after the same number
