@@ -66,7 +66,7 @@ baseline routing on the same machine, took 18 minutes 27 seconds and ended
 `414 passed, 0 failed`.
 
 Full-size runs are make targets in `flow/`, run outside CI: `vu-baseline`
-(the start and the stock baseline), `vu-noise` (five placement-perturbed
+(the start and the stock baseline), `vu-noise` (six placement-perturbed
 reruns), `vu-tpi` (the tool on the start and the stock flow on its result,
 with `reorder` after the tree and after routing) and `signoff-NAME`.
 `flow/measure.sh` runs the fault simulator on every collapsed fault, the
