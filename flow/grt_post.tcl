@@ -8,8 +8,8 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 # On the full block the fresh route left 13 overflows after 30 congestion
-# iterations (against none before the repair), which stops the stage; the
-# detailed router takes that much in its stride, so the route is kept.
+# iterations (against none before the repair), which stopped the stage, so
+# the route is kept and the overflow is left to the detailed router.
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 report_metrics 5 "global route after repair"
