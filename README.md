@@ -81,8 +81,9 @@ after it), the tool files of commit 3582a13 (insert, byte-identical output
 at 8d788a2) and 428b0b9 (`reorder -stage cts`), in the runs
 `runs/vu-baseline`, `runs/vu-noise`, `runs/vu-period`, `runs/vu-tpi` and
 `runs/vu-tpi-1400`; the reduced end-to-end figures from
-`runs/vu-reduced-e2e`. The flow files of commit 3bc9774 put the repair after
-global routing back, in a hook, and neither block has been routed with them.
+`runs/vu-reduced-e2e`. The flow files of commits 3bc9774 and 07de755 put the
+repair after global routing back, in a hook, and no full-size run has been
+routed with them.
 
 | item | state |
 |---|---|
@@ -90,7 +91,7 @@ global routing back, in a hook, and neither block has been routed with them.
 | vector unit RTL and smoke bench | 44,525 cells after synthesis, 44,144 standard cells placed; the bench passes on the reduced block |
 | stock flow, start | the start (`3_place.odb` at 1500 ps) is recorded in `runs/vu-baseline` and frozen in `flow/vu.frozen.sha256` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
-| baseline after routing | open: global routing without the repair after it read -104 ps of setup (44 endpoints) and -13 ps of hold, and its detailed routing was stopped for the run with the repair hook, which was in global routing; after the tree, 1,493 SI pins of the stock chains fail shift hold (worst -101 ps, `runs/vu-baseline`) |
+| baseline after routing | open: global routing without the repair after it read -104 ps of setup (44 endpoints) and -13 ps of hold, and its detailed routing was stopped for a run with the repair hook, whose global route then ended with 13 overflows and stopped; after the tree, 1,493 SI pins of the stock chains fail shift hold (worst -101 ps, `runs/vu-baseline`) |
 | noise allowance | open: six perturbed runs went through the clock tree (hold buffers 7,334 to 9,712); none has been routed (`runs/vu-noise`) |
 | fault simulator | every collapsed fault of the full block in 10 to 15 minutes on 3 to 4 threads |
 | baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
@@ -149,7 +150,10 @@ global routing back, in a hook, and neither block has been routed with them.
    routings of this record ran before the hook existed, with no repair after
    global routing (commit ab05f53), which weakens the baseline: its global
    routes read -104 ps of setup. The hook was tried on the reduced block
-   only, and the full-size runs with it have only started.
+   only. On the full block its repair brought setup to +0.05 ps with 210
+   hold buffers, but the fresh global route after it left 13 overflows and
+   the stage stopped; the hook now keeps such a route for the detailed
+   router (commit 07de755), which has not been run at full size.
 5. The legalisation bounds after the clock tree and after global routing are
    1,500 by 300 um, which leaves the legaliser unbounded on this core, so a
    cell may move far. Hold repair after the tree added about 7,400 buffers

@@ -94,6 +94,13 @@ flow gives. Global routing without that repair read -104 ps of setup (TNS
 The hook `flow/grt_post.tcl` (commit 3bc9774) runs the flow's repair steps
 after global routing and then routes the whole block again instead of
 incrementally. On the reduced block it added 2 repair and 98 hold buffers and
-routed again within the 30 s of the hook. The full-size baseline and noise
-runs with it were started from their databases after the tree and had not
-finished global routing when this record was written.
+routed again within the 30 s of the hook. On the full block (run
+`58a862e322b65954`, from the same database after the tree) the repair fixed
+16 nets with 31 buffers, brought setup to +0.05 ps and added 210 hold
+buffers in 704 s, but the fresh global route then left 13 overflows (M4, M6
+and M7) after its 30 congestion iterations, against none before the repair,
+with 607,593 um of wire against 552,225 um, and the stage stopped on
+GRT-0116 after 73 minutes. The hook now keeps such a route and leaves the
+overflow to the detailed router (commit 07de755); that has not been run,
+and the tool's and the noise runs with the first hook were stopped before
+they reached the same point.

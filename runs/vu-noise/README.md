@@ -47,8 +47,9 @@ global routes and start again from them (`orfs.sh` stamps global routing
 apart from detailed routing). Those global routes lack the repair after
 global routing, as the baseline's did, so the five runs from 0.785 to 0.82
 were started once more from their databases after the tree with the repair
-hook of commit 3bc9774, and were in global routing when this record was
-written. So no noise run has a routed result yet, and the standard
+hook of commit 3bc9774; they were stopped in global routing once that hook
+had failed on the baseline (`runs/vu-baseline`). So no noise run has a
+routed result yet, and the standard
 deviations of routed setup, hold, DRC and area and their 2.33-sigma
 allowance remain unmeasured.
 
