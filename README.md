@@ -115,13 +115,15 @@ routed with them.
    (0.552, bar 0.5). The first insert, at 1400 ps with four points and four
    observation taps a TP-FF, gave 0.602 by the same count; six points and
    eight taps gave 0.552. Most of what is left is random-pattern resistant
-   (27,510), and the whole budget of 62 TP-FFs is used.
+   (27,510), and the whole budget of 62 TP-FFs is used. After the clock tree
+   and the reorder the count is 34,227 against 60,674 for the stock block
+   after its tree (0.564).
 2. The noise allowance is not measured. Six placement-perturbed runs
    (densities 0.785 to 0.83) went through the clock tree, where their hold
    repair spread by 892 buffers (0.6 points of area, one standard
    deviation). At 0.83 global routing failed with congestion, and the other
    runs were stopped before or during detailed routing, which needs 11 to
-   15 GB a run, for memory and time (`runs/vu-noise`). No tool result can
+   17 GB a run, for memory and time (`runs/vu-noise`). No tool result can
    yet be judged against the baseline's setup, hold and DRC.
 3. The tool's full-size result has not been through detailed routing.
    `reorder -stage cts` now orders each run of FLOATING flops by clock
@@ -132,9 +134,10 @@ routed with them.
    short of shift hold at the fast corner for want of a site. Functional
    setup still loses 5.6 ps across the reorder, and the flops that lost a
    long scan wire are not checked one by one for functional hold
-   (`runs/vu-tpi`). The reordered database was in global routing when the
-   session's runs stopped, and `reorder -stage route` has not run at full
-   size.
+   (`runs/vu-tpi`). Its global route without the repair found no overflow
+   (609 mm of wire against 552 mm for the baseline); detailed routing of it
+   was stopped with the baseline's, and `reorder -stage route` has not run
+   at full size.
 4. The block's flow files changed after the tool first ran on the block, at
    1400 ps: the core period moved to 1500 ps, the functional and capture SDCs
    remove the SI hold checks, legalisation after the repairs gets wider
@@ -149,8 +152,8 @@ routed with them.
    scan paths are refused and the clocks are ideal at placement. The
    routings of this record ran before the hook existed, with no repair after
    global routing (commit ab05f53), which weakens the baseline: its global
-   routes read -104 ps of setup. The hook was tried on the reduced block
-   only. On the full block its repair brought setup to +0.05 ps with 210
+   routes read -104 ps of setup. The hook worked on the reduced block. On
+   the full block its repair brought setup to +0.05 ps with 210
    hold buffers, but the fresh global route after it left 13 overflows and
    the stage stopped; the hook now keeps such a route for the detailed
    router (commit 07de755), which has not been run at full size.

@@ -200,3 +200,14 @@ every collapsed fault) left 60,674 of 233,318 undetected
 (`runs/vu-baseline/coverage_cts_summary.txt`), so after the tree the ratio
 is 34,227 / 60,674 = 0.564, against the bar of 0.5.
 
+## Routing
+
+The stock routing of commit ab05f53 (no repair after global routing) ran on
+the reordered database (run `c706b5d95283535b`). Global routing found no
+overflow, with 608,550 um of wire on 54,170 nets against 552,225 um on
+53,042 for the baseline, M3 the fullest at 63%. Its detailed routing was
+stopped with the baseline's for the runs with the repair hook
+(`runs/vu-baseline`), and the run with the hook was stopped in global
+routing once the hook had failed on the baseline, so the tool's result has
+no routed figures yet.
+
