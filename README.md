@@ -59,11 +59,10 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | end to end | `tests/e2e/run.sh` | reduced vector unit: stock start, insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, structural check and chain bench of the reordered netlist |
 
 `make test` runs the end-to-end run beside the unit scripts. On this machine
-a clean run of `.ci/run` at commit 09f4f07, with the scripts in sequence,
-took 43 minutes and ended `375 passed, 0 failed`. A clean run at commit
-18734ce, with the end-to-end run beside the unit scripts and the full-size
-baseline routing on the same machine, took 18 minutes 27 seconds and ended
-`414 passed, 0 failed`.
+a clean run of `.ci/run` at commit 4596a2f, in a fresh clone with an empty
+HOME and nothing else running, took 21 minutes 18 seconds and ended
+`448 passed, 0 failed`; the end-to-end run took 18 of those minutes beside
+the unit scripts.
 
 Full-size runs are make targets in `flow/`, run outside CI: `vu-baseline`
 (the start and the stock baseline), `vu-noise` (six placement-perturbed
