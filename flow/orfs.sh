@@ -3,8 +3,8 @@
 # Runs the stock flow in build/flow/runs/KEY, where KEY hashes the content of
 # every input, and links build/flow/NAME to it. A stage whose stamp is present
 # in that folder is not run again; global routing has a stamp of its own, so
-# a detailed route that stops starts again from its input. --from starts from another run's floorplan;
-# with --place, --cts or --route as well, from the end of that stage of the
+# a detailed route that stops starts again from its input. --from starts from
+# another run's floorplan; with --place, --cts or --route as well, from the end of that stage of the
 # other run, with ODB in place of its database (3_place, 4_cts, 5_route).
 set -euo pipefail
 cd "$(dirname "$0")"

@@ -148,13 +148,15 @@ proc tpi::reorder::order_by_arrival {settings} {
   variable chains
   set moved 0
   for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
+    # the order permutes a chain, so its length holds
+    set count [llength [dict get [lindex $chains $chain_index] elements]]
     set position 0
-    while {$position < [llength [dict get [lindex $chains $chain_index] elements]]} {
+    while {$position < $count} {
       set last $position
       while {[swappable $chain_index $last]} { incr last }
       set next [expr {$last + 1}]
       # the chain's tail stays, since it drives the scan_out port's long wire
-      if {$last == [llength [dict get [lindex $chains $chain_index] elements]] - 1} { incr last -1 }
+      if {$last == $count - 1} { incr last -1 }
       if {$last > $position} {
         incr moved [order_run $settings $chain_index $position $last]
       }
