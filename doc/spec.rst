@@ -138,6 +138,10 @@ input error. Paths are relative to the folder from which the tool is started.
    * - ``rescore_count``
      - 200
      - candidates rescored exactly in each round
+   * - ``points_per_tpff``
+     - 6
+     - points of the initial solution for each TP-FF of the budget, before
+       sharing packs them
    * - ``lockup_high``, ``lockup_low``
      - ``DHLx1_ASAP7_75t_R``, ``DLLx1_ASAP7_75t_R``
      - lockup latch masters

@@ -28,8 +28,8 @@ while [ $# -gt 0 ]; do
 done
 overrides=("$@")
 case $until in
-  synth|floorplan|place|cts|route|finish) ;;
-  *) echo "orfs.sh: --until takes synth, floorplan, place, cts, route or finish, got '$until'" >&2; exit 2 ;;
+  synth|floorplan|place|cts|grt|route|finish) ;;
+  *) echo "orfs.sh: --until takes synth, floorplan, place, cts, grt, route or finish, got '$until'" >&2; exit 2 ;;
 esac
 if [ -n "$place" ] && { [ -z "$from" ] || [ ! -s "$place" ]; }; then
   echo "orfs.sh: --$resume needs --from and a database, got '$place'" >&2
@@ -113,7 +113,9 @@ for step in synth floorplan place cts route finish; do
     floorplan) stage floorplan do-floorplan ;;
     place) stage place do-place ;;
     cts) stage cts do-cts ;;
-    route) stage grt do-5_1_grt; stage route do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc ;;
+    route) stage grt do-5_1_grt
+           [ "$until" != grt ] || { step=grt; break; }
+           stage route do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc ;;
     finish) stage finish do-finish do-gds ;;
   esac
   [ "$step" != "$until" ] || break

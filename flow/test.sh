@@ -27,6 +27,25 @@ else
   echo "PASS margins.missing_column"
 fi
 
+# noise: global-route setup WNS of -10, -12 and -14 ps give sigma 2.00
+for run in 1 2 3; do
+  mkdir -p "$scratch/noise/$run/logs/asap7/vu/base"
+  printf '{"globalroute__timing__setup__ws": %d, "globalroute__timing__setup__tns": -50, "globalroute__timing__hold__ws": 3, "globalroute__design__instance__area__stdcell": 7000}\n' \
+    $((-8 - 2 * run)) > "$scratch/noise/$run/logs/asap7/vu/base/5_1_grt.json"
+done
+result=$(python3 "$here/noise.py" --stage grt "$scratch"/noise/{1,2,3} 2>&1)
+if grep -q '^| setup WNS, ps | -10.0 | -12.0 | -14.0 | 2.00 | 4.66 |$' <<<"$result"; then
+  echo "PASS noise.sigma"
+else
+  fail noise.sigma "got: $result"
+fi
+sed -i 's/"globalroute__timing__hold__ws": 3, //' "$scratch/noise/2/logs/asap7/vu/base/5_1_grt.json"
+if python3 "$here/noise.py" --stage grt "$scratch"/noise/{1,2,3} > /dev/null 2>&1; then
+  fail noise.missing_figure "a run without hold WNS gave a table"
+else
+  echo "PASS noise.missing_figure"
+fi
+
 if make -s -C "$here" vu-reduced NUM_CORES="${NUM_CORES:-8}" > "$scratch/vu-reduced.log" 2>&1; then
   echo "PASS flow.vu_reduced"
 else

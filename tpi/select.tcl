@@ -1,6 +1,4 @@
 namespace eval tpi::select {
-  # points chosen for every TP-FF of the budget before sharing cuts them down
-  variable points_per_tpff 6
   # compactor threshold x of the NAND and NOR rules
   variable threshold 0.1
   variable observe_width 8
@@ -814,7 +812,6 @@ proc tpi::select::choose {settings_dict} {
   variable counters {}
   variable changed_at
   array unset changed_at
-  variable points_per_tpff
   variable observe_width
   upvar 0 settings config
   variable started [clock milliseconds]
@@ -834,7 +831,7 @@ proc tpi::select::choose {settings_dict} {
   note "[tpi::workers::start [dict get $config threads] [tpi::scratch]] rescoring processes"
 
   # initial solution
-  set target [expr {$budget * $points_per_tpff}]
+  set target [expr {$budget * [dict get $config points_per_tpff]}]
   set points {}
   set taken [dict create]
   note [format "budget %d TP-FFs, target %d points, U %.1f" $budget $target $before]

@@ -148,8 +148,8 @@ head of the order is rescored together with the next stale ones, one for each
 process. Candidates of equal gain are taken in net order, so the choice does
 not depend on the number of processes.
 
-Rounds are repeated until the initial solution holds six points for each
-TP-FF of the budget, or a round takes none. Sharing then packs them into the
+Rounds are repeated until the initial solution holds ``points_per_tpff``
+points for each TP-FF of the budget, or a round takes none. Sharing then packs them into the
 budget, so more points than TP-FFs are chosen.
 
 Iterative improvement follows Algorithm 1 of the paper. The actual cost
