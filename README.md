@@ -100,7 +100,7 @@ routed with them.
 
 | bar | state |
 |---|---|
-| undetected faults at most half of the stock block's | not met: 33,034 against 59,815, ratio 0.552, on the placed netlists; 34,227 against 60,674, ratio 0.564, after the tree (all faults) |
+| undetected faults at most half of the stock block's | met on the placed netlists with the default of commit a37318a: 24,713 against 59,815, ratio 0.413 (all faults); not yet measured after the tree with it. With six points a TP-FF (the routed record): 0.552 placed, 0.564 after the tree |
 | zero shift-hold violations after routing | not measured after routing; after the tree and `reorder -stage cts`, three SI pins stay short at the fast corner (-24.2 ps, OpenSTA, placement parasitics) |
 | lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert and after the reorder (structural check); not yet on a routed one |
 | every chain shifts and captures in simulation of the routed netlist | met on the full-size netlist after the reorder and, in CI, on the reduced block; no routed netlist has been simulated |
@@ -109,14 +109,13 @@ routed with them.
 
 ## Known issues
 
-1. The undetected-fault bar is not met. On the placed full-size netlists the
-   tool leaves 33,034 faults undetected against 59,815 for the stock block
-   (0.552, bar 0.5). The first insert, at 1400 ps with four points and four
-   observation taps a TP-FF, gave 0.602 by the same count; six points and
-   eight taps gave 0.552. Most of what is left is random-pattern resistant
-   (27,510), and the whole budget of 62 TP-FFs is used. After the clock tree
-   and the reorder the count is 34,227 against 60,674 for the stock block
-   after its tree (0.564).
+1. The undetected-fault bar is met on the placed netlist with the tool's
+   current default of sixteen points a TP-FF (24,713 against 59,815
+   undetected, 0.413, `runs/vu-tpi`), but not yet on a netlist after the
+   clock tree or routing. The routed record is of six points a TP-FF, which
+   left 33,034 (0.552) placed and 34,227 against 60,674 for the stock block
+   after the tree (0.564). The first insert, at 1400 ps with four points and
+   four observation taps a TP-FF, gave 0.602.
 2. The noise allowance is not measured. Six placement-perturbed runs
    (densities 0.785 to 0.83) went through the clock tree, where their hold
    repair spread by 892 buffers (0.6 points of area, one standard

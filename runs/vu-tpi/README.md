@@ -68,6 +68,35 @@ The structural check passed, and the chain bench passed its trace, flush
 (with each clock late in turn), unload and signature tests on this netlist,
 the RTL logic BIST included.
 
+## Fuller TP-FFs
+
+Six points for each TP-FF of the budget left most TP-FFs with three to five
+observation taps, against the eight that one TP-FF serves under the sharing
+rules. The initial solution's size became the setting `points_per_tpff`
+(commit 3c24c41) and the insert step ran again on the same start with 12
+and with 16, the most that one TP-FF serves (eight control and eight
+observation points). Both ran with 4 rescoring processes at the lowest
+priority beside the routing runs, so their times are long. `flow/measure.sh`
+then ran every collapsed fault of each netlist with its SCANDEF, the
+structural check and the chain bench.
+
+| figure | 6 a TP-FF | 12 a TP-FF | 16 a TP-FF |
+|---|---|---|---|
+| points (0-control, 1-control, observation) | 20, 34, 253 | 86, 55, 381 | 143, 53, 399 |
+| standard-cell area (um2, start 6,231.7) | 6,291.0 (+0.95%) | 6,315.8 (+1.35%) | 6,324.0 (+1.48%) |
+| functional setup after, slow, tool's timing (ps) | -2.3 | -4.5 | -4.9 |
+| tool estimate of undetected faults | 46,539 | 43,020 | 38,750 |
+| undetected, resistant | 27,510 | 24,159 | 19,164 |
+| undetected, all | 33,034 of 233,148 | 29,644 of 234,208 | 24,713 of 234,468 |
+| ratio to the stock start (59,815) | 0.552 | 0.496 | 0.413 |
+| insert step (s) | 1,210 | 1,605 | 1,878 (select 1,270) |
+
+With 16 the structural check and every chain bench test passed as well
+(`coverage_insert16_summary.txt`, `coverage_insert12_summary.txt`).
+Sixteen is now the default, and the tool's flow on the start with it
+(`tpi_flow.sh`, commit a37318a) is the next full run. The routed record
+below is still that of six points a TP-FF.
+
 ## Clock tree and reorder
 
 The stock clock tree and its repair ran on the inserted database. Setup
