@@ -285,8 +285,9 @@ proc tpi::select::rank {taken} {
 }
 
 # Insert_Test_Points
-proc tpi::select::insert_points {room taken_var} {
+proc tpi::select::insert_points {room taken_var {accept {}}} {
   variable settings
+  variable banned
   variable counters
   variable crf_levels
   variable gain_floor
@@ -346,6 +347,11 @@ proc tpi::select::insert_points {room taken_var} {
     set detail [measured slack {slack_refusal $net $kind}]
     if {$detail ne ""} {
       refuse $net $kind SLACK $detail
+      continue
+    }
+    if {$accept ne "" && ![{*}$accept $net $kind $gain]} {
+      refuse $net $kind BUDGET [format "no TP-FF with room for a gain of %.3g faults" $gain]
+      dict set banned [list $net $kind] 1
       continue
     }
     measured apply {apply_point $net $kind}
@@ -558,62 +564,107 @@ proc tpi::select::point_slot {kind out in} {
 
 # sharing under the budget
 proc tpi::select::share {ordered budget} {
-  variable settings
-  variable threshold
-  variable observe_width
-  variable control_width
-  upvar 0 tpi::cop::C C
   set groups {}
-  set assigned {}
   foreach point $ordered {
     lassign $point net kind gain
-    set out [fanout_cone $net]
-    set in [expr {$kind eq "obs" ? [fanin_cone $net] : [list {} {}]}]
-    set slot [point_slot $kind $out $in]
-    set placed -1
-    set index 0
-    foreach group $groups {
-      if {[dict get $group slot] != $slot} { incr index; continue }
-      set fits 1
-      if {$kind eq "obs"} {
-        if {[llength [dict get $group observe]] >= $observe_width} { set fits 0 }
-        foreach cone [dict get $group observe_cones] {
-          if {$fits && ![disjoint [lindex $in 0] $cone]} { set fits 0 }
-        }
-        foreach cone [dict get $group control_cones] {
-          if {$fits && ![disjoint [lindex $in 0] $cone]} { set fits 0 }
-        }
-      } else {
-        if {[llength [dict get $group control]] >= $control_width} { set fits 0 }
-        foreach cone [dict get $group control_cones] {
-          if {$fits && ![disjoint [lindex $out 0] $cone]} { set fits 0 }
-        }
-        foreach cone [dict get $group observe_cones] {
-          if {$fits && ![disjoint [lindex $out 0] $cone]} { set fits 0 }
-        }
-      }
-      if {$fits} { set placed $index; break }
-      incr index
+    if {![fit groups $net $kind $gain $budget]} {
+      refuse $net $kind BUDGET [format "no TP-FF left for a gain of %.3g faults" $gain]
     }
-    if {$placed < 0} {
-      if {[llength $groups] >= $budget} {
-        refuse $net $kind BUDGET [format "no TP-FF left for a gain of %.3g faults" $gain]
-        continue
-      }
-      lappend groups [dict create slot $slot control {} observe {} control_cones {} observe_cones {}]
-      set placed [expr {[llength $groups] - 1}]
-    }
-    set group [lindex $groups $placed]
-    if {$kind eq "obs"} {
-      dict lappend group observe [list $net $gain]
-      dict lappend group observe_cones [lindex $in 0]
-    } else {
-      dict lappend group control [list $net $kind $gain]
-      dict lappend group control_cones [lindex $out 0]
-    }
-    lset groups $placed $group
   }
   return $groups
+}
+
+# places a point in the first TP-FF whose rules it meets, or in a new one
+# while the budget allows
+proc tpi::select::fit {groups_var net kind gain budget} {
+  variable observe_width
+  variable control_width
+  upvar 1 $groups_var groups
+  set out [fanout_cone $net]
+  set in [expr {$kind eq "obs" ? [fanin_cone $net] : [list {} {}]}]
+  set slot [point_slot $kind $out $in]
+  set placed -1
+  set index 0
+  foreach group $groups {
+    if {[dict get $group slot] != $slot} { incr index; continue }
+    set fits 1
+    if {$kind eq "obs"} {
+      if {[llength [dict get $group observe]] >= $observe_width} { set fits 0 }
+      foreach cone [dict get $group observe_cones] {
+        if {$fits && ![disjoint [lindex $in 0] $cone]} { set fits 0 }
+      }
+      foreach cone [dict get $group control_cones] {
+        if {$fits && ![disjoint [lindex $in 0] $cone]} { set fits 0 }
+      }
+    } else {
+      if {[llength [dict get $group control]] >= $control_width} { set fits 0 }
+      foreach cone [dict get $group control_cones] {
+        if {$fits && ![disjoint [lindex $out 0] $cone]} { set fits 0 }
+      }
+      foreach cone [dict get $group observe_cones] {
+        if {$fits && ![disjoint [lindex $out 0] $cone]} { set fits 0 }
+      }
+    }
+    if {$fits} { set placed $index; break }
+    incr index
+  }
+  if {$placed < 0} {
+    if {[llength $groups] >= $budget} { return 0 }
+    lappend groups [dict create slot $slot control {} observe {} control_cones {} observe_cones {}]
+    set placed [expr {[llength $groups] - 1}]
+  }
+  set group [lindex $groups $placed]
+  if {$kind eq "obs"} {
+    dict lappend group observe [list $net $gain]
+    dict lappend group observe_cones [lindex $in 0]
+  } else {
+    dict lappend group control [list $net $kind $gain]
+    dict lappend group control_cones [lindex $out 0]
+  }
+  lset groups $placed $group
+  return 1
+}
+
+# The packed points are what the sharing rules keep of a larger solution, so
+# the model is rebuilt with them alone and further points are chosen that fit
+# the room left in the TP-FFs.
+proc tpi::select::refill {groups budget} {
+  variable refill_groups
+  variable observe_width
+  variable control_width
+  set model {}
+  set taken [dict create]
+  foreach group $groups {
+    foreach entry [dict get $group control] {
+      lassign $entry net kind
+      lappend model [list $net $kind]
+      dict set taken $net 1
+    }
+    foreach entry [dict get $group observe] {
+      set net [lindex $entry 0]
+      lappend model [list $net obs 1.0]
+      dict set taken $net 1
+    }
+  }
+  reset_points $model
+  set refill_groups $groups
+  set room [expr {$budget * ($observe_width + $control_width)}]
+  set added 0
+  while {$added < $room} {
+    set chosen [insert_points [expr {$room - $added}] taken [list tpi::select::fit_refill $budget]]
+    if {[llength $chosen] == 0} { break }
+    incr added [llength $chosen]
+    note [format "refilled %d, U %.1f" $added [tpi::cop::total]]
+  }
+  return $refill_groups
+}
+
+proc tpi::select::fit_refill {budget net kind gain} {
+  variable refill_groups
+  variable refused
+  if {![fit refill_groups $net $kind $gain $budget]} { return 0 }
+  dict unset refused [list $net $kind]
+  return 1
 }
 
 # compactor of an observing group and the observability each tap keeps
@@ -880,6 +931,8 @@ proc tpi::select::choose {settings_dict} {
   reset_points {}
   note "sharing"
   set groups [share $ordered $budget]
+  note "refill"
+  set groups [refill $groups $budget]
   note "final model"
   set index [next_tpff_index]
   set points {}

@@ -167,9 +167,9 @@ by the gain of each when inserted one after another in that order.
 Sharing and the budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The budget is ``B = floor(F / tpff_ratio)`` TP-FFs. Selection aims at
-``4 B`` points (the ratio ``R`` of the paper's Algorithm 2) and shares TP-FFs
-in priority order. A point joins the first TP-FF that meets every rule
+The budget is ``B = floor(F / tpff_ratio)`` TP-FFs. The initial solution
+aims at ``points_per_tpff`` points for each of them (the paper's Algorithm 2
+uses a ratio ``R`` of 4), and the points share TP-FFs in priority order. A point joins the first TP-FF that meets every rule
 below, opens a new one while fewer than ``B`` exist, and is otherwise refused
 as ``BUDGET``.
 
@@ -189,6 +189,14 @@ as ``BUDGET``.
   them) and at most 8 observation points. An XOR tree of eight taps is three
   gates deep, and a fault reaches only one of its inputs, so it passes every
   tap's error.
+
+Sharing refuses the points at the end of the priority order, which the
+points it keeps were chosen beside, so the model is then rebuilt with the
+packed points alone. Further rounds of insertion, as in the initial
+solution, take candidates that fit the room left in a TP-FF under the rules
+above (or open one while fewer than ``B`` exist). A candidate that fits none
+is refused as ``BUDGET`` and not pooled again, and the rounds stop when one
+takes no point.
 
 Two observation points whose 1-probabilities both exceed ``1 - x`` share a
 NAND compactor, and two whose 1-probabilities are both below ``x`` share a
