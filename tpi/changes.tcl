@@ -390,11 +390,11 @@ proc tpi::changes::anchor {net_name} {
     }
     if {$found eq ""} {
       set root_target [expr {$inverted ? !$target : $target}]
-      set words [justify $cone $root [expr {$root_target ? 1 : 0}] 2000]
-      if {$words ne ""} {
+      set justified [justify $cone $root [expr {$root_target ? 1 : 0}] 2000]
+      if {$justified ne ""} {
         # the justified state is simulated once more before it is kept
-        set check [dict get [simulate $cone $words] [$root getId]]
-        if {($check & 1) == $root_target} { set found [state_hex $words 0] }
+        set check [dict get [simulate $cone $justified] [$root getId]]
+        if {($check & 1) == $root_target} { set found [state_hex $justified 0] }
       }
     }
     if {$found ne ""} {
