@@ -96,7 +96,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Five or more runs perturbed at placement, and an allowance of 2.33
        standard deviations for each figure, fixed before the first tool run.
-     - Open: six runs at placement densities 0.785 to 0.83 ran from the baseline's floorplan through the clock tree (runs/vu-noise). The one at 0.83 failed global routing with congestion, and the others were stopped before or during detailed routing for memory and time, so no routed spread is measured; flow/noise.py computes the allowance from their final metrics.
+     - Open: six runs at placement densities 0.785 to 0.83 ran from the baseline's floorplan through the clock tree (runs/vu-noise). The one at 0.83 failed global routing with congestion. Three others and the baseline finished global routing with the repair hook, where setup WNS spread by 249 ps (one standard deviation), mostly from the overflow of the hook's fresh route; none has been through detailed routing, so no routed spread is measured. flow/noise.py computes the allowance from the final metrics, or from the global-route metrics with --stage grt.
    * - R11
      - With a baseline undetected rate of 5 to 8% and a true ratio of 0.48,
        two samples of 20,000 faults pass a 95% bound in about a quarter of
@@ -111,14 +111,14 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - At most two full-size flows at once, noise runs from the saved
        floorplan, and release runs started early.
-     - Stage times and peak memory of the start are recorded (runs/vu-baseline). Detailed routing takes 11 to 15 GB and about two hours on six threads beside other runs, so on this machine at most three routings run at once. The tool's full-size path ran through insert, the stock clock tree and reorder -stage cts (runs/vu-tpi); routing and signoff of its result are open.
+     - Stage times and peak memory of the start are recorded (runs/vu-baseline). Detailed routing takes 16 to 19 GB and, for the baseline with the repair hook, over three hours on seven threads, so on this machine at most two routings run at once and not beside other work. The tool's full-size path ran through insert, the stock clock tree, reorder -stage cts and global routing (runs/vu-tpi); its detailed routing was stopped, and signoff of its result is open.
    * - R13
      - An ECO detailed route at 45,000 cells and rescoring rounds in Tcl can
        take the tool over its 30 minutes.
      - medium
      - Shares of 15, 5 and 10 minutes for the three steps, capped exchange
        rounds and rescoring, and the ECO route reported apart.
-     - The report gives each step's time. The first full-size insert took 3,720 s, 2,898 s of it in selection (runs/vu-tpi-1400); with rescoring in parallel and path searches only where a bound fails, the insert at 1500 ps took 1,210 s with 760 s of selection, and reorder -stage cts 717 s, later 1,106 s once it read the SDCs with the tree's port budgets (runs/vu-tpi). The route-stage reorder at full size is open.
+     - The report gives each step's time. The first full-size insert took 3,720 s, 2,898 s of it in selection (runs/vu-tpi-1400); with rescoring in parallel and path searches only where a bound fails, the insert at 1500 ps took 1,210 s with 760 s of selection, and reorder -stage cts 717 s, later 1,106 s once it read the SDCs with the tree's port budgets (runs/vu-tpi). With the refill after sharing, the insert took 1,712 s (selection 1,180 s). The route-stage reorder at full size is open, and its ECO route on the reduced block ran 52 minutes without converging.
    * - R14
      - In BIST capture (scan_en 0, test_mode 1) a TP-FF that controls a
        gate in front of a flop of the same clock can race it, when the

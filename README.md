@@ -117,26 +117,26 @@ routed with them.
    left 33,034 (0.552) placed and 34,227 against 60,674 for the stock block
    after the tree (0.564). The first insert, at 1400 ps with four points and
    four observation taps a TP-FF, gave 0.602.
-2. The noise allowance is not measured. Six placement-perturbed runs
-   (densities 0.785 to 0.83) went through the clock tree, where their hold
-   repair spread by 892 buffers (0.6 points of area, one standard
-   deviation). At 0.83 global routing failed with congestion, and the other
-   runs were stopped before or during detailed routing, which needs 11 to
-   17 GB a run, for memory and time (`runs/vu-noise`). No tool result can
-   yet be judged against the baseline's setup, hold and DRC.
-3. The tool's full-size result has not been through detailed routing.
-   `reorder -stage cts` now orders each run of FLOATING flops by clock
-   arrival first and adds an isolating cell on every new link over 10 um,
-   which brought the delay cells from 2,616 to 861 (666 of them isolating)
-   and functional setup after the reorder to -14.4 ps against -8.8 ps
-   before it (OpenSTA, placement parasitics), with three SI pins still
-   short of shift hold at the fast corner for want of a site. Functional
-   setup still loses 5.6 ps across the reorder, and the flops that lost a
-   long scan wire are not checked one by one for functional hold
-   (`runs/vu-tpi`). Its global route without the repair found no overflow
-   (609 mm of wire against 552 mm for the baseline); detailed routing of it
-   was stopped with the baseline's, and `reorder -stage route` has not run
-   at full size.
+2. The noise allowance is not set. Six placement-perturbed runs (densities
+   0.785 to 0.83) went through the clock tree, where their hold repair
+   spread by 892 buffers (0.6 points of area, one standard deviation). At
+   0.83 global routing failed with congestion. Three of the others and the
+   baseline finished global routing with the repair hook, where setup WNS
+   spread from -61 to -613 ps (sigma 249 ps over four runs), driven by the
+   overflow that the hook's fresh route leaves (0 to 5,604); the fifth was
+   still routing at the time of the record and 0.785 was stopped in its
+   repair (`runs/vu-noise`). No noise run has been through detailed
+   routing, which takes 17 to 19 GB and over three hours a run here, so
+   the routed allowance of the specification is not measured.
+3. The tool's full-size result has not been routed. With the repair hook,
+   its fresh global route after the repair (1,026 hold buffers against 210
+   on the baseline) left 9,160 overflows, and the detailed router 58,715
+   violations after its first iteration (baseline 30,632); it was stopped
+   in the second iteration for time and memory (`runs/vu-tpi`). That
+   result is of six points a TP-FF without the refill in any case. Why the
+   repair after global routing needs five times the baseline's hold
+   buffers on the tool's result is not known. `reorder -stage route` has
+   not run at full size.
 4. The block's flow files changed after the tool first ran on the block, at
    1400 ps: the core period moved to 1500 ps, the functional and capture SDCs
    remove the SI hold checks, legalisation after the repairs gets wider
@@ -145,17 +145,15 @@ routed with them.
    because the incremental global route that follows the flow's own repair
    ran over an hour without ending on the full block. Each change
    followed a failure of the stock flow itself, recorded in `runs/vu-period`
-   and `runs/vu-baseline`. The tool's full-size insert
+   and `runs/vu-baseline`. The tool's full-size insert at 1500 ps first
    ran with the SDCs of commit 3582a13, which still timed SI hold in
    functional mode; its sites' slack does not depend on that check, since
    scan paths are refused and the clocks are ideal at placement. The
-   routings of this record ran before the hook existed, with no repair after
-   global routing (commit ab05f53), which weakens the baseline: its global
-   routes read -104 ps of setup. The hook worked on the reduced block. On
-   the full block its repair brought setup to +0.05 ps with 210
-   hold buffers, but the fresh global route after it left 13 overflows and
-   the stage stopped; the hook now keeps such a route for the detailed
-   router (commit 07de755), which has not been run at full size.
+   hook's fresh global route takes nets round congestion that its repair
+   did not see, so the baseline read -613 ps of setup after it against
+   -104 ps with no repair at all; the detailed router and the final report
+   decide the routed figures, and the baseline may be weaker than the stock
+   flow's own incremental repair would have left it.
 5. The legalisation bounds after the clock tree and after global routing are
    1,500 by 300 um, which leaves the legaliser unbounded on this core, so a
    cell may move far. Hold repair after the tree added about 7,400 buffers

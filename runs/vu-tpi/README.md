@@ -235,8 +235,32 @@ The stock routing of commit ab05f53 (no repair after global routing) ran on
 the reordered database (run `c706b5d95283535b`). Global routing found no
 overflow, with 608,550 um of wire on 54,170 nets against 552,225 um on
 53,042 for the baseline, M3 the fullest at 63%. Its detailed routing was
-stopped with the baseline's for the runs with the repair hook
-(`runs/vu-baseline`), and the run with the hook was stopped in global
-routing once the hook had failed on the baseline, so the tool's result has
-no routed figures yet.
+stopped with the baseline's.
 
+With the repair hook of commit 07de755 (run `34962307a2845a01`, 7 threads
+beside the baseline's routing) the first global route again had no
+overflow (demand 863,279 of 1,971,729 tracks, against 777,673 for the
+baseline). The repair after it then added 228 repair buffers and 1,026 hold
+buffers (the baseline 55 and 210), and the fresh global route after the
+detailed placement left 9,160 overflows after its 30 congestion iterations
+(the baseline 13), with demand up to 1,063,316 and 764,650 um of wire
+(baseline 607,593). What the legaliser moved to make room for the buffers
+was not measured. Global-route figures after the hook:
+
+| figure | baseline (`0352a00143bef98a`) | tool |
+|---|---|---|
+| setup WNS / TNS, slow (ps) | -613.2 / -6,437 | -159.9 / -5,795 |
+| hold WNS, fast (ps) | -57.6 | -72.4 |
+| standard-cell area (um2) | 7,248.5 | 7,447.0 (+2.7%) |
+| overflow after 30 iterations | 13 | 9,160 |
+
+The baseline's -613 ps path runs through a NOR2x1 whose input wire the
+fresh route took round a congested region (248 ps of wire delay, 751 ps of
+slew), which the repair before that route did not see. The detailed router
+left 58,715 violations on the tool's result after its first iteration,
+against 30,632 on the baseline. The tool's detailed routing was stopped in
+its second iteration (39,703 violations at 60%) after 2 hours, since it
+could not end within the time left and its memory was needed for the
+current insert; the result it routed is in any case that of six points a
+TP-FF without the refill. Signoff, the routed fault simulation and the
+route-stage reorder at full size remain open.
