@@ -139,9 +139,10 @@ input error. Paths are relative to the folder from which the tool is started.
      - 200
      - candidates rescored exactly in each round
    * - ``points_per_tpff``
-     - 6
+     - 16
      - points of the initial solution for each TP-FF of the budget, before
-       sharing packs them (see `Sharing and the budget`_)
+       sharing packs them (16 is what one TP-FF serves, see `Sharing and
+       the budget`_)
    * - ``lockup_high``, ``lockup_low``
      - ``DHLx1_ASAP7_75t_R``, ``DLLx1_ASAP7_75t_R``
      - lockup latch masters

@@ -29,7 +29,7 @@ namespace eval tpi::settings {
     max_displacement_um {5.0 positive}
     exchange_rounds     {4 rounds}
     rescore_count       {200 count}
-    points_per_tpff     {6 count}
+    points_per_tpff     {16 count}
     lockup_high         {DHLx1_ASAP7_75t_R name}
     lockup_low          {DLLx1_ASAP7_75t_R name}
     threads             {8 count}

@@ -76,14 +76,15 @@ them all.
 ## Status
 
 The full-size figures come from the flow files of commits d1f1bd3 (to
-placement), 785c9d4 (the clock tree) and ab05f53 (routing without the repair
-after it), the tool files of commit 3582a13 (insert, byte-identical output
-at 8d788a2) and 428b0b9 (`reorder -stage cts`), in the runs
-`runs/vu-baseline`, `runs/vu-noise`, `runs/vu-period`, `runs/vu-tpi` and
-`runs/vu-tpi-1400`; the reduced end-to-end figures from
-`runs/vu-reduced-e2e`. The flow files of commits 3bc9774 and 07de755 put the
-repair after global routing back, in a hook, and no full-size run has been
-routed with them.
+placement), 785c9d4 (the clock tree) and 07de755 (global and detailed
+routing with the repair hook), and from the tool files of commit 7b3841c
+(insert with the refill, and `reorder -stage cts` on its six-point result)
+and of commits 3582a13 and 428b0b9 (the earlier insert and reorder whose
+global route is recorded), in the runs `runs/vu-baseline`, `runs/vu-noise`,
+`runs/vu-period`, `runs/vu-tpi` and `runs/vu-tpi-1400`; the reduced
+end-to-end figures come from `runs/vu-reduced-e2e`. The baseline's detailed
+route with the hook ended with no violations; its finish and signoff had
+not run at the time of the record.
 
 | item | state |
 |---|---|
@@ -91,32 +92,34 @@ routed with them.
 | vector unit RTL and smoke bench | 44,525 cells after synthesis, 44,144 standard cells placed; the bench passes on the reduced block |
 | stock flow, start | the start (`3_place.odb` at 1500 ps) is recorded in `runs/vu-baseline` and frozen in `flow/vu.frozen.sha256` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
-| baseline after routing | open: global routing without the repair after it read -104 ps of setup (44 endpoints) and -13 ps of hold, and its detailed routing was stopped for a run with the repair hook, whose global route then ended with 13 overflows and stopped; after the tree, 1,493 SI pins of the stock chains fail shift hold (worst -101 ps, `runs/vu-baseline`) |
-| noise allowance | open: six perturbed runs went through the clock tree (hold buffers 7,334 to 9,712); none has been routed (`runs/vu-noise`) |
+| baseline after routing | detailed routing with the repair hook ended with 0 violations after 8 iterations in 3 hours 35 minutes on 7 threads (17 to 18 GB); finish, signoff and the routed shift-hold count are open; after the tree, 1,493 SI pins of the stock chains fail shift hold (worst -101 ps, `runs/vu-baseline`) |
+| noise allowance | open: four runs through global routing with the hook (setup WNS sigma 249 ps, hold 10.8 ps, area 32.7 um2), none detailed-routed (`runs/vu-noise`) |
 | fault simulator | every collapsed fault of the full block in 10 to 15 minutes on 3 to 4 threads |
 | baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
 | chain bench, structural check | pass on the tool's full-size netlist after insert and after `reorder -stage cts`; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
 | tool on the reduced block | in CI: insert, four chains of 398 to 399 with seven lockup latches, `reorder -stage cts`; structural check and chain bench pass (`runs/vu-reduced-e2e`) |
-| tool on the full vector unit | insert in 1,210 s (selection 760 s), all 62 TP-FFs, 54 control and 253 observation points, 32 chains of 198 to 199 with 21 lockup latches; the stock clock tree and `reorder -stage cts` (1,106 s, 861 delay and isolating cells) ran on its result; global routing of it found no overflow (`runs/vu-tpi`); detailed routing is open |
+| tool on the full vector unit | insert with sixteen points a TP-FF and the refill in 1,902 s (selection 1,410 s), all 62 TP-FFs, 371 control and 381 observation points; with six points and the refill, the stock clock tree and `reorder -stage cts` (863 s) ran and the structural check and chain bench pass after them; an earlier result was globally routed with the hook (9,160 overflows) and its detailed routing stopped (`runs/vu-tpi`) |
 
 | bar | state |
 |---|---|
-| undetected faults at most half of the stock block's | met on the placed netlists with the default of commit a37318a: 24,713 against 59,815, ratio 0.413 (all faults); not yet measured after the tree with it. With six points a TP-FF (the routed record): 0.552 placed, 0.564 after the tree |
+| undetected faults at most half of the stock block's | met on the placed netlists with sixteen points a TP-FF and the refill (tool files of commit 7b3841c, sixteen now the default): 27,733 against 59,815, ratio 0.464 (all faults); not measured after the tree with it (six points and the refill: 0.559 after the tree) |
 | zero shift-hold violations after routing | not measured after routing; after the tree and `reorder -stage cts`, three SI pins stay short at the fast corner (-24.2 ps, OpenSTA, placement parasitics) |
 | lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert and after the reorder (structural check); not yet on a routed one |
 | every chain shifts and captures in simulation of the routed netlist | met on the full-size netlist after the reorder and, in CI, on the reduced block; no routed netlist has been simulated |
-| setup, hold and DRC within noise of the baseline, area at most +3% | open: no routed tool result and no noise allowance yet; after the tree the tool's result reads -14.4 ps of functional setup against -2.0 ps for the baseline, +7.4 against -5.5 ps of hold, and +1.7% of cell area (`runs/vu-tpi`) |
-| tool run time under 30 minutes | insert 20 to 26 minutes and `reorder -stage cts` 18 minutes on the full block; the route-stage reorder is not timed at full size |
+| setup, hold and DRC within noise of the baseline, area at most +3% | open: no routed tool result and no noise allowance; area after the tree and the reorder +2.1% for six points and the refill (`runs/vu-tpi`) |
+| tool run time under 30 minutes | insert 28 to 32 minutes beside other full-size runs with the refill, and `reorder -stage cts` 14 to 18 minutes on the full block; the route-stage reorder is not timed at full size |
 
 ## Known issues
 
-1. The undetected-fault bar is met on the placed netlist with the tool's
-   current default of sixteen points a TP-FF (24,713 against 59,815
-   undetected, 0.413, `runs/vu-tpi`), but not yet on a netlist after the
-   clock tree or routing. The routed record is of six points a TP-FF, which
-   left 33,034 (0.552) placed and 34,227 against 60,674 for the stock block
-   after the tree (0.564). The first insert, at 1400 ps with four points and
-   four observation taps a TP-FF, gave 0.602.
+1. The undetected-fault bar is met on the placed full-size netlist by the
+   tool's default (sixteen points a TP-FF and the refill after sharing,
+   run with the tool files of commit 7b3841c): 27,733 against 59,815 undetected, ratio 0.464
+   (`runs/vu-tpi`). It is not yet measured after the clock tree or routing
+   with that default. With six points and the refill the ratio was 0.553
+   placed and 0.559 after the tree and the reorder; sixteen without the
+   refill gave 0.413 placed, and the first insert at 1400 ps 0.602. On the
+   reduced block sixteen does worse than six (sampled, placed: 2,142
+   against 1,062 with the refill, stock 4,367), and the cause is not known.
 2. The noise allowance is not set. Six placement-perturbed runs (densities
    0.785 to 0.83) went through the clock tree, where their hold repair
    spread by 892 buffers (0.6 points of area, one standard deviation). At
@@ -211,6 +214,11 @@ routed with them.
     repair uses the functional SDC alone. Whether the capture protocol's
     ordered clock pulses make those paths false between clocks is not
     worked out.
+19. Selection depends on the number of rescoring processes, although each
+    process replays the same changes: on the full start the model's cost
+    after the first exchange round was 41,675.6 with four processes and
+    41,630.8 with six, and the two sixteen-point inserts differ from there
+    on (`runs/vu-tpi`). The cause is not found.
 
 ## Packages
 

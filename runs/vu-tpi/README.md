@@ -93,9 +93,52 @@ structural check and the chain bench.
 
 With 16 the structural check and every chain bench test passed as well
 (`coverage_insert16_summary.txt`, `coverage_insert12_summary.txt`).
-Sixteen is now the default, and the tool's flow on the start with it
-(`tpi_flow.sh`, commit a37318a) is the next full run. The routed record
-below is still that of six points a TP-FF.
+
+## Refill after sharing
+
+On the reduced block sixteen did worse than six (placed, 20,000 sampled
+faults of seed 1: 2,302 undetected against 1,586, stock 4,367), with twice
+the resistant faults. Sharing keeps the front of the priority order and
+refuses the rest, so the kept points lose partners that they were chosen
+beside. The tool now rebuilds its model with the packed points and takes
+further points that fit a TP-FF's free room (commit 08a0304). On the reduced
+block that gave 1,062 with six and 2,142 with sixteen. The same on the full
+start, each with `flow/measure.sh` (every collapsed fault, structural check
+and chain bench, all passing):
+
+| figure | 6, refill | 16, refill |
+|---|---|---|
+| tool files | commit 7b3841c | commit 7b3841c |
+| rescoring processes | 6 | 6 |
+| points (0-control, 1-control, observation) | 94, 76, 373 | 236, 135, 381 |
+| standard-cell area (um2) | 6,318.3 (+1.39%) | 6,337.5 (+1.70%) |
+| tool estimate of undetected faults | 44,819 | 39,830 |
+| undetected, resistant | 27,542 | 22,171 |
+| undetected, all | 33,063 of 234,292 | 27,733 of 234,846 |
+| ratio to the stock start | 0.553 | 0.464 |
+| insert step (s) | 1,712 (select 1,180) | 1,902 (select 1,410) |
+
+On the full start the refill added points that the simulator hardly credits
+(six: 543 points against 307 for the same count of undetected faults), and
+sixteen with the refill left more undetected than sixteen without it. The
+two sixteen runs already differ before the refill: after the first exchange
+round the model's cost was 41,630.8 with six rescoring processes and
+41,675.6 with four, so the selection depends on the number of processes,
+which it should not (listed in the README). The default is sixteen with the
+refill, the only setting measured under the bar on both blocks at
+placement.
+
+The six-point refill result also went through the stock clock tree and
+`reorder -stage cts` (`tpi_flow.sh vu.mk vu-baseline vu-tpi2 --until cts`,
+commit 7b3841c). The reorder took 863 s (load 275, timing 118, reorder
+460), ordered 37 runs, added 669 isolating and 183 delay cells, made 77
+swaps and left 10 SI pins unmended for want of a site; its own timing read
+-29.2 ps of shift hold at the fast corner after it. The standard-cell area
+after it was 7,233.1 um2 (+2.1% on the baseline after the tree). The
+simulator left 33,942 of 237,417 faults undetected on the reordered netlist
+(0.559 of the stock block's 60,674 after the tree), and the structural
+check and every chain bench test passed on it
+(`coverage_reorder_cts_refill6_summary.txt`).
 
 ## Clock tree and reorder
 
