@@ -92,7 +92,7 @@ not run at the time of the record.
 | vector unit RTL and smoke bench | 44,525 cells after synthesis, 44,144 standard cells placed; the bench passes on the reduced block |
 | stock flow, start | the start (`3_place.odb` at 1500 ps) is recorded in `runs/vu-baseline` and frozen in `flow/vu.frozen.sha256` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
-| baseline after routing | detailed routing with the repair hook ended with 0 violations after 8 iterations in 3 hours 35 minutes on 7 threads (17 to 18 GB); finish, signoff and the routed shift-hold count are open; after the tree, 1,493 SI pins of the stock chains fail shift hold (worst -101 ps, `runs/vu-baseline`) |
+| baseline after routing | detailed routing with the repair hook ended with 0 violations after 8 iterations in 3 hours 35 minutes on 7 threads (peak 18.9 GB); finish, signoff and the routed shift-hold count are open; after the tree, 1,493 SI pins of the stock chains fail shift hold (worst -101 ps, `runs/vu-baseline`) |
 | noise allowance | open: four runs through global routing with the hook (setup WNS sigma 249 ps, hold 10.8 ps, area 32.7 um2), none detailed-routed (`runs/vu-noise`) |
 | fault simulator | every collapsed fault of the full block in 10 to 15 minutes on 3 to 4 threads |
 | baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |

@@ -104,3 +104,22 @@ GRT-0116 after 73 minutes. The hook now keeps such a route and leaves the
 overflow to the detailed router (commit 07de755); that has not been run,
 and the tool's and the noise runs with the first hook were stopped before
 they reached the same point.
+
+The routing stage with that hook then ran from the same database after the
+tree (run `0352a00143bef98a`, 7 threads, beside the tool's and the noise
+runs' routings). Global routing and the hook took 50 minutes: the repair
+added 55 buffers and 210 hold buffers, and the fresh route left 13
+overflows (M4, M6 and M7) with 607,593 um of wire, after which the global
+routes read -613 ps of setup (TNS -6.44 ns) and -57.6 ps of hold; the worst
+path runs through a net that the fresh route took round congestion
+(`runs/vu-tpi`, Routing). Detailed routing then ended clean:
+
+| iteration | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|---|
+| violations after it | 30,632 | 7,138 | 6,774 | 346 | 29 | 5 | 11 | 0 |
+
+The router took 3 hours 35 minutes (19 h 47 min of CPU) and the whole step
+4 hours 14 minutes with a peak of 18.9 GB; it left 503,350 um of wire and
+696,414 vias, and the antenna check found no violation. The finish stage, signoff,
+the routed fault simulation and the chain bench of the routed netlist had
+not run at the time of this record.

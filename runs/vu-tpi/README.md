@@ -118,6 +118,10 @@ and chain bench, all passing):
 | ratio to the stock start | 0.553 | 0.464 |
 | insert step (s) | 1,712 (select 1,180) | 1,902 (select 1,410) |
 
+`place_refill16.png` shows the placement after the sixteen-point insert,
+the tool's cells in green and drawn larger; most sit among the
+comparators and masks between the two rows of banks.
+
 On the full start the refill added points that the simulator hardly credits
 (six: 543 points against 307 for the same count of undetected faults), and
 sixteen with the refill left more undetected than sixteen without it. The
