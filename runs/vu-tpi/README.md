@@ -119,8 +119,8 @@ and chain bench, all passing):
 | insert step (s) | 1,712 (select 1,180) | 1,902 (select 1,410) |
 
 `place_refill16.png` shows the placement after the sixteen-point insert,
-the tool's cells in green and drawn larger; most sit among the
-comparators and masks between the two rows of banks.
+the tool's cells in green and drawn larger; most sit in the logic
+between the two rows of banks.
 
 On the full start the refill added points that the simulator hardly credits
 (six: 543 points against 307 for the same count of undetected faults), and
