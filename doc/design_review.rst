@@ -104,7 +104,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Every collapsed fault of both full-size netlists is simulated.
        Sampling is kept for CI.
-     - The fault simulator ran every collapsed fault of the stock start and of the tool's first full-size insert at 1400 ps (runs/vu-tpi-1400), 231,634 and 233,854 faults. A routed full-size result has not been simulated (open).
+     - The fault simulator ran every collapsed fault of the stock start and of every full-size insert of the tool, at 1400 ps (runs/vu-tpi-1400) and at 1500 ps with six to sixteen points a TP-FF, with and without the refill after sharing (runs/vu-tpi), and of the netlists after the clock tree. A routed full-size result has not been simulated (open).
    * - R12
      - Three stock runs and the tool's path on the full vector unit take
        about 4.8 hours, more than fits with the rest of the work.
