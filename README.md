@@ -77,14 +77,15 @@ them all.
 
 The full-size figures come from the flow files of commits d1f1bd3 (to
 placement), 785c9d4 (the clock tree) and 07de755 (global and detailed
-routing with the repair hook), and from the tool files of commit 7b3841c
+routing with the repair hook, and finish), and from the tool files of commit 7b3841c
 (insert with the refill, and `reorder -stage cts` on its six-point result)
 and of commits 3582a13 and 428b0b9 (the earlier insert and reorder whose
 global route is recorded), in the runs `runs/vu-baseline`, `runs/vu-noise`,
 `runs/vu-period`, `runs/vu-tpi` and `runs/vu-tpi-1400`; the reduced
-end-to-end figures come from `runs/vu-reduced-e2e`. The baseline's detailed
-route with the hook ended with no violations; its finish and signoff had
-not run at the time of the record.
+end-to-end figures come from `runs/vu-reduced-e2e`. The baseline's signoff
+covers its timing, placement, routing and antenna groups, and its clock,
+SDC, constraint and exception checks had not finished at the time of the
+record.
 
 | item | state |
 |---|---|
@@ -92,7 +93,7 @@ not run at the time of the record.
 | vector unit RTL and smoke bench | 44,525 cells after synthesis, 44,144 standard cells placed; the bench passes on the reduced block |
 | stock flow, start | the start (`3_place.odb` at 1500 ps) is recorded in `runs/vu-baseline` and frozen in `flow/vu.frozen.sha256` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
-| baseline after routing | detailed routing with the repair hook ended with 0 violations after 8 iterations in 3 hours 35 minutes on 7 threads (peak 18.9 GB); finish, signoff and the routed shift-hold count are open; after the tree, 1,493 SI pins of the stock chains fail shift hold (worst -101 ps, `runs/vu-baseline`) |
+| baseline after routing | routed with the repair hook (0 detailed-routing violations after 8 iterations, 3 h 35 min, peak 18.9 GB) and finished; signoff reads functional setup -598.9 ps (100 endpoints) at the slow corner, hold -51.8 ps (80) at the fast, shift hold -110.6 ps at 1,016 of 8,643 SI endpoints and capture hold -85.8 ps (517) at the fast corner; placement and routing pass; 60,680 of 233,380 faults undetected on the routed netlist (`runs/vu-baseline`) |
 | noise allowance | open: four runs through global routing with the hook (setup WNS sigma 249 ps, hold 10.8 ps, area 32.7 um2), none detailed-routed (`runs/vu-noise`) |
 | fault simulator | every collapsed fault of the full block in 10 to 15 minutes on 3 to 4 threads |
 | baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
@@ -155,8 +156,10 @@ not run at the time of the record.
    hook's fresh global route takes nets round congestion that its repair
    did not see, so the baseline read -613 ps of setup after it against
    -104 ps with no repair at all; the detailed router and the final report
-   decide the routed figures, and the baseline may be weaker than the stock
-   flow's own incremental repair would have left it.
+   decide the routed figures. The routed baseline kept that detour
+   (-598.9 ps at signoff, 100 endpoints), so it is weaker than the stock
+   flow's own incremental repair would have left it, and a tool result
+   judged against it would be judged against too weak a baseline.
 5. The legalisation bounds after the clock tree and after global routing are
    1,500 by 300 um, which leaves the legaliser unbounded on this core, so a
    cell may move far. Hold repair after the tree added about 7,400 buffers

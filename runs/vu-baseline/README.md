@@ -120,6 +120,36 @@ path runs through a net that the fresh route took round congestion
 
 The router took 3 hours 35 minutes (19 h 47 min of CPU) and the whole step
 4 hours 14 minutes with a peak of 18.9 GB; it left 503,350 um of wire and
-696,414 vias, and the antenna check found no violation. The finish stage, signoff,
-the routed fault simulation and the chain bench of the routed netlist had
-not run at the time of this record.
+696,414 vias, and the antenna check found no violation.
+
+## Routed baseline
+
+The stock finish followed (`6_final.odb`, 57,403 standard cells,
+7,248.5 um2). Its final report, with extracted parasitics, read -598.9 ps
+of setup (TNS -8.83 ns, 100 endpoints) and -54.0 ps of hold: the detailed
+router kept the detour that the hook's fresh global route had made, and
+no repair follows detailed routing in the stock flow. Signoff then ran its
+timing, placement, routing and antenna groups on the routed database
+(`signoff run signoff/vu.toml --only timing,placement,routing,antenna`,
+excerpt in `signoff_route.txt`); its clock, SDC, constraint and exception
+checks had not finished at the time of this record.
+
+| check, signoff | slow | typical | fast |
+|---|---|---|---|
+| functional setup WNS (ps), failing endpoints | -598.9, 100 | -58.9, 1 | met |
+| functional hold WNS (ps), failing endpoints | -5.8, 1 | -34.0, 13 | -51.8, 80 |
+| shift hold WNS (ps), failing endpoints of 8,643 | -110.4, 308 | -111.9, 593 | -110.6, 1,016 |
+| capture hold WNS (ps), failing endpoints of 6,810 | -109.5, 411 | -93.7, 427 | -85.8, 517 |
+
+Placement and routing passed, and the antenna check had nothing to judge
+(the kit has no antenna rules). The electrical check failed on slew at
+7,029 to 7,256 pins in every mode, the worst at the SE pins (about 250 ns),
+which is the unbuffered `scan_en` of the README's known issues.
+
+`flow/measure.sh` on the routed netlist (`6_final.v`) found 60,680 of
+233,380 collapsed faults undetected (`coverage_route_summary.txt`). The
+chain bench passed its trace, flush (each clock late in turn), unload and
+signature tests on the stock chains, and the structural check failed as
+expected: chain 0 runs from `scan_in[0]` into a falling-edge `cfg_clk` flop
+with no lockup latch.
+
