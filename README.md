@@ -120,7 +120,9 @@ record.
    placed and 0.559 after the tree and the reorder; sixteen without the
    refill gave 0.413 placed, and the first insert at 1400 ps 0.602. On the
    reduced block sixteen does worse than six (sampled, placed: 2,142
-   against 1,062 with the refill, stock 4,367), and the cause is not known.
+   against 1,062 with the refill, stock 4,367), and the cause is not known;
+   in the last CI run its reordered netlist after the tree left 2,255
+   sampled faults undetected against 4,367 (0.516).
 2. The noise allowance is not set. Six placement-perturbed runs (densities
    0.785 to 0.83) went through the clock tree, where their hold repair
    spread by 892 buffers (0.6 points of area, one standard deviation). At
