@@ -96,7 +96,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Five or more runs perturbed at placement, and an allowance of 2.33
        standard deviations for each figure, fixed before the first tool run.
-     - Open: six runs at placement densities 0.785 to 0.83 ran from the baseline's floorplan through the clock tree (runs/vu-noise). The one at 0.83 failed global routing with congestion. Three others and the baseline finished global routing with the repair hook, where setup WNS spread by 249 ps (one standard deviation), mostly from the overflow of the hook's fresh route; none has been through detailed routing, so no routed spread is measured. flow/noise.py computes the allowance from the final metrics, or from the global-route metrics with --stage grt.
+     - Open: six runs at placement densities 0.785 to 0.83 ran from the baseline's floorplan through the clock tree (runs/vu-noise). The one at 0.83 failed global routing with congestion. Four others and the baseline finished global routing with the repair hook, where setup WNS spread by 218 ps (one standard deviation), mostly from the overflow of the hook's fresh route; none has been through detailed routing, so no routed spread is measured. flow/noise.py computes the allowance from the final metrics, or from the global-route metrics with --stage grt.
    * - R11
      - With a baseline undetected rate of 5 to 8% and a true ratio of 0.48,
        two samples of 20,000 faults pass a 95% bound in about a quarter of

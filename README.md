@@ -94,7 +94,7 @@ record.
 | stock flow, start | the start (`3_place.odb` at 1500 ps) is recorded in `runs/vu-baseline` and frozen in `flow/vu.frozen.sha256` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
 | baseline after routing | routed with the repair hook (0 detailed-routing violations after 8 iterations, 3 h 35 min, peak 18.9 GB) and finished; signoff reads functional setup -598.9 ps (100 endpoints) at the slow corner, hold -51.8 ps (80) at the fast, shift hold -110.6 ps at 1,016 of 8,643 SI endpoints and capture hold -85.8 ps (517) at the fast corner; placement and routing pass; 60,680 of 233,380 faults undetected on the routed netlist (`runs/vu-baseline`) |
-| noise allowance | open: four runs through global routing with the hook (setup WNS sigma 249 ps, hold 10.8 ps, area 32.7 um2), none detailed-routed (`runs/vu-noise`) |
+| noise allowance | open: four perturbed runs and the baseline through global routing with the hook (setup WNS sigma 218 ps, hold 13.3 ps, area 39.5 um2), none detailed-routed (`runs/vu-noise`) |
 | fault simulator | every collapsed fault of the full block in 10 to 15 minutes on 3 to 4 threads |
 | baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
 | chain bench, structural check | pass on the tool's full-size netlist after insert and after `reorder -stage cts`; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
@@ -126,12 +126,11 @@ record.
 2. The noise allowance is not set. Six placement-perturbed runs (densities
    0.785 to 0.83) went through the clock tree, where their hold repair
    spread by 892 buffers (0.6 points of area, one standard deviation). At
-   0.83 global routing failed with congestion. Three of the others and the
+   0.83 global routing failed with congestion. Four of the others and the
    baseline finished global routing with the repair hook, where setup WNS
-   spread from -61 to -613 ps (sigma 249 ps over four runs), driven by the
-   overflow that the hook's fresh route leaves (0 to 5,604); the fifth was
-   still routing at the time of the record and 0.785 was stopped in its
-   repair (`runs/vu-noise`). No noise run has been through detailed
+   spread from -61 to -613 ps (sigma 218 ps over the five), driven by the
+   overflow that the hook's fresh route leaves (0 to 5,604); 0.785 was
+   stopped in its repair (`runs/vu-noise`). No noise run has been through detailed
    routing, which takes 17 to 19 GB and over three hours a run here, so
    the routed allowance of the specification is not measured.
 3. The tool's full-size result has not been routed. With the repair hook,

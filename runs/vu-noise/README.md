@@ -62,31 +62,29 @@ priority beside the baseline's and the tool's routings, and stopped after
 global routing (`orfs.sh --until grt`). At 0.785 the setup repair was still
 working after 2 hours and the run was stopped for memory. The wrappers of
 0.80 and 0.82 were stopped by the kernel when memory ran out, but their
-routers went on and wrote their databases and metrics. At 0.82 the hook's
-global route was still running at the time of this record.
+routers went on and wrote their databases and metrics.
 
 `flow/noise.py --stage grt` on the runs that finished, with the baseline's
 routing of the same flow files (`0352a00143bef98a`), the figures after the
 hook's repair and fresh global route:
 
-| figure | baseline | 0.79 | 0.80 | 0.81 | sigma | 2.33 sigma |
-|---|---|---|---|---|---|---|
-| setup WNS, ps | -613.2 | -557.7 | -446.7 | -61.2 | 248.83 | 579.78 |
-| setup TNS, ps | -6,437 | -17,070 | -7,361 | -960 | 6,700 | 15,610 |
-| hold WNS, ps | -57.6 | -54.4 | -56.3 | -34.7 | 10.79 | 25.13 |
-| standard-cell area, um2 | 7,248.5 | 7,310.9 | 7,289.3 | 7,242.8 | 32.73 | 76.26 |
-| overflow after the fresh route | 13 | 1,562 | 5,604 | 0 | | |
-| wire (um) | 607,593 | 747,034 | 697,502 | 589,830 | | |
-| hold buffers of the repair | 210 | 512 | 160 | 230 | | |
+| figure | baseline | 0.79 | 0.80 | 0.81 | 0.82 | sigma | 2.33 sigma |
+|---|---|---|---|---|---|---|---|
+| setup WNS, ps | -613.2 | -557.7 | -446.7 | -61.2 | -493.7 | 218.02 | 507.99 |
+| setup TNS, ps | -6,437 | -17,070 | -7,361 | -960 | -18,749 | 7,547 | 17,585 |
+| hold WNS, ps | -57.6 | -54.4 | -56.3 | -34.7 | -72.0 | 13.34 | 31.08 |
+| standard-cell area, um2 | 7,248.5 | 7,310.9 | 7,289.3 | 7,242.8 | 7,334.5 | 39.54 | 92.12 |
+| overflow after the fresh route | 13 | 1,562 | 5,604 | 0 | 4,321 | | |
+| wire (um) | 607,593 | 747,034 | 697,502 | 589,830 | 800,105 | | |
+| hold buffers of the repair | 210 | 512 | 160 | 230 | 34 | | |
 
 Every run's first global route had no overflow. The spread comes from the
 fresh route after the repair, which detours nets round congested regions
 that the repair never saw: the run without overflow reads -61 ps and the
-others several hundred. These are four runs, not the five that the
-specification's Margins section asks for, and they are global routes, not
-signed-off routed results, so they set no allowance. They show that the
-hook's fresh route, not the placement, dominates the noise of this flow at
-global routing.
+others several hundred. These are four perturbed runs and the baseline, and
+they are global routes, not signed-off routed results, so they set no
+allowance. They show that the hook's fresh route, not the placement,
+dominates the noise of this flow at global routing.
 
 An earlier run at 0.80 and 1400 ps, stopped during the repair after the
 tree, stood at -80 ps against -35 ps for the baseline after the same number
