@@ -83,9 +83,7 @@ and of commits 3582a13 and 428b0b9 (the earlier insert and reorder whose
 global route is recorded), in the runs `runs/vu-baseline`, `runs/vu-noise`,
 `runs/vu-period`, `runs/vu-tpi` and `runs/vu-tpi-1400`; the reduced
 end-to-end figures come from `runs/vu-reduced-e2e`. The baseline's signoff
-covers its timing, placement, routing and antenna groups, and its clock,
-SDC, constraint and exception checks had not finished at the time of the
-record.
+covers its timing, placement, routing and antenna groups.
 
 | item | state |
 |---|---|
@@ -223,6 +221,12 @@ record.
     after the first exchange round was 41,675.6 with four processes and
     41,630.8 with six, and the two sixteen-point inserts differ from there
     on (`runs/vu-tpi`). The cause is not found.
+20. Signoff's constraint check fails on the 32 `scan_in` ports of the
+    routed baseline: they are timed for setup with their hold cut, because
+    the functional and capture SDCs remove the SI hold checks, and signoff
+    wants a bounded delay (a `set_max_delay`) on such a port. Its clock
+    check fails on port skew (18 of 997 `core_clk` port registers over
+    75 ps) and on clock slew at 22 flops (`runs/vu-baseline`).
 
 ## Packages
 

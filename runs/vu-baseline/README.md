@@ -131,8 +131,9 @@ router kept the detour that the hook's fresh global route had made, and
 no repair follows detailed routing in the stock flow. Signoff then ran its
 timing, placement, routing and antenna groups on the routed database
 (`signoff run signoff/vu.toml --only timing,placement,routing,antenna`,
-excerpt in `signoff_route.txt`); its clock, SDC, constraint and exception
-checks had not finished at the time of this record.
+excerpt in `signoff_route.txt`), which ended `SIGNOFF FAIL` with slack,
+clocks, electrical and constrained failing and sdc, exceptions, corners,
+parasitics, placement and routing passing.
 
 | check, signoff | slow | typical | fast |
 |---|---|---|---|
@@ -144,7 +145,12 @@ checks had not finished at the time of this record.
 Placement and routing passed, and the antenna check had nothing to judge
 (the kit has no antenna rules). The electrical check failed on slew at
 7,029 to 7,256 pins in every mode, the worst at the SE pins (about 250 ns),
-which is the unbuffered `scan_en` of the README's known issues.
+which is the unbuffered `scan_en` of the README's known issues. The clock
+check failed on port skew (17 or 18 of 997 port registers of `core_clk`
+over 75 ps, worst 107 ps slow) and on clock slew at 22 flops at the typical
+corner (144 ps against 60). The constraint check failed on the 32
+`scan_in` ports, which are timed for setup with their hold cut, since the
+functional and capture SDCs remove the SI hold checks.
 
 `flow/measure.sh` on the routed netlist (`6_final.v`) found 60,680 of
 233,380 collapsed faults undetected (`coverage_route_summary.txt`). The
