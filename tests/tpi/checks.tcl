@@ -15,15 +15,7 @@ proc result {name problems} {
 }
 
 proc settings {path overrides} {
-  set interp [interp create -safe]
-  set before [$interp eval {info vars}]
-  $interp eval [tpitest::slurp $path]
-  set values {}
-  foreach name [$interp eval {info vars}] {
-    if {$name ni $before} { dict set values $name [$interp eval [list set $name]] }
-  }
-  interp delete $interp
-  return [dict merge $values $overrides]
+  return [dict merge [tpitest::read_settings $path] $overrides]
 }
 
 proc option {name args} {

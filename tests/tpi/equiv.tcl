@@ -27,17 +27,6 @@ proc result {test problems} {
   }
 }
 
-proc settings {path} {
-  set interp [interp create -safe]
-  set before [$interp eval {info vars}]
-  $interp eval [tpitest::slurp $path]
-  set values {}
-  foreach var [$interp eval {info vars}] {
-    if {$var ni $before} { dict set values $var [$interp eval [list set $var]] }
-  }
-  interp delete $interp
-  return $values
-}
 
 # cut model of one netlist as module MODULE, with the given nets exposed as outputs
 proc cut_model {verilog top module exposed} {
@@ -72,7 +61,7 @@ proc cut_output {port} {
   return [expr {[regexp {^(.*)\.(D|SE|CLK|ENA|SI)$} $port] ? 1 : 0}]
 }
 
-set s [settings [option settings]]
+set s [tpitest::read_settings [option settings]]
 set top [dict get $s design]
 set test_mode [expr {[dict exists $s test_mode] ? [dict get $s test_mode] : "test_mode"}]
 set scan_enable [expr {[dict exists $s scan_enable] ? [dict get $s scan_enable] : "scan_en"}]

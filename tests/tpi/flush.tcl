@@ -10,17 +10,6 @@ proc option {name args} {
   return -code error "option -$name missing"
 }
 
-proc settings {path} {
-  set interp [interp create -safe]
-  set before [$interp eval {info vars}]
-  $interp eval [tpitest::slurp $path]
-  set values {}
-  foreach var [$interp eval {info vars}] {
-    if {$var ni $before} { dict set values $var [$interp eval [list set $var]] }
-  }
-  interp delete $interp
-  return $values
-}
 
 proc fail {message} {
   puts "FAIL flush_$::name: $message"
@@ -30,7 +19,7 @@ proc fail {message} {
 set name [option name]
 set work [option work]
 file mkdir $work
-set s [settings [option settings]]
+set s [tpitest::read_settings [option settings]]
 set top [dict get $s design]
 set count [dict get $s chains]
 set scan_clock [dict get $s scan_clock]

@@ -44,6 +44,19 @@ proc tpitest::spit {path text} {
   close $channel
 }
 
+# variables that a settings file sets, read in a safe interpreter
+proc tpitest::read_settings {path} {
+  set interp [interp create -safe]
+  set before [$interp eval {info vars}]
+  $interp eval [tpitest::slurp $path]
+  set values {}
+  foreach name [$interp eval {info vars}] {
+    if {$name ni $before} { dict set values $name [$interp eval [list set $name]] }
+  }
+  interp delete $interp
+  return $values
+}
+
 # runs a yosys script, returns its log; a yosys error is raised with the log tail
 proc tpitest::yosys {script log} {
   spit $log.ys $script

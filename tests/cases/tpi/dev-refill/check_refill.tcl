@@ -28,17 +28,6 @@ proc guarded {test body} {
   }
 }
 
-proc settings {path} {
-  set interp [interp create -safe]
-  set before [$interp eval {info vars}]
-  $interp eval [tpitest::slurp $path]
-  set values {}
-  foreach name [$interp eval {info vars}] {
-    if {$name ni $before} { dict set values $name [$interp eval [list set $name]] }
-  }
-  interp delete $interp
-  return $values
-}
 
 proc setting {key default} {
   if {[dict exists $::settings $key]} { return [dict get $::settings $key] }
@@ -150,7 +139,7 @@ proc gold_net_of {gate gold bit} {
 set name [option name]
 set work [option work]
 file mkdir $work
-set settings [settings [option settings]]
+set settings [tpitest::read_settings [option settings]]
 set capture_order [setting capture_order {}]
 set scan_clock [setting scan_clock {}]
 set ratio [setting tpff_ratio 100]
