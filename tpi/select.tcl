@@ -583,29 +583,31 @@ proc tpi::select::fit {groups_var net kind gain budget} {
   set out [fanout_cone $net]
   set in [expr {$kind eq "obs" ? [fanin_cone $net] : [list {} {}]}]
   set slot [point_slot $kind $out $in]
+
+  # an observation point is judged by its fan-in cone, a control point by its
+  # fan-out cone, against the cones of every point of the TP-FF
+  if {$kind eq "obs"} {
+    set role observe
+    set width $observe_width
+    set cone [lindex $in 0]
+    set entry [list $net $gain]
+  } else {
+    set role control
+    set width $control_width
+    set cone [lindex $out 0]
+    set entry [list $net $kind $gain]
+  }
+
   set placed -1
   set index 0
   foreach group $groups {
-    if {[dict get $group slot] != $slot} { incr index; continue }
-    set fits 1
-    if {$kind eq "obs"} {
-      if {[llength [dict get $group observe]] >= $observe_width} { set fits 0 }
-      foreach cone [dict get $group observe_cones] {
-        if {$fits && ![disjoint [lindex $in 0] $cone]} { set fits 0 }
+    if {[dict get $group slot] == $slot && [llength [dict get $group $role]] < $width} {
+      set fits 1
+      foreach other [concat [dict get $group observe_cones] [dict get $group control_cones]] {
+        if {![disjoint $cone $other]} { set fits 0; break }
       }
-      foreach cone [dict get $group control_cones] {
-        if {$fits && ![disjoint [lindex $in 0] $cone]} { set fits 0 }
-      }
-    } else {
-      if {[llength [dict get $group control]] >= $control_width} { set fits 0 }
-      foreach cone [dict get $group control_cones] {
-        if {$fits && ![disjoint [lindex $out 0] $cone]} { set fits 0 }
-      }
-      foreach cone [dict get $group observe_cones] {
-        if {$fits && ![disjoint [lindex $out 0] $cone]} { set fits 0 }
-      }
+      if {$fits} { set placed $index; break }
     }
-    if {$fits} { set placed $index; break }
     incr index
   }
   if {$placed < 0} {
@@ -614,13 +616,8 @@ proc tpi::select::fit {groups_var net kind gain budget} {
     set placed [expr {[llength $groups] - 1}]
   }
   set group [lindex $groups $placed]
-  if {$kind eq "obs"} {
-    dict lappend group observe [list $net $gain]
-    dict lappend group observe_cones [lindex $in 0]
-  } else {
-    dict lappend group control [list $net $kind $gain]
-    dict lappend group control_cones [lindex $out 0]
-  }
+  dict lappend group $role $entry
+  dict lappend group ${role}_cones $cone
   lset groups $placed $group
   return 1
 }
