@@ -12,4 +12,4 @@ e2e:
 
 # full-size runs, outside CI
 full:
-	$(MAKE) -C flow vu-baseline vu-noise vu-tpi signoff-vu-baseline signoff-vu-tpi
+	$(MAKE) -C flow vu-baseline vu-noise vu-tpi signoff-vu-baseline vu-margins signoff-vu-tpi

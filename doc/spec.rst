@@ -606,11 +606,25 @@ Placement-to-route setup margin
    For every functional endpoint of the baseline, the slow-corner setup
    slack at placement is compared with the routed slack. The margin is the
    95th percentile of the slack lost between them, over endpoints within
-   100 ps of the worst, rounded up to 5 ps.
+   100 ps of the worst, rounded up to 5 ps. On the vector unit 39 endpoints
+   lie within 100 ps of the worst placed slack (-15.7 ps), and the 95th
+   percentile of their loss is 49.3 ps, so ``setup_margin_ps`` is 50 ps.
 
 Shift-hold margin
-   The same comparison of fast-corner shift hold between the placed and the
-   routed baseline, at the 99th percentile.
+   The same comparison of fast-corner shift hold, between the baseline after
+   the clock tree (placement parasitics, propagated clocks) and the routed
+   baseline, at the 99th percentile over every SI pin. The reorder uses this
+   margin, and it runs after the tree, so skew is already in its timing. The
+   case value of ``scan_en`` goes on the SE pins of the scan flops, as in the
+   tool's shift session, because OpenSTA leaves the registers behind a clock
+   gate with SE held at 1 untimed. On the vector unit 9,142 SI pins are
+   timed in both, the 99th percentile of the loss is 39.8 ps, and
+   ``hold_margin_ps`` is 40 ps. From placement to routing the same
+   percentile is 99.1 ps.
+
+The vector unit's settings give both margins. The tool's defaults (20 ps
+and 10 ps) serve blocks whose baseline has not been measured, the reduced
+vector unit among them.
 
 Noise allowance
    Five or more stock runs perturbed at placement give a standard deviation

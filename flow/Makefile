@@ -7,7 +7,7 @@ export NUM_CORES
 PERIODS ?= 1000 1250 1400
 DENSITIES ?= 0.785 0.79 0.80 0.81 0.82 0.83
 
-.PHONY: vu-tpi vu-baseline vu-reduced vu-period vu-noise signoff-vu-baseline signoff-vu-reduced signoff-vu-noise check-frozen freeze
+.PHONY: vu-margins vu-tpi vu-baseline vu-reduced vu-period vu-noise signoff-vu-baseline signoff-vu-reduced signoff-vu-noise check-frozen freeze
 
 vu-baseline:
 	./orfs.sh vu.mk vu-baseline
@@ -18,6 +18,10 @@ vu-reduced:
 # the tool on the start, then the stock flow and reorder on its result
 vu-tpi: vu-baseline
 	./tpi_flow.sh vu.mk vu-baseline vu-tpi
+
+# the tool's setup and shift-hold margins, from the routed baseline
+vu-margins: vu-baseline signoff-vu-baseline
+	./margins.sh vu-baseline
 
 vu-period: $(addprefix vu-period-,$(PERIODS))
 vu-period-%:

@@ -1,6 +1,7 @@
 # endpoint_slack.tcl: one corner's setup and hold slack at every endpoint
 # env: SLACK_ODB, SLACK_SDC, SLACK_CORNER (slow or fast), SLACK_OUT, and
-# SLACK_SPEF for a routed database; without it placement parasitics are used
+# SLACK_SPEF for a routed database; without it placement parasitics are used,
+# with propagated clocks when SLACK_PROPAGATED is 1 (a database after the tree)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(SLACK_CORNER)
 set tag [dict get {slow SS fast FF} $corner]
@@ -16,9 +17,20 @@ if {[info exists ::env(SLACK_SPEF)]} {
   set ::clock_tree_built 1
   read_sdc $::env(SLACK_SDC)
 } else {
+  if {[info exists ::env(SLACK_PROPAGATED)] && $::env(SLACK_PROPAGATED)} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SLACK_SDC)
   source $platform/setRC.tcl
   estimate_parasitics -placement
+}
+
+# A clock gate whose SE is held at 1 passes no edge in OpenSTA, which leaves
+# its registers untimed in shift mode. With SLACK_SE_PINS set to 1 the case
+# value moves from the scan_en port to the SE pins of the scan flops.
+if {[info exists ::env(SLACK_SE_PINS)] && $::env(SLACK_SE_PINS)} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
 }
 
 set out [open $::env(SLACK_OUT) w]

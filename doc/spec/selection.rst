@@ -268,9 +268,9 @@ slack is below the added delay plus ``setup_margin_ps``, or when any hold
 check through the net (functional, capture or shift, at either corner) is
 negative. The added delay is 10 ps for a small inverter or buffer (drive 2 or
 less) that is replaced by a NAND2 or NOR2, 25 ps for an inserted AND2 or OR2,
-and 5 ps for an observation tap. ``setup_margin_ps`` defaults to 20 ps until
-the placement-to-route margin is measured on the frozen baseline, and
-``hold_margin_ps`` to 10 ps likewise.
+and 5 ps for an observation tap. ``setup_margin_ps`` defaults to 20 ps and
+``hold_margin_ps`` to 10 ps, and a block's settings give the margins derived
+from its own baseline (Margins).
 
 A check with no path through the net reports 1e9 ps. The worst slack of the
 driving pin over all scenes is tried first, and only a site that fails on it

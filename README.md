@@ -201,8 +201,12 @@ covers its timing, placement, routing and antenna groups.
 14. The tool's TP-FFs are always RVT, its control and compactor gates have
     fixed sizes, and its legaliser ignores cell padding.
 15. The change list has no anchors for TP-FF and lockup-latch lines.
-16. The placement-to-route setup margin and the shift-hold margin are not
-    measured, so the tool runs with its defaults of 20 ps and 10 ps.
+16. The margins are derived from the routed baseline: 50 ps of setup
+    (placement to route) and 40 ps of shift hold (clock tree to route),
+    `runs/vu-baseline`. The routed baseline's setup kept the hook's detour
+    (item 4), so the setup margin carries it. The vector unit's settings
+    give both, but every full-size tool result recorded so far ran with the
+    defaults of 20 ps and 10 ps, and the reduced block keeps the defaults.
 17. `scan_en` drives all 6,306 SE pins of the full block as one unbuffered
     net, in the baseline and in the tool's result, because every SDC holds
     it constant and the flow's repair passes over a net under case

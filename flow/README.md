@@ -150,10 +150,13 @@ copy whose next state takes D in shift.
 ## Margins
 
 `endpoint_slack.tcl` writes the setup and hold slack of every endpoint at one
-corner, from placement parasitics or from a SPEF. `margins.tcl` compares two
-such files and gives the percentile of the slack lost from placement to
-routing, rounded up to 5 ps, as the specification's Margins section asks. The
-setup margin counts the endpoints within 100 ps of the worst placed slack.
+corner, from placement parasitics (with propagated clocks after the tree) or
+from a SPEF. In shift mode it can move the case value of `scan_en` from the
+port to the SE pins of the scan flops, because OpenSTA leaves the registers
+behind a clock gate with SE at 1 untimed. `margins.tcl` compares two such
+files and gives a percentile of the slack lost between them, rounded up to
+5 ps. `margins.sh NAME` derives both margins of the specification's Margins
+section from a finished run and its signoff extraction (`make vu-margins`).
 
 ## Frozen block
 

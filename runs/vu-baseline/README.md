@@ -159,3 +159,29 @@ signature tests on the stock chains, and the structural check failed as
 expected: chain 0 runs from `scan_in[0]` into a falling-edge `cfg_clk` flop
 with no lockup latch.
 
+
+## Margins
+
+`flow/margins.sh vu-baseline3` compared the routed baseline (run
+0352a00143bef98a, with signoff's extraction) with its placed and clock-tree
+databases, as the specification's Margins section asks (OpenSTA, no
+derate).
+
+| margin | compared | endpoints | worst earlier slack (ps) | loss (ps) | margin (ps) |
+|---|---|---|---|---|---|
+| setup, slow | placement to route, within 100 ps of the worst | 39 | -15.7 | 49.3 (95th percentile) | 50 |
+| shift hold, fast | clock tree to route, every SI pin | 9,142 | -101.2 | 39.8 (99th percentile) | 40 |
+
+    check setup endpoints 39 worst_placed_ps -15.7 p95_loss_ps 49.3 margin_ps 50
+    check hold endpoints 9142 worst_placed_ps -101.2 p99_loss_ps 39.8 margin_ps 40
+
+In shift mode the case value of `scan_en` sits on the SE pins of the scan
+flops. With it on the port, as in the shift SDC, OpenSTA timed only 2,863 SI
+pins, because a clock gate whose SE is held at 1 passes no edge there. With
+the SE pins held it times 9,142, and the routed database then reads
+-110.6 ps at 1,017 SI pins, where signoff read -110.6 ps at 1,016. From
+placement to routing the 99th percentile of the shift-hold loss is 99.1 ps,
+most of it skew that the reorder already sees after the tree. Both margins
+carry the weakness of the routed baseline: its setup kept the hook's detour.
+The vector unit's settings now give 50 ps and 40 ps; every tool run recorded
+before this section used the defaults of 20 ps and 10 ps.
