@@ -185,3 +185,26 @@ most of it skew that the reorder already sees after the tree. Both margins
 carry the weakness of the routed baseline: its setup kept the hook's detour.
 The vector unit's settings now give 50 ps and 40 ps; every tool run recorded
 before this section used the defaults of 20 ps and 10 ps.
+
+## Repair after the fresh global route, a probe
+
+To see whether a second repair could take back the detour of the hook's
+fresh global route, an OpenROAD session loaded the routed baseline's
+`5_1_grt.odb` with the flow's own settings (ORFS `load_design`), routed it
+globally again with the hook's arguments, and then ran `repair_timing
+-setup` between `global_route -start_incremental` and `-end_incremental`,
+as the stock flow does.
+
+| step | result |
+|---|---|
+| fresh global route of the same database, 4 threads | 37 overflows (13 in the flow's run), 608,150 um, 21.5 min with pin access |
+| setup after it, global-route parasitics | WNS -176.6 ps, TNS -3,631.9 ps, 53 endpoints (the flow's run read -613 ps) |
+| `repair_timing -setup` | no cell changed |
+| `global_route -end_incremental -allow_congestion` | stopped, `GRT-0232 Routing congestion too high` |
+
+So the setup that the routed baseline reads follows from which fresh route
+the router happened to find, not from the repair, and an incremental route
+after a repair fails on this block's congestion. A post-route repair in the
+hook is not a fix at this utilisation. The block's congestion after the
+tree's 7,400 hold buffers is the cause to remove, which changes the frozen
+floorplan.
