@@ -159,6 +159,13 @@ covers its timing, placement, routing and antenna groups.
    (-598.9 ps at signoff, 100 endpoints), so it is weaker than the stock
    flow's own incremental repair would have left it, and a tool result
    judged against it would be judged against too weak a baseline.
+   A probe routed the same database afresh once more and read -176.6 ps
+   instead of -613 ps; a setup repair after it changed nothing, and the
+   incremental route after that stopped on congestion (GRT-0232). So the
+   routed setup depends on which fresh route the router finds, and a
+   repair after routing does not cure it. The cause is the block's
+   congestion after the tree's hold buffers, and removing it changes the
+   frozen floorplan, which has not been done (`runs/vu-baseline`).
 5. The legalisation bounds after the clock tree and after global routing are
    1,500 by 300 um, which leaves the legaliser unbounded on this core, so a
    cell may move far. Hold repair after the tree added about 7,400 buffers
