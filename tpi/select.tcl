@@ -11,6 +11,8 @@ namespace eval tpi::select {
   # rescoring results stay valid until a committed point moves a net of
   # their region
   variable cache {}
+  # trials run beside the head of the order, valid until the model changes
+  variable spare {}
   variable epoch 0
   variable changed_at
   variable verbose 1
@@ -54,12 +56,23 @@ proc tpi::select::scored_trial {net kind value} {
     dict incr counters reused
     return [lindex [dict get $cache $key] 1]
   }
-  set start [clock microseconds]
-  set result [tpi::cop::trial $net $kind $value]
-  dict incr counters rescored
-  dict incr counters microseconds [expr {[clock microseconds] - $start}]
+  variable spare
+  if {[dict exists $spare $key]} {
+    set result [dict get $spare $key]
+  } else {
+    set start [clock microseconds]
+    set result [tpi::cop::trial $net $kind $value]
+    dict incr counters rescored
+    dict incr counters microseconds [expr {[clock microseconds] - $start}]
+  }
   dict set cache $key [list $epoch $result]
   return $result
+}
+
+# Ties in gain or addition go by net index, then by kind, so the order never
+# depends on the order in which results arrived.
+proc tpi::select::by_value {entries direction} {
+  lsort -real $direction -index 0 [lsort -integer -index 1 [lsort -ascii -index 2 $entries]]
 }
 
 # exact gain of adding a point, and of removing it
@@ -333,7 +346,7 @@ proc tpi::select::insert_points {room taken_var {accept {}}} {
   set cap [expr {min($room, max(1, [dict size $pool] / 4))}]
   set chosen {}
   while {[llength $chosen] < $cap && [llength $scored]} {
-    set scored [lsort -real -decreasing -index 0 [lsort -integer -index 1 $scored]]
+    set scored [by_value $scored -decreasing]
     lassign [lindex $scored 0] gain net kind
     if {![gain_current $net $kind]} {
       set scored [measured refresh {refresh $scored gain_current gain gain_key}]
@@ -365,22 +378,40 @@ proc tpi::select::insert_points {room taken_var {accept {}}} {
   return $chosen
 }
 
-# Scores again the first stale entries {score net kind} of an ordered list,
-# one for each rescoring process, or the first alone.
+# Scores the stale head of an ordered list {score net kind} again, alone, so
+# that the takes are those of a single process. Where rescoring processes
+# run, the next stale entries are tried in the same batch and kept aside
+# until the model changes, since putting them into the order at once would
+# let the number of processes decide what is taken.
 proc tpi::select::refresh {entries is_current score key} {
-  set width [expr {max(1, [tpi::workers::count])}]
-  set stale {}
-  foreach entry $entries {
-    lassign $entry - net kind
-    if {![$is_current $net $kind]} { lappend stale [list $net $kind] }
-    if {[llength $stale] >= $width} { break }
+  variable spare
+  lassign [lindex $entries 0] - net kind
+  set head [$key $net $kind]
+  set width [tpi::workers::count]
+  if {$width >= 2 && ![dict exists $spare $head]} {
+    set batch [list $head]
+    foreach entry [lrange $entries 1 end] {
+      if {[llength $batch] >= $width} { break }
+      lassign $entry - other other_kind
+      set trial [$key $other $other_kind]
+      if {![$is_current $other $other_kind] && ![dict exists $spare $trial]} { lappend batch $trial }
+    }
+    speculate $batch
   }
-  prefetch [lmap item $stale { $key {*}$item }]
-  lmap entry $entries {
-    lassign $entry value net kind
-    if {[list $net $kind] in $stale} { set value [$score $net $kind] }
-    list $value $net $kind
+  lset entries 0 0 [$score $net $kind]
+  return $entries
+}
+
+proc tpi::select::speculate {keys} {
+  variable spare
+  variable counters
+  set start [clock microseconds]
+  foreach entry [tpi::workers::trials $keys] {
+    lassign $entry trial result
+    dict set spare $trial $result
   }
+  dict incr counters rescored [llength $keys]
+  dict incr counters microseconds [expr {[clock microseconds] - $start}]
 }
 
 # actual cost addition of removing each point on its own
@@ -396,7 +427,7 @@ proc tpi::select::additions {points} {
 
 proc tpi::select::remove_point {net kind} {
   set operation [addition_key $net $kind]
-  tpi::workers::record [list change {*}$operation]
+  replay [list change {*}$operation]
   set result [tpi::cop::change {*}$operation]
   set tpi::cop::undo {}
   committed [lindex $result 1]
@@ -404,7 +435,7 @@ proc tpi::select::remove_point {net kind} {
 
 proc tpi::select::apply_point {net kind {value 1.0}} {
   set operation [expr {$kind eq "obs" ? [list $net obs $value] : [list $net control $kind]}]
-  tpi::workers::record [list change {*}$operation]
+  replay [list change {*}$operation]
   set result [tpi::cop::change {*}$operation]
   set tpi::cop::undo {}
   committed [lindex $result 1]
@@ -414,12 +445,19 @@ proc tpi::select::apply_point {net kind {value 1.0}} {
 # the model with exactly these points, from one full sweep
 proc tpi::select::reset_points {points} {
   variable cache {}
-  tpi::workers::record [list reset $points]
+  replay [list reset $points]
   tpi::cop::reset $points
 }
 
+# every change of the model goes to the rescoring processes and voids the
+# spare trials
+proc tpi::select::replay {operation} {
+  variable spare {}
+  tpi::workers::record $operation
+}
+
 proc tpi::select::sweep {} {
-  tpi::workers::record sweep
+  replay sweep
   tpi::cop::sweep
 }
 
@@ -457,7 +495,7 @@ proc tpi::select::remove_points {limit points_var taken_var} {
   set ranked [additions $points]
   set removed {}
   while {[llength $removed] < $limit && [llength $ranked]} {
-    set ranked [lsort -real -increasing -index 0 [lsort -integer -index 1 $ranked]]
+    set ranked [by_value $ranked -increasing]
     lassign [lindex $ranked 0] delta net kind
     if {![addition_current $net $kind]} {
       set ranked [refresh $ranked addition_current addition addition_key]
@@ -856,6 +894,7 @@ proc tpi::select::choose {settings_dict} {
   variable refused {}
   variable banned {}
   variable cache {}
+  variable spare {}
   variable structural {}
   variable counters {}
   variable changed_at

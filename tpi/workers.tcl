@@ -113,7 +113,13 @@ proc tpi::workers::trials {keys} {
 proc tpi::workers::stop {} {
   variable channels
   variable snapshot
+  # A copy still answers the changes sent since the last batch, so its input
+  # is closed first and those answers are read before the pipe goes.
   foreach channel $channels {
+    catch {
+      close $channel write
+      read $channel
+    }
     catch { close $channel }
   }
   set channels {}
