@@ -144,9 +144,12 @@ Rescoring runs in ``threads`` separate tclsh processes, each with a copy of
 the model taken after the first sweep. Every later change of the model is
 replayed in each copy, in the same order, before the next batch of trials,
 so the results equal those of the tool's own model. A stale candidate at the
-head of the order is rescored together with the next stale ones, one for each
-process. Candidates of equal gain are taken in net order, so the choice does
-not depend on the number of processes.
+head of the order is rescored and put back alone. The next stale candidates
+are rescored in the same batch, one for each process, but their results are
+held apart and used only while the model is unchanged, when they equal a new
+rescoring. Candidates of equal gain (or equal addition) are taken by net
+index, then by kind (``c0``, ``c1``, ``obs``). The choice is therefore the
+same for any number of processes, one included.
 
 Rounds are repeated until the initial solution holds ``points_per_tpff``
 points for each TP-FF of the budget, or a round takes none. Sharing then packs them into the
