@@ -50,6 +50,11 @@ if [ -z "${TPI_SKIP_SELFTEST:-}" ]; then
   selftest_pid=$!
 fi
 
+# one and three rescoring processes must select alike, in the background too
+rm -f $work/threads.out
+( $here/threads.sh > $work/threads.out 2>&1 ) &
+threads_pid=$!
+
 # fixtures
 tclsh $cases/fixtures.tcl kinds $work/kinds.v.new && mv $work/kinds.v.new $work/kinds.v
 tclsh $cases/fixtures.tcl twoclk $work/twoclk.v.new && mv $work/twoclk.v.new $work/twoclk.v
@@ -439,6 +444,11 @@ if [ -z "${TPI_SKIP_SELFTEST:-}" ]; then
   show $work/selftest.out
   grep -q '^PASS selftest' $work/selftest.out || fail selftest "self-test printed no result, see $work/selftest.out"
 fi
+
+wait $threads_pid
+threads_status=$?
+show $work/threads.out
+grep -q '^PASS threads_same_outputs' $work/threads.out || fail threads "the rescoring-process comparison printed no result (exit status $threads_status), see $work/threads.out"
 
 passed=$(grep -c '^PASS ' $results)
 failed=$(grep -c '^FAIL ' $results)
