@@ -80,7 +80,9 @@ placement), 785c9d4 (the clock tree) and 07de755 (global and detailed
 routing with the repair hook, and finish), and from the tool files of commit 7b3841c
 (insert with the refill, and `reorder -stage cts` on its six-point result)
 and of commits 3582a13 and 428b0b9 (the earlier insert and reorder whose
-global route is recorded), in the runs `runs/vu-baseline`, `runs/vu-noise`,
+global route is recorded), and from the tool files of commit 22d679f (the
+current selection, with the margins of 50 and 40 ps and with the old ones,
+and `reorder -stage cts`), in the runs `runs/vu-baseline`, `runs/vu-noise`,
 `runs/vu-period`, `runs/vu-tpi` and `runs/vu-tpi-1400`; the reduced
 end-to-end figures come from `runs/vu-reduced-e2e`. The baseline's signoff
 covers its timing, placement, routing and antenna groups.
@@ -97,20 +99,29 @@ covers its timing, placement, routing and antenna groups.
 | baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
 | chain bench, structural check | pass on the tool's full-size netlist after insert and after `reorder -stage cts`; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
 | tool on the reduced block | in CI: insert, four chains of 398 to 399 with seven lockup latches, `reorder -stage cts`; structural check and chain bench pass (`runs/vu-reduced-e2e`) |
-| tool on the full vector unit | insert with sixteen points a TP-FF and the refill in 1,902 s (selection 1,410 s), all 62 TP-FFs, 371 control and 381 observation points; with six points and the refill, the stock clock tree and `reorder -stage cts` (863 s) ran and the structural check and chain bench pass after them; an earlier result was globally routed with the hook (9,160 overflows) and its detailed routing stopped (`runs/vu-tpi`) |
+| tool on the full vector unit, current selection (commit 22d679f) | insert in 1,364 s (select 1,109 s), 62 TP-FFs, 362 control and 382 observation points, 0.518 of the stock start's undetected faults with the margins of 50 and 40 ps and 0.443 with 20 and 10; the stock clock tree and `reorder -stage cts` (833 s, 5,379 delay cells, 1,108 SI pins unmended, +7.6% area after the tree); the stock global route of its result did not end within the time of this record (`runs/vu-tpi`) |
+| tool on the full vector unit, earlier selection | insert with sixteen points a TP-FF and the refill in 1,902 s (selection 1,410 s), all 62 TP-FFs, 371 control and 381 observation points; with six points and the refill, the stock clock tree and `reorder -stage cts` (863 s) ran and the structural check and chain bench pass after them; an earlier result was globally routed with the hook (9,160 overflows) and its detailed routing stopped (`runs/vu-tpi`) |
 
 | bar | state |
 |---|---|
-| undetected faults at most half of the stock block's | met on the placed netlists with sixteen points a TP-FF and the refill (tool files of commit 7b3841c, sixteen now the default): 27,733 against 59,815, ratio 0.464 (all faults); not measured after the tree with it (six points and the refill: 0.559 after the tree) |
+| undetected faults at most half of the stock block's | current selection (commit 22d679f), placed: not met with the specification's margins of 50 and 40 ps (31,003 against 59,815, 0.518), met with the old 20 and 10 ps (26,509, 0.443); after the tree and the reorder 0.543 with 50 and 40 ps. Earlier selection: met on the placed netlists with sixteen points a TP-FF and the refill (tool files of commit 7b3841c, sixteen now the default): 27,733 against 59,815, ratio 0.464 (all faults); not measured after the tree with it (six points and the refill: 0.559 after the tree) |
 | zero shift-hold violations after routing | not measured after routing; after the tree and `reorder -stage cts`, three SI pins stay short at the fast corner (-24.2 ps, OpenSTA, placement parasitics) |
 | lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert and after the reorder (structural check); not yet on a routed one |
 | every chain shifts and captures in simulation of the routed netlist | met on the full-size netlist after the reorder and, in CI, on the reduced block; no routed netlist has been simulated |
-| setup, hold and DRC within noise of the baseline, area at most +3% | open: no routed tool result and no noise allowance; area after the tree and the reorder +2.1% for six points and the refill (`runs/vu-tpi`) |
-| tool run time under 30 minutes | insert 28 to 32 minutes beside other full-size runs with the refill, and `reorder -stage cts` 14 to 18 minutes on the full block; the route-stage reorder is not timed at full size |
+| setup, hold and DRC within noise of the baseline, area at most +3% | open: no routed tool result and no noise allowance; area after the tree and the reorder +7.6% with the 40 ps shift-hold margin (current selection), +2.1% with 10 ps (six points and the refill) (`runs/vu-tpi`) |
+| tool run time under 30 minutes | current selection: insert 22.7 minutes and `reorder -stage cts` 13.9 minutes on 10 processes; earlier: insert 28 to 32 minutes beside other full-size runs with the refill, and `reorder -stage cts` 14 to 18 minutes on the full block; the route-stage reorder is not timed at full size |
 
 ## Known issues
 
-1. The undetected-fault bar is met on the placed full-size netlist by the
+1. With the current selection (tool files of commit 22d679f) and the
+   vector unit's settings, which give the specification's margins of 50 ps
+   of setup and 40 ps of shift hold, the placed full-size netlist leaves
+   31,003 of 234,838 faults undetected, 0.518 of the stock start's 59,815,
+   over the bar of 0.5. The same insert with the old margins of 20 and
+   10 ps leaves 26,509 (0.443): the larger setup margin refuses 3,316
+   candidates for slack against 1,584 (`runs/vu-tpi`). After the tree and
+   the reorder the first gives 0.543. Earlier selection: the bar was met
+   on the placed full-size netlist by the
    tool's default (sixteen points a TP-FF and the refill after sharing,
    run with the tool files of commit 7b3841c): 27,733 against 59,815 undetected, ratio 0.464
    (`runs/vu-tpi`). It is not yet measured after the clock tree or routing
@@ -131,7 +142,14 @@ covers its timing, placement, routing and antenna groups.
    stopped in its repair (`runs/vu-noise`). No noise run has been through detailed
    routing, which takes 17 to 19 GB and over three hours a run here, so
    the routed allowance of the specification is not measured.
-3. The tool's full-size result has not been routed. With the repair hook,
+3. The tool's full-size result has not been routed. The current
+   selection's result after `reorder -stage cts` went into the stock global
+   route, which was still in its congestion iterations (its first 30 did
+   not remove the overflow, and it went on with the clock nets' rules
+   dropped) when this record was taken. A result of commit 1c759c0 had
+   ended the stock global route with 2 overflows (GRT-0116), where the
+   baseline's had none; the tool adds cells where the block is already
+   congested (item 4). With the repair hook,
    its fresh global route after the repair (1,026 hold buffers against 210
    on the baseline) left 9,160 overflows, and the detailed router 58,715
    violations after its first iteration (baseline 30,632); it was stopped
@@ -212,8 +230,17 @@ covers its timing, placement, routing and antenna groups.
     (placement to route) and 40 ps of shift hold (clock tree to route),
     `runs/vu-baseline`. The routed baseline's setup kept the hook's detour
     (item 4), so the setup margin carries it. The vector unit's settings
-    give both, but every full-size tool result recorded so far ran with the
-    defaults of 20 ps and 10 ps, and the reduced block keeps the defaults.
+    give both; only the current selection's full-size run used them, the
+    earlier full-size results ran with the defaults of 20 ps and 10 ps,
+    and the reduced block keeps the defaults. With 40 ps of shift hold,
+    `reorder -stage cts` on the full block added 5,379 delay cells (183
+    with 10 ps), left 1,108 SI pins unmended for want of a legal site
+    (its own timing: -36.3 ps at the fast corner), raised the cell area
+    to +7.6% on the baseline after the tree, over the 3% bar, and its
+    functional setup read -220 ps through the longer SI paths
+    (`runs/vu-tpi`). Meeting the margin with delay cells alone does not
+    fit; ordering chains by clock arrival and using spare skew is not
+    done.
 17. `scan_en` drives all 6,306 SE pins of the full block as one unbuffered
     net, in the baseline and in the tool's result, because every SDC holds
     it constant and the flow's repair passes over a net under case
@@ -227,17 +254,29 @@ covers its timing, placement, routing and antenna groups.
     repair uses the functional SDC alone. Whether the capture protocol's
     ordered clock pulses make those paths false between clocks is not
     worked out.
-19. Selection depends on the number of rescoring processes, although each
-    process replays the same changes: on the full start the model's cost
-    after the first exchange round was 41,675.6 with four processes and
-    41,630.8 with six, and the two sixteen-point inserts differ from there
-    on (`runs/vu-tpi`). The cause is not found.
+19. Selection depended on the number of rescoring processes: a refresh
+    wrote back as many rescored entries as there were processes. Fixed in
+    commit fa43b30, and the tool's tests compare one against three
+    processes on a three-lane block. It has not been compared across
+    process counts on the reduced or the full block; the full-size figures
+    of the earlier selection do not reproduce with the current one. The
+    extra rescoring results that are kept aside are thrown away when the
+    model changes, so two processes can be slower than one.
 20. Signoff's constraint check fails on the 32 `scan_in` ports of the
     routed baseline: they are timed for setup with their hold cut, because
     the functional and capture SDCs remove the SI hold checks, and signoff
     wants a bounded delay (a `set_max_delay`) on such a port. Its clock
     check fails on port skew (18 of 997 `core_clk` port registers over
     75 ps) and on clock slew at 22 flops (`runs/vu-baseline`).
+21. `reorder -stage route` was tried on the routed reduced block with its
+    ECO route keeping the guides of the nets it did not touch, and with one
+    free site beside each delay cell: each detailed-routing iteration took
+    10 to 12 minutes on three threads over the whole block (171 and 155
+    violations), and both runs stopped on DRT-1231 (no access point on
+    an SE and an SI pin). Neither change is in the tool; its ECO route
+    clears those guides as before. Detailed routing of the edit is not
+    incremental, so the route-stage reorder at full size would take about
+    as long as the stock detailed route.
 
 ## Packages
 

@@ -311,3 +311,75 @@ could not end within the time left and its memory was needed for the
 current insert; the result it routed is in any case that of six points a
 TP-FF without the refill. Signoff, the routed fault simulation and the
 route-stage reorder at full size remain open.
+
+## Selection independent of the process count, margins 50 and 40 ps
+
+Selection used to depend on the number of rescoring processes: a refresh
+rescored as many stale entries as there were processes and wrote every
+result back into the order, so with more processes more entries came back
+with fresh values. A stale head is now rescored alone, the batch's other
+results are kept aside until the model changes, and ties go by net index,
+then kind (commit fa43b30). The tool's tests insert on a three-lane block
+with one and with three processes and compare every output
+(`tests/tpi/threads.sh`; it fails on the previous selection). The full-size
+figures of the earlier sections came from the previous selection and do not
+reproduce with the current one.
+
+`tpi_flow.sh vu.mk vu-baseline vu-tpi4 --until cts` (tool files of commit
+22d679f, 10 rescoring processes, the vector unit's settings with the margins
+of the specification, 50 ps of setup and 40 ps of shift hold) ran on the
+start, rebuilt from the frozen files (44,144 standard cells, 6,231.7 um2,
+the recorded figures). A second insert (`probe-margins20`) ran on the same
+start with the same tool and settings but the old margins of 20 and 10 ps,
+to separate the two changes. Each netlist went through `flow/measure.sh`
+(every collapsed fault, structural check, chain bench; every check passed;
+summaries in `coverage_insert_m50_summary.txt`,
+`coverage_insert_m20_summary.txt` and `coverage_reorder_cts_m50_summary.txt`).
+
+| figure | margins 50 / 40 | margins 20 / 10 |
+|---|---|---|
+| points (0-control, 1-control, observation) | 208, 154, 382 | 229, 145, 388 |
+| refused for slack | 3,316 | 1,584 |
+| standard-cell area (um2) | 6,336.6 (+1.68%) | 6,339.0 (+1.72%) |
+| tool estimate of undetected faults | 44,131 | 38,917 |
+| undetected, resistant | 25,495 | 20,946 |
+| undetected, all | 31,003 of 234,838 | 26,509 of 234,904 |
+| ratio to the stock start (59,815) | 0.518 | 0.443 |
+| insert step (s) | 1,364 (select 1,109) | 1,280 (select 970) |
+
+    mode        corner check  before  after   (tool's timing, placement parasitics, ps)
+    functional  slow   setup  -15.7   -2.3
+    functional  fast   hold    29.8   16.9
+    shift       fast   hold    17.2   14.4
+
+So the margins, not the new selection, moved the ratio over the bar: the
+setup margin of 50 ps refuses about twice as many candidates for slack, and
+the points taken in their place are worth less to the simulator. With the
+old margins the current selection gives 0.443, under the bar of 0.5, on the
+placed netlist.
+
+The 32 chains hold 198 or 199 elements with 21 lockup latches.
+`place_selection_order.png` shows the placement after the first insert, the
+tool's cells in green and drawn larger.
+
+The stock clock tree then ran on the first result (run `32fbd4e0445f9d11`)
+and `reorder -stage cts` on it in 833 s (load 151, timing 50, reorder 626).
+With the shift-hold margin of 40 ps in place of 10 the reorder added 5,379
+delay cells (the six-point run of commit 7b3841c: 183) and 681 isolating
+cells, made 1,123 swaps, and left 1,108 SI pins unmended for want of a legal
+site. Its own timing (propagated clocks, placement parasitics, ps):
+
+    mode        corner check  before   after
+    functional  slow   setup    -7.8  -220.4
+    shift       slow   hold    -99.9   -19.6
+    shift       fast   hold   -107.4   -36.3
+    capture     fast   hold   -148.2  -146.9
+
+The standard-cell area rose from 7,197.3 um2 after the tree to 7,625.8 um2
+after the reorder, +7.6% on the baseline after the tree (7,085.9 um2),
+against the bar of 3%. The simulator left 32,949 of 239,074 faults
+undetected on the reordered netlist (0.543 of the stock block's 60,674 after
+the tree); the structural check and every chain bench test passed on it.
+So a 40 ps shift-hold margin met by delay cells alone costs more than the
+area allowance on this block, and the delay cells on SI pins lengthen the
+half-cycle SI paths that the functional SDC times as setup.
