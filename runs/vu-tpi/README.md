@@ -383,3 +383,13 @@ the tree); the structural check and every chain bench test passed on it.
 So a 40 ps shift-hold margin met by delay cells alone costs more than the
 area allowance on this block, and the delay cells on SI pins lengthen the
 half-cycle SI paths that the functional SDC times as setup.
+
+The stock global route of the reordered database (`orfs.sh vu.mk
+vu-tpi4-route --until grt`, run `620fc4ebdbb85eaf`, 10 threads) started at 15:49 and
+was still removing overflow 70 minutes later: its first 30 extra
+iterations did not clear it, it then dropped the clock nets' routing rules
+(GRT-0273) and was in its eighteenth further iteration when this record was
+taken, so no global-route figures of it are recorded. A result of the tool
+files of commit 1c759c0 (margins 20 and 10 ps, six rescoring processes) had
+ended the same stage with 2 overflows (GRT-0116), where the baseline's
+first global route had none.
