@@ -561,27 +561,44 @@ proc tpi::reorder::routing_layers {} {
   set_routing_layers -signal [lindex $lowest 1]-[lindex $highest 1]
 }
 
-# guides of untouched nets are cleared so that detailed routing leaves their
-# wires alone
+# Every net keeps its guides, and the detailed router starts from the wires
+# of the untouched nets. The router can stop on a pin of an untouched net
+# whose old wire leaves it no access point (DRT-1231): that net loses its
+# wire and the route runs again.
 proc tpi::reorder::eco_route {settings fillers} {
   variable touched
   variable edits
-  set block [tpi::edit::block]
 
-  # nothing moved: the routing stands, and a detailed route without guides
-  # would stop (DRT-0626)
+  # nothing moved: the routing stands
   if {[dict size $touched] == 0} {
     lappend edits [list eco_route "0 nets" "no net touched, routing kept"]
     if {[llength $fillers]} { filler_placement $fillers }
     return
   }
   global_route -end_incremental
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} { continue }
-    if {![dict exists $touched [$net getName]]} { $net clearGuides }
-  }
+
   set report [file join [tpi::scratch] eco_drc.[pid].rpt]
-  detailed_route -droute_end_iter 5 -output_drc $report
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -droute_end_iter 5 -output_drc $report } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} { break }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0 || $attempt >= 4} {
+      error "reorder: detailed routing of the edit stopped: $message"
+    }
+    foreach {match pin} $pins {
+      set net [access_net $pin]
+      set name [$net getName]
+      if {[dict exists $touched $name]} {
+        error "reorder: pin $pin of an edited net has no access point"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      dict set touched $name 1
+      lappend edits [list reroute $pin $name "no access point with the old wire in place"]
+    }
+  }
   set violations 0
   if {[file exists $report]} {
     set handle [open $report]
@@ -591,6 +608,22 @@ proc tpi::reorder::eco_route {settings fillers} {
   }
   lappend edits [list eco_route "[dict size $touched] nets" "$violations routing violations"]
   if {[llength $fillers]} { filler_placement $fillers }
+}
+
+# net of a pin named by the router, instance/terminal or a block port
+proc tpi::reorder::access_net {pin} {
+  set block [tpi::edit::block]
+  set name [string map {PIN/ {}} $pin]
+  if {[regexp {^(.*)/([^/]+)$} $name -> inst_name terminal]} {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm $terminal]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { return [$bterm getNet] }
+  error "reorder: the router names pin '$pin', which is on no net of the database"
 }
 
 proc tpi::reorder::run {settings stage context_var} {

@@ -302,17 +302,23 @@ listed in the report as refused with ``SLACK``.
 
 At the ``route`` stage the wires of every touched net are removed as soon
 as the net is edited. After the last round the incremental global route is
-closed, the route guides of every untouched net are cleared so that the
-detailed router keeps their wires as they are, and the touched nets are
-routed with at most five detailed-routing iterations. The removed filler
-masters are placed again. The ECO route time is reported as its own step,
-and the routing violations left by the detailed router are given in the
-``edits`` section. Violations that were already in the input database are
-counted too, because the router reports them alongside its own.
+closed, every net keeps its route guides, and the detailed router, starting
+from the wires of the untouched nets, runs at most five iterations. The
+removed filler masters are placed again. The ECO route time is reported as
+its own step, and the routing violations left by the detailed router are
+given in the ``edits`` section. Violations that were already in the input
+database are counted too, because the router reports them alongside its
+own.
+
+The detailed router can stop on a pin of an untouched net whose old wire
+leaves it no access point (DRT-1231). That net then loses its wire and the
+detailed route runs again, at most four times in all. Each such net has a
+``reroute`` row in the ``edits`` section. A stop on another message, or on
+a pin of a touched net, ends the run.
 
 Report additions
 ~~~~~~~~~~~~~~~~
 
 Every report also carries an ``edits`` section with one row for each
-reordered run, isolating cell, swap, delay cell, resized delay cell, pin left unmended and change taken back by
+reordered run, isolating cell, swap, delay cell, resized delay cell, pin left unmended, change taken back and rerouted net by
 ``reorder``, and one for the ECO route of the ``route`` stage. It is empty for ``check`` and ``insert``.
