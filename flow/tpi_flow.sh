@@ -87,7 +87,12 @@ run_tool reorder_cts reorder -stage cts \
 [ "$until" != cts ] || exit 0
 
 # stock routing, then reorder
-./orfs.sh "$config" "$name-route" --from "$root/build/flow/$name-cts" --cts "$work/reorder_cts/$design.cts.odb" --until route
+# The first global route may end with overflow here, as the repair hook's
+# second route already may: on the full block the stock route of the
+# reordered database spent over an hour in congestion iterations and would
+# then stop on GRT-0116, while the detailed router clears a few overflows.
+global_route_args="GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion"
+./orfs.sh "$config" "$name-route" --from "$root/build/flow/$name-cts" --cts "$work/reorder_cts/$design.cts.odb" --until route "$global_route_args"
 route_odb=$root/build/flow/$name-route/results/asap7/$design/base/5_route.odb
 [ -s "$work/route.v" ] && [ -e "$work/reorder_route.stamp" ] || write_netlist "$route_odb" "$work/route.v"
 run_tool reorder_route reorder -stage route \
