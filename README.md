@@ -268,15 +268,19 @@ covers its timing, placement, routing and antenna groups.
     wants a bounded delay (a `set_max_delay`) on such a port. Its clock
     check fails on port skew (18 of 997 `core_clk` port registers over
     75 ps) and on clock slew at 22 flops (`runs/vu-baseline`).
-21. `reorder -stage route` was tried on the routed reduced block with its
-    ECO route keeping the guides of the nets it did not touch, and with one
-    free site beside each delay cell: each detailed-routing iteration took
-    10 to 12 minutes on three threads over the whole block (171 and 155
-    violations), and both runs stopped on DRT-1231 (no access point on
-    an SE and an SI pin). Neither change is in the tool; its ECO route
-    clears those guides as before. Detailed routing of the edit is not
-    incremental, so the route-stage reorder at full size would take about
-    as long as the stock detailed route.
+21. `reorder -stage route` on the routed reduced block stopped on DRT-1231
+    (no access point on `scan_en`'s SE pin of a flop the reorder had not
+    touched) whether the untouched nets' guides were cleared or kept. The
+    tool now keeps every guide, removes the named net's wire and routes
+    again (commit f41d481). A run of that code on the reduced block
+    (`runs/vu-reduced-e2e`) rerouted `scan_en` once and ended with 150
+    routing violations after five iterations, where the stock route had
+    left none; the same 150 stood after the first iteration before the
+    stop, so they do not come from the rerouted net, and their kind has not
+    been examined. Each detailed-routing iteration runs over the whole
+    block (about 10 minutes on two or three threads), so the route-stage
+    reorder at full size would take about as long as the stock detailed
+    route, and it has not run there.
 
 ## Packages
 

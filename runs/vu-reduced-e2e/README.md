@@ -60,3 +60,34 @@ they were not examined further. The structural check
 and all chain-bench tests (trace, flush with each clock late, unload, the
 simulator's signature and the RTL logic BIST's) passed on the reordered
 netlist.
+
+## Route-stage reorder
+
+The reduced block was taken further by hand, outside CI:
+`tpi_flow.sh vu_reduced.mk vu-reduced vu-reduced-tpi --until route` (tool
+files of commit 22d679f, 4 threads) ran insert, the stock clock tree,
+`reorder -stage cts` and the stock routing, whose detailed router ended
+clean after five iterations in 21 minutes (3,548, 373, 264, 16 and 0
+violations). `reorder -stage route` then swapped one pair, added one delay
+cell and touched 4 nets, and its ECO route stopped on DRT-1231:
+
+    [ERROR DRT-1231] Pin u_vu.u_mem.bank_rdata\[52\]$_DFF_P_/SE does not have access point
+
+The flop and `scan_en` were not touched by the reorder. The same stop came
+with the untouched nets' guides cleared (the tool's way until then) and
+with them kept. The tool files of commit f41d481 keep every guide, remove
+the named net's wire and route again. Run on the same database (2 threads,
+beside the full-size routing), the first attempt left 150 violations after
+two iterations and stopped as before, and the second rerouted `scan_en` and
+ended after five iterations:
+
+| iteration | 0 | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|---|
+| violations, second attempt | 1,169 | 350 | 356 | 154 | 152 |
+
+The report gives 150 routing violations, 5 nets routed and 4,812 s for the
+ECO route, and shift hold at the fast corner going from -4.8 to 10.0 ps
+(global-routing parasitics). The 150 violations were already there after
+the first iteration of the first attempt, before `scan_en` was rerouted,
+and the stock route had none; what they are was not examined. With the
+guides cleared instead (same retry, 3 threads) the run ended with 300.
