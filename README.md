@@ -82,7 +82,8 @@ routing with the repair hook, and finish), and from the tool files of commit 7b3
 and of commits 3582a13 and 428b0b9 (the earlier insert and reorder whose
 global route is recorded), and from the tool files of commit 22d679f (the
 current selection, with the margins of 50 and 40 ps and with the old ones,
-and `reorder -stage cts`), in the runs `runs/vu-baseline`, `runs/vu-noise`,
+and `reorder -stage cts`, run again with the shift-hold margins of 40 and
+10 ps and routed), in the runs `runs/vu-baseline`, `runs/vu-noise`,
 `runs/vu-period`, `runs/vu-tpi` and `runs/vu-tpi-1400`; the reduced
 end-to-end figures come from `runs/vu-reduced-e2e`. The baseline's signoff
 covers its timing, placement, routing and antenna groups.
@@ -99,15 +100,15 @@ covers its timing, placement, routing and antenna groups.
 | baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
 | chain bench, structural check | pass on the tool's full-size netlist after insert and after `reorder -stage cts`; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
 | tool on the reduced block | in CI: insert, four chains of 398 to 399 with seven lockup latches, `reorder -stage cts`; structural check and chain bench pass (`runs/vu-reduced-e2e`) |
-| tool on the full vector unit, current selection (commit 22d679f) | insert in 1,364 s (select 1,109 s), 62 TP-FFs, 362 control and 382 observation points, 0.518 of the stock start's undetected faults with the margins of 50 and 40 ps and 0.443 with 20 and 10; the stock clock tree and `reorder -stage cts` (833 s, 5,379 delay cells, 1,108 SI pins unmended, +7.6% area after the tree); the stock global route of its result did not end within the time of this record (`runs/vu-tpi`) |
+| tool on the full vector unit, current selection (commit 22d679f) | insert in 1,364 s (select 1,109 s), 62 TP-FFs, 362 control and 382 observation points, 0.518 of the stock start's undetected faults with the margins of 50 and 40 ps and 0.443 with 20 and 10; the stock clock tree and `reorder -stage cts` (833 s, 5,379 delay cells, 1,108 SI pins unmended, +7.6% area after the tree); with 40 ps its stock global route did not converge and was stopped; with the tool's default shift-hold margin of 10 ps (169 delay cells, +2.3% area after the tree) the global route had no overflow, and it went into detailed routing without the repair hook (item 3 of the known issues); its netlist leaves 31,878 of 237,932 faults undetected, and the structural check and every chain bench test pass on it (`runs/vu-tpi`, Routing the current selection's results) |
 | tool on the full vector unit, earlier selection | insert with sixteen points a TP-FF and the refill in 1,902 s (selection 1,410 s), all 62 TP-FFs, 371 control and 381 observation points; with six points and the refill, the stock clock tree and `reorder -stage cts` (863 s) ran and the structural check and chain bench pass after them; an earlier result was globally routed with the hook (9,160 overflows) and its detailed routing stopped (`runs/vu-tpi`) |
 
 | bar | state |
 |---|---|
-| undetected faults at most half of the stock block's | current selection (commit 22d679f), placed: not met with the specification's margins of 50 and 40 ps (31,003 against 59,815, 0.518), met with the old 20 and 10 ps (26,509, 0.443); after the tree and the reorder 0.543 with 50 and 40 ps. Earlier selection: met on the placed netlists with sixteen points a TP-FF and the refill (tool files of commit 7b3841c, sixteen now the default): 27,733 against 59,815, ratio 0.464 (all faults); not measured after the tree with it (six points and the refill: 0.559 after the tree) |
+| undetected faults at most half of the stock block's | current selection (commit 22d679f), placed: not met with the specification's margins of 50 and 40 ps (31,003 against 59,815, 0.518), met with the old 20 and 10 ps (26,509, 0.443); after the tree and the reorder 0.543 with 50 and 40 ps; the netlist that went into detailed routing with the 10 ps shift-hold margin leaves 31,878, 0.525 of the routed baseline's 60,680. Earlier selection: met on the placed netlists with sixteen points a TP-FF and the refill (tool files of commit 7b3841c, sixteen now the default): 27,733 against 59,815, ratio 0.464 (all faults); not measured after the tree with it (six points and the refill: 0.559 after the tree) |
 | zero shift-hold violations after routing | not measured after routing; after the tree and `reorder -stage cts`, three SI pins stay short at the fast corner (-24.2 ps, OpenSTA, placement parasitics) |
-| lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert and after the reorder (structural check); not yet on a routed one |
-| every chain shifts and captures in simulation of the routed netlist | met on the full-size netlist after the reorder and, in CI, on the reduced block; no routed netlist has been simulated |
+| lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert, after the reorder and on the netlist that went into detailed routing (10 ps shift-hold margin; 32 chains of 198 or 199, 21 lockup latches) |
+| every chain shifts and captures in simulation of the routed netlist | met on the full-size netlist after the reorder and on the netlist that went into detailed routing (10 ps shift-hold margin), and, in CI, on the reduced block |
 | setup, hold and DRC within noise of the baseline, area at most +3% | open: no routed tool result and no noise allowance; area after the tree and the reorder +7.6% with the 40 ps shift-hold margin (current selection), +2.1% with 10 ps (six points and the refill) (`runs/vu-tpi`) |
 | tool run time under 30 minutes | current selection: insert 22.7 minutes and `reorder -stage cts` 13.9 minutes on 10 processes; earlier: insert 28 to 32 minutes beside other full-size runs with the refill, and `reorder -stage cts` 14 to 18 minutes on the full block; the route-stage reorder is not timed at full size |
 
@@ -142,22 +143,23 @@ covers its timing, placement, routing and antenna groups.
    stopped in its repair (`runs/vu-noise`). No noise run has been through detailed
    routing, which takes 17 to 19 GB and over three hours a run here, so
    the routed allowance of the specification is not measured.
-3. The tool's full-size result has not been routed. The current
-   selection's result after `reorder -stage cts` went into the stock global
-   route, which was still in its congestion iterations (its first 30 did
-   not remove the overflow, and it went on with the clock nets' rules
-   dropped) when this record was taken. A result of commit 1c759c0 had
-   ended the stock global route with 2 overflows (GRT-0116), where the
-   baseline's had none; the tool adds cells where the block is already
-   congested (item 4). With the repair hook,
-   its fresh global route after the repair (1,026 hold buffers against 210
-   on the baseline) left 9,160 overflows, and the detailed router 58,715
-   violations after its first iteration (baseline 30,632); it was stopped
-   in the second iteration for time and memory (`runs/vu-tpi`). That
-   result is of six points a TP-FF without the refill in any case. Why the
-   repair after global routing needs five times the baseline's hold
-   buffers on the tool's result is not known. `reorder -stage route` has
-   not run at full size.
+3. The tool's result with the vector unit's settings has not been routed.
+   After `reorder -stage cts` with the 40 ps shift-hold margin (5,379
+   delay cells) the stock global route left about 1,800 gcells over
+   capacity after its 30 extra iterations and went on dropping the clock
+   nets' routing rules one net at a time, 30 iterations each; it was
+   stopped after 67 minutes (`runs/vu-tpi`, tool files of commit 22d679f).
+   The same database reordered with the tool's default of 10 ps (169 delay
+   cells) routed globally without overflow, but the repair hook's fresh
+   global route after its repair left 5,347 to 7,421 overflow (the
+   baseline's 13) and dropped clock rules in the same way, so it was
+   stopped too. That result was then routed without the repair after
+   global routing (`POST_GLOBAL_ROUTE_TCL` empty, run
+   `22e1a773e25e91e7`), which the baseline had, so its routed timing is
+   not the stock flow's and does not judge the bars. Why the hook's fresh
+   route overflows on the tool's result and hardly on the baseline is not
+   known; an earlier result (commit 1c759c0) had shown the same (9,160
+   overflows). `reorder -stage route` has not run at full size.
 4. The block's flow files changed after the tool first ran on the block, at
    1400 ps: the core period moved to 1500 ps, the functional and capture SDCs
    remove the SI hold checks, legalisation after the repairs gets wider
@@ -229,18 +231,21 @@ covers its timing, placement, routing and antenna groups.
 16. The margins are derived from the routed baseline: 50 ps of setup
     (placement to route) and 40 ps of shift hold (clock tree to route),
     `runs/vu-baseline`. The routed baseline's setup kept the hook's detour
-    (item 4), so the setup margin carries it. The vector unit's settings
-    give both; only the current selection's full-size run used them, the
-    earlier full-size results ran with the defaults of 20 ps and 10 ps,
-    and the reduced block keeps the defaults. With 40 ps of shift hold,
-    `reorder -stage cts` on the full block added 5,379 delay cells (183
-    with 10 ps), left 1,108 SI pins unmended for want of a legal site
-    (its own timing: -36.3 ps at the fast corner), raised the cell area
-    to +7.6% on the baseline after the tree, over the 3% bar, and its
-    functional setup read -220 ps through the longer SI paths
-    (`runs/vu-tpi`). Meeting the margin with delay cells alone does not
-    fit; ordering chains by clock arrival and using spare skew is not
-    done.
+    (item 4), so the setup margin carries it. The shift-hold margin is the
+    99th percentile over every SI pin and is applied to every link, while
+    after the tree a link between two flops of one clock-tree leaf has
+    15.7 ps of shift hold at the least and 27.1 ps at the median (5,526 of
+    the 6,357 links of the tool's result, OpenSTA, fast corner), so 40 ps
+    puts a delay cell on nearly every link: `reorder -stage cts` added
+    5,379 delay cells (169 with 10 ps), left 1,108 SI pins unmended for
+    want of a legal site, raised the cell area to +7.6% on the baseline
+    after the tree (+2.3% with 10 ps), read -220 ps of functional setup
+    through the longer SI paths (-20 ps with 10 ps), and made the block
+    unroutable (item 3). A margin per kind of link, from the loss that each
+    kind shows between the tree and routing, would follow the skew that
+    routing changes; `flow/shift_hold_links.tcl` and
+    `flow/hold_loss_by_link.tcl` split the loss that way, and the split has
+    not been measured on a routed result yet.
 17. `scan_en` drives all 6,306 SE pins of the full block as one unbuffered
     net, in the baseline and in the tool's result, because every SDC holds
     it constant and the flow's repair passes over a net under case

@@ -393,3 +393,75 @@ taken, so no global-route figures of it are recorded. A result of the tool
 files of commit 1c759c0 (margins 20 and 10 ps, six rescoring processes) had
 ended the same stage with 2 overflows (GRT-0116), where the baseline's
 first global route had none.
+
+## Routing the current selection's results
+
+The build folder was empty, so the start was rebuilt from the frozen files
+(run `6fc6fd74c5e8445b`, the recorded 44,144 standard cells) and
+`tpi_flow.sh vu.mk vu-baseline vu-tpi5 --until cts` ran the tool files of
+commit 22d679f again with 14 rescoring processes. Insert took 1,518 s
+(select 1,230 s) and gave the same database as `vu-tpi4` (same work folder
+`3058e177b6654d8f`, same clock-tree run `32fbd4e0445f9d11`), and
+`reorder -stage cts` repeated the earlier figures exactly (5,379 delay
+cells, 1,108 SI pins unmended, 951 s). A second `reorder -stage cts` of the
+same database (`probe-hold10`) ran with the shift-hold margin of 10 ps, the
+tool's default, and everything else as the vector unit's settings give.
+
+| figure after `reorder -stage cts` | margin 40 ps (`vu-tpi5`) | margin 10 ps (`probe-hold10`) |
+|---|---|---|
+| delay cells, isolating cells, swaps | 5,379, 681, 1,123 | 169, 681, 69 |
+| SI pins unmended | 1,108 | 15 |
+| functional setup, slow (ps, tool's timing) | -220.4 | -20.4 |
+| shift hold, fast (ps, tool's timing) | -36.3 | -36.3 |
+| standard-cell area (um2), against 7,085.9 for the baseline after the tree | 7,625.8 (+7.6%) | 7,249.9 (+2.3%) |
+| reorder step (s) | 951 | 426 |
+
+Both went into the stock global route with `-allow_congestion` added to
+the flow's global-route arguments, so that a route with overflow would be
+kept for the detailed router, as the repair hook's second route already is.
+That flag does not stop OpenROAD's other recovery: when overflow remains
+after the 30 extra iterations, the global router takes the non-default rule
+off one congested clock net and runs 30 iterations again, net by net.
+
+- `vu-tpi5-route` (run `20ec0b206b842750`): the first 30 iterations did
+  not remove the overflow, and after the rules of three clock roots had
+  been dropped 1,795 gcells were still over capacity (total overflow 2,490)
+  at the 25th iteration of the second round. It was stopped after 67
+  minutes.
+- `probe-hold10-route` (run `4ff21f3838d74054`): the first global route
+  ended without overflow after 19 extra iterations (6 minutes). The repair
+  hook then added 89 repair buffers and 242 hold buffers (1,233 s of
+  `repair_timing`), and its fresh global route left 1,485 to 2,932 gcells
+  over capacity (total overflow 5,347 to 7,421) in its first round, dropped
+  the rules of `mem_clk` and `clknet_0_mem_clk_regs`, and was stopped
+  after 30 minutes. The baseline's fresh route had left 13 overflows.
+
+So the 40 ps shift-hold margin met by delay cells makes the block
+unroutable on its frozen floorplan, and the hook's fresh route does not
+converge on the tool's result either.
+
+The 10 ps result was then routed without the repair after global routing
+(`orfs.sh vu.mk probe-hold10-norepair --from build/flow/vu-tpi5-cts --cts
+build/flow/tpi/probe-hold10/reorder_cts/vu.cts.odb
+"GLOBAL_ROUTE_ARGS=... -allow_congestion" "POST_GLOBAL_ROUTE_TCL="`, run
+`22e1a773e25e91e7`, 14 threads). Its global route again had no overflow
+(19 extra iterations, 6 minutes). This is not the baseline's flow, which
+repaired after global routing, so its timing does not judge the bars; it
+shows what the router and signoff make of the tool's cells.
+
+    iteration   0       1       2       3      4     5     6     7     8     9    10    11
+    violations  36,143  12,600  12,036  1,908  736   342   224   183   167   141   95    85
+
+The baseline's detailed router had 30,632 violations after its first
+iteration and none after its eighth.
+
+`flow/measure.sh` on the netlist that went into detailed routing (written
+from `5_1_grt.odb`; detailed routing does not change the netlist) found
+31,878 of 237,932 collapsed faults undetected
+(`coverage_route_probe_hold10_summary.txt`), 0.525 of the routed baseline's
+60,680 and 0.533 of the start's 59,815. The structural check passed (32
+chains of 198 or 199 elements, 21 lockup latches, no violation), and so did
+every chain bench test (trace against the simulator, flush with each clock
+late in turn, unload, the simulator's and the RTL logic BIST's signatures).
+`place_probe_hold10.png` shows the placement after `reorder -stage cts`, the
+tool's cells in green.
