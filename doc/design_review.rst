@@ -63,7 +63,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - Falling-edge segments precede rising ones, placement order applies
        inside a segment only, and the latch is DHLx1 only between two
        falling-edge flops.
-     - Chain bench edge-pair flush with skewed clocks and the structural check cases, tool unit tests flush_edge_pairs and chain_rules, passing. The structural check of a full-size result has not run (open).
+     - Chain bench edge-pair flush with skewed clocks and the structural check cases, tool unit tests flush_edge_pairs and chain_rules, passing. The structural check passed on the full-size netlists after insert, after reorder -stage cts and on the netlist that went into detailed routing (runs/vu-tpi).
    * - R7
      - After a netlist drop Yosys renumbers gates and nets, so anchors built
        on generated names almost never resolve.
@@ -104,21 +104,21 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Every collapsed fault of both full-size netlists is simulated.
        Sampling is kept for CI.
-     - The fault simulator ran every collapsed fault of the stock start and of every full-size insert of the tool, at 1400 ps (runs/vu-tpi-1400) and at 1500 ps with six to sixteen points a TP-FF, with and without the refill after sharing (runs/vu-tpi), and of the netlists after the clock tree. A routed full-size result has not been simulated (open).
+     - The fault simulator ran every collapsed fault of the stock start and of every full-size insert of the tool, at 1400 ps (runs/vu-tpi-1400) and at 1500 ps with six to sixteen points a TP-FF, with and without the refill after sharing (runs/vu-tpi), and of the netlists after the clock tree, and the netlist of the 10 ps shift-hold result that went into detailed routing (runs/vu-tpi). A routed result of the vector unit's own settings has not been simulated (open).
    * - R12
      - Three stock runs and the tool's path on the full vector unit take
        about 4.8 hours, more than fits with the rest of the work.
      - medium
      - At most two full-size flows at once, noise runs from the saved
        floorplan, and release runs started early.
-     - Stage times and peak memory of the start are recorded (runs/vu-baseline). Detailed routing takes 16 to 19 GB and, for the baseline with the repair hook, over three hours on seven threads, so on this machine at most two routings run at once and not beside other work. The tool's full-size path ran through insert, the stock clock tree, reorder -stage cts and global routing (runs/vu-tpi); its detailed routing was stopped, and signoff of its result is open.
+     - Stage times and peak memory of the start are recorded (runs/vu-baseline). Detailed routing takes 16 to 19 GB and, for the baseline with the repair hook, over three hours on seven threads, so on this machine at most two routings run at once and not beside other work. The tool's full-size path ran through insert, the stock clock tree, reorder -stage cts and global routing (runs/vu-tpi). With the 40 ps shift-hold margin the global route did not converge; the 10 ps result went into detailed routing without the post-route repair. Signoff of a result routed by the stock flow is open.
    * - R13
      - An ECO detailed route at 45,000 cells and rescoring rounds in Tcl can
        take the tool over its 30 minutes.
      - medium
      - Shares of 15, 5 and 10 minutes for the three steps, capped exchange
        rounds and rescoring, and the ECO route reported apart.
-     - The report gives each step's time. The first full-size insert took 3,720 s, 2,898 s of it in selection (runs/vu-tpi-1400); with rescoring in parallel and path searches only where a bound fails, the insert at 1500 ps took 1,210 s with 760 s of selection, and reorder -stage cts 717 s, later 1,106 s once it read the SDCs with the tree's port budgets (runs/vu-tpi). With the refill after sharing, the insert took 1,712 s (selection 1,180 s). The route-stage reorder at full size is open, and its ECO route on the reduced block ran 52 minutes without converging.
+     - The report gives each step's time. The first full-size insert took 3,720 s, 2,898 s of it in selection (runs/vu-tpi-1400); with rescoring in parallel and path searches only where a bound fails, the insert at 1500 ps took 1,210 s with 760 s of selection, and reorder -stage cts 717 s, later 1,106 s once it read the SDCs with the tree's port budgets (runs/vu-tpi). With the refill after sharing, the insert took 1,712 s (selection 1,180 s). The route-stage reorder at full size is open; on the reduced block its ECO route ends after a retry on DRT-1231, with 150 routing violations, in 80 minutes on two threads (runs/vu-reduced-e2e).
    * - R14
      - In BIST capture (scan_en 0, test_mode 1) a TP-FF that controls a
        gate in front of a flop of the same clock can race it, when the
