@@ -198,13 +198,11 @@ covers its timing, placement, routing and antenna groups.
    crossing, the queue and counters) do not scale with its parameters.
 8. The end-to-end run in CI stops after the stock clock tree and
    `reorder -stage cts`, which keeps CI near twenty minutes. The reduced
-   block's detailed routing took 25 minutes under load, and the route-stage
-   reorder's ECO route ran 52 minutes before it stopped on a report path
-   under an output folder that did not exist yet (since fixed, not yet
-   rerun). So routing, the
+   block's detailed routing takes 21 to 25 minutes, and the route-stage
+   reorder's ECO route 30 to 80 minutes (item 21). So routing, the
    route-stage reorder, the routed chain bench and signoff's placement and
-   equivalence checks are not in CI, and `reorder -stage route` has not
-   completed on a vector-unit database.
+   equivalence checks are not in CI. `reorder -stage route` has completed
+   on the reduced block by hand, with 150 routing violations left.
 9. The fault simulator runs faults that disturb the shift (SE pins and clock
    gate enables) through an explicit shift engine for at most 256 patterns,
    starting from an unknown state. On the reduced block 305 of 20,000 sampled
