@@ -465,3 +465,17 @@ every chain bench test (trace against the simulator, flush with each clock
 late in turn, unload, the simulator's and the RTL logic BIST's signatures).
 `place_probe_hold10.png` shows the placement after `reorder -stage cts`, the
 tool's cells in green.
+
+Shift hold after the tree, by link, on the 10 ps database
+(`endpoint_slack.tcl` with propagated clocks, the SE pins held, fast
+corner; `shift_hold_links.tcl` for the launching register):
+
+| link | SI pins | least (ps) | 1st percentile | 10th percentile | median |
+|---|---|---|---|---|---|
+| launch and capture on one clock-tree leaf net | 5,526 | 15.7 | 16.9 | 21.1 | 27.1 |
+| other (other leaf, lockup latch or port) | 831 | -24.5 | 10.1 | 14.3 | 29.6 |
+
+So a uniform margin of 40 ps asks for a delay cell on nearly every link,
+where skew between leaves, which routing changes, concerns one link in
+eight. The loss of each kind up to routing needs the routed database and
+its extraction, and is not measured.
