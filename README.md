@@ -100,7 +100,7 @@ covers its timing, placement, routing and antenna groups.
 | baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
 | chain bench, structural check | pass on the tool's full-size netlist after insert and after `reorder -stage cts`; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
 | tool on the reduced block | in CI: insert, four chains of 398 to 399 with seven lockup latches, `reorder -stage cts`; structural check and chain bench pass (`runs/vu-reduced-e2e`) |
-| tool on the full vector unit, current selection (commit 22d679f) | insert in 1,364 s (select 1,109 s), 62 TP-FFs, 362 control and 382 observation points, 0.518 of the stock start's undetected faults with the margins of 50 and 40 ps and 0.443 with 20 and 10; the stock clock tree and `reorder -stage cts` (833 s, 5,379 delay cells, 1,108 SI pins unmended, +7.6% area after the tree); with 40 ps its stock global route did not converge and was stopped; with the tool's default shift-hold margin of 10 ps (169 delay cells, +2.3% area after the tree) the global route had no overflow, and it went into detailed routing without the repair hook (item 3 of the known issues); its netlist leaves 31,878 of 237,932 faults undetected, and the structural check and every chain bench test pass on it (`runs/vu-tpi`, Routing the current selection's results) |
+| tool on the full vector unit, current selection (commit 22d679f) | insert in 1,364 s (select 1,109 s), 62 TP-FFs, 362 control and 382 observation points, 0.518 of the stock start's undetected faults with the margins of 50 and 40 ps and 0.443 with 20 and 10; the stock clock tree and `reorder -stage cts` (833 s, 5,379 delay cells, 1,108 SI pins unmended, +7.6% area after the tree); with 40 ps its stock global route did not converge and was stopped; with the tool's default shift-hold margin of 10 ps (169 delay cells, +2.3% area after the tree) the global route had no overflow, and it went into detailed routing without the repair hook (item 3 of the known issues), which was at 30 violations after 15 iterations when the run ended, so no tool result is routed yet; its netlist leaves 31,878 of 237,932 faults undetected, and the structural check and every chain bench test pass on it (`runs/vu-tpi`, Routing the current selection's results) |
 | tool on the full vector unit, earlier selection | insert with sixteen points a TP-FF and the refill in 1,902 s (selection 1,410 s), all 62 TP-FFs, 371 control and 381 observation points; with six points and the refill, the stock clock tree and `reorder -stage cts` (863 s) ran and the structural check and chain bench pass after them; an earlier result was globally routed with the hook (9,160 overflows) and its detailed routing stopped (`runs/vu-tpi`) |
 
 | bar | state |
@@ -155,8 +155,11 @@ covers its timing, placement, routing and antenna groups.
    baseline's 13) and dropped clock rules in the same way, so it was
    stopped too. That result was then routed without the repair after
    global routing (`POST_GLOBAL_ROUTE_TCL` empty, run
-   `22e1a773e25e91e7`), which the baseline had, so its routed timing is
-   not the stock flow's and does not judge the bars. Why the hook's fresh
+   `22e1a773e25e91e7`), which the baseline had, so its routed timing would
+   not be the stock flow's and would not judge the bars. Its detailed
+   router was at 30 violations after 15 iterations (2 hours 50 minutes on
+   14 threads) when the run ended, so there is no routed tool database and
+   no signoff of one. Why the hook's fresh
    route overflows on the tool's result and hardly on the baseline is not
    known; an earlier result (commit 1c759c0) had shown the same (9,160
    overflows). `reorder -stage route` has not run at full size.

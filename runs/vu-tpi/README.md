@@ -449,8 +449,12 @@ build/flow/tpi/probe-hold10/reorder_cts/vu.cts.odb
 repaired after global routing, so its timing does not judge the bars; it
 shows what the router and signoff make of the tool's cells.
 
-    iteration   0       1       2       3      4     5     6     7     8     9    10    11
-    violations  36,143  12,600  12,036  1,908  736   342   224   183   167   141   95    85
+    iteration   0       1       2       3      4    5    6    7    8    9    10   11   12   13   14
+    violations  36,143  12,600  12,036  1,908  736  342  224  183  167  141  95   85   71   33   30
+
+The router was in its sixteenth iteration, 2 hours 50 minutes in, when this
+record was taken and the run ended with the work, so there is no routed
+database, no finish and no signoff of a tool result.
 
 The baseline's detailed router had 30,632 violations after its first
 iteration and none after its eighth.
