@@ -110,7 +110,7 @@ covers its timing, placement, routing and antenna groups.
 | lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert, after the reorder and on the netlist that went into detailed routing (10 ps shift-hold margin; 32 chains of 198 or 199, 21 lockup latches) |
 | every chain shifts and captures in simulation of the routed netlist | met on the full-size netlist after the reorder and on the netlist that went into detailed routing (10 ps shift-hold margin), and, in CI, on the reduced block |
 | setup, hold and DRC within noise of the baseline, area at most +3% | open: no routed tool result and no noise allowance; area after the tree and the reorder +7.6% with the 40 ps shift-hold margin and +2.3% with 10 ps (current selection), +2.1% with 10 ps (six points and the refill) (`runs/vu-tpi`) |
-| tool run time under 30 minutes | current selection: insert 22.7 minutes and `reorder -stage cts` 13.9 minutes on 10 processes; earlier: insert 28 to 32 minutes beside other full-size runs with the refill, and `reorder -stage cts` 14 to 18 minutes on the full block; the route-stage reorder is not timed at full size |
+| tool run time under 30 minutes | current selection: insert 22.7 minutes and `reorder -stage cts` 13.9 minutes on 10 processes, insert 25.3 minutes on 14 (the same result), and `reorder -stage cts` 15.9 minutes with the 40 ps shift-hold margin and 7.1 with 10 ps; earlier: insert 28 to 32 minutes beside other full-size runs with the refill, and `reorder -stage cts` 14 to 18 minutes on the full block; the route-stage reorder is not timed at full size |
 
 ## Known issues
 
