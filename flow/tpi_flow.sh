@@ -91,7 +91,9 @@ run_tool reorder_cts reorder -stage cts \
 # second route already may: on the full block the stock route of the
 # reordered database spent over an hour in congestion iterations and would
 # then stop on GRT-0116, while the detailed router clears a few overflows.
-global_route_args="GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion"
+stock_route_args=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$flow_dir/$config" WORK_HOME=/nonexistent \
+  print-GLOBAL_ROUTE_ARGS | sed -n "s/^GLOBAL_ROUTE_ARGS: //p")
+global_route_args="GLOBAL_ROUTE_ARGS=$stock_route_args -allow_congestion"
 ./orfs.sh "$config" "$name-route" --from "$root/build/flow/$name-cts" --cts "$work/reorder_cts/$design.cts.odb" --until route "$global_route_args"
 route_odb=$root/build/flow/$name-route/results/asap7/$design/base/5_route.odb
 [ -s "$work/route.v" ] && [ -e "$work/reorder_route.stamp" ] || write_netlist "$route_odb" "$work/route.v"

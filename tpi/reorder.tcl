@@ -593,9 +593,7 @@ proc tpi::reorder::eco_route {settings fillers} {
       if {[dict exists $touched $name]} {
         error "reorder: pin $pin of an edited net has no access point"
       }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      dict set touched $name 1
+      touch $net
       lappend edits [list reroute $pin $name "no access point with the old wire in place"]
     }
   }
@@ -617,8 +615,8 @@ proc tpi::reorder::access_net {pin} {
   if {[regexp {^(.*)/([^/]+)$} $name -> inst_name terminal]} {
     set inst [$block findInst $inst_name]
     if {$inst ne "NULL"} {
-      set iterm [$inst findITerm $terminal]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+      set net [tpi::edit::pin_net $inst $terminal]
+      if {$net ne "NULL"} { return $net }
     }
   }
   set bterm [$block findBTerm $name]
