@@ -5,49 +5,28 @@
 # net (shift_hold_links.tcl)
 lassign $argv earlier_file routed_file links_file
 
-proc read_table {file column} {
-  set handle [open $file]
-  set header [split [gets $handle] \t]
-  set index [lsearch -exact $header $column]
-  if {$index < 0} { error "$file has no column $column" }
-  set values [dict create]
-  while {[gets $handle line] >= 0} {
-    set fields [split $line \t]
-    dict set values [lindex $fields 0] [lindex $fields $index]
-  }
-  close $handle
-  return $values
-}
+source [file join [file dirname [info script]] slack_table.tcl]
 
-proc percentile {values share} {
-  set values [lsort -real $values]
-  return [lindex $values [expr {max(0, int(ceil($share * [llength $values])) - 1)}]]
-}
-
-set earlier [read_table $earlier_file hold_ps]
-set routed [read_table $routed_file hold_ps]
-set links [read_table $links_file same_leaf]
+set earlier [read_column $earlier_file hold_ps]
+set routed [read_column $routed_file hold_ps]
+set links [read_column $links_file same_leaf]
 set groups [dict create 0 {} 1 {}]
 set unmatched 0
 dict for {endpoint same} $links {
   if {![dict exists $earlier $endpoint] || ![dict exists $routed $endpoint]} { incr unmatched; continue }
-  set before [dict get $earlier $endpoint]
-  set after [dict get $routed $endpoint]
-  if {![string is double -strict $before] || ![string is double -strict $after] || abs($before) > 1e29 || abs($after) > 1e29} {
-    incr unmatched
-    continue
-  }
-  dict lappend groups $same [expr {$before - $after}]
+  if {$same ni {0 1}} { error "$links_file gives $endpoint the same_leaf value '$same'" }
+  dict lappend groups $same [expr {[dict get $earlier $endpoint] - [dict get $routed $endpoint]}]
 }
 if {[llength [dict get $groups 0]] + [llength [dict get $groups 1]] == 0} {
   puts stderr "hold_loss_by_link.tcl: no SI pin in all three tables"
   exit 1
 }
-puts "link\tpins\tp50_loss_ps\tp90_loss_ps\tp99_loss_ps\tmax_loss_ps"
+puts "link\tpins\tp50_loss_ps\tp90_loss_ps\tp99_loss_ps\tmax_loss_ps\tmargin_ps"
 foreach {same label} {1 same_clock_net 0 other_clock_net} {
   set losses [dict get $groups $same]
-  if {[llength $losses] == 0} { puts "$label\t0\t-\t-\t-\t-"; continue }
-  puts [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f" $label [llength $losses] [percentile $losses 0.5] \
-    [percentile $losses 0.9] [percentile $losses 0.99] [tcl::mathfunc::max {*}$losses]]
+  if {[llength $losses] == 0} { puts "$label\t0\t-\t-\t-\t-\t-"; continue }
+  set loss [percentile $losses 0.99]
+  puts [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%d" $label [llength $losses] [percentile $losses 0.5] \
+    [percentile $losses 0.9] $loss [tcl::mathfunc::max {*}$losses] [expr {5 * int(ceil(max(0.0, $loss) / 5.0))}]]
 }
 puts "unmatched\t$unmatched"

@@ -5,27 +5,10 @@
 # With WINDOW_PS only endpoints within that much of the worst placed slack count.
 lassign $argv check placed_file routed_file percentile window
 
-proc read_slacks {file check} {
-  set handle [open $file]
-  set header [split [gets $handle] \t]
-  set column [lsearch -exact $header ${check}_ps]
-  if {$column < 0} {
-    error "$file has no column ${check}_ps"
-  }
-  set slacks [dict create]
-  while {[gets $handle line] >= 0} {
-    set fields [split $line \t]
-    set value [lindex $fields $column]
-    if {[string is double -strict $value] && abs($value) < 1e29} {
-      dict set slacks [lindex $fields 0] $value
-    }
-  }
-  close $handle
-  return $slacks
-}
+source [file join [file dirname [info script]] slack_table.tcl]
 
-set placed [read_slacks $placed_file $check]
-set routed [read_slacks $routed_file $check]
+set placed [read_column $placed_file ${check}_ps]
+set routed [read_column $routed_file ${check}_ps]
 set worst [tcl::mathfunc::min {*}[dict values $placed]]
 set losses {}
 dict for {endpoint slack} $placed {
@@ -37,9 +20,7 @@ if {![llength $losses]} {
   puts stderr "margins.tcl: no endpoint in both files"
   exit 1
 }
-set losses [lsort -real $losses]
-set rank [expr {max(0, int(ceil($percentile / 100.0 * [llength $losses])) - 1)}]
-set loss [lindex $losses $rank]
+set loss [percentile $losses [expr {$percentile / 100.0}]]
 set margin [expr {5 * int(ceil(max(0.0, $loss) / 5.0))}]
 puts [format "check %s endpoints %d worst_placed_ps %.1f p%s_loss_ps %.1f margin_ps %d" \
   $check [llength $losses] $worst $percentile $loss $margin]
