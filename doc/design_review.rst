@@ -202,4 +202,4 @@ test or run does not exist yet, or fails, says so in the last column.
        every new link longer than twice the displacement bound. A delay
        cell that would leave its SI pin short of the setup margin is not
        added or is taken back.
-     - Tests dev-order (22 checks, three on altered inputs) and dev-edit's two setup-guard cases, passing. On the full block 861 delay and isolating cells and 80 swaps, functional setup -14.4 against -8.8 ps before the reorder, three SI pins still short of shift hold (runs/vu-tpi).
+     - Tests dev-order (35 checks, eight on altered inputs) and dev-edit's two setup-guard cases, passing. On the full block 861 delay and isolating cells and 80 swaps, functional setup -14.4 against -8.8 ps before the reorder, three SI pins still short of shift hold (runs/vu-tpi).

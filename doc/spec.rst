@@ -129,6 +129,10 @@ input error. Paths are relative to the folder from which the tool is started.
    * - ``hold_margin_ps``
      - see `Margins`_
      - shift-hold margin on scan paths
+   * - ``hold_margin_leaf_ps``
+     - ``hold_margin_ps``
+     - shift-hold margin of a scan path whose launching and capturing
+       elements are clocked from one net (see `Margins`_)
    * - ``max_displacement_um``
      - 5.0
      - largest move of a replaced cell in legalisation
@@ -621,6 +625,20 @@ Shift-hold margin
    timed in both, the 99th percentile of the loss is 39.8 ps, and
    ``hold_margin_ps`` is 40 ps. From placement to routing the same
    percentile is 99.1 ps.
+
+Shift-hold margin by link
+   Skew between the two ends of a shift path changes from the tree to
+   routing only where they hang on different clock nets; where launch and
+   capture share one leaf net, routing changes the scan wire and the
+   leaf's own wires alone. ``hold_margin_leaf_ps`` is the margin of such a
+   link, and ``hold_margin_ps`` stays the margin of every other: another
+   leaf, a lockup latch's link into the next clock's first element, or the
+   ``scan_in`` port. It is derived as the shift-hold margin is, at the 99th
+   percentile of the loss over the SI pins of each kind, with the kind
+   taken from the routed database (``flow/shift_hold_links.tcl``). The
+   frozen baseline's routed database was not kept, so its loss by kind is
+   not measured, and the vector unit's settings leave
+   ``hold_margin_leaf_ps`` at its default, ``hold_margin_ps``.
 
 The vector unit's settings give both margins. The tool's defaults (20 ps
 and 10 ps) serve blocks whose baseline has not been measured, the reduced

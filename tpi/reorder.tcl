@@ -349,13 +349,46 @@ proc tpi::reorder::odb_name {name} {
   return $name
 }
 
-proc tpi::reorder::short_pins {} {
+# name of the net at a register's clock pin, "" where there is none
+proc tpi::reorder::leaf_net {inst_name} {
+  set inst [[tpi::edit::block] findInst $inst_name]
+  if {$inst eq "NULL"} { return "" }
+  set master [[$inst getMaster] getName]
+  if {![tpi::liberty::has_cell $master]} { return "" }
+  set info [tpi::liberty::cell_info $master]
+  if {![dict exists $info clock]} { return "" }
+  set net [tpi::edit::pin_net $inst [dict get $info clock]]
+  if {$net eq "NULL"} { return "" }
+  return [$net getName]
+}
+
+# shift-hold margin of a chain element's scan input: hold_margin_leaf_ps
+# where the element before it in the chain is clocked from the same net,
+# hold_margin_ps otherwise (another net, a lockup latch's other clock, or
+# the scan_in port)
+proc tpi::reorder::margin_of {settings inst_name} {
+  set margin [dict get $settings hold_margin_ps]
+  set place [locate $inst_name]
+  if {$place eq ""} { return $margin }
+  lassign $place chain_index position
+  if {$position == 0} { return $margin }
+  set net [leaf_net $inst_name]
+  if {$net ne "" && $net eq [leaf_net [lindex [element $chain_index [expr {$position - 1}]] 0]]} {
+    return [dict get $settings hold_margin_leaf_ps]
+  }
+  return $margin
+}
+
+# scan inputs below their margin: key inst/pin, value {inst pin slack margin}
+proc tpi::reorder::short_pins {settings} {
   set result {}
   foreach item [tpi::timing::shift_hold_endpoints] {
     lassign $item pin slack
     if {[regexp {^(.*)/([^/]+)$} $pin -> inst name]} {
       set inst [odb_name $inst]
-      dict set result $inst/$name [list $inst $name $slack]
+      set margin [margin_of $settings $inst]
+      if {$slack > $margin} { continue }
+      dict set result $inst/$name [list $inst $name $slack $margin]
     }
   }
   return $result
@@ -363,7 +396,6 @@ proc tpi::reorder::short_pins {} {
 
 proc tpi::reorder::mend {settings stage} {
   variable edits
-  set margin [dict get $settings hold_margin_ps]
 
   # at the cts stage, runs follow the clock arrival first
   if {$stage eq "cts"} {
@@ -371,7 +403,7 @@ proc tpi::reorder::mend {settings stage} {
   }
 
   # then neighbour swaps, kept only where every touched input improves
-  set short [short_pins]
+  set short [short_pins $settings]
   set trials {}
   set busy {}
   dict for {key item} $short {
@@ -391,7 +423,7 @@ proc tpi::reorder::mend {settings stage} {
   }
   if {[llength $trials]} {
     parasitics $settings $stage
-    set after [short_pins]
+    set after [short_pins $settings]
     foreach trial $trials {
       lassign $trial chain_index position inst slack
       set elements [dict get [lindex $tpi::reorder::chains $chain_index] elements]
@@ -420,12 +452,12 @@ proc tpi::reorder::mend {settings stage} {
   variable smallest_delay_ps
   set held {}
   for {set round 0} {$round < 6} {incr round} {
-    set short [short_pins]
+    set short [short_pins $settings]
     if {[dict size $short] == 0} { break }
     set changed {}
     dict for {key item} $short {
       if {[dict exists $held $key]} { continue }
-      lassign $item inst pin slack
+      lassign $item inst pin slack margin
       if {[locate $inst] eq ""} { continue }
       set room [setup_slack $inst $pin]
       if {$room < $setup_margin + $smallest_delay_ps} {
@@ -461,7 +493,7 @@ proc tpi::reorder::mend {settings stage} {
     }
     if {$undone} { parasitics $settings $stage }
   }
-  return [short_pins]
+  return [short_pins $settings]
 }
 
 # worst setup slack at a scan input pin over the modes at the slow corner,
@@ -673,9 +705,9 @@ proc tpi::reorder::run {settings stage context_var} {
   dict set context chains $report_chains
   dict set context edits $edits
   foreach item [dict values $remaining] {
-    lassign $item inst pin slack
+    lassign $item inst pin slack margin
     dict lappend context refused [list net $inst/$pin kind shift_hold reason SLACK \
-      detail [format "shift hold %.1f ps below the %s ps margin after reorder" $slack [dict get $settings hold_margin_ps]]]
+      detail [format "shift hold %.1f ps below the %s ps margin after reorder" $slack $margin]]
   }
 
   tpi::timed write {

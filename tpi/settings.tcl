@@ -26,6 +26,7 @@ namespace eval tpi::settings {
     patterns            {32768 count}
     setup_margin_ps     {20 margin}
     hold_margin_ps      {10 margin}
+    hold_margin_leaf_ps {{} margin}
     max_displacement_um {5.0 positive}
     exchange_rounds     {4 rounds}
     rescore_count       {200 count}
@@ -206,6 +207,11 @@ proc tpi::settings::load {path overrides} {
       set value $default
     }
     dict set settings $key $value
+  }
+
+  # the margin of a link within one clock net defaults to the general one
+  if {[dict get $settings hold_margin_leaf_ps] eq ""} {
+    dict set settings hold_margin_leaf_ps [dict get $settings hold_margin_ps]
   }
 
   foreach port [dict keys [dict get $settings held]] {

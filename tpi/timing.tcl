@@ -412,7 +412,8 @@ proc tpi::timing::latch_pin {pin} {
 proc tpi::timing::shift_hold_endpoints {} {
   set margin 0.0
   if {[info exists ::tpi::settings::current]} {
-    set margin [dict get $::tpi::settings::current hold_margin_ps]
+    set margin [expr {max([dict get $::tpi::settings::current hold_margin_ps],
+                          [dict get $::tpi::settings::current hold_margin_leaf_ps])}]
   }
   set result {}
   set worst {}

@@ -281,9 +281,12 @@ gets an ``order`` row in the
 ``edits`` section, which names the chain and gives the run's length, its
 first position (counted from 0, latches included) and its number of leaves.
 
-Scan inputs whose shift hold is still below ``hold_margin_ps`` are mended in
-two ways. First, a short element that is FLOATING is swapped with its
-FLOATING neighbour of the same clock and edge, and the swap is kept only where the
+Scan inputs whose shift hold is still below their margin are mended in two
+ways. The margin of a scan input is ``hold_margin_leaf_ps`` where the
+element before it in the chain has its clock pin on the same net, and
+``hold_margin_ps`` otherwise, the first element of a chain included.
+First, a short element that is FLOATING is swapped with its FLOATING
+neighbour of the same clock and edge, and the swap is kept only where the
 worst of the three rewired scan inputs is better than the short slack.
 Then a delay cell (HB1xp67 to HB4xp67, chosen by the deficit) is inserted on
 the SI branch alone, placed beside the driver of the net it taps (within

@@ -26,8 +26,55 @@ check() {
   TOLERANCE_PS=$tolerance openroad -exit -no_init -no_splash -threads 3 "$here/check_order.tcl"
 }
 
+# A delay cell chosen in a later round saw the loads and wires left by the
+# cells and moves of earlier rounds. Timed with the cells taken out at once,
+# the 60 ps run's latest cells show up to 4.8 ps above the margin.
+hold_tolerance=5
+
+links() {
+  ODB=$1.odb SDC=$fixture/shift.sdc SCANDEF=$1.scandef MARGIN_PS=60 TOLERANCE_PS=$hold_tolerance \
+    openroad -exit -no_init -no_splash -threads 2 "$here/check_links.tcl"
+}
+
+# value of one setting in a report
+setting() {
+  awk -F '\t' -v key="$2" '/^== / { on = ($0 == "== settings ==") }
+    on && $1 == key { print $2; count++ } END { exit count != 1 }' "$1" 2>/dev/null
+}
+
+same_margins() {
+  if ! margin=$(setting "$1" hold_margin_ps) || ! leaf_margin=$(setting "$1" hold_margin_leaf_ps); then
+    echo "no single hold_margin_ps and hold_margin_leaf_ps row in the settings of $1"
+    return 1
+  fi
+  if ! awk -v a="$margin" -v b="$leaf_margin" \
+       'BEGIN { number = "^[0-9]+([.][0-9]*)?$"; exit !(a ~ number && b ~ number && a + 0 == b + 0) }'; then
+    echo "hold_margin_leaf_ps '$leaf_margin', hold_margin_ps '$margin'"
+    return 1
+  fi
+}
+
+# exit status 2, one error line naming the key, nothing written
+refused_input() {
+  errors=$(grep -c '^hahndorf-tpi: error:' "$1" 2>/dev/null)
+  message=$(grep '^hahndorf-tpi: error:' "$1" 2>/dev/null | head -1)
+  written=$(find "$3" -type f 2>/dev/null | head -1)
+  if [ "$2" != 2 ]; then
+    echo "exit status '$2', 2 expected"
+  elif [ "$errors" != 1 ]; then
+    echo "'$errors' lines start with hahndorf-tpi: error:"
+  elif ! echo "$message" | grep -q hold_margin_leaf_ps; then
+    echo "message does not name hold_margin_leaf_ps: $message"
+  elif [ -n "$written" ]; then
+    echo "wrote $written"
+  else
+    return 0
+  fi
+  return 1
+}
+
 # fixture: 5 domains of 20 flops plus the synchroniser, 102 scan flops
-rm -rf "$work/out" "$work/reorder" "$work/reorder_mend"
+rm -rf "$work/out" "$work/reorder" "$work/reorder_mend" "$work/reorder_leaf" "$work/reorder_negative"
 if python3 "$fixture/gen_fixture.py" --flops 20 --chains 4 --top edt "$work/edt.v" &&
    NETLIST=$work/edt.v TOP=edt ODB=$work/edt.odb NETLIST_OUT=$work/edt_placed.v UTIL=65 \
    openroad -exit -no_init -no_splash -threads 3 "$fixture/place.tcl" > "$work/place.log" 2>&1; then
@@ -120,12 +167,59 @@ else
   fail mended_reorder "$(grep hahndorf-tpi: "$work/reorder_mend.log" | head -1)"
 fi
 
+# no margin on links within one leaf
+leaf=$work/reorder_leaf/edt.cts
+"$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_leaf" \
+  -set hold_margin_ps 60 -set hold_margin_leaf_ps 0 > "$work/reorder_leaf.log" 2>&1
+leaf_status=$?
+if [ $leaf_status -eq 0 ] && [ -f "$leaf.scandef" ] && [ -f "$leaf.odb" ] && [ -f "$leaf.report" ]; then
+  pass leaf_reorder
+  if [ "$(setting "$leaf.report" hold_margin_ps)" = 60 ] && [ "$(setting "$leaf.report" hold_margin_leaf_ps)" = 0 ]; then
+    pass leaf_margin_settings
+  else
+    fail leaf_margin_settings "settings section does not give hold_margin_ps 60 and hold_margin_leaf_ps 0"
+  fi
+  REPORT=$leaf.report LEAF_MARGIN_PS=0 LINKS=$work/leaf_links.tsv PREFIX=links \
+    links "$leaf" > "$work/check_links.log" 2>&1
+  status=$?
+  grep -E '^(PASS|FAIL) ' "$work/check_links.log"
+  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$work/check_links.log"; then
+    fail links_check "exit status $status, see $work/check_links.log"
+  fi
+  [ $status -ne 0 ] && failed=1
+  leaf_delays=$(grep -c '^delay	' "$leaf.report")
+  mended_delays=$(grep -c '^delay	' "$mended.report" 2>/dev/null)
+  if [ -n "$mended_delays" ] && [ "$leaf_delays" -le "$mended_delays" ]; then
+    pass leaf_fewer_delays
+  else
+    fail leaf_fewer_delays "$leaf_delays delay rows against '$mended_delays' with a 60 ps leaf margin"
+  fi
+else
+  fail leaf_reorder "exit status $leaf_status, $(grep hahndorf-tpi: "$work/reorder_leaf.log" | head -1)"
+fi
+
+if reason=$(same_margins "$result.report"); then
+  pass leaf_margin_default
+else
+  fail leaf_margin_default "$reason"
+fi
+
+"$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_negative" \
+  -set hold_margin_leaf_ps -5 > "$work/reorder_negative.log" 2>&1
+negative_status=$?
+if reason=$(refused_input "$work/reorder_negative.log" $negative_status "$work/reorder_negative"); then
+  pass leaf_margin_negative
+else
+  fail leaf_margin_negative "$reason"
+fi
+
 # bad inputs: the check must report each one
 expect_flagged() {
   name=$1
   log=$2
   pattern=$3
-  if grep -q '^PASS bad_arrivals_found' "$log" && grep -Eq "$pattern" "$log"; then
+  ran=${4:-'^PASS bad_arrivals_found'}
+  if grep -q "$ran" "$log" && grep -Eq "$pattern" "$log"; then
     pass "$name"
   else
     fail "$name" "the check did not report it, see $log"
@@ -162,6 +256,38 @@ if [ -f "$result.scandef" ]; then
 else
   fail order_check_flags_reversed_runs "no reordered SCANDEF to alter"
   fail order_check_flags_split_leaf "no reordered SCANDEF to alter"
+fi
+
+REPORT=$mended.report LEAF_MARGIN_PS=0 PREFIX=bad links "$mended" > "$work/bad_leaf_delays.log" 2>&1
+expect_flagged links_check_flags_same_net_delays "$work/bad_leaf_delays.log" '^FAIL bad_delay_rows' '^PASS bad_traced'
+
+pin=$(awk -F '\t' '$3 == 1 { print $1; exit }' "$work/leaf_links.tsv" 2>/dev/null)
+if [ -f "$leaf.report" ] && [ -n "$pin" ]; then
+  awk -v row="$pin	shift_hold	SLACK	shift hold -3.0 ps below the 60 ps margin after reorder" \
+    '{ print } /^== refused ==$/ { getline; print; print row }' "$leaf.report" > "$work/bad_refused.report"
+  REPORT=$work/bad_refused.report LEAF_MARGIN_PS=0 PREFIX=bad links "$leaf" > "$work/bad_refused.log" 2>&1
+  expect_flagged links_check_flags_refused_margin "$work/bad_refused.log" '^FAIL bad_refused_margins' '^PASS bad_traced'
+else
+  fail links_check_flags_refused_margin "no same-net link in $work/leaf_links.tsv or no report to alter"
+fi
+
+if ! reason=$(same_margins "$leaf.report") && echo "$reason" | grep -q "'0', hold_margin_ps '60'"; then
+  pass leaf_margin_flags_unequal
+else
+  fail leaf_margin_flags_unequal "the 0 ps leaf run was not reported unequal: $reason"
+fi
+
+if ! reason=$(refused_input "$work/reorder_leaf.log" $leaf_status "$work/reorder_leaf") &&
+   echo "$reason" | grep -q "exit status '0'"; then
+  pass leaf_negative_flags_accepted
+else
+  fail leaf_negative_flags_accepted "the accepted leaf run was not reported: $reason"
+fi
+if ! reason=$(refused_input "$work/reorder_negative.log" 2 "$work/reorder_leaf") &&
+   echo "$reason" | grep -q "^wrote "; then
+  pass leaf_negative_flags_written
+else
+  fail leaf_negative_flags_written "an output folder with a database was not reported: $reason"
 fi
 
 exit $failed
