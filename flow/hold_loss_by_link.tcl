@@ -9,12 +9,14 @@ source [file join [file dirname [info script]] slack_table.tcl]
 
 set earlier [read_column $earlier_file hold_ps]
 set routed [read_column $routed_file hold_ps]
-set links [read_column $links_file same_leaf]
+set links [read_column $links_file same_leaf 0]
+dict for {endpoint same} $links {
+  if {$same ni {0 1}} { error "$links_file gives $endpoint the same_leaf value '$same'" }
+}
 set groups [dict create 0 {} 1 {}]
 set unmatched 0
 dict for {endpoint same} $links {
   if {![dict exists $earlier $endpoint] || ![dict exists $routed $endpoint]} { incr unmatched; continue }
-  if {$same ni {0 1}} { error "$links_file gives $endpoint the same_leaf value '$same'" }
   dict lappend groups $same [expr {[dict get $earlier $endpoint] - [dict get $routed $endpoint]}]
 }
 if {[llength [dict get $groups 0]] + [llength [dict get $groups 1]] == 0} {

@@ -1,5 +1,6 @@
-# endpoint to value for one column of a tab-separated table, numbers only
-proc read_column {file column} {
+# endpoint to value for one column of a tab-separated table, by default
+# numbers only
+proc read_column {file column {numbers 1}} {
   set handle [open $file]
   set header [split [gets $handle] \t]
   set index [lsearch -exact $header $column]
@@ -11,7 +12,7 @@ proc read_column {file column} {
   while {[gets $handle line] >= 0} {
     set fields [split $line \t]
     set value [lindex $fields $index]
-    if {[string is double -strict $value] && abs($value) < 1e29} {
+    if {!$numbers || ([string is double -strict $value] && abs($value) < 1e29)} {
       dict set values [lindex $fields 0] $value
     }
   }

@@ -46,6 +46,72 @@ else
   echo "PASS noise.missing_figure"
 fi
 
+# hold_loss: twelve same-net losses from 0.5 to 21 ps take ranks 6, 11 and 12,
+# six other-net pins take ranks 3, 6 and 6, and their gains of 5.5 ps or more
+# must still give a margin of 0
+printf '%s\t%s\t%s\n' endpoint setup_ps hold_ps \
+  u1/SI 90 12.0  u2/SI 90 30.5  u3/SI 90 8.0  u4/SI 90 15.0  u5/SI 90 6.5  u6/SI 90 20.0 \
+  u7/SI 90 10.0  u8/SI 90 5.0  u9/SI 90 18.0  u10/SI 90 25.0  u11/SI 90 9.5  u12/SI 90 14.0 \
+  u13/SI 90 7.0  u14/SI 90 11.0  u15/SI 90 3.0  u16/SI 90 -2.0  u17/SI 90 4.5  u18/SI 90 0.5 \
+  u19/SI 90 9.0  u20/SI 90 8.0  u21/SI 90 1e30  u22/SI 90 50.0 > "$scratch/hold_earlier.tsv"
+printf '%s\t%s\t%s\n' endpoint setup_ps hold_ps \
+  u1/SI 80 9.0  u2/SI 80 18.0  u3/SI 80 7.0  u4/SI 80 7.5  u5/SI 80 6.0  u6/SI 80 11.0 \
+  u7/SI 80 6.0  u8/SI 80 2.5  u9/SI 80 -3.0  u10/SI 80 19.0  u11/SI 80 4.0  u12/SI 80 4.0 \
+  u13/SI 80 13.5  u14/SI 80 16.5  u15/SI 80 11.0  u16/SI 80 10.0  u17/SI 80 11.5  u18/SI 80 10.0 \
+  u20/SI 80 none  u21/SI 80 4.0  u22/SI 80 0.0 > "$scratch/hold_routed.tsv"
+printf '%s\t%s\t%s\n' endpoint launch same_leaf \
+  u1/SI u0 1  u2/SI u1 1  u3/SI u2 1  u4/SI u3 1  u5/SI u4 1  u6/SI u5 1 \
+  u7/SI u6 1  u8/SI u7 1  u9/SI u8 1  u10/SI u9 1  u11/SI u10 1  u12/SI u11 1 \
+  u13/SI u12 0  u14/SI u13 0  u15/SI u14 0  u16/SI u15 0  u17/SI u16 0  u18/SI u17 0 \
+  u19/SI u18 1  u20/SI u19 0  u21/SI u20 1 > "$scratch/hold_links.tsv"
+expected=$(
+  printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' \
+    link pins p50_loss_ps p90_loss_ps p99_loss_ps max_loss_ps margin_ps \
+    same_clock_net 12 5.5 12.5 21.0 21.0 25 \
+    other_clock_net 6 -8.0 -5.5 -5.5 -5.5 0
+  printf 'unmatched\t3\n'
+)
+hold_loss_ran=
+result=$(tclsh "$here/hold_loss_by_link.tcl" "$scratch"/hold_{earlier,routed,links}.tsv 2>&1)
+if [[ $result == "$expected" ]]; then
+  echo "PASS hold_loss.by_link"
+  hold_loss_ran=1
+else
+  fail hold_loss.by_link "got: $result"
+fi
+
+# Bad input must stop the script with a message. These count only after the
+# good tables gave a table, because a script that cannot run also exits non-zero.
+refuses() {
+  local name=$1 word=$2 message
+  shift 2
+  if [ -z "$hold_loss_ran" ]; then
+    fail "$name" "the script gave no table on good input"
+  elif message=$(tclsh "$here/hold_loss_by_link.tcl" "$@" 2>&1 > /dev/null); then
+    fail "$name" "it exited 0"
+  elif [ -z "$message" ]; then
+    fail "$name" "it stopped without a message"
+  elif [[ $message != *"$word"* ]]; then
+    fail "$name" "the message does not name $word: $message"
+  else
+    echo "PASS $name"
+  fi
+}
+sed 's/^u3\/SI\tu2\t1$/u3\/SI\tu2\t2/' "$scratch/hold_links.tsv" > "$scratch/hold_links_bad.tsv"
+if cmp -s "$scratch/hold_links.tsv" "$scratch/hold_links_bad.tsv"; then
+  fail hold_loss.same_leaf_value "the planted links table is unchanged"
+else
+  refuses hold_loss.same_leaf_value same_leaf "$scratch"/hold_{earlier,routed,links_bad}.tsv
+fi
+sed 's/^u4\/SI\tu3\t1$/u4\/SI\tu3\tyes/' "$scratch/hold_links.tsv" > "$scratch/hold_links_word.tsv"
+refuses hold_loss.same_leaf_word same_leaf "$scratch"/hold_{earlier,routed,links_word}.tsv
+sed 's/^u20\/SI\tu19\t0$/u20\/SI\tu19\t2/' "$scratch/hold_links.tsv" > "$scratch/hold_links_unmatched.tsv"
+refuses hold_loss.same_leaf_unmatched same_leaf "$scratch"/hold_{earlier,routed,links_unmatched}.tsv
+cut -f1,2 "$scratch/hold_routed.tsv" > "$scratch/hold_no_column.tsv"
+refuses hold_loss.missing_column hold_ps "$scratch"/hold_{earlier,no_column,links}.tsv
+printf 'endpoint\tsetup_ps\thold_ps\nv1/SI\t80\t2.0\nv2/SI\t80\t1.0\n' > "$scratch/hold_elsewhere.tsv"
+refuses hold_loss.no_common_pin "" "$scratch"/hold_{earlier,elsewhere,links}.tsv
+
 if make -s -C "$here" vu-reduced NUM_CORES="${NUM_CORES:-8}" > "$scratch/vu-reduced.log" 2>&1; then
   echo "PASS flow.vu_reduced"
 else
