@@ -603,6 +603,7 @@ proc tpi::reorder::eco_route {settings fillers} {
 
   # nothing moved: the routing stands
   if {[dict size $touched] == 0} {
+    global_route -end_incremental
     lappend edits [list eco_route "0 nets" "no net touched, routing kept"]
     if {[llength $fillers]} { filler_placement $fillers }
     return
@@ -610,6 +611,7 @@ proc tpi::reorder::eco_route {settings fillers} {
   global_route -end_incremental
 
   set report [file join [tpi::scratch] eco_drc.[pid].rpt]
+  set rerouted {}
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch { detailed_route -droute_end_iter 5 -output_drc $report } message]
@@ -622,10 +624,14 @@ proc tpi::reorder::eco_route {settings fillers} {
     foreach {match pin} $pins {
       set net [access_net $pin]
       set name [$net getName]
+      if {[dict exists $rerouted $name]} {
+        error "reorder: pin $pin of net $name has no access point with its old wire removed"
+      }
       if {[dict exists $touched $name]} {
         error "reorder: pin $pin of an edited net has no access point"
       }
       touch $net
+      dict set rerouted $name 1
       lappend edits [list reroute $pin $name "no access point with the old wire in place"]
     }
   }
@@ -643,7 +649,7 @@ proc tpi::reorder::eco_route {settings fillers} {
 # net of a pin named by the router, instance/terminal or a block port
 proc tpi::reorder::access_net {pin} {
   set block [tpi::edit::block]
-  set name [string map {PIN/ {}} $pin]
+  regsub {^PIN/} $pin {} name
   if {[regexp {^(.*)/([^/]+)$} $name -> inst_name terminal]} {
     set inst [$block findInst $inst_name]
     if {$inst ne "NULL"} {

@@ -315,9 +315,12 @@ own.
 
 The detailed router can stop on a pin of an untouched net whose old wire
 leaves it no access point (DRT-1231). That net then loses its wire and the
-detailed route runs again, at most four times in all. Each such net has a
-``reroute`` row in the ``edits`` section. A stop on another message, or on
-a pin of a touched net, ends the run.
+detailed route runs again, up to four routes in all. Each such net has a
+``reroute`` row in the ``edits`` section. The router names a block port
+``PIN/name`` and an instance pin ``instance/terminal``. A stop on another
+message, on a pin of a touched net, a second stop on a rerouted net, or a
+pin on no net of the database ends the run. When no net was touched the
+incremental global route is closed and the router is not called.
 
 Report additions
 ~~~~~~~~~~~~~~~~

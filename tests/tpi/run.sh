@@ -171,8 +171,15 @@ fsim_halfcycle() {
   rm -f $work/fsim.error
 }
 
-rm -f $work/fsim.error
+# the route stage's ECO route with the router replaced, on a placed copy of tiny
+eco() {
+  tests/cases/tpi/dev-eco/run.sh > $work/eco.out 2>&1
+  echo $? > $work/eco.status
+}
+
+rm -f $work/fsim.error $work/eco.out $work/eco.status
 spawn fsim_halfcycle
+spawn eco
 for name in $inserts; do
   spawn tool insert_$name $work/$name/settings.tcl insert $work/$name/out
 done
@@ -433,6 +440,14 @@ netlist_missing_cell {\mg3_mix\M}
 scandef_unknown_instance {chain1_seg0|chain 1\M|chain1\M} {\mg9\M}
 scandef_wrong_chain {chain} {\mg0\M}
 EOF
+show $work/eco.out
+eco_status=$(cat $work/eco.status 2>/dev/null || echo none)
+if ! grep -q '^PASS eco_' $work/eco.out 2>/dev/null; then
+  fail eco "the ECO route checks passed nothing (exit status $eco_status), see $work/eco.out"
+elif [ "$eco_status" != 0 ] && ! grep -q '^FAIL ' $work/eco.out; then
+  fail eco "exit status $eco_status with no check failed, see $work/eco.out"
+fi
+
 if [ -e $work/bad/exec_ran ]; then
   fail settings_sandbox "a settings file ran exec"
 else

@@ -47,7 +47,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 |---|---|---|
 | fault simulator | `tests/fsim/run.sh` | hand-made cases against an independent model and an Icarus bench |
 | chain bench | `tests/bench/run.sh` | structural check and flush on good and faulty chains, edge pairs across two clocks |
-| tool | `tests/tpi/run.sh` | insert on placed fixtures: equivalence, control, chains, SCANDEF, report, change list, bad inputs |
+| tool | `tests/tpi/run.sh` | insert on placed fixtures: equivalence, control, chains, SCANDEF, report, change list, bad inputs, and the route stage's ECO route and its retry on DRT-1231 with the router replaced |
 | review cases | `tests/review/run.sh` | directed cases of the design review |
 | tool self-tests | `tests/cases/tpi/dev/run.sh` | input checks on good and bad inputs, COP against truth tables and finite differences, the crossing pass |
 | tool editing | `tests/cases/tpi/dev-edit/run.sh` | insert and `reorder -stage cts` on a generated block, SCANDEF reader on bad files, dont_touch check, the setup guard of reorder's delay cells |
