@@ -159,10 +159,15 @@ covers its timing, placement, routing and antenna groups.
    not be the stock flow's and would not judge the bars. Its detailed
    router was at 30 violations after 15 iterations (2 hours 50 minutes on
    14 threads) when the run ended, so there is no routed tool database and
-   no signoff of one. Why the hook's fresh
-   route overflows on the tool's result and hardly on the baseline is not
-   known; an earlier result (commit 1c759c0) had shown the same (9,160
-   overflows). `reorder -stage route` has not run at full size.
+   no signoff of one. The hook's fresh route overflows on the tool's
+   result because of the repair before it: routed afresh with no repair
+   between (`flow/grt_fresh.tcl`) the block gave the first route again, with
+   no overflow, while the hook's legalisation after its 506 repair and hold
+   buffers moved cells by 51,497 um in all and raised the wire length
+   estimate by 16%, after which 2,195 to 2,860 gcells stayed over capacity.
+   The baseline's legalisation in the same step was not measured, and no
+   bounded legalisation has been tried. `reorder -stage route` has not run
+   at full size.
 4. The block's flow files changed after the tool first ran on the block, at
    1400 ps: the core period moved to 1500 ps, the functional and capture SDCs
    remove the SI hold checks, legalisation after the repairs gets wider
@@ -242,11 +247,14 @@ covers its timing, placement, routing and antenna groups.
     want of a legal site, raised the cell area to +7.6% on the baseline
     after the tree (+2.3% with 10 ps), read -220 ps of functional setup
     through the longer SI paths (-20 ps with 10 ps), and made the block
-    unroutable (item 3). A margin per kind of link, from the loss that each
-    kind shows between the tree and routing, would follow the skew that
-    routing changes; `flow/shift_hold_links.tcl` and
-    `flow/hold_loss_by_link.tcl` split the loss that way, and the split has
-    not been measured on a routed result yet.
+    unroutable (item 3). The setting `hold_margin_leaf_ps` gives links
+    within one leaf a margin of their own: with 40 ps between leaves and
+    10 ps within one, the same reorder added 610 delay cells, left 108 SI
+    pins unmended and raised the area to +2.9% (tool's functional setup
+    -17.0 ps). The vector unit's settings leave it at the default, because
+    the loss of each kind of link from the tree to routing has not been
+    measured on the baseline, whose routed database was not kept
+    (`flow/shift_hold_links.tcl` and `flow/hold_loss_by_link.tcl` split it).
 17. `scan_en` drives all 6,306 SE pins of the full block as one unbuffered
     net, in the baseline and in the tool's result, because every SDC holds
     it constant and the flow's repair passes over a net under case

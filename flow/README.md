@@ -179,3 +179,9 @@ change of the block.
   as long again, far above the eight minutes that CI allows it.
 - Each bank is clocked from the leaf net of the nearest rising-edge flop of its
   clock; the skew between the banks and their flops was not measured.
+- The repair hook's legaliser (`grt_pre.tcl` bounds) moved cells by 51,497 um
+  in all on the tool's result and raised its wire length estimate by 16%, and
+  the fresh route after it did not converge. `grt_fresh.tcl`, a hook that
+  only routes afresh, reproduced the first route exactly on the same
+  database, so the overflow comes from the repair and its legalisation
+  (`runs/vu-tpi`).

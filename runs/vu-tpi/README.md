@@ -483,3 +483,67 @@ So a uniform margin of 40 ps asks for a delay cell on nearly every link,
 where skew between leaves, which routing changes, concerns one link in
 eight. The loss of each kind up to routing needs the routed database and
 its extraction, and is not measured.
+
+## The 10 ps result routed to the end
+
+The build folder was empty again. The start was rebuilt from the frozen
+files (run `6fc6fd74c5e8445b`, 18 minutes on 14 threads, the same
+`3_place.odb` as recorded), and `tpi_flow.sh vu.mk vu-baseline vu-tpi6
+--until insert` ran the tool files of commit 097dd58 in 1,638 s beside the
+tool tests and a CI trial. Its database was byte-identical to that of
+`vu-tpi5`, so the stock clock tree ran again as run `32fbd4e0445f9d11`.
+`reorder -stage cts` with the 10 ps shift-hold margin (tool files of commit
+ca77e81, whose changes since 097dd58 concern the route stage alone) gave the
+earlier figures again: 169 delay cells, 681 isolating cells, 69 swaps and
+15 SI pins unmended (685 s on one thread, beside the second reorder below).
+
+### Shift-hold margin by link
+
+A second `reorder -stage cts` of the same database kept the specification's
+40 ps for links between clock-tree leaves and took 10 ps for links within one
+leaf (`hold_margin_leaf_ps`, commit 097dd58).
+
+| figure after `reorder -stage cts` | 40 ps every link (`vu-tpi5`) | 40 ps, 10 ps within a leaf (`probe-leaf10`) | 10 ps every link (`probe-hold10`) |
+|---|---|---|---|
+| delay cells, isolating cells, swaps | 5,379, 681, 1,123 | 610, 681, 124 | 169, 681, 69 |
+| SI pins unmended (no legal site) | 1,108 | 108 | 15 |
+| functional setup, slow (ps, tool's timing) | -220.4 | -17.0 | -20.4 |
+| shift hold, fast (ps, tool's timing) | -36.3 | -36.3 | -36.3 |
+| standard-cell area (um2), against 7,085.9 for the baseline after the tree | 7,625.8 (+7.6%) | 7,292.7 (+2.9%) | 7,249.9 (+2.3%) |
+| reorder step (s) | 951 | 839 | 685 |
+
+Every unmended pin was refused a delay cell for want of a legal site, most
+of them at the write-back and bank data registers (`u_core.wb`,
+`u_core.bank_wdata`, `u_mem.m0_wdata`, `u_mem.bank_rdata`), where the 40 ps
+run had found no site either. The worst SI pin is the same one in all three (-36.3 ps). After the
+reorder 3 SI pins have negative shift hold in the tool's timing with 10 ps
+and 17 with the leaf margin.
+
+### Why the repair hook's fresh route overflows
+
+Two probes of the 10 ps database answered the question left open above.
+With `flow/grt_fresh.tcl` as the hook, which routes the block afresh once
+more with no repair between (run `cc3499a19c030654`, 2 threads), the second
+route was the same as the first: no overflow after 19 extra iterations,
+627,122 um of wire and the same usage on every layer. The stock hook
+(`flow/grt_post.tcl`, run `7a55354e31b274b2`, one thread) then ran again.
+Its repair inserted 175 buffers for slew and capacitance, 89 for setup and
+242 for hold (2,328 s of `repair_timing`), and the legaliser after it moved
+cells by 51,497 um in all and at most 64.8 um, which raised the placement's
+half-perimeter wire length from 413,220 to 477,651 um (16%):
+
+    Placement Analysis
+    total displacement      51497.3 u
+    average displacement        0.9 u
+    max displacement           64.8 u
+    original HPWL          413220.1 u
+    legalized HPWL         477650.6 u
+    delta HPWL                   16 %
+
+The fresh route after it had 2,195 congested gcells at its fifth extra
+iteration and 2,860 at its twenty-fifth (the first route had 250 and 10 at
+its fifth and fifteenth). So the overflow comes from the repair's cells and
+the legalisation that makes room for them, with the wide displacement bounds
+that the hook gives it, and not from routing afresh. The baseline's
+legalisation figures were not kept, so the same step has not been compared
+on it.
