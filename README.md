@@ -164,7 +164,7 @@ covers its timing, placement, routing and antenna groups.
    between (`flow/grt_fresh.tcl`) the block gave the first route again, with
    no overflow, while the hook's legalisation after its 506 repair and hold
    buffers moved cells by 51,497 um in all and raised the wire length
-   estimate by 16%, after which 2,195 to 2,860 gcells stayed over capacity.
+   estimate by 16%, after which 1,446 to 3,319 gcells stayed over capacity.
    The baseline's legalisation in the same step was not measured, and no
    bounded legalisation has been tried. `reorder -stage route` has not run
    at full size.

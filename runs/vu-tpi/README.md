@@ -540,9 +540,12 @@ half-perimeter wire length from 413,220 to 477,651 um (16%):
     legalized HPWL         477650.6 u
     delta HPWL                   16 %
 
-The fresh route after it had 2,195 congested gcells at its fifth extra
-iteration and 2,860 at its twenty-fifth (the first route had 250 and 10 at
-its fifth and fifteenth). So the overflow comes from the repair's cells and
+The fresh route after it did not converge. Its congestion reports, written
+every fifth extra iteration and overwritten in each round, held between
+1,446 and 3,319 congested gcells, and it dropped the routing rules of three
+`mem_clk` tree nets in turn (GRT-0273); it was stopped 150 minutes after
+the run began. The first route's reports had 250 and 10 congested gcells at
+its fifth and fifteenth extra iterations. So the overflow comes from the repair's cells and
 the legalisation that makes room for them, with the wide displacement bounds
 that the hook gives it, and not from routing afresh. The baseline's
 legalisation figures were not kept, so the same step has not been compared
