@@ -46,7 +46,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - high
      - The shift SDC removes the D-pin checks of scan flops with a commented
        exception, and every scan path stays timed across clocks.
-     - The shift SDC's exception and flow/prove_shift_exception.tcl with planted faults. Early signoff of the start passed the constraint checks in all three modes. Signoff shift timing of a routed result has not run (open).
+     - The shift SDC's exception and flow/prove_shift_exception.tcl with planted faults. Early signoff of the start passed the constraint checks in all three modes. Signoff of the routed baseline and of the tool's routed 10 ps result passed the sdc and exceptions checks and timed every mode (runs/vu-baseline, runs/vu-tpi); the tool's result with the block's own settings is not routed (open).
    * - R5
      - A register behind a clock gate whose enable is 1 one capture in 32 is
        observed one time in 32, while COP counts it as always observed.
@@ -63,7 +63,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - Falling-edge segments precede rising ones, placement order applies
        inside a segment only, and the latch is DHLx1 only between two
        falling-edge flops.
-     - Chain bench edge-pair flush with skewed clocks and the structural check cases, tool unit tests flush_edge_pairs and chain_rules, passing. The structural check passed on the full-size netlists after insert, after reorder -stage cts and on the netlist that went into detailed routing (runs/vu-tpi).
+     - Chain bench edge-pair flush with skewed clocks and the structural check cases, tool unit tests flush_edge_pairs and chain_rules, passing. The structural check passed on the full-size netlists after insert, after reorder -stage cts and on the routed netlist of the 10 ps result (runs/vu-tpi).
    * - R7
      - After a netlist drop Yosys renumbers gates and nets, so anchors built
        on generated names almost never resolve.
@@ -128,7 +128,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - high
      - A capture mode (scan_en 0, test_mode 1, all clocks together) is timed
        in the tool's slack, in the flow and in signoff, at both corners.
-     - Capture mode in the tool's slack, the flow's SDCs and the signoff configuration; review case capture_tpff_path in tests/review. Signoff capture timing of a routed result has not run (open).
+     - Capture mode in the tool's slack, the flow's SDCs and the signoff configuration; review case capture_tpff_path in tests/review. Signoff of the tool's routed 10 ps result timed capture mode at three corners and fails hold at 471 endpoints at the fast corner, as the baseline does at 517 (open, README known issue 18).
    * - R15
      - Two 1-control points on the inputs of one AND gate driven by one
        TP-FF can never set one input to 0 and the other to 1, so the gate's
@@ -143,7 +143,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - high
      - Shift hold is checked at both corners with the 5% derate in
        selection, in both reorder steps and in the sign-off bar.
-     - The tool's site slack includes shift hold at both corners. Signoff shift hold of a routed result at both corners has not run (open).
+     - The tool's site slack includes shift hold at both corners. Signoff of the tool's routed 10 ps result timed shift hold at the slow, typical and fast corners: 2, 5 and 25 SI endpoints short; the 25 SI pins that OpenSTA finds short at the fast corner are all on links between clock-tree leaves (open, runs/vu-tpi).
    * - R17
      - Anchors whose signature is taken over random states alone are all
        zero for a net behind a wide comparator, so two different nets match

@@ -638,7 +638,9 @@ Shift-hold margin by link
    taken from the routed database (``flow/shift_hold_links.tcl``). The
    frozen baseline's routed database was not kept, so its loss by kind is
    not measured, and the vector unit's settings leave
-   ``hold_margin_leaf_ps`` at its default, ``hold_margin_ps``.
+   ``hold_margin_leaf_ps`` at its default, ``hold_margin_ps``. On the
+   tool's own routed result with a 10 ps margin, the 5,526 links within a
+   leaf lost 2.2 ps at the 99th percentile and the 831 others 41.1 ps.
 
 The vector unit's settings give both margins. The tool's defaults (20 ps
 and 10 ps) serve blocks whose baseline has not been measured, the reduced

@@ -83,7 +83,9 @@ and of commits 3582a13 and 428b0b9 (the earlier insert and reorder whose
 global route is recorded), and from the tool files of commit 22d679f (the
 current selection, with the margins of 50 and 40 ps and with the old ones,
 and `reorder -stage cts`, run again with the shift-hold margins of 40 and
-10 ps and routed), in the runs `runs/vu-baseline`, `runs/vu-noise`,
+10 ps), and from the tool files of commits 097dd58 (the same insert rebuilt)
+and ca77e81 (`reorder -stage cts` with 10 ps, routed to the end and signed
+off, and with 40 and 10 ps by link), in the runs `runs/vu-baseline`, `runs/vu-noise`,
 `runs/vu-period`, `runs/vu-tpi` and `runs/vu-tpi-1400`; the reduced
 end-to-end figures come from `runs/vu-reduced-e2e`. The baseline's signoff
 covers its timing, placement, routing and antenna groups.
@@ -100,16 +102,16 @@ covers its timing, placement, routing and antenna groups.
 | baseline coverage profile | 59,815 of 230,472 collapsed faults undetected on the start's netlist (`runs/vu-baseline/coverage.md`) |
 | chain bench, structural check | pass on the tool's full-size netlist after insert and after `reorder -stage cts`; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
 | tool on the reduced block | in CI: insert, four chains of 398 to 399 with seven lockup latches, `reorder -stage cts`; structural check and chain bench pass (`runs/vu-reduced-e2e`) |
-| tool on the full vector unit, current selection (commit 22d679f) | insert in 1,364 s (select 1,109 s), 62 TP-FFs, 362 control and 382 observation points, 0.518 of the stock start's undetected faults with the margins of 50 and 40 ps and 0.443 with 20 and 10; the stock clock tree and `reorder -stage cts` (833 s, 5,379 delay cells, 1,108 SI pins unmended, +7.6% area after the tree); with 40 ps its stock global route did not converge and was stopped; with the tool's default shift-hold margin of 10 ps (169 delay cells, +2.3% area after the tree) the global route had no overflow, and it went into detailed routing without the repair hook (item 3 of the known issues), which was at 30 violations after 15 iterations when the run ended, so no tool result is routed yet; its netlist leaves 31,878 of 237,932 faults undetected, and the structural check and every chain bench test pass on it (`runs/vu-tpi`, Routing the current selection's results) |
+| tool on the full vector unit, current selection (commit 22d679f, rerun with 097dd58 and ca77e81) | insert in 1,364 s (select 1,109 s), 62 TP-FFs, 362 control and 382 observation points, 0.518 of the stock start's undetected faults with the margins of 50 and 40 ps and 0.443 with 20 and 10; the stock clock tree and `reorder -stage cts` (833 s, 5,379 delay cells, 1,108 SI pins unmended, +7.6% area after the tree); with 40 ps its stock global route did not converge and was stopped; with a shift-hold margin of 10 ps (169 delay cells, +2.3% area after the tree) it was routed without the repair after global routing and finished (run `c5cfea7692bb0ed9`, 2 routing violations left after the 17 iterations allowed); signoff reads functional setup -160.6 ps (119 endpoints), hold -33.8 ps (58), shift hold -50.8 ps (25 of 8,729 SI endpoints at the fast corner, on links between clock-tree leaves) and capture hold -134.3 ps (471); 31,878 of 237,932 faults undetected; structural check and every chain bench test pass on the routed netlist. With 40 ps between leaves and 10 ps within one, the reorder adds 610 delay cells (+2.9%) (`runs/vu-tpi`, The 10 ps result routed to the end) |
 | tool on the full vector unit, earlier selection | insert with sixteen points a TP-FF and the refill in 1,902 s (selection 1,410 s), all 62 TP-FFs, 371 control and 381 observation points; with six points and the refill, the stock clock tree and `reorder -stage cts` (863 s) ran and the structural check and chain bench pass after them; an earlier result was globally routed with the hook (9,160 overflows) and its detailed routing stopped (`runs/vu-tpi`) |
 
 | bar | state |
 |---|---|
-| undetected faults at most half of the stock block's | current selection (commit 22d679f), placed: not met with the specification's margins of 50 and 40 ps (31,003 against 59,815, 0.518), met with the old 20 and 10 ps (26,509, 0.443); after the tree and the reorder 0.543 with 50 and 40 ps; the netlist that went into detailed routing with the 10 ps shift-hold margin leaves 31,878, 0.525 of the routed baseline's 60,680. Earlier selection: met on the placed netlists with sixteen points a TP-FF and the refill (tool files of commit 7b3841c, sixteen now the default): 27,733 against 59,815, ratio 0.464 (all faults); not measured after the tree with it (six points and the refill: 0.559 after the tree) |
-| zero shift-hold violations after routing | not measured after routing; after the tree and `reorder -stage cts`, three SI pins stay short at the fast corner (-24.2 ps, OpenSTA, placement parasitics) |
-| lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert, after the reorder and on the netlist that went into detailed routing (10 ps shift-hold margin; 32 chains of 198 or 199, 21 lockup latches) |
-| every chain shifts and captures in simulation of the routed netlist | met on the full-size netlist after the reorder and on the netlist that went into detailed routing (10 ps shift-hold margin), and, in CI, on the reduced block |
-| setup, hold and DRC within noise of the baseline, area at most +3% | open: no routed tool result and no noise allowance; area after the tree and the reorder +7.6% with the 40 ps shift-hold margin and +2.3% with 10 ps (current selection), +2.1% with 10 ps (six points and the refill) (`runs/vu-tpi`) |
+| undetected faults at most half of the stock block's | current selection (commit 22d679f), placed: not met with the specification's margins of 50 and 40 ps (31,003 against 59,815, 0.518), met with the old 20 and 10 ps (26,509, 0.443); after the tree and the reorder 0.543 with 50 and 40 ps; the routed netlist of the 10 ps shift-hold margin leaves 31,878, 0.525 of the routed baseline's 60,680 (not met). Earlier selection: met on the placed netlists with sixteen points a TP-FF and the refill (tool files of commit 7b3841c, sixteen now the default): 27,733 against 59,815, ratio 0.464 (all faults); not measured after the tree with it (six points and the refill: 0.559 after the tree) |
+| zero shift-hold violations after routing | not met: the routed 10 ps result has 25 SI endpoints short at the fast corner (worst -50.8 ps, signoff), 2 and 5 at the slow and typical corners; the 25 that OpenSTA finds at the fast corner are all on links between clock-tree leaves; the baseline has 1,016 |
+| lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert, after the reorder and on the routed netlist (10 ps shift-hold margin; 32 chains of 198 or 199, 21 lockup latches) |
+| every chain shifts and captures in simulation of the routed netlist | met on the routed full-size netlist (10 ps shift-hold margin) and, in CI, on the reduced block after the reorder |
+| setup, hold and DRC within noise of the baseline, area at most +3% | open: no noise allowance, and the one routed tool result skipped the repair after global routing that the baseline had, so its figures do not judge the bar. It reads functional setup -160.6 ps against the baseline's -598.9, hold -33.8 against -51.8, and 2 routing violations against none; area +2.3% on the baseline after the tree (7,249.9 against 7,085.9 um2; the routed baseline 7,248.5) (`runs/vu-tpi`) |
 | tool run time under 30 minutes | current selection: insert 22.7 minutes and `reorder -stage cts` 13.9 minutes on 10 processes, insert 25.3 minutes on 14 (the same result), and `reorder -stage cts` 15.9 minutes with the 40 ps shift-hold margin and 7.1 with 10 ps; earlier: insert 28 to 32 minutes beside other full-size runs with the refill, and `reorder -stage cts` 14 to 18 minutes on the full block; the route-stage reorder is not timed at full size |
 
 ## Known issues
@@ -151,22 +153,22 @@ covers its timing, placement, routing and antenna groups.
    stopped after 67 minutes (`runs/vu-tpi`, tool files of commit 22d679f).
    The same database reordered with the tool's default of 10 ps (169 delay
    cells) routed globally without overflow, but the repair hook's fresh
-   global route after its repair left 5,347 to 7,421 overflow (the
-   baseline's 13) and dropped clock rules in the same way, so it was
-   stopped too. That result was then routed without the repair after
-   global routing (`POST_GLOBAL_ROUTE_TCL` empty, run
-   `22e1a773e25e91e7`), which the baseline had, so its routed timing would
-   not be the stock flow's and would not judge the bars. Its detailed
-   router was at 30 violations after 15 iterations (2 hours 50 minutes on
-   14 threads) when the run ended, so there is no routed tool database and
-   no signoff of one. The hook's fresh route overflows on the tool's
-   result because of the repair before it: routed afresh with no repair
-   between (`flow/grt_fresh.tcl`) the block gave the first route again, with
-   no overflow, while the hook's legalisation after its 506 repair and hold
-   buffers moved cells by 51,497 um in all and raised the wire length
-   estimate by 16%, after which 1,446 to 3,319 gcells stayed over capacity.
-   The baseline's legalisation in the same step was not measured, and no
-   bounded legalisation has been tried. `reorder -stage route` has not run
+   global route after its repair did not converge either. The hook's fresh
+   route overflows on the tool's result because of the repair before it:
+   routed afresh with no repair between (`flow/grt_fresh.tcl`) the block
+   gave the first route again, with no overflow, while the hook's
+   legalisation after its 506 repair and hold buffers moved cells by
+   51,497 um in all and raised the wire length estimate by 16%, after which
+   1,446 to 3,319 gcells stayed over capacity. The baseline's legalisation
+   in the same step was not measured, and no bounded legalisation has been
+   tried. The 10 ps result was therefore routed and finished without the
+   repair after global routing (run `c5cfea7692bb0ed9`), with the detailed
+   router's end iteration set to 16 for time: it left 2 M3 spacing
+   violations after 17 iterations (3 h 18 min on 14 threads), where the
+   baseline ended clean after 8. Its signoff figures are in the status
+   table; without the baseline's repair step they do not judge the bars,
+   and signoff's electrical check finds up to 30 outputs of the tool's own
+   buffers and control gates over the capacitance limit (item 14). `reorder -stage route` has not run
    at full size.
 4. The block's flow files changed after the tool first ran on the block, at
    1400 ps: the core period moved to 1500 ps, the functional and capture SDCs
@@ -232,7 +234,12 @@ covers its timing, placement, routing and antenna groups.
     check, which catches any change of a frozen file; a constraint mutant in
     a tool fixture is caught by the tool's tests.
 14. The tool's TP-FFs are always RVT, its control and compactor gates have
-    fixed sizes, and its legaliser ignores cell padding.
+    fixed sizes, and its legaliser ignores cell padding. Its gates and tap
+    buffers are sized by fan-out: on the routed 10 ps result signoff finds
+    10 of their outputs over the capacitance limit in functional mode and
+    30 in shift mode (worst
+    `tpi_ctl_442/Y`, 49.0 fF against 23.04), which no stock repair mended
+    because that run skipped the repair after global routing (item 3).
 15. The change list has no anchors for TP-FF and lockup-latch lines.
 16. The margins are derived from the routed baseline: 50 ps of setup
     (placement to route) and 40 ps of shift hold (clock tree to route),
@@ -295,6 +302,17 @@ covers its timing, placement, routing and antenna groups.
     block (about 10 minutes on two or three threads), so the route-stage
     reorder at full size would take about as long as the stock detailed
     route, and it has not run there.
+
+22. The tool puts control points on input port nets ahead of the stock
+    input buffers (for example an OR2 on `cfg_addr[0]`), so on the routed
+    10 ps result signoff's port-buffer check fails on 71 ports, where the
+    baseline passes it. A control point on a port net belongs after the
+    port's buffer. The same result fails the clock slew check at 7 pins,
+    the worst a lockup latch's clock pin (`tpi_lockup_15/CLK`, 198.8 ps
+    against 60 ps at the typical corner); the cause is not examined.
+23. The detailed router of the one routed tool result was stopped by its
+    end iteration (16, for time) with 2 M3 spacing violations left; the
+    router's default would have gone on.
 
 ## Packages
 

@@ -550,3 +550,103 @@ the legalisation that makes room for them, with the wide displacement bounds
 that the hook gives it, and not from routing afresh. The baseline's
 legalisation figures were not kept, so the same step has not been compared
 on it.
+
+### Routed to the end
+
+The 10 ps database was then routed and finished without the repair after
+global routing, as before (`orfs.sh vu.mk probe-hold10-drt16 --from
+build/flow/vu-tpi6-cts --cts build/flow/tpi/probe-hold10/reorder_cts/vu.cts.odb
+"GLOBAL_ROUTE_ARGS=... -allow_congestion" "POST_GLOBAL_ROUTE_TCL="
+DETAILED_ROUTE_END_ITERATION=16`, run `c5cfea7692bb0ed9`, 14 threads).
+The end iteration was set so that the run would end within the time at
+hand; the router's default is 64. The global route again had no overflow
+(865 s for the stage). The detailed router repeated the earlier run's
+counts exactly and stopped after its seventeenth iteration with two
+violations left, both M3 metal spacing between a signal and `VDD` near
+(67.4, 67.2) and (67.4, 60.7) um:
+
+    iteration   0       1       2       3      4    5    6    7    8    9    10   11   12   13   14   15   16
+    violations  36,143  12,600  12,036  1,908  736  342  224  183  167  141  95   85   71   33   30   30   2
+
+The router took 3 hours 18 minutes (16 hours of CPU, peak 22.8 GB); it
+left 520,710 um of wire and 728,046 vias (the baseline 503,350 um and
+696,414), and the antenna check found no violation. The stock finish took
+3 minutes.
+
+| figure | routed baseline (with the repair after global routing) | tool, 10 ps shift-hold margin (no repair after global routing) |
+|---|---|---|
+| detailed-routing violations left | 0 after 8 iterations | 2 after 17 (stopped by the set end iteration) |
+| standard-cell area (um2) | 7,248.5 | 7,249.9 |
+| functional setup, slow (ps, endpoints) | -598.9, 100 | -160.6, 119 |
+| functional hold, fast (ps, endpoints) | -51.8, 80 | -33.8, 58 |
+| shift hold, fast (ps, endpoints) | -110.6, 1,016 of 8,643 | -50.8, 25 of 8,729 |
+| capture hold, fast (ps, endpoints) | -85.8, 517 | -134.3, 471 |
+| undetected faults (every collapsed fault) | 60,680 of 233,380 | 31,878 of 237,932 (0.525) |
+
+The two results went through different flows after the tree, so the table
+does not judge the bars. The baseline's repair after global routing added
+265 cells and its fresh route's detour, and the tool's result had neither;
+against the baseline after the tree (7,085.9 um2) the tool's area is +2.3%.
+
+Signoff ran its timing, placement, routing and antenna groups on the
+finished database (`signoff run -j 4 signoff/vu.toml --only
+timing,placement,routing,antenna`, excerpt in `signoff_route_hold10.txt`),
+which ended `SIGNOFF FAIL`. Placement, parasitics, corners, sdc and
+exceptions passed; the antenna check had nothing to judge. Routing failed
+on the two M3 spacing violations that the router left. Slack failed as in
+the table: functional setup at the slow corner is worst from
+`u_core.bank_wmask[10]` to `u_core.bypasses[31]`, shift hold is worst at
+`u_mem.bank_rdata[375]/SI` (-50.8 ps, launched by `u_mem.m0_wdata[167]`),
+and capture hold stays about as in the baseline (item 18 of the README's
+known issues). Three failures are new against the baseline:
+
+- capacitance at 11 pins in functional mode and 31 in shift mode, all but
+  one (`u_core.bypasses[16]`) outputs of the tool's own buffers and control
+  gates (`tpi_buf_724/Y` 34.8 fF, `tpi_ctl_442/Y` 49.0 fF, limit
+  23.04 fF). The tool sizes them by fan-out, not by routed load, and the
+  stock repair after global routing, which this run skipped, would have
+  mended them;
+- port buffers: 71 input ports meet logic with no buffer between, because
+  the tool put control points on the port nets themselves (for example
+  `tpi_ctl_19`, an OR2 on `cfg_addr[0]`) ahead of the stock input buffers;
+- clock slew at 7 pins at the typical corner, the worst at
+  `tpi_lockup_15/CLK` (198.8 ps against 60).
+
+The slew check failed on the unbuffered `scan_en` as in the baseline
+(7,369 to 7,701 pins), the constraint check on 24 `scan_in` ports whose
+hold the SDCs cut (32 in the baseline), and the port skew that failed in
+the baseline passed.
+
+`flow/measure.sh` on the finished netlist (`6_final.v`) gave the same
+summary as on the netlist that went into detailed routing, line for line
+apart from the run time (`coverage_route_probe_hold10_summary.txt`). The
+structural check passed (32 chains of 198 or 199 elements, 21 lockup
+latches, no violation), and so did every chain bench test. The placement
+picture drawn from `6_final.odb` is byte-identical to
+`place_probe_hold10.png`, since nothing was placed after the reorder but
+fillers, which the picture leaves out.
+
+### Margins measured on the routed result
+
+`flow/margins.sh probe-hold10-drt16` compared the routed result, with
+signoff's extraction, with its own placed and clock-tree databases as the
+specification's Margins section does for the baseline, and
+`hold_loss_by_link.tcl` split the shift-hold loss by link
+(`shift_hold_links.tcl` on `6_final.odb`).
+
+    check setup endpoints 40 worst_placed_ps -80.3 p95_loss_ps 50.2 margin_ps 55
+    check hold endpoints 9228 worst_placed_ps -24.5 p99_loss_ps 32.3 margin_ps 35
+
+| link | SI pins | median loss (ps) | 90th percentile | 99th percentile | largest |
+|---|---|---|---|---|---|
+| launch and capture on one clock-tree leaf net | 5,526 | -0.6 | 0.4 | 2.2 | 7.5 |
+| other (other leaf, lockup latch or port) | 831 | -7.3 | 9.3 | 41.1 | 95.2 |
+
+Links within one leaf lose almost nothing from the tree to routing, and
+every one of the 25 SI pins that OpenSTA finds short after routing is on a
+link between leaves. This is the tool's result, not the frozen baseline,
+which the specification names as the source of the margins, so the vector
+unit's settings are not changed on it. By the specification's rule (99th
+percentile rounded up to 5 ps) this result asks for 5 ps within a leaf and
+45 ps elsewhere, and that the setup loss of
+about 50 ps appears without the repair hook's fresh route too.
