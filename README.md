@@ -307,9 +307,10 @@ covers its timing, placement, routing and antenna groups.
     input buffers (for example an OR2 on `cfg_addr[0]`), so on the routed
     10 ps result signoff's port-buffer check fails on 71 ports, where the
     baseline passes it. A control point on a port net belongs after the
-    port's buffer. The same result fails the clock slew check at 7 pins,
-    the worst a lockup latch's clock pin (`tpi_lockup_15/CLK`, 198.8 ps
-    against 60 ps at the typical corner); the cause is not examined.
+    port's buffer. The same result fails the clock slew check at 7 pins
+    (the baseline at 22), the worst a lockup latch's clock pin
+    (`tpi_lockup_15/CLK`, 198.8 ps against 60 ps at the typical corner);
+    the cause is not examined.
 23. The detailed router of the one routed tool result was stopped by its
     end iteration (16, for time) with 2 M3 spacing violations left; the
     router's default would have gone on.

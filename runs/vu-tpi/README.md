@@ -597,8 +597,9 @@ on the two M3 spacing violations that the router left. Slack failed as in
 the table: functional setup at the slow corner is worst from
 `u_core.bank_wmask[10]` to `u_core.bypasses[31]`, shift hold is worst at
 `u_mem.bank_rdata[375]/SI` (-50.8 ps, launched by `u_mem.m0_wdata[167]`),
-and capture hold stays about as in the baseline (item 18 of the README's
-known issues). Three failures are new against the baseline:
+and capture hold fails at about as many endpoints as in the baseline but
+48 ps worse at the fast corner (item 18 of the README's known issues). Two
+failures are new against the baseline:
 
 - capacitance at 11 pins in functional mode and 31 in shift mode, all but
   one (`u_core.bypasses[16]`) outputs of the tool's own buffers and control
@@ -607,10 +608,13 @@ known issues). Three failures are new against the baseline:
   stock repair after global routing, which this run skipped, would have
   mended them;
 - port buffers: 71 input ports meet logic with no buffer between, because
-  the tool put control points on the port nets themselves (for example
-  `tpi_ctl_19`, an OR2 on `cfg_addr[0]`) ahead of the stock input buffers;
-- clock slew at 7 pins at the typical corner, the worst at
-  `tpi_lockup_15/CLK` (198.8 ps against 60).
+  the tool put control points on the port nets themselves, between the port
+  and the stock input buffer (`tpi_ctl_19`, an OR2, now drives `input33`
+  from `cfg_addr[0]`).
+
+The clock check failed on slew at 7 pins at the typical corner, the worst a
+lockup latch's clock pin (`tpi_lockup_15/CLK`, 198.8 ps against 60), where
+the baseline failed at 22 flops.
 
 The slew check failed on the unbuffered `scan_en` as in the baseline
 (7,369 to 7,701 pins), the constraint check on 24 `scan_in` ports whose
