@@ -244,7 +244,9 @@ covers its timing, placement, routing and antenna groups.
 16. The margins are derived from the routed baseline: 50 ps of setup
     (placement to route) and 40 ps of shift hold (clock tree to route),
     `runs/vu-baseline`. The routed baseline's setup kept the hook's detour
-    (item 4), so the setup margin carries it. The shift-hold margin is the
+    (item 4), so the setup margin carries it, though the tool's routed
+    10 ps result, which had no fresh route, lost 50.2 ps at the same
+    percentile (`runs/vu-tpi`). The shift-hold margin is the
     99th percentile over every SI pin and is applied to every link, while
     after the tree a link between two flops of one clock-tree leaf has
     15.7 ps of shift hold at the least and 27.1 ps at the median (5,526 of
@@ -258,7 +260,10 @@ covers its timing, placement, routing and antenna groups.
     within one leaf a margin of their own: with 40 ps between leaves and
     10 ps within one, the same reorder added 610 delay cells, left 108 SI
     pins unmended and raised the area to +2.9% (tool's functional setup
-    -17.0 ps). The vector unit's settings leave it at the default, because
+    -17.0 ps), and 5 ps gives the same result, because no link within a
+    leaf has less than 15.7 ps after the tree. On the tool's routed 10 ps
+    result the links within a leaf lost 2.2 ps at the 99th percentile and
+    the others 41.1 ps. The vector unit's settings leave it at the default, because
     the loss of each kind of link from the tree to routing has not been
     measured on the baseline, whose routed database was not kept
     (`flow/shift_hold_links.tcl` and `flow/hold_loss_by_link.tcl` split it).

@@ -654,3 +654,9 @@ unit's settings are not changed on it. By the specification's rule (99th
 percentile rounded up to 5 ps) this result asks for 5 ps within a leaf and
 45 ps elsewhere, and that the setup loss of
 about 50 ps appears without the repair hook's fresh route too.
+
+A third `reorder -stage cts` with 40 ps between leaves and 5 ps within one
+(`probe-leaf5`, 965 s) gave the same edits, slack and area as the 10 ps leaf
+margin (610 delay cells, 108 unmended, 7,292.7 um2), since no link within
+a leaf has less than 15.7 ps of shift hold after the tree. Every delay cell
+of the leaf margins is on a link between leaves.
