@@ -168,8 +168,8 @@ covers its timing, placement, routing and antenna groups.
    baseline ended clean after 8. Its signoff figures are in the status
    table; without the baseline's repair step they do not judge the bars,
    and signoff's electrical check finds up to 30 outputs of the tool's own
-   buffers and control gates over the capacitance limit (item 14). `reorder -stage route` has not run
-   at full size.
+   buffers and control gates over the capacitance limit (item 14).
+   `reorder -stage route` has not run at full size.
 4. The block's flow files changed after the tool first ran on the block, at
    1400 ps: the core period moved to 1500 ps, the functional and capture SDCs
    remove the SI hold checks, legalisation after the repairs gets wider
@@ -312,13 +312,14 @@ covers its timing, placement, routing and antenna groups.
     input buffers (for example an OR2 on `cfg_addr[0]`), so on the routed
     10 ps result signoff's port-buffer check fails on 71 ports, where the
     baseline passes it. A control point on a port net belongs after the
-    port's buffer. The same result fails the clock slew check at 7 pins
-    (the baseline at 22), the worst a lockup latch's clock pin
-    (`tpi_lockup_15/CLK`, 198.8 ps against 60 ps at the typical corner);
-    the cause is not examined.
+    port's buffer.
 23. The detailed router of the one routed tool result was stopped by its
     end iteration (16, for time) with 2 M3 spacing violations left; the
     router's default would have gone on.
+24. The routed 10 ps result fails signoff's clock slew check at 7 pins (the
+    baseline at 22), the worst a lockup latch's clock pin
+    (`tpi_lockup_15/CLK`, 198.8 ps against 60 ps at the typical corner);
+    the cause is not examined.
 
 ## Packages
 

@@ -515,9 +515,10 @@ leaf (`hold_margin_leaf_ps`, commit 097dd58).
 Every unmended pin was refused a delay cell for want of a legal site, most
 of them at the write-back and bank data registers (`u_core.wb`,
 `u_core.bank_wdata`, `u_mem.m0_wdata`, `u_mem.bank_rdata`), where the 40 ps
-run had found no site either. The worst SI pin is the same one in all three (-36.3 ps). After the
-reorder 3 SI pins have negative shift hold in the tool's timing with 10 ps
-and 17 with the leaf margin.
+run had found no site either. The worst SI pin stays at -36.3 ps in all
+three; whether it is the same pin was checked for the two probes' values
+only. After the reorder 3 SI pins have negative shift hold in the tool's
+timing with 10 ps and 17 with the leaf margin.
 
 ### Why the repair hook's fresh route overflows
 
@@ -545,9 +546,10 @@ every fifth extra iteration and overwritten in each round, held between
 1,446 and 3,319 congested gcells, and it dropped the routing rules of three
 `mem_clk` tree nets in turn (GRT-0273); it was stopped 150 minutes after
 the run began. The first route's reports had 250 and 10 congested gcells at
-its fifth and fifteenth extra iterations. So the overflow comes from the repair's cells and
-the legalisation that makes room for them, with the wide displacement bounds
-that the hook gives it, and not from routing afresh. The baseline's
+its fifth and fifteenth extra iterations. So the overflow comes from the
+repair's cells and the legalisation that makes room for them, not from
+routing afresh. Whether the hook's wide displacement bounds add to it was
+not tried. The baseline's
 legalisation figures were not kept, so the same step has not been compared
 on it.
 
