@@ -515,9 +515,8 @@ leaf (`hold_margin_leaf_ps`, commit 097dd58).
 Every unmended pin was refused a delay cell for want of a legal site, most
 of them at the write-back and bank data registers (`u_core.wb`,
 `u_core.bank_wdata`, `u_mem.m0_wdata`, `u_mem.bank_rdata`), where the 40 ps
-run had found no site either. The worst SI pin stays at -36.3 ps in all
-three; whether it is the same pin was checked for the two probes' values
-only. After the reorder 3 SI pins have negative shift hold in the tool's
+run had found no site either. The worst SI pin is at -36.3 ps in all three;
+whether it is one and the same pin was not checked. After the reorder 3 SI pins have negative shift hold in the tool's
 timing with 10 ps and 17 with the leaf margin.
 
 ### Why the repair hook's fresh route overflows
