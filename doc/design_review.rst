@@ -226,3 +226,19 @@ test or run does not exist yet, or fails, says so in the last column.
        row or its points are refused with LOAD. Isolating cells are
        buffers, and a delay cell behind one sits beside its scan input.
      - Test dev-load's load and reorder checks, passing (no tap buffer and no overload row arises in its fixtures). Not yet run at full size.
+   * - R25
+     - A swap after the clock-arrival order feeds a scan input from its new
+       neighbour directly, so the isolating buffer made for the old link
+       drives nothing. On the full block the reordered netlist kept 417
+       such buffers, each adding area and two stuck-at faults that no
+       pattern observes.
+     - low
+     - A buffer or delay cell of ``reorder`` goes with its link. When its
+       scan input is fed from elsewhere it is removed, with any of its own
+       cells behind it left without a load, and a ``removed`` row replaces
+       its rows. The scan inputs rewired by a swap get isolating buffers by
+       the order's rule.
+     - Test dev-order's own-cell checks on four reorder runs, one of them
+       with a 1 um displacement bound so that most links are isolated and
+       then swapped (five altered inputs flagged; the old code left 30 of
+       123 cells without a load there), passing.

@@ -79,9 +79,44 @@ proc tpi::reorder::feed {settings chain_index position} {
 
 proc tpi::reorder::set_input {inst_name pin net} {
   set inst [[tpi::edit::block] findInst $inst_name]
-  touch [tpi::edit::pin_net $inst $pin]
+  set old [tpi::edit::pin_net $inst $pin]
+  touch $old
   tpi::edit::connect $inst $pin $net
   touch $net
+  prune $old
+}
+
+# An isolating buffer or delay cell stays with the link it was made for. Once
+# its scan input is fed from elsewhere it drives nothing, so it goes, and so
+# does any cell of its own behind it that is left without a load.
+proc tpi::reorder::prune {net} {
+  variable edits
+  variable touched
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [tpi::edit::driver $net]
+    if {$driver eq "NULL"} { return }
+    set cell [$driver getInst]
+    set name [$cell getName]
+    if {![string match tpi_buf_* $name]} { return }
+    if {![isolating $cell] && ![string match HB* [[$cell getMaster] getName]]} { return }
+    set input [tpi::edit::pin_net $cell A]
+    touch $input
+    dict unset touched [$net getName]
+    tpi::edit::release $cell
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set kept {}
+    foreach edit $edits {
+      set kind [lindex $edit 0]
+      if {($kind in {isolate delay} && [lindex $edit 2] eq $name) || ($kind eq "upsize" && [lindex $edit 1] eq $name)} {
+        continue
+      }
+      lappend kept $edit
+    }
+    set edits $kept
+    lappend edits [list removed $name "no load after its scan input was fed from elsewhere"]
+    set net $input
+  }
 }
 
 proc tpi::reorder::swap {settings chain_index position} {
@@ -93,10 +128,13 @@ proc tpi::reorder::swap {settings chain_index position} {
   set block [tpi::edit::block]
   set first_out [tpi::edit::pin_net [$block findInst [lindex $first 0]] [lindex $first 6]]
   set second_out [tpi::edit::pin_net [$block findInst [lindex $second 0]] [lindex $second 6]]
+  set rewired [list [list [lindex $second 0] [lindex $second 5] $feed] \
+    [list [lindex $first 0] [lindex $first 5] $second_out]]
   set_input [lindex $second 0] [lindex $second 5] $feed
   set_input [lindex $first 0] [lindex $first 5] $second_out
   if {$position + 2 < [llength $elements]} {
     set next [lindex $elements [expr {$position + 2}]]
+    lappend rewired [list [lindex $next 0] [lindex $next 5] $first_out]
     set_input [lindex $next 0] [lindex $next 5] $first_out
   } else {
     set port [tpi::stitch::port [dict get $settings scan_out] [dict get [lindex $chains $chain_index] index]]
@@ -106,6 +144,7 @@ proc tpi::reorder::swap {settings chain_index position} {
   }
   set elements [lreplace $elements $position [expr {$position + 1}] $second $first]
   lset chains $chain_index [dict replace [lindex $chains $chain_index] elements $elements]
+  isolate $settings $rewired
 }
 
 proc tpi::reorder::swappable {chain_index position} {

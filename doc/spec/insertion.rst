@@ -334,7 +334,10 @@ element before it in the chain has its clock pin on the same net, and
 ``hold_margin_ps`` otherwise, the first element of a chain included.
 First, a short element that is FLOATING is swapped with its FLOATING
 neighbour of the same clock and edge, and the swap is kept only where the
-worst of the three rewired scan inputs is better than the short slack.
+worst of the three rewired scan inputs is better than the short slack. The
+three rewired scan inputs get isolating buffers by the rule of the order
+above.
+
 Then a delay cell (HB1xp67 to HB4xp67, chosen by the deficit) is inserted on
 the SI branch alone, placed beside the driver of the net it taps (within
 four, then eight times ``max_displacement_um``) so that the net shared with
@@ -355,6 +358,13 @@ limit moves along the BUF row, and a delay cell over it, or an isolating
 buffer at the end of the row, gets an ``overload`` row in the ``edits``
 section with its load and limit. Scan inputs still short after the last round are
 listed in the report as refused with ``SLACK``.
+
+An isolating buffer or delay cell belongs to the link it was made for. When
+an order or a swap feeds its scan input from another element, the cell no
+longer drives anything and is removed, with every cell of ``reorder``
+behind it that is left without a load. Its ``isolate``, ``delay`` and
+``upsize`` rows are dropped and a ``removed`` row names it, so the rows
+that remain describe the cells in the written database.
 
 At the ``route`` stage the wires of every touched net are removed as soon
 as the net is edited. After the last round the incremental global route is
@@ -379,5 +389,5 @@ Report additions
 ~~~~~~~~~~~~~~~~
 
 Every report also carries an ``edits`` section with one row for each
-reordered run, isolating cell, swap, delay cell, resized delay cell, pin left unmended, change taken back, cell over its load limit and rerouted net by
+reordered run, isolating cell, swap, delay cell, resized delay cell, removed cell, pin left unmended, change taken back, cell over its load limit and rerouted net by
 ``reorder``, and one for the ECO route of the ``route`` stage. It is empty for ``check`` and ``insert``.

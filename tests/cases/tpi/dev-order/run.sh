@@ -36,6 +36,22 @@ links() {
     openroad -exit -no_init -no_splash -threads 2 "$here/check_links.tcl"
 }
 
+# own cells of reorder against its report
+cells_check() {
+  ODB=$1 REPORT=$2 PREFIX=$3 openroad -exit -no_init -no_splash -threads 1 "$here/check_own_cells.tcl" > "$4" 2>&1
+}
+
+own_cells() {
+  log=$work/check_cells_$2.log
+  cells_check "$1.odb" "$1.report" "$2" "$log"
+  status=$?
+  grep -E '^(PASS|FAIL) ' "$log"
+  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
+    fail "${2}_check" "exit status $status, see $log"
+  fi
+  [ $status -ne 0 ] && failed=1
+}
+
 # value of one setting in a report
 setting() {
   awk -F '\t' -v key="$2" '/^== / { on = ($0 == "== settings ==") }
@@ -74,7 +90,7 @@ refused_input() {
 }
 
 # fixture: 5 domains of 20 flops plus the synchroniser, 102 scan flops
-rm -rf "$work/out" "$work/reorder" "$work/reorder_mend" "$work/reorder_leaf" "$work/reorder_negative"
+rm -rf "$work/out" "$work/reorder" "$work/reorder_mend" "$work/reorder_far" "$work/reorder_leaf" "$work/reorder_negative"
 if python3 "$fixture/gen_fixture.py" --flops 20 --chains 4 --top edt "$work/edt.v" &&
    NETLIST=$work/edt.v TOP=edt ODB=$work/edt.odb NETLIST_OUT=$work/edt_placed.v UTIL=65 \
    openroad -exit -no_init -no_splash -threads 3 "$fixture/place.tcl" > "$work/place.log" 2>&1; then
@@ -138,6 +154,7 @@ if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings
     fail order_check "exit status $status, see $work/check.log"
   fi
   [ $status -ne 0 ] && failed=1
+  own_cells "$result" order_cells
 else
   fail order_reorder_cts "$(grep hahndorf-tpi: "$work/reorder.log" | head -1)"
 fi
@@ -155,6 +172,12 @@ if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings
   else
     fail mended_reorder_swaps "no swap rows, so the undo path is not exercised"
   fi
+  removed=$(grep -c '^removed	' "$mended.report")
+  if [ "$removed" -gt 0 ]; then
+    pass mended_reorder_removes
+  else
+    fail mended_reorder_removes "no removed rows, so no swap freed an isolating buffer"
+  fi
   ODB=$mended.odb SDC=$fixture/shift.sdc SCANDEF=$mended.scandef BEFORE=$work/out/edt.scandef \
     REPORT=$mended.report PREFIX=mended check > "$work/check_mend.log" 2>&1
   status=$?
@@ -163,8 +186,34 @@ if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings
     fail mended_check "exit status $status, see $work/check_mend.log"
   fi
   [ $status -ne 0 ] && failed=1
+  own_cells "$mended" mended_cells
 else
   fail mended_reorder "$(grep hahndorf-tpi: "$work/reorder_mend.log" | head -1)"
+fi
+
+# With 1 um of allowed displacement most scan inputs get an isolating
+# buffer, and the swaps that follow feed many of them from another flop.
+far=$work/reorder_far/edt.cts
+if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_far" \
+     -set hold_margin_ps 60 -set max_displacement_um 1 > "$work/reorder_far.log" 2>&1 &&
+   [ -f "$far.scandef" ] && [ -f "$far.odb" ] && [ -f "$far.report" ]; then
+  pass far_reorder
+  removed=$(grep -c '^removed	' "$far.report")
+  if [ "$removed" -gt 0 ]; then
+    pass far_reorder_removes
+  else
+    fail far_reorder_removes "no removed rows, so no swap freed an isolating buffer"
+  fi
+  own_cells "$far" far_cells
+  REPORT=$far.report LEAF_MARGIN_PS=$(setting "$far.report" hold_margin_leaf_ps) PREFIX=far_links links "$far" > "$work/check_links_far.log" 2>&1
+  status=$?
+  grep -E '^(PASS|FAIL) ' "$work/check_links_far.log"
+  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$work/check_links_far.log"; then
+    fail far_links_check "exit status $status, see $work/check_links_far.log"
+  fi
+  [ $status -ne 0 ] && failed=1
+else
+  fail far_reorder "$(grep hahndorf-tpi: "$work/reorder_far.log" | head -1)"
 fi
 
 # no margin on links within one leaf
@@ -187,6 +236,7 @@ if [ $leaf_status -eq 0 ] && [ -f "$leaf.scandef" ] && [ -f "$leaf.odb" ] && [ -
     fail links_check "exit status $status, see $work/check_links.log"
   fi
   [ $status -ne 0 ] && failed=1
+  own_cells "$leaf" leaf_cells
   leaf_delays=$(grep -c '^delay	' "$leaf.report")
   mended_delays=$(grep -c '^delay	' "$mended.report" 2>/dev/null)
   if [ -n "$mended_delays" ] && [ "$leaf_delays" -le "$mended_delays" ]; then
@@ -269,6 +319,54 @@ if [ -f "$leaf.report" ] && [ -n "$pin" ]; then
   expect_flagged links_check_flags_refused_margin "$work/bad_refused.log" '^FAIL bad_refused_margins' '^PASS bad_traced'
 else
   fail links_check_flags_refused_margin "no same-net link in $work/leaf_links.tsv or no report to alter"
+fi
+
+# A removed row for a cell still placed, a delay row for a missing cell and
+# a row cut short, in one report.
+cell=$(awk -F '\t' '$1 == "isolate" { split($3, word, " "); print word[1]; exit }' "$mended.report" 2>/dev/null)
+if [ -n "$cell" ]; then
+  awk -F '\t' -v OFS='\t' -v cell="$cell" '
+    $1 == "isolate" && split($3, word, " ") == 2 && word[1] == cell {
+      print "removed", cell, "no load after its scan input was fed from elsewhere"
+      print "delay", $2, cell "_gone HB1xp67_ASAP7_75t_R"
+      print "isolate", $2
+      next }
+    { print }' "$mended.report" > "$work/bad_cells.report"
+  cells_check "$mended.odb" "$work/bad_cells.report" bad "$work/bad_cells.log"
+  expect_flagged cells_check_flags_unparsed_row "$work/bad_cells.log" '^FAIL bad_rows_parsed' '^PASS bad_loaded'
+  expect_flagged cells_check_flags_removed_present "$work/bad_cells.log" '^FAIL bad_removed_absent' '^PASS bad_loaded'
+  expect_flagged cells_check_flags_missing_cell "$work/bad_cells.log" '^FAIL bad_rows_present' '^PASS bad_loaded'
+
+  # scan input cut from its isolating buffer
+  cat > "$work/bad_dangling.tcl" <<'TCL'
+read_db $env(ODB)
+set inst [[ord::get_db_block] findInst $env(CELL)]
+foreach term [$inst getITerms] {
+  if {![$term isOutputSignal] || [$term getNet] eq "NULL"} { continue }
+  foreach load [[$term getNet] getITerms] {
+    if {$load ne $term} { $load disconnect }
+  }
+}
+write_db $env(ODB_OUT)
+TCL
+  rm -f "$work/bad_dangling.odb"
+  ODB=$mended.odb CELL=$cell ODB_OUT=$work/bad_dangling.odb \
+    openroad -exit -no_init -no_splash -threads 1 "$work/bad_dangling.tcl" > "$work/bad_dangling_write.log" 2>&1
+  cells_check "$work/bad_dangling.odb" "$mended.report" bad "$work/bad_dangling.log"
+  expect_flagged cells_check_flags_dangling_buffer "$work/bad_dangling.log" "^FAIL bad_loaded: .*$cell " '^PASS bad_rows_parsed'
+else
+  for name in unparsed_row removed_present missing_cell dangling_buffer; do
+    fail "cells_check_flags_$name" "no isolate row in $mended.report to alter"
+  done
+fi
+
+if [ -f "$result.report" ]; then
+  awk '/^== / { on = ($0 == "== edits ==") } !on' "$result.report" > "$work/bad_no_edits.report"
+  cells_check "$result.odb" "$work/bad_no_edits.report" bad "$work/bad_no_edits.log"
+  expect_flagged cells_check_flags_no_edits "$work/bad_no_edits.log" \
+    '^FAIL bad_report_read: .*no edits section' '^FAIL bad_report_read'
+else
+  fail cells_check_flags_no_edits "no report to alter"
 fi
 
 if ! reason=$(same_margins "$leaf.report") && echo "$reason" | grep -q "'0', hold_margin_ps '60'"; then
