@@ -2,7 +2,8 @@
 # resume.sh CONFIG NAME [VAR=VALUE]...
 # Runs the stages of build/flow/NAME that have no stamp yet, in that folder and
 # with the same variables, after its orfs.sh was stopped. The folder's key is
-# not computed again.
+# not computed again. Global routing has its own stamp, as in orfs.sh, so a
+# detailed route that stopped starts again from the global routes.
 set -euo pipefail
 cd "$(dirname "$0")"
 config=$(pwd)/$1
@@ -25,6 +26,7 @@ stage() {
 
 stage place do-place
 stage cts do-cts
-stage route do-route
+stage grt do-5_1_grt
+stage route do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 stage finish do-finish do-gds
 echo "resume.sh: done: $work"
