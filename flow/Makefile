@@ -29,8 +29,10 @@ vu-period-%:
 
 # placement noise: the baseline rerun from its own floorplan at nearby densities
 vu-noise: $(addprefix vu-noise-,$(DENSITIES))
+# the floorplan's path is part of a run's key, and the recorded runs name it
+# from this folder
 vu-noise-%: vu-baseline
-	./orfs.sh vu.mk $@ --from $(BUILD)/vu-baseline PLACE_DENSITY=$*
+	./orfs.sh vu.mk $@ --from ../build/flow/vu-baseline PLACE_DENSITY=$*
 
 signoff-%:
 	cd $(ROOT) && signoff run -j 4 signoff/vu.toml --out build/signoff/$* -D run=build/flow/$*/results/asap7/vu/base

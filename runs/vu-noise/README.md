@@ -94,7 +94,8 @@ of moves, so the density alone moves setup by tens of picoseconds there.
 
 The build folder had lost the earlier noise runs, so 0.81 and 0.79 were
 run again from the baseline's floorplan with the frozen flow files
-(`orfs.sh vu.mk vu-noise-D --from build/flow/vu-baseline PLACE_DENSITY=D`,
+(`orfs.sh vu.mk vu-noise-D --from ../build/flow/vu-baseline PLACE_DENSITY=D`
+in `flow/`,
 7 threads each, side by side). Both reproduced their earlier clock trees
 (7,511 and 7,764 hold buffers) and global routes (589,830 um of wire with
 no overflow, and 747,034 um with 1,562 overflows after the hook's fresh
