@@ -4,6 +4,7 @@ namespace eval tpi::reorder {
   variable chains {}
   variable edits {}
   variable touched {}
+  variable far {}
   variable delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
   # delay of the smallest delay cell at the slow corner, ps, rounded down
   variable smallest_delay_ps 20.0
@@ -262,23 +263,55 @@ proc tpi::reorder::order_run {settings chain_index first last} {
 }
 
 # A scan input now fed from a flop farther off than twice the displacement
-# bound gets a buffer beside that flop, since the long scan wire would
-# otherwise load the flop's functional output. On the full block the
-# ordering without it left functional setup at -234 ps, through a flop
-# output that drove 27 fF.
+# bound is noted, and isolated once the new order has been timed.
 proc tpi::reorder::isolate {settings rewired} {
-  set limit [expr {2 * [tpi::edit::um [dict get $settings max_displacement_um]]}]
-  set block [tpi::edit::block]
+  variable far
   foreach item $rewired {
-    lassign $item inst_name pin net
-    set driver [tpi::edit::driver $net]
-    if {$driver eq "NULL"} { continue }
-    lassign [tpi::edit::iterm_xy $driver] x0 y0
-    lassign [tpi::edit::iterm_xy [[$block findInst $inst_name] findITerm $pin]] x1 y1
-    if {abs($x1 - $x0) + abs($y1 - $y0) > $limit} {
-      add_delay $settings $inst_name $pin 0 isolate
-    }
+    lassign $item inst_name pin
+    dict set far $inst_name/$pin [list $inst_name $pin]
   }
+}
+
+proc tpi::reorder::far_link {settings inst_name pin} {
+  set block [tpi::edit::block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { return NULL }
+  set net [tpi::edit::pin_net $inst $pin]
+  if {$net eq "NULL"} { return NULL }
+  set driver [tpi::edit::driver $net]
+  if {$driver eq "NULL"} { return NULL }
+  set limit [expr {2 * [tpi::edit::um [dict get $settings max_displacement_um]]}]
+  lassign [tpi::edit::iterm_xy $driver] x0 y0
+  lassign [tpi::edit::iterm_xy [$inst findITerm $pin]] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= $limit} { return NULL }
+  return $driver
+}
+
+# A far scan input gets a buffer beside the flop that feeds it where the
+# long scan wire costs that flop's output its setup margin or load
+# allowance. On the full block the ordering with no buffer at all left
+# functional setup at -234 ps, through a flop output that drove 27 fF, and
+# a buffer on every far link cost 0.9% of the cell area. Returns the number
+# of buffers added.
+proc tpi::reorder::settle_isolation {settings} {
+  variable far
+  set margin [dict get $settings setup_margin_ps]
+  set ratio [dict get $settings load_ratio]
+  set added 0
+  dict for {key link} $far {
+    lassign $link inst_name pin
+    set driver [far_link $settings $inst_name $pin]
+    if {$driver eq "NULL" || [string match tpi_buf_* [[$driver getInst] getName]]} { continue }
+    set output [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    set object [get_pins -quiet $output]
+    if {[llength $object] != 1} { error "reorder: pin '$output' is not in the timing graph" }
+    set slack [get_property $object slack_max]
+    lassign [tpi::timing::output_load $output] load limit
+    if {(![string is double -strict $slack] || $slack >= $margin) && $load <= $ratio * $limit} { continue }
+    if {[add_delay $settings $inst_name $pin 0 isolate] ne ""} { incr added }
+  }
+  set far {}
+  return $added
 }
 
 # the delay cell drives the scan input alone, so the functional loads of the
@@ -295,6 +328,7 @@ proc tpi::reorder::add_delay {settings inst_name pin size {kind delay}} {
   } else {
     set master [tpi::edit::pick_master [lindex $delay_cells $size] R]
   }
+  set far [expr {[far_link $settings $inst_name $pin] ne "NULL"}]
   set cell [tpi::edit::make_inst $name $master]
   set out [tpi::edit::make_net]
   tpi::edit::connect $cell A $net
@@ -304,10 +338,14 @@ proc tpi::reorder::add_delay {settings inst_name pin size {kind delay}} {
   touch $out
 
   # beside the driver, so that the net it shares with functional loads stays
-  # short and the added wire runs on the scan side; behind an isolating
-  # buffer beside the scan input, so that the buffer drives the long wire
+  # short and the added wire runs on the scan side; on a far link beside the
+  # scan input, so that the buffer or flop ahead drives the long wire
   set driver [tpi::edit::driver $net]
-  if {$driver ne "NULL" && ![isolating [$driver getInst]]} {
+  set beside_driver [expr {$driver ne "NULL" && ![isolating [$driver getInst]]}]
+  if {$beside_driver && $kind ne "isolate" && $far} {
+    set beside_driver 0
+  }
+  if {$beside_driver} {
     lassign [tpi::edit::iterm_xy $driver] x y
   } else {
     lassign [tpi::edit::iterm_xy [$inst findITerm $pin]] x y
@@ -532,6 +570,7 @@ proc tpi::reorder::mend {settings stage} {
   # at the cts stage, runs follow the clock arrival first
   if {$stage eq "cts"} {
     if {[order_by_arrival $settings]} { parasitics $settings $stage }
+    if {[settle_isolation $settings]} { parasitics $settings $stage }
   }
   settle_loads $settings $stage
 
@@ -574,6 +613,7 @@ proc tpi::reorder::mend {settings stage} {
       }
     }
     parasitics $settings $stage
+    if {[settle_isolation $settings]} { parasitics $settings $stage }
   }
 
   # then delay cells, growing each one until the margin is met. A delay
@@ -804,8 +844,10 @@ proc tpi::reorder::run {settings stage context_var} {
   variable edits
   variable touched
   variable fillers
+  variable far
   set edits {}
   set touched {}
+  set far {}
   set fillers {}
   set tpi::reorder::stage $stage
   if {[dict get $settings scandef] eq ""} {

@@ -321,9 +321,14 @@ the scan_out port. A shift
 link from a later to an earlier clocked flop then has hold to spare, where
 the placement order of ``insert``, chosen before the tree existed, crosses
 leaves in either direction. A scan input that the new order feeds from a
-flop more than twice ``max_displacement_um`` away gets a buffer of the BUF
-row beside that flop, so that the long scan wire does not load the flop's
-functional output, and an ``isolate`` row in the ``edits`` section. Each reordered run
+flop or lockup latch more than twice ``max_displacement_um`` away is a far
+link. Once the
+new order is timed, a far link gets a buffer of the BUF row beside the
+element that feeds it, and an ``isolate`` row in the ``edits`` section,
+where that element's output pin has less setup slack than
+``setup_margin_ps`` (its worst over every mode and corner) or carries more
+than ``load_ratio`` of its max_capacitance. Elsewhere the element drives
+the long scan wire itself, since its functional paths have room for it. Each reordered run
 gets an ``order`` row in the
 ``edits`` section, which names the chain and gives the run's length, its
 first position (counted from 0, latches included) and its number of leaves.
@@ -334,17 +339,18 @@ element before it in the chain has its clock pin on the same net, and
 ``hold_margin_ps`` otherwise, the first element of a chain included.
 First, a short element that is FLOATING is swapped with its FLOATING
 neighbour of the same clock and edge, and the swap is kept only where the
-worst of the three rewired scan inputs is better than the short slack. The
-three rewired scan inputs get isolating buffers by the rule of the order
-above.
+worst of the three rewired scan inputs is better than the short slack. Once the
+swaps are decided and timed, the far links among the scan inputs that a
+swap rewired, kept or taken back, get isolating buffers by the rule of the
+order above.
 
 Then a delay cell (HB1xp67 to HB4xp67, chosen by the deficit) is inserted on
 the SI branch alone, placed beside the driver of the net it taps (within
 four, then eight times ``max_displacement_um``) so that the net shared with
 functional loads stays short, and grown one size at a time over up to six
-rounds. Where that driver is an isolating buffer, the delay cell is placed
-beside the scan input instead, so that the buffer and not the delay cell
-drives the long wire. Functional D inputs are never touched. The functional and capture
+rounds. Where that driver is an isolating buffer or the link is a far
+one, the delay cell is placed beside the scan input instead, so that the
+buffer or flop ahead of it, and not the delay cell, drives the long wire. Functional D inputs are never touched. The functional and capture
 SDCs still time setup at SI pins, so before a change the pin's worst setup
 slack over the three modes at the slow corner must exceed
 ``setup_margin_ps`` plus 20 ps (the smallest delay cell), and after each

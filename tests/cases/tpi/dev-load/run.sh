@@ -255,13 +255,15 @@ sed -e "s|^set odb .*|set odb $order/edt_cts.odb|" -e "s|^set verilog .*|set ver
   -e "s|^set out_dir .*|set out_dir $order/reorder|" "$order/edt.settings" > "$order/edt_cts.settings"
 echo "set scandef $order/out/edt.scandef" >> "$order/edt_cts.settings"
 
-# a 1 um bound isolates every link longer than 2 um
+# A 1 um bound makes every link longer than 2 um a far one, and a 200 ps
+# setup margin, above the slack of most flop outputs here, has them isolated
+# while the scan inputs keep room for delay cells.
 displacement=1.0
 if nice -n 5 "$tool" insert -settings "$order/edt.settings" > "$order/insert.log" 2>&1 &&
    ODB=$order/out/edt.odb SDC=$fixture/func.sdc ODB_OUT=$order/edt_cts.odb NETLIST_OUT=$order/edt_cts.v \
    openroad_run "$root/tests/cases/tpi/dev-order/cts.tcl" > "$order/cts.log" 2>&1 &&
    nice -n 5 "$tool" reorder -stage cts -settings "$order/edt_cts.settings" -set max_displacement_um $displacement \
-     -set hold_margin_ps 60 > "$order/reorder.log" 2>&1 &&
+     -set hold_margin_ps 60 -set setup_margin_ps 200 > "$order/reorder.log" 2>&1 &&
    [ -f "$order/reorder/edt.cts.odb" ] && [ -f "$order/reorder/edt.cts.report" ]; then
   pass load_order_reorder
   SETTINGS=$order/edt_cts.settings INPUT_ODB=$order/edt_cts.odb ODB=$order/reorder/edt.cts.odb \

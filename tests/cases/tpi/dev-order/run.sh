@@ -52,6 +52,30 @@ own_cells() {
   [ $status -ne 0 ] && failed=1
 }
 
+# The flop output is timed in the written database, where the cells added
+# after the isolation decision have changed its load and the wires around
+# it. 10 ps and 0.02 of max_capacitance allow for that.
+far_tolerance=10
+load_tolerance=0.02
+
+far_check() {
+  ODB=$1 SCANDEF=$2 REPORT=$3 PREFIX=$4 EXPECT=$5 LINKS=$6 SDC_FUNC=$fixture/func.sdc SDC_SHIFT=$fixture/shift.sdc \
+    SDC_CAPTURE=$fixture/capture.sdc TOLERANCE_PS=$far_tolerance LOAD_TOLERANCE=$load_tolerance \
+    openroad -exit -no_init -no_splash -threads 2 "$here/check_far_links.tcl" > "$7" 2>&1
+}
+
+# far links of a run against the isolation rule
+far_links() {
+  log=$work/check_far_$2.log
+  far_check "$1.odb" "$1.scandef" "$1.report" "$2" "$3" "$4" "$log"
+  status=$?
+  grep -E '^(PASS|FAIL|info: .*far links)' "$log"
+  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
+    fail "${2}_check" "exit status $status, see $log"
+  fi
+  [ $status -ne 0 ] && failed=1
+}
+
 # value of one setting in a report
 setting() {
   awk -F '\t' -v key="$2" '/^== / { on = ($0 == "== settings ==") }
@@ -90,7 +114,8 @@ refused_input() {
 }
 
 # fixture: 5 domains of 20 flops plus the synchroniser, 102 scan flops
-rm -rf "$work/out" "$work/reorder" "$work/reorder_mend" "$work/reorder_far" "$work/reorder_leaf" "$work/reorder_negative"
+rm -rf "$work/out" "$work/reorder" "$work/reorder_mend" "$work/reorder_far" "$work/reorder_spread" "$work/reorder_leaf" \
+  "$work/reorder_negative"
 if python3 "$fixture/gen_fixture.py" --flops 20 --chains 4 --top edt "$work/edt.v" &&
    NETLIST=$work/edt.v TOP=edt ODB=$work/edt.odb NETLIST_OUT=$work/edt_placed.v UTIL=65 \
    openroad -exit -no_init -no_splash -threads 3 "$fixture/place.tcl" > "$work/place.log" 2>&1; then
@@ -172,12 +197,6 @@ if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings
   else
     fail mended_reorder_swaps "no swap rows, so the undo path is not exercised"
   fi
-  removed=$(grep -c '^removed	' "$mended.report")
-  if [ "$removed" -gt 0 ]; then
-    pass mended_reorder_removes
-  else
-    fail mended_reorder_removes "no removed rows, so no swap freed an isolating buffer"
-  fi
   ODB=$mended.odb SDC=$fixture/shift.sdc SCANDEF=$mended.scandef BEFORE=$work/out/edt.scandef \
     REPORT=$mended.report PREFIX=mended check > "$work/check_mend.log" 2>&1
   status=$?
@@ -187,22 +206,27 @@ if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings
   fi
   [ $status -ne 0 ] && failed=1
   own_cells "$mended" mended_cells
+  far_links "$mended" mended_rule "" ""
 else
   fail mended_reorder "$(grep hahndorf-tpi: "$work/reorder_mend.log" | head -1)"
 fi
 
-# With 1 um of allowed displacement most scan inputs get an isolating
-# buffer, and the swaps that follow feed many of them from another flop.
+# With 1 um of allowed displacement most scan inputs are far links. A 5 ns
+# setup margin is above the slack of every flop output in every mode, so
+# each far link gets an isolating buffer, and the swaps that follow feed
+# many of them from another flop. The margin also leaves no scan input room
+# for a delay cell.
 far=$work/reorder_far/edt.cts
 if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_far" \
-     -set hold_margin_ps 60 -set max_displacement_um 1 > "$work/reorder_far.log" 2>&1 &&
+     -set hold_margin_ps 60 -set max_displacement_um 1 -set setup_margin_ps 5000 > "$work/reorder_far.log" 2>&1 &&
    [ -f "$far.scandef" ] && [ -f "$far.odb" ] && [ -f "$far.report" ]; then
   pass far_reorder
+  swaps=$(grep -c '^swap	' "$far.report")
   removed=$(grep -c '^removed	' "$far.report")
-  if [ "$removed" -gt 0 ]; then
+  if [ "$swaps" -gt 0 ] && [ "$removed" -gt 0 ]; then
     pass far_reorder_removes
   else
-    fail far_reorder_removes "no removed rows, so no swap freed an isolating buffer"
+    fail far_reorder_removes "$swaps swap rows, $removed removed rows, so no swap freed an isolating buffer"
   fi
   own_cells "$far" far_cells
   REPORT=$far.report LEAF_MARGIN_PS=$(setting "$far.report" hold_margin_leaf_ps) PREFIX=far_links links "$far" > "$work/check_links_far.log" 2>&1
@@ -212,8 +236,21 @@ if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings
     fail far_links_check "exit status $status, see $work/check_links_far.log"
   fi
   [ $status -ne 0 ] && failed=1
+  far_links "$far" far_rule isolated "$work/far_links.tsv"
 else
   fail far_reorder "$(grep hahndorf-tpi: "$work/reorder_far.log" | head -1)"
+fi
+
+# the same with the fixture's setup margin: flops drive their far links
+spread=$work/reorder_spread/edt.cts
+if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_spread" \
+     -set hold_margin_ps 60 -set max_displacement_um 1 > "$work/reorder_spread.log" 2>&1 &&
+   [ -f "$spread.scandef" ] && [ -f "$spread.odb" ] && [ -f "$spread.report" ]; then
+  pass spread_reorder
+  own_cells "$spread" spread_cells
+  far_links "$spread" spread_rule "" "$work/spread_links.tsv"
+else
+  fail spread_reorder "$(grep hahndorf-tpi: "$work/reorder_spread.log" | head -1)"
 fi
 
 # no margin on links within one leaf
@@ -323,7 +360,7 @@ fi
 
 # A removed row for a cell still placed, a delay row for a missing cell and
 # a row cut short, in one report.
-cell=$(awk -F '\t' '$1 == "isolate" { split($3, word, " "); print word[1]; exit }' "$mended.report" 2>/dev/null)
+cell=$(awk -F '\t' '$1 == "isolate" { split($3, word, " "); print word[1]; exit }' "$far.report" 2>/dev/null)
 if [ -n "$cell" ]; then
   awk -F '\t' -v OFS='\t' -v cell="$cell" '
     $1 == "isolate" && split($3, word, " ") == 2 && word[1] == cell {
@@ -331,8 +368,8 @@ if [ -n "$cell" ]; then
       print "delay", $2, cell "_gone HB1xp67_ASAP7_75t_R"
       print "isolate", $2
       next }
-    { print }' "$mended.report" > "$work/bad_cells.report"
-  cells_check "$mended.odb" "$work/bad_cells.report" bad "$work/bad_cells.log"
+    { print }' "$far.report" > "$work/bad_cells.report"
+  cells_check "$far.odb" "$work/bad_cells.report" bad "$work/bad_cells.log"
   expect_flagged cells_check_flags_unparsed_row "$work/bad_cells.log" '^FAIL bad_rows_parsed' '^PASS bad_loaded'
   expect_flagged cells_check_flags_removed_present "$work/bad_cells.log" '^FAIL bad_removed_absent' '^PASS bad_loaded'
   expect_flagged cells_check_flags_missing_cell "$work/bad_cells.log" '^FAIL bad_rows_present' '^PASS bad_loaded'
@@ -350,13 +387,91 @@ foreach term [$inst getITerms] {
 write_db $env(ODB_OUT)
 TCL
   rm -f "$work/bad_dangling.odb"
-  ODB=$mended.odb CELL=$cell ODB_OUT=$work/bad_dangling.odb \
+  ODB=$far.odb CELL=$cell ODB_OUT=$work/bad_dangling.odb \
     openroad -exit -no_init -no_splash -threads 1 "$work/bad_dangling.tcl" > "$work/bad_dangling_write.log" 2>&1
-  cells_check "$work/bad_dangling.odb" "$mended.report" bad "$work/bad_dangling.log"
+  cells_check "$work/bad_dangling.odb" "$far.report" bad "$work/bad_dangling.log"
   expect_flagged cells_check_flags_dangling_buffer "$work/bad_dangling.log" "^FAIL bad_loaded: .*$cell " '^PASS bad_rows_parsed'
 else
   for name in unparsed_row removed_present missing_cell dangling_buffer; do
-    fail "cells_check_flags_$name" "no isolate row in $mended.report to alter"
+    fail "cells_check_flags_$name" "no isolate row in $far.report to alter"
+  done
+fi
+
+# cells of far links moved or taken out
+cat > "$work/bad_far.tcl" <<'TCL'
+read_db $env(ODB)
+set block [ord::get_db_block]
+proc net_of {inst direction} {
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && [$term getIoType] eq $direction} { return [$term getNet] }
+  }
+  error "[$inst getName] has no $direction net"
+}
+proc other_inst {net inst direction} {
+  foreach term [$net getITerms] {
+    if {[$term getInst] ne $inst && [$term getIoType] eq $direction} { return [$term getInst] }
+  }
+  error "no $direction on [$net getName]"
+}
+if {$env(TO_DRIVER) ne ""} {
+  set inst [$block findInst $env(TO_DRIVER)]
+  $inst setLocation {*}[[other_inst [net_of $inst INPUT] $inst OUTPUT] getLocation]
+}
+if {$env(TO_LOAD) ne ""} {
+  set inst [$block findInst $env(TO_LOAD)]
+  $inst setLocation {*}[[other_inst [net_of $inst OUTPUT] $inst INPUT] getLocation]
+}
+if {$env(BYPASS) ne ""} {
+  set inst [$block findInst $env(BYPASS)]
+  set tapped [net_of $inst INPUT]
+  foreach term [[net_of $inst OUTPUT] getITerms] {
+    if {[$term getInst] ne $inst} { $term disconnect; $term connect $tapped }
+  }
+  odb::dbInst_destroy $inst
+}
+write_db $env(ODB_OUT)
+TCL
+
+# settings of a report changed
+set_settings() {
+  awk -F '\t' -v OFS='\t' -v margin="$2" -v ratio="$3" '/^== / { on = ($0 == "== settings ==") }
+    on && $1 == "setup_margin_ps" { $2 = margin } on && $1 == "load_ratio" { $2 = ratio } { print }' "$1"
+}
+
+# a delay cell on a far link put beside its flop, with a 5 ns margin and a
+# 0.05 load allowance
+delay=$(awk -F '\t' '$5 != "" { split($5, cell, ","); print cell[1]; exit }' "$work/spread_links.tsv" 2>/dev/null)
+if [ -f "$spread.report" ] && [ -n "$delay" ]; then
+  set_settings "$spread.report" 5000 0.05 > "$work/bad_rule.report"
+  rm -f "$work/bad_rule.odb"
+  ODB=$spread.odb TO_DRIVER=$delay TO_LOAD= BYPASS= ODB_OUT=$work/bad_rule.odb \
+    openroad -exit -no_init -no_splash -threads 1 "$work/bad_far.tcl" > "$work/bad_rule_write.log" 2>&1
+  far_check "$work/bad_rule.odb" "$spread.scandef" "$work/bad_rule.report" bad "" "" "$work/bad_rule.log"
+  expect_flagged far_check_flags_short_flop "$work/bad_rule.log" '^FAIL bad_unbuffered_slack' '^PASS bad_traced'
+  expect_flagged far_check_flags_heavy_flop "$work/bad_rule.log" '^FAIL bad_unbuffered_load' '^PASS bad_traced'
+  expect_flagged far_check_flags_delay_at_flop "$work/bad_rule.log" "^FAIL bad_delays_beside_input: .*delay cell $delay " '^PASS bad_traced'
+else
+  for name in short_flop heavy_flop delay_at_flop; do
+    fail "far_check_flags_$name" "no delay cell on a far link in $work/spread_links.tsv to move"
+  done
+fi
+
+# one isolating buffer taken out and another put beside its scan input, with
+# no margin and the whole max_capacitance allowed
+bypass=$(awk -F '\t' '$4 != "" { split($4, cell, ","); print cell[1]; exit }' "$work/far_links.tsv" 2>/dev/null)
+moved=$(awk -F '\t' '$4 != "" && ++count == 2 { split($4, cell, ","); print cell[1]; exit }' "$work/far_links.tsv" 2>/dev/null)
+if [ -f "$far.report" ] && [ -n "$moved" ]; then
+  set_settings "$far.report" 0 1 > "$work/bad_isolation.report"
+  rm -f "$work/bad_isolation.odb"
+  ODB=$far.odb TO_DRIVER= TO_LOAD=$moved BYPASS=$bypass ODB_OUT=$work/bad_isolation.odb \
+    openroad -exit -no_init -no_splash -threads 1 "$work/bad_far.tcl" > "$work/bad_isolation_write.log" 2>&1
+  far_check "$work/bad_isolation.odb" "$far.scandef" "$work/bad_isolation.report" bad isolated "" "$work/bad_isolation.log"
+  expect_flagged far_check_flags_unisolated "$work/bad_isolation.log" '^FAIL bad_all_isolated: 1 of' '^PASS bad_traced'
+  expect_flagged far_check_flags_unneeded_buffer "$work/bad_isolation.log" '^FAIL bad_buffered_needed' '^PASS bad_traced'
+  expect_flagged far_check_flags_buffer_at_input "$work/bad_isolation.log" "^FAIL bad_buffers_beside_flop: .*buffer $moved " '^PASS bad_traced'
+else
+  for name in unisolated unneeded_buffer buffer_at_input; do
+    fail "far_check_flags_$name" "fewer than two isolating buffers in $work/far_links.tsv to alter"
   done
 fi
 
