@@ -237,8 +237,14 @@ test or run does not exist yet, or fails, says so in the last column.
        scan input is fed from elsewhere it is removed, with any of its own
        cells behind it left without a load, and a ``removed`` row replaces
        its rows. The scan inputs rewired by a swap get isolating buffers by
-       the order's rule.
+       the order's rule, which isolates a far link only where the element
+       feeding it lacks setup slack or load room, so no buffer is spent on
+       a flop with room for the wire.
      - Test dev-order's own-cell checks on four reorder runs, one of them
        with a 1 um displacement bound so that most links are isolated and
        then swapped (five altered inputs flagged; the old code left 30 of
-       123 cells without a load there), passing.
+       123 cells without a load there), and its far-link checks, which time
+       every far link from their own session (six altered inputs flagged),
+       passing. On the full block's tree, no cell without a load, 58
+       isolating buffers instead of 662, +2.6% area instead of +3.1%
+       (runs/vu-tpi). Not routed.

@@ -729,3 +729,73 @@ stock start), and the structural check and every chain bench test pass on
 it (`flow/measure.sh`). This
 result was not routed for lack of time; whether the repair hook's fresh
 global route converges on it is open (README, known issue 3).
+
+### Through the repair hook, stopped in global routing
+
+`tpi_flow.sh vu.mk vu-baseline vu-tpi8 --until route` took the 5 ps
+leaf-margin result above (tool files of d4556f7, settings of a259baa) into
+the stock routing with the repair hook, as the baseline was routed (run
+`96f8e3a6ad731106`, 7 threads, beside a noise run in detailed routing).
+The first global route had no overflow after 18 extra iterations
+(637,935 um of wire, 348 s). The hook's repair then found 96 setup and 692
+hold endpoints short, where the stock reruns at 0.81 and 0.79 found 49 and
+154, and 62 and 410:
+
+| step of the hook | tool result | stock rerun 0.81 | stock rerun 0.79 |
+|---|---|---|---|
+| repair_timing run time | 1,227 s | 152 s | 437 s |
+| setup WNS after it (ps) | -29.1 | +0.5 | |
+| hold WNS after it (ps) | -72.1, repair stopped (RSZ-0064) | +20.0 | |
+| legalisation, total displacement | 76,740 um | 7,102 um | 20,892 um |
+| HPWL after legalisation | +22% | +2% | +7% |
+
+The fresh global route after it left about 2,500 gcells over capacity
+after its 30 congestion iterations and went on dropping the clock nets'
+routing rules one net at a time, as the 40 ps result had done. It was
+stopped 1 h 50 min into the stage. Which hold endpoints the tool's result
+adds at this step was not examined. So no tool result has yet gone through
+the baseline's routing flow.
+
+## Reorder cells kept with their links
+
+The 5 ps leaf-margin netlist above had 417 isolating buffers whose output
+drove nothing: a swap after the clock-arrival order fed their scan inputs
+from the neighbour directly. Two changes of `reorder` followed, each run
+with `bin/hahndorf-tpi reorder -stage cts` on the same tree database and
+SCANDEF as that run (2 threads):
+
+- commit 69b6d1b removes a buffer or delay cell of its own once its scan
+  input is fed from elsewhere (`removed` rows), and isolates the links that
+  a swap rewires as the order's links are;
+- commit 94fdf78 isolates a far link only where the flop that feeds it has
+  less setup slack than the setup margin or more load than the load
+  allowance, and places a delay cell on a far link beside the scan input.
+
+| figure | a259baa (recorded above) | removal | removal and isolation by need |
+|---|---|---|---|
+| isolate, removed, delay, swap rows | 662, 0, 688, 159 | 720, 701, 669, 278 | 58, 28, 772, 299 |
+| unmended rows (SI pins) | 117 | 156 | 75 (19) |
+| cells driving nothing | 417 | 0 | 0 |
+| SI pins short after the reorder | 26 | 24 | 21 |
+| functional setup, slow (ps) | -15.5 | -15.5 | -15.5 |
+| shift hold, slow and fast (ps) | -14.6, -43.5 | -20.1, -59.4 | -77.4, -88.1 |
+| standard-cell area (um2), on the baseline after the tree | 7,304.7, +3.1% | 7,303.9, +3.1% | 7,268.0, +2.6% |
+| undetected faults, of the stock start's 59,815 | 32,304 (0.540) | 31,331 (0.524) | 31,325 (0.524) |
+| run time | 536 s | 622 s | 1,028 s |
+
+The removed buffers' 834 faults were the rise in the unobserved class
+after the tree (981 placed, 1,837 after the reorder, 1,003 now). The worst
+shift-hold figures of the last column come from one scan input,
+`u_core.wb\[1\].data_q\[327\]$_DFF_P_/SI`, whose link now has no buffer
+and found no legal site for a delay cell (an `unmended` row in each of the
+four rounds, since such a pin is tried again each round); the next worst is
+-34.0 ps. A first run of the second change judged a delay cell's link
+after connecting it, so from the cell's unplaced origin; dev-order's new
+far-link check caught it, and its figures matched the fixed run's except
+for 79 unmended rows. The structural check and every
+chain bench test pass on both new netlists (`flow/measure.sh`, summaries
+`coverage_reorder_cts_69b6d1b_summary.txt` and
+`coverage_reorder_cts_94fdf78_summary.txt`). These
+results were not routed.
+
+![placement after reorder with isolation by need, tool cells in green](place_isolate.png)
