@@ -142,7 +142,12 @@ covers its timing, placement, routing and antenna groups.
    reduced block sixteen does worse than six (sampled, placed: 2,142
    against 1,062 with the refill, stock 4,367), and the cause is not known;
    in the last CI run its reordered netlist after the tree left 2,255
-   sampled faults undetected against 4,367 (0.516).
+   sampled faults undetected against 4,367 (0.516). A probe with sixteen
+   observation taps a TP-FF instead of eight doubled the observation points
+   (725) and left more faults undetected (31,487 against 30,251 placed),
+   though the tool's own estimate improved; the tool's estimate of an
+   observation point's gain is too high, and why is not known
+   (`runs/vu-tpi`).
 2. The noise allowance is not set. Six placement-perturbed runs (densities
    0.785 to 0.83) went through the clock tree, where their hold repair
    spread by 892 buffers (0.6 points of area, one standard deviation). At

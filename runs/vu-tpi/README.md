@@ -799,3 +799,27 @@ chain bench test pass on both new netlists (`flow/measure.sh`, summaries
 results were not routed.
 
 ![placement after reorder with isolation by need, tool cells in green](place_isolate.png)
+
+## Sixteen observation points a TP-FF, tried and dropped
+
+The insert of the port and load rules refused 4,402 observation candidates
+with BUDGET for want of room in a TP-FF (their estimated gains sum to
+23,584 faults), while 22 of the 55 observing TP-FFs were full at eight
+taps. A probe raised the tap limit to sixteen (a copy of the tool files of
+commit 456972e with `observe_width` 16 in `tpi/select.tcl`, block settings
+and start unchanged, 3 processes, 2,316 s beside a routing run and CI):
+
+| figure | eight taps (d4556f7) | sixteen taps |
+|---|---|---|
+| observation points, control points | 380, 388 | 725, 380 |
+| tool estimate of undetected faults after | 43,651 | 42,201 |
+| standard-cell area, placed (um2) | 6,340.5 | 6,384.5 |
+| collapsed faults | 234,896 | 236,928 |
+| undetected, fault simulator | 30,251 (0.506) | 31,487 (0.526) |
+| of them resistant | 24,725 | 26,080 |
+
+The tool's estimate improved by 1,450 faults and the simulated count got
+worse by 1,236, so the extra taps, each with a small estimated gain, do
+not pay for the control points and compactor faults they displace, and the
+estimate overrates them. The limit stays at eight. Why the estimate of an
+observation point's gain is high has not been examined.
