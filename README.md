@@ -195,9 +195,13 @@ covers its timing, placement, routing and antenna groups.
    and 692 hold endpoints short (the stock reruns 49 and 154, 62 and 410),
    ran 1,227 s and stopped with hold at -72.1 ps, and its legalisation
    moved cells by 76,740 um (HPWL +22%). The fresh route then kept about
-   2,500 gcells over capacity and was stopped after 1 h 50 min. Which hold
-   endpoints the tool's result adds there was not examined
-   (`runs/vu-tpi`, Through the repair hook).
+   2,500 gcells over capacity and was stopped after 1 h 50 min. A probe of
+   the first global route found 117 functional hold endpoints below 0 ps
+   (0.81 rerun: 26), worst -158.4 ps on flop-to-flop paths that the tool
+   does not edit, whose capture clock the stock tree of the tool's insert
+   already delays by about 39 ps more than in the rerun; why the tree
+   differs there has not been examined (`runs/vu-tpi`, Through the repair
+   hook).
 4. The block's flow files changed after the tool first ran on the block, at
    1400 ps: the core period moved to 1500 ps, the functional and capture SDCs
    remove the SI hold checks, legalisation after the repairs gets wider

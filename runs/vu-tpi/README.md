@@ -752,9 +752,34 @@ hold endpoints short, where the stock reruns at 0.81 and 0.79 found 49 and
 The fresh global route after it left about 2,500 gcells over capacity
 after its 30 congestion iterations and went on dropping the clock nets'
 routing rules one net at a time, as the 40 ps result had done. It was
-stopped 1 h 50 min into the stage. Which hold endpoints the tool's result
-adds at this step was not examined. So no tool result has yet gone through
+stopped 1 h 50 min into the stage. So no tool result has yet gone through
 the baseline's routing flow.
+
+A probe then repeated the first global route of the tool's result and of
+the 0.81 rerun with a hook that only lists the hold endpoints short of the
+hook's 20 ps margin (runs `e695fb48ba52358a` and the same for 0.81, flow
+files unchanged otherwise). It found 680 against 154, the same count as the
+0.81 rerun's own repair, and 117 of them negative against 26:
+
+| endpoints below 0 ps, by register | tool result | stock rerun 0.81 |
+|---|---|---|
+| `u_core.bank_wdata` | 31 | 0 |
+| `u_core.w_vector` | 27 | 0 |
+| `u_core.wb` | 23 | 0 |
+| `u_core.a_fetch` | 22 | 0 |
+| `u_core.b_fetch` | 10 | 0 |
+| `u_mem.m0_wdata` | 0 | 26 |
+| worst (ps) | -158.4, `b_exec[303]` to `w_vector[303]` | -21.9 |
+
+They are functional flop-to-flop paths that the tool does not edit. On
+placement parasitics after the tree (OpenSTA, fast corner) the worst one
+holds with 46.4 ps in the tool's database, where the capture clock arrives
+at 307.9 ps, against 79.5 ps and 269.1 ps in the 0.81 rerun, and the
+reorder leaves it unchanged. So the stock clock tree of the tool's insert
+already skews these registers by tens of picoseconds, and the global
+route's parasitics turn that into the hold failures that the hook's repair
+cannot mend. Why the tree differs there (the TP-FFs and lockup latches
+join the same clock nets) has not been examined.
 
 ## Reorder cells kept with their links
 
