@@ -159,7 +159,10 @@ covers its timing, placement, routing and antenna groups.
    detailed-routed, clean after nine iterations in 1 h 57 min on 7 threads
    (18.5 GB), and signed off at -92.6 ps of setup against the baseline's
    -598.9 ps; the specification asks for five, so the routed allowance is
-   not set.
+   not set. The run at 0.79, restarted from its global routes, went back
+   up from 203 to 1,354 violations at its seventeenth iteration, exactly
+   as before, and 0.80 reproduced its 5,604 overflows after the hook's
+   fresh route; neither has a routed result (`runs/vu-noise`).
 3. The tool's result with the vector unit's settings has not been routed.
    After `reorder -stage cts` with the 40 ps shift-hold margin (5,379
    delay cells) the stock global route left about 1,800 gcells over

@@ -144,3 +144,25 @@ run:
 The vector unit's `hold_margin_leaf_ps` (5 ps) comes from the first row,
 because the baseline's routed database was not kept. With one routed noise
 run no allowance is set; the specification asks for five.
+
+### 0.79 and 0.80
+
+0.79 was started again from its stamped global routes
+(`flow/resume.sh vu.mk vu-noise-0.79 PLACE_DENSITY=0.79`, 7 threads, beside
+the tool's routing). Its detailed router repeated itself: violations after
+each iteration were
+
+| iteration | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 | 15 | 16 | 17 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| violations | 33,906 | 12,570 | 11,237 | 1,620 | 832 | 707 | 429 | 412 | 393 | 367 | 367 | 278 | 268 | 268 | 233 | 214 | 203 | 1,354 |
+
+and it was still routing 4 h 30 min in when this record was taken, so it
+ends with the work again. 0.80 was rerun from the baseline's floorplan
+(5 threads) and reproduced its earlier tree (7,334 hold buffers) and
+global route: the hook added 160 hold buffers, its legalisation moved
+cells by 23,738 um (HPWL +7%), and the fresh route left 5,604 overflows
+on 697,502 um of wire. It entered detailed routing and ends with the work
+too. Both keep their global routes in the build folder. Only the run at
+0.81 is routed, so the allowance is still not set, and the three runs
+whose fresh route overflowed (0.79, 0.80, 0.82) are the ones whose
+detailed routing has not converged within the time at hand.
