@@ -244,7 +244,7 @@ test or run does not exist yet, or fails, says so in the last column.
        with a 1 um displacement bound so that most links are isolated and
        then swapped (five altered inputs flagged; the old code left 30 of
        123 cells without a load there), and its far-link checks, which time
-       every far link from their own session (six altered inputs flagged),
+       every far link in a timer session of their own (six altered inputs flagged),
        passing. On the full block's tree, no cell without a load, 58
        isolating buffers instead of 662, +2.6% area instead of +3.1%
        (runs/vu-tpi). Not routed.
