@@ -328,7 +328,7 @@ proc tpi::reorder::add_delay {settings inst_name pin size {kind delay}} {
   } else {
     set master [tpi::edit::pick_master [lindex $delay_cells $size] R]
   }
-  set far [expr {[far_link $settings $inst_name $pin] ne "NULL"}]
+  set far [expr {$kind ne "isolate" && [far_link $settings $inst_name $pin] ne "NULL"}]
   set cell [tpi::edit::make_inst $name $master]
   set out [tpi::edit::make_net]
   tpi::edit::connect $cell A $net
@@ -341,11 +341,7 @@ proc tpi::reorder::add_delay {settings inst_name pin size {kind delay}} {
   # short and the added wire runs on the scan side; on a far link beside the
   # scan input, so that the buffer or flop ahead drives the long wire
   set driver [tpi::edit::driver $net]
-  set beside_driver [expr {$driver ne "NULL" && ![isolating [$driver getInst]]}]
-  if {$beside_driver && $kind ne "isolate" && $far} {
-    set beside_driver 0
-  }
-  if {$beside_driver} {
+  if {$driver ne "NULL" && ![isolating [$driver getInst]] && !$far} {
     lassign [tpi::edit::iterm_xy $driver] x y
   } else {
     lassign [tpi::edit::iterm_xy [$inst findITerm $pin]] x y
