@@ -5,21 +5,7 @@ set platform $env(FLOW_HOME)/platforms/asap7
 set prefix [expr {[info exists env(PREFIX)] ? $env(PREFIX) : "far"}]
 set failures 0
 
-proc result {name ok detail} {
-  if {$ok} {
-    puts "PASS $::prefix\_$name"
-  } else {
-    puts "FAIL $::prefix\_$name: $detail"
-    incr ::failures
-  }
-}
-
-proc read_text {path} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  return $text
-}
+source [file join [file dirname [info script]] common.tcl]
 
 # scandef as a dict of chain number to its elements in shift order, each
 # {name in out}, lockup latches included
@@ -60,39 +46,12 @@ proc read_chains {path} {
   return $chains
 }
 
-proc report_section {path section} {
-  set rows {}
-  set on 0
-  set found 0
-  foreach line [split [read_text $path] "\n"] {
-    if {[regexp {^== (.*) ==$} $line -> name]} {
-      set on [expr {$name eq $section}]
-      if {$on} { set found 1 }
-      set header 1
-      continue
-    }
-    if {$on && [string trim $line] ne ""} {
-      if {$header} { set header 0; continue }
-      lappend rows [split $line "\t"]
-    }
-  }
-  if {!$found} { error "$path has no $section section" }
-  return $rows
-}
-
 proc setting {rows key} {
   set values [lmap row $rows {expr {[lindex $row 0] eq $key ? [lindex $row 1] : [continue]}}]
   if {[llength $values] != 1 || ![string is double -strict [lindex $values 0]]} {
     error "no single numeric $key row in the settings"
   }
   return [lindex $values 0]
-}
-
-proc pin_iterm {pin} {
-  if {![regexp {^(.+)/([^/]+)$} $pin -> name term]} { return NULL }
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} { return NULL }
-  return [$inst findITerm $term]
 }
 
 proc pin_xy {iterm} {

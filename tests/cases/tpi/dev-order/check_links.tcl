@@ -7,21 +7,7 @@ set leaf_margin $env(LEAF_MARGIN_PS)
 set tolerance $env(TOLERANCE_PS)
 set failures 0
 
-proc result {name ok detail} {
-  if {$ok} {
-    puts "PASS $::prefix\_$name"
-  } else {
-    puts "FAIL $::prefix\_$name: $detail"
-    incr ::failures
-  }
-}
-
-proc read_text {path} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  return $text
-}
+source [file join [file dirname [info script]] common.tcl]
 
 # scandef as a dict of scan input pin to the element before it, which is
 # an instance name or "port NAME"
@@ -66,37 +52,10 @@ proc read_links {path} {
   return $links
 }
 
-proc report_section {path section} {
-  set rows {}
-  set on 0
-  set found 0
-  foreach line [split [read_text $path] "\n"] {
-    if {[regexp {^== (.*) ==$} $line -> name]} {
-      set on [expr {$name eq $section}]
-      if {$on} { set found 1 }
-      set header 1
-      continue
-    }
-    if {$on && [string trim $line] ne ""} {
-      if {$header} { set header 0; continue }
-      lappend rows [split $line "\t"]
-    }
-  }
-  if {!$found} { error "$path has no $section section" }
-  return $rows
-}
-
 proc clock_net {inst} {
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
   return [[$iterm getNet] getName]
-}
-
-proc pin_iterm {pin} {
-  if {![regexp {^(.+)/([^/]+)$} $pin -> name term]} { return NULL }
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} { return NULL }
-  return [$inst findITerm $term]
 }
 
 # back from a pin through single-input cells to a clocked element or a port,

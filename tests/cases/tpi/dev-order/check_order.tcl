@@ -5,21 +5,7 @@ set prefix [expr {[info exists env(PREFIX)] ? $env(PREFIX) : "order"}]
 set tolerance $env(TOLERANCE_PS)
 set failures 0
 
-proc result {name ok detail} {
-  if {$ok} {
-    puts "PASS $::prefix\_$name"
-  } else {
-    puts "FAIL $::prefix\_$name: $detail"
-    incr ::failures
-  }
-}
-
-proc read_text {path} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  return $text
-}
+source [file join [file dirname [info script]] common.tcl]
 
 # scandef as a list of physical chains, each a list of {name kind partition}
 proc read_chains {path} {
@@ -75,26 +61,6 @@ proc find_runs {chains} {
     }
   }
   return $runs
-}
-
-proc report_section {path section} {
-  set rows {}
-  set on 0
-  set found 0
-  foreach line [split [read_text $path] "\n"] {
-    if {[regexp {^== (.*) ==$} $line -> name]} {
-      set on [expr {$name eq $section}]
-      if {$on} { set found 1 }
-      set header 1
-      continue
-    }
-    if {$on && [string trim $line] ne ""} {
-      if {$header} { set header 0; continue }
-      lappend rows [split $line "\t"]
-    }
-  }
-  if {!$found} { error "$path has no $section section" }
-  return $rows
 }
 
 # design and timing

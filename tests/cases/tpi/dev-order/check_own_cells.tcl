@@ -3,23 +3,9 @@
 set prefix [expr {[info exists env(PREFIX)] ? $env(PREFIX) : "own_cells"}]
 set failures 0
 
-proc result {name ok detail} {
-  if {$ok} {
-    puts "PASS $::prefix\_$name"
-  } else {
-    puts "FAIL $::prefix\_$name: $detail"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] common.tcl]
 
-proc read_text {path} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  return $text
-}
-
-proc report_section {path section} {
+proc report_lines {path section} {
   set rows {}
   set on 0
   set found 0
@@ -64,7 +50,7 @@ foreach key {ODB REPORT} {
     exit 1
   }
 }
-if {[catch {report_section $env(REPORT) edits} lines]} {
+if {[catch {report_lines $env(REPORT) edits} lines]} {
   result report_read 0 $lines
   exit 1
 }
