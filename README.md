@@ -60,10 +60,9 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | end to end | `tests/e2e/run.sh` | reduced vector unit: stock start, insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, structural check and chain bench of the reordered netlist |
 
 `make test` runs the end-to-end run beside the unit scripts. On this machine
-a clean run of `.ci/run` at commit 456972e, in a fresh clone with an empty
-HOME beside a full-size detailed route, a full-size insert and a stock
-global route, took 20 minutes 51 seconds and ended `646 passed, 0 failed`;
-the commits after it change only records and the README.
+a clean run of `.ci/run` at commit e562525, in a fresh clone with an empty
+HOME, took 20 minutes 51 seconds and ended `646 passed, 0 failed`; the
+commits after it change only the README.
 
 Full-size runs are make targets in `flow/`, run outside CI: `vu-baseline`
 (the start and the stock baseline), `vu-noise` (six placement-perturbed
