@@ -339,14 +339,24 @@ proc tpi::reorder::add_delay {settings inst_name pin size {kind delay}} {
 
   # beside the driver, so that the net it shares with functional loads stays
   # short and the added wire runs on the scan side; on a far link beside the
-  # scan input, so that the buffer or flop ahead drives the long wire
+  # scan input, so that the buffer or flop ahead drives the long wire. A
+  # delay cell with no room there goes to the other end of its link.
   set driver [tpi::edit::driver $net]
-  if {$driver ne "NULL" && ![isolating [$driver getInst]] && !$far} {
-    lassign [tpi::edit::iterm_xy $driver] x y
+  set scan_end [tpi::edit::iterm_xy [$inst findITerm $pin]]
+  if {$driver eq "NULL"} {
+    set ends [list $scan_end]
+  } elseif {![isolating [$driver getInst]] && !$far} {
+    set ends [list [tpi::edit::iterm_xy $driver] $scan_end]
   } else {
-    lassign [tpi::edit::iterm_xy [$inst findITerm $pin]] x y
+    set ends [list $scan_end [tpi::edit::iterm_xy $driver]]
   }
-  if {![place_delay $settings $cell $x $y]} {
+  if {$kind eq "isolate"} { set ends [lrange $ends 0 0] }
+  set placed 0
+  foreach end $ends {
+    lassign $end x y
+    if {[place_delay $settings $cell $x $y]} { set placed 1; break }
+  }
+  if {!$placed} {
     tpi::edit::connect $inst $pin $net
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $out
@@ -646,7 +656,11 @@ proc tpi::reorder::mend {settings stage} {
       set deficit [expr {$margin - $slack}]
       set size [expr {$deficit > 30 ? 3 : ($deficit > 20 ? 2 : ($deficit > 10 ? 1 : 0))}]
       set cell [add_delay $settings $inst $pin $size]
-      if {$cell ne ""} { lappend changed [list $key $inst $pin [$cell getName] ""] }
+      if {$cell eq ""} {
+        dict set held $key 1
+        continue
+      }
+      lappend changed [list $key $inst $pin [$cell getName] ""]
     }
     if {[llength $changed] == 0} { break }
     parasitics $settings $stage

@@ -350,15 +350,17 @@ four, then eight times ``max_displacement_um``) so that the net shared with
 functional loads stays short, and grown one size at a time over up to six
 rounds. Where that driver is an isolating buffer or the link is a far
 one, the delay cell is placed beside the scan input instead, so that the
-buffer or flop ahead of it, and not the delay cell, drives the long wire. Functional D inputs are never touched. The functional and capture
+buffer or flop ahead of it, and not the delay cell, drives the long wire.
+A delay cell that finds no legal site at its end of the link is placed at
+the other end within the same distances. Functional D inputs are never touched. The functional and capture
 SDCs still time setup at SI pins, so before a change the pin's worst setup
 slack over the three modes at the slow corner must exceed
 ``setup_margin_ps`` plus 20 ps (the smallest delay cell), and after each
 round a change that left the pin below ``setup_margin_ps`` is taken back: a
 new delay cell is removed, a grown one returns to its former size. Such a
 pin is not tried again and gets an ``unmended`` or ``taken_back`` row in the
-``edits`` section; a pin with no legal site for its delay cell gets an
-``unmended`` row too. The load rule of `Cell choice`_ holds for the cells of
+``edits`` section; a pin with no legal site for its delay cell at either
+end gets an ``unmended`` row too and is not tried again. The load rule of `Cell choice`_ holds for the cells of
 ``reorder`` as well, checked after each round: an isolating buffer over the
 limit moves along the BUF row, and a delay cell over it, or an isolating
 buffer at the end of the row, gets an ``overload`` row in the ``edits``

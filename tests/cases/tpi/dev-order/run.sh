@@ -76,6 +76,54 @@ far_links() {
   [ $status -ne 0 ] && failed=1
 }
 
+# blockages over one end of a delayed link of a reorder result, then the
+# same reorder on the blocked tree database
+blocked_reorder() {
+  end=$1
+  base=$2
+  name=$3
+  shift 3
+  log=$work/$name.log
+  rm -f "$work/$name.odb" "$work/$name.link"
+  ODB=$work/edt_cts.odb SCANDEF=$base.scandef REPORT=$base.report END=$end PREFIX=$name \
+    ODB_OUT=$work/$name.odb LINK_OUT=$work/$name.link \
+    openroad -exit -no_init -no_splash -threads 1 "$here/block_ends.tcl" > "$log" 2>&1
+  status=$?
+  grep -E '^(PASS|FAIL|info: )' "$log"
+  if [ $status -ne 0 ] || [ ! -f "$work/$name.link" ]; then
+    grep -q '^FAIL ' "$log" || fail "${name}_blocked" "exit status $status, see $log"
+    failed=1
+    return 1
+  fi
+  sed -e "s|^set odb .*|set odb $work/$name.odb|" "$work/edt_cts.settings" > "$work/$name.settings"
+  if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/$name.settings" -set out_dir "$work/reorder_$name" \
+       "$@" > "$work/reorder_$name.log" 2>&1 &&
+     [ -f "$work/reorder_$name/edt.cts.odb" ] && [ -f "$work/reorder_$name/edt.cts.report" ]; then
+    pass "${name}_reorder"
+  else
+    fail "${name}_reorder" "$(grep hahndorf-tpi: "$work/reorder_$name.log" | head -1)"
+    return 1
+  fi
+}
+
+fallback_check() {
+  ODB=$1 REPORT=$2 PIN=$3 DRIVER=$4 EXPECT=$5 PREFIX=$6 \
+    openroad -exit -no_init -no_splash -threads 1 "$here/check_fallback.tcl" > "$7" 2>&1
+}
+
+# the blocked link of a reorder result against the fallback rule
+fallback_link() {
+  log=$work/check_$1.log
+  read -r pin driver < "$work/$1.link"
+  fallback_check "$work/reorder_$1/edt.cts.odb" "$work/reorder_$1/edt.cts.report" "$pin" "$driver" "$2" "$1" "$log"
+  status=$?
+  grep -E '^(PASS|FAIL) ' "$log"
+  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
+    fail "${1}_check" "exit status $status, see $log"
+  fi
+  [ $status -ne 0 ] && failed=1
+}
+
 # value of one setting in a report
 setting() {
   awk -F '\t' -v key="$2" '/^== / { on = ($0 == "== settings ==") }
@@ -115,7 +163,8 @@ refused_input() {
 
 # fixture: 5 domains of 20 flops plus the synchroniser, 102 scan flops
 rm -rf "$work/out" "$work/reorder" "$work/reorder_mend" "$work/reorder_far" "$work/reorder_spread" "$work/reorder_leaf" \
-  "$work/reorder_negative"
+  "$work/reorder_negative" "$work/reorder_deep" "$work/reorder_short_fallback" "$work/reorder_far_fallback" \
+  "$work/reorder_no_site" "$work/short_fallback.link" "$work/far_fallback.link" "$work/no_site.link"
 if python3 "$fixture/gen_fixture.py" --flops 20 --chains 4 --top edt "$work/edt.v" &&
    NETLIST=$work/edt.v TOP=edt ODB=$work/edt.odb NETLIST_OUT=$work/edt_placed.v UTIL=65 \
    openroad -exit -no_init -no_splash -threads 3 "$fixture/place.tcl" > "$work/place.log" 2>&1; then
@@ -251,6 +300,39 @@ if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings
   far_links "$spread" spread_rule "" "$work/spread_links.tsv"
 else
   fail spread_reorder "$(grep hahndorf-tpi: "$work/reorder_spread.log" | head -1)"
+fi
+
+# Every free site within eight times max_displacement_um of the driver of
+# a short delayed link of the spread run is blocked, so its delay cell must
+# go beside the scan input. The far link case blocks the scan input end.
+if [ -f "$spread.report" ]; then
+  blocked_reorder driver "$spread" short_fallback -set hold_margin_ps 60 -set max_displacement_um 1 &&
+    fallback_link short_fallback input
+  blocked_reorder input "$spread" far_fallback -set hold_margin_ps 60 -set max_displacement_um 1 &&
+    fallback_link far_fallback driver
+else
+  fail short_fallback_blocked "no spread run to block"
+  fail far_fallback_blocked "no spread run to block"
+fi
+
+# A 120 ps margin needs more than one delay cell on some links, so later
+# rounds come back to them. One of those links gets both ends blocked.
+deep=$work/reorder_deep/edt.cts
+if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_deep" \
+     -set hold_margin_ps 120 -set max_displacement_um 1 > "$work/reorder_deep.log" 2>&1 &&
+   [ -f "$deep.scandef" ] && [ -f "$deep.odb" ] && [ -f "$deep.report" ]; then
+  pass deep_reorder
+  if blocked_reorder both "$deep" no_site -set hold_margin_ps 120 -set max_displacement_um 1; then
+    fallback_link no_site unmended
+    upsizes=$(grep -c '^upsize	' "$work/reorder_no_site/edt.cts.report")
+    if [ "$upsizes" -gt 0 ]; then
+      pass no_site_later_rounds
+    else
+      fail no_site_later_rounds "no upsize rows, so no round after the first ran"
+    fi
+  fi
+else
+  fail deep_reorder "$(grep hahndorf-tpi: "$work/reorder_deep.log" | head -1)"
 fi
 
 # no margin on links within one leaf
@@ -482,6 +564,90 @@ if [ -f "$result.report" ]; then
     '^FAIL bad_report_read: .*no edits section' '^FAIL bad_report_read'
 else
   fail cells_check_flags_no_edits "no report to alter"
+fi
+
+# blocked links checked on the unblocked runs, where each delay cell sits
+# at the preferred end
+if [ -f "$work/short_fallback.link" ] && [ -f "$spread.report" ]; then
+  read -r pin driver < "$work/short_fallback.link"
+  fallback_check "$spread.odb" "$spread.report" "$pin" "$driver" input bad "$work/bad_short_fallback.log"
+  expect_flagged short_fallback_check_flags_delay_at_driver "$work/bad_short_fallback.log" \
+    '^FAIL bad_delay_beside_input' '^PASS bad_traced'
+else
+  fail short_fallback_check_flags_delay_at_driver "no blocked short link or no spread run"
+fi
+if [ -f "$work/far_fallback.link" ] && [ -f "$spread.report" ]; then
+  read -r pin driver < "$work/far_fallback.link"
+  fallback_check "$spread.odb" "$spread.report" "$pin" "$driver" driver bad "$work/bad_far_fallback.log"
+  expect_flagged far_fallback_check_flags_delay_at_input "$work/bad_far_fallback.log" \
+    '^FAIL bad_delay_beside_driver' '^PASS bad_traced'
+else
+  fail far_fallback_check_flags_delay_at_input "no blocked far link or no spread run"
+fi
+if [ -f "$work/no_site.link" ] && [ -f "$deep.report" ]; then
+  read -r pin driver < "$work/no_site.link"
+  fallback_check "$deep.odb" "$deep.report" "$pin" "$driver" unmended bad "$work/bad_no_site.log"
+  expect_flagged no_site_check_flags_missing_row "$work/bad_no_site.log" '^FAIL bad_unmended_once: 0 unmended' '^PASS bad_traced'
+  expect_flagged no_site_check_flags_delay_cell "$work/bad_no_site.log" '^FAIL bad_no_delay_cell' '^PASS bad_traced'
+else
+  fail no_site_check_flags_missing_row "no link blocked at both ends or no deep run"
+  fail no_site_check_flags_delay_cell "no link blocked at both ends or no deep run"
+fi
+
+# the unmended row of the blocked pin given twice
+no_site=$work/reorder_no_site/edt.cts
+if [ -f "$work/no_site.link" ] && [ -f "$no_site.report" ]; then
+  read -r pin driver < "$work/no_site.link"
+  awk -F '\t' -v pin="$pin" '{ print } $1 == "unmended" && $2 == pin { print }' "$no_site.report" > "$work/bad_no_site.report"
+  fallback_check "$no_site.odb" "$work/bad_no_site.report" "$pin" "$driver" unmended bad "$work/bad_no_site_twice.log"
+  expect_flagged no_site_check_flags_second_row "$work/bad_no_site_twice.log" '^FAIL bad_unmended_once: 2 unmended' \
+    '^PASS bad_traced'
+else
+  fail no_site_check_flags_second_row "no reorder result with a link blocked at both ends"
+fi
+
+# The delay cell of the short link is moved onto a blockage and given the
+# driver's own SI pin as a second load, and the report gains an unmended
+# row for its pin.
+cat > "$work/bad_fallback.tcl" <<'TCL'
+read_db $env(ODB)
+set block [ord::get_db_block]
+set cell [$block findInst $env(CELL)]
+set width [[$cell getMaster] getWidth]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] - [$box xMin] >= $width} { break }
+}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [$box yMin]} { $cell setOrient [$row getOrient] }
+}
+$cell setLocation [$box xMin] [$box yMin]
+foreach term [$cell getITerms] {
+  if {[$term isOutputSignal]} { set net [$term getNet] }
+}
+set load [[$block findInst $env(DRIVER)] findITerm SI]
+$load disconnect
+$load connect $net
+write_db $env(ODB_OUT)
+TCL
+short=$work/reorder_short_fallback/edt.cts
+if [ -f "$work/short_fallback.link" ] && [ -f "$short.report" ]; then
+  read -r pin driver < "$work/short_fallback.link"
+  cell=$(awk -F '\t' -v pin="$pin" '$1 == "delay" && $2 == pin { split($3, word, " "); print word[1]; exit }' "$short.report")
+  awk -F '\t' -v OFS='\t' -v pin="$pin" '{ print } $1 == "delay" && $2 == pin { print "unmended", pin, "no legal site for a delay cell" }' \
+    "$short.report" > "$work/bad_fallback.report"
+  rm -f "$work/bad_fallback.odb"
+  ODB=$short.odb CELL=$cell DRIVER=$driver ODB_OUT=$work/bad_fallback.odb \
+    openroad -exit -no_init -no_splash -threads 1 "$work/bad_fallback.tcl" > "$work/bad_fallback_write.log" 2>&1
+  fallback_check "$work/bad_fallback.odb" "$work/bad_fallback.report" "$pin" "$driver" input bad "$work/bad_fallback.log"
+  expect_flagged short_fallback_check_flags_blocked_site "$work/bad_fallback.log" '^FAIL bad_placement_legal' '^PASS bad_traced'
+  expect_flagged short_fallback_check_flags_second_load "$work/bad_fallback.log" \
+    "^FAIL bad_delay_drives_only_pin: .*$driver/SI" '^PASS bad_traced'
+  expect_flagged short_fallback_check_flags_unmended_row "$work/bad_fallback.log" '^FAIL bad_delay_rows' '^PASS bad_traced'
+else
+  for name in blocked_site second_load unmended_row; do
+    fail "short_fallback_check_flags_$name" "no reorder result with a blocked short link"
+  done
 fi
 
 if ! reason=$(same_margins "$leaf.report") && echo "$reason" | grep -q "'0', hold_margin_ps '60'"; then
