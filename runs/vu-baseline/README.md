@@ -208,3 +208,39 @@ after a repair fails on this block's congestion. A post-route repair in the
 hook is not a fix at this utilisation. The block's congestion after the
 tree's 7,400 hold buffers is the cause to remove, which changes the frozen
 floorplan.
+
+## Clock-tree latency by leaf, a probe
+
+The baseline's clock tree was built again from the frozen start with the
+frozen flow files (run `fcea83e970fcd2b8`, below); its repair found 2,631
+hold endpoints and inserted 7,402 hold buffers, as recorded above. A probe
+script (run-time only) read the database after the tree with placement
+parasitics and took the earliest clock arrival, at the fast corner, of the
+first register on each leaf net. The same script ran on the stock tree of
+the tool's insert (`vu-tpi8-cts`, tool files of d4556f7):
+
+| clock net | leaves | baseline mean, min, max (ps) | tool's insert mean, min, max (ps) |
+|---|---|---|---|
+| `core_clk_regs` | 72, 78 | 254.9, 232.8, 278.3 | 256.4, 234.0, 283.2 |
+| `u_core.clock_x` | 50, 50 | 265.3, 226.5, 295.7 | 265.2, 226.4, 295.6 |
+| `u_core.clock_a` | 31, 31 | 270.8, 240.2, 282.5 | 271.3, 240.7, 283.0 |
+| `u_core.clock_wb[0]` to `[3]` | 136, 136 | 281.4 to 288.4, 226.3, 324.6 | 281.4 to 288.0, 226.4, 324.6 |
+| `mem_clk_regs` | 34, 35 | 276.1, 249.0, 310.1 | 275.0, 243.8, 302.0 |
+| `u_mem.m0_clock`, `u_mem.response_clock` | 59, 59 | 278.3 and 277.9, 234.2, 308.7 | 277.9 and 276.9, 233.7, 308.3 |
+| `u_cfg.table_clock` | 20, 20 | 146.4, 134.4, 166.3 | 146.4, 134.4, 166.3 |
+
+Within `core_clk` the leaves span 226 to 325 ps, and within one gated
+write-back net up to 98 ps, while the write-back nets sit about 30 ps behind the
+ungated one on average (the other gated nets 7 to 16 ps). Skew of that size between launching and capturing leaves is the likely cause of what the hold
+repair after the tree pays for with 5% of the cell area (its worst
+endpoint before it, at -85.5 ps, is `u_core.wb[1].data_q[374]`), and those buffers fill the rows next
+to the banks. The tool's insert leaves the tree's latencies as they are
+within 5 ps at every net's mean. An earlier comparison with a stock rerun
+perturbed at placement (density 0.81, whose `core_clk_regs` leaves average
+241.5 ps) had suggested that the tool's tree was later; against the
+baseline's own tree it is not.
+
+The tree builder's `-balance_levels` option was tried on the same start
+(run `78628ce3338542d3`): this OpenROAD reports it as obsolete (CTS-0132)
+and built the same tree, 7,402 hold buffers. No other tree setting has been
+tried; one that cuts this skew would change the frozen flow after the start.

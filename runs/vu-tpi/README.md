@@ -848,3 +848,63 @@ worse by 1,236, so the extra taps, each with a small estimated gain, do
 not pay for the control points and compactor faults they displace, and the
 estimate overrates them. The limit stays at eight. Why the estimate of an
 observation point's gain is high has not been examined.
+
+## Delay cells at the other end of their link
+
+The reorder with isolation by need left 19 SI pins with no legal site for
+a delay cell beside their preferred end, all in the rows
+next to the banks where the stock hold repair after the tree had already
+put most of its buffers (`u_core.wb[*].data_q`, `u_core.bank_wdata`,
+`u_mem.m0_wdata`, `u_mem.bank_rdata`), and each was tried again in every
+round. Commit deb80e8 places such a delay cell at the other end of its link
+within the same distances and tries a pin with no site at either end only
+once. `bin/hahndorf-tpi reorder -stage cts` ran on the same tree database
+and SCANDEF (2 threads, 1,180 s beside two detailed routes):
+
+| figure | 94fdf78 | deb80e8 |
+|---|---|---|
+| isolate, removed, delay, swap rows | 58, 28, 772, 299 | 58, 28, 781, 299 |
+| unmended rows (SI pins) | 75 (19) | 9 (9) |
+| scan inputs refused with `SLACK` (below the 40 ps margin) | 19 | 9 |
+| shift hold, slow and fast, tool's timing (ps) | -77.4, -88.1 | -3.8, -24.3 |
+| SI pins below 0 ps, OpenSTA, slow and fast (`flow/endpoint_slack.tcl`) | 2 and 5, worst -38.9 and -68.7 | 1 and 2, worst -3.8 and -24.3 |
+| functional setup, slow (ps) | -15.5 | -15.5 |
+| standard-cell area (um2) | 7,268.0 | 7,268.9 |
+| undetected faults | 31,325 of 237,886 | 31,325 of 237,886 |
+
+The nine new delay cells add no collapsed fault class, since each sits on a
+branch that feeds one scan input, and the signature is unchanged. The
+structural check and every chain bench test pass (`flow/measure.sh`,
+`coverage_reorder_cts_deb80e8_summary.txt`). The worst pin left is
+`u_mem.m0_wdata[324]/SI` at -24.3 ps, with no site at either end. This
+result was not routed; the route below took the one of 94fdf78.
+
+## Signoff's logic checks on the routed 10 ps result
+
+Signoff's logic group had not run on a tool result. On the routed 10 ps
+result (`probe-hold10-drt16`, tool files of ca77e81) it gave, with the
+vector unit's configuration unchanged (excerpt in
+`signoff_logic_hold10.txt`):
+
+| check | verdict |
+|---|---|
+| equiv | pass in 36 s: 467 outputs, 6,300 registers' next states, clocks, edges and resets, and 516 bank inputs proved equal to the synthesised netlist with `scan_en` and `test_mode` at 0 |
+| size | pass |
+| structure | fail: the 21 lockup latches are not listed as allowed latches |
+| crossings | fail: 4,044 functional and 4,081 capture crossings with no entry, and two synchronisers whose second stage is gated, in capture mode, by a TP-FF |
+| clocks, electrical | fail as recorded above (lockup-latch clock slew, the unbuffered `scan_en`, the tool's cells over their capacitance limit) |
+
+The crossings that lack an entry are mostly the block's own (`core_clk` to
+`mem_clk` bank writes and reads, the configuration key), since the
+configuration declares no crossing and no related clocks, and the lockup
+latches to `scan_out`. The synchroniser finding is the tool's: a control
+point ORs a TP-FF into the input-buffered `rst_core` and `rst_cfg` nets,
+which are constant in test mode, and the synchronous reset gate between
+the two stages of `u_core.sync_req` and `u_cfg.sync_ack` reads that net.
+Functional mode is unchanged (equiv), and in capture mode the clocks pulse
+one at a time, so the stages see no asynchronous change; the check,
+though, allows only the design's resets and listed signals there. The
+current selection puts the same kind of point on `rst_core`
+(`tpi_ctl_531` in the result of the block's settings). Whether a point
+on a reset net that reaches a synchroniser is refused, or listed as a
+crossing entry for the tool's results, is open.
