@@ -908,3 +908,59 @@ current selection puts the same kind of point on `rst_core`
 (`tpi_ctl_531` in the result of the block's settings). Whether a point
 on a reset net that reaches a synchroniser is refused, or listed as a
 crossing entry for the tool's results, is open.
+
+## The block's settings routed beside the baseline, no repair after global routing
+
+The repair hook's fresh global route has not converged on any tool result
+(above), so the result of the block's settings (tool files of 94fdf78,
+which behave as those of 83c16ee: insert unchanged since d4556f7, settings
+`tests/cases/tpi/vu.settings`) and the baseline were both routed from their
+databases after the tree with the repair after global routing left out and
+everything else the same:
+
+    ./orfs.sh vu.mk vu-tpi9-route --from ../build/flow/vu-tpi8-cts \
+      --cts ../build/flow/tpi/probe-isolate2/reorder_cts/vu.cts.odb \
+      'GLOBAL_ROUTE_ARGS=... -allow_congestion' 'POST_GLOBAL_ROUTE_TCL=' DETAILED_ROUTE_END_ITERATION=16
+    ./orfs.sh vu.mk vu-base-norepair --from ../build/flow/vu-baseline \
+      --place ../build/flow/vu-baseline/results/asap7/vu/base/3_place.odb \
+      'GLOBAL_ROUTE_ARGS=... -allow_congestion' 'POST_GLOBAL_ROUTE_TCL=' DETAILED_ROUTE_END_ITERATION=16
+
+(runs `a889aac4d13b7a62` on 8 threads and `fcea83e970fcd2b8` on 6). The
+second is not the baseline that the bars are judged against, which has its
+repair steps on; it is the stock reference for this flow. Its tree repeated
+the baseline's (7,402 hold buffers).
+
+| first global route | stock reference | tool |
+|---|---|---|
+| wire (um) | 552,225 | 633,448 |
+| overflow, track usage | 0, 39.4% | 0, 45.6% |
+| setup WNS, TNS, slow (ps) | -104.1, -3,261 | -525.4, -6,526 |
+| setup endpoints failing | 44 | 76 |
+| hold WNS, TNS, fast (ps) | -13.4, -67 | -76.4, -2,001 |
+| hold endpoints failing | 9 | 184 |
+| standard-cell area (um2) | 7,215.7 | 7,397.9 |
+
+The tool's result carries 15% more wire. Half-perimeter wire length after
+the tree, summed by kind of net (probe script, run-time only), shows where:
+
+| nets | stock reference | tool's insert after the tree | after `reorder -stage cts` |
+|---|---|---|---|
+| clock | 8,951 | 9,202 | 9,202 |
+| functional, no scan input and no tool cell | 279,212 | 301,954 | 301,947 |
+| feeding scan inputs and functional loads | 78,505 | 49,907 | 50,195 |
+| feeding scan inputs alone | 428 | 2,266 | 10,733 |
+| with a tool cell | | 21,420 | 39,169 |
+| all | 367,096 | 384,749 | 411,246 |
+
+The insert moves 34 existing cells by 11 um in all and leaves the nets of
+the start that it does not touch at the same length (37,103 nets, 200 um
+more). Over all nets the insert adds 17,653 um after the tree (4.8%), the
+points' own nets more than the shorter restitched chains save, and the
+reorder adds 26,497 um more (6.9%), in the nets around its 772 delay cells
+and 58 isolating buffers and in the links of the clock-arrival order. (Nets change rows between the columns: 856 nets that fed a stock
+chain link feed none after restitching.) The
+worst setup path at the first global route ends at
+`u_core.wb[2].data_q[338]` through two of the stock hold buffers of the tree
+with 36 fF loads (a 593 ps slew at `_46311_/Y`). Where the 184 hold
+endpoints and the setup loss come from beyond that path has not been
+examined.
