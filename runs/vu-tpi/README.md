@@ -961,6 +961,8 @@ and 58 isolating buffers and in the links of the clock-arrival order. (Nets chan
 chain link feed none after restitching.) The
 worst setup path at the first global route ends at
 `u_core.wb[2].data_q[338]` through two of the stock hold buffers of the tree
-with 36 fF loads (a 593 ps slew at `_46311_/Y`). Where the 184 hold
-endpoints and the setup loss come from beyond that path has not been
-examined.
+with 36 fF loads (a 593 ps slew at `_46311_/Y`). The worst hold endpoint is
+the D pin of `tpi_lockup_14`, fed straight from `scan_in[6]` at the head of
+its chain: the functional SDC removes hold checks at SI pins only, so it
+times this test-only input against the port budget. Where the other hold
+endpoints and the setup loss come from has not been examined.
