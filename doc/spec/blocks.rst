@@ -525,8 +525,21 @@ instruction port, back-pressure on the result port and memory-port traffic
 on other registers, and checks every scalar result, every register and mask
 register and the status counters against its own model of the
 architectural state. Its phases are a configuration check, a load through
-the memory port, traffic, a scramble-key change, and for each domain a reset
-while idle with an access in the first cycle after it and a reset in
-mid-traffic. A copy of the RTL whose bypass ignores the lane mask must make
-the bench fail, and a copy with a dangling signal must fail the lint.
-``run.sh full`` runs the same bench on the full block, outside CI.
+the memory port, traffic, back-to-back producer and consumer pairs
+(``hazards``), a scramble-key change, and for each domain a reset while idle
+with an access in the first cycle after it and a reset in mid-traffic. The
+configuration port must stay quiet while ``rst_cfg`` is asserted, writes to
+read-only or unlisted addresses must change nothing, and a staged table
+that was not committed must not reach the core. Every run ends with
+``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends it after 1,000,000
+core cycles.
+
+The bench takes its core period from ``+period_ns`` (2.0 ns reduced,
+1.5 ns full by default), the ``cfg_clk`` ratio from ``+cfg_ratio``, a phase
+set from ``+test`` (``all``, ``traffic``, ``hazards``, ``reset_mem``,
+``reset_core`` or ``reset_cfg``; another name fails) and a seed offset from
+``+seed``. The signoff configurations run it seven times with these
+plusargs, the first at the stated ``cfg_clk`` period of four core periods.
+A copy of the RTL whose bypass ignores the lane mask must make the bench
+fail, and a copy with a dangling signal must fail the lint. ``run.sh full``
+runs the same bench on the full block, outside CI.

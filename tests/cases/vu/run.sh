@@ -5,6 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 mode=${1:-ci}
 seed=${VU_SEED:-1}
+jobs=${VU_JOBS:-3}
 work=$root/build/rtl/run-$mode
 rm -rf "$work"
 mkdir -p "$work"
@@ -25,8 +26,8 @@ lint() {
 }
 
 build_bench() {
-  verilator --binary --timing --timescale 1ps/1ps -j 3 --output-split-cfuncs 0 --output-split 0 \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY $3 --top-module vu_tb -Mdir "$2" -o vu_tb \
+  verilator --binary --timing --timescale 1ns/1ps -j "$jobs" --output-split-cfuncs 0 --output-split 0 \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY $3 --top-module vu_tb -Mdir "$2" -o vu_tb \
     $(sources "$1") $models "$here/tb/vu_tb.sv" > "$2.log" 2>&1
 }
 
@@ -37,8 +38,9 @@ run_bench() {
   status=$?
   sed -n "s/^\(PASS\|FAIL\) /\1 $name./p" "$log"
   if grep -q '^FAIL ' "$log"; then failed=1; fi
-  if [ $status -ne 0 ] || ! grep -q '^errors 0$' "$log"; then
-    fail "$name.bench" "exit status $status, see $log"
+  verdict=$(grep -v '^- ' "$log" | grep -v '^ *$' | tail -n 1)
+  if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' "$log"; then
+    fail "$name.bench" "exit status $status, last line '$verdict', see $log"
   else
     pass "$name.bench"
   fi

@@ -1,39 +1,54 @@
 module vu_tb;
   import vu_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
 `ifdef REDUCED
   localparam int LANES = 2;
   localparam int KEYS = 2;
   localparam int BOUNDS = 2;
   localparam int WBD = 2;
   localparam int NCHAINS = 4;
+  localparam real PERIOD_NS = 2.0;
 `else
   localparam int LANES = 12;
   localparam int KEYS = 6;
   localparam int BOUNDS = 6;
   localparam int WBD = 4;
   localparam int NCHAINS = 32;
+  localparam real PERIOD_NS = 1.5;
 `endif
   localparam int LIDX = $clog2(LANES);
   localparam int KIDX = KEYS > 1 ? $clog2(KEYS) : 1;
-  localparam int CORE_HALF = 5000;
-  localparam int CFG_HALF = 23650;
+  localparam logic [EW-1:0] IDENTITY = {8'h01, 8'(LANES), 4'(KEYS), 4'(BOUNDS), 8'(WBD)};
+  localparam logic [RIDX-1:0] ZERO_REGISTER = 8'd255;
+  localparam real SKEW = 0.1;
+  localparam real WATCHDOG_CYCLES = 1_000_000;
 
   typedef logic [LANES-1:0][EW-1:0] vector_t;
   typedef logic [LANES-1:0] mask_t;
 
+  function automatic real real_plusarg(string name, real value);
+    real given;
+    if ($value$plusargs({name, "=%f"}, given)) value = given;
+    return value;
+  endfunction
+
   // clocks: mem_clk is core_clk divided by two, rising with it
+  real period_ns = real_plusarg("period_ns", PERIOD_NS);
+  real cfg_ratio = real_plusarg("cfg_ratio", 4.73);
   logic core_clk = 0, mem_clk = 0, cfg_clk = 0;
 
   initial forever begin
-    #CORE_HALF;
+    #(period_ns / 2);
     core_clk = 1;
     mem_clk = !mem_clk;
-    #CORE_HALF;
+    #(period_ns / 2);
     core_clk = 0;
   end
 
-  initial forever #CFG_HALF cfg_clk = !cfg_clk;
+  initial forever #(period_ns * cfg_ratio / 2) cfg_clk = !cfg_clk;
 
   logic rst_core = 1, rst_mem = 1, rst_cfg = 1;
   logic scan_en = 0, test_mode = 0;
@@ -232,14 +247,21 @@ module vu_tb;
     return i;
   endfunction
 
+  int traffic_count;
+  int unsigned seed;
+  string test = "all";
+
+  function automatic bit selected(string name);
+    return test == "all" || test == name;
+  endfunction
+
   // instruction port
   int gap_max = 3;
   bit stop_traffic = 0;
-  int in_flight_limit = 0;
 
   task automatic send_instr(instr_t i, int timeout = 20000);
     int waited = 0;
-    #1;
+    #(SKEW);
     in_valid = 1;
     in_instr = i;
     do begin
@@ -251,7 +273,7 @@ module vu_tb;
       end
     end while (!in_ready);
     if (in_ready) model_execute(i);
-    #1;
+    #(SKEW);
     in_valid = 0;
   endtask
 
@@ -262,8 +284,27 @@ module vu_tb;
     end
   endtask
 
+  // instruction traffic beside the main sequence
+  int traffic_request = 0;
+
+  initial forever begin
+    wait (traffic_request != 0);
+    run_traffic(traffic_request);
+    traffic_request = 0;
+  end
+
+  task automatic start_traffic(int count);
+    traffic_request = count;
+  endtask
+
+  task automatic finish_traffic();
+    wait (traffic_request == 0);
+  endtask
+
   // result port with random back-pressure
   int ready_percent = 70;
+
+  bit instruction_taken = 0;
 
   always @(posedge core_clk) begin
     if (out_valid && out_ready) begin
@@ -279,6 +320,8 @@ module vu_tb;
     end
     if (rst_core && out_valid) fail("result offered during core reset");
     if (rst_core && in_ready) fail("instruction port ready during core reset");
+    if (instruction_taken && core_idle) fail("core idle with an instruction queued");
+    instruction_taken <= in_valid && in_ready;
     out_ready <= $urandom_range(0, 99) < ready_percent;
   end
 
@@ -310,7 +353,7 @@ module vu_tb;
   task automatic port_access(bit write, logic [RIDX-1:0] register, mask_t wmask, vector_t data,
                              bit check = 1, bit update = 1);
     int waited = 0;
-    #1;
+    #(SKEW);
     mp_valid = 1;
     mp_write = write;
     mp_reg = register;
@@ -332,7 +375,7 @@ module vu_tb;
         port_reads.push_back('{register: register, data: regs[register], check: check});
       end
     end
-    #1;
+    #(SKEW);
     mp_valid = 0;
   endtask
 
@@ -362,7 +405,7 @@ module vu_tb;
   task automatic cfg_access(bit write, logic [5:0] addr, logic [EW-1:0] data, output logic [EW-1:0] rdata,
                             input bit expect_response = 1);
     int waited = 0;
-    #1;
+    #(SKEW);
     cfg_valid = 1;
     cfg_write = write;
     cfg_addr = addr;
@@ -375,7 +418,7 @@ module vu_tb;
         break;
       end
     end while (!cfg_ready);
-    #1;
+    #(SKEW);
     cfg_valid = 0;
     rdata = 'x;
     if (!write && expect_response) begin
@@ -422,6 +465,21 @@ module vu_tb;
     if (data !== value) fail($sformatf("%s read %h, expected %h", what, data, value));
   endtask
 
+  // writes to read-only and unlisted addresses change nothing and are not answered
+  task automatic ignored_writes();
+    logic [5:0] addresses [9] = '{6'h12, 6'h20, 6'h21, 6'h22, 6'h23, 6'(KEYS), 6'h08 + 6'(BOUNDS), 6'h13, 6'h3f};
+    logic [EW-1:0] unused;
+    foreach (addresses[a]) begin
+      cfg_access(1, addresses[a], $urandom(), unused);
+      repeat (10) begin
+        @(posedge cfg_clk);
+        if (cfg_rvalid) fail($sformatf("write to address %h answered", addresses[a]));
+      end
+    end
+    for (int a = 5; a < 9; a++) cfg_check(addresses[a], 0, "unlisted address");
+    cfg_check(6'h12, IDENTITY, "identity after writes");
+  endtask
+
   task automatic configure(bit randomise);
     for (int k = 0; k < KEYS; k++) cfg_write_word(6'(k), randomise ? pool[$urandom_range(0, 15)] : 0);
     for (int k = 0; k < BOUNDS; k++) cfg_write_word(6'h08 + 6'(k), randomise ? random_word() : 0);
@@ -465,9 +523,9 @@ module vu_tb;
 
   task automatic pulse_reset_core(int cycles);
     @(posedge core_clk);
-    #1 rst_core = 1;
+    #(SKEW) rst_core = 1;
     repeat (cycles) @(posedge core_clk);
-    #1 rst_core = 0;
+    #(SKEW) rst_core = 0;
     expected.delete();
     for (int m = 0; m < NMASK; m++) masks[m] = '0;
     retired = 0;
@@ -475,9 +533,9 @@ module vu_tb;
 
   task automatic pulse_reset_mem(int cycles);
     @(posedge mem_clk);
-    #1 rst_mem = 1;
+    #(SKEW) rst_mem = 1;
     repeat (cycles) @(posedge mem_clk);
-    #1 rst_mem = 0;
+    #(SKEW) rst_mem = 0;
     port_reads.delete();
   endtask
 
@@ -518,9 +576,9 @@ module vu_tb;
       // a status read cut off by a reset, then a full read and commit
       cfg_access(0, 6'h20 + 6'($urandom_range(0, 3)), 0, word, 0);
       repeat (n % 3) @(posedge cfg_clk);
-      #1 rst_cfg = 1;
+      #(SKEW) rst_cfg = 1;
       @(posedge cfg_clk);
-      #1 rst_cfg = 0;
+      #(SKEW) rst_cfg = 0;
       // restage the committed values, so a cut-off commit changes nothing
       for (int k = 0; k < KEYS; k++) cfg_write_word(6'(k), keys[k]);
       for (int k = 0; k < BOUNDS; k++) cfg_write_word(6'h08 + 6'(k), bounds[k]);
@@ -530,15 +588,318 @@ module vu_tb;
     end
   endtask
 
+  always @(posedge cfg_clk)
+    if (rst_cfg && (cfg_ready || cfg_rvalid)) fail("configuration port active during configuration reset");
+
   // watchdog
   initial begin
-    #(64'd4_000_000_000);
+    #(WATCHDOG_CYCLES * period_ns);
     $display("FAIL %s: simulation time limit", phase);
+    $display("BENCH FAIL: simulation time limit");
     $finish;
   end
 
-  instr_t first;
-  int traffic_count;
+  task automatic phase_traffic();
+    begin_phase("traffic");
+    // instruction traffic with stalls, and memory port traffic on other registers
+    start_traffic(traffic_count);
+    port_traffic(traffic_count / 4);
+    finish_traffic();
+    wait_idle();
+    check_masks();
+    compare_registers(0, 255);
+    status_check("traffic");
+    // the traffic must reach the scoreboard stall and the bypass paths
+    begin
+      logic [EW-1:0] stalls, bypasses;
+      cfg_access(0, 6'h21, 0, stalls);
+      cfg_access(0, 6'h22, 0, bypasses);
+      $display("  traffic: %0d instructions retired, %0d stall cycles, %0d bypassed reads, %0d results checked",
+               retired, stalls, bypasses, results_checked);
+      if (stalls == 0) fail("no scoreboard stall in traffic");
+      if (bypasses == 0) fail("no write-buffer bypass in traffic");
+    end
+    status_held();
+    end_phase();
+  endtask
+
+  // the count is captured within three core cycles of the accept, so an
+  // instruction sent four cycles later must not show in the response
+  task automatic status_held();
+    instr_t i;
+    int unsigned captured;
+    int waited = 0;
+    wait_idle();
+    captured = retired;
+    #(SKEW);
+    cfg_valid = 1;
+    cfg_write = 0;
+    cfg_addr = 6'h20;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (!cfg_ready && waited < 200);
+    #(SKEW) cfg_valid = 0;
+    repeat (4) @(posedge core_clk);
+    i = '0;
+    i.op = OP_MAND;
+    i.tag = 8'(next_tag++);
+    send_instr(i);
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (!cfg_rvalid && waited < 200);
+    if (!cfg_rvalid) fail("status read not answered");
+    else if (cfg_rdata != captured) fail($sformatf("retired count read %0d, captured as %0d", cfg_rdata, captured));
+    wait_idle();
+    status_check("after the held status read");
+  endtask
+
+  task automatic phase_scramble();
+    begin_phase("scramble");
+    // a new key changes the bank image, so the register file is reloaded under it
+    configure(1);
+    for (int r = 0; r < 256; r++) port_access(1, 8'(r), '1, random_vector());
+    compare_registers(0, 255);
+    run_traffic(traffic_count / 4);
+    wait_idle();
+    compare_registers(0, 99);
+    end_phase();
+  endtask
+
+  // back-to-back pairs, the second reading what the first writes, some behind a full write buffer
+  task automatic hazard_pair();
+    instr_t producer, consumer, check;
+    repeat ($urandom_range(0, WBD + 1)) begin
+      instr_t filler;
+      filler = random_instr();
+      filler.op = 5'($urandom_range(OP_VADD, OP_VBKT));
+      send_instr(filler);
+    end
+
+    producer = random_instr();
+    consumer = random_instr();
+    if ($urandom_range(0, 1)) begin
+      producer.op = 5'($urandom_range(OP_VADD, OP_VBKT));
+      if ($urandom_range(0, 1)) begin
+        // a key or bound in every lane, so that a key or bucket lookup sees the new value
+        producer.op = OP_VOR;
+        producer.vs1 = ZERO_REGISTER;
+        producer.masked = 0;
+        producer.scalar_en = 1;
+        producer.scalar = $urandom_range(0, 1) ? keys[$urandom_range(0, KEYS - 1)] : bounds[$urandom_range(0, BOUNDS - 1)];
+        case ($urandom_range(0, 2))
+          0: consumer.op = OP_VKEY;
+          1: consumer.op = OP_MKEY;
+          default: consumer.op = OP_VBKT;
+        endcase
+        consumer.vs1 = producer.vd;
+      end else if ($urandom_range(0, 1)) begin
+        consumer.vs1 = producer.vd;
+      end else begin
+        consumer.vs2 = producer.vd;
+        consumer.scalar_en = 0;
+      end
+    end else begin
+      producer.op = 5'($urandom_range(OP_MSEQ, OP_MANDN));
+      if ($urandom_range(0, 1)) begin
+        // all ones, or all zeros over a mask of all ones, so that the mask changes
+        producer.op = masks[producer.vd[MIDX-1:0]] == '1 ? OP_MSNE : OP_MSEQ;
+        producer.vs1 = ZERO_REGISTER;
+        producer.masked = 0;
+        producer.scalar_en = 1;
+        producer.scalar = 0;
+      end
+      case ($urandom_range(0, 2))
+        0: begin
+          consumer.masked = 1;
+          consumer.vm = producer.vd[MIDX-1:0];
+        end
+        1: begin
+          case ($urandom_range(0, 2))
+            0: consumer.op = OP_MPOP;
+            1: consumer.op = OP_MFIRST;
+            default: consumer.op = 5'($urandom_range(OP_MAND, OP_MANDN));
+          endcase
+          consumer.vs1 = producer.vd;
+        end
+        default: begin
+          consumer.op = 5'($urandom_range(OP_MAND, OP_MANDN));
+          consumer.vs2 = producer.vd;
+        end
+      endcase
+    end
+    send_instr(producer);
+    send_instr(consumer);
+
+    // read the result back before anything overwrites it
+    if (writes_mask(consumer.op)) begin
+      check = '0;
+      check.vs1 = 8'(consumer.vd[MIDX-1:0]);
+      check.op = OP_MPOP;
+      check.tag = 8'(next_tag++);
+      send_instr(check);
+      check.op = OP_MFIRST;
+      check.tag = 8'(next_tag++);
+      send_instr(check);
+    end
+    wait_idle();
+    if (writes_vector(consumer.op)) compare_registers(consumer.vd, consumer.vd);
+  endtask
+
+  task automatic phase_hazards();
+    begin_phase("hazards");
+    port_access(1, ZERO_REGISTER, '1, '0);
+    for (int n = 0; n < traffic_count / 5; n++) hazard_pair();
+    check_masks();
+    compare_registers(0, 255);
+    status_check("hazards");
+    end_phase();
+  endtask
+
+  task automatic phase_reset_mem_idle();
+    begin_phase("reset_mem_idle");
+    @(posedge mem_clk);
+    #(SKEW);
+    rst_mem = 1;
+    mp_valid = 1;
+    mp_write = 0;
+    repeat (3) @(posedge mem_clk);
+    #(SKEW) rst_mem = 0;
+    // access in the first cycle after the reset
+    port_access(0, 8'd7, '0, '0);
+    if (port_wait != 1) fail("memory port read not accepted in the first cycle after reset");
+    port_drain();
+    compare_registers(0, 255);
+    end_phase();
+  endtask
+
+  task automatic phase_reset_mem_traffic();
+    begin_phase("reset_mem_traffic");
+    start_traffic(traffic_count / 2);
+    mem_resets_in_traffic();
+    finish_traffic();
+    wait_idle();
+    compare_registers(0, 255);
+    check_masks();
+    status_check("after memory resets");
+    end_phase();
+  endtask
+
+  task automatic phase_reset_core_idle();
+    instr_t first;
+    vector_t key_lanes;
+    begin_phase("reset_core_idle");
+    for (int m = 0; m < NMASK; m++) begin
+      instr_t i;
+      i = '0;
+      i.op = OP_MSLTU;
+      i.vd = 8'(m);
+      i.vs1 = 8'(m);
+      i.vs2 = 8'(m + 1);
+      i.tag = 8'(next_tag++);
+      send_instr(i);
+    end
+    wait_idle();
+
+    // a table staged but not committed must not reach the core through the reset
+    cfg_commit();
+    for (int l = 0; l < LANES; l++) key_lanes[l] = keys[l % KEYS];
+    port_access(1, 8'd21, '1, key_lanes);
+    for (int k = 0; k < KEYS; k++) cfg_write_word(6'(k), ~keys[k]);
+
+    pulse_reset_core(3);
+    // access in the first cycle after the reset, with the configuration kept
+    first = '0;
+    first.op = OP_VKEY;
+    first.vd = 8'd20;
+    first.vs1 = 8'd21;
+    first.tag = 8'(next_tag++);
+    in_valid = 1;
+    in_instr = first;
+    @(posedge core_clk);
+    if (!in_ready) fail("instruction not accepted in the first cycle after reset");
+    else model_execute(first);
+    #(SKEW) in_valid = 0;
+    wait_idle();
+    check_masks();
+    status_check("after core reset");
+    // nothing since the reset has waited on the scoreboard or found its data in the write buffer
+    cfg_check(6'h21, 0, "stall count after core reset");
+    cfg_check(6'h22, 0, "bypass count after core reset");
+    compare_registers(0, 255);
+    end_phase();
+  endtask
+
+  task automatic phase_reset_core_traffic();
+    begin_phase("reset_core_traffic");
+    // results of instructions cut off by the reset land only in the scratch registers
+    dest_low = 200;
+    dest_high = 255;
+    source_low = 0;
+    source_high = 255;
+    start_traffic(traffic_count);
+    core_reset_in_traffic();
+    finish_traffic();
+    stop_traffic = 0;
+    wait_idle();
+    adopt_registers(200, 255);
+    compare_registers(0, 199);
+    check_masks();
+    run_traffic(traffic_count / 4);
+    wait_idle();
+    compare_registers(0, 255);
+    status_check("after core reset in traffic");
+    dest_low = 0;
+    dest_high = 99;
+    source_high = 99;
+    end_phase();
+  endtask
+
+  task automatic phase_reset_cfg_idle();
+    int waited = 0;
+    begin_phase("reset_cfg_idle");
+    @(posedge cfg_clk);
+    #(SKEW) rst_cfg = 1;
+    repeat (2) @(posedge cfg_clk);
+    #(SKEW) rst_cfg = 0;
+    for (int k = 0; k < KEYS; k++) staged_keys[k] = 0;
+    for (int k = 0; k < BOUNDS; k++) staged_bounds[k] = 0;
+    staged_scramble = 0;
+    // access in the first cycle after the reset
+    cfg_valid = 1;
+    cfg_write = 0;
+    cfg_addr = 6'h12;
+    @(posedge cfg_clk);
+    if (!cfg_ready) fail("configuration read not accepted in the first cycle after reset");
+    #(SKEW) cfg_valid = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (!cfg_rvalid && waited < 200);
+    if (!cfg_rvalid) fail("identity read after reset not answered");
+    else if (cfg_rdata != IDENTITY) fail("identity read after reset");
+    for (int k = 0; k < KEYS; k++) cfg_check(6'(k), 0, "key after reset");
+    for (int k = 0; k < BOUNDS; k++) cfg_check(6'h08 + 6'(k), 0, "bound after reset");
+    cfg_check(6'h10, 0, "scramble key after reset");
+    // the core keeps its committed configuration
+    run_traffic(traffic_count / 4);
+    wait_idle();
+    compare_registers(0, 99);
+    end_phase();
+  endtask
+
+  task automatic phase_reset_cfg_traffic();
+    begin_phase("reset_cfg_traffic");
+    start_traffic(traffic_count / 2);
+    cfg_resets_in_traffic();
+    finish_traffic();
+    wait_idle();
+    compare_registers(0, 255);
+    status_check("after configuration resets");
+    end_phase();
+  endtask
 
   initial begin
 `ifdef REDUCED
@@ -547,6 +908,9 @@ module vu_tb;
     traffic_count = 600;
 `endif
     if ($value$plusargs("count=%d", traffic_count)) ;
+    if ($value$plusargs("test=%s", test)) ;
+    // +seed moves the stream that +verilator+seed starts
+    if ($value$plusargs("seed=%d", seed)) void'($urandom($urandom() ^ seed));
     for (int p = 0; p < 16; p++) pool[p] = $urandom();
     pool[0] = 0;
     pool[1] = '1;
@@ -562,18 +926,21 @@ module vu_tb;
 
     // power-on reset of every domain
     repeat (4) @(posedge cfg_clk);
-    #1 rst_cfg = 0;
+    #(SKEW) rst_cfg = 0;
     @(posedge mem_clk);
-    #1 rst_mem = 0;
+    #(SKEW) rst_mem = 0;
     @(posedge core_clk);
-    #1 rst_core = 0;
+    #(SKEW) rst_core = 0;
 
     begin_phase("config");
-    cfg_check(6'h12, {8'h01, 8'(LANES), 4'(KEYS), 4'(BOUNDS), 8'(WBD)}, "identity");
+    if (!(test inside {"all", "traffic", "hazards", "reset_mem", "reset_core", "reset_cfg"}))
+      fail($sformatf("no test named %s", test));
+    cfg_check(6'h12, IDENTITY, "identity");
     configure(1);
     for (int k = 0; k < KEYS; k++) cfg_check(6'(k), staged_keys[k], "key");
     for (int k = 0; k < BOUNDS; k++) cfg_check(6'h08 + 6'(k), staged_bounds[k], "bound");
     cfg_check(6'h10, staged_scramble, "scramble key");
+    ignored_writes();
     end_phase();
 
     begin_phase("load");
@@ -582,155 +949,26 @@ module vu_tb;
     compare_registers(0, 255);
     end_phase();
 
-    // instruction traffic with stalls, and memory port traffic on other registers
-    begin_phase("traffic");
-    fork
-      run_traffic(traffic_count);
-      port_traffic(traffic_count / 4);
-    join
-    wait_idle();
-    check_masks();
-    compare_registers(0, 255);
-    status_check("traffic");
-    // the traffic must reach the scoreboard stall and the bypass paths
-    begin
-      logic [EW-1:0] stalls, bypasses;
-      cfg_access(0, 6'h21, 0, stalls);
-      cfg_access(0, 6'h22, 0, bypasses);
-      $display("  traffic: %0d instructions retired, %0d stall cycles, %0d bypassed reads, %0d results checked",
-               retired, stalls, bypasses, results_checked);
-      if (stalls == 0) fail("no scoreboard stall in traffic");
-      if (bypasses == 0) fail("no write-buffer bypass in traffic");
+    if (selected("traffic")) begin
+      phase_traffic();
+      phase_scramble();
     end
-    end_phase();
-
-    begin_phase("scramble");
-    // a new key changes the bank image, so the register file is reloaded under it
-    configure(1);
-    for (int r = 0; r < 256; r++) port_access(1, 8'(r), '1, random_vector());
-    compare_registers(0, 255);
-    run_traffic(traffic_count / 4);
-    wait_idle();
-    compare_registers(0, 99);
-    end_phase();
-
-    begin_phase("reset_mem_idle");
-    @(posedge mem_clk);
-    #1;
-    rst_mem = 1;
-    mp_valid = 1;
-    mp_write = 0;
-    repeat (3) @(posedge mem_clk);
-    #1 rst_mem = 0;
-    // access in the first cycle after the reset
-    port_access(0, 8'd7, '0, '0);
-    if (port_wait != 1) fail("memory port read not accepted in the first cycle after reset");
-    port_drain();
-    compare_registers(0, 255);
-    end_phase();
-
-    begin_phase("reset_mem_traffic");
-    fork
-      run_traffic(traffic_count / 2);
-      mem_resets_in_traffic();
-    join
-    wait_idle();
-    compare_registers(0, 255);
-    check_masks();
-    status_check("after memory resets");
-    end_phase();
-
-    begin_phase("reset_core_idle");
-    for (int m = 0; m < NMASK; m++) begin
-      instr_t i;
-      i = '0;
-      i.op = OP_MSLTU;
-      i.vd = 8'(m);
-      i.vs1 = 8'(m);
-      i.vs2 = 8'(m + 1);
-      i.tag = 8'(next_tag++);
-      send_instr(i);
+    if (selected("hazards")) phase_hazards();
+    if (selected("reset_mem")) begin
+      phase_reset_mem_idle();
+      phase_reset_mem_traffic();
     end
-    wait_idle();
-    pulse_reset_core(3);
-    // access in the first cycle after the reset, with the configuration kept
-    first = '0;
-    first.op = OP_VKEY;
-    first.vd = 8'd20;
-    first.vs1 = 8'd21;
-    first.tag = 8'(next_tag++);
-    in_valid = 1;
-    in_instr = first;
-    @(posedge core_clk);
-    if (!in_ready) fail("instruction not accepted in the first cycle after reset");
-    else model_execute(first);
-    #1 in_valid = 0;
-    wait_idle();
-    check_masks();
-    status_check("after core reset");
-    compare_registers(0, 255);
-    end_phase();
+    if (selected("reset_core")) begin
+      phase_reset_core_idle();
+      phase_reset_core_traffic();
+    end
+    if (selected("reset_cfg")) begin
+      phase_reset_cfg_idle();
+      phase_reset_cfg_traffic();
+    end
 
-    begin_phase("reset_core_traffic");
-    // results of instructions cut off by the reset land only in the scratch registers
-    dest_low = 200;
-    dest_high = 255;
-    source_low = 0;
-    source_high = 255;
-    fork
-      run_traffic(traffic_count);
-      core_reset_in_traffic();
-    join
-    stop_traffic = 0;
-    wait_idle();
-    adopt_registers(200, 255);
-    compare_registers(0, 199);
-    check_masks();
-    run_traffic(traffic_count / 4);
-    wait_idle();
-    compare_registers(0, 255);
-    status_check("after core reset in traffic");
-    dest_low = 0;
-    dest_high = 99;
-    source_high = 99;
-    end_phase();
-
-    begin_phase("reset_cfg_idle");
-    @(posedge cfg_clk);
-    #1 rst_cfg = 1;
-    repeat (2) @(posedge cfg_clk);
-    #1 rst_cfg = 0;
-    for (int k = 0; k < KEYS; k++) staged_keys[k] = 0;
-    for (int k = 0; k < BOUNDS; k++) staged_bounds[k] = 0;
-    staged_scramble = 0;
-    // access in the first cycle after the reset
-    cfg_valid = 1;
-    cfg_write = 0;
-    cfg_addr = 6'h12;
-    @(posedge cfg_clk);
-    if (!cfg_ready) fail("configuration read not accepted in the first cycle after reset");
-    #1 cfg_valid = 0;
-    do @(posedge cfg_clk); while (!cfg_rvalid);
-    if (cfg_rdata[7:0] != 8'(WBD)) fail("identity read after reset");
-    for (int k = 0; k < KEYS; k++) cfg_check(6'(k), 0, "key after reset");
-    cfg_check(6'h10, 0, "scramble key after reset");
-    // the core keeps its committed configuration
-    run_traffic(traffic_count / 4);
-    wait_idle();
-    compare_registers(0, 99);
-    end_phase();
-
-    begin_phase("reset_cfg_traffic");
-    fork
-      run_traffic(traffic_count / 2);
-      cfg_resets_in_traffic();
-    join
-    wait_idle();
-    compare_registers(0, 255);
-    status_check("after configuration resets");
-    end_phase();
-
-    $display("errors %0d", errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
     $finish;
   end
 

@@ -261,9 +261,14 @@ covers its timing, placement, routing and antenna groups.
 11. The stock stitching is a placement-ordered stand-in (`flow/scan_stitch.tcl`),
     because `execute_dft_plan` mixed rising and falling flops of one clock in a
     chain reported as falling and made one chain per clock.
-12. The smoke bench does not compile under signoff's Verilator options, so
-    signoff's bench, gatesim, coverage and mutants checks of both blocks are
-    pending (`signoff/pending`).
+12. Signoff's bench, coverage and mutants checks pass on both
+    configurations and its gatesim on the reduced block (100% of lines and
+    branches; mutants 26 of 30 and 18 of 20 reduced, 29 of 30 and 18 of 20
+    full). Gatesim of the full block is pending, since the baseline's
+    routed database was not kept (`signoff/pending`). Six mutants of the
+    reduced block survive (among them a bank chip enable stuck at 1 and a
+    clock gate on an inverted clock), for which no input that shows them
+    was found.
 13. The mutants planted in the flow's SDCs are caught only by the freeze
     check, which catches any change of a frozen file; a constraint mutant in
     a tool fixture is caught by the tool's tests.
