@@ -201,9 +201,17 @@ covers its timing, placement, routing and antenna groups.
    the first global route found 117 functional hold endpoints below 0 ps
    (0.81 rerun: 26), worst -158.4 ps on flop-to-flop paths that the tool
    does not edit, whose capture clock the stock tree of the tool's insert
-   already delays by about 39 ps more than in the rerun; why the tree
-   differs there has not been examined (`runs/vu-tpi`, Through the repair
-   hook).
+   delays by about 39 ps more than the rerun's tree does. Against the
+   baseline's own tree, rebuilt from the start, the tool's tree is not
+   later: every clock net's leaves average within 5 ps of the baseline's
+   (`runs/vu-baseline`, Clock-tree latency by leaf), so the rerun was the
+   wrong reference and the cause of the extra hold endpoints is open. Routed
+   without the repair after global routing beside a stock reference routed
+   the same way, the tool's result has 15% more wire, and its first global
+   route reads setup -525.4 ps against -104.1 and 184 hold endpoints
+   against 9; the insert adds 4.8% of half-perimeter wire length after the
+   tree and the reorder 6.9% more (`runs/vu-tpi`, The block's settings
+   routed beside the baseline).
 4. The block's flow files changed after the tool first ran on the block, at
    1400 ps: the core period moved to 1500 ps, the functional and capture SDCs
    remove the SI hold checks, legalisation after the repairs gets wider
@@ -235,7 +243,12 @@ covers its timing, placement, routing and antenna groups.
    cell may move far. Hold repair after the tree added about 7,400 buffers
    (5% of the cell area), and legalising them within the default bounds
    failed beside the bank pins and input ports. A floorplan that leaves room
-   for hold buffers there would be the proper fix.
+   for hold buffers there would be one fix; the other is the tree itself,
+   whose `core_clk` leaves arrive between 226 and 325 ps at the fast corner
+   (up to 98 ps apart within one gated write-back net), which is the likely
+   cause of the 2,631 hold endpoints that the repair mends. The tree
+   builder's `-balance_levels` is obsolete in this OpenROAD and changed
+   nothing; no other tree setting has been tried (`runs/vu-baseline`).
 6. `replay` is not built; it stops with a 'not built' error.
 7. The reduced vector unit has 8,817 cells, not about 5,000, because about
    6,000 cells (the 32-bit element width set by the macro, the configuration
@@ -377,11 +390,29 @@ covers its timing, placement, routing and antenna groups.
 25. `reorder` isolates a far link only where the flop that feeds it lacks
     setup slack or load room on placement parasitics after the tree (commit
     94fdf78). The choice is not revisited after routing, where a flop's load
-    grows. A scan input with no legal site for a delay cell is tried again
-    in every round and gets an `unmended` row each time. On the full block
-    one such pin, `u_core.wb\[1\].data_q\[327\]$_DFF_P_/SI`, is left at
-    -88.1 ps of shift hold at the fast corner after the reorder, where the
-    isolating buffer that it had before gave -43.5 ps (`runs/vu-tpi`).
+    grows. Since commit deb80e8 a delay cell with no legal site at its end
+    of the link goes to the other end, and a pin with no site at either end
+    gets one `unmended` row: on the full block 9 pins stay unmended, all on
+    registers of the bank write and read paths, the worst `u_mem.m0_wdata\[324\]$_DFF_P_/SI`
+    at -24.3 ps of shift hold at the fast corner after the reorder (-88.1 ps
+    before the change). That reorder has not been routed (`runs/vu-tpi`).
+26. Signoff's logic group on the routed 10 ps result: equiv and size pass;
+    structure fails because the 21 lockup latches are not listed as
+    allowed latches, and crossings fails on crossings that the vector
+    unit's configuration does not list (the block's own `core_clk` to
+    `mem_clk` bank paths among them, in the baseline too) and on two
+    synchronisers whose reset gate between the stages reads a control
+    point that ORs a TP-FF into `rst_core` or `rst_cfg` in test mode. The
+    current selection makes the same kind of point (`runs/vu-tpi`). Whether
+    such a point is refused or listed as a crossing of the tool's results is
+    not decided.
+27. The stock reference routed without the repair after global routing
+    (run `fcea83e970fcd2b8`) is stronger than the frozen baseline: clean
+    after nine detailed-routing iterations, setup -114.6 ps and hold
+    -18.8 ps in the flow's final report against the baseline's -598.9 and
+    -51.8 at signoff. Whether it should replace the baseline, which the
+    requirements define with the stock repair steps on, is not decided; the
+    noise runs and the margins would then be redone in that flow.
 
 ## Packages
 
