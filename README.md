@@ -275,10 +275,12 @@ covers its timing, placement, routing and antenna groups.
     because `execute_dft_plan` mixed rising and falling flops of one clock in a
     chain reported as falling and made one chain per clock.
 12. Signoff's bench, coverage and mutants checks pass on both
-    configurations and its gatesim on the reduced block (100% of lines and
-    branches; mutants 26 of 30 and 18 of 20 reduced, 29 of 30 and 18 of 20
-    full). Gatesim of the full block is pending, since the baseline's
-    routed database was not kept (`signoff/pending`). Six mutants of the
+    configurations (100% of lines and branches; mutants 26 of 30 and 18 of
+    20 reduced, 29 of 30 and 18 of 20 full), and its gatesim on the reduced
+    block and on the full block's final netlist of the stock reference
+    routed without the repair after global routing (item 27); the
+    baseline's own routed database was not kept, so its netlist has not
+    been through gatesim. Six mutants of the
     reduced block survive (among them a bank chip enable stuck at 1 and a
     clock gate on an inverted clock), for which no input that shows them
     was found.
