@@ -51,7 +51,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | review cases | `tests/review/run.sh` | directed cases of the design review |
 | tool self-tests | `tests/cases/tpi/dev/run.sh` | input checks on good and bad inputs, COP against truth tables and finite differences, the crossing pass |
 | tool editing | `tests/cases/tpi/dev-edit/run.sh` | insert and `reorder -stage cts` on a generated block, SCANDEF reader on bad files, dont_touch check, the setup guard of reorder's delay cells |
-| chain order | `tests/cases/tpi/dev-order/run.sh` | `reorder -stage cts` after a clock tree on a generated block: runs in falling clock arrival with leaves kept together, and the shift-hold margin of links within one clock net (`hold_margin_leaf_ps`) applied by link, each checked from a separate timer session and on altered inputs |
+| chain order | `tests/cases/tpi/dev-order/run.sh` | `reorder -stage cts` after a clock tree on a generated block: runs in falling clock arrival with leaves kept together, and the shift-hold margin of links within one clock net (`hold_margin_leaf_ps`) applied by link, and delay cells placed at the other end of a link whose preferred end is blocked, each checked from a separate timer session and on altered inputs |
 | refill after sharing | `tests/cases/tpi/dev-refill/run.sh` | insert with one point a TP-FF on budgets of one and two: points traced from the netlists against the sharing rules, BUDGET refusals against the points, bad `points_per_tpff` values |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
@@ -60,9 +60,10 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | end to end | `tests/e2e/run.sh` | reduced vector unit: stock start, insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, structural check and chain bench of the reordered netlist |
 
 `make test` runs the end-to-end run beside the unit scripts. On this machine
-a clean run of `.ci/run` at commit e562525, in a fresh clone with an empty
-HOME, took 20 minutes 51 seconds and ended `646 passed, 0 failed`; the
-commits after it change only the README.
+a clean run of `.ci/run` at commit 10a26a7, in a fresh clone with an empty
+HOME and beside a full-size detailed route, took 20 minutes 26 seconds and
+ended `677 passed, 0 failed`; the commits after it change only the README
+and `runs/`.
 
 Full-size runs are make targets in `flow/`, run outside CI: `vu-baseline`
 (the start and the stock baseline), `vu-noise` (six placement-perturbed
