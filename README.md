@@ -90,7 +90,10 @@ d4556f7 (port and load rules: insert, the stock clock tree and `reorder
 -stage cts` with the settings of that commit and, with the 5 ps leaf margin,
 of commit a259baa, and that database routed with the repair hook until
 its fresh global route was stopped), and from the tool files of commits
-69b6d1b and 94fdf78 (`reorder -stage cts` again on that tree), in the runs
+69b6d1b and 94fdf78 (`reorder -stage cts` again on that tree; the 94fdf78
+result routed to the end beside a stock reference, both without the repair
+after global routing) and deb80e8 (`reorder -stage cts` with delay cells at
+the other end of their link, not routed), in the runs
 `runs/vu-baseline`, `runs/vu-noise`,
 `runs/vu-period`, `runs/vu-tpi` and `runs/vu-tpi-1400`; the reduced
 end-to-end figures come from `runs/vu-reduced-e2e`. The baseline's signoff
@@ -109,6 +112,7 @@ covers its timing, placement, routing and antenna groups.
 | chain bench, structural check | pass on the tool's full-size netlist after insert and after `reorder -stage cts`; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
 | tool on the reduced block | in CI: insert, four chains of 398 to 399 with seven lockup latches, `reorder -stage cts`; structural check and chain bench pass (`runs/vu-reduced-e2e`) |
 | tool on the full vector unit, port and load rules (commit d4556f7, settings of a259baa) | insert in 1,757 s to 2,097 s beside two routing runs, 62 TP-FFs, 388 control and 380 observation points, 320 candidates refused with PORT, 36 control gates sized up, none refused with LOAD; 0.506 of the stock start's undetected faults placed (30,251); after the stock tree, `reorder -stage cts` with 40 ps between leaves and 5 ps within one: 688 delay cells, 117 SI pins unmended, functional setup -15.5 ps, +3.1% area after the tree, 0.540 undetected after the reorder, structural check and chain bench passing (with 40 ps everywhere 5,337 delay cells, +7.7%, 0.565); its routing with the repair hook was stopped in the fresh global route with about 2,500 gcells over capacity (`runs/vu-tpi`, Port and load rules) |
+| tool on the full vector unit routed to the end (tool files of 94fdf78, block settings, repair after global routing left out, beside a stock reference routed the same way) | detailed routing clean after 17 iterations; signoff: functional setup -642.9 ps (103 endpoints) against the reference's -114.6 (55), hold -35.3 ps (255) against -21.6 (15), shift hold -60.2 ps at 8 SI pins against 955, routing and placement pass; 31,325 undetected (0.516 of the routed baseline); structural check and every chain bench test pass; +2.6% area; first global route with 15% more wire than the reference (`runs/vu-tpi`, The block's settings routed beside the baseline) |
 | tool on the full vector unit, reorder cells kept with their links (commits 69b6d1b and 94fdf78) | `reorder -stage cts` on the same tree: no cell driving nothing (417 isolating buffers did with a259baa); with far links isolated only where the feeding flop lacks setup slack or load room (94fdf78) 58 isolating buffers, 772 delay cells, 21 SI pins short (worst -88.1 ps at one pin with no legal site, next -34.0), functional setup -15.5 ps, +2.6% area after the tree, 31,325 undetected (0.524 of the stock start, 0.516 of the routed baseline); structural check and chain bench pass; not routed (`runs/vu-tpi`, Reorder cells kept with their links) |
 | tool on the full vector unit, current selection (commit 22d679f, rerun with 097dd58 and ca77e81) | insert in 1,364 s (select 1,109 s), 62 TP-FFs, 362 control and 382 observation points, 0.518 of the stock start's undetected faults with the margins of 50 and 40 ps and 0.443 with 20 and 10; the stock clock tree and `reorder -stage cts` (833 s, 5,379 delay cells, 1,108 SI pins unmended, +7.6% area after the tree); with 40 ps its stock global route did not converge and was stopped; with a shift-hold margin of 10 ps (169 delay cells, +2.3% area after the tree) it was routed without the repair after global routing and finished (run `c5cfea7692bb0ed9`, 2 routing violations left after the 17 iterations allowed); signoff reads functional setup -160.6 ps (119 endpoints), hold -33.8 ps (58), shift hold -50.8 ps (25 of 8,729 SI endpoints at the fast corner, on links between clock-tree leaves) and capture hold -134.3 ps (471); 31,878 of 237,932 faults undetected; structural check and every chain bench test pass on the routed netlist. With 40 ps between leaves and 10 ps within one, the reorder adds 610 delay cells (+2.9%) (`runs/vu-tpi`, The 10 ps result routed to the end) |
 | tool on the full vector unit, earlier selection | insert with sixteen points a TP-FF and the refill in 1,902 s (selection 1,410 s), all 62 TP-FFs, 371 control and 381 observation points; with six points and the refill, the stock clock tree and `reorder -stage cts` (863 s) ran and the structural check and chain bench pass after them; an earlier result was globally routed with the hook (9,160 overflows) and its detailed routing stopped (`runs/vu-tpi`) |
@@ -116,10 +120,10 @@ covers its timing, placement, routing and antenna groups.
 | bar | state |
 |---|---|
 | undetected faults at most half of the stock block's | not met. Tool files of 94fdf78 with the block's settings, after the tree and the reorder: 31,325, 0.524 of the stock start's 59,815 and 0.516 of the routed baseline's 60,680 (placed, d4556f7: 30,251, 0.506). Current selection (commit 22d679f), placed: not met with the specification's margins of 50 and 40 ps (31,003 against 59,815, 0.518), met with the old 20 and 10 ps (26,509, 0.443); after the tree and the reorder 0.543 with 50 and 40 ps; the routed netlist of the 10 ps shift-hold margin leaves 31,878, 0.525 of the routed baseline's 60,680 (not met). Earlier selection: met on the placed netlists with sixteen points a TP-FF and the refill (tool files of commit 7b3841c, sixteen now the default): 27,733 against 59,815, ratio 0.464 (all faults); not measured after the tree with it (six points and the refill: 0.559 after the tree) |
-| zero shift-hold violations after routing | not met: the routed 10 ps result has 25 SI endpoints short at the fast corner (worst -50.8 ps, signoff), 2 and 5 at the slow and typical corners; the 25 that OpenSTA finds at the fast corner are all on links between clock-tree leaves; the baseline has 1,016 |
+| zero shift-hold violations after routing | not met: the routed result of the block's settings (no repair after global routing) has 8 SI pins short at the fast corner (worst -60.2 ps), the stock reference routed the same way 955. Earlier: the routed 10 ps result has 25 SI endpoints short at the fast corner (worst -50.8 ps, signoff), 2 and 5 at the slow and typical corners; the 25 that OpenSTA finds at the fast corner are all on links between clock-tree leaves; the baseline has 1,016 |
 | lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert, after the reorder and on the routed netlist (10 ps shift-hold margin; 32 chains of 198 or 199, 21 lockup latches) |
 | every chain shifts and captures in simulation of the routed netlist | met on the routed full-size netlist (10 ps shift-hold margin) and, in CI, on the reduced block after the reorder |
-| setup, hold and DRC within noise of the baseline, area at most +3% | open: no tool result with the block's settings has been routed through the baseline's flow (known issue 3); after the tree the tool files of 94fdf78 give +2.6% area (7,268.0 against 7,085.9 um2) and functional setup -15.5 ps. No noise allowance, and the one routed tool result skipped the repair after global routing that the baseline had, so its figures do not judge the bar. It reads functional setup -160.6 ps against the baseline's -598.9, hold -33.8 against -51.8, and 2 routing violations against none; area +2.3% on the baseline after the tree (7,249.9 against 7,085.9 um2; the routed baseline 7,248.5) (`runs/vu-tpi`) |
+| setup, hold and DRC within noise of the baseline, area at most +3% | open: routed beside a stock reference without the repair after global routing (tool files of 94fdf78), the tool's result reads setup -642.9 ps against -114.6, hold -35.3 against -21.6, no routing violation, area +2.6%; no noise allowance exists, and the setup loss is far over any spread seen so far (known issue 3). Earlier: no tool result with the block's settings has been routed through the baseline's flow (known issue 3); after the tree the tool files of 94fdf78 give +2.6% area (7,268.0 against 7,085.9 um2) and functional setup -15.5 ps. No noise allowance, and the one routed tool result skipped the repair after global routing that the baseline had, so its figures do not judge the bar. It reads functional setup -160.6 ps against the baseline's -598.9, hold -33.8 against -51.8, and 2 routing violations against none; area +2.3% on the baseline after the tree (7,249.9 against 7,085.9 um2; the routed baseline 7,248.5) (`runs/vu-tpi`) |
 | tool run time under 30 minutes | current selection: insert 22.7 minutes and `reorder -stage cts` 13.9 minutes on 10 processes, insert 25.3 minutes on 14 (the same result), and `reorder -stage cts` 15.9 minutes with the 40 ps shift-hold margin and 7.1 with 10 ps; earlier: insert 28 to 32 minutes beside other full-size runs with the refill, and `reorder -stage cts` 14 to 18 minutes on the full block; the route-stage reorder is not timed at full size |
 
 ## Known issues

@@ -966,3 +966,40 @@ the D pin of `tpi_lockup_14`, fed straight from `scan_in[6]` at the head of
 its chain: the functional SDC removes hold checks at SI pins only, so it
 times this test-only input against the port budget. Where the other hold
 endpoints and the setup loss come from has not been examined.
+
+### Routed to the end
+
+Both detailed routes ended clean: the stock reference after nine
+iterations (1 h 42 min, 6 threads), the tool's result after seventeen
+(about 3 h 25 min, 8 threads, violations 35,695, 12,481, 12,605, 2,021,
+760, 508, 361, 310, 189, 146, 90, 28, 15, 8, 7, 7, 0). Signoff ran the
+timing, placement, routing and antenna groups on each finished database
+(excerpts `signoff_route_base_norepair.txt` and `signoff_route_tpi9.txt`),
+and `flow/measure.sh` the routed netlists:
+
+| figure (signoff) | stock reference | tool, block's settings |
+|---|---|---|
+| functional setup, slow (ps, endpoints) | -114.6, 55 | -642.9, 103 |
+| functional hold, fast (ps, endpoints) | -21.6, 15 | -35.3, 255 |
+| shift hold, fast (ps, SI endpoints) | -76.0, 955 of 8,643 | -60.2, 8 of 8,728 |
+| capture hold, fast (ps, endpoints) | -117.0 at 431 | -108.1 at 703 |
+| routing, placement | pass, pass | pass, pass |
+| standard-cell area (um2) | 7,085.9 | 7,268.0 (+2.6%) |
+| undetected faults | 60,674 of 233,318 | 31,325 of 237,886 (0.516) |
+| structural check, chain bench | structure fails (stock chains) | pass, every test |
+
+The tool's worst setup path is the one of its first global route
+(`u_core.w_lmask[11]` to `u_core.wb[2].data_q[338]` through stock hold
+buffers with long loads), and its functional hold fails mostly at the fast
+corner on flop-to-flop paths (worst `u_core.wb[3].data_q[288]` to
+`u_core.wb[2].data_q[288]`), with the chain-head lockup latch at the slow
+corner. Capacitance fails at two pins, one a functional flop and one a
+lockup latch; no added control gate or buffer is over its limit, which the
+load rule of commit d4556f7 was made for. Shift hold fails at 8 SI pins,
+the worst 60.2 ps at `u_mem.m0_wdata[303]/SI`; links within one leaf lost
+2.1 ps at the 99th percentile and the others 44.6 ps (`margins.sh`,
+`hold_loss_by_link.tcl`). The reference's figures are of a flow without
+the repair after global routing, so these rows compare the tool with the
+stock flow run the same way, not with the frozen baseline. The placement
+is that of `place_isolate.png`, since only fillers were placed after the
+reorder.
