@@ -123,7 +123,7 @@ covers its timing, placement, routing and antenna groups.
 | zero shift-hold violations after routing | not met: the routed result of the block's settings (no repair after global routing) has 8 SI pins short at the fast corner (worst -60.2 ps), the stock reference routed the same way 955. Earlier: the routed 10 ps result has 25 SI endpoints short at the fast corner (worst -50.8 ps, signoff), 2 and 5 at the slow and typical corners; the 25 that OpenSTA finds at the fast corner are all on links between clock-tree leaves; the baseline has 1,016 |
 | lockup latch at every clock change and losing edge change, lengths within one | met on the full-size netlist after insert, after the reorder and on the routed netlist (10 ps shift-hold margin; 32 chains of 198 or 199, 21 lockup latches) |
 | every chain shifts and captures in simulation of the routed netlist | met on the routed full-size netlist (10 ps shift-hold margin) and, in CI, on the reduced block after the reorder |
-| setup, hold and DRC within noise of the baseline, area at most +3% | open: routed beside a stock reference without the repair after global routing (tool files of 94fdf78), the tool's result reads setup -642.9 ps against -114.6, hold -35.3 against -21.6, no routing violation, area +2.6%; no noise allowance exists, and the setup loss is far over any spread seen so far (known issue 3). Earlier: no tool result with the block's settings has been routed through the baseline's flow (known issue 3); after the tree the tool files of 94fdf78 give +2.6% area (7,268.0 against 7,085.9 um2) and functional setup -15.5 ps. No noise allowance, and the one routed tool result skipped the repair after global routing that the baseline had, so its figures do not judge the bar. It reads functional setup -160.6 ps against the baseline's -598.9, hold -33.8 against -51.8, and 2 routing violations against none; area +2.3% on the baseline after the tree (7,249.9 against 7,085.9 um2; the routed baseline 7,248.5) (`runs/vu-tpi`) |
+| setup, hold and DRC within noise of the baseline, area at most +3% | open: routed beside a stock reference without the repair after global routing (tool files of 94fdf78), the tool's result reads setup -642.9 ps against -114.6, hold -35.3 against -21.6, no routing violation, area +2.6%; no noise allowance exists (the global routes of the perturbed stock runs spread from -61 to -613 ps of setup, known issue 2), so the bar is not judged (known issue 3). Earlier: no tool result with the block's settings has been routed through the baseline's flow (known issue 3); after the tree the tool files of 94fdf78 give +2.6% area (7,268.0 against 7,085.9 um2) and functional setup -15.5 ps. No noise allowance, and the one routed tool result skipped the repair after global routing that the baseline had, so its figures do not judge the bar. It reads functional setup -160.6 ps against the baseline's -598.9, hold -33.8 against -51.8, and 2 routing violations against none; area +2.3% on the baseline after the tree (7,249.9 against 7,085.9 um2; the routed baseline 7,248.5) (`runs/vu-tpi`) |
 | tool run time under 30 minutes | current selection: insert 22.7 minutes and `reorder -stage cts` 13.9 minutes on 10 processes, insert 25.3 minutes on 14 (the same result), and `reorder -stage cts` 15.9 minutes with the 40 ps shift-hold margin and 7.1 with 10 ps; earlier: insert 28 to 32 minutes beside other full-size runs with the refill, and `reorder -stage cts` 14 to 18 minutes on the full block; the route-stage reorder is not timed at full size |
 
 ## Known issues

@@ -985,7 +985,7 @@ and `flow/measure.sh` the routed netlists:
 | capture hold, fast (ps, endpoints) | -117.0 at 431 | -108.1 at 703 |
 | routing, placement | pass, pass | pass, pass |
 | standard-cell area (um2) | 7,085.9 | 7,268.0 (+2.6%) |
-| undetected faults | 60,674 of 233,318 | 31,325 of 237,886 (0.516) |
+| undetected faults | 60,674 of 233,318 | 31,325 of 237,886 (0.516 of the reference) |
 | structural check, chain bench | structure fails (stock chains) | pass, every test |
 
 The tool's worst setup path is the one of its first global route
@@ -996,7 +996,7 @@ corner on flop-to-flop paths (worst `u_core.wb[3].data_q[288]` to
 corner. Capacitance fails at two pins, one a functional flop and one a
 lockup latch; no added control gate or buffer is over its limit, which the
 load rule of commit d4556f7 was made for. Shift hold fails at 8 SI pins,
-the worst 60.2 ps at `u_mem.m0_wdata[303]/SI`; links within one leaf lost
+the worst at -60.2 ps at `u_mem.m0_wdata[303]/SI`; links within one leaf lost
 2.1 ps at the 99th percentile and the others 44.6 ps (`margins.sh`,
 `hold_loss_by_link.tcl`). The reference's figures are of a flow without
 the repair after global routing, so these rows compare the tool with the
