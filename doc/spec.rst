@@ -614,16 +614,17 @@ list.
 Margins
 -------
 
-The margins are derived from the frozen baseline of the vector unit and
-recorded with its run.
+The margins are derived from the routed baseline of the vector unit and
+recorded with its run. The baseline's flow skips the repair after global
+routing, so the repair after the clock tree is its last.
 
 Placement-to-route setup margin
    For every functional endpoint of the baseline, the slow-corner setup
    slack at placement is compared with the routed slack. The margin is the
    95th percentile of the slack lost between them, over endpoints within
-   100 ps of the worst, rounded up to 5 ps. On the vector unit 39 endpoints
-   lie within 100 ps of the worst placed slack (-15.7 ps), and the 95th
-   percentile of their loss is 49.3 ps, so ``setup_margin_ps`` is 50 ps.
+   100 ps of the worst, rounded up to 5 ps. On the vector unit (run
+   fcea83e970fcd2b8) the 95th percentile of that loss is 104.7 ps, so
+   ``setup_margin_ps`` is 105 ps.
 
 Shift-hold margin
    The same comparison of fast-corner shift hold, between the baseline after
@@ -632,30 +633,21 @@ Shift-hold margin
    margin, and it runs after the tree, so skew is already in its timing. The
    case value of ``scan_en`` goes on the SE pins of the scan flops, as in the
    tool's shift session, because OpenSTA leaves the registers behind a clock
-   gate with SE held at 1 untimed. On the vector unit 9,142 SI pins are
-   timed in both, the 99th percentile of the loss is 39.8 ps, and
-   ``hold_margin_ps`` is 40 ps. From placement to routing the same
-   percentile is 99.1 ps.
+   gate with SE held at 1 untimed. On the vector unit the 99th percentile of
+   the loss is 34.7 ps, and ``hold_margin_ps`` is 35 ps.
 
 Shift-hold margin by link
    Skew between the two ends of a shift path changes from the tree to
-   routing only where they hang on different clock nets; where launch and
+   routing only where they hang on different clock nets. Where launch and
    capture share one leaf net, routing changes the scan wire and the
    leaf's own wires alone. ``hold_margin_leaf_ps`` is the margin of such a
    link, and ``hold_margin_ps`` stays the margin of every other: another
    leaf, a lockup latch's link into the next clock's first element, or the
    ``scan_in`` port. It is derived as the shift-hold margin is, at the 99th
    percentile of the loss over the SI pins of each kind, with the kind
-   taken from the routed database (``flow/shift_hold_links.tcl``). The
-   frozen baseline's routed database was not kept, so its loss by kind is
-   taken from the first routed stock run perturbed at placement (density
-   0.81, the frozen flow files otherwise): its 2,693 links within a leaf
-   lost 2.6 ps at the 99th percentile (18.9 ps at most), so
-   ``hold_margin_leaf_ps`` is 5 ps. Its 3,602 other links lost 47.6 ps,
-   against the baseline's 39.8 ps over every SI pin, and ``hold_margin_ps``
-   stays the baseline's 40 ps. On the tool's own routed result with a 10 ps
-   margin, the 5,526 links within a leaf lost 2.2 ps at the 99th
-   percentile and the 831 others 41.1 ps.
+   taken from the routed database (``flow/shift_hold_links.tcl``). On the
+   vector unit the links within a leaf lost 2.6 ps at the 99th percentile
+   and the others 35.0 ps, so ``hold_margin_leaf_ps`` is 5 ps.
 
 Load ratio
    The load of a new cell's output is estimated from the placement and

@@ -33,13 +33,18 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN ?= 20
 
-# global routing and the repair after it
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+# global routing
 export SETUP_SLACK_MARGIN ?= 0
-# the repair after global routing runs in grt_post.tcl, followed by a fresh
-# global route, because the incremental one that follows the flow's own
-# repair ran for over an hour without ending on the full block
+# The flow's repair after global routing ends in an incremental global route
+# that ran for over an hour without ending on the full block, so it is
+# skipped and the repair after the tree is the last one. A route left with
+# overflow goes on to the detailed router, which decides.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# detailed routing
+# The end iteration is lowered from the router's 64 to bound the run time;
+# a run stopped by it shows its leftover violations in signoff's routing check.
+export DETAILED_ROUTE_END_ITERATION = 16
 
 export SKIP_REPORT_METRICS ?= 0

@@ -87,14 +87,7 @@ run_tool reorder_cts reorder -stage cts \
 [ "$until" != cts ] || exit 0
 
 # stock routing, then reorder
-# The first global route may end with overflow here, as the repair hook's
-# second route already may: on the full block the stock route of the
-# reordered database spent over an hour in congestion iterations and would
-# then stop on GRT-0116, while the detailed router clears a few overflows.
-stock_route_args=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$flow_dir/$config" WORK_HOME=/nonexistent \
-  print-GLOBAL_ROUTE_ARGS | sed -n "s/^GLOBAL_ROUTE_ARGS: //p")
-global_route_args="GLOBAL_ROUTE_ARGS=$stock_route_args -allow_congestion"
-./orfs.sh "$config" "$name-route" --from "$root/build/flow/$name-cts" --cts "$work/reorder_cts/$design.cts.odb" --until route "$global_route_args"
+./orfs.sh "$config" "$name-route" --from "$root/build/flow/$name-cts" --cts "$work/reorder_cts/$design.cts.odb" --until route
 route_odb=$root/build/flow/$name-route/results/asap7/$design/base/5_route.odb
 [ -s "$work/route.v" ] && [ -e "$work/reorder_route.stamp" ] || write_netlist "$route_odb" "$work/route.v"
 run_tool reorder_route reorder -stage route \

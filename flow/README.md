@@ -47,7 +47,8 @@ about 15 GB, so at most two run at once.
 | floorplan | `CORE_UTILIZATION` 65 (50 for the reduced block), banks placed by `macro_place.tcl`, scan replacement in `POST_FLOORPLAN_TCL` |
 | placement | `PLACE_DENSITY` 0.68 (0.60 reduced), stitching in `POST_GLOBAL_PLACE_SKIP_IO_TCL` |
 | clock tree | banks taken off the tree (`cts_pre.tcl`) and hung on a register leaf after it (`cts_post.tcl`); `SKIP_CTS_REPAIR_TIMING` 1, and the repair runs in `cts_post.tcl` after the SDC is read again against the built tree |
-| repair | `HOLD_SLACK_MARGIN` 20 ps, `SETUP_SLACK_MARGIN` 0, at both corners after the tree and after global routing |
+| repair | `HOLD_SLACK_MARGIN` 20 ps, `SETUP_SLACK_MARGIN` 0, at both corners after the tree; the repair after global routing is skipped (`SKIP_INCREMENTAL_REPAIR` 1) |
+| routing | the stock global route with `-allow_congestion`, and at most 16 detailed-routing iterations (`DETAILED_ROUTE_END_ITERATION`) |
 
 `DONT_USE_CELLS` is given on make's command line by `orfs.sh`, because the
 platform sets it after the design configuration is read.
@@ -57,7 +58,7 @@ the free core area to that value. On the full block the requested 0.68 became
 0.78 in the first global placement and 0.75 in the second, so the noise runs
 step the density from 0.79 upwards, where it takes effect.
 
-The core period is 1400 ps on the full block (runs/vu-period) and 2000 ps on
+The core period is 1500 ps on the full block (runs/vu-period) and 2000 ps on
 the reduced block, whose datapath is as deep but whose run must stay short, so
 its repair is kept light. `mem_clk` runs at twice the core period, and
 `cfg_clk` is constrained at four times, the fastest that the block's handshake
@@ -179,9 +180,12 @@ change of the block.
   as long again, far above the eight minutes that CI allows it.
 - Each bank is clocked from the leaf net of the nearest rising-edge flop of its
   clock; the skew between the banks and their flops was not measured.
-- The repair hook's legaliser (`grt_pre.tcl` bounds) moved cells by 51,497 um
-  in all on the tool's result and raised its wire length estimate by 16%, and
-  the fresh route after it did not converge. `grt_fresh.tcl`, a hook that
-  only routes afresh, reproduced the first route exactly on the same
-  database, so the overflow comes from the repair and its legalisation
-  (`runs/vu-tpi`).
+- The flow's repair after global routing is skipped, because its
+  incremental global route ran for over an hour without ending on the full
+  block. A project hook that ran the same repair and then routed the whole
+  block afresh (commits 3bc9774 to 9e5cd32) made the baseline weaker, not
+  stronger: its fresh route detoured nets round congestion that the repair
+  had made, three of four stock runs perturbed at placement overflowed
+  after it, and no tool result converged through it (`runs/vu-baseline`,
+  `runs/vu-noise`, `runs/vu-tpi`). It was removed, so the repair after the
+  tree is the last one.
