@@ -5,7 +5,7 @@ NUM_CORES ?= 8
 export NUM_CORES
 
 PERIODS ?= 1000 1250 1400
-DENSITIES ?= 0.785 0.79 0.80 0.81 0.82 0.83
+DENSITIES ?= 0.785 0.79 0.80 0.81 0.82
 
 .PHONY: vu-margins vu-tpi vu-baseline vu-reduced vu-period vu-noise signoff-vu-baseline signoff-vu-reduced signoff-vu-noise check-frozen freeze
 

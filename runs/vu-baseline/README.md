@@ -5,13 +5,13 @@ by `make -C flow vu-baseline`. Its synthesis, floorplan and placement ran
 with the flow files of commit d1f1bd3 and gave the same database, byte for
 byte, as a run with those of commit 64e210a. The later changes of the SDCs
 and hooks act only from the clock tree on (the SI exception needs scan flops,
-which appear after the SDC is first read), and the placement was not rerun
-at a later commit. The clock
-tree and the repair after it come from the flow files of commit 785c9d4, and
-the routing stage from those of commit ab05f53, each run from the previous
-stage's database with `orfs.sh --from ... --cts`. The RTL, configuration,
-SDCs and the scan, bank, clock-tree and routing hooks are frozen in
-`flow/vu.frozen.sha256`.
+which appear after the SDC is first read). The start was rebuilt from the
+frozen files three times since, each time as run `6fc6fd74c5e8445b` with the
+same key; its `3_place.odb` of 24 December has the SHA-256 checksum
+`19bf76dbf285a089...a66d77f`. The baseline is the stock flow from that
+start with the repair after the tree as its last repair (Baseline, below).
+The RTL, configuration, SDCs and the scan, bank and clock-tree hooks are
+frozen in `flow/vu.frozen.sha256`.
 
 ## Start
 
@@ -68,7 +68,63 @@ passed on it (a zero-delay simulation), and the structural
 check failed as on the start, at the first chain's missing lockup latch
 between `scan_in[0]` (core_clk) and a falling-edge cfg_clk flop.
 
-## Routing
+## Baseline
+
+The baseline is run `fcea83e970fcd2b8`: the frozen start, the stock clock
+tree and its repair (7,402 hold buffers, as below), the stock global route
+with no repair after it, and detailed routing, which ended clean after nine
+iterations (1 h 42 min on 6 threads). It ran with the settings that
+`flow/common.mk` has held since commit 56b672e, then given on the command
+line (`'GLOBAL_ROUTE_ARGS=... -allow_congestion' 'POST_GLOBAL_ROUTE_TCL='
+DETAILED_ROUTE_END_ITERATION=16`). Its first global route had no overflow
+(552,225 um of wire, M3 the fullest at 60%) and read -104.1 ps of setup and
+-13.4 ps of hold.
+
+It replaces the baseline routed with the repair hook (Routing with the
+repair hook, below), which the requirements would not accept as the
+baseline, because it is weaker than the stock flow gives without the hook.
+The stock flow's own repair after global routing ends in an incremental
+global route that ran over an hour without ending on this block. The hook
+ran the same repair and then routed the block afresh, and that fresh route
+detoured nets round the congestion that the repair's buffers and their
+legalisation had made. The baseline read -598.9 ps of setup after it, three
+of the four perturbed stock runs that reached it were left with 1,562 to
+5,604 gcells over capacity (`runs/vu-noise`), and no tool result converged
+through it (`runs/vu-tpi`). Without the hook the repair after the tree is
+the last one, for the stock flow and the tool alike.
+
+Signoff ran its timing, placement, routing and antenna groups on the
+finished database (excerpt in `signoff_route_norepair.txt`), and
+`flow/measure.sh` the routed netlist (`coverage_route_norepair_summary.txt`):
+
+| check, signoff | value |
+|---|---|
+| functional setup WNS, slow (ps, endpoints) | -114.6, 55 of 13,105 |
+| functional hold WNS, fast (ps, endpoints) | -21.6, 15 of 6,394 |
+| shift hold WNS, fast (ps, endpoints) | -76.0, 955 of 8,643 SI pins |
+| capture hold WNS, fast (ps, endpoints) | -117.0, 431 of 6,810 |
+| routing, placement | pass, pass |
+| standard-cell area (um2) | 7,085.9 |
+| wire (um, signoff) | 455,610 |
+| undetected faults (every collapsed fault) | 60,674 of 233,318 |
+
+The slack check also failed on the 32 `scan_in` ports (hold cut, setup
+timed), the electrical check on the unbuffered `scan_en` (about 6,900 pins),
+and the clock check on slew at 7 flops at the typical corner (142.6 ps
+against 60). The chain bench passed on the routed netlist, and the
+structural check failed as on the start (no lockup latch at chain 0's change
+from `scan_in[0]` to a falling-edge `cfg_clk` flop).
+
+`flow/margins.sh` on the same run, with signoff's extraction, gave the
+margins that the vector unit's settings now take: the 95th percentile of the
+placement-to-route setup loss, over the endpoints within 100 ps of the
+worst, was 104.7 ps (105 ps), and the 99th percentile of the shift-hold loss
+from the tree to routing 34.7 ps (35 ps); split by link, 2.6 ps within a
+clock-tree leaf (5 ps) and 35.0 ps on the others. The run's databases were
+lost with the build folder, so the full margin tables were not kept. The
+run is being repeated from the rebuilt start to keep them.
+
+## Routing with the repair hook
 
 Global routing found no overflow (552 mm of wire on 53,042 nets, M3 the
 fullest at 60%). In the first attempt the stock repair after it fixed 16
@@ -122,7 +178,7 @@ The router took 3 hours 35 minutes (19 h 47 min of CPU) and the whole step
 4 hours 14 minutes with a peak of 18.9 GB; it left 503,350 um of wire and
 696,414 vias, and the antenna check found no violation.
 
-## Routed baseline
+## Routed with the repair hook
 
 The stock finish followed (`6_final.odb`, 57,403 standard cells,
 7,248.5 um2). Its final report, with extracted parasitics, read -598.9 ps
@@ -160,7 +216,7 @@ expected: chain 0 runs from `scan_in[0]` into a falling-edge `cfg_clk` flop
 with no lockup latch.
 
 
-## Margins
+## Margins of the routing with the repair hook
 
 `flow/margins.sh vu-baseline3` compared the routed baseline (run
 0352a00143bef98a, with signoff's extraction) with its placed and clock-tree

@@ -974,7 +974,7 @@ iterations (1 h 42 min, 6 threads), the tool's result after seventeen
 (about 3 h 25 min, 8 threads, violations 35,695, 12,481, 12,605, 2,021,
 760, 508, 361, 310, 189, 146, 90, 28, 15, 8, 7, 7, 0). Signoff ran the
 timing, placement, routing and antenna groups on each finished database
-(excerpts `signoff_route_base_norepair.txt` and `signoff_route_tpi9.txt`),
+(excerpts `../vu-baseline/signoff_route_norepair.txt` and `signoff_route_tpi9.txt`),
 and `flow/measure.sh` the routed netlists:
 
 | figure (signoff) | stock reference | tool, block's settings |
