@@ -1003,3 +1003,63 @@ the repair after global routing, so these rows compare the tool with the
 stock flow run the same way, not with the frozen baseline. The placement
 is that of `place_isolate.png`, since only fillers were placed after the
 reorder.
+
+## The margins of the baseline without the repair hook
+
+The build folder was lost with the machine, and the start was rebuilt from
+the frozen files (run key `6fc6fd74c5e8445b` as before, and again as
+`0308413109a3435d` once `flow/common.mk` lost the hook; the stages up to
+placement were carried over, since the change touches routing alone). The
+baseline's tree repeated its recorded figures (2,631 hold endpoints, 7,402
+hold buffers) and so did its first global route (552,225 um, setup -104.12
+ps, TNS -3,261 ps). `tpi_flow.sh vu.mk vu-baseline vu-tpi --until cts` then
+ran the tool files of deb80e8 with the settings of 56b672e (setup margin
+105 ps, shift hold 35 ps, 5 ps within a leaf) on 6 threads beside three
+detailed routes, and the stock global route followed (run
+`80f4dbedafc22fa5`).
+
+| figure | baseline | tool |
+|---|---|---|
+| insert (s) | | 1,525 (select 1,175) |
+| TP-FFs, control and observation points | | 62, 112 and 384 |
+| candidates refused with SLACK | | 1,803 |
+| undetected faults on the placed netlist | 59,815 (start) | 35,444 of 234,158 (0.593) |
+| setup WNS before the repair after the tree (ps, endpoints) | -67.0, 37 | -165.3, 45 |
+| setup WNS after it | +0.26 | -35.5 (34 endpoints) |
+| hold buffers of that repair | 7,402 | 7,354 |
+| `reorder -stage cts` (s) | | 1,178 (load 220) |
+| delay cells, isolating buffers, swaps, unmended SI pins | | 730, 73, 281, 8 |
+| shift hold after the reorder, fast (ps, tool's timing) | | -23.8 (-105.7 before) |
+| standard-cell area after the tree and reorder (um2) | 7,085.9 | 7,248.9 (+2.3%) |
+| first global route: wire (um) | 552,225 | 623,808 |
+| first global route: setup WNS, TNS (ps) | -104.1, -3,261 | -238.5, -5,550 |
+
+The larger setup margin refuses 1,803 candidates for slack, and the placed
+netlist leaves 0.593 of the start's undetected faults, against 0.506 with
+the margins of 50 and 40 ps (tool files of d4556f7).
+
+### A chain tail on a critical path
+
+The tool's tree starts its repair 98 ps further from closure than the
+baseline's, and the repair stops at -35.5 ps. After it, the worst paths at
+the slow corner (placement parasitics, propagated clocks, a probe script
+run on both databases) all start at `u_core.a_exec[204]` and end at
+`u_core.out_data[*]`, through 36 cells none of which the tool added. The
+same path holds with 46.6 ps in the baseline and fails by 42.4 ps in the
+tool's result. The difference sits at the launching flop:
+
+    baseline:  2   1.9   46.2   97.8  621.9 v u_core.a_exec[204]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    tool:      3  26.7  316.5  216.1  740.2 v u_core.a_exec[204]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+
+    Load pins
+     _53378_/B input (NAND2x1_ASAP7_75t_SL) 0.48-0.99 (14, 55)
+     place10678/A input (BUFx3_ASAP7_75t_L) 0.44-0.61 (13, 54)
+     scan_out[13] output port pin 4.00 (128, 58)
+
+The flop is the tail of chain 13, and its QN drives the `scan_out[13]` port
+118 um away on the functional net itself, 21 fF of wire on a weak flop. The
+stitching puts the tail wherever placement order ends the slice and never
+isolates the port's wire, and `reorder` keeps the tail in place. The
+earlier routed result's worst path (`u_core.w_lmask[11]`, -642.9 ps) and its
+capacitance failure at `u_core.b_fetch[209]` (53.4 fF) are likely the same
+kind, which was not checked, since that database is gone.
