@@ -1024,6 +1024,7 @@ detailed routes, and the stock global route followed (run
 | TP-FFs, control and observation points | | 62, 112 and 384 |
 | candidates refused with SLACK | | 1,803 |
 | undetected faults on the placed netlist | 59,815 (start) | 35,444 of 234,158 (0.593) |
+| undetected faults after the reorder | 60,674 (routed) | 36,098 of 237,171 (0.595) |
 | setup WNS before the repair after the tree (ps, endpoints) | -67.0, 37 | -165.3, 45 |
 | setup WNS after it | +0.26 | -35.5 (34 endpoints) |
 | hold buffers of that repair | 7,402 | 7,354 |
