@@ -120,15 +120,15 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 
 1. The undetected-fault bar is not met. The tool's routed netlist leaves
    0.516 of the baseline's undetected faults (tool files of 94fdf78,
-   margins of 50 and 40 ps). The placed netlists of the same selection gave
-   0.506 (d4556f7), 0.518 with the 50 ps setup margin and 0.443 with 20 ps
-   (22d679f), so the setup margin decides much of the gap, and the
-   specification's margin is now 105 ps. The tool's estimate of an
-   observation point's gain is too high: sixteen taps a TP-FF instead of
-   eight doubled the observation points and left more faults undetected
-   (31,487 against 30,251), and why is not known. On the reduced block
-   sixteen points a TP-FF do worse than six, cause not known
-   (`runs/vu-tpi`).
+   margins of 50 and 40 ps). With the baseline's own margins (105 and
+   35 ps, tool files of deb80e8) the larger setup margin refuses 1,803
+   candidates for slack and the ratio is 0.593 placed and 0.595 after the
+   tree and the reorder (`runs/vu-tpi`, The margins of the baseline without
+   the repair hook). The tool's estimate of an observation point's gain is
+   too high: sixteen taps a TP-FF instead of eight doubled the observation
+   points and left more faults undetected (31,487 against 30,251), and why
+   is not known. On the reduced block sixteen points a TP-FF do worse than
+   six, cause not known.
 2. The noise allowance is not set. The earlier perturbed runs went through
    the repair hook, whose fresh route dominated their spread (setup WNS
    -61 to -613 ps at global routing), and only one of them was routed;
@@ -137,15 +137,16 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
    flow (`runs/vu-noise`).
 3. The tool's routed result loses setup: -642.9 ps against the baseline's
    -114.6 ps. Its first global route already read -525.4 ps against
-   -104.1 ps, with 15% more wire (633,448 against 552,225 um) and 45.6%
-   of the tracks used against 39.4%. The insert adds 4.8% of
-   half-perimeter wire length after the tree, mostly the points' own nets,
-   and `reorder -stage cts` 6.9% more around its 772 delay cells and 58
-   isolating buffers and in the links of the clock-arrival order. The worst
-   path (`u_core.w_lmask[11]` to `u_core.wb[2].data_q[338]`) runs through
-   two of the stock hold buffers of the tree with 36 fF loads; why they
-   carry such loads in the tool's result has not been examined
-   (`runs/vu-tpi`).
+   -104.1 ps, with 15% more wire (633,448 against 552,225 um). With the
+   current tool and margins the first global route reads -238.5 ps with
+   13% more wire. After the tree the worst paths start at a chain's tail
+   flop whose QN drives its `scan_out` port 118 um away on the functional
+   net (27 fF on an SDFHx1), which the stitching and `reorder` never
+   isolated; the same path holds with 46.6 ps in the baseline and fails by
+   42.4 ps in the tool's result (`runs/vu-tpi`, A chain tail on a critical
+   path). The insert adds 4.8% of half-perimeter wire length after the
+   tree and `reorder -stage cts` 6.9% more, around its delay and isolating
+   cells and in the links of the clock-arrival order.
 4. Functional hold on the tool's routed result fails at 255 endpoints
    against 15, mostly flop-to-flop paths in `u_core` that the tool does not
    edit, and the chain-head lockup latch `tpi_lockup_14`, fed from
