@@ -96,7 +96,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Five or more runs perturbed at placement, and an allowance of 2.33
        standard deviations for each figure, fixed before the first tool run.
-     - Open: six runs at placement densities 0.785 to 0.83 ran from the baseline's floorplan through the clock tree (runs/vu-noise). The one at 0.83 failed global routing with congestion. Four others and the baseline finished global routing with the repair hook, where setup WNS spread by 218 ps (one standard deviation), mostly from the overflow of the hook's fresh route; none has been through detailed routing, so no routed spread is measured. flow/noise.py computes the allowance from the final metrics, or from the global-route metrics with --stage grt.
+     - Open: the first set of runs perturbed at placement went through a repair hook after global routing, whose fresh route dominated their spread (setup WNS sigma 218 ps at global routing), and only one was routed. The hook was removed from the baseline's flow, and five runs at densities 0.785 to 0.82 are being routed again from the baseline's floorplan in that flow (runs/vu-noise). flow/noise.py computes the allowance from the final metrics, or from the global-route metrics with --stage grt.
    * - R11
      - With a baseline undetected rate of 5 to 8% and a true ratio of 0.48,
        two samples of 20,000 faults pass a 95% bound in about a quarter of
@@ -111,7 +111,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - At most two full-size flows at once, noise runs from the saved
        floorplan, and release runs started early.
-     - Stage times and peak memory of the start are recorded (runs/vu-baseline). Detailed routing takes 16 to 19 GB and, for the baseline with the repair hook, over three hours on seven threads, so on this machine at most two routings run at once and not beside other work. The tool's full-size path ran through insert, the stock clock tree, reorder -stage cts and global routing (runs/vu-tpi). With the 40 ps shift-hold margin the global route did not converge; the 10 ps result went into detailed routing without the post-route repair. Signoff of a result routed by the stock flow is open.
+     - Stage times and peak memory of the start are recorded (runs/vu-baseline). Detailed routing takes 11 to 19 GB and 1 h 42 min (the baseline, six threads) to 3 h 26 min (a tool result, eight threads), so on this machine at most three routings run at once, with swap, and not beside other large work. A tool result has been routed and signed off in the baseline's flow (runs/vu-tpi, The block's settings routed beside the baseline).
    * - R13
      - An ECO detailed route at 45,000 cells and rescoring rounds in Tcl can
        take the tool over its 30 minutes.
