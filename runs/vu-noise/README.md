@@ -166,3 +166,29 @@ too. Both keep their global routes in the build folder. Only the run at
 0.81 is routed, so the allowance is still not set, and the three runs
 whose fresh route overflowed (0.79, 0.80, 0.82) are the ones whose
 detailed routing has not converged within the time at hand.
+
+## Runs in the baseline's flow without the repair hook
+
+The repair hook after global routing was removed from the baseline's flow
+(`runs/vu-baseline`, Baseline), so the runs above no longer match it. The
+build folder had been lost with the machine, and the five densities 0.785 to
+0.82 ran again from the rebuilt baseline's floorplan (`orfs.sh vu.mk
+vu-noise-D --from ../build/flow/vu-baseline PLACE_DENSITY=D`, two threads
+each, 0.83 left out since it overflowed even before the hook). Their trees
+repeated the recorded hold-buffer counts (8,903, 7,764, 7,334, 7,511 and
+8,084). `flow/noise.py --stage grt` on their first global routes and the
+baseline's:
+
+| figure | baseline | 0.785 | 0.79 | 0.80 | 0.81 | 0.82 | sigma | 2.33 sigma |
+|---|---|---|---|---|---|---|---|---|
+| setup WNS, ps | -104.1 | -236.3 | -178.4 | -92.2 | -121.6 | -344.5 | 97.07 | 226.18 |
+| setup TNS, ps | -3,261 | -3,852 | -2,771 | -3,041 | -4,331 | -5,150 | 895 | 2,086 |
+| hold WNS, ps | -13.4 | -14.9 | -18.7 | -64.1 | -21.9 | -36.3 | 19.38 | 45.16 |
+| standard-cell area, um2 | 7,215.7 | 7,322.5 | 7,249.3 | 7,215.2 | 7,217.8 | 7,257.8 | 41.6 | 97.0 |
+
+Without the hook every first global route ended without overflow, and the
+setup spread at this stage halves (sigma 97 ps against 218 ps with the
+hook). These are global-route figures, where the detailed router has not yet
+moved anything; the routed allowance needs the five detailed routes, of
+which 0.80 and 0.81 are running beside the baseline's and the other three
+have not started.
