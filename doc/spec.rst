@@ -448,6 +448,11 @@ itself needs none, since its path is timed as any other same-clock path.
 ASAP7 scan flops have only QN, so every stage inverts. The SI of each
 element is driven by the previous element's QN (or Q of a latch).
 
+A chain whose last element is a flop drives its ``scan_out`` port through a
+scan-out buffer (``tpi_scan_out_<n>``, of the BUF row) placed beside that
+flop, so that the wire to the port is not part of the flop's functional net.
+A tail latch drives the port itself.
+
 SCANDEF
 -------
 
@@ -498,15 +503,19 @@ Lines starting with ``#`` are comments. The first line is
    * - key
      - value
    * - ``op``
-     - ``control0``, ``control1``, ``observe``, ``tpff``, ``lockup``
+     - ``control0``, ``control1``, ``observe``, ``tpff``, ``lockup``,
+       ``scan_out``
    * - ``site``
-     - the anchor of the net (below); absent for ``tpff`` and ``lockup``
+     - the anchor of the net (below); absent for ``tpff``, ``lockup`` and
+       ``scan_out``
    * - ``tpff``
      - the TP-FF instance name
    * - ``cells``
      - list of ``{name master}`` pairs created or replaced by the change
    * - ``clock``, ``edge``
      - for ``tpff`` and ``lockup``
+   * - ``chain``
+     - for ``scan_out``, the index of the chain whose port the buffer drives
 
 An anchor uses only names that survive synthesis: register instances, ports
 and nets marked keep in the RTL. It is a dict:
@@ -585,7 +594,8 @@ list.
    * - ``SCAN``
      - is a scan path
    * - ``SYNC``
-     - is a synchroniser stage or a clock-domain crossing
+     - is a synchroniser stage or a clock-domain crossing, or for a control
+       point feeds the logic between two synchroniser stages
    * - ``DONTTOUCH``
      - is dont_touch or driven by a dont_touch cell
    * - ``PORT``

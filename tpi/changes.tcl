@@ -442,6 +442,9 @@ proc tpi::changes::write {path inserted chains} {
       set master [[[tpi::edit::block] findInst $inst] getMaster]
       puts $handle [list op lockup cells [list [list $inst [$master getName]]] clock $clock edge $edge]
     }
+    if {[dict exists $chain scan_out]} {
+      puts $handle [list op scan_out cells [list [dict get $chain scan_out]] chain [dict get $chain index]]
+    }
   }
   close $handle
 }

@@ -708,6 +708,7 @@ proc tpi::netlist::flag_crossings {settings} {
 
   # a first stage captures only from asynchronous clocks, and its output
   # is the second stage's input
+  set between {}
   foreach cell $flops {
     set info [tpi::liberty::cell_info [lindex $cell_master $cell]]
     set data [pin_net $cell [dict get $info data]]
@@ -719,7 +720,44 @@ proc tpi::netlist::flag_crossings {settings} {
     if {!$first} { continue }
     set flag(sync,$data) 1
     set output [pin_net $cell [dict get $info q]]
-    if {$output >= 0} { set flag(sync,$output) 1 }
+    if {$output >= 0} {
+      set flag(sync,$output) 1
+      lappend between $output
+    }
+  }
+
+  # logic between the first and second stages
+  set side {}
+  while {[llength $between]} {
+    set net [lindex $between end]
+    set between [lrange $between 0 end-1]
+    foreach load [lindex $net_loads $net] {
+      set cell [lindex $load 0]
+      if {$cell < 0 || [lindex $cell_kind $cell] ne "comb"} { continue }
+      foreach input [lindex $cell_inputs $cell] {
+        if {$input >= 0 && ![info exists flag(sync,$input)]} { lappend side $input }
+      }
+      foreach output [lindex $cell_outputs $cell] {
+        if {$output >= 0 && ![info exists flag(sync,$output)]} {
+          set flag(sync,$output) 1
+          lappend between $output
+        }
+      }
+    }
+  }
+
+  # A control point on any net that feeds that logic, such as a reset gate's
+  # input, would change what the second stage captures in test mode.
+  while {[llength $side]} {
+    set net [lindex $side end]
+    set side [lrange $side 0 end-1]
+    if {[info exists flag(sync,$net)] || [info exists flag(sync_side,$net)]} { continue }
+    set flag(sync_side,$net) 1
+    set cell [comb_driver $net]
+    if {$cell < 0} { continue }
+    foreach input [lindex $cell_inputs $cell] {
+      if {$input >= 0} { lappend side $input }
+    }
   }
 }
 

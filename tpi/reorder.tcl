@@ -122,6 +122,7 @@ proc tpi::reorder::prune {net} {
 
 proc tpi::reorder::swap {settings chain_index position} {
   variable chains
+  variable edits
   set elements [dict get [lindex $chains $chain_index] elements]
   set first [lindex $elements $position]
   set second [lindex $elements [expr {$position + 1}]]
@@ -140,8 +141,10 @@ proc tpi::reorder::swap {settings chain_index position} {
   } else {
     set port [tpi::stitch::port [dict get $settings scan_out] [dict get [lindex $chains $chain_index] index]]
     touch [$port getNet]
-    tpi::edit::detach_port $port
-    $port connect $first_out
+    touch $first_out
+    tpi::stitch::drive_port $settings [dict get [lindex $chains $chain_index] index] $first_out
+    lappend edits {*}$tpi::stitch::edits
+    set tpi::stitch::edits {}
   }
   set elements [lreplace $elements $position [expr {$position + 1}] $second $first]
   lset chains $chain_index [dict replace [lindex $chains $chain_index] elements $elements]
@@ -251,8 +254,10 @@ proc tpi::reorder::order_run {settings chain_index first last} {
   } else {
     set port [tpi::stitch::port [dict get $settings scan_out] [dict get [lindex $chains $chain_index] index]]
     touch [$port getNet]
-    tpi::edit::detach_port $port
-    $port connect $previous
+    touch $previous
+    tpi::stitch::drive_port $settings [dict get [lindex $chains $chain_index] index] $previous
+    lappend edits {*}$tpi::stitch::edits
+    set tpi::stitch::edits {}
   }
   set elements [lreplace $elements $first $last {*}$ordered]
   lset chains $chain_index [dict replace [lindex $chains $chain_index] elements $elements]

@@ -137,6 +137,9 @@ proc tpi::select::structural_rules {net kind} {
   }
   if {[tpi::netlist::has sync $net]} { return {SYNC "net is a synchroniser stage"} }
   if {[tpi::netlist::has crossing $net]} { return {SYNC "net crosses between asynchronous clocks"} }
+  if {$kind ne "obs" && [tpi::netlist::has sync_side $net]} {
+    return {SYNC "net feeds the logic between synchroniser stages"}
+  }
   if {[tpi::netlist::has dont_touch $net]} { return {DONTTOUCH "net is dont_touch"} }
   set source [lindex $driver $net 0]
   if {$source ne "" && $source >= 0 && [tpi::netlist::cell_has dont_touch_cell $source]} {

@@ -2,6 +2,8 @@ namespace eval tpi::stitch {
   variable master_info
   array set master_info {}
   variable clock_of_port {}
+  # overload rows of the scan-out buffers
+  variable edits {}
 }
 
 proc tpi::stitch::info_of {master} {
@@ -357,6 +359,8 @@ proc tpi::stitch::check {settings} {
 }
 
 proc tpi::stitch::run {settings} {
+  variable edits
+  set edits {}
   set block [tpi::edit::block]
   port_clocks
   if {[llength [set tpi::edit::rows]] == 0} { tpi::edit::build_rows }
@@ -485,9 +489,115 @@ proc tpi::stitch::run {settings} {
         incr latches
       }
     }
-    [port [dict get $settings scan_out] $index] connect $previous
-    lappend chains [dict create index $index elements $items latches $latches partitions $partitions]
+    set buffer [drive_port $settings $index $previous]
+    set chain [dict create index $index elements $items latches $latches partitions $partitions]
+    if {$buffer ne ""} { dict set chain scan_out [$buffer getName] }
+    lappend chains $chain
+  }
+  size_scan_out $settings
+
+  # masters once sized
+  set sized {}
+  foreach chain $chains {
+    if {[dict exists $chain scan_out]} {
+      set buffer [$block findInst [dict get $chain scan_out]]
+      dict set chain scan_out [list [$buffer getName] [[$buffer getMaster] getName]]
+    }
+    lappend sized $chain
   }
   tpi::insert::check_legal
-  return $chains
+  return $sized
+}
+
+# Scan-out buffers follow the load rule of the other new cells: each takes
+# the next drive of the BUF row while its output carries more than
+# load_ratio of its max_capacitance. One left over the limit gets an
+# overload row.
+proc tpi::stitch::size_scan_out {settings} {
+  variable edits
+  set ratio [dict get $settings load_ratio]
+  set bound [expr {8 * [tpi::edit::um [dict get $settings max_displacement_um]]}]
+  set buffers {}
+  foreach inst [[tpi::edit::block] getInsts] {
+    if {[string match tpi_scan_out_* [$inst getName]]} { lappend buffers $inst }
+  }
+  if {![llength $buffers]} { return }
+  set pending $buffers
+  while {[llength $pending]} {
+    estimate_parasitics -placement
+    set grown {}
+    foreach buffer $pending {
+      set name [$buffer getName]
+      set master [[$buffer getMaster] getName]
+      lassign [tpi::timing::output_load $name/Y] load limit corner
+      if {$load <= $ratio * $limit} { continue }
+      set next [tpi::edit::next_drive $master]
+      lassign [$buffer getLocation] x y
+      if {$next eq "" || ![tpi::edit::resize $buffer $next $x $y $bound]} {
+        lappend edits [list overload $name [tpi::timing::load_detail $name/Y $load $limit $ratio $corner $master]]
+        continue
+      }
+      lappend grown $buffer
+    }
+    set pending $grown
+  }
+}
+
+# A flop at a chain's tail drives its scan_out port through a buffer beside
+# it, so that the port's long wire stays off the flop's functional net. On
+# the full vector unit a tail flop that drove the port itself carried 27 fF
+# at placement and its functional paths lost 90 ps after the tree. A tail
+# latch drives the port itself. Returns the buffer, or "".
+proc tpi::stitch::drive_port {settings index net} {
+  set bterm [port [dict get $settings scan_out] $index]
+  set buffer NULL
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    set driver [tpi::edit::driver $old]
+    if {$driver ne "NULL" && [string match tpi_scan_out_* [[$driver getInst] getName]]} {
+      set buffer [$driver getInst]
+    }
+  }
+  set source [tpi::edit::driver $net]
+  if {$source eq "NULL" || ![is_scan_flop [$source getInst]]} {
+    tpi::edit::detach_port $bterm
+    if {$buffer ne "NULL"} {
+      tpi::edit::release $buffer
+      odb::dbInst_destroy $buffer
+      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    }
+    $bterm connect $net
+    return ""
+  }
+
+  set limit [expr {2 * [tpi::edit::um [dict get $settings max_displacement_um]]}]
+  set box [[$source getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$buffer eq "NULL"} {
+    tpi::edit::detach_port $bterm
+    set buffer [tpi::edit::make_inst [tpi::edit::next_name tpi_scan_out] [tpi::edit::pick_master [tpi::edit::smallest BUF] R]]
+    set out [tpi::edit::make_net]
+    tpi::edit::connect $buffer Y $out
+    $bterm connect $out
+  } else {
+    lassign [tpi::edit::iterm_xy [$buffer findITerm A]] bx by
+    if {abs($bx - $x) + abs($by - $y) <= $limit} {
+      tpi::edit::connect $buffer A $net
+      return $buffer
+    }
+    tpi::edit::release $buffer
+  }
+  tpi::edit::connect $buffer A $net
+  if {![tpi::edit::place_near $buffer $x $y [expr {8 * [tpi::edit::um [dict get $settings max_displacement_um]]}]]} {
+    variable edits
+    set out [$bterm getNet]
+    tpi::edit::detach_port $bterm
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+    $bterm connect $net
+    lappend edits [list unbuffered [$bterm getName] "no legal site for a scan-out buffer near [[$source getInst] getName]"]
+    return ""
+  }
+  return $buffer
 }

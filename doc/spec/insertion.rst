@@ -167,7 +167,9 @@ connections and origin, and is legalised again within its bound, and the
 next round times it again. A cell still over the limit at the end of its
 row, or with no legal site for the larger drive, fails its group, whose
 points are refused with ``LOAD``. TP-FFs and lockup latches keep their
-drive.
+drive. Scan-out buffers are sized the same way once the chains are stitched,
+and one still over the limit at the end of its row, or with no legal site
+for the larger drive, gets an ``overload`` row in the ``edits`` section.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +250,12 @@ Lockup latches follow the rules of `Scan chains`_ and the chain ends of `Logic B
 between two flops takes the clock net of the launching flop's own clock pin
 and is placed next to the launching flop. A head latch takes the
 ``scan_clock`` source net and is placed next to the head flop. A tail latch
-takes the tail flop's clock net.
+takes the tail flop's clock net. A tail flop gets its scan-out buffer (see `Scan chains`_)
+next to it, within eight times ``max_displacement_um``. Where no site is
+free there, the flop drives the port itself and the port gets an
+``unbuffered`` row in the ``edits`` section. ``reorder`` keeps
+the buffer when a swap changes the tail, and moves it next to the new tail
+where that is farther than twice ``max_displacement_um``.
 
 A scan flop whose SI or QN is on a dont_touch net, or a chain port on a
 dont_touch net, stops the run with exit status 2 before any edit, because
@@ -292,7 +299,8 @@ the line.
 
 Lines for ``tpff`` changes list the TP-FF with its control and compactor
 gates, lines for points list the site gate or tap buffer, and lines for
-``lockup`` give the latch with its clock and edge.
+``lockup`` give the latch with its clock and edge. A ``scan_out`` line gives
+the scan-out buffer of a chain whose tail is a flop.
 
 Reorder
 ~~~~~~~
@@ -398,4 +406,6 @@ Report additions
 
 Every report also carries an ``edits`` section with one row for each
 reordered run, isolating cell, swap, delay cell, resized delay cell, removed cell, pin left unmended, change taken back, cell over its load limit and rerouted net by
-``reorder``, and one for the ECO route of the ``route`` stage. It is empty for ``check`` and ``insert``.
+``reorder``, and one for the ECO route of the ``route`` stage. For
+``insert`` it holds the ``overload`` and ``unbuffered`` rows of the scan-out
+buffers, and for ``check`` it is empty.

@@ -232,9 +232,12 @@ rule is listed once with the first reason that applies, in this order.
        or output net of a gate that blocks macro read data in test mode
    * - ``SYNC``
      - the net is the D or Q net of a flop that captures only from clocks
-       asynchronous to its own, or lies between flops of two asynchronous
-       clocks (clock groups and clock-to-clock false paths of the functional
-       SDC)
+       asynchronous to its own (a first synchroniser stage), an output of
+       the combinational logic that such a Q net feeds, or lies between
+       flops of two asynchronous clocks (clock groups and clock-to-clock
+       false paths of the functional SDC); for a control point, also any net
+       in the combinational fan-in of the logic after a first stage, such as
+       the reset that clears the second stage
    * - ``DONTTOUCH``
      - the net or its driving cell is marked dont_touch
    * - ``PORT``

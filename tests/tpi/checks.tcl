@@ -30,6 +30,55 @@ set name [option name]
 set work [option work [pwd]]
 file mkdir $work
 
+proc driver_of {netlist bit} {
+  if {$bit eq "" || ![dict exists $netlist driver $bit]} { return none }
+  return [dict get $netlist driver $bit]
+}
+
+proc combinational {netlist inst} {
+  if {$inst eq "port"} { return 0 }
+  set type [dict get $netlist cells $inst type]
+  return [expr {[lindex [tpitest::master_class $type] 0] in {comb buf inv} && ![string match fakeram* $type]}]
+}
+
+# nets and cells reached from bits through combinational cells, forward to the loads or
+# backward to the drivers
+proc cone {netlist bits direction} {
+  set nets {}
+  set cells {}
+  set pending $bits
+  while {[llength $pending]} {
+    set bit [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $nets $bit]} continue
+    dict set nets $bit 1
+    if {$direction eq "forward"} {
+      set ends [tpitest::loads $netlist $bit]
+      set wanted output
+    } else {
+      set ends [expr {[dict exists $netlist driver $bit] ? [list [dict get $netlist driver $bit]] : {}}]
+      set wanted input
+    }
+    foreach end $ends {
+      set inst [lindex $end 0]
+      if {![combinational $netlist $inst]} continue
+      dict set cells $inst 1
+      dict for {pin info} [dict get $netlist cells $inst pins] {
+        lassign $info dir next
+        if {$dir eq $wanted} { lappend pending $next }
+      }
+    }
+  }
+  return [list [dict keys $nets] [dict keys $cells]]
+}
+
+# manhattan gap between two boxes {xmin ymin xmax ymax}
+proc box_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {max(0, $bx0 - $ax1, $ax0 - $bx1) + max(0, $by0 - $ay1, $ay0 - $by1)}]
+}
+
 # every check that reads a file fails its test when the file cannot be read
 proc guarded {test body} {
   if {[catch {uplevel 1 $body} message]} {
@@ -103,7 +152,7 @@ switch $check {
         if {![llength $header]} { lappend problems "section $section has no header row" }
         if {[llength $columns] && $header ne $columns} { lappend problems "section $section header {$header}, {$columns} expected" }
       }
-      set codes {CLOCK SCAN SYNC DONTTOUCH MACRO TESTCTL UNKNOWN NOGAIN SLACK BUDGET LEGAL}
+      set codes {CLOCK SCAN SYNC DONTTOUCH MACRO TESTCTL PORT UNKNOWN NOGAIN SLACK BUDGET LEGAL LOAD}
       if {[dict exists $sections refused]} {
         foreach row [tpitest::section_rows $sections refused] {
           if {[dict get $row reason] ni $codes} { lappend problems "refused reason '[dict get $row reason]'" }
@@ -136,15 +185,31 @@ switch $check {
         set netlist [tpitest::read_netlist [option netlist] [dict get $s design] $work gate]
         set tpffs 0
         set latches 0
+        set buffers 0
         dict for {inst cell} [dict get $netlist cells] {
           if {[string match tpi_ff_* $inst]} { incr tpffs }
           if {[string match tpi_lockup_* $inst]} { incr latches }
+          if {[string match tpi_scan_out_* $inst]} { incr buffers }
         }
         set counted {}
-        foreach record $records { dict incr counted [dict get $record op] }
-        foreach {op have} [list tpff $tpffs lockup $latches] {
+        foreach record $records {
+          if {[dict exists $record op]} { dict incr counted [dict get $record op] }
+        }
+        foreach {op have} [list tpff $tpffs lockup $latches scan_out $buffers] {
           set listed [expr {[dict exists $counted $op] ? [dict get $counted $op] : 0}]
           if {$listed != $have} { lappend problems "$listed $op lines for $have in the netlist" }
+        }
+
+        # a scan_out line names the buffer on its own chain's port
+        set scan_out [expr {[dict exists $s scan_out] ? [dict get $s scan_out] : "scan_out"}]
+        foreach record $records {
+          if {![dict exists $record op] || [dict get $record op] ne "scan_out"} continue
+          if {![dict exists $record chain] || [llength [dict get $record cells]] != 1} continue
+          set inst [lindex [dict get $record cells] 0 0]
+          set port "$scan_out\[[dict get $record chain]\]"
+          if {![dict exists $netlist cells $inst pins Y]} continue
+          set driven [tpitest::loads $netlist [tpitest::pin_bit $netlist $inst Y]]
+          if {[list port $port] ni $driven} { lappend problems "scan_out line of chain [dict get $record chain] names $inst, which does not drive $port" }
         }
         foreach record $records {
           foreach cell [dict get $record cells] {
@@ -228,9 +293,14 @@ switch $check {
       set stages [option sync {}]
       foreach inst $stages {
         if {[dict get $gold cells $inst type] ne [dict get $gate cells $inst type]} { lappend problems "synchroniser stage $inst replaced" }
-        set d_net [tpitest::net_name $gold [tpitest::pin_bit $gold $inst D]]
-        set gate_d_net [tpitest::net_name $gate [tpitest::pin_bit $gate $inst D]]
-        if {$d_net ne $gate_d_net} { lappend problems "synchroniser stage $inst D moved from $d_net to $gate_d_net" }
+        # the dump names a net after its first port, so a chain port on the D net renames it
+        set d_bit [tpitest::pin_bit $gold $inst D]
+        set d_net [tpitest::net_name $gold $d_bit]
+        set d_driver [driver_of $gold $d_bit]
+        set gate_d_driver [driver_of $gate [tpitest::pin_bit $gate $inst D]]
+        if {$d_driver ne $gate_d_driver} {
+          lappend problems "synchroniser stage $inst D moved from $d_net (driven by {$d_driver}) to a net driven by {$gate_d_driver}"
+        }
         if {$d_net in $sites} { lappend problems "point on synchroniser input $d_net" }
         set out [tpitest::pin_bit $gate $inst QN]
         foreach load [tpitest::loads $gate $out] {
@@ -249,6 +319,304 @@ switch $check {
         }
       }
       result untouched_$name $problems
+    }
+  }
+
+  sync_fanin {
+    # -settings S -gold ORIGINAL.v -gate EDITED.v -report R -first FLOP -second FLOP
+    guarded untouched_fanin_$name {
+      set s [settings [option settings] {}]
+      set gold [tpitest::read_netlist [option gold] [dict get $s design] $work gold]
+      set gate [tpitest::read_netlist [option gate] [dict get $s design] $work gate]
+      set sections [tpitest::read_report [option report]]
+      set first [option first]
+      set second [option second]
+      set problems {}
+
+      # logic between the stages, traced in the original netlist
+      set outputs {}
+      dict for {pin info} [dict get $gold cells $first pins] {
+        if {[lindex $info 0] eq "output"} { lappend outputs [lindex $info 1] }
+      }
+      lassign [cone $gold $outputs forward] after_first after_cells
+      lassign [cone $gold [list [tpitest::pin_bit $gold $second D]] backward] before_second before_cells
+      set between {}
+      foreach inst $after_cells {
+        if {$inst in $before_cells} { lappend between $inst }
+      }
+
+      # its fan-in, first-stage output and second-stage D included
+      set inputs {}
+      set logic_nets {}
+      foreach inst $between {
+        dict for {pin info} [dict get $gold cells $inst pins] {
+          lassign $info dir bit
+          if {$dir eq "input"} { lappend inputs $bit } else { lappend logic_nets $bit }
+        }
+      }
+      lassign [cone $gold $inputs backward] fanin fanin_cells
+      set nets [lsort -unique [concat $fanin $logic_nets]]
+      set cells [lsort -unique [concat $between $fanin_cells]]
+      set names {}
+      set side_names {}
+      foreach bit $nets {
+        dict set names [tpitest::net_name $gold $bit] $bit
+        if {$bit ni $after_first} { lappend side_names [tpitest::net_name $gold $bit] }
+      }
+      if {![llength $side_names]} { lappend problems "no net outside the first stage's logic feeds the logic between $first and $second, so the case shows nothing" }
+      puts "# $name: [llength $between] cells between $first and $second, fan-in {[lsort $side_names]}"
+
+      # no cell of that logic or its fan-in replaced
+      foreach inst $cells {
+        if {![dict exists $gate cells $inst]} {
+          lappend problems "cell $inst is gone"
+        } elseif {[dict get $gold cells $inst type] ne [dict get $gate cells $inst type]} {
+          lappend problems "cell $inst replaced by [dict get $gate cells $inst type]"
+        }
+      }
+
+      # every net keeps its driver and its functional loads on one net; taps and scan pins may join
+      set scan_out [expr {[dict exists $s scan_out] ? [dict get $s scan_out] : "scan_out"}]
+      foreach bit $nets {
+        set net [tpitest::net_name $gold $bit]
+        set driver [driver_of $gold $bit]
+        set pins [list $driver]
+        foreach load [tpitest::loads $gold $bit] {
+          lassign $load inst port
+          if {$port ne "SI" && !($inst eq "port" && [string first "$scan_out\[" $port] == 0)} { lappend pins $load }
+        }
+        set found {}
+        foreach pin $pins {
+          lassign $pin inst port
+          if {$inst eq "port"} {
+            set gate_bit [expr {[dict exists $gate bits $port] ? [dict get $gate bits $port] : ""}]
+          } else {
+            set gate_bit [expr {[dict exists $gate cells $inst pins $port] ? [tpitest::pin_bit $gate $inst $port] : ""}]
+          }
+          dict lappend found $gate_bit $pin
+        }
+        if {[dict size $found] != 1} {
+          lappend problems "net $net is split into [dict size $found] nets ([join [dict values $found] {, }])"
+          continue
+        }
+        set gate_bit [lindex [dict keys $found] 0]
+        if {[driver_of $gate $gate_bit] ne $driver} {
+          lappend problems "net $net is driven by {[driver_of $gate $gate_bit]}, not {$driver}"
+        }
+        foreach load [tpitest::loads $gate $gate_bit] {
+          lassign $load inst port
+          if {[string match tpi_ctl_* $inst]} { lappend problems "control gate $inst sits on $net" }
+        }
+      }
+
+      # report: no control point in the fan-in, refused ones as SYNC or an earlier reason
+      foreach row [tpitest::section_rows $sections points] {
+        if {![string match obs* [dict get $row kind]] && [dict exists $names [dict get $row site]]} {
+          lappend problems "[dict get $row kind] point on [dict get $row site]"
+        }
+      }
+      set named {}
+      foreach row [tpitest::section_rows $sections refused] {
+        set site [dict get $row site]
+        if {![dict exists $names $site]} continue
+        set reason [dict get $row reason]
+        if {[string match obs* [dict get $row kind]]} {
+          if {$reason eq "SYNC" && $site in $side_names} { lappend problems "observation of $site refused as SYNC" }
+        } elseif {$reason ni {CLOCK SCAN TESTCTL SYNC}} {
+          lappend problems "[dict get $row kind] on $site refused as $reason, not SYNC"
+        } elseif {$reason eq "SYNC" && $site in $side_names} {
+          lappend named "$site [dict get $row kind]"
+        }
+      }
+      if {![llength $named]} { lappend problems "refused names no control point on {[lsort $side_names]} as SYNC" }
+      puts "# $name: control refused as SYNC on the fan-in: [expr {[llength $named] ? [join $named {, }] : "none"}]"
+      result untouched_fanin_$name $problems
+    }
+  }
+
+  scan_out {
+    # -settings S -netlist WRITTEN.v -scandef F -report R -boxes FILE [-loads FILE]
+    guarded scan_out_$name {
+      set s [settings [option settings] {}]
+      set count [dict get $s chains]
+      set scan_in [expr {[dict exists $s scan_in] ? [dict get $s scan_in] : "scan_in"}]
+      set scan_out [expr {[dict exists $s scan_out] ? [dict get $s scan_out] : "scan_out"}]
+      set netlist [tpitest::read_netlist [option netlist] [dict get $s design] $work written]
+      set defchains [tpitest::read_scandef [option scandef]]
+      set sections [tpitest::read_report [option report]]
+      set reported {}
+      foreach row [tpitest::section_rows $sections settings] { dict set reported [dict get $row key] [dict get $row value] }
+      if {![dict exists $reported max_displacement_um]} { error "the report's settings give no max_displacement_um" }
+      set reach [expr {8 * [dict get $reported max_displacement_um]}]
+      set boxes {}
+      foreach line [split [string trim [tpitest::slurp [option boxes]]] \n] {
+        if {[llength $line] != 5} { error "box line '$line' not understood" }
+        dict set boxes [string map {\\ {}} [lindex $line 0]] [lrange $line 1 4]
+      }
+
+      # overload and unbuffered rows of the edits section
+      set overloaded {}
+      set unbuffered {}
+      foreach row [tpitest::section_rows $sections edits] {
+        switch [dict get $row edit] {
+          overload { dict set overloaded [dict get $row object] [dict get $row detail] }
+          unbuffered { dict set unbuffered [dict get $row object] [dict get $row detail] }
+        }
+      }
+      lassign [tpitest::trace_all $netlist $count $scan_in $scan_out] chains problems
+
+      set buffers {}
+      set direct {}
+      set flop_tails 0
+      set farthest 0.0
+      for {set i 0} {$i < $count} {incr i} {
+        set port "$scan_out\[$i\]"
+        if {![dict exists $netlist bits $port]} {
+          lappend problems "no port $port"
+          continue
+        }
+
+        # the element that drives the port, through a scan-out buffer if there is one
+        lassign [driver_of $netlist [dict get $netlist bits $port]] driver pin
+        set buffer ""
+        if {[string match tpi_scan_out_* $driver]} {
+          set buffer $driver
+          lassign [driver_of $netlist [tpitest::pin_bit $netlist $buffer A]] driver pin
+        }
+        if {$driver in {none port}} {
+          lappend problems "chain $i: $port has no element before it"
+          continue
+        }
+        set traced [lindex $chains $i]
+        set tail [expr {[llength $traced] ? [dict get [lindex $traced end] inst] : ""}]
+        if {$tail ne $driver} { lappend problems "chain $i: the trace ends at '$tail', but $port is fed from $driver" }
+        set listed {}
+        foreach chain $defchains {
+          if {[string match chain${i}_seg* [dict get $chain name]] && [dict get $chain stop] eq [list PIN $port]} {
+            set listed [concat [dict get $chain floating] {*}[dict get $chain ordered]]
+          }
+        }
+        if {[string map {\\ {}} $driver] ni $listed} { lappend problems "chain $i: $driver is not in the SCANDEF segment that stops at $port" }
+
+        set class [lindex [tpitest::master_class [dict get $netlist cells $driver type]] 0]
+        if {$class eq "latch"} {
+          if {$buffer ne ""} { lappend problems "chain $i: tail latch $driver drives $port through $buffer" }
+          if {$pin ne "Q"} { lappend problems "chain $i: $port is fed from $driver/$pin, not Q" }
+          continue
+        }
+        if {$class ne "flop"} {
+          lappend problems "chain $i: $port is fed from $driver/$pin, which is neither a scan flop nor a latch"
+          continue
+        }
+        incr flop_tails
+        if {$pin ne "QN"} { lappend problems "chain $i: [expr {$buffer eq "" ? $port : $buffer}] is fed from $driver/$pin, not QN" }
+
+        # a flop drives its port itself only where the report says that no site was free
+        if {$buffer eq "" && [dict exists $unbuffered $port]} {
+          dict set direct $port $driver
+          continue
+        }
+        foreach load [tpitest::loads $netlist [tpitest::pin_bit $netlist $driver QN]] {
+          if {[lindex $load 0] eq "port"} { lappend problems "chain $i: port [lindex $load 1] is on the QN net of tail flop $driver" }
+        }
+        if {$buffer eq ""} {
+          lappend problems "chain $i: tail flop $driver drives $port with no scan-out buffer and no unbuffered row for the port"
+          continue
+        }
+        dict set buffers $buffer $i
+        set master [dict get $netlist cells $buffer type]
+        if {![regexp {^BUF(x2|x4|x8)_ASAP7_75t_(R|L|SL)$} $master]} { lappend problems "chain $i: scan-out buffer $buffer is $master, not of the BUF row" }
+
+        # distance to the flop
+        set ends [list [string map {\\ {}} $driver] [string map {\\ {}} $buffer]]
+        set missing [lmap inst $ends {expr {[dict exists $boxes $inst] ? [continue] : $inst}}]
+        if {[llength $missing]} {
+          lappend problems "chain $i: no placement for {$missing}"
+          continue
+        }
+        set gap [box_gap [dict get $boxes [lindex $ends 0]] [dict get $boxes [lindex $ends 1]]]
+        if {$gap > $reach + 1e-6} {
+          lappend problems "chain $i: $buffer is [format %.2f $gap] um from $driver, more than $reach um"
+        }
+        set farthest [expr {max($farthest, $gap)}]
+      }
+
+      # every scan-out buffer belongs to a chain that ends on a flop
+      dict for {inst cell} [dict get $netlist cells] {
+        if {[string match tpi_scan_out_* $inst] && ![dict exists $buffers $inst]} {
+          lappend problems "$inst drives no scan_out port of a chain that ends on a flop"
+        }
+      }
+      dict for {object detail} $unbuffered {
+        if {![dict exists $direct $object]} { lappend problems "unbuffered row for $object, which no tail flop drives directly" }
+      }
+      set summary "$flop_tails of $count chains end on a flop, [dict size $buffers] scan-out buffers, [dict size $direct] unbuffered"
+
+      # load rule, with the ratio and Liberty files of the report's settings
+      if {[dict exists $options -loads]} {
+        foreach key {load_ratio liberty_slow liberty_fast} {
+          if {![dict exists $reported $key] || [dict get $reported $key] eq ""} { error "the report's settings give no $key for the load rule" }
+        }
+        set ratio [dict get $reported load_ratio]
+        set limits [dict create slow [tpitest::max_capacitance [dict get $reported liberty_slow]] \
+          fast [tpitest::max_capacitance [dict get $reported liberty_fast]]]
+        set measured {}
+        foreach line [split [string trim [tpitest::slurp [option loads]]] \n] {
+          if {$line eq ""} continue
+          if {[llength $line] != 5} { error "load line '$line' not understood" }
+          lassign $line inst pin - slow fast
+          dict set measured [string map {\\ {}} $inst] $pin [dict create slow $slow fast $fast]
+        }
+
+        # A grown buffer was legalised again and its wire may have shortened, so
+        # the load that made it grow may read up to 15% lower now.
+        set tolerance 0.15
+        set drives {x2 x4 x8}
+        set highest 0.0
+        dict for {buffer i} $buffers {
+          set master [dict get $netlist cells $buffer type]
+          if {![regexp {^BUF(x2|x4|x8)_ASAP7_75t_(R|L|SL)$} $master -> drive flavour]} continue
+          set key [string map {\\ {}} $buffer]
+          if {![dict exists $measured $key Y]} {
+            lappend problems "no load measured at $buffer/Y"
+            continue
+          }
+          set over {}
+          set within 1
+          set needed 0
+          set index [lsearch $drives $drive]
+          set smaller [expr {$index > 0 ? "BUF[lindex $drives [expr {$index - 1}]]_ASAP7_75t_$flavour" : ""}]
+          foreach corner {slow fast} {
+            set load [dict get $measured $key Y $corner]
+            foreach cell [concat $master $smaller] {
+              if {![dict exists $limits $corner $cell Y]} { error "no max_capacitance for $cell/Y in the $corner Liberty" }
+            }
+            set allowed [expr {$ratio * [dict get $limits $corner $master Y]}]
+            set highest [expr {max($highest, $load / $allowed)}]
+            if {$load > $allowed} { lappend over [format "%.2f fF at the %s corner, over %.2f fF" $load $corner $allowed] }
+            if {$load > (1 - $tolerance) * $allowed} { set within 0 }
+            if {$smaller ne "" && $load > (1 - $tolerance) * $ratio * [dict get $limits $corner $smaller Y]} { set needed 1 }
+          }
+          if {[llength $over]} {
+            if {$drive ne [lindex $drives end]} { lappend problems "chain $i: $buffer ($master) carries [join $over {, }] and is not at the end of the BUF row" }
+            if {![dict exists $overloaded $buffer]} { lappend problems "chain $i: $buffer ($master) carries [join $over {, }] with no overload row" }
+          } elseif {$within && [dict exists $overloaded $buffer]} {
+            lappend problems "chain $i: overload row for $buffer, which carries [format %.2f [dict get $measured $key Y slow]] fF, within the limit"
+          }
+          if {$smaller ne "" && !$needed} {
+            lappend problems "chain $i: $buffer is $master, but $smaller would carry its [format %.2f [dict get $measured $key Y slow]] fF within the limit"
+          }
+        }
+        dict for {object detail} $overloaded {
+          if {[string match tpi_scan_out_* $object] && ![dict exists $buffers $object]} {
+            lappend problems "overload row for $object, which is no scan-out buffer of a chain"
+          }
+        }
+        append summary [format ", highest load %.0f%% of load_ratio %s of max_capacitance, %d overload rows" \
+          [expr {100 * $highest}] $ratio [dict size $overloaded]]
+      }
+      puts "# $name: $summary, farthest [format %.2f $farthest] um from its flop (limit $reach um)"
+      result scan_out_$name $problems
     }
   }
 

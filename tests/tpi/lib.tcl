@@ -632,21 +632,33 @@ proc tpitest::read_changes {path} {
 proc tpitest::change_problem {record} {
   if {![dict exists $record op]} { return "no op" }
   set op [dict get $record op]
+  set allowed {op site tpff cells clock edge}
   switch $op {
     control0 - control1 - observe { set keys {op site tpff cells} }
     tpff - lockup { set keys {op tpff cells clock edge} }
+    scan_out {
+      set keys {op cells chain}
+      set allowed $keys
+    }
     default { return "op '$op' unknown" }
   }
   if {$op eq "lockup"} { set keys {op cells clock edge} }
   foreach key $keys {
     if {![dict exists $record $key]} { return "$op without $key" }
   }
+  if {$op in {tpff lockup scan_out} && [dict exists $record site]} { return "$op with a site" }
   foreach key [dict keys $record] {
-    if {$key ni {op site tpff cells clock edge}} { return "unknown key $key" }
+    if {$key ni $allowed} { return "unknown key $key for $op" }
   }
-  if {$op in {tpff lockup} && [dict exists $record site]} { return "$op with a site" }
   foreach cell [dict get $record cells] {
     if {[llength $cell] != 2} { return "cells entry '$cell' is not {name master}" }
+  }
+  if {$op eq "scan_out"} {
+    if {[llength [dict get $record cells]] != 1} { return "scan_out with [llength [dict get $record cells]] cells, one expected" }
+    if {![string is integer -strict [dict get $record chain]] || [dict get $record chain] < 0} {
+      return "chain '[dict get $record chain]' is not a chain index"
+    }
+    return ""
   }
   if {$op in {tpff lockup}} {
     if {[dict get $record edge] ni {rise fall}} { return "edge '[dict get $record edge]'" }
@@ -672,6 +684,48 @@ proc tpitest::change_problem {record} {
     if {4 * [string length $state] < $width} { return "state '$state' is narrower than its support of $width" }
   }
   return ""
+}
+
+# instance boxes of an OpenROAD block in um, a list {name xmin ymin xmax ymax} a line
+proc tpitest::write_boxes {block path} {
+  set units [$block getDbUnitsPerMicron]
+  set lines {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $units}}]
+    lappend lines [list [$inst getName] {*}$corners]
+  }
+  spit $path [join $lines \n]\n
+}
+
+# max_capacitance of every output pin in Liberty files: dict master pin -> fF
+proc tpitest::max_capacitance {files} {
+  set limits {}
+  set pattern {capacitive_load_unit|^\s*(cell|pin) \(|max_capacitance}
+  foreach path $files {
+    if {[string match *.gz $path]} {
+      set text [exec zcat $path | grep -E $pattern]
+    } else {
+      set text [exec grep -E $pattern $path]
+    }
+    set cell ""
+    set pin ""
+    set scale ""
+    foreach line [split $text \n] {
+      if {[regexp {capacitive_load_unit\s*\(\s*([^)]*)\)} $line -> unit]} {
+        set unit [string tolower [string map {" " "" \" ""} $unit]]
+        if {![dict exists {1,ff 1.0 1,pf 1000.0} $unit]} { error "$path gives capacitance in $unit, not in ff or pf" }
+        set scale [dict get {1,ff 1.0 1,pf 1000.0} $unit]
+      } elseif {[regexp {^\s*cell \(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*pin \(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      } elseif {[regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne "" && $pin ne ""} {
+        if {$scale eq ""} { error "$path gives max_capacitance before its capacitive_load_unit" }
+        dict set limits $cell $pin [expr {$value * $scale}]
+      }
+    }
+  }
+  return $limits
 }
 
 # md5 of every file under a folder, hidden ones included

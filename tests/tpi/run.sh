@@ -7,6 +7,8 @@ work=build/tpitests
 cases=tests/cases/tpi
 here=tests/tpi
 jobs=${TPI_TEST_JOBS:-3}
+# TPI_HOME may point the tool runs at another copy of the tool
+tpi=${TPI_HOME:-.}/bin/hahndorf-tpi
 mkdir -p $work/runs $work/checks
 results=$work/results.txt
 : > $results
@@ -120,7 +122,7 @@ tool() {
     args+=(-set "$1" "$2")
     shift 2
   done
-  timeout 600 bin/hahndorf-tpi $step -settings $settings -set out_dir $out "${args[@]}" > $dir/log 2>&1
+  timeout 600 $tpi $step -settings $settings -set out_dir $out "${args[@]}" > $dir/log 2>&1
   echo $? > $dir/status
 }
 
@@ -286,17 +288,24 @@ for name in $inserts; do
   fi
 done
 
-# second wave: read-back of the tool's own outputs, database contents as Verilog
+# second wave: read-back of the tool's own outputs, database contents as Verilog and cell boxes
+cat > $work/dump_boxes.tcl <<TCL
+source $here/dump.tcl
+source $here/lib.tcl
+tpitest::write_boxes \$block \$env(DUMP_BOXES)
+TCL
 dump() {
-  local name=$1 odb=$2
+  local name=$1 odb=$2 report=$3
   mkdir -p $work/checks/$name
-  DUMP_ODB=$odb DUMP_VERILOG=$work/checks/$name/database.v \
-    timeout 300 openroad -exit -no_init -no_splash $here/dump.tcl > $work/runs/dump_$name.log 2>&1
+  DUMP_ODB=$odb DUMP_VERILOG=$work/checks/$name/database.v DUMP_BOXES=$work/checks/$name/boxes.txt \
+    timeout 300 openroad -exit -no_init -no_splash $work/dump_boxes.tcl > $work/runs/dump_$name.log 2>&1
+  [ -n "$report" ] && LOADS_ODB=$odb LOADS_REPORT=$report LOADS_OUT=$work/checks/$name/loads.txt \
+    timeout 300 openroad -exit -no_init -no_splash $here/loads.tcl > $work/runs/loads_$name.log 2>&1
 }
 for name in $inserts; do
-  rm -f $work/checks/$name/database.v
+  rm -f $work/checks/$name/database.v $work/checks/$name/boxes.txt $work/checks/$name/loads.txt
   odb=$(output $work/$name/out odb)
-  [ -n "$odb" ] && spawn dump $name $odb
+  [ -n "$odb" ] && spawn dump $name $odb "$(output $work/$name/out report)"
 done
 odb=$(output $work/twoclk/out odb)
 v=$(output $work/twoclk/out verilog)
@@ -347,6 +356,9 @@ check_case() {
     tclsh $here/checks.tcl changes -name $name -changes "${changes:-$out/NO_CHANGE_LIST_WRITTEN.changes}" -settings $s -netlist $db -work $dir/changes
     tclsh $here/checks.tcl budget -name $name -settings $s -gold $gold -gate $db -report "${report:-$out/NO_REPORT_WRITTEN.report}" -work $dir/budget
     tclsh $here/checks.tcl same_netlist -name $name -settings $s -a "${v:-$out/NO_NETLIST_WRITTEN.v}" -b $db -work $dir/same
+    tclsh $here/checks.tcl scan_out -name $name -settings $s -netlist "${v:-$out/NO_NETLIST_WRITTEN.v}" \
+      -scandef "${def:-$out/NO_SCANDEF_WRITTEN.scandef}" -report "${report:-$out/NO_REPORT_WRITTEN.report}" \
+      -boxes $dir/boxes.txt -loads $dir/loads.txt -work $dir/scan_out
     tclsh $here/flush.tcl -name $name -settings $s -netlist $db -work $dir/flush
     if [ -x tests/bench/chain_bench.sh ]; then
       tests/bench/chain_bench.sh $db $s --out $dir/bench --name bench_$name --no-rtl
@@ -367,8 +379,12 @@ check_case() {
     tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv > $dir/equiv.out 2>&1
   fi
   if [ "$name" = syncdt ]; then
-    tclsh $here/checks.tcl untouched -name $name -settings $s -gold $gold -gate $db -report "${report:-$out/NO_REPORT_WRITTEN.report}" \
-      -changes "${changes:-$out/NO_CHANGE_LIST_WRITTEN.changes}" -nets dt_n -sync "sync1 sync2" -work $dir/untouched > $dir/untouched.out 2>&1
+    {
+      tclsh $here/checks.tcl untouched -name $name -settings $s -gold $gold -gate $db -report "${report:-$out/NO_REPORT_WRITTEN.report}" \
+        -changes "${changes:-$out/NO_CHANGE_LIST_WRITTEN.changes}" -nets dt_n -sync "sync1 sync2" -work $dir/untouched
+      tclsh $here/checks.tcl sync_fanin -name $name -settings $s -gold $gold -gate $db -report "${report:-$out/NO_REPORT_WRITTEN.report}" \
+        -first sync1 -second sync2 -work $dir/fanin
+    } > $dir/untouched.out 2>&1
   fi
 }
 for name in $inserts; do
@@ -381,6 +397,135 @@ for name in $inserts; do
   show $work/checks/$name/equiv.out
 done
 show $work/checks/syncdt/untouched.out
+grep -q '^\(PASS\|FAIL\) untouched_fanin_syncdt' $work/checks/syncdt/untouched.out 2>/dev/null ||
+  fail untouched_fanin_syncdt "the check printed no result, see $work/checks/syncdt/untouched.out"
+for name in $inserts; do
+  grep -q "^\(PASS\|FAIL\) scan_out_$name" $work/checks/$name/structure.out 2>/dev/null ||
+    fail scan_out_$name "the check printed no result, see $work/checks/$name/structure.out"
+done
+
+# altered scan-out inputs made from the twoclk outputs, which the checks must report, or pass where the report explains them
+flagged() {
+  local name=$1 log=$2 pattern=$3
+  if grep -Eq "$pattern" $log; then
+    pass $name
+  else
+    fail $name "the check did not report it, see $log"
+  fi
+}
+bad_out=$work/bad_scan_out
+rm -rf $bad_out
+mkdir -p $bad_out
+out=$work/twoclk/out
+s=$work/twoclk/settings.tcl
+v=$(output $out verilog); def=$(output $out scandef); changes=$(output $out changes); report=$(output $out report)
+
+boxes=$work/checks/twoclk/boxes.txt
+loads=$work/checks/twoclk/loads.txt
+# scan_out check of altered inputs: LOG NETLIST REPORT LOADS [BOXES]
+bad_scan_out() {
+  tclsh $here/checks.tcl scan_out -name bad -settings $s -netlist "$2" -scandef "$def" -report "$3" \
+    -loads "$4" -boxes "${5:-$boxes}" -work $bad_out/check > $bad_out/$1.log 2>&1
+}
+accepted() {
+  if grep -q '^PASS scan_out_bad$' $2; then
+    pass $1
+  else
+    fail $1 "the check refused it, see $2"
+  fi
+}
+# a copy of a report with one more row in its edits section: REPORT ROW COPY
+with_edit() {
+  awk -v row="$2" '{ print } $0 == "== edits ==" { getline; print; print row }' "$1" > "$3"
+}
+
+# scan-out buffer taken out and its port put back on the flop; prints the buffer, port and master
+if [ -n "$v" ] && [ -n "$report" ] && taken=$(tclsh /dev/stdin $v $bad_out/twoclk.v <<'TCL'
+lassign $argv from to
+set channel [open $from]
+set text [read $channel]
+close $channel
+if {![regexp {\n\s*(BUFx\d+\S*) (tpi_scan_out_\d+) \(([^;]*)\);} $text statement master inst pins] ||
+    ![regexp {\.A\(([^()]+)\)} $pins -> flop_net] || ![regexp {\.Y\(([^()]+)\)} $pins -> port_net]} {
+  puts stderr "no scan-out buffer in $from"
+  exit 1
+}
+set port ""
+foreach {- lhs rhs} [regexp -all -inline -line {^\s*assign (\S+) = (\S+);$} $text] {
+  if {$rhs eq $port_net} { set port $lhs }
+}
+if {$port eq ""} {
+  puts stderr "$inst in $from drives no assigned port"
+  exit 1
+}
+set text [string map [list $statement "" "= $port_net;" "= $flop_net;"] $text]
+set channel [open $to w]
+puts -nonewline $channel $text
+close $channel
+puts "$inst $port $master"
+TCL
+); then
+  read -r buffer port master <<< "$taken"
+  bad_scan_out unbuffered $bad_out/twoclk.v "$report" $loads
+  flagged scan_out_flags_unbuffered $bad_out/unbuffered.log '^FAIL scan_out_bad: .*drives scan_out\[[0-9]+\] with no scan-out buffer'
+  flagged scan_out_flags_port_on_flop $bad_out/unbuffered.log '^FAIL scan_out_bad: .*port scan_out\[[0-9]+\] is on the QN net'
+
+  # the same netlist with an unbuffered row for the port, and that row beside the buffer
+  with_edit "$report" "unbuffered\t$port\tno legal site for a scan-out buffer" $bad_out/unbuffered.report
+  bad_scan_out unbuffered_row $bad_out/twoclk.v $bad_out/unbuffered.report $loads
+  accepted scan_out_accepts_unbuffered_row $bad_out/unbuffered_row.log
+  bad_scan_out row_on_buffer "$v" $bad_out/unbuffered.report $loads
+  flagged scan_out_flags_unbuffered_row_on_buffer $bad_out/row_on_buffer.log \
+    '^FAIL scan_out_bad: .*unbuffered row for scan_out\[[0-9]+\], which no tail flop drives directly'
+
+  # a thousand times the measured load, on the buffer as sized and at the end of the row
+  awk '{ $4 *= 1000; $5 *= 1000; print }' $loads > $bad_out/heavy.loads
+  sed "s/\b$master $buffer /${master/BUFx[0-9]/BUFx8} $buffer /" "$v" > $bad_out/largest.v
+  with_edit "$report" "overload\t$buffer\t$buffer/Y load above the limit on ${master/BUFx[0-9]/BUFx8}" $bad_out/overload.report
+  bad_scan_out heavy "$v" "$report" $bad_out/heavy.loads
+  flagged scan_out_flags_overload_unlisted $bad_out/heavy.log '^FAIL scan_out_bad: .*tpi_scan_out_[0-9]+ \(BUFx[0-9]\S*\) carries .* with no overload row'
+  if [ "${master%%_*}" = BUFx8 ]; then
+    fail scan_out_flags_overload_below_end "$buffer is already $master"
+  else
+    flagged scan_out_flags_overload_below_end $bad_out/heavy.log '^FAIL scan_out_bad: .*carries .* and is not at the end of the BUF row'
+  fi
+  bad_scan_out heavy_listed $bad_out/largest.v $bad_out/overload.report $bad_out/heavy.loads
+  accepted scan_out_accepts_overload_row $bad_out/heavy_listed.log
+
+  # the largest drive on the measured load, and an overload row for it
+  bad_scan_out oversized $bad_out/largest.v "$report" $loads
+  flagged scan_out_flags_oversized $bad_out/oversized.log '^FAIL scan_out_bad: .*tpi_scan_out_[0-9]+ is BUFx8\S*, but BUFx4\S* would carry'
+  bad_scan_out stale_overload "$v" $bad_out/overload.report $loads
+  flagged scan_out_flags_stale_overload $bad_out/stale_overload.log '^FAIL scan_out_bad: .*overload row for tpi_scan_out_[0-9]+, which carries [0-9.]+ fF, within the limit'
+else
+  for test in flags_unbuffered flags_port_on_flop accepts_unbuffered_row flags_unbuffered_row_on_buffer flags_overload_unlisted \
+              flags_overload_below_end accepts_overload_row flags_oversized flags_stale_overload; do
+    fail scan_out_$test "no twoclk netlist and report with a scan-out buffer to alter"
+  done
+fi
+
+# scan-out buffers 100 um away in the boxes
+awk '$1 ~ /^tpi_scan_out_/ { $2 += 100; $4 += 100 } { print }' $boxes > $bad_out/far_boxes.txt 2>/dev/null
+bad_scan_out far "$v" "$report" $loads $bad_out/far_boxes.txt
+flagged scan_out_flags_far_buffer $bad_out/far.log '^FAIL scan_out_bad: .*tpi_scan_out_[0-9]+ is [0-9.]+ um from [^ ]+, more than'
+
+# scan_out lines with a site, without a chain, and left out
+if [ -n "$changes" ] && grep -q '^op scan_out ' $changes; then
+  sed '/^op scan_out /s/$/ site {support {} fanout {} states {} values {}}/' $changes > $bad_out/site.changes
+  sed '/^op scan_out /s/ chain [0-9]*//' $changes > $bad_out/no_chain.changes
+  grep -v '^op scan_out ' $changes > $bad_out/missing.changes
+  for kind in site no_chain missing; do
+    tclsh $here/checks.tcl changes -name bad -changes $bad_out/$kind.changes -settings $s \
+      -netlist $work/checks/twoclk/database.v -work $bad_out/check > $bad_out/$kind.log 2>&1
+  done
+  flagged changes_flags_scan_out_site $bad_out/site.log '^FAIL changes_format_bad: .*scan_out with a site'
+  flagged changes_flags_scan_out_no_chain $bad_out/no_chain.log '^FAIL changes_format_bad: .*scan_out without chain'
+  flagged changes_flags_scan_out_missing $bad_out/missing.log '^FAIL changes_format_bad: .*0 scan_out lines for [1-9]'
+else
+  for kind in site no_chain missing; do
+    fail changes_flags_scan_out_$kind "no scan_out line in the twoclk change list to alter"
+  done
+fi
 
 # every launch and receive edge pair across two clocks that the stitching rules allow
 pairs=$(cat $work/checks/twoclk/flush/pairs $work/checks/edges/flush/pairs 2>/dev/null | sort -u | tr '\n' ' ')

@@ -54,6 +54,7 @@ proc range {prefix count} {
 }
 
 set body {}
+set inputs {}
 set si {}
 set qn {}
 set flops {}
@@ -189,7 +190,7 @@ switch $name {
     set clocks {clk_a clk_b}
     set chains 2
     set a_flops [concat src [range x 16] [range d 16] [range cd 16] [range f 16] [range cf 16]]
-    set b_flops [concat sync1 sync2 [range b 4]]
+    set b_flops [concat sync1 sync2 [range r 16] [range b 4]]
     foreach f $a_flops { lappend flops [list $f rise clk_a] }
     foreach f $b_flops { lappend flops [list $f rise clk_b] }
     dict set qn src sync_cross
@@ -211,11 +212,21 @@ switch $name {
     for {set i 0} {$i < 4} {incr i} {
       gate XOR2x1_ASAP7_75t_R b${i}_mix [list A [qn sync2] B [qn b[expr {($i + 1) % 4}]] Y b${i}_d]
     }
+
+    # The clear port clears the second stage and a ring of 16 clk_b flops. It is held at 0 in
+    # logic BIST, which leaves the clear nets constant and makes them strong control sites.
+    lappend inputs clear
+    gate BUFx2_ASAP7_75t_R clear_buf [list A clear Y clear_in]
+    gate INVx1_ASAP7_75t_R clear_inv [list A clear_in Y clear_n]
+    gate AND2x2_ASAP7_75t_R sync_clear [list A clear_n B sync_mid Y sync2_d]
+    for {set i 0} {$i < 16} {incr i} {
+      gate AND2x2_ASAP7_75t_R r${i}_clear [list A clear_n B [qn r[expr {($i + 1) % 16}]] Y r${i}_d]
+    }
+
     foreach f $flops {
       lassign $f inst edge clock
       switch $inst {
         sync1 { set d sync_cross }
-        sync2 { set d sync_mid }
         default { set d ${inst}_d }
       }
       flop $edge $inst $clock $d [dict get $si $inst] [qn $inst]
@@ -234,12 +245,13 @@ set nets {}
 foreach line $body {
   foreach {match net} [regexp -all -inline {\.\w+\(([^()]+)\)} $line] {
     if {[regexp {^(\w+)\[\d+\]$} $net -> base] && [dict exists $buses $base]} continue
-    if {[dict exists $buses $net] || [string match scan_* $net] || $net in [concat $clocks test_mode]} continue
+    if {[dict exists $buses $net] || [string match scan_* $net] || $net in [concat $clocks test_mode $inputs]} continue
     dict set nets $net 1
   }
 }
-puts $out "module $name ([join $clocks {, }], scan_en, test_mode, scan_in, scan_out);"
+puts $out "module $name ([join [concat $clocks $inputs] {, }], scan_en, test_mode, scan_in, scan_out);"
 foreach clock $clocks { puts $out "  input $clock;" }
+foreach input $inputs { puts $out "  input $input;" }
 puts $out "  input scan_en;"
 puts $out "  input test_mode;"
 puts $out "  input \[[expr {$chains - 1}]:0\] scan_in;"

@@ -67,10 +67,11 @@ proc start_index {inst role} {
   return [fanout_index [load_count $term]]
 }
 
+# cells over the limit, apart from scan-out buffers named by an overload row
 proc over_limit {} {
   set problems {}
   dict for {name role} [edited_cells] {
-    if {$role in {tpff latch}} continue
+    if {$role in {tpff latch} || [dict exists $::overloaded $name]} continue
     set inst [$::block findInst $name]
     set master [[$inst getMaster] getName]
     foreach term [outputs $inst] {
@@ -140,6 +141,10 @@ estimate_parasitics -placement
 set report [read_text $env(REPORT)]
 set points [section $report points]
 set refused [section $report refused]
+set overloaded {}
+foreach row [section $report edits] {
+  if {[dict get $row edit] eq "overload"} { dict set overloaded [dict get $row object] [dict get $row detail] }
+}
 set site_cells {}
 foreach row $points {
   if {[dict get $row kind] in {c0 c1}} { dict set site_cells [lindex [split [dict get $row cell] :] 0] 1 }
@@ -179,6 +184,31 @@ check masters_of_rows {
 }
 
 check moves_only_when_over { needless_moves }
+
+# an overload row names a scan-out buffer that is still over the limit
+check overload_rows {
+  set problems {}
+  dict for {name detail} $overloaded {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match tpi_scan_out_* $name]} {
+      lappend problems "overload row for $name, which is no scan-out buffer of the database"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set over 0
+    foreach term [outputs $inst] {
+      set pin [[$term getMTerm] getName]
+      foreach corner {slow fast} {
+        if {[load_of $term $corner] > (1 - $tolerance) * $ratio * [limit_of $corner $master $pin]} { set over 1 }
+      }
+    }
+    if {!$over} { lappend problems [format "overload row for %s, which carries %.2f fF, within the limit" $name [load_of [lindex [outputs $inst] 0] slow]] }
+  }
+  if {"overload" in $expect && ![dict size $overloaded]} {
+    lappend problems "no overload row at load_ratio $ratio, so no scan-out buffer was seen over the limit"
+  }
+  set problems
+}
 
 check load_rows_not_points {
   set problems {}
@@ -271,7 +301,7 @@ if {[info exists env(NEGATIVE)]} {
   set least ""
   set least_ratio 1e9
   dict for {name role} $cells {
-    if {$role in {tpff latch}} continue
+    if {$role in {tpff latch} || [dict exists $overloaded $name]} continue
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
     lassign [parse_master $master] function drive flavour

@@ -168,7 +168,28 @@ load ports 0.5
 load spread 0.5 EXPECT=moved NEGATIVE=1 \
   OTHER_ODB=$work/out_spread_loose/spread.odb OTHER_REPORT=$work/out_spread_loose/spread.report
 load spread_loose 0.9
-load spread_tight 0.02 EXPECT=refused
+load spread_tight 0.02 EXPECT="refused overload"
+
+# the tight run's report without its overload rows, whose buffers must then count as over the limit
+if grep -q '^overload	' "$work/out_spread_tight/spread.report" 2>/dev/null; then
+  grep -v '^overload	' "$work/out_spread_tight/spread.report" > "$work/unlisted.report"
+  SETTINGS=$work/spread.settings INPUT_ODB=$work/spread.odb ODB=$work/out_spread_tight/spread.odb \
+    REPORT=$work/unlisted.report RATIO=0.02 PREFIX=bad_unlisted openroad_run "$here/check_load.tcl" > "$work/check_load_unlisted.log" 2>&1
+  flagged load_check_flags_unlisted_overload "$work/check_load_unlisted.log" bad_unlisted_within_limit
+else
+  fail load_check_flags_unlisted_overload "the spread_tight report has no overload row to take out"
+fi
+
+# an overload row for a scan-out buffer of the default run, which is within the limit
+if [ -f "$work/out_spread/spread.report" ]; then
+  awk '{ print } $0 == "== edits ==" { getline; print; print "overload\ttpi_scan_out_0\tadded" }' \
+    "$work/out_spread/spread.report" > "$work/stale.report"
+  SETTINGS=$work/spread.settings INPUT_ODB=$work/spread.odb ODB=$work/out_spread/spread.odb \
+    REPORT=$work/stale.report RATIO=0.5 PREFIX=bad_stale openroad_run "$here/check_load.tcl" > "$work/check_load_stale.log" 2>&1
+  flagged load_check_flags_stale_overload "$work/check_load_stale.log" bad_stale_overload_rows
+else
+  fail load_check_flags_stale_overload "no default spread run to alter"
+fi
 
 # bad load_ratio values: exit 2, one error line naming the key, out_dir untouched
 bad() {

@@ -5,8 +5,10 @@
 root=$(cd "$(dirname "$0")/../../../.." && pwd)
 here=$root/tests/cases/tpi/dev-order
 fixture=$root/tests/cases/tpi/dev-edit
-work=$root/build/dev-order
+work=${TPI_ORDER_WORK:-$root/build/dev-order}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+# TPI_HOME may point the runs at another copy of the tool
+tpi=${TPI_HOME:-$root}/bin/hahndorf-tpi
 mkdir -p "$work"
 failed=0
 
@@ -96,7 +98,7 @@ blocked_reorder() {
     return 1
   fi
   sed -e "s|^set odb .*|set odb $work/$name.odb|" "$work/edt_cts.settings" > "$work/$name.settings"
-  if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/$name.settings" -set out_dir "$work/reorder_$name" \
+  if "$tpi" reorder -stage cts -settings "$work/$name.settings" -set out_dir "$work/reorder_$name" \
        "$@" > "$work/reorder_$name.log" 2>&1 &&
      [ -f "$work/reorder_$name/edt.cts.odb" ] && [ -f "$work/reorder_$name/edt.cts.report" ]; then
     pass "${name}_reorder"
@@ -104,6 +106,8 @@ blocked_reorder() {
     fail "${name}_reorder" "$(grep hahndorf-tpi: "$work/reorder_$name.log" | head -1)"
     return 1
   fi
+  scan_out_after "$work/reorder_$name/edt.cts" "${name}_scan_out"
+  return 0
 }
 
 fallback_check() {
@@ -122,6 +126,24 @@ fallback_link() {
     fail "${1}_check" "exit status $status, see $log"
   fi
   [ $status -ne 0 ] && failed=1
+}
+
+# scan-out buffers of a database against the stitching rule; BEFORE is the
+# tails file of the database that reorder started from
+scan_out_rule() {
+  log=$work/check_scan_out_$4.log
+  ODB=$1 SCANDEF=$2 REPORT=$3 PREFIX=$4 BEFORE=$5 TAILS_OUT=$6 \
+    openroad -exit -no_init -no_splash -threads 1 "$here/check_scan_out.tcl" > "$log" 2>&1
+  status=$?
+  grep -E '^(PASS|FAIL|info: .*(tail|scan-out))' "$log"
+  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
+    fail "${4}_check" "exit status $status, see $log"
+  fi
+  [ $status -ne 0 ] && failed=1
+}
+
+scan_out_after() {
+  scan_out_rule "$1.odb" "$1.scandef" "$1.report" "$2" "$work/tails_cts.txt" ""
 }
 
 # value of one setting in a report
@@ -194,7 +216,7 @@ set tpff_ratio 10
 set threads 2
 SETTINGS
 
-if "$root/bin/hahndorf-tpi" insert -settings "$work/edt.settings" > "$work/insert.log" 2>&1 &&
+if "$tpi" insert -settings "$work/edt.settings" > "$work/insert.log" 2>&1 &&
    [ -f "$work/out/edt.odb" ] && [ -f "$work/out/edt.scandef" ]; then
   pass order_insert
 else
@@ -211,13 +233,17 @@ else
   exit 1
 fi
 
+# scan-out buffers after the tree, and the tails that every reorder starts from
+rm -f "$work/tails_cts.txt"
+scan_out_rule "$work/edt_cts.odb" "$work/out/edt.scandef" "$work/out/edt.report" cts_scan_out "" "$work/tails_cts.txt"
+
 sed -e "s|^set odb .*|set odb $work/edt_cts.odb|" -e "s|^set verilog .*|set verilog $work/edt_cts.v|" \
   -e "s|^set out_dir .*|set out_dir $work/reorder|" "$work/edt.settings" > "$work/edt_cts.settings"
 echo "set scandef $work/out/edt.scandef" >> "$work/edt_cts.settings"
 result=$work/reorder/edt.cts
 
 # reorder with the default margins
-if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" > "$work/reorder.log" 2>&1 &&
+if "$tpi" reorder -stage cts -settings "$work/edt_cts.settings" > "$work/reorder.log" 2>&1 &&
    [ -f "$result.scandef" ] && [ -f "$result.odb" ] && [ -f "$result.report" ]; then
   pass order_reorder_cts
   ODB=$result.odb SDC=$fixture/shift.sdc SCANDEF=$result.scandef BEFORE=$work/out/edt.scandef \
@@ -229,6 +255,7 @@ if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings
   fi
   [ $status -ne 0 ] && failed=1
   own_cells "$result" order_cells
+  scan_out_after "$result" order_scan_out
 else
   fail order_reorder_cts "$(grep hahndorf-tpi: "$work/reorder.log" | head -1)"
 fi
@@ -237,7 +264,7 @@ fi
 # check undoes the swaps listed in the report, latest first, before it looks
 # at the order.
 mended=$work/reorder_mend/edt.cts
-if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" \
+if "$tpi" reorder -stage cts -settings "$work/edt_cts.settings" \
      -set out_dir "$work/reorder_mend" -set hold_margin_ps 60 > "$work/reorder_mend.log" 2>&1 &&
    [ -f "$mended.scandef" ] && [ -f "$mended.report" ]; then
   swaps=$(grep -c '^swap' "$mended.report")
@@ -255,6 +282,7 @@ if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings
   fi
   [ $status -ne 0 ] && failed=1
   own_cells "$mended" mended_cells
+  scan_out_after "$mended" mended_scan_out
   far_links "$mended" mended_rule "" ""
 else
   fail mended_reorder "$(grep hahndorf-tpi: "$work/reorder_mend.log" | head -1)"
@@ -266,7 +294,7 @@ fi
 # many of them from another flop. The margin also leaves no scan input room
 # for a delay cell.
 far=$work/reorder_far/edt.cts
-if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_far" \
+if "$tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_far" \
      -set hold_margin_ps 60 -set max_displacement_um 1 -set setup_margin_ps 5000 > "$work/reorder_far.log" 2>&1 &&
    [ -f "$far.scandef" ] && [ -f "$far.odb" ] && [ -f "$far.report" ]; then
   pass far_reorder
@@ -278,6 +306,7 @@ if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings
     fail far_reorder_removes "$swaps swap rows, $removed removed rows, so no swap freed an isolating buffer"
   fi
   own_cells "$far" far_cells
+  scan_out_after "$far" far_scan_out
   REPORT=$far.report LEAF_MARGIN_PS=$(setting "$far.report" hold_margin_leaf_ps) PREFIX=far_links links "$far" > "$work/check_links_far.log" 2>&1
   status=$?
   grep -E '^(PASS|FAIL) ' "$work/check_links_far.log"
@@ -292,11 +321,12 @@ fi
 
 # the same with the fixture's setup margin: flops drive their far links
 spread=$work/reorder_spread/edt.cts
-if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_spread" \
+if "$tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_spread" \
      -set hold_margin_ps 60 -set max_displacement_um 1 > "$work/reorder_spread.log" 2>&1 &&
    [ -f "$spread.scandef" ] && [ -f "$spread.odb" ] && [ -f "$spread.report" ]; then
   pass spread_reorder
   own_cells "$spread" spread_cells
+  scan_out_after "$spread" spread_scan_out
   far_links "$spread" spread_rule "" "$work/spread_links.tsv"
 else
   fail spread_reorder "$(grep hahndorf-tpi: "$work/reorder_spread.log" | head -1)"
@@ -318,10 +348,11 @@ fi
 # A 120 ps margin needs more than one delay cell on some links, so later
 # rounds come back to them. One of those links gets both ends blocked.
 deep=$work/reorder_deep/edt.cts
-if "$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_deep" \
+if "$tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_deep" \
      -set hold_margin_ps 120 -set max_displacement_um 1 > "$work/reorder_deep.log" 2>&1 &&
    [ -f "$deep.scandef" ] && [ -f "$deep.odb" ] && [ -f "$deep.report" ]; then
   pass deep_reorder
+  scan_out_after "$deep" deep_scan_out
   if blocked_reorder both "$deep" no_site -set hold_margin_ps 120 -set max_displacement_um 1; then
     fallback_link no_site unmended
     upsizes=$(grep -c '^upsize	' "$work/reorder_no_site/edt.cts.report")
@@ -337,7 +368,7 @@ fi
 
 # no margin on links within one leaf
 leaf=$work/reorder_leaf/edt.cts
-"$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_leaf" \
+"$tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_leaf" \
   -set hold_margin_ps 60 -set hold_margin_leaf_ps 0 > "$work/reorder_leaf.log" 2>&1
 leaf_status=$?
 if [ $leaf_status -eq 0 ] && [ -f "$leaf.scandef" ] && [ -f "$leaf.odb" ] && [ -f "$leaf.report" ]; then
@@ -356,6 +387,7 @@ if [ $leaf_status -eq 0 ] && [ -f "$leaf.scandef" ] && [ -f "$leaf.odb" ] && [ -
   fi
   [ $status -ne 0 ] && failed=1
   own_cells "$leaf" leaf_cells
+  scan_out_after "$leaf" leaf_scan_out
   leaf_delays=$(grep -c '^delay	' "$leaf.report")
   mended_delays=$(grep -c '^delay	' "$mended.report" 2>/dev/null)
   if [ -n "$mended_delays" ] && [ "$leaf_delays" -le "$mended_delays" ]; then
@@ -373,7 +405,7 @@ else
   fail leaf_margin_default "$reason"
 fi
 
-"$root/bin/hahndorf-tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_negative" \
+"$tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$work/reorder_negative" \
   -set hold_margin_leaf_ps -5 > "$work/reorder_negative.log" 2>&1
 negative_status=$?
 if reason=$(refused_input "$work/reorder_negative.log" $negative_status "$work/reorder_negative"); then
@@ -648,6 +680,43 @@ else
   for name in blocked_site second_load unmended_row; do
     fail "short_fallback_check_flags_$name" "no reorder result with a blocked short link"
   done
+fi
+
+# the scan-out buffer of the mended run taken out and its port put back on the flop
+cat > "$work/bad_scan_out.tcl" <<'TCL'
+read_db $env(ODB)
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match tpi_scan_out_* [$inst getName]]} { continue }
+  set flop_net [[$inst findITerm A] getNet]
+  set port_net [[$inst findITerm Y] getNet]
+  foreach bterm [$port_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $flop_net
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $port_net
+  puts "removed $name"
+  break
+}
+write_db $env(ODB_OUT)
+TCL
+rm -f "$work/bad_scan_out.odb"
+if [ -f "$mended.odb" ]; then
+  ODB=$mended.odb ODB_OUT=$work/bad_scan_out.odb \
+    openroad -exit -no_init -no_splash -threads 1 "$work/bad_scan_out.tcl" > "$work/bad_scan_out_write.log" 2>&1
+fi
+if grep -q '^removed tpi_scan_out_' "$work/bad_scan_out_write.log" 2>/dev/null && [ -f "$work/bad_scan_out.odb" ]; then
+  ODB=$work/bad_scan_out.odb SCANDEF=$mended.scandef REPORT=$mended.report PREFIX=bad BEFORE=$work/tails_cts.txt \
+    openroad -exit -no_init -no_splash -threads 1 "$here/check_scan_out.tcl" > "$work/bad_scan_out.log" 2>&1
+  expect_flagged scan_out_check_flags_unbuffered "$work/bad_scan_out.log" \
+    '^FAIL bad_tail_flops_buffered: .*drives scan_out\[[0-9]+\] with no scan-out buffer' '^PASS bad_traced'
+  expect_flagged scan_out_check_flags_port_on_flop "$work/bad_scan_out.log" \
+    '^FAIL bad_tail_flops_buffered: .*/QN carries port scan_out\[[0-9]+\]' '^PASS bad_traced'
+else
+  fail scan_out_check_flags_unbuffered "no scan-out buffer in the mended run to take out"
+  fail scan_out_check_flags_port_on_flop "no scan-out buffer in the mended run to take out"
 fi
 
 if ! reason=$(same_margins "$leaf.report") && echo "$reason" | grep -q "'0', hold_margin_ps '60'"; then

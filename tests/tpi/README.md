@@ -3,7 +3,8 @@
 The tests run the tool on small placed fixtures and judge its outputs with programs of their
 own. `tests/tpi/run.sh` prints one `PASS name` or `FAIL name: reason` line per test and exits
 non-zero when any test fails. It uses three cores (`TPI_TEST_JOBS`) and takes about three
-minutes. Scratch output goes to `build/tpitests/`.
+minutes. Scratch output goes to `build/tpitests/`. `TPI_HOME` points the tool runs at another
+copy of the tool, whose `bin/hahndorf-tpi` is then run in place of the checkout's own.
 
 ## Fixtures
 
@@ -18,7 +19,7 @@ unchanged. `tests/cases/tpi/fixtures.tcl` writes the three larger netlists at ru
 | `twoclk` | 40, both edges of `clk_a` and `clk_b`, 3 chains | lockup latches, SCANDEF, flush |
 | `edges` | falling `clk_a`, rising `clk_b`, 2 chains | falling-to-rising crossing, latch at a rising head of another clock |
 | `macro` | 21 and a fakeram7_256x32 | read data gated to zero in test mode, a wide AND seen only by the SRAM's chip enable |
-| `syncdt` | 87, two clocks | a dont_touch net and a two-stage synchroniser |
+| `syncdt` | 103, two clocks | a dont_touch net, a two-stage synchroniser whose second stage is cleared from the `clear` port, and ordinary flops on the same clear |
 | `gated` | 10, one ICGx1 with SE on `scan_en` | shift timing of gated registers |
 | `halfcycle` | 13, rising into falling | capture-order COP against the fault simulator |
 | `noscan`, `tiny` | | bad inputs |
@@ -40,7 +41,9 @@ connectivity as Verilog, and the written netlist is compared with that dump net 
 | `scandef_readback_twoclk`, `scandef_given_gated` | `check` on the tool's own outputs, `insert` with the stock chains' SCANDEF | exit 0 |
 | `check_step_gated` | `check` on a good input | exit 0 and the report is the only file written |
 | `report_sections_*`, `report_chains_*` | report parser | every section with its header row, reason codes, slack rows, chain rows as traced |
-| `changes_format_*` | change-list parser | first line, Tcl dicts, keys and anchors, one line per TP-FF and latch, cells as in the netlist |
+| `changes_format_*` | change-list parser | first line, Tcl dicts, keys and anchors, one line per TP-FF, latch and scan-out buffer, cells as in the netlist, and each `scan_out` line with exactly `op`, `cells` and `chain`, naming the buffer on that chain's port |
+| `scan_out_*` | written netlist, SCANDEF, the report's settings and edits, the cell boxes of the database and the loads that the timer estimates on it | a chain that ends on a flop drives its `scan_out` port through a buffer of the BUF row named `tpi_scan_out_<n>`, fed from the flop's QN net, which carries no port, and within 8 x `max_displacement_um` of the flop. The flop drives the port itself only where an `unbuffered` row names the port. A buffer is above BUFx2 only where the next smaller drive would carry its load above `load_ratio` of that drive's `max_capacitance`. A buffer over that limit at either corner must be a BUFx8 named by an `overload` row, and no `overload` row names a buffer within the limit. A tail latch drives the port from Q with no buffer, and no other `tpi_scan_out_<n>` cell exists |
+| `scan_out_flags_*`, `scan_out_accepts_*`, `changes_flags_scan_out_*` | the same checks on altered `twoclk` outputs | each of these is reported: a netlist with the buffer taken out and the port put back on the flop, an `unbuffered` row for a buffered port, a thousand times the measured load with no `overload` row and below BUFx8, a BUFx8 on the measured load, an `overload` row for a buffer within the limit, boxes with the buffer 100 um away, and change lists whose `scan_out` line has a site, lacks its chain or is left out. The unbuffered netlist with an `unbuffered` row for its port, and a BUFx8 under the heavy load with an `overload` row, both pass |
 | `budget_*` | TP-FF count | at most floor(flops / ratio), and the report states the figures |
 | `netlist_matches_odb_*` | written netlist against the dump | same cells, masters and connectivity |
 | `equiv_functional_*` | SAT proof in Yosys | every register, latch and clock-gate input equal to the original with `test_mode` and `scan_en` at 0, for every register state |
@@ -50,6 +53,7 @@ connectivity as Verilog, and the written netlist is compared with that dump net 
 | `unknown_blocked_macro` | SAT proof with a second test-mode copy that sees other SRAM outputs | no register, latch or clock-gate input of the original or the edited netlist depends on SRAM read data in test mode |
 | `macro_inputs_macro` | report against the original netlist | the chip-enable AND is observed and no net that feeds only SRAM inputs is refused as CLOCK, SCAN, SYNC or MACRO |
 | `untouched_syncdt` | original against edited | no point, replaced cell or tap on the dont_touch net or the synchroniser, no chain ending on its first stage |
+| `untouched_fanin_syncdt` | original against edited, report | no control point, control gate or replaced cell on the logic between the synchroniser's stages or its combinational fan-in (the clear), and the report refuses control there as `SYNC` |
 | `functional_test_paths_kinds` | `tpi::timing::site_slack` on the inserted database | functional setup through every control gate that `test_mode` drives has no path |
 | `shift_endpoints_gated` | `tpi::timing::shift_hold_endpoints` with a 1 us margin | the SI pins of the gated registers are listed |
 | `cop_halfcycle` | tool COP against 2,000 unloads of `fsim` | within 0.05 on the falling register's D net |
@@ -79,5 +83,9 @@ and applies the same checks to its result. It takes several minutes and is not p
 - A control point may be active on either value of its TP-FF's QN. The other value must pass
   the original function in test mode.
 - In the ECO route a DRT-1231 line logged by a route that ends is not a stop.
+- The distance from a scan-out buffer to its flop is the Manhattan gap between their cell boxes.
+- A scan-out buffer's load is the net capacitance from `estimate_parasitics -placement` at each corner,
+  and its limit is the `max_capacitance` of the Liberty files in the report's settings. A grown buffer
+  may read up to 15% below the limit of the drive before it, because it was legalised again.
 - A synchroniser's first stage keeps its master, its D net and its loads apart from one SI pin,
   and no chain ends on it, so `scan_out` never loads the stage that can go metastable.
