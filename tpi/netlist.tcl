@@ -708,7 +708,7 @@ proc tpi::netlist::flag_crossings {settings} {
 
   # a first stage captures only from asynchronous clocks, and its output
   # is the second stage's input
-  set between {}
+  set first_outputs {}
   foreach cell $flops {
     set info [tpi::liberty::cell_info [lindex $cell_master $cell]]
     set data [pin_net $cell [dict get $info data]]
@@ -722,26 +722,43 @@ proc tpi::netlist::flag_crossings {settings} {
     set output [pin_net $cell [dict get $info q]]
     if {$output >= 0} {
       set flag(sync,$output) 1
-      lappend between $output
+      lappend first_outputs $output
     }
   }
 
-  # logic between the first and second stages
+  # Logic between the stages is the combinational fan-out of a first stage
+  # where it reaches the D pin of one register alone. A crossing register
+  # whose output spreads into wide logic is no synchroniser stage there.
   set side {}
-  while {[llength $between]} {
-    set net [lindex $between end]
-    set between [lrange $between 0 end-1]
-    foreach load [lindex $net_loads $net] {
-      set cell [lindex $load 0]
-      if {$cell < 0 || [lindex $cell_kind $cell] ne "comb"} { continue }
-      foreach input [lindex $cell_inputs $cell] {
-        if {$input >= 0 && ![info exists flag(sync,$input)]} { lappend side $input }
-      }
-      foreach output [lindex $cell_outputs $cell] {
-        if {$output >= 0 && ![info exists flag(sync,$output)]} {
-          set flag(sync,$output) 1
-          lappend between $output
+  foreach output $first_outputs {
+    set cells {}
+    set nets {}
+    set registers {}
+    set pending [list $output]
+    while {[llength $pending] && [dict size $registers] < 2} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[dict exists $nets $net]} { continue }
+      dict set nets $net 1
+      foreach load [lindex $net_loads $net] {
+        lassign $load cell pin
+        if {$cell < 0} { continue }
+        if {[lindex $cell_kind $cell] eq "comb"} {
+          dict set cells $cell 1
+          foreach next [lindex $cell_outputs $cell] {
+            if {$next >= 0} { lappend pending $next }
+          }
+        } elseif {[lindex $cell_kind $cell] eq "flop"} {
+          set info [tpi::liberty::cell_info [lindex $cell_master $cell]]
+          if {$pin eq [dict get $info data]} { dict set registers $cell 1 }
         }
+      }
+    }
+    if {[dict size $registers] != 1 || [llength $pending]} { continue }
+    foreach net [dict keys $nets] { set flag(sync,$net) 1 }
+    foreach cell [dict keys $cells] {
+      foreach input [lindex $cell_inputs $cell] {
+        if {$input >= 0 && ![dict exists $nets $input]} { lappend side $input }
       }
     }
   }

@@ -233,11 +233,14 @@ rule is listed once with the first reason that applies, in this order.
    * - ``SYNC``
      - the net is the D or Q net of a flop that captures only from clocks
        asynchronous to its own (a first synchroniser stage), an output of
-       the combinational logic that such a Q net feeds, or lies between
-       flops of two asynchronous clocks (clock groups and clock-to-clock
-       false paths of the functional SDC); for a control point, also any net
-       in the combinational fan-in of the logic after a first stage, such as
-       the reset that clears the second stage
+       the combinational logic that such a Q net feeds where that logic
+       reaches the D pin of one register alone (the second stage), or lies
+       between flops of two asynchronous clocks (clock groups and
+       clock-to-clock false paths of the functional SDC); for a control
+       point, also any net in the combinational fan-in of the logic between
+       the two stages, such as the reset that clears the second stage. A
+       crossing register whose output reaches several registers has no
+       second stage, and the logic after it stays eligible
    * - ``DONTTOUCH``
      - the net or its driving cell is marked dont_touch
    * - ``PORT``

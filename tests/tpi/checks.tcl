@@ -434,6 +434,130 @@ switch $check {
     }
   }
 
+  crossing_fanout {
+    # -settings S -gold ORIGINAL.v -gate EDITED.v -report R -crossing FLOP
+    guarded crossing_fanout_$name {
+      set s [settings [option settings] {}]
+      set gold [tpitest::read_netlist [option gold] [dict get $s design] $work gold]
+      set gate [tpitest::read_netlist [option gate] [dict get $s design] $work gate]
+      set sections [tpitest::read_report [option report]]
+      set crossing [option crossing]
+      set problems {}
+
+      # the register captures from a flop of another clock alone
+      set clock [dict get [tpitest::element $gold $crossing] clock]
+      set d_bit [tpitest::pin_bit $gold $crossing D]
+      set source [lindex [driver_of $gold $d_bit] 0]
+      if {$source eq "none" || $source eq "port" || [lindex [tpitest::master_class [dict get $gold cells $source type]] 0] ne "flop"} {
+        lappend problems "$crossing D is not driven by a flop, so the case shows nothing"
+      } elseif {[dict get [tpitest::element $gold $source] clock] eq $clock} {
+        lappend problems "$crossing and $source are both on $clock, so the case shows nothing"
+      }
+
+      # its combinational fan-out and the registers that this reaches
+      set outputs {}
+      dict for {pin info} [dict get $gold cells $crossing pins] {
+        if {[lindex $info 0] eq "output"} { lappend outputs [lindex $info 1] }
+      }
+      lassign [cone $gold $outputs forward] after_nets after_cells
+      set registers {}
+      foreach bit $after_nets {
+        foreach load [tpitest::loads $gold $bit] {
+          lassign $load inst pin
+          if {$inst ne "port" && $pin eq "D" && [lindex [tpitest::master_class [dict get $gold cells $inst type]] 0] eq "flop"} {
+            dict set registers $inst 1
+          }
+        }
+      }
+      if {[dict size $registers] < 2} {
+        lappend problems "the logic after $crossing reaches the D pin of [dict size $registers] registers, so it has a second stage"
+      }
+
+      # that logic and its fan-in, apart from the register's own D and Q nets
+      set own [lmap bit [concat $d_bit $outputs] {tpitest::net_name $gold $bit}]
+      set inputs {}
+      foreach inst $after_cells {
+        dict for {pin info} [dict get $gold cells $inst pins] {
+          lassign $info dir bit
+          if {$dir eq "input" && $bit ni $after_nets} { lappend inputs $bit }
+        }
+      }
+      lassign [cone $gold $inputs backward] fanin
+      set logic {}
+      foreach bit [lsort -unique [concat $after_nets $fanin]] {
+        set net [tpitest::net_name $gold $bit]
+        if {$net ni $own} { dict set logic $net $bit }
+      }
+      puts "# $name: $crossing reaches [dict size $registers] registers through [llength $after_cells] cells with [llength $fanin] fan-in nets"
+
+      # report: no SYNC on the logic or its fan-in, the register's own nets never taken
+      set scan_out [expr {[dict exists $s scan_out] ? [dict get $s scan_out] : "scan_out"}]
+      set controls {}
+      set taken {}
+      set refusals {}
+      foreach row [tpitest::section_rows $sections points] {
+        set site [dict get $row site]
+        if {$site in $own} { lappend problems "[dict get $row kind] point on $site of $crossing" }
+        if {![dict exists $logic $site] || [string match obs* [dict get $row kind]]} continue
+        lappend controls $site
+        lappend taken "$site [dict get $row kind]"
+
+        # the control gate carries every functional load of the site
+        lassign [split [dict get $row cell] :] inst master
+        if {![dict exists $gate cells $inst]} {
+          lappend problems "control cell $inst of $site is not in the edited netlist"
+          continue
+        }
+        if {[dict get $gate cells $inst type] ne $master} {
+          lappend problems "control cell $inst is [dict get $gate cells $inst type], the report says $master"
+        }
+        foreach load [tpitest::loads $gold [dict get $logic $site]] {
+          lassign $load li lp
+          if {$lp eq "SI" || ($li eq "port" && [string first "$scan_out\[" $lp] == 0)} continue
+          if {$li eq "port"} {
+            set bit [expr {[dict exists $gate bits $lp] ? [dict get $gate bits $lp] : ""}]
+          } else {
+            set bit [expr {[dict exists $gate cells $li pins $lp] ? [tpitest::pin_bit $gate $li $lp] : ""}]
+          }
+          if {[lindex [driver_of $gate $bit] 0] ne $inst} {
+            lappend problems "$li/$lp, a load of $site, is driven by {[driver_of $gate $bit]}, not by control cell $inst"
+          }
+        }
+      }
+      foreach row [tpitest::section_rows $sections refused] {
+        set site [dict get $row site]
+        set reason [dict get $row reason]
+        if {$site in $own} {
+          if {$reason ni {CLOCK SCAN TESTCTL SYNC}} { lappend problems "[dict get $row kind] on $site of $crossing refused as $reason, not SYNC" }
+        } elseif {[dict exists $logic $site]} {
+          if {$reason eq "SYNC"} { lappend problems "[dict get $row kind] on $site refused as SYNC" }
+          if {![string match obs* [dict get $row kind]]} {
+            lappend controls $site
+            dict incr refusals $reason
+          }
+        }
+      }
+      if {![llength $controls]} { lappend problems "the report names no control point on the logic after $crossing or its fan-in, so the case shows nothing" }
+      puts "# $name: control points after $crossing: [expr {[llength $taken] ? [join $taken {, }] : "none"}], refused: [expr {[dict size $refusals] ? $refusals : "none"}]"
+
+      # edited netlist: the register keeps its master, its D driver and its loads
+      if {[dict get $gold cells $crossing type] ne [dict get $gate cells $crossing type]} { lappend problems "$crossing replaced" }
+      if {[driver_of $gold $d_bit] ne [driver_of $gate [tpitest::pin_bit $gate $crossing D]]} {
+        lappend problems "$crossing D moved to a net driven by {[driver_of $gate [tpitest::pin_bit $gate $crossing D]]}"
+      }
+      dict for {pin info} [dict get $gate cells $crossing pins] {
+        lassign $info dir bit
+        if {$dir ne "output"} continue
+        foreach load [tpitest::loads $gate $bit] {
+          lassign $load li lp
+          if {$li eq "port" || $lp eq "SI" || [dict exists $gold cells $li] || [string match tpi_lockup_* $li] || [string match tpi_scan_out_* $li]} continue
+          lappend problems "new cell $li loads $crossing/$pin"
+        }
+      }
+      result crossing_fanout_$name $problems
+    }
+  }
+
   scan_out {
     # -settings S -netlist WRITTEN.v -scandef F -report R -boxes FILE [-loads FILE]
     guarded scan_out_$name {

@@ -384,6 +384,8 @@ check_case() {
         -changes "${changes:-$out/NO_CHANGE_LIST_WRITTEN.changes}" -nets dt_n -sync "sync1 sync2" -work $dir/untouched
       tclsh $here/checks.tcl sync_fanin -name $name -settings $s -gold $gold -gate $db -report "${report:-$out/NO_REPORT_WRITTEN.report}" \
         -first sync1 -second sync2 -work $dir/fanin
+      tclsh $here/checks.tcl crossing_fanout -name $name -settings $s -gold $gold -gate $db -report "${report:-$out/NO_REPORT_WRITTEN.report}" \
+        -crossing mode_b -work $dir/crossing
     } > $dir/untouched.out 2>&1
   fi
 }
@@ -399,6 +401,8 @@ done
 show $work/checks/syncdt/untouched.out
 grep -q '^\(PASS\|FAIL\) untouched_fanin_syncdt' $work/checks/syncdt/untouched.out 2>/dev/null ||
   fail untouched_fanin_syncdt "the check printed no result, see $work/checks/syncdt/untouched.out"
+grep -q '^\(PASS\|FAIL\) crossing_fanout_syncdt' $work/checks/syncdt/untouched.out 2>/dev/null ||
+  fail crossing_fanout_syncdt "the check printed no result, see $work/checks/syncdt/untouched.out"
 for name in $inserts; do
   grep -q "^\(PASS\|FAIL\) scan_out_$name" $work/checks/$name/structure.out 2>/dev/null ||
     fail scan_out_$name "the check printed no result, see $work/checks/$name/structure.out"

@@ -186,11 +186,11 @@ switch $name {
   }
 
   syncdt {
-    # a dont_touch net and a two-stage synchroniser beside an ordinary wide AND
+    # a dont_touch net, a two-stage synchroniser and a lone crossing register beside an ordinary wide AND
     set clocks {clk_a clk_b}
     set chains 2
-    set a_flops [concat src [range x 16] [range d 16] [range cd 16] [range f 16] [range cf 16]]
-    set b_flops [concat sync1 sync2 [range r 16] [range b 4]]
+    set a_flops [concat src mode [range x 16] [range d 16] [range cd 16] [range f 16] [range cf 16]]
+    set b_flops [concat sync1 sync2 mode_b [range r 16] [range m 16] [range b 4]]
     foreach f $a_flops { lappend flops [list $f rise clk_a] }
     foreach f $b_flops { lappend flops [list $f rise clk_b] }
     dict set qn src sync_cross
@@ -223,10 +223,22 @@ switch $name {
       gate AND2x2_ASAP7_75t_R r${i}_clear [list A clear_n B [qn r[expr {($i + 1) % 16}]] Y r${i}_d]
     }
 
+    # A mode bit crosses into clk_b through the single flop mode_b and fans out to a ring of 16.
+    # With no second stage that logic is not a synchroniser. The enable port is held at 0 like
+    # clear, which blocks the mode bit and makes enable_in a strong control site.
+    lappend inputs enable
+    gate XOR2x1_ASAP7_75t_R mode_mix [list A [qn x2] B [qn x3] Y mode_d]
+    gate BUFx2_ASAP7_75t_R enable_buf [list A enable Y enable_in]
+    for {set i 0} {$i < 16} {incr i} {
+      gate AND2x2_ASAP7_75t_R m${i}_enable [list A enable_in B [qn mode_b] Y m${i}_mode]
+      gate XOR2x1_ASAP7_75t_R m${i}_mix [list A m${i}_mode B [qn m[expr {($i + 1) % 16}]] Y m${i}_d]
+    }
+
     foreach f $flops {
       lassign $f inst edge clock
       switch $inst {
         sync1 { set d sync_cross }
+        mode_b { set d [qn mode] }
         default { set d ${inst}_d }
       }
       flop $edge $inst $clock $d [dict get $si $inst] [qn $inst]

@@ -19,7 +19,7 @@ unchanged. `tests/cases/tpi/fixtures.tcl` writes the three larger netlists at ru
 | `twoclk` | 40, both edges of `clk_a` and `clk_b`, 3 chains | lockup latches, SCANDEF, flush |
 | `edges` | falling `clk_a`, rising `clk_b`, 2 chains | falling-to-rising crossing, latch at a rising head of another clock |
 | `macro` | 21 and a fakeram7_256x32 | read data gated to zero in test mode, a wide AND seen only by the SRAM's chip enable |
-| `syncdt` | 103, two clocks | a dont_touch net, a two-stage synchroniser whose second stage is cleared from the `clear` port, and ordinary flops on the same clear |
+| `syncdt` | 121, two clocks | a dont_touch net, a two-stage synchroniser whose second stage is cleared from the `clear` port, ordinary flops on the same clear, and a mode bit crossed by the single flop `mode_b` and gated by the `enable` port into a ring of 16 |
 | `gated` | 10, one ICGx1 with SE on `scan_en` | shift timing of gated registers |
 | `halfcycle` | 13, rising into falling | capture-order COP against the fault simulator |
 | `noscan`, `tiny` | | bad inputs |
@@ -54,6 +54,7 @@ connectivity as Verilog, and the written netlist is compared with that dump net 
 | `macro_inputs_macro` | report against the original netlist | the chip-enable AND is observed and no net that feeds only SRAM inputs is refused as CLOCK, SCAN, SYNC or MACRO |
 | `untouched_syncdt` | original against edited | no point, replaced cell or tap on the dont_touch net or the synchroniser, no chain ending on its first stage |
 | `untouched_fanin_syncdt` | original against edited, report | no control point, control gate or replaced cell on the logic between the synchroniser's stages or its combinational fan-in (the clear), and the report refuses control there as `SYNC` |
+| `crossing_fanout_syncdt` | original against edited, report | `mode_b` captures from a `clk_a` flop alone and its logic reaches the D pins of several registers. No net of that logic or its fan-in (`enable`) is refused as `SYNC`, and the report has a control point there or a control refusal for another reason. Every control point there drives all functional loads of its site. `mode_b` keeps its master, D driver and loads, and its D and Q nets carry no point and are refused only as CLOCK, SCAN, TESTCTL or SYNC |
 | `functional_test_paths_kinds` | `tpi::timing::site_slack` on the inserted database | functional setup through every control gate that `test_mode` drives has no path |
 | `shift_endpoints_gated` | `tpi::timing::shift_hold_endpoints` with a 1 us margin | the SI pins of the gated registers are listed |
 | `cop_halfcycle` | tool COP against 2,000 unloads of `fsim` | within 0.05 on the falling register's D net |
