@@ -1064,3 +1064,39 @@ isolates the port's wire, and `reorder` keeps the tail in place. The
 earlier routed result's worst path (`u_core.w_lmask[11]`, -642.9 ps) and its
 capacitance failure at `u_core.b_fetch[209]` (53.4 fF) are likely the same
 kind, which was not checked, since that database is gone.
+
+## Scan-out buffers and the narrowed synchroniser rule
+
+Two changes followed. Each chain's tail flop now drives its `scan_out` port
+through a scan-out buffer beside it, sized by the load rule (commit
+c185ba6), and selection refuses control points on the logic between a
+synchroniser's stages and on its combinational fan-in, such as the reset
+that clears the second stage. That rule first took every first stage's
+whole fan-out as between-stage logic, and on the full block it refused
+9,140 candidates as `SYNC` (60 TP-FFs, 94 control and 290 observation
+points), because the block's crossing registers (`u_core.keys`,
+`u_core.bounds`) capture only from `cfg_clk` and feed wide logic. Since
+commit 9b3f5f2 the logic counts as between the stages only where it
+reaches the D pin of one register alone. That run was stopped after its
+tree, and `tpi_flow.sh` ran the tool files of 9b3f5f2 (run key
+`cb3b042c38a9d5d8`, 6 threads, beside three detailed routes and a CI trial):
+
+| figure | baseline | deb80e8 | 9b3f5f2 |
+|---|---|---|---|
+| insert (s) | | 1,525 | 2,804 (select 2,324) |
+| TP-FFs, control and observation points | | 62, 112 and 384 | 62, 396 and 387 |
+| candidates refused with SLACK, SYNC | | 1,803, 0 | 4,108, 4 |
+| scan-out buffers | | | 24 (all BUFx2; 8 chains end on a lockup latch) |
+| undetected faults, placed netlist | 59,815 (start) | 35,444 (0.593) | 28,513 of 234,954 (0.477) |
+| setup WNS before the repair after the tree (ps, endpoints) | -67.0, 37 | -165.3, 45 | -72.9, 42 |
+| setup WNS after it | +0.26 | -35.5 | 0.0 |
+| hold buffers of that repair | 7,402 | 7,354 | 7,395 |
+
+The scan-out buffers take the port wires off the tail flops, and the repair
+after the tree closes setup as it does on the baseline. With no control
+point on `rst_core` or `rst_cfg`, which the earlier selections had taken
+with large estimated gains, the TP-FFs carry 396 control points instead of
+112, and the placed netlist leaves 0.477 of the start's undetected faults
+with the specification's 105 ps setup margin. The insert took 47 minutes
+here, 38 of them in selection on a machine running three detailed routes;
+the run-time bar is not met.
