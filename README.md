@@ -47,7 +47,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 |---|---|---|
 | fault simulator | `tests/fsim/run.sh` | hand-made cases against an independent model and an Icarus bench |
 | chain bench | `tests/bench/run.sh` | structural check and flush on good and faulty chains, edge pairs across two clocks |
-| tool | `tests/tpi/run.sh` | insert on placed fixtures: equivalence, control, chains, SCANDEF, report, change list, bad inputs, the route stage's ECO route and its retry on DRT-1231 with the router replaced, and the port and load rules of insert and reorder (`tests/cases/tpi/dev-load`) |
+| tool | `tests/tpi/run.sh` | insert on placed fixtures: equivalence, control, chains, scan-out buffers, SCANDEF, report, change list, bad inputs, synchroniser stages and their fan-in left alone, the route stage's ECO route and its retry on DRT-1231 with the router replaced, and the port and load rules of insert and reorder (`tests/cases/tpi/dev-load`) |
 | review cases | `tests/review/run.sh` | directed cases of the design review |
 | tool self-tests | `tests/cases/tpi/dev/run.sh` | input checks on good and bad inputs, COP against truth tables and finite differences, the crossing pass |
 | tool editing | `tests/cases/tpi/dev-edit/run.sh` | insert and `reorder -stage cts` on a generated block, SCANDEF reader on bad files, dont_touch check, the setup guard of reorder's delay cells |
@@ -60,10 +60,10 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | end to end | `tests/e2e/run.sh` | reduced vector unit: stock start, insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, structural check and chain bench of the reordered netlist |
 
 `make test` runs the end-to-end run beside the unit scripts. On this machine
-a clean run of `.ci/run` at commit 10a26a7, in a fresh clone with an empty
-HOME and beside a full-size detailed route, took 20 minutes 26 seconds and
-ended `677 passed, 0 failed`. Later commits change the flow's routing
-settings and the vector unit's margins, and have not yet had such a run.
+a clean run of `.ci/run` at commit 9b3f5f2, in a fresh clone with an empty
+HOME and beside three full-size detailed routes and a full-size insert, took
+28 minutes 51 seconds and ended `764 passed, 0 failed`. Alone it took about
+20 minutes at earlier commits.
 
 Full-size runs are make targets in `flow/`, run outside CI: `vu-baseline`
 (the start and the stock baseline), `vu-noise` (five placement-perturbed
@@ -89,6 +89,7 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | `6fc6fd74c5e8445b` | the start (`3_place.odb` at 1500 ps) | flow files of d1f1bd3 |
 | `fcea83e970fcd2b8` | the baseline, routed and signed off | frozen flow files with the hook emptied and the routing settings of 56b672e on the command line |
 | `a889aac4d13b7a62` | the tool's result routed and signed off | tool files of 94fdf78 with the settings of a259baa (margins 50, 40 and 5 ps), routed as the baseline |
+| `cb3b042c38a9d5d8` | the current tool on the start, the stock tree and `reorder -stage cts`, then the first global route | tool files of 9b3f5f2 with the vector unit's settings (margins 105, 35 and 5 ps) |
 | `runs/vu-tpi` | earlier inserts and reorders, the 10 ps result routed to the end, the probes | tool files of 7b3841c to deb80e8, named in each section |
 | `runs/vu-reduced-e2e` | the reduced block end to end | |
 
@@ -104,11 +105,11 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | fault simulator | every collapsed fault of the full block in 7 to 15 minutes on 3 to 6 threads |
 | chain bench, structural check | pass on the tool's routed full-size netlist; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
 | tool on the reduced block | in CI: insert, four chains of 398 to 399 with seven lockup latches, `reorder -stage cts`; structural check and chain bench pass (`runs/vu-reduced-e2e`) |
-| tool on the full vector unit | routed result `a889aac4d13b7a62` against the baseline in the bars below; the current tool files with the margins of 105 and 35 ps have not been routed |
+| tool on the full vector unit | routed result `a889aac4d13b7a62` against the baseline in the bars below; the current tool files (9b3f5f2, margins of 105 and 35 ps) through the tree, `reorder -stage cts` and the first global route, not detailed-routed (`runs/vu-tpi`, Scan-out buffers and the narrowed synchroniser rule) |
 
 | bar | state |
 |---|---|
-| undetected faults at most half of the stock block's | not met: 31,325 of 237,886 on the tool's routed netlist against the baseline's 60,674, a ratio of 0.516 |
+| undetected faults at most half of the stock block's | not met after routing: 31,325 of 237,886 on the tool's routed netlist against the baseline's 60,674, a ratio of 0.516 (94fdf78). The current tool leaves 28,513 of 234,954 on the placed netlist, 0.477 of the start's 59,815 (9b3f5f2), not yet routed |
 | zero shift-hold violations after routing | not met: 8 SI pins short at the fast corner, worst -60.2 ps (the baseline 955 of 8,643); `reorder -stage route`, which is meant to mend them, has not run at full size |
 | lockup latch at every clock change and losing edge change, lengths within one | met on the tool's routed netlist |
 | every chain shifts and captures in simulation of the routed netlist | met on the tool's routed netlist and, in CI, on the reduced block after the reorder |
@@ -118,17 +119,17 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 
 ## Known issues
 
-1. The undetected-fault bar is not met. The tool's routed netlist leaves
-   0.516 of the baseline's undetected faults (tool files of 94fdf78,
-   margins of 50 and 40 ps). With the baseline's own margins (105 and
-   35 ps, tool files of deb80e8) the larger setup margin refuses 1,803
-   candidates for slack and the ratio is 0.593 placed and 0.595 after the
-   tree and the reorder (`runs/vu-tpi`, The margins of the baseline without
-   the repair hook). The tool's estimate of an observation point's gain is
-   too high: sixteen taps a TP-FF instead of eight doubled the observation
-   points and left more faults undetected (31,487 against 30,251), and why
-   is not known. On the reduced block sixteen points a TP-FF do worse than
-   six, cause not known.
+1. The undetected-fault bar is not met after routing. The tool's routed
+   netlist leaves 0.516 of the baseline's undetected faults (tool files of
+   94fdf78, margins of 50 and 40 ps). The current tool (9b3f5f2) leaves
+   0.477 of the start's on the placed netlist with the baseline's own
+   margins of 105 and 35 ps, mostly because it no longer puts its largest
+   control point on the reset of a synchroniser; that result has not been
+   routed (`runs/vu-tpi`). The tool's estimate of an observation point's
+   gain is too high: sixteen taps a TP-FF instead of eight doubled the
+   observation points and left more faults undetected (31,487 against
+   30,251), and why is not known. On the reduced block sixteen points a
+   TP-FF do worse than six, cause not known.
 2. The noise allowance is not set. The earlier perturbed runs went through
    the repair hook, whose fresh route dominated their spread (setup WNS
    -61 to -613 ps at global routing), and only one of them was routed;
@@ -136,17 +137,16 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
    to 0.82 are being routed again from the baseline's floorplan in its
    flow (`runs/vu-noise`).
 3. The tool's routed result loses setup: -642.9 ps against the baseline's
-   -114.6 ps. Its first global route already read -525.4 ps against
-   -104.1 ps, with 15% more wire (633,448 against 552,225 um). With the
-   current tool and margins the first global route reads -238.5 ps with
-   13% more wire. After the tree the worst paths start at a chain's tail
-   flop whose QN drives its `scan_out` port 118 um away on the functional
-   net (27 fF on an SDFHx1), which the stitching and `reorder` never
-   isolated; the same path holds with 46.6 ps in the baseline and fails by
-   42.4 ps in the tool's result (`runs/vu-tpi`, A chain tail on a critical
-   path). The insert adds 4.8% of half-perimeter wire length after the
-   tree and `reorder -stage cts` 6.9% more, around its delay and isolating
-   cells and in the links of the clock-arrival order.
+   -114.6 ps (94fdf78). After the tree the worst paths of that kind of
+   result start at a chain's tail flop whose QN drove its `scan_out` port
+   118 um away on the functional net (27 fF on an SDFHx1). Since commit
+   c185ba6 each tail flop drives its port through a scan-out buffer beside
+   it, and the repair after the tree closes setup as on the baseline (0.0
+   ps from -72.9, against -35.5 ps without the buffers); this has not been
+   detailed-routed. The insert adds 4.8% of half-perimeter wire length
+   after the tree and `reorder -stage cts` 6.9% more, around its delay and
+   isolating cells and in the links of the clock-arrival order
+   (`runs/vu-tpi`).
 4. Functional hold on the tool's routed result fails at 255 endpoints
    against 15, mostly flop-to-flop paths in `u_core` that the tool does not
    edit, and the chain-head lockup latch `tpi_lockup_14`, fed from
@@ -242,14 +242,10 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     allowed latches, and crossings fails on crossings that the vector
     unit's configuration does not list (the block's own `core_clk` to
     `mem_clk` bank paths among them, in the baseline too) and on two
-    synchronisers whose reset gate between the stages reads a control
-    point that ORs a TP-FF into `rst_core` or `rst_cfg` in test mode. The
-    current selection makes the same kind of point; whether such a point is
-    refused or listed as a crossing of the tool's results is not decided
-    (`runs/vu-tpi`).
-
-## Packages
-
-The project uses the tools installed on the machine (OpenROAD, Yosys,
-Verilator, Icarus Verilog, signoff) and Debian's cmake, g++, make,
-zlib1g-dev, python3, tcllib and time.
+    synchronisers whose reset gate between the stages read a control point
+    that ORed a TP-FF into `rst_core` or `rst_cfg` in test mode. Since
+    commit 9b3f5f2 selection refuses control points on the logic between a
+    synchroniser's stages and on its fan-in (`SYNC`); the logic group has
+    not been run again on a result of it. The rule takes the whole
+    combinational fan-in of that logic back to registers and ports, so a
+    reset that also clears many ordinary flops loses every control point.
