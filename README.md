@@ -249,3 +249,9 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     not been run again on a result of it. The rule takes the whole
     combinational fan-in of that logic back to registers and ports, so a
     reset that also clears many ordinary flops loses every control point.
+
+## Packages
+
+The project uses the tools installed on the machine (OpenROAD, Yosys,
+Verilator, Icarus Verilog, signoff) and Debian's cmake, g++, make,
+zlib1g-dev, python3, tcllib and time.
