@@ -632,9 +632,9 @@ Placement-to-route setup margin
    For every functional endpoint of the baseline, the slow-corner setup
    slack at placement is compared with the routed slack. The margin is the
    95th percentile of the slack lost between them, over endpoints within
-   100 ps of the worst, rounded up to 5 ps. On the vector unit (run
-   fcea83e970fcd2b8) the 95th percentile of that loss is 104.7 ps, so
-   ``setup_margin_ps`` is 105 ps.
+   100 ps of the worst, rounded up to 5 ps. On the vector unit 39 endpoints
+   lie within 100 ps of the worst placed slack (-15.7 ps), and the 95th
+   percentile of their loss is 104.7 ps, so ``setup_margin_ps`` is 105 ps.
 
 Shift-hold margin
    The same comparison of fast-corner shift hold, between the baseline after
@@ -643,8 +643,9 @@ Shift-hold margin
    margin, and it runs after the tree, so skew is already in its timing. The
    case value of ``scan_en`` goes on the SE pins of the scan flops, as in the
    tool's shift session, because OpenSTA leaves the registers behind a clock
-   gate with SE held at 1 untimed. On the vector unit the 99th percentile of
-   the loss is 34.7 ps, and ``hold_margin_ps`` is 35 ps.
+   gate with SE held at 1 untimed. On the vector unit 9,142 SI pins are
+   timed in both, the 99th percentile of the loss is 34.7 ps, and
+   ``hold_margin_ps`` is 35 ps.
 
 Shift-hold margin by link
    Skew between the two ends of a shift path changes from the tree to

@@ -205,10 +205,10 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 15. The change list has no anchors for TP-FF and lockup-latch lines.
 16. The margins were derived again from the baseline without the repair
     hook (105 ps of setup, 35 ps of shift hold, 5 ps within a leaf, against
-    50, 40 and 5 ps before). The tool's routed result ran with the earlier
-    ones. The baseline's run that gave them lost its databases with the
-    build folder, so only its percentiles are recorded; it is being rerun
-    from the committed files.
+    50, 40 and 5 ps before), and the baseline rebuilt from the committed
+    files gave the same figures (`runs/vu-baseline`). The tool's routed
+    result ran with the earlier ones. The split by link (2.6 ps within a
+    leaf) was not measured again on the rebuilt baseline.
 17. `scan_en` drives all 6,306 SE pins of the full block as one unbuffered
     net, in the baseline and in the tool's result, because every SDC holds
     it constant and the flow's repair passes over a net under case

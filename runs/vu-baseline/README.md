@@ -120,9 +120,16 @@ margins that the vector unit's settings now take: the 95th percentile of the
 placement-to-route setup loss, over the endpoints within 100 ps of the
 worst, was 104.7 ps (105 ps), and the 99th percentile of the shift-hold loss
 from the tree to routing 34.7 ps (35 ps); split by link, 2.6 ps within a
-clock-tree leaf (5 ps) and 35.0 ps on the others. The run's databases were
-lost with the build folder, so the full margin tables were not kept. The
-run is being repeated from the rebuilt start to keep them.
+clock-tree leaf (5 ps) and 35.0 ps on the others. Those databases were
+lost with the build folder, and the baseline was built again from the
+committed files (run key `0308413109a3435d`, detailed routing on 5 threads
+beside two other detailed routes, clean after nine iterations as before).
+Signoff read the same figures to the picosecond (-114.58 ps of setup at 55
+endpoints, 955 SI pins short, 455,610 um of wire), and `flow/margins.sh
+vu-baseline` gave the same margins:
+
+    check setup endpoints 39 worst_placed_ps -15.7 p95_loss_ps 104.7 margin_ps 105
+    check hold endpoints 9142 worst_placed_ps -101.2 p99_loss_ps 34.7 margin_ps 35
 
 ## Routing with the repair hook
 
