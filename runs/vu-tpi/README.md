@@ -1091,6 +1091,15 @@ tree, and `tpi_flow.sh` ran the tool files of 9b3f5f2 (run key
 | setup WNS before the repair after the tree (ps, endpoints) | -67.0, 37 | -165.3, 45 | -72.9, 42 |
 | setup WNS after it | +0.26 | -35.5 | 0.0 |
 | hold buffers of that repair | 7,402 | 7,354 | 7,395 |
+| `reorder -stage cts` (s) | | 1,178 | 822 |
+| delay cells, isolating buffers, swaps, unmended SI pins | | 730, 73, 281, 8 | 726, 78, 274, 7 |
+| shift hold after the reorder, fast (ps, tool's timing) | | -23.8 | -24.4 |
+| functional setup after the reorder, slow (ps, tool's timing) | | -42.4 | -17.1 |
+| standard-cell area after the tree and reorder (um2) | 7,085.9 | 7,248.9 (+2.3%) | 7,277.9 (+2.7%) |
+| undetected faults after the reorder | 60,674 (routed) | 36,098 (0.595) | 28,791 of 237,910 (0.475) |
+| first global route: wire (um) | 552,225 | 623,808 | 633,107 |
+| first global route: setup WNS, TNS (ps) | -104.1, -3,261 | -238.5, -5,550 | -124.6, -6,133 |
+| first global route: hold WNS (ps) | -13.4 | -50.7 | -50.4 |
 
 The scan-out buffers take the port wires off the tail flops, and the repair
 after the tree closes setup as it does on the baseline. The selection of
@@ -1101,3 +1110,15 @@ With that point refused, the TP-FFs carry 396 control points instead of
 with the specification's 105 ps setup margin. The insert took 47 minutes
 here, 38 of them in selection on a machine running three detailed routes;
 the run-time bar is not met.
+
+After the tree and the reorder the netlist leaves 0.475 of the routed
+baseline's undetected faults, and the structural check and every chain
+bench test pass on it (`coverage_reorder_cts_9b3f5f2_summary.txt`; the
+placement is `place_9b3f5f2.png`, TP-FFs and the tool's cells in green).
+At the first global route setup WNS is within 21 ps of the baseline's,
+inside the spread of the perturbed stock runs at that stage (2.33 sigma,
+226 ps, `runs/vu-noise`), but TNS is -6,133 ps against -3,261 ps, beyond
+that spread (2,086 ps), and hold WNS is -50.4 ps against -13.4 ps, beyond
+its 45 ps. The wire is 14.6% longer than the baseline's. The result has not
+been detailed-routed, and the cause of the TNS and hold figures was not
+examined.
