@@ -189,6 +189,25 @@ baseline's:
 Without the hook every first global route ended without overflow, and the
 setup spread at this stage halves (sigma 97 ps against 218 ps with the
 hook). These are global-route figures, where the detailed router has not yet
-moved anything; the routed allowance needs the five detailed routes, of
-which 0.80 and 0.81 are running beside the baseline's and the other three
-have not started.
+moved anything; the routed allowance needs the five detailed routes.
+
+### 0.80 routed
+
+The run at 0.80 went through detailed routing beside the baseline's and
+0.81's (5 threads each, about three hours), clean after nine iterations
+(29,074, 6,677, 5,806, 226, 31, 4, 4, 6 and 0 violations). Signoff (excerpt
+in `signoff_route_0.80.txt`):
+
+| figure, signoff | baseline | 0.80 |
+|---|---|---|
+| functional setup, slow (ps, endpoints) | -114.6, 55 | -129.9, 54 |
+| functional hold, fast (ps, endpoints) | -21.6, 15 | -67.3, 79 |
+| shift hold, fast (SI pins short of 8,643) | 955 | 919 |
+| capture hold, slow (ps, endpoints) | -146.5, 416 | -104.4, 443 |
+| routing, placement | pass, pass | pass, pass |
+| standard-cell area (um2) | 7,085.9 | 7,085.4 |
+
+The run at 0.81 was still in detailed routing when this record was
+written, and 0.785, 0.79 and 0.82 were not started, since a detailed route
+here takes three hours beside two others. So one of the five routed runs
+exists, and the allowance is not set.
