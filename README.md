@@ -100,7 +100,7 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | start | frozen in `flow/vu.frozen.sha256` and recorded in `runs/vu-baseline` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
 | baseline | detailed routing clean after nine iterations; signoff reads functional setup -114.6 ps (55 endpoints) at the slow corner, hold -21.6 ps (15) at the fast, shift hold -76.0 ps at 955 of 8,643 SI pins, capture hold -117.0 ps (431); routing and placement pass; 7,085.9 um2 of standard cells; 60,674 of 233,318 faults undetected on the routed netlist |
-| noise allowance | open: five runs perturbed at placement are being routed in the baseline's flow; the earlier set ran with the repair hook and is void (`runs/vu-noise`) |
+| noise allowance | open: five runs perturbed at placement went through the baseline's flow to the first global route (setup WNS sigma 97 ps, hold 19.4 ps, area 41.6 um2 with the baseline), and one (0.80) is routed and signed off (setup -129.9 ps, hold -67.3 ps); the earlier set ran with the repair hook and is void (`runs/vu-noise`) |
 | margins | setup 105 ps, shift hold 35 ps and 5 ps within a clock-tree leaf, from the baseline (specification, Margins) |
 | fault simulator | every collapsed fault of the full block in 7 to 15 minutes on 3 to 6 threads |
 | chain bench, structural check | pass on the tool's routed full-size netlist; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
@@ -109,12 +109,12 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 
 | bar | state |
 |---|---|
-| undetected faults at most half of the stock block's | not met after routing: 31,325 of 237,886 on the tool's routed netlist against the baseline's 60,674, a ratio of 0.516 (94fdf78). The current tool leaves 28,513 of 234,954 on the placed netlist, 0.477 of the start's 59,815 (9b3f5f2), not yet routed |
+| undetected faults at most half of the stock block's | met before routing by the current tool (9b3f5f2): 28,791 of 237,910 after the tree and the reorder, 0.475 of the routed baseline's 60,674 (placed: 0.477 of the start's). Not yet shown on a routed netlist: the routed result of 94fdf78 leaves 0.516 |
 | zero shift-hold violations after routing | not met: 8 SI pins short at the fast corner, worst -60.2 ps (the baseline 955 of 8,643); `reorder -stage route`, which is meant to mend them, has not run at full size |
 | lockup latch at every clock change and losing edge change, lengths within one | met on the tool's routed netlist |
 | every chain shifts and captures in simulation of the routed netlist | met on the tool's routed netlist and, in CI, on the reduced block after the reorder |
-| setup, hold and DRC within noise of the baseline | not judged, since the noise allowance is open. The tool's result reads functional setup -642.9 ps (103 endpoints) against -114.6 (55), hold -35.3 ps (255) against -21.6 (15), and no routing violation in either |
-| standard-cell area at most +3% | met: 7,268.0 against 7,085.9 um2 (+2.6%) |
+| setup, hold and DRC within noise of the baseline | not judged, since the routed noise allowance is open. The routed result of 94fdf78 reads functional setup -642.9 ps (103 endpoints) against -114.6 (55), hold -35.3 ps (255) against -21.6 (15), and no routing violation in either. At the first global route the current tool reads setup WNS -124.6 ps against -104.1 (inside the stock runs' spread at that stage), TNS -6,133 ps against -3,261 and hold -50.4 ps against -13.4 (both beyond it) |
+| standard-cell area at most +3% | met: 7,268.0 against 7,085.9 um2 (+2.6%) routed (94fdf78); 7,277.9 (+2.7%) after the reorder with the current tool |
 | tool run time under 30 minutes | not met: `insert` took 22.7 to 25.3 minutes and `reorder -stage cts` 7 to 16 on the full block; `reorder -stage route` has not been timed there |
 
 ## Known issues
@@ -131,11 +131,12 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
    30,251), and why is not known. On the reduced block sixteen points a
    TP-FF do worse than six, cause not known.
 2. The noise allowance is not set. The earlier perturbed runs went through
-   the repair hook, whose fresh route dominated their spread (setup WNS
-   -61 to -613 ps at global routing), and only one of them was routed;
-   they no longer match the baseline's flow. Five runs at densities 0.785
-   to 0.82 are being routed again from the baseline's floorplan in its
-   flow (`runs/vu-noise`).
+   the repair hook and no longer match the baseline's flow. In the
+   baseline's flow five runs at densities 0.785 to 0.82 reached the first
+   global route (setup WNS sigma 97 ps there), and 0.80 was routed and
+   signed off; 0.81 was in detailed routing at the end of the record, and
+   0.785, 0.79 and 0.82 still need theirs (about three hours each here,
+   three at a time with swap) (`runs/vu-noise`).
 3. The tool's routed result loses setup: -642.9 ps against the baseline's
    -114.6 ps (94fdf78). After the tree the worst paths of that kind of
    result start at a chain's tail flop whose QN drove its `scan_out` port
