@@ -115,7 +115,7 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | every chain shifts and captures in simulation of the routed netlist | met on the tool's routed netlist and, in CI, on the reduced block after the reorder |
 | setup, hold and DRC within noise of the baseline | not judged, since the routed noise allowance is open. The routed result of 94fdf78 reads functional setup -642.9 ps (103 endpoints) against -114.6 (55), hold -35.3 ps (255) against -21.6 (15), and no routing violation in either. At the first global route the current tool reads setup WNS -124.6 ps against -104.1 (inside the stock runs' spread at that stage), TNS -6,133 ps against -3,261 and hold -50.4 ps against -13.4 (both beyond it) |
 | standard-cell area at most +3% | met: 7,268.0 against 7,085.9 um2 (+2.6%) routed (94fdf78); 7,277.9 (+2.7%) after the reorder with the current tool |
-| tool run time under 30 minutes | not met: `insert` took 22.7 to 25.3 minutes and `reorder -stage cts` 7 to 16 on the full block; `reorder -stage route` has not been timed there |
+| tool run time under 30 minutes | not met: `insert` took 22.7 to 25.3 minutes and `reorder -stage cts` 7 to 16 on the full block at earlier commits, and 47 and 14 minutes with the current tool on a machine running three detailed routes; `reorder -stage route` has not been timed there |
 
 ## Known issues
 
