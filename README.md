@@ -87,7 +87,7 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | run | content | files |
 |---|---|---|
 | `6fc6fd74c5e8445b` | the start (`3_place.odb` at 1500 ps) | flow files of d1f1bd3 |
-| `fcea83e970fcd2b8` | the baseline, routed and signed off | frozen flow files with the hook emptied and the routing settings of 56b672e on the command line |
+| `fcea83e970fcd2b8`, `0308413109a3435d` | the baseline, routed and signed off, and the same rebuilt from the committed files with the same signoff figures and margins | frozen flow files with the hook emptied and the routing settings of 56b672e on the command line; flow files of 56b672e |
 | `a889aac4d13b7a62` | the tool's result routed and signed off | tool files of 94fdf78 with the settings of a259baa (margins 50, 40 and 5 ps), routed as the baseline |
 | `cb3b042c38a9d5d8` | the current tool on the start, the stock tree and `reorder -stage cts`, then the first global route | tool files of 9b3f5f2 with the vector unit's settings (margins 105, 35 and 5 ps) |
 | `runs/vu-tpi` | earlier inserts and reorders, the 10 ps result routed to the end, the probes | tool files of 7b3841c to deb80e8, named in each section |
