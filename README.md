@@ -51,7 +51,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | review cases | `tests/review/run.sh` | directed cases of the design review |
 | tool self-tests | `tests/cases/tpi/dev/run.sh` | input checks on good and bad inputs, COP against truth tables and finite differences, the crossing pass |
 | tool editing | `tests/cases/tpi/dev-edit/run.sh` | insert and `reorder -stage cts` on a generated block, SCANDEF reader on bad files, dont_touch check, the setup guard of reorder's delay cells |
-| chain order | `tests/cases/tpi/dev-order/run.sh` | `reorder -stage cts` after a clock tree on a generated block: runs in falling clock arrival with leaves kept together, and the shift-hold margin of links within one clock net (`hold_margin_leaf_ps`) applied by link, and delay cells placed at the other end of a link whose preferred end is blocked, each checked from a separate timer session and on altered inputs |
+| chain order | `tests/cases/tpi/dev-order/run.sh` | `reorder -stage cts` after a clock tree on a generated block: runs in falling clock arrival with leaves kept together, and the shift-hold margin of links within one clock net (`hold_margin_leaf_ps`) applied by link, and delay cells placed at the other end of a link whose preferred end is blocked, and every tail flop's scan-out buffer kept after the reorder, each checked from a separate timer session and on altered inputs |
 | refill after sharing | `tests/cases/tpi/dev-refill/run.sh` | insert with one point a TP-FF on budgets of one and two: points traced from the netlists against the sharing rules, BUDGET refusals against the points, bad `points_per_tpff` values |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
