@@ -1120,5 +1120,22 @@ inside the spread of the perturbed stock runs at that stage (2.33 sigma,
 226 ps, `runs/vu-noise`), but TNS is -6,133 ps against -3,261 ps, beyond
 that spread (2,086 ps), and hold WNS is -50.4 ps against -13.4 ps, beyond
 its 45 ps. The wire is 14.6% longer than the baseline's. The result has not
-been detailed-routed, and the cause of the TNS and hold figures was not
-examined.
+been detailed-routed.
+
+The flow's report times both corners in one session. A probe script
+(run-time only) read each database's global routes back (`read_guides`),
+estimated parasitics from them and timed one corner at a time with the
+functional SDC:
+
+| figure, one corner a session | baseline | 9b3f5f2 |
+|---|---|---|
+| setup WNS, TNS, slow (ps) | -17.5, -204 | -27.7, -508 |
+| hold WNS, fast (ps) | -30.0 | -19.6 |
+| negative of the 300 worst hold endpoints | 239 | 212 |
+
+Both worst setup paths run from `u_core.x_op[4]` to `u_core.out_data[*]`,
+which the tool does not edit, and nearly all hold endpoints are the
+block's own `u_core.bank_wdata` to `u_mem.m0_wdata` bank paths (203 of the
+tool's 212). This probe reads the baseline 97 ps more optimistic than
+signoff did after routing, so it only compares the two databases with
+each other; which paths give the flow's -50.4 ps of hold was not examined.
