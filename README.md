@@ -123,9 +123,11 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
    netlist leaves 0.516 of the baseline's undetected faults (tool files of
    94fdf78, margins of 50 and 40 ps). The current tool (9b3f5f2) leaves
    0.477 of the start's on the placed netlist with the baseline's own
-   margins of 105 and 35 ps, mostly because it no longer puts its largest
-   control point on the reset of a synchroniser; that result has not been
-   routed (`runs/vu-tpi`). The tool's estimate of an observation point's
+   margins of 105 and 35 ps, and 0.475 of the routed baseline's after the
+   tree and the reorder. It differs from the earlier selection in refusing
+   the earlier largest control point, on the reset of a synchroniser; how
+   much of the gain comes from that was not isolated. That result has not
+   been routed (`runs/vu-tpi`). The tool's estimate of an observation point's
    gain is too high: sixteen taps a TP-FF instead of eight doubled the
    observation points and left more faults undetected (31,487 against
    30,251), and why is not known. On the reduced block sixteen points a
@@ -154,7 +156,9 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
    `scan_in[6]`, fails at the slow corner because the functional SDC cuts
    hold only at SI pins. The tool's tree matches the baseline's within 5 ps
    at every clock net's mean leaf arrival, so the cause of the extra
-   endpoints is open.
+   endpoints is open. A stock run perturbed at placement (0.80) fails hold
+   at 79 endpoints (-67.3 ps), so the spread of routed hold is wide in
+   this flow.
 5. Shift hold after routing is not zero: 8 SI pins on the routed result,
    all on links between clock-tree leaves. Since commit deb80e8 a delay cell
    with no legal site at its end of a link goes to the other end, which
