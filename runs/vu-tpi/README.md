@@ -1105,9 +1105,10 @@ The scan-out buffers take the port wires off the tail flops, and the repair
 after the tree closes setup as it does on the baseline. The selection of
 deb80e8 had put its point of largest estimated gain (2,553 faults) on the
 buffered `rst_cfg`, which clears the `cfg_clk` synchroniser's second stage.
-With that point refused, the TP-FFs carry 396 control points instead of
+That point is now refused, and the TP-FFs carry 396 control points instead of
 112, and the placed netlist leaves 0.477 of the start's undetected faults
-with the specification's 105 ps setup margin. The insert took 47 minutes
+with the specification's 105 ps setup margin; how much of the change comes
+from that one refusal was not isolated. The insert took 47 minutes
 here, 38 of them in selection on a machine running three detailed routes;
 the run-time bar is not met.
 
