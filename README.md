@@ -100,7 +100,7 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | start | frozen in `flow/vu.frozen.sha256` and recorded in `runs/vu-baseline` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
 | baseline | detailed routing clean after nine iterations; signoff reads functional setup -114.6 ps (55 endpoints) at the slow corner, hold -21.6 ps (15) at the fast, shift hold -76.0 ps at 955 of 8,643 SI pins, capture hold -117.0 ps (431); routing and placement pass; 7,085.9 um2 of standard cells; 60,674 of 233,318 faults undetected on the routed netlist |
-| noise allowance | open: five runs perturbed at placement went through the baseline's flow to the first global route (setup WNS sigma 97 ps, hold 19.4 ps, area 41.6 um2 with the baseline), and one (0.80) is routed and signed off (setup -129.9 ps, hold -67.3 ps); the earlier set ran with the repair hook and is void (`runs/vu-noise`) |
+| noise allowance | open: five runs perturbed at placement went through the baseline's flow to the first global route (setup WNS sigma 97 ps, hold 19.4 ps, area 41.6 um2 with the baseline), and two are routed and signed off (0.80: setup -129.9 ps, hold -67.3 ps; 0.81: -105.9 and -24.1 ps); the earlier set ran with the repair hook and is void (`runs/vu-noise`) |
 | margins | setup 105 ps, shift hold 35 ps and 5 ps within a clock-tree leaf, from the baseline (specification, Margins) |
 | fault simulator | every collapsed fault of the full block in 7 to 15 minutes on 3 to 6 threads |
 | chain bench, structural check | pass on the tool's routed full-size netlist; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
@@ -135,10 +135,10 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 2. The noise allowance is not set. The earlier perturbed runs went through
    the repair hook and no longer match the baseline's flow. In the
    baseline's flow five runs at densities 0.785 to 0.82 reached the first
-   global route (setup WNS sigma 97 ps there), and 0.80 was routed and
-   signed off; 0.81 was in detailed routing at the end of the record, and
-   0.785, 0.79 and 0.82 still need theirs (about three hours each here,
-   three at a time with swap) (`runs/vu-noise`).
+   global route (setup WNS sigma 97 ps there), and 0.80 and 0.81 were
+   routed and signed off; 0.785, 0.79 and 0.82 still need their detailed
+   routes (about three hours each here, three at a time with swap)
+   (`runs/vu-noise`).
 3. The tool's routed result loses setup: -642.9 ps against the baseline's
    -114.6 ps (94fdf78). After the tree the worst paths of that kind of
    result start at a chain's tail flop whose QN drove its `scan_out` port
@@ -156,9 +156,9 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
    `scan_in[6]`, fails at the slow corner because the functional SDC cuts
    hold only at SI pins. The tool's tree matches the baseline's within 5 ps
    at every clock net's mean leaf arrival, so the cause of the extra
-   endpoints is open. A stock run perturbed at placement (0.80) fails hold
-   at 79 endpoints (-67.3 ps), so the spread of routed hold is wide in
-   this flow.
+   endpoints is open. Stock runs perturbed at placement fail hold at 79
+   endpoints (0.80, -67.3 ps) and 25 (0.81, -24.1 ps), so the spread of
+   routed hold is wide in this flow.
 5. Shift hold after routing is not zero: 8 SI pins on the routed result,
    all on links between clock-tree leaves. Since commit deb80e8 a delay cell
    with no legal site at its end of a link goes to the other end, which

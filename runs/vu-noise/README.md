@@ -191,23 +191,26 @@ setup spread at this stage halves (sigma 97 ps against 218 ps with the
 hook). These are global-route figures, where the detailed router has not yet
 moved anything; the routed allowance needs the five detailed routes.
 
-### 0.80 routed
+### 0.80 and 0.81 routed
 
-The run at 0.80 went through detailed routing beside the baseline's and
-0.81's (5 threads each, about three hours), clean after nine iterations
-(29,074, 6,677, 5,806, 226, 31, 4, 4, 6 and 0 violations). Signoff (excerpt
-in `signoff_route_0.80.txt`):
+The runs at 0.80 and 0.81 went through detailed routing beside the
+baseline's (5 threads each, about three hours), clean after nine and ten
+iterations (29,074, 6,677, 5,806, 226, 31, 4, 4, 6, 0 and 31,148, 7,225,
+6,498, 337, 100, 26, 16, 14, 14, 0 violations). Signoff (excerpts in
+`signoff_route_0.80.txt` and `signoff_route_0.81.txt`):
 
-| figure, signoff | baseline | 0.80 |
-|---|---|---|
-| functional setup, slow (ps, endpoints) | -114.6, 55 | -129.9, 54 |
-| functional hold, fast (ps, endpoints) | -21.6, 15 | -67.3, 79 |
-| shift hold, fast (SI pins short of 8,643) | 955 | 919 |
-| capture hold, slow (ps, endpoints) | -146.5, 416 | -104.4, 443 |
-| routing, placement | pass, pass | pass, pass |
-| standard-cell area (um2) | 7,085.9 | 7,085.4 |
+| figure, signoff | baseline | 0.80 | 0.81 |
+|---|---|---|---|
+| functional setup, slow (ps, endpoints) | -114.6, 55 | -129.9, 54 | -105.9, 103 |
+| functional hold, fast (ps, endpoints) | -21.6, 15 | -67.3, 79 | -24.1, 25 |
+| shift hold, fast (SI pins short of 8,643) | 955 | 919 | 993 |
+| capture hold, fast (ps, endpoints) | -117.0, 431 | met (slow: -104.4, 443) | -66.3, 441 |
+| routing, placement | pass, pass | pass, pass | pass, pass |
+| standard-cell area (um2) | 7,085.9 | 7,085.4 | 7,088.0 |
 
-The run at 0.81 was still in detailed routing when this record was
-written, and 0.785, 0.79 and 0.82 were not started, since a detailed route
-here takes three hours beside two others. So one of the five routed runs
-exists, and the allowance is not set.
+`flow/noise.py` on the three finished runs (the flow's final report, both
+corners in one session) gives a setup WNS sigma of 12.2 ps, TNS 495 ps,
+hold 26.8 ps and area 1.4 um2. Three samples are too few for the
+specification's allowance, and 0.785, 0.79 and 0.82 were not started,
+since a detailed route here takes three hours beside two others. So two of
+the five routed runs exist, and the allowance is not set.
