@@ -197,7 +197,7 @@ The runs at 0.80 and 0.81 went through detailed routing beside the
 baseline's (5 threads each, about three hours), clean after nine and ten
 iterations (29,074, 6,677, 5,806, 226, 31, 4, 4, 6, 0 and 31,148, 7,225,
 6,498, 337, 100, 26, 16, 14, 14, 0 violations). Signoff (excerpts in
-`signoff_route_0.80.txt` and `signoff_route_0.81.txt`):
+`signoff_route_0.80_nohook.txt` and `signoff_route_0.81_nohook.txt`):
 
 | figure, signoff | baseline | 0.80 | 0.81 |
 |---|---|---|---|
