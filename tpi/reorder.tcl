@@ -120,9 +120,21 @@ proc tpi::reorder::prune {net} {
   }
 }
 
-proc tpi::reorder::swap {settings chain_index position} {
+# a new tail drives the chain's scan_out port, through the scan-out buffer
+# where it is a flop
+proc tpi::reorder::end_chain {settings chain_index net} {
   variable chains
   variable edits
+  set index [dict get [lindex $chains $chain_index] index]
+  touch [[tpi::stitch::port [dict get $settings scan_out] $index] getNet]
+  touch $net
+  tpi::stitch::drive_port $settings $index $net
+  lappend edits {*}$tpi::stitch::edits
+  set tpi::stitch::edits {}
+}
+
+proc tpi::reorder::swap {settings chain_index position} {
+  variable chains
   set elements [dict get [lindex $chains $chain_index] elements]
   set first [lindex $elements $position]
   set second [lindex $elements [expr {$position + 1}]]
@@ -139,12 +151,7 @@ proc tpi::reorder::swap {settings chain_index position} {
     lappend rewired [list [lindex $next 0] [lindex $next 5] $first_out]
     set_input [lindex $next 0] [lindex $next 5] $first_out
   } else {
-    set port [tpi::stitch::port [dict get $settings scan_out] [dict get [lindex $chains $chain_index] index]]
-    touch [$port getNet]
-    touch $first_out
-    tpi::stitch::drive_port $settings [dict get [lindex $chains $chain_index] index] $first_out
-    lappend edits {*}$tpi::stitch::edits
-    set tpi::stitch::edits {}
+    end_chain $settings $chain_index $first_out
   }
   set elements [lreplace $elements $position [expr {$position + 1}] $second $first]
   lset chains $chain_index [dict replace [lindex $chains $chain_index] elements $elements]
@@ -252,12 +259,7 @@ proc tpi::reorder::order_run {settings chain_index first last} {
     lappend rewired [list [lindex $next 0] [lindex $next 5] $previous]
     set_input [lindex $next 0] [lindex $next 5] $previous
   } else {
-    set port [tpi::stitch::port [dict get $settings scan_out] [dict get [lindex $chains $chain_index] index]]
-    touch [$port getNet]
-    touch $previous
-    tpi::stitch::drive_port $settings [dict get [lindex $chains $chain_index] index] $previous
-    lappend edits {*}$tpi::stitch::edits
-    set tpi::stitch::edits {}
+    end_chain $settings $chain_index $previous
   }
   set elements [lreplace $elements $first $last {*}$ordered]
   lset chains $chain_index [dict replace [lindex $chains $chain_index] elements $elements]

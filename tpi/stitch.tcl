@@ -446,6 +446,7 @@ proc tpi::stitch::run {settings} {
   # connect
   set scan_clock_net [tpi::edit::clock_net [dict get $settings scan_clock]]
   set chains {}
+  set buffers {}
   for {set index 0} {$index < $chain_count} {incr index} {
     set slice [lindex $slices $index]
     set items {}
@@ -489,39 +490,30 @@ proc tpi::stitch::run {settings} {
         incr latches
       }
     }
-    set buffer [drive_port $settings $index $previous]
     set chain [dict create index $index elements $items latches $latches partitions $partitions]
-    if {$buffer ne ""} { dict set chain scan_out [$buffer getName] }
+    set buffer [drive_port $settings $index $previous]
+    if {$buffer ne ""} { dict set buffers $index $buffer }
     lappend chains $chain
   }
-  size_scan_out $settings
+  size_scan_out $settings [dict values $buffers]
 
   # masters once sized
-  set sized {}
-  foreach chain $chains {
-    if {[dict exists $chain scan_out]} {
-      set buffer [$block findInst [dict get $chain scan_out]]
-      dict set chain scan_out [list [$buffer getName] [[$buffer getMaster] getName]]
-    }
-    lappend sized $chain
+  dict for {index buffer} $buffers {
+    lset chains $index [dict replace [lindex $chains $index] scan_out \
+      [list [$buffer getName] [[$buffer getMaster] getName]]]
   }
   tpi::insert::check_legal
-  return $sized
+  return $chains
 }
 
 # Scan-out buffers follow the load rule of the other new cells: each takes
 # the next drive of the BUF row while its output carries more than
 # load_ratio of its max_capacitance. One left over the limit gets an
 # overload row.
-proc tpi::stitch::size_scan_out {settings} {
+proc tpi::stitch::size_scan_out {settings buffers} {
   variable edits
   set ratio [dict get $settings load_ratio]
   set bound [expr {8 * [tpi::edit::um [dict get $settings max_displacement_um]]}]
-  set buffers {}
-  foreach inst [[tpi::edit::block] getInsts] {
-    if {[string match tpi_scan_out_* [$inst getName]]} { lappend buffers $inst }
-  }
-  if {![llength $buffers]} { return }
   set pending $buffers
   while {[llength $pending]} {
     estimate_parasitics -placement
