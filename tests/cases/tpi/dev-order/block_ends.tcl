@@ -15,10 +15,7 @@ proc setting {rows key} {
 
 # scan input pin to the element before it, as {name out}
 proc read_drivers {path} {
-  set text [regsub -all {\s+} [read_text $path] " "]
-  if {![regexp {SCANCHAINS \d+ ;(.*)END SCANCHAINS} $text -> body]} {
-    error "$path has no SCANCHAINS section"
-  }
+  set body [scanchains_body $path]
   set drivers [dict create]
   foreach statement [split $body ";"] {
     set previous ""

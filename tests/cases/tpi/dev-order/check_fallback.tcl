@@ -13,15 +13,6 @@ proc setting {rows key} {
   return [lindex $values 0]
 }
 
-# manhattan gap in um between the boxes of two instances
-proc gap {a b} {
-  set a [$a getBBox]
-  set b [$b getBBox]
-  set dx [expr {max(0, [$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
-  set dy [expr {max(0, [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
-  expr {($dx + $dy) / double($::units)}
-}
-
 # input pins and output ports on the net of an output pin
 proc sinks {output} {
   set net [$output getNet]
@@ -122,8 +113,8 @@ if {$expect eq "unmended"} {
   set misplaced {}
   foreach cell $delays {
     set inst [$block findInst $cell]
-    set to_near [gap $inst $near]
-    set to_far [gap $inst $far]
+    set to_near [instance_gap $inst $near]
+    set to_far [instance_gap $inst $far]
     set where [format "%s %.2f um from %s, %.2f um from %s" $cell $to_near [$near getName] $to_far [$far getName]]
     puts "info: $where"
     if {$to_near > $reach || $to_far <= $reach} { lappend misplaced $where }

@@ -10,10 +10,7 @@ source [file join [file dirname [info script]] common.tcl]
 # scandef as a dict of chain number to its elements in shift order, each
 # {name in out}, lockup latches included
 proc read_chains {path} {
-  set text [regsub -all {\s+} [read_text $path] " "]
-  if {![regexp {SCANCHAINS \d+ ;(.*)END SCANCHAINS} $text -> body]} {
-    error "$path has no SCANCHAINS section"
-  }
+  set body [scanchains_body $path]
   set segments {}
   foreach statement [split $body ";"] {
     set statement [string trim $statement]

@@ -12,10 +12,7 @@ source [file join [file dirname [info script]] common.tcl]
 # scandef as a dict of scan input pin to the element before it, which is
 # an instance name or "port NAME"
 proc read_links {path} {
-  set text [regsub -all {\s+} [read_text $path] " "]
-  if {![regexp {SCANCHAINS \d+ ;(.*)END SCANCHAINS} $text -> body]} {
-    error "$path has no SCANCHAINS section"
-  }
+  set body [scanchains_body $path]
   set segments {}
   foreach statement [split $body ";"] {
     set statement [string trim $statement]

@@ -10,10 +10,7 @@ source [file join [file dirname [info script]] common.tcl]
 # scandef as a list of physical chains, each a list of {name kind partition}
 proc read_chains {path} {
   set chains [dict create]
-  set text [regsub -all {\s+} [read_text $path] " "]
-  if {![regexp {SCANCHAINS \d+ ;(.*)END SCANCHAINS} $text -> body]} {
-    error "$path has no SCANCHAINS section"
-  }
+  set body [scanchains_body $path]
   foreach statement [split $body ";"] {
     set statement [string trim $statement]
     if {$statement eq ""} { continue }

@@ -15,21 +15,9 @@ proc setting {rows key} {
   return [lindex $values 0]
 }
 
-# manhattan gap in um between the boxes of two instances
-proc gap {a b} {
-  set a [$a getBBox]
-  set b [$b getBBox]
-  set dx [expr {max(0, [$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
-  set dy [expr {max(0, [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
-  expr {($dx + $dy) / double($::units)}
-}
-
 # elements of the segment that stops at each port, by port name
 proc last_segments {path} {
-  set text [regsub -all {\s+} [read_text $path] " "]
-  if {![regexp {SCANCHAINS \d+ ;(.*)END SCANCHAINS} $text -> body]} {
-    error "$path has no SCANCHAINS section"
-  }
+  set body [scanchains_body $path]
   set found [dict create]
   foreach statement [split $body ";"] {
     if {![regexp {^\s*- chain\d+_seg\d+ .*\+ STOP PIN (\S+)\s*$} $statement -> port]} { continue }
@@ -160,7 +148,7 @@ for {set index 0} {$index < $count} {incr index} {
   if {![regexp {^BUF(x2|x4|x8)_ASAP7_75t_(R|L|SL)$} [[$buffer getMaster] getName]] || $pin ne "QN"} {
     lappend unbuffered "$buffer_name ([[$buffer getMaster] getName]) fed from $name/$pin"
   }
-  set distance [gap $element $buffer]
+  set distance [instance_gap $element $buffer]
   set farthest [expr {max($farthest, $distance)}]
   if {$distance > 8 * $step + 1e-6} {
     lappend far [format "%s %.2f um from %s" $buffer_name $distance $name]
@@ -206,7 +194,7 @@ if {[dict size $before]} {
       expr {[lindex $row 0] eq "swap" && [lsort [lrange $row 1 2]] eq [lsort [list $name $old_name]] ? $row : [continue]}
     }]
     lappend swapped "chain $index $old_name to $name ([llength $rows] swap rows)"
-    set distance [gap [$block findInst $name] [$block findInst $buffer_name]]
+    set distance [instance_gap [$block findInst $name] [$block findInst $buffer_name]]
     if {$x == $old_x && $y == $old_y && $distance > 2 * $step + 1e-6} {
       lappend stranded [format "%s left %.2f um from new tail %s" $buffer_name $distance $name]
     }

@@ -40,3 +40,21 @@ proc pin_iterm {pin} {
   if {$inst eq "NULL"} { return NULL }
   return [$inst findITerm $term]
 }
+
+# the statements of a SCANDEF's SCANCHAINS section, whitespace folded
+proc scanchains_body {path} {
+  set text [regsub -all {\s+} [read_text $path] " "]
+  if {![regexp {SCANCHAINS \d+ ;(.*)END SCANCHAINS} $text -> body]} {
+    error "$path has no SCANCHAINS section"
+  }
+  return $body
+}
+
+# manhattan gap in um between the boxes of two instances
+proc instance_gap {a b} {
+  set a [$a getBBox]
+  set b [$b getBBox]
+  set dx [expr {max(0, [$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+  set dy [expr {max(0, [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+  expr {($dx + $dy) / double($::units)}
+}

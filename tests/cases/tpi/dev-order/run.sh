@@ -15,6 +15,17 @@ failed=0
 pass() { echo "PASS $1"; }
 fail() { echo "FAIL $1: $2"; failed=1; }
 
+# a check script's result lines, given its exit status and log; an exit
+# with no FAIL line fails as the named test
+check_result() {
+  local status=$1 log=$2 name=$3 pattern=$4
+  grep -E "$pattern" "$log"
+  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
+    fail "$name" "exit status $status, see $log"
+  fi
+  [ $status -ne 0 ] && failed=1
+}
+
 # Leaf means of one clock differ by tenths of a picosecond on this tree. The
 # check session reads the shift SDC alone with one scene per corner, while the
 # tool takes the earliest arrival over every mode and corner. Case analysis
@@ -46,12 +57,7 @@ cells_check() {
 own_cells() {
   log=$work/check_cells_$2.log
   cells_check "$1.odb" "$1.report" "$2" "$log"
-  status=$?
-  grep -E '^(PASS|FAIL) ' "$log"
-  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
-    fail "${2}_check" "exit status $status, see $log"
-  fi
-  [ $status -ne 0 ] && failed=1
+  check_result $? "$log" "${2}_check" '^(PASS|FAIL) '
 }
 
 # The flop output is timed in the written database, where the cells added
@@ -70,12 +76,7 @@ far_check() {
 far_links() {
   log=$work/check_far_$2.log
   far_check "$1.odb" "$1.scandef" "$1.report" "$2" "$3" "$4" "$log"
-  status=$?
-  grep -E '^(PASS|FAIL|info: .*far links)' "$log"
-  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
-    fail "${2}_check" "exit status $status, see $log"
-  fi
-  [ $status -ne 0 ] && failed=1
+  check_result $? "$log" "${2}_check" '^(PASS|FAIL|info: .*far links)'
 }
 
 # blockages over one end of a delayed link of a reorder result, then the
@@ -120,12 +121,7 @@ fallback_link() {
   log=$work/check_$1.log
   read -r pin driver < "$work/$1.link"
   fallback_check "$work/reorder_$1/edt.cts.odb" "$work/reorder_$1/edt.cts.report" "$pin" "$driver" "$2" "$1" "$log"
-  status=$?
-  grep -E '^(PASS|FAIL) ' "$log"
-  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
-    fail "${1}_check" "exit status $status, see $log"
-  fi
-  [ $status -ne 0 ] && failed=1
+  check_result $? "$log" "${1}_check" '^(PASS|FAIL) '
 }
 
 # scan-out buffers of a database against the stitching rule; BEFORE is the
@@ -134,12 +130,7 @@ scan_out_rule() {
   log=$work/check_scan_out_$4.log
   ODB=$1 SCANDEF=$2 REPORT=$3 PREFIX=$4 BEFORE=$5 TAILS_OUT=$6 \
     openroad -exit -no_init -no_splash -threads 1 "$here/check_scan_out.tcl" > "$log" 2>&1
-  status=$?
-  grep -E '^(PASS|FAIL|info: .*(tail|scan-out))' "$log"
-  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
-    fail "${4}_check" "exit status $status, see $log"
-  fi
-  [ $status -ne 0 ] && failed=1
+  check_result $? "$log" "${4}_check" '^(PASS|FAIL|info: .*(tail|scan-out))'
 }
 
 scan_out_after() {
@@ -248,12 +239,7 @@ if "$tpi" reorder -stage cts -settings "$work/edt_cts.settings" > "$work/reorder
   pass order_reorder_cts
   ODB=$result.odb SDC=$fixture/shift.sdc SCANDEF=$result.scandef BEFORE=$work/out/edt.scandef \
     REPORT=$result.report PREFIX=order check > "$work/check.log" 2>&1
-  status=$?
-  grep -E '^(PASS|FAIL) ' "$work/check.log"
-  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$work/check.log"; then
-    fail order_check "exit status $status, see $work/check.log"
-  fi
-  [ $status -ne 0 ] && failed=1
+  check_result $? "$work/check.log" order_check '^(PASS|FAIL) '
   own_cells "$result" order_cells
   scan_out_after "$result" order_scan_out
 else
@@ -275,12 +261,7 @@ if "$tpi" reorder -stage cts -settings "$work/edt_cts.settings" \
   fi
   ODB=$mended.odb SDC=$fixture/shift.sdc SCANDEF=$mended.scandef BEFORE=$work/out/edt.scandef \
     REPORT=$mended.report PREFIX=mended check > "$work/check_mend.log" 2>&1
-  status=$?
-  grep -E '^(PASS|FAIL) ' "$work/check_mend.log"
-  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$work/check_mend.log"; then
-    fail mended_check "exit status $status, see $work/check_mend.log"
-  fi
-  [ $status -ne 0 ] && failed=1
+  check_result $? "$work/check_mend.log" mended_check '^(PASS|FAIL) '
   own_cells "$mended" mended_cells
   scan_out_after "$mended" mended_scan_out
   far_links "$mended" mended_rule "" ""
@@ -308,12 +289,7 @@ if "$tpi" reorder -stage cts -settings "$work/edt_cts.settings" -set out_dir "$w
   own_cells "$far" far_cells
   scan_out_after "$far" far_scan_out
   REPORT=$far.report LEAF_MARGIN_PS=$(setting "$far.report" hold_margin_leaf_ps) PREFIX=far_links links "$far" > "$work/check_links_far.log" 2>&1
-  status=$?
-  grep -E '^(PASS|FAIL) ' "$work/check_links_far.log"
-  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$work/check_links_far.log"; then
-    fail far_links_check "exit status $status, see $work/check_links_far.log"
-  fi
-  [ $status -ne 0 ] && failed=1
+  check_result $? "$work/check_links_far.log" far_links_check '^(PASS|FAIL) '
   far_links "$far" far_rule isolated "$work/far_links.tsv"
 else
   fail far_reorder "$(grep hahndorf-tpi: "$work/reorder_far.log" | head -1)"
@@ -380,12 +356,7 @@ if [ $leaf_status -eq 0 ] && [ -f "$leaf.scandef" ] && [ -f "$leaf.odb" ] && [ -
   fi
   REPORT=$leaf.report LEAF_MARGIN_PS=0 LINKS=$work/leaf_links.tsv PREFIX=links \
     links "$leaf" > "$work/check_links.log" 2>&1
-  status=$?
-  grep -E '^(PASS|FAIL) ' "$work/check_links.log"
-  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$work/check_links.log"; then
-    fail links_check "exit status $status, see $work/check_links.log"
-  fi
-  [ $status -ne 0 ] && failed=1
+  check_result $? "$work/check_links.log" links_check '^(PASS|FAIL) '
   own_cells "$leaf" leaf_cells
   scan_out_after "$leaf" leaf_scan_out
   leaf_delays=$(grep -c '^delay	' "$leaf.report")
