@@ -679,6 +679,17 @@ Noise allowance
    where it is worse by more than ``2.33 s``, a one-sided false-fail rate of
    1% for each figure and about 4% over the four figures compared.
 
+   The four figures are signoff's, on the routed database: the worst
+   functional setup slack over the corners, the setup TNS at the corner
+   where it occurs, the worst functional hold slack over the corners, and
+   the routing violations. The standard-cell area is tabulated beside them,
+   though its bar is a share of the baseline's area. ``flow/noise.py --row``
+   takes one run's row from signoff's ``report.json``, and ``--table``
+   gives each figure's ``s`` and ``2.33 s`` over the rows of a figures file.
+   A report without one of these figures, a failing setup item without its
+   total, or a row that is not a name and five numbers stops it with an
+   error.
+
 .. include:: spec/selection.rst
 
 .. include:: spec/insertion.rst

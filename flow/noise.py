@@ -1,10 +1,23 @@
 #!/usr/bin/env python3
-"""noise.py [--stage route|grt] RUN... : the compared figures of each run,
-from the flow's metrics, with their standard deviation and the 2.33-sigma
-allowance of the specification's Margins section, as a Markdown table.
---stage grt reads the figures after global routing and its repair, where
-there is no detailed route and so no count of routing violations."""
+"""The compared figures of runs perturbed at placement, with their standard
+deviation and the 2.33-sigma allowance of the specification's Margins section
+(Noise allowance), as a Markdown table.
+
+noise.py [--stage route|grt] RUN...
+    from the flow's metrics of each run folder; --stage grt reads the figures
+    after global routing, where there is no detailed route and so no count
+    of routing violations.
+noise.py --row NAME REPORT
+    one tab-separated row of signoff's figures from a signoff report.json:
+    functional setup WNS and TNS, functional hold WNS, routing violations and
+    standard-cell area.
+noise.py --table FILE
+    the table over the rows of FILE (a header line, then rows as --row
+    writes them; lines starting with # are comments).
+"""
 import json
+import math
+import re
 import statistics
 import sys
 from pathlib import Path
@@ -41,8 +54,99 @@ def metrics(run, stage):
     return values
 
 
+# the signoff table's columns after the run's name: the four compared figures,
+# then the area, whose own bar is a share of the baseline's
+COLUMNS = [
+    ("setup WNS, ps", "setup_wns_ps"),
+    ("setup TNS, ps", "setup_tns_ps"),
+    ("hold WNS, ps", "hold_wns_ps"),
+    ("routing violations", "routing_violations"),
+    ("standard-cell area, um2", "cell_area_um2"),
+]
+TOTAL = re.compile(r"endpoints miss, by ([-+0-9.eE]+) ns in all")
+
+
+def signoff_row(name, report_path):
+    """The signoff figures of one run: worst functional setup and hold over
+    the corners, the setup TNS of the corner with the worst setup, signoff's
+    routing violations and cell area."""
+    try:
+        report = json.loads(Path(report_path).read_text())
+        figures = report["figures"]
+        items = {item["name"]: item for item in report["checks"]["slack"]["items"]}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"noise.py: {report_path} is not a signoff report with slack: {error}")
+    row = {}
+    for side in ("setup", "hold"):
+        corners = {key.split("_")[3]: value for key, value in figures.items()
+                   if re.fullmatch(side + r"_slack_func_[^_]+_ns", key)}
+        if not corners:
+            sys.exit(f"noise.py: {report_path} has no functional {side} slack")
+        corner = min(corners, key=corners.get)
+        row[f"{side}_wns_ps"] = 1000 * corners[corner]
+        if side == "setup":
+            item = items.get(f"setup/func/{corner}")
+            if item is None:
+                sys.exit(f"noise.py: {report_path} has no item setup/func/{corner}")
+            found = TOTAL.search(item["text"])
+            if found is None and item["status"] != "pass":
+                sys.exit(f"noise.py: {report_path}: setup/func/{corner} fails with no total: {item['text']}")
+            row["setup_tns_ps"] = -1000 * float(found.group(1)) if found else 0.0
+    for column, figure in (("routing_violations", "router_violations"), ("cell_area_um2", "cell_area_um2")):
+        if figure not in figures:
+            sys.exit(f"noise.py: {report_path} has no figure {figure}")
+        row[column] = float(figures[figure])
+    return "\t".join([name] + [f"{row[key]:.1f}" for _, key in COLUMNS])
+
+
+def table_rows(path):
+    """The rows of a figures file, each checked against the header."""
+    try:
+        lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        sys.exit(f"noise.py: {error}")
+    header = ["run"] + [key for _, key in COLUMNS]
+    if not lines or lines[0].split("\t") != header:
+        sys.exit(f"noise.py: {path} does not start with the header {' '.join(header)}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        cells = line.split("\t")
+        try:
+            values = [float(cell) for cell in cells[1:]]
+        except ValueError:
+            values = []
+        if len(cells) != len(header) or len(values) != len(COLUMNS) or not all(map(math.isfinite, values)):
+            sys.exit(f"noise.py: {path}: row {number} is not a name and {len(COLUMNS)} numbers: {line}")
+        rows.append((cells[0], values))
+    return rows
+
+
+def print_table(names, columns):
+    """columns: (label, values in the order of names)"""
+    if len(names) < 3:
+        sys.exit("noise.py: give at least three runs")
+    print("| figure | " + " | ".join(names) + " | sigma | 2.33 sigma |")
+    print("|---|" + "---|" * (len(names) + 2))
+    for label, values in columns:
+        sigma = statistics.stdev(values)
+        cells = " | ".join(f"{value:.1f}" for value in values)
+        print(f"| {label} | {cells} | {sigma:.2f} | {2.33 * sigma:.2f} |")
+
+
 def main():
     args = sys.argv[1:]
+    if args[:1] == ["--row"]:
+        if len(args) != 3:
+            sys.exit("noise.py: --row takes a name and a signoff report.json")
+        print(signoff_row(args[1], args[2]))
+        return
+    if args[:1] == ["--table"]:
+        if len(args) != 2:
+            sys.exit("noise.py: --table takes one file")
+        rows = table_rows(args[1])
+        print_table([name for name, _ in rows],
+                    [(label, [values[i] for _, values in rows]) for i, (label, _) in enumerate(COLUMNS)])
+        return
     stage = "route"
     if args[:1] == ["--stage"]:
         stage = args[1] if len(args) > 1 else ""
@@ -53,17 +157,15 @@ def main():
     if len(runs) < 3:
         sys.exit("noise.py: give at least three runs")
     table = {run: metrics(run, stage) for run in runs}
-    print("| figure | " + " | ".join(Path(run).name for run in runs) + " | sigma | 2.33 sigma |")
-    print("|---|" + "---|" * (len(runs) + 2))
+    columns = []
     for label, key in FIGURES[stage]:
         values = []
         for run in runs:
             if key not in table[run]:
                 sys.exit(f"noise.py: {run} has no {key}")
             values.append(float(table[run][key]))
-        sigma = statistics.stdev(values)
-        cells = " | ".join(f"{value:.1f}" for value in values)
-        print(f"| {label} | {cells} | {sigma:.2f} | {2.33 * sigma:.2f} |")
+        columns.append((label, values))
+    print_table([Path(run).name for run in runs], columns)
 
 
 main()

@@ -46,6 +46,171 @@ else
   echo "PASS noise.missing_figure"
 fi
 
+# noise rows: the worst functional setup is at SS, the second corner, with a
+# smaller total than TT's, and shift and capture are worse still but must not count
+cat > "$scratch/noise_report.json" <<'REPORT'
+{
+ "version": "1", "name": "vu", "top": "vu", "verdict": "FAIL", "release": false, "not_run": [],
+ "figures": {
+  "cell_area_um2": 7085.94,
+  "setup_slack_func_TT_ns": -0.0124,
+  "hold_slack_func_TT_ns": 0.0051,
+  "setup_slack_func_SS_ns": -0.0458,
+  "hold_slack_func_SS_ns": 0.0302,
+  "setup_slack_func_FF_ns": 0.0213,
+  "hold_slack_func_FF_ns": -0.0087,
+  "setup_slack_shift_SS_ns": -0.2031,
+  "hold_slack_shift_FF_ns": -0.076,
+  "setup_slack_capture_SS_ns": -0.0612,
+  "hold_slack_capture_FF_ns": -0.1169,
+  "setup_slack_ns": -0.2031,
+  "hold_slack_ns": -0.1169,
+  "router_violations": 3,
+  "wire_length_um": 455610
+ },
+ "checks": {
+  "placement": {"status": "pass", "seconds": 2.0, "items": [{"name": "legal", "status": "pass", "text": "check_placement: clean"}],
+   "figures": {"cell_area_um2": {"value": 7085.94, "recorded": true, "scale": null}}, "notes": []},
+  "routing": {"status": "fail", "seconds": 9.0, "items": [
+    {"name": "rules/Metal_Spacing/M2", "status": "fail", "text": "3 in violations.txt: a and b at 1.000 2.000 um"}
+   ], "figures": {
+    "router_violations": {"value": 3, "recorded": false, "scale": null},
+    "wire_length_um": {"value": 455610, "recorded": true, "scale": null}
+   }, "notes": []},
+  "slack": {"status": "fail", "seconds": 30.0, "items": [
+    {"name": "setup/func/TT", "status": "fail", "text": "-0.0124 ns (at least 0), u1/QN to u2/D; 40 of 13105 endpoints miss, by 0.5 ns in all"},
+    {"name": "hold/func/TT", "status": "pass", "text": "0.0051 ns (at least 0), u3/QN to u4/D"},
+    {"name": "setup/func/SS", "status": "fail", "text": "-0.0458 ns (at least 0), u5/QN to u6/D; 6 of 13105 endpoints miss, by 0.2172 ns in all"},
+    {"name": "hold/func/SS", "status": "pass", "text": "0.0302 ns (at least 0), u7/QN to u8/D"},
+    {"name": "setup/func/FF", "status": "pass", "text": "0.0213 ns (at least 0), u1/QN to u2/D"},
+    {"name": "hold/func/FF", "status": "fail", "text": "-0.0087 ns (at least 0), u3/QN to u4/D; 2 of 6394 endpoints miss, by 0.0121 ns in all"},
+    {"name": "setup/shift/SS", "status": "fail", "text": "-0.2031 ns (at least 0), u9/QN to u10/SI; 300 of 8643 endpoints miss, by 12.5 ns in all"},
+    {"name": "hold/shift/FF", "status": "fail", "text": "-0.076 ns (at least 0), u9/QN to u10/SI; 955 of 8643 endpoints miss, by 14.58 ns in all"},
+    {"name": "setup/capture/SS", "status": "fail", "text": "-0.0612 ns (at least 0), u11/QN to u12/D; 80 of 6810 endpoints miss, by 1.9 ns in all"},
+    {"name": "hold/capture/FF", "status": "fail", "text": "-0.1169 ns (at least 0), u11/QN to u12/D; 431 of 6810 endpoints miss, by 27.41 ns in all"},
+    {"name": "pulse_width/func/TT", "status": "pass", "text": "0.2 ns (at least 0), u1/CLK"}
+   ], "figures": {
+    "setup_slack_func_TT_ns": {"value": -0.0124, "recorded": false, "scale": null},
+    "hold_slack_func_TT_ns": {"value": 0.0051, "recorded": false, "scale": null},
+    "setup_slack_func_SS_ns": {"value": -0.0458, "recorded": false, "scale": null},
+    "hold_slack_func_SS_ns": {"value": 0.0302, "recorded": false, "scale": null},
+    "setup_slack_func_FF_ns": {"value": 0.0213, "recorded": false, "scale": null},
+    "hold_slack_func_FF_ns": {"value": -0.0087, "recorded": false, "scale": null},
+    "setup_slack_shift_SS_ns": {"value": -0.2031, "recorded": false, "scale": null},
+    "hold_slack_shift_FF_ns": {"value": -0.076, "recorded": false, "scale": null},
+    "setup_slack_capture_SS_ns": {"value": -0.0612, "recorded": false, "scale": null},
+    "hold_slack_capture_FF_ns": {"value": -0.1169, "recorded": false, "scale": null},
+    "setup_slack_ns": {"value": -0.2031, "recorded": true, "scale": 1.5},
+    "hold_slack_ns": {"value": -0.1169, "recorded": true, "scale": 1.5}
+   }, "notes": []}
+ }
+}
+REPORT
+noise_row_ran=
+if result=$(python3 "$here/noise.py" --row run1 "$scratch/noise_report.json" 2>&1); then
+  noise_row_ran=1
+fi
+if [[ $result == $'run1\t-45.8\t-217.2\t-8.7\t3.0\t7085.9' ]]; then
+  echo "PASS noise.row"
+else
+  fail noise.row "got: $result"
+fi
+
+# a passing worst corner has no total
+cat > "$scratch/noise_passing.json" <<'REPORT'
+{
+ "version": "1", "name": "vu", "top": "vu", "verdict": "FAIL", "release": false, "not_run": [],
+ "figures": {
+  "setup_slack_func_TT_ns": 0.0124,
+  "hold_slack_func_TT_ns": 0.0051,
+  "setup_slack_func_SS_ns": 0.0058,
+  "hold_slack_func_FF_ns": 0.0019,
+  "setup_slack_shift_SS_ns": -0.2031,
+  "router_violations": 0,
+  "cell_area_um2": 7000.0
+ },
+ "checks": {
+  "slack": {"status": "fail", "seconds": 30.0, "items": [
+    {"name": "setup/func/TT", "status": "pass", "text": "0.0124 ns (at least 0), u1/QN to u2/D"},
+    {"name": "hold/func/TT", "status": "pass", "text": "0.0051 ns (at least 0), u3/QN to u4/D"},
+    {"name": "setup/func/SS", "status": "pass", "text": "0.0058 ns (at least 0), u5/QN to u6/D"},
+    {"name": "hold/func/FF", "status": "pass", "text": "0.0019 ns (at least 0), u3/QN to u4/D"},
+    {"name": "setup/shift/SS", "status": "fail", "text": "-0.2031 ns (at least 0), u9/QN to u10/SI; 300 of 8643 endpoints miss, by 12.5 ns in all"}
+   ], "figures": {}, "notes": []}
+ }
+}
+REPORT
+result=$(python3 "$here/noise.py" --row run2 "$scratch/noise_passing.json" 2>&1)
+if [[ $result == $'run2\t5.8\t0.0\t1.9\t0.0\t7000.0' ]]; then
+  echo "PASS noise.row_passing"
+else
+  fail noise.row_passing "got: $result"
+fi
+
+# noise table: sample deviations of 2, 30, 1, 4 and 5
+printf '%s\n' '# three runs' \
+  "$(printf 'run\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps\trouting_violations\tcell_area_um2')" \
+  '# placement density 0.80 and up' \
+  "$(printf 'first\t-10.0\t-100.0\t-1.5\t0.0\t7000.0')" \
+  "$(printf 'second\t-12\t-130\t-2.5\t4\t7005')" \
+  "$(printf 'third\t-14.0\t-160.0\t-3.5\t8.0\t7010.0')" > "$scratch/noise_figures.tsv"
+expected='| -10.0 | -12.0 | -14.0 | 2.00 | 4.66 |
+| -100.0 | -130.0 | -160.0 | 30.00 | 69.90 |
+| -1.5 | -2.5 | -3.5 | 1.00 | 2.33 |
+| 0.0 | 4.0 | 8.0 | 4.00 | 9.32 |
+| 7000.0 | 7005.0 | 7010.0 | 5.00 | 11.65 |'
+noise_table_ran=
+if result=$(python3 "$here/noise.py" --table "$scratch/noise_figures.tsv" 2>&1); then
+  noise_table_ran=1
+fi
+if [[ $(sed 's/^|[^|]*|/|/' <<<"$result") == *"$expected"* && $(grep -c '^|' <<<"$result") == 7 ]]; then
+  echo "PASS noise.table"
+else
+  fail noise.table "got: $result"
+fi
+
+# bad input must stop it with a message and no output
+# a planted file that is unchanged or no longer JSON would pass for the wrong reason
+noise_refuses() {
+  local name=$1 ran=$2 good=$3 planted=$4 output
+  shift 4
+  if [ -z "$ran" ]; then
+    fail "$name" "the script failed on good input"
+  elif cmp -s "$good" "$planted"; then
+    fail "$name" "the planted file is unchanged"
+  elif [[ $planted == *.json ]] && ! python3 -m json.tool "$planted" > /dev/null 2>&1; then
+    fail "$name" "the planted report is not JSON"
+  elif output=$(python3 "$here/noise.py" "$@" "$planted" 2> "$scratch/noise_error.txt"); then
+    fail "$name" "it exited 0: $output"
+  elif [ -n "$output" ]; then
+    fail "$name" "it printed: $output"
+  elif [ ! -s "$scratch/noise_error.txt" ]; then
+    fail "$name" "it stopped without a message"
+  else
+    echo "PASS $name"
+  fi
+}
+
+report=$scratch/noise_report.json
+sed '/hold_slack_func_\|"hold\/func\//d' "$report" > "$scratch/noise_no_hold.json"
+noise_refuses noise.row_no_hold "$noise_row_ran" "$report" "$scratch/noise_no_hold.json" --row run1
+sed '/"router_violations"/d' "$report" > "$scratch/noise_no_router.json"
+noise_refuses noise.row_no_router "$noise_row_ran" "$report" "$scratch/noise_no_router.json" --row run1
+sed 's/; 6 of 13105 endpoints miss, by 0.2172 ns in all//' "$report" > "$scratch/noise_no_total.json"
+noise_refuses noise.row_no_total "$noise_row_ran" "$report" "$scratch/noise_no_total.json" --row run1
+
+figures=$scratch/noise_figures.tsv
+sed 's/\t7010\.0$//' "$figures" > "$scratch/noise_four.tsv"
+noise_refuses noise.table_four_numbers "$noise_table_ran" "$figures" "$scratch/noise_four.tsv" --table
+sed 's/\t-2\.5\t/\tnone\t/' "$figures" > "$scratch/noise_word.tsv"
+noise_refuses noise.table_word "$noise_table_ran" "$figures" "$scratch/noise_word.tsv" --table
+sed 's/\t-2\.5\t/\tnan\t/' "$figures" > "$scratch/noise_nan.tsv"
+noise_refuses noise.table_nan "$noise_table_ran" "$figures" "$scratch/noise_nan.tsv" --table
+sed 's/\thold_wns_ps\t/\thold_ws_ps\t/' "$figures" > "$scratch/noise_header.tsv"
+noise_refuses noise.table_header "$noise_table_ran" "$figures" "$scratch/noise_header.tsv" --table
+sed '/^third\t/d' "$figures" > "$scratch/noise_two_rows.tsv"
+noise_refuses noise.table_two_rows "$noise_table_ran" "$figures" "$scratch/noise_two_rows.tsv" --table
+
 # hold_loss: twelve same-net losses from 0.5 to 21 ps take ranks 6, 11 and 12,
 # six other-net pins take ranks 3, 6 and 6, and their gains of 5.5 ps or more
 # must still give a margin of 0
