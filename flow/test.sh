@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# flow checks for CI: the freeze, the reduced block through the stock flow, and
-# the proof behind the shift SDC's D-pin exception, each also on a planted fault
+# the flow's own scripts on known inputs, each also on a bad one
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
@@ -8,8 +7,6 @@ scratch=$root/build/flow/test
 mkdir -p "$scratch"
 status=0
 fail() { echo "FAIL $1: $2"; status=1; }
-
-"$here/test_frozen.sh" || status=1
 
 # margins: losses of 2, 4, 6 and 8 ps give a 95th percentile of 8, so 10 ps
 printf 'endpoint\tsetup_ps\thold_ps\na\t10\t5\nb\t20\t5\nc\t30\t5\nd\t40\t5\ne\t500\t5\n' > "$scratch/placed.tsv"
@@ -277,63 +274,4 @@ refuses hold_loss.missing_column hold_ps "$scratch"/hold_{earlier,no_column,link
 printf 'endpoint\tsetup_ps\thold_ps\nv1/SI\t80\t2.0\nv2/SI\t80\t1.0\n' > "$scratch/hold_elsewhere.tsv"
 refuses hold_loss.no_common_pin "" "$scratch"/hold_{earlier,elsewhere,links}.tsv
 
-if make -s -C "$here" vu-reduced NUM_CORES="${NUM_CORES:-8}" > "$scratch/vu-reduced.log" 2>&1; then
-  echo "PASS flow.vu_reduced"
-else
-  fail flow.vu_reduced "the stock flow stopped, see $scratch/vu-reduced.log"
-fi
-
-placed=$root/build/flow/vu-reduced/results/asap7/vu_reduced/base/3_place.odb
-liberty=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{R,L,SL}VT_SS_nldm_220123.lib)
-prove() {
-  local result
-  result=$(PROVE_ODB=$1 PROVE_LIBERTY=$2 PROVE_NAME=$3 openroad -exit -no_init "$here/prove_shift_exception.tcl" 2>&1 |
-    grep -E '^(PASS|FAIL) ')
-  echo "${result:-FAIL $3: the proof printed no result}"
-  [[ $result == PASS* ]]
-}
-if [ ! -f "$placed" ]; then
-  fail shift_exception.vu_reduced "no placed database"
-else
-  prove "$placed" "$liberty" shift_exception.vu_reduced || status=1
-
-  # one SE pin moved to test_mode must be found
-  cat > "$scratch/plant.tcl" <<PLANT
-read_db $placed
-set block [ord::get_db_block]
-foreach inst [\$block getInsts] {
-  if {[string match SDF* [[\$inst getMaster] getName]]} {
-    [\$inst findITerm SE] connect [[\$block findBTerm test_mode] getNet]
-    break
-  }
-}
-write_db $scratch/planted.odb
-PLANT
-  openroad -exit -no_init "$scratch/plant.tcl" > "$scratch/plant.log" 2>&1
-  if prove "$scratch/planted.odb" "$liberty" planted > "$scratch/planted.out"; then
-    fail shift_exception.planted_enable "an SE pin on test_mode passed"
-  else
-    echo "PASS shift_exception.planted_enable"
-  fi
-
-  # a scan master that captures D with SE at 1 must be found
-  sed 's/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/next_state : "(!D * !SE) + (!D * !SI) + (SE * !D)"/' \
-    "$(echo "$liberty" | head -n 1)" > "$scratch/planted.lib"
-  if prove "$placed" "$scratch/planted.lib $(echo "$liberty" | tail -n +2 | tr '\n' ' ')" planted > "$scratch/planted_lib.out"; then
-    fail shift_exception.planted_liberty "a master that takes D in shift passed"
-  else
-    echo "PASS shift_exception.planted_liberty"
-  fi
-
-  # and one that captures SI with SE at 0
-  sed 's/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/next_state : "(!SI * !SE) + (!D * !SI) + (SE * !SI)"/' \
-    "$(echo "$liberty" | head -n 1)" > "$scratch/planted_si.lib"
-  if cmp -s "$scratch/planted_si.lib" "$(echo "$liberty" | head -n 1)"; then
-    fail shift_exception.planted_si "the planted Liberty copy is unchanged"
-  elif prove "$placed" "$scratch/planted_si.lib $(echo "$liberty" | tail -n +2 | tr '\n' ' ')" planted > "$scratch/planted_si.out"; then
-    fail shift_exception.planted_si "a master that takes SI with SE at 0 passed"
-  else
-    echo "PASS shift_exception.planted_si"
-  fi
-fi
 exit $status

@@ -25,12 +25,13 @@ files, the settings template, the SDCs it names and the start, in
 | target | result |
 |---|---|
 | `make vu-baseline` | full block at its core period; the start and the baseline |
-| `make vu-reduced` | reduced block at its own period, for CI |
+| `make vu-reduced` | reduced block at its own period, to the end |
 | `make vu-period PERIODS="..."` | full block at each period (`vu-period-P`) |
 | `make vu-tpi` | the tool on the start, then the stock flow with `reorder` after the tree and after routing (`tpi_flow.sh`) |
 | `make vu-noise DENSITIES="..."` | the baseline rerun from its own floorplan at each placement density (`vu-noise-D`) |
 | `./resume.sh CONFIG NAME VAR=VALUE...` | the missing stages of `build/flow/NAME` in its own folder, after its driver stopped |
-| `./test.sh` | the CI checks: the freeze, the reduced block, and the proof of the shift exception with planted faults |
+| `./test.sh` | the flow's own scripts (margins, noise table, hold loss by link) on known inputs and on bad ones, in CI |
+| `./test_shift_exception.sh ODB` | the proof of the shift exception on a placed database, with planted faults; CI runs it on the reduced block's start |
 | `make signoff-NAME` | signoff of `build/flow/NAME` into `build/signoff/NAME` |
 | `make signoff-vu-reduced` | signoff of the reduced block |
 | `make check-frozen` | compares the frozen block with `vu.frozen.sha256` |
@@ -144,7 +145,7 @@ minimum input delay of 5%.
 A false path or bound inside one clock needs a proof. The shift SDC's removal
 of the D-pin hold checks rests on `prove_shift_exception.tcl`: the Liberty next
 state of every SDFH and SDFL master ignores D when SE is 1, and every SE pin of
-the placed block is driven by `scan_en` through buffers. `test.sh` shows it
+the placed block is driven by `scan_en` through buffers. `test_shift_exception.sh` shows it
 failing on a database with one SE pin moved to `test_mode` and on a Liberty
 copy whose next state takes D in shift.
 
