@@ -46,7 +46,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - high
      - The shift SDC removes the D-pin checks of scan flops with a commented
        exception, and every scan path stays timed across clocks.
-     - The shift SDC's exception and flow/prove_shift_exception.tcl with planted faults. Early signoff of the start passed the constraint checks in all three modes. Signoff of the routed baseline and of the tool's routed 10 ps result passed the sdc and exceptions checks and timed every mode (runs/vu-baseline, runs/vu-tpi); the tool's result with the block's own settings is not routed (open).
+     - The shift SDC's exception and flow/prove_shift_exception.tcl, run with its planted faults on the reduced block's start in the end-to-end test. Early signoff of the start passed the constraint checks in all three modes. Signoff of the routed baseline and of the tool's routed 10 ps result passed the sdc and exceptions checks and timed every mode (runs/vu-baseline, runs/vu-tpi); the tool's result with the block's own settings is not routed (open).
    * - R5
      - A register behind a clock gate whose enable is 1 one capture in 32 is
        observed one time in 32, while COP counts it as always observed.

@@ -61,10 +61,10 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, structural check and chain bench of the reordered netlist |
 
 `make test` runs the end-to-end run beside the unit scripts. On this machine
-a clean run of `.ci/run` at commit 9b3f5f2, in a fresh clone with an empty
-HOME and beside three full-size detailed routes and a full-size insert, took
-28 minutes 51 seconds and ended `764 passed, 0 failed`. Alone it took about
-20 minutes at earlier commits.
+a clean run of `.ci/run` at commit 5871ee4, in a fresh clone with an empty
+HOME and beside three full-size detailed routes, took 41 minutes 17 seconds
+and ended `789 passed, 0 failed`. Alone it took about 20 minutes at earlier
+commits.
 
 Full-size runs are make targets in `flow/`, run outside CI: `vu-baseline`
 (the start and the stock baseline), `vu-noise` (five placement-perturbed
