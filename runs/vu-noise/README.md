@@ -214,3 +214,25 @@ hold 26.8 ps and area 1.4 um2. Three samples are too few for the
 specification's allowance, and 0.785, 0.79 and 0.82 were not started,
 since a detailed route here takes three hours beside two others. So two of
 the five routed runs exist, and the allowance is not set.
+
+### 0.785, 0.79 and 0.82 routed, and the allowance
+
+The build folder had been lost with the machine again. The baseline was
+rebuilt to its floorplan from the committed files (run key
+`0308413109a3435d`, as recorded), and 0.785, 0.79 and 0.82 ran from it
+(`orfs.sh vu.mk vu-noise-D --from ../build/flow/vu-baseline
+PLACE_DENSITY=D`, 5 threads each, side by side). Their first global routes
+repeated the recorded figures to the picosecond (setup WNS -236.3, -178.4
+and -344.5 ps). Detailed routing ended clean in each:
+
+| run | violations after each iteration | time | peak memory |
+|---|---|---|---|
+| 0.785 | 31,234, 8,133, 7,111, 379, 91, 22, 21, 2, 0 | 3 h 05 min | 27.5 GB |
+| 0.79 | 30,363, 7,430, 6,432, 308, 75, 4, 4, 0 | 2 h 49 min | 16.2 GB |
+| 0.82 | 33,921, 8,953, 8,211, 637, 109, 48, 7, 7, 0 | 3 h 09 min | 16.7 GB |
+
+The flow's own final report (`flow/noise.py` on the three run folders) reads
+setup WNS -330.5, -247.2 and -439.7 ps, TNS -5,287, -4,346 and -7,948 ps,
+and hold -18.9, -18.9 and -42.9 ps, so the routed setup of this flow moves
+by more than 300 ps between placements, as the first global routes had
+shown (-104 to -345 ps).
