@@ -96,7 +96,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Five or more runs perturbed at placement, and an allowance of 2.33
        standard deviations for each figure, fixed before the first tool run.
-     - Open: the first set of runs perturbed at placement went through a repair hook after global routing, whose fresh route dominated their spread (setup WNS sigma 218 ps at global routing), and only one was routed. The hook was removed from the baseline's flow, and five runs at densities 0.785 to 0.82 are being routed again from the baseline's floorplan in that flow (runs/vu-noise). flow/noise.py computes the allowance from the final metrics, or from the global-route metrics with --stage grt.
+     - The baseline and five runs at placement densities 0.785 to 0.82, routed clean and signed off in the baseline's flow, give the allowance: 318 ps of setup WNS, 3,669 ps of setup TNS, 45 ps of hold WNS and zero routing violations (runs/vu-noise). flow/noise.py takes each run's figures from signoff's report.json and the standard deviations over the committed figures file; flow/test.sh checks it on known and bad inputs in CI. The earlier set, which went through a repair hook after global routing, is void.
    * - R11
      - With a baseline undetected rate of 5 to 8% and a true ratio of 0.48,
        two samples of 20,000 faults pass a 95% bound in about a quarter of

@@ -690,6 +690,12 @@ Noise allowance
    total, or a row that is not a name and five numbers stops it with an
    error.
 
+   On the vector unit the baseline and five runs at placement densities of
+   0.785 to 0.82 give ``s`` of 136.4 ps for setup WNS, 1,575 ps for setup
+   TNS, 19.5 ps for hold WNS and none for routing violations, so the
+   allowances are 318 ps, 3,669 ps, 45 ps and zero violations. The area's
+   ``s`` is 41.6 um2.
+
 .. include:: spec/selection.rst
 
 .. include:: spec/insertion.rst

@@ -101,7 +101,7 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | start | frozen in `flow/vu.frozen.sha256` and recorded in `runs/vu-baseline` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
 | baseline | detailed routing clean after nine iterations; signoff reads functional setup -114.6 ps (55 endpoints) at the slow corner, hold -21.6 ps (15) at the fast, shift hold -76.0 ps at 955 of 8,643 SI pins, capture hold -117.0 ps (431); routing and placement pass; 7,085.9 um2 of standard cells; 60,674 of 233,318 faults undetected on the routed netlist |
-| noise allowance | open: five runs perturbed at placement went through the baseline's flow to the first global route (setup WNS sigma 97 ps, hold 19.4 ps, area 41.6 um2 with the baseline), and two are routed and signed off (0.80: setup -129.9 ps, hold -67.3 ps; 0.81: -105.9 and -24.1 ps); the earlier set ran with the repair hook and is void (`runs/vu-noise`) |
+| noise allowance | set from the baseline and five runs perturbed at placement (densities 0.785 to 0.82), all routed clean and signed off: 2.33 sigma is 318 ps of setup WNS, 3,669 ps of setup TNS, 45 ps of hold WNS and zero routing violations (`runs/vu-noise`, runs `c0b96d5dc28a9bed`, `d4228c649cf25566`, `c30f79461d3becec` with the frozen flow files of 56b672e, beside the two earlier routed runs) |
 | margins | setup 105 ps, shift hold 35 ps and 5 ps within a clock-tree leaf, from the baseline (specification, Margins) |
 | fault simulator | every collapsed fault of the full block in 7 to 15 minutes on 3 to 6 threads |
 | chain bench, structural check | pass on the tool's routed full-size netlist; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
@@ -114,7 +114,7 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | zero shift-hold violations after routing | not met: 8 SI pins short at the fast corner, worst -60.2 ps (the baseline 955 of 8,643); `reorder -stage route`, which is meant to mend them, has not run at full size |
 | lockup latch at every clock change and losing edge change, lengths within one | met on the tool's routed netlist |
 | every chain shifts and captures in simulation of the routed netlist | met on the tool's routed netlist and, in CI, on the reduced block after the reorder |
-| setup, hold and DRC within noise of the baseline | not judged, since the routed noise allowance is open. The routed result of 94fdf78 reads functional setup -642.9 ps (103 endpoints) against -114.6 (55), hold -35.3 ps (255) against -21.6 (15), and no routing violation in either. At the first global route the current tool reads setup WNS -124.6 ps against -104.1 (inside the stock runs' spread at that stage), TNS -6,133 ps against -3,261 and hold -50.4 ps against -13.4 (both beyond it) |
+| setup, hold and DRC within noise of the baseline | not met: the routed result of 94fdf78 reads functional setup -642.9 ps against -114.6 ps (allowance 318 ps, beyond it by 210 ps) and TNS -10,390 against -3,702 ps (allowance 3,669, beyond by 3,019); hold -35.3 against -21.6 ps (allowance 45 ps) and no routing violation are within it. The current tool has not been detailed-routed; at the first global route it read setup WNS -124.6 ps against -104.1 |
 | standard-cell area at most +3% | met: 7,268.0 against 7,085.9 um2 (+2.6%) routed (94fdf78); 7,277.9 (+2.7%) after the reorder with the current tool |
 | tool run time under 30 minutes | not met: `insert` took 22.7 to 25.3 minutes and `reorder -stage cts` 7 to 16 on the full block at earlier commits, and 47 and 14 minutes with the current tool on a machine running three detailed routes; `reorder -stage route` has not been timed there |
 
@@ -133,13 +133,13 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
    observation points and left more faults undetected (31,487 against
    30,251), and why is not known. On the reduced block sixteen points a
    TP-FF do worse than six, cause not known.
-2. The noise allowance is not set. The earlier perturbed runs went through
-   the repair hook and no longer match the baseline's flow. In the
-   baseline's flow five runs at densities 0.785 to 0.82 reached the first
-   global route (setup WNS sigma 97 ps there), and 0.80 and 0.81 were
-   routed and signed off; 0.785, 0.79 and 0.82 still need their detailed
-   routes (about three hours each here, three at a time with swap)
-   (`runs/vu-noise`).
+2. The noise allowance is wide for setup: the five routed stock runs
+   perturbed at placement read setup WNS from -105.9 to -439.7 ps against
+   the baseline's -114.6 ps (sigma 136 ps), the worst paths of four of
+   them starting at `w_lmask` registers, and why those placements lose
+   more was not examined. The three rows of the baseline, 0.80 and 0.81 in
+   `runs/vu-noise/figures.tsv` come from committed signoff excerpts, since
+   their `report.json` was lost with the build folder (`runs/vu-noise`).
 3. The tool's routed result loses setup: -642.9 ps against the baseline's
    -114.6 ps (94fdf78). After the tree the worst paths of that kind of
    result start at a chain's tail flop whose QN drove its `scan_out` port

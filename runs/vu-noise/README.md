@@ -236,3 +236,44 @@ setup WNS -330.5, -247.2 and -439.7 ps, TNS -5,287, -4,346 and -7,948 ps,
 and hold -18.9, -18.9 and -42.9 ps, so the routed setup of this flow moves
 by more than 300 ps between placements, as the first global routes had
 shown (-104 to -345 ps).
+
+Signoff (`--only timing,placement,routing,antenna`, excerpts in
+`signoff_route_D_nohook.txt`) failed on the same four groups as the
+baseline's and passed routing and placement:
+
+| figure, signoff | 0.785 | 0.79 | 0.82 |
+|---|---|---|---|
+| functional setup, slow (ps, endpoints) | -330.5, 74 | -247.2, 82 | -439.7, 102 |
+| functional hold, fast (ps, endpoints) | -19.8, 48 | -19.6, 59 | -45.3, 43 |
+| shift hold, fast (SI pins short of 8,643) | 1,048 | 1,081 | 903 |
+| standard-cell area (um2) | 7,192.7 | 7,119.5 | 7,127.9 |
+
+The worst setup path of 0.785, 0.79, 0.80 and 0.82 starts at a `w_lmask`
+register and ends in the write-back queue (`wb[*].data_q`) or the bank write
+data; 0.81's starts at `wb_count` and the baseline's at `x_op`. Why these
+placements lose more on the `w_lmask` fan-out was not examined.
+
+`flow/noise.py --table figures.tsv`, over the baseline and the five runs
+(signoff's figures; the rows of the baseline, 0.80 and 0.81 come from their
+committed excerpts, the others from `--row` on each `report.json`):
+
+| figure | baseline | 0.80 | 0.81 | 0.785 | 0.79 | 0.82 | sigma | 2.33 sigma |
+|---|---|---|---|---|---|---|---|---|
+| setup WNS, ps | -114.6 | -129.9 | -105.9 | -330.5 | -247.2 | -439.7 | 136.44 | 317.91 |
+| setup TNS, ps | -3,702 | -3,748 | -4,585 | -5,286 | -4,346 | -7,914 | 1,575 | 3,669 |
+| hold WNS, ps | -21.6 | -67.3 | -24.1 | -19.8 | -19.6 | -45.3 | 19.45 | 45.31 |
+| routing violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| standard-cell area, um2 | 7,085.9 | 7,085.4 | 7,088.0 | 7,192.7 | 7,119.5 | 7,127.9 | 41.62 | 96.97 |
+
+So a routed result of the tool is within the noise of the baseline where its
+functional setup WNS is no worse than -432.5 ps (-114.6 - 317.9), its setup
+TNS no worse than -7,371 ps, its functional hold no worse than -66.9 ps, and
+it has no routing violation. The baseline is the best of the six runs in
+setup; the allowance is wide because three of the five placements lose
+130 to 325 ps more than the baseline on the same paths.
+
+The routed result of record of the tool (`a889aac4d13b7a62`, tool files of
+94fdf78, `runs/vu-tpi`) reads setup -642.9 ps and TNS -10,390 ps, beyond the
+allowance by 210 ps and 3,019 ps, hold -35.3 ps (within) and no routing
+violation (within). The current tool (9b3f5f2) has not been
+detailed-routed.
