@@ -2,7 +2,7 @@
 
 The noise runs repeat the baseline from its own floorplan (synthesis, bank
 placement, taps and grid copied) with only the placement density changed.
-`make vu-noise` runs the five densities 0.79, 0.80, 0.81, 0.82 and 0.83, and
+`make vu-noise` runs the densities of `DENSITIES` in `flow/Makefile` (0.785 to 0.82), and
 `flow/noise.py` takes their final metrics and the baseline's into a table of
 each compared figure with its standard deviation and 2.33-sigma allowance.
 
