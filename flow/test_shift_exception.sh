@@ -11,6 +11,8 @@ fail() { echo "FAIL $1: $2"; status=1; }
 placed=${1:-}
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 liberty=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{R,L,SL}VT_SS_nldm_220123.lib)
+first_lib=$(head -n 1 <<<"$liberty")
+other_libs=$(tail -n +2 <<<"$liberty" | tr '\n' ' ')
 prove() {
   local result
   result=$(PROVE_ODB=$1 PROVE_LIBERTY=$2 PROVE_NAME=$3 openroad -exit -no_init "$here/prove_shift_exception.tcl" 2>&1 |
@@ -44,8 +46,8 @@ PLANT
 
   # a scan master that captures D with SE at 1 must be found
   sed 's/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/next_state : "(!D * !SE) + (!D * !SI) + (SE * !D)"/' \
-    "$(echo "$liberty" | head -n 1)" > "$scratch/planted.lib"
-  if prove "$placed" "$scratch/planted.lib $(echo "$liberty" | tail -n +2 | tr '\n' ' ')" planted > "$scratch/planted_lib.out"; then
+    "$first_lib" > "$scratch/planted.lib"
+  if prove "$placed" "$scratch/planted.lib $other_libs" planted > "$scratch/planted_lib.out"; then
     fail shift_exception.planted_liberty "a master that takes D in shift passed"
   else
     echo "PASS shift_exception.planted_liberty"
@@ -53,10 +55,10 @@ PLANT
 
   # and one that captures SI with SE at 0
   sed 's/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/next_state : "(!SI * !SE) + (!D * !SI) + (SE * !SI)"/' \
-    "$(echo "$liberty" | head -n 1)" > "$scratch/planted_si.lib"
-  if cmp -s "$scratch/planted_si.lib" "$(echo "$liberty" | head -n 1)"; then
+    "$first_lib" > "$scratch/planted_si.lib"
+  if cmp -s "$scratch/planted_si.lib" "$first_lib"; then
     fail shift_exception.planted_si "the planted Liberty copy is unchanged"
-  elif prove "$placed" "$scratch/planted_si.lib $(echo "$liberty" | tail -n +2 | tr '\n' ' ')" planted > "$scratch/planted_si.out"; then
+  elif prove "$placed" "$scratch/planted_si.lib $other_libs" planted > "$scratch/planted_si.out"; then
     fail shift_exception.planted_si "a master that takes SI with SE at 0 passed"
   else
     echo "PASS shift_exception.planted_si"
