@@ -213,8 +213,19 @@ Timing modes
        flops are not captured in shift
    * - capture
      - ``scan_en`` 0, ``test_mode`` 1
-     - every clock at one capture period, timed together; hold on every path
-       that ends at a flop, TP-FF paths included
+     - one pulse of each clock of ``capture_order``, a gap apart, in a capture
+       period of one gap per clock; hold on every path that ends at a flop,
+       TP-FF paths included
+
+The capture SDC describes the capture of `Logic BIST`_. The last shift edge
+pulses every clock in phase, and the capture then pulses the clocks one at a
+time in ``capture_order``, each a gap after the one before, each high for half
+a gap. The gap is at least the shift period and at least the longest
+functional period of the clocks, so a path between two clocks is timed for
+setup against the gap and never as a hold race, without an exception, and a
+path within one clock keeps its setup and hold checks. For the vector unit
+the gap is the shift period (four core periods, 6,000 ps) and the capture
+period three gaps (18,000 ps).
 
 The tool puts the shift case value on the SE pins of scan flops, not on the
 ``scan_en`` port. An ICGx1 whose SE is held at 1 passes no edge in OpenSTA,

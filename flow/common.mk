@@ -26,6 +26,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
 
 # clock tree and the repair after it
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -41,10 +42,5 @@ export SETUP_SLACK_MARGIN ?= 0
 # overflow goes on to the detailed router, which decides.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-
-# detailed routing
-# The end iteration is lowered from the router's 64 to bound the run time;
-# a run stopped by it shows its leftover violations in signoff's routing check.
-export DETAILED_ROUTE_END_ITERATION = 16
 
 export SKIP_REPORT_METRICS ?= 0

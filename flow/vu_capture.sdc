@@ -1,18 +1,19 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-# Every clock pulses once in phase in each capture cycle, so all three are
-# timed together at one period.
+# The capture follows the protocol: core_clk, mem_clk and cfg_clk pulse once
+# each, in that order, one shift period apart, so a path between two clocks is
+# timed against the gap and not as a race. The gap is the shift period, which
+# is also the longest functional period (cfg_clk).
+source [file join [file dirname [info script]] capture_clocks.tcl]
 # core period of each block (runs/vu-period); the period runs set their own
 if {[info exists ::env(VU_CORE_PERIOD_PS)]} {
   set core_period $::env(VU_CORE_PERIOD_PS)
 } else {
   set core_period [dict get {vu 1500 vu_reduced 2000} [current_design]]
 }
-set capture_period [expr {4 * $core_period}]
-foreach clock {core_clk mem_clk cfg_clk} {
-  create_clock -name $clock -period $capture_period [get_ports $clock]
-}
+set capture_gap [expr {4 * $core_period}]
+set capture_period [capture_clocks {core_clk mem_clk cfg_clk} $capture_gap]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -43,6 +44,17 @@ set scan_cells [get_cells -quiet -filter "ref_name =~ SDF*"]
 if {[llength $scan_cells]} {
   set_false_path -hold -to [get_pins -of_objects $scan_cells -filter "direction == input && name == SI"]
 }
+
+# scan ports
+# scan_in reaches only SI pins and lockup latches, and every SE pin is 0 in
+# this mode (prove_shift_exception.tcl), so nothing captures it. Its hold
+# check is removed and a bound of one core period replaces its setup check,
+# since the chain heads of mem_clk and cfg_clk would otherwise be crossings
+# without a bound. The compactor samples scan_out only in shift. Both are
+# timed in the shift mode.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in[*]] $core_period
+set_false_path -hold -from [get_ports scan_in[*]]
+set_false_path -to [get_ports scan_out[*]]
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

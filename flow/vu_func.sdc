@@ -55,6 +55,17 @@ if {[llength $scan_cells]} {
   set_false_path -hold -to [get_pins -of_objects $scan_cells -filter "direction == input && name == SI"]
 }
 
+# scan ports
+# scan_in reaches only SI pins and lockup latches, and every SE pin is 0 in
+# this mode (prove_shift_exception.tcl), so nothing captures it. Its hold
+# check is removed and a bound of one core period replaces its setup check,
+# since the chain heads of mem_clk and cfg_clk would otherwise be crossings
+# without a bound. The compactor samples scan_out only in shift. Both are
+# timed in the shift mode.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in[*]] $core_period
+set_false_path -hold -from [get_ports scan_in[*]]
+set_false_path -to [get_ports scan_out[*]]
+
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

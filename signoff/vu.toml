@@ -1,6 +1,8 @@
 include = "signoff/vu.limits.toml"
 name = "vu"
 design = "signoff/vu.json"
+# mem_clk is core_clk divided by two outside the block and rises with it
+related_clocks = [["core_clk", "mem_clk"]]
 
 [vars]
 run = "build/flow/vu-baseline/results/asap7/vu/base"

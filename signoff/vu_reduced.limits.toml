@@ -5,11 +5,18 @@ cells = 8800
 [timing]
 max_delay_ns = 2.0
 
-# shift and capture time every clock together at four core periods
+# shift times every clock together at four core periods
 [[timing.clock]]
 name = "*"
-modes = ["shift", "capture"]
+modes = ["shift"]
 period_ns = 8.0
+uncertainty_ns = [0.01, 0.02]
+
+# a capture pulses the three clocks in turn, four core periods apart
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 24.0
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]

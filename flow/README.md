@@ -46,10 +46,10 @@ about 15 GB, so at most two run at once.
 | libraries | `ASAP7_USE_VT` RVT LVT SLVT (RVT gives the flops and clock buffers), `CORNERS` slow and fast with the platform's WC and BC lists, the fakeram7_256x32 view in both |
 | synthesis | slang front end, `CORNER` WC, empty `ADDER_MAP_FILE`, the default ABC script with `ABC_CLOCK_PERIOD_IN_PS` at the core period; `DONT_USE_CELLS` adds DFFHQx4 and DFFLQx4 of every flavour, which have no scan twin |
 | floorplan | `CORE_UTILIZATION` 65 (50 for the reduced block), banks placed by `macro_place.tcl`, scan replacement in `POST_FLOORPLAN_TCL` |
-| placement | `PLACE_DENSITY` 0.68 (0.60 reduced), stitching in `POST_GLOBAL_PLACE_SKIP_IO_TCL` |
+| placement | `PLACE_DENSITY` 0.68 (0.60 reduced), stitching in `POST_GLOBAL_PLACE_SKIP_IO_TCL`, the test-control trees in `PRE_RESIZE_TCL` (`resize_pre.tcl`) |
 | clock tree | banks taken off the tree (`cts_pre.tcl`) and hung on a register leaf after it (`cts_post.tcl`); `SKIP_CTS_REPAIR_TIMING` 1, and the repair runs in `cts_post.tcl` after the SDC is read again against the built tree |
 | repair | `HOLD_SLACK_MARGIN` 20 ps, `SETUP_SLACK_MARGIN` 0, at both corners after the tree; the repair after global routing is skipped (`SKIP_INCREMENTAL_REPAIR` 1) |
-| routing | the stock global route with `-allow_congestion`, and at most 16 detailed-routing iterations (`DETAILED_ROUTE_END_ITERATION`) |
+| routing | the stock global route with `-allow_congestion`, and the detailed router's own end iteration |
 
 `DONT_USE_CELLS` is given on make's command line by `orfs.sh`, because the
 platform sets it after the design configuration is read.
@@ -109,6 +109,14 @@ and does not look at shift hold. The chains are written to
 The stitching runs after the first global placement, so the final global
 placement, and `3_place.odb`, already have the chains.
 
+`scan_en` and `test_mode` are constant in every mode, and the stock repair
+leaves constant nets alone, so each stayed one unbuffered net (`scan_en` on
+every SE pin, about 14 ns to settle). `resize_pre.tcl` lifts their case
+analysis for the resize step alone and puts a BUFx4 after each port
+(`insert_buffer`, since `buffer_ports` skips inputs under case analysis),
+and the step's own `repair_design` then builds the trees. On the reduced
+block it inserted 31 buffers in two nets.
+
 ## Timing modes
 
 All SDCs are in ps and fF, name only ports and leaf pins, and take the core
@@ -119,7 +127,7 @@ design name otherwise.
 |---|---|---|---|
 | functional | `vu_func.sdc` | `scan_en` 0, `test_mode` 0 | `core_clk` P, `mem_clk` 2P rising with it, `cfg_clk` 4P |
 | shift | `vu_shift.sdc` | `scan_en` 1, `test_mode` 1 | all three at 4P, in phase |
-| capture | `vu_capture.sdc` | `scan_en` 0, `test_mode` 1 | all three at 4P, in phase |
+| capture | `vu_capture.sdc` | `scan_en` 0, `test_mode` 1 | one pulse each in a period of 12P: `core_clk` at 0, `mem_clk` at 4P, `cfg_clk` at 8P, each high for 2P |
 
 The flow reads `vu_func.sdc` as it is, so its repair works on functional
 mode alone. With `scan_en` and `test_mode` free, an earlier baseline run had
@@ -132,8 +140,25 @@ maximum delay of one core period, with the clock latencies ignored, and no hold
 check. The shift SDC removes hold from registers to the D pins of the scan flops,
 which capture SI while `scan_en` is high. Their setup stays timed at the shift
 period, so every path between clocks stays bounded, and ports keep their hold.
-The capture SDC has no exception, so every path that ends at a flop is timed
-for hold, cfg_clk paths included.
+The capture SDC follows the capture protocol of logic BIST. The clocks pulse
+once each, in the order of the tool's `capture_order`, a gap of 4P apart
+(`capture_clocks.tcl`), after a last shift edge at which all three pulse
+together. A path between two clocks is then timed for setup against the gap
+and has no hold race, with no exception, while a path within one clock keeps
+its setup and hold checks. The gap is the shift period and at least the
+longest functional period (`cfg_clk`), so the first pulse's data, launched
+by the last shift edge, have at least one gap. Setup within a clock is timed
+over the whole capture period of 12P, which is looser than the protocol's
+spacing from the last shift edge (4P for `core_clk`, 8P for `mem_clk`);
+every such path is far shorter than 4P. `tests/cases/capture` shows a race
+between two clocks that the in-phase form reported and the protocol does not,
+beside a same-clock path from a test flop whose hold miss stays.
+
+The scan ports carry no functional data. In the functional and capture
+SDCs `scan_in` has its hold check removed and a bound of one core period in
+place of setup (signoff treats an input without a bound as an unbounded
+crossing into the `mem_clk` and `cfg_clk` chain heads), and `scan_out` is a
+false path. The shift SDC keeps both timed against `core_clk`.
 
 Every mode has a 5% derate on cells and nets, 10% on the banks, which have
 only a typical view, and a clock uncertainty of 20 ps for setup and 10 ps for
