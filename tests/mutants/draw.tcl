@@ -34,6 +34,7 @@ set expectations {
   tpi/*            {tests/tpi/run.sh .}
   tests/bench/*    {tests/bench/run.sh .}
   tests/cases/tpi/* {tests/tpi/run.sh .}
+  flow/capture_clocks.tcl {tests/cases/capture/run.sh ^capture}
   flow/*.sdc       {flow/test_frozen.sh ^frozen}
   flow/*.mk        {flow/test_frozen.sh ^frozen}
   flow/*           {tests/e2e/run.sh .}
