@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 out=build/doc
 mkdir -p "$out"
 status=0
-for document in doc/spec.rst doc/design_review.rst; do
+for document in doc/spec.rst doc/design_review.rst doc/user_guide.rst; do
   name=doc.$(basename "$document" .rst)
   if python3 -c 'import docutils.core, sys
 docutils.core.publish_file(source_path=sys.argv[1], destination_path=sys.argv[2], writer_name="html",

@@ -16,6 +16,7 @@ estimates: a stuck-at fault simulator that models the block's logic BIST
 (`fsim/`), a chain bench and a structural check on the final netlist
 (`tests/bench/`), and signoff. The specification is `doc/spec.rst`, and the
 design review table is `doc/design_review.rst`.
+The user guide, `doc/user_guide.rst`, tells how to run the tool in a flow.
 
 ## Layout
 
