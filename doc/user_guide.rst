@@ -241,15 +241,17 @@ path, because the settings file can hold only literal values.
        tests/cases/tpi/vu_reduced.settings > build/guide/insert.settings
    bin/hahndorf-tpi insert -settings build/guide/insert.settings
 
-``insert`` takes a few minutes on three cores and writes its five files to
-``build/guide/insert``. The stock clock tree is then built on its database,
-from the stock run's floorplan, and ``reorder -stage cts`` runs on the
-result with the SCANDEF of ``insert``:
+``insert`` took about two and a half minutes on three cores and 1 GB of
+memory, and writes its five files to ``build/guide/insert``. The stock clock
+tree is then built on its database, from the stock run's floorplan, and
+``reorder -stage cts`` runs on the result with the SCANDEF of ``insert``.
+``flow/orfs.sh`` works in ``flow/``, so the paths given to ``--from`` and
+``--place`` must be absolute.
 
 .. code-block:: sh
 
-   flow/orfs.sh vu_reduced.mk guide-cts --from build/flow/start \
-       --place build/guide/insert/vu_reduced.odb --until cts
+   flow/orfs.sh vu_reduced.mk guide-cts --from $PWD/build/flow/start \
+       --place $PWD/build/guide/insert/vu_reduced.odb --until cts
    cts=build/flow/guide-cts/results/asap7/vu_reduced/base
    printf 'read_db %s\nwrite_verilog %s\n' $cts/4_cts.odb build/guide/cts.v > build/guide/write.tcl
    openroad -exit -no_init -no_splash build/guide/write.tcl
@@ -261,8 +263,8 @@ result with the SCANDEF of ``insert``:
    bin/hahndorf-tpi reorder -stage cts -settings build/guide/cts.settings
 
 The flow continues from ``build/guide/cts/vu_reduced.cts.odb`` with
-``flow/orfs.sh vu_reduced.mk guide-route --from build/flow/guide-cts --cts
-build/guide/cts/vu_reduced.cts.odb --until route``, and ``reorder -stage
+``flow/orfs.sh vu_reduced.mk guide-route --from $PWD/build/flow/guide-cts
+--cts $PWD/build/guide/cts/vu_reduced.cts.odb --until route``, and ``reorder -stage
 route`` follows on its ``5_route.odb`` in the same way, with the SCANDEF of
 the cts stage. ``flow/tpi_flow.sh vu_reduced.mk start NAME`` runs all of
 this in one command, in ``build/flow/tpi/NAME``.
