@@ -202,9 +202,13 @@ raised as a Tcl error with the error code ``TPI INPUT``. Relative paths in
 the settings are taken from the folder in which the tool is started.
 
 The tool prints one line ``tpi step NAME: S s`` as each phase ends, and
-progress lines of the selection. It uses ``threads`` threads for timing and
-routing and starts as many ``tclsh`` processes for rescoring, so
-``threads`` should be set to the cores that the run may use. Scratch files
+progress lines of the selection. While it reads the ASAP7 Liberty files of
+both corners, OpenSTA prints about a hundred STA-1111 and STA-1212
+warnings on timing groups that differ between the kit's corner files. The
+flow's own logs carry the same warnings. It uses ``threads`` threads for timing and
+routing and starts as many ``tclsh`` processes for rescoring beside
+OpenROAD itself, so ``threads`` should be set to the cores that the run may
+use. Scratch files
 (the rescoring model, the route stage's DRC report) go to
 ``$TMPDIR/hahndorf-tpi``, or ``/tmp/hahndorf-tpi`` without ``TMPDIR``.
 
@@ -261,6 +265,17 @@ tree is then built on its database, from the stock run's floorplan, and
        build/guide/insert.settings > build/guide/cts.settings
    echo "set scandef build/guide/insert/vu_reduced.scandef" >> build/guide/cts.settings
    bin/hahndorf-tpi reorder -stage cts -settings build/guide/cts.settings
+
+``reorder -stage cts`` took about two minutes. Its report shows the chains
+unchanged in length and the shift hold mended to the default margin of
+10 ps, for example:
+
+.. code-block:: text
+
+   == slack ==
+   mode    corner  check   before  after
+   shift   slow    hold    -6.6    43.5
+   shift   fast    hold    -38.2   10.4
 
 The flow continues from ``build/guide/cts/vu_reduced.cts.odb`` with
 ``flow/orfs.sh vu_reduced.mk guide-route --from $PWD/build/flow/guide-cts
@@ -466,7 +481,8 @@ messages`_).
      - readable by OpenSTA, every clock source a port of the block, the
        clocks of ``scan_clock`` and ``capture_order`` defined in the shift
        and capture files, every flop, latch and clock gate clocked in every
-       mode by exactly one clock, whose root is in ``capture_order``
+       mode, every register's functional clock in ``capture_order``, and
+       every scan flop under exactly one functional clock
    * - SCANDEF
      - a SCANCHAINS section, every element and pin in the database, every
        element's scan input fed from the chain's start or another element
@@ -556,8 +572,9 @@ The SCANDEF is the DEF SCANCHAINS section with a DEF header, ``VERSION
      - ``<clock>_<edge>`` (``core_clk_rise``, ``mem_clk_fall``), with
        ``MAXBITS`` the length of the longest chain in flops
    * - ``START``
-     - ``PIN scan_in[i]`` for the first segment, else the lockup latch and
-       its ``Q`` at the end of the segment before
+     - ``PIN scan_in[i]`` for the first segment, else the last element of
+       the segment before and its output (a lockup latch's ``Q``, or a
+       flop's ``QN`` where the edge changes within one clock)
    * - ``FLOATING``
      - flops that may be reordered within the segment or exchanged with a
        segment of the same partition, as ``inst ( IN SI ) ( OUT QN )``
@@ -579,7 +596,9 @@ every change of clock, a DHLx1 where both ends capture on the falling edge
 and a DLLx1 otherwise, and at a chain end whose flop is not on
 ``scan_clock``. Chain lengths in flops differ by at most one. Scan-out
 buffers and delay cells are not listed, and the reader looks through
-buffers and delay cells between elements. Comments (``#``) are allowed, and
+buffers and delay cells between elements. Instance names are written as the
+database holds them, with the brackets of a name escaped
+(``u_vu.u_core.predicate_half\[0\]$_SDFF_NN1_``). Comments (``#``) are allowed, and
 a statement other than those above is refused.
 
 Change list
@@ -644,7 +663,8 @@ list.
    * - ``points``
      - ``site``, ``kind``, ``tpff``, ``cell``, ``gain``
      - each inserted point: its net, ``c0``, ``c1`` or ``obs``, its
-       TP-FF, its cells as ``name:master`` and the estimated gain in faults
+       TP-FF, its cells as ``name:master`` (``-`` for a tap without a
+       buffer) and the estimated gain in faults
    * - ``refused``
      - ``site``, ``kind``, ``reason``, ``detail``
      - each refused candidate with its reason code; in ``reorder``, each
@@ -672,6 +692,11 @@ list.
    * - ``runtime``
      - ``step``, ``seconds``
      - each phase and a ``total`` row
+
+The report of ``reorder`` has no selection, so its ``budget`` rows are 0,
+its ``points`` and ``untestable`` sections are empty and its ``estimate``
+gives ``-``. The report of ``check`` gives the budget that ``insert`` would
+have, with ``tpff_used`` 0.
 
 The estimate and the untestable classes are the tool's own, from its COP
 model. Coverage is judged only by the fault simulator (``fsim/``), and the
