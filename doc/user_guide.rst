@@ -14,10 +14,8 @@ chains back from the SCANDEF of the step before, reorder them against the
 clock tree and mend shift hold, after the clock tree and after routing.
 
 The method behind each step (selection by COP, sharing of TP-FFs, cell
-choice, stitching and reordering) is defined in the specification. This
-guide covers what a user of the tool needs: where it goes in the flow,
-its command line and settings, what it checks, what it writes and how it
-fails.
+choice, stitching and reordering) is defined in the specification, and is
+described here only as far as running the tool needs it.
 
 .. contents::
    :local:
@@ -51,13 +49,13 @@ stage before had written it.
        (``do-finish``)
 
 ``D`` is the ``design`` setting. The tool is not an ORFS hook. It runs in its
-own OpenROAD process between two stages, so the flow must be run stage by
-stage with the ``do-`` targets, which do not rebuild a result that is older
-than its inputs. The flow's own SDC files (``3_place.sdc``, ``4_cts.sdc``)
+own OpenROAD process between two stages, so the flow is run stage by stage
+with the ``do-`` targets, which run one stage without checking the dates of
+the results before it. The flow's own SDC files (``3_place.sdc``, ``4_cts.sdc``)
 stay as they are, because the tool adds no port or clock.
 
-The database after the clock tree must come from the stock tree built on
-the database of ``insert``, with the flow's own repair after the tree. The
+The database after the clock tree is the stock tree built on the database
+of ``insert``, with the flow's own repair after the tree. The
 routed database must still hold its global-route guides, which the route
 stage uses to choose its routing layers.
 
@@ -158,9 +156,9 @@ the port to the SE pins of the scan flops, because OpenSTA passes no clock
 through a clock gate whose SE is held at 1. Slack and margins are in ps,
 the time unit of the ASAP7 Liberty files.
 
-The capture SDC is being changed to follow the capture protocol (one pulse
-of each clock in ``capture_order``, offset by a gap). The project's files
-at present time all clocks in phase at one capture period.
+The capture SDC is being changed to follow the capture protocol, one pulse
+of each clock in ``capture_order`` offset by a gap. The project's capture
+SDC still times all clocks in phase at one capture period.
 
 Running the tool
 ----------------
@@ -203,13 +201,14 @@ the settings are taken from the folder in which the tool is started.
 
 The tool prints one line ``tpi step NAME: S s`` as each phase ends, and
 progress lines of the selection. While it reads the ASAP7 Liberty files of
-both corners, OpenSTA prints about a hundred STA-1111 and STA-1212
-warnings on timing groups that differ between the kit's corner files. The
-flow's own logs carry the same warnings. It uses ``threads`` threads for timing and
-routing and starts as many ``tclsh`` processes for rescoring beside
-OpenROAD itself, so ``threads`` should be set to the cores that the run may
-use. Scratch files
-(the rescoring model, the route stage's DRC report) go to
+both corners, OpenSTA prints about a hundred STA-1111 and STA-1212 warnings
+on timing groups that differ between the kit's corner files. The flow's own
+logs carry the same warnings.
+
+The tool uses ``threads`` threads for timing and routing and starts as many
+``tclsh`` processes for rescoring beside OpenROAD itself, so ``threads``
+should be set to the cores that the run may use. Scratch files (the
+rescoring model, the route stage's DRC report) go to
 ``$TMPDIR/hahndorf-tpi``, or ``/tmp/hahndorf-tpi`` without ``TMPDIR``.
 
 Example on the reduced block
@@ -281,8 +280,12 @@ The flow continues from ``build/guide/cts/vu_reduced.cts.odb`` with
 ``flow/orfs.sh vu_reduced.mk guide-route --from $PWD/build/flow/guide-cts
 --cts $PWD/build/guide/cts/vu_reduced.cts.odb --until route``, and ``reorder -stage
 route`` follows on its ``5_route.odb`` in the same way, with the SCANDEF of
-the cts stage. ``flow/tpi_flow.sh vu_reduced.mk start NAME`` runs all of
-this in one command, in ``build/flow/tpi/NAME``.
+the cts stage. ``flow/tpi_flow.sh vu_reduced.mk start NAME`` runs the
+same sequence to the finish in one command, or up to a step with
+``--until insert``, ``cts`` or ``route``. It writes the tool's outputs in
+``build/flow/tpi/NAME`` and takes its settings from
+``tests/cases/tpi/DESIGN.settings``, so it serves only a block with such a
+template.
 
 Settings
 --------
@@ -292,14 +295,14 @@ safe interpreter in which no other command exists. Variables, ``$env`` and
 command substitution are therefore not available, and every path is
 written out. Lines starting with ``#`` are comments. An unknown key, a
 missing required key or a malformed value stops the run with exit status 2
-before any file is read. A list value is a Tcl list in braces.
+before any input file is read. A list value is a Tcl list in braces.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 10 18 50
 
    * - key
-     - unit
+     - unit or kind
      - default
      - effect
    * - ``design``
@@ -389,7 +392,8 @@ before any file is read. A list value is a Tcl list in braces.
    * - ``hold_margin_ps``
      - ps
      - 10
-     - shift-hold margin that ``reorder`` mends every scan input to
+     - shift-hold margin to which ``reorder`` mends a scan input (SI pin,
+       lockup-latch D pin or ``scan_out`` port)
    * - ``hold_margin_leaf_ps``
      - ps
      - ``hold_margin_ps``
@@ -490,7 +494,9 @@ messages`_).
        traces every chain from ``scan_in[i]`` to ``scan_out[i]``
 
 Fill, tap and other cells without signal pins need no Liberty and are not
-compared with the netlist.
+compared with the netlist. A macro is not checked for a Liberty view, so a
+macro missing from ``liberty_slow`` or ``liberty_fast`` goes unreported and
+its paths are not timed.
 
 Outputs
 -------
