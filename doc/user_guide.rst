@@ -450,7 +450,10 @@ order: the settings, the LEF files, the database, the Liberty files of both
 corners, the netlist against the database, the ports, the three SDC files,
 the clocks of every register, and the SCANDEF where one is given. A failure
 stops the run with exit status 2 and one message (see `Exit status and
-messages`_).
+messages`_). A few checks are made only when an edit needs them (a master
+for an inserted cell, the single clock of a scan flop and the chain ports
+at stitching). They stop the run in the same way, and no output is
+written.
 
 .. list-table::
    :header-rows: 1
@@ -824,7 +827,8 @@ Exit status and messages
 
 Called with no argument the tool prints its usage line and exits with
 status 2. The messages of status 2 follow, by the input they name. Upper-case
-words stand for the names that the message gives.
+words stand for the names that the message gives. A message about a line of
+the settings file ends with ``(file 'F' line N)``.
 
 .. list-table:: Command line and settings
    :header-rows: 1
@@ -837,7 +841,8 @@ words stand for the names that the message gives.
    * - ``command line: -settings FILE is required``
      - no ``-settings``
    * - ``command line: -settings needs a file``, ``-set needs a key and a
-       value``, ``-stage needs cts or route``
+       value``, ``-stage needs cts or route``, ``settings: -set needs a key
+       and a value``
      - an option at the end of the line without its values
    * - ``command line: -stage applies to reorder only``
      - ``-stage`` with another step
