@@ -2,7 +2,7 @@ hahndorf-tpi user guide
 =======================
 
 hahndorf-tpi adds logic-BIST test points to a placed ASAP7 block and
-restitches every scan flop into a fixed number of balanced scan chains. It
+restitches all scan flops into a fixed number of balanced scan chains. It
 runs inside OpenROAD, in three steps between the stages of an
 OpenROAD-flow-scripts (ORFS) flow. ``insert`` works on the placed database
 before the clock tree is built. It chooses control and observation points
@@ -76,24 +76,24 @@ What the flow must provide
    * - item
      - requirement
    * - scan ports
-     - input ports ``scan_in[i]`` and output ports ``scan_out[i]`` for every
+     - input ports ``scan_in[i]`` and output ports ``scan_out[i]`` for each
        chain ``i`` (a bus even for one chain), and the input ports
        ``scan_en`` and ``test_mode``, all present in the RTL; other names
        are set by the settings ``scan_in``, ``scan_out``, ``scan_enable``
        and ``test_mode``
    * - scan replacement
-     - every flop is a scan flop (``SDFH*`` or ``SDFL*``) before
+     - all flops are scan flops (``SDFH*`` or ``SDFL*``) before
        ``insert``; the project's ``flow/scan_replace.tcl`` does it in
        ``POST_FLOORPLAN_TCL``
    * - SE pins
      - connected to ``scan_en``, directly or through buffers; the tool
        connects any other SE pin to the nearest net of that distribution
    * - stock chains
-     - not needed, since ``insert`` removes every existing chain; the
+     - not needed, since ``insert`` removes the existing chains; the
        project's flow stitches them (``flow/scan_stitch.tcl``) only for its
        baseline
    * - flops and clocks
-     - no flop with an asynchronous set or clear; every clock reaches its
+     - no flop with an asynchronous set or clear; each clock reaches its
        registers through buffers, inverters and integrated clock gates
        only
    * - netlist
@@ -103,11 +103,11 @@ What the flow must provide
    * - SDC
      - three files, one for each timing mode below
    * - Liberty
-     - the slow and the fast corner of every flavour in the database, and
-       of every macro; for ASAP7 the ORFS lists ``WC_NLDM_LIB_FILES`` and
+     - the slow and the fast corner of each flavour in the database, and
+       of each macro; for ASAP7 the ORFS lists ``WC_NLDM_LIB_FILES`` and
        ``BC_NLDM_LIB_FILES`` with the macro's Liberty added
    * - LEF
-     - the technology LEF, the cell LEF of every flavour and the macro LEFs
+     - the technology LEF, the cell LEF of each flavour and the macro LEFs
    * - wire RC
      - ``$FLOW_HOME/platforms/asap7/setRC.tcl`` (``FLOW_HOME`` defaults to
        ``/opt/orfs/flow``), which the tool sources for its parasitic
@@ -118,7 +118,7 @@ What the flow must provide
 Timing modes
 ~~~~~~~~~~~~
 
-The tool times every site and scan path in three modes at the slow and fast
+The tool times each site and scan path in three modes at the slow and fast
 corners, with placement parasitics before routing and global-route
 parasitics at the route stage. Each mode has its own SDC file, and all three
 name the same clocks on the same ports.
@@ -148,8 +148,8 @@ The tool reads each file with the Tcl global ``::clock_tree_built`` at 0 in
 ``check`` and ``insert`` and at 1 in ``reorder``, so that an SDC can count
 port budgets from the mean clock arrival once a tree exists, as the
 project's SDCs in ``flow/`` do through signoff's ``at_mean_arrival``. The
-reorder propagates every clock itself. After reading the files the tool sets
-a global derate of 0.95 early and 1.05 late in every mode, which replaces a
+reorder propagates all clocks itself. After reading the files the tool sets
+a global derate of 0.95 early and 1.05 late in all modes, which replaces a
 global derate of the SDC. Derates on individual cells, such as those of the
 SRAM banks, stay. In shift mode the case value of ``scan_en`` is moved from
 the port to the SE pins of the scan flops, because OpenSTA passes no clock
@@ -175,7 +175,7 @@ Running the tool
    * - step or option
      - effect
    * - ``check``
-     - reads and checks every input of ``insert`` and writes the report
+     - reads and checks all inputs of ``insert`` and writes the report
        ``D.check.report`` only
    * - ``insert``
      - selects, inserts and places the test points, stitches the chains,
@@ -292,8 +292,8 @@ Settings
 
 The settings file is a Tcl script of ``set KEY VALUE`` lines, evaluated in a
 safe interpreter in which no other command exists. Variables, ``$env`` and
-command substitution are therefore not available, and every path is
-written out. Lines starting with ``#`` are comments. An unknown key, a
+command substitution are therefore not available, and paths are
+written out in full. Lines starting with ``#`` are comments. An unknown key, a
 missing required key or a malformed value stops the run with exit status 2
 before any input file is read. A list value is a Tcl list in braces.
 
@@ -325,7 +325,7 @@ before any input file is read. A list value is a Tcl list in braces.
    * - ``liberty_slow``, ``liberty_fast``
      - paths
      - required
-     - Liberty files of the slow and fast corner, every flavour and macro
+     - Liberty files of the slow and fast corner, all flavours and macros
    * - ``sdc_func``, ``sdc_shift``, ``sdc_capture``
      - path
      - required
@@ -342,7 +342,7 @@ before any input file is read. A list value is a Tcl list in braces.
    * - ``out_dir``
      - path
      - required
-     - folder of every output, created when missing
+     - folder of all outputs, created when missing
    * - ``chains``
      - count
      - required
@@ -439,7 +439,7 @@ A count is an integer of 1 or more, except ``exchange_rounds``, which may be
 block's own routed baseline, as the specification's Margins section
 describes; the defaults serve a block that has not been measured. The vector
 unit's settings (``tests/cases/tpi/vu.settings``) give 105, 35 and 5 ps.
-The same settings file serves every step, with ``odb``, ``verilog``,
+The same settings file serves each step, with ``odb``, ``verilog``,
 ``out_dir`` and ``scandef`` changed for each.
 
 Inputs and their checks
@@ -462,27 +462,27 @@ written.
    * - input
      - checked for
    * - settings
-     - known keys, each value of its kind, required keys present, every
-       file readable, ``scan_clock`` in ``capture_order``, no ``held``
+     - known keys, each value of its kind, required keys present, all
+       files readable, ``scan_clock`` in ``capture_order``, no ``held``
        entry for ``scan_en`` or ``test_mode``
    * - database
      - readable, holds the block ``design``, enough scan flops for
-       ``chains``, every flop scan-replaced, no net with two drivers, no
+       ``chains``, all flops scan-replaced, no net with two drivers, no
        unconnected input of a combinational cell, no combinational loop,
        no scan flop whose SI or QN is on a dont_touch net, no chain port on
        a dont_touch net
    * - Liberty
-     - every standard cell of the database in the files of both corners,
-       every function, ``ff`` and ``latch`` group parsed, a scan
-       equivalent for every flop master, clock gates with their pins, the
+     - each standard cell of the database in the files of both corners,
+       each function, ``ff`` and ``latch`` group parsed, a scan
+       equivalent for each flop master, clock gates with their pins, the
        lockup masters present as latches
    * - netlist
      - the same instances with the same masters as the database, and the
        same pins meeting on every net; simple assigns are followed, and
        other assigns, constants on pins and expressions are refused
    * - ports
-     - ``scan_in[i]`` and ``scan_out[i]`` for every chain with the right
-       direction, ``scan_en`` and ``test_mode`` as inputs, every ``held``
+     - ``scan_in[i]`` and ``scan_out[i]`` for each chain with the right
+       direction, ``scan_en`` and ``test_mode`` as inputs, each ``held``
        port an input
    * - SDC
      - readable by OpenSTA, every clock source a port of the block, the
@@ -491,10 +491,10 @@ written.
        mode, every register's functional clock in ``capture_order``, and
        every scan flop under exactly one functional clock
    * - SCANDEF
-     - a SCANCHAINS section, every element and pin in the database, every
+     - a SCANCHAINS section, all elements and pins in the database, each
        element's scan input fed from the chain's start or another element
        of its chain (through buffers and inverters); ``reorder`` also
-       traces every chain from ``scan_in[i]`` to ``scan_out[i]``
+       traces each chain from ``scan_in[i]`` to ``scan_out[i]``
 
 Fill, tap and other cells without signal pins need no Liberty and are not
 compared with the netlist. A macro is not checked for a Liberty view, so a
@@ -614,7 +614,7 @@ Change list
 ~~~~~~~~~~~
 
 The change list (``D.changes``) is the input of ``replay``, which is not
-built yet. Its first line is ``# hahndorf-tpi changes 1``, and every further
+built yet. Its first line is ``# hahndorf-tpi changes 1``, and each further
 line is one change, written as a Tcl dict.
 
 .. list-table::
@@ -661,10 +661,10 @@ list.
      - rows
    * - ``settings``
      - ``key``, ``value``
-     - every setting after defaults and overrides
+     - each setting after defaults and overrides
    * - ``inputs``
      - ``input``, ``path``, ``bytes``, ``md5``
-     - every input file, the settings file first
+     - each input file, the settings file first
    * - ``budget``
      - ``item``, ``count``
      - ``functional_flops``, ``tpff_budget``, ``tpff_used``,
