@@ -1047,8 +1047,8 @@ user can act on are these:
    * - ``timing: wire RC file '.../setRC.tcl' is missing``
      - ``FLOW_HOME`` does not point at an ORFS ``flow`` folder
    * - ``placement after insertion is not legal: ...``
-     - ``check_placement`` failed after the edits, most often on an input
-       that was not legal
+     - ``check_placement`` failed after the edits, for example on an input
+       database whose placement was not legal
    * - ``no legal site for lockup latch N near I``
      - no free site within eight times ``max_displacement_um`` of the flop
    * - ``timing: the timer checks no max_capacitance on pin P of M at the
@@ -1062,7 +1062,7 @@ user can act on are these:
      - the route stage's ECO route stopped (see the specification's Reorder
        section for the retries)
    * - ``cop worker stopped``, ``cop worker: ...``
-     - a rescoring process died, often for lack of memory
+     - a rescoring ``tclsh`` process stopped or reported an error
 
 Limits
 ------
