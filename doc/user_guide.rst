@@ -156,9 +156,11 @@ the port to the SE pins of the scan flops, because OpenSTA passes no clock
 through a clock gate whose SE is held at 1. Slack and margins are in ps,
 the time unit of the ASAP7 Liberty files.
 
-The capture SDC is being changed to follow the capture protocol, one pulse
-of each clock in ``capture_order`` offset by a gap. The project's capture
-SDC still times all clocks in phase at one capture period.
+The capture SDC follows the capture protocol: one pulse of each clock in
+``capture_order``, a gap apart, in a capture period of one gap per clock
+(``flow/capture_clocks.tcl`` makes the clocks). An SDC that times all clocks
+in phase reports every short path between two clocks as a hold race that
+the protocol never makes.
 
 Running the tool
 ----------------
