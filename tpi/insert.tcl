@@ -958,6 +958,165 @@ proc tpi::insert::before_edit {net} {
   return $result
 }
 
+# own paths in capture and shift
+
+# A delay cell on one pin of a group's own path, placed beside the pin and
+# removed with its group. Returns the cell, or "" where no site is free.
+proc tpi::insert::hold_delay {group inst_name pin size settings} {
+  variable hold_cells
+  set inst [[tpi::edit::block] findInst $inst_name]
+  set net [tpi::edit::pin_net $inst $pin]
+  set name [tpi::edit::next_name tpi_buf]
+  set master [tpi::edit::pick_master [lindex $tpi::reorder::delay_cells $size] R]
+  set cell [tpi::edit::make_inst $name $master]
+  set out [tpi::edit::make_net]
+  tpi::edit::connect $cell A $net
+  tpi::edit::connect $inst $pin $out
+  tpi::edit::connect $cell Y $out
+  set actions [list [list delete_inst $name] [list delete_net [$out getName]] \
+                 [list reconnect $inst_name $pin [$net getName]]]
+  foreach action $actions { record $group $action }
+  dict set hold_cells $name [list group $group pin $inst_name/$pin actions $actions]
+  lassign [tpi::edit::iterm_xy [$inst findITerm $pin]] x y
+  if {![place $cell $x $y [expr {4 * [tpi::edit::um [dict get $settings max_displacement_um]]}]]} {
+    drop_hold_delay $name
+    return ""
+  }
+  return $cell
+}
+
+# takes a cell of hold_delay out again, with its undo records
+proc tpi::insert::drop_hold_delay {name} {
+  variable undo
+  variable hold_cells
+  set block [tpi::edit::block]
+  set cell [$block findInst $name]
+  set in [tpi::edit::pin_net $cell A]
+  set out [tpi::edit::pin_net $cell Y]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $cell} { lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]] }
+  }
+  if {[$cell getPlacementStatus] ni {NONE UNPLACED}} { tpi::edit::release $cell }
+  odb::dbInst_destroy $cell
+  foreach load $loads {
+    lassign $load inst pin
+    tpi::edit::connect $inst $pin $in
+  }
+  odb::dbNet_destroy $out
+  set group [dict get $hold_cells $name group]
+  set actions [dict get $hold_cells $name actions]
+  set undo($group) [lmap action $undo($group) {
+    if {$action in $actions} { continue }
+    set action
+  }]
+  dict unset hold_cells $name
+}
+
+# The tool's own paths below zero hold in capture or shift take a delay
+# cell on the pin that tpi::timing::own_hold_paths names, grown one size a
+# round. A pin whose setup room is short of the setup margin and the cell's
+# delay is left alone, and a change that leaves it below the setup margin is
+# taken back, so that the point check after insertion decides.
+proc tpi::insert::mend_own_hold {settings} {
+  variable groups
+  variable anchors
+  variable hold_notes
+  set hold_held {}
+  set setup_margin [dict get $settings setup_margin_ps]
+  set delay_cells $tpi::reorder::delay_cells
+  for {set round 0} {$round < 6} {incr round} {
+    set changed {}
+    foreach item [tpi::timing::own_hold_paths 0.0] {
+      lassign $item pin slack scene endpoint tpff
+      if {$pin eq "" || [dict exists $hold_held $pin] || ![dict exists $groups $tpff]} { continue }
+      set inst_name [tpi::timing::db_name [file dirname $pin]]
+      set pin_name [file tail $pin]
+      set inst [[tpi::edit::block] findInst $inst_name]
+      set driver [tpi::edit::driver [tpi::edit::pin_net $inst $pin_name]]
+      set own ""
+      if {$driver ne "NULL" && [dict exists $tpi::insert::hold_cells [[$driver getInst] getName]]} {
+        set own [$driver getInst]
+      }
+      set size 0
+      if {$own ne ""} {
+        set old [[$own getMaster] getName]
+        set size [expr {[lsearch -exact $delay_cells [lindex [split $old _] 0]] + 1}]
+      } else {
+        set deficit [expr {-$slack}]
+        set size [expr {$deficit > 30 ? 3 : ($deficit > 20 ? 2 : ($deficit > 10 ? 1 : 0))}]
+      }
+      if {$size >= [llength $delay_cells]} {
+        dict set hold_held $pin "no larger delay cell"
+        continue
+      }
+      set room [tpi::reorder::setup_slack [file dirname $pin] $pin_name]
+      if {$room < $setup_margin + ($size + 1) * $tpi::reorder::smallest_delay_ps} {
+        dict set hold_held $pin [format "setup slack %.1f ps leaves no room for a delay cell" $room]
+        continue
+      }
+      if {$own ne ""} {
+        set name [$own getName]
+        lassign [dict get $anchors $name] x y bound
+        set new [tpi::edit::pick_master [lindex $delay_cells $size] R]
+        if {![tpi::edit::resize $own $new $x $y $bound]} {
+          dict set hold_held $pin "no legal site for a larger delay cell"
+          continue
+        }
+        lappend changed [list $pin $tpff $name $old]
+      } else {
+        set cell [hold_delay $tpff $inst_name $pin_name $size $settings]
+        if {$cell eq ""} {
+          dict set hold_held $pin "no legal site for a delay cell"
+          continue
+        }
+        lappend changed [list $pin $tpff [$cell getName] ""]
+      }
+    }
+    if {[llength $changed] == 0} { break }
+    estimate_parasitics -placement
+
+    set undone 0
+    foreach change $changed {
+      lassign $change pin tpff name old
+      set room [tpi::reorder::setup_slack [file dirname $pin] [file tail $pin]]
+      if {$room >= $setup_margin} { continue }
+      set cell [[tpi::edit::block] findInst $name]
+      if {$old eq ""} {
+        drop_hold_delay $name
+      } else {
+        lassign [dict get $anchors $name] x y bound
+        tpi::edit::resize $cell $old $x $y $bound
+      }
+      dict set hold_held $pin [format "setup slack %.1f ps below the %s ps margin" $room $setup_margin]
+      incr undone
+    }
+    if {$undone} { estimate_parasitics -placement }
+  }
+  dict for {pin reason} $hold_held { dict set hold_notes $pin $reason }
+}
+
+# edits rows of the delay cells left in the database, and of the own paths
+# still below zero hold
+proc tpi::insert::hold_rows {} {
+  variable hold_cells
+  variable hold_notes
+  set rows {}
+  set block [tpi::edit::block]
+  dict for {name facts} $hold_cells {
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} { continue }
+    lappend rows [list capture_delay [dict get $facts pin] $name [[$cell getMaster] getName]]
+  }
+  foreach item [tpi::timing::own_hold_paths 0.0] {
+    lassign $item pin slack scene endpoint
+    set reason [expr {[dict exists $hold_notes $pin] ? [dict get $hold_notes $pin] : "no pin of the tool to mend at"}]
+    lappend rows [list unmended [expr {$pin eq "" ? $endpoint : $pin}] \
+      [format "%s hold %.1f ps at %s, %s" $scene $slack $endpoint $reason]]
+  }
+  return $rows
+}
+
 proc tpi::insert::run {settings selection} {
   variable refused
   variable groups
@@ -967,6 +1126,8 @@ proc tpi::insert::run {settings selection} {
   set groups {}
   set anchors {}
   array unset undo
+  variable hold_cells {}
+  variable hold_notes {}
   tpi::edit::build_rows
 
   variable before
@@ -1021,6 +1182,7 @@ proc tpi::insert::run {settings selection} {
       lappend built $name
     }
     estimate_parasitics -placement
+    mend_own_hold $settings
     set stale 0
     set timed [concat $built $grown]
     set pending {}

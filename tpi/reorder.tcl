@@ -689,6 +689,67 @@ proc tpi::reorder::mend {settings stage} {
   return [short_pins $settings]
 }
 
+# The tool's own paths below hold_margin_ps in capture or shift take a
+# delay cell on the pin that tpi::timing::own_hold_paths names, with the
+# setup guard and the take-back of the shift-hold mend. Returns the own
+# paths still below the margin.
+proc tpi::reorder::mend_own_hold {settings stage} {
+  variable edits
+  variable smallest_delay_ps
+  set margin [dict get $settings hold_margin_ps]
+  set setup_margin [dict get $settings setup_margin_ps]
+  set held {}
+  for {set round 0} {$round < 6} {incr round} {
+    set changed {}
+    foreach item [tpi::timing::own_hold_paths $margin] {
+      lassign $item pin slack scene endpoint
+      if {$pin eq "" || [dict exists $held $pin]} { continue }
+      set inst [tpi::timing::db_name [file dirname $pin]]
+      set name [file tail $pin]
+      set room [setup_slack [file dirname $pin] $name]
+      if {$room < $setup_margin + $smallest_delay_ps} {
+        dict set held $pin 1
+        lappend edits [list unmended $pin [format "setup slack %.1f ps leaves no room for a delay cell" $room]]
+        continue
+      }
+      set cell [own_delay $inst $name]
+      if {$cell ne ""} {
+        set cell_name [$cell getName]
+        set master [[$cell getMaster] getName]
+        if {[upsize $settings $cell]} {
+          lappend changed [list $pin $cell_name $master]
+        } else {
+          dict set held $pin 1
+        }
+        continue
+      }
+      set deficit [expr {$margin - $slack}]
+      set size [expr {$deficit > 30 ? 3 : ($deficit > 20 ? 2 : ($deficit > 10 ? 1 : 0))}]
+      set cell [add_delay $settings $inst $name $size capture_delay]
+      if {$cell eq ""} {
+        dict set held $pin 1
+        continue
+      }
+      lappend changed [list $pin [$cell getName] ""]
+    }
+    if {[llength $changed] == 0} { break }
+    parasitics $settings $stage
+
+    set undone 0
+    foreach change $changed {
+      lassign $change pin cell_name master
+      set room [setup_slack [file dirname $pin] [file tail $pin]]
+      if {$room >= $setup_margin} { continue }
+      take_back $settings $cell_name $master
+      dict set held $pin 1
+      lappend edits [list taken_back $pin $cell_name [format "setup slack %.1f ps below the %s ps margin" $room $setup_margin]]
+      incr undone
+    }
+    if {$undone} { parasitics $settings $stage }
+  }
+  return [tpi::timing::own_hold_paths $margin]
+}
+
 # worst setup slack at a scan input pin over the modes at the slow corner,
 # ps. A lockup latch borrows time and reports exactly zero at its D pin, so
 # at a latch the paths through its output are read, which carry the borrow.
@@ -882,6 +943,7 @@ proc tpi::reorder::run {settings stage context_var} {
 
   tpi::edit::build_rows
   set remaining [tpi::timed reorder { mend $settings $stage }]
+  set own_remaining [tpi::timed own_hold { mend_own_hold $settings $stage }]
   tpi::insert::check_legal
   if {$stage eq "route"} {
     tpi::timed eco_route { eco_route $settings $fillers }
@@ -909,6 +971,13 @@ proc tpi::reorder::run {settings stage context_var} {
     lassign $item inst pin slack margin
     dict lappend context refused [list net $inst/$pin kind shift_hold reason SLACK \
       detail [format "shift hold %.1f ps below the %s ps margin after reorder" $slack $margin]]
+  }
+
+  foreach item $own_remaining {
+    lassign $item pin slack scene endpoint
+    dict lappend context refused [list net [expr {$pin eq "" ? $endpoint : $pin}] kind own_hold reason SLACK \
+      detail [format "%s hold %.1f ps at %s below the %s ps margin after reorder" \
+                $scene $slack $endpoint [dict get $settings hold_margin_ps]]]
   }
 
   tpi::timed write {

@@ -570,3 +570,75 @@ proc tpi::timing::load_detail {pin load limit ratio corner master} {
   format "%s load %.2f fF above %.2f fF (%s of max_capacitance %.2f fF) at the %s corner on %s" \
     $pin [expr {$load * 1e15}] [expr {$ratio * $limit * 1e15}] $ratio [expr {$limit * 1e15}] $corner $master
 }
+
+# Hold of the paths that the tool made, in capture and shift at both
+# corners: every path launched at a TP-FF and every path into a TP-FF's D
+# pin. Scan endpoints are left to the shift-hold mend. Each failing path
+# names the pin that a delay cell would go on: the TP-FF's D pin for a path
+# into it, else the input of the cell that the control gate feeds (the site
+# gate's control input), looking past the tool's own delay cells. Returns
+# {pin slack scene endpoint} for each such pin below margin, worst first; a
+# path whose pin cannot be told has "" as its pin. The last field is the
+# TP-FF that the path starts or ends at.
+proc tpi::timing::own_hold_paths {margin} {
+  set tpffs [get_cells -quiet tpi_ff_*]
+  if {[llength $tpffs] == 0} { return {} }
+  set data_pins [get_pins -quiet -of_objects $tpffs -filter "direction == input && name == D"]
+  set worst {}
+  foreach mode {capture shift} {
+    foreach corner {fast slow} {
+      # one search at a time, since a search frees the path ends of the one before
+      foreach how [list [list -from $tpffs] [list -to $data_pins]] {
+        set ends [find_timing_paths {*}$how -scenes [get_scenes ${mode}_$corner] -path_delay min \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+        foreach end $ends {
+          set slack [get_property $end slack]
+          if {![string is double -strict $slack] || $slack >= $margin} { continue }
+          set endpoint [get_full_name [get_property $end endpoint]]
+          if {[scan_endpoint $endpoint]} { continue }
+          set pin [own_mend_pin $end $endpoint]
+          if {![regexp {^(tpi_ff_\d+)/D$} $endpoint -> tpff]} {
+            set tpff [file dirname [get_full_name [get_property $end startpoint]]]
+          }
+          set key [expr {$pin eq "" ? "-$endpoint" : $pin}]
+          if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 1]} {
+            dict set worst $key [list $pin $slack ${mode}_$corner $endpoint $tpff]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -real -index 1 [dict values $worst]]
+}
+
+proc tpi::timing::own_mend_pin {end endpoint} {
+  if {[regexp {^tpi_ff_\d+/D$} $endpoint]} { return $endpoint }
+  set pins [lmap point [get_property $end points] { get_full_name [get_property $point pin] }]
+  set start [lsearch -regexp $pins {^tpi_ff_\d+/}]
+  if {$start < 0} { return "" }
+
+  # past the TP-FF's output and the control gate
+  set index [expr {$start + 1}]
+  while {$index < [llength $pins] && [regexp {^tpi_ff_\d+/} [lindex $pins $index]]} { incr index }
+  set gate [file dirname [lindex $pins $index]]
+  if {![string match tpi_ctl_* $gate]} { return "" }
+  while {$index < [llength $pins] && [file dirname [lindex $pins $index]] eq $gate} { incr index }
+
+  while {$index < [llength $pins]} {
+    set pin [lindex $pins $index]
+    set name [file dirname $pin]
+    if {[regexp {^tpi_buf_\d+$} $name] && [string match HB* [get_property [get_cells $name] ref_name]]} {
+      incr index 2
+      continue
+    }
+    return $pin
+  }
+  return ""
+}
+
+# database name of an instance that the timer names without escapes
+proc tpi::timing::db_name {name} {
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL"} { return $name }
+  return [string map {[ \\[ ] \\]} $name]
+}

@@ -155,7 +155,7 @@ proc tpi::run_insert {settings_var context_var} {
   dict set context inserted $inserted
   dict set context refused [concat [dict get $selection refused] $tpi::insert::refused]
   dict set context chains $chains
-  dict set context edits $tpi::stitch::edits
+  dict set context edits [concat [tpi::insert::hold_rows] $tpi::stitch::edits]
   set used [llength [lsort -unique [lmap point $inserted { dict get $point tpff }]]]
   dict set context budget [list functional_flops [dict get $selection functional_flops] \
     budget [dict get $selection budget] used $used]
