@@ -225,6 +225,89 @@ Slack of a site is the worst of functional setup at the slow corner,
 functional hold at both corners, capture hold at both corners and shift hold
 at both corners, each with placement parasitics and a 5% derate.
 
+Hold of the tool's own paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tool's own paths are every path launched at a TP-FF, through its control
+gate and a site gate to a flop D pin, a clock-gate enable, a macro pin or a
+port, and every path that ends at a TP-FF's D pin, from the observation taps
+through the compactor or from the TP-FF's own QN. TP-FFs are the instances
+named ``tpi_ff_<n>``. The hold of these paths is timed in the capture and the
+shift modes at both corners with the 5% derate. Paths that end at a scan
+endpoint (an SI pin, a lockup latch's D pin or a chain port) are left out,
+because the shift-hold mend of `Reorder`_ owns them. An own path whose hold
+slack is below the margin of the step gets a delay cell on its mend pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - step
+     - margin
+     - timing
+   * - ``insert``
+     - 0 ps
+     - placement parasitics, clocks as the SDCs give them with
+       ``::clock_tree_built`` at 0
+   * - ``reorder -stage cts``
+     - ``hold_margin_ps``
+     - placement parasitics, propagated clocks
+   * - ``reorder -stage route``
+     - ``hold_margin_ps``
+     - global-routing parasitics, propagated clocks
+
+The mend pin of a path into a TP-FF is that TP-FF's D pin. On any other own
+path it is the first input pin after the control gate's output, looking past
+delay cells that the mend placed there earlier, so it is the site gate's
+control input. A delay cell on a control input never shows in functional
+mode, because ``test_mode`` at 0 holds the control net constant. Where a
+path has no such pin, it is listed as below and left alone.
+
+A new delay cell is chosen by the deficit, the margin less the slack, in the
+worst mode and corner: HB1xp67 up to 10 ps, HB2xp67 up to 20 ps, HB3xp67 up
+to 30 ps and HB4xp67 above. Each round times every own path again, grows an
+existing delay cell one size or adds a new one, and estimates the parasitics
+again, for at most six rounds. Before a change, the mend pin's worst setup
+slack over the three modes at the slow corner must be at least
+``setup_margin_ps`` plus 20 ps in ``reorder``, and in ``insert`` plus 20 ps
+times the place of the resulting cell in the row (1 for HB1xp67 to 4 for
+HB4xp67). After each
+round, a change that leaves that setup slack below ``setup_margin_ps`` is
+taken back, and its pin is not tried again in that call.
+
+In ``insert`` the mend runs once the groups of a round are built and their
+parasitics estimated, before the slack check of `Slack after insertion`_.
+Its cells are placed beside the mend pin within four times
+``max_displacement_um`` and belong to the group of their TP-FF, so they are
+removed with it. A point whose own path is still short then fails that check
+where its hold is negative and worse than before the insertion. In
+``reorder`` the mend runs after the shift-hold mend, and its cells are placed
+and grown as the delay cells of `Reorder`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - row in ``edits``
+     - meaning
+   * - ``capture_delay PIN``
+     - a delay cell on the mend pin ``PIN``, with the cell's name and master
+   * - ``upsize CELL``
+     - (``reorder``) a delay cell grown to the master given
+   * - ``unmended PIN``
+     - an own path left below the margin: ``insert`` gives the scene, the
+       slack, the endpoint and the reason for every own path still short
+       after stitching; ``reorder`` gives the setup slack that left no room,
+       or the missing legal site
+   * - ``taken_back PIN``
+     - (``reorder``) a change taken back by the setup rule
+
+Own paths still below ``hold_margin_ps`` after the last round of
+``reorder`` are listed in its report as refused with kind ``own_hold`` and
+reason ``SLACK``, naming the mend pin (or the endpoint where there is none),
+the scene, the slack and the endpoint. The delay cells of ``insert`` are not
+in the change list.
+
 Logic BIST
 ----------
 

@@ -1110,7 +1110,13 @@ proc tpi::insert::hold_rows {} {
   }
   foreach item [tpi::timing::own_hold_paths 0.0] {
     lassign $item pin slack scene endpoint
-    set reason [expr {[dict exists $hold_notes $pin] ? [dict get $hold_notes $pin] : "no pin of the tool to mend at"}]
+    if {$pin eq ""} {
+      set reason "no pin of the tool to mend at"
+    } elseif {[dict exists $hold_notes $pin]} {
+      set reason [dict get $hold_notes $pin]
+    } else {
+      set reason "still short after the last round"
+    }
     lappend rows [list unmended [expr {$pin eq "" ? $endpoint : $pin}] \
       [format "%s hold %.1f ps at %s, %s" $scene $slack $endpoint $reason]]
   }
