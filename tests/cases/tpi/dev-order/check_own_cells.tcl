@@ -60,8 +60,8 @@ if {[catch {read_db $env(ODB)} message] || [set block [ord::get_db_block]] eq "N
 }
 
 # edits rows
-set kinds {order isolate swap delay upsize removed unmended taken_back overload reroute eco_route}
-set named [dict create isolate {} delay {} upsize {} removed {}]
+set kinds {order isolate swap delay capture_delay upsize removed unmended taken_back overload reroute eco_route}
+set named [dict create isolate {} delay {} capture_delay {} upsize {} removed {}]
 set unparsed {}
 foreach line $lines {
   set row [split $line "\t"]
@@ -71,7 +71,7 @@ foreach line $lines {
     continue
   }
   switch -- $kind {
-    isolate - delay {
+    isolate - delay - capture_delay {
       if {![regexp {^\S+/\S+$} $object] || ![regexp {^(\S+) \S+$} $detail -> cell]} {
         lappend unparsed [join $row " "]
         continue
@@ -95,7 +95,7 @@ puts [format "info: %d isolate rows, %d delay rows, %d upsize rows, %d removed r
 
 # rows name cells in the database
 set missing {}
-foreach kind {isolate delay upsize} {
+foreach kind {isolate delay capture_delay upsize} {
   foreach cell [dict get $named $kind] {
     if {[$block findInst $cell] eq "NULL"} { lappend missing "$kind $cell" }
   }
@@ -115,7 +115,7 @@ set checked [dict create]
 foreach inst [$block getInsts] {
   if {[string match tpi_buf_* [$inst getName]]} { dict set checked [$inst getName] $inst }
 }
-foreach kind {isolate delay upsize} {
+foreach kind {isolate delay capture_delay upsize} {
   foreach cell [dict get $named $kind] {
     set inst [$block findInst $cell]
     if {$inst ne "NULL"} { dict set checked $cell $inst }
