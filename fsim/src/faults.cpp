@@ -333,33 +333,32 @@ bool FaultList::known_difference(const Design::Node &node, int slot, int forced,
       *undecided = true;
     return true;
   }
+  // good values of the stuck input: both where it varies, its constant where held, none where always unknown
+  int slot_net = slot >= 0 ? node.in_nets[slot] : -1;
+  std::vector<int> good_values;
+  if (slot >= 0 && !always_unknown_[slot_net]) {
+    if (!(unknown_[slot_net] & lane_bit(HELD)))
+      good_values.push_back((int)((value_[slot_net] >> HELD) & 1));
+    else
+      good_values = {0, 1};
+  }
   bool known_diff = false;
   int seen = -3;
   for (uint32_t m = 0; m < (1u << free_slots.size()); ++m) {
     for (size_t j = 0; j < free_slots.size(); ++j)
       v[free_slots[j]] = all_lanes((m >> j) & 1);
-    Word good_v = 0, good_x = 0, bad_v = 0, bad_x = 0;
+    Word bad_v = 0, bad_x = 0;
     if (slot >= 0) {
-      f.eval3(v, x, good_v, good_x);
-      Word saved_v = v[slot], saved_x = x[slot];
       v[slot] = all_lanes(forced);
       x[slot] = 0;
       f.eval3(v, x, bad_v, bad_x);
-      v[slot] = saved_v;
-      x[slot] = saved_x;
-      if (!(good_x & 1) && !(bad_x & 1) && ((good_v ^ bad_v) & 1))
-        known_diff = true;
-      if (leak && !(good_x & 1) && (bad_x & 1))
-        *leak = true;
-      if (!(good_x & 1) && (unknown_[node.in_nets[slot]] & lane_bit(HELD)) && !always_unknown_[node.in_nets[slot]]) {
-        // the stuck input itself varies, so try its good value both ways
-        v[slot] = all_lanes(!forced);
-        Word other_v, other_x;
-        f.eval3(v, x, other_v, other_x);
-        v[slot] = saved_v;
-        if (!(other_x & 1) && !(bad_x & 1) && ((other_v ^ bad_v) & 1))
+      for (int good : good_values) {
+        Word good_v, good_x;
+        v[slot] = all_lanes(good);
+        f.eval3(v, x, good_v, good_x);
+        if (!(good_x & 1) && !(bad_x & 1) && ((good_v ^ bad_v) & 1))
           known_diff = true;
-        if (leak && !(other_x & 1) && (bad_x & 1))
+        if (leak && !(good_x & 1) && (bad_x & 1))
           *leak = true;
       }
     } else {
@@ -525,13 +524,37 @@ void FaultList::build(const Design &design) {
     if (find((int)f) == (int)f)
       representatives.push_back(best[f]);
   std::sort(representatives.begin(), representatives.end());
+  std::vector<int> fault_of(parent.size(), -1);
   for (int f : representatives) {
     Fault fault;
     fault.id = (int)faults.size();
     fault.site = f / 2;
     fault.stuck = f % 2;
+    fault_of[find(f)] = fault.id;
     faults.push_back(fault);
   }
+
+  // name of each collapsed fault: its member first in byte order of instance, pin and stuck value
+  std::vector<std::string> site_names(sites.size());
+  for (size_t s = 0; s < sites.size(); ++s)
+    site_names[s] = site_instance(sites[s]) + '\t' + site_pin(sites[s]);
+  names.assign(faults.size(), -1);
+  for (size_t f = 0; f < parent.size(); ++f) {
+    int id = fault_of[find((int)f)];
+    int &best_name = names[id];
+    if (best_name < 0) {
+      best_name = (int)f;
+      continue;
+    }
+    int order = site_names[f / 2].compare(site_names[best_name / 2]);
+    if (order < 0 || (order == 0 && (int)(f % 2) < best_name % 2))
+      best_name = (int)f;
+  }
+}
+
+std::string FaultList::fault_name(const Fault &fault) const {
+  int member = names[fault.id];
+  return site_instance(sites[member / 2]) + '\t' + site_pin(sites[member / 2]) + '\t' + std::to_string(member % 2);
 }
 
 void FaultList::prepare(Fault &fault) const {
@@ -649,7 +672,7 @@ void FaultList::prepare(Fault &fault) const {
     fault.mode = Fault::SKIP;
     return;
   }
-  if (effect == EFFECT_NONE) {
+  if (effect == EFFECT_NONE || !observable) {
     fault.known_class = CLASS_BLOCKED;
     fault.mode = Fault::SKIP;
     return;
@@ -670,11 +693,6 @@ void FaultList::finish(Fault &fault) const {
   } else if (fault.known_class != CLASS_NONE) {
     fault.final_class = fault.known_class;
   } else {
-    bool structural, observable, macro_reach;
-    site_observation(sites[fault.site], structural, observable, macro_reach);
-    if (fault.undecided && fault.unknown_effect)
-      fault.final_class = CLASS_MACRO;
-    else
-      fault.final_class = observable ? CLASS_RESISTANT : CLASS_BLOCKED;
+    fault.final_class = CLASS_RESISTANT;
   }
 }

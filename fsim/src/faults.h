@@ -68,12 +68,15 @@ public:
   void finish(Fault &fault) const;
   std::string site_instance(const Site &site) const;
   std::string site_pin(const Site &site) const;
+  std::string fault_name(const Fault &fault) const;
 
 private:
   const Design *design_ = nullptr;
   std::vector<Word> value_, unknown_;
   std::vector<char> macro_cone_, structural_, observable_, macro_reach_, se_cone_, always_unknown_;
   std::vector<int> se_nodes_;
+  // per fault: member site * 2 + stuck that names it in the class list
+  std::vector<int> names;
 
   void analyse();
   bool sensitizable(const Func &func, const std::vector<int> &nets, int slot, int lane) const;

@@ -243,6 +243,21 @@ int run(int argc, char **argv) {
                 << class_name(fault.final_class) << '\t' << (fault.detected ? "DT" : "UD") << '\t' << fault.pattern << '\n';
   }
 
+  // structural class of every collapsed fault, sampled or not
+  std::vector<std::string> class_rows;
+  for (const Fault &listed : list.faults) {
+    Fault fault = listed;
+    list.prepare(fault);
+    int structural = fault.clock && !fault.shift_clock ? CLASS_CLOCK : fault.scan ? CLASS_SCAN : fault.known_class;
+    if (fault.shift_clock)
+      structural = CLASS_NONE;
+    class_rows.push_back(list.fault_name(fault) + '\t' + class_name(structural) + '\n');
+  }
+  std::sort(class_rows.begin(), class_rows.end());
+  std::string classes_text = "instance\tpin\tstuck\tclass\n";
+  for (const std::string &row : class_rows)
+    classes_text += row;
+
   std::ostringstream chains_text;
   chains_text << "chain\tposition\tinstance\tkind\tclock\tedge\tinverting\n";
   for (size_t c = 0; c < design.chains.size(); ++c) {
@@ -284,6 +299,7 @@ int run(int argc, char **argv) {
   make_directory(options.out);
   std::vector<std::pair<std::string, std::string>> files = {
       {"faults.tsv", faults_text.str()},
+      {"classes.tsv", classes_text},
       {"chains.tsv", chains_text.str()},
       {"unload.txt", simulator.unload_text()},
       {"signature.txt", std::string(signature) + "\n"},
