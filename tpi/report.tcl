@@ -89,8 +89,8 @@ proc tpi::report::write {path context} {
   section $handle refused {site kind reason detail} $rows
 
   set rows {}
-  foreach item [value [value $context selection {}] untestable {}] {
-    lappend rows [list [dict get $item class] [dict get $item faults]]
+  dict for {class faults} [value $context classes {}] {
+    lappend rows [list $class $faults]
   }
   section $handle untestable {class faults} $rows
 
@@ -120,9 +120,14 @@ proc tpi::report::write {path context} {
   section $handle slack {mode corner check before after} $rows
 
   set estimate [value [value $context selection {}] estimate {}]
+  set resistant -
+  foreach item [value [value $context selection {}] untestable {}] {
+    if {[dict get $item class] eq "resistant"} { set resistant [dict get $item faults] }
+  }
   section $handle estimate {item faults} [list \
     [list "tool estimate of undetected faults before" [value $estimate before -]] \
-    [list "tool estimate of undetected faults after" [value $estimate after -]]]
+    [list "tool estimate of undetected faults after" [value $estimate after -]] \
+    [list "tool estimate of random-pattern-resistant faults after" $resistant]]
 
   set rows {}
   foreach edit [value $context edits {}] {

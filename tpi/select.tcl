@@ -770,110 +770,27 @@ proc tpi::select::next_tpff_index {} {
   return [expr {$highest + 1}]
 }
 
-# untestable faults by class
+# The tool's own estimate of random-pattern-resistant faults on the final
+# model. The structural classes come from tpi::classes on the written netlist.
 proc tpi::select::untestable {} {
   upvar 0 tpi::cop::C C
   upvar 0 tpi::cop::Cpre Cpre
   upvar 0 tpi::cop::Opre Opre
-  upvar 0 tpi::cop::O O
   upvar 0 tpi::cop::pinO pinO
   upvar 0 tpi::cop::comb_loads comb_loads
   upvar 0 tpi::cop::endpoint_loads endpoint_loads
   upvar 0 tpi::cop::patterns patterns
   upvar 0 tpi::netlist::value value
-  upvar 0 tpi::netlist::net_loads loads
-  upvar 0 tpi::netlist::net_driver driver
-  upvar 0 tpi::netlist::cell_kind kind
-  upvar 0 tpi::netlist::cell_inputs inputs
-  upvar 0 tpi::netlist::cell_master master
+  set resistant 0.0
   set count [llength $C]
-
-  # structural reach of capture pins and of macro inputs, backwards
-  set reach [dict create]
-  set feeds [dict create]
   for {set net 0} {$net < $count} {incr net} {
-    foreach load [lindex $loads $net] {
-      lassign $load cell pin
-      if {$cell < 0} { continue }
-      switch -- [lindex $kind $cell] {
-        flop - icg { dict set reach $net 1 }
-        latch { dict set reach $net 1 }
-        macro { dict set feeds $net 1 }
-      }
-    }
-  }
-  foreach net [array names tpi::cop::observe] { dict set reach $net 1 }
-  foreach name {reach feeds} {
-    set queue [dict keys [set $name]]
-    while {[llength $queue]} {
-      set next {}
-      foreach net $queue {
-        set source [lindex $driver $net 0]
-        if {$source eq "" || $source < 0 || [lindex $kind $source] ne "comb"} { continue }
-        foreach input [lindex $inputs $source] {
-          if {![dict exists [set $name] $input]} {
-            dict set $name $input 1
-            lappend next $input
-          }
-        }
-      }
-      set queue $next
-    }
-  }
+    if {[tpi::netlist::has clock $net] || ![lindex $tpi::cop::counted $net]} { continue }
 
-  # constants by cause: tie cells, macro gating, or held inputs
-  set gated [dict create]
-  foreach key [array names tpi::netlist::flag read_gate,*] {
-    set net [lindex [split $key ,] 1]
-    if {![tpi::netlist::has unknown $net]} { dict set gated $net 1 }
-  }
-  set queue [dict keys $gated]
-  while {[llength $queue]} {
-    set next {}
-    foreach net $queue {
-      foreach load [lindex $comb_loads $net] {
-        foreach out [lindex $tpi::netlist::cell_outputs [lindex $load 0]] {
-          if {$out >= 0 && ![dict exists $gated $out] && [info exists value($out)] && $value($out) in {0 1}} {
-            dict set gated $out 1
-            lappend next $out
-          }
-        }
-      }
-    }
-    set queue $next
-  }
-  set tied [dict create]
-  for {set net 0} {$net < $count} {incr net} {
-    set cell [tpi::netlist::comb_driver $net]
-    if {$cell >= 0 && [lindex $kind $cell] eq "tie"} { dict set tied $net 1 }
-  }
-  set queue [dict keys $tied]
-  while {[llength $queue]} {
-    set next {}
-    foreach net $queue {
-      foreach load [lindex $comb_loads $net] {
-        foreach out [lindex $tpi::netlist::cell_outputs [lindex $load 0]] {
-          if {$out >= 0 && ![dict exists $tied $out] && [info exists value($out)] && $value($out) in {0 1}} {
-            set only 1
-            foreach input [lindex $inputs [lindex $load 0]] {
-              if {[info exists value($input)] && $value($input) in {0 1} && ![dict exists $tied $input]} { set only 0 }
-            }
-            if {$only} { dict set tied $out 1; lappend next $out }
-          }
-        }
-      }
-    }
-    set queue $next
-  }
-
-  set classes [dict create clock 0 held 0 macro 0 tied 0 unobserved 0 macro_input 0 blocked 0 resistant 0.0]
-  for {set net 0} {$net < $count} {incr net} {
     # collapsed faults of the net as {stuck weight observability controllability}
-    set faults {}
     lassign [lindex $tpi::cop::stem_keep $net] w0 w1
     set c [lindex $Cpre $net]
     set o [lindex $Opre $net]
-    lappend faults [list 0 $w0 $o $c] [list 1 $w1 $o $c]
+    set faults [list [list 0 $w0 $o $c] [list 1 $w1 $o $c]]
     set branches [lindex $comb_loads $net]
     set ends [lindex $endpoint_loads $net]
     if {[llength $branches] + [llength $ends] + [info exists tpi::cop::observe($net)] > 1} {
@@ -886,37 +803,18 @@ proc tpi::select::untestable {} {
       }
       foreach o $ends { lappend faults [list 0 1.0 $o $c] [list 1 1.0 $o $c] }
     }
-    if {[tpi::netlist::has clock $net]} {
-      foreach fault $faults { dict set classes clock [expr {[dict get $classes clock] + [lindex $fault 1]}] }
-      continue
-    }
-    if {![lindex $tpi::cop::counted $net]} { continue }
+
     # a control point in the fan-in makes a held net random again
     set constant [expr {[info exists value($net)] && $value($net) in {0 1} &&
                         [lindex $Cpre $net] == $value($net) ? $value($net) : ""}]
-    if {[dict exists $tied $net]} { set cause tied } elseif {[dict exists $gated $net]} { set cause macro } else { set cause held }
     foreach fault $faults {
       lassign $fault stuck weight o c
-      if {$weight == 0.0} { continue }
-      if {$constant ne "" && $stuck == $constant} {
-        set class $cause
-      } elseif {![dict exists $reach $net]} {
-        set class [expr {[dict exists $feeds $net] ? "macro_input" : "unobserved"}]
-      } elseif {$o <= 0.0} {
-        set class blocked
-      } else {
-        set p [expr {$stuck == 0 ? $c * $o : (1.0 - $c) * $o}]
-        dict set classes resistant [expr {[dict get $classes resistant] + $weight * pow(1.0 - $p, $patterns)}]
-        continue
-      }
-      dict set classes $class [expr {[dict get $classes $class] + $weight}]
+      if {$weight == 0.0 || $o <= 0.0 || ($constant ne "" && $stuck == $constant)} { continue }
+      set p [expr {$stuck == 0 ? $c * $o : (1.0 - $c) * $o}]
+      set resistant [expr {$resistant + $weight * pow(1.0 - $p, $patterns)}]
     }
   }
-  set result {}
-  dict for {name faults} $classes {
-    lappend result [list class $name faults [expr {round($faults)}]]
-  }
-  return $result
+  return [list [list class resistant faults [expr {round($resistant)}]]]
 }
 
 proc tpi::select::run {settings_dict} {

@@ -4,7 +4,7 @@ namespace eval tpi {
   variable outputs {}
 }
 
-foreach part {settings liberty netlist timing cop workers checks select insert stitch scandef changes report reorder} {
+foreach part {settings liberty netlist timing cop workers checks select classes insert stitch scandef changes report reorder} {
   source [file join $tpi::home $part.tcl]
 }
 
@@ -136,6 +136,7 @@ proc tpi::run_check {settings_var context_var} {
   dict set context budget [list functional_flops $flops \
     budget [expr {$flops / [dict get $settings tpff_ratio]}] used 0]
   dict set context slack_after [dict get $context slack_before]
+  dict set context classes [tpi::classes::counts [tpi::timed classes { tpi::classes::run $settings }]]
   tpi::report::write [tpi::output $settings [dict get $settings design].check.report] $context
 }
 
@@ -169,6 +170,9 @@ proc tpi::run_insert {settings_var context_var} {
     tpi::scandef::compare $chains [tpi::scandef::read $scandef]
     tpi::changes::write [tpi::output $settings $design.changes] $inserted $chains
   }
+  set classes [tpi::timed classes { tpi::classes::run $settings }]
+  dict set context classes [tpi::classes::counts $classes]
+  tpi::classes::write [tpi::output $settings $design.classes] $classes
   tpi::report::write [tpi::output $settings $design.report] $context
 }
 
