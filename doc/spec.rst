@@ -38,7 +38,8 @@ Command line
      - Reads and checks every input of ``insert`` and writes only the report.
    * - ``insert``
      - Selects, inserts and places test points, stitches the chains, and
-       writes the database, netlist, SCANDEF, change list and report.
+       writes the database, netlist, SCANDEF, change list, class list and
+       report.
    * - ``reorder -stage cts``
      - Reads the SCANDEF of ``insert`` and the database after the clock tree,
        reorders within partitions and mends shift hold on scan paths.
@@ -304,18 +305,132 @@ Chain ends
 Faults and fault classes
 ------------------------
 
-Faults are stuck-at-0 and stuck-at-1 on every pin of every standard-cell
-instance and on every primary port, collapsed by equivalence. An input fault
-at the controlling value of an AND, NAND, OR or NOR and the corresponding
-output fault form one class, as do the input and output faults of an
-inverter or buffer, and the faults of a net with one load. Fill, tap and
-decap cells carry no faults.
+Faults are stuck-at-0 and stuck-at-1 on every connected pin of every
+standard-cell instance and on every port of the block except supply ports,
+collapsed by equivalence. The faults of a buffer's input and output form one
+class, as do those of an inverter with the polarity inverted. A gate whose
+output takes one value whenever any input is at its controlling value, and
+the other when none is (AND, NAND, OR, NOR of any width, found from the truth
+table), joins each input's fault at the controlling value with the output's
+fault at that value. The driver's and the load's faults of a net with exactly
+one load pin and no macro pin form one class. Fill, tap and decap cells and
+macro pins carry no faults.
+
+A collapsed fault is named by its member that comes first in byte order of
+instance name, then pin name, then stuck value. A port fault has the port
+name as instance and ``-`` as pin. Instance names are written without the
+escapes of Verilog or of the database.
 
 A fault is detected when any ``scan_out`` bit of any unload differs from the
 good machine and is known in both. Aliasing in the MISR is not modelled.
 
-Every fault that is not detected is given exactly one class, the first that
-applies in this order.
+Capture view
+~~~~~~~~~~~~
+
+The classes are decided on the netlist alone, in the capture view of logic
+BIST. Input ports take their held values of `Logic BIST`_ with ``scan_en`` at 0,
+while clocks and the ``scan_in`` bits of the chains are unknown. Flop outputs
+and clock-gate outputs can take either value. Macro outputs and undriven nets
+are unknown. Evaluation is three-valued and exact for each cell, so an
+output is known when its inputs that are known decide it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - term
+     - meaning
+   * - constant with tie cells
+     - known when only tie cells and constants of the netlist are known
+   * - constant with the held inputs
+     - known in the capture view
+   * - free input
+     - an input whose net is neither constant with the held inputs nor
+       always unknown
+   * - always unknown
+     - a macro output, an undriven net, or the output of a cell with an
+       always-unknown input whose output is unknown for every value of its
+       free inputs
+   * - macro cone
+     - every net in the fan-out of a macro output through combinational
+       cells and latches
+   * - clock network
+     - every net on the trace from the clock pin of a flop, latch or clock
+       gate back through buffers, inverters and clock gates to its port, and
+       the nets of the ``capture_order`` ports
+   * - shift clock path
+     - the nets of that trace from the clock pin of a chain flop, and the
+       flop and every buffer, inverter and clock gate that drives one of them
+   * - chain data path
+     - the nets from ``scan_in[i]`` through buffers and inverters to the next
+       SI pin, lockup-latch D pin or ``scan_out[i]``, and on from the flop or
+       latch output that continues the chain
+   * - SE distribution
+     - every net in the combinational fan-in of an SE pin or a clock-gate
+       test enable (SE of an ICGx1)
+   * - capture input
+     - a flop input other than the clock on which its next state depends, a
+       clock-gate enable, or a ``scan_out`` port
+   * - seen
+     - a flop input whose next state is sensitised to it, on a flop whose
+       clock gates can all open (each has an enable that is not held at 0);
+       a clock-gate enable where no other enable of the gate is held at 1
+       and the gate clocks at least one flop; a ``scan_out`` port
+   * - sensitised
+     - a cell input is sensitised when, for some values of the cell's other
+       inputs that are not constant with the held inputs, the output changes
+       with it
+
+A site reaches a capture input structurally when a path from it to one
+passes only through cell inputs on which the cell's function depends. A site
+is observable when a path from it reaches a seen capture input through
+sensitised inputs alone. The site of a driver or input port is its net. The
+site of an input pin passes through every output of its cell, and that of a
+flop or clock-gate pin is the pin itself.
+
+Effect of a fault
+~~~~~~~~~~~~~~~~~
+
+The effect of a fault on a cell input is found at that cell, and that of a
+fault on a driver by forcing the stuck value on its net. At each cell the
+held constants are fixed, always-unknown inputs are unknown, the free inputs
+take every value, and the good value of the stuck input is its constant where
+it is held, both values where it is free, and unknown where it is always
+unknown. The fault changes a known value at a cell when, for some of those
+values, the good and the faulty output are both known and differ. It leaks
+at a cell when the good output is known and the faulty output is unknown. A
+forced net is followed through every cell at which the fault changes a known
+value and whose faulty output is then the same constant for every value of
+the free inputs, with that constant forced on the cell's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - effect
+     - condition
+   * - known
+     - the fault reaches a flop, a clock-gate enable or an output port, or
+       changes a known value at a cell whose faulty output is not constant
+   * - none
+     - the fault changes no known value beyond its site and leaks nowhere
+   * - unknown
+     - the fault changes no known value beyond its site and leaks at some
+       cell
+   * - undecided
+     - a cell has more than 12 free inputs, or the forced nets go beyond 16
+       levels or 512 nets in one level
+
+A fault whose effect is undecided is simulated like a fault of effect known.
+
+Classes
+~~~~~~~
+
+Every collapsed fault is given the first class that applies in this order.
+The classes from ``clock`` to ``blocked`` are the structural classes. They are
+decided from the netlist alone, their faults are not simulated, and every
+one of them is undetected. The tool and the fault simulator give every
+collapsed fault the same class on the same netlist.
 
 .. list-table::
    :header-rows: 1
@@ -324,30 +439,38 @@ applies in this order.
    * - class
      - fault
    * - ``clock``
-     - on a clock pin or a net of the clock network (clock ports, clock
-       buffers and ICG outputs); not simulated
+     - on a net of the clock network, on a clock pin of a flop, latch or
+       clock gate, or on a clock-gate output, unless it lies on a shift clock
+       path (a driver or port on its nets, or a pin on them of an instance on
+       it). A fault on a shift clock path stops the first shift, is detected
+       at pattern 0 and has no class. The clock pin of a lockup latch is
+       ``clock``, since a latch stuck transparent still shifts.
+   * - ``scan``
+     - on the chain data path (the driver of one of its nets, a chain port,
+       or a buffer, inverter, SI or lockup-latch D input on it) or in the SE
+       distribution (the driver of one of its nets, an input of a cell whose
+       output is in it, an SE pin or a test enable). Not structural: these
+       faults are simulated through the shift.
    * - ``held``
-     - on a net held constant in logic BIST by the held inputs, at its
-       constant value
+     - on a net constant at the stuck value with the held inputs but not with
+       tie cells, outside the macro cone
    * - ``macro``
-     - on a net held constant by the test-mode gating of macro read data, at
-       its constant value, or a fault whose only effect is to let unknown
-       macro data through that gating
+     - as ``held`` on a net in the macro cone, or a fault of effect unknown
    * - ``tied``
-     - on a net held constant by tie cells alone, at its constant value
+     - on a net constant at the stuck value with tie cells
    * - ``unobserved``
-     - on a net with no structural path to a flop's D, SI or SE pin or an
-       ICG enable
+     - a site that reaches no capture input structurally and no macro input
    * - ``macro_input``
-     - as ``unobserved``, where the net reaches at least one macro input
+     - a site that reaches no capture input structurally but reaches a macro
+       input through any path of cells
    * - ``blocked``
-     - excitable, but every path to a flop is blocked by constant side inputs
+     - a site that reaches a capture input structurally, where the fault's
+       effect is none or the site is not observable
    * - ``resistant``
-     - none of the above: random-pattern resistant, the target of test points
+     - none of the above and undetected in simulation: random-pattern
+       resistant, the target of test points
 
-Faults on the scan path (SI and SE pins, lockup latches and the nets between
-chain elements) are simulated through shift, not assumed detected. Their
-class is ``scan`` in the per-fault table.
+A fault of class ``scan`` that stays undetected keeps that class.
 
 Fault simulator
 ---------------
@@ -386,6 +509,11 @@ a sample of N collapsed faults drawn with seed S (default 1); CI uses at least
        ``clock``, status ``UD``): ``id``, ``instance``, ``pin``, ``stuck``
        (0 or 1), ``class``, ``status`` (``DT`` or ``UD``), ``pattern`` (the
        first detecting pattern, or -1)
+   * - ``classes.tsv``
+     - a header row, then one row for every collapsed fault, sampled or not,
+       sorted by name: ``instance``, ``pin``, ``stuck`` (the fault's name),
+       ``class`` (its class from `Classes`_ before simulation, or ``-`` for a
+       fault that is simulated or lies on a shift clock path)
    * - ``chains.tsv``
      - one row an element: ``chain``, ``position`` (0 next to ``scan_in``),
        ``instance``, ``kind`` (``flop`` or ``latch``), ``clock``, ``edge``,
@@ -547,6 +675,17 @@ where exactly one net of the new netlist has the same ``support`` and
 still eligible. A state that sets the site to 0 and one that sets it to 1
 make a net that is constant under random states distinguishable.
 
+Class list
+----------
+
+``insert`` writes ``DESIGN.classes`` beside its report. It is the
+``classes.tsv`` of the fault simulator, computed by the tool on the netlist
+that it writes: a header row ``instance``, ``pin``, ``stuck``, ``class``,
+then one tab-separated row for every collapsed fault, sorted by name in byte
+order, with its class from `Classes`_ or ``-``. The fault simulator's
+``classes.tsv`` of that netlist must equal it line for line. ``check``
+computes the same classes on its input for the report but writes no list.
+
 Report
 ------
 
@@ -572,13 +711,16 @@ list.
    * - ``refused``
      - ``site``, ``kind``, ``reason`` (code below), ``detail``
    * - ``untestable``
-     - ``class``, ``faults`` (the tool's estimate, by fault class)
+     - ``class``, ``faults``: one row for each structural class, in the
+       order of `Classes`_, counted on the netlist that the step writes
+       (``check``: its input)
    * - ``chains``
      - ``chain``, ``length``, ``partitions``, ``latches``
    * - ``slack``
      - ``mode``, ``corner``, ``check``, ``before``, ``after`` (ps)
    * - ``estimate``
-     - the tool's estimated undetected faults before and after, labelled as
+     - the tool's estimated undetected faults before and after, and its
+       estimate of random-pattern-resistant faults after, each labelled as
        its estimate
    * - ``runtime``
      - ``step``, ``seconds``

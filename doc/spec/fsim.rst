@@ -138,26 +138,13 @@ Decisions
        a port, else an input pin. Fault ids number the collapsed faults with
        ports first, then instances in netlist order and pins in Liberty
        order.
-   * - constant classes
-     - ``tied`` is constant with tie cells alone. ``held`` and ``macro`` are
-       constant only with the held inputs (``scan_en`` at 0), and ``macro``
-       applies where the net is in the fan-out of a macro output.
-   * - unknown-only faults
-     - A fault whose only effect is to let unknown read data through the
-       test-mode gating (the ``test_mode`` input of a blocking gate stuck at
-       its passing value, for example) is ``macro`` and is not simulated. The
-       fault's constant is followed through every gate whose faulty output
-       is constant for all values of its free inputs, up to 16 levels and
-       512 nets at a level. Where that limit or a gate of more than 12 free
-       inputs ends the analysis, the fault is simulated, and it is ``macro``
-       if it stays undetected and some flop captured an unknown because of
-       it.
-   * - blocked
-     - A fault that can change no known value and lets no unknown through,
-       such as a read-data input of a blocking gate, is ``blocked`` and is
-       not simulated. A simulated fault that stays undetected is
-       ``resistant`` where the held inputs leave a sensitised path from its
-       site to a flop, else ``blocked``.
+   * - structural classes
+     - Every fault is first given its class by `Classes`_, with the constant
+       analysis in three lanes of one word (tie cells alone, the held inputs,
+       and ``scan_en`` at 1 for the shift check). A fault of a structural
+       class is not simulated. Only faults of no class and ``scan`` faults
+       are simulated, and a simulated fault that stays undetected is
+       ``resistant`` or ``scan``.
    * - scan class
      - Applies to faults on the chain data path and in the fan-in of SE pins,
        detected or not. ``clock`` takes precedence.
@@ -199,6 +186,12 @@ faults. ``signature`` is written in lower-case hex.
    * - ``inverting``
      - parity from the previous element's output to this element's output,
        for the last element up to ``scan_out``
+
+``classes.tsv`` is written on every run, since the classes need no
+simulation. ``-faults 1 -patterns 1`` is therefore the quickest way to get
+it. With ``-faults all``, each ``undetected_<class>`` of a structural class
+in ``summary.txt`` equals the number of rows of that class in
+``classes.tsv``.
 
 ``-unload_patterns`` defaults to 1.
 

@@ -293,15 +293,16 @@ Estimate and untestable classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The estimate is ``U`` before and after, rounded, and is the tool's estimate
-only. The untestable classes split the collapsed faults of the final model in
-the order of the fault classes table. On a net that stays constant with the
-points in place, the fault at the constant value goes to ``tied`` when tie
-cells alone make the net constant, to ``macro`` when it lies behind a gate
-that blocks read data, and to ``held`` otherwise. Faults on nets with no
-structural path to a flop, latch, clock gate or observation point count as
-``unobserved`` or, where the net reaches a macro input, ``macro_input``.
-Faults with such a path but zero observability count as ``blocked``. The rest
-is ``resistant``, counted as its expected number of undetected faults.
+only. The estimate of random-pattern-resistant faults is the part of ``U``
+after, rounded, that comes from faults with a nonzero observability whose
+net is not constant at the stuck value with the points in place. It is also
+the tool's estimate, on the COP model of the input netlist.
+
+The untestable classes are not estimated. After the chains are written, the
+netlist model is built again from the edited database and every collapsed
+fault of it is given its class by the rules of `Faults and fault classes`_,
+exactly as the fault simulator does. The report counts the structural
+classes, and the class list names every fault.
 
 Known limits
 ~~~~~~~~~~~~
