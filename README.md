@@ -191,9 +191,13 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     20,000 sampled faults stay undetected only because their unload stays
     unknown. A lockup latch whose clock pin is stuck at its opaque level
     breaks the chain, but is counted undetected (class `clock`).
-11. The tool's class counts differ from the fault simulator's: it reports
-    21,316 blocked and 7,429 held faults on the full block where the
-    simulator finds 1,537 and 1,180 undetected.
+11. The tool's untestable classes were a COP estimate on the input netlist
+    (21,316 blocked and 7,429 held faults on the full block, where the
+    simulator found 1,537 and 1,180 undetected). They are now computed by
+    the simulator's rules on the written netlist, and on the reduced block
+    both class lists agree fault for fault on the start and on the inserted
+    netlist (`tests/cases/tpi/dev-classes`, outside CI). The full block has
+    not been run with them, and no CI test compares the lists yet.
 12. The stock stitching is a placement-ordered stand-in
     (`flow/scan_stitch.tcl`), because `execute_dft_plan` mixed rising and
     falling flops of one clock in a chain reported as falling and made one
