@@ -315,12 +315,7 @@ proc tpi::classes::clocks {settings} {
 
 # chain data paths, traced forward from every scan_in bit
 proc tpi::classes::chains {settings} {
-  variable load
   variable node_out
-  variable node_in
-  variable node_table
-  variable node_latch
-  variable node_cell
   variable path_net
   variable path_pin
   variable chain_port
@@ -442,8 +437,6 @@ proc tpi::classes::constants {settings} {
   variable order
   variable node_in
   variable node_out
-  variable node_table
-  variable clock_ports
   upvar 0 tpi::netlist::net_driver driver
   upvar 0 tpi::netlist::cell_kind kind
   array unset tie

@@ -85,7 +85,7 @@ fi
 if (cd "$root" && bin/hahndorf-tpi insert -settings "$work/start.settings") > "$work/insert.log" 2>&1; then
   pass classes_insert
   fsim_classes insert "$work/insert/vu_reduced.v" && pass classes_fsim_insert || fail classes_fsim_insert "see $work/fsim_insert.log"
-  python3 "$here/compare.py" classes_insert "$work/insert/vu_reduced.classes" "$work/fsim_insert/classes.tsv" | tee -a "$results"
+  python3 "$here/compare.py" classes_inserted "$work/insert/vu_reduced.classes" "$work/fsim_insert/classes.tsv" | tee -a "$results"
 
   # the report's untestable rows are the list's counts
   awk -F'\t' '/^== untestable ==/ { on = 1; next } /^==/ { on = 0 } on && NF == 2 && $1 != "class" { print $1 "\t" $2 }' \
