@@ -20,7 +20,11 @@ namespace eval tpi::edit {
     NOR3 {NOR3xp33 NOR3x1 NOR3x2}
     NAND4 {NAND4xp25 NAND4xp75}
     NOR4 {NOR4xp25 NOR4xp75}
+    SDFH {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+    SDFL {SDFLx1 SDFLx2 SDFLx3 SDFLx4}
   }
+  # late derate of the timing modes, applied to slews in the load rule
+  variable late_derate 1.05
 }
 
 namespace eval tpi::insert {
@@ -149,6 +153,96 @@ proc tpi::edit::next_drive {master_name} {
     return $master
   }
   return ""
+}
+
+# same cell in a faster flavour whose Liberty is loaded, or "" where the
+# cell is already as fast
+proc tpi::edit::faster_master {master_name flavour} {
+  set rank {R 0 L 1 SL 2}
+  set current [dict get $rank [flavour_of $master_name]]
+  regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
+  foreach candidate [dict get {SL {SL L} L {L} R {}} $flavour] {
+    if {[dict get $rank $candidate] <= $current} { break }
+    if {[have_master ${base}_ASAP7_75t_$candidate]} { return ${base}_ASAP7_75t_$candidate }
+  }
+  return ""
+}
+
+# The load rule of an output pin: its load within ratio of its
+# max_capacitance, and the worst slew at the pin and at its loads, raised by
+# the late derate, within the smallest max_transition among them. Returns ""
+# within the rule, or what is over it.
+proc tpi::edit::load_excess {pin_name ratio} {
+  variable late_derate
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} { error "timing: pin '$pin_name' is not in the timing graph" }
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  lassign [tpi::timing::output_load $pin_name] load limit corner
+  if {$load > $ratio * $limit} {
+    return [tpi::timing::load_detail $pin_name $load $limit $ratio $corner $master]
+  }
+
+  set net [get_nets -quiet -of_objects $pin]
+  set slew 0.0
+  set bound ""
+  foreach other [concat $pin [get_pins -quiet -of_objects $net -filter "direction == input"]] {
+    set value [get_property $other slew_max]
+    if {[string is double -strict $value]} { set slew [expr {max($slew, [sta::time_ui_sta $value])}] }
+    set other_master [get_property [get_cells -of_objects $other] ref_name]
+    set other_limit [tpi::liberty::max_transition $other_master [get_property $other lib_pin_name]]
+    if {$other_limit ne "" && ($bound eq "" || $other_limit < $bound)} { set bound $other_limit }
+  }
+  if {$bound eq ""} { error "liberty: no max_transition on $pin_name or its loads" }
+  set slew [expr {$late_derate * $slew}]
+  if {$slew <= $bound} { return "" }
+  format "%s slew %.1f ps with the %.2f derate above max_transition %.1f ps on %s" \
+    $pin_name [expr {$slew * 1e12}] $late_derate [expr {$bound * 1e12}] $master
+}
+
+# Worst setup slack over every scene through the signal pins of a cell, ps,
+# its clock pin aside, or unconstrained where no path runs through it. A
+# latch borrows time and reads exactly zero at D, so only its output counts.
+proc tpi::edit::cell_slack {inst} {
+  set master [[$inst getMaster] getName]
+  set info [tpi::liberty::cell_info $master]
+  set clock [expr {[dict exists $info clock] ? [dict get $info clock] : ""}]
+  set latch [expr {[dict get $info kind] eq "latch"}]
+  set worst $tpi::timing::unconstrained
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]]] {
+    if {[get_property $pin lib_pin_name] eq $clock} { continue }
+    if {$latch && [get_property $pin direction] ne "output"} { continue }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+
+# One step of sizing for a cell the tool added: the next drive of its row
+# where an output breaks the load rule, else the flavour of its slack. The
+# cell is legalised again near x y within bound. Returns {} where nothing
+# changes, {master NAME} after a change, or {error DETAIL} where the load
+# rule cannot be met.
+proc tpi::edit::size_cell {inst ratio margin x y bound} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set excess [load_excess $name/[[$iterm getMTerm] getName] $ratio]
+    if {$excess eq ""} { continue }
+    set next [next_drive $master]
+    if {$next eq ""} { return [list error "$excess, the largest drive of its row"] }
+    if {![resize $inst $next $x $y $bound]} { return [list error "$excess, no legal site for $next"] }
+    return [list master $next]
+  }
+  set faster [faster_master $master [flavour_for_slack [cell_slack $inst] $margin]]
+  if {$faster eq ""} { return {} }
+  # flavours share a footprint, so the cell keeps its site
+  if {[[master $faster] getWidth] == [[$inst getMaster] getWidth]} {
+    if {![$inst swapMaster [master $faster]]} { error "$name cannot take master $faster" }
+  } elseif {![resize $inst $faster $x $y $bound]} {
+    return {}
+  }
+  return [list master $faster]
 }
 
 proc tpi::edit::fanout {net} {
@@ -764,7 +858,7 @@ proc tpi::insert::build_group {name settings} {
     lappend site_points {*}[tpi::edit::net_points $net]
   }
   lassign [tpi::edit::centroid $site_points] x y
-  if {![tpi::edit::place_near $flop $x $y $max_distance]} {
+  if {![place $flop $x $y $max_distance]} {
     return [list error "no legal site for $name"]
   }
   set scan_enable [tpi::edit::nearest_net [tpi::edit::distribution [dict get $settings scan_enable]] $x $y]
@@ -837,17 +931,17 @@ proc tpi::insert::build_group {name settings} {
   return [list inserted $inserted tpff_cells $tpff_cells]
 }
 
-# Every output of a cell that a group added or replaced, its TP-FF aside,
-# carries at most load_ratio of its max_capacitance. A cell over that takes
-# the next drive of its row at the spot it was first legalised from, within
-# the same bound. Returns {grown COUNT result RESULT} with the group's
-# result naming the new masters, or {error DETAIL}.
+# Every cell that a group added or replaced, its TP-FF included, is sized by
+# size_cell at the spot it was first legalised from, within the same bound.
+# Returns {grown COUNT result RESULT} with the group's result naming the new
+# masters, or {error DETAIL}.
 proc tpi::insert::grow_loads {result settings} {
   variable anchors
   set ratio [dict get $settings load_ratio]
+  set margin [dict get $settings setup_margin_ps]
   set block [tpi::edit::block]
   set cells {}
-  foreach cell [lrange [dict get $result tpff_cells] 1 end] { lappend cells [lindex $cell 0] }
+  foreach cell [dict get $result tpff_cells] { lappend cells [lindex $cell 0] }
   foreach point [dict get $result inserted] {
     foreach cell [dict get $point cells] { lappend cells [lindex $cell 0] }
   }
@@ -855,22 +949,12 @@ proc tpi::insert::grow_loads {result settings} {
   foreach name $cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "insert: cell $name is missing from the database" }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
-      set pin $name/[[$iterm getMTerm] getName]
-      lassign [tpi::timing::output_load $pin] load limit corner
-      if {$load <= $ratio * $limit} { continue }
-      set master [[$inst getMaster] getName]
-      set detail [tpi::timing::load_detail $pin $load $limit $ratio $corner $master]
-      set next [tpi::edit::next_drive $master]
-      if {$next eq ""} { return [list error "$detail, the largest drive of its row"] }
-      lassign [dict get $anchors $name] x y bound
-      if {![tpi::edit::resize $inst $next $x $y $bound]} {
-        return [list error "$detail, no legal site for $next"]
-      }
-      set result [remaster $result $name $next]
+    lassign [dict get $anchors $name] x y bound
+    set outcome [tpi::edit::size_cell $inst $ratio $margin $x $y $bound]
+    if {[dict exists $outcome error]} { return $outcome }
+    if {[dict exists $outcome master]} {
+      set result [remaster $result $name [dict get $outcome master]]
       incr grown
-      break
     }
   }
   return [list grown $grown result $result]
@@ -1026,6 +1110,26 @@ proc tpi::insert::run {settings selection} {
     set pending {}
     set grown {}
     foreach name $timed {
+      # sizing first, since a larger drive or a faster flavour changes the
+      # slack that decides the points
+      set outcome [grow_loads [dict get $results $name] $settings]
+      if {[dict exists $outcome error]} {
+        undo_group $name
+        set stale 1
+        dict unset results $name
+        foreach point [dict get $groups $name points] {
+          lappend refused [list net [dict get $point net] kind [dict get $point kind] \
+            reason LOAD detail [dict get $outcome error]]
+        }
+        dict unset groups $name
+        continue
+      }
+      if {[dict get $outcome grown]} {
+        dict set results $name [dict get $outcome result]
+        lappend grown $name
+        continue
+      }
+
       set keep {}
       set dropped 0
       foreach point [dict get $groups $name points] {
@@ -1053,23 +1157,6 @@ proc tpi::insert::run {settings selection} {
             detail "still failing after three rebuilds of $name"]
         }
         dict unset groups $name
-        continue
-      }
-
-      # loads, once the slack holds
-      set outcome [grow_loads [dict get $results $name] $settings]
-      if {[dict exists $outcome error]} {
-        undo_group $name
-        set stale 1
-        dict unset results $name
-        foreach point [dict get $groups $name points] {
-          lappend refused [list net [dict get $point net] kind [dict get $point kind] \
-            reason LOAD detail [dict get $outcome error]]
-        }
-        dict unset groups $name
-      } elseif {[dict get $outcome grown]} {
-        dict set results $name [dict get $outcome result]
-        lappend grown $name
       }
     }
   }

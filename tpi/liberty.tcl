@@ -25,7 +25,7 @@ proc tpi::liberty::file_text {path pattern} {
 # which is dropped because no ff group is open there.
 proc tpi::liberty::load_files {paths} {
   variable cells
-  set keywords {cell|pin|bus|direction|function|ff|latch|statetable|clocked_on|next_state|enable|data_in|clear|preset|clock_gating_integrated_cell|clock_gate_enable_pin|clock_gate_test_pin|clock_gate_clock_pin|clock_gate_out_pin|clock|state_function|area|memory|test_cell|pg_pin|memory_write|memory_read}
+  set keywords {cell|pin|bus|direction|function|ff|latch|statetable|clocked_on|next_state|enable|data_in|clear|preset|clock_gating_integrated_cell|clock_gate_enable_pin|clock_gate_test_pin|clock_gate_clock_pin|clock_gate_out_pin|clock|state_function|area|memory|test_cell|pg_pin|memory_write|memory_read|max_transition|default_max_transition|time_unit}
   set pattern "^\[\[:space:\]\]*($keywords)\[\[:space:\]\]*\[(:\]"
   foreach path $paths {
     set text [file_text $path $pattern]
@@ -35,6 +35,8 @@ proc tpi::liberty::load_files {paths} {
     set cell ""
     set pin ""
     set group ""
+    set time_scale 1e-9
+    set default_transition ""
     foreach line [split $text \n] {
       if {![regexp {^\s*(\w+)\s*([(:])\s*(.*?)\s*;?\s*\{?\s*$} $line -> key mark value]} { continue }
       if {$mark eq "("} {
@@ -46,6 +48,7 @@ proc tpi::liberty::load_files {paths} {
             set pin ""
             set group ""
             dict set cells $cell [dict create name $cell pins {} file $path]
+            if {$default_transition ne ""} { dict set cells $cell default_max_transition $default_transition }
           }
           pin - bus {
             if {$cell eq "" || $group eq "test_cell"} { continue }
@@ -69,11 +72,21 @@ proc tpi::liberty::load_files {paths} {
         continue
       }
       set value [string trim $value "\" "]
-      if {$cell eq "" || $group eq "test_cell"} { continue }
+      if {$cell eq ""} {
+        switch -- $key {
+          time_unit { set time_scale [time_scale $path $value] }
+          default_max_transition { set default_transition [expr {$value * $time_scale}] }
+        }
+        continue
+      }
+      if {$group eq "test_cell"} { continue }
       switch -- $key {
         clock_gating_integrated_cell - area { dict set cells $cell $key $value }
         clocked_on - next_state - enable - data_in - clear - preset {
           if {$group in {ff latch}} { dict set cells $cell sequential $key $value }
+        }
+        max_transition {
+          if {$group eq "pin" && $pin ne ""} { dict set cells $cell pins $pin max_transition [expr {$value * $time_scale}] }
         }
         direction - function - clock - state_function -
         clock_gate_enable_pin - clock_gate_test_pin - clock_gate_clock_pin - clock_gate_out_pin {
@@ -82,6 +95,26 @@ proc tpi::liberty::load_files {paths} {
       }
     }
   }
+}
+
+proc tpi::liberty::time_scale {path text} {
+  if {![regexp {^\s*1\s*(ps|ns|us)\s*$} $text -> unit]} {
+    tpi::input_error "liberty: file '$path' has time_unit '$text', not 1ps, 1ns or 1us"
+  }
+  dict get {ps 1e-12 ns 1e-9 us 1e-6} $unit
+}
+
+# max_transition of a pin in seconds, the cell's library default where the
+# pin gives none, or "" where neither is given
+proc tpi::liberty::max_transition {master pin} {
+  variable cells
+  if {[dict exists $cells $master pins $pin max_transition]} {
+    return [dict get $cells $master pins $pin max_transition]
+  }
+  if {[dict exists $cells $master default_max_transition]} {
+    return [dict get $cells $master default_max_transition]
+  }
+  return ""
 }
 
 proc tpi::liberty::has_cell {master} {

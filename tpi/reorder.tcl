@@ -279,6 +279,16 @@ proc tpi::reorder::isolate {settings rewired} {
   }
 }
 
+# every scan input of every chain, in the form of isolate's list
+proc tpi::reorder::every_link {} {
+  variable chains
+  set links {}
+  foreach chain $chains {
+    foreach element [dict get $chain elements] { lappend links [list [lindex $element 0] [lindex $element 5]] }
+  }
+  return $links
+}
+
 proc tpi::reorder::far_link {settings inst_name pin} {
   set block [tpi::edit::block]
   set inst [$block findInst $inst_name]
@@ -313,8 +323,8 @@ proc tpi::reorder::settle_isolation {settings} {
     set object [get_pins -quiet $output]
     if {[llength $object] != 1} { error "reorder: pin '$output' is not in the timing graph" }
     set slack [get_property $object slack_max]
-    lassign [tpi::timing::output_load $output] load limit
-    if {(![string is double -strict $slack] || $slack >= $margin) && $load <= $ratio * $limit} { continue }
+    set excess [tpi::edit::load_excess $output $ratio]
+    if {(![string is double -strict $slack] || $slack >= $margin) && $excess eq ""} { continue }
     if {[add_delay $settings $inst_name $pin 0 isolate] ne ""} { incr added }
   }
   set far {}
@@ -392,85 +402,116 @@ proc tpi::reorder::isolating {cell} {
   expr {$base in [dict get $tpi::edit::drive_rows BUF]}
 }
 
-# isolating buffers and delay cells on the path into each scan input
-proc tpi::reorder::own_cells {} {
-  variable chains
-  set block [tpi::edit::block]
+# Every cell that insert, stitch or reorder added, with its kind: latch,
+# delay or sized. A replaced site gate keeps its old name, so it is found as
+# a load of a control gate's output.
+proc tpi::reorder::tool_cells {} {
   set cells {}
-  foreach chain $chains {
-    foreach element [dict get $chain elements] {
-      set inst [$block findInst [lindex $element 0]]
-      if {$inst eq "NULL"} { continue }
-      set net [tpi::edit::pin_net $inst [lindex $element 5]]
-      while {$net ne "NULL"} {
-        set driver [tpi::edit::driver $net]
-        if {$driver eq "NULL"} { break }
-        set cell [$driver getInst]
-        if {![string match tpi_buf_* [$cell getName]]} { break }
-        if {[isolating $cell]} {
-          lappend cells [list $cell isolate]
-        } elseif {[string match HB* [[$cell getMaster] getName]]} {
-          lappend cells [list $cell delay]
-        } else {
-          break
-        }
-        set net [tpi::edit::pin_net $cell A]
+  foreach inst [[tpi::edit::block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^tpi_(ff|ctl|cmp|buf|lockup|scan_out)_[0-9]+$} $name -> kind]} { continue }
+    if {$kind eq "lockup"} {
+      dict set cells $name [list $inst latch]
+    } elseif {$kind eq "buf" && [string match HB* [[$inst getMaster] getName]]} {
+      dict set cells $name [list $inst delay]
+    } else {
+      dict set cells $name [list $inst sized]
+    }
+    if {$kind ne "ctl"} { continue }
+    set out [tpi::edit::pin_net $inst Y]
+    if {$out eq "NULL"} { continue }
+    foreach iterm [$out getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && ![string match tpi_* [$load getName]]} {
+        dict set cells [$load getName] [list $load sized]
       }
     }
   }
-  return $cells
+  return [dict values $cells]
 }
 
-# An isolating buffer whose output carries more than load_ratio of its
-# max_capacitance takes the next drive of the BUF row, placed again beside
-# the flop it isolates. Returns the number of buffers grown.
+# The load rule of insert holds for every cell of the tool with the
+# parasitics of the stage. A sized cell over it takes the next drive of its
+# row within the bound of its kind, and a lockup latch, whose master the
+# chain checks fix, hands its link to an isolating buffer beside it. Returns
+# the number of changes.
 proc tpi::reorder::grow_loads {settings} {
   variable edits
   set ratio [dict get $settings load_ratio]
   set step [tpi::edit::um [dict get $settings max_displacement_um]]
   set grown 0
-  foreach entry [own_cells] {
+  foreach entry [tool_cells] {
     lassign $entry cell kind
-    if {$kind ne "isolate"} { continue }
+    if {$kind eq "delay"} { continue }
     set name [$cell getName]
-    lassign [tpi::timing::output_load $name/Y] load limit
-    if {$load <= $ratio * $limit} { continue }
-    set next [tpi::edit::next_drive [[$cell getMaster] getName]]
-    if {$next eq ""} { continue }
-    set input [tpi::edit::pin_net $cell A]
-    set driver [tpi::edit::driver $input]
-    if {$driver ne "NULL"} {
-      lassign [tpi::edit::iterm_xy $driver] x y
-    } else {
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set pin [[$iterm getMTerm] getName]
+      if {[tpi::edit::load_excess $name/$pin $ratio] eq ""} { continue }
+      if {$kind eq "latch"} {
+        set link [latch_link [$iterm getNet]]
+        if {$link ne "" && [add_delay $settings {*}$link 0 isolate] ne ""} { incr grown }
+        break
+      }
+      set master [[$cell getMaster] getName]
+      set next [tpi::edit::next_drive $master]
+      if {$next eq ""} { break }
       lassign [$cell getLocation] x y
+      set bound [expr {8 * $step}]
+      if {[isolating $cell]} {
+        set driver [tpi::edit::driver [tpi::edit::pin_net $cell A]]
+        if {$driver ne "NULL"} { lassign [tpi::edit::iterm_xy $driver] x y }
+      } elseif {![string match tpi_* $name]} {
+        set bound $step
+      } elseif {![string match tpi_scan_out_* $name]} {
+        set bound [expr {4 * $step}]
+      }
+      if {![tpi::edit::resize $cell $next $x $y $bound]} { break }
+      foreach other [$cell getITerms] { touch [$other getNet] }
+      set rows [lsearch -all -exact -index 0 $edits isolate]
+      set listed 0
+      foreach index $rows {
+        if {[lindex $edits $index 2] eq $name} { lset edits $index 3 $next; set listed 1 }
+      }
+      if {!$listed} { lappend edits [list resize $name "$master to $next"] }
+      incr grown
+      break
     }
-    if {![tpi::edit::resize $cell $next $x $y [expr {8 * $step}]]} { continue }
-    touch $input
-    touch [tpi::edit::pin_net $cell Y]
-    foreach index [lsearch -all -exact -index 0 $edits isolate] {
-      if {[lindex $edits $index 2] eq $name} { lset edits $index 3 $next }
-    }
-    incr grown
   }
   return $grown
 }
 
-# grows isolating buffers until none moves, timing each step
+# the scan input that a latch's output feeds, as {inst pin}, or "" where it
+# feeds no chain element
+proc tpi::reorder::latch_link {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set name [[$iterm getInst] getName]
+    set place [locate $name]
+    if {$place eq ""} { continue }
+    set element [element {*}$place]
+    if {[[$iterm getMTerm] getName] eq [lindex $element 5]} { return [list $name [lindex $element 5]] }
+  }
+  return ""
+}
+
+# grows cells until none moves, timing each step
 proc tpi::reorder::settle_loads {settings stage} {
   while {[grow_loads $settings]} { parasitics $settings $stage }
 }
 
-# own cells left over the load limit, one overload row each
+# cells of the tool left over the load rule, one overload row each
 proc tpi::reorder::overloads {settings} {
   variable edits
   set ratio [dict get $settings load_ratio]
-  foreach entry [own_cells] {
+  foreach entry [tool_cells] {
     lassign $entry cell kind
     set name [$cell getName]
-    lassign [tpi::timing::output_load $name/Y] load limit corner
-    if {$load <= $ratio * $limit} { continue }
-    lappend edits [list overload $name \
-      [tpi::timing::load_detail $name/Y $load $limit $ratio $corner [[$cell getMaster] getName]]]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set excess [tpi::edit::load_excess $name/[[$iterm getMTerm] getName] $ratio]
+      if {$excess ne ""} { lappend edits [list overload $name $excess] }
+    }
   }
 }
 
@@ -580,11 +621,14 @@ proc tpi::reorder::short_pins {settings} {
 proc tpi::reorder::mend {settings stage} {
   variable edits
 
-  # at the cts stage, runs follow the clock arrival first
+  # at the cts stage, runs follow the clock arrival first; at the route
+  # stage every link is judged again on the routed loads
   if {$stage eq "cts"} {
     if {[order_by_arrival $settings]} { parasitics $settings $stage }
-    if {[settle_isolation $settings]} { parasitics $settings $stage }
+  } else {
+    isolate $settings [every_link]
   }
+  if {[settle_isolation $settings]} { parasitics $settings $stage }
   settle_loads $settings $stage
 
   # then neighbour swaps, kept only where every touched input improves

@@ -495,7 +495,7 @@ proc tpi::stitch::run {settings} {
     if {$buffer ne ""} { dict set buffers $index $buffer }
     lappend chains $chain
   }
-  size_scan_out $settings [dict values $buffers]
+  size_cells $settings
 
   # masters once sized
   dict for {index buffer} $buffers {
@@ -506,33 +506,91 @@ proc tpi::stitch::run {settings} {
   return $chains
 }
 
-# Scan-out buffers follow the load rule of the other new cells: each takes
-# the next drive of the BUF row while its output carries more than
-# load_ratio of its max_capacitance. One left over the limit gets an
-# overload row.
-proc tpi::stitch::size_scan_out {settings buffers} {
+# Once the chains are connected, every cell of the tool is sized again,
+# since TP-FFs and latches now drive links and a grown TP-FF may stand
+# elsewhere. A lockup latch keeps the master of its
+# setting, which the chain checks require, so one over the load rule drives
+# its link through a buffer of the BUF row beside it instead. Each cell left
+# over the rule gets an overload row.
+proc tpi::stitch::size_cells {settings} {
   variable edits
+  set block [tpi::edit::block]
   set ratio [dict get $settings load_ratio]
-  set bound [expr {8 * [tpi::edit::um [dict get $settings max_displacement_um]]}]
-  set pending $buffers
+  set margin [dict get $settings setup_margin_ps]
+  set step [tpi::edit::um [dict get $settings max_displacement_um]]
+  set pending [lmap entry [tpi::reorder::tool_cells] { lindex $entry 0 }]
   while {[llength $pending]} {
     estimate_parasitics -placement
-    set grown {}
-    foreach buffer $pending {
-      set name [$buffer getName]
-      set master [[$buffer getMaster] getName]
-      lassign [tpi::timing::output_load $name/Y] load limit corner
-      if {$load <= $ratio * $limit} { continue }
-      set next [tpi::edit::next_drive $master]
-      lassign [$buffer getLocation] x y
-      if {$next eq "" || ![tpi::edit::resize $buffer $next $x $y $bound]} {
-        lappend edits [list overload $name [tpi::timing::load_detail $name/Y $load $limit $ratio $corner $master]]
-        continue
+    set changed {}
+    foreach inst $pending {
+      set name [$inst getName]
+      lassign [$inst getLocation] x y
+      if {![string match tpi_* $name]} {
+        set bound $step
+      } elseif {[regexp {^tpi_(scan_out|lockup|buf)_} $name]} {
+        set bound [expr {8 * $step}]
+      } else {
+        set bound [expr {4 * $step}]
       }
-      lappend grown $buffer
+      if {[string match tpi_lockup_* $name]} {
+        set buffer [buffer_latch $settings $inst $ratio]
+        if {$buffer ne ""} {
+          lappend changed $buffer
+          continue
+        }
+      }
+      set outcome [tpi::edit::size_cell $inst $ratio $margin $x $y $bound]
+      if {[dict exists $outcome error]} {
+        lappend edits [list overload $name [dict get $outcome error]]
+      } elseif {[dict exists $outcome master]} {
+        remaster $name [dict get $outcome master]
+        lappend changed $inst
+      }
     }
-    set pending $grown
+    set pending $changed
   }
+  set rows {}
+  foreach edit $edits {
+    if {[lindex $edit 0] eq "isolate"} { lset edit 3 [[[$block findInst [lindex $edit 2]] getMaster] getName] }
+    lappend rows $edit
+  }
+  set edits $rows
+}
+
+# the change list takes the masters of a TP-FF's cells from the insert's record
+proc tpi::stitch::remaster {name master} {
+  dict for {tpff record} $tpi::insert::tpff_cells {
+    set cells {}
+    foreach cell [dict get $record cells] {
+      if {[lindex $cell 0] eq $name} { lset cell 1 $master }
+      lappend cells $cell
+    }
+    dict set tpi::insert::tpff_cells $tpff cells $cells
+  }
+}
+
+# A latch over the load rule hands its loads to a new buffer beside it.
+# Returns the buffer, or "" where the latch is within the rule or no site is
+# free near it.
+proc tpi::stitch::buffer_latch {settings latch ratio} {
+  variable edits
+  set name [$latch getName]
+  set out [tpi::edit::pin_net $latch Q]
+  if {$out eq "NULL" || [tpi::edit::load_excess $name/Q $ratio] eq ""} { return "" }
+  set buffer [tpi::edit::make_inst [tpi::edit::next_name tpi_buf] [tpi::edit::pick_master [tpi::edit::smallest BUF] R]]
+  set box [$latch getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {![tpi::edit::place_near $buffer $x $y [expr {8 * [tpi::edit::um [dict get $settings max_displacement_um]]}]]} {
+    odb::dbInst_destroy $buffer
+    return ""
+  }
+  set link [tpi::edit::make_net]
+  tpi::edit::connect $latch Q $link
+  tpi::edit::connect $buffer A $link
+  tpi::edit::connect $buffer Y $out
+  lappend edits [list isolate $name/Q [$buffer getName] [[$buffer getMaster] getName]]
+  return $buffer
 }
 
 # A flop at a chain's tail drives its scan_out port through a buffer beside

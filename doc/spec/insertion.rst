@@ -105,8 +105,8 @@ balanced tree of XOR2 gates. A NAND or NOR compactor is one NAND2 to NAND4
 compactor output drives the TP-FF's D pin. A TP-FF that observes nothing has
 its D pin on its own QN, so it toggles at each capture and needs no tie cell.
 
-A TP-FF is ``SDFHx1`` for a rising edge and ``SDFLx1`` for a falling edge.
-Its clock pin is connected to the source net of its clock in the functional
+A TP-FF starts as ``SDFHx1`` for a rising edge and ``SDFLx1`` for a falling
+edge and is sized by `Cell choice`_. Its clock pin is connected to the source net of its clock in the functional
 SDC (the clock port net), which is never gated. SE is connected to the
 nearest net of the ``scan_enable`` distribution, and SI is left to the
 stitcher.
@@ -114,16 +114,20 @@ stitcher.
 Cell choice
 ~~~~~~~~~~~
 
-Site gates take their flavour from the slow-corner setup slack of the site
-and their first drive from its fan-out. A faster flavour is used only where
-its Liberty is loaded. A replaced cell keeps at least the flavour of the cell
-it replaces.
+Every cell that the tool adds starts at a first drive and flavour and is
+then sized by its load and its slack. A site gate takes its first flavour
+from the slow-corner setup slack of its site and its first drive from the
+fan-out of its site, as in the tables below. Every other new cell starts RVT
+at the smallest drive of its row (a TP-FF at ``SDFHx1`` or ``SDFLx1``, a
+buffer at ``BUFx2``), and a lockup latch is the master of ``lockup_high`` or
+``lockup_low``. A faster flavour is used only where its Liberty is loaded. A
+replaced cell keeps at least the flavour of the cell it replaces.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - site setup slack
+   * - setup slack
      - flavour
    * - below ``setup_margin_ps``
      - SLVT, else LVT, else RVT
@@ -157,19 +161,56 @@ it replaces.
      - NOR2x1
      - NOR2x2
 
-Every other new gate starts at the smallest drive of its row. Each output
-of a cell that the tool adds or replaces must then carry at most
-``load_ratio`` of its pin's ``max_capacitance`` at either corner, with the
-load (pin and wire capacitance) taken from the timer after the parasitics
-are estimated. The check runs with the slack check after insertion: a cell
-over the limit moves one drive along its row, keeping its flavour, name,
-connections and origin, and is legalised again within its bound, and the
-next round times it again. A cell still over the limit at the end of its
-row, or with no legal site for the larger drive, fails its group, whose
-points are refused with ``LOAD``. TP-FFs and lockup latches keep their
-drive. Scan-out buffers are sized the same way once the chains are stitched,
-and one still over the limit at the end of its row, or with no legal site
-for the larger drive, gets an ``overload`` row in the ``edits`` section.
+An output pin meets the load rule when both of these hold:
+
+- its load (pin and wire capacitance from the timer, the worst over the
+  modes and corners) is at most ``load_ratio`` of the pin's
+  ``max_capacitance``;
+- the worst slew over the pin and every input pin on its net (the timer's
+  ``slew_max`` over all scenes), multiplied by 1.05 for the late derate, is
+  at most the smallest ``max_transition`` of those pins in the slow-corner
+  Liberty, or the library's ``default_max_transition`` where a pin gives
+  none.
+
+The slew is held to the Liberty limit itself, not to ``load_ratio`` of it.
+The slack of a cell is its worst setup slack (``slack_max``) over every
+scene at its signal pins, the clock pin aside. For a latch only its output
+counts, because a latch borrows time and reads zero at its D pin. A cell
+whose slack falls in a faster row of the flavour table than its own flavour
+takes that flavour, and a cell never takes a slower one.
+
+One step of sizing works on one cell. Where an output breaks the load rule
+the cell takes the next drive of its row, keeping its flavour, name,
+connections and origin, and is legalised again within its bound. Otherwise,
+where its slack calls for a faster flavour, it takes that flavour on its own
+site. Drives only grow and flavours only get faster, so sizing ends. A cell
+whose load falls later, when a neighbour is placed again, keeps its drive.
+
+After insertion every cell that a group added or replaced, its TP-FF
+included, takes one step in each round of the slack check, before the points
+are judged. A group in which any cell changed is timed again in the next
+round, and its points are judged by `Slack after insertion`_ only in a round
+in which none of its cells changed. A cell over the load rule at the end of
+its row, or with no legal site for the larger drive, fails its group, whose
+points are refused with ``LOAD``. Sizing rounds do not count towards the
+three rebuilds.
+
+Once the chains are stitched the parasitics are estimated again, and every
+cell that the tool added or replaced takes steps until none changes, because
+TP-FFs and latches now drive links and a grown TP-FF may stand elsewhere. A
+replaced site gate may move within ``max_displacement_um`` of where it
+stands, a TP-FF, control gate or compactor gate within four times that, and
+a buffer or latch within eight times. A lockup latch keeps its
+master, because the chain checks require the master of its setting apart
+from the flavour. A latch over the load rule hands its loads instead to a
+new buffer of the BUF row (``tpi_buf_<n>``) placed beside it within eight
+times ``max_displacement_um``, which is then sized like the other buffers.
+An ``isolate`` row in the ``edits`` section names the latch output, the
+buffer and its master. A latch with no free site for its buffer, and a cell
+over the load rule at the end of its row or with no legal site for the
+larger drive, gets an ``overload`` row with the figure that failed and its
+limit. The change list gives the final masters of the cells of each
+``tpff`` line.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +236,8 @@ for the larger drive, gets an ``overload`` row in the ``edits`` section.
      - xp33, x1, x2
    * - NAND4, NOR4
      - xp25, xp75
+   * - SDFH, SDFL
+     - x1, x2, x3, x4
 
 Placement
 ~~~~~~~~~
@@ -334,9 +377,12 @@ link. Once the
 new order is timed, a far link gets a buffer of the BUF row beside the
 element that feeds it, and an ``isolate`` row in the ``edits`` section,
 where that element's output pin has less setup slack than
-``setup_margin_ps`` (its worst over every mode and corner) or carries more
-than ``load_ratio`` of its max_capacitance. Elsewhere the element drives
-the long scan wire itself, since its functional paths have room for it. Each reordered run
+``setup_margin_ps`` (its worst over every mode and corner) or breaks the
+load rule of `Cell choice`_. Elsewhere the element drives the long scan
+wire itself, since its functional paths have room for it. At the ``route``
+stage no order is made, and every scan input of every chain is judged by
+this rule on the global-routing parasitics before the swaps, so that a far
+link whose element's load grew in routing gets its buffer. Each reordered run
 gets an ``order`` row in the
 ``edits`` section, which names the chain and gives the run's length, its
 first position (counted from 0, latches included) and its number of leaves.
@@ -368,11 +414,22 @@ round a change that left the pin below ``setup_margin_ps`` is taken back: a
 new delay cell is removed, a grown one returns to its former size. Such a
 pin is not tried again and gets an ``unmended`` or ``taken_back`` row in the
 ``edits`` section; a pin with no legal site for its delay cell at either
-end gets an ``unmended`` row too and is not tried again. The load rule of `Cell choice`_ holds for the cells of
-``reorder`` as well, checked after each round: an isolating buffer over the
-limit moves along the BUF row, and a delay cell over it, or an isolating
-buffer at the end of the row, gets an ``overload`` row in the ``edits``
-section with its load and limit. Scan inputs still short after the last round are
+end gets an ``unmended`` row too and is not tried again. The load rule of `Cell choice`_ holds at both
+stages with the parasitics of the stage. It is checked after the isolation,
+after each round of delay cells and at the end, on every cell that the tool
+added: TP-FFs, control and compactor gates, site gates (found as the loads
+of control gates), tap, isolating and scan-out buffers, lockup latches and
+delay cells. A cell over the rule takes the next drive of its row, placed
+within ``max_displacement_um`` of where it stands for a site gate, four
+times that for another inserted cell and eight times for a scan-out or
+isolating buffer (an isolating buffer beside the element it isolates), and
+gets a ``resize`` row naming its old and new master. An isolating buffer's
+``isolate`` row takes the new master instead. A lockup latch over the rule
+gets an isolating buffer beside it on the scan input that it feeds. A delay
+cell, a cell at the end of its row or with no legal site for the larger
+drive, and a latch whose buffer finds no site get an ``overload`` row in the
+``edits`` section with the figure that failed and its limit. ``reorder``
+changes no flavour. Scan inputs still short after the last round are
 listed in the report as refused with ``SLACK``.
 
 An isolating buffer or delay cell belongs to the link it was made for. When
@@ -405,7 +462,9 @@ Report additions
 ~~~~~~~~~~~~~~~~
 
 Every report also carries an ``edits`` section with one row for each
-reordered run, isolating cell, swap, delay cell, resized delay cell, removed cell, pin left unmended, change taken back, cell over its load limit and rerouted net by
-``reorder``, and one for the ECO route of the ``route`` stage. For
-``insert`` it holds the ``overload`` and ``unbuffered`` rows of the scan-out
-buffers, and for ``check`` it is empty.
+reordered run, isolating cell, swap, delay cell, resized delay cell, resized
+cell, removed cell, pin left unmended, change taken back, cell over its load
+limit and rerouted net by ``reorder``, and one for the ECO route of the
+``route`` stage. For ``insert`` it holds the ``isolate`` rows of the lockup
+latches' buffers, the ``overload`` rows of the TP-FFs, latches and scan-out
+buffers and the ``unbuffered`` rows, and for ``check`` it is empty.

@@ -67,11 +67,11 @@ proc start_index {inst role} {
   return [fanout_index [load_count $term]]
 }
 
-# cells over the limit, apart from scan-out buffers named by an overload row
+# cells over the limit, apart from cells named by an overload row
 proc over_limit {} {
   set problems {}
   dict for {name role} [edited_cells] {
-    if {$role in {tpff latch} || [dict exists $::overloaded $name]} continue
+    if {[dict exists $::overloaded $name]} continue
     set inst [$::block findInst $name]
     set master [[$inst getMaster] getName]
     foreach term [outputs $inst] {
@@ -83,16 +83,36 @@ proc over_limit {} {
           lappend problems [format "%s/%s (%s) carries %.2f fF at the %s corner, over %.2f fF" $name $pin $master $load $corner $allowed]
         }
       }
+      lassign [slew_state $term] slew limit
+      if {$slew > $limit} {
+        lappend problems [format "%s/%s (%s) reaches a derated slew of %.1f ps, over %.1f ps" $name $pin $master $slew $limit]
+      }
     }
   }
   return $problems
+}
+
+# The smaller master is put in for a moment and the wires estimated again,
+# so that its slew is the timer's own. Returns 1 where it breaks the rule.
+proc smaller_breaks {inst smaller} {
+  set kept [$inst getMaster]
+  $inst swapMaster [[ord::get_db] findMaster $smaller]
+  estimate_parasitics -placement
+  set broken 0
+  foreach term [outputs $inst] {
+    lassign [slew_state $term] slew limit
+    if {$slew > (1 - $::tolerance) * $limit} { set broken 1 }
+  }
+  $inst swapMaster $kept
+  estimate_parasitics -placement
+  return $broken
 }
 
 # a drive above the start only where the next smaller one is over the limit
 proc needless_moves {} {
   set problems {}
   dict for {name role} [edited_cells] {
-    if {$role in {tpff latch}} continue
+    if {$role eq "latch"} continue
     set inst [$::block findInst $name]
     set master [[$inst getMaster] getName]
     lassign [parse_master $master] function drive flavour
@@ -112,6 +132,7 @@ proc needless_moves {} {
         if {$load > (1 - $::tolerance) * $::ratio * [limit_of $corner $smaller $pin]} { set needed 1 }
       }
     }
+    if {!$needed} { set needed [smaller_breaks $inst $smaller] }
     if {!$needed} {
       set term [lindex [outputs $inst] 0]
       lappend problems [format "%s is %s, but %s would carry its %.2f fF within the limit" $name $master $smaller [load_of $term slow]]
@@ -185,13 +206,13 @@ check masters_of_rows {
 
 check moves_only_when_over { needless_moves }
 
-# an overload row names a scan-out buffer that is still over the limit
+# an overload row names a cell of the tool that is still over the limit
 check overload_rows {
   set problems {}
   dict for {name detail} $overloaded {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![string match tpi_scan_out_* $name]} {
-      lappend problems "overload row for $name, which is no scan-out buffer of the database"
+    if {$inst eq "NULL" || ![dict exists $cells $name]} {
+      lappend problems "overload row for $name, which is no cell of the tool in the database"
       continue
     }
     set master [[$inst getMaster] getName]
@@ -201,6 +222,8 @@ check overload_rows {
       foreach corner {slow fast} {
         if {[load_of $term $corner] > (1 - $tolerance) * $ratio * [limit_of $corner $master $pin]} { set over 1 }
       }
+      lassign [slew_state $term] slew limit
+      if {$slew > (1 - $tolerance) * $limit} { set over 1 }
     }
     if {!$over} { lappend problems [format "overload row for %s, which carries %.2f fF, within the limit" $name [load_of [lindex [outputs $inst] 0] slow]] }
   }
@@ -250,6 +273,60 @@ foreach name [dict keys [dict filter $cells value tpff]] {
 if {"moved" in $expect} {
   check rule_exercised {
     expr {[llength $moved] ? "" : [list "no cell moved up its row at load_ratio $ratio, so the case shows nothing"]}
+  }
+}
+
+# lockup latches keep the master of their setting, apart from the flavour
+check latch_masters {
+  set problems {}
+  set wanted [lmap key {lockup_high lockup_low} {
+    regsub {_ASAP7_75t_(R|L|SL)$} [expr {[dict exists $settings $key] ? [dict get $settings $key] : [dict get {lockup_high DHLx1_ASAP7_75t_R lockup_low DLLx1_ASAP7_75t_R} $key]}] {}
+  }]
+  dict for {name role} $cells {
+    if {$role ne "latch"} continue
+    regsub {_ASAP7_75t_(R|L|SL)$} [[[$block findInst $name] getMaster] getName] {} base
+    if {$base ni $wanted} { lappend problems "lockup latch $name is $base, not one of $wanted" }
+  }
+  set problems
+}
+
+# A latch over the rule drives its link through a buffer beside it, named by
+# an isolate row: the buffer's input is the latch's only load.
+set latch_buffers {}
+foreach row [section $report edits] {
+  if {[dict get $row edit] ne "isolate" || ![regexp {^(\S+)/Q$} [dict get $row object] -> latch]} continue
+  dict set latch_buffers $latch [lindex [dict get $row detail] 0]
+}
+check latch_buffer_rows {
+  set problems {}
+  dict for {latch buffer} $latch_buffers {
+    set inst [$block findInst $latch]
+    set cell [$block findInst $buffer]
+    if {$inst eq "NULL" || $cell eq "NULL"} {
+      lappend problems "isolate row for $latch/Q names $buffer, and one of them is not in the database"
+      continue
+    }
+    set net [[$inst findITerm Q] getNet]
+    set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]} }]
+    if {$loads ne [list $buffer/A] || [llength [$net getBTerms]]} {
+      lappend problems "$latch/Q drives [join $loads {, }], not $buffer/A alone"
+    }
+  }
+  if {"buffered" in $expect && ![dict size $latch_buffers]} {
+    lappend problems "no lockup latch was buffered at load_ratio $ratio, so the case shows nothing"
+  }
+  set problems
+}
+
+if {"tpff" in $expect} {
+  check tpff_moved {
+    set grown {}
+    dict for {name role} $cells {
+      if {$role ne "tpff"} continue
+      lassign [parse_master [[[$block findInst $name] getMaster] getName]] function drive
+      if {$drive ne "x1"} { lappend grown "$name $drive" }
+    }
+    expr {[llength $grown] ? "" : [list "no TP-FF moved above x1 at load_ratio $ratio, so the case shows nothing"]}
   }
 }
 
@@ -346,6 +423,28 @@ if {[info exists env(NEGATIVE)]} {
     set found [needless_moves]
     result check_flags_oversized [expr {[llength $found] ? "" : [list "$least one drive up passed the moves check"]}]
     $inst swapMaster $kept
+  }
+}
+
+# Stand-in for a tool that leaves latches unbuffered: each buffer's loads go
+# back to its latch, and the limit check must then fail on the latch.
+if {[info exists env(LATCH_NEGATIVE)]} {
+  if {![dict size $latch_buffers]} {
+    result check_flags_unbuffered_latch [list "no buffered latch to take the buffer from"]
+  } else {
+    dict for {latch buffer} $latch_buffers {
+      set cell [$block findInst $buffer]
+      set out [[$cell findITerm Y] getNet]
+      set in [[$cell findITerm A] getNet]
+      foreach term [$out getITerms] {
+        if {[$term isInputSignal]} { $term disconnect; $term connect $in }
+      }
+      foreach bterm [$out getBTerms] { $bterm disconnect; $bterm connect $in }
+      odb::dbInst_destroy $cell
+    }
+    estimate_parasitics -placement
+    set found [lsearch -all -inline -regexp [over_limit] {^tpi_lockup_}]
+    result check_flags_unbuffered_latch [expr {[llength $found] ? "" : [list "the latches without their buffers passed the limit check"]}]
   }
 }
 

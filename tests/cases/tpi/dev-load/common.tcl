@@ -66,27 +66,60 @@ proc section {text name} {
   return $rows
 }
 
-# max_capacitance of every output pin in the Liberty files, fF
+# max_capacitance of every output pin in the Liberty files, fF, and
+# max_transition of every pin, ps, the library default where a pin has none
 proc read_limits {corner files} {
   foreach path $files {
+    set pattern {capacitive_load_unit|time_unit|^\s*(cell|pin) \(|max_capacitance|max_transition}
     if {[string match *.gz $path]} {
-      set text [exec zcat $path | grep -E {capacitive_load_unit|^\s*(cell|pin) \(|max_capacitance}]
+      set text [exec zcat $path | grep -E $pattern]
     } else {
-      set text [exec grep -E {capacitive_load_unit|^\s*(cell|pin) \(|max_capacitance} $path]
+      set text [exec grep -E $pattern $path]
     }
     set cell ""
     set pin ""
+    set default ""
     foreach line [split $text \n] {
       if {[regexp {capacitive_load_unit\s*\(\s*([^)]*)\)} $line -> unit]} {
         if {[string map {" " ""} $unit] ne "1,ff"} { error "$path gives capacitance in $unit, not 1,ff" }
+      } elseif {[regexp {time_unit\s*:\s*"?([^";]*)"?} $line -> unit]} {
+        if {[string trim $unit] ne "1ps"} { error "$path gives time in $unit, not 1ps" }
+      } elseif {[regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $line -> default]} {
       } elseif {[regexp {^\s*cell \(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
         set pin ""
+        if {$default ne ""} { dict set ::transitions $corner $cell "" $default }
       } elseif {[regexp {^\s*pin \(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
       } elseif {[regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne "" && $pin ne ""} {
         dict set ::limits $corner $cell $pin $value
+      } elseif {[regexp {max_transition\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne "" && $pin ne ""} {
+        dict set ::transitions $corner $cell $pin $value
       }
     }
   }
+}
+
+proc transition_of {corner master pin} {
+  foreach key [list $pin ""] {
+    if {[dict exists $::transitions $corner $master $key]} { return [dict get $::transitions $corner $master $key] }
+  }
+  error "no max_transition for $master/$pin in the $corner Liberty"
+}
+
+# Worst slew at a driver's output and its load pins, ps, raised by the 1.05
+# late derate, against the smallest max_transition among them at the slow
+# corner: {slew limit}
+proc slew_state {term} {
+  set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+  set net [get_nets -of_objects $pin]
+  set slew 0.0
+  set limit 1e9
+  foreach other [concat $pin [get_pins -quiet -of_objects $net -filter "direction == input"]] {
+    set value [get_property $other slew_max]
+    if {[string is double -strict $value]} { set slew [expr {max($slew, $value)}] }
+    set master [get_property [get_cells -of_objects $other] ref_name]
+    set limit [expr {min($limit, [transition_of slow $master [get_property $other lib_pin_name]])}]
+  }
+  return [list [expr {1.05 * $slew}] $limit]
 }
 
 proc limit_of {corner master pin} {
@@ -101,7 +134,7 @@ set rows {
   AND2 {x2 x4 x6} OR2 {x2 x4 x6} NAND2 {xp5 x1 x2} NOR2 {xp33 x1 x2}
   BUF {x2 x4 x8} XOR2 {xp5 x1 x2} AND3 {x1 x2 x4} OR3 {x1 x2 x4}
   AND4 {x1 x2} OR4 {x1 x2} NAND3 {xp33 x1 x2} NOR3 {xp33 x1 x2}
-  NAND4 {xp25 xp75} NOR4 {xp25 xp75}
+  NAND4 {xp25 xp75} NOR4 {xp25 xp75} SDFH {x1 x2 x3 x4} SDFL {x1 x2 x3 x4}
 }
 set site_gates {AND2 OR2 NAND2 NOR2}
 

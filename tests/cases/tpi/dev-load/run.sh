@@ -276,6 +276,22 @@ sed -e "s|^set odb .*|set odb $order/edt_cts.odb|" -e "s|^set verilog .*|set ver
   -e "s|^set out_dir .*|set out_dir $order/reorder|" "$order/edt.settings" > "$order/edt_cts.settings"
 echo "set scandef $order/out/edt.scandef" >> "$order/edt_cts.settings"
 
+# A load_ratio small enough that lockup latches and TP-FFs break the rule at
+# their first drive: each latch keeps its master behind a buffer of its own,
+# and TP-FFs move along their row.
+latch_ratio=0.03
+rm -rf "$order/out_tight"
+if nice -n 5 "$tool" insert -settings "$order/edt.settings" -set out_dir "$order/out_tight" -set load_ratio $latch_ratio \
+     > "$order/insert_tight.log" 2>&1 && [ -f "$order/out_tight/edt.odb" ]; then
+  pass load_latch_insert
+  SETTINGS=$order/edt.settings INPUT_ODB=$order/edt.odb ODB=$order/out_tight/edt.odb \
+    REPORT=$order/out_tight/edt.report RATIO=$latch_ratio PREFIX=latch EXPECT="buffered tpff" LATCH_NEGATIVE=1 \
+    openroad_run "$here/check_load.tcl" > "$order/check_tight.log" 2>&1
+  judge "$order/check_tight.log" $? latch_checks
+else
+  fail load_latch_insert "exit status $?: $(grep hahndorf-tpi: "$order/insert_tight.log" | head -1)"
+fi
+
 # A 1 um bound makes every link longer than 2 um a far one, and a 200 ps
 # setup margin, above the slack of most flop outputs here, has them isolated
 # while the scan inputs keep room for delay cells.
