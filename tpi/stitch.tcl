@@ -2,7 +2,7 @@ namespace eval tpi::stitch {
   variable master_info
   array set master_info {}
   variable clock_of_port {}
-  # overload rows of the scan-out buffers
+  # isolate and overload rows of the cells sized after stitching
   variable edits {}
 }
 

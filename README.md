@@ -47,7 +47,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 |---|---|---|
 | fault simulator | `tests/fsim/run.sh` | hand-made cases against an independent model and an Icarus bench |
 | chain bench | `tests/bench/run.sh` | structural check and flush on good and faulty chains, edge pairs across two clocks |
-| tool | `tests/tpi/run.sh` | insert on placed fixtures: equivalence, control, chains, scan-out buffers, SCANDEF, report, change list, bad inputs, synchroniser stages and their fan-in left alone, the route stage's ECO route and its retry on DRT-1231 with the router replaced, and the port and load rules of insert and reorder (`tests/cases/tpi/dev-load`) |
+| tool | `tests/tpi/run.sh` | insert on placed fixtures: equivalence, control, chains, scan-out buffers, SCANDEF, report, change list, bad inputs, synchroniser stages and their fan-in left alone, the route stage's ECO route and its retry on DRT-1231 with the router replaced, and the port and load rules of insert and reorder, with lockup latches and TP-FFs over their first drive (`tests/cases/tpi/dev-load`) |
 | review cases | `tests/review/run.sh` | directed cases of the design review |
 | tool self-tests | `tests/cases/tpi/dev/run.sh` | input checks on good and bad inputs, COP against truth tables and finite differences, the crossing pass |
 | tool editing | `tests/cases/tpi/dev-edit/run.sh` | insert and `reorder -stage cts` on a generated block, SCANDEF reader on bad files, dont_touch check, the setup guard of reorder's delay cells |
@@ -202,12 +202,21 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     survive (among them a bank chip enable stuck at 1 and a clock gate on
     an inverted clock), for which no input that shows them was found. The
     mutants planted in the flow's SDCs are caught only by the freeze check.
-14. The tool's TP-FFs are always RVT and keep their drive, as do lockup
-    latches, and its legaliser ignores cell padding. Added and replaced
-    cells are sized by their placement load to at most `load_ratio` of
-    their limit, and on the routed result signoff's capacitance check fails
-    at two pins, a functional flop and `tpi_lockup_15/Q` (47.4 fF against
-    46.1 fF).
+14. Every cell that the tool adds is sized by its load, its slew and its
+    slack, after insertion, after stitching and in both `reorder` stages,
+    and lockup latches keep their master behind a buffer of their own
+    (specification, Cell choice). This has run on the reduced block through
+    `reorder -stage cts` only, where all 168 outputs of the tool's cells
+    stayed within the rule, the worst a NAND2x1 control gate at 17.7 fF
+    (0.38 of its limit) with a derated slew of 304 ps against 320. The slew
+    is held to the Liberty limit itself, not to `load_ratio` of it, and how
+    much it grows in routing was not measured, so such a gate may still
+    fail signoff's slew check after routing. Drives never shrink, so a cell
+    whose neighbour is placed again may keep a larger drive than its load
+    needs. The route stage's recheck and its isolation of far links on
+    global-routing parasitics have not run on a routed database, and the
+    routed result that failed at `tpi_lockup_15/Q` (47.4 fF against
+    46.1 fF) predates them.
 15. The change list has no anchors for TP-FF and lockup-latch lines.
 16. The margins were derived again from the baseline without the repair
     hook (105 ps of setup, 35 ps of shift hold, 5 ps within a leaf, against
@@ -240,9 +249,11 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 21. The detailed router's end iteration is 16 rather than its default of
     64, for run time. The baseline ended clean after nine iterations and
     the tool's result after its seventeenth, the last allowed.
-22. `reorder` isolates a far link only where the flop that feeds it lacks
-    setup slack or load room on placement parasitics after the tree; the
-    choice is not revisited after routing, where a flop's load grows.
+22. `reorder -stage route` judges every far link again on global-routing
+    parasitics with the margins and `load_ratio` of placement, which are
+    derived from the placement-to-route change and so are stricter than
+    that stage needs. How many buffers and resized cells this adds at full
+    size, and what the ECO route then costs, is not known.
 23. Signoff's logic group on the routed 10 ps result: equiv and size pass;
     structure fails because the 21 lockup latches are not listed as
     allowed latches, and crossings fails on crossings that the vector
