@@ -181,7 +181,9 @@ takes that flavour, and a cell never takes a slower one.
 
 One step of sizing works on one cell. Where an output breaks the load rule
 the cell takes the next drive of its row, keeping its flavour, name,
-connections and origin, and is legalised again within its bound. Otherwise,
+connections and origin, and is legalised again. After insertion that is
+from the spot and within the bound of its first legalisation, and in later
+steps from where it stands, within the bound given for the step. Otherwise,
 where its slack calls for a faster flavour, it takes that flavour on its own
 site. Drives only grow and flavours only get faster, so sizing ends. A cell
 whose load falls later, when a neighbour is placed again, keeps its drive.
