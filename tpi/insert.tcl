@@ -421,51 +421,117 @@ proc tpi::edit::um {value} {
   return [expr {round($value * [[block] getDbUnitsPerMicron])}]
 }
 
-# distribution nets of a port: the port net and every net reached through buffers
+# test-control trees
 
+# Nets that carry a port's own value: the port net first, then every net of
+# its tree behind buffers and an even number of inverters. A net behind an
+# odd number carries the complement and is never given a load.
 proc tpi::edit::distribution {port} {
   set bterm [[block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     tpi::input_error "ports: $port is missing from the database"
   }
-  set nets [list [$bterm getNet]]
+  set queue [list [list [$bterm getNet] 0]]
+  set seen [dict create]
   set result {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend result $net
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} { continue }
+    dict set seen [$net getId] 1
+    if {!$inverted} { lappend result $net }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![string match BUF* $master] && ![string match HB* $master]} { continue }
+      if {[regexp {^(BUF|HB|CKBUF)} $master]} {
+        set parity $inverted
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
+        set parity [expr {!$inverted}]
+      } else {
+        continue
+      }
       foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] $parity] }
       }
     }
   }
   return $result
 }
 
-proc tpi::edit::nearest_net {nets x y} {
-  set best [lindex $nets 0]
-  set best_distance -1
+proc tpi::edit::estimate_net {net} {
+  set timer_net [get_nets -quiet [$net getName]]
+  if {[llength $timer_net] != 1} { error "timing: net [$net getName] is not in the timing graph" }
+  est::estimate_parasitic_net $timer_net
+}
+
+# The pin is tried on each driven net in order of the driver's distance from
+# it and stays on the first whose driver then carries at most load_ratio of
+# its max_capacitance, with that net's parasitics estimated again. Returns
+# the net, or "" with the pin left unconnected.
+proc tpi::edit::roomy_net {nets inst pin settings skip} {
+  set ratio [dict get $settings load_ratio]
+  set iterm [$inst findITerm $pin]
+  lassign [iterm_xy $iterm] x y
+  set ranked {}
   foreach net $nets {
     set driver [driver $net]
-    if {$driver ne "NULL"} {
-      set xy [iterm_xy $driver]
-    } else {
-      set xy [bterm_xy [lindex [$net getBTerms] 0]]
-      if {$xy eq ""} { continue }
-    }
-    lassign $xy nx ny
-    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$driver eq "NULL" || [[$driver getInst] getName] in $skip} { continue }
+    lassign [iterm_xy $driver] dx dy
+    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] [$net getName] $net $driver]
+  }
+  foreach candidate [lsort -integer -index 0 [lsort -index 1 $ranked]] {
+    lassign $candidate distance name net driver
+    connect $inst $pin $net
+    estimate_net $net
+    lassign [tpi::timing::output_load [[$driver getInst] getName]/[[$driver getMTerm] getName]] load limit
+    if {$load <= $ratio * $limit} { return $net }
+    $iterm disconnect
+    estimate_net $net
+  }
+  return ""
+}
+
+# New SE and test_mode loads go on a driver of the port's tree with room for
+# them, or on a buffer of the tool's own beside the pin. A buffer made for
+# one TP-FF group serves that group alone, because undoing the group deletes
+# it. Where the port net is the whole distribution the load goes on it.
+# Returns {net NET cells CELLS} with the buffer in CELLS, or {error DETAIL}.
+proc tpi::edit::control_load {port inst pin settings owner placer} {
+  variable tree_owners
+  if {![info exists tree_owners]} { set tree_owners {} }
+  set nets [distribution $port]
+  if {[llength $nets] == 1} {
+    connect $inst $pin [lindex $nets 0]
+    return [list net [lindex $nets 0] cells {}]
+  }
+  set skip {}
+  if {$owner ne ""} {
+    dict for {buffer buffer_owner} $tree_owners {
+      if {$buffer_owner ne $owner} { lappend skip $buffer }
     }
   }
-  return $best
+  set tree [lrange $nets 1 end]
+  set net [roomy_net $tree $inst $pin $settings $skip]
+  if {$net ne ""} { return [list net $net cells {}] }
+
+  set name [next_name tpi_tree]
+  set master [pick_master [smallest BUF] R]
+  set buffer [make_inst $name $master]
+  lassign [iterm_xy [$inst findITerm $pin]] x y
+  if {![{*}$placer $buffer $x $y [expr {4 * [um [dict get $settings max_displacement_um]]}]]} {
+    odb::dbInst_destroy $buffer
+    return [list error "no legal site for a $port buffer near [$inst getName]"]
+  }
+  set out [make_net]
+  connect $buffer Y $out
+  connect $inst $pin $out
+  # a tree with no room even for the buffer's input takes it on the port net
+  if {[roomy_net $tree $buffer A $settings $skip] eq ""} {
+    connect $buffer A [lindex $nets 0]
+  }
+  dict set tree_owners $name $owner
+  return [list net $out cells [list [list $name $master]] output [$out getName]]
 }
 
 # source net of a clock, ahead of any gate
@@ -740,6 +806,16 @@ proc tpi::insert::compactor {group nets type settings} {
   return [list net [lindex $nets 0] cells $cells]
 }
 
+# a group's SE or test_mode load, with undo records for a buffer made for it
+proc tpi::insert::control_input {group inst pin port settings} {
+  set result [tpi::edit::control_load $port $inst $pin $settings $group tpi::insert::place]
+  foreach cell [expr {[dict exists $result cells] ? [dict get $result cells] : {}}] {
+    record $group [list delete_inst [lindex $cell 0]]
+    record $group [list delete_net [dict get $result output]]
+  }
+  return $result
+}
+
 # one TP-FF group
 proc tpi::insert::build_group {name settings} {
   variable groups
@@ -767,9 +843,8 @@ proc tpi::insert::build_group {name settings} {
   if {![tpi::edit::place_near $flop $x $y $max_distance]} {
     return [list error "no legal site for $name"]
   }
-  set scan_enable [tpi::edit::nearest_net [tpi::edit::distribution [dict get $settings scan_enable]] $x $y]
-  tpi::edit::connect $flop SE $scan_enable
-  set test_mode [tpi::edit::nearest_net [tpi::edit::distribution [dict get $settings test_mode]] $x $y]
+  set tree [control_input $name $flop SE [dict get $settings scan_enable] $settings]
+  if {[dict exists $tree error]} { return $tree }
 
   # one control gate per polarity served
   set polarities {}
@@ -779,7 +854,7 @@ proc tpi::insert::build_group {name settings} {
     }
   }
   set controls {}
-  set tpff_cells [list [list $name $master]]
+  set tpff_cells [list [list $name $master] {*}[dict get $tree cells]]
   foreach point $points {
     if {[dict get $point kind] eq "obs"} { continue }
     set polarity [dict get $polarities [dict get $point net]]
@@ -790,7 +865,6 @@ proc tpi::insert::build_group {name settings} {
     record $name [list delete_inst $gate_name]
     set out [tpi::edit::make_net]
     record $name [list delete_net [$out getName]]
-    tpi::edit::connect $gate A $test_mode
     tpi::edit::connect $gate B $qn
     tpi::edit::connect $gate Y $out
     set gate_points {}
@@ -803,8 +877,10 @@ proc tpi::insert::build_group {name settings} {
     if {![place $gate $gx $gy $max_distance]} {
       return [list error "no legal site for control gate $gate_name"]
     }
+    set tree [control_input $name $gate A [dict get $settings test_mode] $settings]
+    if {[dict exists $tree error]} { return $tree }
     dict set controls $polarity $out
-    lappend tpff_cells [list $gate_name $gate_master]
+    lappend tpff_cells [list $gate_name $gate_master] {*}[dict get $tree cells]
   }
 
   set inserted {}

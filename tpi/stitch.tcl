@@ -382,16 +382,23 @@ proc tpi::stitch::run {settings} {
   remove_chains $settings $elements
 
   # scan enable on every element
+  set port [dict get $settings scan_enable]
   set enable_nets {}
-  foreach net [tpi::edit::distribution [dict get $settings scan_enable]] {
+  foreach net [tpi::edit::distribution $port] {
     dict set enable_nets [$net getName] $net
   }
+  set enable_buffers {}
   foreach inst $elements {
     set net [tpi::edit::pin_net $inst SE]
     if {$net ne "NULL" && [dict exists $enable_nets [$net getName]]} { continue }
-    lassign [tpi::edit::iterm_xy [$inst findITerm SE]] x y
-    tpi::edit::connect $inst SE [tpi::edit::nearest_net [dict values $enable_nets] $x $y]
+    if {$net ne "NULL"} { [$inst findITerm SE] disconnect }
+    set result [tpi::edit::control_load $port $inst SE $settings "" tpi::edit::place_near]
+    if {[dict exists $result error]} { error "stitch: [dict get $result error]" }
+    foreach cell [dict get $result cells] {
+      lappend enable_buffers [$block findInst [lindex $cell 0]]
+    }
   }
+  if {[llength $enable_buffers]} { size_scan_out $settings $enable_buffers }
 
   # segments by clock and edge, falling ones first
   set segments {}
