@@ -403,7 +403,7 @@ proc tpi::changes::anchor {net_name} {
     }
   }
   return [dict create support [lmap variable $support { lindex $variable 0 }] \
-    fanout [fanout $root] states $states values $bits]
+    fanout [fanout $root] sinks [fanout $net] states $states values $bits]
 }
 
 proc tpi::changes::capture {selection} {
@@ -417,8 +417,37 @@ proc tpi::changes::capture {selection} {
   }
 }
 
-proc tpi::changes::write {path inserted chains} {
+# pins of a change's cells on each test-control tree, by the port that feeds
+# it; the tool's own tree buffers are left out, since a replay chooses a
+# driver again
+proc tpi::changes::tree_pins {cells trees} {
+  set result {}
+  dict for {port ids} $trees {
+    set pins {}
+    foreach cell $cells {
+      set name [lindex $cell 0]
+      if {[string match tpi_tree_* $name]} { continue }
+      set inst [[tpi::edit::block] findInst $name]
+      if {$inst eq "NULL"} { error "changes: cell $name is missing from the database" }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $ids [[$iterm getNet] getId]]} {
+          lappend pins $name/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+    if {[llength $pins]} { dict set result $port [lsort $pins] }
+  }
+  return $result
+}
+
+proc tpi::changes::write {path inserted chains settings} {
   variable anchors
+  set trees {}
+  foreach key {scan_enable test_mode} {
+    set ids {}
+    foreach net [tpi::edit::distribution [dict get $settings $key]] { dict set ids [$net getId] 1 }
+    dict set trees [dict get $settings $key] $ids
+  }
   set handle [open $path w]
   puts $handle "# hahndorf-tpi changes 1"
   set ops {c0 control0 c1 control1 obs observe}
@@ -426,7 +455,8 @@ proc tpi::changes::write {path inserted chains} {
   foreach name [dict keys $tpffs] {
     set record [dict get $tpffs $name]
     puts $handle [list op tpff tpff $name cells [dict get $record cells] \
-      clock [dict get $record clock] edge [dict get $record edge]]
+      clock [dict get $record clock] edge [dict get $record edge] \
+      ports [tree_pins [dict get $record cells] $trees]]
   }
   foreach point $inserted {
     set net [dict get $point net]
@@ -434,16 +464,25 @@ proc tpi::changes::write {path inserted chains} {
     puts $handle [list op [dict get $ops [dict get $point kind]] site $site \
       tpff [dict get $point tpff] cells [dict get $point cells]]
   }
-  set masters {}
+
+  # latches and scan-out buffers by the chain elements or ports on either side
   foreach chain $chains {
+    set index [dict get $chain index]
+    set names [list "[dict get $settings scan_in]\[$index\]"]
+    foreach element [dict get $chain elements] { lappend names [lindex $element 0] }
+    lappend names "[dict get $settings scan_out]\[$index\]"
+    set position 0
     foreach element [dict get $chain elements] {
+      incr position
       lassign $element inst kind clock edge
       if {$kind ne "latch"} { continue }
       set master [[[tpi::edit::block] findInst $inst] getMaster]
-      puts $handle [list op lockup cells [list [list $inst [$master getName]]] clock $clock edge $edge]
+      set link [list from [lindex $names [expr {$position - 1}]] to [lindex $names [expr {$position + 1}]]]
+      puts $handle [list op lockup cells [list [list $inst [$master getName]]] clock $clock edge $edge link $link]
     }
     if {[dict exists $chain scan_out]} {
-      puts $handle [list op scan_out cells [list [dict get $chain scan_out]] chain [dict get $chain index]]
+      set link [list from [lindex $names end-1] to [lindex $names end]]
+      puts $handle [list op scan_out cells [list [dict get $chain scan_out]] chain $index link $link]
     }
   }
   close $handle

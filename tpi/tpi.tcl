@@ -167,7 +167,7 @@ proc tpi::run_insert {settings_var context_var} {
     set scandef [tpi::output $settings $design.scandef]
     tpi::scandef::write $scandef $chains
     tpi::scandef::compare $chains [tpi::scandef::read $scandef]
-    tpi::changes::write [tpi::output $settings $design.changes] $inserted $chains
+    tpi::changes::write [tpi::output $settings $design.changes] $inserted $chains $settings
   }
   tpi::report::write [tpi::output $settings $design.report] $context
 }

@@ -635,10 +635,13 @@ proc tpitest::change_problem {record} {
   set allowed {op site tpff cells clock edge}
   switch $op {
     control0 - control1 - observe { set keys {op site tpff cells} }
-    tpff - lockup { set keys {op tpff cells clock edge} }
+    tpff - lockup {
+      set keys {op tpff cells clock edge}
+      lappend allowed [dict get {tpff ports lockup link} $op]
+    }
     scan_out {
       set keys {op cells chain}
-      set allowed $keys
+      set allowed {op cells chain link}
     }
     default { return "op '$op' unknown" }
   }
