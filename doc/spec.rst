@@ -506,14 +506,23 @@ Lines starting with ``#`` are comments. The first line is
      - ``control0``, ``control1``, ``observe``, ``tpff``, ``lockup``,
        ``scan_out``
    * - ``site``
-     - the anchor of the net (below); absent for ``tpff``, ``lockup`` and
-       ``scan_out``
+     - the anchor of the net (below), on ``control0``, ``control1`` and
+       ``observe`` lines only
    * - ``tpff``
      - the TP-FF instance name
    * - ``cells``
      - list of ``{name master}`` pairs created or replaced by the change
    * - ``clock``, ``edge``
      - for ``tpff`` and ``lockup``
+   * - ``ports``
+     - for ``tpff``, a dict from the ``scan_enable`` and ``test_mode`` port
+       names to the sorted pins (``inst/pin``) of the line's cells that load
+       that port's distribution, the tool's tree buffers left out. A port
+       with no such pin is absent.
+   * - ``link``
+     - for ``lockup`` and ``scan_out``, a dict: ``from`` is the chain element
+       or ``scan_in`` bit whose output feeds the cell, ``to`` the element
+       whose SI it feeds or the ``scan_out`` bit that it drives
    * - ``chain``
      - for ``scan_out``, the index of the chain whose port the buffer drives
 
@@ -529,9 +538,12 @@ and nets marked keep in the RTL. It is a dict:
    * - ``support``
      - sorted registers and ports of the net's combinational fan-in support
    * - ``fanout``
-     - sorted registers and ports in the net's combinational fan-out, scan
-       pins (SI, SE) and lockup latches left out, since every ``insert``
-       rebuilds the chains
+     - sorted registers and ports in the combinational fan-out of the net's
+       root, scan pins (SI, SE) and lockup latches left out, since every
+       ``insert`` rebuilds the chains
+   * - ``sinks``
+     - the same for the fan-out of the net itself, which differs from
+       ``fanout`` only on a branch behind a buffer or inverter
    * - ``states``
      - list of support assignments, each a hex string over ``support`` in
        order: 64 from a fixed seed, then states that set the net to 0 and
@@ -539,13 +551,40 @@ and nets marked keep in the RTL. It is a dict:
    * - ``values``
      - the net's value under each state, as a string of 0 and 1
 
-Buffers and inverters are looked through, so a net and its buffered copies
-have one anchor; an inverted copy is the same anchor with ``values``
-complemented and is not a separate match. ``replay`` applies a change only
-where exactly one net of the new netlist has the same ``support`` and
-``fanout`` and reproduces ``values`` under every state, and the site is
-still eligible. A state that sets the site to 0 and one that sets it to 1
-make a net that is constant under random states distinguishable.
+Every net of a test-control tree has the same support and values, so the
+loads that a change puts on such a tree are recorded by the port that feeds
+it (``ports``) and not by an anchor. Register and port names survive
+synthesis and TP-FF names are kept by ``replay``, so a ``link`` is resolved
+by its names.
+
+Resolving an anchor
+~~~~~~~~~~~~~~~~~~~
+
+``replay`` resolves a site anchor on the new netlist in four steps.
+
+1. Every net is followed back through buffers and inverters to its root, as
+   when the anchor was taken. The nets that share a root form its group.
+   Each net of a group carries the root's value, or its complement behind
+   an odd number of inverters, so an inverter pair counts as a buffer.
+2. A group matches where its root has the recorded ``support`` and
+   ``fanout`` and its values under the recorded states equal ``values`` or
+   their complement throughout. Exactly one group of the netlist must match.
+   The states that set the site to 0 and to 1 make a net that is constant
+   under random states distinguishable here.
+3. The candidates are the nets of that group whose own values equal
+   ``values`` under every state. An inverted copy is therefore part of the
+   same anchor and not a separate match.
+4. The site is the candidate whose own sinks equal ``sinks``. Where none
+   does, it is the candidate with the fewest registers and ports in the
+   symmetric difference between its sinks and ``sinks``.
+
+A change is applied only where its site resolves and is still eligible. It
+is not applied, and is reported with the reason, where no group matches,
+where more than one does, where no net of the group has the recorded
+values, or where two candidates tie in step 4. The pins of ``ports`` are
+connected again by the rule of `Test-control loads`_ on the new database,
+which may choose another driver or make a buffer of its own, so the
+``tpi_tree_<n>`` cells of a line are not created as recorded.
 
 Report
 ------

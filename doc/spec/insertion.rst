@@ -89,9 +89,8 @@ output net takes an inserted gate behind it. A port net without such a
 buffer stays eligible.
 
 A TP-FF has one control gate for each polarity that it serves, placed at the
-centroid of its sites. The ``test_mode`` input of a control gate is taken
-from the ``test_mode`` port net or from the nearest buffer of its
-distribution.
+centroid of its sites. The ``test_mode`` input (A) of a control gate is
+connected once the gate is placed, by the rule of `Test-control loads`_.
 
 Observation points and TP-FFs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -107,8 +106,8 @@ its D pin on its own QN, so it toggles at each capture and needs no tie cell.
 
 A TP-FF is ``SDFHx1`` for a rising edge and ``SDFLx1`` for a falling edge.
 Its clock pin is connected to the source net of its clock in the functional
-SDC (the clock port net), which is never gated. SE is connected to the
-nearest net of the ``scan_enable`` distribution, and SI is left to the
+SDC (the clock port net), which is never gated. SE is connected once the
+TP-FF is placed, by the rule of `Test-control loads`_, and SI is left to the
 stitcher.
 
 Cell choice
@@ -196,6 +195,42 @@ for the larger drive, gets an ``overload`` row in the ``edits`` section.
    * - NAND4, NOR4
      - xp25, xp75
 
+Test-control loads
+~~~~~~~~~~~~~~~~~~
+
+The ``scan_enable`` and ``test_mode`` ports can each feed a tree of buffers
+that the stock flow built. The distribution of such a port is its port net
+and every net reached from it through buffers (``BUF``, ``HB`` and ``CKBUF``
+masters) and inverters (``INV`` and ``CKINV``) with an even number of
+inverters on the way, so an inverter pair counts as a buffer. A net behind
+an odd number of inverters carries the complement of the port and never
+takes a load. The port has a tree where its distribution holds more than the
+port net.
+
+A new load is the SE pin of a TP-FF, the A pin of a control gate (on
+``test_mode``), or an SE pin that stitching connects. It is connected once
+its cell is placed. Where the port has no tree, the load goes on the port
+net. Otherwise the drivers of the other nets of the distribution are tried
+in order of the Manhattan distance from the driver's output pin to the load
+pin, ties broken by net name. The load is connected to the driver's net, the
+parasitics of that net are estimated again from placement, and the load
+stays where the driver's output then carries at most ``load_ratio`` of its
+``max_capacitance`` at both corners, as in `Cell choice`_. Otherwise the load
+is disconnected and the next driver is tried. While a tree exists the port
+net itself takes no new load.
+
+Where no driver has room, the load gets a buffer of the tool's own
+(``tpi_tree_<n>``, BUFx2, RVT), placed beside the load pin within four times
+``max_displacement_um``, with the load on its output. The buffer's input is
+connected by the same rule, and goes on the port net only where no driver of
+the tree has room for it either. A buffer that finds no legal site fails its
+TP-FF group with ``LEGAL``. A buffer made for a TP-FF group belongs to that
+group. It is listed with the group's cells and sized with them by the load
+rule, it is removed when the group is refused, and it takes later loads of
+the same group only, because removing the group removes it. Stitching runs
+once every group is final, so its loads may use any of the tool's buffers.
+A buffer made by stitching is sized as the scan-out buffers are.
+
 Placement
 ~~~~~~~~~
 
@@ -229,8 +264,9 @@ The existing chains are removed first. Every SI pin of a scan flop is
 disconnected, old lockup latches (``tpi_lockup_<n>``) are deleted, and every
 ``scan_out`` port is disconnected. Buffers, inverters and tie cells that are
 left without loads by this are deleted, with their nets. SE pins already on
-the ``scan_enable`` distribution stay where they are, and every other SE pin
-is connected to the nearest net of the distribution.
+a net of the ``scan_enable`` distribution stay where they are. Every other
+SE pin is disconnected and connected again as a new load of
+`Test-control loads`_.
 
 Each scan flop's clock is traced from its clock pin through buffers,
 inverters and clock gates to a clock source of the SDC, and an odd number of
@@ -282,7 +318,9 @@ the set of registers, macro output pins (``inst/pin``) and input ports of the
 root's combinational fan-in. A register stands for its stored state, so a QN
 pin contributes the complement. The fan-out is taken forward from the root
 through all combinational cells to registers, clock gates, macros and output
-ports.
+ports. The sinks are taken the same way from the site net itself, so on a
+branch of a buffered net they are the part of the fan-out that the branch
+reaches, and on the root they equal the fan-out.
 
 The 64 states draw one 64-bit word per support element from an xorshift64*
 generator seeded with ``0x2545F4914F6CDD1D``, and bit ``k`` of word ``i`` is
@@ -298,9 +336,20 @@ that no search reaches is left out, so its state and value are missing from
 the line.
 
 Lines for ``tpff`` changes list the TP-FF with its control and compactor
-gates, lines for points list the site gate or tap buffer, and lines for
-``lockup`` give the latch with its clock and edge. A ``scan_out`` line gives
-the scan-out buffer of a chain whose tail is a flop.
+gates and the tree buffers made for its group, lines for points list the
+site gate or tap buffer, and lines for ``lockup`` give the latch with its
+clock and edge. A ``scan_out`` line gives the scan-out buffer of a chain
+whose tail is a flop.
+
+The ``ports`` of a ``tpff`` line are read from the edited database: every
+input pin of the line's cells that lies on a net of the ``scan_enable`` or
+``test_mode`` distribution is listed under that port, except the pins of the
+tree buffers. A TP-FF's SE pin is therefore listed under ``scan_enable``
+whether it hangs on a stock driver or on a buffer of the tool's own. The
+``link`` of a ``lockup`` or ``scan_out`` line names the elements on either
+side of its cell in the stitched chain, as in the SCANDEF. SE pins that
+stitching connects and the buffers that stitching makes are not listed,
+since every ``insert`` stitches again.
 
 Reorder
 ~~~~~~~
@@ -408,4 +457,5 @@ Every report also carries an ``edits`` section with one row for each
 reordered run, isolating cell, swap, delay cell, resized delay cell, removed cell, pin left unmended, change taken back, cell over its load limit and rerouted net by
 ``reorder``, and one for the ECO route of the ``route`` stage. For
 ``insert`` it holds the ``overload`` and ``unbuffered`` rows of the scan-out
-buffers, and for ``check`` it is empty.
+buffers and the ``overload`` rows of tree buffers made by stitching, and for
+``check`` it is empty.
