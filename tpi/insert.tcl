@@ -423,10 +423,9 @@ proc tpi::edit::um {value} {
 
 # test-control trees
 
-# Nets that carry a port's own value: the port net first, then every net of
-# its tree behind buffers and an even number of inverters. A net behind an
-# odd number carries the complement and is never given a load.
-proc tpi::edit::distribution {port} {
+# every net behind a port through buffers and inverters, the port net first,
+# as {net inverted} pairs
+proc tpi::edit::tree_nets {port} {
   set bterm [[block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     tpi::input_error "ports: $port is missing from the database"
@@ -439,7 +438,7 @@ proc tpi::edit::distribution {port} {
     set queue [lrange $queue 1 end]
     if {[dict exists $seen [$net getId]]} { continue }
     dict set seen [$net getId] 1
-    if {!$inverted} { lappend result $net }
+    lappend result [list $net $inverted]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
@@ -455,6 +454,17 @@ proc tpi::edit::distribution {port} {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] $parity] }
       }
     }
+  }
+  return $result
+}
+
+# Nets that carry a port's own value: the port net first, then every net of
+# its tree behind buffers and an even number of inverters. A net behind an
+# odd number carries the complement and is never given a load.
+proc tpi::edit::distribution {port} {
+  set result {}
+  foreach item [tree_nets $port] {
+    if {![lindex $item 1]} { lappend result [lindex $item 0] }
   }
   return $result
 }
@@ -484,52 +494,120 @@ proc tpi::edit::roomy_net {nets inst pin settings skip} {
     lassign $candidate distance name net driver
     connect $inst $pin $net
     estimate_net $net
-    lassign [tpi::timing::output_load [[$driver getInst] getName]/[[$driver getMTerm] getName]] load limit
-    if {$load <= $ratio * $limit} { return $net }
+    if {[driver_fraction $driver $settings] <= $ratio} { return $net }
     $iterm disconnect
     estimate_net $net
   }
   return ""
 }
 
+# worst load of a driver over its max_capacitance at either corner. A driver
+# that case analysis holds constant in every mode, as a test_mode buffer is,
+# gets no capacitance check from the timer, so where no cell of its master is
+# checked either its limit is read from the Liberty files.
+proc tpi::edit::driver_fraction {driver settings} {
+  set inst [$driver getInst]
+  set pin [[$driver getMTerm] getName]
+  set name [$inst getName]/$pin
+  set timer_pin [get_pins -quiet $name]
+  set timer_net [get_nets -quiet -of_objects $timer_pin]
+  if {[llength $timer_net] != 1} { error "timing: pin $name is on no net" }
+  set worst 0.0
+  foreach corner $tpi::timing::corners {
+    if {[catch {tpi::timing::capacitance_limit $timer_pin $corner} limit]} {
+      set limit [liberty_limit [[$inst getMaster] getName] $pin $corner $settings]
+    }
+    foreach mode $tpi::timing::modes {
+      set worst [expr {max($worst, [$timer_net capacitance ${mode}_$corner max] / $limit)}]
+    }
+  }
+  return $worst
+}
+
+# max_capacitance of an output pin in the Liberty files of a corner, farads
+proc tpi::edit::liberty_limit {master pin corner settings} {
+  variable liberty_limits
+  if {![info exists liberty_limits($corner)]} {
+    set limits {}
+    foreach path [dict get $settings liberty_$corner] {
+      set pattern {capacitive_load_unit|^\s*(cell|pin) \(|max_capacitance}
+      if {[string match *.gz $path]} {
+        set text [exec zcat $path | grep -E $pattern]
+      } else {
+        set text [exec grep -E $pattern $path]
+      }
+      set unit 1e-12
+      set cell ""
+      set port ""
+      foreach line [split $text \n] {
+        if {[regexp {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)} $line -> scale name]} {
+          set unit [expr {$scale * [dict get {ff 1e-15 pf 1e-12} [string tolower $name]]}]
+        } elseif {[regexp {^\s*cell \(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+          set port ""
+        } elseif {[regexp {^\s*pin \(\s*"?([^")]+)"?\s*\)} $line -> port]} {
+        } elseif {[regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne "" && $port ne ""} {
+          dict set limits $cell/$port [expr {$value * $unit}]
+        }
+      }
+    }
+    set liberty_limits($corner) $limits
+  }
+  if {![dict exists $liberty_limits($corner) $master/$pin]} {
+    error "liberty: no max_capacitance on $master/$pin at the $corner corner"
+  }
+  return [dict get $liberty_limits($corner) $master/$pin]
+}
+
 # New SE and test_mode loads go on a driver of the port's tree with room for
-# them, or on a buffer of the tool's own beside the pin. A buffer made for
-# one TP-FF group serves that group alone, because undoing the group deletes
-# it. Where the port net is the whole distribution the load goes on it.
-# Returns {net NET cells CELLS} with the buffer in CELLS, or {error DETAIL}.
+# them, or on a cell of the tool's own beside the pin: a buffer fed from the
+# tree, else an inverter fed from a branch that carries the complement, else
+# a buffer on the port net. A cell made for one TP-FF group serves that group
+# alone, because undoing the group deletes it. Where the port net is the
+# whole tree the load goes on it. Returns {net NET cells CELLS output NAME}
+# with the cell in CELLS, or {error DETAIL}.
 proc tpi::edit::control_load {port inst pin settings owner placer} {
   variable tree_owners
   if {![info exists tree_owners]} { set tree_owners {} }
-  set nets [distribution $port]
-  if {[llength $nets] == 1} {
-    connect $inst $pin [lindex $nets 0]
-    return [list net [lindex $nets 0] cells {}]
+  set tree [lrange [tree_nets $port] 1 end]
+  set port_net [[[block] findBTerm $port] getNet]
+  if {[llength $tree] == 0} {
+    connect $inst $pin $port_net
+    return [list net $port_net cells {}]
+  }
+  set even {}
+  set odd {}
+  foreach item $tree {
+    lassign $item net inverted
+    if {$inverted} { lappend odd $net } else { lappend even $net }
   }
   set skip {}
   if {$owner ne ""} {
-    dict for {buffer buffer_owner} $tree_owners {
-      if {$buffer_owner ne $owner} { lappend skip $buffer }
+    dict for {cell cell_owner} $tree_owners {
+      if {$cell_owner ne $owner} { lappend skip $cell }
     }
   }
-  set tree [lrange $nets 1 end]
-  set net [roomy_net $tree $inst $pin $settings $skip]
+  set net [roomy_net $even $inst $pin $settings $skip]
   if {$net ne ""} { return [list net $net cells {}] }
 
-  set name [next_name tpi_tree]
-  set master [pick_master [smallest BUF] R]
-  set buffer [make_inst $name $master]
   lassign [iterm_xy [$inst findITerm $pin]] x y
-  if {![{*}$placer $buffer $x $y [expr {4 * [um [dict get $settings max_displacement_um]]}]]} {
-    odb::dbInst_destroy $buffer
-    return [list error "no legal site for a $port buffer near [$inst getName]"]
+  set bound [expr {4 * [um [dict get $settings max_displacement_um]]}]
+  foreach {base sources} [list BUF $even INV $odd BUF [list $port_net]] {
+    set master [pick_master [expr {$base eq "BUF" ? [smallest BUF] : "INVx2"}] R]
+    set name [next_name tpi_tree]
+    set cell [make_inst $name $master]
+    if {![{*}$placer $cell $x $y $bound]} {
+      odb::dbInst_destroy $cell
+      return [list error "no legal site for a $port buffer near [$inst getName]"]
+    }
+    set source [expr {[lindex $sources 0] eq $port_net ? $port_net : [roomy_net $sources $cell A $settings $skip]}]
+    if {$source ne ""} { break }
+    release $cell
+    odb::dbInst_destroy $cell
   }
+  connect $cell A $source
   set out [make_net]
-  connect $buffer Y $out
+  connect $cell Y $out
   connect $inst $pin $out
-  # a tree with no room even for the buffer's input takes it on the port net
-  if {[roomy_net $tree $buffer A $settings $skip] eq ""} {
-    connect $buffer A [lindex $nets 0]
-  }
   dict set tree_owners $name $owner
   return [list net $out cells [list [list $name $master]] output [$out getName]]
 }
