@@ -517,7 +517,7 @@ Lines starting with ``#`` are comments. The first line is
    * - ``ports``
      - for ``tpff``, a dict from the ``scan_enable`` and ``test_mode`` port
        names to the sorted pins (``inst/pin``) of the line's cells that load
-       that port's distribution, the tool's tree buffers left out. A port
+       that port's distribution, the ``tpi_tree_<n>`` cells left out. A port
        with no such pin is absent.
    * - ``link``
      - for ``lockup`` and ``scan_out``, a dict: ``from`` is the chain element
@@ -583,7 +583,7 @@ is not applied, and is reported with the reason, where no group matches,
 where more than one does, where no net of the group has the recorded
 values, or where two candidates tie in step 4. The pins of ``ports`` are
 connected again by the rule of `Test-control loads`_ on the new database,
-which may choose another driver or make a buffer of its own, so the
+which may choose another driver or make a cell of its own, so the
 ``tpi_tree_<n>`` cells of a line are not created as recorded.
 
 Report

@@ -199,37 +199,60 @@ Test-control loads
 ~~~~~~~~~~~~~~~~~~
 
 The ``scan_enable`` and ``test_mode`` ports can each feed a tree of buffers
-that the stock flow built. The distribution of such a port is its port net
-and every net reached from it through buffers (``BUF``, ``HB`` and ``CKBUF``
-masters) and inverters (``INV`` and ``CKINV``) with an even number of
-inverters on the way, so an inverter pair counts as a buffer. A net behind
-an odd number of inverters carries the complement of the port and never
-takes a load. The port has a tree where its distribution holds more than the
-port net.
+that the stock flow built. The tree of a port is every net reached from its
+port net through buffers (``BUF``, ``HB`` and ``CKBUF`` masters) and
+inverters (``INV`` and ``CKINV``). A net behind an even number of inverters
+carries the port's value, so an inverter pair counts as a buffer, and a net
+behind an odd number carries its complement. The distribution of the port is
+its port net and the nets of its tree that carry its value. The port has a
+tree where any net other than the port net is reached.
 
 A new load is the SE pin of a TP-FF, the A pin of a control gate (on
 ``test_mode``), or an SE pin that stitching connects. It is connected once
 its cell is placed. Where the port has no tree, the load goes on the port
-net. Otherwise the drivers of the other nets of the distribution are tried
-in order of the Manhattan distance from the driver's output pin to the load
+net. Otherwise the drivers of the distribution's other nets are tried in
+order of the Manhattan distance from the driver's output pin to the load
 pin, ties broken by net name. The load is connected to the driver's net, the
 parasitics of that net are estimated again from placement, and the load
 stays where the driver's output then carries at most ``load_ratio`` of its
 ``max_capacitance`` at both corners, as in `Cell choice`_. Otherwise the load
 is disconnected and the next driver is tried. While a tree exists the port
-net itself takes no new load.
+net itself takes no new load and no net of the complement takes one. A
+driver that case analysis holds constant in every mode, as a ``test_mode``
+buffer is, gets no capacitance check from the timer, and where no other cell
+of its master is checked its ``max_capacitance`` is read from the Liberty
+files of the corner.
 
-Where no driver has room, the load gets a buffer of the tool's own
-(``tpi_tree_<n>``, BUFx2, RVT), placed beside the load pin within four times
-``max_displacement_um``, with the load on its output. The buffer's input is
-connected by the same rule, and goes on the port net only where no driver of
-the tree has room for it either. A buffer that finds no legal site fails its
-TP-FF group with ``LEGAL``. A buffer made for a TP-FF group belongs to that
-group. It is listed with the group's cells and sized with them by the load
-rule, it is removed when the group is refused, and it takes later loads of
-the same group only, because removing the group removes it. Stitching runs
-once every group is final, so its loads may use any of the tool's buffers.
-A buffer made by stitching is sized as the scan-out buffers are.
+Where no driver has room, the load gets a cell of the tool's own
+(``tpi_tree_<n>``), placed beside the load pin within four times
+``max_displacement_um``, with the load on its output. The cell's input is
+connected by the same rule, trying in turn:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - order
+     - cell (RVT)
+     - input
+   * - 1
+     - BUFx2
+     - the drivers of the distribution other than the port net
+   * - 2
+     - INVx2
+     - the drivers of the nets that carry the complement
+   * - 3
+     - BUFx2
+     - the port net
+
+A cell that finds no legal site fails its TP-FF group with ``LEGAL``. A cell
+made for a TP-FF group belongs to that group. It is listed with the group's
+cells and sized with them by the load rule (an inverter has no row, so one
+over the limit fails the group with ``LOAD``), it is removed when the group
+is refused, and it takes later loads of the same group only, because
+removing the group removes it. Stitching runs once every group is final, so
+its loads may use any of the tool's cells. A cell made by stitching is sized
+as the scan-out buffers are.
 
 Placement
 ~~~~~~~~~
@@ -336,7 +359,7 @@ that no search reaches is left out, so its state and value are missing from
 the line.
 
 Lines for ``tpff`` changes list the TP-FF with its control and compactor
-gates and the tree buffers made for its group, lines for points list the
+gates and the ``tpi_tree_<n>`` cells made for its group, lines for points list the
 site gate or tap buffer, and lines for ``lockup`` give the latch with its
 clock and edge. A ``scan_out`` line gives the scan-out buffer of a chain
 whose tail is a flop.
@@ -344,11 +367,12 @@ whose tail is a flop.
 The ``ports`` of a ``tpff`` line are read from the edited database: every
 input pin of the line's cells that lies on a net of the ``scan_enable`` or
 ``test_mode`` distribution is listed under that port, except the pins of the
-tree buffers. A TP-FF's SE pin is therefore listed under ``scan_enable``
-whether it hangs on a stock driver or on a buffer of the tool's own. The
+``tpi_tree_<n>`` cells. A TP-FF's SE pin is therefore listed under
+``scan_enable`` whether it hangs on a stock driver or on a cell of the
+tool's own. The
 ``link`` of a ``lockup`` or ``scan_out`` line names the elements on either
 side of its cell in the stitched chain, as in the SCANDEF. SE pins that
-stitching connects and the buffers that stitching makes are not listed,
+stitching connects and the cells that stitching makes are not listed,
 since every ``insert`` stitches again.
 
 Reorder
@@ -457,5 +481,5 @@ Every report also carries an ``edits`` section with one row for each
 reordered run, isolating cell, swap, delay cell, resized delay cell, removed cell, pin left unmended, change taken back, cell over its load limit and rerouted net by
 ``reorder``, and one for the ECO route of the ``route`` stage. For
 ``insert`` it holds the ``overload`` and ``unbuffered`` rows of the scan-out
-buffers and the ``overload`` rows of tree buffers made by stitching, and for
+buffers and the ``overload`` rows of ``tpi_tree_<n>`` cells made by stitching, and for
 ``check`` it is empty.

@@ -9,8 +9,14 @@ set tolerance 0.01
 
 set settings [read_settings $env(SETTINGS)]
 set limits {}
-read_limits slow [dict get $settings liberty_slow]
-read_limits fast [dict get $settings liberty_fast]
+# a macro's Liberty in pF gives no limit of a tree driver, so it is passed over
+foreach corner {slow fast} {
+  foreach path [dict get $settings liberty_$corner] {
+    if {[catch {read_limits $corner [list $path]} message] && ![string match "*not 1,ff" $message]} {
+      error $message
+    }
+  }
+}
 set settings [dict merge {scan_enable scan_en test_mode test_mode scan_in scan_in scan_out scan_out} $settings]
 set ports [dict create scan_en [dict get $settings scan_enable] test_mode [dict get $settings test_mode]]
 
@@ -197,11 +203,31 @@ check tree_loads_exist {
   set problems
 }
 
+# stock drivers of a tree by parity, as {name net driver} items
+proc stock_drivers {key wanted} {
+  set result {}
+  dict for {name item} [dict get $::after $key] {
+    lassign $item net parity
+    set driver [driver_of $net]
+    if {$parity != $wanted || $driver eq "NULL" || [string match tpi_* [[$driver getInst] getName]]} continue
+    lappend result [list $name $net $driver]
+  }
+  return $result
+}
+
+proc own_cell {pin} { string match tpi_tree_*/A $pin }
+proc own_inverter {pin} {
+  expr {[own_cell $pin] && [string match INV* [[[[term_of $pin] getInst] getMaster] getName]]}
+}
+
+# only an inverter of the tool's own takes a branch of the complement, and it
+# takes nothing else
 check tree_never_inverted {
   set problems {}
   foreach load $loads {
     lassign $load key pin name parity
-    if {$parity} { lappend problems "$pin is on $name, which carries the complement of $key" }
+    if {$parity && ![own_inverter $pin]} { lappend problems "$pin is on $name, which carries the complement of $key" }
+    if {!$parity && [own_inverter $pin]} { lappend problems "inverter $pin is on $name, which carries $key itself" }
   }
   set problems
 }
@@ -214,15 +240,15 @@ check tree_no_port_load {
     lassign $load key pin name parity
     set port_net [[[ord::get_db_block] findBTerm [dict get $ports $key]] getNet]
     if {$name ne [$port_net getName] || [dict size [dict get $before $key]] == 1} continue
-    if {![string match tpi_tree_*/A $pin]} {
+    if {![own_cell $pin] || [own_inverter $pin]} {
       lappend problems "$pin is on the $key port net though the port has a tree"
       continue
     }
-    dict for {other item} [dict get $after $key] {
-      lassign $item net other_parity
-      set driver [driver_of $net]
-      if {$other_parity || $driver eq "NULL" || [string match tpi_* [[$driver getInst] getName]]} continue
-      if {[has_room $net [term_of $pin]]} { lappend problems "$pin is on the $key port net though $other has room" }
+    foreach wanted {0 1} {
+      foreach item [stock_drivers $key $wanted] {
+        lassign $item other net driver
+        if {[has_room $net [term_of $pin]]} { lappend problems "$pin is on the $key port net though $other has room" }
+      }
     }
   }
   set problems
@@ -245,8 +271,9 @@ check tree_room {
   set problems
 }
 
-# no stock driver nearer than the one a load got had room for it; a load on
-# a buffer of the tool's own had room on no stock driver
+# No stock driver nearer than the one a load got had room for it. A load on
+# a cell of the tool's own had room on no stock driver of its polarity, and
+# an inverter of the tool's own had room on no stock driver of the port's.
 check tree_nearest {
   set problems {}
   foreach load $loads {
@@ -254,16 +281,20 @@ check tree_nearest {
     set term [term_of $pin]
     set own [driver_of [$block findNet $name]]
     if {$own eq "NULL"} continue
-    set own_buffer [string match tpi_tree_* [[$own getInst] getName]]
+    set on_own [string match tpi_tree_* [[$own getInst] getName]]
     set own_distance [distance $own $term]
-    dict for {other item} [dict get $after $key] {
+    foreach item [stock_drivers $key $parity] {
+      lassign $item other net driver
       if {$other eq $name} continue
-      lassign $item net other_parity
-      set driver [driver_of $net]
-      if {$other_parity || $driver eq "NULL" || [string match tpi_* [[$driver getInst] getName]]} continue
-      if {!$own_buffer && [distance $driver $term] >= $own_distance} continue
+      if {!$on_own && [distance $driver $term] >= $own_distance} continue
       if {[has_room $net $term]} {
-        lappend problems "$pin is on $name though $other is [expr {$own_buffer ? "a stock driver" : "nearer"}] and has room"
+        lappend problems "$pin is on $name though $other is [expr {$on_own ? "a stock driver" : "nearer"}] and has room"
+      }
+    }
+    if {[own_inverter $pin]} {
+      foreach item [stock_drivers $key 0] {
+        lassign $item other net driver
+        if {[has_room $net $term]} { lappend problems "inverter $pin is on $name though $other carries $key and has room" }
       }
     }
   }

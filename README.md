@@ -53,6 +53,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | tool editing | `tests/cases/tpi/dev-edit/run.sh` | insert and `reorder -stage cts` on a generated block, SCANDEF reader on bad files, dont_touch check, the setup guard of reorder's delay cells |
 | chain order | `tests/cases/tpi/dev-order/run.sh` | `reorder -stage cts` after a clock tree on a generated block: runs in falling clock arrival with leaves kept together, and the shift-hold margin of links within one clock net (`hold_margin_leaf_ps`) applied by link, and delay cells placed at the other end of a link whose preferred end is blocked, and every tail flop's scan-out buffer kept after the reorder, each checked from a separate timer session and on altered inputs |
 | refill after sharing | `tests/cases/tpi/dev-refill/run.sh` | insert with one point a TP-FF on budgets of one and two: points traced from the netlists against the sharing rules, BUDGET refusals against the points, bad `points_per_tpff` values |
+| test-control trees | `tests/cases/tpi/dev-trees/run.sh` | insert on two generated blocks whose `scan_en` and `test_mode` are buffered into trees, one with drivers that have room and one with none, and single loads at fixed spots: every new load on a branch of the port's own polarity, off the port net, within `load_ratio` and on the nearest driver with room or a buffer of the tool's own; the change list's `ports`, `link` and `sinks` against the result; each check seen to fail on an altered result or change list |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
 | flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs |
@@ -208,7 +209,18 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     their limit, and on the routed result signoff's capacitance check fails
     at two pins, a functional flop and `tpi_lockup_15/Q` (47.4 fF against
     46.1 fF).
-15. The change list has no anchors for TP-FF and lockup-latch lines.
+15. Every change-list line is anchored (sites with the sinks of their
+    branch, TP-FF lines with their test-control loads by port, lockup and
+    scan-out lines with their chain neighbours), but `replay` is not built,
+    so no anchor has been resolved on a dropped netlist. The tool's
+    test-control loads follow the buffered trees of `scan_en` and
+    `test_mode` in the generated trees case (`tests/cases/tpi/dev-trees`)
+    and, outside CI, on a reduced start whose two nets `repair_design`
+    buffered in a build copy (68 buffers): 15 TP-FFs and 123 points as
+    before, and the checks of the trees case pass on its 54 new tree loads,
+    15 of them the tool's inverters on the inverted `test_mode` branch that
+    feeds the macro gating. The stock flow does not build those trees yet
+    (item 17).
 16. The margins were derived again from the baseline without the repair
     hook (105 ps of setup, 35 ps of shift hold, 5 ps within a leaf, against
     50, 40 and 5 ps before), and the baseline rebuilt from the committed
