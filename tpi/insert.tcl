@@ -515,51 +515,195 @@ proc tpi::edit::um {value} {
   return [expr {round($value * [[block] getDbUnitsPerMicron])}]
 }
 
-# distribution nets of a port: the port net and every net reached through buffers
+# test-control trees
 
-proc tpi::edit::distribution {port} {
+# every net behind a port through buffers and inverters, the port net first,
+# as {net inverted} pairs
+proc tpi::edit::tree_nets {port} {
   set bterm [[block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     tpi::input_error "ports: $port is missing from the database"
   }
-  set nets [list [$bterm getNet]]
+  set queue [list [list [$bterm getNet] 0]]
+  set seen [dict create]
   set result {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend result $net
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} { continue }
+    dict set seen [$net getId] 1
+    lappend result [list $net $inverted]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![string match BUF* $master] && ![string match HB* $master]} { continue }
+      if {[regexp {^(BUF|HB|CKBUF)} $master]} {
+        set parity $inverted
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
+        set parity [expr {!$inverted}]
+      } else {
+        continue
+      }
       foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] $parity] }
       }
     }
   }
   return $result
 }
 
-proc tpi::edit::nearest_net {nets x y} {
-  set best [lindex $nets 0]
-  set best_distance -1
+# Nets that carry a port's own value: the port net first, then every net of
+# its tree behind buffers and an even number of inverters. A net behind an
+# odd number carries the complement and is never given a load.
+proc tpi::edit::distribution {port} {
+  set result {}
+  foreach item [tree_nets $port] {
+    if {![lindex $item 1]} { lappend result [lindex $item 0] }
+  }
+  return $result
+}
+
+proc tpi::edit::estimate_net {net} {
+  set timer_net [get_nets -quiet [$net getName]]
+  if {[llength $timer_net] != 1} { error "timing: net [$net getName] is not in the timing graph" }
+  est::estimate_parasitic_net $timer_net
+}
+
+# The pin is tried on each driven net in order of the driver's distance from
+# it and stays on the first whose driver then carries at most load_ratio of
+# its max_capacitance, with that net's parasitics estimated again. Returns
+# the net, or "" with the pin left unconnected.
+proc tpi::edit::roomy_net {nets inst pin settings skip} {
+  set ratio [dict get $settings load_ratio]
+  set iterm [$inst findITerm $pin]
+  lassign [iterm_xy $iterm] x y
+  set ranked {}
   foreach net $nets {
     set driver [driver $net]
-    if {$driver ne "NULL"} {
-      set xy [iterm_xy $driver]
-    } else {
-      set xy [bterm_xy [lindex [$net getBTerms] 0]]
-      if {$xy eq ""} { continue }
+    if {$driver eq "NULL" || [[$driver getInst] getName] in $skip} { continue }
+    lassign [iterm_xy $driver] dx dy
+    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] [$net getName] $net $driver]
+  }
+  foreach candidate [lsort -integer -index 0 [lsort -index 1 $ranked]] {
+    lassign $candidate distance name net driver
+    connect $inst $pin $net
+    estimate_net $net
+    if {[driver_fraction $driver $settings] <= $ratio} { return $net }
+    $iterm disconnect
+    estimate_net $net
+  }
+  return ""
+}
+
+# worst load of a driver over its max_capacitance at either corner. A driver
+# that case analysis holds constant in every mode, as a test_mode buffer is,
+# gets no capacitance check from the timer, so where no cell of its master is
+# checked either its limit is read from the Liberty files.
+proc tpi::edit::driver_fraction {driver settings} {
+  set inst [$driver getInst]
+  set pin [[$driver getMTerm] getName]
+  set name [$inst getName]/$pin
+  set timer_pin [get_pins -quiet $name]
+  set timer_net [get_nets -quiet -of_objects $timer_pin]
+  if {[llength $timer_net] != 1} { error "timing: pin $name is on no net" }
+  set worst 0.0
+  foreach corner $tpi::timing::corners {
+    if {[catch {tpi::timing::capacitance_limit $timer_pin $corner} limit]} {
+      set limit [liberty_limit [[$inst getMaster] getName] $pin $corner $settings]
     }
-    lassign $xy nx ny
-    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    foreach mode $tpi::timing::modes {
+      set worst [expr {max($worst, [$timer_net capacitance ${mode}_$corner max] / $limit)}]
     }
   }
-  return $best
+  return $worst
+}
+
+# max_capacitance of an output pin in the Liberty files of a corner, farads
+proc tpi::edit::liberty_limit {master pin corner settings} {
+  variable liberty_limits
+  if {![info exists liberty_limits($corner)]} {
+    set limits {}
+    foreach path [dict get $settings liberty_$corner] {
+      set pattern {capacitive_load_unit|^\s*(cell|pin) \(|max_capacitance}
+      if {[string match *.gz $path]} {
+        set text [exec zcat $path | grep -E $pattern]
+      } else {
+        set text [exec grep -E $pattern $path]
+      }
+      set unit 1e-12
+      set cell ""
+      set port ""
+      foreach line [split $text \n] {
+        if {[regexp {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)} $line -> scale name]} {
+          set unit [expr {$scale * [dict get {ff 1e-15 pf 1e-12} [string tolower $name]]}]
+        } elseif {[regexp {^\s*cell \(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+          set port ""
+        } elseif {[regexp {^\s*pin \(\s*"?([^")]+)"?\s*\)} $line -> port]} {
+        } elseif {[regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne "" && $port ne ""} {
+          dict set limits $cell/$port [expr {$value * $unit}]
+        }
+      }
+    }
+    set liberty_limits($corner) $limits
+  }
+  if {![dict exists $liberty_limits($corner) $master/$pin]} {
+    error "liberty: no max_capacitance on $master/$pin at the $corner corner"
+  }
+  return [dict get $liberty_limits($corner) $master/$pin]
+}
+
+# New SE and test_mode loads go on a driver of the port's tree with room for
+# them, or on a cell of the tool's own beside the pin: a buffer fed from the
+# tree, else an inverter fed from a branch that carries the complement, else
+# a buffer on the port net. A cell made for one TP-FF group serves that group
+# alone, because undoing the group deletes it. Where the port net is the
+# whole tree the load goes on it. Returns {net NET cells CELLS output NAME}
+# with the cell in CELLS, or {error DETAIL}.
+proc tpi::edit::control_load {port inst pin settings owner placer} {
+  variable tree_owners
+  if {![info exists tree_owners]} { set tree_owners {} }
+  set tree [lrange [tree_nets $port] 1 end]
+  set port_net [[[block] findBTerm $port] getNet]
+  if {[llength $tree] == 0} {
+    connect $inst $pin $port_net
+    return [list net $port_net cells {}]
+  }
+  set even {}
+  set odd {}
+  foreach item $tree {
+    lassign $item net inverted
+    if {$inverted} { lappend odd $net } else { lappend even $net }
+  }
+  set skip {}
+  if {$owner ne ""} {
+    dict for {cell cell_owner} $tree_owners {
+      if {$cell_owner ne $owner} { lappend skip $cell }
+    }
+  }
+  set net [roomy_net $even $inst $pin $settings $skip]
+  if {$net ne ""} { return [list net $net cells {}] }
+
+  lassign [iterm_xy [$inst findITerm $pin]] x y
+  set bound [expr {4 * [um [dict get $settings max_displacement_um]]}]
+  foreach {base sources} [list BUF $even INV $odd BUF [list $port_net]] {
+    set master [pick_master [expr {$base eq "BUF" ? [smallest BUF] : "INVx2"}] R]
+    set name [next_name tpi_tree]
+    set cell [make_inst $name $master]
+    if {![{*}$placer $cell $x $y $bound]} {
+      odb::dbInst_destroy $cell
+      return [list error "no legal site for a $port buffer near [$inst getName]"]
+    }
+    set source [expr {[lindex $sources 0] eq $port_net ? $port_net : [roomy_net $sources $cell A $settings $skip]}]
+    if {$source ne ""} { break }
+    release $cell
+    odb::dbInst_destroy $cell
+  }
+  connect $cell A $source
+  set out [make_net]
+  connect $cell Y $out
+  connect $inst $pin $out
+  dict set tree_owners $name $owner
+  return [list net $out cells [list [list $name $master]] output [$out getName]]
 }
 
 # source net of a clock, ahead of any gate
@@ -834,6 +978,16 @@ proc tpi::insert::compactor {group nets type settings} {
   return [list net [lindex $nets 0] cells $cells]
 }
 
+# a group's SE or test_mode load, with undo records for a buffer made for it
+proc tpi::insert::control_input {group inst pin port settings} {
+  set result [tpi::edit::control_load $port $inst $pin $settings $group tpi::insert::place]
+  foreach cell [expr {[dict exists $result cells] ? [dict get $result cells] : {}}] {
+    record $group [list delete_inst [lindex $cell 0]]
+    record $group [list delete_net [dict get $result output]]
+  }
+  return $result
+}
+
 # one TP-FF group
 proc tpi::insert::build_group {name settings} {
   variable groups
@@ -861,9 +1015,8 @@ proc tpi::insert::build_group {name settings} {
   if {![place $flop $x $y $max_distance]} {
     return [list error "no legal site for $name"]
   }
-  set scan_enable [tpi::edit::nearest_net [tpi::edit::distribution [dict get $settings scan_enable]] $x $y]
-  tpi::edit::connect $flop SE $scan_enable
-  set test_mode [tpi::edit::nearest_net [tpi::edit::distribution [dict get $settings test_mode]] $x $y]
+  set tree [control_input $name $flop SE [dict get $settings scan_enable] $settings]
+  if {[dict exists $tree error]} { return $tree }
 
   # one control gate per polarity served
   set polarities {}
@@ -873,7 +1026,7 @@ proc tpi::insert::build_group {name settings} {
     }
   }
   set controls {}
-  set tpff_cells [list [list $name $master]]
+  set tpff_cells [list [list $name $master] {*}[dict get $tree cells]]
   foreach point $points {
     if {[dict get $point kind] eq "obs"} { continue }
     set polarity [dict get $polarities [dict get $point net]]
@@ -884,7 +1037,6 @@ proc tpi::insert::build_group {name settings} {
     record $name [list delete_inst $gate_name]
     set out [tpi::edit::make_net]
     record $name [list delete_net [$out getName]]
-    tpi::edit::connect $gate A $test_mode
     tpi::edit::connect $gate B $qn
     tpi::edit::connect $gate Y $out
     set gate_points {}
@@ -897,8 +1049,10 @@ proc tpi::insert::build_group {name settings} {
     if {![place $gate $gx $gy $max_distance]} {
       return [list error "no legal site for control gate $gate_name"]
     }
+    set tree [control_input $name $gate A [dict get $settings test_mode] $settings]
+    if {[dict exists $tree error]} { return $tree }
     dict set controls $polarity $out
-    lappend tpff_cells [list $gate_name $gate_master]
+    lappend tpff_cells [list $gate_name $gate_master] {*}[dict get $tree cells]
   }
 
   set inserted {}
