@@ -167,8 +167,11 @@ switch $check {
     if {![llength $pins]} { verdict 0 "no delay cell on an own path" }
     set figures {}
     foreach pin $pins {
-      set values [lmap line [lsearch -all -inline -index 2 [lsearch -all -inline -index 0 $lines setup] $pin] { lindex $line 3 }]
-      if {![llength $values] || "none" in $values} { verdict 0 "no setup path through $pin" }
+      # a mode with no path through the pin (a control net held by test_mode, a cut D pin) leaves no figure
+      set values [lmap line [lsearch -all -inline -index 2 [lsearch -all -inline -index 0 $lines setup] $pin] {
+        expr {[string is double -strict [lindex $line 3]] ? [lindex $line 3] : [continue]}
+      }]
+      if {![llength $values]} { verdict 0 "no setup path through $pin in any mode" }
       set value [tcl::mathfunc::min {*}$values]
       lappend figures "$pin $value"
       if {$value < $margin} { verdict 0 "setup at $pin is $value ps, below the $margin ps margin" }

@@ -158,7 +158,9 @@ foreach item $cells {
 }
 
 estimate_parasitics -placement
-foreach pin [own_paths result] {
+set pins [own_paths result]
+foreach item $cells { lappend pins {*}[lindex $item 1] }
+foreach pin [lsort -unique $pins] {
   # a path endpoint such as a clock-gate enable is found by -to only
   set path [find_timing_paths -through [get_pins $pin] -corner slow -path_delay max]
   if {![llength $path]} { set path [find_timing_paths -to [get_pins $pin] -corner slow -path_delay max] }
