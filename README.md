@@ -56,6 +56,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | refill after sharing | `tests/cases/tpi/dev-refill/run.sh` | insert with one point a TP-FF on budgets of one and two: points traced from the netlists against the sharing rules, BUDGET refusals against the points, bad `points_per_tpff` values |
 | own-path hold | `tests/cases/tpi/dev-capture/run.sh` | a 1-control whose TP-FF path ends at a clock-gate enable on a late clock branch: insert with propagated clocks and `reorder -stage cts` after an ideal-clock insert, each timed from a separate session at both corners with the delay cells and without them, and the check on a result with its cells taken out |
 | test-control trees | `tests/cases/tpi/dev-trees/run.sh` | insert on two generated blocks whose `scan_en` and `test_mode` are buffered into trees, one with drivers that have room and one with none, and single loads at fixed spots: every new load on a branch of the port's own polarity, off the port net, within `load_ratio` and on the nearest driver with room or a buffer of the tool's own; the change list's `ports`, `link` and `sinks` against the result; each check seen to fail on an altered result or change list |
+| own-path hold, judged apart | `tests/cases/tpi/capture-hold/run.sh` | a two-clock block whose capture SDC follows the protocol: `insert` with propagated clocks, and `reorder -stage cts` after its observing TP-FF is moved onto a late clock branch, must mend the paths of 1-control points into a clock-gate enable and an observation tap into a TP-FF's D pin; a separate timing session judges capture and shift hold at both corners with the delay cells and without them, the `capture_delay` rows and the setup of their pins, and the `unmended` and `own_hold` refusals of a reorder with no setup room and of a tap short by more than the largest delay cell |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
 | flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs |
