@@ -688,21 +688,27 @@ Noise allowance
    Five or more stock runs perturbed at placement give a standard deviation
    ``s`` of each compared figure. A figure is worse than the baseline only
    where it is worse by more than ``2.33 s``, a one-sided false-fail rate of
-   1% for each figure and about 4% over the four figures compared.
+   1% for each figure, about 6% over the six figures compared.
 
-   The four figures are signoff's, on the routed database: the worst
-   functional setup slack over the corners, the setup TNS at the corner
-   where it occurs, the worst functional hold slack over the corners, and
-   the routing violations. The standard-cell area is tabulated beside them,
-   though its bar is a share of the baseline's area. ``flow/noise.py --row``
-   takes one run's row from signoff's ``report.json``, and ``--table``
-   gives each figure's ``s`` and ``2.33 s`` over the rows of a figures file.
-   A report without one of these figures, a failing setup item without its
-   total, or a row that is not a name and five numbers stops it with an
-   error.
+   The six figures are signoff's, on the routed database: the worst
+   functional setup slack over the corners and the setup TNS at the corner
+   where it occurs, the worst functional hold slack over the corners with
+   the hold TNS and the number of failing hold endpoints at the corner where
+   it occurs, and the routing violations. The standard-cell area is
+   tabulated beside them, though its bar is a share of the baseline's area.
+   ``flow/noise.py --row`` takes one run's row from signoff's
+   ``report.json``, and ``--table`` gives each figure's ``s`` and ``2.33 s``
+   over the rows of a figures file. A TNS and a count of failing endpoints
+   come from the slack item's text ("N of M endpoints miss, by T ns in all")
+   and are 0 for a passing item. A report without one of these figures, a
+   failing setup or hold item without its total, or a row that is not a name
+   and one number for each column of the header stops it with an error. The
+   header is either all seven columns of ``--row`` or the five of the first
+   freeze (setup WNS and TNS, hold WNS, routing violations and area), whose
+   runs compared hold by its WNS alone.
 
-   On the vector unit the baseline and five runs at placement densities of
-   0.785 to 0.82 give ``s`` of 136.4 ps for setup WNS, 1,575 ps for setup
+   On the first freeze of the vector unit the baseline and five runs at
+   placement densities of 0.785 to 0.82 give ``s`` of 136.4 ps for setup WNS, 1,575 ps for setup
    TNS, 19.5 ps for hold WNS and none for routing violations, so the
    allowances are 318 ps, 3,669 ps, 45 ps and zero violations. The area's
    ``s`` is 41.6 um2.

@@ -9,8 +9,8 @@ noise.py [--stage route|grt] RUN...
     of routing violations.
 noise.py --row NAME REPORT
     one tab-separated row of signoff's figures from a signoff report.json:
-    functional setup WNS and TNS, functional hold WNS, routing violations and
-    standard-cell area.
+    functional setup WNS and TNS, functional hold WNS, TNS and failing
+    endpoints, routing violations and standard-cell area.
 noise.py --table FILE
     the table over the rows of FILE (a header line, then rows as --row
     writes them; lines starting with # are comments).
@@ -54,22 +54,26 @@ def metrics(run, stage):
     return values
 
 
-# the signoff table's columns after the run's name: the four compared figures,
+# the signoff table's columns after the run's name: the six compared figures,
 # then the area, whose own bar is a share of the baseline's
 COLUMNS = [
     ("setup WNS, ps", "setup_wns_ps"),
     ("setup TNS, ps", "setup_tns_ps"),
     ("hold WNS, ps", "hold_wns_ps"),
+    ("hold TNS, ps", "hold_tns_ps"),
+    ("hold failing endpoints", "hold_endpoints"),
     ("routing violations", "routing_violations"),
     ("standard-cell area, um2", "cell_area_um2"),
 ]
-TOTAL = re.compile(r"endpoints miss, by ([-+0-9.eE]+) ns in all")
+# the first freeze compared hold by its WNS alone
+FIRST_FREEZE = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "routing_violations", "cell_area_um2"]
+TOTAL = re.compile(r"(\d+) of \d+ endpoints miss, by ([-+0-9.eE]+) ns in all")
 
 
 def signoff_row(name, report_path):
     """The signoff figures of one run: worst functional setup and hold over
-    the corners, the setup TNS of the corner with the worst setup, signoff's
-    routing violations and cell area."""
+    the corners, the TNS of the corner with the worst of each and the hold
+    endpoints failing there, signoff's routing violations and cell area."""
     try:
         report = json.loads(Path(report_path).read_text())
         figures = report["figures"]
@@ -84,14 +88,15 @@ def signoff_row(name, report_path):
             sys.exit(f"noise.py: {report_path} has no functional {side} slack")
         corner = min(corners, key=corners.get)
         row[f"{side}_wns_ps"] = 1000 * corners[corner]
-        if side == "setup":
-            item = items.get(f"setup/func/{corner}")
-            if item is None:
-                sys.exit(f"noise.py: {report_path} has no item setup/func/{corner}")
-            found = TOTAL.search(item["text"])
-            if found is None and item["status"] != "pass":
-                sys.exit(f"noise.py: {report_path}: setup/func/{corner} fails with no total: {item['text']}")
-            row["setup_tns_ps"] = -1000 * float(found.group(1)) if found else 0.0
+        item = items.get(f"{side}/func/{corner}")
+        if item is None:
+            sys.exit(f"noise.py: {report_path} has no item {side}/func/{corner}")
+        found = TOTAL.search(item["text"])
+        if found is None and item["status"] != "pass":
+            sys.exit(f"noise.py: {report_path}: {side}/func/{corner} fails with no total: {item['text']}")
+        row[f"{side}_tns_ps"] = -1000 * float(found.group(2)) if found else 0.0
+        if side == "hold":
+            row["hold_endpoints"] = float(found.group(1)) if found else 0.0
     for column, figure in (("routing_violations", "router_violations"), ("cell_area_um2", "cell_area_um2")):
         if figure not in figures:
             sys.exit(f"noise.py: {report_path} has no figure {figure}")
@@ -106,8 +111,10 @@ def table_rows(path):
     except OSError as error:
         sys.exit(f"noise.py: {error}")
     header = ["run"] + [key for _, key in COLUMNS]
-    if not lines or lines[0].split("\t") != header:
+    first = ["run"] + FIRST_FREEZE
+    if not lines or lines[0].split("\t") not in (header, first):
         sys.exit(f"noise.py: {path} does not start with the header {' '.join(header)}")
+    header = lines[0].split("\t")
     rows = []
     for number, line in enumerate(lines[1:], 2):
         cells = line.split("\t")
@@ -115,10 +122,10 @@ def table_rows(path):
             values = [float(cell) for cell in cells[1:]]
         except ValueError:
             values = []
-        if len(cells) != len(header) or len(values) != len(COLUMNS) or not all(map(math.isfinite, values)):
-            sys.exit(f"noise.py: {path}: row {number} is not a name and {len(COLUMNS)} numbers: {line}")
+        if len(cells) != len(header) or len(values) != len(header) - 1 or not all(map(math.isfinite, values)):
+            sys.exit(f"noise.py: {path}: row {number} is not a name and {len(header) - 1} numbers: {line}")
         rows.append((cells[0], values))
-    return rows
+    return header[1:], rows
 
 
 def print_table(names, columns):
@@ -143,9 +150,10 @@ def main():
     if args[:1] == ["--table"]:
         if len(args) != 2:
             sys.exit("noise.py: --table takes one file")
-        rows = table_rows(args[1])
+        keys, rows = table_rows(args[1])
+        labels = {key: label for label, key in COLUMNS}
         print_table([name for name, _ in rows],
-                    [(label, [values[i] for _, values in rows]) for i, (label, _) in enumerate(COLUMNS)])
+                    [(labels[key], [values[i] for _, values in rows]) for i, key in enumerate(keys)])
         return
     stage = "route"
     if args[:1] == ["--stage"]:
