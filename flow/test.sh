@@ -107,10 +107,24 @@ noise_row_ran=
 if result=$(python3 "$here/noise.py" --row run1 "$scratch/noise_report.json" 2>&1); then
   noise_row_ran=1
 fi
-if [[ $result == $'run1\t-45.8\t-217.2\t-8.7\t3.0\t7085.9' ]]; then
+if [[ $result == $'run1\t-45.8\t-217.2\t-8.7\t-12.1\t2.0\t3.0\t7085.9' ]]; then
   echo "PASS noise.row"
 else
   fail noise.row "got: $result"
+fi
+
+# the hold total and count come from the corner of the worst hold, not from
+# a corner whose failing item has more of both
+sed -e 's/"hold_slack_func_TT_ns": 0.0051/"hold_slack_func_TT_ns": -0.0031/' \
+  -e 's|"0.0051 ns (at least 0), u3/QN to u4/D"|"-0.0031 ns (at least 0), u3/QN to u4/D; 40 of 6394 endpoints miss, by 0.05 ns in all"|' \
+  -e '/"name": "hold\/func\/TT"/s/"pass"/"fail"/' "$scratch/noise_report.json" > "$scratch/noise_hold_corners.json"
+result=$(python3 "$here/noise.py" --row run3 "$scratch/noise_hold_corners.json" 2>&1)
+if [ "$(grep -c -- '-0.0031' "$scratch/noise_hold_corners.json")" != 2 ]; then
+  fail noise.row_hold_corner "the planted TT hold item is not in the report"
+elif [[ $result == $'run3\t-45.8\t-217.2\t-8.7\t-12.1\t2.0\t3.0\t7085.9' ]]; then
+  echo "PASS noise.row_hold_corner"
+else
+  fail noise.row_hold_corner "got: $result"
 fi
 
 # a passing worst corner has no total
@@ -138,13 +152,36 @@ cat > "$scratch/noise_passing.json" <<'REPORT'
 }
 REPORT
 result=$(python3 "$here/noise.py" --row run2 "$scratch/noise_passing.json" 2>&1)
-if [[ $result == $'run2\t5.8\t0.0\t1.9\t0.0\t7000.0' ]]; then
+if [[ $result == $'run2\t5.8\t0.0\t1.9\t0.0\t0.0\t0.0\t7000.0' ]]; then
   echo "PASS noise.row_passing"
 else
   fail noise.row_passing "got: $result"
 fi
 
-# noise table: sample deviations of 2, 30, 1, 4 and 5
+# noise table: sample deviations of 2, 30, 1, 10, 3, 4 and 5
+printf '%s\n' \
+  "$(printf 'run\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps\thold_tns_ps\thold_endpoints\trouting_violations\tcell_area_um2')" \
+  "$(printf 'first\t-10.0\t-100.0\t-1.5\t-20.0\t2.0\t0.0\t7000.0')" \
+  "$(printf 'second\t-12\t-130\t-2.5\t-30\t5\t4\t7005')" \
+  "$(printf 'third\t-14.0\t-160.0\t-3.5\t-40.0\t8.0\t8.0\t7010.0')" > "$scratch/noise_figures_hold.tsv"
+expected='| -10.0 | -12.0 | -14.0 | 2.00 | 4.66 |
+| -100.0 | -130.0 | -160.0 | 30.00 | 69.90 |
+| -1.5 | -2.5 | -3.5 | 1.00 | 2.33 |
+| -20.0 | -30.0 | -40.0 | 10.00 | 23.30 |
+| 2.0 | 5.0 | 8.0 | 3.00 | 6.99 |
+| 0.0 | 4.0 | 8.0 | 4.00 | 9.32 |
+| 7000.0 | 7005.0 | 7010.0 | 5.00 | 11.65 |'
+noise_hold_table_ran=
+if result=$(python3 "$here/noise.py" --table "$scratch/noise_figures_hold.tsv" 2>&1); then
+  noise_hold_table_ran=1
+fi
+if [[ $(sed 's/^|[^|]*|/|/' <<<"$result") == *"$expected"* && $(grep -c '^|' <<<"$result") == 9 ]]; then
+  echo "PASS noise.table_hold"
+else
+  fail noise.table_hold "got: $result"
+fi
+
+# the first freeze's header of five columns
 printf '%s\n' '# three runs' \
   "$(printf 'run\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps\trouting_violations\tcell_area_um2')" \
   '# placement density 0.80 and up' \
@@ -164,6 +201,20 @@ if [[ $(sed 's/^|[^|]*|/|/' <<<"$result") == *"$expected"* && $(grep -c '^|' <<<
   echo "PASS noise.table"
 else
   fail noise.table "got: $result"
+fi
+
+# The first freeze's figures give the specification's allowances of 318 ps,
+# 3,669 ps, 45 ps and zero violations, and an area sigma of 41.6 um2.
+printf '%s\t%s\t%s\t%s\t%s\t%s\n' run setup_wns_ps setup_tns_ps hold_wns_ps routing_violations cell_area_um2 \
+  baseline -114.6 -3702.0 -21.6 0.0 7085.9  0.80 -129.9 -3748.0 -67.3 0.0 7085.4 \
+  0.81 -105.9 -4585.0 -24.1 0.0 7088.0  0.785 -330.5 -5286.0 -19.8 0.0 7192.7 \
+  0.79 -247.2 -4346.0 -19.6 0.0 7119.5  0.82 -439.7 -7914.0 -45.3 0.0 7127.9 > "$scratch/noise_first_freeze.tsv"
+result=$(python3 "$here/noise.py" --table "$scratch/noise_first_freeze.tsv" 2>&1)
+allowances=$(awk -F' *[|] *' '/^[|] [^-f]/ {printf "%.0f ", $(NF - 1)} /^[|] standard-cell/ {printf "%.1f", $(NF - 2)}' <<<"$result")
+if [[ $allowances == "318 3669 45 0 97 41.6" && $(grep -c '^|' <<<"$result") == 7 ]]; then
+  echo "PASS noise.table_first_freeze"
+else
+  fail noise.table_first_freeze "allowances '$allowances' from: $result"
 fi
 
 # bad input must stop it with a message and no output
@@ -195,6 +246,8 @@ sed '/"router_violations"/d' "$report" > "$scratch/noise_no_router.json"
 noise_refuses noise.row_no_router "$noise_row_ran" "$report" "$scratch/noise_no_router.json" --row run1
 sed 's/; 6 of 13105 endpoints miss, by 0.2172 ns in all//' "$report" > "$scratch/noise_no_total.json"
 noise_refuses noise.row_no_total "$noise_row_ran" "$report" "$scratch/noise_no_total.json" --row run1
+sed 's/; 2 of 6394 endpoints miss, by 0.0121 ns in all//' "$report" > "$scratch/noise_no_hold_total.json"
+noise_refuses noise.row_no_hold_total "$noise_row_ran" "$report" "$scratch/noise_no_hold_total.json" --row run1
 
 figures=$scratch/noise_figures.tsv
 sed 's/\t7010\.0$//' "$figures" > "$scratch/noise_four.tsv"
@@ -207,6 +260,13 @@ sed 's/\thold_wns_ps\t/\thold_ws_ps\t/' "$figures" > "$scratch/noise_header.tsv"
 noise_refuses noise.table_header "$noise_table_ran" "$figures" "$scratch/noise_header.tsv" --table
 sed '/^third\t/d' "$figures" > "$scratch/noise_two_rows.tsv"
 noise_refuses noise.table_two_rows "$noise_table_ran" "$figures" "$scratch/noise_two_rows.tsv" --table
+figures=$scratch/noise_figures_hold.tsv
+sed 's/\t8\.0\t8\.0\t7010\.0$/\t8.0\t7010.0/' "$figures" > "$scratch/noise_hold_six.tsv"
+noise_refuses noise.table_hold_six_numbers "$noise_hold_table_ran" "$figures" "$scratch/noise_hold_six.tsv" --table
+printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' run setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps routing_violations cell_area_um2 \
+  first -10.0 -100.0 -1.5 -20.0 0.0 7000.0  second -12 -130 -2.5 -30 4 7005 \
+  third -14.0 -160.0 -3.5 -40.0 8.0 7010.0 > "$scratch/noise_mixed_header.tsv"
+noise_refuses noise.table_mixed_header "$noise_hold_table_ran" "$figures" "$scratch/noise_mixed_header.tsv" --table
 
 # hold_loss: twelve same-net losses from 0.5 to 21 ps take ranks 6, 11 and 12,
 # six other-net pins take ranks 3, 6 and 6, and their gains of 5.5 ps or more
