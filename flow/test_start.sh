@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# test_start.sh PLACED_ODB: the test-control trees of a stock start, also on
-# planted faults
+# test_start.sh PLACED_ODB: the test-control trees of a stock start and its
+# capture SDC against the capture protocol, each check also on planted faults
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
@@ -11,7 +11,9 @@ fail() { echo "FAIL $1: $2"; status=1; }
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 start=${1:-}
 if [ ! -f "$start" ]; then
-  fail start.trees "no placed database '$start'"
+  for name in trees capture; do
+    fail start.$name "no placed database '$start'"
+  done
   exit 1
 fi
 start=$(cd "$(dirname "$start")" && pwd)/$(basename "$start")
@@ -30,5 +32,55 @@ grep -E '^(PASS|FAIL) ' "$scratch/trees.log" || true
 grep -qE '^(PASS|FAIL) trees\.planted_one_scan_en_net' "$scratch/trees.log" ||
   fail trees "the tree checks stopped before the last one, see $scratch/trees.log"
 ! grep -q '^FAIL ' "$scratch/trees.log" || status=1
+
+# the capture gap is the shift period
+session shift test_capture.tcl START_SDC="$here/vu_shift.sdc"
+gap=$(awk '$1 == "clock" {print $3}' "$scratch/shift.log" | sort -u)
+if [ -z "$gap" ] || [ "$(wc -l <<<"$gap")" -ne 1 ]; then
+  fail capture.shift_period "the shift SDC gives periods '$(tr '\n' ' ' <<<"$gap")', see $scratch/shift.log"
+  gap=""
+fi
+
+# capture_checks NAME SDC: the capture lines of one SDC
+capture_checks() {
+  session "$1" test_capture.tcl START_SDC="$2" CAPTURE_GAP_PS="$gap"
+  grep -E '^(PASS|FAIL) capture\.' "$scratch/$1.log"
+}
+capture_names="capture.clocks capture.between_clocks capture.same_clock capture.scan_in_bound"
+if [ -n "$gap" ]; then
+  result=$(capture_checks capture "$here/vu_capture.sdc")
+  echo "$result"
+  for name in $capture_names; do
+    grep -q "^[A-Z]* $name:" <<<"$result" || fail "$name" "no result, see $scratch/capture.log"
+  done
+  ! grep -q '^FAIL ' <<<"$result" || status=1
+
+  # planted SDCs: the in-phase clocks of the earlier form, and hold cut
+  # between two clocks and within one
+  cp "$here/capture_clocks.tcl" "$scratch/"
+  sed 's/^set capture_period \[capture_clocks .*\]$/foreach clock {core_clk mem_clk cfg_clk} {create_clock -name $clock -period $capture_gap [get_ports $clock]}\nset capture_period $capture_gap/' \
+    "$here/vu_capture.sdc" > "$scratch/in_phase.sdc"
+  { cat "$here/vu_capture.sdc"
+    echo 'set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mem_clk]'
+    echo 'set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks mem_clk]'
+  } > "$scratch/hold_cut.sdc"
+  for plant in "in_phase capture.clocks capture.between_clocks" "hold_cut capture.between_clocks capture.same_clock"; do
+    read -r sdc caught <<<"$plant"
+    if cmp -s "$here/vu_capture.sdc" "$scratch/$sdc.sdc"; then
+      fail "capture.planted_$sdc" "the planted SDC is unchanged"
+      continue
+    fi
+    result=$(capture_checks "planted_$sdc" "$scratch/$sdc.sdc")
+    missed=""
+    for name in $caught; do
+      grep -q "^FAIL $name:" <<<"$result" || missed="$missed $name"
+    done
+    if [ -n "$missed" ]; then
+      fail "capture.planted_$sdc" "not caught by$missed, see $scratch/planted_$sdc.log"
+    else
+      echo "PASS capture.planted_$sdc: caught by $caught"
+    fi
+  done
+fi
 
 exit $status

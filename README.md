@@ -256,6 +256,12 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     not been run again on a result of it. The rule takes the whole
     combinational fan-in of that logic back to registers and ports, so a
     reset that also clears many ordinary flops loses every control point.
+24. The capture SDC bounds `scan_in` at one core period, but the port's
+    input delay of 35% of the capture period counts against that bound, so
+    every `scan_in` path misses it (by 6,458 ps on the reduced block's
+    start) and capture setup fails there. The functional SDC's bound is
+    met, because its input delay is 35% of the core period.
+
 
 ## Packages
 
