@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# test_start.sh PLACED_ODB: the test-control trees of a stock start and its
-# capture SDC against the capture protocol, each check also on planted faults
+# test_start.sh PLACED_ODB: the test-control trees of a stock start, its
+# capture SDC against the capture protocol, and signoff's early checks of
+# the three SDCs on it, each check also on planted faults
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
@@ -11,7 +12,7 @@ fail() { echo "FAIL $1: $2"; status=1; }
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 start=${1:-}
 if [ ! -f "$start" ]; then
-  for name in trees capture; do
+  for name in trees capture early; do
     fail start.$name "no placed database '$start'"
   done
   exit 1
@@ -83,4 +84,23 @@ if [ -n "$gap" ]; then
   done
 fi
 
+# signoff's early checks of the three SDCs
+(cd "$root" && signoff run -j "${NUM_CORES:-3}" signoff/vu_reduced.toml --early "$start" --out "$scratch/early") \
+  > "$scratch/early.log" 2>&1
+early_status=$?
+if ! grep -q '^SIGNOFF ' "$scratch/early.log"; then
+  for name in sdc constrained exceptions; do
+    fail early.$name "signoff printed no verdict (exit $early_status), see $scratch/early.log"
+  done
+else
+  for name in sdc constrained exceptions; do
+    line=$(grep -m1 -E "^[A-Z/]+ +$name " "$scratch/early.log")
+    case $line in
+      PASS*) echo "PASS early.$name: $(sed 's/^PASS *[a-z]* *//' <<<"$line")" ;;
+      "") fail early.$name "no $name line in $scratch/early.log" ;;
+      *) fail early.$name "$(sed 's/^[A-Z/]* *[a-z]* *//' <<<"$line"); $(grep -A 3 -E "^[A-Z/]+ +$name " "$scratch/early.log" |
+           grep -m1 -E '^ *(fail|error) ' | sed 's/^ *//')" ;;
+    esac
+  done
+fi
 exit $status

@@ -32,6 +32,9 @@ write_netlist "$start" "$work/stock.v" || { fail e2e.stock_netlist "no netlist f
 # the shift SDC's D-pin exception, proved on the stock start
 flow/test_shift_exception.sh "$start" || status=1
 
+# test-control trees, capture clocks and early signoff of the stock start
+flow/test_start.sh "$start" || status=1
+
 # insert, stock clock tree, reorder
 # Routing and the route-stage reorder stay out of CI: under load the reduced
 # block's detailed routing took 25 minutes and the reorder's ECO route 52.

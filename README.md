@@ -56,10 +56,10 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | refill after sharing | `tests/cases/tpi/dev-refill/run.sh` | insert with one point a TP-FF on budgets of one and two: points traced from the netlists against the sharing rules, BUDGET refusals against the points, bad `points_per_tpff` values |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
-| flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs |
+| flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs, noise rows with hold TNS and failing endpoints, and figures files of seven columns and of the first freeze's five |
 | documents | `tests/doc/run.sh` | the specification and review table build without warnings |
 | mutants | `tests/mutants/run.sh` | every planted fault of `tests/mutants/table.tsv` is caught |
-| end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, structural check and chain bench of the reordered netlist |
+| end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), its `scan_en` and `test_mode` trees, its capture clocks against the capture protocol and signoff's early checks of the three SDCs (`flow/test_start.sh`, with planted faults), insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, structural check and chain bench of the reordered netlist |
 
 `make test` runs the end-to-end run beside the unit scripts. On this machine
 a clean run of `.ci/run` at commit 5871ee4, in a fresh clone with an empty
@@ -261,7 +261,6 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     every `scan_in` path misses it (by 6,458 ps on the reduced block's
     start) and capture setup fails there. The functional SDC's bound is
     met, because its input delay is 35% of the core period.
-
 
 ## Packages
 

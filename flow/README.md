@@ -32,6 +32,7 @@ files, the settings template, the SDCs it names and the start, in
 | `./resume.sh CONFIG NAME VAR=VALUE...` | the missing stages of `build/flow/NAME` in its own folder, after its driver stopped |
 | `./test.sh` | the flow's own scripts (margins, noise table, hold loss by link) on known inputs and on bad ones, in CI |
 | `./test_shift_exception.sh ODB` | the proof of the shift exception on a placed database, with planted faults; CI runs it on the reduced block's start |
+| `./test_start.sh ODB` | on a placed database: the `scan_en` and `test_mode` trees, the capture clocks and hold checks against the capture protocol, and signoff's early sdc, constrained and exceptions checks, with planted faults; CI runs it on the reduced block's start |
 | `make signoff-NAME` | signoff of `build/flow/NAME` into `build/signoff/NAME` |
 | `make signoff-vu-reduced` | signoff of the reduced block |
 | `make check-frozen` | compares the frozen block with `vu.frozen.sha256` |
