@@ -32,3 +32,26 @@ same-clock paths. Signoff's early run on the start passed its sdc,
 constrained and exceptions checks in all three modes (`signoff_early.txt`),
 where the previous start's SDCs failed the constrained check on the 32
 `scan_in` ports.
+
+## Detailed-route run time
+
+The logs of the three noise runs of the first freeze that routed beside each
+other (5 threads each, runs `c0b96d5dc28a9bed`, `d4228c649cf25566`,
+`c30f79461d3becec`) were read before any setting was changed. Each route
+took 10.5 to 12 hours of CPU in 2 h 49 min to 3 h 09 min, at 3.8 to 3.9 of
+its 5 threads, so the wall time is its CPU time over the threads it is
+given. Pin access took 23 minutes of CPU, and the first three iterations
+7.2 to 7.6 hours (about 70%), since they route the whole block with 30,000
+to 34,000, then 7,000 to 9,000 violations. The guides-tiles iterations run
+on about one thread (8 minutes of CPU in 7.7 minutes), but they are short.
+Peak memory was 16.2 to 16.7 GB in two runs. In the third (0.785) it rose
+to 26.9 GB in its stubborn-tiles iteration, whose 22 minutes alone took
+more memory than the rest of the route.
+
+The baseline of the first freeze was routed twice, on 6 threads and then on
+5 beside two other routes, and signoff read the same figures to the
+picosecond, so the thread count leaves the router's result unchanged here.
+The thread count is the only setting that was changed for run time: the
+release run routes with every core of the machine and no other run beside
+it. The global-route layer adjustments that shorten detailed routing on
+other kits change the stock result, and were not tried.
