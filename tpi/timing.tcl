@@ -584,11 +584,15 @@ proc tpi::timing::own_hold_paths {margin} {
   set tpffs [get_cells -quiet tpi_ff_*]
   if {[llength $tpffs] == 0} { return {} }
   set data_pins [get_pins -quiet -of_objects $tpffs -filter "direction == input && name == D"]
+  set searches [list [list -to $data_pins]]
+  foreach cell $tpffs { lappend searches [list -from $cell] }
   set worst {}
   foreach mode {capture shift} {
     foreach corner {fast slow} {
-      # one search at a time, since a search frees the path ends of the one before
-      foreach how [list [list -from $tpffs] [list -to $data_pins]] {
+      # One search at a time, since a search frees the path ends of the one
+      # before. Each TP-FF is searched from alone, because the worst path
+      # into an endpoint that two TP-FFs reach would hide the other's mend pin.
+      foreach how $searches {
         set ends [find_timing_paths {*}$how -scenes [get_scenes ${mode}_$corner] -path_delay min \
                     -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
         foreach end $ends {
