@@ -794,9 +794,9 @@ proc tpi::reorder::mend_own_hold {settings stage} {
   return [tpi::timing::own_hold_paths $margin]
 }
 
-# worst setup slack at a scan input pin over the modes at the slow corner,
-# ps. A lockup latch borrows time and reports exactly zero at its D pin, so
-# at a latch the paths through its output are read, which carry the borrow.
+# worst setup slack at a pin over the modes at the slow corner, ps. A
+# lockup latch borrows time and reports exactly zero at its D pin, so at a
+# latch the paths through its output are read, which carry the borrow.
 proc tpi::reorder::setup_slack {inst_name pin} {
   set object [get_pins -quiet $inst_name/$pin]
   if {[llength $object] != 1} {
@@ -807,6 +807,10 @@ proc tpi::reorder::setup_slack {inst_name pin} {
     set outputs [get_pins -quiet -of_objects [get_cells -of_objects $object] -filter "direction == output"]
     if {[llength $outputs] == 0} { error "reorder: latch of '$inst_name/$pin' has no output in the timing graph" }
     set how [list -through $outputs]
+  } elseif {[llength [get_timing_edges -from $object]]} {
+    # A pin with an arc through its cell, such as a site gate's control
+    # input, ends no path, and -to would find it unconstrained.
+    set how [list -through $object]
   }
   set worst $tpi::timing::unconstrained
   foreach mode {func shift capture} {
