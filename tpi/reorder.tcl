@@ -733,10 +733,10 @@ proc tpi::reorder::mend {settings stage} {
   return [short_pins $settings]
 }
 
-# The tool's own paths below hold_margin_ps in capture or shift take a
-# delay cell on the pin that tpi::timing::own_hold_paths names, with the
-# setup guard and the take-back of the shift-hold mend. Returns the own
-# paths still below the margin.
+# The tool's own paths below hold_margin_ps in capture or shift take delay
+# cells on the pin that tpi::timing::own_hold_paths names, grown and added
+# as in the shift-hold mend, with its setup guard and take-back. Returns the
+# own paths still below the margin.
 proc tpi::reorder::mend_own_hold {settings stage} {
   variable edits
   variable smallest_delay_ps
@@ -762,10 +762,8 @@ proc tpi::reorder::mend_own_hold {settings stage} {
         set master [[$cell getMaster] getName]
         if {[upsize $settings $cell]} {
           lappend changed [list $pin $cell_name $master]
-        } else {
-          dict set held $pin 1
+          continue
         }
-        continue
       }
       set deficit [expr {$margin - $slack}]
       set size [expr {$deficit > 30 ? 3 : ($deficit > 20 ? 2 : ($deficit > 10 ? 1 : 0))}]
