@@ -1253,7 +1253,8 @@ proc tpi::insert::drop_hold_delay {name} {
 
 # The tool's own paths below zero hold in capture or shift take a delay
 # cell on the pin that tpi::timing::own_hold_paths names, grown one size a
-# round. A pin whose setup room is short of the setup margin and the cell's
+# round and followed by a further cell once it is HB4xp67 or has no room to
+# grow. A pin whose setup room is short of the setup margin and the cell's
 # delay is left alone, and a change that leaves it below the setup margin is
 # taken back, so that the point check after insertion decides.
 proc tpi::insert::mend_own_hold {settings} {
@@ -1276,40 +1277,42 @@ proc tpi::insert::mend_own_hold {settings} {
       if {$driver ne "NULL" && [dict exists $tpi::insert::hold_cells [[$driver getInst] getName]]} {
         set own [$driver getInst]
       }
-      set size 0
+      set size [llength $delay_cells]
       if {$own ne ""} {
         set old [[$own getMaster] getName]
         set size [expr {[lsearch -exact $delay_cells [lindex [split $old _] 0]] + 1}]
-      } else {
-        set deficit [expr {-$slack}]
-        set size [expr {$deficit > 30 ? 3 : ($deficit > 20 ? 2 : ($deficit > 10 ? 1 : 0))}]
-      }
-      if {$size >= [llength $delay_cells]} {
-        dict set hold_held $pin "no larger delay cell"
-        continue
       }
       set room [tpi::reorder::setup_slack [file dirname $pin] $pin_name]
-      if {$room < $setup_margin + ($size + 1) * $tpi::reorder::smallest_delay_ps} {
-        dict set hold_held $pin [format "setup slack %.1f ps leaves no room for a delay cell" $room]
-        continue
-      }
-      if {$own ne ""} {
+      set no_room [format "setup slack %.1f ps leaves no room for a delay cell" $room]
+
+      # grow the last delay cell on the pin
+      if {$size < [llength $delay_cells]} {
+        if {$room < $setup_margin + ($size + 1) * $tpi::reorder::smallest_delay_ps} {
+          dict set hold_held $pin $no_room
+          continue
+        }
         set name [$own getName]
         lassign [dict get $anchors $name] x y bound
         set new [tpi::edit::pick_master [lindex $delay_cells $size] R]
-        if {![tpi::edit::resize $own $new $x $y $bound]} {
-          dict set hold_held $pin "no legal site for a larger delay cell"
+        if {[tpi::edit::resize $own $new $x $y $bound]} {
+          lappend changed [list $pin $tpff $name $old]
           continue
         }
-        lappend changed [list $pin $tpff $name $old]
-      } else {
-        set cell [hold_delay $tpff $inst_name $pin_name $size $settings]
-        if {$cell eq ""} {
-          dict set hold_held $pin "no legal site for a delay cell"
-          continue
-        }
-        lappend changed [list $pin $tpff [$cell getName] ""]
       }
+
+      # else a further cell, chosen by the deficit
+      set deficit [expr {-$slack}]
+      set size [expr {$deficit > 30 ? 3 : ($deficit > 20 ? 2 : ($deficit > 10 ? 1 : 0))}]
+      if {$room < $setup_margin + ($size + 1) * $tpi::reorder::smallest_delay_ps} {
+        dict set hold_held $pin $no_room
+        continue
+      }
+      set cell [hold_delay $tpff $inst_name $pin_name $size $settings]
+      if {$cell eq ""} {
+        dict set hold_held $pin "no legal site for a delay cell"
+        continue
+      }
+      lappend changed [list $pin $tpff [$cell getName] ""]
     }
     if {[llength $changed] == 0} { break }
     estimate_parasitics -placement
