@@ -277,15 +277,23 @@ path has no such pin, it is listed as below and left alone.
 
 A new delay cell is chosen by the deficit, the margin less the slack, in the
 worst mode and corner: HB1xp67 up to 10 ps, HB2xp67 up to 20 ps, HB3xp67 up
-to 30 ps and HB4xp67 above. Each round times every own path again, grows an
-existing delay cell one size or adds a new one, and estimates the parasitics
-again, for at most six rounds. Before a change, the mend pin's worst setup
-slack over the three modes at the slow corner must be at least
-``setup_margin_ps`` plus 20 ps in ``reorder``, and in ``insert`` plus 20 ps
-times the place of the resulting cell in the row (1 for HB1xp67 to 4 for
-HB4xp67). After each
-round, a change that leaves that setup slack below ``setup_margin_ps`` is
-taken back, and its pin is not tried again in that call.
+to 30 ps and HB4xp67 above. Each round times every own path again, changes
+each short mend pin once and estimates the parasitics again, for at most six
+rounds. A mend pin with no delay cell gets one. Otherwise the delay cell
+that drives the pin grows one size, and where it is already HB4xp67 or the
+larger cell finds no legal site, a further delay cell chosen by the deficit
+is inserted between it and the pin, as in the shift-hold mend. A path short
+by more than one HB4xp67 therefore gets a series of delay cells.
+
+Before a change, the mend pin's worst setup slack over the three modes at
+the slow corner must be at least ``setup_margin_ps`` plus 20 ps in
+``reorder``, and in ``insert`` plus 20 ps times the place of the resulting
+cell in the row (1 for HB1xp67 to 4 for HB4xp67). A site gate's control
+input ends no path, so its setup slack is that of the paths through it. A
+mode in which no path passes the pin (functional mode, for a control input)
+gives no figure. After each round, a change that leaves that setup slack
+below ``setup_margin_ps`` is taken back, and its pin is not tried again in
+that call.
 
 In ``insert`` the mend runs once the groups of a round are built and their
 parasitics estimated, before the slack check of `Slack after insertion`_.
