@@ -733,10 +733,10 @@ proc tpi::reorder::mend {settings stage} {
   return [short_pins $settings]
 }
 
-# The tool's own paths below hold_margin_ps in capture or shift take a
-# delay cell on the pin that tpi::timing::own_hold_paths names, with the
-# setup guard and the take-back of the shift-hold mend. Returns the own
-# paths still below the margin.
+# The tool's own paths below hold_margin_ps in capture or shift take delay
+# cells on the pin that tpi::timing::own_hold_paths names, grown and added
+# as in the shift-hold mend, with its setup guard and take-back. Returns the
+# own paths still below the margin.
 proc tpi::reorder::mend_own_hold {settings stage} {
   variable edits
   variable smallest_delay_ps
@@ -762,10 +762,8 @@ proc tpi::reorder::mend_own_hold {settings stage} {
         set master [[$cell getMaster] getName]
         if {[upsize $settings $cell]} {
           lappend changed [list $pin $cell_name $master]
-        } else {
-          dict set held $pin 1
+          continue
         }
-        continue
       }
       set deficit [expr {$margin - $slack}]
       set size [expr {$deficit > 30 ? 3 : ($deficit > 20 ? 2 : ($deficit > 10 ? 1 : 0))}]
@@ -794,9 +792,9 @@ proc tpi::reorder::mend_own_hold {settings stage} {
   return [tpi::timing::own_hold_paths $margin]
 }
 
-# worst setup slack at a scan input pin over the modes at the slow corner,
-# ps. A lockup latch borrows time and reports exactly zero at its D pin, so
-# at a latch the paths through its output are read, which carry the borrow.
+# worst setup slack at a pin over the modes at the slow corner, ps. A
+# lockup latch borrows time and reports exactly zero at its D pin, so at a
+# latch the paths through its output are read, which carry the borrow.
 proc tpi::reorder::setup_slack {inst_name pin} {
   set object [get_pins -quiet $inst_name/$pin]
   if {[llength $object] != 1} {
@@ -807,6 +805,10 @@ proc tpi::reorder::setup_slack {inst_name pin} {
     set outputs [get_pins -quiet -of_objects [get_cells -of_objects $object] -filter "direction == output"]
     if {[llength $outputs] == 0} { error "reorder: latch of '$inst_name/$pin' has no output in the timing graph" }
     set how [list -through $outputs]
+  } elseif {[llength [get_timing_edges -from $object]]} {
+    # A pin with an arc through its cell, such as a site gate's control
+    # input, ends no path, and -to would find it unconstrained.
+    set how [list -through $object]
   }
   set worst $tpi::timing::unconstrained
   foreach mode {func shift capture} {
