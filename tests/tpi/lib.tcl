@@ -632,36 +632,40 @@ proc tpitest::read_changes {path} {
 proc tpitest::change_problem {record} {
   if {![dict exists $record op]} { return "no op" }
   set op [dict get $record op]
-  set allowed {op site tpff cells clock edge}
   switch $op {
     control0 - control1 - observe { set keys {op site tpff cells} }
-    tpff - lockup {
-      set keys {op tpff cells clock edge}
-      lappend allowed [dict get {tpff ports lockup link} $op]
-    }
-    scan_out {
-      set keys {op cells chain}
-      set allowed {op cells chain link}
-    }
+    tpff { set keys {op tpff cells clock edge ports} }
+    lockup { set keys {op cells clock edge link} }
+    scan_out { set keys {op cells chain link} }
     default { return "op '$op' unknown" }
   }
-  if {$op eq "lockup"} { set keys {op cells clock edge} }
   foreach key $keys {
     if {![dict exists $record $key]} { return "$op without $key" }
   }
   if {$op in {tpff lockup scan_out} && [dict exists $record site]} { return "$op with a site" }
   foreach key [dict keys $record] {
-    if {$key ni $allowed} { return "unknown key $key for $op" }
+    if {$key ni $keys} { return "unknown key $key for $op" }
   }
   foreach cell [dict get $record cells] {
     if {[llength $cell] != 2} { return "cells entry '$cell' is not {name master}" }
   }
+  if {$op in {lockup scan_out}} {
+    set link [dict get $record link]
+    if {[catch {dict size $link}] || [lsort [dict keys $link]] ne {from to}} { return "link '$link' is not a dict of from and to" }
+    if {[llength [dict get $record cells]] != 1} { return "$op with [llength [dict get $record cells]] cells, one expected" }
+  }
   if {$op eq "scan_out"} {
-    if {[llength [dict get $record cells]] != 1} { return "scan_out with [llength [dict get $record cells]] cells, one expected" }
     if {![string is integer -strict [dict get $record chain]] || [dict get $record chain] < 0} {
       return "chain '[dict get $record chain]' is not a chain index"
     }
     return ""
+  }
+  if {$op eq "tpff"} {
+    set ports [dict get $record ports]
+    if {[catch {dict size $ports}]} { return "ports '$ports' is not a dict" }
+    dict for {port pins} $ports {
+      if {[llength $pins] == 0 || $pins ne [lsort $pins]} { return "ports of $port are empty or not sorted" }
+    }
   }
   if {$op in {tpff lockup}} {
     if {[dict get $record edge] ni {rise fall}} { return "edge '[dict get $record edge]'" }
@@ -669,10 +673,13 @@ proc tpitest::change_problem {record} {
   }
   set site [dict get $record site]
   if {[catch {dict size $site}]} { return "site is not a dict" }
-  foreach key {support fanout states values} {
+  foreach key {support fanout sinks states values} {
     if {![dict exists $site $key]} { return "site without $key" }
   }
-  foreach key {support fanout} {
+  foreach key [dict keys $site] {
+    if {$key ni {support fanout sinks states values}} { return "unknown site key $key" }
+  }
+  foreach key {support fanout sinks} {
     set names [dict get $site $key]
     if {$names ne [lsort $names]} { return "site $key is not sorted" }
   }

@@ -96,21 +96,27 @@ for {set i 0} {$i < 66} {incr i} {
   lappend states [format %02x [expr {int(rand() * 256)}]]
   append values [expr {int(rand() * 2)}]
 }
-set site [dict create support {a0 a1 a2 a3} fanout {c0 c1 c2} states $states values $values]
+set site [dict create support {a0 a1 a2 a3} fanout {c0 c1 c2} sinks {c0 c1 c2} states $states values $values]
 set lines [list "# hahndorf-tpi changes 1"]
-lappend lines [list op tpff tpff tpi_ff_0 cells {{tpi_ff_0 SDFHx1_ASAP7_75t_R}} clock clk edge rise]
+lappend lines [list op tpff tpff tpi_ff_0 cells {{tpi_ff_0 SDFHx1_ASAP7_75t_R}} clock clk edge rise ports {scan_en tpi_ff_0/SE}]
 lappend lines [list op control1 site $site tpff tpi_ff_0 cells {{site_inv NAND2x1_ASAP7_75t_R} {tpi_ctl_0 NAND2x1_ASAP7_75t_R}}]
 lappend lines [list op control1 site $site tpff tpi_ff_0 cells {{site_buf OR2x2_ASAP7_75t_R} {tpi_ctl_1 AND2x2_ASAP7_75t_R}}]
 lappend lines [list op control0 site $site tpff tpi_ff_0 cells {{tpi_ctl_2 AND2x2_ASAP7_75t_R}}]
 tpitest::spit $work/good.changes [join $lines \n]\n
 tpitest::spit $work/not_dict.changes "[join $lines \n]\nop control0 site\n"
 tpitest::spit $work/no_site.changes "[join $lines \n]\n[list op observe tpff tpi_ff_0 cells {}]\n"
+tpitest::spit $work/no_sinks.changes [string map {" sinks {c0 c1 c2}" ""} [join $lines \n]]\n
+tpitest::spit $work/no_ports.changes [string map {" ports {scan_en tpi_ff_0/SE}" ""} [join $lines \n]]\n
+tpitest::spit $work/no_link.changes "[join $lines \n]\n[list op lockup cells {{tpi_lockup_0 DLLx1_ASAP7_75t_R}} clock clk edge rise]\n"
 tpitest::spit $work/wrong_master.changes [string map {"{tpi_ctl_2 AND2x2_ASAP7_75t_R}" "{tpi_ctl_2 OR2x2_ASAP7_75t_R}"} [join $lines \n]]\n
 set edited $cases/points_edited.v
 group changes [list \
   [list checks.tcl [list changes -name good -changes $work/good.changes -settings $points_settings -netlist $edited -work $work/changes] changes_format_good PASS] \
   [list checks.tcl [list changes -name not_dict -changes $work/not_dict.changes] changes_format_not_dict FAIL] \
   [list checks.tcl [list changes -name no_site -changes $work/no_site.changes] changes_format_no_site FAIL] \
+  [list checks.tcl [list changes -name no_sinks -changes $work/no_sinks.changes] changes_format_no_sinks FAIL] \
+  [list checks.tcl [list changes -name no_ports -changes $work/no_ports.changes] changes_format_no_ports FAIL] \
+  [list checks.tcl [list changes -name no_link -changes $work/no_link.changes] changes_format_no_link FAIL] \
   [list checks.tcl [list changes -name wrong_master -changes $work/wrong_master.changes -settings $points_settings -netlist $edited -work $work/changes] changes_format_wrong_master FAIL]]
 
 # budget: seven functional flops give one TP-FF at a ratio of 7 and none at 100

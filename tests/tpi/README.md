@@ -41,7 +41,7 @@ connectivity as Verilog, and the written netlist is compared with that dump net 
 | `scandef_readback_twoclk`, `scandef_given_gated` | `check` on the tool's own outputs, `insert` with the stock chains' SCANDEF | exit 0 |
 | `check_step_gated` | `check` on a good input | exit 0 and the report is the only file written |
 | `report_sections_*`, `report_chains_*` | report parser | every section with its header row, reason codes, slack rows, chain rows as traced |
-| `changes_format_*` | change-list parser | first line, Tcl dicts, keys and anchors, one line per TP-FF, latch and scan-out buffer, cells as in the netlist, and each `scan_out` line with exactly `op`, `cells` and `chain`, naming the buffer on that chain's port |
+| `changes_format_*` | change-list parser | first line, Tcl dicts, exactly the keys of each op (a site's `sinks`, a `tpff` line's `ports`, the `link` of `lockup` and `scan_out` lines among them) and anchors, one line per TP-FF, latch and scan-out buffer, cells as in the netlist, and each `scan_out` line with exactly `op`, `cells`, `chain` and `link`, naming the buffer on that chain's port |
 | `scan_out_*` | written netlist, SCANDEF, the report's settings and edits, the cell boxes of the database and the loads that the timer estimates on it | a chain that ends on a flop drives its `scan_out` port through a buffer of the BUF row named `tpi_scan_out_<n>`, fed from the flop's QN net, which carries no port, and within 8 x `max_displacement_um` of the flop. The flop drives the port itself only where an `unbuffered` row names the port. A buffer is above BUFx2 only where the next smaller drive would carry its load above `load_ratio` of that drive's `max_capacitance`. A buffer over that limit at either corner must be a BUFx8 named by an `overload` row, and no `overload` row names a buffer within the limit. A tail latch drives the port from Q with no buffer, and no other `tpi_scan_out_<n>` cell exists |
 | `scan_out_flags_*`, `scan_out_accepts_*`, `changes_flags_scan_out_*` | the same checks on altered `twoclk` outputs | each of these is reported: a netlist with the buffer taken out and the port put back on the flop, an `unbuffered` row for a buffered port, a thousand times the measured load with no `overload` row and below BUFx8, a BUFx8 on the measured load, an `overload` row for a buffer within the limit, boxes with the buffer 100 um away, and change lists whose `scan_out` line has a site, lacks its chain or is left out. The unbuffered netlist with an `unbuffered` row for its port, and a BUFx8 under the heavy load with an `overload` row, both pass |
 | `budget_*` | TP-FF count | at most floor(flops / ratio), and the report states the figures |
