@@ -56,6 +56,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | refill after sharing | `tests/cases/tpi/dev-refill/run.sh` | insert with one point a TP-FF on budgets of one and two: points traced from the netlists against the sharing rules, BUDGET refusals against the points, bad `points_per_tpff` values |
 | own-path hold | `tests/cases/tpi/dev-capture/run.sh` | a 1-control whose TP-FF path ends at a clock-gate enable on a late clock branch: insert with propagated clocks and `reorder -stage cts` after an ideal-clock insert, each timed from a separate session at both corners with the delay cells and without them, and the check on a result with its cells taken out |
 | test-control trees | `tests/cases/tpi/dev-trees/run.sh` | insert on two generated blocks whose `scan_en` and `test_mode` are buffered into trees, one with drivers that have room and one with none, and single loads at fixed spots: every new load on a branch of the port's own polarity, off the port net, within `load_ratio` and on the nearest driver with room or a buffer of the tool's own; the change list's `ports`, `link` and `sinks` against the result; each check seen to fail on an altered result or change list |
+| tree loads | `tests/cases/tpi/tree-loads/run.sh` | insert on a block whose `scan_en` and `test_mode` trees `repair_design` built, as built and with every driver of a port's value an HB1xp67: new loads off the port net and the complement, within `load_ratio`, on the nearest tree driver with room or on a cell of the tool's own, checked from a fresh session; every change-list line with its keys, and `ports` and `link` against the database; each check seen to fail on a planted fault |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
 | flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs |
@@ -284,6 +285,13 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     not been run again on a result of it. The rule takes the whole
     combinational fan-in of that logic back to registers and ports, so a
     reset that also clears many ordinary flops loses every control point.
+24. `insert` stops with an internal error (status 1) on a block whose only
+    INVx2 cells carry the complement of `test_mode`, once it sizes an
+    inverter of its own on that tree. Case analysis holds all their outputs
+    constant, so the timer checks no INVx2 output in any mode, and the
+    Liberty limit that the room test of a constant tree driver falls back to
+    is not used when the tool's own cells are sized. The `lone` variant of
+    `tests/cases/tpi/tree-loads` shows it and is listed as a miss.
 
 ## Packages
 
