@@ -55,6 +55,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | chain order | `tests/cases/tpi/dev-order/run.sh` | `reorder -stage cts` after a clock tree on a generated block: runs in falling clock arrival with leaves kept together, and the shift-hold margin of links within one clock net (`hold_margin_leaf_ps`) applied by link, and delay cells placed at the other end of a link whose preferred end is blocked, and every tail flop's scan-out buffer kept after the reorder, each checked from a separate timer session and on altered inputs |
 | refill after sharing | `tests/cases/tpi/dev-refill/run.sh` | insert with one point a TP-FF on budgets of one and two: points traced from the netlists against the sharing rules, BUDGET refusals against the points, bad `points_per_tpff` values |
 | own-path hold | `tests/cases/tpi/dev-capture/run.sh` | a 1-control whose TP-FF path ends at a clock-gate enable on a late clock branch: insert with propagated clocks and `reorder -stage cts` after an ideal-clock insert, each timed from a separate session at both corners with the delay cells and without them, and the check on a result with its cells taken out |
+| fault classes | `tests/cases/tpi/classes/run.sh` | a hand-written netlist with faults of every class, each derived from the specification (`expected.tsv`): the simulator's `classes.tsv`, the tool's list of the same netlist and of its inserted netlist, the `check` and `insert` counts, the resistant estimate, and planted faults that every check must report |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
 | flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs |
