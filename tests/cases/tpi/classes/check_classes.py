@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # checks of the class lists and of the report rows that count them
+import re
 import sys
 
 STRUCTURAL = ['clock', 'held', 'macro', 'tied', 'unobserved', 'macro_input', 'blocked']
@@ -197,6 +198,22 @@ def fsim_class(test, path, instance, pin, stuck, klass, status):
     return False
 
 
+def latch_clock(test, list_path, netlist_path):
+    rows = read_list(list_path)
+    with open(netlist_path) as handle:
+        latches = re.findall(r'^\s*D[HL]Lx1_ASAP7_75t_\w+\s+\\?(\S+)\s*\(', handle.read(), re.M)
+    if not latches:
+        print(f'FAIL {test}: no lockup latch in {netlist_path}')
+        return False
+    wrong = [f'{latch} CLK {stuck} is {rows.get((latch, "CLK", stuck), "missing")}'
+             for latch in latches for stuck in '01' if rows.get((latch, 'CLK', stuck)) != 'clock']
+    if wrong:
+        print(f'FAIL {test}: {len(wrong)} latch clock faults not clock ({"; ".join(wrong[:5])})')
+        return False
+    print(f'PASS {test}: {len(latches)} lockup latches')
+    return True
+
+
 def main(argv):
     command, test = argv[1], argv[2]
     args = argv[3:]
@@ -211,6 +228,8 @@ def main(argv):
             ok = counts(test, *args)
         elif command == 'resistant':
             ok = resistant(test, *args)
+        elif command == 'latch_clock':
+            ok = latch_clock(test, *args)
         elif command == 'fsim_class':
             ok = fsim_class(test, *args)
         else:

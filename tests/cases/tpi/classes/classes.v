@@ -9,6 +9,7 @@ module classes (clk, scan_en, test_mode, mode, cfg, scan_in, scan_out, obs);
   output obs;
   wire a0_qn, a1_qn, a2_qn, a3_qn, a4_qn, a5_qn, a6_qn, a7_qn, a8_qn, a9_qn, a10_qn, a11_qn, a12_qn, a13_qn, a14_qn, b0_qn, b1_qn, h0_qn, t0_qn, m0_qn, m1_qn, g0_qn, b0_d, b1_d, n_w0, n_w1, n_w2, n_w3, n_all, n_mi, n_h, n_hi, n_t, n_tmi, n_m0, n_m1, n_lo, n_addr, n_ramen, n_ramclk, n_gclk, n_gd;
   wire ks_qn, kl_qn, n_lock, n_s0, n_s1, n_s2, n_s3, n_l21, n_l22, n_l23;
+  wire o0_qn, n_hi2, n_oen, n_oclk, n_od;
   wire [20:0] n_l;
   wire [31:0] rd;
 
@@ -46,7 +47,8 @@ module classes (clk, scan_en, test_mode, mode, cfg, scan_in, scan_out, obs);
   SDFHx1_ASAP7_75t_R g0 (.CLK(n_gclk), .D(n_gd), .SE(scan_en), .SI(n_lock), .QN(g0_qn));
   SDFHx1_ASAP7_75t_R ks (.CLK(clk), .D(n_s3), .SE(scan_en), .SI(g0_qn), .QN(ks_qn));
   SDFHx1_ASAP7_75t_R kl (.CLK(clk), .D(n_l23), .SE(scan_en), .SI(ks_qn), .QN(kl_qn));
-  SDFHx1_ASAP7_75t_R r (.CLK(clk), .D(n_all), .SE(scan_en), .SI(kl_qn), .QN(scan_out[1]));
+  SDFHx1_ASAP7_75t_R o0 (.CLK(n_oclk), .D(n_od), .SE(scan_en), .SI(kl_qn), .QN(o0_qn));
+  SDFHx1_ASAP7_75t_R r (.CLK(clk), .D(n_all), .SE(scan_en), .SI(o0_qn), .QN(scan_out[1]));
   XOR2xp5_ASAP7_75t_R u_b0mix (.A(b1_qn), .B(a0_qn), .Y(b0_d));
   XOR2xp5_ASAP7_75t_R u_b1mix (.A(b0_qn), .B(a1_qn), .Y(b1_d));
 
@@ -77,6 +79,12 @@ module classes (clk, scan_en, test_mode, mode, cfg, scan_in, scan_out, obs);
   // clock gate held shut in capture
   ICGx1_ASAP7_75t_R u_gcg (.CLK(clk), .ENA(cfg), .SE(scan_en), .GCLK(n_gclk));
   XOR2xp5_ASAP7_75t_R u_gmix (.A(b0_qn), .B(b1_qn), .Y(n_gd));
+
+  // clock gate whose test enable is tied high, so its own enable is never seen
+  TIEHIx1_ASAP7_75t_R u_hi2 (.H(n_hi2));
+  AND2x2_ASAP7_75t_R u_oen (.A(b0_qn), .B(b1_qn), .Y(n_oen));
+  ICGx1_ASAP7_75t_R u_ocg (.CLK(clk), .ENA(n_oen), .SE(n_hi2), .GCLK(n_oclk));
+  XOR2xp5_ASAP7_75t_R u_omix (.A(b0_qn), .B(a2_qn), .Y(n_od));
 
   // held constants that a fault flips and that cancel again in an XOR, near and 23 levels deep
   INVx1_ASAP7_75t_R u_s0 (.A(mode), .Y(n_s0));

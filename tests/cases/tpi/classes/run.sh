@@ -63,6 +63,7 @@ SETTINGS=$work/settings.tcl CLASSES_OUT=$work/tool_input.classes \
   timeout 300 openroad -exit -no_init -no_splash $here/class_list.tcl > $work/tool_input.log 2>&1 ||
   fail classes.tool_input_list "no list, see $work/tool_input.log"
 check targets classes.tool_input $work/tool_input.classes $here/expected.tsv
+check latch_clock classes.latch_clock $work/tool_input.classes $here/classes.v
 check agree classes.input_lists_agree $work/tool_input.classes $work/fsim_input/classes.tsv
 timeout 300 $TPI_HOME/bin/hahndorf-tpi check -settings $work/settings.tcl -set out_dir $work/check > $work/check.log 2>&1 ||
   fail classes.check_step "exit status $?, see $work/check.log"
@@ -79,9 +80,9 @@ check targets classes.tool $work/insert/classes.classes $here/expected.tsv --ins
 fsim_run insert $work/insert/classes.v -faults 1 -patterns 1
 check identical classes.insert_lists_identical $work/insert/classes.classes $work/fsim_insert/classes.tsv
 check counts classes.insert_counts $work/insert/classes.report $work/insert/classes.classes
-# The 16 sa1 faults on the leaf AND inputs and the sa0 fault of the whole tree each need
-# every input at one value, so each is left with (1 - 2^-16)^32768 = 0.607 and the 17 give 10.
-# Every other fault reaches a flop with a probability of 1/16 or more.
+# The 16 sa1 faults on the leaf AND inputs and the sa0 fault of the whole tree each need all
+# 16 inputs at one value, so each is left with (1 - 2^-16)^32768 = 0.607 and the 17 give 10.
+# The next hardest, the sa1 faults on the inputs of u_top, leave 0.0006 each.
 check resistant classes.resistant_estimate $work/insert/classes.report 10
 
 # planted faults that each check must report
@@ -113,6 +114,8 @@ if [ -s $work/fsim_input/classes.tsv ] && [ -s $work/check/classes.check.report 
   must_fail resistant_label resistant classes.planted $planted/unlabelled.report 10
   awk -F'\t' 'BEGIN { OFS = "\t" } $2 == "u_top" && $3 == "Y" && $4 == 0 { $6 = "DT" } { print }' \
     $work/fsim_input/faults.tsv > $planted/faults.tsv
+  sed 's/^\(u_lock\tCLK\t0\t\)clock/\1-/' $work/fsim_input/classes.tsv > $planted/latch.tsv
+  must_fail latch_clock_changed latch_clock classes.planted $planted/latch.tsv $here/classes.v
   must_fail fsim_class_detected fsim_class classes.planted $planted/faults.tsv u_top Y 0 resistant UD
 else
   fail classes.planted "the outputs that the planted faults alter are missing"
