@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # reduced vector unit end to end: stock start, insert, the stock clock tree on
-# the result and reorder after it, fault simulation of both netlists, chain
-# bench and structural check on the reordered netlist
+# the result and reorder after it, fault simulation of both netlists, class
+# lists of the start and the inserted netlist, chain bench and structural
+# check on the reordered netlist
 set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
@@ -86,6 +87,32 @@ if [ -s "$work/fsim_stock/summary.txt" ] && [ -s "$work/fsim_tpi/summary.txt" ];
       printf "# e2e: undetected faults, stock %.0f, inserted %.0f (sampled, %d and %d simulated), ratio %.3f\n",
         estimate[1], estimate[2], simulated[1], simulated[2], estimate[2] / estimate[1]
     }' "$work/fsim_stock/summary.txt" "$work/fsim_tpi/summary.txt"
+fi
+
+# class lists of the start and of the inserted netlist
+# check writes no class list, so the start's list comes from tpi::classes in a session of its own.
+classes="python3 tests/cases/tpi/classes/check_classes.py"
+cmp -s "$work/stock.v" "$tool/start.v" || fail e2e.classes_netlist "$tool/start.v differs from $work/stock.v"
+SETTINGS=$settings CLASSES_OUT=$work/tool_start.classes TPI_HOME=$root \
+  openroad -exit -no_init -no_splash tests/cases/tpi/classes/class_list.tcl > "$work/tool_start.log" 2>&1 ||
+  fail e2e.classes_tool_start "no list, see $work/tool_start.log"
+$classes agree e2e.classes_start "$work/tool_start.classes" "$work/fsim_stock/classes.tsv" || status=1
+fsim_run insert "$tool/insert/vu_reduced.v" -faults 1 -patterns 1 ||
+  fail e2e.fsim_insert "$(grep 'fsim: error' "$work/fsim_insert.log" | head -1)"
+$classes agree e2e.classes_insert "$tool/insert/vu_reduced.classes" "$work/fsim_insert/classes.tsv" || status=1
+$classes latch_clock e2e.classes_lockup_clock "$tool/insert/vu_reduced.classes" "$tool/insert/vu_reduced.v" || status=1
+$classes identical e2e.classes_insert_identical "$tool/insert/vu_reduced.classes" "$work/fsim_insert/classes.tsv" || status=1
+$classes counts e2e.classes_report_counts "$tool/insert/vu_reduced.report" "$tool/insert/vu_reduced.classes" || status=1
+$classes resistant e2e.resistant_estimate "$tool/insert/vu_reduced.report" || status=1
+
+# one held fault made blocked must break the agreement
+awk -F'\t' 'BEGIN { OFS = "\t" } $4 == "held" && !done { $4 = "blocked"; done = 1 } { print }' \
+  "$work/fsim_stock/classes.tsv" > "$work/classes_planted.tsv" 2> /dev/null
+$classes agree e2e.planted "$work/tool_start.classes" "$work/classes_planted.tsv" > "$work/classes_planted.log" 2>&1
+if grep -q '^FAIL e2e.planted: 0 faults in one list only, 1 structural' "$work/classes_planted.log"; then
+  echo "PASS e2e.classes_planted"
+else
+  fail e2e.classes_planted "a changed class was not reported ($(head -c 200 "$work/classes_planted.log"))"
 fi
 
 # chains of the result

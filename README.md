@@ -61,7 +61,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs |
 | documents | `tests/doc/run.sh` | the specification and review table build without warnings |
 | mutants | `tests/mutants/run.sh` | every planted fault of `tests/mutants/table.tsv` is caught |
-| end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, structural check and chain bench of the reordered netlist |
+| end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, the class lists of the tool and the simulator fault for fault on the start and the inserted netlist with the report's untestable counts and resistant estimate, structural check and chain bench of the reordered netlist |
 
 `make test` runs the end-to-end run beside the unit scripts. On this machine
 a clean run of `.ci/run` at commit 5871ee4, in a fresh clone with an empty
@@ -199,8 +199,8 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     simulator found 1,537 and 1,180 undetected). They are now computed by
     the simulator's rules on the written netlist, and on the reduced block
     both class lists agree fault for fault on the start and on the inserted
-    netlist (`tests/cases/tpi/dev-classes`, outside CI). The full block has
-    not been run with them, and no CI test compares the lists yet.
+    netlist, which the end-to-end run checks in CI. The full block has not
+    been run with them.
 12. The stock stitching is a placement-ordered stand-in
     (`flow/scan_stitch.tcl`), because `execute_dft_plan` mixed rising and
     falling flops of one clock in a chain reported as falling and made one
