@@ -59,12 +59,14 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | own-path hold, judged apart | `tests/cases/tpi/capture-hold/run.sh` | a two-clock block whose capture SDC follows the protocol: `insert` with propagated clocks, and `reorder -stage cts` after its observing TP-FF is moved onto a late clock branch, must mend the paths of 1-control points into a clock-gate enable and an observation tap into a TP-FF's D pin; a separate timing session judges capture and shift hold at both corners with the delay cells and without them, the `capture_delay` rows and the setup of their pins, and the `unmended` and `own_hold` refusals of a reorder with no setup room and of a tap short by more than the largest delay cell |
 | cell sizing | `tests/cases/tpi/sizing/run.sh` | insert and `reorder -stage cts` on two-clock fixtures, each result timed from a separate session: a control gate sized for slew, a TP-FF and a lockup latch over their first drive, faster flavours for slack, a scan-out buffer moved by a tail swap onto a heavier load, functional cells left as they were, and the same checks on altered results |
 | tree loads | `tests/cases/tpi/tree-loads/run.sh` | insert on a block whose `scan_en` and `test_mode` trees `repair_design` built, as built and with every driver of a port's value an HB1xp67: new loads off the port net and the complement, within `load_ratio`, on the nearest tree driver with room or on a cell of the tool's own, checked from a fresh session; every change-list line with its keys, and `ports` and `link` against the database; each check seen to fail on a planted fault |
+| fault classes | `tests/cases/tpi/classes/run.sh` | a hand-written netlist with faults of every class, each derived from the specification (`expected.tsv`): the simulator's `classes.tsv`, the tool's list of the same netlist and of its inserted netlist, the `check` and `insert` counts, the resistant estimate, and planted faults that every check must report |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
 | flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs, noise rows with hold TNS and failing endpoints, and figures files of seven columns and of the first freeze's five |
 | documents | `tests/doc/run.sh` | the specification and review table build without warnings |
 | mutants | `tests/mutants/run.sh` | every planted fault of `tests/mutants/table.tsv` is caught |
 | end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), its `scan_en` and `test_mode` trees, its capture clocks against the capture protocol and signoff's early checks of the three SDCs (`flow/test_start.sh`, with planted faults), insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, structural check and chain bench of the reordered netlist |
+| end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, the class lists of the tool and the simulator fault for fault on the start and the inserted netlist with the report's untestable counts and resistant estimate, structural check and chain bench of the reordered netlist |
 
 `make test` runs the end-to-end run beside the unit scripts. On this machine
 a clean run of `.ci/run` at commit 5871ee4, in a fresh clone with an empty
@@ -202,8 +204,8 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     simulator found 1,537 and 1,180 undetected). They are now computed by
     the simulator's rules on the written netlist, and on the reduced block
     both class lists agree fault for fault on the start and on the inserted
-    netlist (`tests/cases/tpi/dev-classes`, outside CI). The full block has
-    not been run with them, and no CI test compares the lists yet.
+    netlist, which the end-to-end run checks in CI. The full block has not
+    been run with them.
 12. The stock stitching is a placement-ordered stand-in
     (`flow/scan_stitch.tcl`), because `execute_dft_plan` mixed rising and
     falling flops of one clock in a chain reported as falling and made one
