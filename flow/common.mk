@@ -35,6 +35,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN ?= 20
 
 # global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export SETUP_SLACK_MARGIN ?= 0
 # The flow's repair after global routing ends in an incremental global route
 # that ran for over an hour without ending on the full block, so it is
