@@ -55,3 +55,44 @@ The thread count is the only setting that was changed for run time: the
 release run routes with every core of the machine and no other run beside
 it. The global-route layer adjustments that shorten detailed routing on
 other kits change the stock result, and were not tried.
+
+## Clock tree and global routing
+
+The repair after the tree found 2,765 failing hold endpoints and inserted
+8,659 hold buffers, against 2,631 and 7,402 on the previous start, and its
+legalisation moved cells by 106,000 um in all (41,700 um before), leaving
+453,800 um of half-perimeter wire against 367,100 um. The first global
+route then could not remove its overflow in 30 extra iterations (1,350
+gcells over capacity, 776,600 um of wire against 552,200 um, M3 the fullest
+at 72%), and the flow's incremental route after power recovery, which is
+called without `-allow_congestion`, stopped the stage with GRT-0116. The two
+noise runs started beside it (0.79 and 0.80) stopped the same way, with
+4,165 and 1,573 gcells over capacity.
+
+Three runs of the same flow to global routing separated the changes:
+
+| run | flow files | CTS hold buffers | HPWL after the tree (um) |
+|---|---|---|---|
+| `0308413109a3435d` | first freeze (d6977ff) | 7,402 | 367,100 |
+| `b7012388920f63f9` | second freeze without the resize hook | 8,622 | 423,100 |
+| `51b8c30c22ebb409` | second freeze with the first freeze's functional SDC after the floorplan | 8,659 | 453,800 |
+
+The first repeats the previous baseline exactly (the same 7,402 hold
+buffers), so the tools and the machine give what they gave. Synthesis and
+the floorplan are identical in all runs, and the placements part at the
+timing-driven global placement, which reads the floorplan's copy of the
+functional SDC; the third run took that copy from the second freeze, so it
+equals the baseline and says nothing about the SDC. Both second-freeze
+placements come out worse after the tree, with and without the
+test-control trees, and so did the two noise runs (446,700 and 406,000 um,
+against 382,300 to 402,100 um for the first freeze's noise runs, which
+routed). Whether the scan-port exceptions of the functional SDC change the
+timing-driven placement for the worse, or the previous baseline's
+placement was a fortunate one in a flow that sits at the edge of
+routability at this utilisation, was not settled.
+
+The flow's incremental routes now get `-allow_congestion` like its first
+route (`flow/grt_pre.tcl`), so that the detailed router decides, as the
+flow intended. The baseline and the two noise runs were resumed from their
+databases after the tree with that hook (runs `2dc9fe805a0cfee1`,
+`61c41424295abb0b`, `25cd56d8c0c80b00`).
