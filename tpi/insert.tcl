@@ -83,6 +83,18 @@ proc tpi::edit::make_inst {name master_name} {
   return $inst
 }
 
+# A replaced cell keeps its name, so it carries the master that it replaced
+# as a property, which the database keeps for the later steps.
+proc tpi::edit::mark_replaced {inst old_master} {
+  odb::dbStringProperty_create $inst tpi_replaced $old_master
+}
+
+proc tpi::edit::replaced_master {inst} {
+  set property [odb::dbStringProperty_find $inst tpi_replaced]
+  if {$property eq "NULL"} { return "" }
+  return [$property getValue]
+}
+
 proc tpi::edit::make_net {} {
   return [odb::dbNet_create [block] [next_name tpi_net]]
 }
@@ -843,6 +855,7 @@ proc tpi::insert::control_site {group net_name kind control settings} {
     odb::dbInst_destroy $old
     record $group [list restore $name $old_master $x $y $orient $connections]
     set inst [tpi::edit::make_inst $name $master]
+    tpi::edit::mark_replaced $inst $old_master
     tpi::edit::connect $inst A $input
     tpi::edit::connect $inst B $control
     tpi::edit::connect $inst Y $net

@@ -402,13 +402,17 @@ proc tpi::reorder::isolating {cell} {
   expr {$base in [dict get $tpi::edit::drive_rows BUF]}
 }
 
-# Every cell that insert, stitch or reorder added, with its kind: latch,
-# delay or sized. A replaced site gate keeps its old name, so it is found as
-# a load of a control gate's output.
+# Every cell that insert, stitch or reorder added or replaced, with its kind:
+# latch, delay or sized. A replaced site gate keeps its old name, so it is
+# found by the mark that insert stored on it.
 proc tpi::reorder::tool_cells {} {
   set cells {}
   foreach inst [[tpi::edit::block] getInsts] {
     set name [$inst getName]
+    if {[tpi::edit::replaced_master $inst] ne ""} {
+      dict set cells $name [list $inst sized]
+      continue
+    }
     if {![regexp {^tpi_(ff|ctl|cmp|buf|lockup|scan_out)_[0-9]+$} $name -> kind]} { continue }
     if {$kind eq "lockup"} {
       dict set cells $name [list $inst latch]
@@ -416,15 +420,6 @@ proc tpi::reorder::tool_cells {} {
       dict set cells $name [list $inst delay]
     } else {
       dict set cells $name [list $inst sized]
-    }
-    if {$kind ne "ctl"} { continue }
-    set out [tpi::edit::pin_net $inst Y]
-    if {$out eq "NULL"} { continue }
-    foreach iterm [$out getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm isInputSignal] && ![string match tpi_* [$load getName]]} {
-        dict set cells [$load getName] [list $load sized]
-      }
     }
   }
   return [dict values $cells]

@@ -32,7 +32,10 @@ gate behind the driver. Replacement is used where the driver is a small
 inverter or buffer (``INVxp33``, ``INVxp67``, ``INVx1``, ``INVx2``, ``BUFx2``,
 ``BUFx3``) that is not dont_touch and whose input is not an input port's
 net. The new cell keeps the instance name and every connection of the old
-one, and its second input takes the control net.
+one, and its second input takes the control net. It also carries the master
+that it replaced in the instance property ``tpi_replaced``, which the
+database keeps, so that stitching and ``reorder`` know it as a cell of the
+tool.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +117,10 @@ Cell choice
 ~~~~~~~~~~~
 
 Every cell that the tool adds starts at a first drive and flavour and is
-then sized by its load and its slack. A site gate takes its first flavour
+then sized by its load and its slack. Only the tool's cells are sized, which
+are the cells that it added (named ``tpi_``) and the cells that it replaced
+(carrying ``tpi_replaced``). The loads of an inserted site gate are
+functional cells and keep their masters. A site gate takes its first flavour
 from the slow-corner setup slack of its site and its first drive from the
 fan-out of its site, as in the tables below. Every other new cell starts RVT
 at the smallest drive of its row (a TP-FF at ``SDFHx1`` or ``SDFLx1``, a
@@ -492,10 +498,10 @@ pin is not tried again and gets an ``unmended`` or ``taken_back`` row in the
 end gets an ``unmended`` row too and is not tried again. The load rule of `Cell choice`_ holds at both
 stages with the parasitics of the stage. It is checked after the isolation,
 after each round of delay cells and at the end, on every cell that the tool
-added: TP-FFs, control and compactor gates, site gates (found as the loads
-of control gates), tap, isolating and scan-out buffers, lockup latches and
-delay cells. A cell over the rule takes the next drive of its row, placed
-within ``max_displacement_um`` of where it stands for a site gate, four
+added or replaced: TP-FFs, control and compactor gates, site gates
+(replaced ones found by ``tpi_replaced``), tap, isolating and scan-out
+buffers, lockup latches and delay cells. A cell over the rule takes the next
+drive of its row, placed within ``max_displacement_um`` of where it stands for a site gate, four
 times that for another inserted cell and eight times for a scan-out or
 isolating buffer (an isolating buffer beside the element it isolates), and
 gets a ``resize`` row naming its old and new master. An isolating buffer's
