@@ -83,7 +83,8 @@ input error. Paths are relative to the folder from which the tool is started.
      - netlist that must match ``odb`` cell for cell
    * - ``lef``
      - required
-     - technology and cell LEF files, macros included
+     - technology and cell LEF files, macros included. A file that holds a
+       master missing from ``odb`` is read into the database after it.
    * - ``liberty_slow``, ``liberty_fast``
      - required
      - Liberty files of every flavour used, macros included, per corner
@@ -181,6 +182,9 @@ stops the run with exit status 2.
      - the master and one instance
    * - a cell function that cannot be parsed
      - the master and pin
+   * - a standard cell of the Liberty files (RVT, LVT or SLVT) whose master
+       is in neither the database nor the ``lef`` files
+     - the flavour and the master
    * - a clock pin reached by no clock of a mode's SDC, or a register
        unclocked in any mode
      - the mode and the register

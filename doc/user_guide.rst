@@ -323,7 +323,8 @@ before any input file is read. A list value is a Tcl list in braces.
    * - ``lef``
      - paths
      - required
-     - technology, cell and macro LEF files, read before ``odb``
+     - technology, cell and macro LEF files, read before ``odb``, and a
+       file that holds a master missing from ``odb`` again after it
    * - ``liberty_slow``, ``liberty_fast``
      - paths
      - required
@@ -914,6 +915,11 @@ the settings file ends with ``(file 'F' line N)``.
    * - ``lef: master M needed for an inserted cell is not in the LEF
        files``
      - a master that the tool adds (gate, TP-FF, latch, buffer) has no LEF
+   * - ``lef: file 'F' cannot be read into the database: ...``
+     - OpenROAD refused a LEF file read again after the database
+   * - ``lef: the Liberty files give flavour V, but its master 'M' is in
+       neither the database nor the lef files``
+     - a Liberty file of a flavour is given without its LEF
    * - ``odb: file 'F' cannot be read: ...``, ``odb: file 'F' holds no
        block``, ``odb: no block in 'F'``
      - the database is unreadable or empty

@@ -19,6 +19,20 @@ proc tpi::checks::load_design {settings} {
   if {[$block getName] ne [dict get $settings design]} {
     tpi::input_error "odb: file '$odb' holds block '[$block getName]', not design '[dict get $settings design]'"
   }
+
+  # read_db drops the libraries read before it, so a LEF file that holds a
+  # master missing from the database (a faster flavour, say) is read again
+  foreach path [dict get $settings lef] {
+    set missing 0
+    foreach name [lef_macros $path] {
+      if {[[ord::get_db] findMaster $name] eq "NULL"} { set missing 1 }
+    }
+    if {!$missing} { continue }
+    if {[catch {read_lef -library $path} message]} {
+      tpi::input_error "lef: file '$path' cannot be read into the database: [lindex [split $message \n] 0]"
+    }
+  }
+
   set masters [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]]
 
   # cell functions of every master used, checked at each corner
@@ -48,6 +62,14 @@ proc tpi::checks::load_design {settings} {
       tpi::input_error "liberty: flop master '$master' (instance '$example') has no scan equivalent"
     }
   }
+
+  # a flavour without masters would leave every new cell RVT unnoticed
+  foreach cell [lsort [dict keys $tpi::liberty::cells]] {
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $cell -> flavour]} { continue }
+    if {[[ord::get_db] findMaster $cell] ne "NULL"} { continue }
+    tpi::input_error "lef: the Liberty files give flavour [dict get {R RVT L LVT SL SLVT} $flavour], but its master '$cell' is in neither the database nor the lef files"
+  }
+
   # timing views, both corners, once their functions are known to parse
   foreach key {liberty_slow liberty_fast} {
     foreach path [dict get $settings $key] {
@@ -84,6 +106,13 @@ proc tpi::checks::load_design {settings} {
   if {[dict get $settings scandef] ne ""} {
     check_scandef $settings $block
   }
+}
+
+proc tpi::checks::lef_macros {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  lmap {line name} [regexp -all -inline -line {^\s*MACRO\s+(\S+)} $text] { set name }
 }
 
 proc tpi::checks::no_signal_pins {master} {

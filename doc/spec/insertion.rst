@@ -125,8 +125,11 @@ from the slow-corner setup slack of its site and its first drive from the
 fan-out of its site, as in the tables below. Every other new cell starts RVT
 at the smallest drive of its row (a TP-FF at ``SDFHx1`` or ``SDFLx1``, a
 buffer at ``BUFx2``), and a lockup latch is the master of ``lockup_high`` or
-``lockup_low``. A faster flavour is used only where its Liberty is loaded. A
-replaced cell keeps at least the flavour of the cell it replaces.
+``lockup_low``. A faster flavour is used only where its Liberty is loaded.
+Its masters may come from the database or from the ``lef`` setting alone,
+because a LEF file that holds a master missing from the database is read into
+the database after it. A replaced cell keeps at least the flavour of the cell
+it replaces.
 
 .. list-table::
    :header-rows: 1

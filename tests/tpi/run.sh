@@ -209,6 +209,7 @@ simple=$PLATFORM/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
 zcat $simple | awk '/cell \(XOR2x1_ASAP7_75t_R\)/ { inside = 1 } inside && /function : "\(A \* !B\) \+ \(!A \* B\)"/ { sub(/\(!A \* B\)"/, "(!A * B\""); inside = 0 } { print }' \
   | gzip > $work/bad/simple_bad_function.lib.gz
 slow_bad=$(sed -n 's/^set liberty_slow {\(.*\)}$/\1/p' $g | sed "s#$simple#$work/bad/simple_bad_function.lib.gz#")
+slow_lvt="$(sed -n 's/^set liberty_slow {\(.*\)}$/\1/p' $g) $PLATFORM/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"
 t=$work/twoclk/settings.tcl
 
 spawn bad unknown_key $work/bad/unknown_key.tcl
@@ -218,6 +219,7 @@ spawn bad settings_command $work/bad/command.tcl
 spawn bad missing_file $g verilog $cases/missing.v
 spawn bad no_scan_equivalent $work/noscan/settings.tcl
 spawn bad unparsable_function $g liberty_slow "$slow_bad"
+spawn bad flavour_without_lef $g liberty_slow "$slow_lvt"
 spawn bad unclocked_in_shift $t sdc_shift $cases/two_clocks_virtual_clk_b.shift.sdc
 spawn bad capture_order_clock $t capture_order "clk_a clk_b clk_c"
 spawn bad scan_clock_missing $t scan_clock clk_c
@@ -585,6 +587,7 @@ settings_command {exec|command}
 missing_file {tests/cases/tpi/missing\.v}
 no_scan_equivalent {DFFASRHQNx1_ASAP7_75t_R} {\mu3\M}
 unparsable_function {XOR2x1_ASAP7_75t_R} {\mY\M}
+flavour_without_lef {\mLVT\M} {_ASAP7_75t_L\M}
 unclocked_in_shift {shift} {\mb[rf]\d\M}
 capture_order_clock {clk_c}
 scan_clock_missing {clk_c}
