@@ -595,7 +595,8 @@ list.
      - is a scan path
    * - ``SYNC``
      - is a synchroniser stage or a clock-domain crossing, or for a control
-       point feeds the logic between two synchroniser stages
+       point has only loads that lead into the logic between two
+       synchroniser stages
    * - ``DONTTOUCH``
      - is dont_touch or driven by a dont_touch cell
    * - ``PORT``

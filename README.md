@@ -249,12 +249,14 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     unit's configuration does not list (the block's own `core_clk` to
     `mem_clk` bank paths among them, in the baseline too) and on two
     synchronisers whose reset gate between the stages read a control point
-    that ORed a TP-FF into `rst_core` or `rst_cfg` in test mode. Since
-    commit 9b3f5f2 selection refuses control points on the logic between a
-    synchroniser's stages and on its fan-in (`SYNC`); the logic group has
-    not been run again on a result of it. The rule takes the whole
-    combinational fan-in of that logic back to registers and ports, so a
-    reset that also clears many ordinary flops loses every control point.
+    that ORed a TP-FF into `rst_core` or `rst_cfg` in test mode. Selection
+    refuses control points on the logic between a synchroniser's stages,
+    and on a net of that logic's combinational fan-in only where every load
+    of the net leads into it (`SYNC`). A point elsewhere on that fan-in
+    drives only the loads that do not lead there, so a reset that also
+    clears ordinary flops is controlled for them alone. The logic group has
+    not been run on a result of either rule, and the new rule has not run
+    on the full block.
 
 ## Packages
 
