@@ -410,7 +410,8 @@ Control points share a TP-FF only where their fan-out cones do not meet. Two
 1-control points on the inputs of one AND gate, driven by one TP-FF, could
 never set one input to 0 and the other to 1, which is exactly what detects
 the gate's input faults. Observation points share a TP-FF through an XOR,
-NAND or NOR compactor.
+NAND or NOR compactor, and only where their fan-in cones do not meet, since
+an XOR compactor passes a fault effect only from an odd number of taps.
 
 A controlling TP-FF takes the clock and edge that capture last among the
 flops of its cone, and an observing TP-FF the clock and edge of the flops that

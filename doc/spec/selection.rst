@@ -182,19 +182,34 @@ as ``BUDGET``.
   of its fan-in cone. A point that reaches no flop takes the rising edge of
   ``scan_clock``.
 * The fan-out cones of two control points of one TP-FF do not meet. Where
-  they meet, a common sink would correlate the two points and make some
-  input combinations of that sink unreachable.
-* The fan-in cones of two observation points of one TP-FF do not meet, so a
-  fault never reaches two inputs of the compactor. The fan-in cone of an
-  observation point does not meet the fan-out cone of a control point of the
-  same TP-FF.
+  they meet, one TP-FF would force both points together and make some
+  input combinations of the common logic unreachable (two 1-control points
+  on the inputs of one AND2 could never set one input to 0 and the other to
+  1).
+* The fan-in cones of two observation points of one TP-FF do not meet. An
+  XOR compactor passes a fault effect only when an odd number of its taps
+  carry it, so two taps reached by one fault would cancel it whenever both
+  carry it. The fan-in cone of an observation point does not meet the
+  fan-out cone of a control point of the same TP-FF.
 * A TP-FF serves at most 8 control points (one gate per polarity drives
-  them) and at most 8 observation points. An XOR tree of eight taps is three
-  gates deep, and a fault reaches only one of its inputs, so it passes every
-  tap's error.
+  them) and at most 8 observation points.
 
-The fan-out cone of a control point that leaves loads on its site net
-(`Synchroniser stages`_) starts from the loads that the point drives.
+Cones are traced on the netlist before insertion and are sets of nets. The
+fan-in cone of a net holds the net and every net reached backwards through
+combinational cells. It ends at the outputs of flops, latches, clock gates,
+macros and tie cells and at input ports, and those nets belong to it. The
+fan-out cone holds the net and every net reached forwards through
+combinational cells, and records the capture slot of every flop whose D pin
+it reaches. It ends at flop, latch, clock-gate and macro pins and at output
+ports. Two cones meet when they share a net. The fan-out cone of a control
+point that leaves loads on its site net (`Synchroniser stages`_) starts from
+the loads that the point drives.
+
+Both cones end at registers and every register is unloaded, so within one
+capture a fault of the original logic reaches two taps of one TP-FF only by
+passing a register, whose captured value then detects it. The estimate therefore
+gives every tap of an XOR compactor the observability 1 and does not model
+cancellation.
 
 Sharing refuses the points at the end of the priority order, which the
 points it keeps were chosen beside, so the model is then rebuilt with the
@@ -352,6 +367,11 @@ Known limits
 * COP assumes independent inputs, so reconvergent fan-out is not modelled.
 * A control point that leaves loads on its site net is modelled in COP as
   though it drove every load of the net.
+* Cones are traced before insertion, so the nets of a TP-FF's control gates
+  lie in no cone. A fault on them can reach two taps of another TP-FF
+  through two control points, and a faulty chain link can load constants
+  that reach several taps. Both kinds also reach the loads of those points
+  or the unload, so they are detected elsewhere.
 * The usual CRF of the paper for the cost ``V`` is not used as a second
   guide, and the NAND-INV compactor is not built.
 * The gradients hold the capture-sequence reads fixed, so a candidate whose

@@ -47,12 +47,13 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 |---|---|---|
 | fault simulator | `tests/fsim/run.sh` | hand-made cases against an independent model and an Icarus bench |
 | chain bench | `tests/bench/run.sh` | structural check and flush on good and faulty chains, edge pairs across two clocks |
-| tool | `tests/tpi/run.sh` | insert on placed fixtures: equivalence, control, chains, scan-out buffers, SCANDEF, report, change list, bad inputs, synchroniser stages and their fan-in left alone, the route stage's ECO route and its retry on DRT-1231 with the router replaced, and the port and load rules of insert and reorder (`tests/cases/tpi/dev-load`) |
+| tool | `tests/tpi/run.sh` | insert on placed fixtures: equivalence, control, chains, scan-out buffers, SCANDEF, report, change list, bad inputs, synchroniser stages left alone and control on their fan-in kept off the logic between the stages, the route stage's ECO route and its retry on DRT-1231 with the router replaced, and the port and load rules of insert and reorder (`tests/cases/tpi/dev-load`) |
 | review cases | `tests/review/run.sh` | directed cases of the design review |
 | tool self-tests | `tests/cases/tpi/dev/run.sh` | input checks on good and bad inputs, COP against truth tables and finite differences, the crossing pass |
 | tool editing | `tests/cases/tpi/dev-edit/run.sh` | insert and `reorder -stage cts` on a generated block, SCANDEF reader on bad files, dont_touch check, the setup guard of reorder's delay cells |
 | chain order | `tests/cases/tpi/dev-order/run.sh` | `reorder -stage cts` after a clock tree on a generated block: runs in falling clock arrival with leaves kept together, and the shift-hold margin of links within one clock net (`hold_margin_leaf_ps`) applied by link, and delay cells placed at the other end of a link whose preferred end is blocked, and every tail flop's scan-out buffer kept after the reorder, each checked from a separate timer session and on altered inputs |
 | refill after sharing | `tests/cases/tpi/dev-refill/run.sh` | insert with one point a TP-FF on budgets of one and two: points traced from the netlists against the sharing rules, BUDGET refusals against the points, bad `points_per_tpff` values |
+| reconvergent taps | `tests/cases/tpi/dev-xortap/run.sh` | insert on two observation sites whose fan-in cones meet: each observed through its own TP-FF, and the fault simulator shows the stem's faults detected there and masked when both taps are joined into one XOR compactor |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
 | flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs |
@@ -131,7 +132,14 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
    been routed (`runs/vu-tpi`). The tool's estimate of an observation point's
    gain is too high: sixteen taps a TP-FF instead of eight doubled the
    observation points and left more faults undetected (31,487 against
-   30,251), and why is not known. On the reduced block sixteen points a
+   30,251), and why is not known. Cancellation in the XOR compactors is not
+   the cause on the reduced block: taps of one TP-FF have disjoint fan-in
+   cones, and a copy of the fault simulator instrumented at the taps (not
+   kept in the project) found no fault of the logic reaching two taps of one
+   compactor in any pattern, with eight or with sixteen taps a TP-FF. Of
+   about 40,000 faults simulated pattern-parallel in each, only 7 and 10
+   faults of stuck chain links did, and all were detected. The full block
+   has not been measured so. On the reduced block sixteen points a
    TP-FF do worse than six, cause not known.
 2. The noise allowance is wide for setup: the five routed stock runs
    perturbed at placement read setup WNS from -105.9 to -439.7 ps against
