@@ -262,9 +262,15 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     and on a net of that logic's combinational fan-in only where every load
     of the net leads into it (`SYNC`). A point elsewhere on that fan-in
     drives only the loads that do not lead there, so a reset that also
-    clears ordinary flops is controlled for them alone. The logic group has
-    not been run on a result of either rule, and the new rule has not run
-    on the full block.
+    clears ordinary flops is controlled for them alone. On the reduced
+    block this admits 1-control points on the buffered `rst_cfg` and
+    `rst_core` nets, which the estimate rates at 1,697 and 124 faults, and
+    the fault simulator's undetected count rises from 2,704 to 4,156 of
+    about 46,600 (resistant 764 to 2,261) while the estimate falls from
+    8,253 to 8,194. With control on those two nets refused in a copy of the
+    tool the result is the previous one exactly. Why the estimate misses the
+    loss is not known. The logic group has not been run on a result of
+    either rule, and the new rule has not run on the full block.
 
 ## Packages
 
