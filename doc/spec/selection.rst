@@ -207,9 +207,9 @@ the loads that the point drives.
 
 Both cones end at registers and every register is unloaded, so within one
 capture a fault of the original logic reaches two taps of one TP-FF only by
-passing a register, whose captured value then detects it. The estimate therefore
-gives every tap of an XOR compactor the observability 1 and does not model
-cancellation.
+passing a register, whose captured value then detects it. The estimate
+therefore gives every tap of an XOR compactor the observability 1 and does
+not model cancellation.
 
 Sharing refuses the points at the end of the priority order, which the
 points it keeps were chosen beside, so the model is then rebuilt with the
