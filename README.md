@@ -138,8 +138,13 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
    kept in the project) found no fault of the logic reaching two taps of one
    compactor in any pattern, with eight or with sixteen taps a TP-FF. Of
    about 40,000 faults simulated pattern-parallel in each, only 7 and 10
-   faults of stuck chain links did, and all were detected. The full block
-   has not been measured so. On the reduced block sixteen points a
+   faults of stuck chain links did, and all were detected. On the full
+   block (the rebuilt start, sixteen taps a TP-FF, tool files of d6977ff)
+   114 of 212,437 faults simulated pattern-parallel reached two taps of one
+   compactor: 110 on chain links, three on one TP-FF's control gate and one
+   on a `test_mode` buffer, all detected. That insert left 30,542 of
+   237,128 faults undetected. No eight-tap insert was simulated on that
+   start. On the reduced block sixteen points a
    TP-FF do worse than six, cause not known.
 2. The noise allowance is wide for setup: the five routed stock runs
    perturbed at placement read setup WNS from -105.9 to -439.7 ps against
