@@ -60,6 +60,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | cell sizing | `tests/cases/tpi/sizing/run.sh` | insert and `reorder -stage cts` on two-clock fixtures, each result timed from a separate session: a control gate sized for slew, a TP-FF and a lockup latch over their first drive, faster flavours for slack, a scan-out buffer moved by a tail swap onto a heavier load, functional cells left as they were, and the same checks on altered results |
 | tree loads | `tests/cases/tpi/tree-loads/run.sh` | insert on a block whose `scan_en` and `test_mode` trees `repair_design` built, as built and with every driver of a port's value an HB1xp67: new loads off the port net and the complement, within `load_ratio`, on the nearest tree driver with room or on a cell of the tool's own, checked from a fresh session; every change-list line with its keys, and `ports` and `link` against the database; each check seen to fail on a planted fault |
 | fault classes | `tests/cases/tpi/classes/run.sh` | a hand-written netlist with faults of every class, each derived from the specification (`expected.tsv`): the simulator's `classes.tsv`, the tool's list of the same netlist and of its inserted netlist, the `check` and `insert` counts, the resistant estimate, and planted faults that every check must report |
+| reconvergent taps | `tests/cases/tpi/dev-xortap/run.sh` | insert on two observation sites whose fan-in cones meet: each observed through its own TP-FF, and the fault simulator shows the stem's faults detected there and masked when both taps are joined into one XOR compactor |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
 | flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs, noise rows with hold TNS and failing endpoints, and figures files of seven columns and of the first freeze's five |
@@ -139,7 +140,19 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
    been routed (`runs/vu-tpi`). The tool's estimate of an observation point's
    gain is too high: sixteen taps a TP-FF instead of eight doubled the
    observation points and left more faults undetected (31,487 against
-   30,251), and why is not known. On the reduced block sixteen points a
+   30,251), and why is not known. Cancellation in the XOR compactors is not
+   the cause on the reduced block: taps of one TP-FF have disjoint fan-in
+   cones, and a copy of the fault simulator instrumented at the taps (not
+   kept in the project) found no fault of the logic reaching two taps of one
+   compactor in any pattern, with eight or with sixteen taps a TP-FF. Of
+   about 40,000 faults simulated pattern-parallel in each, only 7 and 10
+   faults of stuck chain links did, and all were detected. On the full
+   block (the rebuilt start, sixteen taps a TP-FF, tool files of d6977ff)
+   114 of 212,437 faults simulated pattern-parallel reached two taps of one
+   compactor: 110 on chain links, three on one TP-FF's control gate and one
+   on a `test_mode` buffer, all detected. That insert left 30,542 of
+   237,128 faults undetected. No eight-tap insert was simulated on that
+   start. On the reduced block sixteen points a
    TP-FF do worse than six, cause not known.
 2. The noise allowance is wide for setup: the five routed stock runs
    perturbed at placement read setup WNS from -105.9 to -439.7 ps against
