@@ -883,8 +883,7 @@ list.
      - is a scan path
    * - ``SYNC``
      - is a synchroniser stage or a clock-domain crossing, or for a control
-       point has only loads that lead into the logic between two
-       synchroniser stages
+       point feeds the logic between two synchroniser stages
    * - ``DONTTOUCH``
      - is dont_touch or driven by a dont_touch cell
    * - ``PORT``

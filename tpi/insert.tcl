@@ -804,10 +804,6 @@ proc tpi::insert::replaceable {inst} {
   replaceable_master [[$inst getMaster] getName]
 }
 
-proc tpi::insert::kept {point} {
-  expr {[dict exists $point keep] ? [dict get $point keep] : {}}
-}
-
 proc tpi::insert::place {inst x y max_distance} {
   variable anchors
   if {![tpi::edit::place_near $inst $x $y $max_distance]} { return 0 }
@@ -816,26 +812,26 @@ proc tpi::insert::place {inst x y max_distance} {
 }
 
 # "or" sites take AND2(test_mode, QN), "and" sites NAND2(test_mode, QN)
-proc tpi::insert::site_polarity {net_name kind {keep {}}} {
+proc tpi::insert::site_polarity {net_name kind} {
   set net [tpi::edit::find_net $net_name]
   set driver [tpi::edit::driver $net]
   set type ""
-  if {$driver ne "NULL" && ![llength $keep]} { set type [replaceable [$driver getInst]] }
+  if {$driver ne "NULL"} { set type [replaceable [$driver getInst]] }
   if {$type eq "INV"} {
     return [expr {$kind eq "c0" ? "or" : "and"}]
   }
   return [expr {$kind eq "c0" ? "and" : "or"}]
 }
 
-proc tpi::insert::control_site {group net_name kind control settings {keep {}}} {
+proc tpi::insert::control_site {group net_name kind control settings} {
   set block [tpi::edit::block]
   set net [tpi::edit::find_net $net_name]
   set slack [site_setup $net_name]
   set flavour [tpi::edit::flavour_for_slack $slack [dict get $settings setup_margin_ps]]
-  set fanout [expr {[tpi::edit::fanout $net] - [llength $keep]}]
+  set fanout [tpi::edit::fanout $net]
   set driver [tpi::edit::driver $net]
   set type ""
-  if {$driver ne "NULL" && ![llength $keep]} { set type [replaceable [$driver getInst]] }
+  if {$driver ne "NULL"} { set type [replaceable [$driver getInst]] }
   set max_distance [tpi::edit::um [dict get $settings max_displacement_um]]
 
   if {$type ne ""} {
@@ -878,7 +874,7 @@ proc tpi::insert::control_site {group net_name kind control settings {keep {}}} 
   record $group [list delete_inst $name]
   set source [tpi::edit::make_net]
   record $group [list delete_net [$source getName]]
-  if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch] && ![llength $keep]} {
+  if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} {
     set driver_inst [$driver getInst]
     set driver_pin [[$driver getMTerm] getName]
     record $group [list reconnect [$driver_inst getName] $driver_pin $net_name]
@@ -887,13 +883,11 @@ proc tpi::insert::control_site {group net_name kind control settings {keep {}}} 
     tpi::edit::connect $inst B $control
     tpi::edit::connect $inst Y $net
   } else {
-    # driven by an input port or a dont_touch cell, or with loads that must
-    # keep the site net: the other loads move instead
+    # driven by an input port or a dont_touch cell: the loads move instead
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set load [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {[list [$load getName] $pin] in $keep} { continue }
       record $group [list reconnect [$load getName] $pin $net_name]
       $iterm disconnect
       $iterm connect $source
@@ -1041,7 +1035,7 @@ proc tpi::insert::build_group {name settings} {
   set polarities {}
   foreach point $points {
     if {[dict get $point kind] ne "obs"} {
-      dict set polarities [dict get $point net] [site_polarity [dict get $point net] [dict get $point kind] [kept $point]]
+      dict set polarities [dict get $point net] [site_polarity [dict get $point net] [dict get $point kind]]
     }
   }
   set controls {}
@@ -1087,7 +1081,7 @@ proc tpi::insert::build_group {name settings} {
       continue
     }
     set control [dict get $controls [dict get $polarities $net_name]]
-    set result [control_site $name $net_name $kind $control $settings [kept $point]]
+    set result [control_site $name $net_name $kind $control $settings]
     if {[dict exists $result error]} { return $result }
     lappend inserted [list net $net_name kind $kind tpff $name cells [dict get $result cells]]
   }

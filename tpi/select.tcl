@@ -137,9 +137,8 @@ proc tpi::select::structural_rules {net kind} {
   }
   if {[tpi::netlist::has sync $net]} { return {SYNC "net is a synchroniser stage"} }
   if {[tpi::netlist::has crossing $net]} { return {SYNC "net crosses between asynchronous clocks"} }
-  if {$kind ne "obs" && [tpi::netlist::has sync_side $net] &&
-      [llength [guarded_loads $net]] == [llength [lindex $loads $net]]} {
-    return {SYNC "every load of the net leads to the logic between synchroniser stages"}
+  if {$kind ne "obs" && [tpi::netlist::has sync_side $net]} {
+    return {SYNC "net feeds the logic between synchroniser stages"}
   }
   if {[tpi::netlist::has dont_touch $net]} { return {DONTTOUCH "net is dont_touch"} }
   set source [lindex $driver $net 0]
@@ -167,29 +166,6 @@ proc tpi::select::structural_rules {net kind} {
     }
   }
   return {}
-}
-
-# Loads of a net whose cell leads into the logic between synchroniser
-# stages. A control point on that logic's fan-in leaves them on the site net
-# and drives only the other loads, so the second stage keeps its functional
-# inputs in test mode.
-proc tpi::select::guarded_loads {net} {
-  upvar 0 tpi::netlist::net_loads loads
-  upvar 0 tpi::netlist::cell_kind kind
-  upvar 0 tpi::netlist::cell_outputs outputs
-  if {![tpi::netlist::has sync_side $net]} { return {} }
-  set guarded {}
-  foreach load [lindex $loads $net] {
-    set cell [lindex $load 0]
-    if {$cell < 0 || [lindex $kind $cell] ne "comb"} { continue }
-    foreach out [lindex $outputs $cell] {
-      if {$out >= 0 && ([tpi::netlist::has sync $out] || [tpi::netlist::has sync_side $out])} {
-        lappend guarded $load
-        break
-      }
-    }
-  }
-  return $guarded
 }
 
 # The buffer or inverter that is the only cell pin on a port's net, its
@@ -315,8 +291,7 @@ proc tpi::select::replaceable {net} {
 
 proc tpi::select::slack_refusal {net kind} {
   variable settings
-  set replace [expr {$kind ne "obs" && [llength [guarded_loads $net]] ? 0 : [replaceable $net]}]
-  if {[catch {tpi::timing::site_refusal $settings [tpi::netlist::name $net] $kind $replace} detail]} {
+  if {[catch {tpi::timing::site_refusal $settings [tpi::netlist::name $net] $kind [replaceable $net]} detail]} {
     return "no timing for the site: $detail"
   }
   return $detail
@@ -579,7 +554,7 @@ proc tpi::select::remove_points {limit points_var taken_var} {
 }
 
 # cones: nets and capture slots of the flops reached
-proc tpi::select::fanout_cone {net {skip {}}} {
+proc tpi::select::fanout_cone {net} {
   upvar 0 tpi::netlist::net_loads loads
   upvar 0 tpi::netlist::cell_kind kind
   upvar 0 tpi::netlist::cell_outputs outputs
@@ -592,7 +567,7 @@ proc tpi::select::fanout_cone {net {skip {}}} {
     foreach current $queue {
       foreach load [lindex $loads $current] {
         lassign $load cell pin
-        if {$cell < 0 || ($current == $net && $load in $skip)} { continue }
+        if {$cell < 0} { continue }
         switch -- [lindex $kind $cell] {
           comb {
             foreach out [lindex $outputs $cell] {
@@ -681,7 +656,7 @@ proc tpi::select::fit {groups_var net kind gain budget} {
   variable observe_width
   variable control_width
   upvar 1 $groups_var groups
-  set out [fanout_cone $net [expr {$kind eq "obs" ? {} : [guarded_loads $net]}]]
+  set out [fanout_cone $net]
   set in [expr {$kind eq "obs" ? [fanin_cone $net] : [list {} {}]}]
   set slot [point_slot $kind $out $in]
 
@@ -945,12 +920,7 @@ proc tpi::select::choose {settings_dict} {
     foreach entry [dict get $group control] {
       lassign $entry net kind gain
       dict lappend tpff [expr {$kind eq "c0" ? "control0" : "control1"}] [tpi::netlist::name $net]
-      set point [dict create net [tpi::netlist::name $net] kind $kind gain $gain tpff $name]
-      set guarded [guarded_loads $net]
-      if {[llength $guarded]} {
-        dict set point keep [lmap load $guarded { list [lindex $tpi::netlist::cell_name [lindex $load 0]] [lindex $load 1] }]
-      }
-      lappend points $point
+      lappend points [dict create net [tpi::netlist::name $net] kind $kind gain $gain tpff $name]
       lappend model [list $net $kind]
     }
     set taps [lmap entry [dict get $group observe] { lindex $entry 0 }]

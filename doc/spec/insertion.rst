@@ -79,9 +79,6 @@ An inserted gate takes over the driver's output and a new net
 (``tpi_net_<n>``) joins the driver to the gate, so the site net keeps its
 name, its loads and any output port. Where the site is driven by an input
 port or by a dont_touch cell the loads move to the new net instead. A point
-on the side fan-in of a synchroniser (Test-point selection, Synchroniser
-stages) moves only the loads that do not lead into the logic between the
-stages, and the others keep the site net. A point
 whose net is dont_touch, or whose driver and one of whose loads are both
 dont_touch, is refused with ``DONTTOUCH``.
 

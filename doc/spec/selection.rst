@@ -201,9 +201,7 @@ macros and tie cells and at input ports, and those nets belong to it. The
 fan-out cone holds the net and every net reached forwards through
 combinational cells, and records the capture slot of every flop whose D pin
 it reaches. It ends at flop, latch, clock-gate and macro pins and at output
-ports. Two cones meet when they share a net. The fan-out cone of a control
-point that leaves loads on its site net (`Synchroniser stages`_) starts from
-the loads that the point drives.
+ports. Two cones meet when they share a net.
 
 Both cones end at registers and every register is unloaded, so within one
 capture a fault of the original logic reaches two taps of one TP-FF only by
@@ -249,12 +247,16 @@ rule is listed once with the first reason that applies, in this order.
        behind them, or feeds an SE pin; for a control point, also an input
        or output net of a gate that blocks macro read data in test mode
    * - ``SYNC``
-     - the net is a first synchroniser stage's D or Q net, a net of the
-       logic between two stages, or lies between flops of two asynchronous
-       clocks (clock groups and clock-to-clock false paths of the
-       functional SDC); for a control point, also a net of the fan-in of
-       the logic between two stages every load of which leads into that
-       logic (`Synchroniser stages`_)
+     - the net is the D or Q net of a flop that captures only from clocks
+       asynchronous to its own (a first synchroniser stage), an output of
+       the combinational logic that such a Q net feeds where that logic
+       reaches the D pin of one register alone (the second stage), or lies
+       between flops of two asynchronous clocks (clock groups and
+       clock-to-clock false paths of the functional SDC); for a control
+       point, also any net in the combinational fan-in of the logic between
+       the two stages, such as the reset that clears the second stage. A
+       crossing register whose output reaches several registers has no
+       second stage, and the logic after it stays eligible
    * - ``DONTTOUCH``
      - the net or its driving cell is marked dont_touch
    * - ``PORT``
@@ -277,47 +279,6 @@ A gate blocks macro read data where one of its inputs is unknown with only
 ``test_mode`` and ``scan_enable`` fixed and its output is not. Nets that
 feed only macro inputs stay eligible for observation, and nets held constant
 in test mode stay eligible for control.
-
-Synchroniser stages
-~~~~~~~~~~~~~~~~~~~
-
-A first synchroniser stage is a flop whose D net is launched only by flops
-of clocks asynchronous to its own. The logic between the stages is the
-combinational fan-out of the first stage's Q net where that fan-out reaches
-the D pin of exactly one flop (the second stage). Loads on other pins and
-cells are not counted. Every net of that fan-out, the Q net and the second
-stage's D net included, is a net of the logic between the stages. A
-crossing register whose output reaches the D pins of several flops has no
-second stage, and the logic after it stays eligible.
-
-The side fan-in is every net that feeds a cell of the logic between the
-stages without being one of its nets (the clear of the second stage, for
-example), together with the fan-in of those nets back through
-combinational cells to registers, tie cells and ports. A load of a side
-fan-in net leads into the logic when its cell is combinational and one of
-the cell's outputs is a first stage's D or Q net, a net of the logic
-between the stages or a net of the side fan-in.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
-
-   * - net
-     - points allowed
-   * - first stage D or Q, logic between the stages
-     - none (``SYNC``)
-   * - side fan-in, every load leads into the logic
-     - observation only, control refused as ``SYNC``
-   * - side fan-in, some load does not lead into the logic
-     - observation, and control on the loads that do not lead into the
-       logic
-
-A control point on a side fan-in net with other loads is always an inserted
-AND2 or OR2, never a replaced driver, and its added delay is that of an
-inserted gate. The site net keeps its driver, the loads that lead into the
-logic and the gate's input. The gate's output drives every other load and
-any output port of the site net. In test mode the second stage therefore
-sees exactly the values that it sees without the point.
 
 Timing eligibility
 ~~~~~~~~~~~~~~~~~~
@@ -366,8 +327,6 @@ Known limits
   region. A point that moves only a side input of another's region is not
   caught, so a reused rescoring result can be slightly stale.
 * COP assumes independent inputs, so reconvergent fan-out is not modelled.
-* A control point that leaves loads on its site net is modelled in COP as
-  though it drove every load of the net.
 * Cones are traced before insertion, so the nets of a TP-FF's control gates
   lie in no cone. A fault on them can reach two taps of another TP-FF
   through two control points, and a faulty chain link can load constants

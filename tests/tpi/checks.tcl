@@ -375,43 +375,61 @@ switch $check {
         }
       }
 
-      # every input of that logic and its fan-in keeps its original driver
-      foreach inst $cells {
-        if {![dict exists $gate cells $inst]} continue
-        dict for {pin info} [dict get $gold cells $inst pins] {
-          lassign $info dir bit
-          if {$dir ne "input" || ![dict exists $gate cells $inst pins $pin]} continue
-          set before [driver_of $gold $bit]
-          set after [driver_of $gate [tpitest::pin_bit $gate $inst $pin]]
-          if {$before ne $after} { lappend problems "$inst/$pin is driven by {$after}, not {$before}" }
+      # every net keeps its driver and its functional loads on one net; taps and scan pins may join
+      set scan_out [expr {[dict exists $s scan_out] ? [dict get $s scan_out] : "scan_out"}]
+      foreach bit $nets {
+        set net [tpitest::net_name $gold $bit]
+        set driver [driver_of $gold $bit]
+        set pins [list $driver]
+        foreach load [tpitest::loads $gold $bit] {
+          lassign $load inst port
+          if {$port ne "SI" && !($inst eq "port" && [string first "$scan_out\[" $port] == 0)} { lappend pins $load }
+        }
+        set found {}
+        foreach pin $pins {
+          lassign $pin inst port
+          if {$inst eq "port"} {
+            set gate_bit [expr {[dict exists $gate bits $port] ? [dict get $gate bits $port] : ""}]
+          } else {
+            set gate_bit [expr {[dict exists $gate cells $inst pins $port] ? [tpitest::pin_bit $gate $inst $port] : ""}]
+          }
+          dict lappend found $gate_bit $pin
+        }
+        if {[dict size $found] != 1} {
+          lappend problems "net $net is split into [dict size $found] nets ([join [dict values $found] {, }])"
+          continue
+        }
+        set gate_bit [lindex [dict keys $found] 0]
+        if {[driver_of $gate $gate_bit] ne $driver} {
+          lappend problems "net $net is driven by {[driver_of $gate $gate_bit]}, not {$driver}"
+        }
+        foreach load [tpitest::loads $gate $gate_bit] {
+          lassign $load inst port
+          if {[string match tpi_ctl_* $inst]} { lappend problems "control gate $inst sits on $net" }
         }
       }
 
-      # a fan-in net is refused for control only where every load leads into that logic
-      set open_names {}
-      foreach site $side_names {
-        foreach load [tpitest::loads $gold [dict get $names $site]] {
-          if {[lindex $load 0] ni $cells} { lappend open_names $site; break }
-        }
-      }
-      set controlled {}
+      # report: no control point in the fan-in, refused ones as SYNC or an earlier reason
       foreach row [tpitest::section_rows $sections points] {
-        if {![string match obs* [dict get $row kind]] && [dict get $row site] in $side_names} {
-          lappend controlled "[dict get $row site] [dict get $row kind]"
-          if {[dict get $row site] ni $open_names} {
-            lappend problems "[dict get $row kind] point on [dict get $row site], every load of which leads into the logic"
-          }
+        if {![string match obs* [dict get $row kind]] && [dict exists $names [dict get $row site]]} {
+          lappend problems "[dict get $row kind] point on [dict get $row site]"
         }
       }
+      set named {}
       foreach row [tpitest::section_rows $sections refused] {
         set site [dict get $row site]
-        if {![dict exists $names $site] || [string match obs* [dict get $row kind]]} continue
-        if {[dict get $row reason] eq "SYNC" && $site in $open_names} {
-          lappend problems "[dict get $row kind] on $site refused as SYNC, though it has loads outside the logic"
+        if {![dict exists $names $site]} continue
+        set reason [dict get $row reason]
+        if {[string match obs* [dict get $row kind]]} {
+          if {$reason eq "SYNC" && $site in $side_names} { lappend problems "observation of $site refused as SYNC" }
+        } elseif {$reason ni {CLOCK SCAN TESTCTL SYNC}} {
+          lappend problems "[dict get $row kind] on $site refused as $reason, not SYNC"
+        } elseif {$reason eq "SYNC" && $site in $side_names} {
+          lappend named "$site [dict get $row kind]"
         }
       }
-      if {![llength $controlled]} { lappend problems "no control point on the fan-in nets with other loads {[lsort $open_names]}" }
-      puts "# $name: control points on the fan-in: [expr {[llength $controlled] ? [join $controlled {, }] : "none"}]"
+      if {![llength $named]} { lappend problems "refused names no control point on {[lsort $side_names]} as SYNC" }
+      puts "# $name: control refused as SYNC on the fan-in: [expr {[llength $named] ? [join $named {, }] : "none"}]"
       result untouched_fanin_$name $problems
     }
   }

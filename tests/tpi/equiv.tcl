@@ -1,6 +1,5 @@
 # tclsh equiv.tcl -settings S -gold ORIGINAL.v -gate EDITED.v -name NAME -work DIR
-#   [-report REPORT [-checks {control observe}]] [-unknown MASTER_GLOB] [-kept {INST/PIN ...}]
-# A kept load must stay on its control site's original net and is not forced.
+#   [-report REPORT [-checks {control observe}]] [-unknown MASTER_GLOB]
 # registers, latches and clock gates are cut into free inputs (their outputs) and compared
 # outputs (their inputs), so the proofs hold for every register state.
 source [file join [file dirname [info script]] lib.tcl]
@@ -97,17 +96,10 @@ if {[dict exists $options -report]} {
     }
     set bit [dict get $gold_nl bits $site]
     set seen {}
-    set problem ""
     foreach load [tpitest::loads $gold_nl $bit] {
       lassign $load inst pin
       if {$inst eq "port" || ![dict exists $gate_nl cells $inst pins $pin]} continue
       set net [tpitest::net_name $gate_nl [tpitest::pin_bit $gate_nl $inst $pin]]
-      if {"$inst/$pin" in [option kept {}]} {
-        if {[dict get $gate_nl driver [tpitest::pin_bit $gate_nl $inst $pin]] ne [dict get $gold_nl driver $bit]} {
-          set problem "kept load $inst/$pin of $site is driven by {[dict get $gate_nl driver [tpitest::pin_bit $gate_nl $inst $pin]]}"
-        }
-        continue
-      }
       if {$net ni $seen} { lappend seen $net }
     }
 
@@ -129,7 +121,7 @@ if {[dict exists $options -report]} {
         set structure "inserted_[string tolower $new_family]"
       }
     }
-    lappend points [dict create site $site value $value tpff $tpff seen $seen structure $structure problem $problem]
+    lappend points [dict create site $site value $value tpff $tpff seen $seen structure $structure problem ""]
     if {$site ni $exposed_gold} { lappend exposed_gold $site }
     foreach net $seen { if {$net ni $exposed_gate} { lappend exposed_gate $net } }
   }

@@ -368,12 +368,8 @@ check_case() {
       echo "FAIL bench_$name: tests/bench/chain_bench.sh is missing"
     fi
   } > $dir/structure.out 2>&1
-  if [ "$name" = kinds ]; then
+  if [ "$name" = kinds ] || [ "$name" = syncdt ]; then
     tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv -report "${report:-$out/NO_REPORT_WRITTEN.report}" > $dir/equiv.out 2>&1
-  elif [ "$name" = syncdt ]; then
-    # the clear's gate between the synchroniser stages keeps the clear net
-    tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv -report "${report:-$out/NO_REPORT_WRITTEN.report}" \
-      -kept sync_clear/A > $dir/equiv.out 2>&1
   elif [ "$name" = macro ]; then
     {
       tclsh $here/equiv.tcl -name $name -settings $s -gold $gold -gate $db -work $dir/equiv -unknown 'fakeram*' \
@@ -409,23 +405,6 @@ grep -q '^\(PASS\|FAIL\) untouched_fanin_syncdt' $work/checks/syncdt/untouched.o
   fail untouched_fanin_syncdt "the check printed no result, see $work/checks/syncdt/untouched.out"
 grep -q '^\(PASS\|FAIL\) crossing_fanout_syncdt' $work/checks/syncdt/untouched.out 2>/dev/null ||
   fail crossing_fanout_syncdt "the check printed no result, see $work/checks/syncdt/untouched.out"
-
-# the clear's gate between the stages moved onto the net of the ring's control point must be reported
-sync_dir=$work/checks/syncdt
-ring_net=$(sed -n 's/.* r0_clear (\.A(\([^)]*\)).*/\1/p' $sync_dir/database.v 2>/dev/null)
-if [ -n "$ring_net" ] && [ "$ring_net" != clear_n ]; then
-  sed "s/ sync_clear (\.A([^)]*)/ sync_clear (.A($ring_net)/" $sync_dir/database.v > $sync_dir/moved.v
-  tclsh $here/checks.tcl sync_fanin -name syncdt_moved -settings $work/syncdt/settings.tcl -gold $work/gen/syncdt.v \
-    -gate $sync_dir/moved.v -report "$(output $work/syncdt/out report)" -first sync1 -second sync2 -work $sync_dir/fanin_moved \
-    > $sync_dir/fanin_moved.out 2>&1
-  if grep -q '^FAIL untouched_fanin_syncdt_moved' $sync_dir/fanin_moved.out; then
-    pass untouched_fanin_flags_moved
-  else
-    fail untouched_fanin_flags_moved "sync_clear on the control net $ring_net not reported, see $sync_dir/fanin_moved.out"
-  fi
-else
-  fail untouched_fanin_flags_moved "no control point on the ring's clear in $sync_dir/database.v to move the stage gate onto"
-fi
 for name in $inserts; do
   grep -q "^\(PASS\|FAIL\) scan_out_$name" $work/checks/$name/structure.out 2>/dev/null ||
     fail scan_out_$name "the check printed no result, see $work/checks/$name/structure.out"

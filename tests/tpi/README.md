@@ -47,14 +47,13 @@ connectivity as Verilog, and the written netlist is compared with that dump net 
 | `budget_*` | TP-FF count | at most floor(flops / ratio), and the report states the figures |
 | `netlist_matches_odb_*` | written netlist against the dump | same cells, masters and connectivity |
 | `equiv_functional_*` | SAT proof in Yosys | every register, latch and clock-gate input equal to the original with `test_mode` and `scan_en` at 0, for every register state |
-| `control_testmode_*`, `cp_kind_*` | SAT proofs per control point | with `test_mode` 1 one TP-FF value forces every original load of the site to the point's constant and the other value passes the original function, and each of the six kinds is proved once. In `syncdt` the clear's gate between the synchroniser stages (`sync_clear/A`) is a kept load, which must keep the site's original driver and is not forced |
+| `control_testmode_*`, `cp_kind_*` | SAT proofs per control point | with `test_mode` 1 one TP-FF value forces every original load of the site to the point's constant and the other value passes the original function, and each of the six kinds is proved once |
 | `flush_*`, `flush_edge_pairs`, `bench_*` | Icarus flush, other clocks and then the scan clock a quarter period late, and the chain bench | every bit arrives after one stage per flop, inverted per stage, and the crossings fall/fall, fall/rise and rise/rise are all flushed |
 | `observe_testmode_*` | SAT with the site cut, up to twelve observation points per fixture | for some register state in test mode the TP-FF's D follows the site |
 | `unknown_blocked_macro` | SAT proof with a second test-mode copy that sees other SRAM outputs | no register, latch or clock-gate input of the original or the edited netlist depends on SRAM read data in test mode |
 | `macro_inputs_macro` | report against the original netlist | the chip-enable AND is observed and no net that feeds only SRAM inputs is refused as CLOCK, SCAN, SYNC or MACRO |
 | `untouched_syncdt` | original against edited | no point, replaced cell or tap on the dont_touch net or the synchroniser, no chain ending on its first stage |
-| `untouched_fanin_syncdt` | original against edited, report | no cell of the logic between the synchroniser's stages or of its combinational fan-in (the clear) is replaced, and every input pin of those cells keeps its original driver. A control point on that fan-in sits only on a net with a load outside those cells, and there is at least one (the ring's clear, `clear_n`). No such net is refused for control as `SYNC` |
-| `untouched_fanin_flags_moved` | the same check on the edited `syncdt` with `sync_clear/A` moved onto the net of the ring's control point | the check fails |
+| `untouched_fanin_syncdt` | original against edited, report | no control point, control gate or replaced cell on the logic between the synchroniser's stages or its combinational fan-in (the clear), and the report refuses control there as `SYNC` |
 | `crossing_fanout_syncdt` | original against edited, report | `mode_b` captures from a `clk_a` flop alone and its logic reaches the D pins of several registers. No net of that logic or its fan-in (`enable`) is refused as `SYNC`, and the report has a control point there or a control refusal for another reason. Every control point there drives all functional loads of its site. `mode_b` keeps its master, D driver and loads, and its D and Q nets carry no point and are refused only as CLOCK, SCAN, TESTCTL or SYNC |
 | `functional_test_paths_kinds` | `tpi::timing::site_slack` on the inserted database | functional setup through every control gate that `test_mode` drives has no path |
 | `shift_endpoints_gated` | `tpi::timing::shift_hold_endpoints` with a 1 us margin | the SI pins of the gated registers are listed |
