@@ -50,7 +50,7 @@ about 15 GB, so at most two run at once.
 | placement | `PLACE_DENSITY` 0.68 (0.60 reduced), stitching in `POST_GLOBAL_PLACE_SKIP_IO_TCL`, the test-control trees in `PRE_RESIZE_TCL` (`resize_pre.tcl`) |
 | clock tree | banks taken off the tree (`cts_pre.tcl`) and hung on a register leaf after it (`cts_post.tcl`); `SKIP_CTS_REPAIR_TIMING` 1, and the repair runs in `cts_post.tcl` after the SDC is read again against the built tree |
 | repair | `HOLD_SLACK_MARGIN` 20 ps, `SETUP_SLACK_MARGIN` 0, at both corners after the tree; the repair after global routing is skipped (`SKIP_INCREMENTAL_REPAIR` 1) |
-| routing | the stock global route with `-allow_congestion`, given to the flow's later incremental routes too (`grt_pre.tcl`), and the detailed router's own end iteration |
+| routing | the stock global route with `-allow_congestion`, and the flow's empty incremental route after it left out (`grt_pre.tcl`), and the detailed router's own end iteration |
 
 `DONT_USE_CELLS` is given on make's command line by `orfs.sh`, because the
 platform sets it after the design configuration is read.

@@ -91,8 +91,11 @@ timing-driven placement for the worse, or the previous baseline's
 placement was a fortunate one in a flow that sits at the edge of
 routability at this utilisation, was not settled.
 
-The flow's incremental routes now get `-allow_congestion` like its first
-route (`flow/grt_pre.tcl`), so that the detailed router decides, as the
-flow intended. The baseline and the two noise runs were resumed from their
-databases after the tree with that hook (runs `2dc9fe805a0cfee1`,
-`61c41424295abb0b`, `25cd56d8c0c80b00`).
+With the repair after global routing skipped and no power recovery, the
+flow's only incremental route encloses no change. Given `-allow_congestion`
+it passed, but left no routes for the parasitic estimate after it
+(EST-0005, noise run 0.79). `flow/grt_pre.tcl` now leaves that empty route
+out, so that the detailed router decides on the first route's overflow, as
+the flow intended. The baseline and the two noise runs were resumed from
+their databases after the tree with that hook (runs `937e587f5727d822`,
+`37698d535f2aa770`, `8865f68e9067312a`).
