@@ -85,9 +85,20 @@ them all.
 
 ## Status
 
-The baseline is the stock flow of `flow/` from the frozen start, with the
-repair after the clock tree as its last repair (`runs/vu-baseline`,
-Baseline). Earlier records routed it with a repair hook after global
+The stock flow was corrected and frozen a second time (commits ad459bb to
+e522fe8, `runs/vu-baseline/refrozen`): the capture SDC follows the capture
+protocol, `scan_en` and `test_mode` are built into buffer trees by the
+resize step's own repair, the scan ports are left out of functional and
+capture timing, the detailed router keeps its own end iteration, and the
+signoff configuration lists the lockup latches and the block's crossings.
+The start of the second freeze exists (run `1911b4cb26baffbb`), but its
+baseline has not been routed yet: its first global route left 1,350 gcells
+over capacity where the first freeze's had none (known issue 25). Every
+figure of the bars below is still judged against the first freeze's
+baseline, and no result of the current tool has been routed, so the
+release run has not been made. The first freeze's baseline is the stock
+flow of `flow/` from its start, with the repair after the clock tree as its
+last repair (`runs/vu-baseline`, Baseline). Earlier records routed it with a repair hook after global
 routing whose fresh global route left the baseline weaker (-598.9 ps of
 setup against -114.6 ps without it) and never converged on a tool result,
 so the hook was removed in commit 56b672e and the margins were derived
@@ -102,15 +113,17 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | `cb3b042c38a9d5d8` | the current tool on the start, the stock tree and `reorder -stage cts`, then the first global route | tool files of 9b3f5f2 with the vector unit's settings (margins 105, 35 and 5 ps) |
 | `runs/vu-tpi` | earlier inserts and reorders, the 10 ps result routed to the end, the probes | tool files of 7b3841c to deb80e8, named in each section |
 | `runs/vu-reduced-e2e` | the reduced block end to end | |
+| `1911b4cb26baffbb` | the second freeze's start; its baseline stopped in global routing | flow files of ad459bb |
+| `937e587f5727d822`, `37698d535f2aa770`, `8865f68e9067312a` | the second freeze's baseline and the noise runs 0.79 and 0.80, resumed after the tree | flow files of e522fe8 |
 
 | item | state |
 |---|---|
 | specification, review table | written; review rows say which are covered |
 | vector unit RTL and smoke bench | 44,525 cells after synthesis, 44,144 standard cells placed; signoff's bench, coverage and mutants pass on both configurations, and its gatesim on the reduced block and on the baseline's final netlist |
-| start | frozen in `flow/vu.frozen.sha256` and recorded in `runs/vu-baseline` |
+| start | frozen in `flow/vu.frozen.sha256`; the first freeze's recorded in `runs/vu-baseline`, the second's (44,368 standard cells, 116 of them the test-control trees, early signoff passing sdc, constrained and exceptions) in `runs/vu-baseline/refrozen` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
 | baseline | detailed routing clean after nine iterations; signoff reads functional setup -114.6 ps (55 endpoints) at the slow corner, hold -21.6 ps (15) at the fast, shift hold -76.0 ps at 955 of 8,643 SI pins, capture hold -117.0 ps (431); routing and placement pass; 7,085.9 um2 of standard cells; 60,674 of 233,318 faults undetected on the routed netlist |
-| noise allowance | set from the baseline and five runs perturbed at placement (densities 0.785 to 0.82), all routed clean and signed off: 2.33 sigma is 318 ps of setup WNS, 3,669 ps of setup TNS, 45 ps of hold WNS and zero routing violations (`runs/vu-noise`, runs `c0b96d5dc28a9bed`, `d4228c649cf25566`, `c30f79461d3becec` with the frozen flow files of 56b672e, beside the two earlier routed runs) |
+| noise allowance | for the first freeze only: set from the baseline and five runs perturbed at placement (densities 0.785 to 0.82), all routed clean and signed off: 2.33 sigma is 318 ps of setup WNS, 3,669 ps of setup TNS, 45 ps of hold WNS and zero routing violations (`runs/vu-noise`, runs `c0b96d5dc28a9bed`, `d4228c649cf25566`, `c30f79461d3becec` with the frozen flow files of 56b672e, beside the two earlier routed runs) |
 | margins | setup 105 ps, shift hold 35 ps and 5 ps within a clock-tree leaf, from the baseline (specification, Margins) |
 | fault simulator | every collapsed fault of the full block in 7 to 15 minutes on 3 to 6 threads |
 | chain bench, structural check | pass on the tool's routed full-size netlist; the stock chains fail the structural check (no lockup latches, lengths 12 to 218) |
