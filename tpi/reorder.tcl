@@ -762,28 +762,17 @@ proc tpi::reorder::take_fillers {} {
   return [dict keys $masters]
 }
 
-# layer range of the existing guides
+# The floorplan stores the platform's signal and clock layer ranges in the
+# block, and the stock global and detailed routes read them from there, so
+# the route stage keeps them. A range taken from the guides would start at
+# M1, where every pin has a guide.
 proc tpi::reorder::routing_layers {} {
-  set lowest ""
-  set highest ""
-  set sampled 0
-  foreach net [[tpi::edit::block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} { continue }
-    set guides [$net getGuides]
-    if {[llength $guides] == 0} { continue }
-    foreach guide $guides {
-      set layer [$guide getLayer]
-      set level [$layer getRoutingLevel]
-      if {$level == 0} { continue }
-      if {$lowest eq "" || $level < [lindex $lowest 0]} { set lowest [list $level [$layer getName]] }
-      if {$highest eq "" || $level > [lindex $highest 0]} { set highest [list $level [$layer getName]] }
-    }
-    if {[incr sampled] >= 2000} { break }
+  set block [tpi::edit::block]
+  set lowest [$block getMinRoutingLayer]
+  set highest [$block getMaxRoutingLayer]
+  if {$lowest < 1 || $highest < $lowest} {
+    tpi::input_error "odb: the routed database stores no routing layer range (set_routing_layers), so the route stage cannot tell its layers"
   }
-  if {$lowest eq ""} {
-    tpi::input_error "odb: the routed database holds no route guides, so the route stage cannot tell its layers"
-  }
-  set_routing_layers -signal [lindex $lowest 1]-[lindex $highest 1]
 }
 
 # Every net keeps its guides, and the detailed router starts from the wires
