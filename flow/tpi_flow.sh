@@ -92,6 +92,23 @@ route_odb=$root/build/flow/$name-route/results/asap7/$design/base/5_route.odb
 [ -s "$work/route.v" ] && [ -e "$work/reorder_route.stamp" ] || write_netlist "$route_odb" "$work/route.v"
 run_tool reorder_route reorder -stage route \
   -settings "$(settings reorder_route "$route_odb" "$work/route.v" "$work/reorder_route" "$work/reorder_cts/$design.cts.scandef")"
+
+# the ECO route may leave no more routing violations than the stock route
+stock_drc=$root/build/flow/$name-route/reports/asap7/$design/base/5_route_drc.rpt
+[ -f "$stock_drc" ] || { echo "tpi_flow.sh: no DRC report of the stock route at $stock_drc" >&2; exit 1; }
+stock_violations=$(grep -c 'violation type' "$stock_drc" || true)
+eco=$(awk -F '\t' '/^== / { on = ($0 == "== edits ==") } on && $1 == "eco_route" { print $3 }' \
+  "$work/reorder_route/$design.route.report")
+case $eco in
+  "no net touched"*) eco_violations=0 ;;
+  *" routing violations") eco_violations=${eco%% *} ;;
+  *) echo "tpi_flow.sh: no eco_route row in $work/reorder_route/$design.route.report" >&2; exit 1 ;;
+esac
+echo "tpi_flow.sh: $name: routing violations $stock_violations after the stock route, $eco_violations after the route stage"
+if [ "$eco_violations" -gt "$stock_violations" ]; then
+  echo "tpi_flow.sh: the route stage left $eco_violations routing violations, the stock route $stock_violations" >&2
+  exit 1
+fi
 [ "$until" != route ] || exit 0
 
 # stock finish
