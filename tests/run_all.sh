@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/test-logs
 what=${1:-all}
 
-unit_scripts="tests/fsim/run.sh tests/bench/run.sh tests/tpi/run.sh tests/review/run.sh tests/cases/tpi/dev/run.sh tests/cases/tpi/dev-edit/run.sh tests/cases/tpi/dev-order/run.sh tests/cases/tpi/dev-refill/run.sh tests/cases/vu/run.sh tests/cases/capture/run.sh flow/test_frozen.sh flow/test.sh tests/doc/run.sh tests/mutants/run.sh"
+unit_scripts="tests/fsim/run.sh tests/bench/run.sh tests/tpi/run.sh tests/review/run.sh tests/cases/tpi/dev/run.sh tests/cases/tpi/dev-edit/run.sh tests/cases/tpi/dev-order/run.sh tests/cases/tpi/dev-refill/run.sh tests/cases/tpi/dev-route/run.sh tests/cases/vu/run.sh tests/cases/capture/run.sh flow/test_frozen.sh flow/test.sh tests/doc/run.sh tests/mutants/run.sh"
 e2e_scripts="tests/e2e/run.sh"
 [ -z "${TEST_SCRIPTS:-}" ] || what=custom
 case $what in
