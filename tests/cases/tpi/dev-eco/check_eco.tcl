@@ -404,6 +404,35 @@ check pin_on_no_net_stops {
   set reason
 }
 
+# layer range of the block
+
+check layers_unset_refused {
+  set code [catch {tpi::reorder::routing_layers} message options]
+  if {$code == 0} {
+    set reason "a block with no stored routing layers was accepted"
+  } elseif {[dict get $options -errorcode] ne {TPI INPUT} || ![string match *set_routing_layers* $message]} {
+    set reason "refused with '$message' ([dict get $options -errorcode]), not as bad input naming set_routing_layers"
+  } else {
+    set reason ""
+  }
+  set reason
+}
+
+check layers_stored_kept {
+  set tech [[ord::get_db] getTech]
+  $block setMinRoutingLayer [[$tech findLayer M2] getRoutingLevel]
+  $block setMaxRoutingLayer [[$tech findLayer M7] getRoutingLevel]
+  set before [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
+  if {[catch {tpi::reorder::routing_layers} message]} {
+    set reason "refused a block with layers $before: $message"
+  } elseif {[list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]] ne $before} {
+    set reason "layers went from $before to [$block getMinRoutingLayer] [$block getMaxRoutingLayer]"
+  } else {
+    set reason ""
+  }
+  set reason
+}
+
 # nothing edited
 
 check no_touch_keeps_routing {
