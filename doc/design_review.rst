@@ -118,7 +118,7 @@ test or run does not exist yet, or fails, says so in the last column.
      - medium
      - Shares of 15, 5 and 10 minutes for the three steps, capped exchange
        rounds and rescoring, and the ECO route reported apart.
-     - The report gives each step's time. The first full-size insert took 3,720 s, 2,898 s of it in selection (runs/vu-tpi-1400); with rescoring in parallel and path searches only where a bound fails, the insert at 1500 ps took 1,210 s with 760 s of selection, and reorder -stage cts 717 s, later 1,106 s once it read the SDCs with the tree's port budgets (runs/vu-tpi). With the refill after sharing, the insert took 1,712 s (selection 1,180 s). The route-stage reorder at full size is open; on the reduced block its ECO route ends after a retry on DRT-1231, with 150 routing violations, in 80 minutes on two threads (runs/vu-reduced-e2e).
+     - The report gives each step's time. The first full-size insert took 3,720 s, 2,898 s of it in selection (runs/vu-tpi-1400); with rescoring in parallel and path searches only where a bound fails, the insert at 1500 ps took 1,210 s with 760 s of selection, and reorder -stage cts 717 s, later 1,106 s once it read the SDCs with the tree's port budgets (runs/vu-tpi). With the refill after sharing, the insert took 1,712 s (selection 1,180 s). The route-stage reorder at full size is open; on the reduced block an ECO route of 45 nets ended clean after four iterations in 1,032 s on three threads (runs/vu-reduced-e2e).
    * - R14
      - In BIST capture (scan_en 0, test_mode 1) a TP-FF that controls a
        gate in front of a flop of the same clock can race it, when the

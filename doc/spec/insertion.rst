@@ -383,14 +383,19 @@ behind it that is left without a load. Its ``isolate``, ``delay`` and
 that remain describe the cells in the written database.
 
 At the ``route`` stage the wires of every touched net are removed as soon
-as the net is edited. After the last round the incremental global route is
-closed, every net keeps its route guides, and the detailed router, starting
-from the wires of the untouched nets, runs at most five iterations. The
-removed filler masters are placed again. The ECO route time is reported as
-its own step, and the routing violations left by the detailed router are
-given in the ``edits`` section. Violations that were already in the input
-database are counted too, because the router reports them alongside its
-own.
+as the net is edited. The global and the detailed router take their signal
+and clock layer ranges from the database, where the stock floorplan stores
+them (M2 to M7 for signals and M4 to M7 for clocks on ASAP7), and a routed
+database that stores no range is refused as bad input. After the last round
+the incremental global route is closed, every net keeps its route guides,
+and the detailed router, starting from the wires of the untouched nets, runs
+at most five iterations. The removed filler masters are placed again. The
+ECO route time is reported as its own step, and the routing violations left
+by the detailed router are given in the ``edits`` section. Violations that
+were already in the input database are counted too, because the router
+reports them alongside its own. The route stage must leave no more routing
+violations than the stock route left in its own report, and the flow stops
+where it does.
 
 The detailed router can stop on a pin of an untouched net whose old wire
 leaves it no access point (DRT-1231). That net then loses its wire and the

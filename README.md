@@ -53,6 +53,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | tool editing | `tests/cases/tpi/dev-edit/run.sh` | insert and `reorder -stage cts` on a generated block, SCANDEF reader on bad files, dont_touch check, the setup guard of reorder's delay cells |
 | chain order | `tests/cases/tpi/dev-order/run.sh` | `reorder -stage cts` after a clock tree on a generated block: runs in falling clock arrival with leaves kept together, and the shift-hold margin of links within one clock net (`hold_margin_leaf_ps`) applied by link, and delay cells placed at the other end of a link whose preferred end is blocked, and every tail flop's scan-out buffer kept after the reorder, each checked from a separate timer session and on altered inputs |
 | refill after sharing | `tests/cases/tpi/dev-refill/run.sh` | insert with one point a TP-FF on budgets of one and two: points traced from the netlists against the sharing rules, BUDGET refusals against the points, bad `points_per_tpff` values |
+| route stage | `tests/cases/tpi/dev-route/run.sh` | a generated block routed as the stock flow routes it, then `reorder -stage route` with a 60 ps hold margin: signoff's routing group on the stock and the edited database, the block's routing layers kept, the router's own count against the stock route's, and a planted open seen |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
 | flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs |
@@ -165,9 +166,15 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
    with no legal site at its end of a link goes to the other end, which
    leaves 9 pins unmended after the tree instead of 19 (worst -24.3 ps
    instead of -88.1 ps), not routed. `reorder -stage route` has not run at
-   full size. On the reduced block it ended with 150 routing violations
-   after five iterations, where the stock route had left none, and their
-   kind has not been examined.
+   full size. On the reduced block its ECO route once left 150 routing
+   violations (tool files of f41d481), which were not seen again: on a new
+   stock route the tool of b697f3d stopped at once on DRT-0155, because
+   the route stage set the signal layers from the guides (M1 to M6) over
+   the stored M2 to M7. Since commit 0f68f91 it keeps the stored range, and
+   a reorder of 45 nets there routed clean in four iterations. What caused
+   the 150 violations is not known. The ECO route takes 17 minutes on three
+   threads, since each iteration covers the whole die
+   (`runs/vu-reduced-e2e`).
 6. The stock tree's `core_clk` leaves arrive between 226 and 325 ps at the
    fast corner, up to 98 ps apart within one gated write-back net, and the
    repair after the tree pays for that skew with 7,402 hold buffers (5% of
@@ -182,9 +189,11 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 9. The end-to-end run in CI stops after the stock clock tree and
    `reorder -stage cts`, which keeps CI near twenty minutes. The reduced
    block's detailed routing takes 21 to 25 minutes and the route-stage
-   reorder's ECO route 30 to 80, so routing, the route-stage reorder, the
-   routed chain bench and signoff's placement and equivalence checks are
-   not in CI.
+   reorder's ECO route about 20, so routing, the route-stage reorder, the
+   routed chain bench and signoff's placement and equivalence checks of the
+   reduced block are not in CI. A generated block of 102 scan flops is
+   routed and taken through the route-stage reorder in CI instead
+   (`tests/cases/tpi/dev-route`).
 10. The fault simulator runs faults that disturb the shift (SE pins and
     clock gate enables) through an explicit shift engine for at most 256
     patterns, starting from an unknown state. On the reduced block 305 of

@@ -91,3 +91,63 @@ ECO route, and shift hold at the fast corner going from -4.8 to 10.0 ps
 the first iteration of the first attempt, before `scan_en` was rerouted,
 and the stock route had none; what they are was not examined. With the
 guides cleared instead (same retry, 3 threads) the run ended with 300.
+
+## Layers of the route stage
+
+The route stage set the signal layers for both routers from the route
+guides, taking the lowest and highest guide layer of 2,000 nets. Every pin
+has a guide on M1, so the range started at M1, and `set_routing_layers`
+wrote it over the range that the floorplan had stored in the block (M2 to
+M7 for signals, M4 to M7 for clocks). The detailed router reads its
+routing range from the block, so the ECO route treated M1, the layer of
+the cells' pins, as a routing layer, unlike the stock route. Neither call
+passes a layer (the stock route's log shows `detailed_route -output_drc ...
+-output_maze ... -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5`),
+so the two differ in the range that the block holds and in the end
+iteration, 5 for the ECO route.
+
+The reduced block was run again with the tool files of commit b697f3d
+(`flow/orfs.sh vu_reduced.mk vu-reduced --until place`, then
+`tpi_flow.sh vu_reduced.mk vu-reduced vu-reduced-tpi --until route`, three
+threads, beside full-size routing). The stock detailed route ended clean
+after five iterations (3,305, 338, 259, 1 and 0 violations) in 30
+minutes. Its guides of signal nets lie on M1 (27,873), M2 (38,559), M3
+(16,797), M4 (2,341), M5 (935), M6 (228) and M7 (1), so the route stage
+would have set M1 to M6. At its own margins the route-stage reorder found
+no scan input short (shift hold at the fast corner 11.1 ps against a 10 ps
+margin) and kept the routing. With `-set hold_margin_ps 15` on the same
+routed database it made six swaps and ten delay cells and touched 45 nets:
+
+| tool | ECO route | violations by iteration | left | time |
+|---|---|---|---|---|
+| b697f3d (range from the guides, M1 to M6) | stopped at once | | DRT-0155 | |
+| b697f3d with M1 to M7 set in its place | ended | 234, 138, 142, 0 | 0 | 1,073 s |
+| 0f68f91 (range of the block, M2 to M7) | ended | 232, 138, 142, 0 | 0 | 1,032 s of 1,159 s |
+
+The stop of b697f3d reads:
+
+    [ERROR DRT-0155] Guide in net net916 uses layer M7 (14) that is outside the allowed routing range [M1 (2), M6 (12)] with via access on [M1 (2)].
+
+With M1 to M7 forced into the range, the same reorder (46 nets) also
+routed clean, so on this database M1 as a routing layer did no harm, and
+the 150 violations of the earlier run were not reproduced. Their cause is
+still not known: that run's database and router log are gone, and with
+the current start the tool's margins leave the route stage nothing to
+edit. Since commit 0f68f91 the route stage keeps the stored range and
+refuses a routed database that has none.
+
+With the fix, shift hold at the fast corner went from 11.1 to 15.4 ps
+(global-routing parasitics). As the router's source reads, an incremental
+route rips up no net that has wires in its first three iterations, so the
+violations between new and old wires stay until the fourth, and an end
+iteration of 5 leaves two for repair. Each iteration covers the whole die,
+which is why 45 nets took 17 minutes. Signoff was not run on the
+reduced block's result, and no full-size route-stage reorder was run.
+
+In CI, `tests/cases/tpi/dev-route` routes a generated block of 102 scan
+flops as the stock flow does and runs `reorder -stage route` with a hold
+margin of 60 ps, which touches 188 nets. Signoff's routing group passes on
+the stock and the edited database (0 rules, 0 of 1,048 signal nets open,
+0 shorts), and the whole case takes five and a half minutes on three
+threads beside full-size routing. With the tool files of b697f3d the
+reorder stops there on DRT-0155 (an M6 guide outside M1 to M5).
