@@ -60,7 +60,7 @@ connectivity as Verilog, and the written netlist is compared with that dump net 
 | `cop_halfcycle` | tool COP against 2,000 unloads of `fsim` | within 0.05 on the falling register's D net |
 | `bad_input_*`, `settings_sandbox` | `insert` on each bad input of the specification | exit 2, one `hahndorf-tpi: error:` line naming the object, output folder unchanged, no command run from the settings |
 | `selftest_*` | each check on known good and bad inputs in `tests/cases/tpi/selftest` | every good input passes and every bad one fails |
-| `eco_*` | `tpi::reorder::eco_route` on a placed copy of `tiny` with a wire and a guide on every net, and the router, global router and filler placement replaced by procs that record their calls and stop through the logger as the router does (`tests/cases/tpi/dev-eco`) | a DRT-1231 stop on a pin (instance or `PIN/` port) of an untouched net removes that net's wire alone, adds a `reroute` row and routes again, up to four routes in all. A stop on an edited or rerouted net, on another message or on a pin of no net ends the run. With no edited net the router is not called. Guides stay, the router runs at most five iterations and the fillers are placed again |
+| `eco_*` | `tpi::reorder::eco_route` on a placed copy of `tiny` with a wire and a guide on every net, and the router, global router and filler placement replaced by procs that record their calls and stop through the logger as the router does (`tests/cases/tpi/dev-eco`) | a DRT-1231 stop on a pin (instance or `PIN/` port) of an untouched net removes that net's wire alone, adds a `reroute` row and routes again, up to four routes in all. A stop on an edited or rerouted net, on another message or on a pin of no net ends the run. With no edited net the router is not called. Guides stay, the router runs at most five iterations and the fillers are placed again. A block with no stored routing layers is refused, and a stored range is left as it is |
 
 ## Reduced vector unit
 
