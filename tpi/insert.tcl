@@ -600,68 +600,18 @@ proc tpi::edit::roomy_net {nets inst pin settings skip} {
     lassign $candidate distance name net driver
     connect $inst $pin $net
     estimate_net $net
-    if {[driver_fraction $driver $settings] <= $ratio} { return $net }
+    if {[driver_fraction $driver] <= $ratio} { return $net }
     $iterm disconnect
     estimate_net $net
   }
   return ""
 }
 
-# worst load of a driver over its max_capacitance at either corner. A driver
-# that case analysis holds constant in every mode, as a test_mode buffer is,
-# gets no capacitance check from the timer, so where no cell of its master is
-# checked either its limit is read from the Liberty files.
-proc tpi::edit::driver_fraction {driver settings} {
-  set inst [$driver getInst]
-  set pin [[$driver getMTerm] getName]
-  set name [$inst getName]/$pin
-  set timer_pin [get_pins -quiet $name]
-  set timer_net [get_nets -quiet -of_objects $timer_pin]
-  if {[llength $timer_net] != 1} { error "timing: pin $name is on no net" }
-  set worst 0.0
-  foreach corner $tpi::timing::corners {
-    if {[catch {tpi::timing::capacitance_limit $timer_pin $corner} limit]} {
-      set limit [liberty_limit [[$inst getMaster] getName] $pin $corner $settings]
-    }
-    foreach mode $tpi::timing::modes {
-      set worst [expr {max($worst, [$timer_net capacitance ${mode}_$corner max] / $limit)}]
-    }
-  }
-  return $worst
-}
-
-# max_capacitance of an output pin in the Liberty files of a corner, farads
-proc tpi::edit::liberty_limit {master pin corner settings} {
-  variable liberty_limits
-  if {![info exists liberty_limits($corner)]} {
-    set limits {}
-    foreach path [dict get $settings liberty_$corner] {
-      set pattern {capacitive_load_unit|^\s*(cell|pin) \(|max_capacitance}
-      if {[string match *.gz $path]} {
-        set text [exec zcat $path | grep -E $pattern]
-      } else {
-        set text [exec grep -E $pattern $path]
-      }
-      set unit 1e-12
-      set cell ""
-      set port ""
-      foreach line [split $text \n] {
-        if {[regexp {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)} $line -> scale name]} {
-          set unit [expr {$scale * [dict get {ff 1e-15 pf 1e-12} [string tolower $name]]}]
-        } elseif {[regexp {^\s*cell \(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
-          set port ""
-        } elseif {[regexp {^\s*pin \(\s*"?([^")]+)"?\s*\)} $line -> port]} {
-        } elseif {[regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne "" && $port ne ""} {
-          dict set limits $cell/$port [expr {$value * $unit}]
-        }
-      }
-    }
-    set liberty_limits($corner) $limits
-  }
-  if {![dict exists $liberty_limits($corner) $master/$pin]} {
-    error "liberty: no max_capacitance on $master/$pin at the $corner corner"
-  }
-  return [dict get $liberty_limits($corner) $master/$pin]
+# worst load of a driver over its max_capacitance at either corner
+proc tpi::edit::driver_fraction {driver} {
+  set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  lassign [tpi::timing::output_load $name] load limit
+  expr {$load / $limit}
 }
 
 # New SE and test_mode loads go on a driver of the port's tree with room for

@@ -513,7 +513,9 @@ proc tpi::timing::output_load {pin_name} {
 # verbose report of a net is read, once for each master, pin and corner.
 # The timer checks no pin that case analysis holds constant, as a control
 # gate's output is in functional mode, so every mode is tried and then
-# other cells of the same master.
+# other cells of the same master. Where no cell of the master is checked, as
+# when every inverter of a master carries the complement of test_mode, the
+# limit is read from the Liberty files of the corner instead.
 proc tpi::timing::capacitance_limit {pin corner} {
   variable capacitance_limits
   variable modes
@@ -541,7 +543,43 @@ proc tpi::timing::capacitance_limit {pin corner} {
       }
     }
   }
-  error "timing: the timer checks no max_capacitance on pin $port of $master at the $corner corner"
+  set limit [liberty_capacitance $master $port $corner]
+  set capacitance_limits($key) $limit
+  return $limit
+}
+
+# max_capacitance of an output pin in the Liberty files of a corner, farads
+proc tpi::timing::liberty_capacitance {master pin corner} {
+  variable liberty_capacitances
+  if {![info exists liberty_capacitances($corner)]} {
+    set limits {}
+    foreach path [dict get $::tpi::settings::current liberty_$corner] {
+      set pattern {capacitive_load_unit|^\s*(cell|pin) \(|max_capacitance}
+      if {[string match *.gz $path]} {
+        set text [exec zcat $path | grep -E $pattern]
+      } else {
+        set text [exec grep -E $pattern $path]
+      }
+      set unit 1e-12
+      set cell ""
+      set port ""
+      foreach line [split $text \n] {
+        if {[regexp {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)} $line -> scale name]} {
+          set unit [expr {$scale * [dict get {ff 1e-15 pf 1e-12} [string tolower $name]]}]
+        } elseif {[regexp {^\s*cell \(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+          set port ""
+        } elseif {[regexp {^\s*pin \(\s*"?([^")]+)"?\s*\)} $line -> port]} {
+        } elseif {[regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne "" && $port ne ""} {
+          dict set limits $cell/$port [expr {$value * $unit}]
+        }
+      }
+    }
+    set liberty_capacitances($corner) $limits
+  }
+  if {![dict exists $liberty_capacitances($corner) $master/$pin]} {
+    error "liberty: no max_capacitance on $master/$pin at the $corner corner, and the timer checks no pin of the master"
+  }
+  return [dict get $liberty_capacitances($corner) $master/$pin]
 }
 
 # max_capacitance of a pin in the verbose check of its net in one scene, in
