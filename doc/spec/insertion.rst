@@ -180,7 +180,13 @@ An output pin meets the load rule when both of these hold:
   Liberty, or the library's ``default_max_transition`` where a pin gives
   none.
 
-The slew is held to the Liberty limit itself, not to ``load_ratio`` of it.
+The ``max_capacitance`` of a pin is the limit that the timer checks on it at
+the corner. The timer checks no pin that case analysis holds constant in
+every mode, as the output of a ``test_mode`` buffer is, so the check of
+another cell of the same master is used, and where no cell of the master is
+checked the limit is read from the Liberty files of the corner. The slew is
+held to the Liberty limit itself, not to ``load_ratio`` of it.
+
 The slack of a cell is its worst setup slack (``slack_max``) over every
 scene at its signal pins, the clock pin aside. For a latch only its output
 counts, because a latch borrows time and reads zero at its D pin. A cell
@@ -271,11 +277,7 @@ parasitics of that net are estimated again from placement, and the load
 stays where the driver's output then carries at most ``load_ratio`` of its
 ``max_capacitance`` at both corners, as in `Cell choice`_. Otherwise the load
 is disconnected and the next driver is tried. While a tree exists the port
-net itself takes no new load and no net of the complement takes one. A
-driver that case analysis holds constant in every mode, as a ``test_mode``
-buffer is, gets no capacitance check from the timer, and where no other cell
-of its master is checked its ``max_capacitance`` is read from the Liberty
-files of the corner.
+net itself takes no new load and no net of the complement takes one.
 
 Where no driver has room, the load gets a cell of the tool's own
 (``tpi_tree_<n>``), placed beside the load pin within four times

@@ -58,7 +58,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | test-control trees | `tests/cases/tpi/dev-trees/run.sh` | insert on two generated blocks whose `scan_en` and `test_mode` are buffered into trees, one with drivers that have room and one with none, and single loads at fixed spots: every new load on a branch of the port's own polarity, off the port net, within `load_ratio` and on the nearest driver with room or a buffer of the tool's own; the change list's `ports`, `link` and `sinks` against the result; each check seen to fail on an altered result or change list |
 | own-path hold, judged apart | `tests/cases/tpi/capture-hold/run.sh` | a two-clock block whose capture SDC follows the protocol: `insert` with propagated clocks, and `reorder -stage cts` after its observing TP-FF is moved onto a late clock branch, must mend the paths of 1-control points into a clock-gate enable and an observation tap into a TP-FF's D pin; a separate timing session judges capture and shift hold at both corners with the delay cells and without them, the `capture_delay` rows and the setup of their pins, and the `unmended` and `own_hold` refusals of a reorder with no setup room and of a tap short by more than the largest delay cell |
 | cell sizing | `tests/cases/tpi/sizing/run.sh` | insert and `reorder -stage cts` on two-clock fixtures, each result timed from a separate session: a control gate sized for slew, a TP-FF and a lockup latch over their first drive, faster flavours for slack, a scan-out buffer moved by a tail swap onto a heavier load, functional cells left as they were, and the same checks on altered results |
-| tree loads | `tests/cases/tpi/tree-loads/run.sh` | insert on a block whose `scan_en` and `test_mode` trees `repair_design` built, as built and with every driver of a port's value an HB1xp67: new loads off the port net and the complement, within `load_ratio`, on the nearest tree driver with room or on a cell of the tool's own, checked from a fresh session; every change-list line with its keys, and `ports` and `link` against the database; each check seen to fail on a planted fault |
+| tree loads | `tests/cases/tpi/tree-loads/run.sh` | insert on a block whose `scan_en` and `test_mode` trees `repair_design` built, as built, with every driver of a port's value an HB1xp67, and with the complement's inverter also the only INVx2 of the block: new loads off the port net and the complement, within `load_ratio`, on the nearest tree driver with room or on a cell of the tool's own, checked from a fresh session; every change-list line with its keys, and `ports` and `link` against the database; each check seen to fail on a planted fault |
 | fault classes | `tests/cases/tpi/classes/run.sh` | a hand-written netlist with faults of every class, each derived from the specification (`expected.tsv`): the simulator's `classes.tsv`, the tool's list of the same netlist and of its inserted netlist, the `check` and `insert` counts, the resistant estimate, and planted faults that every check must report |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
@@ -294,13 +294,6 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     every `scan_in` path misses it (by 6,458 ps on the reduced block's
     start) and capture setup fails there. The functional SDC's bound is
     met, because its input delay is 35% of the core period.
-24. `insert` stops with an internal error (status 1) on a block whose only
-    INVx2 cells carry the complement of `test_mode`, once it sizes an
-    inverter of its own on that tree. Case analysis holds all their outputs
-    constant, so the timer checks no INVx2 output in any mode, and the
-    Liberty limit that the room test of a constant tree driver falls back to
-    is not used when the tool's own cells are sized. The `lone` variant of
-    `tests/cases/tpi/tree-loads` shows it and is listed as a miss.
 
 ## Packages
 
