@@ -507,7 +507,11 @@ values, the good and the faulty output are both known and differ. It leaks
 at a cell when the good output is known and the faulty output is unknown. A
 forced net is followed through every cell at which the fault changes a known
 value and whose faulty output is then the same constant for every value of
-the free inputs, with that constant forced on the cell's output.
+the free inputs, with that constant forced on the cell's output. Every input
+of a cell that lies on a forced net is stuck at once, each with its good
+values by the rule above, so that copies of the fault that meet at one cell
+can cancel there. The site's net is at level 0, and a net forced at a cell is
+one level above the highest of that cell's forced inputs.
 
 .. list-table::
    :header-rows: 1

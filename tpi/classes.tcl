@@ -474,7 +474,7 @@ proc tpi::classes::constants {settings} {
       if {[info exists unknown($net)]} { set any 1 }
     }
     if {$any} {
-      lassign [difference $node -1 0] - - - constant
+      lassign [difference $node {}] - - - constant
       if {$constant == -2} { set unknown($out) 1 }
     }
   }
@@ -503,14 +503,15 @@ proc tpi::classes::held_values {settings} {
   return $result
 }
 
-# The stuck input at slot is forced to its stuck value, with the held
-# constants fixed, always-unknown inputs unknown and the rest free. Returns
-# whether a known output can differ, whether a known output can turn
-# unknown, whether the analysis gave up, and the faulty output: 0 or 1 when
-# constant, -2 when always unknown, else -1. With slot -1 nothing is forced.
-proc tpi::classes::difference {node slot forced} {
+# Each slot and value pair of stuck forces that input, all of them at once,
+# with the held constants fixed, always-unknown inputs unknown and the rest
+# free. Returns whether a known output can differ, whether a known output can
+# turn unknown, whether the analysis gave up, and the faulty output: 0 or 1
+# when constant, -2 when always unknown, else -1. With no pairs nothing is
+# forced.
+proc tpi::classes::difference {node stuck} {
   variable memo
-  if {[info exists memo($node,$slot,$forced)]} { return $memo($node,$slot,$forced) }
+  if {[info exists memo($node,$stuck)]} { return $memo($node,$stuck) }
   variable node_in
   variable node_table
   variable held
@@ -518,13 +519,19 @@ proc tpi::classes::difference {node slot forced} {
   set nets [lindex $node_in $node]
   set table [lindex $node_table $node]
   set count [llength $nets]
+  set stuck_mask 0
+  set stuck_value 0
+  foreach {slot value} $stuck {
+    set stuck_mask [expr {$stuck_mask | (1 << $slot)}]
+    if {$value} { set stuck_value [expr {$stuck_value | (1 << $slot)}] }
+  }
   set fixed_mask 0
   set fixed_value 0
   set free {}
   set unknown_mask 0
   set index 0
   foreach net $nets {
-    if {$index == $slot} {
+    if {($stuck_mask >> $index) & 1} {
     } elseif {[info exists unknown($net)]} {
       set unknown_mask [expr {$unknown_mask | (1 << $index)}]
     } elseif {[info exists held($net)]} {
@@ -536,18 +543,28 @@ proc tpi::classes::difference {node slot forced} {
     incr index
   }
   if {[llength $free] > 12} {
-    set memo($node,$slot,$forced) {1 0 1 -1}
-    return $memo($node,$slot,$forced)
+    set memo($node,$stuck) {1 0 1 -1}
+    return $memo($node,$stuck)
   }
-  set goods {}
-  if {$slot >= 0} {
+
+  # good values of the stuck inputs as pairs of set bits and unknown bits:
+  # the constant where held, both values where free, unknown where always unknown
+  set goods {{0 0}}
+  foreach {slot value} $stuck {
     set net [lindex $nets $slot]
-    if {[info exists unknown($net)]} {
-    } elseif {[info exists held($net)]} {
-      set goods [list $held($net)]
-    } else {
-      set goods {0 1}
+    set bit [expr {1 << $slot}]
+    set next {}
+    foreach good $goods {
+      lassign $good ones open
+      if {[info exists unknown($net)]} {
+        lappend next [list $ones [expr {$open | $bit}]]
+      } elseif {[info exists held($net)]} {
+        lappend next [list [expr {$held($net) ? $ones | $bit : $ones}] $open]
+      } else {
+        lappend next [list $ones $open] [list [expr {$ones | $bit}] $open]
+      }
     }
+    set goods $next
   }
 
   # output of each row of the free and stuck inputs: 0, 1 or 2 where the unknown inputs decide it
@@ -562,27 +579,30 @@ proc tpi::classes::difference {node slot forced} {
       set out($key) 2
     }
   }
-  set slot_bit [expr {$slot >= 0 ? 1 << $slot : 0}]
   set known 0
   set leak 0
   set seen -3
   foreach key [array names out] {
-    if {$key & $slot_bit} { continue }
-    if {$slot >= 0} {
-      set bad $out([expr {$forced ? $key | $slot_bit : $key}])
+    if {$key & $stuck_mask} { continue }
+    set bad $out([expr {$key | $stuck_value}])
+    if {$stuck_mask} {
       foreach good $goods {
-        set value $out([expr {$good ? $key | $slot_bit : $key}])
+        lassign $good ones open
+        set part $open
+        set value $out([expr {$key | $ones}])
+        while {$part} {
+          if {$out([expr {$key | $ones | $part}]) != $value} { set value 2 }
+          set part [expr {($part - 1) & $open}]
+        }
         if {$value != 2 && $bad != 2 && $value != $bad} { set known 1 }
         if {$value != 2 && $bad == 2} { set leak 1 }
       }
-    } else {
-      set bad $out($key)
     }
     set result [expr {$bad == 2 ? -2 : $bad}]
     set seen [expr {$seen == -3 ? $result : ($seen == $result ? $seen : -1)}]
   }
-  set memo($node,$slot,$forced) [list $known $leak 0 [expr {$seen == -3 ? -1 : $seen}]]
-  return $memo($node,$slot,$forced)
+  set memo($node,$stuck) [list $known $leak 0 [expr {$seen == -3 ? -1 : $seen}]]
+  return $memo($node,$stuck)
 }
 
 proc tpi::classes::known_one {net} {
@@ -874,7 +894,6 @@ proc tpi::classes::rank_less {a b} {
 # known, none, unknown or undecided: whether a fault can change a known
 # value, or can only let unknown macro data through, or does nothing
 proc tpi::classes::effect {site stuck} {
-  variable load
   variable node_out
   variable cell_nodes
   lassign $site cell pin net output
@@ -885,37 +904,67 @@ proc tpi::classes::effect {site stuck} {
     }
     set slot [slot_of $cell $pin]
     foreach node $cell_nodes($cell) {
-      lassign [difference $node $slot $stuck] known leaks undecided
+      lassign [difference $node [list $slot $stuck]] known leaks undecided
       if {$leaks} { set leak 1 }
       if {$known} { return [expr {$undecided ? "undecided" : "known"}] }
     }
     return [expr {$leak ? "unknown" : "none"}]
   }
 
-  set frontier [list [list $net $stuck]]
-  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach entry $frontier {
-      lassign $entry at forced
-      foreach item [lindex $load $at] {
-        switch -- [lindex $item 0] {
-          flop - gate - port { return known }
-          macro { continue }
+  # a forced net: follow single-valued consequences through the fan-out
+  # Nodes are taken level by level, so that each is evaluated once with all
+  # of its forced inputs and copies of the fault that meet there can cancel.
+  variable node_in
+  set effect [force $net $stuck 0]
+  while {$effect eq "none" && [array size pending]} {
+    set level [tcl::mathfunc::min {*}[array names pending]]
+    set nodes $pending($level)
+    unset pending($level)
+    foreach node $nodes {
+      set inputs {}
+      set depth 0
+      set slot 0
+      foreach at [lindex $node_in $node] {
+        if {[info exists forced($at)]} {
+          lassign $forced($at) value from
+          lappend inputs $slot $value
+          if {$from >= $depth} { set depth [expr {$from + 1}] }
         }
-        lassign $item - node slot
-        lassign [difference $node $slot $forced] known leaks undecided constant
-        if {$leaks} { set leak 1 }
-        if {!$known} { continue }
-        if {$undecided} { return undecided }
-        if {$constant < 0} { return known }
-        lappend next [list [lindex $node_out $node] $constant]
+        incr slot
+      }
+      lassign [difference $node $inputs] known leaks undecided constant
+      if {$leaks} { set leak 1 }
+      if {!$known} { continue }
+      if {$undecided} { return undecided }
+      if {$constant < 0} { return known }
+      set effect [force [lindex $node_out $node] $constant $depth]
+      if {$effect ne "none"} { break }
+    }
+  }
+  if {$effect ne "none"} { return $effect }
+  return [expr {$leak ? "unknown" : "none"}]
+}
+
+# force a net for effect and queue the nodes that it feeds
+proc tpi::classes::force {net value depth} {
+  variable load
+  variable node_level
+  upvar 1 forced forced width width pending pending queued queued
+  if {$depth >= 16 || [incr width($depth)] > 512} { return undecided }
+  set forced($net) [list $value $depth]
+  foreach item [lindex $load $net] {
+    switch -- [lindex $item 0] {
+      flop - gate - port { return known }
+      node {
+        set node [lindex $item 1]
+        if {![info exists queued($node)]} {
+          set queued($node) 1
+          lappend pending([lindex $node_level $node]) $node
+        }
       }
     }
-    set frontier [lsort -unique $next]
-    if {[llength $frontier] > 512} { return undecided }
   }
-  if {[llength $frontier]} { return undecided }
-  return [expr {$leak ? "unknown" : "none"}]
+  return none
 }
 
 proc tpi::classes::slot_of {cell pin} {

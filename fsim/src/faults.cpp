@@ -2,6 +2,8 @@
 
 #include <algorithm>
 #include <numeric>
+#include <set>
+#include <unordered_map>
 
 namespace {
 
@@ -77,7 +79,7 @@ void FaultList::analyse() {
     for (int in : node.in_nets)
       any |= always_unknown_[in] != 0;
     int constant_output;
-    if (any && !known_difference(node, -1, 0, constant_output) && constant_output == -2)
+    if (any && !known_difference(node, {}, constant_output) && constant_output == -2)
       always_unknown_[node.out_net] = 1;
   }
 
@@ -302,14 +304,17 @@ bool FaultList::changes_shift(const Fault &fault) const {
 }
 
 // Enumerates the free inputs of a node, with held constants fixed and always-unknown inputs unknown.
-// With slot >= 0 the input at slot is stuck at forced; the result tells whether the faulty output can
-// ever differ from the good one with both known, and leak whether the faulty output can be unknown
-// where the good one is known. constant_output returns 0 or 1 when the faulty output is that constant
-// for every assignment, -2 when it is always unknown, else -1.
-bool FaultList::known_difference(const Design::Node &node, int slot, int forced, int &constant_output, bool *leak,
-                                 bool *undecided) const {
+// Each (slot, value) of stuck forces that input, and all of them act at once; the result tells
+// whether the faulty output can ever differ from the good one with both known, and leak whether the
+// faulty output can be unknown where the good one is known. constant_output returns 0 or 1 when the
+// faulty output is that constant for every assignment, -2 when it is always unknown, else -1.
+bool FaultList::known_difference(const Design::Node &node, const std::vector<std::pair<int, int>> &stuck,
+                                 int &constant_output, bool *leak, bool *undecided) const {
   const Func &f = *node.func;
   int count = (int)node.in_nets.size();
+  std::vector<char> is_stuck(count, 0);
+  for (auto [slot, value] : stuck)
+    is_stuck[slot] = 1;
   std::vector<int> free_slots;
   Word v[Func::kMaxInputs], x[Func::kMaxInputs];
   for (int i = 0; i < count; ++i) {
@@ -323,7 +328,7 @@ bool FaultList::known_difference(const Design::Node &node, int slot, int forced,
     } else {
       v[i] = 0;
       x[i] = 0;
-      if (i != slot)
+      if (!is_stuck[i])
         free_slots.push_back(i);
     }
   }
@@ -333,14 +338,18 @@ bool FaultList::known_difference(const Design::Node &node, int slot, int forced,
       *undecided = true;
     return true;
   }
-  // good values of the stuck input: both where it varies, its constant where held, none where always unknown
-  int slot_net = slot >= 0 ? node.in_nets[slot] : -1;
-  std::vector<int> good_values;
-  if (slot >= 0 && !always_unknown_[slot_net]) {
-    if (!(unknown_[slot_net] & lane_bit(HELD)))
-      good_values.push_back((int)((value_[slot_net] >> HELD) & 1));
+
+  // good values of each stuck input: its constant where held, both where it varies, unknown where
+  // always unknown
+  std::vector<std::vector<std::pair<Word, Word>>> good_values;
+  for (auto [slot, value] : stuck) {
+    int net = node.in_nets[slot];
+    if (always_unknown_[net])
+      good_values.push_back({{0, ~Word(0)}});
+    else if (!(unknown_[net] & lane_bit(HELD)))
+      good_values.push_back({{all_lanes((value_[net] >> HELD) & 1), 0}});
     else
-      good_values = {0, 1};
+      good_values.push_back({{0, 0}, {~Word(0), 0}});
   }
   bool known_diff = false;
   int seen = -3;
@@ -348,21 +357,30 @@ bool FaultList::known_difference(const Design::Node &node, int slot, int forced,
     for (size_t j = 0; j < free_slots.size(); ++j)
       v[free_slots[j]] = all_lanes((m >> j) & 1);
     Word bad_v = 0, bad_x = 0;
-    if (slot >= 0) {
-      v[slot] = all_lanes(forced);
+    for (auto [slot, value] : stuck) {
+      v[slot] = all_lanes(value);
       x[slot] = 0;
-      f.eval3(v, x, bad_v, bad_x);
-      for (int good : good_values) {
+    }
+    f.eval3(v, x, bad_v, bad_x);
+    if (!stuck.empty()) {
+      std::vector<size_t> choice(stuck.size(), 0);
+      for (;;) {
+        for (size_t k = 0; k < stuck.size(); ++k) {
+          v[stuck[k].first] = good_values[k][choice[k]].first;
+          x[stuck[k].first] = good_values[k][choice[k]].second;
+        }
         Word good_v, good_x;
-        v[slot] = all_lanes(good);
         f.eval3(v, x, good_v, good_x);
         if (!(good_x & 1) && !(bad_x & 1) && ((good_v ^ bad_v) & 1))
           known_diff = true;
         if (leak && !(good_x & 1) && (bad_x & 1))
           *leak = true;
+        size_t k = 0;
+        while (k < stuck.size() && ++choice[k] == good_values[k].size())
+          choice[k++] = 0;
+        if (k == stuck.size())
+          break;
       }
-    } else {
-      f.eval3(v, x, bad_v, bad_x);
     }
     int out = (bad_x & 1) ? -2 : (int)(bad_v & 1);
     seen = seen == -3 ? out : (seen == out ? seen : -1);
@@ -386,41 +404,54 @@ FaultList::Effect FaultList::effect_of(const Fault &fault) const {
     int slot = in.model->input_slot[site.pin];
     for (int k : in.nodes) {
       int constant_output;
-      if (known_difference(d.nodes[k], slot, fault.stuck, constant_output, &leak, &undecided))
+      if (known_difference(d.nodes[k], {{slot, fault.stuck}}, constant_output, &leak, &undecided))
         return undecided ? EFFECT_UNDECIDED : EFFECT_KNOWN;
     }
     return leak ? EFFECT_UNKNOWN : EFFECT_NONE;
   }
 
   // a forced net: follow single-valued consequences through the fan-out
-  std::vector<std::pair<int, int>> frontier{{site.net, fault.stuck}};
-  for (int depth = 0; depth < 16 && !frontier.empty(); ++depth) {
-    std::vector<std::pair<int, int>> next;
-    for (auto [net, forced] : frontier) {
-      for (const Design::Load &load : d.loads[net]) {
-        if (load.kind == Design::Load::FLOP || load.kind == Design::Load::GATE || load.kind == Design::Load::PORT)
-          return EFFECT_KNOWN;
-        if (load.kind != Design::Load::NODE)
-          continue;
-        const Design::Node &node = d.nodes[load.index];
-        int constant_output;
-        if (!known_difference(node, load.slot, forced, constant_output, &leak, &undecided))
-          continue;
-        if (undecided)
-          return EFFECT_UNDECIDED;
-        if (constant_output < 0)
-          return EFFECT_KNOWN;
-        next.push_back({node.out_net, constant_output});
-      }
-    }
-    std::sort(next.begin(), next.end());
-    next.erase(std::unique(next.begin(), next.end()), next.end());
-    frontier.swap(next);
-    if (frontier.size() > 512)
+  // Nodes are taken in level order, so that each is evaluated once with all of its forced inputs and
+  // copies of the fault that meet there can cancel.
+  std::unordered_map<int, std::pair<int, int>> forced;
+  std::vector<int> width(16, 0);
+  std::set<int> pending;
+  auto force = [&](int net, int value, int level) {
+    if (level >= 16 || ++width[level] > 512)
       return EFFECT_UNDECIDED;
+    forced[net] = {value, level};
+    for (const Design::Load &load : d.loads[net]) {
+      if (load.kind == Design::Load::FLOP || load.kind == Design::Load::GATE || load.kind == Design::Load::PORT)
+        return EFFECT_KNOWN;
+      if (load.kind == Design::Load::NODE)
+        pending.insert(load.index);
+    }
+    return EFFECT_NONE;
+  };
+  Effect effect = force(site.net, fault.stuck, 0);
+  while (effect == EFFECT_NONE && !pending.empty()) {
+    const Design::Node &node = d.nodes[*pending.begin()];
+    pending.erase(pending.begin());
+    std::vector<std::pair<int, int>> stuck;
+    int level = 0;
+    for (size_t i = 0; i < node.in_nets.size(); ++i) {
+      auto it = forced.find(node.in_nets[i]);
+      if (it == forced.end())
+        continue;
+      stuck.push_back({(int)i, it->second.first});
+      level = std::max(level, it->second.second + 1);
+    }
+    int constant_output;
+    if (!known_difference(node, stuck, constant_output, &leak, &undecided))
+      continue;
+    if (undecided)
+      return EFFECT_UNDECIDED;
+    if (constant_output < 0)
+      return EFFECT_KNOWN;
+    effect = force(node.out_net, constant_output, level);
   }
-  if (!frontier.empty())
-    return EFFECT_UNDECIDED;
+  if (effect != EFFECT_NONE)
+    return effect;
   return leak ? EFFECT_UNKNOWN : EFFECT_NONE;
 }
 

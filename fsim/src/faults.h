@@ -85,6 +85,6 @@ private:
   bool changes_shift(const Fault &fault) const;
   enum Effect { EFFECT_KNOWN, EFFECT_NONE, EFFECT_UNKNOWN, EFFECT_UNDECIDED };
   Effect effect_of(const Fault &fault) const;
-  bool known_difference(const Design::Node &node, int slot, int forced, int &constant_output,
-                        bool *leak = nullptr, bool *undecided = nullptr) const;
+  bool known_difference(const Design::Node &node, const std::vector<std::pair<int, int>> &stuck,
+                        int &constant_output, bool *leak = nullptr, bool *undecided = nullptr) const;
 };
