@@ -932,6 +932,11 @@ def tests(scratch, workers):
                                     (pin('u_lo', 'L', 1), 'UD', 'macro_input', None)])),
         ('class_blocked', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
          FaultCheck('classes', 64, scratch=scratch, targets=[(pin('u_held', 'B', 1), 'UD', 'blocked', None)])),
+        # The copies of u_inv Y 1 meet at u_meet one level apart and cancel. Those of u_inv2 Y 1 do
+        # not, since the good value of mb follows the flop.
+        ('class_blocked_reconverging', ('reconverge_p64', 'reconverge', None, ['-patterns', '64', '-faults', 'all']),
+         FaultCheck('reconverge', 64, scratch=scratch, targets=[(pin('u_inv', 'Y', 1), 'UD', 'blocked', None),
+                                                               (pin('u_inv2', 'Y', 1), 'DT', None, 'model')])),
         ('class_clock', ('classes_p64', 'classes', None, ['-patterns', '64', '-faults', 'all']),
          FaultCheck('classes', 64, scratch=scratch, targets=[(pin('c0', 'CLK', 0), 'DT', '-', 0),
                                     (pin('c0', 'CLK', 1), 'DT', '-', 0),

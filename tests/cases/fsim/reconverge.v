@@ -1,0 +1,33 @@
+module reconverge (clk, scan_en, test_mode, mode, cfg, scan_in, scan_out);
+  input clk;
+  input scan_en;
+  input test_mode;
+  input mode;
+  input cfg;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  wire q0;
+  wire n0;
+  wire na;
+  wire nb0;
+  wire nb;
+  wire nx;
+  wire m0;
+  wire ma;
+  wire mb0;
+  wire mb;
+  wire my;
+
+  INVx1_ASAP7_75t_R u_inv (.A(mode), .Y(n0));
+  OR2x2_ASAP7_75t_R u_near (.A(n0), .B(cfg), .Y(na));
+  OR2x2_ASAP7_75t_R u_far (.A(n0), .B(cfg), .Y(nb0));
+  BUFx2_ASAP7_75t_R u_far_buf (.A(nb0), .Y(nb));
+  XOR2xp5_ASAP7_75t_R u_meet (.A(na), .B(nb), .Y(nx));
+  INVx1_ASAP7_75t_R u_inv2 (.A(mode), .Y(m0));
+  OR2x2_ASAP7_75t_R u_near2 (.A(m0), .B(cfg), .Y(ma));
+  OR2x2_ASAP7_75t_R u_far2 (.A(m0), .B(q0), .Y(mb0));
+  BUFx2_ASAP7_75t_R u_far_buf2 (.A(mb0), .Y(mb));
+  XOR2xp5_ASAP7_75t_R u_meet2 (.A(ma), .B(mb), .Y(my));
+  SDFHx1_ASAP7_75t_R r0 (.CLK(clk), .D(nx), .SE(scan_en), .SI(scan_in[0]), .QN(q0));
+  SDFHx1_ASAP7_75t_R r1 (.CLK(clk), .D(my), .SE(scan_en), .SI(q0), .QN(scan_out[0]));
+endmodule
