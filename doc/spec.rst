@@ -592,7 +592,8 @@ list.
      - the tool's estimated undetected faults before and after, labelled as
        its estimate
    * - ``runtime``
-     - ``step``, ``seconds``
+     - ``step``, ``seconds``, ``cpu_seconds`` (wall and CPU time of each
+       phase, the rescoring processes included)
 
 .. list-table:: Reason codes
    :header-rows: 1

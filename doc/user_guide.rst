@@ -701,8 +701,9 @@ list.
      - ``edit``, ``object``, ``detail``
      - the rows below
    * - ``runtime``
-     - ``step``, ``seconds``
-     - each phase and a ``total`` row
+     - ``step``, ``seconds``, ``cpu_seconds``
+     - each phase and a ``total`` row of the outer phases; a phase inside
+       another is named after it (``select/initial``)
 
 The report of ``reorder`` has no selection, so its ``budget`` rows are 0,
 its ``points`` and ``untestable`` sections are empty and its ``estimate``

@@ -130,14 +130,25 @@ proc tpi::report::write {path context} {
   }
   section $handle edits {edit object detail} $rows
 
-  set rows $tpi::runtime
-  set total 0.0
-  foreach row $rows {
-    set total [expr {$total + [lindex $row 1]}]
-  }
-  lappend rows [list total [format %.1f $total]]
-  section $handle runtime {step seconds} $rows
+  runtime $handle
   close $handle
+}
+
+# phases with wall and CPU seconds; the total counts outer phases only
+proc tpi::report::runtime {handle} {
+  set rows {}
+  set total 0.0
+  set cpu 0.0
+  foreach row $tpi::runtime {
+    lassign $row name seconds used
+    if {$used eq ""} { set used - }
+    lappend rows [list $name $seconds $used]
+    if {[string first / $name] >= 0} { continue }
+    set total [expr {$total + $seconds}]
+    set cpu [expr {$used eq "-" || $cpu eq "-" ? "-" : $cpu + $used}]
+  }
+  lappend rows [list total [format %.1f $total] [expr {$cpu eq "-" ? "-" : [format %.1f $cpu]}]]
+  section $handle runtime {step seconds cpu_seconds} $rows
 }
 
 proc tpi::report::format_ps {value} {

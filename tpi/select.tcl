@@ -941,6 +941,7 @@ proc tpi::select::choose {settings_dict} {
   upvar 0 settings config
   variable started [clock milliseconds]
 
+  tpi::mark model
   tpi::cop::init $config
   set functional [tpi::netlist::functional_flops]
   set budget [expr {$functional / [dict get $config tpff_ratio]}]
@@ -956,6 +957,7 @@ proc tpi::select::choose {settings_dict} {
   note "[tpi::workers::start [dict get $config threads] [tpi::scratch]] rescoring processes"
 
   # initial solution
+  tpi::mark initial
   set target [expr {$budget * [dict get $config points_per_tpff]}]
   set points {}
   set taken [dict create]
@@ -968,6 +970,7 @@ proc tpi::select::choose {settings_dict} {
   }
 
   # accelerated iterative improvement
+  tpi::mark exchange
   set exchange [expr {max(1, [llength $points] / 4)}]
   for {set round 0} {$round < [dict get $config exchange_rounds] && $exchange > 0 && [llength $points]} {incr round} {
     set cost [tpi::cop::total]
@@ -991,6 +994,7 @@ proc tpi::select::choose {settings_dict} {
 
   # priority: order by addition, then by the gain of each in that order
   note "ordering"
+  tpi::mark ordering
   set ranked [lsort -real -decreasing -index 0 [additions $points]]
   reset_points {}
   set ordered {}
@@ -1004,10 +1008,13 @@ proc tpi::select::choose {settings_dict} {
   # sharing and the budget, then the final model with compactor effects
   reset_points {}
   note "sharing"
+  tpi::mark sharing
   set groups [share $ordered $budget]
   note "refill"
+  tpi::mark refill
   set groups [refill $groups $budget]
   note "final model"
+  tpi::mark final_model
   set index [next_tpff_index]
   set points {}
   set tpffs {}
@@ -1043,6 +1050,7 @@ proc tpi::select::choose {settings_dict} {
   dict set result refused [dict values $refused]
   dict set result estimate [dict create before [expr {round($before)}] after [expr {round([tpi::cop::total])}]]
   note "untestable classes"
+  tpi::mark untestable
   dict set result untestable [untestable]
   note [format "rescored %d, reused %d, %.1f s in rescoring" [dict_get $counters rescored] \
           [dict_get $counters reused] [expr {[dict_get $counters microseconds] / 1e6}]]

@@ -1,6 +1,7 @@
 namespace eval tpi {
   variable home [file dirname [file normalize [info script]]]
   variable runtime {}
+  variable phases {}
   variable outputs {}
 }
 
@@ -8,14 +9,78 @@ foreach part {settings liberty netlist timing cop workers checks select insert s
   source [file join $tpi::home $part.tcl]
 }
 
+# Each phase is recorded with its wall and CPU seconds. A phase timed inside
+# another is named after it (select/initial), and only outer phases count
+# towards the total.
 proc tpi::timed {name script} {
   variable runtime
+  variable phases
+  lappend phases $name
   set start [clock milliseconds]
-  set result [uplevel 1 $script]
+  set cpu [cpu_seconds]
+  try {
+    set result [uplevel 1 $script]
+  } finally {
+    mark ""
+    set phases [lrange $phases 0 end-1]
+  }
   set seconds [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
-  lappend runtime [list $name $seconds]
-  puts "tpi step $name: $seconds s"
+  set used [cpu_seconds]
+  set used [expr {$used eq "" || $cpu eq "" ? "-" : [format %.1f [expr {$used - $cpu}]]}]
+  set path [join [concat $phases [list $name]] /]
+  lappend runtime [list $path $seconds $used]
+  puts "tpi step $path: $seconds s, $used s CPU"
   return $result
+}
+
+# ends the open part of the current phase and starts part NAME, if given
+proc tpi::mark {name} {
+  variable runtime
+  variable phases
+  variable parts
+  set depth [llength $phases]
+  if {$depth == 0} { return }
+  if {[info exists parts($depth)]} {
+    lassign $parts($depth) open start cpu
+    set used [cpu_seconds]
+    set used [expr {$used eq "" || $cpu eq "" ? "-" : [format %.1f [expr {$used - $cpu}]]}]
+    set path [join [concat $phases [list $open]] /]
+    set seconds [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
+    lappend runtime [list $path $seconds $used]
+    puts "tpi step $path: $seconds s, $used s CPU"
+    unset parts($depth)
+  }
+  if {$name ne ""} { set parts($depth) [list $name [clock milliseconds] [cpu_seconds]] }
+}
+
+# CPU seconds of this process, of the children it has reaped and of the
+# rescoring processes still running, or "" where /proc is not readable
+proc tpi::cpu_seconds {} {
+  set own [process_seconds [pid] 1]
+  if {$own eq ""} { return "" }
+  foreach child [tpi::workers::pids] {
+    set used [process_seconds $child 0]
+    if {$used ne ""} { set own [expr {$own + $used}] }
+  }
+  return $own
+}
+
+proc tpi::process_seconds {id children} {
+  variable clock_ticks
+  if {![info exists clock_ticks]} {
+    set clock_ticks 100
+    catch { set clock_ticks [exec getconf CLK_TCK] }
+  }
+  if {[catch {
+    set handle [open /proc/$id/stat]
+    set line [read $handle]
+    close $handle
+  }]} { return "" }
+  # utime, stime, cutime and cstime follow the command name
+  set fields [split [string range $line [expr {[string last ")" $line] + 2}] end] " "]
+  set ticks [expr {[lindex $fields 11] + [lindex $fields 12]}]
+  if {$children} { set ticks [expr {$ticks + [lindex $fields 13] + [lindex $fields 14]}] }
+  return [expr {$ticks / double($clock_ticks)}]
 }
 
 # outputs go to hidden temporary names and are renamed only once the whole step passed
@@ -83,8 +148,12 @@ proc tpi::parse_args {step arguments} {
 
 proc tpi::run {step args} {
   variable runtime
+  variable phases
   variable outputs
   set runtime {}
+  set phases {}
+  variable parts
+  array unset parts
   set outputs {}
   if {$step ni {check insert reorder replay}} {
     tpi::input_error "command line: unknown step '$step' (check, insert, reorder or replay)"

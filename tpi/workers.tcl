@@ -65,6 +65,13 @@ proc tpi::workers::count {} {
   llength $channels
 }
 
+proc tpi::workers::pids {} {
+  variable channels
+  set result {}
+  foreach channel $channels { lappend result {*}[pid $channel] }
+  return $result
+}
+
 # A change of the model goes to every copy at once, so that the copies
 # replay it while the tool applies it to its own model. Each line gets one
 # answer, read before the next batch.

@@ -141,7 +141,7 @@ switch $check {
         chains {chain length partitions latches}
         slack {mode corner check before after}
         estimate {}
-        runtime {step seconds}
+        runtime {step seconds cpu_seconds}
       }
       foreach {section columns} $expected {
         if {![dict exists $sections $section]} {
