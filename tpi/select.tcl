@@ -17,6 +17,8 @@ namespace eval tpi::select {
   variable changed_at
   variable verbose 1
   variable counters {}
+  # slack refusals by {net kind}, fixed while the design is not edited
+  variable slack_results {}
   variable structural {}
 }
 
@@ -369,7 +371,7 @@ proc tpi::select::insert_points {room taken_var {accept {}}} {
   }
 
   note "pooled [dict size $pool]"
-  prefetch [lmap key [dict keys $pool] { gain_key {*}$key }]
+  prefetch [lmap key [dict keys $pool] { gain_key {*}$key }] [dict keys $pool]
   set scored {}
   dict for {key crf} $pool {
     lassign $key net kind
@@ -395,7 +397,7 @@ proc tpi::select::insert_points {room taken_var {accept {}}} {
       refuse $net $kind NOGAIN [format "exact gain %.3g faults" $gain]
       continue
     }
-    set detail [measured slack {slack_refusal $net $kind}]
+    set detail [measured slack {site_slack $net $kind}]
     if {$detail ne ""} {
       refuse $net $kind SLACK $detail
       continue
@@ -409,8 +411,9 @@ proc tpi::select::insert_points {room taken_var {accept {}}} {
     dict set taken $net 1
     lappend chosen [list $net $kind $gain]
   }
-  note [format "committed %d (%.1f s refresh, %.1f s slack, %.1f s apply)" [llength $chosen] \
-          [expr {[dict_get $counters refresh] / 1e6}] [expr {[dict_get $counters slack] / 1e6}] [expr {[dict_get $counters apply] / 1e6}]]
+  note [format "committed %d (%.1f s refresh, %.1f s slack, %.1f s slack beside rescoring, %.1f s apply)" [llength $chosen] \
+          [expr {[dict_get $counters refresh] / 1e6}] [expr {[dict_get $counters slack] / 1e6}] \
+          [expr {[dict_get $counters overlap] / 1e6}] [expr {[dict_get $counters apply] / 1e6}]]
   if {[llength $chosen]} { sweep }
   note "swept"
   return $chosen
@@ -434,17 +437,19 @@ proc tpi::select::refresh {entries is_current score key} {
       set trial [$key $other $other_kind]
       if {![$is_current $other $other_kind] && ![dict exists $spare $trial]} { lappend batch $trial }
     }
-    speculate $batch
+    speculate $batch [lmap entry $entries { lrange $entry 1 2 }]
   }
   lset entries 0 0 [$score $net $kind]
   return $entries
 }
 
-proc tpi::select::speculate {keys} {
+proc tpi::select::speculate {keys ahead} {
   variable spare
   variable counters
   set start [clock microseconds]
-  foreach entry [tpi::workers::trials $keys] {
+  tpi::workers::send $keys
+  overlap $ahead
+  foreach entry [tpi::workers::collect] {
     lassign $entry trial result
     dict set spare $trial $result
   }
@@ -501,7 +506,7 @@ proc tpi::select::sweep {} {
 
 # trials of keys {net kind value} whose results are not current, in parallel
 # where rescoring processes run
-proc tpi::select::prefetch {keys} {
+proc tpi::select::prefetch {keys {ahead {}}} {
   variable cache
   variable epoch
   variable counters
@@ -511,12 +516,38 @@ proc tpi::select::prefetch {keys} {
   }
   if {[llength $missing] < 2 || [tpi::workers::count] == 0} { return }
   set start [clock microseconds]
-  foreach entry [tpi::workers::trials $missing] {
+  tpi::workers::send $missing
+  overlap $ahead
+  foreach entry [tpi::workers::collect] {
     lassign $entry key result
     dict set cache $key [list $epoch $result]
   }
   dict incr counters rescored [llength $missing]
   dict incr counters microseconds [expr {[clock microseconds] - $start}]
+}
+
+# The timer runs only in this process, so the slack of the candidates
+# {net kind} most likely to be taken next is found while the rescoring
+# processes work, until they have answered.
+proc tpi::select::overlap {candidates} {
+  variable slack_results
+  variable counters
+  set start [clock microseconds]
+  foreach candidate $candidates {
+    if {[dict exists $slack_results $candidate]} { continue }
+    if {[tpi::workers::ready]} { break }
+    site_slack {*}$candidate
+  }
+  dict incr counters overlap [expr {[clock microseconds] - $start}]
+}
+
+proc tpi::select::site_slack {net kind} {
+  variable slack_results
+  set key [list $net $kind]
+  if {![dict exists $slack_results $key]} {
+    dict set slack_results $key [slack_refusal $net $kind]
+  }
+  return [dict get $slack_results $key]
 }
 
 proc tpi::select::gain_key {net kind} {
@@ -935,6 +966,7 @@ proc tpi::select::choose {settings_dict} {
   variable spare {}
   variable structural {}
   variable counters {}
+  variable slack_results {}
   variable changed_at
   array unset changed_at
   variable observe_width

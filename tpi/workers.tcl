@@ -1,6 +1,8 @@
 namespace eval tpi::workers {
   variable channels {}
-  variable pending 0
+  # answers each copy still owes, and its answer to the last batch
+  variable owed
+  variable answers
   variable namespaces {::tpi::cop ::tpi::netlist ::tpi::liberty}
   variable snapshot ""
   variable here [file dirname [file normalize [info script]]]
@@ -38,7 +40,7 @@ proc tpi::workers::dump_namespace {out ns} {
 
 proc tpi::workers::start {count directory} {
   variable channels
-  variable pending 0
+  variable owed
   variable namespaces
   variable snapshot
   stop
@@ -56,6 +58,7 @@ proc tpi::workers::start {count directory} {
     set channel [open |[list {*}$tclsh $main $snapshot 2>@stderr] r+]
     fconfigure $channel -translation lf -buffering line
     lappend channels $channel
+    set owed($channel) 0
   }
   return [llength $channels]
 }
@@ -74,30 +77,38 @@ proc tpi::workers::pids {} {
 
 # A change of the model goes to every copy at once, so that the copies
 # replay it while the tool applies it to its own model. Each line gets one
-# answer, read before the next batch.
+# answer, read before the answer to the next batch.
 proc tpi::workers::record {operation} {
   variable channels
-  variable pending
-  if {![llength $channels]} { return }
+  variable owed
   foreach channel $channels {
     puts $channel [list [list $operation] {}]
+    incr owed($channel)
   }
-  incr pending
 }
 
 proc tpi::workers::answer {channel} {
   if {[gets $channel line] < 0} {
     error "cop worker stopped"
   }
+  return [take $channel $line]
+}
+
+proc tpi::workers::take {channel line} {
+  variable owed
+  variable answers
   lassign $line status payload
   if {$status ne "ok"} { error "cop worker: $payload" }
+  incr owed($channel) -1
+  if {$payload ne ""} { set answers($channel) $payload }
   return $payload
 }
 
-# results of trials {net kind value} as {key {delta touched}}, in any order
-proc tpi::workers::trials {keys} {
+# sends trials {net kind value} to the copies in turn, one batch each
+proc tpi::workers::send {keys} {
   variable channels
-  variable pending
+  variable owed
+  variable answers
   set count [llength $channels]
   set shares [lrepeat $count {}]
   set index 0
@@ -107,14 +118,45 @@ proc tpi::workers::trials {keys} {
   }
   foreach channel $channels share $shares {
     puts $channel [list {} $share]
+    incr owed($channel)
+    set answers($channel) {}
   }
+}
+
+# Reads whatever answers have arrived without waiting; true once every copy
+# has answered everything sent to it.
+proc tpi::workers::ready {} {
+  variable channels
+  variable owed
+  set done 1
+  foreach channel $channels {
+    if {$owed($channel) == 0} { continue }
+    fconfigure $channel -blocking 0
+    while {$owed($channel) > 0 && [gets $channel line] >= 0} { take $channel $line }
+    set stopped [eof $channel]
+    fconfigure $channel -blocking 1
+    if {$stopped} { error "cop worker stopped" }
+    if {$owed($channel) > 0} { set done 0 }
+  }
+  return $done
+}
+
+# results of the last batch as {key {delta touched}}, in channel order
+proc tpi::workers::collect {} {
+  variable channels
+  variable owed
+  variable answers
   set results {}
   foreach channel $channels {
-    for {set line 0} {$line < $pending} {incr line} { answer $channel }
-    lappend results {*}[answer $channel]
+    while {$owed($channel) > 0} { answer $channel }
+    lappend results {*}$answers($channel)
   }
-  set pending 0
   return $results
+}
+
+proc tpi::workers::trials {keys} {
+  send $keys
+  collect
 }
 
 proc tpi::workers::stop {} {
@@ -130,6 +172,10 @@ proc tpi::workers::stop {} {
     catch { close $channel }
   }
   set channels {}
+  variable owed
+  variable answers
+  array unset owed
+  array unset answers
   if {$snapshot ne ""} { file delete -force $snapshot }
   set snapshot ""
 }
