@@ -330,17 +330,24 @@ proc tpi::timing::site_refusal {settings net kind replaced} {
   }
   set margin [dict get $settings setup_margin_ps]
 
-  # The driver pin's slack is the worst over every scene, so a site that
-  # passes on it passes in each mode and corner without a path search.
-  set quick [driver_slack $net]
+  # The driver pin's slack is the worst over every scene, so a check that
+  # passes on it passes in each mode and corner without a path search. It is
+  # remembered like the checks, since selection never edits the design.
+  variable slack_cache
+  if {![info exists slack_cache($net,driver)]} { set slack_cache($net,driver) [driver_slack $net] }
+  set quick $slack_cache($net,driver)
+  set setup_passed 0
   if {[llength $quick] == 2} {
     lassign $quick worst_setup worst_hold
     if {$worst_setup >= $added + $margin && $worst_hold >= 0} { return "" }
+    set setup_passed [expr {$worst_setup >= $added + $margin}]
   }
   # each check only once the ones before it have passed
-  set setup [cached_check $net setup_slow]
-  if {$setup < $added + $margin} {
-    return [format "setup %.1f ps at the slow corner, needs %.1f ps" $setup [expr {$added + $margin}]]
+  if {!$setup_passed} {
+    set setup [cached_check $net setup_slow]
+    if {$setup < $added + $margin} {
+      return [format "setup %.1f ps at the slow corner, needs %.1f ps" $setup [expr {$added + $margin}]]
+    }
   }
   foreach check $hold_checks {
     set value [cached_check $net $check]
