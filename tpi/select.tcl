@@ -365,11 +365,6 @@ proc tpi::select::insert_points {room taken_var {accept {}}} {
         refuse $net $kind {*}$refusal
         continue
       }
-      if {![could_accept $accept $net $kind]} {
-        refuse $net $kind BUDGET "no TP-FF with room under the sharing rules"
-        dict set banned [list $net $kind] 1
-        continue
-      }
       dict set pool [list $net $kind] $crf
       if {[incr found] >= $share} { break }
     }
@@ -422,16 +417,6 @@ proc tpi::select::insert_points {room taken_var {accept {}}} {
   if {[llength $chosen]} { sweep }
   note "swept"
   return $chosen
-}
-
-# A refill round pools only candidates that fit a TP-FF as the groups stand.
-# The groups only fill up during the refill, so one that fits none now never
-# will, and rescoring it would only delay its BUDGET refusal.
-proc tpi::select::could_accept {accept net kind} {
-  variable refill_groups
-  if {[lindex $accept 0] ne "tpi::select::fit_refill"} { return 1 }
-  set groups $refill_groups
-  fit groups $net $kind 0.0 [lindex $accept 1]
 }
 
 # Scores the stale head of an ordered list {score net kind} again, alone, so

@@ -197,12 +197,9 @@ Sharing refuses the points at the end of the priority order, which the
 points it keeps were chosen beside, so the model is then rebuilt with the
 packed points alone. Further rounds of insertion, as in the initial
 solution, take candidates that fit the room left in a TP-FF under the rules
-above (or open one while fewer than ``B`` exist). Each candidate is tried
-against the TP-FFs when it is pooled, and one that fits none is refused
-there as ``BUDGET``, before it is rescored, and is not pooled again. The
-TP-FFs only fill up during these rounds, so such a candidate could never be
-taken. A pooled candidate that no longer fits when its turn comes is refused
-as ``BUDGET`` in the same way, and the rounds stop when one takes no point.
+above (or open one while fewer than ``B`` exist). A candidate that fits none
+is refused as ``BUDGET`` and not pooled again, and the rounds stop when one
+takes no point.
 
 Two observation points whose 1-probabilities both exceed ``1 - x`` share a
 NAND compactor, and two whose 1-probabilities are both below ``x`` share a
@@ -214,9 +211,7 @@ Refusals
 ~~~~~~~~
 
 Every pooled candidate and every candidate ranked ahead of it that breaks a
-rule is listed once with the first reason that applies, in this order. In
-the rounds after sharing, a candidate that fits no TP-FF when it is pooled
-is refused as ``BUDGET`` without the checks of exact gain and slack.
+rule is listed once with the first reason that applies, in this order.
 
 .. list-table::
    :header-rows: 1
