@@ -533,8 +533,12 @@ proc tpi::select::overlap {candidates} {
   variable slack_results
   variable counters
   set start [clock microseconds]
+  set open {}
   foreach candidate $candidates {
-    if {[dict exists $slack_results $candidate]} { continue }
+    if {![dict exists $slack_results $candidate]} { lappend open $candidate }
+  }
+  tpi::timing::remember_drivers [lsort -unique [lmap candidate $open { tpi::netlist::name [lindex $candidate 0] }]]
+  foreach candidate $open {
     if {[tpi::workers::ready]} { break }
     site_slack {*}$candidate
   }

@@ -315,6 +315,16 @@ proc tpi::timing::cached_check {net check} {
   return $slack_cache($net,$check)
 }
 
+# Driver pin slacks of many nets, read in one go before their path searches.
+# A read right after a search waits for the timer to bring itself up to date
+# again (22 ms against 1.6 ms on the reduced block).
+proc tpi::timing::remember_drivers {nets} {
+  variable slack_cache
+  foreach net $nets {
+    if {![info exists slack_cache($net,driver)]} { set slack_cache($net,driver) [driver_slack $net] }
+  }
+}
+
 # slack refusal of one site, or ""
 proc tpi::timing::site_refusal {settings net kind replaced} {
   variable hold_checks
