@@ -154,11 +154,6 @@ proc tpi::workers::collect {} {
   return $results
 }
 
-proc tpi::workers::trials {keys} {
-  send $keys
-  collect
-}
-
 proc tpi::workers::stop {} {
   variable channels
   variable snapshot
