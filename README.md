@@ -94,6 +94,7 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | `cb3b042c38a9d5d8` | the current tool on the start, the stock tree and `reorder -stage cts`, then the first global route | tool files of 9b3f5f2 with the vector unit's settings (margins 105, 35 and 5 ps) |
 | `runs/vu-tpi` | earlier inserts and reorders, the 10 ps result routed to the end, the probes | tool files of 7b3841c to deb80e8, named in each section |
 | `runs/vu-reduced-e2e` | the reduced block end to end | |
+| `runs/vu-tpi-runtime` | the profile of `insert` on the refrozen start and its run time before and after the changes to selection | tool files of 2756591 and 3d51cf4 |
 
 | item | state |
 |---|---|
@@ -117,7 +118,7 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | every chain shifts and captures in simulation of the routed netlist | met on the tool's routed netlist and, in CI, on the reduced block after the reorder |
 | setup, hold and DRC within noise of the baseline | not met: the routed result of 94fdf78 reads functional setup -642.9 ps against -114.6 ps (allowance 318 ps, beyond it by 210 ps) and TNS -10,390 against -3,702 ps (allowance 3,669, beyond by 3,019); hold -35.3 against -21.6 ps (allowance 45 ps) and no routing violation are within it. The current tool has not been detailed-routed; at the first global route it read setup WNS -124.6 ps against -104.1 |
 | standard-cell area at most +3% | met: 7,268.0 against 7,085.9 um2 (+2.6%) routed (94fdf78); 7,277.9 (+2.7%) after the reorder with the current tool |
-| tool run time under 30 minutes | not met: `insert` took 22.7 to 25.3 minutes and `reorder -stage cts` 7 to 16 on the full block at earlier commits, and 47 and 14 minutes with the current tool on a machine running three detailed routes; `reorder -stage route` has not been timed there |
+| tool run time under 30 minutes | not met: `insert` takes 43 minutes on the full block with 3 threads beside other flow runs (62 before the slack checks ran beside the rescoring, same selection, `runs/vu-tpi-runtime`), selection 33 of them; `reorder -stage cts` took 7 to 16 minutes at earlier commits and has not been timed on the current start, nor has `reorder -stage route` |
 
 ## Known issues
 
@@ -256,6 +257,16 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     not been run again on a result of it. The rule takes the whole
     combinational fan-in of that logic back to registers and ports, so a
     reset that also clears many ordinary flops loses every control point.
+24. The run-time aim is not met. On the full block `insert` takes 43
+    minutes with 3 threads beside other flow runs, 33 of them in selection:
+    the rescoring trials bound the initial solution and the exchange, and the
+    refill's 61 rounds each sweep the whole model for a few points. The
+    insertion phase reads each driver pin's slack right after another
+    point's path search, which costs about 40 ms a read. A refill that
+    refused candidates fitting no TP-FF when they were pooled took 251 s
+    against the 951 s of the refill in use, but chose worse by the tool's
+    estimate (46,431 against 46,384), so it is not used
+    (`runs/vu-tpi-runtime`).
 
 ## Packages
 
