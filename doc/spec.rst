@@ -873,7 +873,8 @@ list.
        estimate of random-pattern-resistant faults after, each labelled as
        its estimate
    * - ``runtime``
-     - ``step``, ``seconds``
+     - ``step``, ``seconds``, ``cpu_seconds`` (wall and CPU time of each
+       phase, the rescoring processes included)
 
 .. list-table:: Reason codes
    :header-rows: 1
