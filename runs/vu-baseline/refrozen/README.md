@@ -69,33 +69,36 @@ called without `-allow_congestion`, stopped the stage with GRT-0116. The two
 noise runs started beside it (0.79 and 0.80) stopped the same way, with
 4,165 and 1,573 gcells over capacity.
 
-Three runs of the same flow to global routing separated the changes:
+Four runs of the same flow to global routing separated the changes:
 
-| run | flow files | CTS hold buffers | HPWL after the tree (um) |
-|---|---|---|---|
-| `0308413109a3435d` | first freeze (d6977ff) | 7,402 | 367,100 |
-| `b7012388920f63f9` | second freeze without the resize hook | 8,622 | 423,100 |
-| `51b8c30c22ebb409` | second freeze with the first freeze's functional SDC after the floorplan | 8,659 | 453,800 |
+| run | flow files | CTS hold buffers | HPWL after the tree (um) | first global route |
+|---|---|---|---|---|
+| `0308413109a3435d` | first freeze (d6977ff) | 7,402 | 367,100 | no overflow, 552,225 um |
+| `b7012388920f63f9` | second freeze without the resize hook | 8,622 | 423,100 | 282 gcells over, 683,254 um |
+| `852d951a6b218615` | second freeze with the first freeze's functional SDC | 9,140 | 441,700 | overflow left |
+| `1911b4cb26baffbb` | second freeze | 8,659 | 453,800 | 1,350 gcells over, 776,623 um |
 
 The first repeats the previous baseline exactly (the same 7,402 hold
-buffers), so the tools and the machine give what they gave. Synthesis and
-the floorplan are identical in all runs, and the placements part at the
-timing-driven global placement, which reads the floorplan's copy of the
-functional SDC; the third run took that copy from the second freeze, so it
-equals the baseline and says nothing about the SDC. Both second-freeze
-placements come out worse after the tree, with and without the
-test-control trees, and so did the two noise runs (446,700 and 406,000 um,
-against 382,300 to 402,100 um for the first freeze's noise runs, which
-routed). Whether the scan-port exceptions of the functional SDC change the
-timing-driven placement for the worse, or the previous baseline's
-placement was a fortunate one in a flow that sits at the edge of
-routability at this utilisation, was not settled.
+buffers and the same wire to the micron), so the tools and the machine give
+what they gave. Synthesis and the floorplan are identical in all four, and
+the placements part at the timing-driven global placement. Each of the two
+changes alone, the test-control trees and the scan-port exceptions of the
+functional SDC, gave a placement that needs 15 to 20% more wire after the
+tree and a congested first route, and both together the most. The trees are
+built from 62 BUFx16f and 62 BUFx24 cells, which the stock repair chose for
+nets of about 55 SE pins; whether smaller tree buffers route, and why the
+SDC's exceptions on 64 ports change the timing-driven placement this much,
+was not found. The noise runs of the first freeze, at other densities,
+needed 382,300 to 402,100 um after the tree and routed, so this flow sits
+near the edge of routability at its utilisation, and one run of each kind
+does not separate a cause from placement noise.
 
 With the repair after global routing skipped and no power recovery, the
 flow's only incremental route encloses no change. Given `-allow_congestion`
-it passed, but left no routes for the parasitic estimate after it
-(EST-0005, noise run 0.79). `flow/grt_pre.tcl` now leaves that empty route
-out, so that the detailed router decides on the first route's overflow, as
-the flow intended. The baseline and the two noise runs were resumed from
-their databases after the tree with that hook (runs `937e587f5727d822`,
-`37698d535f2aa770`, `8865f68e9067312a`).
+it passed, but the parasitic estimate after it stopped with EST-0005, and
+with the empty route left out (`flow/grt_pre.tcl`) the same estimate still
+stopped, after the antenna repair, on the baseline (run `937e587f5727d822`)
+and both noise runs. The stock global-routing stage does not finish on a
+route with overflow, so the second freeze has no routed baseline and no
+noise runs yet, and the allowance of the first freeze has not been
+replaced.
