@@ -277,3 +277,16 @@ The routed result of record of the tool (`a889aac4d13b7a62`, tool files of
 allowance by 210 ps and 3,019 ps, hold -35.3 ps (within) and no routing
 violation (within). The current tool (9b3f5f2) has not been
 detailed-routed.
+
+## Second freeze
+
+The noise runs of the second freeze (`runs/vu-baseline/refrozen`) were
+started from its floorplan at densities 0.79 and 0.80, beside its baseline.
+Both stopped in global routing on overflow (4,165 and 1,573 gcells over
+capacity), as the baseline did, and were not routed. The runs at 0.785,
+0.81 and 0.82 were not started. No allowance has been derived for the
+second freeze, so the allowance above, of the first freeze, is the only
+one, and no tool result has been judged against a second-freeze baseline.
+`flow/noise.py` now also takes the hold TNS and the number of failing hold
+endpoints (specification, Margins, Noise allowance), which the first
+freeze's rows do not have.
