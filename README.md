@@ -94,7 +94,7 @@ capture timing, the detailed router keeps its own end iteration, and the
 signoff configuration lists the lockup latches and the block's crossings.
 The start of the second freeze exists (run `1911b4cb26baffbb`), but its
 baseline has not been routed yet: its first global route left 1,350 gcells
-over capacity where the first freeze's had none (known issue 25). Every
+over capacity where the first freeze's had none (known issue 26). Every
 figure of the bars below is still judged against the first freeze's
 baseline, and no result of the current tool has been routed, so the
 release run has not been made. The first freeze's baseline is the stock
@@ -283,54 +283,64 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     files gave the same figures (`runs/vu-baseline`). The tool's routed
     result ran with the earlier ones. The split by link (2.6 ps within a
     leaf) was not measured again on the rebuilt baseline.
-17. `scan_en` drives all 6,306 SE pins of the full block as one unbuffered
-    net, in the baseline and in the tool's result, because every SDC holds
-    it constant and the flow's repair passes over a net under case
-    analysis. Timed as a signal it takes about 14 ns to settle, so the
-    switch between shift and capture is not timed and signoff's electrical
-    check fails on it. The flow needs a buffer tree on it after scan
-    replacement.
-18. Capture mode (`scan_en` 0, `test_mode` 1, all clocks together) has hold
-    violations that neither flow repairs (the baseline -117.0 ps at 431
-    endpoints, the tool's result -108.1 ps at 703), because the stock
-    repair uses the functional SDC alone. Whether the capture protocol's
-    ordered clock pulses make those paths false between clocks is not
-    worked out.
+17. Since the second freeze `scan_en` and `test_mode` are built into buffer
+    trees by the resize step's own repair (`flow/resize_pre.tcl`): on the
+    full start `scan_en` reaches its 6,306 SE pins through 115 buffers,
+    most of them BUFx16f and BUFx24, with at most 70 loads on a net.
+    Signoff's electrical check on the trees has not run, since no routed
+    result of the second freeze exists (item 25), and the trees are one of
+    the two changes whose placements route worse.
+18. The capture SDC follows the capture protocol since the second freeze,
+    so paths between clocks are no hold races (`tests/cases/capture` and
+    the start checks of the end-to-end run show it), and the tool mends
+    hold on its own paths in capture and shift at both corners. Capture
+    hold has not been signed off on a routed result with it. Setup within
+    one clock is timed over the whole capture period, which is looser than
+    the protocol's spacing from the last shift edge.
 19. Selection depended on the number of rescoring processes until commit
     fa43b30; the tool's tests compare one against three processes on a
     three-lane block, but not on the reduced or the full block.
-20. Signoff's constraint check fails on the `scan_in` ports (32 in the
-    baseline, 24 in the tool's result), which are timed for setup with their
-    hold cut because the functional and capture SDCs remove the SI hold
-    checks. The clock check fails on slew at 7 flops in the baseline and on
-    port skew in the tool's result, led by `tpi_lockup_14/CLK` (113 ps
-    against 75 at the slow corner).
-21. The detailed router's end iteration is 16 rather than its default of
-    64, for run time. The baseline ended clean after nine iterations and
-    the tool's result after its seventeenth, the last allowed.
+20. Signoff's early run on the second freeze's start passes its sdc,
+    constrained and exceptions checks in all modes (the end-to-end run
+    checks the same on the reduced start). The clock check failed on slew
+    at 7 flops in the first freeze's baseline and on port skew in the
+    tool's routed result, led by `tpi_lockup_14/CLK` (113 ps against 75 at
+    the slow corner); neither has been run again.
+21. The detailed router keeps its own end iteration since the second
+    freeze; the first freeze's results ran with 16, and the tool's routed
+    result stopped at that cap.
 22. `reorder -stage route` judges every far link again on global-routing
     parasitics with the margins and `load_ratio` of placement, which are
     derived from the placement-to-route change and so are stricter than
     that stage needs. How many buffers and resized cells this adds at full
     size, and what the ECO route then costs, is not known.
-23. Signoff's logic group on the routed 10 ps result: equiv and size pass;
-    structure fails because the 21 lockup latches are not listed as
-    allowed latches, and crossings fails on crossings that the vector
-    unit's configuration does not list (the block's own `core_clk` to
-    `mem_clk` bank paths among them, in the baseline too) and on two
-    synchronisers whose reset gate between the stages read a control point
-    that ORed a TP-FF into `rst_core` or `rst_cfg` in test mode. Since
-    commit 9b3f5f2 selection refuses control points on the logic between a
-    synchroniser's stages and on its fan-in (`SYNC`); the logic group has
-    not been run again on a result of it. The rule takes the whole
-    combinational fan-in of that logic back to registers and ports, so a
-    reset that also clears many ordinary flops loses every control point.
+23. Signoff's configuration now lists the lockup latches as allowed
+    latches (`signoff/vu_tpi.toml`, for the tool's results), `core_clk` and
+    `mem_clk` as related clocks, and the `cfg_clk` chain tails that drive
+    `scan_out`. The structure and crossings checks pass on a routed stock
+    result of the first freeze (noise run 0.79); the logic group, equiv
+    included, has not been run on a tool result since. Control points stay
+    refused on the whole combinational fan-in of the logic between
+    synchroniser stages (`SYNC`), so a reset that also clears many ordinary
+    flops loses every control point. A narrowed rule that kept the control
+    gate's output off that logic and drove only the net's other loads was
+    built and measured on the reduced block: it admitted 1-control points on
+    the buffered `rst_cfg` and `rst_core` nets and left 4,156 faults
+    undetected against 2,704 (a copy refusing those two nets gave 2,704
+    again), while the tool's estimate improved. It was taken back out
+    (commit 908d161). The estimate does not model what a control point on
+    a reset does to the observability of the flops it clears.
 24. The capture SDC bounds `scan_in` at one core period, but the port's
     input delay of 35% of the capture period counts against that bound, so
     every `scan_in` path misses it (by 6,458 ps on the reduced block's
-    start) and capture setup fails there. The functional SDC's bound is
-    met, because its input delay is 35% of the core period.
-24. The run-time aim is not met. On the full block `insert` takes 43
+    start) and capture setup fails there (listed miss
+    `capture.scan_in_bound`). Signoff's rules leave no form that meets all
+    of them: its port budget asks for 35% of the 18 ns capture period, its
+    limit on `set_max_delay` is one core period, and a false path or a
+    static crossing leaves the chain heads of `mem_clk` and `cfg_clk`
+    without the bound that its constrained check asks for (tried on the
+    reduced start with signoff's early run).
+25. The run-time aim is not met. On the full block `insert` takes 43
     minutes with 3 threads beside other flow runs, 33 of them in selection:
     the rescoring trials bound the initial solution and the exchange, and the
     refill's 61 rounds each sweep the whole model for a few points. The
@@ -340,6 +350,60 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     against the 951 s of the refill in use, but chose worse by the tool's
     estimate (46,431 against 46,384), so it is not used
     (`runs/vu-tpi-runtime`).
+
+26. The second freeze has no routed baseline. Its first global route left
+    1,350 gcells over capacity (776,623 um of wire, against none and
+    552,225 um on the first freeze), and the stock global-routing stage
+    stopped on it, first in its incremental route (GRT-0116) and, with that
+    empty route left out, in the parasitic estimate after the antenna
+    repair (EST-0005). Its two noise runs stopped the same way, and three
+    were not started. Four runs to global routing show that the tools
+    repeat the first freeze exactly, and that the test-control trees and
+    the scan-port exceptions of the functional SDC each give a placement
+    that needs 15 to 20% more wire after the tree; which of them is a cause
+    and which placement noise in a flow near the edge of routability is not
+    known (`runs/vu-baseline/refrozen`). So the second freeze's margins and
+    noise allowance are not derived, no tool result has run on its start,
+    the release run has not been made, and every bar stands as judged
+    against the first freeze.
+27. Trying the user guide as a new user found places where the code and the
+    specification disagree: the specification's test blocks say the vector
+    unit holds `test_mode` at 1, where the code refuses a `held` entry for
+    it; the settings table says `scan_in` is driven by the `scan_clock`'s
+    rising edge, where the chain-end rules, the shift SDC and the code use
+    the falling edge; a missing wire RC file stops with status 1 and a
+    stack trace, not status 2; a macro without Liberty is not refused, so
+    its paths go untimed; with one chain a scalar `scan_in` passes the port
+    check and fails later; the clock names are checked against the shift
+    and capture SDCs only; some input errors are raised only after editing
+    has begun, and an illegal input placement is reported with status 1;
+    and `threads N` runs N rescoring processes beside OpenROAD's own.
+28. The fault classes follow single paths: where two copies of a fault
+    meet at an AND gate both tools call it blocked, though the independent
+    model of the simulator's tests detects it at pattern 0, so a few
+    detectable faults may be counted as undetected. `insert` on an input
+    whose chain holds a latch that is not its own stops in the class step
+    with an input error about its own result. The tool's estimate of
+    undetected faults on the classes case (285 of 306) counts scan and
+    shift-clock faults as undetected.
+29. Selection gives a 1-control on a clock-gate enable net itself no gain
+    (its exact rescoring reads a loss of 1.7e-06), while the same point one
+    gate before the enable scores 7.4; the cause was not found. The tool
+    finds its own paths for the capture-hold mend by the names of its
+    cells, uses `hold_margin_ps` (derived for SI pins) on them after the
+    tree, and records the delay cells that `insert` adds for them in no
+    change-list line. The mend's search per TP-FF has not been timed on
+    the full block.
+30. Replaced site gates are marked on their instances (`tpi_replaced`),
+    which a database rebuilt from the netlist loses, so `reorder` on such a
+    database leaves them unsized. LEF files of the `lef` setting that hold a
+    master missing from the database are read again whole. A cell made
+    for one TP-FF group's test-control loads serves only that group.
+31. `tests/cases/capture/run.sh` was written with the capture SDC it checks.
+    The capture SDC's independent checks are the start checks of the
+    end-to-end run (`flow/test_start.sh`), written from the specification.
+    Selection with one and with several rescoring processes has not been
+    compared on the reduced block in CI (item 19).
 
 ## Packages
 
