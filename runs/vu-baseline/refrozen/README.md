@@ -26,6 +26,7 @@ that it drives. The 32 chains have the same lengths as before
 | shift hold, fast corner | +17.2 ps | +17.2 ps |
 | capture hold, fast corner | +29.8 ps | +29.9 ps |
 
+`place.png` shows the start (flops red, other cells blue, banks grey).
 The previous start's capture figure came from the in-phase capture SDC, this
 one's from the protocol's; with ideal clocks both are set by the same
 same-clock paths. Signoff's early run on the start passed its sdc,
