@@ -571,12 +571,7 @@ proc tpi::timing::liberty_capacitance {master pin corner} {
   if {![info exists liberty_capacitances($corner)]} {
     set limits {}
     foreach path [dict get $::tpi::settings::current liberty_$corner] {
-      set pattern {capacitive_load_unit|^\s*(cell|pin) \(|max_capacitance}
-      if {[string match *.gz $path]} {
-        set text [exec zcat $path | grep -E $pattern]
-      } else {
-        set text [exec grep -E $pattern $path]
-      }
+      set text [tpi::liberty::file_text $path {capacitive_load_unit|^\s*(cell|pin) \(|max_capacitance}]
       set unit 1e-12
       set cell ""
       set port ""
