@@ -3,8 +3,7 @@
 # with overflow goes to the detailed router, which decides. With the repair
 # after global routing skipped and no power recovery, the flow's remaining
 # incremental route encloses no change, yet its end stops the stage with
-# GRT-0116 on that overflow (and, given -allow_congestion, leaves no routes
-# for the parasitics after it), so it is not run.
+# GRT-0116 on that overflow, so it is not run.
 if {$::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER) && [info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
