@@ -381,17 +381,14 @@ module vu_core
   // configuration crossing from cfg_clk, data held stable by the cfg side while the request is high
   logic sync_req_meta, sync_req, ack_q, capture, clock_shadow;
 
+  // The handshake has no core reset. Restarting it under rst_core would
+  // capture an open request again at a time unrelated to cfg_clk, after the
+  // cfg side may have taken the acknowledge or cleared its table.
   always_ff @(posedge core_clk) begin
-    if (rst_core) begin
-      sync_req_meta <= 1'b0;
-      sync_req <= 1'b0;
-      ack_q <= 1'b0;
-    end else begin
-      sync_req_meta <= cfg_req;
-      sync_req <= sync_req_meta;
-      if (capture) ack_q <= 1'b1;
-      else if (!sync_req) ack_q <= 1'b0;
-    end
+    sync_req_meta <= cfg_req;
+    sync_req <= sync_req_meta;
+    if (capture) ack_q <= 1'b1;
+    else if (!sync_req) ack_q <= 1'b0;
   end
 
   assign capture = sync_req && !ack_q;
