@@ -225,12 +225,15 @@ Timing modes
 The capture SDC describes the capture of `Logic BIST`_. The last shift edge
 pulses every clock in phase, and the capture then pulses the clocks one at a
 time in ``capture_order``, each a gap after the one before, each high for half
-a gap. The gap is at least the shift period and at least the longest
-functional period of the clocks, so a path between two clocks is timed for
-setup against the gap and never as a hold race, without an exception, and a
-path within one clock keeps its setup and hold checks. For the vector unit
-the gap is the shift period (four core periods, 6,000 ps) and the capture
-period three gaps (18,000 ps).
+a gap. The gap is that of the BIST controller (Logic-BIST RTL), two
+controller cycles, where a controller cycle is a third of the shift period.
+A path between two clocks is therefore timed for setup against the gap and
+never as a hold race, without an exception, and a path within one clock
+keeps its setup and hold checks. The SDCs of the vector unit assume a
+controller period of 2,000 ps (a shift period of 6,000 ps), so the gap is
+4,000 ps and the capture period three gaps (12,000 ps). A half-cycle path of
+``cfg_clk`` then has 2,000 ps in capture, less than half of its shortest
+functional period.
 
 The tool puts the shift case value on the SE pins of scan flops, not on the
 ``scan_en`` port. An ICGx1 whose SE is held at 1 passes no edge in OpenSTA,

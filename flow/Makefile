@@ -7,7 +7,7 @@ export NUM_CORES
 PERIODS ?= 1000 1250 1400
 DENSITIES ?= 0.785 0.79 0.80 0.81 0.82
 
-.PHONY: vu-margins vu-tpi vu-baseline vu-reduced vu-period vu-noise signoff-vu-baseline signoff-vu-reduced signoff-vu-noise check-frozen freeze
+.PHONY: vu-margins vu-tpi vu-baseline vu-reduced vu-period vu-noise signoff-vu-reduced signoff-vu-noise check-frozen freeze
 
 vu-baseline:
 	./orfs.sh vu.mk vu-baseline
@@ -34,8 +34,14 @@ vu-noise: $(addprefix vu-noise-,$(DENSITIES))
 vu-noise-%: vu-baseline
 	./orfs.sh vu.mk $@ --from ../build/flow/vu-baseline PLACE_DENSITY=$*
 
-signoff-%:
-	cd $(ROOT) && signoff run -j 4 signoff/vu.toml --out build/signoff/$* -D run=build/flow/$*/results/asap7/vu/base
+# the tool's result has its lockup latches listed in a configuration of its own
+SIGNOFF_CONFIG = signoff/vu.toml
+signoff-vu-tpi: SIGNOFF_CONFIG = signoff/vu_tpi.toml
+# a static pattern, since make looks for no implicit rule for a phony target
+SIGNOFF_RUNS := signoff-vu-baseline signoff-vu-tpi $(addprefix signoff-vu-noise-,$(DENSITIES))
+.PHONY: $(SIGNOFF_RUNS)
+$(SIGNOFF_RUNS): signoff-%:
+	cd $(ROOT) && signoff run -j 4 $(SIGNOFF_CONFIG) --out build/signoff/$* -D run=build/flow/$*/results/asap7/vu/base
 
 signoff-vu-noise: $(addprefix signoff-vu-noise-,$(DENSITIES))
 

@@ -334,4 +334,18 @@ refuses hold_loss.missing_column hold_ps "$scratch"/hold_{earlier,no_column,link
 printf 'endpoint\tsetup_ps\thold_ps\nv1/SI\t80\t2.0\nv2/SI\t80\t1.0\n' > "$scratch/hold_elsewhere.tsv"
 refuses hold_loss.no_common_pin "" "$scratch"/hold_{earlier,elsewhere,links}.tsv
 
+# signoff configuration of each full-size run
+signoff_config() {
+  make -n -s -C "$here" "signoff-$1" 2> /dev/null | grep -o 'signoff/[a-z_]*\.toml' | head -n 1
+}
+for pair in "vu-tpi vu_tpi" "vu-baseline vu" "vu-noise-0.80 vu"; do
+  read -r run config <<<"$pair"
+  found=$(signoff_config "$run")
+  if [ "$found" = "signoff/$config.toml" ]; then
+    echo "PASS signoff_config.$run: $found"
+  else
+    fail "signoff_config.$run" "make signoff-$run reads '${found:-nothing}', not signoff/$config.toml"
+  fi
+done
+
 exit $status

@@ -34,12 +34,14 @@ grep -qE '^(PASS|FAIL) trees\.planted_one_scan_en_net' "$scratch/trees.log" ||
   fail trees "the tree checks stopped before the last one, see $scratch/trees.log"
 ! grep -q '^FAIL ' "$scratch/trees.log" || status=1
 
-# the capture gap is the shift period
+# the capture gap is two controller cycles, two thirds of the shift period
 session shift test_capture.tcl START_SDC="$here/vu_shift.sdc"
 gap=$(awk '$1 == "clock" {print $3}' "$scratch/shift.log" | sort -u)
 if [ -z "$gap" ] || [ "$(wc -l <<<"$gap")" -ne 1 ]; then
   fail capture.shift_period "the shift SDC gives periods '$(tr '\n' ' ' <<<"$gap")', see $scratch/shift.log"
   gap=""
+else
+  gap=$(awk -v p="$gap" 'BEGIN {printf "%.3f", 2 * p / 3}')
 fi
 
 # capture_checks NAME SDC: the capture lines of one SDC

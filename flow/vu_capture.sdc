@@ -2,9 +2,10 @@ source /opt/signoff/sdc.tcl
 
 # clocks
 # The capture follows the protocol: core_clk, mem_clk and cfg_clk pulse once
-# each, in that order, one shift period apart, so a path between two clocks is
-# timed against the gap and not as a race. The gap is the shift period, which
-# is also the longest functional period (cfg_clk).
+# each, in that order, so a path between two clocks is timed against the gap
+# and not as a race. The BIST controller runs at a third of the shift period
+# and gives each pulse two of its cycles, high for one, so the gap is two
+# controller cycles.
 source [file join [file dirname [info script]] capture_clocks.tcl]
 # core period of each block (runs/vu-period); the period runs set their own
 if {[info exists ::env(VU_CORE_PERIOD_PS)]} {
@@ -12,7 +13,8 @@ if {[info exists ::env(VU_CORE_PERIOD_PS)]} {
 } else {
   set core_period [dict get {vu 1500 vu_reduced 2000} [current_design]]
 }
-set capture_gap [expr {4 * $core_period}]
+set controller_period [expr {4 * $core_period / 3.0}]
+set capture_gap [expr {2 * $controller_period}]
 set capture_period [capture_clocks {core_clk mem_clk cfg_clk} $capture_gap]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

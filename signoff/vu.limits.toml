@@ -12,11 +12,11 @@ modes = ["shift"]
 period_ns = 6.0
 uncertainty_ns = [0.01, 0.02]
 
-# a capture pulses the three clocks in turn, four core periods apart
+# a capture pulses the three clocks in turn, two controller cycles apart
 [[timing.clock]]
 name = "*"
 modes = ["capture"]
-period_ns = 18.0
+period_ns = 12.0
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]

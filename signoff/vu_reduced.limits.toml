@@ -12,11 +12,11 @@ modes = ["shift"]
 period_ns = 8.0
 uncertainty_ns = [0.01, 0.02]
 
-# a capture pulses the three clocks in turn, four core periods apart
+# a capture pulses the three clocks in turn, two controller cycles apart
 [[timing.clock]]
 name = "*"
 modes = ["capture"]
-period_ns = 24.0
+period_ns = 16.0
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
@@ -29,6 +29,12 @@ input_pct = [5, 35]
 output_pct = [5, 35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[crossing]]
+scheme = "other"
+from = ["u_cfg.*"]
+to = ["scan_out"]
+reason = "the last flop of a cfg_clk chain drives its scan_out, which the compactor samples only in shift, where every clock pulses in phase and the shift mode times it"
 
 [[crossing]]
 scheme = "synchroniser"

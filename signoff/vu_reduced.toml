@@ -1,6 +1,8 @@
 include = "signoff/vu_reduced.limits.toml"
 name = "vu_reduced"
 design = "signoff/vu_reduced.json"
+# mem_clk is core_clk divided by two outside the block and rises with it
+related_clocks = [["core_clk", "mem_clk"]]
 
 [vars]
 run = "build/flow/vu-reduced/results/asap7/vu_reduced/base"

@@ -337,7 +337,7 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     every `scan_in` path misses it (by 6,458 ps on the reduced block's
     start) and capture setup fails there (listed miss
     `capture.scan_in_bound`). Signoff's rules leave no form that meets all
-    of them: its port budget asks for 35% of the 18 ns capture period, its
+    of them: its port budget asks for 35% of the 12 ns capture period, its
     limit on `set_max_delay` is one core period, and a false path or a
     static crossing leaves the chain heads of `mem_clk` and `cfg_clk`
     without the bound that its constrained check asks for (tried on the

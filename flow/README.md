@@ -142,16 +142,16 @@ check. The shift SDC removes hold from registers to the D pins of the scan flops
 which capture SI while `scan_en` is high. Their setup stays timed at the shift
 period, so every path between clocks stays bounded, and ports keep their hold.
 The capture SDC follows the capture protocol of logic BIST. The clocks pulse
-once each, in the order of the tool's `capture_order`, a gap of 4P apart
-(`capture_clocks.tcl`), after a last shift edge at which all three pulse
-together. A path between two clocks is then timed for setup against the gap
-and has no hold race, with no exception, while a path within one clock keeps
-its setup and hold checks. The gap is the shift period and at least the
-longest functional period (`cfg_clk`), so the first pulse's data, launched
-by the last shift edge, have at least one gap. Setup within a clock is timed
-over the whole capture period of 12P, which is looser than the protocol's
-spacing from the last shift edge (4P for `core_clk`, 8P for `mem_clk`);
-every such path is far shorter than 4P. `tests/cases/capture` shows a race
+once each, in the order of the tool's `capture_order`, after a last shift
+edge at which all three pulse together (`capture_clocks.tcl`). The BIST
+controller runs at a third of the shift period, 4P/3, and gives each pulse
+two of its cycles, high for one, so the clocks are a gap of 8P/3 apart. A
+path between two clocks is then timed for setup against the gap and has no
+hold race, with no exception, while a path within one clock keeps its setup
+and hold checks. Setup within a clock is timed over the whole capture period
+of 8P, which is looser than the protocol's spacing from the last shift edge
+(4P for `core_clk`, 20P/3 for `mem_clk`), and every such path is far shorter
+than 4P. `tests/cases/capture` shows a race
 between two clocks that the in-phase form reported and the protocol does not,
 beside a same-clock path from a test flop whose hold miss stays.
 
