@@ -362,9 +362,12 @@ same generator bit, as `Logic BIST`_ assumes. ``scan_en`` falls with the
 generator step of the last shift cycle. A capture then takes one controller
 cycle for ``scan_en`` to settle, two for each clock pulse, and one more
 before ``scan_en`` rises again, so the falling-edge flops of the last clock
-still capture D. A run of ``P`` patterns with longest chain ``L`` and ``C``
-clocks takes ``3L(P + 1) + (2C + 2)P + 1`` controller cycles, counted from
-the edge that samples ``start`` to the first with ``done`` at 1.
+still capture D. ``scan_en`` therefore rises on the controller edge one cycle
+after the last capture clock falls and one cycle before the next shift's
+clocks rise, and never changes on a block-clock edge. A run of ``P`` patterns with longest chain ``L`` and ``C``
+clocks ends with ``done`` first sampled 1 on the edge
+``3L(P + 1) + (2C + 2)P + 1`` controller cycles after the edge that samples
+``start``.
 
 Self-test
 ~~~~~~~~~

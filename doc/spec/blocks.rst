@@ -76,7 +76,11 @@ Operation
 Instructions enter a two-entry queue. The head is checked against the
 instructions in the fetch, execute and result stages (the scoreboard) and
 waits while any of them will write a vector register or mask register that
-it reads. It then moves to the fetch stage, which reads its vector operands
+it reads. An instruction reads ``vs1`` in ops 0 to 18 and 23 to 26, ``vs2``
+in ops 0 to 9 and 12 to 17 unless ``in_scalar_en`` is set, the masks
+``vs1[2:0]`` in ops 19 to 22, 27 and 28, the masks ``vs2[2:0]`` in ops 19 to
+22, and the mask ``vm`` whenever ``in_masked`` is 1. It reads no other field.
+It then moves to the fetch stage, which reads its vector operands
 from the banks one register at a time. Results of older instructions that
 are still in the write buffer are merged into each read, lane by lane, from
 the youngest matching entry whose lane mask covers the lane. The half-cycle
@@ -123,7 +127,7 @@ software reloads the registers after a commit that changes it.
    * - 10
      - ``vkey``
      - ``vd`` = bit 31 set if ``a`` equals a key, low bits the lowest matching
-       key index, in lanes where ``p`` is 1
+       key index, in lanes where ``p`` is 1; 0 where no key matches
    * - 11
      - ``vbkt``
      - ``vd`` = number of bounds at or below ``a`` (unsigned), in lanes where
@@ -137,6 +141,7 @@ software reloads the registers after a commit that changes it.
    * - 19 to 22
      - ``mand``, ``mor``, ``mxor``, ``mandn``
      - mask ``vd[2:0]`` = masks ``vs1[2:0]`` op ``vs2[2:0]``, AND ``p``
+       (``mandn`` is ``vs1[2:0]`` AND NOT ``vs2[2:0]``)
    * - 23 to 26
      - ``rmin``, ``rmax``, ``rminu``, ``rmaxu``
      - scalar = minimum or maximum of ``a`` over lanes where ``p`` is 1, index
@@ -154,7 +159,8 @@ software reloads the registers after a commit that changes it.
 
 The predicate ``p`` is the mask register ``vm`` when ``in_masked`` is 1 and
 all ones otherwise. With ``in_scalar_en`` set, ``b`` is ``in_scalar`` in every
-lane and ``vs2`` is not read.
+lane and ``vs2`` is not read. ``in_scalar_en`` applies only to the ops that
+use ``b`` (0 to 9 and 12 to 17), and the others ignore it.
 
 Ports
 ^^^^^
@@ -239,7 +245,8 @@ Ports
      - out
      - 8, 32, X
      - core
-     - tag, scalar result and lane index of a reduction
+     - tag, scalar result and lane index of a reduction (0 for ``mpop`` and
+       ``mfirst``)
    * - ``core_idle``
      - out
      - 1
@@ -265,8 +272,9 @@ Ports
      - out
      - 1, W
      - mem
-     - read response for one ``mem_clk`` cycle, two cycles after the request
-       was accepted, in request order and with no back-pressure
+     - read response, 1 for the ``mem_clk`` cycle that begins on the second
+       rising edge after the accepting edge, in request order and with no
+       back-pressure
    * - ``cfg_valid``, ``cfg_ready``
      - in, out
      - 1 each
@@ -284,7 +292,8 @@ Ports
      - read response, one ``cfg_clk`` cycle
 
 A transfer takes place on the rising edge of its domain's clock where valid
-and ready are both 1. Ports of the mem domain are timed to ``mem_clk``. The
+and ready are both 1. Valid may fall without a transfer, since no ready
+depends on its valid. Ports of the mem domain are timed to ``mem_clk``. The
 memory port and the instruction stream are not ordered against each other:
 software keeps them on different registers or waits for ``core_idle``
 between them.
@@ -293,8 +302,9 @@ Configuration registers
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Registers 0x00 to 0x10 are staged in the cfg domain and take effect in the
-core only when 0x11 is written. Unlisted addresses read as 0 and ignore
-writes.
+core only when 0x11 is written. Unlisted addresses and ``COMMIT`` read as 0,
+and a read of ``COMMIT`` commits nothing. Writes to unlisted addresses, to
+``ID`` and to 0x20 to 0x23 change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +342,8 @@ writes.
    * - 0x21
      - ``STALLS``
      - read
-     - cycles the queue head waited on the scoreboard
+     - cycles in which the fetch stage could take the queue head but the
+       head waited on the scoreboard
    * - 0x22
      - ``BYPASSES``
      - read
@@ -401,7 +412,9 @@ Each domain has its own synchronous reset, held for at least one cycle of its
 clock. No register has an asynchronous reset. While a domain's reset is high,
 its ports accept nothing (``in_ready``, ``mp_ready`` and ``cfg_ready`` are low)
 and offer nothing (``out_valid``, ``mp_rvalid`` and ``cfg_rvalid`` are low), and
-in the first cycle after it falls the ports accept again.
+in the first cycle after it falls the ports accept again. After ``rst_mem``
+the core's pending bank request is served first, so the memory port can wait
+one cycle.
 
 .. list-table::
    :header-rows: 1
