@@ -368,8 +368,8 @@ The clock periods are found by the flow. ``mem_clk`` has twice the period of
 rising edge of ``core_clk``, and paths between the two domains are timed as
 synchronous paths of one ``core_clk`` period. ``cfg_clk`` is asynchronous to
 both and must have at least four times the period of ``core_clk``, so that
-the handshake settles within one ``cfg_clk`` cycle after a reset of either
-side.
+the core captures a request before the next ``cfg_clk`` edge and the
+handshake settles within one ``cfg_clk`` cycle after ``rst_cfg``.
 
 .. list-table:: Use of both edges
    :header-rows: 1
@@ -401,7 +401,9 @@ only while the synchronised acknowledge is low, and holds the staging table,
 ``cfg_status`` and ``cfg_status_addr`` stable until the acknowledge has
 returned. The core captures on the synchronised request while its
 acknowledge is low, and holds ``snapshot`` stable while its acknowledge is
-high. Every other path between ``cfg_clk`` and the core is such quasi-static
+high. The core's synchroniser and acknowledge have no reset, so ``rst_core``
+neither ends an acknowledge nor starts a second capture of the same request.
+Every other path between ``cfg_clk`` and the core is such quasi-static
 data and needs no timing beyond a bound on its delay. There is no multicycle
 or false path inside one clock.
 
@@ -426,11 +428,14 @@ one cycle.
      - seen by the other domains
    * - ``rst_core``
      - queue, pipeline and write buffer (their instructions are lost), mask
-       registers (to 0), counters, synchroniser and acknowledge
-     - the committed table and scramble key, the bank contents, a bank
-       access the memory domain has already accepted (it completes)
-     - the bank request falls; an open commit or status read is captured
-       again after the reset, with the same staged data
+       registers (to 0), counters
+     - the committed table and scramble key, the configuration handshake,
+       the bank contents, a bank access the memory domain has already
+       accepted (it completes)
+     - the bank request falls; a commit or status read, open or presented
+       during the reset, is captured once as without it, and a status read
+       returns the counter's value at the capturing edge (0 after a reset
+       edge with nothing counted since)
    * - ``rst_mem``
      - arbitration, request and response stages, memory port responses not
        yet given
