@@ -527,9 +527,19 @@ register and the status counters against its own model of the
 architectural state. Its phases are a configuration check, a load through
 the memory port, traffic, back-to-back producer and consumer pairs
 (``hazards``), a scramble-key change, and for each domain a reset while idle
-with an access in the first cycle after it and a reset in mid-traffic. The
-configuration port must stay quiet while ``rst_cfg`` is asserted, writes to
-read-only or unlisted addresses must change nothing, and a staged table
+with an access in the first cycle after it and a reset in mid-traffic. In
+``reset_cfg_commit`` a commit that changes one key but not the scramble key
+is cut by ``rst_core`` and ``rst_cfg`` in either order, ``rst_core`` starting
+at each core-cycle offset, and the register file, ``vkey``, ``mkey`` and
+``vbkt`` must then show the old table or the new one, whole. In
+``reset_core_status`` reads of 0x20 to 0x22 are cut by ``rst_core`` at each
+core-cycle offset, and each must return the count from before the reset or 0.
+Built with ``INTERNAL_PROBES``, as ``run.sh`` builds it, the bench also fails
+if ``u_core.snapshot`` changes between the ``cfg_clk`` edge that enters
+SAMPLE and the falling edge that samples it. The signoff configurations build
+it without the define, because their bench may not reach inside the design.
+The configuration port must stay quiet while ``rst_cfg`` is asserted, writes
+to read-only or unlisted addresses must change nothing, and a staged table
 that was not committed must not reach the core. Every run ends with
 ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends it after 1,000,000
 core cycles.

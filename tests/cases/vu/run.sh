@@ -27,7 +27,7 @@ lint() {
 
 build_bench() {
   verilator --binary --timing --timescale 1ns/1ps -j "$jobs" --output-split-cfuncs 0 --output-split 0 \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY $3 --top-module vu_tb -Mdir "$2" -o vu_tb \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY -DINTERNAL_PROBES $3 --top-module vu_tb -Mdir "$2" -o vu_tb \
     $(sources "$1") $models "$here/tb/vu_tb.sv" > "$2.log" 2>&1
 }
 

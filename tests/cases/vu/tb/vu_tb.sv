@@ -521,14 +521,29 @@ module vu_tb;
     else $display("FAIL %s: %0d errors", phase, phase_errors);
   endtask
 
-  task automatic pulse_reset_core(int cycles);
-    @(posedge core_clk);
+  // rst_core high at the given number of core edges, after skipping offset edges
+  task automatic reset_core_at(int offset, int cycles);
+    repeat (offset) @(posedge core_clk);
     #(SKEW) rst_core = 1;
     repeat (cycles) @(posedge core_clk);
     #(SKEW) rst_core = 0;
     expected.delete();
     for (int m = 0; m < NMASK; m++) masks[m] = '0;
     retired = 0;
+  endtask
+
+  task automatic pulse_reset_core(int cycles);
+    reset_core_at(1, cycles);
+  endtask
+
+  task automatic reset_cfg_at(int offset, int cycles);
+    repeat (offset) @(posedge cfg_clk);
+    #(SKEW) rst_cfg = 1;
+    repeat (cycles) @(posedge cfg_clk);
+    #(SKEW) rst_cfg = 0;
+    for (int k = 0; k < KEYS; k++) staged_keys[k] = 0;
+    for (int k = 0; k < BOUNDS; k++) staged_bounds[k] = 0;
+    staged_scramble = 0;
   endtask
 
   task automatic pulse_reset_mem(int cycles);
@@ -590,6 +605,39 @@ module vu_tb;
 
   always @(posedge cfg_clk)
     if (rst_cfg && (cfg_ready || cfg_rvalid)) fail("configuration port active during configuration reset");
+
+`ifdef INTERNAL_PROBES
+`ifdef REDUCED
+`define VU_INSIDE dut.u_vu
+`else
+`define VU_INSIDE dut
+`endif
+  // status_sample takes snapshot on the falling cfg_clk edge in SAMPLE, so
+  // snapshot must hold from the rising edge that entered SAMPLE until then
+  localparam logic [1:0] SAMPLE_STATE = 2'd2;
+  realtime cfg_rise = 0, snapshot_moved = -1, cfg_fall;
+  int samples_watched = 0;
+
+  always @(posedge cfg_clk) cfg_rise = $realtime;
+
+  // a level-sensitive always block is combinational logic to Verilator, so
+  // the change is waited on in a process
+  initial forever begin
+    @(`VU_INSIDE.u_core.snapshot);
+    snapshot_moved = $realtime;
+  end
+
+  always @(negedge cfg_clk)
+    if (`VU_INSIDE.u_cfg.state == SAMPLE_STATE) begin
+      cfg_fall = $realtime;
+      // a change on the sampling edge itself is recorded later in the same time step
+      #(SKEW / 2);
+      samples_watched++;
+      if (snapshot_moved >= cfg_rise && snapshot_moved <= cfg_fall)
+        fail($sformatf("snapshot changed at %0.3f ns, between the SAMPLE edge at %0.3f ns and its sample at %0.3f ns",
+                       snapshot_moved, cfg_rise, cfg_fall));
+    end
+`endif
 
   // watchdog
   initial begin
@@ -901,6 +949,203 @@ module vu_tb;
     end_phase();
   endtask
 
+  // operands of the table checks
+  localparam logic [RIDX-1:0] KEY_LANES = 8'd80;
+  localparam logic [RIDX-1:0] NEW_KEY = 8'd81;
+  localparam logic [RIDX-1:0] BOUND_LANES = 8'd82;
+  localparam logic [RIDX-1:0] BELOW_BOUNDS = 8'd83;
+  localparam logic [RIDX-1:0] KEY_FOUND = 8'd84;
+
+  function automatic logic [EW-1:0] unused_key();
+    logic [EW-1:0] value;
+    bit taken;
+    do begin
+      value = $urandom();
+      taken = value == 0;
+      for (int k = 0; k < KEYS; k++) if (value == keys[k] || value == staged_keys[k]) taken = 1;
+    end while (taken);
+    return value;
+  endfunction
+
+  function automatic instr_t table_instr(logic [4:0] op, logic [RIDX-1:0] destination, logic [RIDX-1:0] source);
+    instr_t i;
+    i = '0;
+    i.op = op;
+    i.vd = destination;
+    i.vs1 = source;
+    i.tag = 8'(next_tag++);
+    return i;
+  endfunction
+
+  // the model's table staged, with key changed set to value
+  task automatic stage_table(int changed, logic [EW-1:0] value);
+    logic [5:0] addr;
+    logic [EW-1:0] data;
+    for (int a = 0; a <= KEYS + BOUNDS; a++) begin
+      if (a < KEYS) begin
+        addr = 6'(a);
+        data = a == changed ? value : keys[a];
+      end else if (a < KEYS + BOUNDS) begin
+        addr = 6'h08 + 6'(a - KEYS);
+        data = bounds[a - KEYS];
+      end else begin
+        addr = 6'h10;
+        data = scramble;
+      end
+      cfg_write_word(addr, data);
+    end
+  endtask
+
+  // a commit that changes one key, cut by rst_core and rst_cfg in either order
+  task automatic commit_across_resets(int target, int offset, int changed, output bit took_new, output bit failed);
+    logic [EW-1:0] fresh, unused;
+    vector_t operands [4], found_new;
+    int errors_before = phase_errors;
+
+    // the lookup of the new key tells the two tables apart, then every key and bound of that table is used
+    logic [4:0] ops [7] = '{OP_VKEY, OP_VKEY, OP_VKEY, OP_MKEY, OP_MKEY, OP_VBKT, OP_VBKT};
+    logic [RIDX-1:0] destinations [7] = '{KEY_FOUND, 8'd85, 8'd86, 8'd6, 8'd7, 8'd87, 8'd88};
+    logic [RIDX-1:0] sources [7] = '{NEW_KEY, KEY_LANES, NEW_KEY, KEY_LANES, NEW_KEY, BOUND_LANES, BELOW_BOUNDS};
+
+    fresh = unused_key();
+    for (int l = 0; l < LANES; l++) begin
+      operands[0][l] = keys[l % KEYS];
+      operands[1][l] = fresh;
+      operands[2][l] = bounds[l % BOUNDS];
+      operands[3][l] = bounds[l % BOUNDS] - 1;
+    end
+    for (int n = 0; n < 4; n++) port_access(1, KEY_LANES + 8'(n), '1, operands[n]);
+
+    stage_table(changed, fresh);
+    cfg_access(1, 6'h11, 0, unused);
+    fork
+      reset_core_at(offset, 2);
+      reset_cfg_at(target - 1, 1);
+    join
+    wait_cfg_ready();
+    wait_idle();
+
+    for (int n = 0; n < 7; n++) begin
+      send_instr(table_instr(ops[n], destinations[n], sources[n]));
+      if (n == 0) begin
+        wait_idle();
+        adopt_registers(KEY_FOUND, KEY_FOUND);
+        for (int l = 0; l < LANES; l++) found_new[l] = {1'b1, 31'(changed)};
+        took_new = regs[KEY_FOUND] == found_new;
+        if (took_new) keys[changed] = fresh;
+        else if (regs[KEY_FOUND] != '0)
+          fail($sformatf("lookup of the new key gave %h, from neither table", regs[KEY_FOUND]));
+      end
+    end
+    wait_idle();
+
+    // both tables have the same scramble key, so the register file reads back unchanged
+    compare_registers(70, 88);
+    check_masks();
+    failed = phase_errors != errors_before;
+    if (failed)
+      $display("  failed with rst_cfg at cfg edge %0d and rst_core from core edge %0d after the commit",
+               target, offset + 1);
+  endtask
+
+  task automatic phase_reset_cfg_commit();
+    bit took_new, failed = 1;
+    int cases = 0, new_tables = 0;
+    begin_phase("reset_cfg_commit");
+
+    // distinct keys under a new scramble key, committed at the first offset
+    for (int k = 0; k < KEYS; k++) begin
+      keys[k] = 0;
+      staged_keys[k] = 0;
+    end
+    for (int k = 0; k < KEYS; k++) keys[k] = unused_key();
+    for (int k = 0; k < BOUNDS; k++) bounds[k] = random_word();
+    scramble = 32'h9fd2_63e0;
+    for (int l = 0; l < LANES; l++) regs[70][l] = 6;
+
+    // rst_core swept from the commit past the cfg edge of rst_cfg
+    for (int target = 1; target <= 2; target++)
+      for (int offset = 0; offset <= int'($ceil(target * cfg_ratio)) + 3; offset++) begin
+        // the model's table committed and the register file reloaded, at the start and after a failure
+        if (failed) begin
+          stage_table(KEYS, 0);
+          cfg_commit();
+          for (int r = 0; r < 256; r++) port_access(1, 8'(r), '1, regs[r]);
+        end
+        commit_across_resets(target, offset, cases % KEYS, took_new, failed);
+        cases++;
+        new_tables += took_new;
+      end
+    $display("  reset_cfg_commit: %0d commits cut by both resets, %0d took the new table", cases, new_tables);
+    compare_registers(0, 255);
+    status_check("after the commits");
+    end_phase();
+  endtask
+
+  // a status read cut by rst_core answers the count from before the reset or the one captured after it
+  task automatic status_across_reset(logic [5:0] addr, int offset, int cycles, inout int answered);
+    logic [EW-1:0] previous, answer;
+    bit seen = 0;
+    int waited = 0;
+    int errors_before = phase_errors;
+
+    // six instructions: pairs that wait on the scoreboard, and two independent
+    // fetches that keep the second result in the write buffer for the fifth
+    logic [RIDX-1:0] sources [6] = '{8'd90, 8'd91, 8'd93, 8'd94, 8'd92, 8'd95};
+    for (int n = 0; n < 6; n++) begin
+      instr_t i;
+      i = table_instr(OP_VADD, 8'(91 + n), sources[n]);
+      i.vs2 = sources[n];
+      send_instr(i);
+    end
+    wait_idle();
+    cfg_access(0, addr, 0, previous);
+    if (addr == 6'h20 && previous != retired) fail($sformatf("retired count read %0d, expected %0d", previous, retired));
+    if (previous == 0) fail($sformatf("status register %h is 0 before the reset", addr));
+
+    cfg_access(0, addr, 0, answer, 0);
+    fork
+      reset_core_at(offset, cycles);
+      begin
+        do begin
+          @(posedge cfg_clk);
+          waited++;
+        end while (!cfg_rvalid && waited < 200);
+        seen = cfg_rvalid;
+        answer = cfg_rdata;
+      end
+    join
+    wait_idle();
+    if (!seen) fail($sformatf("status read of %h not answered across a core reset", addr));
+    else begin
+      answered++;
+      if (answer != previous && answer != 0)
+        fail($sformatf("status register %h read %h, expected %h or 0", addr, answer, previous));
+    end
+    if (phase_errors != errors_before)
+      $display("  failed with rst_core from core edge %0d for %0d cycles after the read of %h", offset + 1, cycles, addr);
+  endtask
+
+  task automatic phase_reset_core_status();
+    int answered = 0;
+`ifdef INTERNAL_PROBES
+    int watched = samples_watched;
+`endif
+    begin_phase("reset_core_status");
+    // rst_core swept from the accept of the read past its answer
+    for (int cycles = 1; cycles <= 6; cycles += 5)
+      for (int offset = 0; offset <= int'($ceil(4 * cfg_ratio)) + 2; offset++)
+        for (int a = 0; a < 3; a++) status_across_reset(6'h20 + 6'(a), offset, cycles, answered);
+`ifdef INTERNAL_PROBES
+    // the probe must have watched the sample of every answered read, plus the counters read before them
+    if (samples_watched - watched != 2 * answered)
+      fail($sformatf("%0d samples watched for %0d status reads", samples_watched - watched, 2 * answered));
+`endif
+    compare_registers(90, 96);
+    status_check("after the status reads");
+    end_phase();
+  endtask
+
   initial begin
 `ifdef REDUCED
     traffic_count = 1500;
@@ -961,10 +1206,12 @@ module vu_tb;
     if (selected("reset_core")) begin
       phase_reset_core_idle();
       phase_reset_core_traffic();
+      phase_reset_core_status();
     end
     if (selected("reset_cfg")) begin
       phase_reset_cfg_idle();
       phase_reset_cfg_traffic();
+      phase_reset_cfg_commit();
     end
 
     if (errors == 0) $display("BENCH PASS");
