@@ -232,6 +232,15 @@ path within one clock keeps its setup and hold checks. For the vector unit
 the gap is the shift period (four core periods, 6,000 ps) and the capture
 period three gaps (18,000 ps).
 
+The three modes hold ``scan_en`` by case analysis, so none of them times its
+change before and after a capture. For the vector unit the flow's
+``settle_timing.sh`` times it in a mode of its own, with ``scan_en`` free and
+the clocks in phase at the capture period, each high for one cycle of the
+logic-BIST controller (a third of the shift period). At both corners with
+the 5% derate, every SE pin of a scan flop and clock gate must see the fall
+of ``scan_en`` one controller cycle before a rising clock edge and its rise
+no earlier than one controller cycle after a falling edge.
+
 The tool puts the shift case value on the SE pins of scan flops, not on the
 ``scan_en`` port. An ICGx1 whose SE is held at 1 passes no edge in OpenSTA,
 and its registers would otherwise go untimed in the tool while signoff times

@@ -334,4 +334,112 @@ refuses hold_loss.missing_column hold_ps "$scratch"/hold_{earlier,no_column,link
 printf 'endpoint\tsetup_ps\thold_ps\nv1/SI\t80\t2.0\nv2/SI\t80\t1.0\n' > "$scratch/hold_elsewhere.tsv"
 refuses hold_loss.no_common_pin "" "$scratch"/hold_{earlier,elsewhere,links}.tsv
 
+# settle timing: a small placed block with its clock tree passes, and each
+# planted fault fails: a late fall of scan_en, an early rise, the SE pin of
+# a scan flop or a clock gate cut from scan_en, a result with a line that is
+# not read or without its end, and an unreadable SPEF
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+settle=$scratch/settle
+mkdir -p "$settle"
+settle_odb=$settle/block.odb
+rm -f "$settle_odb"
+ODB=$settle_odb openroad -exit -no_init -no_splash "$root/tests/cases/settle/build.tcl" > "$settle/build.log" 2>&1
+
+# settle_run NAME ODB [OPTION...]: the script's output in NAME.txt, its exit status returned
+settle_script=$here/settle_timing.sh
+settle_run() {
+  local name=$1 odb=$2
+  shift 2
+  VU_CORE_PERIOD_PS=2000 "$settle_script" "$odb" --parasitics placement --out "$settle/$name" "$@" \
+    > "$settle/$name.txt" 2>&1
+}
+
+# A controller cycle is 2,666.7 ps at this period. The worst setup slack is
+# at a rising-edge flop or clock gate and the worst hold at a falling-edge
+# flop, each less than one controller cycle; a wider window would show above it.
+settle_ran=
+if [ ! -s "$settle_odb" ]; then
+  fail settle_timing.pass "the test block was not built, see $settle/build.log"
+elif settle_run pass "$settle_odb" && grep -q '^PASS settle_timing$' "$settle/pass.txt" &&
+     [ "$(grep -c '^PASS \(slow\|fast\): ' "$settle/pass.txt")" -eq 2 ] &&
+     [ "$(grep -c ': SE pins reached from scan_en: 8 of 8 scan flops, 1 of 1 clock gates$' "$settle/pass.txt")" -eq 2 ] &&
+     [ "$(grep -cE ': setup worst (2[0-5][0-9][0-9]|26[0-5][0-9])\.[0-9] ps at (r0|r1|g0|m0|c0|cg)/SE, 9 of 9 ' "$settle/pass.txt")" -eq 2 ] &&
+     [ "$(grep -cE ': hold worst (2[0-5][0-9][0-9]|26[0-5][0-9])\.[0-9] ps at (f0|m1|c1)/SE, 9 of 9 ' "$settle/pass.txt")" -eq 2 ]; then
+  echo "PASS settle_timing.pass: $(grep '^PASS slow' "$settle/pass.txt")"
+  settle_ran=1
+else
+  fail settle_timing.pass "$(tr '\n' ' ' < "$settle/pass.txt")"
+fi
+
+# settle_refuses NAME REASON ODB [OPTION...]: a FAIL that names REASON and a non-zero exit
+settle_refuses() {
+  local name=$1 reason=$2
+  shift 2
+  if [ -z "$settle_ran" ]; then
+    fail "$name" "the script did not pass on the good block"
+  elif settle_run "$name" "$@"; then
+    fail "$name" "it exited 0: $(tr '\n' ' ' < "$settle/$name.txt")"
+  elif ! grep -q '^FAIL settle_timing$' "$settle/$name.txt" || ! grep -q "^FAIL [a-z]*: .*$reason" "$settle/$name.txt"; then
+    fail "$name" "no FAIL line names '$reason': $(tr '\n' ' ' < "$settle/$name.txt")"
+  else
+    echo "PASS $name: $(grep -m1 "^FAIL [a-z]*: .*$reason" "$settle/$name.txt")"
+  fi
+}
+
+# scan_en falls a controller cycle late, and rises at the clock's fall
+sed 's/-max \[expr {\$capture_period - 2 \* \$controller}\]/-max [expr {$capture_period - $controller}]/' \
+  "$here/vu_settle.sdc" > "$settle/late.sdc"
+sed 's/-min \$controller/-min 0/' "$here/vu_settle.sdc" > "$settle/early.sdc"
+for plant in late:setup early:hold; do
+  sdc=${plant%:*}
+  if cmp -s "$here/vu_settle.sdc" "$settle/$sdc.sdc"; then
+    fail "settle_timing.$sdc" "the planted SDC is unchanged"
+  else
+    settle_refuses "settle_timing.$sdc" "${plant#*:} slack -" "$settle_odb" --sdc "$settle/$sdc.sdc"
+  fi
+done
+
+# SE pins moved off scan_en: a scan flop's onto test_mode, a clock gate's left open
+cat > "$settle/cut.tcl" <<'CUT'
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set pin [[$block findInst $::env(INST)] findITerm SE]
+$pin disconnect
+if {$::env(NET) ne ""} { $pin connect [$block findNet $::env(NET)] }
+write_db $::env(ODB_OUT)
+CUT
+for plant in r1:test_mode cg:; do
+  inst=${plant%:*}
+  rm -f "$settle/cut_$inst.odb"
+  ODB=$settle_odb INST=$inst NET=${plant#*:} ODB_OUT=$settle/cut_$inst.odb \
+    openroad -exit -no_init -no_splash "$settle/cut.tcl" > "$settle/cut_$inst.log" 2>&1
+  if [ ! -s "$settle/cut_$inst.odb" ]; then
+    fail "settle_timing.cut_$inst" "the planted database was not written, see $settle/cut_$inst.log"
+  else
+    settle_refuses "settle_timing.cut_$inst" "pin checks missing (reach $inst/SE" "$settle/cut_$inst.odb"
+  fi
+done
+
+# copies of the script whose result has a line it does not know, or no end
+mkdir -p "$settle/copy"
+cp "$here/settle_timing.sh" "$settle/copy/"
+settle_script=$settle/copy/settle_timing.sh
+for plant in extra:"lines not read" no_end:"the result is incomplete"; do
+  name=${plant%%:*}
+  case $name in
+    extra) sed 's/^puts \$out end$/puts $out "note\\tsomething"\nputs $out end/' "$here/settle_timing.tcl" ;;
+    no_end) sed '/^puts \$out end$/d' "$here/settle_timing.tcl" ;;
+  esac > "$settle/copy/settle_timing.tcl"
+  if cmp -s "$here/settle_timing.tcl" "$settle/copy/settle_timing.tcl"; then
+    fail "settle_timing.result_$name" "the planted script is unchanged"
+  else
+    settle_refuses "settle_timing.result_$name" "${plant#*:}" "$settle_odb" --sdc "$here/vu_settle.sdc"
+  fi
+done
+settle_script=$here/settle_timing.sh
+
+# a corner whose session cannot run
+: > "$settle/empty.spef"
+settle_refuses settle_timing.bad_spef "the session stopped" "$settle_odb" --spef "$settle/empty.spef" "$settle/missing.spef"
+
 exit $status

@@ -35,6 +35,8 @@ set expectations {
   tests/bench/*    {tests/bench/run.sh .}
   tests/cases/tpi/* {tests/tpi/run.sh .}
   flow/capture_clocks.tcl {tests/cases/capture/run.sh ^capture}
+  flow/vu_settle.sdc {flow/test.sh ^settle_timing}
+  flow/settle_timing.* {flow/test.sh ^settle_timing}
   flow/*.sdc       {flow/test_frozen.sh ^frozen}
   flow/*.mk        {flow/test_frozen.sh ^frozen}
   flow/*           {tests/e2e/run.sh .}

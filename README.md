@@ -64,7 +64,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | route stage | `tests/cases/tpi/dev-route/run.sh` | a generated block routed as the stock flow routes it, then `reorder -stage route` with a 60 ps hold margin: signoff's routing group on the stock and the edited database, the block's routing layers kept, the router's own count against the stock route's, and a planted open seen |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
-| flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs, noise rows with hold TNS and failing endpoints, and figures files of seven columns and of the first freeze's five |
+| flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs, noise rows with hold TNS and failing endpoints, and figures files of seven columns and of the first freeze's five; the scan-enable settling check on a small three-clock block with its clock tree, and on a late fall and an early rise of `scan_en`, SE pins cut from it, unread result lines and an unreadable SPEF |
 | documents | `tests/doc/run.sh` | the specification and review table build without warnings |
 | mutants | `tests/mutants/run.sh` | every planted fault of `tests/mutants/table.tsv` is caught |
 | end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), its `scan_en` and `test_mode` trees, its capture clocks against the capture protocol and signoff's early checks of the three SDCs (`flow/test_start.sh`, with planted faults), insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, structural check and chain bench of the reordered netlist |

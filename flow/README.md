@@ -30,7 +30,8 @@ files, the settings template, the SDCs it names and the start, in
 | `make vu-tpi` | the tool on the start, then the stock flow with `reorder` after the tree and after routing (`tpi_flow.sh`) |
 | `make vu-noise DENSITIES="..."` | the baseline rerun from its own floorplan at each placement density (`vu-noise-D`) |
 | `./resume.sh CONFIG NAME VAR=VALUE...` | the missing stages of `build/flow/NAME` in its own folder, after its driver stopped |
-| `./test.sh` | the flow's own scripts (margins, noise table, hold loss by link) on known inputs and on bad ones, in CI |
+| `./test.sh` | the flow's own scripts (margins, noise table, hold loss by link, scan-enable settling) on known inputs and on bad ones, in CI |
+| `./settle_timing.sh ODB` | the settling of `scan_en` at every SE pin, at both corners (Timing modes) |
 | `./test_shift_exception.sh ODB` | the proof of the shift exception on a placed database, with planted faults; CI runs it on the reduced block's start |
 | `./test_start.sh ODB` | on a placed database: the `scan_en` and `test_mode` trees, the capture clocks and hold checks against the capture protocol, and signoff's early sdc, constrained and exceptions checks, with planted faults; CI runs it on the reduced block's start |
 | `make signoff-NAME` | signoff of `build/flow/NAME` into `build/signoff/NAME` |
@@ -110,10 +111,13 @@ and does not look at shift hold. The chains are written to
 The stitching runs after the first global placement, so the final global
 placement, and `3_place.odb`, already have the chains.
 
-`scan_en` and `test_mode` are constant in every mode, and the stock repair
-leaves constant nets alone, so each stayed one unbuffered net (`scan_en` on
-every SE pin, about 14 ns to settle). `resize_pre.tcl` lifts their case
-analysis for the resize step alone and puts a BUFx4 after each port
+The functional, shift and capture SDCs hold `scan_en` and `test_mode` by
+case analysis, and the stock repair leaves constant nets alone, so each
+stayed one unbuffered net (`scan_en` on every SE pin, about 14 ns to
+settle). In logic BIST `test_mode` is constant, but `scan_en` changes
+before and after every capture, and its settling is timed in a mode of its
+own (Timing modes). `resize_pre.tcl` lifts their case analysis for the
+resize step alone and puts a BUFx4 after each port
 (`insert_buffer`, since `buffer_ports` skips inputs under case analysis),
 and the step's own `repair_design` then builds the trees. On the reduced
 block it inserted 31 buffers in two nets.
@@ -129,6 +133,7 @@ design name otherwise.
 | functional | `vu_func.sdc` | `scan_en` 0, `test_mode` 0 | `core_clk` P, `mem_clk` 2P rising with it, `cfg_clk` 4P |
 | shift | `vu_shift.sdc` | `scan_en` 1, `test_mode` 1 | all three at 4P, in phase |
 | capture | `vu_capture.sdc` | `scan_en` 0, `test_mode` 1 | one pulse each in a period of 12P: `core_clk` at 0, `mem_clk` at 4P, `cfg_clk` at 8P, each high for 2P |
+| scan-enable settling | `vu_settle.sdc` | `test_mode` 1, `rst_core`, `rst_mem` and `rst_cfg` 0, `scan_en` free | all three at 12P, in phase, each high for 4P/3 |
 
 The flow reads `vu_func.sdc` as it is, so its repair works on functional
 mode alone. With `scan_en` and `test_mode` free, an earlier baseline run had
@@ -163,10 +168,46 @@ false path. The shift SDC keeps both timed against `core_clk`.
 
 Every mode has a 5% derate on cells and nets, 10% on the banks, which have
 only a typical view, and a clock uncertainty of 20 ps for setup and 10 ps for
-hold. Every port is driven by a BUFx4 and loaded with 4 fF, and is timed
-against the mean clock arrival at the registers of its own domain
-(`at_mean_arrival`), with 35% of that clock's period outside the block and a
-minimum input delay of 5%.
+hold. Every port is driven by a BUFx4 and loaded with 4 fF. In the
+functional, shift and capture modes every port is timed against the mean
+clock arrival at the registers of its own domain (`at_mean_arrival`), with
+35% of that clock's period outside the block and a minimum input delay of 5%.
+
+The logic-BIST controller takes three of its cycles for a shift cycle, so a
+controller cycle is 4P/3. `scan_en` falls with the last generator step, one
+controller cycle before the first capture pulse, and rises one controller
+cycle after the last clock of the capture falls. The settling mode times
+that change at the SE pins. Its clocks are in phase and each is high for one
+controller cycle, so every clock is judged both as the first and as the last
+to pulse. `scan_en` has an input delay against the falling edge of every
+clock (`at_mean_arrival`), with a maximum of 12P less two controller
+cycles and a minimum of one controller cycle. Its fall must therefore reach
+an SE pin one controller cycle before a rising edge (two before a falling
+one), and its rise may not reach it within one controller cycle after a
+falling edge (two after a rising one). No other port has a delay, because only the paths from
+`scan_en` to SE pins are judged in this mode.
+
+The settling mode is not a signoff mode. Signoff allows every input a
+minimum delay of at most 5% of its clock's period (`input_pct`), and a
+port entry can only tighten that, while the rise of `scan_en` one
+controller cycle after a clock falls is a minimum delay of 11% of the
+capture period. `settle_timing.sh` therefore runs OpenSTA in openroad
+itself, one session for each corner (slow with the WC Liberty files, fast
+with BC):
+
+    ./settle_timing.sh ODB [--spef SLOW FAST | --parasitics global|placement] [--ideal] [--sdc FILE] [--out DIR]
+
+The parasitics come from SPEF files (signoff writes them as
+`build/signoff/NAME/parasitics/SS.spef` and `FF.spef`) or are estimated
+from the global route stored in the database (the default) or from the
+placement. Clocks are propagated unless `--ideal` is given for a database
+before the tree. For each corner the script prints the SE pins of scan
+flops (SDF*, TP-FFs included) and clock gates (ICG*) that `scan_en` reaches,
+the worst setup and hold slack of the paths from `scan_en` to them with
+their endpoints, and a `PASS` or `FAIL` line. It fails when an SE pin is not
+reached or has no setup or no hold check from `scan_en`, when a slack is
+negative, when a session stops and when a line of a session's result is not
+read.
 
 A false path or bound inside one clock needs a proof. The shift SDC's removal
 of the D-pin hold checks rests on `prove_shift_exception.tcl`: the Liberty next
