@@ -406,6 +406,13 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     end-to-end run (`flow/test_start.sh`), written from the specification.
     Selection with one and with several rescoring processes has not been
     compared on the reduced block in CI (item 19).
+32. The settling of `scan_en` at the SE pins (`flow/settle_timing.sh`) has
+    been timed on the routed reduced block only, where it is met: with the
+    signoff parasitics the worst setup slack is 1,767.0 ps at the slow
+    corner and the worst hold slack 2,744.5 ps at the fast, against a
+    controller cycle of 2,666.7 ps (`runs/vu-reduced-settle`). It has not
+    been run on the full baseline or on the tool's routed result, where the
+    controller cycle is 2,000 ps and the `scan_en` tree is larger (item 17).
 
 ## Packages
 
