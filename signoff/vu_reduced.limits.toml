@@ -32,16 +32,16 @@ load_ff = 4
 
 [[crossing]]
 scheme = "other"
-from = ["u_cfg.*"]
+from = ["u_vu.u_cfg.*"]
 to = ["scan_out"]
 reason = "the last flop of a cfg_clk chain drives its scan_out, which the compactor samples only in shift, where every clock pulses in phase and the shift mode times it"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.request", "u_core.ack_q"]
+from = ["u_vu.u_cfg.request", "u_vu.u_core.ack_q"]
 reason = "request and acknowledge of the four-phase handshake between cfg_clk and core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.keys*", "u_cfg.bounds*", "u_cfg.scramble*", "u_cfg.cfg_status*", "u_core.snapshot*"]
+from = ["u_vu.u_cfg.keys*", "u_vu.u_cfg.bounds*", "u_vu.u_cfg.scramble*", "u_vu.u_cfg.cfg_status*", "u_vu.u_core.snapshot*"]
 reason = "staged table, status request and snapshot, held stable while the handshake crosses"
