@@ -199,8 +199,9 @@ Ports
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
-     - static
-     - scan shift enable (clock-gate SE), test mode (gates bank read data)
+     - test
+     - scan shift enable (clock-gate SE), switched by the BIST controller
+       between shift and capture; test mode (gates bank read data), static
    * - ``scan_in``, ``scan_out``
      - in, out
      - ``NCHAINS``
