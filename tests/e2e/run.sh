@@ -53,6 +53,17 @@ grep -A 6 '^== budget ==' "$tool/insert/vu_reduced.report" | sed 's/^/# /'
 settings=$tool/insert.settings
 cp "$tool/reorder_cts/vu_reduced.cts.v" "$work/tpi.v"
 
+# scan_en settling at the SE pins of the result, TP-FFs included
+flow/settle_timing.sh "$tool/reorder_cts/vu_reduced.cts.odb" --parasitics placement --out "$work/settle" \
+  > "$work/settle.log" 2>&1
+settle=$?
+grep -E '^(slow|fast): SE pins' "$work/settle.log" | sed 's/^/# /'
+if [ $settle -eq 0 ] && grep -q '^PASS settle_timing' "$work/settle.log"; then
+  echo "PASS e2e.settle: $(grep -E '^PASS (slow|fast):' "$work/settle.log" | sed 's/^PASS //' | paste -sd ';' | sed 's/;/; /g')"
+else
+  fail e2e.settle "see $work/settle.log"
+fi
+
 # fault simulation of both netlists
 liberty=$(tclsh <<EOF
 set settings {}

@@ -67,8 +67,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs, noise rows with hold TNS and failing endpoints, and figures files of seven columns and of the first freeze's five; the scan-enable settling check on a small three-clock block with its clock tree, and on a late fall and an early rise of `scan_en`, SE pins cut from it, unread result lines and an unreadable SPEF |
 | documents | `tests/doc/run.sh` | the specification and review table build without warnings |
 | mutants | `tests/mutants/run.sh` | every planted fault of `tests/mutants/table.tsv` is caught |
-| end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), its `scan_en` and `test_mode` trees, its capture clocks against the capture protocol and signoff's early checks of the three SDCs (`flow/test_start.sh`, with planted faults), insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, structural check and chain bench of the reordered netlist |
-| end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), insert, stock clock tree, `reorder -stage cts`, fault simulation of both netlists, the class lists of the tool and the simulator fault for fault on the start and the inserted netlist with the report's untestable counts and resistant estimate, structural check and chain bench of the reordered netlist |
+| end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), its `scan_en` and `test_mode` trees, its capture clocks against the capture protocol and signoff's early checks of the three SDCs (`flow/test_start.sh`, with planted faults), insert, stock clock tree, `reorder -stage cts`, `scan_en` settling at every SE pin of the result at both corners (`flow/settle_timing.sh`), fault simulation of both netlists, the class lists of the tool and the simulator fault for fault on the start and the inserted netlist with the report's untestable counts and resistant estimate, structural check and chain bench of the reordered netlist |
 
 `make test` runs the end-to-end run beside the unit scripts. On this machine
 a clean run of `.ci/run` at commit ce40171, in a fresh clone with an empty
