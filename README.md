@@ -333,7 +333,7 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     a reset does to the observability of the flops it clears.
 24. The capture SDC bounds `scan_in` at one core period, but the port's
     input delay of 35% of the capture period counts against that bound, so
-    every `scan_in` path misses it (by 6,458 ps on the reduced block's
+    every `scan_in` path misses it (by 3,658 ps on the reduced block's
     start) and capture setup fails there (listed miss
     `capture.scan_in_bound`). Signoff's rules leave no form that meets all
     of them: its port budget asks for 35% of the 12 ns capture period, its

@@ -52,3 +52,45 @@ changes, if either, made it worse was not settled by the single runs of
 each, and this freeze does not settle it either.
 
 `stages.tsv` gives each step's wall time and peak memory.
+
+## Baseline
+
+The detailed router finished clean after eight iterations (26,319, then
+6,430, 5,671, 438, 43 and 18 violations, then none) in 59 minutes on 13
+threads with a peak of 21.2 GB, leaving 429,532 um of wire. Signoff ran on
+the finished database in 10 min 21 s (`signoff_route.txt`):
+
+| figure | first freeze (`0308413109a3435d`) | this freeze |
+|---|---|---|
+| functional setup, slow | -114.6 ps, 55 endpoints | -95.2 ps, 47 endpoints |
+| functional hold, fast | -21.6 ps, 15 endpoints | -8.3 ps, 25 endpoints |
+| shift hold, fast | -76.0 ps at 955 of 8,643 SI pins | -58.1 ps at 1,016 of 8,640 |
+| capture hold, fast | -117.0 ps, 431 endpoints (in-phase SDC) | -8.3 ps, 15 endpoints (protocol) |
+| standard-cell area | 7,085.9 um2 | 7,077.3 um2 |
+
+Capture hold now fails only on the same-clock paths that also fail
+functional hold. Capture setup fails on the 32 `scan_in` paths against their
+bound of one core period (-3.22 ns) and on one output, `mp_ready` from the
+`core_clk` register `u_core.bank_req` (-544 ps at the slow corner): the
+port's output delay of 35% of the 12 ns capture period, 4,200 ps, is more
+than the gap of 4,000 ps between `core_clk` and `mem_clk`. The clock check
+fails on 8 flop clock pins over 60 ps of slew at the typical corner (69.8
+ps), and the electrical check on 34 pins over 320 ps at the slow corner.
+The grid check fails on the 20 supply pins of the ten kept cells (the
+revision tie cells and the two crossing buffers), which are on no net,
+because `global_connect` skips instances marked dont_touch (ODB-0383); the
+ir check cannot count their current and stops. The layout connects them by
+abutment to the rails (signoff's LVS traced the GDS and passed). Design,
+bench, coverage, mutants, gatesim, equiv, structure, crossings, lvs, drc,
+routing, placement, power, sdc, constrained and exceptions pass.
+
+## Scan-enable settling
+
+`flow/settle_timing.sh` timed `scan_en` to all 6,306 SE pins (6,295 scan
+flops, 11 clock gates) with signoff's parasitics (`settle.txt`). Hold is met
+at both corners (1,962 ps at the fast corner against a controller cycle of
+2,000 ps), and setup at the fast corner (+434.9 ps), but setup at the slow
+corner misses by 281.9 ps at `u_mem.bank_rdata[329]$_DFF_P_/SE`. The stock
+repair built `scan_en` as a chain: 19 buffers in series (BUFx16f and BUFx24,
+each driving 47 to 69 loads and the next buffer) take 2,042 ps from the
+port to that pin.
