@@ -54,6 +54,6 @@ check-frozen:
 # rewrites the checksum list of the frozen block; only for a deliberate change
 FROZEN := $(addprefix tests/cases/vu/rtl/,vu_pkg.sv vu_lane.sv vu_reduce.sv vu_core.sv vu_mem.sv vu_cfg.sv vu.sv) \
   $(addprefix flow/,common.mk vu.mk vu_func.sdc vu_shift.sdc vu_capture.sdc \
-  capture_clocks.tcl scan_replace.tcl scan_stitch.tcl resize_pre.tcl macro_place.tcl cts_pre.tcl cts_post.tcl grt_pre.tcl)
+  capture_clocks.tcl scan_replace.tcl pdn_post.tcl scan_stitch.tcl resize_pre.tcl macro_place.tcl cts_pre.tcl cts_post.tcl grt_pre.tcl)
 freeze:
 	cd $(ROOT) && sha256sum $(FROZEN) > flow/vu.frozen.sha256

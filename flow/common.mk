@@ -23,6 +23,7 @@ export CORE_MARGIN = 2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

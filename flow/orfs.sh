@@ -46,7 +46,7 @@ orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config"
       FLOW_VARIANT=base "DONT_USE_CELLS=$dont_use" "${overrides[@]}")
 
 # content key over what the flow reads
-hooks="scan_replace.tcl scan_stitch.tcl resize_pre.tcl macro_place.tcl cts_pre.tcl cts_post.tcl grt_pre.tcl"
+hooks="scan_replace.tcl pdn_post.tcl scan_stitch.tcl resize_pre.tcl macro_place.tcl cts_pre.tcl cts_post.tcl grt_pre.tcl"
 sdc=$("${orfs[@]}" WORK_HOME=/nonexistent print-SDC_FILE | sed -n "s/^SDC_FILE: //p")
 rtl=$("${orfs[@]}" WORK_HOME=/nonexistent print-VERILOG_FILES | sed -n "s/^VERILOG_FILES: //p")
 [ -n "$rtl" ] || { echo "orfs.sh: no VERILOG_FILES in $config" >&2; exit 2; }
