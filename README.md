@@ -87,18 +87,24 @@ them all.
 
 ## Status
 
-The stock flow was corrected and frozen a second time (commits ad459bb to
-e522fe8, `runs/vu-baseline/refrozen`): the capture SDC follows the capture
-protocol, `scan_en` and `test_mode` are built into buffer trees by the
-resize step's own repair, the scan ports are left out of functional and
-capture timing, the detailed router keeps its own end iteration, and the
-signoff configuration lists the lockup latches and the block's crossings.
-The start of the second freeze exists (run `1911b4cb26baffbb`), but its
-baseline has not been routed yet: its first global route left 1,350 gcells
-over capacity where the first freeze's had none (known issue 26). Every
-figure of the bars below is still judged against the first freeze's
-baseline, and no result of the current tool has been routed, so the
-release run has not been made. The first freeze's baseline is the stock
+The vector unit and its stock flow were frozen a third time at commit
+40af6f0 (`runs/vu-baseline/third-freeze`). The configuration handshake of
+the vector unit no longer has the core reset, the `scan_en` tree is built
+by placement clusters ahead of the resize step's repair, and the kept
+cells' supply pins are connected after the power grid. The second freeze
+(commits ad459bb to e522fe8, `runs/vu-baseline/refrozen`) had brought the
+capture protocol, the test-control trees, the scan-port exceptions, the
+router's own end iteration and the signoff lists. The capture SDC has
+timed the BIST controller's spacing, a gap of 4,000 ps in a 12 ns capture
+period, since commit bd9e697, and the settling of `scan_en` is timed in a
+mode of its own (`flow/settle_timing.sh`). The third freeze's baseline is
+routed clean and was run through signoff in all three modes (run
+`27334b1dcebe3f3d`, main figures in `runs/signoff.csv`, written by
+signoff's `--record`), where slack, clocks and electrical fail (known issues
+20, 24 and 35). Its margins and noise allowance have not been derived and
+no tool result has run on its start. Every figure of the bars below is therefore
+still judged against the first freeze's baseline, and the release run has
+not been made. The first freeze's baseline is the stock
 flow of `flow/` from its start, with the repair after the clock tree as its
 last repair (`runs/vu-baseline`, Baseline). Earlier records routed it with a repair hook after global
 routing whose fresh global route left the baseline weaker (-598.9 ps of
@@ -117,15 +123,18 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | `runs/vu-reduced-e2e` | the reduced block end to end | |
 | `1911b4cb26baffbb` | the second freeze's start; its baseline stopped in global routing | flow files of ad459bb |
 | `937e587f5727d822`, `37698d535f2aa770`, `8865f68e9067312a` | the second freeze's baseline and the noise runs 0.79 and 0.80, resumed after the tree | flow files of e522fe8 |
+| `b9c57801c20869dd` | the mended handshake laid out with the second freeze's flow, routed and signed off | RTL of 78aa8c9, flow files of e522fe8 |
+| `27334b1dcebe3f3d` | the third freeze's start and baseline, routed and signed off | frozen files of 40af6f0 |
 | `runs/vu-tpi-runtime` | the profile of `insert` on the refrozen start and its run time before and after the changes to selection | tool files of 2756591 and 3d51cf4 |
 
 | item | state |
 |---|---|
 | specification, review table | written; review rows say which are covered |
-| vector unit RTL and smoke bench | 44,525 cells after synthesis, 44,144 standard cells placed; signoff's bench, coverage and mutants pass on both configurations, and its gatesim on the reduced block and on the baseline's final netlist |
-| start | frozen in `flow/vu.frozen.sha256`; the first freeze's recorded in `runs/vu-baseline`, the second's (44,368 standard cells, 116 of them the test-control trees, early signoff passing sdc, constrained and exceptions) in `runs/vu-baseline/refrozen` |
+| vector unit RTL and smoke bench | 44,373 cells after synthesis, 44,275 standard cells placed (third freeze); the smoke bench cuts commits and status reads with each domain's reset at every offset; signoff's bench, coverage and mutants pass on both configurations, and its gatesim on the reduced block and on the third freeze's final netlist |
+| start | frozen in `flow/vu.frozen.sha256`; the first freeze's recorded in `runs/vu-baseline`, the second's in `runs/vu-baseline/refrozen`, the third's (44,275 standard cells, `scan_en` through 293 cluster buffers, early signoff passing sdc, constrained and exceptions) in `runs/vu-baseline/third-freeze` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
 | baseline | detailed routing clean after nine iterations; signoff reads functional setup -114.6 ps (55 endpoints) at the slow corner, hold -21.6 ps (15) at the fast, shift hold -76.0 ps at 955 of 8,643 SI pins, capture hold -117.0 ps (431); routing and placement pass; 7,085.9 um2 of standard cells; 60,674 of 233,318 faults undetected on the routed netlist |
+| third freeze's baseline | run `27334b1dcebe3f3d`: detailed routing clean after eight iterations; signoff reads functional setup -79.9 ps (47 endpoints) at the slow corner, hold -6.4 ps (3) at the fast, shift hold -46.5 ps at 933 of 8,640 SI pins, capture hold -6.4 ps (3); `scan_en` settles with 1,092.2 ps to spare at the slow corner; 23 checks pass, and slack, clocks and electrical fail (known issues 20, 24 and 35); 7,138.6 um2 of standard cells (`runs/vu-baseline/third-freeze`) |
 | noise allowance | for the first freeze only: set from the baseline and five runs perturbed at placement (densities 0.785 to 0.82), all routed clean and signed off: 2.33 sigma is 318 ps of setup WNS, 3,669 ps of setup TNS, 45 ps of hold WNS and zero routing violations (`runs/vu-noise`, runs `c0b96d5dc28a9bed`, `d4228c649cf25566`, `c30f79461d3becec` with the frozen flow files of 56b672e, beside the two earlier routed runs) |
 | margins | setup 105 ps, shift hold 35 ps and 5 ps within a clock-tree leaf, from the baseline (specification, Margins) |
 | fault simulator | every collapsed fault of the full block in 7 to 15 minutes on 3 to 6 threads |
@@ -284,29 +293,36 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     files gave the same figures (`runs/vu-baseline`). The tool's routed
     result ran with the earlier ones. The split by link (2.6 ps within a
     leaf) was not measured again on the rebuilt baseline.
-17. Since the second freeze `scan_en` and `test_mode` are built into buffer
-    trees by the resize step's own repair (`flow/resize_pre.tcl`): on the
-    full start `scan_en` reaches its 6,306 SE pins through 115 buffers,
-    most of them BUFx16f and BUFx24, with at most 70 loads on a net.
-    Signoff's electrical check on the trees has not run, since no routed
-    result of the second freeze exists (item 25), and the trees are one of
-    the two changes whose placements route worse.
+17. Since the third freeze the `scan_en` tree is built by placement
+    clusters ahead of the resize step's repair (`flow/resize_pre.tcl`): on
+    the full start 256 leaf buffers of at most 32 SE pins, 32 above them and
+    4 below the port buffer. The repair alone had strung 19 buffers in
+    series to the farthest pin (item 32). `test_mode` drives one inverter
+    through its port buffer. No pin of the trees is among the slew or
+    capacitance violations of signoff's electrical check on the third
+    freeze's baseline. The tool has not run on that start, so its loads on
+    the tree (TP-FFs, lockup latches, its own buffers) have been timed only
+    on the reduced block.
 18. The capture SDC follows the capture protocol since the second freeze,
-    so paths between clocks are no hold races (`tests/cases/capture` and
-    the start checks of the end-to-end run show it), and the tool mends
-    hold on its own paths in capture and shift at both corners. Capture
-    hold has not been signed off on a routed result with it. Setup within
-    one clock is timed over the whole capture period, which is looser than
-    the protocol's spacing from the last shift edge.
+    at the BIST controller's gap of two controller cycles since commit
+    bd9e697, so paths between clocks are no hold races (`tests/cases/capture`
+    and the start checks of the end-to-end run show it), and the tool mends
+    hold on its own paths in capture and shift at both corners. On the third
+    freeze's baseline capture hold fails only on the 3 same-clock paths
+    that fail functional hold (-6.4 ps). Setup within one clock is timed
+    over the whole capture period, which is looser than the protocol's
+    spacing from the last shift edge.
 19. Selection depended on the number of rescoring processes until commit
     fa43b30; the tool's tests compare one against three processes on a
     three-lane block, but not on the reduced or the full block.
-20. Signoff's early run on the second freeze's start passes its sdc,
+20. Signoff's early run on the third freeze's start passes its sdc,
     constrained and exceptions checks in all modes (the end-to-end run
-    checks the same on the reduced start). The clock check failed on slew
-    at 7 flops in the first freeze's baseline and on port skew in the
-    tool's routed result, led by `tpi_lockup_14/CLK` (113 ps against 75 at
-    the slow corner); neither has been run again.
+    checks the same on the reduced start). The clock check fails on slew at
+    the typical corner: 7 flops on the first freeze's baseline, 17 on the
+    third's (157.9 ps against 60, led by a 13-flop leaf of
+    `u_core.clock_wb[2]` near the top edge), and it failed on port skew in
+    the tool's routed result, led by `tpi_lockup_14/CLK` (113 ps against 75
+    at the slow corner), which has not been run again.
 21. The detailed router keeps its own end iteration since the second
     freeze; the first freeze's results ran with 16, and the tool's routed
     result stopped at that cap.
@@ -340,7 +356,11 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     limit on `set_max_delay` is one core period, and a false path or a
     static crossing leaves the chain heads of `mem_clk` and `cfg_clk`
     without the bound that its constrained check asks for (tried on the
-    reduced start with signoff's early run).
+    reduced start with signoff's early run). The same port budget makes one
+    output fail capture setup on the routed baseline: `mp_ready`, timed
+    against `mem_clk` with an output delay of 35% of the 12 ns capture
+    period (4,200 ps), comes from the `core_clk` register `u_core.bank_req`
+    and has only the 4,000 ps gap between the two pulses.
 25. The run-time aim is not met. On the full block `insert` takes 43
     minutes with 3 threads beside other flow runs, 33 of them in selection:
     the rescoring trials bound the initial solution and the exchange, and the
@@ -352,20 +372,16 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     estimate (46,431 against 46,384), so it is not used
     (`runs/vu-tpi-runtime`).
 
-26. The second freeze has no routed baseline. Its first global route left
-    1,350 gcells over capacity (776,623 um of wire, against none and
-    552,225 um on the first freeze), and the stock global-routing stage
-    stopped on it, first in its incremental route (GRT-0116) and, with that
-    empty route left out, in the parasitic estimate after the antenna
-    repair (EST-0005). Its two noise runs stopped the same way, and three
-    were not started. Four runs to global routing show that the tools
-    repeat the first freeze exactly, and that the test-control trees and
-    the scan-port exceptions of the functional SDC each give a placement
-    that needs 15 to 20% more wire after the tree; which of them is a cause
-    and which placement noise in a flow near the edge of routability is not
-    known (`runs/vu-baseline/refrozen`). So the second freeze's margins and
-    noise allowance are not derived, no tool result has run on its start,
-    the release run has not been made, and every bar stands as judged
+26. The second freeze never routed: its first global route left 1,350
+    gcells over capacity (776,623 um of wire, against none and 552,225 um
+    on the first freeze), and its two noise runs stopped the same way
+    (`runs/vu-baseline/refrozen`). The third freeze changed the netlist
+    (the handshake) and the `scan_en` tree, and its baseline routed with
+    no overflow (564,631 um), as did the mended RTL with the second
+    freeze's flow files (524,425 um, run `b9c57801c20869dd`). Which change
+    of the second freeze made its placements congest was not settled. The
+    third freeze's margins and noise allowance have not been derived and
+    no tool result has run on its start, so every bar stands as judged
     against the first freeze.
 27. Trying the user guide as a new user found places where the code and the
     specification disagree: the specification's test blocks say the vector
@@ -405,13 +421,35 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
     end-to-end run (`flow/test_start.sh`), written from the specification.
     Selection with one and with several rescoring processes has not been
     compared on the reduced block in CI (item 19).
-32. The settling of `scan_en` at the SE pins (`flow/settle_timing.sh`) has
-    been timed on the routed reduced block only, where it is met: with the
-    signoff parasitics the worst setup slack is 1,767.0 ps at the slow
-    corner and the worst hold slack 2,744.5 ps at the fast, against a
-    controller cycle of 2,666.7 ps (`runs/vu-reduced-settle`). It has not
-    been run on the full baseline or on the tool's routed result, where the
-    controller cycle is 2,000 ps and the `scan_en` tree is larger (item 17).
+32. The settling of `scan_en` at the SE pins is met on the third freeze's
+    baseline: with signoff's parasitics the worst setup slack is 1,092.2 ps
+    at the slow corner and the worst hold slack 2,025.8 ps at the fast,
+    against a controller cycle of 2,000 ps, over all 6,306 SE pins
+    (`flow/settle_timing.sh`, `runs/vu-baseline/third-freeze`). It is met on
+    the routed reduced block (`runs/vu-reduced-settle`) and, in CI, on the
+    tool's reduced result after the tree and the reorder with placement
+    parasitics. The tool's full-size routed result has not been timed. The
+    check is a project script, not a signoff mode, because signoff's port
+    budget asks for an input's minimum delay to be at most 5% of its clock's
+    period, and the settling window needs a minimum of one controller cycle.
+33. The shift SDC gives each clock the default waveform, high for half of
+    the shift period (3,000 ps on the vector unit), where the BIST
+    controller holds each block clock high for one controller cycle (2,000
+    ps). Paths from a rising to a falling edge are therefore timed in shift
+    with 1,000 ps more than the controller gives them, and paths from a
+    falling to a rising edge with 1,000 ps less. Shift hold and the tool's
+    margins were derived with this waveform, which was not changed.
+34. The smoke bench checks that `snapshot` holds still around its sample
+    only when built with `INTERNAL_PROBES`, as `tests/cases/vu/run.sh`
+    builds it. Signoff's bench may not reach inside the design and builds it
+    without the define, so signoff's runs of `reset_core_status` pass on
+    the handshake before its mend as well.
+35. Signoff's electrical check fails on the third freeze's baseline with
+    260 pins over 320 ps of slew at the slow corner (643.8 ps at worst),
+    on functional nets and chain links buffered by the placement repair
+    (for example `u_core.wb[1].lmask_q[4]`, an SDFHx1 driving six buffers).
+    The run before the flow changes left 34, the first freeze's baseline
+    was not checked for it, and the cause was not examined.
 
 ## Packages
 

@@ -47,7 +47,7 @@ about 15 GB, so at most two run at once.
 |---|---|
 | libraries | `ASAP7_USE_VT` RVT LVT SLVT (RVT gives the flops and clock buffers), `CORNERS` slow and fast with the platform's WC and BC lists, the fakeram7_256x32 view in both |
 | synthesis | slang front end, `CORNER` WC, empty `ADDER_MAP_FILE`, the default ABC script with `ABC_CLOCK_PERIOD_IN_PS` at the core period; `DONT_USE_CELLS` adds DFFHQx4 and DFFLQx4 of every flavour, which have no scan twin |
-| floorplan | `CORE_UTILIZATION` 65 (50 for the reduced block), banks placed by `macro_place.tcl`, scan replacement in `POST_FLOORPLAN_TCL` |
+| floorplan | `CORE_UTILIZATION` 65 (50 for the reduced block), banks placed by `macro_place.tcl`, scan replacement in `POST_FLOORPLAN_TCL`, the kept cells' supply pins connected in `POST_PDN_TCL` (`pdn_post.tcl`, since `global_connect` skips dont_touch instances) |
 | placement | `PLACE_DENSITY` 0.68 (0.60 reduced), stitching in `POST_GLOBAL_PLACE_SKIP_IO_TCL`, the test-control trees in `PRE_RESIZE_TCL` (`resize_pre.tcl`) |
 | clock tree | banks taken off the tree (`cts_pre.tcl`) and hung on a register leaf after it (`cts_post.tcl`); `SKIP_CTS_REPAIR_TIMING` 1, and the repair runs in `cts_post.tcl` after the SDC is read again against the built tree |
 | repair | `HOLD_SLACK_MARGIN` 20 ps, `SETUP_SLACK_MARGIN` 0, at both corners after the tree; the repair after global routing is skipped (`SKIP_INCREMENTAL_REPAIR` 1) |
@@ -118,9 +118,14 @@ settle). In logic BIST `test_mode` is constant, but `scan_en` changes
 before and after every capture, and its settling is timed in a mode of its
 own (Timing modes). `resize_pre.tcl` lifts their case analysis for the
 resize step alone and puts a BUFx4 after each port
-(`insert_buffer`, since `buffer_ports` skips inputs under case analysis),
-and the step's own `repair_design` then builds the trees. On the reduced
-block it inserted 31 buffers in two nets.
+(`insert_buffer`, since `buffer_ports` skips inputs under case analysis).
+The step's own `repair_design` alone strung the `scan_en` buffers into a
+chain, 19 in series on the full block, which missed the settling by 281.9 ps
+at the slow corner. The hook therefore splits the SE pins into placement
+clusters, halved along the longer side, and puts a buffer at the centre of
+each cluster of at most 32 pins, then of each group of at most 10 buffers
+above them, before the repair sizes and buffers the rest. On the full block
+that is 256, 32 and 4 buffers below the port buffer.
 
 ## Timing modes
 
