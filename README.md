@@ -64,7 +64,7 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | route stage | `tests/cases/tpi/dev-route/run.sh` | a generated block routed as the stock flow routes it, then `reorder -stage route` with a 60 ps hold margin: signoff's routing group on the stock and the edited database, the block's routing layers kept, the router's own count against the stock route's, and a planted open seen |
 | vector unit | `tests/cases/vu/run.sh` | lint and the self-checking smoke bench of the reduced block |
 | freeze | `flow/test_frozen.sh` | the frozen vector unit against its checksum list |
-| flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs, noise rows with hold TNS and failing endpoints, and figures files of seven columns and of the first freeze's five; the scan-enable settling check on a small three-clock block with its clock tree, and on a late fall and an early rise of `scan_en`, SE pins cut from it, unread result lines and an unreadable SPEF |
+| flow scripts | `flow/test.sh` | the margin, noise-table and hold-loss scripts on known and bad inputs, noise rows with hold TNS and failing endpoints, and figures files of seven columns and of the first freeze's five; the scan-enable settling check on a small three-clock block with its clock tree, and on a late fall and an early rise of `scan_en`, SE pins cut from it, unread result lines and an unreadable SPEF; the signoff configuration that each full-size run's signoff target reads |
 | documents | `tests/doc/run.sh` | the specification and review table build without warnings |
 | mutants | `tests/mutants/run.sh` | every planted fault of `tests/mutants/table.tsv` is caught |
 | end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), its `scan_en` and `test_mode` trees, its capture clocks against the capture protocol and signoff's early checks of the three SDCs (`flow/test_start.sh`, with planted faults), insert, stock clock tree, `reorder -stage cts`, `scan_en` settling at every SE pin of the result at both corners (`flow/settle_timing.sh`), fault simulation of both netlists, the class lists of the tool and the simulator fault for fault on the start and the inserted netlist with the report's untestable counts and resistant estimate, structural check and chain bench of the reordered netlist |
@@ -130,7 +130,7 @@ failure of the stock flow itself (`runs/vu-period`, `runs/vu-baseline`). The ful
 | item | state |
 |---|---|
 | specification, review table | written; review rows say which are covered |
-| vector unit RTL and smoke bench | 44,373 cells after synthesis, 44,275 standard cells placed (third freeze); the smoke bench cuts commits and status reads with each domain's reset at every offset; signoff's bench, coverage and mutants pass on both configurations, and its gatesim on the reduced block and on the third freeze's final netlist |
+| vector unit RTL and smoke bench | 44,373 cells after synthesis, 44,275 standard cells placed (third freeze); the smoke bench cuts commits with `rst_core` and `rst_cfg` and status reads with `rst_core` at every core-cycle offset; signoff's design, bench, coverage, mutants, rtl and gatesim pass on the third freeze's full block (run `27334b1dcebe3f3d`) and on the reduced block of the same RTL (its run `7085730b292b1335`), and its crossings check on both |
 | start | frozen in `flow/vu.frozen.sha256`; the first freeze's recorded in `runs/vu-baseline`, the second's in `runs/vu-baseline/refrozen`, the third's (44,275 standard cells, `scan_en` through 293 cluster buffers, early signoff passing sdc, constrained and exceptions) in `runs/vu-baseline/third-freeze` |
 | core period | 1500 ps; 1400 ps did not close after the clock tree (`runs/vu-period`) |
 | baseline | detailed routing clean after nine iterations; signoff reads functional setup -114.6 ps (55 endpoints) at the slow corner, hold -21.6 ps (15) at the fast, shift hold -76.0 ps at 955 of 8,643 SI pins, capture hold -117.0 ps (431); routing and placement pass; 7,085.9 um2 of standard cells; 60,674 of 233,318 faults undetected on the routed netlist |
