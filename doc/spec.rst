@@ -238,7 +238,7 @@ functional period.
 The three modes hold ``scan_en`` by case analysis, so none of them times its
 change before and after a capture. For the vector unit the flow's
 ``settle_timing.sh`` times it in a mode of its own, with ``scan_en`` free and
-the clocks in phase at the capture period, each high for one cycle of the
+the clocks in phase at three shift periods, each high for one cycle of the
 logic-BIST controller (a third of the shift period). At both corners with
 the 5% derate, every SE pin of a scan flop and clock gate must see the fall
 of ``scan_en`` one controller cycle before a rising clock edge and its rise
