@@ -70,12 +70,12 @@ reason` lines, and `tests/run_all.sh` counts them into a last line
 | end to end | `tests/e2e/run.sh` | reduced vector unit: stock start and the proof of the shift SDC's D-pin exception on it (with planted faults), its `scan_en` and `test_mode` trees, its capture clocks against the capture protocol and signoff's early checks of the three SDCs (`flow/test_start.sh`, with planted faults), insert, stock clock tree, `reorder -stage cts`, `scan_en` settling at every SE pin of the result at both corners (`flow/settle_timing.sh`), fault simulation of both netlists, the class lists of the tool and the simulator fault for fault on the start and the inserted netlist with the report's untestable counts and resistant estimate, structural check and chain bench of the reordered netlist |
 
 `make test` runs the end-to-end run beside the unit scripts. On this machine
-a clean run of `.ci/run` at commit ce40171, in a fresh clone with an empty
-HOME, beside the last engineering runs, took 32 minutes 5 seconds and
-ended `1119 passed, 0 failed` with three listed misses. Later commits change
-the README and `runs/` only. The end-to-end run took 754 seconds of it,
-beside the unit scripts, of which the mutant script took 574 and the routed
-`dev-route` case 276.
+a clean run of `.ci/run` at commit 1a3faea, in a fresh clone with an empty
+HOME and no other run beside it, took 29 minutes 36 seconds and ended
+`1133 passed, 0 failed` with three listed misses. Later commits change the
+README and the specification's text only. The end-to-end run took 689
+seconds of it, beside the unit scripts, of which the mutant script took 493
+and the routed `dev-route` case 255.
 
 Full-size runs are make targets in `flow/`, run outside CI: `vu-baseline`
 (the start and the stock baseline), `vu-noise` (five placement-perturbed
