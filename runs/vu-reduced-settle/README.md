@@ -44,6 +44,8 @@ falling edge of the launch (2,780.4 ps). The clock gates
 against the rising edge (1,974.9 and 2,045.6 ps) and hold against the
 rising edge before (5,772.9 and 5,721.2 ps).
 
-Not run: the full block's baseline and the tool's routed result, where a
-controller cycle is 2,000 ps and `scan_en` drives 6,306 SE pins. The reduced
+The full block's baseline was timed afterwards, with its first-layout
+chain and with the cluster tree (`runs/vu-baseline/third-freeze`). Not run
+here: the tool's routed result, where a controller cycle is 2,000 ps and
+`scan_en` drives 6,306 SE pins. The reduced
 block has no TP-FF, since the tool did not run on it here.
