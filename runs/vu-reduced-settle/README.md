@@ -47,5 +47,5 @@ rising edge before (5,772.9 and 5,721.2 ps).
 The full block's baseline was timed afterwards, with its first-layout
 chain and with the cluster tree (`runs/vu-baseline/third-freeze`). Not run
 here: the tool's routed result, where a controller cycle is 2,000 ps and
-`scan_en` drives 6,306 SE pins. The reduced
-block has no TP-FF, since the tool did not run on it here.
+`scan_en` drives 6,306 SE pins. The reduced block has no TP-FF, since the
+tool did not run on it here.
