@@ -2,15 +2,11 @@
 # env: SLACK_ODB, SLACK_SDC, SLACK_CORNER (slow or fast), SLACK_OUT, and
 # SLACK_SPEF for a routed database; without it placement parasitics are used,
 # with propagated clocks when SLACK_PROPAGATED is 1 (a database after the tree)
+source [file join [file dirname [info script]] corner_liberty.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
-set corner $::env(SLACK_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
 
 read_db $::env(SLACK_ODB)
-foreach file [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{R,L,SL}VT_${tag}_nldm_{211120,220122,220123}.lib*] {
-  read_liberty $file
-}
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+read_corner_liberty $::env(SLACK_CORNER)
 
 if {[info exists ::env(SLACK_SPEF)]} {
   read_spef $::env(SLACK_SPEF)

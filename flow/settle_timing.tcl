@@ -3,15 +3,11 @@
 # SETTLE_SPEF for extracted parasitics; without it SETTLE_PARASITICS (global
 # or placement) names the estimate, with propagated clocks unless
 # SETTLE_IDEAL is 1 (a database before the tree)
+source [file join [file dirname [info script]] corner_liberty.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
-set corner $::env(SETTLE_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
 
 read_db $::env(SETTLE_ODB)
-foreach file [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{R,L,SL}VT_${tag}_nldm_{211120,220122,220123}.lib*] {
-  read_liberty $file
-}
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+read_corner_liberty $::env(SETTLE_CORNER)
 
 # parasitics
 if {[info exists ::env(SETTLE_SPEF)]} {

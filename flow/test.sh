@@ -437,7 +437,7 @@ done
 
 # copies of the script whose result has a line it does not know, or no end
 mkdir -p "$settle/copy"
-cp "$here/settle_timing.sh" "$settle/copy/"
+cp "$here/settle_timing.sh" "$here/corner_liberty.tcl" "$settle/copy/"
 settle_script=$settle/copy/settle_timing.sh
 for plant in extra:"lines not read" no_end:"the result is incomplete"; do
   name=${plant%%:*}
